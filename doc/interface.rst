@@ -1,0 +1,666 @@
+Interface
+=========
+
+This chapter specifies what is seen at the ports and registers of ``ishim_hf`` and of its partition ``hit_partition``. It is written to verify from: every number that a testbench or the reference model needs is given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+     - Use
+   * - ``core``
+     - ``clk_core``
+     - 8.333 ns
+     - func
+     - partitions and top, gated by region
+   * - ``bx``
+     - ``clk_bx``
+     - 25 ns (three core periods)
+     - func
+     - matrix lanes, downlink, FIFO write sides, crossing counter
+   * - ``scan``
+     - ``clk_core`` and ``clk_bx``
+     - 40 ns
+     - shift
+     - both ports driven by the test clock
+
+Every rising edge of ``clk_bx`` coincides with a rising edge of ``clk_core``. The core edges between two bx edges are called phases 1 and 2, the coinciding edge phase 0. Paths between the two clocks are single-cycle core paths.
+
+``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. Every register that a reset clears takes it asynchronously, so ``mx*_ready`` falls at once after that bx edge and is 0 at the next one (see `Resets`_). An internal reset asserts within four bx edges of its port's assertion and lasts at least one bx cycle. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, south edge centre
+   * - ``clk_bx``
+     - in
+     - 1
+     -
+     - bx clock, south edge centre
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rst_bx_n``
+     - in
+     - 1
+     - async
+     - bx domain reset, active low
+   * - ``mx0_data`` .. ``mx7_data``
+     - in
+     - 48
+     - bx
+     - matrix lane words, see `Matrix lane word`_
+   * - ``mx0_valid`` .. ``mx7_valid``
+     - in
+     - 1
+     - bx
+     - lane word valid
+   * - ``mx0_ready`` .. ``mx7_ready``
+     - out
+     - 1
+     - bx
+     - lane ready, driven from a register
+   * - ``dl_data``
+     - in
+     - 16
+     - bx
+     - downlink words, see `Downlink packets`_
+   * - ``ul0_data``, ``ul1_data``
+     - out
+     - 48
+     - core
+     - uplink words, see `Uplink word`_
+   * - ``ul0_valid``, ``ul1_valid``
+     - out
+     - 1
+     - core
+     - uplink word valid
+   * - ``ul0_ready``, ``ul1_ready``
+     - in
+     - 1
+     - core
+     - uplink ready from the serializer
+   * - ``st_data``
+     - out
+     - 16
+     - bx
+     - register read reply
+   * - ``st_valid``
+     - out
+     - 1
+     - bx
+     - ``st_data`` holds a reply in this bx cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - shift enable; also forces every clock gate open
+   * - ``scan_mode``
+     - in
+     - 1
+     - scan
+     - test mode; bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - scan
+     - chain inputs; chains 0 to 5 core, 6 and 7 bx
+   * - ``scan_out``
+     - out
+     - 8
+     - scan
+     - chain outputs
+
+Lane ``mxK`` carries columns 16K to 16K+15 of the matrix. Lanes 2k and 2k+1 feed partition k. Uplink lane 0 carries partitions 0 and 1, uplink lane 1 partitions 2 and 3.
+
+Valid/ready handshake
+~~~~~~~~~~~~~~~~~~~~~
+
+On every valid/ready port a word is transferred at a rising edge of the port's clock at which valid and ready are both 1. A sender keeps valid and data unchanged until the transfer. A receiver may lower ready at any time. ``mx*_ready`` and ``ul*_valid`` come from registers.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock from the partition's regional gate
+   * - ``clk_bx``
+     - in
+     - 1
+     -
+     - bx clock
+   * - ``rst_core_n``, ``rst_bx_n``
+     - in
+     - 1
+     - core, bx
+     - synchronized resets from the top, active low
+   * - ``mx0_data``, ``mx1_data``
+     - in
+     - 48
+     - bx
+     - lane words; ``mx0`` gives partition columns 0 to 15, ``mx1`` columns 16 to 31
+   * - ``mx0_valid``, ``mx1_valid``
+     - in
+     - 1
+     - bx
+     - lane word valid
+   * - ``mx0_ready``, ``mx1_ready``
+     - out
+     - 1
+     - bx
+     - lane ready, from a register
+   * - ``out_data``
+     - out
+     - 48
+     - core
+     - partition output word, see `Partition output word`_
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - output word valid, from a register
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - output ready; reaches only the output buffer
+   * - ``out_oldest``
+     - out
+     - 12
+     - core
+     - progress: the oldest crossing tag held, see `Progress`_
+   * - ``out_oldest_valid``
+     - out
+     - 1
+     - core
+     - the partition holds at least one hit
+   * - ``cfg_valid``
+     - in
+     - 1
+     - bx
+     - ``cfg_data`` carries a word of a packet for this partition
+   * - ``cfg_data``
+     - in
+     - 16
+     - bx
+     - configuration packet word, header first
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - bx
+     - value of the register named by the last read packet
+   * - ``wake``
+     - out
+     - 1
+     - core
+     - clock request for the partition's regional gate
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - scan
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan
+     - chains 0 to 5 core, 6 and 7 bx
+
+The top concatenates chain k of ``u_part0`` to ``u_part3`` and its own chain k into its ``scan_in[k]`` to ``scan_out[k]`` path.
+
+Word formats
+------------
+
+Matrix lane word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``bx_tag``
+     - crossing in which the hit was recorded
+   * - 18:12
+     - ``row``
+     - pixel row, 0 to 127
+   * - 22:19
+     - ``column``
+     - column within the lane, 0 to 15
+   * - 31:23
+     - ``tot``
+     - time over threshold
+   * - 38:32
+     - ``code0``
+     - TDC code at strobe 0
+   * - 45:39
+     - ``code1``
+     - TDC code at strobe 1
+   * - 46
+     - ``valid0``
+     - ``code0`` is valid
+   * - 47
+     - ``valid1``
+     - ``code1`` is valid
+
+Partition output word
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 14:0
+     - ``time``
+     - signed time within the crossing, -16384 to 8191, in units of 25 ns / 8192
+   * - 23:15
+     - ``tot``
+     - as received
+   * - 30:24
+     - ``row``
+     - as received
+   * - 35:31
+     - ``column``
+     - column within the partition: lane 0 gives ``column``, lane 1 gives 16 + ``column``
+   * - 47:36
+     - ``crossing``
+     - the hit's ``bx_tag``
+
+Uplink word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 12:0
+     - ``time``
+     - time within the crossing, 0 to 8191, in units of 25 ns / 8192 (3.05 ps)
+   * - 21:13
+     - ``tot``
+     - time over threshold
+   * - 28:22
+     - ``row``
+     - pixel row
+   * - 33:29
+     - ``column``
+     - column within the partition
+   * - 35:34
+     - ``partition``
+     - partition number; the matrix column is 32 x ``partition`` + ``column``
+   * - 47:36
+     - ``crossing``
+     - assigned crossing
+
+Hit processing
+--------------
+
+Each hit is converted with integer arithmetic as follows. ``A`` is the active bin-table bank, ``R`` the current reciprocal of the delay-line length and ``PHASE`` the register of that name, all as they stand when the hit is issued from the hit FIFO.
+
+1. ``pixel`` = 128 x ``column`` + ``row``, with the 5-bit partition column.
+2. A hit with ``valid0`` and ``valid1`` both 0 is dropped and counted in ``NOSTROBE``.
+3. ``t0`` = bin table 0 at ``{A, code0}``, ``t1`` = bin table 1 at ``{A, code1}`` (16-bit unsigned, in fine units of the delay line).
+4. ``T0`` = floor(``t0`` x ``R`` / 65536) and ``T1`` = floor(``t1`` x ``R`` / 65536), in time units.
+5. ``avg`` = floor((``T0`` + ``T1`` - 1024) / 2) when both codes are valid, ``T0`` when only ``valid0`` is 1, and ``T1`` - 1024 when only ``valid1`` is 1. The strobes are 1024 time units (3.125 ns) apart.
+6. ``offset`` = byte ``pixel`` mod 8 of offset word ``pixel`` / 8 (bits 8b+7 to 8b), unsigned, in units of 8 time units.
+7. ``walk`` = walk word at address ``tot``, 16-bit unsigned, in time units.
+8. ``t`` = ``PHASE`` - ``avg`` - 8 x ``offset`` - ``walk``, clamped to -16384 .. 8191, is the output ``time``.
+
+The top then rebins: a hit whose ``time`` is negative moves to crossing ``crossing`` - 1 (modulo 4096) with ``time`` + 8192, and a result still below 0 is set to 0. The uplink ``time`` is 0 to 8191.
+
+Delay-line tracking
+~~~~~~~~~~~~~~~~~~~
+
+Each hit with both codes valid updates the running length ``L``, kept as a 24-bit value ``Lq`` with 8 fraction bits, in the order in which hits are issued:
+
+``Lq`` = ``Lq`` + floor((256 x (``t1`` - ``t0``) - ``Lq``) / 2^n)
+
+with ``n`` from ``TRACK``, the division rounding towards minus infinity and the result clamped to 2048 x 256 .. 65535 x 256 + 255. ``L`` = floor(``Lq`` / 256). Nothing is updated while ``TRACK.freeze`` is 1. A divider recomputes ``R`` = floor(2^26 / ``L``) continuously, one quotient bit per core cycle, and a hit is scaled with the newest finished quotient. ``R`` therefore follows a change of ``L`` within 40 core cycles of clock. After a core reset ``L`` = 6400 and ``R`` = 10485, and a write to ``LENGTH`` sets ``R`` on the next finished division.
+
+With ``L`` unchanged the conversion is exact. While ``L`` moves, a hit may be scaled with the ``R`` of an ``L`` up to 40 core cycles older.
+
+Partition behaviour
+-------------------
+
+Lane input and hit FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both input registers hold a hit, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags, and both at one edge only when their tags are equal. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
+
+The FIFO holds ``HIT_FIFO_DEPTH`` words (16) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
+
+``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It may rise at the first bx edge at which neither reset is asserted. A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
+
+Configuration issue slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register writes, bank swaps and SRAM writes for the partition take an issue slot of their own: in that core cycle no hit is read from the FIFO. Commands and hits are applied in issue order, so a hit issued before a command sees the old state and a hit issued after it the new state. Every command is issued within six core cycles of the bx edge that delivers its last packet word.
+
+Progress
+~~~~~~~~
+
+``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest ``bx_tag`` among the next hit to leave in stream order and the hits in the two input registers (12-bit modular compare). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
+
+Wake
+~~~~
+
+``wake`` is 1 while an input register holds a hit, while any hit is in the FIFO, pipeline or output buffer, and while ``R`` does not yet belong to the current ``L`` (at most 40 core cycles after ``L`` changes). It rises in the core cycle after the bx edge at which a first hit is accepted, so that the partition's regional gate opens on the next core edge.
+
+Top behaviour
+-------------
+
+Crossing counter
+~~~~~~~~~~~~~~~~
+
+The crossing counter ``C`` is a 12-bit bx register. It is 0 while the bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. The age of a tag x is (``C`` - x) mod 4096. A tag whose age is 2048 or more is newer than the counter, which only a tag from before a BC0 can be.
+
+Merge and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each uplink lane has a reorder window of eight crossings ``W`` to ``W`` + 7, one slot per crossing (slot = crossing mod 8) of 64 entries. ``D`` is the close delay, ``CLOSE`` clamped to 2 .. 8.
+
+A hit from either partition of the lane is first rebinned, then handled by its crossing x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - age(x) >= 2048, or x older than ``W`` ((x - ``W``) mod 4096 >= 2048)
+     - late: dropped and counted in ``LATEn``
+   * - x in the window, slot holds 64 hits
+     - full: dropped and counted in ``FULLn``
+   * - x in the window
+     - written to its slot
+   * - x newer than ``W`` + 7
+     - waits at its merge input; the other input goes on
+
+The merge writes at most one hit per core cycle and lane, alternating between the two inputs when both have a hit to write. A dropped hit takes no write cycle. The order of hits within one crossing is free.
+
+The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of ``out_oldest`` (when valid) and the crossings of hits held in the top's skid buffer and merge register for p, and ``C`` when there is none. A progress value whose age is 2048 or more counts as ``C``.
+
+Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
+
+A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` is then ``C`` - ``D`` + 1, and hits with tags from before the BC0 are late.
+
+Latency
+~~~~~~~
+
+The age of a hit at the uplink is (``C`` - ``crossing``) mod 4096, read at the core edge of its transfer. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to this limit:
+
+- at most five hits of one crossing, at most two of them on one matrix lane, and
+- at most 3m + 3 hits in any m consecutive crossings.
+
+The limit is derived in the plan, section "Latency bound and load limit". It is far below the readout rate, because the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has passed the merge. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
+
+Uplink
+~~~~~~
+
+Each uplink lane ends in a two-entry skid buffer with registered ``ul*_valid``, ``ul*_data`` and a registered copy of ``ul*_ready``. It sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
+
+Downlink packets
+----------------
+
+``dl_data`` is sampled at every bx edge and has no flow control. Outside a packet, every word other than the sync word 0xA55A is ignored. A packet is the sync word, a header and a fixed number of payload words, one per bx edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15:12
+     - opcode
+   * - 11:8
+     - target: 0 to 3 a partition, 8 the top, 15 every partition
+   * - 7:4
+     - memory, for ``MEM_WRITE``
+   * - 3:0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Payload
+     - Action
+   * - 1
+     - ``REG_WRITE``
+     - address, data
+     - writes a register
+   * - 2
+     - ``REG_READ``
+     - address
+     - replies on ``st_data`` (not with target 15)
+   * - 3
+     - ``MEM_WRITE``
+     - address, D0, D1, D2, D3
+     - writes one SRAM word of a partition
+   * - 4
+     - ``BC0``
+     - none
+     - resets the crossing counter; target ignored
+
+A header with another opcode, or a target that the opcode does not allow, ends the packet: the receiver then waits for the next sync word. Packets for partitions are forwarded on ``cfg_data`` with ``cfg_valid`` at 1 for the header and payload words, one word per bx cycle in the order received, and ``cfg_valid`` at 0 for at least one bx cycle between packets. Packets are ignored while either reset is asserted, and a packet cut by a reset is discarded.
+
+``MEM_WRITE`` memories, with the address word's unused upper bits ignored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - SRAM
+     - Address
+     - Data
+   * - 0
+     - offsets, 512 x 64
+     - word 0 to 511 (pixels 8a to 8a+7)
+     - D0 bits 15:0 to D3 bits 63:48; byte b is pixel 8a+b
+   * - 1
+     - walk, 512 x 16
+     - ``tot`` 0 to 511
+     - D0
+   * - 2
+     - bin table 0, 256 x 16
+     - code 0 to 127, in the inactive bank
+     - D0
+   * - 3
+     - bin table 1, 256 x 16
+     - code 0 to 127, in the inactive bank
+     - D0
+
+D1 to D3 are ignored for memories 1 to 3. A memory write never meets a hit read, because it takes its own issue slot. Bin-table writes go to the bank that hits do not read, so a table is loaded during traffic and made active by a bank swap, which takes effect between two hits.
+
+Register reads
+~~~~~~~~~~~~~~
+
+When the address word of a ``REG_READ`` is sampled on ``dl_data`` at bx edge n, ``st_valid`` is 1 and ``st_data`` holds the register's value from edge n+6 to edge n+7, and ``st_valid`` is 0 at all other times. A read of an unused address returns 0. In a partition, when the address word of a read packet is on ``cfg_data`` at bx edge m, ``cfg_rdata`` holds the value from edge m+2 until the next read.
+
+Registers
+---------
+
+Partition registers (targets 0 to 3, writes also 15). Each partition has its own copy. All are in the core domain and take their reset value on a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``PHASE``
+     - 12:0
+     - rw
+     - 4096
+     - time of strobe 0 within the crossing, in time units
+   * - 0x01
+     - ``TRACK``
+     - 3:0 shift ``n``, 4 freeze
+     - rw
+     - 6, 0
+     - tracker averaging
+   * - 0x02
+     - ``LENGTH``
+     - 15:0
+     - rw
+     - 6400
+     - write sets ``L`` (clamped to at least 2048) with a zero fraction; read gives ``L``
+   * - 0x03
+     - ``BANK``
+     - 0
+     - rw
+     - 0
+     - read gives the active bank; any write swaps the banks
+   * - 0x04
+     - ``NOSTROBE``
+     - 15:0
+     - rw
+     - 0
+     - hits dropped for having no valid code, saturating; any write clears it
+
+Top registers (target 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``CLOSE``
+     - 3:0
+     - rw
+     - 2
+     - close delay; values below 2 act as 2, above 8 as 8 (bx domain)
+   * - 0x01
+     - ``LATE0``
+     - 15:0
+     - rw
+     - 0
+     - late hits of uplink lane 0, saturating; any write clears it (core domain)
+   * - 0x02
+     - ``LATE1``
+     - 15:0
+     - rw
+     - 0
+     - as ``LATE0`` for lane 1
+   * - 0x03
+     - ``FULL0``
+     - 15:0
+     - rw
+     - 0
+     - hits dropped on a full slot in lane 0, saturating; any write clears it (core domain)
+   * - 0x04
+     - ``FULL1``
+     - 15:0
+     - rw
+     - 0
+     - as ``FULL0`` for lane 1
+
+Unused addresses read 0 and ignore writes. Register addresses are the low 8 bits of the address word.
+
+Resets
+------
+
+A reset of either domain discards every hit inside the partitions and the top, and no port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rst_bx_n`` alone
+     - ``rst_core_n`` alone
+   * - ``mx*_ready``
+     - 0 until both resets have ended
+     - 0 until both resets have ended
+   * - lane input registers, hit FIFO
+     - emptied (both pointers cleared)
+     - emptied (both pointers cleared)
+   * - partition pipeline, output buffer, registers, ``L``
+     - kept running; no new hit enters
+     - cleared to reset values
+   * - top skid buffers, merge, reorder window, uplink, ``LATE``/``FULL``
+     - kept running; ``C`` restarts from 0
+     - cleared; ``ul*_valid`` 0
+   * - crossing counter, ``CLOSE``, downlink receiver
+     - cleared
+     - kept; packets ignored while the reset is asserted
+   * - SRAM contents
+     - kept
+     - kept
+
+Because each internal reset asserts only at a bx edge and clears ``mx*_ready`` at once, no lane transfer happens at the following bx edge. A hit accepted at the edge where the reset asserts is discarded with the rest.
+
+Ordering and conflicts
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - configuration write and hit read on one single-port SRAM
+     - never in one cycle; they are ordered by issue slot
+   * - bank swap and a hit in flight
+     - hits issued before the swap use the old bank, later ones the new bank
+   * - reorder write and read on one slot
+     - an entry is read no earlier than the cycle after its write, so port A and port B never meet on one address in one cycle
+   * - two partitions writing one lane's reorder buffer in one cycle
+     - one write per cycle, alternating; order within a crossing is free
+   * - a late hit
+     - dropped and counted in ``LATEn``
+   * - the 65th hit of a crossing in one lane
+     - dropped and counted in ``FULLn``
+   * - BC0 with crossings open
+     - all close, are read out in order; hits from before the BC0 that arrive later are late
+   * - a gate closing as a hit arrives
+     - ``wake`` rises the core cycle after the hit is accepted, and the gate opens on the next core edge
+   * - a reset of one domain in mid-traffic
+     - all hits inside are discarded, see `Resets`_
+   * - the first lane transfer after a reset
+     - accepted at the first bx edge at which ``mx*_ready`` is 1, and processed normally
+   * - two ``REG_READ`` packets back to back
+     - each reply comes exactly six bx edges after its address word, so replies never overlap
+   * - a ``REG_WRITE`` and a hit that reach one partition register together
+     - ordered by issue slot, as for SRAM writes

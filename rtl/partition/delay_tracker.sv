@@ -1,0 +1,109 @@
+module delay_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] time0,
+  input  logic [15:0] time1,
+  input  logic        update,
+  input  logic [3:0]  shift,
+  input  logic        length_write,
+  input  logic [15:0] length_data,
+  output logic [15:0] length,
+  output logic        length_change
+);
+
+  localparam logic [23:0] LENGTH_MINIMUM = 24'h080000;
+  localparam logic [23:0] LENGTH_RESET = 24'h190000;
+
+  function automatic logic [14:0] low_mask(input logic [3:0] bits);
+    return 15'((16'd1 << bits) - 16'd1);
+  endfunction
+
+  // step preparation: floor((target - lq) / 2^n) is split into
+  // (target >>> n) - (lq >> n) - borrow, where borrow compares the
+  // bits shifted out, so only the lq terms stay in the loop
+  logic [16:0] difference;
+  logic signed [24:0] target;
+  logic signed [24:0] step;
+  logic [14:0] remainder;
+
+  assign difference = {1'b0, time1} - {1'b0, time0};
+  assign target = {difference, 8'd0};
+  assign step = target >>> shift;
+  assign remainder = target[14:0] & low_mask(shift);
+
+  logic        update_q;
+  logic        length_write_q;
+  logic [3:0]  shift_q;
+  logic [24:0] step_q;
+  logic [14:0] remainder_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_q <= 1'b0;
+      length_write_q <= 1'b0;
+      shift_q <= '0;
+      step_q <= '0;
+      remainder_q <= '0;
+    end else begin
+      update_q <= update;
+      length_write_q <= length_write;
+      shift_q <= shift;
+      step_q <= step;
+      remainder_q <= remainder;
+    end
+  end
+
+  // running length update
+  logic [23:0] lq_q;
+  logic [23:0] lq_shifted;
+  logic        borrow;
+  logic [24:0] operand_lq;
+  logic [24:0] operand_shifted;
+  logic [24:0] operand_step;
+  logic [24:0] partial_sum;
+  logic [24:0] partial_carry;
+  logic [24:0] total;
+  logic [23:0] clamped;
+  logic [15:0] written;
+
+  assign lq_shifted = lq_q >> shift_q;
+  assign borrow = remainder_q < (lq_q[14:0] & low_mask(shift_q));
+
+  assign operand_lq = {1'b0, lq_q};
+  assign operand_shifted = ~{1'b0, lq_shifted};
+  assign operand_step = step_q;
+  assign partial_sum = operand_lq ^ operand_shifted ^ operand_step;
+  assign partial_carry = {((operand_lq[23:0] & operand_shifted[23:0]) | (operand_lq[23:0] & operand_step[23:0]) | (operand_shifted[23:0] & operand_step[23:0])), 1'b0};
+
+  prefix_adder #(
+    .WIDTH (25)
+  ) u_adder (
+    .a        (partial_sum),
+    .b        (partial_carry),
+    .carry_in (~borrow),
+    .sum      (total)
+  );
+
+  // the new value lies between the old one and 256 (t1 - t0), so it can
+  // fall below the lower bound but never pass 65535 x 256 + 255
+  logic below;
+
+  assign below = total[24] | (total[23:19] == 5'd0);
+  assign clamped = below ? LENGTH_MINIMUM : total[23:0];
+
+  assign written = (length_data < 16'd2048) ? 16'd2048 : length_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lq_q <= LENGTH_RESET;
+    end else if (length_write_q) begin
+      lq_q <= {written, 8'd0};
+    end else if (update_q) begin
+      lq_q <= clamped;
+    end
+  end
+
+  assign length = lq_q[23:8];
+  assign length_change = length_write_q | update_q;
+
+endmodule

@@ -1,0 +1,250 @@
+module hit_partition #(
+  parameter int HIT_FIFO_DEPTH = 16
+) (
+  input  logic        clk_core,
+  input  logic        clk_bx,
+  input  logic        rst_core_n,
+  input  logic        rst_bx_n,
+  input  logic [47:0] mx0_data,
+  input  logic [47:0] mx1_data,
+  input  logic        mx0_valid,
+  input  logic        mx1_valid,
+  output logic        mx0_ready,
+  output logic        mx1_ready,
+  output logic [47:0] out_data,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [11:0] out_oldest,
+  output logic        out_oldest_valid,
+  input  logic        cfg_valid,
+  input  logic [15:0] cfg_data,
+  output logic [15:0] cfg_rdata,
+  output logic        wake,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // a hit reaches the output register five cycles after issue, so seven
+  // credits keep one hit per cycle flowing; the output register and the
+  // buffer together hold every hit that has a credit
+  localparam int OUTPUT_CREDITS = 7;
+
+  // fifo pointers, lane registers and the command handshake are cleared
+  // by either reset
+  logic rst_either_n;
+
+  assign rst_either_n = rst_core_n & rst_bx_n;
+
+  // lane input registers
+  logic        lane0_accept;
+  logic        lane0_write;
+  logic        lane0_head_valid;
+  logic [47:0] lane0_head_data;
+  logic        lane0_skid_valid;
+  logic [11:0] lane0_skid_tag;
+  logic        lane1_accept;
+  logic        lane1_write;
+  logic        lane1_head_valid;
+  logic [47:0] lane1_head_data;
+  logic        lane1_skid_valid;
+  logic [11:0] lane1_skid_tag;
+
+  lane_input u_lane0 (
+    .clk_bx       (clk_bx),
+    .rst_bx_n     (rst_bx_n),
+    .rst_either_n (rst_either_n),
+    .lane_data    (mx0_data),
+    .lane_valid   (mx0_valid),
+    .lane_ready   (mx0_ready),
+    .accept       (lane0_accept),
+    .head_write   (lane0_write),
+    .head_valid   (lane0_head_valid),
+    .head_data    (lane0_head_data),
+    .skid_valid   (lane0_skid_valid),
+    .skid_tag     (lane0_skid_tag)
+  );
+
+  lane_input u_lane1 (
+    .clk_bx       (clk_bx),
+    .rst_bx_n     (rst_bx_n),
+    .rst_either_n (rst_either_n),
+    .lane_data    (mx1_data),
+    .lane_valid   (mx1_valid),
+    .lane_ready   (mx1_ready),
+    .accept       (lane1_accept),
+    .head_write   (lane1_write),
+    .head_valid   (lane1_head_valid),
+    .head_data    (lane1_head_data),
+    .skid_valid   (lane1_skid_valid),
+    .skid_tag     (lane1_skid_tag)
+  );
+
+  // wake copies, placed beside the wake pin. They capture the accept of
+  // each lane, which the lane registers do not hold on their own, so that
+  // synthesis cannot merge them away.
+  (* keep *) logic [1:0] wake_copy_q;
+  logic                  busy;
+
+  always_ff @(posedge clk_bx or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      wake_copy_q <= '0;
+    end else begin
+      wake_copy_q <= {lane1_accept, lane0_accept};
+    end
+  end
+
+  assign wake = wake_copy_q[0] | wake_copy_q[1] | busy;
+
+  // hit fifo
+  logic        fifo_read;
+  logic        fifo_nonempty;
+  logic [48:0] fifo_data;
+
+  hit_fifo #(
+    .DEPTH (HIT_FIFO_DEPTH)
+  ) u_fifo (
+    .clk_bx       (clk_bx),
+    .clk_core     (clk_core),
+    .rst_bx_n     (rst_bx_n),
+    .rst_either_n (rst_either_n),
+    .scan_en      (scan_en),
+    .head0_valid  (lane0_head_valid),
+    .head0_data   (lane0_head_data),
+    .head1_valid  (lane1_head_valid),
+    .head1_data   (lane1_head_data),
+    .head0_write  (lane0_write),
+    .head1_write  (lane1_write),
+    .read         (fifo_read),
+    .nonempty     (fifo_nonempty),
+    .read_data    (fifo_data)
+  );
+
+  // configuration packets
+  logic        command_toggle;
+  logic        command_register;
+  logic        command_memory;
+  logic [1:0]  memory_select;
+  logic [8:0]  command_address;
+  logic [63:0] command_data;
+  logic [12:0] phase;
+  logic [4:0]  track;
+  logic [15:0] length;
+  logic        bank;
+  logic [15:0] nostrobe;
+
+  config_decoder u_config (
+    .clk_bx           (clk_bx),
+    .rst_bx_n         (rst_bx_n),
+    .rst_either_n     (rst_either_n),
+    .cfg_valid        (cfg_valid),
+    .cfg_data         (cfg_data),
+    .command_toggle   (command_toggle),
+    .command_register (command_register),
+    .command_memory   (command_memory),
+    .memory_select    (memory_select),
+    .command_address  (command_address),
+    .command_data     (command_data),
+    .phase            (phase),
+    .track            (track),
+    .length           (length),
+    .bank             (bank),
+    .nostrobe         (nostrobe),
+    .cfg_rdata        (cfg_rdata)
+  );
+
+  // conversion pipeline
+  logic        transfer;
+  logic        result_valid;
+  logic [47:0] result_data;
+  logic        reciprocal_pending;
+  logic [4:0]  stage_valid;
+  logic [11:0] stage_tag [5];
+
+  hit_pipeline #(
+    .CREDITS (OUTPUT_CREDITS)
+  ) u_pipeline (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .rst_either_n       (rst_either_n),
+    .fifo_nonempty      (fifo_nonempty),
+    .fifo_data          (fifo_data),
+    .fifo_read          (fifo_read),
+    .command_toggle     (command_toggle),
+    .command_register   (command_register),
+    .command_memory     (command_memory),
+    .memory_select      (memory_select),
+    .command_address    (command_address),
+    .command_data       (command_data),
+    .transfer           (transfer),
+    .result_valid       (result_valid),
+    .result_data        (result_data),
+    .reciprocal_pending (reciprocal_pending),
+    .stage_valid        (stage_valid),
+    .stage_tag          (stage_tag),
+    .phase              (phase),
+    .track              (track),
+    .length             (length),
+    .bank               (bank),
+    .nostrobe           (nostrobe)
+  );
+
+  // output buffer
+  logic        buffer_nonempty;
+  logic [11:0] buffer_head_tag;
+
+  output_buffer #(
+    .DEPTH (OUTPUT_CREDITS - 1)
+  ) u_output (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .in_valid        (result_valid),
+    .in_data         (result_data),
+    .out_valid       (out_valid),
+    .out_data        (out_data),
+    .out_ready       (out_ready),
+    .transfer        (transfer),
+    .buffer_nonempty (buffer_nonempty),
+    .buffer_head_tag (buffer_head_tag)
+  );
+
+  // progress, in stream order from the output end
+  logic [7:0]  stream_valid;
+  logic [11:0] stream_tag [8];
+  logic [3:0]  lane_valid;
+  logic [11:0] lane_tag [4];
+
+  assign stream_valid = {fifo_nonempty, stage_valid[0], stage_valid[1], stage_valid[2], stage_valid[3], stage_valid[4], buffer_nonempty, out_valid};
+  assign stream_tag[0] = out_data[47:36];
+  assign stream_tag[1] = buffer_head_tag;
+  assign stream_tag[2] = stage_tag[4];
+  assign stream_tag[3] = stage_tag[3];
+  assign stream_tag[4] = stage_tag[2];
+  assign stream_tag[5] = stage_tag[1];
+  assign stream_tag[6] = stage_tag[0];
+  assign stream_tag[7] = fifo_data[11:0];
+
+  assign lane_valid = {lane1_skid_valid, lane1_head_valid, lane0_skid_valid, lane0_head_valid};
+  assign lane_tag[0] = lane0_head_data[11:0];
+  assign lane_tag[1] = lane0_skid_tag;
+  assign lane_tag[2] = lane1_head_data[11:0];
+  assign lane_tag[3] = lane1_skid_tag;
+
+  progress_monitor u_progress (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .stream_valid       (stream_valid),
+    .stream_tag         (stream_tag),
+    .lane_valid         (lane_valid),
+    .lane_tag           (lane_tag),
+    .reciprocal_pending (reciprocal_pending),
+    .oldest             (out_oldest),
+    .oldest_valid       (out_oldest_valid),
+    .busy               (busy)
+  );
+
+  // chains are stitched by the flow
+  assign scan_out = 8'd0;
+
+endmodule

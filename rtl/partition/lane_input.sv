@@ -1,0 +1,62 @@
+module lane_input (
+  input  logic        clk_bx,
+  input  logic        rst_bx_n,
+  input  logic        rst_either_n,
+  input  logic [47:0] lane_data,
+  input  logic        lane_valid,
+  output logic        lane_ready,
+  output logic        accept,
+  input  logic        head_write,
+  output logic        head_valid,
+  output logic [47:0] head_data,
+  output logic        skid_valid,
+  output logic [11:0] skid_tag
+);
+
+  logic        ready_q;
+  logic        head_valid_q;
+  logic [47:0] head_data_q;
+  logic        skid_valid_q;
+  logic [47:0] skid_data_q;
+  logic        head_free;
+
+  assign accept = lane_valid & ready_q;
+  assign head_free = ~head_valid_q | head_write;
+
+  // ready falls after an edge at which the head was held, so the
+  // skid entry takes the one word that the registered ready lets in
+  always_ff @(posedge clk_bx or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      ready_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      ready_q <= head_free;
+      head_valid_q <= head_free ? (skid_valid_q | accept) : 1'b1;
+      skid_valid_q <= ~head_free & (skid_valid_q | accept);
+    end
+  end
+
+  always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+    if (!rst_bx_n) begin
+      head_data_q <= '0;
+      skid_data_q <= '0;
+    end else begin
+      if (head_free & skid_valid_q) begin
+        head_data_q <= skid_data_q;
+      end else if (head_free & accept) begin
+        head_data_q <= lane_data;
+      end
+      if (~head_free & accept) begin
+        skid_data_q <= lane_data;
+      end
+    end
+  end
+
+  assign lane_ready = ready_q;
+  assign head_valid = head_valid_q;
+  assign head_data = head_data_q;
+  assign skid_valid = skid_valid_q;
+  assign skid_tag = skid_data_q[11:0];
+
+endmodule

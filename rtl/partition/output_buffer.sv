@@ -1,0 +1,90 @@
+module output_buffer #(
+  parameter int DEPTH = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [47:0] in_data,
+  output logic        out_valid,
+  output logic [47:0] out_data,
+  input  logic        out_ready,
+  output logic        transfer,
+  output logic        buffer_nonempty,
+  output logic [11:0] buffer_head_tag
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+
+  logic [INDEX_WIDTH-1:0] write_index_q;
+  logic [INDEX_WIDTH-1:0] read_index_q;
+  logic [INDEX_WIDTH:0]   count_q;
+  logic [47:0]            entry_q [DEPTH];
+  logic                   out_valid_q;
+  logic [47:0]            out_data_q;
+
+  logic        out_load;
+  logic        nonempty;
+  logic        take;
+  logic        bypass;
+  logic        store;
+  logic [47:0] head_data;
+
+  assign nonempty = count_q != '0;
+  assign out_load = ~out_valid_q | out_ready;
+  assign take = out_load & nonempty;
+  assign bypass = out_load & ~nonempty & in_valid;
+  assign store = in_valid & ~bypass;
+  assign head_data = entry_q[read_index_q];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index_q <= '0;
+      read_index_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (store) begin
+        write_index_q <= (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
+      end
+      if (take) begin
+        read_index_q <= (read_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index_q + 1'b1;
+      end
+      if (store & ~take) begin
+        count_q <= count_q + 1'b1;
+      end else if (take & ~store) begin
+        count_q <= count_q - 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q[i] <= '0;
+      end else if (store & (write_index_q == INDEX_WIDTH'(i))) begin
+        entry_q[i] <= in_data;
+      end
+    end
+  end
+
+  // registered output stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_data_q <= '0;
+    end else if (out_load) begin
+      out_valid_q <= nonempty | in_valid;
+      if (nonempty) begin
+        out_data_q <= head_data;
+      end else if (in_valid) begin
+        out_data_q <= in_data;
+      end
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+  assign transfer = out_valid_q & out_ready;
+  assign buffer_nonempty = nonempty;
+  assign buffer_head_tag = head_data[47:36];
+
+endmodule

@@ -1,0 +1,89 @@
+module progress_monitor (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  stream_valid,
+  input  logic [11:0] stream_tag [8],
+  input  logic [3:0]  lane_valid,
+  input  logic [11:0] lane_tag [4],
+  input  logic        reciprocal_pending,
+  output logic [11:0] oldest,
+  output logic        oldest_valid,
+  output logic        busy
+);
+
+  // a is older than b by 12-bit modular compare
+  function automatic logic older(input logic [11:0] a, input logic [11:0] b);
+    return 12'(a - b) >= 12'd2048;
+  endfunction
+
+  // head of the stream, stage 0 being the output register, found by a
+  // tree of first-valid selections
+  logic [3:0]  quad_valid;
+  logic [11:0] quad_tag [4];
+  logic [1:0]  pair_valid;
+  logic [11:0] pair_tag [2];
+  logic        head_valid;
+  logic [11:0] head_tag;
+
+  for (genvar i = 0; i < 4; i++) begin : g_quad
+    assign quad_valid[i] = stream_valid[2*i] | stream_valid[2*i+1];
+    assign quad_tag[i] = stream_valid[2*i] ? stream_tag[2*i] : stream_tag[2*i+1];
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pair
+    assign pair_valid[i] = quad_valid[2*i] | quad_valid[2*i+1];
+    assign pair_tag[i] = quad_valid[2*i] ? quad_tag[2*i] : quad_tag[2*i+1];
+  end
+
+  assign head_valid = pair_valid[0] | pair_valid[1];
+  assign head_tag = pair_valid[0] ? pair_tag[0] : pair_tag[1];
+
+  // oldest of the lane input registers
+  logic        pair0_valid;
+  logic [11:0] pair0_tag;
+  logic        pair1_valid;
+  logic [11:0] pair1_tag;
+  logic        lanes_valid;
+  logic [11:0] lanes_tag;
+
+  assign pair0_valid = lane_valid[0] | lane_valid[1];
+  assign pair0_tag = (lane_valid[0] & (~lane_valid[1] | older(lane_tag[0], lane_tag[1]))) ? lane_tag[0] : lane_tag[1];
+  assign pair1_valid = lane_valid[2] | lane_valid[3];
+  assign pair1_tag = (lane_valid[2] & (~lane_valid[3] | older(lane_tag[2], lane_tag[3]))) ? lane_tag[2] : lane_tag[3];
+  assign lanes_valid = pair0_valid | pair1_valid;
+  assign lanes_tag = (pair0_valid & (~pair1_valid | older(pair0_tag, pair1_tag))) ? pair0_tag : pair1_tag;
+
+  // two register stages, both snapshots taken at one edge
+  logic        head_valid_q;
+  logic [11:0] head_tag_q;
+  logic        lanes_valid_q;
+  logic [11:0] lanes_tag_q;
+  logic        oldest_valid_q;
+  logic [11:0] oldest_q;
+  logic        busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_tag_q <= '0;
+      lanes_valid_q <= 1'b0;
+      lanes_tag_q <= '0;
+      oldest_valid_q <= 1'b0;
+      oldest_q <= '0;
+      busy_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid;
+      head_tag_q <= head_tag;
+      lanes_valid_q <= lanes_valid;
+      lanes_tag_q <= lanes_tag;
+      oldest_valid_q <= head_valid_q | lanes_valid_q;
+      oldest_q <= (head_valid_q & (~lanes_valid_q | older(head_tag_q, lanes_tag_q))) ? head_tag_q : lanes_tag_q;
+      busy_q <= head_valid | lanes_valid | head_valid_q | lanes_valid_q | reciprocal_pending;
+    end
+  end
+
+  assign oldest = oldest_q;
+  assign oldest_valid = oldest_valid_q;
+  assign busy = busy_q;
+
+endmodule
