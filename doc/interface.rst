@@ -431,7 +431,7 @@ The limit is derived in the plan, section "Latency bound and load limit". It is 
 Uplink
 ~~~~~~
 
-Each uplink lane ends in a two-entry skid buffer with registered ``ul*_valid``, ``ul*_data`` and a registered copy of ``ul*_ready``. It sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
+Each uplink lane ends in a two-entry skid buffer with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the skid buffer's registers and the read enable of the reorder buffer's read port. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
 
 Downlink packets
 ----------------
@@ -623,6 +623,9 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - top skid buffers, merge, reorder window, uplink, ``LATE``/``FULL``
      - kept running; ``C`` restarts from 0
      - cleared; ``ul*_valid`` 0
+   * - reorder windows
+     - every open crossing is read out as after a BC0, because ``C`` restarts, and the merge holds both inputs while the reset is asserted
+     - cleared
    * - crossing counter, ``CLOSE``, downlink receiver
      - cleared
      - kept; packets ignored while the reset is asserted
@@ -650,6 +653,8 @@ Ordering and conflicts
      - one write per cycle, alternating; order within a crossing is free
    * - a late hit
      - dropped and counted in ``LATEn``
+   * - a write that clears ``LATEn`` or ``FULLn`` and a drop in the same bx cycle
+     - the clear lasts one bx cycle (three core cycles), and drops in those cycles are not counted
    * - the 65th hit of a crossing in one lane
      - dropped and counted in ``FULLn``
    * - BC0 with crossings open

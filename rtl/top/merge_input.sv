@@ -1,0 +1,92 @@
+module merge_input (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [1:0]       partition_number,
+  input  logic [47:0]      stream_data,
+  input  logic             stream_valid,
+  output logic             stream_ready,
+  output logic [1:0]       held_valid,
+  output logic [1:0][11:0] held_crossing,
+  output logic             merge_valid,
+  output logic [47:0]      merge_word,
+  input  logic             merge_take
+);
+
+  logic [1:0]       entry_valid_q;
+  logic [1:0][47:0] entry_data_q;
+  logic             ready_q;
+  logic             merge_valid_q;
+  logic [47:0]      merge_word_q;
+
+  logic       accept;
+  logic       advance;
+  logic [1:0] entry_valid_next;
+
+  assign accept = stream_valid & ready_q;
+  assign advance = entry_valid_q[0] & (~merge_valid_q | merge_take);
+
+  // skid buffer, entry 0 is the head
+  always_comb begin
+    entry_valid_next = entry_valid_q;
+    if (advance) begin
+      entry_valid_next = {1'b0, entry_valid_q[1]};
+    end
+    if (accept) begin
+      if (entry_valid_next[0]) begin
+        entry_valid_next[1] = 1'b1;
+      end else begin
+        entry_valid_next[0] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+      entry_data_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      entry_valid_q <= entry_valid_next;
+      ready_q <= ~entry_valid_next[1];
+
+      if (advance & entry_valid_q[1]) begin
+        entry_data_q[0] <= entry_data_q[1];
+      end else if (accept & (advance | ~entry_valid_q[0])) begin
+        entry_data_q[0] <= stream_data;
+      end
+
+      if (accept & (advance ? entry_valid_q[1] : entry_valid_q[0])) begin
+        entry_data_q[1] <= stream_data;
+      end
+    end
+  end
+
+  // rebin into the uplink word
+  logic [47:0] head;
+  logic [12:0] binned_time;
+  logic [11:0] binned_crossing;
+
+  assign head = entry_data_q[0];
+  assign binned_time = (head[14:13] == 2'b10) ? 13'd0 : head[12:0];
+  assign binned_crossing = head[47:36] - {11'd0, head[14]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid_q <= 1'b0;
+      merge_word_q <= '0;
+    end else begin
+      merge_valid_q <= advance | (merge_valid_q & ~merge_take);
+      if (advance) begin
+        merge_word_q <= {binned_crossing, partition_number, head[35:31], head[30:24], head[23:15], binned_time};
+      end
+    end
+  end
+
+  assign stream_ready = ready_q;
+  assign held_valid = entry_valid_q;
+  assign held_crossing[0] = entry_data_q[0][47:36];
+  assign held_crossing[1] = entry_data_q[1][47:36];
+  assign merge_valid = merge_valid_q;
+  assign merge_word = merge_word_q;
+
+endmodule

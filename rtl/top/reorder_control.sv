@@ -1,0 +1,248 @@
+module reorder_control (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [11:0]      crossing_counter,
+  input  logic [3:0]       close_setting,
+  input  logic             restart_request,
+  input  logic             restart_pulse,
+  output logic             restart_done,
+  input  logic             inputs_empty,
+  input  logic [1:0]       merge_valid,
+  input  logic [1:0][47:0] merge_word,
+  output logic [1:0]       merge_take,
+  output logic [1:0]       merge_blocked,
+  input  logic [1:0][11:0] progress,
+  output logic             write_enable,
+  output logic [8:0]       write_address,
+  output logic [47:0]      write_data,
+  input  logic             read_ready,
+  output logic             read_enable,
+  output logic [8:0]       read_address,
+  output logic [1:0]       late_drops,
+  output logic [1:0]       full_drops,
+  output logic             busy
+);
+
+  logic [11:0]     window_base_q;
+  logic [7:0][6:0] slot_count_q;
+  logic [6:0]      read_index_q;
+  logic            closed_q;
+  logic            prefer_second_q;
+  logic            restart_done_q;
+  logic [1:0]      late_drops_q;
+  logic [1:0]      full_drops_q;
+
+  function automatic logic [11:0] older(input logic [11:0] first, input logic [11:0] second);
+    older = ((second - first) >= 12'd2048) ? second : first;
+  endfunction
+
+  // close delay
+  logic [3:0] close_delay;
+  logic [2:0] delay_less_one;
+
+  always_comb begin
+    if (close_setting < 4'd2) begin
+      close_delay = 4'd2;
+    end else if (close_setting > 4'd8) begin
+      close_delay = 4'd8;
+    end else begin
+      close_delay = close_setting;
+    end
+  end
+
+  assign delay_less_one = 3'(close_delay - 4'd1);
+
+  // lane state
+  logic slots_empty;
+  logic flushing;
+  logic restart_finish;
+  logic following;
+
+  assign slots_empty = slot_count_q == '0;
+  assign flushing = restart_request & ~restart_done_q;
+  assign restart_finish = flushing & slots_empty;
+  assign following = ~flushing & slots_empty & inputs_empty & ~|merge_valid;
+
+  // classify each merge register against the window
+  logic [1:0][11:0] merge_crossing;
+  logic [1:0][11:0] window_offset;
+  logic [1:0][11:0] merge_age;
+  logic [1:0][6:0]  target_count;
+  logic [1:0]       late;
+  logic [1:0]       in_window;
+  logic [1:0]       full;
+  logic [1:0]       wants_write;
+  logic [1:0]       drop_late;
+  logic [1:0]       drop_full;
+
+  for (genvar i = 0; i < 2; i++) begin : g_classify
+    assign merge_crossing[i] = merge_word[i][47:36];
+    assign window_offset[i] = merge_crossing[i] - window_base_q;
+    assign merge_age[i] = crossing_counter - merge_crossing[i];
+    assign target_count[i] = slot_count_q[merge_crossing[i][2:0]];
+    assign late[i] = merge_age[i][11] | window_offset[i][11];
+    assign in_window[i] = ~late[i] & (window_offset[i][10:3] == 8'd0);
+    assign full[i] = target_count[i][6];
+    assign wants_write[i] = merge_valid[i] & ~flushing & in_window[i] & ~full[i];
+    assign drop_late[i] = merge_valid[i] & ~flushing & late[i];
+    assign drop_full[i] = merge_valid[i] & ~flushing & in_window[i] & full[i];
+    assign merge_blocked[i] = merge_valid[i] & ~late[i] & ~in_window[i];
+  end
+
+  // alternate when both inputs can write
+  logic [1:0]  grant;
+  logic        write_second;
+  logic [2:0]  write_slot;
+  logic [6:0]  write_count;
+  logic [2:0]  write_offset;
+  logic        write_to_base;
+
+  assign grant[0] = wants_write[0] & (~wants_write[1] | ~prefer_second_q);
+  assign grant[1] = wants_write[1] & (~wants_write[0] | prefer_second_q);
+  assign write_second = grant[1];
+  assign write_enable = |grant;
+
+  assign write_slot = write_second ? merge_crossing[1][2:0] : merge_crossing[0][2:0];
+  assign write_count = write_second ? target_count[1] : target_count[0];
+  assign write_offset = write_second ? window_offset[1][2:0] : window_offset[0][2:0];
+  assign write_address = {write_slot, write_count[5:0]};
+  assign write_data = write_second ? merge_word[1] : merge_word[0];
+  assign write_to_base = write_enable & (write_offset == 3'd0);
+
+  assign merge_take = grant | drop_late | drop_full;
+
+  // closing, two compares per partition
+  logic [1:0][11:0] distance_base;
+  logic [1:0][11:0] distance_next;
+  logic [1:0]       reached_base;
+  logic [1:0]       reached_next;
+
+  for (genvar i = 0; i < 2; i++) begin : g_reached
+    assign distance_base[i] = progress[i] - window_base_q;
+    assign distance_next[i] = progress[i] + ~window_base_q;
+    assign reached_base[i] = ~distance_base[i][11] & (distance_base[i][10:0] >= {7'd0, close_delay});
+    assign reached_next[i] = ~distance_next[i][11] & (distance_next[i][10:0] >= {7'd0, close_delay});
+  end
+
+  // read out the base crossing. the base advances after its last read, reading ahead
+  // into the next slot, or together with it, so that an empty crossing costs no read
+  logic [2:0]  base_slot;
+  logic [2:0]  next_slot;
+  logic [6:0]  base_count;
+  logic [6:0]  next_count;
+  logic        closing;
+  logic        all_read;
+  logic        last_read;
+  logic        advance_after;
+  logic        advance_with;
+  logic        advance;
+  logic        read_available;
+
+  assign base_slot = window_base_q[2:0];
+  assign next_slot = base_slot + 3'd1;
+  assign base_count = slot_count_q[base_slot];
+  assign next_count = slot_count_q[next_slot];
+  assign all_read = read_index_q == base_count;
+  assign last_read = (read_index_q + 7'd1) == base_count;
+
+  // with both inputs blocked the base closes without waiting for the progress pipeline,
+  // and a hit written into the base slot in this cycle holds the base for its read
+  assign closing = (closed_q | flushing | &merge_blocked) & ~write_to_base & ~following & ~restart_finish;
+  assign advance_after = closing & all_read;
+  assign advance_with = closing & last_read & read_enable;
+  assign advance = advance_after | advance_with;
+
+  assign read_available = advance_after ? (next_count != 7'd0) : ~all_read;
+  assign read_enable = read_available & read_ready;
+  assign read_address = advance_after ? {next_slot, 6'd0} : {base_slot, read_index_q[5:0]};
+
+  // window base. it goes stale while the gate is closed and follows the progress again
+  // four cycles after the gate opens, long before the hit that woke a partition arrives
+  logic [11:0] follow_base;
+  logic [11:0] restart_base;
+
+  assign follow_base = older(progress[0], progress[1]) - {9'd0, delay_less_one};
+  assign restart_base = crossing_counter - {9'd0, delay_less_one};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base_q <= '0;
+      closed_q <= 1'b0;
+    end else begin
+      if (restart_finish) begin
+        window_base_q <= restart_base;
+      end else if (following) begin
+        window_base_q <= follow_base;
+      end else if (advance) begin
+        window_base_q <= window_base_q + 12'd1;
+      end
+
+      if (restart_finish | following) begin
+        closed_q <= 1'b0;
+      end else if (advance) begin
+        closed_q <= &reached_next;
+      end else begin
+        closed_q <= &reached_base;
+      end
+    end
+  end
+
+  // slot counts and read index
+  logic [6:0] written_count;
+
+  assign written_count = write_count + 7'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count_q <= '0;
+      read_index_q <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (advance && base_slot == 3'(s)) begin
+          slot_count_q[s] <= '0;
+        end else if (write_enable && write_slot == 3'(s)) begin
+          slot_count_q[s] <= written_count;
+        end
+      end
+
+      if (advance_after) begin
+        read_index_q <= {6'd0, read_enable};
+      end else if (advance_with) begin
+        read_index_q <= '0;
+      end else begin
+        read_index_q <= read_index_q + {6'd0, read_enable};
+      end
+    end
+  end
+
+  // arbitration, restart handshake and drop counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefer_second_q <= 1'b0;
+      restart_done_q <= 1'b0;
+      late_drops_q <= '0;
+      full_drops_q <= '0;
+    end else begin
+      if (grant[0]) begin
+        prefer_second_q <= 1'b1;
+      end else if (grant[1]) begin
+        prefer_second_q <= 1'b0;
+      end
+
+      if (restart_pulse | ~restart_request) begin
+        restart_done_q <= 1'b0;
+      end else if (restart_finish) begin
+        restart_done_q <= 1'b1;
+      end
+
+      late_drops_q <= {1'b0, drop_late[0]} + {1'b0, drop_late[1]};
+      full_drops_q <= {1'b0, drop_full[0]} + {1'b0, drop_full[1]};
+    end
+  end
+
+  assign restart_done = restart_done_q;
+  assign late_drops = late_drops_q;
+  assign full_drops = full_drops_q;
+  assign busy = ~slots_empty | restart_done_q | (|late_drops_q) | (|full_drops_q);
+
+endmodule

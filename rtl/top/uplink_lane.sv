@@ -1,0 +1,167 @@
+module uplink_lane #(
+  parameter logic LANE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [11:0]      crossing_counter,
+  input  logic [3:0]       close_setting,
+  input  logic             restart_request,
+  input  logic             restart_pulse,
+  output logic             restart_done,
+  input  logic             clear_late,
+  input  logic             clear_full,
+  input  logic [1:0][47:0] stream_data,
+  input  logic [1:0]       stream_valid,
+  output logic [1:0]       stream_ready,
+  input  logic [1:0][11:0] stream_oldest,
+  input  logic [1:0]       stream_oldest_valid,
+  output logic [47:0]      uplink_data,
+  output logic             uplink_valid,
+  input  logic             uplink_ready,
+  output logic [15:0]      late_count,
+  output logic [15:0]      full_count,
+  output logic             busy
+);
+
+  logic [1:0][1:0]  held_valid;
+  logic [1:0][1:0][11:0] held_crossing;
+  logic [1:0]       merge_valid;
+  logic [1:0][47:0] merge_word;
+  logic [1:0]       merge_take;
+  logic [1:0]       merge_blocked;
+  logic [1:0][11:0] progress;
+
+  // skid buffer, merge register and progress per partition
+  for (genvar i = 0; i < 2; i++) begin : g_input
+    merge_input u_merge_input (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .partition_number ({LANE, 1'(i)}),
+      .stream_data      (stream_data[i]),
+      .stream_valid     (stream_valid[i]),
+      .stream_ready     (stream_ready[i]),
+      .held_valid       (held_valid[i]),
+      .held_crossing    (held_crossing[i]),
+      .merge_valid      (merge_valid[i]),
+      .merge_word       (merge_word[i]),
+      .merge_take       (merge_take[i])
+    );
+
+    progress_tracker u_progress (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .crossing_counter (crossing_counter),
+      .oldest           (stream_oldest[i]),
+      .oldest_valid     (stream_oldest_valid[i]),
+      .held_valid       (held_valid[i]),
+      .held_crossing    (held_crossing[i]),
+      .merge_valid      (merge_valid[i]),
+      .merge_crossing   (merge_word[i][47:36]),
+      .merge_blocked    (merge_blocked[i]),
+      .progress         (progress[i])
+    );
+  end
+
+  // reorder buffer
+  logic        write_enable;
+  logic [8:0]  write_address;
+  logic [47:0] write_data;
+  logic        read_ready;
+  logic        read_enable;
+  logic [8:0]  read_address;
+  logic [47:0] read_data;
+  logic [1:0]  late_drops;
+  logic [1:0]  full_drops;
+  logic        reorder_busy;
+
+  reorder_control u_reorder_control (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .crossing_counter (crossing_counter),
+    .close_setting    (close_setting),
+    .restart_request  (restart_request),
+    .restart_pulse    (restart_pulse),
+    .restart_done     (restart_done),
+    .inputs_empty     (held_valid == '0),
+    .merge_valid      (merge_valid),
+    .merge_word       (merge_word),
+    .merge_take       (merge_take),
+    .merge_blocked    (merge_blocked),
+    .progress         (progress),
+    .write_enable     (write_enable),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .read_ready       (read_ready),
+    .read_enable      (read_enable),
+    .read_address     (read_address),
+    .late_drops       (late_drops),
+    .full_drops       (full_drops),
+    .busy             (reorder_busy)
+  );
+
+  sram_2p_512x32 u_store_low (
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data[31:0]),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data[31:0])
+  );
+
+  sram_2p_512x16 u_store_high (
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data[47:32]),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data[47:32])
+  );
+
+  // uplink
+  logic uplink_busy;
+
+  uplink_buffer u_uplink_buffer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .read_enable  (read_enable),
+    .read_data    (read_data),
+    .read_ready   (read_ready),
+    .uplink_data  (uplink_data),
+    .uplink_valid (uplink_valid),
+    .uplink_ready (uplink_ready),
+    .busy         (uplink_busy)
+  );
+
+  // late and full counts
+  drop_counter u_late_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_late),
+    .increment (late_drops),
+    .count     (late_count)
+  );
+
+  drop_counter u_full_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_full),
+    .increment (full_drops),
+    .count     (full_count)
+  );
+
+  // occupancy for the regional gate, including a hit handed over at this edge
+  logic busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= |(stream_valid & stream_ready) | (held_valid != '0) | (|merge_valid) | reorder_busy | uplink_busy;
+    end
+  end
+
+  assign busy = busy_q;
+
+endmodule
