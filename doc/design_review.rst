@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All eight lanes offer a hit every bx with the uplink ready. Each partition drains at 0.5 hit per cycle, so about 26 hits queue in each and reach the merge about 20 crossings after their crossing. Closing by the crossing counter loses them, and closing by data deadlocks when a hit of c+8 waits for slot c while a hit of c sits behind it. A burst of 40 bx on four lanes does the same without backpressure.
+     - serious
+     - Crossings close on per-partition progress. An empty partition counts as at the counter, a blocked hit counts as progress, and the merge holds only the blocked input. The latency bound is stated only within a load limit.
+     - top test=workload, test=uneven, test=burst, test=backpressure (no loss, order within each crossing, hit age)
+   * - R2
+     - Depth 16, write pointer 12, read pointer 9. ``rst_bx_n`` alone clears the write pointer, and the core side sees 23 entries and sends 20 stale words. ``rst_core_n`` alone clears the read pointer, and entries 0 to 8 are sent again. ``mx*_ready`` meanwhile keeps accepting hits.
+     - serious
+     - Either reset clears both pointers and discards the contents, and ``mx*_ready`` stays low until both resets have ended.
+     - partition and top test=reset_core, test=reset_bx (three entries queued, hits flowing, a hit offered at the first bx edge after the reset ends)
+   * - R3
+     - The counter is at 1000 and lane 0 holds crossings 995 to 1000 when BC0 sets the counter to 0. Crossing 0 needs slot 0, still held by 1000, and by modular compare 995 is far ahead, so nothing closes for about 25 us. Hits tagged 996 to 1001 still in the partitions land in slots that new crossings own.
+     - serious
+     - BC0 closes every open crossing at once. They are read out in order, the merge holds both inputs meanwhile, and a hit whose tag then lies outside the window is late.
+     - top test=bc0 (order, late count, traffic resumes)
+   * - R4
+     - One hit on ``mx0`` in crossing c. ``u_part0`` is empty about 16 cycles later, but c closes at least one crossing after its end. A gate 4 that follows only the partitions' ``wake`` closes with the hit in the reorder buffer, where it stays until the next hit.
+     - serious
+     - Gates 4 and 5 also take the lane's own occupancy.
+     - top test=isolated (each isolated hit leaves within the latency bound)
+   * - R5
+     - The first hit lands in the lane 0 input register of ``u_part3`` at its north-west corner. The route is 1.8 mm inside the partition and 2.9 mm at the top. With a 4.5 ns bx leaf, the gate clock pin at 0.7 ns and 0.35 ns enable setup, the slack is about -0.15 ns.
+     - serious
+     - A copy of each lane's valid register beside the wake pin launches the path. The budget is taken from ``u_part3`` (slack about 0.7 ns).
+     - flat timing across the hierarchy (wake paths of all four partitions, setup slow, hold fast)
+   * - R6
+     - The reset synchronizers, crossing counter and configuration registers take the clock near the pin at 0.7 to 1.0 ns, while partition leaves arrive at 3.9 to 4.5 ns. Resets and configuration writes into the partitions see over 3 ns of skew, and removal at the fast corner needs about 1.5 ns of delay on a net of about 10,000 flops.
+     - serious
+     - A seventh, ungated leg of each clock, padded to the same leaf latency, clocks that logic. Only the six gate enables stay on the trunk.
+     - skew and insertion script (both clocks, through the hierarchy), flat timing across the hierarchy (recovery and removal)
+   * - R7
+     - Lane 0 reads its 512x32 at the north edge. Output at 6.6 ns (6.9 with OCV), 0.85 ns of wire to the south pins, the skid multiplexer, setup and uncertainty give 8.38 ns against 8.333 ns.
+     - minor
+     - The read data of every SRAM is registered at its pins.
+     - placed timing of the top at the slow corner
+   * - R8
+     - Four 1,200 um partitions, two 40 um channels and a 1,450 um centre give 6,330 um against 6,300 um, and the centre's two 685 um macros leave 79 um for three gaps.
+     - minor
+     - Centre about 1,490 um, die about 6,400 x 1,060 um.
+     - top floorplan and its global route
+   * - R9
+     - The gap between the offset and walk SRAMs is about 100 to 140 um wide and holds about 15,000 um2 of cells at 53%. The output buffer, first sized at 12 entries of 48 scan flops, needs about 37,000 um2.
+     - minor
+     - The output buffer is placed north of the SRAM row, with only pins, their buffers and the wake register copies in the gap.
+     - partition floorplan and placement density
+   * - R10
+     - Two lanes supply at most 667 hits per 1,000 cycles and a backlog drains in under 100 cycles, so a contiguous window of 1,000 cycles reads about 695 against the goal of 990.
+     - minor
+     - Only cycles with a backlog and ``out_ready`` at 1 are counted, over repeated fill and drain rounds.
+     - partition test=workload (figure line)
+   * - R11
+     - The wake budget left out the gate's clock to output (0.26 to 0.33 ns), its enable setup (0.25 to 0.45 ns at the slews of a long route) and the OR with the configuration and reset terms.
+     - minor
+     - All three are in the budget, and the OR sits inside the gate wrapper.
+     - as R5
+   * - R12
+     - The uplink stalls for 40 crossings. In one partition lane 0 queues one hit per crossing and lane 1 one per four crossings. After release the stream is c, c, c+1, c+4, c+2, c+8, c+3, c+12, and so on. The hit of c+12 waits for slot c+4 and counts as progress to c+12, so with a close delay of 2 everything up to c+10 closes, and the hits of c+4 to c+10 behind it are late.
+     - serious
+     - The two lane input registers are written to the FIFO in tag order, and the lane with the newer hit is held.
+     - partition test=skew, top test=skew and test=backpressure (no late hit)
+   * - R13
+     - A lane drains, gate 4 closes and the reorder window stops at c while the counter runs on. After 3,000 idle crossings a new hit's tag is 1,096 behind the window and is taken as late. A BC0 during the idle time is missed, because it is not an enable term of gates 4 and 5.
+     - serious
+     - While the lane holds no hit, the window follows the progress. Gates 4 and 5 also open for a BC0 and a reset in progress.
+     - top test=long_idle, test=bc0 (BC0 during idle)
+   * - R14
+     - Eight crossings are 24 core cycles. Reading a crossing only after it closes, 24 hits of one crossing spread over four matrix lanes need 18 cycles to enter, at least 10 more in the pipeline and 24 to be read, which is over 50 cycles.
+     - serious
+     - The hits of the oldest crossing are read as they are written, and closing only advances the read to the next crossing. The load limit is derived from a cycle budget (see R19).
+     - top test=isolated, test=workload (hit age)
+   * - R15
+     - ``u_part0`` and ``u_part1`` each hold a last hit of crossing c, the counter is at c+7 and the close delay 2. Both hits enter the top's skid buffers on one edge, both partitions are empty and count as at c+7, and c closes. The merge writes one hit per cycle, so the second arrives after c has closed and is late.
+     - serious
+     - The tags in the top's skid buffers and merge registers count in each partition's progress, and a partition is empty only when these are empty too.
+     - top test=isolated (one hit of one crossing in both partitions of a lane at once)
+   * - R16
+     - With a close delay of 1, a hit of c+1 still in a partition lets c close, and when it rebins to c it is late. With a delay of 9, a hit of t waits for slot t-8, counts as progress t, and t-8 needs progress t+1 to close, so the lane hangs.
+     - serious
+     - The close delay is ``CLOSE`` clamped to 2 to 8 in hardware, and a crossing closes at progress >= crossing + delay.
+     - top test=close_delay (settings 0, 1, 2, 8, 9 and 15 with rebinned and blocked hits)
+   * - R17
+     - The core reset is synchronized to core alone and can assert 8.333 ns before a bx edge while ``mx*_ready`` is 1. Cleared synchronously it stays 1 through that edge, and cleared asynchronously it misses the 10 ns output delay. Either way the matrix counts a hit as taken while the FIFO is in reset.
+     - serious
+     - The synchronized core reset is retimed to bx edges and ``mx*_ready`` is cleared at the edge at which it asserts, so no transfer occurs at the next bx edge.
+     - partition and top test=reset_core (reset asserted in each of the three core phases)
+   * - R18
+     - ``rst_bx_n`` alone falls 5 ns before a bx edge while ``mx0_valid`` is 1. The synchronized bx reset asserts at once and clears ``mx0_ready`` 5 ns before the edge, against the 10 ns output delay, so the matrix can still see 1 and count the hit as sent while the input register is in reset.
+     - serious
+     - The proposed fix asserts the synchronized bx reset on a bx edge through the synchronizer, lowers ``mx*_ready`` at that edge, and asserts the internal bx reset one bx edge later. The interface chapter still states asynchronous assertion, so the fix is open until it is changed.
+     - partition and top test=reset_bx (reset falling at several offsets before a bx edge)
+   * - R19
+     - The plan bounds the latency for about 24 hits of one crossing in one lane, and the interface chapter for bursts within the FIFO depth. A burst of 16 hits of crossing c into ``u_part0``, eight per lane, needs eight bx edges to enter, so its last hit is issued 26 cycles after the end of c and written into the reorder buffer at cycle 35. The 16 hits are read only after that, and the last leaves at cycle 54 with an age of 19. Even with read-as-written, the hits of c cannot be read until every hit tagged c has passed the merge, because each may still rebin into c-1.
+     - serious
+     - The load limit is derived from a cycle budget in the plan, section "Latency bound and load limit": at most five hits of one crossing per uplink lane, at most two on one matrix lane, and at most 3m + 3 hits in any m consecutive crossings. The interface chapter's section "Latency" must take this limit.
+     - top test=isolated and test=burst (crossings at the load limit, hit age checked)
+   * - R20
+     - The idle block receives a ``REG_WRITE`` to ``LATE0``. The counter is core logic behind gate 4, which is closed, so the clear is lost and ``LATE0`` keeps its count.
+     - minor
+     - A pending write to a lane's ``LATE`` or ``FULL`` register is an enable term of that lane's gate.
+     - top test=config (counters cleared while idle)
+   * - R21
+     - The constraints give ``core`` 8.333 ns and ``bx`` 25 ns. The tool finds no common period and times a core-to-bx path against the 1 ps between the core edge at 24.999 ns and the bx edge at 25 ns, so every such path fails.
+     - minor
+     - The periods are entered with a ratio of exactly 3 (``core`` as 8.333333 ns with ``bx`` at 25 ns).
+     - flat timing across the hierarchy, placed timing of the top at the slow corner
