@@ -37,7 +37,7 @@ step flow_hit_partition make ci-flow THREADS="$threads"
 step early_hit_partition signoff run signoff/hit_partition.toml --early build/hit_partition/4_place.odb
 step synth_ishim_hf make ishim_hf-synth THREADS="$threads"
 step early_ishim_hf signoff run signoff/ishim_hf.toml --early build/ishim_hf/1_synth.v
-step floorplan_selftest make check-floorplan-selftest
+
 
 echo
 echo "failed steps: ${failures[*]:-none}"

@@ -1,0 +1,74 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core -period 8.333 [get_ports clk_core]
+# three core periods exactly, so that every bx edge meets a core edge
+create_clock -name bx -period 24.999 [get_ports clk_bx]
+set_clock_uncertainty -setup 0.25 [get_clocks core]
+set_clock_uncertainty -setup 0.75 [get_clocks bx]
+set_clock_uncertainty -hold 0.05 [get_clocks {core bx}]
+
+# Shift is off in functional mode, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# The test mode that bypasses the top's reset synchronizers is off in functional mode.
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set core_arrival [at_mean_arrival core]
+set bx_arrival [at_mean_arrival bx]
+
+# lanes from the top's north band
+set lane_inputs [get_ports {mx0_data[*] mx0_valid mx1_data[*] mx1_valid}]
+set lane_outputs [get_ports {mx0_ready mx1_ready}]
+set_input_delay {*}$bx_arrival -max 10.0 $lane_inputs
+set_input_delay {*}$bx_arrival -min 0.0 $lane_inputs
+set_output_delay {*}$bx_arrival -max 11.0 $lane_outputs
+set_output_delay {*}$bx_arrival -min 0.0 $lane_outputs
+
+# resets from the top's synchronizers
+set_input_delay {*}$core_arrival -max 3.5 [get_ports rst_core_n]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$bx_arrival -max 3.5 [get_ports rst_bx_n]
+set_input_delay {*}$bx_arrival -min 0.0 [get_ports rst_bx_n]
+
+# output stream and progress
+set stream_outputs [get_ports {out_data[*] out_valid out_oldest[*] out_oldest_valid}]
+set_output_delay {*}$core_arrival -max 4.5 $stream_outputs
+set_output_delay {*}$core_arrival -min 0.0 $stream_outputs
+set_input_delay {*}$core_arrival -max 3.5 [get_ports out_ready]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports out_ready]
+
+# configuration
+set_input_delay {*}$bx_arrival -max 3.5 [get_ports {cfg_valid cfg_data[*]}]
+set_input_delay {*}$bx_arrival -min 0.0 [get_ports {cfg_valid cfg_data[*]}]
+set_output_delay {*}$bx_arrival -max 4.5 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$bx_arrival -min 0.0 [get_ports {cfg_rdata[*]}]
+
+# The top captures wake at its gate bank on the trunk, 3.8 ns of clock
+# latency ahead of the partition's registers, which leaves the partition
+# only 1.68 ns to the pin.
+set_output_delay {*}$core_arrival -max 6.4 [get_ports wake]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports wake]
+
+# scan chains, 0 to 5 core and 6 and 7 bx
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set bx_scan_inputs [get_ports {scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set bx_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_arrival -max 3.5 $core_scan_inputs
+set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
+set_input_delay {*}$bx_arrival -max 3.5 $bx_scan_inputs
+set_input_delay {*}$bx_arrival -min 0.0 $bx_scan_inputs
+set_output_delay {*}$core_arrival -max 4.5 $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+set_output_delay {*}$bx_arrival -max 4.5 $bx_scan_outputs
+set_output_delay {*}$bx_arrival -min 0.0 $bx_scan_outputs

@@ -1,0 +1,67 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core -period 8.333 [get_ports clk_core]
+create_clock -name bx -period 24.999 [get_ports clk_bx]
+set_clock_uncertainty -setup 0.25 [get_clocks core]
+set_clock_uncertainty -setup 0.75 [get_clocks bx]
+set_clock_uncertainty -hold 0.05 [get_clocks {core bx}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Functional mode: the scan muxes take their system inputs and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers are in the reset path.
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# bx: matrix lanes
+set bx_outside [at_mean_arrival bx]
+set lanes_in [get_ports {mx*_data[*] mx*_valid}]
+set_input_delay {*}$bx_outside -max 9.0 $lanes_in
+set_input_delay {*}$bx_outside -min 0.0 $lanes_in
+set_output_delay {*}$bx_outside -max 10.0 [get_ports mx*_ready]
+set_output_delay {*}$bx_outside -min 0.0 [get_ports mx*_ready]
+
+# bx: downlink and register replies
+set_input_delay {*}$bx_outside -max 12.5 [get_ports {dl_data[*]}]
+set_input_delay {*}$bx_outside -min 0.0 [get_ports {dl_data[*]}]
+set_output_delay {*}$bx_outside -max 10.0 [get_ports {st_data[*] st_valid}]
+set_output_delay {*}$bx_outside -min 0.0 [get_ports {st_data[*] st_valid}]
+
+# core: uplink
+set core_outside [at_mean_arrival core]
+set uplink_out [get_ports {ul*_data[*] ul*_valid}]
+set_output_delay {*}$core_outside -max 4.2 $uplink_out
+set_output_delay {*}$core_outside -min 0.0 $uplink_out
+set_input_delay {*}$core_outside -max 3.8 [get_ports ul*_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports ul*_ready]
+
+# resets
+set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
+set_input_delay {*}$bx_outside 0.0 [get_ports rst_bx_n]
+# The reset pins are asynchronous and reach only the first two stages of their synchronizers, so recovery there is replaced by a bound on the route from the pin.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
+# A reset may end at any time, and the second synchronizer stage resolves a late removal.
+set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]
+
+# scan chains, 0 to 5 core and 6 and 7 bx
+# The chains carry no data in functional operation, so their ports get no external delay and only the paths inside the block are timed.
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set bx_chains [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside 0.0 $core_chains
+set_input_delay {*}$bx_outside 0.0 $bx_chains
+set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set bx_chains [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_outside 0.0 $core_chains
+set_output_delay {*}$bx_outside 0.0 $bx_chains

@@ -1,0 +1,138 @@
+Partition constraints
+=====================
+
+The partition ``hit_partition`` is constrained in two modes, ``func`` (``constraints/hit_partition.func.sdc``) and ``shift`` (``constraints/hit_partition.shift.sdc``). Both files are read by the flow at every stage after synthesis and by sign-off. They are arranged by clock and then by interface.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mode
+   * - ``core``
+     - ``clk_core``
+     - 8.333 ns
+     - 0.25 ns
+     - 0.05 ns
+     - func
+   * - ``bx``
+     - ``clk_bx``
+     - 24.999 ns
+     - 0.75 ns
+     - 0.05 ns
+     - func
+   * - ``scan``
+     - ``clk_core`` and ``clk_bx``
+     - 40 ns
+     - 1.2 ns
+     - 0.05 ns
+     - shift
+
+The bx period is written as 24.999 ns, three core periods exactly, with rising edges aligned at time 0. The specification allows up to 25.0 ns, but 25.0 ns would let the two clocks drift apart by 1 ps a bx cycle in the timer and turn the bx-core paths into a search for the closest edges. With 24.999 ns every path between the two clocks is timed as a single-cycle core path (8.333 ns) in both directions, which is what the design requires. These paths carry no exception.
+
+Setup uncertainty is 3% of each period. Cell and net delays are derated by 5% early and late. Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+Port budgets
+------------
+
+Every port budget is written against the mean clock arrival at the partition's registers (``at_mean_arrival`` from the sign-off kit), so that the budget stays the same before and after the clock tree. A budget is the part of the cycle that the top needs outside the partition: an input delay is the time from the clock edge to the data at the partition pin, and an output delay is the time that the top needs from the partition pin to its capturing register. Minimum delays are 0 ns throughout, which leaves the top's hold margin to the top.
+
+The partition sits in one row with the others on the north side of the strip. Its lane pins face the top's north band, a 20 um strip of port buffers directly above the partition, so the lane wires outside the partition are a few hundred um at most. Its other pins face the south channel, where they cross to the top's logic at the centre, up to 2.9 mm away for ``u_part3``. A buffered wire of that length takes about 1.7 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Derivation
+   * - ``mx*_data``, ``mx*_valid``
+     - bx
+     - 10.0 ns
+     -
+     - 9.0 ns at the top's port, plus 1.0 ns for its port buffer and the wire across the north band
+   * - ``mx*_ready``
+     - bx
+     -
+     - 11.0 ns
+     - 10.0 ns at the top's port, plus the same 1.0 ns
+   * - ``rst_core_n``, ``rst_bx_n``
+     - core, bx
+     - 3.5 ns
+     -
+     - clock to output of the top's synchronizer (0.5 ns), 2.9 mm of wire (1.7 ns), derate and the top's fan-out (0.4 ns), 0.9 ns margin
+   * - ``out_ready``
+     - core
+     - 3.5 ns
+     -
+     - as for the resets, from the top's registered ready
+   * - ``cfg_valid``, ``cfg_data``
+     - bx
+     - 3.5 ns
+     -
+     - as for the resets, from the top's configuration registers
+   * - ``out_data``, ``out_valid``, ``out_oldest``, ``out_oldest_valid``
+     - core
+     -
+     - 4.5 ns
+     - 2.9 mm of wire (1.7 ns), the top's input buffer (0.2 ns), setup (0.15 ns) and derate (0.1 ns) make 2.15 ns, and the rest is shared as margin, which leaves the partition 3.58 ns from its register to the pin
+   * - ``cfg_rdata``
+     - bx
+     -
+     - 4.5 ns
+     - as for the stream outputs
+   * - ``wake``
+     - core
+     -
+     - 6.4 ns
+     - see below
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - core
+     - 3.5 ns
+     - 4.5 ns
+     - south channel budgets, on the chain's clock
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - bx
+     - 3.5 ns
+     - 4.5 ns
+     - south channel budgets, on the chain's clock
+
+``wake`` is captured at the enable of the partition's regional clock gate, which is clocked from the trunk at about 0.7 ns of insertion, while the partition's own registers are clocked at about 4.5 ns. The top therefore loses 3.8 ns of the cycle to the difference in latency before any wire. Its share is that 3.8 ns, 1.7 ns of wire, 0.35 ns of enable setup and 0.1 ns of derate, 5.95 ns in all. An output delay of 6.4 ns leaves the partition 8.333 - 0.25 - 6.4 = 1.68 ns from its mean clock arrival to the pin, for the clock to output of the wake copies and the few gates in front of the pin, which the floorplan places beside it. The top keeps 0.45 ns of margin.
+
+In ``shift`` the scan ports keep the south channel budgets against ``scan``, and every functional port keeps its ``func`` budget against ``scan``, so that no path is left untimed while shifting.
+
+Exceptions
+----------
+
+The partition has no false path, multicycle path or clock group. Its only exceptions are case analysis on the test ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraint
+     - Reason
+   * - func
+     - ``scan_en`` at 0
+     - shift is off, every scan flop takes its functional input and the clock gates follow their enables
+   * - func
+     - ``scan_mode`` at 0
+     - the test mode that bypasses the top's reset synchronizers is off
+   * - shift
+     - ``scan_en`` at 1
+     - every scan flop takes its scan input and every clock gate is open
+   * - shift
+     - ``scan_mode`` at 1
+     - the top bypasses its reset synchronizers
+   * - shift
+     - ``rst_core_n``, ``rst_bx_n`` at 1
+     - with ``scan_mode`` at 1 the top holds both partition resets inactive, as the interface chapter states under Clocks and resets
+
+The resets are timed signals in ``func`` (recovery and removal against their own clock), because the top synchronizes each reset once and distributes it as a timed signal.

@@ -1,0 +1,127 @@
+source flow/common/kit.tcl
+source flow/hit_partition/settings.tcl
+set out build/$design
+set_thread_count $::env(THREADS)
+
+read_db $out/3_pdn.odb
+read_libraries $sram_masters $corners
+read_constraints constraints/$design.func.sdc
+source $kit_rc
+set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+buffer_ports -inputs -outputs
+
+# gap between the south SRAMs: south pin buffers, the wake copies and the
+# gates between them and the wake pin
+set group [$block findGroup south_gap]
+set die_bottom [[$block getDieArea] yMin]
+foreach term [$block getBTerms] {
+  if {[[$term getBBox] yMin] != $die_bottom || [$term getNet] eq "NULL"} {
+    continue
+  }
+  foreach pin [[$term getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      $group addInst [$pin getInst]
+    }
+  }
+}
+set wake_cells {}
+set frontier [list [driver_of [[$block findBTerm wake] getNet]]]
+for {set level 0} {$level < 4} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    if {$inst eq "NULL" || $inst in $wake_cells} {
+      continue
+    }
+    lappend wake_cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend next [driver_of [$pin getNet]]
+      }
+    }
+  }
+  set frontier $next
+}
+foreach inst $wake_cells {
+  set sequential [[$inst getMaster] isSequential]
+  if {[$inst getGroup] eq "NULL" && (!$sequential || [string match *wake_copy* [$inst getName]])} {
+    $group addInst $inst
+  }
+}
+puts "south gap holds [llength [$group getInsts]] cells"
+
+# -timing_driven and -routability_driven leave this placement unchanged in
+# the installed OpenROAD, so timing is recovered by repair_timing below.
+global_placement -density $place_density -skip_io
+
+# scan chains by location, once the flops have a place
+source flow/common/scan_stitch.tcl
+foreach inst [stitch_scan_chains $scan_chains $scan_band] {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+
+# Case analysis makes the scan enable a constant, and repair_design leaves a
+# constant net alone with its 2,200 loads. The enable is freed while the
+# design is repaired and the constraints are read again after.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_constraints constraints/$design.func.sdc
+repair_timing -setup -setup_margin 0.0
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      error "[$inst getName]/[[$pin getMTerm] getName] has no supply"
+    }
+  }
+}
+
+# timing before the tree, slow corner
+estimate_parasitics -placement
+check_constraints
+set reports $out/reports
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/place_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "worst setup slack, slow: %.3f ns" [sta::worst_slack -corner slow -max]]
+puts $summary [format "total negative setup slack, slow: %.3f ns" [sta::total_negative_slack -corner slow -max]]
+puts $summary [format "worst hold slack, fast: %.3f ns" [sta::worst_slack -corner fast -min]]
+close $summary
+report_design_area >> $reports/place_summary.txt
+
+write_db $out/4_place.odb
+write_def $out/4_place.def
+
+# A trial global route after the checkpoint shows whether the halos and
+# channels route. It stops the stage on overflow.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/place_congestion.rpt

@@ -1,0 +1,57 @@
+set design hit_partition
+
+# kit
+set bin_table_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set offset_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set walk_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_masters [list $bin_table_master $offset_master $walk_master]
+set corners {slow fast}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set site CoreSite
+set row_height 3.78
+
+# synthesis
+set abc_period_ps 8333
+set abc_driver sg13g2_buf_4
+set abc_load_ff 20
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set netlist_buffer {sg13g2_buf_1 A X}
+
+# floorplan
+set utilization 0.53
+set utilization_band {0.50 0.57}
+set aspect_ratio [expr {930.0 / 1200.0}]
+set core_margin_x 4.8
+# The core starts on the row grid, two rows up.
+set core_margin_y 7.56
+set macro_halo 40.0
+set north_band 180.0
+set south_gap_min 60.0
+# The channel between the bin tables is exactly two halos wide.
+set bin_table_gap 80.0
+set lane_pin_layer Metal4
+set south_pin_layer Metal4
+set south_pin_pitch 0.96
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set supply_layer TopMetal1
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# placement
+set place_density 0.62
+set scan_chains {clk_core {0 1 2 3 4 5} clk_bx {6 7}}
+set scan_band 40.0
+
+# routing
+set signal_layers {Metal2 Metal5}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,65 @@
+# hit_partition views for the top
+# Each corner is written in an OpenROAD session of its own, because with several corners loaded every view gets the slow clock-to-output.
+PART_VIEWS := $(PART)/abstract
+PART_ABSTRACT_SOURCE ?= $(PART)/4_place.odb
+PART_abstract_INPUTS := flow/common/kit.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
+
+$(PART_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition_slow.lib &: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
+	$(call stage,hit_partition,abstract_slow,CORNER=slow ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) $(OPENROAD) flow/hit_partition/abstract.tcl)
+
+$(PART_VIEWS)/hit_partition_typ.lib: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
+	$(call stage,hit_partition,abstract_typical,CORNER=typical ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) $(OPENROAD) flow/hit_partition/abstract.tcl)
+
+$(PART_VIEWS)/hit_partition_fast.lib: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
+	$(call stage,hit_partition,abstract_fast,CORNER=fast ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) $(OPENROAD) flow/hit_partition/abstract.tcl)
+
+PART_VIEW_FILES := $(PART_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition_slow.lib \
+  $(PART_VIEWS)/hit_partition_typ.lib $(PART_VIEWS)/hit_partition_fast.lib
+
+.PHONY: hit_partition-abstract
+hit_partition-abstract: $(PART_VIEW_FILES)
+
+# ishim_hf
+TOP := build/ishim_hf
+TOP_FILES ?= rtl/top/files.f
+TOP_RTL := $(shell cat $(TOP_FILES) $(PART_FILES) 2>/dev/null)
+TOP_COMMON := flow/common/kit.tcl flow/ishim_hf/settings.tcl
+TOP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+$(TOP)/%.inputs: FORCE
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@$(call stamp,$@,$(TOP_$*_INPUTS))
+
+TOP_synth_INPUTS := $(TOP_COMMON) flow/common/abc.script flow/ishim_hf/synth.tcl $(TOP_FILES) $(PART_FILES) $(TOP_RTL)
+TOP_floorplan_INPUTS := $(TOP_COMMON) flow/ishim_hf/floorplan.tcl constraints/ishim_hf.func.sdc
+TOP_pdn_INPUTS := $(TOP_COMMON) flow/ishim_hf/pdn.tcl
+TOP_place_INPUTS := $(TOP_COMMON) flow/common/scan_stitch.tcl flow/ishim_hf/place.tcl constraints/ishim_hf.func.sdc
+TOP_constraints_INPUTS := $(TOP_COMMON) flow/ishim_hf/constraints.tcl constraints/ishim_hf.func.sdc constraints/ishim_hf.shift.sdc
+TOP_image_INPUTS := scripts/layout_image.py
+
+$(TOP)/1_synth.v: $(TOP)/synth.inputs
+	$(call stage,ishim_hf,synth,$(YOSYS) -c flow/ishim_hf/synth.tcl)
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs $(TOP)/1_synth.v $(PART_VIEW_FILES)
+	$(call stage,ishim_hf,floorplan,$(OPENROAD) flow/ishim_hf/floorplan.tcl)
+
+$(TOP)/3_pdn.odb: $(TOP)/pdn.inputs $(TOP)/2_floorplan.odb
+	$(call stage,ishim_hf,pdn,$(OPENROAD) flow/ishim_hf/pdn.tcl)
+
+$(TOP)/4_place.odb: $(TOP)/place.inputs $(TOP)/3_pdn.odb
+	$(call stage,ishim_hf,place,$(OPENROAD) flow/ishim_hf/place.tcl)
+
+$(TOP)/reports/constraints_%.txt: $(TOP)/constraints.inputs $(TOP)/4_place.odb
+	$(call stage,ishim_hf,constraints_$*,MODE=$* $(OPENROAD) flow/ishim_hf/constraints.tcl)
+
+$(TOP)/reports/4_place.png: $(TOP)/image.inputs $(TOP)/4_place.odb
+	$(call stage,ishim_hf,image,$(KLAYOUT) -zz -rd layout=$(TOP)/4_place.def -rd image=$@ -rd "macros=$(TOP_MACROS)" \
+	  -rd "lefs=$(PART_VIEWS)/hit_partition.lef" -r scripts/layout_image.py)
+
+.PHONY: ishim_hf-synth ishim_hf-floorplan ishim_hf-pdn ishim_hf-place ishim_hf-constraints ishim_hf-image
+ishim_hf-synth: $(TOP)/1_synth.v
+ishim_hf-floorplan: $(TOP)/2_floorplan.odb
+ishim_hf-pdn: $(TOP)/3_pdn.odb
+ishim_hf-place: $(TOP)/4_place.odb
+ishim_hf-constraints: $(TOP)/reports/constraints_func.txt $(TOP)/reports/constraints_shift.txt
+ishim_hf-image: $(TOP)/reports/4_place.png

@@ -1,0 +1,108 @@
+source flow/common/kit.tcl
+source flow/ishim_hf/settings.tcl
+set out build/$design
+set_thread_count $::env(THREADS)
+
+read_db $out/3_pdn.odb
+read_libraries $sram_masters $corners
+foreach corner $corners {
+  read_liberty -corner $corner $partition_views/${partition}_$corner.lib
+}
+read_constraints constraints/$design.func.sdc
+source $kit_rc
+set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
+
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+buffer_ports -inputs -outputs
+
+global_placement -density $place_density -skip_io
+
+# scan chains
+# Chain k already runs through the four partitions in the netlist. The top's own flops of the chain's clock are stitched by location between the scan_out pin of u_part3 and the scan_out[k] port buffer.
+source flow/common/scan_stitch.tcl
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($scan_band * [$block getDbUnitsPerMicron]))}]
+    dict lappend flops [scan_clock_root $inst] [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+}
+dict for {clock numbers} $scan_chains {
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {lindex $item 2}]
+  set length [expr {int(ceil([llength $ordered] / double([llength $numbers])))}]
+  foreach number $numbers {
+    set chain [lrange $ordered 0 [expr {$length - 1}]]
+    set ordered [lrange $ordered $length end]
+    set net [[[$block findInst u_part3] findITerm "scan_out\[$number\]"] getNet]
+    foreach inst $chain {
+      [$inst findITerm SCD] connect $net
+      set net [scan_output_net $block $inst]
+    }
+    scan_close_chain $block "scan_out\[$number\]" $net
+    puts "scan chain $number: [llength $chain] top flops from $clock"
+  }
+}
+
+# The test controls reach every scan flop and gate, but repair_design skips a net under case analysis, so they are freed while the nets are buffered.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+
+# Buffers that a repair drops over a partition are legalized into the channels, up to 300 um away, so timing is repaired twice from legal places.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+  detailed_placement
+}
+check_placement -verbose
+global_connect
+
+# supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      error "[$inst getName]/[[$pin getMTerm] getName] has no supply"
+    }
+  }
+}
+
+# timing before the tree, slow corner
+estimate_parasitics -placement
+check_constraints
+set reports $out/reports
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/place_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+# The top's own utilization counts its cells against the rows left beside the partitions and outside the SRAM halos.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set row_area [expr {$row_area + [[$row getBBox] dx] * double([[$row getBBox] dy])}]
+}
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "worst setup slack, slow: %.3f ns" [sta::worst_slack -corner slow -max]]
+puts $summary [format "total negative setup slack, slow: %.3f ns" [sta::total_negative_slack -corner slow -max]]
+puts $summary [format "worst hold slack, fast: %.3f ns" [sta::worst_slack -corner fast -min]]
+puts $summary [format "standard cells: %d, %.0f um2 in %.0f um2 of rows, %.1f%%" [llength [$block getInsts]] \
+  [expr {$cell_area / [$block getDbUnitsPerMicron] ** 2}] [expr {$row_area / [$block getDbUnitsPerMicron] ** 2}] \
+  [expr {100 * $cell_area / $row_area}]]
+close $summary
+report_design_area >> $reports/place_summary.txt
+
+write_db $out/4_place.odb
+write_def $out/4_place.def

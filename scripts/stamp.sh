@@ -1,0 +1,20 @@
+#!/bin/sh
+# usage: stamp.sh STAMP [NAME=VALUE ...] -- FILE ...
+set -e
+stamp=$1
+shift
+mkdir -p "$(dirname "$stamp")"
+next="$stamp.next"
+{
+  while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+    echo "$1"
+    shift
+  done
+  shift
+  md5sum "$@"
+} > "$next"
+if cmp -s "$next" "$stamp"; then
+  rm -f "$next"
+else
+  mv "$next" "$stamp"
+fi

@@ -1,0 +1,1 @@
+set signal_layers {Metal2 TopMetal1}
