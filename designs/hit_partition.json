@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/hit_partition/settings.tcl",
     "sdc": [
-      "constraints/hit_partition.func.sdc",
-      "constraints/hit_partition.shift.sdc"
+      "constraints/hit_partition.func.sdc"
     ]
   },
   "goal": {

@@ -72,7 +72,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=uneven",
+      "+test=burst",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_bx",
+      "+test=config",
+      "+test=bc0",
+      "+test=sparse",
+      "+test=close",
+      "+test=gap"
     ]
   },
   "spec": "doc/interface.rst",
@@ -89,8 +100,7 @@
   "flow": {
     "config": "flow/ishim_hf/settings.tcl",
     "sdc": [
-      "constraints/ishim_hf.func.sdc",
-      "constraints/ishim_hf.shift.sdc"
+      "constraints/ishim_hf.func.sdc"
     ]
   },
   "goal": {

@@ -15,6 +15,51 @@ sdc = ["constraints/hit_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/hit_partition.shift.sdc"]
 
+[[timing.port]]
+name = "mx*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 11.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "wake"
+output_ns = [0.0, 6.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,486 @@
+package uplink_model_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hit_model_pkg::*;
+
+  localparam int SLOT_ENTRIES = 64;
+  localparam int AGE_LIMIT = 9;
+  localparam int PARTITIONS = 4;
+  localparam int LANES = 8;
+
+  // a command is issued within six core cycles (two bx edges) of its last
+  // word, and a new length reaches the reciprocal within another 40 cycles
+  localparam int COMMAND_EDGES = 2;
+  localparam int RECIPROCAL_EDGES = 14;
+
+  typedef enum int {EPOCH_BC0, EPOCH_BX_RESET} epoch_cause_t;
+
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    else if (errors == 41)
+      $display("ERROR further errors are counted but not shown");
+  endfunction
+
+  function automatic int unsigned close_delay(logic [3:0] value);
+    if (value < 2)
+      return 2;
+    if (value > 8)
+      return 8;
+    return value;
+  endfunction
+
+  function automatic int uplink_of_lane(int lane);
+    return lane / 4;
+  endfunction
+
+  // The counter restarts from 0 at a bx reset and two edges after a BC0
+  // header. The internal bx reset is the port reset through two
+  // synchronizer stages and a retiming register, all on bx. Each restart
+  // opens a new epoch, and absolute counts the crossings of the epoch
+  // without wrapping, so that order and buckets survive the 12-bit wrap.
+  class crossing_counter;
+    logic [11:0] value;
+    longint absolute;
+    int epoch;
+    bit in_reset;
+    bit synchronizer [2];
+    bit retimed;
+    bit [1:0] bc0_pipe;
+
+    function new();
+      value = 0;
+      absolute = 0;
+      epoch = 0;
+      in_reset = 1;
+      synchronizer[0] = 0;
+      synchronizer[1] = 0;
+      retimed = 0;
+      bc0_pipe = 0;
+    endfunction
+
+    // one bx edge, with the port level sampled there; returns 1 when an
+    // epoch begins at this edge
+    function bit step(bit reset_n, bit bc0_header);
+      bit reset_acts;
+      bit restart;
+      bit retimed_next;
+
+      if (!reset_n) begin
+        synchronizer[0] = 0;
+        synchronizer[1] = 0;
+      end
+      retimed_next = synchronizer[1];
+      reset_acts = !(retimed && retimed_next);
+      restart = 0;
+      if (reset_acts) begin
+        restart = !in_reset;
+        in_reset = 1;
+        value = 0;
+        absolute = 0;
+        bc0_pipe = 0;
+      end else begin
+        in_reset = 0;
+        if (bc0_pipe[1]) begin
+          value = 0;
+          absolute = 0;
+          restart = 1;
+        end else begin
+          value = value + 12'd1;
+          absolute++;
+        end
+        bc0_pipe = {bc0_pipe[0], bc0_header};
+      end
+      if (restart)
+        epoch++;
+
+      retimed = retimed_next;
+      synchronizer[1] = synchronizer[0];
+      synchronizer[0] = reset_n;
+      return restart;
+    endfunction
+  endclass
+
+  // Configuration of one partition as a list of versions. A hit uses some
+  // version from the newest one that was surely issued before it up to the
+  // newest one at its delivery, because the order of a command and a hit
+  // already in the hit FIFO is not visible at the ports.
+  class configuration_history;
+    partition_model live;
+    partition_model versions [$];
+    longint effective_edge [$];
+
+    function new();
+      live = new();
+      commit(0);
+    endfunction
+
+    function void commit(longint edge_value);
+      versions.push_back(live.copy());
+      effective_edge.push_back(edge_value);
+    endfunction
+
+    function void apply_packet(logic [15:0] words [$], longint edge_value);
+      bit length_write;
+
+      length_write = words[0][15:12] == OP_REG_WRITE && words[1][7:0] == REG_LENGTH;
+      live.apply_packet(words);
+      live.settle();
+      commit(edge_value + COMMAND_EDGES + (length_write ? RECIPROCAL_EDGES : 0));
+    endfunction
+
+    function void core_reset(longint edge_value);
+      live.reset_core();
+      commit(edge_value);
+    endfunction
+
+    function int version_at(longint edge_value);
+      for (int v = versions.size() - 1; v > 0; v--)
+        if (effective_edge[v] <= edge_value)
+          return v;
+      return 0;
+    endfunction
+
+    function logic [47:0] uplink_word(int v, logic [47:0] lane_word, int lane, int partition);
+      partition_model model;
+
+      model = versions[v];
+      return rebin(model.convert(lane_word, lane % 2, model.reciprocal()), partition);
+    endfunction
+  endclass
+
+  class hit_record;
+    int lane;
+    int partition;
+    int uplink;
+    logic [47:0] lane_word;
+    int epoch;
+    longint tag_absolute;
+    longint accept_edge;
+    int next_version;
+    logic [47:0] candidates [$];
+    longint bucket;
+    bit dropped;
+    bit delivered;
+    bit discarded;
+    bit late_allowed;
+    bit reset_allowed;
+    bit age_checked;
+  endclass
+
+  // Expected hits per uplink lane, matched as a multiset: order inside a
+  // crossing is free, so a seen word may match any pending hit of the same
+  // pixel and time over threshold.
+  class uplink_scoreboard;
+    configuration_history history [PARTITIONS];
+    hit_record hits [$];
+    hit_record pool [longint][$];
+    int bucket_size [longint];
+    int bucket_delivered [longint];
+    bit bucket_ambiguous [longint];
+    int nostrobe [PARTITIONS];
+    longint clear_edge [4];
+    longint last_order [2];
+    bit order_started [2];
+    int delivered [2];
+    int rebinned [2];
+    int max_age [2];
+    int max_checked_age [2];
+    int checked [2];
+    int over_age [2];
+
+    function new();
+      foreach (history[p])
+        history[p] = new();
+      foreach (nostrobe[p])
+        nostrobe[p] = 0;
+      foreach (clear_edge[i])
+        clear_edge[i] = 0;
+      for (int u = 0; u < 2; u++) begin
+        last_order[u] = 0;
+        order_started[u] = 0;
+        delivered[u] = 0;
+        rebinned[u] = 0;
+        max_age[u] = 0;
+        max_checked_age[u] = 0;
+        checked[u] = 0;
+        over_age[u] = 0;
+      end
+    endfunction
+
+    function longint pool_key(int uplink, logic [1:0] partition, logic [4:0] column, logic [6:0] row,
+                              logic [8:0] tot);
+      return {uplink[0], partition, column, row, tot};
+    endfunction
+
+    function longint bucket_key(int uplink, int epoch, longint crossing_absolute);
+      return (longint'(epoch) << 33) + (longint'(uplink) << 32) + crossing_absolute + 4096;
+    endfunction
+
+    function void expand(hit_record hit);
+      configuration_history configuration;
+      logic [47:0] word;
+      bit known;
+
+      configuration = history[hit.partition];
+      for (int v = hit.next_version; v < configuration.versions.size(); v++) begin
+        word = configuration.uplink_word(v, hit.lane_word, hit.lane, hit.partition);
+        known = 0;
+        foreach (hit.candidates[i])
+          if (hit.candidates[i] == word)
+            known = 1;
+        if (!known)
+          hit.candidates.push_back(word);
+      end
+      hit.next_version = configuration.versions.size();
+    endfunction
+
+    function hit_record accept(int lane, logic [47:0] lane_word, longint edge_value, int epoch,
+                               longint tag_absolute, bit discarded, bit late_allowed, bit age_checked);
+      hit_record hit;
+      logic [47:0] first;
+      longint final_absolute;
+
+      hit = new();
+      hit.lane = lane;
+      hit.partition = lane / 2;
+      hit.uplink = uplink_of_lane(lane);
+      hit.lane_word = lane_word;
+      hit.epoch = epoch;
+      hit.tag_absolute = tag_absolute;
+      hit.accept_edge = edge_value;
+      hit.dropped = lane_dropped(lane_word);
+      hit.discarded = discarded;
+      hit.late_allowed = late_allowed;
+      hit.age_checked = age_checked;
+      hits.push_back(hit);
+
+      if (discarded)
+        return hit;
+      if (hit.dropped) begin
+        if (nostrobe[hit.partition] < 65535)
+          nostrobe[hit.partition]++;
+        return hit;
+      end
+
+      hit.next_version = history[hit.partition].version_at(edge_value);
+      expand(hit);
+      first = hit.candidates[0];
+
+      // A time below zero moves the hit into the crossing before its tag.
+      // That crossing lies before the epoch for a hit rebinned from the
+      // first crossing after a restart, and may have closed already.
+      final_absolute = tag_absolute - (up_crossing(first) == lane_tag(lane_word) ? 0 : 1);
+      if (final_absolute < 0) begin
+        hit.late_allowed = 1;
+        late_allowed = 1;
+      end
+      hit.bucket = bucket_key(hit.uplink, epoch, final_absolute);
+      if (!bucket_size.exists(hit.bucket)) begin
+        bucket_size[hit.bucket] = 0;
+        bucket_delivered[hit.bucket] = 0;
+        bucket_ambiguous[hit.bucket] = 0;
+      end
+      bucket_size[hit.bucket]++;
+      if (late_allowed)
+        bucket_ambiguous[hit.bucket] = 1;
+
+      pool[pool_key(hit.uplink, hit.partition, up_column(first), up_row(first), up_tot(first))].push_back(hit);
+      return hit;
+    endfunction
+
+    function bit pending(hit_record hit);
+      return !hit.delivered && !hit.discarded && !hit.dropped;
+    endfunction
+
+    // hits that must still arrive
+    function int outstanding();
+      int count;
+
+      count = 0;
+      foreach (hits[i])
+        if (pending(hits[i]) && !hits[i].late_allowed && !hits[i].reset_allowed)
+          count++;
+      return count;
+    endfunction
+
+    function int outstanding_in_partition(int partition);
+      int count;
+
+      count = 0;
+      foreach (hits[i])
+        if (pending(hits[i]) && hits[i].partition == partition)
+          count++;
+      return count;
+    endfunction
+
+    // hits from before a BC0 may be late, and those inside at a bx reset
+    // may be discarded or late
+    function void new_epoch(epoch_cause_t cause);
+      foreach (hits[i])
+        if (pending(hits[i])) begin
+          if (cause == EPOCH_BC0)
+            hits[i].late_allowed = 1;
+          else
+            hits[i].reset_allowed = 1;
+          bucket_ambiguous[hits[i].bucket] = 1;
+        end
+    endfunction
+
+    // a core reset discards every hit inside
+    function void core_reset();
+      foreach (hits[i])
+        if (pending(hits[i]))
+          hits[i].discarded = 1;
+      pool.delete();
+    endfunction
+
+    function void core_reset_registers(longint edge_value);
+      foreach (nostrobe[p])
+        nostrobe[p] = 0;
+      foreach (clear_edge[i])
+        clear_edge[i] = edge_value;
+    endfunction
+
+    // counters LATE0, LATE1, FULL0, FULL1
+    function void clear_counter(int index, longint edge_value);
+      clear_edge[index] = edge_value;
+    endfunction
+
+    function void deliver(int uplink, logic [47:0] word, logic [11:0] counter, int epoch);
+      longint key;
+      hit_record candidates [$];
+      hit_record hit;
+      int found;
+      longint order;
+      longint final_absolute;
+      int age;
+
+      if (up_partition(word) / 2 != uplink) begin
+        fail($sformatf("uplink %0d sent word %012h of partition %0d", uplink, word, up_partition(word)));
+        return;
+      end
+
+      key = pool_key(uplink, up_partition(word), up_column(word), up_row(word), up_tot(word));
+      found = -1;
+      if (pool.exists(key)) begin
+        candidates = pool[key];
+        for (int pass = 0; pass < 2 && found < 0; pass++)
+          foreach (candidates[i]) begin
+            if (pass == 1)
+              expand(candidates[i]);
+            foreach (candidates[i].candidates[j])
+              if (candidates[i].candidates[j] == word && found < 0)
+                found = i;
+          end
+      end
+
+      if (found < 0) begin
+        if (pool.exists(key) && pool[key].size() > 0)
+          fail($sformatf("uplink %0d word %012h (crossing %0d, time %0d) matches no pending hit, expected %012h",
+                         uplink, word, up_crossing(word), up_time(word), pool[key][0].candidates[0]));
+        else
+          fail($sformatf("uplink %0d word %012h (partition %0d column %0d row %0d crossing %0d) matches no hit offered",
+                         uplink, word, up_partition(word), up_column(word), up_row(word), up_crossing(word)));
+        return;
+      end
+
+      hit = pool[key][found];
+      pool[key].delete(found);
+      if (pool[key].size() == 0)
+        pool.delete(key);
+      hit.delivered = 1;
+      delivered[uplink]++;
+      bucket_delivered[hit.bucket]++;
+      if (up_crossing(word) != lane_tag(hit.lane_word))
+        rebinned[uplink]++;
+
+      // a rebinned hit is aged from its tag, because it cannot reach the
+      // merge before the crossing in which it was recorded has ended
+      age = tag_age(counter, lane_tag(hit.lane_word));
+      if (!hit.reset_allowed && hit.epoch == epoch && age > max_age[uplink])
+        max_age[uplink] = age;
+      if (hit.age_checked && !hit.reset_allowed && hit.epoch == epoch) begin
+        checked[uplink]++;
+        if (age > max_checked_age[uplink])
+          max_checked_age[uplink] = age;
+        if (age > AGE_LIMIT) begin
+          over_age[uplink]++;
+          fail($sformatf("uplink %0d word %012h of lane %0d left with age %0d (counter %0d, tag %0d), limit %0d",
+                         uplink, word, hit.lane, age, counter, lane_tag(hit.lane_word), AGE_LIMIT));
+        end
+      end
+
+      // crossings leave each lane in order, epoch by epoch
+      if (!hit.reset_allowed) begin
+        final_absolute = hit.tag_absolute - (up_crossing(word) == lane_tag(hit.lane_word) ? 0 : 1);
+        order = (longint'(hit.epoch) << 32) + final_absolute + 4096;
+        if (order_started[uplink] && order < last_order[uplink])
+          fail($sformatf("uplink %0d crossing %0d (word %012h) sent after a later crossing",
+                         uplink, up_crossing(word), word));
+        if (!order_started[uplink] || order > last_order[uplink])
+          last_order[uplink] = order;
+        order_started[uplink] = 1;
+      end
+    endfunction
+
+    // After the drain every hit that was not delivered needs a reason, and
+    // the reasons since each counter was last cleared give LATE and FULL.
+    function void account(output int late_lost [2], output int reset_lost [2], output int full_lost [2],
+                          output bit full_exact [2]);
+      int lost_shown;
+
+      lost_shown = 0;
+      for (int u = 0; u < 2; u++) begin
+        late_lost[u] = 0;
+        reset_lost[u] = 0;
+        full_lost[u] = 0;
+        full_exact[u] = 1;
+      end
+
+      foreach (bucket_size[key]) begin
+        int u;
+
+        u = int'((key >> 32) & 1);
+        if (bucket_size[key] > SLOT_ENTRIES) begin
+          if (bucket_ambiguous[key])
+            full_exact[u] = 0;
+          else if (bucket_delivered[key] != SLOT_ENTRIES)
+            fail($sformatf("uplink %0d: a crossing with %0d hits delivered %0d, expected %0d",
+                           u, bucket_size[key], bucket_delivered[key], SLOT_ENTRIES));
+        end
+      end
+
+      foreach (hits[i]) begin
+        hit_record hit;
+
+        hit = hits[i];
+        if (!pending(hit))
+          continue;
+        if (hit.reset_allowed) begin
+          if (hit.accept_edge >= clear_edge[hit.uplink])
+            reset_lost[hit.uplink]++;
+        end else if (hit.late_allowed) begin
+          if (hit.accept_edge >= clear_edge[hit.uplink])
+            late_lost[hit.uplink]++;
+        end else if (bucket_size[hit.bucket] > SLOT_ENTRIES) begin
+          if (hit.accept_edge >= clear_edge[2 + hit.uplink])
+            full_lost[hit.uplink]++;
+        end else begin
+          if (lost_shown < 10)
+            fail($sformatf("hit lost: lane %0d word %012h accepted at bx edge %0d, expected uplink %0d word %012h",
+                           hit.lane, hit.lane_word, hit.accept_edge, hit.uplink, hit.candidates[0]));
+          else
+            errors++;
+          lost_shown++;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,957 @@
+`timescale 1ns / 1ps
+
+module ishim_hf_tb;
+
+  import hit_model_pkg::*;
+  import uplink_model_pkg::*;
+
+  localparam logic [6:0] CODES [16] = '{7'd0, 7'd3, 7'd9, 7'd17, 7'd26, 7'd33, 7'd45, 7'd51,
+                                         7'd64, 7'd70, 7'd82, 7'd96, 7'd101, 7'd113, 7'd120, 7'd127};
+  localparam logic [8:0] TOTS [16] = '{9'd0, 9'd5, 9'd17, 9'd40, 9'd63, 9'd90, 9'd128, 9'd150,
+                                       9'd200, 9'd255, 9'd256, 9'd300, 9'd377, 9'd420, 9'd480, 9'd511};
+
+  // the upper walk values push times below zero, and the last one below the clamp
+  localparam logic [15:0] WALKS [16] = '{16'd0, 16'd60, 16'd120, 16'd240, 16'd480, 16'd700, 16'd900, 16'd1200,
+                                         16'd1500, 16'd1800, 16'd2100, 16'd2400, 16'd4200, 16'd6500, 16'd9000, 16'd24000};
+  localparam logic [15:0] PHASES [4] = '{16'd4096, 16'd4000, 16'd4200, 16'd3900};
+
+  // ports
+  logic clk_core = 0;
+  logic clk_bx = 0;
+  logic rst_core_n = 0;
+  logic rst_bx_n = 0;
+  logic [47:0] mx_data [LANES];
+  logic [LANES-1:0] mx_valid = '0;
+  wire [LANES-1:0] mx_ready;
+  logic [15:0] dl_data = '0;
+  wire [47:0] ul_data [2];
+  wire [1:0] ul_valid;
+  logic [1:0] ul_ready = '0;
+  wire [15:0] st_data;
+  wire st_valid;
+  wire [7:0] scan_out;
+
+  ishim_hf dut (
+    .clk_core (clk_core),
+    .clk_bx (clk_bx),
+    .rst_core_n (rst_core_n),
+    .rst_bx_n (rst_bx_n),
+    .mx0_data (mx_data[0]),
+    .mx1_data (mx_data[1]),
+    .mx2_data (mx_data[2]),
+    .mx3_data (mx_data[3]),
+    .mx4_data (mx_data[4]),
+    .mx5_data (mx_data[5]),
+    .mx6_data (mx_data[6]),
+    .mx7_data (mx_data[7]),
+    .mx0_valid (mx_valid[0]),
+    .mx1_valid (mx_valid[1]),
+    .mx2_valid (mx_valid[2]),
+    .mx3_valid (mx_valid[3]),
+    .mx4_valid (mx_valid[4]),
+    .mx5_valid (mx_valid[5]),
+    .mx6_valid (mx_valid[6]),
+    .mx7_valid (mx_valid[7]),
+    .mx0_ready (mx_ready[0]),
+    .mx1_ready (mx_ready[1]),
+    .mx2_ready (mx_ready[2]),
+    .mx3_ready (mx_ready[3]),
+    .mx4_ready (mx_ready[4]),
+    .mx5_ready (mx_ready[5]),
+    .mx6_ready (mx_ready[6]),
+    .mx7_ready (mx_ready[7]),
+    .dl_data (dl_data),
+    .ul0_data (ul_data[0]),
+    .ul1_data (ul_data[1]),
+    .ul0_valid (ul_valid[0]),
+    .ul1_valid (ul_valid[1]),
+    .ul0_ready (ul_ready[0]),
+    .ul1_ready (ul_ready[1]),
+    .st_data (st_data),
+    .st_valid (st_valid),
+    .scan_en (1'b0),
+    .scan_mode (1'b0),
+    .scan_in (8'h00),
+    .scan_out (scan_out)
+  );
+
+  class lane_entry;
+    logic [47:0] word;
+    int epoch;
+    longint tag_absolute;
+    bit age_checked;
+  endclass
+
+  class packet;
+    logic [15:0] words [$];
+    bit reply_expected;
+    bit replied;
+    logic [15:0] reply;
+  endclass
+
+  uplink_scoreboard scoreboard = new();
+  crossing_counter counter = new();
+
+  string test_name;
+  real period_ns = 8.333;
+  int phase = 0;
+  longint bx_edge = 0;
+  longint core_edge = 0;
+
+  // stimulus settings, changed by the runs between edges
+  int lane_rate [LANES];
+  int lane_every [LANES];
+  int lane_depth [LANES];
+  int ready_percent [2];
+  int nostrobe_percent = 2;
+  int single_percent = 10;
+  bit age_check = 0;
+  bit measuring = 0;
+
+  // matrix and downlink state
+  lane_entry lane_queue [LANES][$];
+  logic [LANES-1:0] next_valid = '0;
+  logic [47:0] next_data [LANES];
+  longint last_accept_edge [LANES];
+  longint first_accept_edge [LANES];
+  logic [15:0] downlink_words [$];
+  packet downlink_owners [$];
+  int downlink_positions [$];
+  logic [15:0] wire_word = '0;
+  packet wire_owner = null;
+  int wire_position = 0;
+  packet replies [$];
+  longint reply_edges [$];
+  logic [3:0] close_register = 4'd2;
+  int reset_edges = 0;
+  bit started = 0;
+
+  // uplink state
+  logic [11:0] crossing_now = '0;
+  int epoch_now = 0;
+  logic [1:0] ready_next = '0;
+  bit [1:0] held = '0;
+  logic [47:0] held_data [2];
+  bit core_reset_quiet = 0;
+  longint last_delivery_core_edge = 0;
+  longint measured_words = 0;
+  longint measured_cycles = 0;
+
+  // clocks
+  initial begin
+    real high_ns;
+    real low_ns;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
+    forever begin
+      clk_core = 1;
+      if (phase == 0)
+        clk_bx = 1;
+      #(high_ns);
+      clk_core = 0;
+      if (phase == 1)
+        clk_bx = 0;
+      #(low_ns);
+      phase = phase == 2 ? 0 : phase + 1;
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(2_500_000);
+    fail($sformatf("watchdog: run %s did not finish", test_name));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic lane_entry make_hit(int lane, bit no_rebin);
+    lane_entry entry;
+    logic [6:0] row;
+    logic [3:0] column;
+    logic [8:0] tot;
+    logic [6:0] code0;
+    logic [6:0] code1;
+    logic valid0;
+    logic valid1;
+    int pattern;
+    int partition;
+    partition_model model;
+
+    entry = new();
+    partition = lane / 2;
+    model = scoreboard.history[partition].live;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      row = 7'($urandom_range(7));
+      column = 4'($urandom_range(15));
+      tot = TOTS[$urandom_range(15)];
+      code0 = CODES[$urandom_range(15)];
+      code1 = code0;
+      valid0 = 1;
+      valid1 = 1;
+      pattern = $urandom_range(99);
+      if (pattern < nostrobe_percent) begin
+        valid0 = 0;
+        valid1 = 0;
+        code1 = 7'($urandom_range(127));
+      end else if (pattern < nostrobe_percent + single_percent / 2) begin
+        valid1 = 0;
+        code1 = 7'($urandom_range(127));
+      end else if (pattern < nostrobe_percent + single_percent) begin
+        valid0 = 0;
+        code0 = 7'($urandom_range(127));
+      end
+      entry.word = make_lane_word(counter.value, row, column, tot, code0, code1, valid0, valid1);
+      if (!no_rebin)
+        break;
+      if ((valid0 || valid1) && out_time(model.convert(entry.word, lane % 2, model.reciprocal())) >= 0)
+        break;
+    end
+    entry.epoch = counter.epoch;
+    entry.tag_absolute = counter.absolute;
+    entry.age_checked = age_check && close_delay(close_register) == 2;
+    return entry;
+  endfunction
+
+  function automatic void apply_packet(packet owner, longint edge_value);
+    logic [3:0] opcode;
+    logic [3:0] target;
+
+    opcode = owner.words[0][15:12];
+    target = owner.words[0][11:8];
+    if (opcode != OP_REG_WRITE && opcode != OP_MEM_WRITE)
+      return;
+    if (target == TARGET_TOP && opcode == OP_REG_WRITE) begin
+      case (owner.words[1][7:0])
+        REG_CLOSE: close_register = owner.words[2][3:0];
+        REG_LATE0: scoreboard.clear_counter(0, edge_value);
+        REG_LATE1: scoreboard.clear_counter(1, edge_value);
+        REG_FULL0: scoreboard.clear_counter(2, edge_value);
+        REG_FULL1: scoreboard.clear_counter(3, edge_value);
+        default: ;
+      endcase
+      return;
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      if (target == p || target == TARGET_ALL) begin
+        scoreboard.history[p].apply_packet(owner.words, edge_value);
+        if (opcode == OP_REG_WRITE && owner.words[1][7:0] == REG_NOSTROBE)
+          scoreboard.nostrobe[p] = 0;
+      end
+  endfunction
+
+  // bx edge: matrix lanes, downlink, replies and the crossing counter
+  always @(posedge clk_bx) begin
+    bit reset_low;
+    bit first_reset_edge;
+    bit reply_due;
+    bit bc0_header;
+    bit restart;
+    lane_entry entry;
+
+    bx_edge++;
+    reset_low = !rst_core_n || !rst_bx_n;
+    first_reset_edge = reset_low && reset_edges == 0;
+
+    // no transfer while a reset is asserted, allowing the first reset a few edges to act
+    if (reset_low && !first_reset_edge && (started || reset_edges >= 3))
+      for (int l = 0; l < LANES; l++)
+        if (mx_ready[l])
+          fail($sformatf("mx%0d_ready is 1 during a reset", l));
+
+    // register replies, judged only once the first reset has acted
+    reply_due = reply_edges.size() > 0 && reply_edges[0] == bx_edge;
+    if (started && !reset_low && st_valid !== reply_due)
+      fail($sformatf("st_valid is %b at bx edge %0d, expected %b", st_valid, bx_edge, reply_due));
+    if (reply_due) begin
+      replies[0].reply = st_data;
+      replies[0].replied = 1;
+      void'(replies.pop_front());
+      void'(reply_edges.pop_front());
+    end
+
+    // crossing counter
+    bc0_header = wire_owner != null && wire_position == 1 && wire_word[15:12] == OP_BC0 && !reset_low;
+    restart = counter.step(rst_bx_n, bc0_header);
+    crossing_now <= counter.value;
+    epoch_now <= counter.epoch;
+    if (restart)
+      scoreboard.new_epoch(counter.in_reset ? EPOCH_BX_RESET : EPOCH_BC0);
+
+    // lane transfers
+    for (int l = 0; l < LANES; l++)
+      if (mx_valid[l] && mx_ready[l]) begin
+        entry = lane_queue[l].pop_front();
+        void'(scoreboard.accept(l, entry.word, bx_edge, entry.epoch, entry.tag_absolute, reset_low,
+                                entry.epoch != counter.epoch, entry.age_checked));
+        last_accept_edge[l] = bx_edge;
+        if (first_accept_edge[l] == 0)
+          first_accept_edge[l] = bx_edge;
+      end
+
+    // resets
+    if (restart && counter.in_reset)
+      for (int l = 0; l < LANES; l++)
+        lane_queue[l].delete();
+    if (first_reset_edge && !rst_core_n) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        scoreboard.history[p].core_reset(bx_edge);
+      scoreboard.core_reset_registers(bx_edge);
+    end
+    if (first_reset_edge && !rst_bx_n)
+      close_register = 4'd2;
+
+    // packets
+    if (wire_owner != null && !reset_low) begin
+      if (wire_position == 2 && wire_owner.reply_expected) begin
+        replies.push_back(wire_owner);
+        reply_edges.push_back(bx_edge + 7);
+      end
+      if (wire_position == wire_owner.words.size())
+        apply_packet(wire_owner, bx_edge);
+    end
+
+    // new hits
+    for (int l = 0; l < LANES; l++)
+      if (lane_queue[l].size() < lane_depth[l]) begin
+        if ((lane_every[l] > 0 && bx_edge % lane_every[l] == 0)
+            || (lane_every[l] == 0 && lane_rate[l] > 0 && $urandom_range(99) < lane_rate[l]))
+          lane_queue[l].push_back(make_hit(l, 0));
+      end
+
+    for (int l = 0; l < LANES; l++) begin
+      next_valid[l] = lane_queue[l].size() > 0;
+      next_data[l] = next_valid[l] ? lane_queue[l][0].word : 48'h0;
+    end
+    reset_edges = reset_low ? reset_edges + 1 : 0;
+  end
+
+  always @(negedge clk_bx) begin
+    for (int l = 0; l < LANES; l++) begin
+      mx_valid[l] <= next_valid[l];
+      mx_data[l] <= next_data[l];
+    end
+
+    if (downlink_words.size() > 0) begin
+      wire_word = downlink_words.pop_front();
+      wire_owner = downlink_owners.pop_front();
+      wire_position = downlink_positions.pop_front();
+    end else begin
+      wire_word = 16'h0000;
+      wire_owner = null;
+      wire_position = 0;
+    end
+    dl_data <= wire_word;
+  end
+
+  // core edge: uplink lanes
+  always @(posedge clk_core) begin
+    core_edge++;
+
+    for (int u = 0; u < 2; u++)
+      if (ul_valid[u] && ul_ready[u]) begin
+        scoreboard.deliver(u, ul_data[u], crossing_now, epoch_now);
+        last_delivery_core_edge = core_edge;
+        if (measuring)
+          measured_words++;
+      end
+
+    // a word is held unchanged until it is taken
+    for (int u = 0; u < 2; u++) begin
+      if (held[u] && !core_reset_quiet && rst_core_n && (ul_valid[u] !== 1'b1 || ul_data[u] !== held_data[u]))
+        fail($sformatf("ul%0d dropped or changed a word before it was taken", u));
+      held[u] = ul_valid[u] && !ul_ready[u];
+      held_data[u] = ul_data[u];
+    end
+
+    if (core_reset_quiet && !rst_core_n)
+      for (int u = 0; u < 2; u++)
+        if (ul_valid[u] !== 1'b0)
+          fail($sformatf("ul%0d_valid is %b during the core reset", u, ul_valid[u]));
+    if (!rst_core_n && phase == 0 && !core_reset_quiet) begin
+      scoreboard.core_reset();
+      core_reset_quiet = 1;
+    end
+    if (rst_core_n)
+      core_reset_quiet = 0;
+
+    if (measuring)
+      measured_cycles++;
+
+    for (int u = 0; u < 2; u++)
+      ready_next[u] = ready_percent[u] >= 100 ? 1'b1
+                      : ready_percent[u] <= 0 ? 1'b0 : 1'($urandom_range(99) < ready_percent[u]);
+  end
+
+  always @(negedge clk_core)
+    ul_ready <= ready_next;
+
+  // waits
+  task automatic wait_bx(int count);
+    repeat (count) @(negedge clk_bx);
+  endtask
+
+  task automatic wait_core(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // downlink packets
+  function automatic packet send(logic [15:0] words [$]);
+    packet owner;
+    logic [3:0] opcode;
+    logic [3:0] target;
+
+    owner = new();
+    owner.words = words;
+    opcode = words[0][15:12];
+    target = words[0][11:8];
+    owner.reply_expected = opcode == OP_REG_READ && (target < 4 || target == TARGET_TOP);
+    downlink_words.push_back(SYNC_WORD);
+    downlink_owners.push_back(null);
+    downlink_positions.push_back(0);
+    foreach (words[i]) begin
+      downlink_words.push_back(words[i]);
+      downlink_owners.push_back(owner);
+      downlink_positions.push_back(i + 1);
+    end
+    return owner;
+  endfunction
+
+  function automatic void reg_write(logic [3:0] target, logic [7:0] address, logic [15:0] data);
+    void'(send('{make_header(OP_REG_WRITE, target, 4'd0), {8'd0, address}, data}));
+  endfunction
+
+  function automatic void mem_write(logic [3:0] target, logic [3:0] memory, logic [15:0] address,
+                                    logic [63:0] data);
+    void'(send('{make_header(OP_MEM_WRITE, target, memory), address, data[15:0], data[31:16], data[47:32],
+                 data[63:48]}));
+  endfunction
+
+  function automatic void send_bc0();
+    void'(send('{make_header(OP_BC0, 4'd0, 4'd0)}));
+  endfunction
+
+  task automatic wait_downlink_idle();
+    while (downlink_words.size() > 0)
+      wait_bx(1);
+    wait_bx(4);
+  endtask
+
+  task automatic read_register(logic [3:0] target, logic [7:0] address, output logic [15:0] value);
+    packet owner;
+
+    owner = send('{make_header(OP_REG_READ, target, 4'd0), {8'd0, address}});
+    for (int i = 0; i < 200 && !owner.replied; i++)
+      wait_bx(1);
+    if (!owner.replied)
+      fail($sformatf("no reply to a read of target %0d address %0d", target, address));
+    value = owner.reply;
+  endtask
+
+  task automatic check_register(logic [3:0] target, logic [7:0] address, logic [15:0] expected);
+    logic [15:0] value;
+
+    read_register(target, address, value);
+    if (value !== expected)
+      fail($sformatf("register read of target %0d address %0d gave %0d, expected %0d", target, address,
+                     value, expected));
+  endtask
+
+  // configuration content
+  function automatic logic [15:0] bin_value(int variant, int strobe, logic [6:0] code);
+    int base;
+
+    base = variant == 0 ? 100 + 37 * code : 260 + 29 * code;
+    return 16'(base + (strobe == 1 ? 6400 : 0));
+  endfunction
+
+  function automatic logic [63:0] offset_word(int variant, int column);
+    logic [63:0] word;
+
+    for (int row = 0; row < 8; row++)
+      word[8 * row +: 8] = 8'((variant * 91 + column * 37 + row * 11 + 5) % 128);
+    return word;
+  endfunction
+
+  function automatic void load_bin_tables(logic [3:0] target, int variant);
+    foreach (CODES[i]) begin
+      mem_write(target, MEM_BIN0, {9'd0, CODES[i]}, {48'd0, bin_value(variant, 0, CODES[i])});
+      mem_write(target, MEM_BIN1, {9'd0, CODES[i]}, {48'd0, bin_value(variant, 1, CODES[i])});
+    end
+  endfunction
+
+  function automatic void load_offsets(logic [3:0] target, int variant, int first_column, int last_column);
+    for (int column = first_column; column <= last_column; column++)
+      mem_write(target, MEM_OFFSET, 16'(16 * column), offset_word(variant, column));
+  endfunction
+
+  // Both banks get the same tables, so that the bank a core reset selects
+  // holds them too.
+  task automatic configure_standard();
+    load_bin_tables(TARGET_ALL, 0);
+    reg_write(TARGET_ALL, REG_BANK, 16'd0);
+    load_bin_tables(TARGET_ALL, 0);
+    reg_write(TARGET_ALL, REG_BANK, 16'd0);
+    load_offsets(TARGET_ALL, 0, 0, 31);
+    foreach (TOTS[i])
+      mem_write(TARGET_ALL, MEM_WALK, {7'd0, TOTS[i]}, {48'd0, WALKS[i]});
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_write(4'(p), REG_PHASE, PHASES[p]);
+    wait_downlink_idle();
+  endtask
+
+  // stimulus control
+  task automatic set_lanes(int first, int last, int rate, int depth);
+    for (int l = first; l <= last; l++) begin
+      lane_rate[l] = rate;
+      lane_every[l] = 0;
+      lane_depth[l] = depth;
+    end
+  endtask
+
+  task automatic push_hit(int lane, bit no_rebin);
+    lane_queue[lane].push_back(make_hit(lane, no_rebin));
+  endtask
+
+  // hits already inside when the uplink is held are not held to the age limit
+  task automatic hold_uplink(int first, int last);
+    age_check = 0;
+    foreach (scoreboard.hits[i])
+      if (!scoreboard.hits[i].delivered)
+        scoreboard.hits[i].age_checked = 0;
+    for (int l = 0; l < LANES; l++)
+      foreach (lane_queue[l][i])
+        lane_queue[l][i].age_checked = 0;
+    for (int u = first; u <= last; u++)
+      ready_percent[u] = 0;
+  endtask
+
+  task automatic set_ready(int first, int last, int percent);
+    for (int u = first; u <= last; u++)
+      ready_percent[u] = percent;
+  endtask
+
+  // a packet sent while the reset is asserted must be ignored
+  task automatic assert_reset(bit core, int edges);
+    if (core) begin
+      rst_core_n = 0;
+      reg_write(4'd0, REG_PHASE, 16'd1234);
+    end else begin
+      rst_bx_n = 0;
+      reg_write(TARGET_TOP, REG_CLOSE, 16'd5);
+    end
+    wait_bx(edges);
+    if (core)
+      rst_core_n = 1;
+    else
+      rst_bx_n = 1;
+  endtask
+
+  // every lane offers a hit when the reset ends and must take it soon
+  task automatic check_first_transfer();
+    longint release_edge;
+
+    release_edge = bx_edge;
+    $display("reset ended at %0.1f ns, bx edge %0d", $realtime, bx_edge);
+    for (int l = 0; l < LANES; l++)
+      first_accept_edge[l] = 0;
+    wait_bx(12);
+    for (int l = 0; l < LANES; l++)
+      if (first_accept_edge[l] == 0)
+        fail($sformatf("mx%0d took no hit within 12 bx edges after the reset ended", l));
+    $display("mx0 took its first hit %0d bx edges after the reset ended", first_accept_edge[0] - release_edge);
+  endtask
+
+  task automatic check_queued(int minimum);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (scoreboard.outstanding_in_partition(p) < minimum)
+        fail($sformatf("partition %0d holds %0d hits before the reset, wanted at least %0d", p,
+                       scoreboard.outstanding_in_partition(p), minimum));
+  endtask
+
+  task automatic drain();
+    for (int l = 0; l < LANES; l++) begin
+      lane_rate[l] = 0;
+      lane_every[l] = 0;
+    end
+    for (int i = 0; i < 2000; i++) begin
+      bit empty;
+
+      empty = 1;
+      for (int l = 0; l < LANES; l++)
+        if (lane_queue[l].size() > 0)
+          empty = 0;
+      if (empty)
+        break;
+      wait_bx(1);
+    end
+    for (int l = 0; l < LANES; l++)
+      if (lane_queue[l].size() > 0)
+        fail($sformatf("mx%0d still offers %0d hits that were never taken", l, lane_queue[l].size()));
+    set_ready(0, 1, 100);
+    for (int i = 0; i < 4000; i++) begin
+      if (scoreboard.outstanding() == 0 && core_edge - last_delivery_core_edge > 150)
+        break;
+      wait_bx(1);
+    end
+  endtask
+
+  task automatic finish_run(bit read_counters);
+    int late_lost [2];
+    int reset_lost [2];
+    int full_lost [2];
+    bit full_exact [2];
+    logic [15:0] value;
+
+    drain();
+    scoreboard.account(late_lost, reset_lost, full_lost, full_exact);
+    if (read_counters) begin
+      for (int u = 0; u < 2; u++) begin
+        read_register(TARGET_TOP, 8'(REG_LATE0 + u), value);
+        if (reset_lost[u] == 0 && value != late_lost[u])
+          fail($sformatf("LATE%0d reads %0d, expected %0d", u, value, late_lost[u]));
+        if (reset_lost[u] > 0 && value > late_lost[u] + reset_lost[u])
+          fail($sformatf("LATE%0d reads %0d, at most %0d hits can be late", u, value, late_lost[u] + reset_lost[u]));
+        $display("LATE%0d %0d (late allowed and lost %0d, lost at a reset %0d)", u, value, late_lost[u],
+                 reset_lost[u]);
+
+        read_register(TARGET_TOP, 8'(REG_FULL0 + u), value);
+        if (full_exact[u] && value != full_lost[u])
+          fail($sformatf("FULL%0d reads %0d, expected %0d", u, value, full_lost[u]));
+        $display("FULL%0d %0d (lost on full slots %0d)", u, value, full_lost[u]);
+      end
+      for (int p = 0; p < PARTITIONS; p++)
+        check_register(4'(p), REG_NOSTROBE, 16'(scoreboard.nostrobe[p]));
+    end
+
+    for (int u = 0; u < 2; u++)
+      $display("uplink %0d: %0d words, %0d rebinned, largest age %0d, %0d ages checked, largest %0d, %0d over %0d", u,
+               scoreboard.delivered[u], scoreboard.rebinned[u], scoreboard.max_age[u], scoreboard.checked[u],
+               scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
+    $display("FIGURE cycles %0d", core_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint start_ns;
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 100, 1);
+    wait_core(1500);
+
+    start_ns = longint'($realtime);
+    measured_words = 0;
+    measured_cycles = 0;
+    measuring = 1;
+    wait_core(6000);
+    measuring = 0;
+    $display("FIGURE uplink_hits_per_kcycle %0d", measured_words * 1000 / measured_cycles);
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+  endtask
+
+  task automatic run_idle();
+    longint start_ns;
+
+    set_ready(0, 1, 100);
+    start_ns = longint'($realtime);
+    wait_core(3000);
+    $display("FIGURE idle_start_ns %0d", start_ns);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    for (int l = 0; l < LANES; l++)
+      if (!mx_ready[l])
+        fail($sformatf("mx%0d_ready is 0 while idle", l));
+  endtask
+
+  task automatic run_uneven();
+    configure_standard();
+    set_ready(0, 1, 100);
+    age_check = 1;
+    set_lanes(0, 1, 100, 1);
+    set_lanes(2, 3, 10, 1);
+    set_lanes(4, 5, 10, 1);
+    set_lanes(6, 7, 100, 1);
+    wait_bx(1200);
+  endtask
+
+  task automatic run_burst();
+    configure_standard();
+    set_ready(0, 1, 100);
+
+    // lanes 0 to 3 above the readout of uplink 0 for 40 bx
+    set_lanes(4, 7, 20, 1);
+    set_lanes(0, 3, 100, 64);
+    wait_bx(40);
+    set_lanes(0, 3, 0, 64);
+    wait_bx(100);
+    age_check = 1;
+    set_lanes(0, 7, 20, 1);
+    wait_bx(100);
+    age_check = 0;
+    drain();
+
+    // one crossing past its 64 entries, 96 hits on uplink 0 and 80 on uplink 1
+    for (int l = 0; l < LANES; l++)
+      repeat (l < 4 ? 24 : 20)
+        push_hit(l, 1);
+    wait_bx(200);
+  endtask
+
+  task automatic run_backpressure();
+    configure_standard();
+    set_ready(0, 1, 100);
+    age_check = 1;
+    set_lanes(0, 7, 50, 1);
+    wait_bx(100);
+    hold_uplink(0, 1);
+    wait_bx(100);
+    set_ready(0, 1, 100);
+    wait_bx(250);
+    age_check = 1;
+    wait_bx(150);
+  endtask
+
+  task automatic run_reset(bit core);
+    configure_standard();
+    nostrobe_percent = 0;
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 60, 1);
+    wait_bx(60);
+    if (!core) begin
+      reg_write(TARGET_TOP, REG_CLOSE, 16'd3);
+      wait_downlink_idle();
+      check_register(TARGET_TOP, REG_CLOSE, 16'd3);
+    end
+
+    // build queues, then reset in mid-traffic
+    set_lanes(0, 7, 100, 1);
+    hold_uplink(0, 1);
+    wait_bx(30);
+    check_queued(3);
+    @(negedge clk_core);
+
+    // the top keeps running through a bx reset, so the uplink is let go with it
+    if (!core)
+      set_ready(0, 1, 100);
+    assert_reset(core, 6);
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 60, 1);
+    check_first_transfer();
+
+    wait_bx(60);
+    age_check = 1;
+    wait_bx(60);
+    age_check = 0;
+    if (!core)
+      check_register(TARGET_TOP, REG_CLOSE, 16'd2);
+    for (int p = 0; p < PARTITIONS; p++)
+      check_register(4'(p), REG_PHASE, core ? 16'(PHASE_RESET) : PHASES[p]);
+  endtask
+
+  task automatic run_config();
+    configure_standard();
+    set_ready(0, 0, 100);
+    set_ready(1, 1, 70);
+    set_lanes(0, 7, 40, 1);
+    wait_bx(40);
+
+    // tables into the inactive bank, then swap during traffic
+    load_bin_tables(TARGET_ALL, 1);
+    wait_downlink_idle();
+    wait_bx(20);
+    reg_write(TARGET_ALL, REG_BANK, 16'd0);
+    wait_bx(20);
+
+    reg_write(4'd0, REG_PHASE, 16'd100);
+    reg_write(4'd1, REG_PHASE, 16'd8191);
+    reg_write(4'd2, REG_PHASE, 16'd2048);
+    reg_write(4'd3, REG_PHASE, 16'd6000);
+    load_offsets(4'd2, 1, 0, 3);
+    mem_write(TARGET_ALL, MEM_WALK, {7'd0, TOTS[3]}, 64'd7000);
+    mem_write(TARGET_ALL, MEM_WALK, {7'd0, TOTS[12]}, 64'd10);
+    wait_downlink_idle();
+    wait_bx(20);
+
+    // freeze the tracker before moving the length, so that hits do not pull it back
+    reg_write(4'd1, REG_TRACK, 16'h0016);
+    wait_downlink_idle();
+    wait_bx(20);
+    reg_write(4'd1, REG_LENGTH, 16'd5120);
+    wait_downlink_idle();
+    wait_bx(40);
+
+    // packets that must change nothing
+    void'(send('{16'h7800, 16'h1000, 16'h0000, 16'h1234}));
+    void'(send('{make_header(OP_REG_WRITE, 4'd5, 4'd0), 16'h0000, 16'h0055}));
+    void'(send('{make_header(OP_REG_READ, TARGET_ALL, 4'd0), 16'h0000}));
+    void'(send('{make_header(OP_MEM_WRITE, TARGET_TOP, MEM_WALK), 16'h0000, 16'h1111, 16'h0, 16'h0, 16'h0}));
+    reg_write(4'd0, 8'h20, 16'h00ff);
+    reg_write(TARGET_TOP, 8'h10, 16'h00ff);
+    wait_downlink_idle();
+    wait_bx(40);
+    drain();
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      partition_model model;
+
+      model = scoreboard.history[p].live;
+      check_register(4'(p), REG_PHASE, model.reg_read({8'd0, REG_PHASE}));
+      check_register(4'(p), REG_TRACK, model.reg_read({8'd0, REG_TRACK}));
+      check_register(4'(p), REG_LENGTH, model.reg_read({8'd0, REG_LENGTH}));
+      check_register(4'(p), REG_BANK, model.reg_read({8'd0, REG_BANK}));
+      check_register(4'(p), 8'h20, 16'd0);
+    end
+    check_register(TARGET_TOP, REG_CLOSE, 16'd2);
+    check_register(TARGET_TOP, 8'h10, 16'd0);
+
+    reg_write(4'd0, REG_NOSTROBE, 16'd1);
+    wait_downlink_idle();
+    check_register(4'd0, REG_NOSTROBE, 16'd0);
+  endtask
+
+  task automatic run_bc0();
+    int words_before;
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    age_check = 1;
+    set_lanes(0, 7, 50, 1);
+    wait_bx(80);
+    send_bc0();
+    wait_bx(80);
+
+    // a second BC0 while the uplink is held
+    hold_uplink(0, 1);
+    wait_bx(20);
+    send_bc0();
+    wait_bx(10);
+    words_before = scoreboard.delivered[0] + scoreboard.delivered[1];
+    set_ready(0, 1, 100);
+    wait_bx(60);
+    age_check = 1;
+    wait_bx(60);
+    if (scoreboard.delivered[0] + scoreboard.delivered[1] - words_before < 100)
+      fail("traffic did not resume after the BC0");
+  endtask
+
+  task automatic run_sparse();
+    configure_standard();
+    set_ready(0, 1, 100);
+
+    // one hit at a time, so that every regional gate closes in between
+    age_check = 1;
+    for (int l = 0; l < LANES; l++) begin
+      push_hit(l, 0);
+      wait_bx(30);
+      if (scoreboard.outstanding() != 0)
+        fail($sformatf("the single hit on mx%0d did not leave within 30 crossings", l));
+    end
+
+    // lane 1 of partition 0 lags lane 0 while the uplink is held
+    age_check = 0;
+    lane_rate[0] = 100;
+    lane_depth[0] = 200;
+    lane_every[1] = 4;
+    lane_depth[1] = 200;
+    hold_uplink(0, 0);
+    wait_bx(40);
+    set_ready(0, 0, 100);
+    wait_bx(60);
+  endtask
+
+  task automatic run_close();
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 40, 1);
+
+    // above 8 acts as 8
+    reg_write(TARGET_TOP, REG_CLOSE, 16'd12);
+    wait_downlink_idle();
+    check_register(TARGET_TOP, REG_CLOSE, 16'd12);
+    wait_bx(60);
+    hold_uplink(0, 0);
+    wait_bx(20);
+    set_ready(0, 0, 100);
+    wait_bx(60);
+
+    // below 2 acts as 2
+    reg_write(TARGET_TOP, REG_CLOSE, 16'd0);
+    wait_downlink_idle();
+    wait_bx(20);
+    age_check = 1;
+    wait_bx(120);
+    age_check = 0;
+    if (scoreboard.rebinned[0] == 0 || scoreboard.rebinned[1] == 0)
+      fail("no rebinned hit was seen on one of the uplink lanes");
+  endtask
+
+  task automatic run_gap();
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 20, 1);
+    wait_bx(30);
+    drain();
+
+    wait_bx(1500);
+    send_bc0();
+    wait_bx(1500);
+
+    set_lanes(0, 7, 20, 1);
+    wait_bx(5);
+    age_check = 1;
+    wait_bx(100);
+  endtask
+
+  initial begin
+    foreach (mx_data[l])
+      mx_data[l] = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_rate[l] = 0;
+      lane_every[l] = 0;
+      lane_depth[l] = 1;
+      last_accept_edge[l] = 0;
+    end
+    set_ready(0, 1, 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // both resets from time zero, released between edges
+    wait_bx(4);
+    #(3.0);
+    rst_bx_n = 1;
+    wait_bx(2);
+    rst_core_n = 1;
+    wait_bx(8);
+    started = 1;
+    for (int l = 0; l < LANES; l++)
+      if (!mx_ready[l])
+        fail($sformatf("mx%0d_ready is still 0 eight bx edges after the resets ended", l));
+
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "uneven": run_uneven();
+      "burst": run_burst();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset(1);
+      "reset_bx": run_reset(0);
+      "config": run_config();
+      "bc0": run_bc0();
+      "sparse": run_sparse();
+      "close": run_close();
+      "gap": run_gap();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run(test_name != "idle");
+  end
+
+endmodule
