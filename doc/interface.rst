@@ -32,7 +32,7 @@ Clocks and resets
 
 Every rising edge of ``clk_bx`` coincides with a rising edge of ``clk_core``. The core edges between two bx edges are called phases 1 and 2, the coinciding edge phase 0. Paths between the two clocks are single-cycle core paths.
 
-``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. Every register that a reset clears takes it asynchronously, so ``mx*_ready`` falls at once after that bx edge and is 0 at the next one (see `Resets`_). An internal reset asserts within four bx edges of its port's assertion and lasts at least one bx cycle. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive).
+``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. Every register that a reset clears takes it asynchronously, so ``mx*_ready`` falls at once after that bx edge and is 0 at the next one (see `Resets`_). An internal reset asserts at the first bx edge after its port falls (the core reset after its two core stages, so up to three bx edges later). When ``rst_bx_n`` is sampled high at bx edge k, the internal bx reset ends at edge k+2; the core reset ends at the first bx edge that follows two core edges at which ``rst_core_n`` was sampled high. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive).
 
 Top ports
 ---------
@@ -360,9 +360,9 @@ Partition behaviour
 Lane input and hit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both input registers hold a hit, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags, and both at one edge only when their tags are equal. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
+A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags, and both at one edge only when their tags are equal. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
 
-The FIFO holds ``HIT_FIFO_DEPTH`` words (16) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
+The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
 ``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It may rise at the first bx edge at which neither reset is asserted. A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
 
@@ -387,7 +387,7 @@ Top behaviour
 Crossing counter
 ~~~~~~~~~~~~~~~~
 
-The crossing counter ``C`` is a 12-bit bx register. It is 0 while the bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. The age of a tag x is (``C`` - x) mod 4096. A tag whose age is 2048 or more is newer than the counter, which only a tag from before a BC0 can be.
+The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When ``rst_bx_n`` is sampled high at bx edge k, ``C`` is 0 after edges k to k+2 and 1 after edge k+3. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. The age of a tag x is (``C`` - x) mod 4096. A tag whose age is 2048 or more is newer than the counter, which only a tag from before a BC0 can be.
 
 Merge and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +416,7 @@ The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the
 
 Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
 
-A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` is then ``C`` - ``D`` + 1, and hits with tags from before the BC0 are late.
+A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as ``C`` because their age is 2048 or more, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
 
 Latency
 ~~~~~~~

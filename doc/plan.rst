@@ -439,7 +439,7 @@ A credit is taken when a hit is issued at edge 0. The hit is written into the ou
 Hit FIFO depth
 ~~~~~~~~~~~~~~
 
-The FIFO is filled at two hits per bx and emptied at up to three, so while ``out_ready`` is 1 it holds only the last bx edge's writes and the hits held for a command slot. Its depth sets only how much backpressure is absorbed before ``mx*_ready`` falls, and a lane input register holds its hit until the FIFO has room, so no depth loses a hit. Throughput is therefore the same for any depth from 8 to 32. The planned depth is 16, which absorbs eight bx of both lanes at full rate.
+The FIFO is filled at two hits per bx and emptied at up to three, so while ``out_ready`` is 1 it holds only the last bx edge's writes and the hits held for a command slot. Its depth sets only how much backpressure is absorbed before ``mx*_ready`` falls, and a lane input register holds its hit until the FIFO has room, so no depth loses a hit. Throughput is therefore the same for any depth from 8 to 32. The depth moves the partition's size more than any other choice, about 80 cells for each entry. It was planned at 16 and set to 32 after the first synthesis (10,859 cells at 16, 11,762 at 24 and 12,441 at 32, with the flow's synthesis script), which comes nearest the estimate of 15,000 cells within the allowed range. At 32 the FIFO absorbs sixteen bx of both lanes at full rate.
 
 Uplink throughput
 ~~~~~~~~~~~~~~~~~

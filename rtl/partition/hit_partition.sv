@@ -1,5 +1,5 @@
 module hit_partition #(
-  parameter int HIT_FIFO_DEPTH = 16
+  parameter int HIT_FIFO_DEPTH = 32
 ) (
   input  logic        clk_core,
   input  logic        clk_bx,
