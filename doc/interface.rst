@@ -360,7 +360,7 @@ Partition behaviour
 Lane input and hit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags, and both at one edge only when their tags are equal. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
+A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags, and both at one edge only when their tags are equal. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only a BC0 or disorder from the matrix can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
@@ -412,11 +412,11 @@ A hit from either partition of the lane is first rebinned, then handled by its c
 
 The merge writes at most one hit per core cycle and lane, alternating between the two inputs when both have a hit to write. A dropped hit takes no write cycle. The order of hits within one crossing is free.
 
-The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of ``out_oldest`` (when valid) and the crossings of hits held in the top's skid buffer and merge register for p, and ``C`` when there is none. A progress value whose age is 2048 or more counts as ``C``.
+The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of ``out_oldest`` (when valid) and the crossings of hits held in the top's skid buffer and merge register for p, and ``C`` when there is none. A held tag whose age is 2048 or more, which only a tag from before a BC0 can have, counts as crossing 0, where the counter restarted, so that it never lets the window pass hits tagged after the BC0 that queue behind it.
 
 Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
 
-A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as ``C`` because their age is 2048 or more, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
+A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as crossing 0 because their age is 2048 or more, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
 
 Latency
 ~~~~~~~

@@ -10,6 +10,14 @@ module hit_fifo #(
   input  logic [47:0] head0_data,
   input  logic        head1_valid,
   input  logic [47:0] head1_data,
+  input  logic        skid0_valid,
+  input  logic [11:0] skid0_tag,
+  input  logic        skid1_valid,
+  input  logic [11:0] skid1_tag,
+  input  logic        port0_valid,
+  input  logic [11:0] port0_tag,
+  input  logic        port1_valid,
+  input  logic [11:0] port1_tag,
   output logic        head0_write,
   output logic        head1_write,
   input  logic        read,
@@ -38,13 +46,42 @@ module hit_fifo #(
   assign lane0_older = tag_difference[11];
   assign lane1_older = ~lane0_older & ~tags_equal;
 
+  function automatic logic older(input logic [11:0] first, input logic [11:0] second);
+    return 12'(first - second) >= 12'd2048;
+  endfunction
+
+  // a hit offered at the port of a lane with an empty head register also counts, so
+  // the other head waits for it. it is accepted at this edge or, with ready low after
+  // a hold, at the next, because an empty head raises ready
+  logic port0_first;
+  logic port1_first;
+
+  assign port0_first = port0_valid & (older(port0_tag, head1_data[11:0]) | (port0_tag == head1_data[11:0]));
+  assign port1_first = port1_valid & older(port1_tag, head0_data[11:0]);
+
+  // a head whose own lane offers an older hit behind it is from before a BC0, because
+  // a lane sends in crossing order. it goes first, so that it cannot hold back the
+  // newer hits of its lane while the other lane's hits pass it
+  logic [11:0] next0_tag;
+  logic [11:0] next1_tag;
+  logic        overdue0;
+  logic        overdue1;
+
+  assign next0_tag = skid0_valid ? skid0_tag : port0_tag;
+  assign next1_tag = skid1_valid ? skid1_tag : port1_tag;
+  assign overdue0 = (skid0_valid | port0_valid) & older(next0_tag, head0_data[11:0]);
+  assign overdue1 = (skid1_valid | port1_valid) & older(next1_tag, head1_data[11:0]);
+
   always_comb begin
-    if (head0_valid & head1_valid) begin
+    if (head0_valid & head1_valid & (overdue0 != overdue1)) begin
+      head0_write = overdue0 & room_one_q;
+      head1_write = overdue1 & room_one_q;
+    end else if (head0_valid & head1_valid) begin
       head0_write = (lane0_older | tags_equal) & room_one_q;
       head1_write = lane1_older ? room_one_q : (tags_equal & room_two_q);
     end else begin
-      head0_write = head0_valid & room_one_q;
-      head1_write = head1_valid & room_one_q;
+      head0_write = head0_valid & (overdue0 | ~port1_first) & room_one_q;
+      head1_write = head1_valid & (overdue1 | ~port0_first) & room_one_q;
     end
   end
 

@@ -12,6 +12,9 @@ module reorder_control (
   output logic [1:0]       merge_take,
   output logic [1:0]       merge_blocked,
   input  logic [1:0][11:0] progress,
+  input  logic [1:0]       reached,
+  output logic [11:0]      window_base,
+  output logic [3:0]       close_delay,
   output logic             write_enable,
   output logic [8:0]       write_address,
   output logic [47:0]      write_data,
@@ -26,7 +29,6 @@ module reorder_control (
   logic [11:0]     window_base_q;
   logic [7:0][6:0] slot_count_q;
   logic [6:0]      read_index_q;
-  logic            closed_q;
   logic            prefer_second_q;
   logic            restart_done_q;
   logic [1:0]      late_drops_q;
@@ -37,7 +39,6 @@ module reorder_control (
   endfunction
 
   // close delay
-  logic [3:0] close_delay;
   logic [2:0] delay_less_one;
 
   always_comb begin
@@ -111,19 +112,6 @@ module reorder_control (
 
   assign merge_take = grant | drop_late | drop_full;
 
-  // closing, two compares per partition
-  logic [1:0][11:0] distance_base;
-  logic [1:0][11:0] distance_next;
-  logic [1:0]       reached_base;
-  logic [1:0]       reached_next;
-
-  for (genvar i = 0; i < 2; i++) begin : g_reached
-    assign distance_base[i] = progress[i] - window_base_q;
-    assign distance_next[i] = progress[i] + ~window_base_q;
-    assign reached_base[i] = ~distance_base[i][11] & (distance_base[i][10:0] >= {7'd0, close_delay});
-    assign reached_next[i] = ~distance_next[i][11] & (distance_next[i][10:0] >= {7'd0, close_delay});
-  end
-
   // read out the base crossing. the base advances after its last read, reading ahead
   // into the next slot, or together with it, so that an empty crossing costs no read
   logic [2:0]  base_slot;
@@ -145,9 +133,8 @@ module reorder_control (
   assign all_read = read_index_q == base_count;
   assign last_read = (read_index_q + 7'd1) == base_count;
 
-  // with both inputs blocked the base closes without waiting for the progress pipeline,
-  // and a hit written into the base slot in this cycle holds the base for its read
-  assign closing = (closed_q | flushing | &merge_blocked) & ~write_to_base & ~following & ~restart_finish;
+  // a hit written into the base slot in this cycle holds the base for its read
+  assign closing = (&reached | flushing) & ~write_to_base & ~following & ~restart_finish;
   assign advance_after = closing & all_read;
   assign advance_with = closing & last_read & read_enable;
   assign advance = advance_after | advance_with;
@@ -159,33 +146,20 @@ module reorder_control (
   // window base. it goes stale while the gate is closed and follows the progress again
   // four cycles after the gate opens, long before the hit that woke a partition arrives
   logic [11:0] follow_base;
-  logic [11:0] restart_base;
 
   assign follow_base = older(progress[0], progress[1]) - {9'd0, delay_less_one};
-  assign restart_base = crossing_counter - {9'd0, delay_less_one};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_base_q <= '0;
-      closed_q <= 1'b0;
-    end else begin
-      if (restart_finish) begin
-        window_base_q <= restart_base;
-      end else if (following) begin
-        window_base_q <= follow_base;
-      end else if (advance) begin
-        window_base_q <= window_base_q + 12'd1;
-      end
-
-      if (restart_finish | following) begin
-        closed_q <= 1'b0;
-      end else if (advance) begin
-        closed_q <= &reached_next;
-      end else begin
-        closed_q <= &reached_base;
-      end
+    end else if (restart_finish | following) begin
+      window_base_q <= follow_base;
+    end else if (advance) begin
+      window_base_q <= window_base_q + 12'd1;
     end
   end
+
+  assign window_base = window_base_q;
 
   // slot counts and read index
   logic [6:0] written_count;

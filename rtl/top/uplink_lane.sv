@@ -30,6 +30,9 @@ module uplink_lane #(
   logic [1:0]       merge_take;
   logic [1:0]       merge_blocked;
   logic [1:0][11:0] progress;
+  logic [1:0]       reached;
+  logic [11:0]      window_base;
+  logic [3:0]       close_delay;
 
   // skid buffer, merge register and progress per partition
   for (genvar i = 0; i < 2; i++) begin : g_input
@@ -51,6 +54,8 @@ module uplink_lane #(
       .clk              (clk),
       .rst_n            (rst_n),
       .crossing_counter (crossing_counter),
+      .window_base      (window_base),
+      .close_delay      (close_delay),
       .oldest           (stream_oldest[i]),
       .oldest_valid     (stream_oldest_valid[i]),
       .held_valid       (held_valid[i]),
@@ -58,7 +63,8 @@ module uplink_lane #(
       .merge_valid      (merge_valid[i]),
       .merge_crossing   (merge_word[i][47:36]),
       .merge_blocked    (merge_blocked[i]),
-      .progress         (progress[i])
+      .progress         (progress[i]),
+      .reached          (reached[i])
     );
   end
 
@@ -88,6 +94,9 @@ module uplink_lane #(
     .merge_take       (merge_take),
     .merge_blocked    (merge_blocked),
     .progress         (progress),
+    .reached          (reached),
+    .window_base      (window_base),
+    .close_delay      (close_delay),
     .write_enable     (write_enable),
     .write_address    (write_address),
     .write_data       (write_data),
