@@ -6,9 +6,6 @@ create_clock -name bx -period 24.999 [get_ports clk_bx]
 set_clock_uncertainty -setup 0.25 [get_clocks core]
 set_clock_uncertainty -setup 0.75 [get_clocks bx]
 set_clock_uncertainty -hold 0.05 [get_clocks {core bx}]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -56,12 +53,16 @@ set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]
 
 # scan chains, 0 to 5 core and 6 and 7 bx
-# The chains carry no data in functional operation, so their ports get no external delay and only the paths inside the block are timed.
+# The chains carry no data in functional operation. Their ports get a quarter of the core period, as they get a quarter of the test clock's in shift.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set bx_chains [get_ports {scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_outside 0.0 $core_chains
-set_input_delay {*}$bx_outside 0.0 $bx_chains
+set_input_delay {*}$core_outside -max 2.0 $core_chains
+set_input_delay {*}$core_outside -min 0.0 $core_chains
+set_input_delay {*}$bx_outside -max 2.0 $bx_chains
+set_input_delay {*}$bx_outside -min 0.0 $bx_chains
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set bx_chains [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay {*}$core_outside 0.0 $core_chains
-set_output_delay {*}$bx_outside 0.0 $bx_chains
+set_output_delay {*}$core_outside -max 2.0 $core_chains
+set_output_delay {*}$core_outside -min 0.0 $core_chains
+set_output_delay {*}$bx_outside -max 2.0 $bx_chains
+set_output_delay {*}$bx_outside -min 0.0 $bx_chains

@@ -4,9 +4,6 @@ source /opt/signoff/sdc.tcl
 create_clock -name scan -period 40.0 [get_ports {clk_core clk_bx}]
 set_clock_uncertainty -setup 1.2 [get_clocks scan]
 set_clock_uncertainty -hold 0.05 [get_clocks scan]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

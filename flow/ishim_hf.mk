@@ -54,7 +54,7 @@ $(TOP)/reports/constraints_%.txt: $(TOP)/constraints.inputs $(TOP)/4_place.odb
 
 $(TOP)/reports/4_place.png: $(TOP)/image.inputs $(TOP)/4_place.odb
 	$(call stage,ishim_hf,image,$(KLAYOUT) -zz -rd layout=$(TOP)/4_place.def -rd image=$@ -rd "macros=$(TOP_MACROS)" \
-	  -rd "lefs=$(PART_VIEWS)/hit_partition.lef" -r scripts/layout_image.py)
+	  -rd "lefs=$(abspath $(PART_VIEWS)/hit_partition.lef)" -r scripts/layout_image.py)
 
 .PHONY: ishim_hf-synth ishim_hf-floorplan ishim_hf-pdn ishim_hf-place ishim_hf-constraints ishim_hf-image
 ishim_hf-synth: $(TOP)/1_synth.v

@@ -16,6 +16,51 @@ sdc = ["constraints/ishim_hf.func.sdc"]
 name = "shift"
 sdc = ["constraints/ishim_hf.shift.sdc"]
 
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "mx*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "dl_*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ul*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -53,7 +53,6 @@ set partition_height [microns [$partition_master getHeight]]
 set wide_master [$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set narrow_master [$db findMaster RM_IHPSG13_2P_512x16_c2_bm_bist]
 set wide_width [microns [$wide_master getWidth]]
-set narrow_width [microns [$narrow_master getWidth]]
 set sram_height [microns [$wide_master getHeight]]
 
 # strip
@@ -133,15 +132,16 @@ foreach index {0 1 2 3} {
 }
 
 # south pins
-# The uplink pins lie under their lane's 512x16, whose read register feeds the uplink skid buffer. Downlink, test and status pins lie between the lanes, and the clocks enter at the middle.
+# The uplink pins lie under their lane's 512x16, whose read register feeds the uplink skid buffer. Downlink, test and status pins lie between the lanes. The clocks enter at the middle, 20 tracks apart, with the resets kept clear of them.
 set narrow [$narrow_master getName]
+set clock_x [on_grid $middle $track_pitch_x]
 set_io_pin_constraint -region bottom:[join $span(0,$narrow) -] -pin_names [get_ports ul0_*]
-set_io_pin_constraint -region bottom:[lindex $span(0,$narrow) 1]-[expr {$middle - $sram_halo}] -pin_names [get_ports dl_data*]
-set_io_pin_constraint -region bottom:[expr {$middle - $sram_halo}]-[expr {$middle + $sram_halo}] \
-  -pin_names [get_ports {clk_bx rst_core_n rst_bx_n}]
-set_io_pin_constraint -region bottom:[expr {$middle + $sram_halo}]-[lindex $span(1,$narrow) 0] -pin_names [get_ports {st_* scan_*}]
+set_io_pin_constraint -region bottom:[lindex $span(0,$narrow) 1]-[expr {$clock_x - $sram_halo}] -pin_names [get_ports dl_data*]
+set_io_pin_constraint -region bottom:[expr {$clock_x + 10}]-[expr {$clock_x + $sram_halo}] -pin_names [get_ports {rst_core_n rst_bx_n}]
+set_io_pin_constraint -region bottom:[expr {$clock_x + $sram_halo}]-[lindex $span(1,$narrow) 0] -pin_names [get_ports {st_* scan_*}]
 set_io_pin_constraint -region bottom:[join $span(1,$narrow) -] -pin_names [get_ports ul1_*]
-place_pin -pin_name clk_core -layer $pin_layer -location [list [on_grid $middle $track_pitch_x] 0] -pin_size {0.26 1.0} \
+place_pin -pin_name clk_core -layer $pin_layer -location [list $clock_x 0] -pin_size {0.26 1.0} -force_to_die_boundary
+place_pin -pin_name clk_bx -layer $pin_layer -location [list [expr {$clock_x - 20 * $track_pitch_x}] 0] -pin_size {0.26 1.0} \
   -force_to_die_boundary
 place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 

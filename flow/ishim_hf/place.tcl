@@ -20,7 +20,7 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density -skip_io
 
 # scan chains
-# Chain k already runs through the four partitions in the netlist. The top's own flops of the chain's clock are stitched by location between the scan_out pin of u_part3 and the scan_out[k] port buffer.
+# Chain k already runs through the four partitions in the netlist. The top's own flops of the chain's clock are stitched by location between the scan_out pin of u_part3 and the scan_out[k] port buffer, which then moves from u_part3 back to its pin.
 source flow/common/scan_stitch.tcl
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -36,12 +36,17 @@ dict for {clock numbers} $scan_chains {
   foreach number $numbers {
     set chain [lrange $ordered 0 [expr {$length - 1}]]
     set ordered [lrange $ordered $length end]
+    # A chain never ends on a synchronizer's first stage, whose output would then also reach a port.
+    if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
+      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    }
     set net [[[$block findInst u_part3] findITerm "scan_out\[$number\]"] getNet]
     foreach inst $chain {
       [$inst findITerm SCD] connect $net
       set net [scan_output_net $block $inst]
     }
-    scan_close_chain $block "scan_out\[$number\]" $net
+    set buffer [scan_close_chain $block "scan_out\[$number\]" $net]
+    $buffer setLocation [[[$block findBTerm "scan_out\[$number\]"] getBBox] xMin] [[$block getCoreArea] yMin]
     puts "scan chain $number: [llength $chain] top flops from $clock"
   }
 }
@@ -59,6 +64,10 @@ foreach round {1 2} {
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
   detailed_placement
 }
+
+# timing repair can leave an SRAM pin above its 0.6 ns slew limit
+repair_design
+detailed_placement
 check_placement -verbose
 global_connect
 
@@ -83,10 +92,12 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $repo
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 # The top's own utilization counts its cells against the rows left beside the partitions and outside the SRAM halos.
+set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
+    incr cells
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
@@ -98,11 +109,10 @@ set summary [open $reports/place_summary.txt w]
 puts $summary [format "worst setup slack, slow: %.3f ns" [sta::worst_slack -corner slow -max]]
 puts $summary [format "total negative setup slack, slow: %.3f ns" [sta::total_negative_slack -corner slow -max]]
 puts $summary [format "worst hold slack, fast: %.3f ns" [sta::worst_slack -corner fast -min]]
-puts $summary [format "standard cells: %d, %.0f um2 in %.0f um2 of rows, %.1f%%" [llength [$block getInsts]] \
+puts $summary [format "standard cells: %d, %.0f um2 in %.0f um2 of rows, %.1f%%" $cells \
   [expr {$cell_area / [$block getDbUnitsPerMicron] ** 2}] [expr {$row_area / [$block getDbUnitsPerMicron] ** 2}] \
   [expr {100 * $cell_area / $row_area}]]
 close $summary
-report_design_area >> $reports/place_summary.txt
 
 write_db $out/4_place.odb
 write_def $out/4_place.def

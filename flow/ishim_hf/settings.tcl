@@ -43,5 +43,5 @@ set sram_strap_offset 6.0
 set place_density 0.55
 set scan_chains {clk_core {0 1 2 3 4 5} clk_bx {6 7}}
 set scan_band 40.0
+set synchronizer_first_stage {*_sync.stage_q\[0\]_reg}
 set signal_layers {Metal2 Metal5}
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

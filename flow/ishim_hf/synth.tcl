@@ -7,7 +7,7 @@ file mkdir $out/reports
 # cells, macros and the partition as black boxes
 read_liberty -lib -ignore_miss_func [cell_liberty slow]
 foreach master [concat $sram_masters $partition_sram_masters] {
-    read_liberty -lib [sram_liberty $master slow]
+  read_liberty -lib [sram_liberty $master slow]
 }
 read_slang -f rtl/partition/files.f --top $partition -D SYNTHESIS
 blackbox $partition
@@ -19,7 +19,7 @@ synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 # cells
 set dont_use_args {}
 foreach cell $dont_use {
-    lappend dont_use_args -dont_use $cell
+  lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty [cell_liberty slow] {*}$dont_use_args
 opt -purge
@@ -29,7 +29,7 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
 abc -script flow/common/abc.script -liberty [cell_liberty slow] {*}$dont_use_args \
-    -constr $out/abc.constr -D $abc_period_ps
+  -constr $out/abc.constr -D $abc_period_ps
 opt_clean -purge
 
 setundef -zero
@@ -46,7 +46,7 @@ check -assert
 # counts without the netlist buffers and ties
 set stat_args [list -liberty [cell_liberty slow]]
 foreach master $sram_masters {
-    lappend stat_args -liberty [sram_liberty $master slow]
+  lappend stat_args -liberty [sram_liberty $master slow]
 }
 tee -o $out/reports/synth_stat.txt stat {*}$stat_args t:* t:sg13g2_buf_* %d t:sg13g2_tie* %d
 tee -a $out/reports/synth_stat.txt stat {*}$stat_args

@@ -1,0 +1,118 @@
+Top constraints
+===============
+
+The top level ``ishim_hf`` is constrained in the modes ``func`` (``constraints/ishim_hf.func.sdc``) and ``shift`` (``constraints/ishim_hf.shift.sdc``). The flow reads ``func`` at every stage after synthesis, and sign-off reads both. Each file is arranged by clock and then by interface. The four partitions are timed through their own views, whose generation is described at the end of this chapter.
+
+Clocks
+------
+
+The clocks, uncertainties and derates are those of the partition (see Partition constraints, Clocks). ``core`` runs at 8.333 ns and ``bx`` at 24.999 ns, three core periods exactly with rising edges aligned, so every path between them is a single-cycle core path with no exception. In ``shift`` one test clock ``scan`` of 40 ns drives both clock ports. Setup uncertainty is 3% of the period (0.25, 0.75 and 1.2 ns), hold uncertainty 0.05 ns, and cell and net delays are derated by 5% early and late. Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's registers (``at_mean_arrival``), so they hold before and after the clock tree. Minimum delays are 0 ns throughout. The budgets of the lanes, the downlink and the uplink are the specification's and are locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Source
+   * - ``mx*_data``, ``mx*_valid``
+     - bx
+     - 9.0 ns
+     -
+     - specification
+   * - ``mx*_ready``
+     - bx
+     -
+     - 10.0 ns
+     - specification
+   * - ``dl_data``
+     - bx
+     - 12.5 ns
+     -
+     - specification
+   * - ``st_data``, ``st_valid``
+     - bx
+     -
+     - 10.0 ns
+     - the lanes' ready budget
+   * - ``ul*_data``, ``ul*_valid``
+     - core
+     -
+     - 4.2 ns
+     - specification
+   * - ``ul*_ready``
+     - core
+     - 3.8 ns
+     -
+     - specification
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - core
+     - 2.0 ns
+     - 2.0 ns
+     - a quarter of the core period
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - bx
+     - 2.0 ns
+     - 2.0 ns
+     - as for the core chains
+   * - ``rst_core_n``, ``rst_bx_n``
+     - core, bx
+     - 0 ns
+     -
+     - asynchronous, see Exceptions
+
+The lane pins lie straight above the partition pins that they serve, across the 20 um north band. The partition takes its lane inputs at 10.0 ns and gives its ready at 11.0 ns before its own pins, so the top's port buffer and the wire across the band have 1.0 ns in each direction.
+
+The specification gives the register reply no budget. ``st_data`` and ``st_valid`` leave a register of the status reply at the south centre, beside their pins, and take the lanes' ready budget of 10.0 ns, which leaves 24.999 - 0.75 - 10.0 = 14.2 ns for the register and the port buffer.
+
+The uplink registers sit at the south pins under their lane's 512x16. An output budget of 4.2 ns leaves 8.333 - 0.25 - 4.2 = 3.88 ns for the clock to output, the port buffer and less than 100 um of wire. The ready input of 3.8 ns reaches only the registered copy of ``ul*_ready`` at the same pins. The downlink input of 12.5 ns leaves 11.75 ns to the downlink's input register at the south centre.
+
+The scan chains carry no data in ``func``. Their ports get a quarter of the core period on the chain's clock, as they get a quarter of the test clock in ``shift``.
+
+In ``shift`` the scan ports have 10 ns in and out against ``scan``, and every functional port keeps its ``func`` budget against ``scan``, so that no path is left untimed while the chains shift.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraint
+     - Reason
+   * - func
+     - ``scan_en`` at 0
+     - the scan muxes take their functional inputs and the regional gates follow their enables
+   * - func
+     - ``scan_mode`` at 0
+     - the reset synchronizers are in the reset paths
+   * - func
+     - ``set_max_delay 2.0 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_bx_n``
+     - the reset pins are asynchronous and reach only the first two stages of their synchronizers, which sit beside the pins at the south centre, so recovery is replaced by a bound on the route
+   * - func
+     - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_bx_n``
+     - a reset may end at any time, and the second synchronizer stage resolves a late removal
+   * - shift
+     - ``scan_en`` at 1
+     - every scan flop takes its scan input and every regional gate is forced open
+   * - shift
+     - ``scan_mode`` at 1
+     - the reset synchronizers are bypassed, so no flop is reset while the chains shift
+   * - shift
+     - ``rst_core_n``, ``rst_bx_n`` at 1
+     - the tester holds both reset pins inactive, because they still clear the first synchronizer stages
+
+The synchronized resets leave the south centre as timed signals to the partitions and the top's own registers. Their recovery and removal are checked against their own clock, with the partitions' reset budget of 3.5 ns at the partition pins.
+
+Partition views
+---------------
+
+The top reads each partition as an abstract LEF and one Liberty model per corner, written into ``build/hit_partition/abstract/`` from the partition's placed database (later from its routed one) by ``make hit_partition-abstract``. The LEF obstructs every layer up to TopMetal1 over the whole partition, so no top-level wire below TopMetal2 crosses a partition, and it carries the partition's TopMetal1 supply pins.
+
+Each corner is written in an OpenROAD session of its own. With several corners loaded, the fast view takes the slow corner's clock to output and hides hold misses at the top. The models are written from a copy of the partition's ``func`` constraints without ``set_driving_cell``, because ``write_timing_model`` adds the input driver's delay to every arc, the clock pins included. The arcs therefore leave out the partition's clock tree until the views are written from a database that has one.
