@@ -115,5 +115,10 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R21
      - The constraints give ``core`` 8.333 ns and ``bx`` 25 ns. The tool finds no common period and times a core-to-bx path against the 1 ps between the core edge at 24.999 ns and the bx edge at 25 ns, so every such path fails.
      - minor
-     - The periods are entered with a ratio of exactly 3 (``core`` as 8.333333 ns with ``bx`` at 25 ns).
+     - The periods are entered with a ratio of exactly 3 (``core`` at 8.333 ns with ``bx`` at 24.999 ns, within the specification's 25 ns).
      - flat timing across the hierarchy, placed timing of the top at the slow corner
+   * - R22
+     - The counter reaches 3,564 at the end of an orbit and BC0 sets it to 0 while lane 0 holds crossings 3,558 to 3,563. Their age after the BC0 is about 540, so they are not recognized as older than the counter. The window reads them out and then steps through crossings 3,564 to 4,095, which hold nothing, at one per core cycle (about 530 cycles, or 177 crossings), while the hits tagged after the BC0 wait at the merge. Nothing is lost, but the latency bound fails after every orbit.
+     - serious
+     - Open. A fix needs the window to skip from the crossing at which the BC0 came straight to 0, for example by recording that crossing and jumping when the window reaches it. The specification still states the behaviour of the BC0 rule as written.
+     - none yet; the top bench sends its BC0 with the counter below 2,048 (test=bc0)

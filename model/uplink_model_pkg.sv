@@ -139,6 +139,22 @@ package uplink_model_pkg;
       commit(edge_value);
     endfunction
 
+    // A hit with both codes valid moves the length in issue order, which is
+    // acceptance order only while the hits of a partition are spaced or come
+    // at one edge. Returns 1 when the length moved.
+    function bit track(logic [47:0] lane_word, int lane, longint edge_value);
+      longint previous;
+      logic [47:0] result;
+
+      previous = live.lq;
+      void'(live.process(lane_word, lane % 2, result));
+      live.settle();
+      if (live.lq == previous)
+        return 0;
+      commit(edge_value + COMMAND_EDGES + RECIPROCAL_EDGES);
+      return 1;
+    endfunction
+
     function int version_at(longint edge_value);
       for (int v = versions.size() - 1; v > 0; v--)
         if (effective_edge[v] <= edge_value)
@@ -268,8 +284,11 @@ package uplink_model_pkg;
         return hit;
       end
 
+      // the length that a hit moves applies only to the hits after it
       hit.next_version = history[hit.partition].version_at(edge_value);
       expand(hit);
+      if (history[hit.partition].track(lane_word, lane, edge_value))
+        hit.next_version = history[hit.partition].versions.size();
       first = hit.candidates[0];
 
       // A time below zero moves the hit into the crossing before its tag.

@@ -11,8 +11,8 @@ module ishim_hf_tb;
                                        9'd200, 9'd255, 9'd256, 9'd300, 9'd377, 9'd420, 9'd480, 9'd511};
 
   // the upper walk values push times below zero, and the last one below the clamp
-  localparam logic [15:0] WALKS [16] = '{16'd0, 16'd60, 16'd120, 16'd240, 16'd480, 16'd700, 16'd900, 16'd1200,
-                                         16'd1500, 16'd1800, 16'd2100, 16'd2400, 16'd4200, 16'd6500, 16'd9000, 16'd24000};
+  localparam logic [15:0] WALKS [16] = '{16'd0, 16'd61, 16'd122, 16'd243, 16'd485, 16'd702, 16'd907, 16'd1200,
+                                         16'd1503, 16'd1806, 16'd2109, 16'd2400, 16'd4205, 16'd6503, 16'd9001, 16'd24000};
   localparam logic [15:0] PHASES [4] = '{16'd4096, 16'd4000, 16'd4200, 16'd3900};
 
   // ports
@@ -481,6 +481,25 @@ module ishim_hf_tb;
     end
   endfunction
 
+  // random table words, strobe 1 about one length after strobe 0
+  function automatic void load_random_tables(int length_value);
+    int spread;
+    int highest;
+    int first;
+    int second;
+
+    spread = length_value / 8;
+    highest = 65535 - length_value - spread;
+    if (highest > 8 * length_value)
+      highest = 8 * length_value;
+    foreach (CODES[i]) begin
+      first = $urandom_range(highest);
+      second = first + length_value - spread + $urandom_range(2 * spread);
+      mem_write(TARGET_ALL, MEM_BIN0, {9'd0, CODES[i]}, {48'd0, 16'(first)});
+      mem_write(TARGET_ALL, MEM_BIN1, {9'd0, CODES[i]}, {48'd0, 16'(second)});
+    end
+  endfunction
+
   function automatic void load_offsets(logic [3:0] target, int variant, int first_column, int last_column);
     for (int column = first_column; column <= last_column; column++)
       mem_write(target, MEM_OFFSET, 16'(16 * column), offset_word(variant, column));
@@ -816,6 +835,48 @@ module ishim_hf_tb;
     reg_write(4'd0, REG_NOSTROBE, 16'd1);
     wait_downlink_idle();
     check_register(4'd0, REG_NOSTROBE, 16'd0);
+
+    run_tracking();
+  endtask
+
+  // Each partition gets one hit every 24 bx, so that hits are issued in
+  // the order they are accepted and every hit sees the reciprocal of the
+  // length that the hits before it left.
+  task automatic run_tracking();
+    int lengths [6] = '{2600, 7100, 15300, 33000, 5000, 1000};
+    logic [15:0] tracks [6] = '{16'h0000, 16'h0002, 16'h0001, 16'h0004, 16'h0013, 16'h0015};
+
+    set_ready(0, 1, 100);
+    reg_write(TARGET_ALL, REG_PHASE, 16'd8191);
+
+    // The last round holds the length at its lower clamp, where the
+    // reciprocal is 32768 and only the top partial product is used.
+    foreach (lengths[r]) begin
+      load_random_tables(lengths[r] < LENGTH_MIN ? LENGTH_MIN : lengths[r]);
+      reg_write(TARGET_ALL, REG_BANK, 16'd0);
+      reg_write(TARGET_ALL, REG_LENGTH, 16'(lengths[r]));
+      reg_write(TARGET_ALL, REG_TRACK, tracks[r]);
+      wait_downlink_idle();
+      wait_bx(20);
+
+      for (int i = 0; i < 10; i++) begin
+        for (int p = 0; p < PARTITIONS; p++)
+          push_hit(2 * p + i % 2, 0);
+        wait_bx(24);
+      end
+      wait_bx(20);
+
+      // length and reciprocal settled
+      for (int p = 0; p < PARTITIONS; p++) begin
+        partition_model model;
+
+        model = scoreboard.history[p].live;
+        check_register(4'(p), REG_LENGTH, model.reg_read({8'd0, REG_LENGTH}));
+        check_register(4'(p), REG_TRACK, tracks[r]);
+      end
+      $display("tracking round %0d: length %0d written, partition 0 reads %0d", r, lengths[r],
+               scoreboard.history[0].live.length());
+    end
   endtask
 
   task automatic run_bc0();
@@ -854,6 +915,40 @@ module ishim_hf_tb;
       wait_bx(30);
       if (scoreboard.outstanding() != 0)
         fail($sformatf("the single hit on mx%0d did not leave within 30 crossings", l));
+    end
+
+    // A reset of each domain in an idle block, with hits offered while it
+    // is asserted, so that they are taken at the first bx edge after it.
+    // They wait at the ports, so their age is not held to the limit.
+    age_check = 0;
+    for (int domain = 0; domain < 2; domain++) begin
+      longint release_edge;
+      string name;
+
+      name = domain == 0 ? "core" : "bx";
+      if (domain == 0)
+        rst_core_n = 0;
+      else
+        rst_bx_n = 0;
+      wait_bx(5);
+      for (int l = domain; l < LANES; l += 2)
+        push_hit(l, 0);
+      wait_bx(2);
+      if (domain == 0)
+        rst_core_n = 1;
+      else
+        rst_bx_n = 1;
+      release_edge = bx_edge;
+      for (int l = 0; l < LANES; l++)
+        first_accept_edge[l] = 0;
+      wait_bx(30);
+      for (int l = domain; l < LANES; l += 2)
+        if (first_accept_edge[l] == 0 || first_accept_edge[l] - release_edge > 12)
+          fail($sformatf("mx%0d took its hit %0d bx edges after the %s reset ended", l,
+                         first_accept_edge[l] - release_edge, name));
+      if (scoreboard.outstanding() != 0)
+        fail($sformatf("%0d hits taken after the %s reset did not leave within 30 crossings", scoreboard.outstanding(),
+                       name));
     end
 
     // lane 1 of partition 0 lags lane 0 while the uplink is held
