@@ -55,7 +55,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_bx",
+      "+test=config",
+      "+test=tracker",
+      "+test=nostrobe",
+      "+test=skew",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

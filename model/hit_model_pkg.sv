@@ -185,15 +185,14 @@ package hit_model_pkg;
     return (64'd1 << 26) / length;
   endfunction
 
-  // One partition as a transaction model. Hits and commands are applied in
-  // issue order with process(), reg_write(), mem_write() and swap_bank();
+  // one partition as a transaction model. Hits and commands are applied in
+  // issue order with process(), reg_write(), mem_write() and swap_bank(), and
   // reg_read() gives what a read would return now. process() returns 1 with
   // the expected output word, or 0 for a hit dropped for having no strobe.
-  // The word is computed with the reciprocal of the current length; the
-  // queue alternatives then holds the words for the older reciprocals that
-  // the divider may still be using, and accepts() tests a seen word against
-  // both. Call settle() once the partition has been idle long enough for the
-  // divider to catch up.
+  // The word uses the reciprocal of the current length, and alternatives then
+  // holds the words for older reciprocals that the divider may still be using.
+  // accepts() tests a seen word against both. Call settle() once the partition
+  // has been idle long enough for the divider to catch up.
   class partition_model;
 
     logic [15:0] bin_table [2][256];

@@ -77,3 +77,5 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

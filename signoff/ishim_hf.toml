@@ -90,3 +90,5 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,1239 @@
+`timescale 1ns/1ps
+
+module hit_partition_tb;
+
+  import hit_model_pkg::*;
+
+  localparam real DRIVE_DELAY_NS = 1.0;
+  localparam int DRAIN_QUIET_CYCLES = 60;
+  localparam int DRAIN_LIMIT_CYCLES = 20000;
+  localparam int HYPOTHESIS_LIMIT = 256;
+  localparam int ERROR_PRINT_LIMIT = 3;
+
+  typedef struct {
+    logic [47:0] word;
+    int lane;
+    longint accept_edge;
+    int generation;
+  } hit_record;
+
+  typedef struct {
+    logic [5:0][15:0] words;
+    int count;
+    longint last_edge;
+  } command_record;
+
+  // ports
+  logic clk_core;
+  logic clk_bx;
+  logic rst_core_n;
+  logic rst_bx_n;
+  logic [47:0] mx0_data;
+  logic [47:0] mx1_data;
+  logic mx0_valid;
+  logic mx1_valid;
+  wire mx0_ready;
+  wire mx1_ready;
+  wire [47:0] out_data;
+  wire out_valid;
+  logic out_ready;
+  wire [11:0] out_oldest;
+  wire out_oldest_valid;
+  logic cfg_valid;
+  logic [15:0] cfg_data;
+  wire [15:0] cfg_rdata;
+  wire wake;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  hit_partition dut (
+    .clk_core(clk_core),
+    .clk_bx(clk_bx),
+    .rst_core_n(rst_core_n),
+    .rst_bx_n(rst_bx_n),
+    .mx0_data(mx0_data),
+    .mx0_valid(mx0_valid),
+    .mx0_ready(mx0_ready),
+    .mx1_data(mx1_data),
+    .mx1_valid(mx1_valid),
+    .mx1_ready(mx1_ready),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_oldest(out_oldest),
+    .out_oldest_valid(out_oldest_valid),
+    .cfg_valid(cfg_valid),
+    .cfg_data(cfg_data),
+    .cfg_rdata(cfg_rdata),
+    .wake(wake),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  // edge_index counts core rising edges, and every third one (index mod 3 = 0) is a bx edge
+  real period_ns;
+  longint edge_index;
+
+  initial begin
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 0;
+    clk_bx = 0;
+    edge_index = -1;
+    #(period_ns);
+    forever begin
+      edge_index++;
+      clk_core = 1;
+      if (edge_index % 3 == 0)
+        clk_bx = 1;
+      #(period_ns / 2);
+      clk_core = 0;
+      if (edge_index % 3 == 1)
+        clk_bx = 0;
+      #(period_ns / 2);
+    end
+  end
+
+  // errors, a few printed of each kind
+  int error_count;
+  int errors_by_kind [string];
+
+  function automatic void fail(string kind, string message);
+    error_count++;
+    if (!errors_by_kind.exists(kind))
+      errors_by_kind[kind] = 0;
+    errors_by_kind[kind]++;
+    if (errors_by_kind[kind] <= ERROR_PRINT_LIMIT)
+      $display("BENCH FAIL at %0.1f ns, core edge %0d: %s", $realtime, edge_index, message);
+  endfunction
+
+  function automatic string describe_out(logic [47:0] word);
+    return $sformatf("%012h (crossing %0d column %0d row %0d tot %0d time %0d)", word, out_crossing(word),
+                     out_column(word), out_row(word), out_tot(word), out_time(word));
+  endfunction
+
+  // scoreboard state
+  hit_record pending [2][$];
+  command_record commands [$];
+  partition_model hypotheses [$];
+  int hypothesis_applied [$];
+  partition_model shadow;
+  int generation;
+  int inside_count;
+  int dropped_inside;
+  int old_inside;
+  longint last_activity_edge;
+  longint inside_since_edge;
+  bit checking;
+  bit status_uncertain;
+  longint accepted_hits;
+  longint output_hits;
+  longint discarded_hits;
+  logic [11:0] oldest_samples [$];
+
+  // throughput measurement
+  bit measuring;
+  longint counted_cycles;
+  longint counted_hits;
+
+  // register read replies, the current one and the one it replaces
+  typedef struct {
+    bit dynamic;
+    longint from_edge;
+    longint until_edge;
+    logic [7:0] address;
+    logic [15:0] values [$];
+  } reply_window;
+
+  reply_window replies [2];
+
+  // lanes
+  logic [47:0] lane_queue [2][$];
+  int lane_gap_percent [2];
+  bit lane_accepted [2];
+  bit lane_ready_seen [2];
+  logic [11:0] lane_crossing [2];
+  int out_ready_percent;
+  longint last_accept_edge [2];
+
+  function automatic void start_scoreboard();
+    shadow = new();
+    hypotheses.delete();
+    hypothesis_applied.delete();
+    hypotheses.push_back(shadow.copy());
+    hypothesis_applied.push_back(0);
+    commands.delete();
+    generation = 0;
+    inside_count = 0;
+    dropped_inside = 0;
+    old_inside = 0;
+    last_activity_edge = 0;
+    inside_since_edge = 0;
+    status_uncertain = 0;
+    accepted_hits = 0;
+    output_hits = 0;
+    discarded_hits = 0;
+    replies[0].until_edge = 0;
+    replies[1].until_edge = 0;
+    last_accept_edge = '{-100, -100};
+  endfunction
+
+  // model under every open ordering of commands and hits
+  function automatic int delivered_before(longint edge_number);
+    int count = 0;
+    foreach (commands[i])
+      if (commands[i].last_edge < edge_number)
+        count = i + 1;
+    return count;
+  endfunction
+
+  // a hit accepted at the bx edge after a command's last word reaches the FIFO after the command's issue slot
+  function automatic int forced_before(longint accept_edge);
+    int count = 0;
+    foreach (commands[i])
+      if (commands[i].last_edge + 3 <= accept_edge)
+        count = i + 1;
+    return count;
+  endfunction
+
+  function automatic void apply_command(partition_model model, int index);
+    logic [15:0] words [$];
+    for (int i = 0; i < commands[index].count; i++)
+      words.push_back(commands[index].words[i]);
+    model.apply_packet(words);
+  endfunction
+
+  function automatic bit known_hypothesis(partition_model fresh, int applied, ref partition_model list [$],
+                                          ref int list_applied [$]);
+    foreach (list[i])
+      if (list_applied[i] == applied && list[i].same_state(fresh))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void model_hit(hit_record hit, bit has_output, logic [47:0] seen, longint seen_edge);
+    partition_model next_list [$];
+    int next_applied [$];
+    int delivered;
+    int forced;
+    logic [47:0] result;
+    logic [47:0] first_expected;
+    bit first_set = 0;
+    bit produced;
+    bit in_place = 0;
+    int low;
+    int high;
+    partition_model candidate;
+
+    delivered = delivered_before(seen_edge);
+    forced = forced_before(hit.accept_edge);
+    if (forced > delivered)
+      delivered = forced;
+
+    foreach (hypotheses[h]) begin
+      low = hypothesis_applied[h] > forced ? hypothesis_applied[h] : forced;
+      high = delivered > hypothesis_applied[h] ? delivered : hypothesis_applied[h];
+      for (int applied = low; applied <= high; applied++) begin
+        in_place = hypotheses.size() == 1 && low == high;
+        if (in_place)
+          candidate = hypotheses[h];
+        else
+          candidate = hypotheses[h].copy();
+        for (int c = hypothesis_applied[h]; c < applied; c++)
+          apply_command(candidate, c);
+        produced = candidate.process(hit.word, hit.lane, result);
+        if (has_output && !first_set) begin
+          first_expected = result;
+          first_set = 1;
+        end
+        if (has_output && (!produced || !candidate.accepts(seen)))
+          continue;
+        if (!known_hypothesis(candidate, applied, next_list, next_applied)) begin
+          next_list.push_back(candidate);
+          next_applied.push_back(applied);
+        end
+      end
+    end
+
+    if (next_list.size() == 0) begin
+      if (lane_dropped(hit.word))
+        fail("output", $sformatf("lane %0d word %012h has no valid code but came out as %s", hit.lane, hit.word,
+                       describe_out(seen)));
+      else
+        fail("output", $sformatf("lane %0d word %012h: expected %s, seen %s", hit.lane, hit.word,
+                       describe_out(first_expected), describe_out(seen)));
+      // go on from the first ordering to avoid a cascade
+      if (!in_place)
+        void'(hypotheses[0].process(hit.word, hit.lane, result));
+      return;
+    end
+    if (next_list.size() > HYPOTHESIS_LIMIT)
+      fail("scoreboard", "too many open orderings of commands and hits");
+    hypotheses = next_list;
+    hypothesis_applied = next_applied;
+  endfunction
+
+  // apply every delivered command to every ordering, once nothing is in flight
+  function automatic void resolve_commands();
+    partition_model next_list [$];
+    int next_applied [$];
+    foreach (hypotheses[h]) begin
+      for (int c = hypothesis_applied[h]; c < commands.size(); c++)
+        apply_command(hypotheses[h], c);
+      hypotheses[h].settle();
+      if (!known_hypothesis(hypotheses[h], commands.size(), next_list, next_applied)) begin
+        next_list.push_back(hypotheses[h]);
+        next_applied.push_back(commands.size());
+      end
+    end
+    hypotheses = next_list;
+    hypothesis_applied = next_applied;
+  endfunction
+
+  // lane accept and output
+  function automatic void accept_hit(int lane, logic [47:0] word, longint edge_number);
+    hit_record hit;
+    hit.word = word;
+    hit.lane = lane;
+    hit.accept_edge = edge_number;
+    hit.generation = generation;
+    pending[lane].push_back(hit);
+    accepted_hits++;
+    last_activity_edge = edge_number;
+    if (lane_dropped(word))
+      dropped_inside++;
+    else begin
+      if (inside_count == 0)
+        inside_since_edge = edge_number;
+      inside_count++;
+    end
+  endfunction
+
+  function automatic void discard_old();
+    for (int lane = 0; lane < 2; lane++) begin
+      hit_record kept [$];
+      foreach (pending[lane][i])
+        if (pending[lane][i].generation == generation)
+          kept.push_back(pending[lane][i]);
+        else begin
+          discarded_hits++;
+          if (lane_dropped(pending[lane][i].word))
+            dropped_inside--;
+          else
+            inside_count--;
+        end
+      pending[lane] = kept;
+    end
+    old_inside = 0;
+  endfunction
+
+  function automatic bit same_hit(hit_record hit, logic [47:0] seen);
+    return out_crossing(seen) == lane_tag(hit.word) && out_row(seen) == lane_row(hit.word)
+           && out_tot(seen) == lane_tot(hit.word) && out_column(seen) == {hit.lane[0], lane_column(hit.word)};
+  endfunction
+
+  function automatic int first_live(int lane);
+    foreach (pending[lane][i])
+      if (!lane_dropped(pending[lane][i].word))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void check_output(logic [47:0] seen, longint edge_number);
+    int lane;
+    int position;
+    hit_record hit;
+
+    output_hits++;
+    last_activity_edge = edge_number;
+    lane = out_column(seen) >= 16 ? 1 : 0;
+
+    position = first_live(lane);
+    if (old_inside > 0 && (position < 0 || pending[lane][position].generation == generation
+                           || !same_hit(pending[lane][position], seen))) begin
+      discard_old();
+      position = first_live(lane);
+    end
+    if (position < 0) begin
+      fail("output", $sformatf("output %s with no hit pending on lane %0d", describe_out(seen), lane));
+      return;
+    end
+    hit = pending[lane][position];
+    if (!same_hit(hit, seen)) begin
+      fail("output", $sformatf("lane %0d: next hit is %012h, seen %s", lane, hit.word, describe_out(seen)));
+      return;
+    end
+
+    // dropped hits ahead of it in its own lane were issued first
+    for (int i = 0; i < position; i++) begin
+      model_hit(pending[lane][0], 0, 'x, edge_number);
+      void'(pending[lane].pop_front());
+      dropped_inside--;
+    end
+
+    // a hit held in the other register since this one arrived must not be overtaken unless older
+    foreach (pending[1 - lane][i]) begin
+      hit_record other;
+      other = pending[1 - lane][i];
+      if (!lane_dropped(other.word) && other.generation == hit.generation && other.accept_edge <= hit.accept_edge) begin
+        logic [11:0] tag = lane_tag(hit.word);
+        logic [11:0] other_tag = lane_tag(other.word);
+        if (!(tag_older(tag, other_tag) || (tag == other_tag && lane == 0)))
+          fail("lane order", $sformatf("lane %0d tag %0d (accepted at edge %0d) left before lane %0d tag %0d (accepted at edge %0d)",
+                         lane, tag, hit.accept_edge, 1 - lane, other_tag, other.accept_edge));
+      end
+    end
+
+    // progress never newer than the next hit to leave
+    foreach (oldest_samples[i])
+      if (tag_older(lane_tag(hit.word), oldest_samples[i]))
+        fail("progress", $sformatf("out_oldest %0d is newer than the next hit to leave, tag %0d", oldest_samples[i],
+                       lane_tag(hit.word)));
+    oldest_samples.delete();
+
+    model_hit(hit, 1, seen, edge_number);
+    void'(pending[lane].pop_front());
+    inside_count--;
+    if (hit.generation != generation)
+      old_inside--;
+  endfunction
+
+  // monitor at the falling edge, where every port is stable up to the next rising edge
+  always @(negedge clk_core)
+    if (checking)
+      monitor();
+
+  // port trace for a window of core edges
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  function automatic void trace_ports();
+    if (edge_index >= trace_from && edge_index <= trace_to)
+      $display("trace %0d: rst %b%b mx0 %b%b %012h mx1 %b%b %012h out %b%b %012h oldest %b %0d wake %b cfg %b %h rdata %h",
+               edge_index + 1, rst_core_n, rst_bx_n, mx0_valid, mx0_ready, mx0_data, mx1_valid, mx1_ready, mx1_data,
+               out_valid, out_ready, out_data, out_oldest_valid, out_oldest, wake, cfg_valid, cfg_data, cfg_rdata);
+  endfunction
+
+  function automatic void monitor();
+    longint next_edge = edge_index + 1;
+    bit bx_edge = (next_edge % 3 == 0);
+    bit in_reset = !rst_core_n || !rst_bx_n;
+    logic ready [2];
+    logic valid [2];
+    logic [47:0] data [2];
+    bit found;
+    bit idle;
+
+    trace_ports();
+    ready[0] = mx0_ready;
+    ready[1] = mx1_ready;
+    valid[0] = mx0_valid;
+    valid[1] = mx1_valid;
+    data[0] = mx0_data;
+    data[1] = mx1_data;
+
+    // resets
+    if (in_reset && (ready[0] !== 1'b0 || ready[1] !== 1'b0))
+      fail("reset", "mx*_ready is not 0 during a reset");
+    if (!rst_core_n && out_valid !== 1'b0)
+      fail("reset", "out_valid is not 0 during a core reset");
+
+    // wake and progress
+    if (!in_reset && !status_uncertain) begin
+      idle = inside_count == 0 && dropped_inside == 0 && edge_index - last_activity_edge >= 4;
+      if ((inside_count > 0 || lane_accepted_recently(edge_index)) && wake !== 1'b1)
+        fail("wake", "wake is not 1 while the partition holds a hit");
+      if (idle && wake !== 1'b0)
+        fail("wake idle", "wake is not 0 in an empty partition");
+      if (inside_count > 0 && edge_index - inside_since_edge >= 3 && out_oldest_valid !== 1'b1)
+        fail("progress", "out_oldest_valid is not 1 while the partition holds a hit");
+      if (idle && out_oldest_valid !== 1'b0)
+        fail("progress", "out_oldest_valid is not 0 in an empty partition");
+      if (out_oldest_valid === 1'b1 && inside_count > 0 && edge_index - inside_since_edge >= 3
+          && dropped_inside == 0 && old_inside == 0)
+        oldest_samples.push_back(out_oldest);
+    end
+    if (inside_count == 0)
+      oldest_samples.delete();
+
+    // register read replies
+    foreach (replies[r])
+      if (edge_index >= replies[r].from_edge && edge_index < replies[r].until_edge) begin
+        found = 0;
+        foreach (replies[r].values[i])
+          if (cfg_rdata === replies[r].values[i])
+            found = 1;
+        if (!found) begin
+          fail("register read", $sformatf("cfg_rdata is %h after a read of address %h, expected %h", cfg_rdata, replies[r].address,
+                         replies[r].values[0]));
+          replies[r].until_edge = 0;
+        end else if (replies[r].dynamic)
+          keep_hypotheses_reading(replies[r].address, cfg_rdata);
+      end
+
+    // throughput
+    if (measuring && out_ready === 1'b1 && inside_count > 0) begin
+      counted_cycles++;
+      if (out_valid === 1'b1)
+        counted_hits++;
+    end
+
+    // transfers at the next edge
+    if (bx_edge)
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_ready_seen[lane] = ready[lane] === 1'b1;
+        if (valid[lane] === 1'b1 && ready[lane] === 1'b1) begin
+          accept_hit(lane, data[lane], next_edge);
+          lane_accepted[lane] = 1;
+          last_accept_edge[lane] = next_edge;
+          foreach (replies[r])
+            if (replies[r].dynamic && replies[r].until_edge > next_edge)
+              replies[r].until_edge = next_edge;
+        end
+      end
+    if (out_valid === 1'b1 && out_ready === 1'b1)
+      check_output(out_data, next_edge);
+    else if (out_valid !== 1'b0 && out_valid !== 1'b1)
+      fail("output", "out_valid is unknown");
+  endfunction
+
+  // any hit, dropped or not, sits in its input register until the next bx edge
+  function automatic bit lane_accepted_recently(longint edge_number);
+    return (edge_number - last_accept_edge[0] < 3 && edge_number >= last_accept_edge[0])
+           || (edge_number - last_accept_edge[1] < 3 && edge_number >= last_accept_edge[1]);
+  endfunction
+
+  function automatic void keep_hypotheses_reading(logic [7:0] address, logic [15:0] value);
+    partition_model next_list [$];
+    int next_applied [$];
+    foreach (hypotheses[h])
+      if (hypotheses[h].reg_read({8'd0, address}) == value) begin
+        next_list.push_back(hypotheses[h]);
+        next_applied.push_back(hypothesis_applied[h]);
+      end
+    if (next_list.size() > 0) begin
+      hypotheses = next_list;
+      hypothesis_applied = next_applied;
+    end
+  endfunction
+
+  // lane drivers
+  initial begin
+    mx0_valid = 0;
+    mx1_valid = 0;
+    mx0_data = '0;
+    mx1_data = '0;
+    forever begin
+      @(posedge clk_bx);
+      #(DRIVE_DELAY_NS);
+      drive_lane(0);
+      drive_lane(1);
+    end
+  end
+
+  function automatic void drive_lane(int lane);
+    logic valid;
+    logic [47:0] data;
+    valid = lane == 0 ? mx0_valid : mx1_valid;
+    data = lane == 0 ? mx0_data : mx1_data;
+    if (lane_accepted[lane]) begin
+      lane_accepted[lane] = 0;
+      valid = 0;
+    end
+    if (!valid) begin
+      if (lane_queue[lane].size() > 0 && $urandom_range(99) >= lane_gap_percent[lane]) begin
+        data = lane_queue[lane].pop_front();
+        valid = 1;
+      end else
+        data = {$urandom, $urandom};
+    end
+    if (lane == 0) begin
+      mx0_valid = valid;
+      mx0_data = data;
+    end else begin
+      mx1_valid = valid;
+      mx1_data = data;
+    end
+  endfunction
+
+  // output ready driver
+  initial begin
+    out_ready = 0;
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY_NS);
+      out_ready = $urandom_range(99) < out_ready_percent;
+    end
+  end
+
+  // downlink packets as the top forwards them
+  function automatic void note_packet(logic [15:0] words [$], longint last_edge);
+    logic [3:0] opcode = words[0][15:12];
+    longint header_edge = last_edge - 3 * (words.size() - 1);
+
+    // a write may change what a live read shows, so a reply is only checked up to the next write
+    foreach (replies[r])
+      if (replies[r].until_edge > header_edge)
+        replies[r].until_edge = header_edge;
+
+    if (opcode == OP_REG_WRITE || opcode == OP_MEM_WRITE) begin
+      command_record command;
+      command.words = '0;
+      foreach (words[i])
+        command.words[i] = words[i];
+      command.count = words.size();
+      command.last_edge = last_edge;
+      commands.push_back(command);
+      shadow.apply_packet(words);
+    end else if (opcode == OP_REG_READ) begin
+      reply_window reply;
+      reply.address = words[1][7:0];
+      reply.dynamic = reply.address == REG_LENGTH || reply.address == REG_NOSTROBE;
+      if (reply.dynamic) begin
+        resolve_commands();
+        foreach (hypotheses[h])
+          reply.values.push_back(hypotheses[h].reg_read(words[1]));
+      end else
+        reply.values.push_back(shadow.reg_read(words[1]));
+      reply.from_edge = last_edge + 6;
+      reply.until_edge = 64'h7fff_ffff_ffff_ffff;
+      replies[0].until_edge = replies[1].until_edge;
+      replies[0] = replies[1];
+      if (replies[0].until_edge > reply.from_edge)
+        replies[0].until_edge = reply.from_edge;
+      replies[1] = reply;
+    end
+  endfunction
+
+  task automatic send_packet(logic [15:0] words [$]);
+    @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+    foreach (words[i]) begin
+      cfg_valid = 1;
+      cfg_data = words[i];
+      if (i == words.size() - 1)
+        note_packet(words, edge_index + 3);
+      @(posedge clk_bx);
+      #(DRIVE_DELAY_NS);
+    end
+    cfg_valid = 0;
+    cfg_data = $urandom;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [15:0] data, logic [3:0] target = 4'd0,
+                                logic [7:0] upper = 8'd0);
+    send_packet('{make_header(OP_REG_WRITE, target, 4'd0), {upper, address}, data});
+  endtask
+
+  task automatic read_register(logic [7:0] address, logic [7:0] upper = 8'd0);
+    send_packet('{make_header(OP_REG_READ, 4'd0, 4'd0), {upper, address}});
+  endtask
+
+  task automatic write_memory(logic [3:0] memory, logic [15:0] address, logic [63:0] data);
+    send_packet('{make_header(OP_MEM_WRITE, 4'd15, memory), address, data[15:0], data[31:16], data[47:32],
+                  data[63:48]});
+  endtask
+
+  // a read reply stays on cfg_rdata until the next packet, which this wait lets the checks see
+  task automatic wait_reply();
+    repeat (4) @(posedge clk_bx);
+  endtask
+
+  // memory contents
+  function automatic logic [15:0] bin_value(int bank, int code);
+    return 16'(code * 50 + ((code * 37 + bank * 11) % 31) + bank * 13);
+  endfunction
+
+  function automatic logic [15:0] walk_value(int tot);
+    if (tot >= 500)
+      return 16'(20000 + tot);
+    return 16'(511 - tot + ((tot * 29) % 64));
+  endfunction
+
+  function automatic logic [63:0] offset_value(int address);
+    logic [63:0] value;
+    for (int b = 0; b < 8; b++)
+      value[8 * b +: 8] = 8'((address * 8 + b) * 73 + 11);
+    return value;
+  endfunction
+
+  // bank 1 is loaded first, then bank 0, and bank 0 is left active
+  task automatic load_memories();
+    for (int bank = 1; bank >= 0; bank--) begin
+      for (int code = 0; code < 128; code++) begin
+        write_memory(MEM_BIN0, 16'(code), {48'd0, bin_value(bank, code)});
+        write_memory(MEM_BIN1, 16'(code), {48'd0, 16'(bin_value(bank, code) + LENGTH_RESET)});
+      end
+      write_register(REG_BANK, 16'd0);
+    end
+    for (int address = 0; address < 512; address++) begin
+      write_memory(MEM_OFFSET, 16'(address), offset_value(address));
+      write_memory(MEM_WALK, 16'(address), {48'd0, walk_value(address)});
+    end
+  endtask
+
+  // hit generation
+  // code_spread 0 keeps t1 - t0 at the reset length, so the tracker holds still
+  int code_spread;
+  int strobe_mix;
+  int advance_percent;
+  int disorder_percent;
+  int pixel_set;
+  int tot_set;
+  int code_set;
+
+  function automatic logic [47:0] make_hit(int lane);
+    logic [6:0] row;
+    logic [3:0] column;
+    logic [8:0] tot;
+    logic [6:0] code0;
+    logic [6:0] code1;
+    logic valid0 = 1;
+    logic valid1 = 1;
+    logic [11:0] tag;
+    int pick;
+
+    if ($urandom_range(99) < advance_percent)
+      lane_crossing[lane] = lane_crossing[lane] + 12'd1;
+    tag = lane_crossing[lane];
+    if ($urandom_range(99) < disorder_percent)
+      tag = tag - 12'($urandom_range(6));
+
+    row = $urandom_range(127);
+    column = $urandom_range(15);
+    if (pixel_set > 0) begin
+      row = 7'($urandom_range(pixel_set - 1));
+      column = 4'($urandom_range(1));
+    end
+    tot = tot_set > 0 ? 9'($urandom_range(tot_set - 1)) : 9'($urandom_range(511));
+    code0 = code_set > 0 ? 7'($urandom_range(code_set - 1)) : 7'($urandom_range(127));
+    code1 = code0;
+    if (code_spread > 0) begin
+      pick = int'(code0) + $urandom_range(code_spread);
+      code1 = pick > 127 ? 7'd127 : 7'(pick);
+    end
+
+    if (strobe_mix > 0 && $urandom_range(99) < strobe_mix) begin
+      pick = $urandom_range(2);
+      valid0 = pick == 0;
+      valid1 = pick == 1;
+    end
+    return make_lane_word(tag, row, column, tot, code0, code1, valid0, valid1);
+  endfunction
+
+  task automatic queue_hits(int count_per_lane);
+    for (int i = 0; i < count_per_lane; i++) begin
+      lane_queue[0].push_back(make_hit(0));
+      lane_queue[1].push_back(make_hit(1));
+    end
+  endtask
+
+  task automatic wait_lanes_empty();
+    int guard = 0;
+    while (lane_queue[0].size() > 0 || lane_queue[1].size() > 0 || mx0_valid || mx1_valid) begin
+      @(posedge clk_bx);
+      guard++;
+      if (guard > DRAIN_LIMIT_CYCLES) begin
+        fail("hang", "lanes never took their hits");
+        finish_run();
+      end
+    end
+  endtask
+
+  // everything accepted has left, and the partition has been quiet long enough to drop hits without a code
+  task automatic drain();
+    int saved_percent = out_ready_percent;
+    int guard = 0;
+    wait_lanes_empty();
+    out_ready_percent = 100;
+    while (inside_count - old_inside > 0 || edge_index - last_activity_edge < DRAIN_QUIET_CYCLES) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > DRAIN_LIMIT_CYCLES) begin
+        fail("hang", $sformatf("partition hangs with %0d hits inside", inside_count));
+        finish_run();
+      end
+    end
+    discard_old();
+    status_uncertain = 0;
+    for (int lane = 0; lane < 2; lane++)
+      while (pending[lane].size() > 0) begin
+        model_hit(pending[lane][0], 0, 'x, edge_index);
+        void'(pending[lane].pop_front());
+        dropped_inside--;
+      end
+    resolve_commands();
+    out_ready_percent = saved_percent;
+  endtask
+
+  task automatic check_register(logic [7:0] address);
+    read_register(address);
+    wait_reply();
+  endtask
+
+  // resets as the top delivers them
+  task automatic apply_core_reset(int bx_cycles);
+    @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+    rst_core_n = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      discarded_hits += pending[lane].size();
+      pending[lane].delete();
+    end
+    inside_count = 0;
+    dropped_inside = 0;
+    old_inside = 0;
+    oldest_samples.delete();
+    resolve_commands();
+    hypotheses[0].reset_core();
+    hypotheses = hypotheses[0:0];
+    hypothesis_applied = hypothesis_applied[0:0];
+    shadow.reset_core();
+    repeat (bx_cycles) @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+    rst_core_n = 1;
+  endtask
+
+  task automatic apply_bx_reset(int bx_cycles, real offset_ns);
+    @(posedge clk_core);
+    #(offset_ns);
+    rst_bx_n = 0;
+    generation++;
+    old_inside = inside_count;
+    status_uncertain = 1;
+    oldest_samples.delete();
+    repeat (bx_cycles) @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+    rst_bx_n = 1;
+  endtask
+
+  task automatic finish_run();
+    if (pending[0].size() + pending[1].size() > 0)
+      fail("output", $sformatf("%0d hits never came out", pending[0].size() + pending[1].size()));
+    $display("hits accepted %0d, out %0d, discarded by resets %0d, core edges %0d", accepted_hits, output_hits,
+             discarded_hits, edge_index);
+    foreach (errors_by_kind[kind])
+      $display("%0d errors of kind %s", errors_by_kind[kind], kind);
+    if (error_count > 0)
+      $display("BENCH FAIL: %0d errors", error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit_ns = 4000000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    fail("hang", "watchdog: the run did not finish");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // setup common to every run
+  task automatic start_run(bit load);
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    rst_core_n = 0;
+    rst_bx_n = 0;
+    cfg_valid = 0;
+    cfg_data = '0;
+    out_ready_percent = 100;
+    lane_gap_percent = '{0, 0};
+    lane_crossing = '{12'd4000, 12'd4000};
+    code_spread = 0;
+    strobe_mix = 0;
+    advance_percent = 30;
+    disorder_percent = 0;
+    pixel_set = 0;
+    tot_set = 0;
+    code_set = 0;
+    start_scoreboard();
+    repeat (4) @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+    rst_bx_n = 1;
+    @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+    rst_core_n = 1;
+    checking = 1;
+    repeat (2) @(posedge clk_bx);
+    if (load) begin
+      load_memories();
+      drain();
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint steady_start;
+    start_run(1);
+
+    // fill and drain rounds
+    while (counted_cycles < 1000) begin
+      int guard = 0;
+      int stalled = 0;
+      out_ready_percent = 0;
+      queue_hits(60);
+
+      // ready held low for several bx cycles means the FIFO is full, not a hit held for tag order
+      while (stalled < 4) begin
+        @(posedge clk_bx);
+        if (mx0_valid && mx1_valid && !lane_ready_seen[0] && !lane_ready_seen[1])
+          stalled++;
+        else
+          stalled = 0;
+        guard++;
+        if (guard > 2000) begin
+          fail("hang", "lanes' ready never fell with out_ready at 0");
+          finish_run();
+        end
+      end
+      lane_queue[0].delete();
+      lane_queue[1].delete();
+      @(posedge clk_core);
+      #(DRIVE_DELAY_NS);
+      out_ready_percent = 100;
+      out_ready = 1;
+      measuring = 1;
+      wait (inside_count == 0);
+      measuring = 0;
+      wait_lanes_empty();
+      drain();
+    end
+    $display("FIGURE partition_hits_per_kcycle %0d", counted_hits * 1000 / counted_cycles);
+    $display("rounds counted %0d cycles and %0d hits", counted_cycles, counted_hits);
+
+    // steady full load for the activity
+    steady_start = longint'($realtime);
+    queue_hits(1500);
+    wait_lanes_empty();
+    drain();
+    $display("FIGURE steady_start_ns %0d", steady_start);
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    check_register(REG_LENGTH);
+    check_register(REG_NOSTROBE);
+  endtask
+
+  task automatic run_idle();
+    start_run(0);
+    lane_gap_percent = '{100, 100};
+
+    // idle lanes and downlink still carry random data with valid at 0
+    repeat (1000) begin
+      @(posedge clk_bx);
+      #(DRIVE_DELAY_NS);
+      cfg_data = $urandom;
+    end
+    if (output_hits != 0 || accepted_hits != 0)
+      fail("output", "traffic seen in an idle run");
+  endtask
+
+  task automatic run_reset_core();
+    start_run(1);
+    write_register(REG_PHASE, 16'd5000);
+    write_register(REG_TRACK, 16'd3);
+    write_register(REG_LENGTH, 16'd7000);
+    write_register(REG_BANK, 16'd1);
+    queue_hits(40);
+    wait_lanes_empty();
+    drain();
+
+    // with a backlog and out_ready at 0
+    out_ready_percent = 0;
+    queue_hits(400);
+    repeat (20) @(posedge clk_bx);
+    apply_core_reset(3);
+    repeat (30) @(posedge clk_bx);
+    out_ready_percent = 100;
+    repeat (30) @(posedge clk_bx);
+
+    // with hits flowing
+    out_ready_percent = 70;
+    apply_core_reset(2);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_PHASE);
+    check_register(REG_TRACK);
+    check_register(REG_LENGTH);
+    check_register(REG_BANK);
+    check_register(REG_NOSTROBE);
+  endtask
+
+  task automatic run_reset_bx();
+    start_run(1);
+    write_register(REG_PHASE, 16'd6000);
+    write_register(REG_BANK, 16'd1);
+    queue_hits(40);
+    wait_lanes_empty();
+    drain();
+
+    // with a backlog and out_ready at 0
+    out_ready_percent = 0;
+    queue_hits(400);
+    repeat (20) @(posedge clk_bx);
+    apply_bx_reset(3, 2.7);
+    repeat (30) @(posedge clk_bx);
+    out_ready_percent = 100;
+    repeat (30) @(posedge clk_bx);
+
+    // with hits flowing
+    out_ready_percent = 80;
+    apply_bx_reset(2, 3.9);
+    repeat (40) @(posedge clk_bx);
+    apply_bx_reset(1, 0.4);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_PHASE);
+    check_register(REG_BANK);
+    check_register(REG_LENGTH);
+  endtask
+
+  task automatic run_config();
+    start_run(1);
+    pixel_set = 16;
+    tot_set = 8;
+    code_set = 8;
+    out_ready_percent = 80;
+    lane_gap_percent = '{30, 30};
+    queue_hits(1200);
+
+    write_register(REG_PHASE, 16'd4500, 4'd15);
+    read_register(REG_PHASE);
+    write_register(REG_PHASE, 16'd5123, 4'd0, 8'hab);
+    read_register(REG_PHASE);
+    read_register(REG_TRACK);
+    write_register(REG_TRACK, 16'h0002);
+    write_memory(MEM_OFFSET, 16'd0, 64'h0102_0304_0506_0708);
+    write_memory(MEM_OFFSET, 16'h fe10, 64'h1122_3344_5566_7788);
+    write_memory(MEM_WALK, 16'd3, 64'hffff_ffff_ffff_0123);
+    write_memory(MEM_WALK, 16'd5, 64'd7);
+    for (int code = 0; code < 8; code++) begin
+      write_memory(MEM_BIN0, 16'(code), 64'(code * 40 + 500));
+      write_memory(MEM_BIN1, 16'(code) | 16'h0f80, 64'(code * 40 + 500 + LENGTH_RESET));
+    end
+    read_register(REG_BANK);
+    write_register(REG_BANK, 16'h1234);
+    read_register(REG_BANK);
+    write_register(REG_LENGTH, 16'd6000);
+    write_register(REG_NOSTROBE, 16'd1);
+    write_register(8'h05, 16'hffff);
+    read_register(8'h05);
+    read_register(8'h34, 8'h12);
+    write_memory(MEM_WALK, 16'd2, 64'd40000);
+    write_register(REG_PHASE, 16'h1fff);
+    write_register(REG_BANK, 16'd0);
+    read_register(REG_PHASE);
+    wait_reply();
+    wait_lanes_empty();
+    drain();
+
+    // light traffic, so that a command issued late meets a hit that arrived after it
+    out_ready_percent = 100;
+    lane_gap_percent = '{85, 85};
+    queue_hits(300);
+    for (int step = 0; step < 12; step++) begin
+      write_register(REG_PHASE, 16'(1000 + 600 * step));
+      repeat ($urandom_range(12)) @(posedge clk_bx);
+      write_memory(MEM_WALK, 16'($urandom_range(7)), 64'($urandom_range(900)));
+      repeat ($urandom_range(12)) @(posedge clk_bx);
+      write_register(REG_BANK, 16'd0);
+    end
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+    check_register(REG_NOSTROBE);
+    check_register(REG_BANK);
+    check_register(REG_TRACK);
+  endtask
+
+  task automatic run_tracker();
+    start_run(1);
+    out_ready_percent = 90;
+
+    // length held
+    queue_hits(100);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+
+    // drifting difference
+    write_register(REG_TRACK, 16'd4);
+    code_spread = 12;
+    queue_hits(300);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+
+    // frozen
+    write_register(REG_TRACK, 16'h0014);
+    queue_hits(100);
+    write_register(REG_LENGTH, 16'd3000);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+    write_register(REG_LENGTH, 16'd100);
+    check_register(REG_LENGTH);
+    check_register(REG_TRACK);
+    queue_hits(50);
+    wait_lanes_empty();
+    drain();
+
+    // fastest and slowest averaging
+    write_register(REG_TRACK, 16'd0);
+    queue_hits(100);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+    write_register(REG_TRACK, 16'd15);
+    write_register(REG_LENGTH, 16'd65535);
+    queue_hits(100);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+  endtask
+
+  task automatic run_nostrobe();
+    start_run(1);
+    write_register(REG_PHASE, 16'd8191);
+    strobe_mix = 60;
+    out_ready_percent = 85;
+    lane_gap_percent = '{20, 20};
+    queue_hits(300);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_NOSTROBE);
+    write_register(REG_NOSTROBE, 16'd0);
+    check_register(REG_NOSTROBE);
+
+    // a lone dropped hit still wakes the partition and shows progress
+    lane_queue[0].push_back(make_lane_word(12'd77, 7'd3, 4'd2, 9'd10, 7'd5, 7'd5, 0, 0));
+    fork
+      begin
+        bit progress_seen = 0;
+        repeat (30) begin
+          @(negedge clk_core);
+          if (out_oldest_valid === 1'b1 && out_oldest === 12'd77)
+            progress_seen = 1;
+        end
+        if (!progress_seen)
+          fail("progress", "a hit without a valid code never showed in out_oldest");
+      end
+    join_none
+    wait_lanes_empty();
+    drain();
+    check_register(REG_NOSTROBE);
+
+    write_register(REG_PHASE, 16'd0);
+    queue_hits(200);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_NOSTROBE);
+  endtask
+
+  task automatic run_skew();
+    start_run(1);
+    out_ready_percent = 75;
+
+    // lane 1 runs ahead
+    lane_crossing = '{12'd4090, 12'd4};
+    advance_percent = 20;
+    lane_gap_percent = '{10, 40};
+    queue_hits(300);
+    wait_lanes_empty();
+    drain();
+
+    // lane 0 runs ahead, lanes on equal tags, then matrix disorder
+    lane_crossing = '{12'd100, 12'd90};
+    lane_gap_percent = '{40, 0};
+    queue_hits(300);
+    wait_lanes_empty();
+    lane_crossing = '{12'd200, 12'd200};
+    advance_percent = 5;
+    lane_gap_percent = '{0, 0};
+    queue_hits(300);
+    wait_lanes_empty();
+    disorder_percent = 30;
+    advance_percent = 30;
+    lane_gap_percent = '{30, 30};
+    out_ready_percent = 40;
+    queue_hits(300);
+    wait_lanes_empty();
+    drain();
+  endtask
+
+  task automatic run_backpressure();
+    start_run(1);
+    for (int step = 0; step < 6; step++) begin
+      out_ready_percent = 15 + 15 * step;
+      queue_hits(150);
+      wait_lanes_empty();
+    end
+    drain();
+  endtask
+
+  task automatic run_random();
+    start_run(1);
+    code_spread = $urandom_range(1) ? 6 : 0;
+    strobe_mix = 10;
+    disorder_percent = 10;
+    lane_crossing = '{12'($urandom), 12'($urandom)};
+    lane_crossing[1] = lane_crossing[0] + 12'($urandom_range(8));
+    if ($urandom_range(1))
+      write_register(REG_TRACK, 16'h0015);
+    for (int step = 0; step < 8; step++) begin
+      out_ready_percent = $urandom_range(30, 100);
+      lane_gap_percent = '{$urandom_range(80), $urandom_range(80)};
+      advance_percent = $urandom_range(5, 60);
+      queue_hits(120);
+      if ($urandom_range(1))
+        write_register(REG_PHASE, 16'($urandom_range(8191)));
+      wait_lanes_empty();
+    end
+    drain();
+    check_register(REG_NOSTROBE);
+    check_register(REG_LENGTH);
+  endtask
+
+  initial begin
+    string test;
+    int seed = 1;
+    checking = 0;
+    measuring = 0;
+    counted_cycles = 0;
+    counted_hits = 0;
+    error_count = 0;
+    lane_accepted = '{0, 0};
+    lane_ready_seen = '{0, 0};
+    rst_core_n = 0;
+    rst_bx_n = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($urandom(seed));
+
+    case (test)
+      "workload": run_workload();
+      "idle": run_idle();
+      "reset_core": run_reset_core();
+      "reset_bx": run_reset_bx();
+      "config": run_config();
+      "tracker": run_tracker();
+      "nostrobe": run_nostrobe();
+      "skew": run_skew();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      default: fail("setup", {"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
