@@ -1,9 +1,14 @@
 module crossing_counter (
   input  logic        clk_bx,
   input  logic        rst_bx_n,
+  input  logic        rst_bx_next_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
   input  logic        bc0,
   input  logic [1:0]  restart_done,
   output logic [11:0] crossing,
+  output logic [11:0] crossing_next,
+  output logic        bx_edge_next,
   output logic [1:0]  restart_request,
   output logic        restart_pulse
 );
@@ -40,5 +45,23 @@ module crossing_counter (
   assign crossing = crossing_q;
   assign restart_request = restart_request_q;
   assign restart_pulse = restart_pulse_q;
+
+  // value after the next bx edge. the counter stays at 0 through the edge at which
+  // the bx reset ends, so a reset now or at that edge gives 0
+  assign crossing_next = (bc0 | ~rst_bx_n | ~rst_bx_next_n) ? 12'd0 : crossing_q + 12'd1;
+
+  // core phase, one-hot, with bit 0 set in the core cycle that starts at a bx edge. the
+  // core reset ends at a bx edge, so the phase starts in step with clk_bx
+  logic [2:0] phase_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_q <= 3'b001;
+    end else begin
+      phase_q <= {phase_q[1:0], phase_q[2]};
+    end
+  end
+
+  assign bx_edge_next = phase_q[2];
 
 endmodule

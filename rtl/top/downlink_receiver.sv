@@ -1,12 +1,14 @@
 module downlink_receiver (
   input  logic        clk_bx,
   input  logic        rst_bx_n,
+  input  logic        rst_bx_next_n,
   input  logic        core_running,
   input  logic [15:0] dl_data,
   output logic [15:0] cfg_data,
   output logic [3:0]  cfg_valid,
   output logic        bc0,
   output logic [3:0]  close_setting,
+  output logic [3:0]  close_setting_next,
   output logic [1:0]  clear_late,
   output logic [1:0]  clear_full,
   output logic        read_request,
@@ -190,6 +192,12 @@ module downlink_receiver (
       end
     end
   end
+
+  // value after the next bx edge, for the copies in the lanes
+  logic close_write;
+
+  assign close_write = core_running & top_write & (address_q == 8'h00);
+  assign close_setting_next = (~rst_bx_n | ~rst_bx_next_n) ? 4'd2 : close_write ? word_q[3:0] : close_q;
 
   assign cfg_data = cfg_data_q;
   assign cfg_valid = cfg_valid_q;

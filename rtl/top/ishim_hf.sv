@@ -45,6 +45,7 @@ module ishim_hf (
   // resets
   logic core_reset_n;
   logic bx_reset_n;
+  logic bx_reset_next_n;
 
   reset_control u_reset_control (
     .clk_core      (clk_core),
@@ -53,7 +54,8 @@ module ishim_hf (
     .rst_bx_in_n   (rst_bx_n),
     .scan_mode     (scan_mode),
     .rst_core_n    (core_reset_n),
-    .rst_bx_n      (bx_reset_n)
+    .rst_bx_n      (bx_reset_n),
+    .rst_bx_next_n (bx_reset_next_n)
   );
 
   // downlink, crossing counter and register replies
@@ -61,6 +63,7 @@ module ishim_hf (
   logic [3:0]       cfg_valid;
   logic             bc0;
   logic [3:0]       close_setting;
+  logic [3:0]       close_setting_next;
   logic [1:0]       clear_late;
   logic [1:0]       clear_full;
   logic             read_request;
@@ -68,6 +71,8 @@ module ishim_hf (
   logic [1:0]       read_partition;
   logic [7:0]       read_address;
   logic [11:0]      crossing;
+  logic [11:0]      crossing_next;
+  logic             bx_edge_next;
   logic [1:0]       restart_request;
   logic             restart_pulse;
   logic [1:0]       restart_done;
@@ -76,28 +81,35 @@ module ishim_hf (
   logic [3:0][15:0] partition_rdata;
 
   downlink_receiver u_downlink (
-    .clk_bx         (clk_bx),
-    .rst_bx_n       (bx_reset_n),
-    .core_running   (core_reset_n),
-    .dl_data        (dl_data),
-    .cfg_data       (cfg_data),
-    .cfg_valid      (cfg_valid),
-    .bc0            (bc0),
-    .close_setting  (close_setting),
-    .clear_late     (clear_late),
-    .clear_full     (clear_full),
-    .read_request   (read_request),
-    .read_top       (read_top),
-    .read_partition (read_partition),
-    .read_address   (read_address)
+    .clk_bx             (clk_bx),
+    .rst_bx_n           (bx_reset_n),
+    .rst_bx_next_n      (bx_reset_next_n),
+    .core_running       (core_reset_n),
+    .dl_data            (dl_data),
+    .cfg_data           (cfg_data),
+    .cfg_valid          (cfg_valid),
+    .bc0                (bc0),
+    .close_setting      (close_setting),
+    .close_setting_next (close_setting_next),
+    .clear_late         (clear_late),
+    .clear_full         (clear_full),
+    .read_request       (read_request),
+    .read_top           (read_top),
+    .read_partition     (read_partition),
+    .read_address       (read_address)
   );
 
   crossing_counter u_crossing_counter (
     .clk_bx          (clk_bx),
     .rst_bx_n        (bx_reset_n),
+    .rst_bx_next_n   (bx_reset_next_n),
+    .clk_core        (clk_core),
+    .rst_core_n      (core_reset_n),
     .bc0             (bc0),
     .restart_done    (restart_done),
     .crossing        (crossing),
+    .crossing_next   (crossing_next),
+    .bx_edge_next    (bx_edge_next),
     .restart_request (restart_request),
     .restart_pulse   (restart_pulse)
   );
@@ -257,7 +269,10 @@ module ishim_hf (
     .clk                 (lane_clk[0]),
     .rst_n               (core_reset_n),
     .crossing_counter    (crossing),
+    .crossing_next       (crossing_next),
+    .bx_edge_next        (bx_edge_next),
     .close_setting       (close_setting),
+    .close_setting_next  (close_setting_next),
     .restart_request     (restart_request[0]),
     .restart_pulse       (restart_pulse),
     .restart_done        (restart_done[0]),
@@ -282,7 +297,10 @@ module ishim_hf (
     .clk                 (lane_clk[1]),
     .rst_n               (core_reset_n),
     .crossing_counter    (crossing),
+    .crossing_next       (crossing_next),
+    .bx_edge_next        (bx_edge_next),
     .close_setting       (close_setting),
+    .close_setting_next  (close_setting_next),
     .restart_request     (restart_request[1]),
     .restart_pulse       (restart_pulse),
     .restart_done        (restart_done[1]),

@@ -13,7 +13,10 @@ module merge_input (
 );
 
   logic [1:0]       entry_valid_q;
-  logic [1:0][47:0] entry_data_q;
+  logic [1:0][47:0] slot_data_q;
+  logic [1:0][11:0] held_crossing_q;
+  logic             write_slot_q;
+  logic             head_slot_q;
   logic             ready_q;
   logic             merge_valid_q;
   logic [47:0]      merge_word_q;
@@ -25,7 +28,7 @@ module merge_input (
   assign accept = stream_valid & ready_q;
   assign advance = entry_valid_q[0] & (~merge_valid_q | merge_take);
 
-  // skid buffer, entry 0 is the head
+  // skid buffer, entry 0 is the head and entry 1 the hit behind it
   always_comb begin
     entry_valid_next = entry_valid_q;
     if (advance) begin
@@ -40,23 +43,39 @@ module merge_input (
     end
   end
 
+  // the words sit in a ring that is written on accept alone, so they can stay near the
+  // partition pins. only the pointers, the merge register and a copy of the crossings in
+  // entry order wait for the take decision, which comes late from the reorder control.
+  // the copy feeds the progress trackers, which cannot wait for the head select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
-      entry_data_q <= '0;
+      slot_data_q <= '0;
+      write_slot_q <= 1'b0;
+      head_slot_q <= 1'b0;
+      held_crossing_q <= '0;
       ready_q <= 1'b0;
     end else begin
       entry_valid_q <= entry_valid_next;
       ready_q <= ~entry_valid_next[1];
 
+      if (accept) begin
+        slot_data_q[write_slot_q] <= stream_data;
+        write_slot_q <= ~write_slot_q;
+      end
+
+      if (advance) begin
+        head_slot_q <= ~head_slot_q;
+      end
+
       if (advance & entry_valid_q[1]) begin
-        entry_data_q[0] <= entry_data_q[1];
+        held_crossing_q[0] <= held_crossing_q[1];
       end else if (accept & (advance | ~entry_valid_q[0])) begin
-        entry_data_q[0] <= stream_data;
+        held_crossing_q[0] <= stream_data[47:36];
       end
 
       if (accept & (advance ? entry_valid_q[1] : entry_valid_q[0])) begin
-        entry_data_q[1] <= stream_data;
+        held_crossing_q[1] <= stream_data[47:36];
       end
     end
   end
@@ -66,7 +85,7 @@ module merge_input (
   logic [12:0] binned_time;
   logic [11:0] binned_crossing;
 
-  assign head = entry_data_q[0];
+  assign head = slot_data_q[head_slot_q];
   assign binned_time = (head[14:13] == 2'b10) ? 13'd0 : head[12:0];
   assign binned_crossing = head[47:36] - {11'd0, head[14]};
 
@@ -84,8 +103,7 @@ module merge_input (
 
   assign stream_ready = ready_q;
   assign held_valid = entry_valid_q;
-  assign held_crossing[0] = entry_data_q[0][47:36];
-  assign held_crossing[1] = entry_data_q[1][47:36];
+  assign held_crossing = held_crossing_q;
   assign merge_valid = merge_valid_q;
   assign merge_word = merge_word_q;
 

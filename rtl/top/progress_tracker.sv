@@ -24,46 +24,80 @@ module progress_tracker (
     older = ((second - first) >= 12'd2048) ? second : first;
   endfunction
 
+  function automatic logic newer(input logic [11:0] crossing, input logic [11:0] counter);
+    newer = (counter - crossing) >= 12'd2048;
+  endfunction
+
   // a missing tag stands for the counter. a tag newer than the counter is from before
   // a restart and may have hits of every crossing since the restart behind it, so it
   // stands for crossing 0, where the counter restarts
-  function automatic logic [11:0] bounded(input logic valid, input logic [11:0] crossing, input logic [11:0] counter);
+  function automatic logic [11:0] bounded(input logic valid, input logic stale, input logic [11:0] crossing, input logic [11:0] counter);
     if (!valid) begin
       bounded = counter;
-    end else if ((counter - crossing) >= 12'd2048) begin
+    end else if (stale) begin
       bounded = '0;
     end else begin
       bounded = crossing;
     end
   endfunction
 
-  logic [11:0] from_oldest;
-  logic [11:0] from_merge;
-  logic [11:0] from_first;
-  logic [11:0] from_second;
+  // partition report, merge register and skid entries
+  logic [3:0]       source_valid;
+  logic [3:0][11:0] source_crossing;
+  logic [3:0]       source_stale;
+  logic [3:0][11:0] source_distance;
+  logic [3:0][11:0] source_progress;
 
-  assign from_oldest = bounded(oldest_valid_q, oldest_q, crossing_counter);
-  assign from_merge = bounded(merge_valid, merge_crossing, crossing_counter);
-  assign from_first = bounded(held_valid[0], held_crossing[0], crossing_counter);
-  assign from_second = bounded(held_valid[1], held_crossing[1], crossing_counter);
+  assign source_valid = {held_valid[1], held_valid[0], merge_valid, oldest_valid_q};
+  assign source_crossing = {held_crossing[1], held_crossing[0], merge_crossing, oldest_q};
+
+  for (genvar s = 0; s < 4; s++) begin : g_source
+    assign source_stale[s] = newer(source_crossing[s], crossing_counter);
+    assign source_distance[s] = source_crossing[s] - window_base;
+    assign source_progress[s] = bounded(source_valid[s], source_stale[s], source_crossing[s], crossing_counter);
+  end
 
   // closing of the window base, in the same cycle as the registers it reads. each
   // source is compared with the base on its own, because the oldest of them reaches
-  // base + D only when all of them do
-  function automatic logic reaches(input logic [11:0] value, input logic [11:0] base, input logic [3:0] delay);
-    logic [11:0] distance;
-    distance = value - base;
+  // base + D only when all of them do. the counter and crossing 0 are compared once,
+  // beside the age tests, and the age only selects the result
+  function automatic logic reaches(input logic [11:0] distance, input logic [3:0] delay);
     reaches = ~distance[11] & (distance[10:0] >= {7'd0, delay});
   endfunction
 
-  assign reached = merge_blocked
-                 | (reaches(from_oldest, window_base, close_delay)
-                  & reaches(from_merge, window_base, close_delay)
-                  & reaches(from_first, window_base, close_delay)
-                  & reaches(from_second, window_base, close_delay));
+  logic [11:0] counter_distance;
+  logic [11:0] restart_distance;
+  logic        counter_reaches;
+  logic        restart_reaches;
+  logic [3:0]  source_reaches;
+
+  assign counter_distance = crossing_counter - window_base;
+  assign restart_distance = 12'd0 - window_base;
+  assign counter_reaches = reaches(counter_distance, close_delay);
+  assign restart_reaches = reaches(restart_distance, close_delay);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (!source_valid[s]) begin
+        source_reaches[s] = counter_reaches;
+      end else if (source_stale[s]) begin
+        source_reaches[s] = restart_reaches;
+      end else begin
+        source_reaches[s] = reaches(source_distance[s], close_delay);
+      end
+    end
+  end
+
+  assign reached = merge_blocked | (&source_reaches);
 
   // partition report, then two pairs, then the oldest. the last stage bounds again,
   // because the pairs may still hold tags from before a restart of the counter
+  logic [11:0] pair_oldest;
+  logic [11:0] pair_progress;
+
+  assign pair_oldest = older(pair_q[0], pair_q[1]);
+  assign pair_progress = newer(pair_oldest, crossing_counter) ? 12'd0 : pair_oldest;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_q <= '0;
@@ -78,11 +112,11 @@ module progress_tracker (
         pair_q[0] <= merge_crossing;
         pair_q[1] <= merge_crossing;
       end else begin
-        pair_q[0] <= older(from_oldest, from_merge);
-        pair_q[1] <= older(from_first, from_second);
+        pair_q[0] <= older(source_progress[0], source_progress[1]);
+        pair_q[1] <= older(source_progress[2], source_progress[3]);
       end
 
-      progress_q <= bounded(1'b1, older(pair_q[0], pair_q[1]), crossing_counter);
+      progress_q <= pair_progress;
     end
   end
 

@@ -2,7 +2,7 @@ module reorder_control (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [11:0]      crossing_counter,
-  input  logic [3:0]       close_setting,
+  input  logic [3:0]       close_delay,
   input  logic             restart_request,
   input  logic             restart_pulse,
   output logic             restart_done,
@@ -14,7 +14,6 @@ module reorder_control (
   input  logic [1:0][11:0] progress,
   input  logic [1:0]       reached,
   output logic [11:0]      window_base,
-  output logic [3:0]       close_delay,
   output logic             write_enable,
   output logic [8:0]       write_address,
   output logic [47:0]      write_data,
@@ -37,21 +36,6 @@ module reorder_control (
   function automatic logic [11:0] older(input logic [11:0] first, input logic [11:0] second);
     older = ((second - first) >= 12'd2048) ? second : first;
   endfunction
-
-  // close delay
-  logic [2:0] delay_less_one;
-
-  always_comb begin
-    if (close_setting < 4'd2) begin
-      close_delay = 4'd2;
-    end else if (close_setting > 4'd8) begin
-      close_delay = 4'd8;
-    end else begin
-      close_delay = close_setting;
-    end
-  end
-
-  assign delay_less_one = 3'(close_delay - 4'd1);
 
   // lane state
   logic slots_empty;
@@ -95,8 +79,6 @@ module reorder_control (
   logic        write_second;
   logic [2:0]  write_slot;
   logic [6:0]  write_count;
-  logic [2:0]  write_offset;
-  logic        write_to_base;
 
   assign grant[0] = wants_write[0] & (~wants_write[1] | ~prefer_second_q);
   assign grant[1] = wants_write[1] & (~wants_write[0] | prefer_second_q);
@@ -105,10 +87,8 @@ module reorder_control (
 
   assign write_slot = write_second ? merge_crossing[1][2:0] : merge_crossing[0][2:0];
   assign write_count = write_second ? target_count[1] : target_count[0];
-  assign write_offset = write_second ? window_offset[1][2:0] : window_offset[0][2:0];
   assign write_address = {write_slot, write_count[5:0]};
   assign write_data = write_second ? merge_word[1] : merge_word[0];
-  assign write_to_base = write_enable & (write_offset == 3'd0);
 
   assign merge_take = grant | drop_late | drop_full;
 
@@ -117,36 +97,38 @@ module reorder_control (
   logic [2:0]  base_slot;
   logic [2:0]  next_slot;
   logic [6:0]  base_count;
-  logic [6:0]  next_count;
+  logic        next_filled;
   logic        closing;
   logic        all_read;
   logic        last_read;
   logic        advance_after;
   logic        advance_with;
   logic        advance;
-  logic        read_available;
 
   assign base_slot = window_base_q[2:0];
   assign next_slot = base_slot + 3'd1;
   assign base_count = slot_count_q[base_slot];
-  assign next_count = slot_count_q[next_slot];
+  assign next_filled = slot_count_q[next_slot] != 7'd0;
   assign all_read = read_index_q == base_count;
   assign last_read = (read_index_q + 7'd1) == base_count;
 
-  // a hit written into the base slot in this cycle holds the base for its read
-  assign closing = (&reached | flushing) & ~write_to_base & ~following & ~restart_finish;
+  // a hit written into the base slot in this cycle still holds the base for its read.
+  // no term is needed for it, because its merge register keeps its partition below
+  // base + D, and nothing is written while flushing
+  assign closing = (&reached | flushing) & ~following & ~restart_finish;
   assign advance_after = closing & all_read;
-  assign advance_with = closing & last_read & read_enable;
+  assign advance_with = closing & last_read & read_ready;
   assign advance = advance_after | advance_with;
 
-  assign read_available = advance_after ? (next_count != 7'd0) : ~all_read;
-  assign read_enable = read_available & read_ready;
+  assign read_enable = read_ready & (~all_read | (closing & next_filled));
   assign read_address = advance_after ? {next_slot, 6'd0} : {base_slot, read_index_q[5:0]};
 
   // window base. it goes stale while the gate is closed and follows the progress again
   // four cycles after the gate opens, long before the hit that woke a partition arrives
+  logic [2:0]  delay_less_one;
   logic [11:0] follow_base;
 
+  assign delay_less_one = 3'(close_delay - 4'd1);
   assign follow_base = older(progress[0], progress[1]) - {9'd0, delay_less_one};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,7 +5,8 @@ module reset_control (
   input  logic rst_bx_in_n,
   input  logic scan_mode,
   output logic rst_core_n,
-  output logic rst_bx_n
+  output logic rst_bx_n,
+  output logic rst_bx_next_n
 );
 
   logic core_synced_n;
@@ -36,5 +37,6 @@ module reset_control (
 
   assign rst_core_n = core_retimed_q | scan_mode;
   assign rst_bx_n = bx_retimed_q | scan_mode;
+  assign rst_bx_next_n = bx_synced_n;
 
 endmodule

@@ -4,7 +4,10 @@ module uplink_lane #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [11:0]      crossing_counter,
+  input  logic [11:0]      crossing_next,
+  input  logic             bx_edge_next,
   input  logic [3:0]       close_setting,
+  input  logic [3:0]       close_setting_next,
   input  logic             restart_request,
   input  logic             restart_pulse,
   output logic             restart_done,
@@ -23,6 +26,41 @@ module uplink_lane #(
   output logic             busy
 );
 
+  // counter and close delay copies. they load the next value in the core cycle before a
+  // bx edge, so they are exact in every lane clock cycle but the first after the gate
+  // opens, when the lane is empty. keep stops synthesis from merging the three copies
+  logic [11:0]      crossing_load;
+  logic [3:0]       setting_load;
+  logic [3:0]       delay_load;
+  logic [2:0][11:0] crossing_q;
+  logic [2:0][3:0]  close_delay_q;
+
+  assign crossing_load = bx_edge_next ? crossing_next : crossing_counter;
+  assign setting_load = bx_edge_next ? close_setting_next : close_setting;
+
+  always_comb begin
+    if (setting_load < 4'd2) begin
+      delay_load = 4'd2;
+    end else if (setting_load > 4'd8) begin
+      delay_load = 4'd8;
+    end else begin
+      delay_load = setting_load;
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crossing_q[i] <= '0;
+        close_delay_q[i] <= 4'd2;
+      end else begin
+        crossing_q[i] <= crossing_load;
+        close_delay_q[i] <= delay_load;
+      end
+    end
+  end
+
   logic [1:0][1:0]  held_valid;
   logic [1:0][1:0][11:0] held_crossing;
   logic [1:0]       merge_valid;
@@ -32,7 +70,6 @@ module uplink_lane #(
   logic [1:0][11:0] progress;
   logic [1:0]       reached;
   logic [11:0]      window_base;
-  logic [3:0]       close_delay;
 
   // skid buffer, merge register and progress per partition
   for (genvar i = 0; i < 2; i++) begin : g_input
@@ -53,9 +90,9 @@ module uplink_lane #(
     progress_tracker u_progress (
       .clk              (clk),
       .rst_n            (rst_n),
-      .crossing_counter (crossing_counter),
+      .crossing_counter (crossing_q[i]),
       .window_base      (window_base),
-      .close_delay      (close_delay),
+      .close_delay      (close_delay_q[i]),
       .oldest           (stream_oldest[i]),
       .oldest_valid     (stream_oldest_valid[i]),
       .held_valid       (held_valid[i]),
@@ -83,8 +120,8 @@ module uplink_lane #(
   reorder_control u_reorder_control (
     .clk              (clk),
     .rst_n            (rst_n),
-    .crossing_counter (crossing_counter),
-    .close_setting    (close_setting),
+    .crossing_counter (crossing_q[2]),
+    .close_delay      (close_delay_q[2]),
     .restart_request  (restart_request),
     .restart_pulse    (restart_pulse),
     .restart_done     (restart_done),
@@ -96,7 +133,6 @@ module uplink_lane #(
     .progress         (progress),
     .reached          (reached),
     .window_base      (window_base),
-    .close_delay      (close_delay),
     .write_enable     (write_enable),
     .write_address    (write_address),
     .write_data       (write_data),
