@@ -387,7 +387,7 @@ Top behaviour
 Crossing counter
 ~~~~~~~~~~~~~~~~
 
-The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When ``rst_bx_n`` is sampled high at bx edge k, ``C`` is 0 after edges k to k+2 and 1 after edge k+3. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. The age of a tag x is (``C`` - x) mod 4096. A tag whose age is 2048 or more is newer than the counter, which only a tag from before a BC0 can be.
+The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When ``rst_bx_n`` is sampled high at bx edge k, ``C`` is 0 after edges k to k+2 and 1 after edge k+3. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. The age of a tag x is (``C`` - x) mod 4096. A tag counts as from before a BC0 if a BC0 or bx reset has restarted the counter since it last passed from 4095 to 0 and the tag is numerically greater than ``C``, whatever the count at which the BC0 came, or if its age is 2048 or more.
 
 Merge and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +401,7 @@ A hit from either partition of the lane is first rebinned, then handled by its c
 
    * - Case
      - Outcome
-   * - age(x) >= 2048, or x older than ``W`` ((x - ``W``) mod 4096 >= 2048)
+   * - x from before a BC0, or x older than ``W`` ((x - ``W``) mod 4096 >= 2048)
      - late: dropped and counted in ``LATEn``
    * - x in the window, slot holds 64 hits
      - full: dropped and counted in ``FULLn``
@@ -412,11 +412,11 @@ A hit from either partition of the lane is first rebinned, then handled by its c
 
 The merge writes at most one hit per core cycle and lane, alternating between the two inputs when both have a hit to write. A dropped hit takes no write cycle. The order of hits within one crossing is free.
 
-The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of ``out_oldest`` (when valid) and the crossings of hits held in the top's skid buffer and merge register for p, and ``C`` when there is none. A held tag whose age is 2048 or more, which only a tag from before a BC0 can have, counts as crossing 0, where the counter restarted, so that it never lets the window pass hits tagged after the BC0 that queue behind it.
+The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of ``out_oldest`` (when valid) and the crossings of hits held in the top's skid buffer and merge register for p, and ``C`` when there is none. A held tag from before a BC0 counts as crossing 0, where the counter restarted, so that it never lets the window pass hits tagged after the BC0 that queue behind it.
 
 Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
 
-A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as crossing 0 because their age is 2048 or more, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
+A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as crossing 0, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
 
 Latency
 ~~~~~~~

@@ -99,7 +99,7 @@ Top units
      - core and bx, ungated leg
      - reset retiming, the six gate enables
 
-The reorder buffer control is the hardest unit of the top. The closing rule, the window and the handling of late and full hits are specified in the interface chapter, section "Merge and reorder buffer".
+The reorder buffer control is the hardest unit of the top. The closing rule, the window and the handling of late and full hits are specified in the interface chapter, section "Merge and reorder buffer". Each lane keeps its own core-domain copies of ``C``, of the clamped close delay and of the restart flag, loaded with the next value in the core cycle before each bx edge, because the counter at the south centre would otherwise drive about thirty compares per lane across the centre region. A three-flop phase register on the ungated leg tells the lanes which core edge precedes a bx edge.
 
 Memories
 --------
@@ -263,7 +263,7 @@ The hold check of the same path launches at a leaf and captures near the pin, so
 Reset
 -----
 
-Each reset is synchronized once at the top in its own domain and distributed as a timed signal on the ungated leg. The synchronized core reset is retimed so that it asserts and ends only at a bx edge, and ``mx*_ready`` is cleared at the edge at which it asserts. No lane transfer can therefore occur while the core side behind the FIFO is in reset. ``scan_mode`` bypasses both synchronizers so that shifting never resets a flop. The synchronized bx reset still asserts asynchronously, which leaves an open hazard at ``mx*_ready`` that is listed in the design review.
+Each reset is synchronized once at the top in its own domain and distributed as a timed signal on the ungated leg. The synchronized core reset is retimed so that it asserts and ends only at a bx edge, and ``mx*_ready`` is cleared at the edge at which it asserts. No lane transfer can therefore occur while the core side behind the FIFO is in reset. ``scan_mode`` bypasses both synchronizers so that shifting never resets a flop. The synchronized bx reset is retimed in the same way, so both internal resets assert and end only at bx edges.
 
 What a reset of either domain alone does to every port, FIFO, buffer and register is given in the interface chapter, section "Resets". A reset of either domain clears both FIFO pointers, so the FIFO is emptied and ``mx*_ready`` stays low until both resets have ended.
 
