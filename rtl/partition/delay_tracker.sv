@@ -18,60 +18,102 @@ module delay_tracker (
     return 15'((16'd1 << bits) - 16'd1);
   endfunction
 
+  // right shift with the widest step first, so that the amount bit with the
+  // most loads meets the fewest logic levels behind it
+  function automatic logic [24:0] shift_right(input logic [24:0] value, input logic [3:0] amount, input logic fill);
+    logic [24:0] result;
+    result = value;
+    if (amount[3]) begin
+      result = {{8{fill}}, result[24:8]};
+    end
+    if (amount[2]) begin
+      result = {{4{fill}}, result[24:4]};
+    end
+    if (amount[1]) begin
+      result = {{2{fill}}, result[24:2]};
+    end
+    if (amount[0]) begin
+      result = {fill, result[24:1]};
+    end
+    return result;
+  endfunction
+
   // step preparation: floor((target - lq) / 2^n) is split into
   // (target >>> n) - (lq >> n) - borrow, where borrow compares the
   // bits shifted out, so only the lq terms stay in the loop
   logic [16:0] difference;
-  logic signed [24:0] target;
-  logic signed [24:0] step;
   logic [14:0] remainder;
 
   assign difference = {1'b0, time1} - {1'b0, time0};
-  assign target = {difference, 8'd0};
-  assign step = target >>> shift;
-  assign remainder = target[14:0] & low_mask(shift);
+  assign remainder = {difference[6:0], 8'd0} & low_mask(shift);
 
   logic        update_q;
   logic        length_write_q;
-  logic [3:0]  shift_q;
-  logic [24:0] step_q;
+  logic [14:0] mask_q;
+  logic [16:0] difference_q;
   logic [14:0] remainder_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_q <= 1'b0;
       length_write_q <= 1'b0;
-      shift_q <= '0;
-      step_q <= '0;
+      mask_q <= '0;
+      difference_q <= '0;
       remainder_q <= '0;
     end else begin
       update_q <= update;
       length_write_q <= length_write;
-      shift_q <= shift;
-      step_q <= step;
+      mask_q <= low_mask(shift);
+      difference_q <= difference;
       remainder_q <= remainder;
     end
   end
 
   // running length update
-  logic [23:0] lq_q;
-  logic [23:0] lq_shifted;
-  logic        borrow;
-  logic [24:0] operand_lq;
-  logic [24:0] operand_shifted;
-  logic [24:0] operand_step;
-  logic [24:0] partial_sum;
-  logic [24:0] partial_carry;
-  logic [24:0] total;
-  logic [23:0] clamped;
-  logic [15:0] written;
+  logic [23:0]        lq_q;
+  logic signed [24:0] target;
+  logic [24:0]        step;
+  logic [23:0]        lq_shifted;
+  logic               borrow;
+  logic [24:0]        operand_lq;
+  logic [24:0]        operand_shifted;
+  logic [24:0]        operand_step;
+  logic [24:0]        partial_sum;
+  logic [24:0]        partial_carry;
+  logic [24:0]        total;
+  logic [23:0]        clamped;
+  logic [15:0]        written;
 
-  assign lq_shifted = lq_q >> shift_q;
-  assign borrow = remainder_q < (lq_q[14:0] & low_mask(shift_q));
+  assign target = {difference_q, 8'd0};
+
+  // Each byte of both shifters takes the shift amount from a kept copy of
+  // its own, because one register with some fifty loads puts a chain of
+  // buffers into the loop.
+  for (genvar b = 0; b < 3; b++) begin : g_byte
+    (* keep *) logic [3:0] lq_shift_q;
+    (* keep *) logic [3:0] step_shift_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lq_shift_q <= '0;
+        step_shift_q <= '0;
+      end else begin
+        lq_shift_q <= shift;
+        step_shift_q <= shift;
+      end
+    end
+
+    assign lq_shifted[8*b +: 8] = 8'(shift_right({1'b0, lq_q}, lq_shift_q, 1'b0) >> (8 * b));
+    assign step[8*b +: 8] = 8'(shift_right(target, step_shift_q, target[24]) >> (8 * b));
+  end
+
+  assign step[24] = difference_q[16];
+
+  assign borrow = remainder_q < (lq_q[14:0] & mask_q);
 
   assign operand_lq = {1'b0, lq_q};
   assign operand_shifted = ~{1'b0, lq_shifted};
-  assign operand_step = step_q;
+  assign operand_step = step;
   assign partial_sum = operand_lq ^ operand_shifted ^ operand_step;
   assign partial_carry = {((operand_lq[23:0] & operand_shifted[23:0]) | (operand_lq[23:0] & operand_step[23:0]) | (operand_shifted[23:0] & operand_step[23:0])), 1'b0};
 

@@ -50,38 +50,47 @@ module hit_fifo #(
     return 12'(first - second) >= 12'd2048;
   endfunction
 
-  // a hit offered at the port of a lane with an empty head register also counts, so
-  // the other head waits for it. it is accepted at this edge or, with ready low after
-  // a hold, at the next, because an empty head raises ready
-  logic port0_first;
-  logic port1_first;
+  // next hit of each lane behind its head: the skid entry, else the word at the
+  // port. with the head empty it is the port word, which is accepted at this edge
+  // or, with ready low after a hold, at the next, because an empty head raises ready
+  logic        next0_valid;
+  logic        next1_valid;
+  logic [11:0] next0_tag;
+  logic [11:0] next1_tag;
 
-  assign port0_first = port0_valid & (older(port0_tag, head1_data[11:0]) | (port0_tag == head1_data[11:0]));
-  assign port1_first = port1_valid & older(port1_tag, head0_data[11:0]);
+  assign next0_valid = skid0_valid | port0_valid;
+  assign next1_valid = skid1_valid | port1_valid;
+  assign next0_tag = skid0_valid ? skid0_tag : port0_tag;
+  assign next1_tag = skid1_valid ? skid1_tag : port1_tag;
+
+  // next hit against the other head, lane 0 first on equal tags
+  logic next0_first;
+  logic next1_first;
+
+  assign next0_first = next0_valid & (older(next0_tag, head1_data[11:0]) | (next0_tag == head1_data[11:0]));
+  assign next1_first = next1_valid & older(next1_tag, head0_data[11:0]);
 
   // a head whose own lane offers an older hit behind it is from before a BC0, because
   // a lane sends in crossing order. it goes first, so that it cannot hold back the
   // newer hits of its lane while the other lane's hits pass it
-  logic [11:0] next0_tag;
-  logic [11:0] next1_tag;
-  logic        overdue0;
-  logic        overdue1;
+  logic overdue0;
+  logic overdue1;
 
-  assign next0_tag = skid0_valid ? skid0_tag : port0_tag;
-  assign next1_tag = skid1_valid ? skid1_tag : port1_tag;
-  assign overdue0 = (skid0_valid | port0_valid) & older(next0_tag, head0_data[11:0]);
-  assign overdue1 = (skid1_valid | port1_valid) & older(next1_tag, head1_data[11:0]);
+  assign overdue0 = next0_valid & older(next0_tag, head0_data[11:0]);
+  assign overdue1 = next1_valid & older(next1_tag, head1_data[11:0]);
 
+  // two heads of one tag go together only when lane 0 has no hit of that tag
+  // behind its head, or lane 1 would pass a skid entry that came before it
   always_comb begin
     if (head0_valid & head1_valid & (overdue0 != overdue1)) begin
       head0_write = overdue0 & room_one_q;
       head1_write = overdue1 & room_one_q;
     end else if (head0_valid & head1_valid) begin
       head0_write = (lane0_older | tags_equal) & room_one_q;
-      head1_write = lane1_older ? room_one_q : (tags_equal & room_two_q);
+      head1_write = lane1_older ? room_one_q : (tags_equal & ~next0_first & room_two_q);
     end else begin
-      head0_write = head0_valid & (overdue0 | ~port1_first) & room_one_q;
-      head1_write = head1_valid & (overdue1 | ~port0_first) & room_one_q;
+      head0_write = head0_valid & (overdue0 | ~next1_first) & room_one_q;
+      head1_write = head1_valid & (overdue1 | ~next0_first) & room_one_q;
     end
   end
 
@@ -146,8 +155,20 @@ module hit_fifo #(
   logic [INDEX_WIDTH-1:0] read_index_next;
   logic                   read_lap_next;
 
+  // a one-hot copy of the read index selects the word, so that the index
+  // itself drives only the pointer compares. The copy follows the index in
+  // every cycle without a read, which also realigns it after either reset,
+  // so that it needs no load on the shared reset net.
+  logic [DEPTH-1:0] read_select_q;
+
   assign nonempty = (write_index_q != read_index_q) | (write_lap_q != read_lap_q);
-  assign read_data = entry[read_index_q];
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_data = read_data | (entry[i] & {49{read_select_q[i]}});
+    end
+  end
 
   always_comb begin
     read_index_next = read_index_q;
@@ -162,20 +183,37 @@ module hit_fifo #(
     end
   end
 
+  always_ff @(posedge clk_core or negedge rst_bx_n) begin
+    if (!rst_bx_n) begin
+      read_select_q <= DEPTH'(1);
+    end else if (read) begin
+      read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+    end else begin
+      read_select_q <= DEPTH'(1) << read_index_q;
+    end
+  end
+
   // free space for the next bx edge, registered on the core side. The
   // core edge before a bx edge sees the write pointer of that bx edge and
   // the read pointer after its own read, so the flags are exact when used.
   // The regional gate is open from the core edge after a lane accepts a
-  // hit, so the flags are always fresh at the first write.
+  // hit, so the flags are always fresh at the first write. The occupancy
+  // is taken before this cycle's read, and the read only selects between
+  // the flags, so that the read decision stays off the subtraction.
   logic [INDEX_WIDTH:0] occupancy;
+  logic                 full;
+  logic                 nearly_full;
 
   always_comb begin
-    if (write_lap_q == read_lap_next) begin
-      occupancy = {1'b0, write_index_q} - {1'b0, read_index_next};
+    if (write_lap_q == read_lap_q) begin
+      occupancy = {1'b0, write_index_q} - {1'b0, read_index_q};
     end else begin
-      occupancy = (INDEX_WIDTH + 1)'(DEPTH) + {1'b0, write_index_q} - {1'b0, read_index_next};
+      occupancy = (INDEX_WIDTH + 1)'(DEPTH) + {1'b0, write_index_q} - {1'b0, read_index_q};
     end
   end
+
+  assign full = occupancy == (INDEX_WIDTH + 1)'(DEPTH);
+  assign nearly_full = occupancy == (INDEX_WIDTH + 1)'(DEPTH - 1);
 
   always_ff @(posedge clk_core or negedge rst_either_n) begin
     if (!rst_either_n) begin
@@ -186,8 +224,8 @@ module hit_fifo #(
     end else begin
       read_index_q <= read_index_next;
       read_lap_q <= read_lap_next;
-      room_one_q <= occupancy <= (INDEX_WIDTH + 1)'(DEPTH - 1);
-      room_two_q <= occupancy <= (INDEX_WIDTH + 1)'(DEPTH - 2);
+      room_one_q <= ~full | read;
+      room_two_q <= ~full & (~nearly_full | read);
     end
   end
 

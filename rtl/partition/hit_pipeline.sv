@@ -183,10 +183,21 @@ module hit_pipeline #(
   logic [32:0] s3_fields_q;
   logic        s3_valid0_q;
   logic        s3_valid1_q;
-  logic [12:0] s3_phase_q;
+  logic [13:0] s3_phase_q;
   logic [3:0]  s3_shift_q;
   logic        s3_freeze_q;
   logic        s3_write_length_q;
+
+  // the phase takes 1 + K / 2 of the strobe spacing K into the time result
+  logic [13:0] strobe_term;
+
+  always_comb begin
+    case ({s2_valid1_q, s2_valid0_q})
+      2'b11: strobe_term = 14'd513;
+      2'b10: strobe_term = 14'd1025;
+      default: strobe_term = 14'd1;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,19 +230,21 @@ module hit_pipeline #(
       s3_fields_q <= s2_fields_q;
       s3_valid0_q <= s2_valid0_q;
       s3_valid1_q <= s2_valid1_q;
-      s3_phase_q <= s2_phase_q;
+      s3_phase_q <= {1'b0, s2_phase_q} + strobe_term;
       s3_shift_q <= s2_shift_q;
       s3_freeze_q <= s2_freeze_q;
       s3_write_length_q <= s2_write_length_q;
     end
   end
 
-  // stage 3 to 4: corrections, tracker step, first multiplier stage
+  // stage 3 to 4: offset byte, phase less walk, tracker step, first
+  // multiplier stage. the offset is subtracted at stage 5, because the byte
+  // select and a three-operand subtraction do not fit one cycle
   logic [7:0]  offset_byte;
-  logic [17:0] base;
+  logic [17:0] phase_less_walk;
 
   assign offset_byte = offset_data[8*s3_fields_q[11:9] +: 8];
-  assign base = {5'd0, s3_phase_q} - {7'd0, offset_byte, 3'd0} - {2'd0, walk_data};
+  assign phase_less_walk = {4'd0, s3_phase_q} - {2'd0, walk_data};
 
   logic [15:0] reciprocal;
   logic        length_change;
@@ -258,60 +271,58 @@ module hit_pipeline #(
     .pending       (reciprocal_pending)
   );
 
-  logic [15:0] scaled0;
-  logic [15:0] scaled1;
+  // the multipliers take the codes in the order of the time sum, so a
+  // single valid code is counted twice without a select after the product
+  logic [15:0] multiplicand_first;
+  logic [15:0] multiplicand_second;
+  logic [15:0] scaled_first;
+  logic [15:0] scaled_second;
+
+  assign multiplicand_first = s3_valid0_q ? bin0_data : bin1_data;
+  assign multiplicand_second = s3_valid1_q ? bin1_data : bin0_data;
 
   multiplier_16x16 u_multiplier0 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .multiplicand (bin0_data),
+    .multiplicand (multiplicand_first),
     .multiplier   (reciprocal),
-    .product_high (scaled0)
+    .product_high (scaled_first)
   );
 
   multiplier_16x16 u_multiplier1 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .multiplicand (bin1_data),
+    .multiplicand (multiplicand_second),
     .multiplier   (reciprocal),
-    .product_high (scaled1)
+    .product_high (scaled_second)
   );
 
   // stages 4 and 5
   logic        s4_hit_q;
   logic [32:0] s4_fields_q;
-  logic        s4_valid0_q;
-  logic        s4_valid1_q;
   logic [17:0] s4_base_q;
+  logic [7:0]  s4_offset_q;
   logic        s5_hit_q;
   logic [32:0] s5_fields_q;
-  logic        s5_valid0_q;
-  logic        s5_valid1_q;
   logic [17:0] s5_base_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_hit_q <= 1'b0;
       s4_fields_q <= '0;
-      s4_valid0_q <= 1'b0;
-      s4_valid1_q <= 1'b0;
       s4_base_q <= '0;
+      s4_offset_q <= '0;
       s5_hit_q <= 1'b0;
       s5_fields_q <= '0;
-      s5_valid0_q <= 1'b0;
-      s5_valid1_q <= 1'b0;
       s5_base_q <= '0;
     end else begin
       s4_hit_q <= s3_hit_q;
       s4_fields_q <= s3_fields_q;
-      s4_valid0_q <= s3_valid0_q;
-      s4_valid1_q <= s3_valid1_q;
-      s4_base_q <= base;
+      s4_base_q <= phase_less_walk;
+      s4_offset_q <= offset_byte;
       s5_hit_q <= s4_hit_q;
       s5_fields_q <= s4_fields_q;
-      s5_valid0_q <= s4_valid0_q;
-      s5_valid1_q <= s4_valid1_q;
-      s5_base_q <= s4_base_q;
+      s5_base_q <= s4_base_q - {7'd0, s4_offset_q, 3'd0};
     end
   end
 
@@ -320,10 +331,8 @@ module hit_pipeline #(
 
   time_result u_time (
     .base   (s5_base_q),
-    .time0  (scaled0),
-    .time1  (scaled1),
-    .valid0 (s5_valid0_q),
-    .valid1 (s5_valid1_q),
+    .first  (scaled_first),
+    .second (scaled_second),
     .result (time_value)
   );
 

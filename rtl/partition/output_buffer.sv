@@ -56,11 +56,14 @@ module output_buffer #(
     end
   end
 
+  // every incoming hit is written at the write index, which is free when
+  // it bypasses, so that out_ready reaches only the pointers and not the
+  // entry enables
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_q[i] <= '0;
-      end else if (store & (write_index_q == INDEX_WIDTH'(i))) begin
+      end else if (in_valid & (write_index_q == INDEX_WIDTH'(i))) begin
         entry_q[i] <= in_data;
       end
     end

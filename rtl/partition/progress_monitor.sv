@@ -38,20 +38,54 @@ module progress_monitor (
   assign head_valid = pair_valid[0] | pair_valid[1];
   assign head_tag = pair_valid[0] ? pair_tag[0] : pair_tag[1];
 
-  // oldest of the lane input registers
+  // oldest of the lane input registers: the pairs (0, 1) and (2, 3) and then
+  // the two winners, with all six compares made side by side so that only
+  // the selections follow them
+  logic older01;
+  logic older23;
+  logic older02;
+  logic older03;
+  logic older12;
+  logic older13;
+
+  assign older01 = older(lane_tag[0], lane_tag[1]);
+  assign older23 = older(lane_tag[2], lane_tag[3]);
+  assign older02 = older(lane_tag[0], lane_tag[2]);
+  assign older03 = older(lane_tag[0], lane_tag[3]);
+  assign older12 = older(lane_tag[1], lane_tag[2]);
+  assign older13 = older(lane_tag[1], lane_tag[3]);
+
   logic        pair0_valid;
-  logic [11:0] pair0_tag;
+  logic        pair0_first;
   logic        pair1_valid;
-  logic [11:0] pair1_tag;
+  logic        pair1_first;
+  logic        pairs_older;
   logic        lanes_valid;
   logic [11:0] lanes_tag;
 
   assign pair0_valid = lane_valid[0] | lane_valid[1];
-  assign pair0_tag = (lane_valid[0] & (~lane_valid[1] | older(lane_tag[0], lane_tag[1]))) ? lane_tag[0] : lane_tag[1];
+  assign pair0_first = lane_valid[0] & (~lane_valid[1] | older01);
   assign pair1_valid = lane_valid[2] | lane_valid[3];
-  assign pair1_tag = (lane_valid[2] & (~lane_valid[3] | older(lane_tag[2], lane_tag[3]))) ? lane_tag[2] : lane_tag[3];
+  assign pair1_first = lane_valid[2] & (~lane_valid[3] | older23);
+
+  always_comb begin
+    case ({pair0_first, pair1_first})
+      2'b11: pairs_older = older02;
+      2'b10: pairs_older = older03;
+      2'b01: pairs_older = older12;
+      default: pairs_older = older13;
+    endcase
+  end
+
   assign lanes_valid = pair0_valid | pair1_valid;
-  assign lanes_tag = (pair0_valid & (~pair1_valid | older(pair0_tag, pair1_tag))) ? pair0_tag : pair1_tag;
+
+  always_comb begin
+    if (pair0_valid & (~pair1_valid | pairs_older)) begin
+      lanes_tag = pair0_first ? lane_tag[0] : lane_tag[1];
+    end else begin
+      lanes_tag = pair1_first ? lane_tag[2] : lane_tag[3];
+    end
+  end
 
   // two register stages, both snapshots taken at one edge
   logic        head_valid_q;
