@@ -416,7 +416,7 @@ The progress of partition p, ``E(p)``, is the crossing of its hit waiting at the
 
 Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
 
-A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as crossing 0, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
+A hit of crossing 0 just after a restart that rebins into crossing 4095 counts as from before the restart, and is late. A BC0 closes every open crossing at once. They are read out in order, and until they are all read the merge holds both inputs. ``W`` then follows the progress as for an empty lane, with tags from before the BC0 counting as crossing 0, so a hit tagged after the BC0 that waited during the readout is written normally and hits with tags from before the BC0 are late. A bx reset restarts ``C`` and is handled as a BC0.
 
 Latency
 ~~~~~~~

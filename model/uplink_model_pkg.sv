@@ -44,11 +44,14 @@ package uplink_model_pkg;
   // synchronizer stages and a retiming register, all on bx. Each restart
   // opens a new epoch, and absolute counts the crossings of the epoch
   // without wrapping, so that order and buckets survive the 12-bit wrap.
+  // restarted stays set from a restart until the count next wraps to 0.
   class crossing_counter;
     logic [11:0] value;
     longint absolute;
     int epoch;
     bit in_reset;
+    bit restarted;
+    logic [11:0] count_before_restart;
     bit synchronizer [2];
     bit retimed;
     bit [1:0] bc0_pipe;
@@ -58,6 +61,8 @@ package uplink_model_pkg;
       absolute = 0;
       epoch = 0;
       in_reset = 1;
+      restarted = 1;
+      count_before_restart = 0;
       synchronizer[0] = 0;
       synchronizer[1] = 0;
       retimed = 0;
@@ -80,6 +85,8 @@ package uplink_model_pkg;
       restart = 0;
       if (reset_acts) begin
         restart = !in_reset;
+        if (restart)
+          count_before_restart = value;
         in_reset = 1;
         value = 0;
         absolute = 0;
@@ -87,22 +94,34 @@ package uplink_model_pkg;
       end else begin
         in_reset = 0;
         if (bc0_pipe[1]) begin
+          count_before_restart = value;
           value = 0;
           absolute = 0;
           restart = 1;
         end else begin
           value = value + 12'd1;
           absolute++;
+          if (value == 0)
+            restarted = 0;
         end
         bc0_pipe = {bc0_pipe[0], bc0_header};
       end
-      if (restart)
+      if (restart) begin
         epoch++;
+        restarted = 1;
+      end
 
       retimed = retimed_next;
       synchronizer[1] = synchronizer[0];
       synchronizer[0] = reset_n;
       return restart;
+    endfunction
+
+    // A tag above the count is from before a restart whatever the count at
+    // which the restart came, so a BC0 at the end of an orbit leaves no tag
+    // that looks merely old.
+    function bit from_before_restart(logic [11:0] tag);
+      return (restarted && tag > value) || tag_age(value, tag) >= 2048;
     endfunction
   endclass
 
@@ -185,6 +204,7 @@ package uplink_model_pkg;
     bit delivered;
     bit discarded;
     bit late_allowed;
+    bit late_required;
     bit reset_allowed;
     bit age_checked;
   endclass
@@ -193,6 +213,7 @@ package uplink_model_pkg;
   // crossing is free, so a seen word may match any pending hit of the same
   // pixel and time over threshold.
   class uplink_scoreboard;
+    crossing_counter counter;
     configuration_history history [PARTITIONS];
     hit_record hits [$];
     hit_record pool [longint][$];
@@ -210,7 +231,8 @@ package uplink_model_pkg;
     int checked [2];
     int over_age [2];
 
-    function new();
+    function new(crossing_counter counter);
+      this.counter = counter;
       foreach (history[p])
         history[p] = new();
       foreach (nostrobe[p])
@@ -292,10 +314,11 @@ package uplink_model_pkg;
       first = hit.candidates[0];
 
       // A time below zero moves the hit into the crossing before its tag.
-      // That crossing lies before the epoch for a hit rebinned from the
-      // first crossing after a restart, and may have closed already.
+      // From crossing 0 after a restart that is crossing 4095, which is from
+      // before the restart, so the hit is late.
       final_absolute = tag_absolute - (up_crossing(first) == lane_tag(lane_word) ? 0 : 1);
-      if (final_absolute < 0) begin
+      if (epoch == counter.epoch && counter.from_before_restart(up_crossing(first))) begin
+        hit.late_required = 1;
         hit.late_allowed = 1;
         late_allowed = 1;
       end
@@ -414,6 +437,9 @@ package uplink_model_pkg;
       if (pool[key].size() == 0)
         pool.delete(key);
       hit.delivered = 1;
+      if (hit.late_required)
+        fail($sformatf("uplink %0d sent word %012h of crossing %0d, which is from before the restart and late",
+                       uplink, word, up_crossing(word)));
       delivered[uplink]++;
       bucket_delivered[hit.bucket]++;
       if (up_crossing(word) != lane_tag(hit.lane_word))

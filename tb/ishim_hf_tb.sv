@@ -14,6 +14,7 @@ module ishim_hf_tb;
   localparam logic [15:0] WALKS [16] = '{16'd0, 16'd61, 16'd122, 16'd243, 16'd485, 16'd702, 16'd907, 16'd1200,
                                          16'd1503, 16'd1806, 16'd2109, 16'd2400, 16'd4205, 16'd6503, 16'd9001, 16'd24000};
   localparam logic [15:0] PHASES [4] = '{16'd4096, 16'd4000, 16'd4200, 16'd3900};
+  localparam int ORBIT = 3564;
 
   // ports
   logic clk_core = 0;
@@ -89,8 +90,8 @@ module ishim_hf_tb;
     logic [15:0] reply;
   endclass
 
-  uplink_scoreboard scoreboard = new();
   crossing_counter counter = new();
+  uplink_scoreboard scoreboard = new(counter);
 
   string test_name;
   real period_ns = 8.333;
@@ -533,8 +534,8 @@ module ishim_hf_tb;
     lane_queue[lane].push_back(make_hit(lane, no_rebin));
   endtask
 
-  // hits already inside when the uplink is held are not held to the age limit
-  task automatic hold_uplink(int first, int last);
+  // before a load above the limit, hits already inside are no longer held to the age limit
+  task automatic stop_age_check();
     age_check = 0;
     foreach (scoreboard.hits[i])
       if (!scoreboard.hits[i].delivered)
@@ -542,6 +543,10 @@ module ishim_hf_tb;
     for (int l = 0; l < LANES; l++)
       foreach (lane_queue[l][i])
         lane_queue[l][i].age_checked = 0;
+  endtask
+
+  task automatic hold_uplink(int first, int last);
+    stop_age_check();
     for (int u = first; u <= last; u++)
       ready_percent[u] = 0;
   endtask
@@ -737,6 +742,63 @@ module ishim_hf_tb;
     wait_bx(250);
     age_check = 1;
     wait_bx(150);
+
+    run_lane_skew();
+  endtask
+
+  // Lane 1 of partition 0 queues a hit every fourth crossing and lane 0
+  // every crossing while uplink 0 is held. The hold lasts 40 crossings from
+  // the first edge at which mx0 or mx1 is not ready, because the partition
+  // and the reorder window take about 40 crossings of this load first. At
+  // the release both lanes send one hit per bx, so lane 1 offers tags far
+  // ahead of lane 0 and must be held.
+  task automatic run_lane_skew();
+    int backlog [2];
+    longint release_edge;
+    longint held_edges [2];
+    int filled;
+
+    drain();
+    hold_uplink(0, 0);
+    for (int l = 0; l < 2; l++) begin
+      lane_depth[l] = 100;
+      held_edges[l] = 0;
+    end
+    lane_every[0] = 1;
+    lane_every[1] = 4;
+    for (filled = 0; filled < 200 && mx_ready[0] && mx_ready[1]; filled++)
+      wait_bx(1);
+    $display("lane skew: mx0 or mx1 not ready %0d bx edges into the hold", filled);
+    wait_bx(40);
+
+    lane_every[0] = 0;
+    lane_every[1] = 0;
+    for (int l = 0; l < 2; l++)
+      backlog[l] = lane_queue[l].size();
+    $display("lane skew: %0d and %0d hits wait at mx0 and mx1 when uplink 0 is let go", backlog[0], backlog[1]);
+    if (backlog[0] < 4 || backlog[1] < 2)
+      fail("the held uplink did not back up to mx0 and mx1");
+    set_ready(0, 0, 100);
+    release_edge = bx_edge;
+
+    // backlog, then fresh hits with their ages checked
+    for (int i = 0; i < 400 && lane_queue[0].size() + lane_queue[1].size() > 0; i++) begin
+      for (int l = 0; l < 2; l++)
+        if (lane_queue[l].size() > 0 && !mx_ready[l])
+          held_edges[l]++;
+      wait_bx(1);
+    end
+    $display("lane skew: backlog taken in %0d bx edges, mx0 and mx1 not ready at %0d and %0d of them",
+             bx_edge - release_edge, held_edges[0], held_edges[1]);
+    drain();
+
+    age_check = 1;
+    lane_every[0] = 1;
+    lane_every[1] = 4;
+    wait_bx(80);
+    age_check = 0;
+    drain();
+    check_register(TARGET_TOP, REG_LATE0, 16'd0);
   endtask
 
   task automatic run_reset(bit core);
@@ -902,6 +964,64 @@ module ishim_hf_tb;
     wait_bx(60);
     if (scoreboard.delivered[0] + scoreboard.delivered[1] - words_before < 100)
       fail("traffic did not resume after the BC0");
+
+    run_orbit_end();
+  endtask
+
+  // wait for a count of the crossing counter, at most one orbit
+  task automatic wait_count(int count);
+    for (int i = 0; i < 4096 && counter.value != count; i++)
+      wait_bx(1);
+  endtask
+
+  // The counter runs through an orbit of 3564 crossings under light
+  // traffic. All lanes then send a hit every bx for the last crossings, so
+  // that the BC0 finds hits of those crossings inside the partitions.
+  task automatic run_orbit_end();
+    int epoch_before;
+    int before_bc0;
+    int words_before;
+    int late;
+
+    set_lanes(0, 7, 4, 1);
+    wait_count(ORBIT - 12);
+
+    stop_age_check();
+    set_lanes(0, 7, 100, 1);
+    wait_count(ORBIT - 4);
+    send_bc0();
+    epoch_before = counter.epoch;
+    for (int i = 0; i < 20 && counter.epoch == epoch_before; i++)
+      wait_bx(1);
+    before_bc0 = 0;
+    foreach (scoreboard.hits[i])
+      if (scoreboard.hits[i].epoch == epoch_before && scoreboard.pending(scoreboard.hits[i]))
+        before_bc0++;
+    $display("orbit end: BC0 restarted the counter after crossing %0d with %0d hits of the orbit inside",
+             counter.count_before_restart, before_bc0);
+    if (counter.count_before_restart != ORBIT - 1)
+      fail($sformatf("the BC0 came after crossing %0d, wanted %0d", counter.count_before_restart, ORBIT - 1));
+    if (before_bc0 < 8)
+      fail("too few hits from before the BC0 were inside");
+
+    // hits from the first crossings of the orbit may queue behind the late ones
+    set_lanes(0, 7, 10, 1);
+    words_before = scoreboard.delivered[0] + scoreboard.delivered[1];
+    wait_bx(3);
+    age_check = 1;
+    wait_bx(150);
+    age_check = 0;
+    if (scoreboard.delivered[0] + scoreboard.delivered[1] - words_before < 50)
+      fail("traffic did not resume after the BC0 at the end of the orbit");
+
+    // hits of the old orbit still in the partitions reach the merge after the flush
+    late = 0;
+    foreach (scoreboard.hits[i])
+      if (scoreboard.hits[i].epoch == epoch_before && scoreboard.pending(scoreboard.hits[i]))
+        late++;
+    $display("orbit end: %0d of those hits were sent and %0d were late", before_bc0 - late, late);
+    if (late == 0)
+      fail("no hit from before the BC0 at the end of the orbit was late");
   endtask
 
   task automatic run_sparse();
