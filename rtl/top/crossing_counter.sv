@@ -8,12 +8,15 @@ module crossing_counter (
   input  logic [1:0]  restart_done,
   output logic [11:0] crossing,
   output logic [11:0] crossing_next,
+  output logic        restarted,
+  output logic        restarted_next,
   output logic        bx_edge_next,
   output logic [1:0]  restart_request,
   output logic        restart_pulse
 );
 
   logic [11:0] crossing_q;
+  logic        restarted_q;
   logic [1:0]  restart_request_q;
   logic        restart_pulse_q;
 
@@ -21,6 +24,7 @@ module crossing_counter (
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin
       crossing_q <= '0;
+      restarted_q <= 1'b1;
       restart_request_q <= 2'b11;
       restart_pulse_q <= 1'b1;
     end else begin
@@ -29,6 +33,8 @@ module crossing_counter (
       end else begin
         crossing_q <= crossing_q + 12'd1;
       end
+
+      restarted_q <= restarted_next;
 
       restart_pulse_q <= bc0;
 
@@ -43,12 +49,17 @@ module crossing_counter (
   end
 
   assign crossing = crossing_q;
+  assign restarted = restarted_q;
   assign restart_request = restart_request_q;
   assign restart_pulse = restart_pulse_q;
 
   // value after the next bx edge. the counter stays at 0 through the edge at which
   // the bx reset ends, so a reset now or at that edge gives 0
   assign crossing_next = (bc0 | ~rst_bx_n | ~rst_bx_next_n) ? 12'd0 : crossing_q + 12'd1;
+
+  // set by every restart and cleared by the wrap from 4095, so that tags above the
+  // counter are known to be from before a restart even when it came late in the count
+  assign restarted_next = bc0 | ~rst_bx_n | ~rst_bx_next_n | (restarted_q & ~&crossing_q);
 
   // core phase, one-hot, with bit 0 set in the core cycle that starts at a bx edge. the
   // core reset ends at a bx edge, so the phase starts in step with clk_bx

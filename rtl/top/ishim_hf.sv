@@ -72,6 +72,8 @@ module ishim_hf (
   logic [7:0]       read_address;
   logic [11:0]      crossing;
   logic [11:0]      crossing_next;
+  logic             restarted;
+  logic             restarted_next;
   logic             bx_edge_next;
   logic [1:0]       restart_request;
   logic             restart_pulse;
@@ -109,6 +111,8 @@ module ishim_hf (
     .restart_done    (restart_done),
     .crossing        (crossing),
     .crossing_next   (crossing_next),
+    .restarted       (restarted),
+    .restarted_next  (restarted_next),
     .bx_edge_next    (bx_edge_next),
     .restart_request (restart_request),
     .restart_pulse   (restart_pulse)
@@ -270,6 +274,8 @@ module ishim_hf (
     .rst_n               (core_reset_n),
     .crossing_counter    (crossing),
     .crossing_next       (crossing_next),
+    .restarted           (restarted),
+    .restarted_next      (restarted_next),
     .bx_edge_next        (bx_edge_next),
     .close_setting       (close_setting),
     .close_setting_next  (close_setting_next),
@@ -298,6 +304,8 @@ module ishim_hf (
     .rst_n               (core_reset_n),
     .crossing_counter    (crossing),
     .crossing_next       (crossing_next),
+    .restarted           (restarted),
+    .restarted_next      (restarted_next),
     .bx_edge_next        (bx_edge_next),
     .close_setting       (close_setting),
     .close_setting_next  (close_setting_next),

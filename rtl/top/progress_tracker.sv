@@ -2,6 +2,7 @@ module progress_tracker (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [11:0]      crossing_counter,
+  input  logic             restarted,
   input  logic [11:0]      window_base,
   input  logic [3:0]       close_delay,
   input  logic [11:0]      oldest,
@@ -24,13 +25,15 @@ module progress_tracker (
     older = ((second - first) >= 12'd2048) ? second : first;
   endfunction
 
-  function automatic logic newer(input logic [11:0] crossing, input logic [11:0] counter);
-    newer = (counter - crossing) >= 12'd2048;
+  // a tag is from before a restart if it is newer than the counter, or above it while the
+  // counter has not wrapped since the restart
+  function automatic logic before_restart(input logic [11:0] crossing, input logic [11:0] counter, input logic counter_restarted);
+    before_restart = ((counter - crossing) >= 12'd2048) | (counter_restarted & (crossing > counter));
   endfunction
 
-  // a missing tag stands for the counter. a tag newer than the counter is from before
-  // a restart and may have hits of every crossing since the restart behind it, so it
-  // stands for crossing 0, where the counter restarts
+  // a missing tag stands for the counter. a tag from before a restart may have hits of
+  // every crossing since the restart behind it, so it stands for crossing 0, where the
+  // counter restarts
   function automatic logic [11:0] bounded(input logic valid, input logic stale, input logic [11:0] crossing, input logic [11:0] counter);
     if (!valid) begin
       bounded = counter;
@@ -52,7 +55,7 @@ module progress_tracker (
   assign source_crossing = {held_crossing[1], held_crossing[0], merge_crossing, oldest_q};
 
   for (genvar s = 0; s < 4; s++) begin : g_source
-    assign source_stale[s] = newer(source_crossing[s], crossing_counter);
+    assign source_stale[s] = before_restart(source_crossing[s], crossing_counter, restarted);
     assign source_distance[s] = source_crossing[s] - window_base;
     assign source_progress[s] = bounded(source_valid[s], source_stale[s], source_crossing[s], crossing_counter);
   end
@@ -96,7 +99,7 @@ module progress_tracker (
   logic [11:0] pair_progress;
 
   assign pair_oldest = older(pair_q[0], pair_q[1]);
-  assign pair_progress = newer(pair_oldest, crossing_counter) ? 12'd0 : pair_oldest;
+  assign pair_progress = before_restart(pair_oldest, crossing_counter, restarted) ? 12'd0 : pair_oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

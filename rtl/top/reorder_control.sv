@@ -2,6 +2,7 @@ module reorder_control (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [11:0]      crossing_counter,
+  input  logic             restarted,
   input  logic [3:0]       close_delay,
   input  logic             restart_request,
   input  logic             restart_pulse,
@@ -52,6 +53,7 @@ module reorder_control (
   logic [1:0][11:0] merge_crossing;
   logic [1:0][11:0] window_offset;
   logic [1:0][11:0] merge_age;
+  logic [1:0]       merge_above;
   logic [1:0][6:0]  target_count;
   logic [1:0]       late;
   logic [1:0]       in_window;
@@ -64,8 +66,9 @@ module reorder_control (
     assign merge_crossing[i] = merge_word[i][47:36];
     assign window_offset[i] = merge_crossing[i] - window_base_q;
     assign merge_age[i] = crossing_counter - merge_crossing[i];
+    assign merge_above[i] = restarted & (merge_crossing[i] > crossing_counter);
     assign target_count[i] = slot_count_q[merge_crossing[i][2:0]];
-    assign late[i] = merge_age[i][11] | window_offset[i][11];
+    assign late[i] = merge_age[i][11] | merge_above[i] | window_offset[i][11];
     assign in_window[i] = ~late[i] & (window_offset[i][10:3] == 8'd0);
     assign full[i] = target_count[i][6];
     assign wants_write[i] = merge_valid[i] & ~flushing & in_window[i] & ~full[i];

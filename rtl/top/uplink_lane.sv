@@ -5,6 +5,8 @@ module uplink_lane #(
   input  logic             rst_n,
   input  logic [11:0]      crossing_counter,
   input  logic [11:0]      crossing_next,
+  input  logic             restarted,
+  input  logic             restarted_next,
   input  logic             bx_edge_next,
   input  logic [3:0]       close_setting,
   input  logic [3:0]       close_setting_next,
@@ -26,16 +28,20 @@ module uplink_lane #(
   output logic             busy
 );
 
-  // counter and close delay copies. they load the next value in the core cycle before a
-  // bx edge, so they are exact in every lane clock cycle but the first after the gate
-  // opens, when the lane is empty. keep stops synthesis from merging the three copies
+  // counter, restart flag and close delay copies. they load the next value in the core
+  // cycle before a bx edge, so they are exact in every lane clock cycle but the first
+  // after the gate opens, when the lane is empty. keep stops synthesis from merging the
+  // three copies
   logic [11:0]      crossing_load;
+  logic             restarted_load;
   logic [3:0]       setting_load;
   logic [3:0]       delay_load;
   logic [2:0][11:0] crossing_q;
+  logic [2:0]       restarted_q;
   logic [2:0][3:0]  close_delay_q;
 
   assign crossing_load = bx_edge_next ? crossing_next : crossing_counter;
+  assign restarted_load = bx_edge_next ? restarted_next : restarted;
   assign setting_load = bx_edge_next ? close_setting_next : close_setting;
 
   always_comb begin
@@ -53,9 +59,11 @@ module uplink_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         crossing_q[i] <= '0;
+        restarted_q[i] <= 1'b0;
         close_delay_q[i] <= 4'd2;
       end else begin
         crossing_q[i] <= crossing_load;
+        restarted_q[i] <= restarted_load;
         close_delay_q[i] <= delay_load;
       end
     end
@@ -91,6 +99,7 @@ module uplink_lane #(
       .clk              (clk),
       .rst_n            (rst_n),
       .crossing_counter (crossing_q[i]),
+      .restarted        (restarted_q[i]),
       .window_base      (window_base),
       .close_delay      (close_delay_q[i]),
       .oldest           (stream_oldest[i]),
@@ -121,6 +130,7 @@ module uplink_lane #(
     .clk              (clk),
     .rst_n            (rst_n),
     .crossing_counter (crossing_q[2]),
+    .restarted        (restarted_q[2]),
     .close_delay      (close_delay_q[2]),
     .restart_request  (restart_request),
     .restart_pulse    (restart_pulse),
