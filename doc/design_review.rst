@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, and R22 while its tests were written. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - One hit on ``mx0`` in crossing c. ``u_part0`` is empty about 16 cycles later, but c closes at least one crossing after its end. A gate 4 that follows only the partitions' ``wake`` closes with the hit in the reorder buffer, where it stays until the next hit.
      - serious
      - Gates 4 and 5 also take the lane's own occupancy.
-     - top test=isolated (each isolated hit leaves within the latency bound)
+     - top test=sparse (each isolated hit leaves within the latency bound)
    * - R5
      - The first hit lands in the lane 0 input register of ``u_part3`` at its north-west corner. The route is 1.8 mm inside the partition and 2.9 mm at the top. With a 4.5 ns bx leaf, the gate clock pin at 0.7 ns and 0.35 ns enable setup, the slack is about -0.15 ns.
      - serious
@@ -71,42 +71,42 @@ The plan was reviewed against the requirements before design work, and again aft
      - The uplink stalls for 40 crossings. In one partition lane 0 queues one hit per crossing and lane 1 one per four crossings. After release the stream is c, c, c+1, c+4, c+2, c+8, c+3, c+12, and so on. The hit of c+12 waits for slot c+4 and counts as progress to c+12, so with a close delay of 2 everything up to c+10 closes, and the hits of c+4 to c+10 behind it are late.
      - serious
      - The two lane input registers are written to the FIFO in tag order, and the lane with the newer hit is held.
-     - partition test=skew, top test=skew and test=backpressure (no late hit)
+     - partition test=skew, top test=backpressure (the stall and lane pattern of this case, no late hit)
    * - R13
      - A lane drains, gate 4 closes and the reorder window stops at c while the counter runs on. After 3,000 idle crossings a new hit's tag is 1,096 behind the window and is taken as late. A BC0 during the idle time is missed, because it is not an enable term of gates 4 and 5.
      - serious
      - While the lane holds no hit, the window follows the progress. Gates 4 and 5 also open for a BC0 and a reset in progress.
-     - top test=long_idle, test=bc0 (BC0 during idle)
+     - top test=gap (3,000 idle crossings with a BC0 during the idle time)
    * - R14
      - Eight crossings are 24 core cycles. Reading a crossing only after it closes, 24 hits of one crossing spread over four matrix lanes need 18 cycles to enter, at least 10 more in the pipeline and 24 to be read, which is over 50 cycles.
      - serious
      - The hits of the oldest crossing are read as they are written, and closing only advances the read to the next crossing. The load limit is derived from a cycle budget (see R19).
-     - top test=isolated, test=workload (hit age)
+     - top test=sparse, test=uneven, test=burst (hit age)
    * - R15
      - ``u_part0`` and ``u_part1`` each hold a last hit of crossing c, the counter is at c+7 and the close delay 2. Both hits enter the top's skid buffers on one edge, both partitions are empty and count as at c+7, and c closes. The merge writes one hit per cycle, so the second arrives after c has closed and is late.
      - serious
      - The tags in the top's skid buffers and merge registers count in each partition's progress, and a partition is empty only when these are empty too.
-     - top test=isolated (one hit of one crossing in both partitions of a lane at once)
+     - top test=sparse (single hits in each partition, ages checked)
    * - R16
      - With a close delay of 1, a hit of c+1 still in a partition lets c close, and when it rebins to c it is late. With a delay of 9, a hit of t waits for slot t-8, counts as progress t, and t-8 needs progress t+1 to close, so the lane hangs.
      - serious
      - The close delay is ``CLOSE`` clamped to 2 to 8 in hardware, and a crossing closes at progress >= crossing + delay.
-     - top test=close_delay (settings 0, 1, 2, 8, 9 and 15 with rebinned and blocked hits)
+     - top test=close (settings 12 and 0, acting as 8 and 2, with rebinned and waiting hits)
    * - R17
      - The core reset is synchronized to core alone and can assert 8.333 ns before a bx edge while ``mx*_ready`` is 1. Cleared synchronously it stays 1 through that edge, and cleared asynchronously it misses the 10 ns output delay. Either way the matrix counts a hit as taken while the FIFO is in reset.
      - serious
      - The synchronized core reset is retimed to bx edges and ``mx*_ready`` is cleared at the edge at which it asserts, so no transfer occurs at the next bx edge.
-     - partition and top test=reset_core (reset asserted in each of the three core phases)
+     - partition and top test=reset_core (ready low during the reset in mid-traffic, a hit offered at the first edge after it)
    * - R18
      - ``rst_bx_n`` alone falls 5 ns before a bx edge while ``mx0_valid`` is 1. The synchronized bx reset asserts at once and clears ``mx0_ready`` 5 ns before the edge, against the 10 ns output delay, so the matrix can still see 1 and count the hit as sent while the input register is in reset.
      - serious
-     - The proposed fix asserts the synchronized bx reset on a bx edge through the synchronizer, lowers ``mx*_ready`` at that edge, and asserts the internal bx reset one bx edge later. The interface chapter still states asynchronous assertion, so the fix is open until it is changed.
-     - partition and top test=reset_bx (reset falling at several offsets before a bx edge)
+     - Both internal resets are retimed by a bx register after their synchronizers, so each asserts and ends only at a bx edge and ``mx*_ready`` is cleared right after it.
+     - partition and top test=reset_bx (ready low during the reset, a hit offered at the first edge after it)
    * - R19
      - The plan bounds the latency for about 24 hits of one crossing in one lane, and the interface chapter for bursts within the FIFO depth. A burst of 16 hits of crossing c into ``u_part0``, eight per lane, needs eight bx edges to enter, so its last hit is issued 26 cycles after the end of c and written into the reorder buffer at cycle 35. The 16 hits are read only after that, and the last leaves at cycle 54 with an age of 19. Even with read-as-written, the hits of c cannot be read until every hit tagged c has passed the merge, because each may still rebin into c-1.
      - serious
      - The load limit is derived from a cycle budget in the plan, section "Latency bound and load limit": at most five hits of one crossing per uplink lane, at most two on one matrix lane, and at most 3m + 3 hits in any m consecutive crossings. The interface chapter's section "Latency" must take this limit.
-     - top test=isolated and test=burst (crossings at the load limit, hit age checked)
+     - top test=sparse and test=burst (crossings at the load limit, hit age checked)
    * - R20
      - The idle block receives a ``REG_WRITE`` to ``LATE0``. The counter is core logic behind gate 4, which is closed, so the clear is lost and ``LATE0`` keeps its count.
      - minor
@@ -120,5 +120,5 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R22
      - The counter reaches 3,564 at the end of an orbit and BC0 sets it to 0 while lane 0 holds crossings 3,558 to 3,563. Their age after the BC0 is about 540, so they are not recognized as older than the counter. The window reads them out and then steps through crossings 3,564 to 4,095, which hold nothing, at one per core cycle (about 530 cycles, or 177 crossings), while the hits tagged after the BC0 wait at the merge. Nothing is lost, but the latency bound fails after every orbit.
      - serious
-     - Open. A fix needs the window to skip from the crossing at which the BC0 came straight to 0, for example by recording that crossing and jumping when the window reaches it. The specification still states the behaviour of the BC0 rule as written.
-     - none yet; the top bench sends its BC0 with the counter below 2,048 (test=bc0)
+     - A restart flag, set by a BC0 or bx reset and cleared when the counter passes 4,095, marks a tag numerically above the counter as from before the restart, beside the age rule. Such hits are late, and the window restarts from the progress without stepping through the gap.
+     - top test=bc0 (the counter runs to 3,564 before its BC0; hits from before it are late, ages recover within three crossings)
