@@ -41,7 +41,11 @@ PART_floorplan_INPUTS := $(PART_COMMON) flow/hit_partition/floorplan.tcl constra
 PART_pdn_INPUTS := $(PART_COMMON) flow/hit_partition/pdn.tcl
 PART_place_INPUTS := $(PART_COMMON) flow/common/scan_stitch.tcl flow/hit_partition/place.tcl constraints/hit_partition.func.sdc
 PART_constraints_INPUTS := $(PART_COMMON) flow/hit_partition/constraints.tcl constraints/hit_partition.func.sdc constraints/hit_partition.shift.sdc
-PART_image_INPUTS := scripts/layout_image.py
+PART_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
+PART_cts_INPUTS := $(PART_COMMON) flow/hit_partition/cts.tcl constraints/hit_partition.func.sdc
+PART_route_INPUTS := $(PART_COMMON) flow/hit_partition/route.tcl constraints/hit_partition.func.sdc
+PART_finish_INPUTS := $(PART_COMMON) flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
+PART_gds_INPUTS := flow/common/stream_gds.py
 
 $(PART)/1_synth.v: $(PART)/synth.inputs
 	$(call stage,hit_partition,synth,RTL_FILES=$(PART_FILES) $(YOSYS) -c flow/hit_partition/synth.tcl)
@@ -55,19 +59,37 @@ $(PART)/3_pdn.odb: $(PART)/pdn.inputs $(PART)/2_floorplan.odb
 $(PART)/4_place.odb: $(PART)/place.inputs $(PART)/3_pdn.odb
 	$(call stage,hit_partition,place,$(OPENROAD) flow/hit_partition/place.tcl)
 
+$(PART)/5_cts.odb: $(PART)/cts.inputs $(PART)/4_place.odb
+	$(call stage,hit_partition,cts,$(OPENROAD) flow/hit_partition/cts.tcl)
+
+$(PART)/6_route.odb: $(PART)/route.inputs $(PART)/5_cts.odb
+	$(call stage,hit_partition,route,$(OPENROAD) flow/hit_partition/route.tcl)
+
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v &: $(PART)/finish.inputs $(PART)/6_route.odb
+	$(call stage,hit_partition,finish,$(OPENROAD) flow/hit_partition/finish.tcl)
+
+$(PART)/6_final.gds: $(PART)/gds.inputs $(PART)/6_final.def
+	$(call stage,hit_partition,gds,$(KLAYOUT) -zz -rd design=hit_partition -rd layout_def=$(PART)/6_final.def -rd gds=$@ \
+	  -rd "macros=$(PART_MACROS)" -r flow/common/stream_gds.py)
+
 $(PART)/reports/constraints_%.txt: $(PART)/constraints.inputs $(PART)/4_place.odb
 	$(call stage,hit_partition,constraints_$*,MODE=$* $(OPENROAD) flow/hit_partition/constraints.tcl)
 
 $(PART)/reports/4_place.png: $(PART)/image.inputs $(PART)/4_place.odb
-	$(call stage,hit_partition,image,$(KLAYOUT) -zz -rd layout=$(PART)/4_place.def -rd image=$@ -rd "macros=$(PART_MACROS)" -r scripts/layout_image.py)
+	$(call stage,hit_partition,image,DB=$(PART)/4_place.odb BOXES=$(PART)/reports/4_place.boxes $(OPENROAD) scripts/layout_boxes.tcl && python3 scripts/layout_image.py $(PART)/reports/4_place.boxes $@)
 
 .PHONY: hit_partition-synth hit_partition-floorplan hit_partition-pdn hit_partition-place hit_partition-constraints hit_partition-image
+.PHONY: hit_partition-cts hit_partition-route hit_partition-finish hit_partition-gds
 hit_partition-synth: $(PART)/1_synth.v
 hit_partition-floorplan: $(PART)/2_floorplan.odb
 hit_partition-pdn: $(PART)/3_pdn.odb
 hit_partition-place: $(PART)/4_place.odb
 hit_partition-constraints: $(PART)/reports/constraints_func.txt $(PART)/reports/constraints_shift.txt
 hit_partition-image: $(PART)/reports/4_place.png
+hit_partition-cts: $(PART)/5_cts.odb
+hit_partition-route: $(PART)/6_route.odb
+hit_partition-finish: $(PART)/6_final.odb
+hit_partition-gds: $(PART)/6_final.gds
 
 # floorplan and scan targets on the placed partition
 check-floorplan: $(PART)/4_place.odb

@@ -35,7 +35,7 @@ TOP_floorplan_INPUTS := $(TOP_COMMON) flow/ishim_hf/floorplan.tcl constraints/is
 TOP_pdn_INPUTS := $(TOP_COMMON) flow/ishim_hf/pdn.tcl
 TOP_place_INPUTS := $(TOP_COMMON) flow/common/scan_stitch.tcl flow/ishim_hf/place.tcl constraints/ishim_hf.func.sdc
 TOP_constraints_INPUTS := $(TOP_COMMON) flow/ishim_hf/constraints.tcl constraints/ishim_hf.func.sdc constraints/ishim_hf.shift.sdc
-TOP_image_INPUTS := scripts/layout_image.py
+TOP_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
 
 $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	$(call stage,ishim_hf,synth,$(YOSYS) -c flow/ishim_hf/synth.tcl)
@@ -53,8 +53,7 @@ $(TOP)/reports/constraints_%.txt: $(TOP)/constraints.inputs $(TOP)/4_place.odb
 	$(call stage,ishim_hf,constraints_$*,MODE=$* $(OPENROAD) flow/ishim_hf/constraints.tcl)
 
 $(TOP)/reports/4_place.png: $(TOP)/image.inputs $(TOP)/4_place.odb
-	$(call stage,ishim_hf,image,$(KLAYOUT) -zz -rd layout=$(TOP)/4_place.def -rd image=$@ -rd "macros=$(TOP_MACROS)" \
-	  -rd "lefs=$(abspath $(PART_VIEWS)/hit_partition.lef)" -r scripts/layout_image.py)
+	$(call stage,ishim_hf,image,DB=$(TOP)/4_place.odb BOXES=$(TOP)/reports/4_place.boxes $(OPENROAD) scripts/layout_boxes.tcl && python3 scripts/layout_image.py $(TOP)/reports/4_place.boxes $@)
 
 .PHONY: ishim_hf-synth ishim_hf-floorplan ishim_hf-pdn ishim_hf-place ishim_hf-constraints ishim_hf-image
 ishim_hf-synth: $(TOP)/1_synth.v

@@ -52,6 +52,35 @@ set place_density 0.62
 set scan_chains {clk_core {0 1 2 3 4 5} clk_bx {6 7}}
 set scan_band 40.0
 
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+# Sign-off holds clock pins to 150 ps at the typical corner. A few leaf nets
+# of the tree reach 400 um, so clock wires are split beyond that length.
+set clock_wire_limit 400
+# buffers added at the root of each register tree
+set clock_root_delays {clk_bx_regs 2 clk_core_regs 1}
+set setup_margin 0.05
+# The kit allows 2.5 ns of slew on data nets. Long nets behind weak fanout
+# buffers then read over 1 ns of slew once extracted, so repair holds them
+# to a limit of its own.
+set max_slew 0.6
+# Hold is repaired with 0.1 ns to spare, because routing and extraction
+# take back a few tens of ps.
+set hold_margin 0.1
+
 # routing
 set signal_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode {sg13g2_antennanp A}
+set antenna_ratio_margin 20
+set antenna_iterations 5
+set route_threads 6
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

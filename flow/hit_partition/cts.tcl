@@ -1,0 +1,70 @@
+source flow/common/kit.tcl
+source flow/hit_partition/settings.tcl
+set out build/$design
+set reports $out/reports
+set_thread_count $::env(THREADS)
+
+read_db $out/4_place.odb
+read_libraries $sram_masters $corners
+read_constraints constraints/$design.func.sdc
+source $kit_rc
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use
+set_max_transition $max_slew [current_design]
+
+proc slack_summary {path mode {label ""}} {
+  set summary [open $path $mode]
+  puts $summary [format "${label}worst setup slack, slow: %.3f ns" [sta::worst_slack -corner slow -max]]
+  puts $summary [format "${label}total negative setup slack, slow: %.3f ns" [sta::total_negative_slack -corner slow -max]]
+  puts $summary [format "${label}worst hold slack, fast: %.3f ns" [sta::worst_slack -corner fast -min]]
+  puts $summary [format "${label}worst hold slack, slow: %.3f ns" [sta::worst_slack -corner slow -min]]
+  close $summary
+}
+
+# The builder stops on its dummy inverter loads in this kit (CTS-0118), so
+# none are used. The FIFO entry gates become branch points of the bx tree,
+# each with a subtree of its own.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+repair_clock_nets -max_wire_length $clock_wire_limit
+
+# The builder leaves the ungated registers of each clock ahead of the FIFO
+# entries, whose subtrees start behind their gates and span half the
+# partition. Buffers at the roots of the register trees close the gap.
+foreach {net count} $clock_root_delays {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $cts_root_buffer -net $net -buffer_name ${net}_delay
+  }
+}
+detailed_placement
+
+# Port budgets count from the mean leaf arrival, so the constraints are read
+# again once the tree exists.
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+estimate_parasitics -placement
+slack_summary $reports/cts_summary.txt w "before repair, "
+
+# timing repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+check_constraints
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_clock_latency -scenes slow -digits 3 > $reports/cts_latency.txt
+report_clock_latency -scenes fast -digits 3 >> $reports/cts_latency.txt
+slack_summary $reports/cts_summary.txt a
+report_design_area >> $reports/cts_summary.txt
+
+write_db $out/5_cts.odb

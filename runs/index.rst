@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Standard cell area (um2)
+   * - p01a (``p01_partition_trial_place.rst``)
+     - ``hit_partition``
+     - placement
+     - -0.048
+     - -0.098
+     - -0.235
+     - 0 (trial global route)
+     - not run
+     - 208,518 (synthesis)
+   * - p01b
+     - ``hit_partition``
+     - placement
+     - -0.126
+     - -0.991
+     - -0.241
+     - 0 (trial global route)
+     - not run
+     - 594,098 with SRAMs (55%)
+   * - p01c
+     - ``hit_partition``
+     - placement
+     - -0.100
+     - -1.347
+     - -0.243
+     - not run
+     - not run
+     - 591,521 with SRAMs (56%)
+   * - t01b (``t01_top_trial_place.rst``)
+     - ``ishim_hf``
+     - placement
+     - -1.511
+     - -482.977
+     - -0.093
+     - not run
+     - not run
+     - 220,666
+   * - t01c
+     - ``ishim_hf``
+     - placement
+     - -0.012
+     - -0.012
+     - -0.049
+     - not run
+     - not run
+     - 231,405
+   * - t01d
+     - ``ishim_hf``
+     - placement
+     - -0.212
+     - -0.585
+     - -0.090
+     - not run
+     - not run
+     - 236,213
