@@ -69,3 +69,12 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not run
      - 236,213
+   * - t01e
+     - ``ishim_hf``
+     - placement
+     - +0.010
+     - 0
+     - -0.090
+     - not run
+     - not run
+     - 236,048

@@ -39,6 +39,12 @@ Runs
      - 14,535
      - -0.212 / -0.585
      - -0.090
+   * - t01e
+     - as t01d; placement removes rebuffer chains and repairs by sizing
+     - depth 32
+     - 14,511
+     - +0.010 / 0
+     - -0.090
 
 Die of t01d: 6,300.0 x 1,054.6 um, centre region 1,491.4 um, channels between partitions 39.84 um, standard cells at 15.7% of the top's rows. The layout picture is ``images/t01_top_place.png`` (partitions grey, SRAMs red, top cells blue).
 
@@ -66,7 +72,7 @@ The worst path of the last run starts at ``ul1_ready`` (input delay 3.8 ns) and 
    7.905 v u_lane1.u_reorder_control.read_index_q[0]_reg/D
   -0.212   slack (VIOLATED)
 
-The placed top holds 355 such cells and the partition 6. The logic of the path is about 1.6 ns, so the miss is the repair's, not the RTL's. The placement stage is to remove rebuffer chains and repair again before the clock tree is built.
+The placed top holds 355 such cells and the partition 6. The logic of the path is about 1.6 ns, so the miss is the repair's, not the RTL's. The placement stage now finds every ``rebuffer`` cell whose only load is another one (24 cells in this run), removes them and repairs the paths again by sizing and pin swaps alone. t01e, the same RTL and views, then meets setup at the slow corner with +0.010 ns.
 
 Also seen
 ---------

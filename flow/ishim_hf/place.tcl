@@ -65,6 +65,37 @@ foreach round {1 2} {
   detailed_placement
 }
 
+# Repair can string dozens of single-fanout rebuffer cells along one path and
+# then fail on it, so such chains are removed and the path is repaired again
+# by sizing alone.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "rebuffer chains hold [llength $chained] cells"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "unbuffer,sizeup,swap"
+  detailed_placement
+}
+
 # timing repair can leave an SRAM pin above its 0.6 ns slew limit
 repair_design
 detailed_placement

@@ -16,7 +16,7 @@ The trial netlist is placed at both levels at full size. Nothing is signed off y
 | Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,980 | top bench, test=workload (sign-off bench check) |
 | Hit age at the uplink within the load limit | at most 9 crossings | at most 9 in every top bench run | top bench |
 | Placed setup WNS, partition, slow corner, ideal clocks | within 5% of 8.333 ns (-0.42 ns) | -0.100 ns | runs/p01, p01c |
-| Placed setup WNS, top, slow corner, ideal clocks | within 5% of 8.333 ns (-0.42 ns) | -0.212 ns | runs/t01, t01d |
+| Placed setup WNS, top, slow corner, ideal clocks | within 5% of 8.333 ns (-0.42 ns) | +0.010 ns | runs/t01, t01e |
 | Partition utilization | 53% | 53.0% at floorplan, 56% after placement repair | runs/p01, p01c |
 | Channel between partitions | at most 40 um | 39.84 um | runs/t01, t01d |
 | Gate output arrivals | within 150 ps, within 1.8 ns of the pin | not measured (no clock tree yet) | |
