@@ -360,7 +360,7 @@ Partition behaviour
 Lane input and hit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags (including a lane 0 hit of that tag waiting in its skid entry or at its port behind its input register), and both at one edge only when their tags are equal and lane 0 has no further hit of that tag. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only a BC0 or disorder from the matrix can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
+A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags (including a lane 0 hit of that tag waiting in its skid entry or at its port behind its input register), and both at one edge when their tags are equal, the FIFO has room for two and lane 0 has no further hit of that tag. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only a BC0 or disorder from the matrix can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 

@@ -192,7 +192,8 @@ package hit_model_pkg;
   // The word uses the reciprocal of the current length, and alternatives then
   // holds the words for older reciprocals that the divider may still be using.
   // accepts() tests a seen word against both. Call settle() once the partition
-  // has been idle long enough for the divider to catch up.
+  // has been idle long enough for the divider to catch up. length_moved tells
+  // whether the last hit or register write changed L, which keeps wake up.
   class partition_model;
 
     logic [15:0] bin_table [2][256];
@@ -207,6 +208,7 @@ package hit_model_pkg;
     int unsigned nostrobe;
 
     int unsigned recent_reciprocals [$];
+    bit length_moved;
     logic [47:0] expected;
     logic [47:0] alternatives [$];
 
@@ -275,6 +277,7 @@ package hit_model_pkg;
     endfunction
 
     function void reg_write(logic [15:0] address, logic [15:0] data);
+      int unsigned length_before = length();
       note_issue();
       case (address[7:0])
         REG_PHASE: phase = data[12:0];
@@ -287,6 +290,7 @@ package hit_model_pkg;
         REG_NOSTROBE: nostrobe = 0;
         default: ;
       endcase
+      length_moved = length() != length_before;
     endfunction
 
     function logic [15:0] reg_read(logic [15:0] address);
@@ -364,8 +368,10 @@ package hit_model_pkg;
 
     function bit process(logic [47:0] word, int unsigned lane, output logic [47:0] result);
       longint t0, t1, delta;
+      int unsigned length_before = length();
 
       alternatives.delete();
+      length_moved = 0;
       if (lane_dropped(word)) begin
         note_issue();
         if (nostrobe < 65535)
@@ -396,6 +402,7 @@ package hit_model_pkg;
         if (lq > LQ_MAX)
           lq = LQ_MAX;
       end
+      length_moved = length() != length_before;
       return 1;
     endfunction
 

@@ -13,6 +13,7 @@ module hit_partition_tb;
   typedef struct {
     logic [47:0] word;
     int lane;
+    longint offer_edge;
     longint accept_edge;
     int generation;
   } hit_record;
@@ -22,6 +23,18 @@ module hit_partition_tb;
     int count;
     longint last_edge;
   } command_record;
+
+  typedef struct {
+    logic [11:0] tag;
+    int lane;
+    longint accept_edge;
+    longint leave_edge;
+  } departure_record;
+
+  typedef struct {
+    longint edge_number;
+    logic [11:0] oldest;
+  } progress_sample;
 
   // ports
   logic clk_core;
@@ -128,13 +141,21 @@ module hit_partition_tb;
   int dropped_inside;
   int old_inside;
   longint last_activity_edge;
-  longint inside_since_edge;
   bit checking;
   bit status_uncertain;
   longint accepted_hits;
   longint output_hits;
   longint discarded_hits;
-  logic [11:0] oldest_samples [$];
+
+  // progress and wake history
+  departure_record departures [$];
+  progress_sample oldest_samples [$];
+  bit [3:0] surely_held_recent;
+  bit [2:0] maybe_held_recent;
+  bit [2:0] dropped_recent;
+  bit [3:0] wake_recent;
+  int history_length;
+  longint reciprocal_settled_edge;
 
   // throughput measurement
   bit measuring;
@@ -157,6 +178,7 @@ module hit_partition_tb;
   int lane_gap_percent [2];
   bit lane_accepted [2];
   bit lane_ready_seen [2];
+  longint offer_edge [2];
   logic [11:0] lane_crossing [2];
   int out_ready_percent;
   longint last_accept_edge [2];
@@ -173,8 +195,11 @@ module hit_partition_tb;
     dropped_inside = 0;
     old_inside = 0;
     last_activity_edge = 0;
-    inside_since_edge = 0;
     status_uncertain = 0;
+    departures.delete();
+    oldest_samples.delete();
+    history_length = 0;
+    reciprocal_settled_edge = 0;
     accepted_hits = 0;
     output_hits = 0;
     discarded_hits = 0;
@@ -274,8 +299,17 @@ module hit_partition_tb;
     end
     if (next_list.size() > HYPOTHESIS_LIMIT)
       fail("scoreboard", "too many open orderings of commands and hits");
+    foreach (next_list[i])
+      if (next_list[i].length_moved)
+        note_length_change(seen_edge);
     hypotheses = next_list;
     hypothesis_applied = next_applied;
+  endfunction
+
+  // the reciprocal belongs to the new length at most RECIPROCAL_LAG cycles after this edge
+  function automatic void note_length_change(longint edge_number);
+    if (edge_number + RECIPROCAL_LAG > reciprocal_settled_edge)
+      reciprocal_settled_edge = edge_number + RECIPROCAL_LAG;
   endfunction
 
   // apply every delivered command to every ordering, once nothing is in flight
@@ -300,6 +334,7 @@ module hit_partition_tb;
     hit_record hit;
     hit.word = word;
     hit.lane = lane;
+    hit.offer_edge = offer_edge[lane];
     hit.accept_edge = edge_number;
     hit.generation = generation;
     pending[lane].push_back(hit);
@@ -307,11 +342,8 @@ module hit_partition_tb;
     last_activity_edge = edge_number;
     if (lane_dropped(word))
       dropped_inside++;
-    else begin
-      if (inside_count == 0)
-        inside_since_edge = edge_number;
+    else
       inside_count++;
-    end
   endfunction
 
   function automatic void discard_old();
@@ -348,6 +380,7 @@ module hit_partition_tb;
     int lane;
     int position;
     hit_record hit;
+    bit overdue;
 
     output_hits++;
     last_activity_edge = edge_number;
@@ -376,31 +409,111 @@ module hit_partition_tb;
       dropped_inside--;
     end
 
-    // a hit held in the other register since this one arrived must not be overtaken unless older
+    // a hit whose own lane sends an older word next, which only disorder or a BC0 causes, is written first
+    overdue = 0;
+    if (pending[lane].size() > 1)
+      overdue = tag_older(lane_tag(pending[lane][1].word), lane_tag(hit.word));
+    else if ((lane == 0 ? mx0_valid : mx1_valid) === 1'b1)
+      overdue = tag_older(lane_tag(lane == 0 ? mx0_data : mx1_data), lane_tag(hit.word));
+
+    // a hit of the other lane accepted first, or offered by the first bx edge at which this one could be
+    // written with nothing ahead of it in its lane, must not be overtaken unless this one is older
     foreach (pending[1 - lane][i]) begin
       hit_record other;
+      bit waiting;
       other = pending[1 - lane][i];
-      if (!lane_dropped(other.word) && other.generation == hit.generation && other.accept_edge <= hit.accept_edge) begin
+      waiting = other.accept_edge <= hit.accept_edge || (i == 0 && other.offer_edge <= hit.accept_edge + 3);
+      if (!overdue && waiting && !lane_dropped(other.word) && other.generation == hit.generation) begin
         logic [11:0] tag = lane_tag(hit.word);
         logic [11:0] other_tag = lane_tag(other.word);
         if (!(tag_older(tag, other_tag) || (tag == other_tag && lane == 0)))
-          fail("lane order", $sformatf("lane %0d tag %0d (accepted at edge %0d) left before lane %0d tag %0d (accepted at edge %0d)",
-                         lane, tag, hit.accept_edge, 1 - lane, other_tag, other.accept_edge));
+          fail("lane order", $sformatf("lane %0d tag %0d (accepted at edge %0d) left before lane %0d tag %0d (offered at edge %0d, accepted at edge %0d)",
+                         lane, tag, hit.accept_edge, 1 - lane, other_tag, other.offer_edge, other.accept_edge));
       end
     end
-
-    // progress never newer than the next hit to leave
-    foreach (oldest_samples[i])
-      if (tag_older(lane_tag(hit.word), oldest_samples[i]))
-        fail("progress", $sformatf("out_oldest %0d is newer than the next hit to leave, tag %0d", oldest_samples[i],
-                       lane_tag(hit.word)));
-    oldest_samples.delete();
 
     model_hit(hit, 1, seen, edge_number);
     void'(pending[lane].pop_front());
     inside_count--;
     if (hit.generation != generation)
       old_inside--;
+
+    departures.push_back('{lane_tag(hit.word), lane, hit.accept_edge, edge_number});
+    resolve_progress(edge_number);
+  endfunction
+
+  // out_oldest at one moment. The bench learns the next hit only once it has left, and knows a register's
+  // hit only while its lane's first held hit is younger than a bx cycle, so the value must be a tag held
+  // then and no newer than those known.
+  function automatic bit progress_allowed(logic [11:0] oldest, longint moment, output logic [11:0] bound,
+                                          output bit bounded);
+    bit held = 0;
+    bit next_found = 0;
+    bit lane_found [2] = '{0, 0};
+
+    bounded = 0;
+    bound = 'x;
+
+    foreach (departures[i])
+      if (departures[i].leave_edge > moment) begin
+        departure_record hit = departures[i];
+        bit arrived = hit.accept_edge <= moment;
+        if (!next_found) begin
+          next_found = 1;
+          if (arrived)
+            include_bound(hit.tag, bound, bounded);
+        end
+        if (arrived) begin
+          held |= hit.tag == oldest;
+          if (!lane_found[hit.lane]) begin
+            lane_found[hit.lane] = 1;
+            if (moment - hit.accept_edge < 3)
+              include_bound(hit.tag, bound, bounded);
+          end
+        end
+      end
+
+    for (int lane = 0; lane < 2; lane++)
+      foreach (pending[lane][i]) begin
+        hit_record hit = pending[lane][i];
+        if (!lane_dropped(hit.word) && hit.generation == generation && hit.accept_edge <= moment) begin
+          held |= lane_tag(hit.word) == oldest;
+          if (!lane_found[lane]) begin
+            lane_found[lane] = 1;
+            if (moment - hit.accept_edge < 3)
+              include_bound(lane_tag(hit.word), bound, bounded);
+          end
+        end
+      end
+
+    return held && (!bounded || !tag_older(bound, oldest));
+  endfunction
+
+  function automatic void include_bound(logic [11:0] tag, inout logic [11:0] bound, inout bit bounded);
+    if (!bounded || tag_older(tag, bound))
+      bound = tag;
+    bounded = 1;
+  endfunction
+
+  // a sample lags the content by up to two cycles
+  function automatic void resolve_progress(longint limit);
+    longint keep_from;
+    while (oldest_samples.size() > 0 && oldest_samples[0].edge_number < limit) begin
+      progress_sample sample = oldest_samples.pop_front();
+      bit matched = 0;
+      logic [11:0] bound;
+      bit bounded;
+      for (longint moment = sample.edge_number - 2; moment <= sample.edge_number; moment++)
+        if (progress_allowed(sample.oldest, moment, bound, bounded))
+          matched = 1;
+      if (!matched)
+        fail("progress", $sformatf("out_oldest %0d at edge %0d is not the oldest of the next hit and the input registers in the last three cycles (at most %0s)",
+                       sample.oldest, sample.edge_number, bounded ? $sformatf("%0d", bound) : "any held tag"));
+    end
+
+    keep_from = (oldest_samples.size() > 0 ? oldest_samples[0].edge_number : edge_index) - 3;
+    while (departures.size() > 0 && departures[0].leave_edge < keep_from)
+      void'(departures.pop_front());
   endfunction
 
   // monitor at the falling edge, where every port is stable up to the next rising edge
@@ -428,6 +541,8 @@ module hit_partition_tb;
     logic [47:0] data [2];
     bit found;
     bit idle;
+    bit surely_held;
+    bit maybe_held;
 
     trace_ports();
     ready[0] = mx0_ready;
@@ -444,22 +559,36 @@ module hit_partition_tb;
       fail("reset", "out_valid is not 0 during a core reset");
 
     // wake and progress
-    if (!in_reset && !status_uncertain) begin
-      idle = inside_count == 0 && dropped_inside == 0 && edge_index - last_activity_edge >= 4;
-      if ((inside_count > 0 || lane_accepted_recently(edge_index)) && wake !== 1'b1)
+    if (in_reset || status_uncertain) begin
+      history_length = 0;
+      oldest_samples.delete();
+    end else begin
+      surely_held = inside_count > 0 || lane_accepted_recently(edge_index);
+      maybe_held = surely_held || dropped_inside > 0;
+      surely_held_recent = {surely_held_recent[2:0], surely_held};
+      maybe_held_recent = {maybe_held_recent[1:0], maybe_held};
+      dropped_recent = {dropped_recent[1:0], dropped_inside > 0};
+      wake_recent = {wake_recent[2:0], wake === 1'b1};
+      if (history_length < 4)
+        history_length++;
+
+      idle = !maybe_held && edge_index - last_activity_edge >= 4 && edge_index >= reciprocal_settled_edge + 4;
+      if (surely_held && wake !== 1'b1)
         fail("wake", "wake is not 1 while the partition holds a hit");
       if (idle && wake !== 1'b0)
-        fail("wake idle", "wake is not 0 in an empty partition");
-      if (inside_count > 0 && edge_index - inside_since_edge >= 3 && out_oldest_valid !== 1'b1)
+        fail("wake idle", "wake is not 0 in an empty partition with its reciprocal settled");
+
+      // out_oldest_valid lags by up to two cycles once the gate is open, and the gate opens a cycle after wake
+      if (history_length >= 4 && surely_held_recent[2:0] == 3'b111 && wake_recent[3] && out_oldest_valid !== 1'b1)
         fail("progress", "out_oldest_valid is not 1 while the partition holds a hit");
-      if (idle && out_oldest_valid !== 1'b0)
+      if (history_length >= 3 && maybe_held_recent == 3'b000 && out_oldest_valid !== 1'b0)
         fail("progress", "out_oldest_valid is not 0 in an empty partition");
-      if (out_oldest_valid === 1'b1 && inside_count > 0 && edge_index - inside_since_edge >= 3
-          && dropped_inside == 0 && old_inside == 0)
-        oldest_samples.push_back(out_oldest);
+
+      if (history_length >= 3 && out_oldest_valid === 1'b1 && dropped_recent == 3'b000)
+        oldest_samples.push_back('{edge_index, out_oldest});
+      if (!maybe_held)
+        resolve_progress(edge_index + 1);
     end
-    if (inside_count == 0)
-      oldest_samples.delete();
 
     // register read replies
     foreach (replies[r])
@@ -487,8 +616,11 @@ module hit_partition_tb;
     if (bx_edge)
       for (int lane = 0; lane < 2; lane++) begin
         lane_ready_seen[lane] = ready[lane] === 1'b1;
+        if (valid[lane] === 1'b1 && offer_edge[lane] < 0)
+          offer_edge[lane] = next_edge;
         if (valid[lane] === 1'b1 && ready[lane] === 1'b1) begin
           accept_hit(lane, data[lane], next_edge);
+          offer_edge[lane] = -1;
           lane_accepted[lane] = 1;
           last_accept_edge[lane] = next_edge;
           foreach (replies[r])
@@ -590,6 +722,10 @@ module hit_partition_tb;
       command.last_edge = last_edge;
       commands.push_back(command);
       shadow.apply_packet(words);
+
+      // a command issues within six core cycles of its last word
+      if (opcode == OP_REG_WRITE && words[1][7:0] == REG_LENGTH)
+        note_length_change(last_edge + 6);
     end else if (opcode == OP_REG_READ) begin
       reply_window reply;
       reply.address = words[1][7:0];
@@ -789,6 +925,7 @@ module hit_partition_tb;
     dropped_inside = 0;
     old_inside = 0;
     oldest_samples.delete();
+    departures.delete();
     resolve_commands();
     hypotheses[0].reset_core();
     hypotheses = hypotheses[0:0];
@@ -1097,6 +1234,29 @@ module hit_partition_tb;
     wait_lanes_empty();
     drain();
     check_register(REG_LENGTH);
+
+    // both ends of the length range, reached by hits
+    write_register(REG_TRACK, 16'd0);
+    code_spread = 0;
+    code_set = 4;
+    for (int code = 0; code < 4; code++) begin
+      write_memory(MEM_BIN0, 16'(code), 64'd0);
+      write_memory(MEM_BIN1, 16'(code), 64'hffff);
+    end
+    write_register(REG_BANK, 16'd0);
+    queue_hits(20);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
+    for (int code = 0; code < 4; code++) begin
+      write_memory(MEM_BIN0, 16'(code), 64'hffff);
+      write_memory(MEM_BIN1, 16'(code), 64'd0);
+    end
+    write_register(REG_BANK, 16'd0);
+    queue_hits(20);
+    wait_lanes_empty();
+    drain();
+    check_register(REG_LENGTH);
   endtask
 
   task automatic run_nostrobe();
@@ -1211,6 +1371,7 @@ module hit_partition_tb;
     error_count = 0;
     lane_accepted = '{0, 0};
     lane_ready_seen = '{0, 0};
+    offer_edge = '{-1, -1};
     rst_core_n = 0;
     rst_bx_n = 0;
     if (!$value$plusargs("test=%s", test))

@@ -146,6 +146,8 @@ module delay_tracker (
   end
 
   assign length = lq_q[23:8];
-  assign length_change = length_write_q | update_q;
+  // the divider restarts only when the integer length moves, so an unchanged L
+  // does not keep the partition's gate open
+  assign length_change = length_write_q | (update_q & (clamped[23:8] != lq_q[23:8]));
 
 endmodule
