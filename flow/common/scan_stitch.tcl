@@ -66,7 +66,9 @@ proc scan_close_chain {block port net} {
     error "$port is driven by [$source getName], neither a port buffer nor a tie"
   }
   odb::dbInst_destroy $source
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${port}_buffer]
+  # bracketed names break the parasitics of the nets beside the buffer
+  set name [string map {\[ _ \] {}} $port]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   set box [[$block findBTerm $port] getBBox]
