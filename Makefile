@@ -107,7 +107,8 @@ check-floorplan-selftest: $(PART)/4_place.odb
 
 ci-flow: hit_partition-place hit_partition-constraints hit_partition-image check-floorplan check-floorplan-selftest
 
--include flow/ishim_hf.mk
+include flow/ishim_hf.mk
+include flow/checks.mk
 
 # the test command that CI runs
 .PHONY: ci
