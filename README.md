@@ -44,6 +44,8 @@ Cells are counted without synthesis buffers and ties, with the flow's synthesis 
 | `make hit_partition-place` | partition through synthesis, floorplan, power grid and placement |
 | `make ishim_hf-place` | top through placement, with the partition's abstract views |
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
+| `make scan-shift` | shifts patterns through every scan chain of both levels in the placed netlists |
+| `make reset-x` | four-state reset simulation of both levels' RTL in Icarus |
 
 Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes.
 
