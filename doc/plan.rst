@@ -295,6 +295,8 @@ The block is a strip about six times as wide as it is tall. The partitions sit i
    * - south channel, full width
      - about 110
 
+The first placed floorplans (run records p01c and t01e) set the partition at 1,186.1 x 926.1 um from its synthesized area at 53% utilization, and the die at 6,300.0 x 1,054.6 um with 39.84 um channels and a centre region of 1,491.4 um.
+
 Partition size
 ~~~~~~~~~~~~~~
 
