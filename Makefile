@@ -44,6 +44,7 @@ PART_constraints_INPUTS := $(PART_COMMON) flow/hit_partition/constraints.tcl con
 PART_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
 PART_cts_INPUTS := $(PART_COMMON) flow/hit_partition/cts.tcl constraints/hit_partition.func.sdc
 PART_route_INPUTS := $(PART_COMMON) flow/hit_partition/route.tcl constraints/hit_partition.func.sdc
+PART_eco_INPUTS := $(PART_COMMON) flow/hit_partition/eco.tcl constraints/hit_partition.func.sdc
 PART_finish_INPUTS := $(PART_COMMON) flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
 PART_gds_INPUTS := flow/common/stream_gds.py
 
@@ -65,7 +66,10 @@ $(PART)/5_cts.odb: $(PART)/cts.inputs $(PART)/4_place.odb
 $(PART)/6_route.odb: $(PART)/route.inputs $(PART)/5_cts.odb
 	$(call stage,hit_partition,route,$(OPENROAD) flow/hit_partition/route.tcl)
 
-$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v &: $(PART)/finish.inputs $(PART)/6_route.odb
+$(PART)/6_eco.odb: $(PART)/eco.inputs $(PART)/6_route.odb
+	$(call stage,hit_partition,eco,$(OPENROAD) flow/hit_partition/eco.tcl)
+
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef &: $(PART)/finish.inputs $(PART)/6_eco.odb
 	$(call stage,hit_partition,finish,$(OPENROAD) flow/hit_partition/finish.tcl)
 
 $(PART)/6_final.gds: $(PART)/gds.inputs $(PART)/6_final.def
@@ -79,7 +83,7 @@ $(PART)/reports/4_place.png: $(PART)/image.inputs $(PART)/4_place.odb
 	$(call stage,hit_partition,image,DB=$(PART)/4_place.odb BOXES=$(PART)/reports/4_place.boxes $(OPENROAD) scripts/layout_boxes.tcl && python3 scripts/layout_image.py $(PART)/reports/4_place.boxes $@)
 
 .PHONY: hit_partition-synth hit_partition-floorplan hit_partition-pdn hit_partition-place hit_partition-constraints hit_partition-image
-.PHONY: hit_partition-cts hit_partition-route hit_partition-finish hit_partition-gds
+.PHONY: hit_partition-cts hit_partition-route hit_partition-eco hit_partition-finish hit_partition-gds
 hit_partition-synth: $(PART)/1_synth.v
 hit_partition-floorplan: $(PART)/2_floorplan.odb
 hit_partition-pdn: $(PART)/3_pdn.odb
@@ -88,6 +92,7 @@ hit_partition-constraints: $(PART)/reports/constraints_func.txt $(PART)/reports/
 hit_partition-image: $(PART)/reports/4_place.png
 hit_partition-cts: $(PART)/5_cts.odb
 hit_partition-route: $(PART)/6_route.odb
+hit_partition-eco: $(PART)/6_eco.odb
 hit_partition-finish: $(PART)/6_final.odb
 hit_partition-gds: $(PART)/6_final.gds
 

@@ -37,8 +37,32 @@ Stages
      - ``scripts/layout_image.py``
      - KLayout
      - ``reports/4_place.png``
+   * - ``hit_partition-cts``
+     - ``flow/hit_partition/cts.tcl``
+     - OpenROAD
+     - ``5_cts.odb``
+   * - ``hit_partition-route``
+     - ``flow/hit_partition/route.tcl``
+     - OpenROAD
+     - ``6_route.odb``
+   * - ``hit_partition-eco``
+     - ``flow/hit_partition/eco.tcl``
+     - OpenROAD
+     - ``6_eco.odb``, ``6_route.spef``
+   * - ``hit_partition-finish``
+     - ``flow/hit_partition/finish.tcl``
+     - OpenROAD
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+   * - ``hit_partition-gds``
+     - ``flow/common/stream_gds.py``
+     - KLayout
+     - ``6_final.gds``
+   * - ``hit_partition-abstract``
+     - ``flow/hit_partition/abstract.tcl``
+     - OpenROAD
+     - ``abstract/hit_partition.lef``, ``abstract/hit_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
 
-Checkpoints, logs (``logs/``) and reports (``reports/``) are written under ``build/hit_partition/``. The clock tree, routing and ECO stages will follow as ``5_cts``, ``6_route`` and ``7_eco`` in the same folder and with the same scheme.
+Checkpoints, logs (``logs/``) and reports (``reports/``) are written under ``build/hit_partition/``.
 
 A stage reruns when the content of its inputs changes, not their dates. Before each stage, ``scripts/stamp.sh`` writes the md5 sums of the stage's scripts, settings, constraints and (for synthesis) every RTL file in ``rtl/partition/files.f`` to ``build/hit_partition/STAGE.inputs``, and rewrites that file only when a sum changes. A fresh checkout therefore does not rebuild a stage whose inputs are unchanged. The thread count is a make variable (``THREADS``, 4 by default) and is part of every stamp, so that a run repeats exactly.
 
@@ -122,6 +146,43 @@ Case analysis in the functional constraints makes ``scan_en`` a constant, and ``
 
 The stage fails on an illegal placement (``check_placement``), an open supply (``check_power_grid`` and any cell supply pin without a net) or an unclean ``check_setup`` (an unconstrained endpoint, a missing clock or delay, a loop). Reading a constraint file fails on any warning, so that a constraint that matches nothing stops the stage. Timing before the tree is reported at the slow corner with ideal clocks (``reports/place_setup.txt``) and hold at the fast corner (``reports/place_hold.txt``), and ``reports/place_summary.txt`` holds the worst and total slack and the design area. After the checkpoint is written, a trial global route with the layer adjustments of the settings (0.65 on Metal2, 0.5 on Metal3, 0.15 above) stops the stage if the halos and channels overflow.
 
+Clock tree
+----------
+
+The tree is built by ``clock_tree_synthesis`` with sink clusters of at most 8 flops within 60 um, because the kit's fanout limit of 8 holds on clock nets too. The upper levels use ``sg13g2_buf_4``, ``_8`` and ``_16`` every 100 um, with ``sg13g2_buf_16`` at the root. The builder's dummy loads stop it in this kit (CTS-0118), so none are used. Each FIFO entry clock gate becomes a branch point of the bx tree with a subtree of its own. The builder leaves the ungated registers of each clock ahead of the FIFO entries, so buffers are added at the roots of the register trees (two on bx, one on core).
+
+Clock wires longer than 300 um are split by ``repair_clock_nets``. Sign-off holds every clock pin to 150 ps of slew at the typical corner, and with a 400 um limit a leaf net of six FIFO flops read 155 ps once extracted.
+
+Port budgets count from the mean leaf arrival, so the constraints are read again once the tree exists. Timing is then repaired at both corners with placement parasitics: ``repair_design``, ``repair_timing -setup`` with 0.05 ns to spare and ``repair_timing -hold`` with 0.1 ns to spare, followed by detailed placement.
+
+``repair_design`` keeps margins of 20% on slew and 30% on capacitance, here and at global route. Without them, extraction read 10% more slew at an address pin of the walk SRAM (0.656 ns against the pin's limit of 0.595 ns) and 22% more load at a data output of a bin table (78 fF against 64 fF) than the estimates on which they had been repaired.
+
+Routing
+-------
+
+Global routing uses the layer adjustments of the placement trial and stops the stage on overflow. Timing is repaired on global route parasitics, with incremental global routing around each repair. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on six threads. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+
+Post-route ECO
+--------------
+
+The ECO stage repairs the routed block on its own extracted parasitics. The block is extracted with OpenRCX and the platform's rules, and the one SPEF is read for all three corners. The constraints are read after it, so that port budgets count from the extracted tree.
+
+Clock pins come first. The specification's 150 ps of clock slew at the typical corner is about 0.17 ns at the slow corner, where the ECO measures it. The driver of every clock net with a slower pin is sized up to ``sg13g2_buf_16``. Pins that the net's wire still slows then get a buffer of their own, placed at their centroid. These are leaf nets of FIFO entries whose flops lie far from the rest of their cluster (one flop 380 um from its driver read 341 ps at the typical corner).
+
+``repair_design`` and ``repair_timing`` follow, for setup with no margin and for hold with 0.05 ns to spare. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules.
+
+Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. The finish stage reads the ECO's database.
+
+Finish
+------
+
+Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply, an antenna violation or an unrouted net. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in.
+
+Abstract views
+--------------
+
+``make hit_partition-abstract`` writes the views for the top from the finished database and its SPEF: an abstract LEF and a Liberty timing model for each of the slow, typical and fast corners. Each corner is written in an OpenROAD session of its own, because with several corners loaded every model gets the slow corner's clock-to-output. The constraints are read with the tree marked as built, so that port budgets count from the routed tree's leaf arrival. They are read from a copy without ``set_driving_cell``, because ``write_timing_model`` would otherwise add the driving cell's delay to every arc, clock pins included. ``PART_ABSTRACT_SOURCE`` selects another database, which then needs a SPEF of the same name beside it.
+
 Checks
 ------
 
@@ -156,38 +217,76 @@ Checks
 Results
 -------
 
+The figures below are from one run of the whole flow on four threads (six in detailed routing). Setup is reported with ideal clocks at placement and with the propagated tree after it. The routed and finished figures rest on the flow's own extraction, which reads one SPEF for every corner.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Figure
-     - Value
+     - Time
+     - Cells
+     - Worst setup slack, slow
+     - Total negative slack, slow
+     - Worst hold slack, fast
+     - Overflow
+     - Router DRC
    * - synthesis
-     - cells without buffers and ties, SRAMs included
-     - 10,859
-   * - synthesis
-     - cell area without buffers and ties
-     - 208,518 um2
-   * - floorplan
-     - utilization
-     - 52.9%
+     - 16 s
+     - 13,533 (without buffers and ties)
+     -
+     -
+     -
+     -
+     -
    * - placement
-     - design area, utilization
-     - 509,000 um2, 55%
-   * - placement
-     - worst setup slack, slow corner, ideal clocks
-     - -0.048 ns
-   * - placement
-     - total negative setup slack
-     - -0.098 ns
-   * - placement
-     - worst hold slack, fast corner, before hold repair
-     - -0.235 ns
-   * - placement
-     - trial global route overflow
+     - 46 s
+     - 17,222
+     - -0.136 ns
+     - -0.264 ns
+     - -0.235 ns (before hold repair)
+     - 0 (trial)
+     -
+   * - clock tree
+     - 63 s
+     - 19,663
+     - 0.033 ns
      - 0
-   * - all
-     - run time of ``make ci-flow`` on four threads
-     - 47 s
+     - 0.092 ns
+     -
+     -
+   * - routing, at global route after repair
+     - 1,519 s
+     - 19,902
+     - -0.015 ns
+     - -0.015 ns
+     - 0.073 ns
+     - 0
+     - 0
+   * - routing, extracted
+     -
+     -
+     - 0.363 ns
+     - 0
+     - -0.001 ns
+     -
+     -
+   * - ECO
+     - 1,318 s
+     - 19,921
+     -
+     -
+     -
+     - 0
+     - 0
+   * - finish, extracted
+     - 55 s
+     - 19,921
+     - 0.416 ns
+     - 0
+     - 0.051 ns
+     -
+     -
 
-The two failing endpoints are ``u_pipeline.s4_base_q[15]_reg`` (from ``u_pipeline.s3_fields_q[9]_reg``, 18 cells deep) and ``out_data[0]_reg`` (from ``u_pipeline.s5_valid1_q_reg``). Hold is repaired after the clock tree, so the hold figure is not a result. All figures rest on the SRAMs' own Liberty views at each corner.
+Global routing at first read 0.558 ns of negative setup slack, and repair brought it to one endpoint at -0.015 ns. Extraction of the routed block gave 0.363 ns, so the ECO found no setup violation. It found 39 nets over the flow's slew limit (28 cells resized, 7 buffers), 3 hold violations (3 buffers, worst -0.045 ns at the slow corner), and 4 clock nets with pins over the slew limit (4 drivers resized, 1 buffer). Each detailed route of the routing and ECO stages needed one more round of antenna diodes (10 and 6 nets). Cell counts include the tie cells, antenna diodes and clock buffers, and exclude filler cells.
+
+Sign-off of the finished block, with its own extraction at each corner, gives 0.322 ns of setup slack at the slow corner and 0.050 ns of hold slack at the fast corner. It passes parasitics, electrical limits, routing, DRC and LVS. It fails clock slew at the typical corner, where three flops of one FIFO entry read up to 185 ps against 150 ps. Their leaf net spans about 250 by 270 um and was not over the limit before the ECO. Routing it again in the ECO, with an antenna diode at its west end, made it slower.

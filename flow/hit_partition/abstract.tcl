@@ -23,10 +23,13 @@ regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
 set file [open $views/hit_partition_$suffix.sdc w]
 puts -nonewline $file $constraints
 close $file
-read_constraints $views/hit_partition_$suffix.sdc
 
+# Port budgets count from the mean leaf arrival of the routed tree, so the
+# extracted parasitics are read ahead of the constraints.
 source $kit_rc
-estimate_parasitics -placement
+read_spef [file rootname $::env(ABSTRACT_SOURCE)].spef
+set ::clock_tree_built 1
+read_constraints $views/hit_partition_$suffix.sdc
 
 write_timing_model -library_name hit_partition_$suffix $views/hit_partition_$suffix.lib
 if {$corner eq "slow"} {

@@ -48,7 +48,7 @@ estimate_parasitics -placement
 slack_summary $reports/cts_summary.txt w "before repair, "
 
 # timing repair at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,7 +4,7 @@ set out build/$design
 set reports $out/reports
 set_thread_count $::env(THREADS)
 
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 read_libraries $sram_masters $corners
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
@@ -35,6 +35,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
+read_constraints constraints/$design.func.sdc
 check_constraints
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/final_setup.txt

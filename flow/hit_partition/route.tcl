@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 slack_summary $reports/route_summary.txt w "global route, "
 
 # repair on global route parasitics
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

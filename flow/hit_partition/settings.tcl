@@ -59,9 +59,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# Sign-off holds clock pins to 150 ps at the typical corner. A few leaf nets
-# of the tree reach 400 um, so clock wires are split beyond that length.
-set clock_wire_limit 400
+# Sign-off holds clock pins to 150 ps at the typical corner. A leaf net of
+# six FIFO flops with a 400 um branch read 155 ps once extracted, so clock
+# wires are split beyond 300 um.
+set clock_wire_limit 300
 # buffers added at the root of each register tree
 set clock_root_delays {clk_bx_regs 2 clk_core_regs 1}
 set setup_margin 0.05
@@ -69,6 +70,11 @@ set setup_margin 0.05
 # buffers then read over 1 ns of slew once extracted, so repair holds them
 # to a limit of its own.
 set max_slew 0.6
+# Extraction read 10% more slew on an SRAM address net and 22% more load on
+# an SRAM data output than the estimates, so repair keeps margins (percent)
+# on both after the tree and at global route.
+set slew_margin 20
+set cap_margin 30
 # Hold is repaired with 0.1 ns to spare, because routing and extraction
 # take back a few tens of ps.
 set hold_margin 0.1
@@ -80,6 +86,12 @@ set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 set antenna_iterations 5
 set route_threads 6
+
+# post-route eco
+# Repair on extracted parasitics needs only a small hold margin, but keeps
+# one because sign-off extracts each corner on its own.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
