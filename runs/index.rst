@@ -78,3 +78,12 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not run
      - 236,048
+   * - p02 (``p02_partition_signoff.rst``)
+     - ``hit_partition``
+     - GDS, whole sign-off
+     - +0.322
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 411,811
