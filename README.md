@@ -8,24 +8,26 @@ The block is a top level `ishim_hf` with four copies of one hardened partition `
 
 ## Status
 
-The trial netlist is placed at both levels at full size. Nothing is signed off yet: clock trees, routing, GDS and the whole sign-off run are the next stage of work, and every target that needs them is listed as not measured below.
+Not signed off. Both levels are placed at full size within the trial's timing bound. The partition is taken to GDS, and its whole sign-off run passes 28 of its 30 checks (p02): setup and hold in both modes at every corner, DRC, LVS, routing, antennas, power, IR drop, equivalence, the benches, coverage and mutants. Its open items are clock slew at the typical corner (185 ps at three pins, listed in `signoff/pending`) and the record of its figures. The top's clock trunk, trees and routing are in progress and its whole sign-off has not been run, so every top-level and hierarchy target that needs them is listed as not measured below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | partition bench, test=workload |
-| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,980 | top bench, test=workload (sign-off bench check) |
+| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | partition bench, test=workload (sign-off bench check) |
+| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,974 to 1,980 | top bench, test=workload |
 | Hit age at the uplink within the load limit | at most 9 crossings | at most 9 in every top bench run | top bench |
-| Placed setup WNS, partition, slow corner, ideal clocks | within 5% of 8.333 ns (-0.42 ns) | -0.100 ns | runs/p01, p01c |
+| Partition setup and hold, extracted, every mode and corner | not negative | setup +0.322 ns, hold +0.050 ns | runs/p02 |
 | Placed setup WNS, top, slow corner, ideal clocks | within 5% of 8.333 ns (-0.42 ns) | +0.010 ns | runs/t01, t01e |
-| Partition utilization | 53% | 53.0% at floorplan, 56% after placement repair | runs/p01, p01c |
-| Channel between partitions | at most 40 um | 39.84 um | runs/t01, t01d |
-| Gate output arrivals | within 150 ps, within 1.8 ns of the pin | not measured (no clock tree yet) | |
-| Insertion delay | at most 5.1 ns | not measured | |
-| Skew per clock and at bx-to-core crossings | at most 0.7 ns | not measured | |
+| Partition utilization | 53% | 53.0% at floorplan; 62.3% of the core after the tree, repairs and ECO | runs/p01, p02 |
+| Channel between partitions | at most 40 um | 39.84 um | runs/t01, t01e |
+| Static IR drop, partition | 1.0% | 0.10% (1.19 mV) | runs/p02 |
+| Static IR drop, top | 1.5% | not measured | |
+| Partition clock skew and latency | skew at most 0.7 ns | 0.67 ns, latency 1.79 ns | runs/p02 (sign-off figures) |
+| Gate output arrivals | within 150 ps, within 1.8 ns of the pin | not measured (no top tree yet) | |
+| Insertion delay through the hierarchy | at most 5.1 ns | not measured | |
+| Skew through the hierarchy and at bx-to-core crossings | at most 0.7 ns | not measured | |
 | Core flops behind regional gates | at least 90% | not measured | |
-| Idle standard-cell power | under 15% of full load | not measured | |
-| Static IR drop | 1.0% partition, 1.5% top | not measured | |
-| Setup and hold at every corner, DRC, LVS, antennas | sign-off clean | not run | |
+| Idle standard-cell power | under 15% of full load | not measured (partition full load 19.66 mW) | runs/p02 |
+| Top setup and hold at every corner, DRC, LVS, antennas | sign-off clean | not run | |
 
 ## Size
 
@@ -53,6 +55,6 @@ Required tools: Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus 
 
 ## Open items
 
-- Clock trunk and trees, routing, GDS, the whole sign-off run and the project's own trunk, skew, power and IR scripts.
-- Hold is not repaired yet (placed hold at the fast corner with ideal clocks is about -0.24 ns in the partition).
-- A BC0 sent when the crossing counter is at 2,048 or more, which includes a BC0 at every orbit of 3,564 crossings, leaves tags from before it whose age looks normal. The window then steps through the unused crossings up to 4,095 at one per core cycle (about 530 cycles after an orbit), and the hits tagged after the BC0 wait at the merge meanwhile. No hit is lost, but the latency bound does not hold in those cycles. The top bench sends its BC0 below 2,048 and does not cover this case (design review R22).
+- The top's clock trunk and trees, routing, GDS and whole sign-off run; the project's own clock report (trunk arrivals, insertion, skew, gated share), flat timing across the hierarchy and the idle-to-full power ratio.
+- Partition clock slew at the typical corner (185 ps against 150 ps at three FIFO-entry pins), listed in `signoff/pending`.
+- Hits still inside the block when a BC0 arrives reach the merge with tags from before the restart and are dropped as late and counted (design review R3 and R22). A BC0 at every orbit therefore costs the hits in flight at that moment.
