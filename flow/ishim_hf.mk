@@ -1,7 +1,7 @@
 # hit_partition views for the top
 # Each corner is written in an OpenROAD session of its own, because with several corners loaded every view gets the slow clock-to-output.
 PART_VIEWS := $(PART)/abstract
-PART_ABSTRACT_SOURCE ?= $(PART)/4_place.odb
+PART_ABSTRACT_SOURCE ?= $(PART)/6_final.odb
 PART_abstract_INPUTS := flow/common/kit.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
 
 $(PART_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition_slow.lib &: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
@@ -62,3 +62,47 @@ ishim_hf-pdn: $(TOP)/3_pdn.odb
 ishim_hf-place: $(TOP)/4_place.odb
 ishim_hf-constraints: $(TOP)/reports/constraints_func.txt $(TOP)/reports/constraints_shift.txt
 ishim_hf-image: $(TOP)/reports/4_place.png
+
+TOP_cts_INPUTS := $(TOP_COMMON) flow/ishim_hf/cts.tcl constraints/ishim_hf.func.sdc
+TOP_route_INPUTS := $(TOP_COMMON) flow/ishim_hf/route.tcl constraints/ishim_hf.func.sdc
+TOP_finish_INPUTS := $(TOP_COMMON) flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc
+TOP_gds_INPUTS := flow/common/stream_gds.py
+
+$(TOP)/5_cts.odb: $(TOP)/cts.inputs $(TOP)/4_place.odb
+	$(call stage,ishim_hf,cts,$(OPENROAD) flow/ishim_hf/cts.tcl)
+
+$(TOP)/6_route.odb: $(TOP)/route.inputs $(TOP)/5_cts.odb
+	$(call stage,ishim_hf,route,$(OPENROAD) flow/ishim_hf/route.tcl)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/finish.inputs $(TOP)/6_route.odb
+	$(call stage,ishim_hf,finish,$(OPENROAD) flow/ishim_hf/finish.tcl)
+
+# The partitions come from their own GDS, streamed beside the kit's SRAMs.
+$(TOP)/6_final.gds: $(TOP)/gds.inputs $(TOP)/6_final.def $(PART)/6_final.gds
+	$(call stage,ishim_hf,gds,$(KLAYOUT) -zz -rd design=ishim_hf -rd layout_def=$(TOP)/6_final.def -rd gds=$@ \
+	  -rd "macros=$(TOP_MACROS)" -rd "blocks=$(PART)/6_final.gds" -r flow/common/stream_gds.py)
+
+.PHONY: ishim_hf-cts ishim_hf-route ishim_hf-finish ishim_hf-gds clock-report clock-report-selftest
+ishim_hf-cts: $(TOP)/5_cts.odb
+ishim_hf-route: $(TOP)/6_route.odb
+ishim_hf-finish: $(TOP)/6_final.odb
+ishim_hf-gds: $(TOP)/6_final.gds
+
+# Clock figures through the hierarchy. The partition's leaves are measured in a session of their own.
+$(TOP)/reports/clock_partition.tcl: scripts/clock_report.tcl $(PART)/6_final.odb
+	PARTITION_DB=$(PART)/6_final.odb PARTITION_SPEF=$(PART)/6_final.spef LEAVES=$@ \
+	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_partition.log 2>&1
+
+clock-report: $(TOP)/5_cts.odb $(TOP)/reports/clock_partition.tcl
+	DB=$(TOP)/5_cts.odb LEAVES=$(TOP)/reports/clock_partition.tcl $(OPENROAD) scripts/clock_report.tcl \
+	  > $(TOP)/logs/clock_report.log 2>&1 || { grep -v '^\[' $(TOP)/logs/clock_report.log; exit 1; }
+	grep -v '^\[' $(TOP)/logs/clock_report.log | tee $(TOP)/reports/clock_report.txt
+
+# The report must fail on a limits file that holds the skew to 50 ps.
+clock-report-selftest: $(TOP)/5_cts.odb $(TOP)/reports/clock_partition.tcl
+	@if LIMITS=tests/cases/clock_report_tight_skew.tcl DB=$(TOP)/5_cts.odb LEAVES=$(TOP)/reports/clock_partition.tcl \
+	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_report_selftest.log 2>&1; then \
+	  echo "clock_report passed a skew limit of 50 ps"; exit 1; \
+	fi
+	@grep "^FAIL core skew through the hierarchy" $(TOP)/logs/clock_report_selftest.log
+	@echo "clock_report failed as expected"

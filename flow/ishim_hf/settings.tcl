@@ -45,3 +45,45 @@ set scan_chains {clk_core {0 1 2 3 4 5} clk_bx {6 7}}
 set scan_band 40.0
 set synchronizer_first_stage {*_sync.stage_q\[0\]_reg}
 set signal_layers {Metal2 Metal5}
+
+# clock tree
+set max_slew 0.6
+set trunk_buffer sg13g2_buf_16
+set trunk_row_y 3.78
+set leg_spacing 10.0
+set branch_buffer sg13g2_buf_8
+set branch_segment 300.0
+array set branch_y {core 50.0 bx 75.0}
+# pad cells with their nominal delays at the slow corner
+set pad_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_buf_2 0.10}
+set pad_tolerance 0.02
+# The top's registers are held this far after the partition clock pins. The
+# routed partition's registers lie 1.51 to 1.99 ns (core) and 1.59 to 2.18 ns
+# (bx) after its pins, so the window lies inside both. It is kept narrow,
+# because the port budgets count from the mean register and a window of
+# 0.35 ns cost the uplink ready input a 0.65 ns hold cell.
+set leaf_window {1.80 1.95}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+# The builder skips a net that one of its own buffers drives, so the buffer
+# of the trunk, branches and leg roots is kept out of its list.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_wire_limit 300
+set setup_margin 0.05
+set hold_margin 0.1
+
+# routing
+# The partition's 0.65 and 0.5 on Metal2 and Metal3 overflowed the 40 um gaps
+# between the lanes' 512x16 and the partitions, where the partition streams
+# turn north into the centre.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_diode {sg13g2_antennanp A}
+set antenna_ratio_margin 20
+set antenna_iterations 5
+set route_threads 6
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,0 +1,56 @@
+source flow/common/kit.tcl
+source flow/ishim_hf/settings.tcl
+set out build/$design
+set reports $out/reports
+set_thread_count $::env(THREADS)
+
+read_db $out/6_route.odb
+read_libraries $sram_masters $corners
+foreach corner $corners {
+  read_liberty -corner $corner $partition_views/${partition}_$corner.lib
+}
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+source $kit_rc
+
+# Plain fill only, because the kit's decap cells break M1.b beside routed wires.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# final checks
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {[check_antennas -report_file $reports/final_antennas.txt]} {
+  error "antenna violations remain"
+}
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# Extraction drops the router's patches, so every view is written first.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells $fill_cells $out/6_final.v
+
+# timing on extracted parasitics
+# The mean leaf arrivals that the port budgets count from change with the parasitics, so the constraints are read again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/6_final.spef
+read_spef $out/6_final.spef
+read_constraints constraints/$design.func.sdc
+check_constraints
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/final_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_clock_latency -scenes slow -digits 3 > $reports/final_latency.txt
+report_clock_latency -scenes fast -digits 3 >> $reports/final_latency.txt
+set summary [open $reports/final_summary.txt w]
+puts $summary [format "worst setup slack, slow: %.3f ns" [sta::worst_slack -corner slow -max]]
+puts $summary [format "total negative setup slack, slow: %.3f ns" [sta::total_negative_slack -corner slow -max]]
+puts $summary [format "worst hold slack, fast: %.3f ns" [sta::worst_slack -corner fast -min]]
+puts $summary [format "worst hold slack, slow: %.3f ns" [sta::worst_slack -corner slow -min]]
+close $summary
+report_design_area >> $reports/final_summary.txt

@@ -1,0 +1,119 @@
+source flow/common/kit.tcl
+source flow/ishim_hf/settings.tcl
+set out build/$design
+set reports $out/reports
+set_thread_count $::env(THREADS)
+
+read_db $out/5_cts.odb
+read_libraries $sram_masters $corners
+foreach corner $corners {
+  read_liberty -corner $corner $partition_views/${partition}_$corner.lib
+}
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+source $kit_rc
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use
+set_max_transition $max_slew [current_design]
+set block [ord::get_db_block]
+
+proc slack_summary {path mode {label ""}} {
+  set summary [open $path $mode]
+  puts $summary [format "${label}worst setup slack, slow: %.3f ns" [sta::worst_slack -corner slow -max]]
+  puts $summary [format "${label}total negative setup slack, slow: %.3f ns" [sta::total_negative_slack -corner slow -max]]
+  puts $summary [format "${label}worst hold slack, fast: %.3f ns" [sta::worst_slack -corner fast -min]]
+  puts $summary [format "${label}worst hold slack, slow: %.3f ns" [sta::worst_slack -corner slow -min]]
+  close $summary
+}
+
+# partition antennas
+# The partition's abstract has no antenna values, so check_antennas can't see a long top wire into or out of it. A diode goes beside every partition input pin, just outside the partition, and beside every cell input that a partition output drives.
+set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
+set diodes 0
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_antenna_$::diodes]
+  incr ::diodes
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm [lindex $::antenna_diode 1]] connect $net
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      set shape [$pin getBBox]
+      set y [expr {[$shape yMin] > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] : [$box yMin] - [$diode_master getHeight]}]
+      add_diode $net [$shape xMin] $y
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "partition antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# global route, which stops the stage on overflow
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+slack_summary $reports/route_summary.txt w "global route, "
+
+# repair on global route parasitics
+# The test controls are freed while the nets are repaired, because repair_design skips a net under case analysis.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# antennas
+repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+estimate_parasitics -global_routing
+slack_summary $reports/route_summary.txt a "after repair, "
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/route_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/route_hold.txt
+
+# detailed route
+set_thread_count $route_threads
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Diodes that the router's wires still need are added and routed once more.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+set_thread_count $::env(THREADS)
+
+global_connect
+check_antennas -report_file $reports/route_antennas.txt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+report_design_area >> $reports/route_summary.txt
+
+write_db $out/6_route.odb
