@@ -87,3 +87,12 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0
      - 411,811
+   * - t02 (``t02_top_clock_tree.rst``)
+     - ``ishim_hf``
+     - clock tree
+     - -3.144
+     - -30.660
+     - +0.098
+     - not run
+     - not run
+     - not read

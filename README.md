@@ -8,7 +8,7 @@ The block is a top level `ishim_hf` with four copies of one hardened partition `
 
 ## Status
 
-Not signed off. Both levels are placed at full size within the trial's timing bound. The partition is taken to GDS, and its whole sign-off run passes 28 of its 30 checks (p02): setup and hold in both modes at every corner, DRC, LVS, routing, antennas, power, IR drop, equivalence, the benches, coverage and mutants. Its open items are clock slew at the typical corner (185 ps at three pins, listed in `signoff/pending`) and the record of its figures. The top's clock trunk, trees and routing are in progress and its whole sign-off has not been run, so every top-level and hierarchy target that needs them is listed as not measured below.
+Not signed off. Both levels are placed at full size within the trial's timing bound. The partition is taken to GDS, and its whole sign-off run passes 28 of its 30 checks (p02): setup and hold in both modes at every corner, DRC, LVS, routing, antennas, power, IR drop, equivalence, the benches, coverage and mutants. Its open items are clock slew at the typical corner (185 ps at three pins, listed in `signoff/pending`) and the record of its figures. The top's clock trunk and trees are built and meet every clock target before routing (t02), but the reset recovery paths into the lanes miss by 3.1 ns; its routing is in progress and its whole sign-off has not been run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,10 +22,10 @@ Not signed off. Both levels are placed at full size within the trial's timing bo
 | Static IR drop, partition | 1.0% | 0.10% (1.19 mV) | runs/p02 |
 | Static IR drop, top | 1.5% | not measured | |
 | Partition clock skew and latency | skew at most 0.7 ns | 0.67 ns, latency 1.79 ns | runs/p02 (sign-off figures) |
-| Gate output arrivals | within 150 ps, within 1.8 ns of the pin | not measured (no top tree yet) | |
-| Insertion delay through the hierarchy | at most 5.1 ns | not measured | |
-| Skew through the hierarchy and at bx-to-core crossings | at most 0.7 ns | not measured | |
-| Core flops behind regional gates | at least 90% | not measured | |
+| Gate output arrivals | within 150 ps, within 1.8 ns of the pin | 13 ps spread, 0.305 ns from the pin (after the tree, before routing) | runs/t02 |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.717 ns (after the tree, before routing) | runs/t02 |
+| Skew through the hierarchy and at bx-to-core crossings | at most 0.7 ns | core 0.647 ns, bx 0.654 ns, crossings 0.610 ns (after the tree, before routing) | runs/t02 |
+| Core flops behind regional gates | at least 90% | 99.9% | runs/t02 |
 | Idle standard-cell power | under 15% of full load | not measured (partition full load 19.66 mW) | runs/p02 |
 | Top setup and hold at every corner, DRC, LVS, antennas | sign-off clean | not run | |
 
@@ -55,6 +55,7 @@ Required tools: Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus 
 
 ## Open items
 
-- The top's clock trunk and trees, routing, GDS and whole sign-off run; the project's own clock report (trunk arrivals, insertion, skew, gated share), flat timing across the hierarchy and the idle-to-full power ratio.
+- The top's routing, GDS and whole sign-off run, flat timing across the hierarchy and the idle-to-full power ratio.
+- Reset recovery into the top's lanes after the tree (-3.1 ns): a reset register of its own in each lane is the planned fix.
 - Partition clock slew at the typical corner (185 ps against 150 ps at three FIFO-entry pins), listed in `signoff/pending`.
 - Hits still inside the block when a BC0 arrives reach the merge with tags from before the restart and are dropped as late and counted (design review R3 and R22). A BC0 at every orbit therefore costs the hits in flight at that moment.
