@@ -44,7 +44,10 @@ Cells are counted without synthesis buffers and ties, with the flow's synthesis 
 |---|---|
 | `make ci` | the test command: the checks that CI runs (`scripts/ci.sh`) |
 | `make hit_partition-place` | partition through synthesis, floorplan, power grid and placement |
+| `make hit_partition-gds` | partition through the clock trees, routing, the post-route ECO and finish to GDS |
+| `make hit_partition-abstract` | the partition's LEF and Liberty (slow, typical, fast) from its routed database |
 | `make ishim_hf-place` | top through placement, with the partition's abstract views |
+| `make ishim_hf-cts`, `make clock-report` | the top's clock trunk, gates and trees, and the clock figures through the hierarchy |
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
 | `make scan-shift` | shifts patterns through every scan chain of both levels in the placed netlists |
 | `make reset-x` | four-state reset simulation of both levels' RTL in Icarus |
