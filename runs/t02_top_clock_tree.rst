@@ -48,6 +48,10 @@ Hold is repaired at both corners (+0.098 ns fast, +0.094 ns slow). Setup fails b
      9.069 ^ .../RESET_B
     -3.144   slack (VIOLATED)
 
-The ungated leg is padded to the partition leaves (about 4.5 ns), so the reset leaves the south centre late in the cycle and then crosses the whole centre region through a fan-out tree of about 4.6 ns. The fix belongs in the RTL: a reset register of its own in each lane (both internal resets already change only at bx edges, so one more register stage keeps the behaviour at the ports) takes the long wire out of the recovery path.
+The ungated leg is padded to the partition leaves (about 4.5 ns), so the reset leaves the south centre late in the cycle and then crosses the whole centre region through a fan-out tree of about 4.6 ns. The fix belongs in the RTL: a reset register of its own in each lane (both internal resets already change only at bx edges, so one more register stage keeps the behaviour at the ports) takes the long wire out of the recovery path. The reset input ports miss by a similar amount for a different reason: their bound counts from the mean register arrival, so the 4.4 ns of tree latency falls inside the 2.0 ns ``set_max_delay``, and the constraint is to count from the clock edge without the tree.
 
-Not run: detailed routing of the top had started at the time of this record; its result, the top's GDS and its whole sign-off are open.
+Twenty endpoints from ``ul1_ready`` into lane 1's slot counts and progress miss by 0.37 to 0.44 ns, because hold repair put a 0.66 ns delay cell on that input after the tree. The input is to reach only registers at the pins, so that neither hold nor setup needs the delay.
+
+The first global route overflowed (2,134, GRT-0116) in the 40 um gaps between lane 1's 512x16 and ``u_part2``, where the partition streams turn north into the centre; with the Metal2 and Metal3 adjustments at 0.3 it routed with no overflow and no violation after detailed route, and 936 diodes beside the partition pins brought 149 antenna violations to none.
+
+Not run: finish, GDS and the top's whole sign-off; the clock figures on extracted parasitics after routing; the strict antenna deck.

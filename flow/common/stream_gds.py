@@ -38,6 +38,15 @@ final = pya.Layout()
 final.dbu = layout.dbu
 final.create_cell(design).copy_tree(top)
 final_top = final.cell(design)
+# hardened blocks from their own GDS, each into the cell of its name
+for path in blocks.split() if "blocks" in globals() else []:
+    block = pya.Layout()
+    block.read(path)
+    source = block.top_cell()
+    target = final.cell(source.name)
+    if target is None:
+        sys.exit(path + ": no cell " + source.name + " in " + layout_def)
+    target.copy_tree(source)
 empty = sorted({final.cell(index).name for index in final_top.each_child_cell() if final.cell(index).is_empty()})
 if empty:
     sys.exit("cells without a layout: " + " ".join(empty))
