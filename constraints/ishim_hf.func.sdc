@@ -45,8 +45,10 @@ set_input_delay {*}$core_outside -max 3.8 [get_ports ul*_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports ul*_ready]
 
 # resets
-set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
-set_input_delay {*}$bx_outside 0.0 [get_ports rst_bx_n]
+# The reset pins count from the clock edge at the pin, not from the mean register
+# arrival, because their bound below is taken without the tree.
+set_input_delay -clock core 0.0 [get_ports rst_core_n]
+set_input_delay -clock bx 0.0 [get_ports rst_bx_n]
 # The reset pins are asynchronous and reach only the first two stages of their synchronizers, so recovery there is replaced by a bound on the route from the pin.
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
 # A reset may end at any time, and the second synchronizer stage resolves a late removal.

@@ -5,6 +5,7 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+LOCKUPS = ("sg13g2_dllrq_",)
 
 
 class Module:
@@ -159,6 +160,8 @@ class Tracer:
                         found.append(("flop", instance, pins, None))
                     elif master.startswith(BUFFERS) and pin == "A":
                         queue.append(module.find(pins["X"]))
+                    elif master.startswith(LOCKUPS) and pin == "D":
+                        queue.append(module.find(pins["Q"]))
                     elif master in self.modules and pin.startswith("scan_in["):
                         found.append(("block", instance, pins, (master, pin)))
             if len(found) != 1:

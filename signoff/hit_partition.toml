@@ -84,3 +84,8 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow adds where a scan chain passes from one clock tree to another; transparent while the launching clock is low, reset tied inactive"

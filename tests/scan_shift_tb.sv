@@ -60,7 +60,8 @@ module scan_shift_tb;
       foreach (stream[k]) scan_in[k] = stream[k][e];
       #(HALF_PERIOD_NS) clk = 1'b1;
       #(HALF_PERIOD_NS) clk = 1'b0;
-      foreach (seen[k]) seen[k][e] = scan_out[k];
+      // strobe after the lockup latches have opened
+      #1 foreach (seen[k]) seen[k][e] = scan_out[k];
     end
 
     foreach (stream[k]) begin

@@ -77,6 +77,49 @@ proc scan_close_chain {block port net} {
   return $buffer
 }
 
+# A lockup latch ends the chain's run on one clock tree. It is transparent
+# while the launching flop's clock is low, so the next tree captures the bit
+# half a cycle later, whatever the skew between the trees.
+proc scan_lockup {block flop net name} {
+  set db [ord::get_db]
+  set location [$flop getLocation]
+
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm L_HI] connect $high
+
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm RESET_B] connect $high
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+
+  foreach inst [list $tie $latch] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  return $out
+}
+
+# The regional clock gate that a flop's clock passes, or the clock port of an
+# ungated leg.
+proc scan_region {inst pattern} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set source [[scan_driver $net] getInst]
+    if {[string match $pattern [$source getName]]} {
+      return [$source getName]
+    }
+    set input [$source findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$source findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 proc stitch_scan_chains {chains band} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -113,6 +156,8 @@ proc stitch_scan_chains {chains band} {
         [$inst findITerm SCD] connect $net
         set net [scan_output_net $block $inst]
       }
+      # The chain leaves the block for another tree.
+      set net [scan_lockup $block [lindex $chain end] $net scan_lockup_$number]
       lappend buffers [scan_close_chain $block "scan_out\[$number\]" $net]
       puts "scan chain $number: [llength $chain] flops from $clock"
     }

@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
 # Sign-off holds clock pins to 150 ps at the typical corner, which is about
 # 0.17 ns at the slow corner. The drivers of slower pins are sized up, and
 # pins that a long wire still slows get a buffer of their own beside them.
-set clock_slew_limit 0.17
+# The limit keeps 20 ps in hand, because the leaves are routed again below and
+# an antenna diode at a leaf's end added 35 ps at the typical corner.
+set clock_slew_limit 0.15
 set clock_buffer sg13g2_buf_16
 global_route -start_incremental
 dict for {net pins} [slow_clock_pins $clock_slew_limit] {

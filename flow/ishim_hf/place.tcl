@@ -20,18 +20,21 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density -skip_io
 
 # scan chains
-# Chain k already runs through the four partitions in the netlist. The top's own flops of the chain's clock are stitched by location between the scan_out pin of u_part3 and the scan_out[k] port buffer, which then moves from u_part3 back to its pin.
+# Chain k already runs through the four partitions in the netlist, each ending on a lockup latch. The top's own flops of the chain's clock are stitched by location between the scan_out pin of u_part3 and the scan_out[k] port buffer, which then moves from u_part3 back to its pin. They are taken one clock region at a time, with a lockup latch where the chain passes from one region's tree to the next.
 source flow/common/scan_stitch.tcl
 set flops [dict create]
+set regions [dict create]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     set band [expr {int($y / ($scan_band * [$block getDbUnitsPerMicron]))}]
-    dict lappend flops [scan_clock_root $inst] [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    set region [scan_region $inst $regional_gate_pattern]
+    dict set regions $inst $region
+    dict lappend flops [scan_clock_root $inst] [list $region $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
 }
 dict for {clock numbers} $scan_chains {
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {lindex $item 2}]
+  set ordered [lmap item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [dict get $flops $clock]]]] {lindex $item 3}]
   set length [expr {int(ceil([llength $ordered] / double([llength $numbers])))}]
   foreach number $numbers {
     set chain [lrange $ordered 0 [expr {$length - 1}]]
@@ -41,9 +44,14 @@ dict for {clock numbers} $scan_chains {
       set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
     }
     set net [[[$block findInst u_part3] findITerm "scan_out\[$number\]"] getNet]
+    set previous ""
     foreach inst $chain {
+      if {$previous ne "" && [dict get $regions $inst] ne [dict get $regions $previous]} {
+        set net [scan_lockup $block $previous $net scan_lockup_${number}_[incr lockups($number)]]
+      }
       [$inst findITerm SCD] connect $net
       set net [scan_output_net $block $inst]
+      set previous $inst
     }
     set buffer [scan_close_chain $block "scan_out\[$number\]" $net]
     $buffer setLocation [[[$block findBTerm "scan_out\[$number\]"] getBBox] xMin] [[$block getCoreArea] yMin]

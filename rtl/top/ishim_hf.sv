@@ -272,6 +272,7 @@ module ishim_hf (
   ) u_lane0 (
     .clk                 (lane_clk[0]),
     .rst_n               (core_reset_n),
+    .scan_mode           (scan_mode),
     .crossing_counter    (crossing),
     .crossing_next       (crossing_next),
     .restarted           (restarted),
@@ -302,6 +303,7 @@ module ishim_hf (
   ) u_lane1 (
     .clk                 (lane_clk[1]),
     .rst_n               (core_reset_n),
+    .scan_mode           (scan_mode),
     .crossing_counter    (crossing),
     .crossing_next       (crossing_next),
     .restarted           (restarted),

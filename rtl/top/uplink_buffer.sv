@@ -10,13 +10,12 @@ module uplink_buffer (
   output logic        busy
 );
 
-  logic        read_issued_q;
-  logic [47:0] read_data_q;
-  logic        read_valid_q;
-  logic        head_valid_q;
-  logic [47:0] head_data_q;
-  logic        spare_valid_q;
-  logic [47:0] spare_data_q;
+  logic             read_issued_q;
+  logic [47:0]      read_data_q;
+  logic             read_valid_q;
+  logic [1:0]       count_q;
+  logic             head_valid_q;
+  logic [2:0][47:0] entry_q;
 
   // read data register at the macro pins, loaded every cycle with nothing in front. a
   // word that cannot move on is held by not reading, so the macro output keeps it
@@ -28,52 +27,51 @@ module uplink_buffer (
     end
   end
 
-  logic push;
-  logic pop;
-  logic read_valid_next;
-  logic head_valid_next;
-  logic spare_valid_next;
+  logic       push;
+  logic       pop;
+  logic [1:0] count_after_pop;
+  logic [1:0] count_without_pop;
+  logic [1:0] count_next;
+  logic       read_valid_next;
 
-  assign push = read_valid_q & ~spare_valid_q;
-  assign pop = head_valid_q & uplink_ready;
-
+  assign push = read_valid_q & (count_q != 2'd3);
+  assign pop = (count_q != 2'd0) & uplink_ready;
+  assign count_after_pop = count_q - {1'b0, pop};
+  assign count_without_pop = count_q + {1'b0, push};
+  assign count_next = count_after_pop + {1'b0, push};
   assign read_valid_next = read_issued_q | (read_valid_q & ~push);
-  assign head_valid_next = pop ? (spare_valid_q | push) : (head_valid_q | push);
-  assign spare_valid_next = pop ? (spare_valid_q & push) : (spare_valid_q | (push & head_valid_q));
 
-  // ul_ready reaches the read enable in the same cycle, because a read may only start
-  // when the word in the read data register is sure to move on at the next edge
-  assign read_ready = ~read_valid_next | ~spare_valid_next;
+  // The read decision assumes that no word leaves at this edge, so that ul*_ready
+  // reaches only the queue registers at the pins. The third entry keeps one word per
+  // cycle while ul*_ready stays at 1.
+  assign read_ready = ~read_valid_next | (count_without_pop != 2'd3);
 
-  // skid buffer at the south pins
+  // output queue at the south pins, entry 0 at the head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued_q <= 1'b0;
       read_valid_q <= 1'b0;
+      count_q <= 2'd0;
       head_valid_q <= 1'b0;
-      head_data_q <= '0;
-      spare_valid_q <= 1'b0;
-      spare_data_q <= '0;
+      entry_q <= '0;
     end else begin
       read_issued_q <= read_enable;
       read_valid_q <= read_valid_next;
-      head_valid_q <= head_valid_next;
-      spare_valid_q <= spare_valid_next;
+      count_q <= count_next;
+      head_valid_q <= count_next != 2'd0;
 
-      if (pop & spare_valid_q) begin
-        head_data_q <= spare_data_q;
-      end else if (push & (pop | ~head_valid_q)) begin
-        head_data_q <= read_data_q;
-      end
-
-      if (push & head_valid_q & (spare_valid_q | ~pop)) begin
-        spare_data_q <= read_data_q;
+      for (int i = 0; i < 3; i++) begin
+        if (push & (count_after_pop == 2'(i))) begin
+          entry_q[i] <= read_data_q;
+        end else if (pop & (i < 2)) begin
+          entry_q[i] <= entry_q[(i < 2) ? i + 1 : i];
+        end
       end
     end
   end
 
-  assign uplink_data = head_data_q;
+  assign uplink_data = entry_q[0];
   assign uplink_valid = head_valid_q;
-  assign busy = read_issued_q | read_valid_q | head_valid_q | spare_valid_q;
+  assign busy = read_issued_q | read_valid_q | (count_q != 2'd0);
 
 endmodule

@@ -3,6 +3,7 @@ module uplink_lane #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic [11:0]      crossing_counter,
   input  logic [11:0]      crossing_next,
   input  logic             restarted,
@@ -27,6 +28,23 @@ module uplink_lane #(
   output logic [15:0]      full_count,
   output logic             busy
 );
+
+  // lane reset
+  // the reset is registered once inside the lane, so that its release reaches the
+  // lane's registers from a local flop and not across the centre region. it asserts
+  // at once and ends one lane clock later, while the gate is still held open
+  logic lane_reset_q;
+  logic lane_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_reset_q <= 1'b0;
+    end else begin
+      lane_reset_q <= 1'b1;
+    end
+  end
+
+  assign lane_rst_n = lane_reset_q | scan_mode;
 
   // counter, restart flag and close delay copies. they load the next value in the core
   // cycle before a bx edge, so they are exact in every lane clock cycle but the first
@@ -56,8 +74,8 @@ module uplink_lane #(
 
   for (genvar i = 0; i < 3; i++) begin : g_copy
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge lane_rst_n) begin
+      if (!lane_rst_n) begin
         crossing_q[i] <= '0;
         restarted_q[i] <= 1'b0;
         close_delay_q[i] <= 4'd2;
@@ -83,7 +101,7 @@ module uplink_lane #(
   for (genvar i = 0; i < 2; i++) begin : g_input
     merge_input u_merge_input (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (lane_rst_n),
       .partition_number ({LANE, 1'(i)}),
       .stream_data      (stream_data[i]),
       .stream_valid     (stream_valid[i]),
@@ -97,7 +115,7 @@ module uplink_lane #(
 
     progress_tracker u_progress (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (lane_rst_n),
       .crossing_counter (crossing_q[i]),
       .restarted        (restarted_q[i]),
       .window_base      (window_base),
@@ -128,7 +146,7 @@ module uplink_lane #(
 
   reorder_control u_reorder_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (lane_rst_n),
     .crossing_counter (crossing_q[2]),
     .restarted        (restarted_q[2]),
     .close_delay      (close_delay_q[2]),
@@ -179,7 +197,7 @@ module uplink_lane #(
 
   uplink_buffer u_uplink_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (lane_rst_n),
     .read_enable  (read_enable),
     .read_data    (read_data),
     .read_ready   (read_ready),
@@ -192,7 +210,7 @@ module uplink_lane #(
   // late and full counts
   drop_counter u_late_counter (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (lane_rst_n),
     .clear     (clear_late),
     .increment (late_drops),
     .count     (late_count)
@@ -200,7 +218,7 @@ module uplink_lane #(
 
   drop_counter u_full_counter (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (lane_rst_n),
     .clear     (clear_full),
     .increment (full_drops),
     .count     (full_count)
@@ -209,8 +227,8 @@ module uplink_lane #(
   // occupancy for the regional gate, including a hit handed over at this edge
   logic busy_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       busy_q <= 1'b0;
     end else begin
       busy_q <= |(stream_valid & stream_ready) | (held_valid != '0) | (|merge_valid) | reorder_busy | uplink_busy;
