@@ -68,7 +68,9 @@ set_input_delay {*}$core_arrival -max 3.5 $core_scan_inputs
 set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
 set_input_delay {*}$bx_arrival -max 3.5 $bx_scan_inputs
 set_input_delay {*}$bx_arrival -min 0.0 $bx_scan_inputs
-set_output_delay {*}$core_arrival -max 4.5 $core_scan_outputs
+# The chains leave through lockup latches that launch on the falling edge, so
+# the outputs keep 1.0 ns of the cycle for the channel to the next partition.
+set_output_delay {*}$core_arrival -max 1.0 $core_scan_outputs
 set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
-set_output_delay {*}$bx_arrival -max 4.5 $bx_scan_outputs
+set_output_delay {*}$bx_arrival -max 1.0 $bx_scan_outputs
 set_output_delay {*}$bx_arrival -min 0.0 $bx_scan_outputs

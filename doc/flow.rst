@@ -140,7 +140,7 @@ There is one supply pair, ``VDD`` and ``VSS``. SRAM ``VDD!`` and ``VDDARRAY!`` a
 Placement
 ---------
 
-Tie cells and port buffers are inserted first. The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. Global placement is wirelength-driven at a target density of 0.62, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
+Tie cells and port buffers are inserted first. The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. Global placement is wirelength-driven at a target density of 0.62, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). Each chain ends on a lockup latch placed beside its ``scan_out`` buffer, because the next partition's flops hang on another tree. ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
 
 Case analysis in the functional constraints makes ``scan_en`` a constant, and ``repair_design`` does not buffer a constant net. The case analysis is therefore lifted for the first ``repair_design``, which builds the buffer tree of the 2,200 scan enable pins, and the constraints are read again before ``repair_timing``.
 

@@ -270,7 +270,7 @@ What a reset of either domain alone does to every port, FIFO, buffer and registe
 Scan
 ----
 
-Scan is full. Each level has eight chains, six on core and two on bx, stitched by location and kept within one clock domain. The top concatenates chain k of ``u_part0`` to ``u_part3`` and its own chain k into the path from ``scan_in[k]`` to ``scan_out[k]``. A lockup latch is inserted wherever a chain passes from one region's tree to another's. In ``shift`` all regional gates are open, and no chain ends on the first stage of a synchronizer.
+Scan is full. Each level has eight chains, six on core and two on bx, stitched by location and kept within one clock domain. The top concatenates chain k of ``u_part0`` to ``u_part3`` and its own chain k into the path from ``scan_in[k]`` to ``scan_out[k]``. A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted wherever a chain passes from one region's tree to another's: at the end of every partition chain, beside its ``scan_out`` buffer, and in the top's own part of a chain wherever it passes between the trees of gate 4, gate 5 and the ungated leg. The top's flops of a chain are taken one region at a time, so each chain has at most two such latches at the top. The latch is clocked by the launching flop's clock and is transparent while that clock is low. In ``shift`` all regional gates are open, and no chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------

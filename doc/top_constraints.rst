@@ -71,7 +71,7 @@ The lane pins lie straight above the partition pins that they serve, across the 
 
 The specification gives the register reply no budget. ``st_data`` and ``st_valid`` leave a register of the status reply at the south centre, beside their pins, and take the lanes' ready budget of 10.0 ns, which leaves 24.999 - 0.75 - 10.0 = 14.2 ns for the register and the port buffer.
 
-The uplink registers sit at the south pins under their lane's 512x16. An output budget of 4.2 ns leaves 8.333 - 0.25 - 4.2 = 3.88 ns for the clock to output, the port buffer and less than 100 um of wire. The ready input of 3.8 ns reaches only the registered copy of ``ul*_ready`` at the same pins. The downlink input of 12.5 ns leaves 11.75 ns to the downlink's input register at the south centre.
+The uplink registers sit at the south pins under their lane's 512x16. An output budget of 4.2 ns leaves 8.333 - 0.25 - 4.2 = 3.88 ns for the clock to output, the port buffer and less than 100 um of wire. The ready input of 3.8 ns reaches only the registers of the three-entry output queue at the same pins. The downlink input of 12.5 ns leaves 11.75 ns to the downlink's input register at the south centre.
 
 The scan chains carry no data in ``func``. Their ports get a quarter of the core period on the chain's clock, as they get a quarter of the test clock in ``shift``.
 
@@ -108,7 +108,7 @@ Exceptions
      - ``rst_core_n``, ``rst_bx_n`` at 1
      - the tester holds both reset pins inactive, because they still clear the first synchronizer stages
 
-The synchronized resets leave the south centre as timed signals to the partitions and the top's own registers. Their recovery and removal are checked against their own clock, with the partitions' reset budget of 3.5 ns at the partition pins.
+The reset pins' input delay counts from the clock edge at the pin, not from the mean register arrival like the other ports, because the bound of 2.0 ns on their route is taken without clock latency. The synchronized resets leave the south centre as timed signals to the partitions and the top's own registers. Their recovery and removal are checked against their own clock, with the partitions' reset budget of 3.5 ns at the partition pins. Each uplink lane registers the core reset once in its own region, so the release that reaches about 1,500 lane registers leaves a flop beside them and not the ungated leg at the south centre. The lane's reset asserts at once through that register's own reset and ends one lane clock later, while the lane's gate is still held open for the reset.
 
 Partition views
 ---------------

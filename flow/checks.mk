@@ -33,3 +33,47 @@ reset-x-selftest:
 	@echo "reset_x failed as expected"
 
 checks: scan-shift scan-shift-selftest reset-x reset-x-selftest
+
+# Timing across the hierarchy: both levels' final netlists and parasitics in one
+# sta session, for each mode and corner.
+FLAT := $(CHECKS)/flat_timing
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	@mkdir -p $(FLAT)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} OUT=$(FLAT) sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(FLAT)/$$run.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL) |^flat_timing" $(FLAT)/$$run.log || { echo "FAIL $$run: no result, see $(FLAT)/$$run.log"; failed=1; }; \
+	done; exit $$failed
+
+# The check must fail on constraints that run the core clock at 5 ns.
+flat-timing-selftest:
+	@mkdir -p $(FLAT)/case
+	@if MODE=func CORNER=slow OUT=$(FLAT)/case SDC=tests/cases/flat_timing_fast_core.sdc \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/selftest.log 2>&1; then \
+	  echo "flat_timing passed a 5 ns core clock"; exit 1; \
+	fi
+	@grep "^FAIL func slow setup worst" $(FLAT)/selftest.log
+	@echo "flat_timing failed as expected"
+
+# Idle against full-load standard-cell power. Idle is computed on the flat
+# design with every clock gate closed; full load is read from the sign-off
+# workload runs of both levels.
+IDLE := $(CHECKS)/idle_power
+IDLE_ARGUMENTS := $(IDLE)/instances.json build/signoff/ishim_hf/report.json build/signoff/hit_partition/report.json \
+  $(TOP)/6_final.v $(PART)/6_final.v
+.PHONY: idle-power idle-power-selftest
+idle-power:
+	@mkdir -p $(IDLE)
+	@OUT=$(IDLE) sta -no_init -exit scripts/idle_power.tcl > $(IDLE)/sta.log 2>&1 || { tail -20 $(IDLE)/sta.log; exit 1; }
+	scripts/idle_power.py $(IDLE_ARGUMENTS) | tee $(IDLE)/idle_power.txt
+
+# The check must fail when every gate is counted as open, as if every region stayed awake.
+idle-power-selftest:
+	@test -r $(IDLE)/instances.json || { echo "no $(IDLE)/instances.json, run make idle-power"; exit 1; }
+	@if scripts/idle_power.py --open-gates $(IDLE_ARGUMENTS) > $(IDLE)/selftest.log 2>&1; then \
+	  cat $(IDLE)/selftest.log; echo "idle_power passed with every gate open"; exit 1; \
+	fi
+	@grep "^FAIL idle to full-load ratio" $(IDLE)/selftest.log
+	@echo "idle_power failed as expected"

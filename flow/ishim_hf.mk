@@ -93,16 +93,69 @@ $(TOP)/reports/clock_partition.tcl: scripts/clock_report.tcl $(PART)/6_final.odb
 	PARTITION_DB=$(PART)/6_final.odb PARTITION_SPEF=$(PART)/6_final.spef LEAVES=$@ \
 	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_partition.log 2>&1
 
-clock-report: $(TOP)/5_cts.odb $(TOP)/reports/clock_partition.tcl
-	DB=$(TOP)/5_cts.odb LEAVES=$(TOP)/reports/clock_partition.tcl $(OPENROAD) scripts/clock_report.tcl \
+# The routed database is read with its extracted parasitics; CLOCK_DB=$(TOP)/5_cts.odb reads the tree before routing.
+CLOCK_DB ?= $(TOP)/6_final.odb
+clock-report: $(CLOCK_DB) $(TOP)/reports/clock_partition.tcl
+	DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition.tcl $(OPENROAD) scripts/clock_report.tcl \
 	  > $(TOP)/logs/clock_report.log 2>&1 || { grep -v '^\[' $(TOP)/logs/clock_report.log; exit 1; }
 	grep -v '^\[' $(TOP)/logs/clock_report.log | tee $(TOP)/reports/clock_report.txt
 
 # The report must fail on a limits file that holds the skew to 50 ps.
-clock-report-selftest: $(TOP)/5_cts.odb $(TOP)/reports/clock_partition.tcl
-	@if LIMITS=tests/cases/clock_report_tight_skew.tcl DB=$(TOP)/5_cts.odb LEAVES=$(TOP)/reports/clock_partition.tcl \
+clock-report-selftest: $(CLOCK_DB) $(TOP)/reports/clock_partition.tcl
+	@if LIMITS=tests/cases/clock_report_tight_skew.tcl DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition.tcl \
 	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_report_selftest.log 2>&1; then \
 	  echo "clock_report passed a skew limit of 50 ps"; exit 1; \
 	fi
 	@grep "^FAIL core skew through the hierarchy" $(TOP)/logs/clock_report_selftest.log
 	@echo "clock_report failed as expected"
+
+# ishim_hf views for chip integration, one corner a session
+TOP_VIEWS := $(TOP)/abstract
+TOP_abstract_INPUTS := flow/common/kit.tcl flow/ishim_hf/settings.tcl flow/ishim_hf/abstract.tcl constraints/ishim_hf.func.sdc
+
+$(TOP_VIEWS)/ishim_hf.lef $(TOP_VIEWS)/ishim_hf_slow.lib &: $(TOP)/abstract.inputs $(TOP)/6_final.odb $(PART_VIEW_FILES)
+	$(call stage,ishim_hf,abstract_slow,CORNER=slow $(OPENROAD) flow/ishim_hf/abstract.tcl)
+
+$(TOP_VIEWS)/ishim_hf_typ.lib: $(TOP)/abstract.inputs $(TOP)/6_final.odb $(PART_VIEW_FILES)
+	$(call stage,ishim_hf,abstract_typical,CORNER=typical $(OPENROAD) flow/ishim_hf/abstract.tcl)
+
+$(TOP_VIEWS)/ishim_hf_fast.lib: $(TOP)/abstract.inputs $(TOP)/6_final.odb $(PART_VIEW_FILES)
+	$(call stage,ishim_hf,abstract_fast,CORNER=fast $(OPENROAD) flow/ishim_hf/abstract.tcl)
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/ishim_hf.lef $(TOP_VIEWS)/ishim_hf_slow.lib $(TOP_VIEWS)/ishim_hf_typ.lib $(TOP_VIEWS)/ishim_hf_fast.lib
+
+# hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder
+VIEWS := build/views
+.PHONY: views
+views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILES)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(TOP)/6_final.gds $(VIEWS)/ishim_hf.gds
+	cp $(PART)/6_final.gds $(VIEWS)/hit_partition.gds
+	cp $(TOP)/6_final.v $(VIEWS)/ishim_hf.v
+	cp $(PART)/6_final.v $(VIEWS)/hit_partition.v
+	cp $(TOP)/6_final.spef $(VIEWS)/ishim_hf.spef
+	cp $(PART)/6_final.spef $(VIEWS)/hit_partition.spef
+	cp $(TOP_VIEW_FILES) $(PART_VIEW_FILES) $(VIEWS)/
+	for level in ishim_hf hit_partition; do for mode in func shift; do \
+	  cp constraints/$$level.$$mode.sdc $(VIEWS)/; done; done
+	@ls -l $(VIEWS)
+
+# Every level from the committed files to GDS, then the sign-off command and
+# the project's own checks. Each step runs even when an earlier one failed, and
+# the target fails if any did.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in hit_partition-gds views; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for level in hit_partition ishim_hf; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee build/signoff_$$level.log; \
+	  grep -q "^SIGNOFF PASS" build/signoff_$$level.log || failed="$$failed signoff_$$level"; \
+	done; \
+	for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest idle-power idle-power-selftest; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "make signoff failed steps:$${failed:- none}"; \
+	[ -z "$$failed" ]

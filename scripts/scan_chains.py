@@ -192,21 +192,26 @@ class Tracer:
         return self.lengths[key]
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("top")
-parser.add_argument("netlists", nargs="+")
-parser.add_argument("--chains", type=int, default=8)
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top")
+    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("--chains", type=int, default=8)
+    arguments = parser.parse_args()
 
-modules = read_netlists(arguments.netlists)
-if arguments.top not in modules:
-    sys.exit(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
-tracer = Tracer(modules)
-flops = sum(master.startswith("sg13g2_sdf") for master, _, _ in modules[arguments.top].instances)
-print(f"scan_flops {flops}")
-for number in range(arguments.chains):
-    try:
-        length, own, parts = tracer.chain(arguments.top, number)
-        print(f"chain {number} {length} {own} {parts}")
-    except ValueError as error:
-        print(f"broken {number} {error}")
+    modules = read_netlists(arguments.netlists)
+    if arguments.top not in modules:
+        sys.exit(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
+    tracer = Tracer(modules)
+    flops = sum(master.startswith("sg13g2_sdf") for master, _, _ in modules[arguments.top].instances)
+    print(f"scan_flops {flops}")
+    for number in range(arguments.chains):
+        try:
+            length, own, parts = tracer.chain(arguments.top, number)
+            print(f"chain {number} {length} {own} {parts}")
+        except ValueError as error:
+            print(f"broken {number} {error}")
+
+
+if __name__ == "__main__":
+    main()

@@ -49,9 +49,26 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 input_ns = [0.0, 3.5]
-output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_mode"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -156,9 +156,14 @@ proc stitch_scan_chains {chains band} {
         [$inst findITerm SCD] connect $net
         set net [scan_output_net $block $inst]
       }
-      # The chain leaves the block for another tree.
+      # The chain leaves the block for another tree, through a lockup latch
+      # beside the output buffer.
       set net [scan_lockup $block [lindex $chain end] $net scan_lockup_$number]
-      lappend buffers [scan_close_chain $block "scan_out\[$number\]" $net]
+      set buffer [scan_close_chain $block "scan_out\[$number\]" $net]
+      foreach name [list scan_lockup_$number scan_lockup_${number}_tie] {
+        [$block findInst $name] setLocation {*}[$buffer getLocation]
+      }
+      lappend buffers $buffer
       puts "scan chain $number: [llength $chain] flops from $clock"
     }
   }
