@@ -206,7 +206,7 @@ Checks
    * - south pins
      - every other signal pin on the south edge east of the middle
    * - scan
-     - every flop is a scan flop, each chain runs from ``scan_in[k]`` to ``scan_out[k]`` within one clock domain, and the chains hold every flop
+     - every flop is a scan flop, each chain runs from ``scan_in[k]`` to ``scan_out[k]`` within one clock domain and ends on one lockup latch, and the chains hold every flop
    * - routing
      - signal layers within Metal1 to the specification's top layer (Metal5), grid and supply pins on TopMetal1, pins on their layers, no supply wire above TopMetal1
 

@@ -190,7 +190,7 @@ proc clock_root {inst} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# scan pins fed from a net, through buffers and delay cells
+# scan pins fed from a net, through buffers, delay cells and lockup latches
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -204,6 +204,9 @@ proc scan_loads {net} {
         lappend found $inst
       } elseif {$name eq "A" && [$inst findITerm X] ne "NULL" && [llength [$inst getITerms]] <= 4} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {$name eq "D" && [string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+        lappend ::scan_lockups [$inst getName]
+        lappend nets [[$inst findITerm Q] getNet]
       }
     }
     foreach term [$net getBTerms] {
@@ -237,6 +240,7 @@ item scan {
       set length 0
       set clocks {}
       set end ""
+      set ::scan_lockups {}
       while {$end eq ""} {
         set loads [scan_loads $net]
         set next [lindex $loads 0]
@@ -251,8 +255,9 @@ item scan {
         }
       }
       incr chained $length
-      report "scan chain $number" [expr {$end eq "scan_out\[$number\]" && $clocks eq $clock}] \
-        "$length flops from $clocks, ends at $end"
+      # The chain leaves for another partition's tree, so it ends on exactly one lockup latch.
+      report "scan chain $number" [expr {$end eq "scan_out\[$number\]" && $clocks eq $clock && [llength $::scan_lockups] == 1}] \
+        "$length flops from $clocks, [llength $::scan_lockups] lockup latches, ends at $end"
     }
   }
   report "scan chains" [expr {$chained == $flops}] "$chained of $flops flops on a chain"

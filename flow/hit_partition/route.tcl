@@ -22,6 +22,18 @@ proc slack_summary {path mode {label ""}} {
   close $summary
 }
 
+# The tree's non-default rules stopped the maze router on a FIFO entry's clock
+# net during antenna repair (GRT-0183, heap underflow), so clock nets are
+# routed with the default rule.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "non-default rules taken off $ruled nets"
+
 # global route, which stops the stage on overflow
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
