@@ -1024,9 +1024,47 @@ module ishim_hf_tb;
       fail("no hit from before the BC0 at the end of the orbit was late");
   endtask
 
+  // Uplink 0 is held with unread hits of one crossing, so that its window
+  // base stays there. Lane 0 then sends two hits of crossing T and after
+  // them one of T - 7, none of them rebinned. The first two wait at the
+  // merge beyond the window and the third waits behind them in the skid
+  // buffer. At the release the base walks up to T - 7, and from there only
+  // the skid entry holds it until the hit of T - 7 is written.
+  task automatic run_held_disorder();
+    lane_entry older_hit;
+    logic [11:0] older_tag;
+
+    drain();
+    hold_uplink(0, 0);
+    repeat (8)
+      push_hit(0, 1);
+    wait_bx(20);
+
+    older_hit = make_hit(0, 1);
+    older_tag = lane_tag(older_hit.word);
+    while (counter.value != 12'(older_tag + 7))
+      wait_bx(1);
+    push_hit(0, 1);
+    push_hit(0, 1);
+    wait_bx(6);
+    lane_queue[0].push_back(older_hit);
+    wait_bx(10);
+
+    set_ready(0, 0, 100);
+    wait_bx(30);
+    if (scoreboard.outstanding() != 0)
+      fail($sformatf("a hit of crossing %0d behind two of crossing %0d did not leave uplink 0", older_tag,
+                     12'(older_tag + 7)));
+  endtask
+
   task automatic run_sparse();
     configure_standard();
     set_ready(0, 1, 100);
+
+    // a length written to an idle partition is in use by its next hit
+    reg_write(4'd0, REG_LENGTH, 16'd5000);
+    wait_downlink_idle();
+    wait_bx(20);
 
     // one hit at a time, so that every regional gate closes in between
     age_check = 1;
@@ -1070,6 +1108,8 @@ module ishim_hf_tb;
         fail($sformatf("%0d hits taken after the %s reset did not leave within 30 crossings", scoreboard.outstanding(),
                        name));
     end
+
+    run_held_disorder();
 
     // lane 1 of partition 0 lags lane 0 while the uplink is held
     age_check = 0;

@@ -26,6 +26,18 @@ proc slack_summary {path mode {label ""}} {
   close $summary
 }
 
+# The tree's non-default rules stopped the maze router on a clock net of the
+# partition (GRT-0183, heap underflow), so clock nets are routed with the
+# default rule here too.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "non-default rules taken off $ruled nets"
+
 # partition antennas
 # The partition's abstract has no antenna values, so check_antennas can't see a long top wire into or out of it. A diode goes beside every partition input pin, just outside the partition, and beside every cell input that a partition output drives.
 set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
