@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the latest whole sign-off run of each level and is written from its report by ``scripts/record_figures.py``. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,12 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not run
      - not read
+   * - p03 (``p03_partition_lockups.rst``)
+     - ``hit_partition``
+     - GDS, whole sign-off
+     - +0.197
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 413,242
