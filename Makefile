@@ -44,7 +44,7 @@ PART_constraints_INPUTS := $(PART_COMMON) flow/hit_partition/constraints.tcl con
 PART_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
 PART_cts_INPUTS := $(PART_COMMON) flow/hit_partition/cts.tcl constraints/hit_partition.func.sdc
 PART_route_INPUTS := $(PART_COMMON) flow/hit_partition/route.tcl constraints/hit_partition.func.sdc
-PART_eco_INPUTS := $(PART_COMMON) flow/hit_partition/eco.tcl constraints/hit_partition.func.sdc
+PART_eco_INPUTS := $(PART_COMMON) flow/common/eco.tcl flow/hit_partition/eco.tcl constraints/hit_partition.func.sdc
 PART_finish_INPUTS := $(PART_COMMON) flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
 PART_gds_INPUTS := flow/common/stream_gds.py
 

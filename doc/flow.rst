@@ -171,6 +171,8 @@ Clock pins come first. The specification's 150 ps of clock slew at the typical c
 
 ``repair_design`` and ``repair_timing`` follow, for setup with no margin and for hold with 0.05 ns to spare. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules.
 
+The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too.
+
 Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. The finish stage reads the ECO's database.
 
 Finish
@@ -213,6 +215,39 @@ Checks
 ``make check-floorplan-selftest`` runs the check with a settings file from ``tests/cases/`` that routes signals up to TopMetal1, and passes only when the check fails on the routing layer item.
 
 ``make ci-flow`` runs synthesis, floorplan, power grid and placement, reads both modes' constraints on the placed database (``hit_partition-constraints``), and runs the floorplan check and its self-test.
+
+Checks across the levels
+------------------------
+
+These read the finished databases of both levels and never rerun a stage. Each prints one line an item and fails on any failing item, on a missing input and on a report it cannot read. Each has a self-test target that runs it on a bad input from ``tests/cases/`` and passes only when the check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Bad input of its self-test
+   * - ``make flat-timing``
+     - reads both levels' final netlists and SPEF into one OpenSTA session (``scripts/flat_timing.tcl``), one session for each of ``func`` and ``shift`` at the slow and fast corners, and reports setup and hold of the whole design, of the paths through the partition pins, and of the wake path of each partition
+     - constraints that run the core clock at 5 ns
+   * - ``make clock-report``
+     - gate output arrivals, insertion, skew per clock through the hierarchy and at the bx-to-core crossings, and the share of core flops behind regional gates (``scripts/clock_report.tcl``), on the routed top with its SPEF and the routed partition's leaves
+     - a skew limit of 50 ps
+   * - ``make idle-power``
+     - idle standard-cell power on the flat design at the typical corner, with every clock gate closed and every data net still, against the full-load standard-cell power of the two levels' sign-off workload runs (``scripts/idle_power.tcl`` and ``scripts/idle_power.py``)
+     - every gate counted as open
+   * - ``make scan-shift``
+     - shifts a single one and a random word through every scan chain of both levels' netlists in Verilator, with cell models read from the kit's Liberty
+     - a partition netlist with one chain cut
+   * - ``make reset-x``
+     - four-state simulation of both levels' RTL in Icarus, in which no control output may be unknown after reset
+     - RTL whose lane head valid register has lost its reset
+
+Idle power is a computation, not a simulation. The OpenSTA power report gives each cell's internal, switching and leakage power with every clock running and no data net toggling. The cells that a clock reaches only through a clock gate (found by tracing the netlists from each gate's output through buffers and into the partitions) then count their leakage alone, and each gate counts its own clock input but not its output. Full load is the power of the workload run of each level's sign-off, less its SRAMs and partitions, with the partition's cells counted four times.
+
+``make views`` collects the hand-off views of both levels in ``build/views/``: GDS, netlist, SPEF, the constraints of both modes, and an abstract LEF and a Liberty model for each corner. The top's views are written like the partition's, one corner a session (``flow/ishim_hf/abstract.tcl``).
+
+``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any.
 
 Results
 -------

@@ -3,10 +3,13 @@ design = "designs/ishim_hf.json"
 related_clocks = [["core", "bx"]]
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/ishim_hf/1_synth.v"
-odb = "build/ishim_hf/6_final.odb"
-gds = "build/ishim_hf/6_final.gds"
+synth = "$build/ishim_hf/1_synth.v"
+odb = "$build/ishim_hf/6_final.odb"
+gds = "$build/ishim_hf/6_final.gds"
 
 [[mode]]
 name = "func"
