@@ -100,3 +100,17 @@ to_ns = "workload_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow adds where a scan chain passes from one clock tree to another; transparent while the launching clock is low, reset tied inactive"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_control.u_core_sync.stage_q[*]_reg"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous; it clears both stages of its synchronizer at once and is released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bx_n"]
+to = ["u_reset_control.u_bx_sync.stage_q[*]_reg"]
+modes = ["func"]
+reason = "the bx reset pin is asynchronous; it clears both stages of its synchronizer at once and is released through them"
