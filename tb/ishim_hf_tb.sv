@@ -125,7 +125,7 @@ module ishim_hf_tb;
   longint reply_edges [$];
   logic [3:0] close_register = 4'd2;
   int reset_edges = 0;
-  bit started = 0;
+  bit bx_reset_seen = 0;
 
   // uplink state
   logic [11:0] crossing_now = '0;
@@ -255,15 +255,15 @@ module ishim_hf_tb;
     reset_low = !rst_core_n || !rst_bx_n;
     first_reset_edge = reset_low && reset_edges == 0;
 
-    // no transfer while a reset is asserted, allowing the first reset a few edges to act
-    if (reset_low && !first_reset_edge && (started || reset_edges >= 3))
+    // no transfer while a reset is asserted, from the edge after the one that takes it
+    if (reset_low && !first_reset_edge)
       for (int l = 0; l < LANES; l++)
         if (mx_ready[l])
           fail($sformatf("mx%0d_ready is 1 during a reset", l));
 
-    // register replies, judged only once the first reset has acted
+    // register replies, judged once a bx reset has been taken
     reply_due = reply_edges.size() > 0 && reply_edges[0] == bx_edge;
-    if (started && !reset_low && st_valid !== reply_due)
+    if (bx_reset_seen && !reset_low && st_valid !== reply_due)
       fail($sformatf("st_valid is %b at bx edge %0d, expected %b", st_valid, bx_edge, reply_due));
     if (reply_due) begin
       replies[0].reply = st_data;
@@ -326,6 +326,8 @@ module ishim_hf_tb;
       next_data[l] = next_valid[l] ? lane_queue[l][0].word : 48'h0;
     end
     reset_edges = reset_low ? reset_edges + 1 : 0;
+    if (!rst_bx_n)
+      bx_reset_seen = 1;
   end
 
   always @(negedge clk_bx) begin
@@ -370,7 +372,9 @@ module ishim_hf_tb;
       for (int u = 0; u < 2; u++)
         if (ul_valid[u] !== 1'b0)
           fail($sformatf("ul%0d_valid is %b during the core reset", u, ul_valid[u]));
-    if (!rst_core_n && phase == 0 && !core_reset_quiet) begin
+    // The clocks start high, so time zero is no bx edge and no reset is taken
+    // there. ul*_valid is judged from the core edge after the one that takes it.
+    if (!rst_core_n && phase == 0 && $realtime > 0 && !core_reset_quiet) begin
       scoreboard.core_reset();
       core_reset_quiet = 1;
     end
@@ -1186,7 +1190,6 @@ module ishim_hf_tb;
     wait_bx(2);
     rst_core_n = 1;
     wait_bx(8);
-    started = 1;
     for (int l = 0; l < LANES; l++)
       if (!mx_ready[l])
         fail($sformatf("mx%0d_ready is still 0 eight bx edges after the resets ended", l));
