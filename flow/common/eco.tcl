@@ -79,9 +79,21 @@ dict for {net pins} [slow_clock_pins $clock_slew_limit] {
     -buffer_name clock_slew_buffer -net_name clock_slew_net -location [list [expr {$x / $count / $microns}] [expr {$y / $count / $microns}]]
 }
 
+# level's own clock steps
+if {[llength [info procs eco_clock_steps]]} {
+  eco_clock_steps
+}
+
 # repair
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# A level that sets eco_sizing_only gets no new buffers on data nets, because
+# a new net has no parasitics until it is routed, and such buffers were sized
+# for no wire at all.
+if {[info exists eco_sizing_only] && $eco_sizing_only} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence "sizeup"
+} else {
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Cells that the repair left alone are locked, so that only new and resized
