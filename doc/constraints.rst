@@ -104,7 +104,7 @@ The partition sits in one row with the others on the north side of the strip. It
      - 1.0 ns
      - on the chain's clock, see below
 
-Each chain leaves the partition through a lockup latch beside its ``scan_out`` buffer, clocked by the last flop's clock and transparent while it is low. The output therefore changes half a cycle after the launching edge, and the next partition's first flop captures it a full cycle after that edge whatever the skew between the two trees. The output budget of 1.0 ns leaves the latch the half cycle after the falling edge. In ``func`` the chain's data is never captured, because the scan flops' setup checks on the scan input hold only while ``scan_en`` is 1.
+Each chain leaves the partition through a lockup latch beside its ``scan_out`` buffer, clocked by the last flop's clock and transparent while it is low. The output therefore changes half a cycle after the launching edge, and the next partition's first flop captures it a full cycle after that edge whatever the skew between the two trees. The output budget of 1.0 ns leaves the latch the half cycle after the falling edge. In ``func`` the chain carries no data, because ``scan_en`` at 0 selects every flop's functional input. OpenSTA still checks the scan input's setup, so the paths from one partition's latch to the next partition's first flop are timed as half-cycle paths in flat timing and miss by up to 0.17 ns there. They have no exception yet.
 
 ``wake`` is captured at the enable of the partition's regional clock gate, which is clocked from the trunk at about 0.7 ns of insertion, while the partition's own registers are clocked at about 4.5 ns. The top therefore loses 3.8 ns of the cycle to the difference in latency before any wire. Its share is that 3.8 ns, 1.7 ns of wire, 0.35 ns of enable setup and 0.1 ns of derate, 5.95 ns in all. An output delay of 6.4 ns leaves the partition 8.333 - 0.25 - 6.4 = 1.68 ns from its mean clock arrival to the pin, for the clock to output of the wake copies and the few gates in front of the pin, which the floorplan places beside it. The top keeps 0.45 ns of margin.
 

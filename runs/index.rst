@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the latest whole sign-off run of each level and is written from its report by ``scripts/record_figures.py``. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the latest whole sign-off run of each level, as written by ``signoff run --record``. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
