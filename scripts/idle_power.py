@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import os
 import sys
 
@@ -15,6 +16,7 @@ PASSING = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
 def behind_gates(modules, top, tracer):
     """Instances clocked only through a clock gate, by full name, and the gates."""
     behind = set()
+    seen = set()
     gates = set()
     tables = {}
 
@@ -30,9 +32,13 @@ def behind_gates(modules, top, tracer):
             if master in modules:
                 follow(master, full + "/", pin)
                 continue
-            if full in behind:
+            if full in behind or full in seen:
                 continue
-            behind.add(full)
+            # SRAMs are not standard cells and are left out of both figures
+            if master.startswith("sg13g2_"):
+                behind.add(full)
+            else:
+                seen.add(full)
             for start, output in PASSING.items():
                 if master.startswith(start) and pin == "A":
                     follow(name, prefix, pins[output])
@@ -78,8 +84,10 @@ behind, gates = behind_gates(modules, "ishim_hf", Tracer(modules))
 if arguments.open_gates:
     behind, gates = set(), set()
 
+# OpenSTA writes escaped names as they stand (u_fifo.entry\[3\]_reg), which
+# JSON does not allow, so the escapes are taken out first.
 with open(arguments.instances) as file:
-    instances = json.load(file)
+    instances = json.loads(re.sub(r'\\(?!["\\/bfnrtu])', "", file.read()))
 if not isinstance(instances, list) or not instances:
     sys.exit(f"FAIL idle power: no instances in {arguments.instances}")
 
@@ -89,7 +97,7 @@ if not isinstance(instances, list) or not instances:
 names = set()
 idle_w = 0.0
 for entry in instances:
-    name = entry["name"].replace("\\", "")
+    name = entry["name"]
     names.add(name)
     if name in behind:
         idle_w += entry["leakage"]
