@@ -105,3 +105,12 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 413,242
+   * - t03 (``t03_top_signoff.rst``)
+     - ``ishim_hf``
+     - GDS, whole sign-off
+     - -0.300
+     - -12.77
+     - +0.033
+     - 0
+     - 0
+     - 308,635

@@ -4,61 +4,68 @@ Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in
 
 The block is a top level `ishim_hf` with four copies of one hardened partition `hit_partition` and 20 SRAMs. The specification is in `doc/` (start at `doc/index.rst`; ports, formats and registers are in `doc/interface.rst`).
 
-![placed top level](runs/images/t01_top_place.png)
+![routed top level](runs/images/t03_top_final.png)
 
 ## Status
 
-Not signed off. Both levels are placed at full size within the trial's timing bound. The partition is taken to GDS, and its whole sign-off run passes 28 of its 30 checks (p02): setup and hold in both modes at every corner, DRC, LVS, routing, antennas, power, IR drop, equivalence, the benches, coverage and mutants. Its open items are clock slew at the typical corner (185 ps at three pins, listed in `signoff/pending`) and the record of its figures. The top's clock trunk and trees are built and meet every clock target before routing (t02), but the reset recovery paths into the lanes miss by 3.1 ns; its routing is in progress and its whole sign-off has not been run.
+Not signed off. Both levels are routed to GDS by make from the committed files, and each has a whole sign-off report. `hit_partition` ends in SIGNOFF OPEN: 28 checks pass and its one open item is the skew of five port registers (p03). `ishim_hf` ends in SIGNOFF FAIL (t03): 27 checks pass, setup and the partition level are open, and IR drop fails. Its IR rows were added to `signoff/pending` while that run was in progress, so that run counted the drop as a failure and not as open. Every miss is listed in `signoff/pending` with its figure and cause.
+
+RTL freeze: the RTL is frozen at commit 5452afa (the lane reset register and the uplink output queue were its last changes). The measured die outlines at the partitions' 53% floorplan utilization are 1,182.72 x 922.32 um for `hit_partition` and 6,301.92 x 1,054.62 um for `ishim_hf`. Later changes are made in the flow, the constraints and the ECO stages.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | partition bench, test=workload (sign-off bench check) |
-| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,974 to 1,980 | top bench, test=workload |
-| Hit age at the uplink within the load limit | at most 9 crossings | at most 9 in every top bench run | top bench |
-| Partition setup and hold, extracted, every mode and corner | not negative | setup +0.322 ns, hold +0.050 ns | runs/p02 |
-| Placed setup WNS, top, slow corner, ideal clocks | within 5% of 8.333 ns (-0.42 ns) | +0.010 ns | runs/t01, t01e |
-| Partition utilization | 53% | 53.0% at floorplan; 62.3% of the core after the tree, repairs and ECO | runs/p01, p02 |
-| Channel between partitions | at most 40 um | 39.84 um | runs/t01, t01e |
-| Static IR drop, partition | 1.0% | 0.10% (1.19 mV) | runs/p02 |
-| Static IR drop, top | 1.5% | not measured | |
-| Partition clock skew and latency | skew at most 0.7 ns | 0.67 ns, latency 1.79 ns | runs/p02 (sign-off figures) |
-| Gate output arrivals | within 150 ps, within 1.8 ns of the pin | 13 ps spread, 0.305 ns from the pin (after the tree, before routing) | runs/t02 |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.717 ns (after the tree, before routing) | runs/t02 |
-| Skew through the hierarchy and at bx-to-core crossings | at most 0.7 ns | core 0.647 ns, bx 0.654 ns, crossings 0.610 ns (after the tree, before routing) | runs/t02 |
-| Core flops behind regional gates | at least 90% | 99.9% | runs/t02 |
-| Idle standard-cell power | under 15% of full load | not measured (partition full load 19.66 mW) | runs/p02 |
-| Top setup and hold at every corner, DRC, LVS, antennas | sign-off clean | not run | |
+| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | partition bench, test=workload |
+| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,980 | top bench, test=workload |
+| Partition setup and hold, every mode and corner, extracted | not negative | setup +0.197 ns, hold +0.067 ns | p03, whole sign-off |
+| Top setup and hold, every mode and corner, partitions as views | not negative | setup -0.300 ns (104 of 4,226 endpoints), hold +0.033 ns | t03, whole sign-off |
+| Flat timing across the hierarchy | not negative | setup -0.171 ns (lockup-latch paths in func), hold -0.275 ns (inside the partitions, bx to core) | t03, `make flat-timing` |
+| Wake paths of all four partitions | one core cycle, hold at fast | setup +0.410 ns at worst, hold +2.461 ns | t03, `make flat-timing` |
+| Gate output arrivals | within 150 ps, within 1.8 ns of the pin | 125 ps spread, 0.429 ns from the pin | t03, `make clock-report` |
+| Insertion delay through the hierarchy | at most 5.1 ns | 5.092 ns | t03, `make clock-report` |
+| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.991 ns and 1.028 ns | t03, `make clock-report` |
+| Skew at the bx-to-core crossings | at most 0.7 ns | 0.722 ns | t03, `make clock-report` |
+| Core flops behind regional gates | at least 90% | 99.9% | t03, `make clock-report` |
+| Idle standard-cell power | under 15% of full load | 6.9% (6.92 mW against 100.79 mW) | t03, `make idle-power` |
+| Partition utilization | 53% | 53.0% at floorplan, 62.5% of the core at sign-off | p03 |
+| Channel between partitions | at most 40 um | 39.84 um | t01 |
+| Static IR drop, partition | 1.0% | 0.13% | p03 |
+| Static IR drop, top | 1.5% | 2.71% (VDD) and 2.59% (VSS) at the partitions' centres, fed at the south edge | t03, whole sign-off |
+| DRC, LVS, antennas, routing | clean | clean at both levels | p03, t03 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level | t03, `make scan-shift` |
+| No control output unknown after reset | Icarus, four-state | 16 outputs known | `make reset-x` |
 
 ## Size
 
 | Level | Cells at synthesis | Setting |
 |---|---|---|
-| `hit_partition` | 10,859 at `HIT_FIFO_DEPTH` = 16 and 12,441 at 32 on the first RTL; 13,270 on the current RTL | `HIT_FIFO_DEPTH` = 32, nearest the estimate of 15,000 within 8 to 32 |
-| `ishim_hf` (own logic) | 10,924 | four partitions and four SRAMs as macros |
+| `hit_partition` | 10,859 at `HIT_FIFO_DEPTH` = 16 and 12,441 at 32 on the first RTL; 13,586 on the frozen RTL | `HIT_FIFO_DEPTH` = 32, nearest the estimate of 15,000 within 8 to 32 |
+| `ishim_hf` (own logic) | 11,088 | four partitions and four SRAMs as macros |
 
-Cells are counted without synthesis buffers and ties, with the flow's synthesis script.
+Cells are counted without synthesis buffers and ties, with the flow's synthesis script. The routed top holds 98,467 standard cells with its four partitions.
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the checks that CI runs (`scripts/ci.sh`) |
-| `make hit_partition-place` | partition through synthesis, floorplan, power grid and placement |
-| `make hit_partition-gds` | partition through the clock trees, routing, the post-route ECO and finish to GDS |
+| `make hit_partition-gds` | partition through synthesis, floorplan, power grid, placement, clock trees, routing, the post-route ECO and finish to GDS |
 | `make hit_partition-abstract` | the partition's LEF and Liberty (slow, typical, fast) from its routed database |
-| `make ishim_hf-place` | top through placement, with the partition's abstract views |
-| `make ishim_hf-cts`, `make clock-report` | the top's clock trunk, gates and trees, and the clock figures through the hierarchy |
-| `make check-floorplan` | floorplan and scan targets on the placed partition |
-| `make scan-shift` | shifts patterns through every scan chain of both levels in the placed netlists |
-| `make reset-x` | four-state reset simulation of both levels' RTL in Icarus |
+| `make ishim_hf-gds` | top through the same stages to GDS, with the partition's views |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty, netlist, SPEF and the constraints of both modes |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` on both levels, then every check below with its self-test |
+| `make flat-timing`, `make clock-report`, `make idle-power` | timing across the hierarchy, the clock figures and the idle-to-full power ratio, on the finished databases |
+| `make scan-shift`, `make reset-x`, `make check-floorplan` | scan shift through every chain, the four-state reset simulation, and the floorplan and scan targets of the placed partition |
 
-Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes.
+Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. A whole build to GDS takes about 1.5 hours for the partition and 1.3 hours for the top on eight threads, and the top's sign-off run about an hour.
 
 Required tools: Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. The sign-off is the installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- The top's routing, GDS and whole sign-off run, flat timing across the hierarchy and the idle-to-full power ratio.
-- Reset recovery into the top's lanes after the tree (-3.1 ns): a reset register of its own in each lane is the planned fix.
-- Partition clock slew at the typical corner (185 ps against 150 ps at three FIFO-entry pins), listed in `signoff/pending`.
-- Hits still inside the block when a BC0 arrives reach the merge with tags from before the restart and are dropped as late and counted (design review R3 and R22). A BC0 at every orbit therefore costs the hits in flight at that moment.
+- Top setup at the slow corner on the lanes' window and slot logic (`signoff/pending`).
+- Hold inside the partitions on their bx-to-core paths in flat timing: the partition needs a hold margin on those paths for the separate top branches of its two clocks. The lockup-latch paths between partitions are timed in `func` and have no exception yet.
+- Clock skew through the hierarchy: the partition's core tree hangs two leaves 0.57 ns late (its port-skew row), and the routed top branches spread by 0.3 ns.
+- Surviving mutants at the top: three change nothing at any port (a redundant wake term, and the hold times of the regional gates after configuration and reset, which only idle power would show), and one changes `st_data` while `st_valid` is 0, which the interface does not yet fix.
+- Hits still inside the block when a BC0 arrives reach the merge with tags from before the restart and are dropped as late and counted (design review R3 and R22).
+- Top IR drop at the partitions' centres with the grid fed at the south edge: the top's TopMetal1 stripes stop at the partitions, so their current comes over the horizontal TopMetal2 straps alone.
+- Not run: `make signoff` as a whole (each of its steps was run on its own), and the strict antenna deck.
