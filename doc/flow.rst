@@ -144,7 +144,7 @@ Tie cells and port buffers are inserted first. The south pin buffers, the wake c
 
 Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band, and the other cells are placed again incrementally at 0.62. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 
-Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). Each chain ends on a lockup latch placed beside its ``scan_out`` buffer, because the next partition's flops hang on another tree. ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
+Each tie cell that holds an SRAM pin is then moved to that pin, and detailed placement later puts it on the nearest legal site, outside the halo. In p03 the tie of one SRAM's ``A_BIST_MEN`` stood 234 um away and reached the pin only over Metal5, and the strict antenna deck read 220.2 on the pin's stub. Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). Each chain ends on a lockup latch placed beside its ``scan_out`` buffer, because the next partition's flops hang on another tree. ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
 
 Case analysis in the functional constraints makes ``scan_en`` a constant, and ``repair_design`` does not buffer a constant net. The case analysis is therefore lifted for the first ``repair_design``, which builds the buffer tree of the 2,200 scan enable pins, and the constraints are read again before ``repair_timing``.
 
@@ -164,7 +164,7 @@ Port budgets count from the mean leaf arrival, so the constraints are read again
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing takes a little more of Metal2 and Metal3 than the placement trial, with adjustments of 0.6 on Metal2, 0.45 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet, and four gcells there overflowed with the trial's adjustments. Global routing stops the stage on overflow. Timing is repaired on global route parasitics, with incremental global routing around each repair. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on six threads. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on six threads. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------
@@ -250,6 +250,8 @@ Pin balancing
 The balance stage (``flow/ishim_hf/balance.tcl``) runs after the ECO, in the same make rule, and writes the ECO's database in place. ``make ishim_hf-balance`` runs it alone, from ``BALANCE_INPUT`` to ``BALANCE_OUTPUT``. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
 
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
+
+Before the repair, the top's ECO puts a buffer (``sg13g2_buf_4``) beside every SRAM output whose farthest load lies more than 150 um from the pin, and the buffer then drives the wire (``reports/eco_sram_buffers.txt``). In t04 the pin register of lane 0's ``B_DOUT[1]`` stood 313 um away, round the macro, and sign-off read 68.61 fF on the pin against its 64 fF. Setup is repaired by sizing alone with 0.15 ns in hand, because sign-off's extraction read the last path of t04 0.115 ns slower than the flow's own.
 
 The ECO inserts no pads of its own. Pads computed there from a single measurement overshot by up to 0.127 ns.
 

@@ -84,6 +84,11 @@ if {[llength [info procs eco_clock_steps]]} {
   eco_clock_steps
 }
 
+# level's own data steps
+if {[llength [info procs eco_data_steps]]} {
+  eco_data_steps
+}
+
 # repair
 # A level that sets eco_sizing_only gets no new buffers on data nets, because
 # a new net has no parasitics until it is routed, and such buffers were sized

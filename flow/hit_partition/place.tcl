@@ -171,6 +171,30 @@ foreach inst $band_cells {
   $inst setPlacementStatus PLACED
 }
 
+# A tie cell that holds an SRAM pin goes beside the pin. In p03 the tie of
+# one SRAM's A_BIST_MEN stood 234 um away and reached the pin only over
+# Metal5, and the strict antenna deck read 220.2 on the pin's stub.
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$pin getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lassign [$load getAvgXY] found x y
+        $inst setLocation $x $y
+        incr moved_ties
+        break
+      }
+    }
+  }
+}
+puts "tie cells moved beside their SRAM pins: $moved_ties"
+
 # scan chains by location, once the flops have a place
 source flow/common/scan_stitch.tcl
 foreach inst [stitch_scan_chains $scan_chains $scan_band] {

@@ -36,10 +36,14 @@ puts "non-default rules taken off $ruled nets"
 
 # global route, which stops the stage on overflow
 # The clock tree adds its wires to the north band, where the FIFO entries,
-# their read multiplexer and the bx tree meet, and four gcells there
-# overflowed with the placement's adjustments. Routing takes a little more of
-# Metal2 and Metal3.
-set layer_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# their read multiplexer and the bx tree meet. With 0.6 and 0.45 on Metal2
+# and Metal3 the first route of p04 needed 28 extra iterations, and after
+# hold repair 34 gcells of the band stayed over capacity, while the
+# incremental router searched there without an end; with the chains ordered
+# by entry (p05, not kept) 369 edges overflowed on every layer. Routing
+# therefore leaves 60% of Metal2 and 70% of Metal3 to the router, against
+# 40% and 55% before.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -55,14 +59,19 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-# The hold buffers on the scan inputs of the FIFO entries sit in the band,
-# where the incremental router searched for 30 minutes without an end, and a
-# whole global route left 34 gcells over capacity there. The route is
-# therefore taken with its overflow, which the summary records, and the
-# detailed router and the sign-off DRC judge the band.
+# In p04 the hold buffers on the scan inputs of the FIFO entries sat in the
+# band, where the incremental router searched for 30 minutes without an end,
+# and a whole global route left 34 gcells over capacity there. The route
+# after repair is therefore a whole one, taken with any overflow, which the
+# summary counts; the detailed router and the sign-off DRC judge the band.
 detailed_placement
+# The router writes no report when nothing overflows, so an old one goes first.
+file delete -force $reports/route_congestion_repair.rpt
 global_route -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-set overflow [llength [regexp -all -inline {violation type} [read [open $reports/route_congestion_repair.rpt]]]]
+set overflow 0
+if {[file exists $reports/route_congestion_repair.rpt]} {
+  set overflow [llength [regexp -all -inline {violation type} [read [open $reports/route_congestion_repair.rpt]]]]
+}
 set summary [open $reports/route_summary.txt a]
 puts $summary "global route after repair, gcells over capacity: $overflow"
 close $summary
