@@ -132,3 +132,12 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 494,790
+   * - t05 (``t05_top_eco.rst``)
+     - ``ishim_hf``
+     - GDS, whole sign-off (with p03)
+     - +0.048
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 495,110
