@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, and R23 to R32 in the review of run t03, the first whole sign-off of the top. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, and R33 to R35 in runs t04, p04 and p05. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,21 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - A stricter copy of the kit's antenna deck, in which a diode protects a gate only from the layer that joins it to the gate's net, runs on each level's GDS. It is run apart from ``make signoff``.
      - strict antenna check at both levels (``make antenna-strict``) and its self-test
+   * - R33
+     - Sign-off reads 68.61 fF against 64 fF on ``u_lane0.u_store_high.u_macro/B_DOUT[1]`` in run t04. The 512x16's pins face north at y = 329 um, and the read data register was placed at y = 28 um beside the uplink pins, so the net runs round the macro.
+     - minor
+     - The top's ECO puts a buffer beside every SRAM output whose farthest load lies more than 150 um from the pin (nine read pins in t04's database), and the buffer drives the wire.
+     - top sign-off, capacitance (run t05: largest read pin load 46.10 fF)
+   * - R34
+     - The partition's route stage stops in the north band in run p04: hold repair at global route puts delay cells on 105 scan inputs of FIFO entries, the incremental global router then searches for 30 minutes without an end, and a whole global route leaves 34 gcells over capacity. Ordering each chain through one FIFO entry at a time (p05, first attempt) made it worse, because each entry's flops lie across the whole band: 369 edges overflowed on every layer.
+     - serious
+     - The chains stay in location order. Global routing leaves 60% of Metal2 and 70% of Metal3 to the router (adjustments 0.4 and 0.3, from 0.6 and 0.45), the route after repair is a whole one, and its overflow is counted in the stage summary.
+     - partition route stage (run p05: first global route without overflow, 14 hold buffers at global route, whole route after repair clean)
+   * - R35
+     - The strict antenna deck reads 220.2 against 220 inside the partition, on the tie of ``A_BIST_MEN`` of one bin table SRAM, whose tie cell stood 234 um from the pin and reached it only over Metal5.
+     - minor
+     - Each tie cell that holds an SRAM pin is moved to the pin after global placement, and detailed placement puts it on the nearest legal site outside the halo.
+     - strict antenna check of the partition (``make antenna-strict``)
 
 Equivalent mutant
 -----------------

@@ -126,20 +126,25 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # The router cannot take up its own wiring again: it stops on the wires to
 # the off-grid SRAM and port pins (DRT-1010) and counts every other wire as
 # a violation. Every signal wire is therefore removed, and all nets are
-# routed again on their guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# routed again on their guides. When the repair changed nothing, the routed
+# wires stay as they are.
+if {[llength $changed] == 0} {
+  puts "eco: nothing changed, the routed wires stay"
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
 
-set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_ratio_margin
+  set_thread_count $route_threads
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  set_thread_count $::env(THREADS)
 }
-set_thread_count $::env(THREADS)
 
 global_connect
 check_antennas -report_file $reports/eco_antennas.txt

@@ -83,7 +83,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 set antenna_iterations 5
-set route_threads 6
+set route_threads 8
 
 # post-route eco
 # Repair on extracted parasitics needs only a small hold margin, but keeps
