@@ -61,3 +61,60 @@ Routing
      - -0.049 ns (TNS -0.202 ns), hold +0.069 ns (fast)
 
 Detailed routing in the first run of attempt 3 took about 55 minutes on six threads (violations 12,210, 5,476, 5,152, 1,154, 399, 162, 90, 89, 89, then 0). The stage then stopped before writing its database, because its script was edited while it ran: OpenROAD reads a stage script command by command, and the edit cut a command in two (``[ERROR STA-0341] incomplete command at end of file``). The edit was only the summary's overflow count, which had read an old report of p04 (the router writes no report when nothing overflows). The stage was run again unchanged but for eight routing threads.
+
+.. image:: images/p05_partition_final.png
+   :width: 60%
+
+In the repeated run, detailed routing took 66 minutes for the whole stage on eight threads (violations 12,199, 5,416, 5,036, ..., 2, then 0, and one antenna round), with the same global route figures as above.
+
+ECO and finish
+--------------
+
+The ECO extracted the routed block and read +0.094 ns of setup slack at the slow corner and +0.021 ns of hold slack at the fast corner. It repaired 36 slew and 2 fanout violations against the flow's own limits (23 cells resized, 13 buffers) and added 3 hold buffers; 40 cells changed, so every signal wire was routed again (4,845 s for the stage). The finish stage's extraction then read -0.308 ns of setup (TNS -2.490 ns) and +0.058 ns of hold.
+
+Sign-off
+--------
+
+``signoff run signoff/hit_partition.toml -j 7``. The clock check passes 13 of 13 items, port-register skew among them: the band's core tree meets the 0.5 ns that p03 missed. Setup fails::
+
+   FAIL  slack        35 of 36 items passed, 411 s
+           fail setup/func/slow_1p08V_125C: -0.47345 ns (at least 0), lane1_skid_valid_reg/Q to u_progress.lanes_tag_q[11]_reg/D; 12 of 6266 endpoints miss, by 4.297 ns in all
+
+The twelve endpoints are the progress tracker's lane tags, captured by ``core`` from the bx skid registers. The worst path, read in the finish stage's report, runs through a chain of ``sg13g2_buf_1`` fanout buffers (one drives 0.137 pF at 0.861 ns of slew) and a multiplexer, and ends on a hold delay cell of 0.736 ns (``sg13g2_dlygate4sd3_1``) in front of the register. The hold margin of 0.35 ns between the two clocks asks for delay at endpoints whose short path is a bx register, and these endpoints also carry the long path. The ECO saw +0.094 ns before it routed every wire again and did not repair after that.
+
+Fixes for the next run, not made here: a second, sizing-only setup repair on the rerouted database, as the top's ECO does; no ``sg13g2_buf_1`` in the partition's repair, as at the top; and the lane tags' short paths lengthened apart from the long ones, so that the hold cell sits off the long path.
+
+The top with this partition
+---------------------------
+
+The top's database of t05 was taken with this partition's views and GDS (its own stages not run again) for the checks across the hierarchy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - t05 with p03
+     - t05 with p05
+   * - core skew through the hierarchy
+     - 0.824 ns
+     - 0.508 ns
+   * - bx skew through the hierarchy
+     - 0.845 ns
+     - 0.683 ns
+   * - skew at the bx-to-core crossings
+     - 0.705 ns
+     - 0.376 ns
+   * - insertion at the leaves
+     - 4.809 ns
+     - 4.859 ns
+   * - flat hold, slow and fast, ``func`` and ``shift``
+     - -0.091 ns, -0.018 ns
+     - +0.074 ns, +0.033 ns (``shift`` fast +0.028 ns)
+   * - flat setup, slow
+     - +0.055 ns
+     - -0.643 ns on 48 endpoints, inside the partitions
+   * - clock pin pairs (bound 0.03 ns)
+     - 0.057 ns (``u_part1``)
+     - 0.062 ns (``u_part1``), 0.031 ns (``u_part3``)
+
+The clock report meets every target with this partition, and flat hold passes in both modes at both corners, so the band and the hold margin do what the review asked. Flat setup misses by more than the partition's sign-off because the flat run reads the partition's own paths with the top's clock arrivals.
