@@ -164,7 +164,7 @@ Port budgets count from the mean leaf arrival, so the constraints are read again
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on six threads. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on eight threads. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------
@@ -177,7 +177,7 @@ Clock pins come first. The specification's 150 ps of clock slew at the typical c
 
 The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too.
 
-Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. The finish stage reads the ECO's database.
+Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. When the repair changed no cell, the routed wires stay. The finish stage reads the ECO's database.
 
 Finish
 ------
@@ -294,7 +294,7 @@ Idle power is measured from simulation. The top bench is built in Verilator on b
 Results
 -------
 
-The figures below are from one run of the whole partition flow on four threads (six in detailed routing), before the FIFO was held in the north band. The runs since are recorded in ``runs/``: the partition of record is p03, and p04, with the band, stopped in routing. Setup is reported with ideal clocks at placement and with the propagated tree after it. The routed and finished figures rest on the flow's own extraction, which reads one SPEF for every corner.
+The figures below are from one run of the whole partition flow on four threads (six in detailed routing), before the FIFO was held in the north band. The runs since are recorded in ``runs/``: p03 is the partition under the top of record, p04, with the band, stopped in routing, and p05 routed the band and misses setup at sign-off by 0.473 ns. Setup is reported with ideal clocks at placement and with the propagated tree after it. The routed and finished figures rest on the flow's own extraction, which reads one SPEF for every corner.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,7 @@ Known items
 -----------
 
 The partition routes its clock nets with the default rule. The rule that the tree builder gives them doubles the spacing on every layer, so the global router counts two tracks for every clock wire. Together with the partition's adjustments on Metal2 and Metal3, a crowded area near the FIFO entries then left the maze router no path during antenna repair, and it stopped with a heap underflow (GRT-0183) on a FIFO entry's clock net. A rule that doubles the spacing on Metal4 and Metal5 alone and keeps the default below routes without the error, and the top uses it (see Top level, Routing). The partition's route stage has not taken it up and still takes every rule off.
+
+The partition's abstract LEF is written with ``write_abstract_lef -bloat_occupied_layers``, whose obstructions follow the extent of the routed shapes on each layer. A new partition route therefore changes the LEF, and the top's sign-off fails its macro check until the top is built again from its floorplan (six differences when t05's top was read with p05's views). Obstructions that depend on the floorplan alone would keep the view stable.
+
+The ECO routes every wire again after any change and repairs nothing after that route. In p05 it read +0.094 ns of setup before routing and the finish stage -0.308 ns after it.

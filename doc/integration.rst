@@ -320,21 +320,21 @@ Every item that is open or failing at sign-off stands in the pending list with i
    * - Level and item
      - Figure
      - Cause
-   * - ``hit_partition``, port-register skew, slow corner
-     - 0.568 ns against 0.5 ns at 5 of 1,167 port registers (p03)
-     - With the FIFO entries spread over the west of the core, the core tree hangs the leaves of ``u_pipeline.s1_word_q[32]`` to ``[38]`` on a branch 750 um away. Run p04 held the entries in a north band and its core leaves spanned 1.86 to 2.03 ns at the tree stage, but its routing stopped in the band, so the fix is not yet signed off.
-   * - ``ishim_hf``, setup at the slow corner
-     - -0.052 ns at 1 of 6,226 endpoints, ``oldest_q`` to ``reached_q`` in the progress tracker of lane 0 (t04)
-     - The flow's own extraction read +0.063 ns after the ECO and the balance stage, so the gap lies between the two extractions. The fix is a sizing ECO on the sign-off parasitics.
-   * - ``ishim_hf``, capacitance, ``func`` and ``shift``, slow corner
-     - 68.61 fF against 64 fF on ``u_lane0.u_store_high.u_macro/B_DOUT[1]`` (t04)
-     - The read data register of this pin was placed beside the uplink pins, 300 um south of the SRAM's pins, so the net runs round the macro. The fix is to hold the read data registers beside their SRAM at placement, or a buffer at the pin by an ECO on the routed top.
-   * - flat timing, hold
-     - -0.125 ns (slow, ``func`` and ``shift``) and -0.021 ns (fast) into the partitions' offset SRAM, and the clock pins of ``u_part1`` 0.035 ns apart against 0.03 ns (t04)
-     - The partition of p03 has no hold margin between its two clocks. The margin of 0.35 ns is in the constraints, but p04, built with it, did not finish routing.
+   * - ``hit_partition``, setup at the slow corner
+     - -0.473 ns at 12 of 6,266 endpoints, ``lane1_skid_valid_reg`` to ``u_progress.lanes_tag_q[11]_reg`` (p05)
+     - The lane tags that ``core`` captures from the bx skid registers sit behind a chain of ``sg13g2_buf_1`` fanout buffers and a 0.736 ns hold delay cell, which the hold margin between the partition's clocks asks for. The ECO read +0.094 ns before it routed every wire again. p03, built without the margin, met setup and missed port-register skew (0.568 ns against 0.5 ns), which p05 meets.
+   * - ``ishim_hf``, level check
+     - open (t05)
+     - The top of record is built on p03, which is not signed off. Its own items pass: setup +0.048 ns, hold +0.056 ns, largest SRAM read pin load 46.10 fF against 64 fF.
+   * - ``ishim_hf`` on p05, macro check
+     - 6 differences in the partition's LEF obstructions
+     - The partition's LEF obstructions follow its routed layers, so the top has to be built again on each new partition. t05 has not been.
+   * - flat timing
+     - with p05: setup -0.643 ns on 48 endpoints inside the partitions (the lane tag paths), clock pins of ``u_part1`` 0.062 ns and of ``u_part3`` 0.031 ns apart against 0.03 ns; hold passes in both modes at both corners. With p03: hold -0.091 ns (slow) and -0.018 ns (fast)
+     - The partition's setup miss above, read with the top's clock arrivals; the balance stage kept its first round.
    * - clock report, skew
-     - core 0.774 ns, bx 0.782 ns through the hierarchy, against 0.7 ns (t04)
-     - The partition of p03 spans 0.728 ns with its own tree. The partition pins agree within 0.046 ns (core) and 0.057 ns (bx) after the balance stage.
+     - with p03 (t05): core 0.824 ns, bx 0.845 ns, crossings 0.705 ns against 0.7 ns; with p05: 0.508 ns, 0.683 ns and 0.376 ns, every target met
+     - The partition of p03 spans 0.728 ns with its own tree; p05's north band removes its far leaves.
 
 What the chip provides
 ----------------------

@@ -412,7 +412,7 @@ Skew through the hierarchy is the span of one clock's leaves over the top and al
      - t04
      - ``clock_report.tcl``
 
-Both spans through the hierarchy miss in t04 because the partition of p03 spends the budget on its own. Its core leaves span 0.728 ns, as its core tree hangs two leaves 0.57 ns late (the port-register skew of p03), and its bx leaves span 0.727 ns. The partition pins add 0.046 ns (core) and 0.055 ns (bx), and the top's registers lie inside the partitions' span on both clocks, so the top adds nothing more. The partition of p04 spanned 1.86 to 2.03 ns (core) after its pins at its clock tree stage, which would leave room for the pins, but that run stopped in routing and has given no views (see the run record "Partition with the FIFO in the north band (p04)"). The misses are listed with their cause in the integration chapter, section "Listed misses".
+Both spans through the hierarchy miss in t04 because the partition of p03 spends the budget on its own. Its core leaves span 0.728 ns, as its core tree hangs two leaves 0.57 ns late (the port-register skew of p03), and its bx leaves span 0.727 ns. The partition pins add 0.046 ns (core) and 0.055 ns (bx), and the top's registers lie inside the partitions' span on both clocks, so the top adds nothing more. The partition of p05, routed with the FIFO in its north band, spans 0.169 ns (core) and 0.566 ns (bx) after its pins. Read with ``clock_report.tcl`` on t05's top database and p05's final database, the skew through the hierarchy is 0.508 ns (core) and 0.683 ns (bx), 0.376 ns at the crossings, and insertion 4.859 ns, all within target. p05 is not signed off (setup), and t05 is not built on it, so these figures are not yet the top of record's (see the run record "Partition routed with the FIFO in the north band (p05)"). The misses are listed with their cause in the integration chapter, section "Listed misses".
 
 Gated share
 ~~~~~~~~~~~

@@ -118,3 +118,10 @@ The top's database of t05 was taken with this partition's views and GDS (its own
      - 0.062 ns (``u_part1``), 0.031 ns (``u_part3``)
 
 The clock report meets every target with this partition, and flat hold passes in both modes at both corners, so the band and the hold margin do what the review asked. Flat setup misses by more than the partition's sign-off because the flat run reads the partition's own paths with the top's clock arrivals.
+
+Two more findings from the top with this partition. The wake paths still pass, but setup of ``u_part3``'s wake falls to +0.015 ns at the slow corner (+0.866 ns with p03), because p05's register trees start four and five buffers later, and the wake copies launch later with them. And the top's sign-off run on t05's database with p05's views fails the macro check::
+
+   FAIL  macros       14 of 15 items passed, 662 s
+           fail lef/hit_partition: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5 and 1 more
+
+The partition's LEF is written with ``write_abstract_lef -bloat_occupied_layers``, whose obstructions follow the extent of the routed shapes on each layer (Metal1 starts at x = 0.335 um in p03 and 4.8 um in p05). Each partition route therefore changes the top's view, and the top has to be built again from its floorplan. Obstructions that depend on the floorplan alone would keep the view stable; this is not done here.
