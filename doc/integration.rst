@@ -329,6 +329,9 @@ Every item that is open or failing at sign-off stands in the pending list with i
    * - ``ishim_hf`` on p05, macro check
      - 6 differences in the partition's LEF obstructions
      - The partition's LEF obstructions follow its routed layers, so the top has to be built again on each new partition. t05 has not been.
+   * - ``ishim_hf`` on p05, wake setup
+     - -0.156 ns on ``u_part3/wake`` to ``u_clock_control.u_gate_3.u_cell/GATE`` (top sign-off with p05's views); flat timing +0.015 ns
+     - p05's register trees start about 0.4 ns later than p03's, and the wake budget between the levels assumed the earlier tree.
    * - flat timing
      - with p05: setup -0.643 ns on 48 endpoints inside the partitions (the lane tag paths), clock pins of ``u_part1`` 0.062 ns and of ``u_part3`` 0.031 ns apart against 0.03 ns; hold passes in both modes at both corners. With p03: hold -0.091 ns (slow) and -0.018 ns (fast)
      - The partition's setup miss above, read with the top's clock arrivals; the balance stage kept its first round.

@@ -119,9 +119,16 @@ The top's database of t05 was taken with this partition's views and GDS (its own
 
 The clock report meets every target with this partition, and flat hold passes in both modes at both corners, so the band and the hold margin do what the review asked. Flat setup misses by more than the partition's sign-off because the flat run reads the partition's own paths with the top's clock arrivals.
 
-Two more findings from the top with this partition. The wake paths still pass, but setup of ``u_part3``'s wake falls to +0.015 ns at the slow corner (+0.866 ns with p03), because p05's register trees start four and five buffers later, and the wake copies launch later with them. And the top's sign-off run on t05's database with p05's views fails the macro check::
+Two more findings from the top with this partition. Setup of the wake paths narrows: flat timing reads +0.015 ns for ``u_part3``'s wake at the slow corner (+0.866 ns with p03), and the top's sign-off run with p05's views fails it::
+
+   FAIL  slack        35 of 36 items passed, 339 s
+           fail setup/func/slow_1p08V_125C: -0.15619 ns (at least 0), u_part3/wake to u_clock_control.u_gate_3.u_cell/GATE; 2 of 6226 endpoints miss, by 0.1602 ns in all
+
+p05's register trees start four (core) and five (bx) ``sg13g2_buf_16`` later, about 0.4 ns, so that the ungated registers arrive with the FIFO entries. The wake copies launch that much later, while the top's gate enable is clocked from the trunk at about 0.7 ns, and the wake budget of the constraints chapter (3.8 ns lost to the difference in latency) no longer holds. The partition's output delay on ``wake`` is taken against its mean clock arrival, so the partition's own sign-off does not see it. Either the budget follows the later tree, or the FIFO entries are brought forward instead of the registers delayed. And the top's sign-off run on t05's database with p05's views fails the macro check::
 
    FAIL  macros       14 of 15 items passed, 662 s
            fail lef/hit_partition: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5 and 1 more
 
 The partition's LEF is written with ``write_abstract_lef -bloat_occupied_layers``, whose obstructions follow the extent of the routed shapes on each layer (Metal1 starts at x = 0.335 um in p03 and 4.8 um in p05). Each partition route therefore changes the top's view, and the top has to be built again from its floorplan. Obstructions that depend on the floorplan alone would keep the view stable; this is not done here.
+
+A probe for the next run: ``repair_timing -setup -sequence sizeup`` (with ``sg13g2_buf_1`` barred) on p05's final database and its SPEF found 13 endpoints and stopped with a segmentation fault in its first pass (signal 11 in ``RepairSetup::repairSetup_Legacy``), so whether sizing alone closes the 0.473 ns is not known. The top's ECO runs the same repair inside an incremental global route, where it has not crashed.

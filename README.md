@@ -52,7 +52,7 @@ No level is signed off.
 - Partition setup (p05): -0.473 ns at 12 bx-to-core endpoints. The ECO read +0.094 ns before it routed every wire again, and repairs nothing after that. Next: a sizing-only repair on the rerouted database and no `sg13g2_buf_1` in the partition's repair.
 - Partition LEF: its obstructions follow the routed layout, so a new partition route changes the top's view. Next: obstructions that depend on the floorplan alone.
 - Flat setup with p05: -0.643 ns on 48 endpoints inside the partitions, the same lane tag paths. Flat hold passes with p05 in both modes; with p03 it read -0.091 ns (slow) and -0.018 ns (fast).
-- Wake setup with p05 drops to +0.015 ns (`u_part3`, slow), from +0.866 ns with p03, because p05's register tree starts four buffers later.
+- Wake setup with p05: the top's sign-off run with p05's views reads -0.156 ns on `u_part3/wake` to gate 3 (flat timing +0.015 ns; +0.866 ns with p03), because p05's register trees start about 0.4 ns later and the wake budget between the levels assumed the earlier tree.
 - Clock pin pairs: `u_part1` 0.062 ns and `u_part3` 0.031 ns apart against 0.03 ns after the balance stage of t05, which kept its first round.
 - Clock skew of the top of record (t05 with p03): core 0.824 ns, bx 0.845 ns and crossings 0.705 ns against 0.7 ns; with p05 they read 0.508 ns, 0.683 ns and 0.376 ns.
 - Strict antenna deck: 220.2 against 220 on one tie net inside p03 (an SRAM input tied low from 234 um away), in every copy. The top's own nets pass. The partition flow now places each such tie beside its pin.
