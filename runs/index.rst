@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the latest whole sign-off run of each level, as written by ``signoff run --record``. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the whole sign-off runs p03 and t04, as written by ``signoff run --record``; the later runs p05 and t05 were not run with ``--record``, and their figures are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,12 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 495,110
+   * - p05 (``p05_partition_route.rst``)
+     - ``hit_partition``
+     - GDS, whole sign-off
+     - -0.473
+     - -4.297
+     - met
+     - 0
+     - 0
+     - not read

@@ -132,3 +132,5 @@ p05's register trees start four (core) and five (bx) ``sg13g2_buf_16`` later, ab
 The partition's LEF is written with ``write_abstract_lef -bloat_occupied_layers``, whose obstructions follow the extent of the routed shapes on each layer (Metal1 starts at x = 0.335 um in p03 and 4.8 um in p05). Each partition route therefore changes the top's view, and the top has to be built again from its floorplan. Obstructions that depend on the floorplan alone would keep the view stable; this is not done here.
 
 A probe for the next run: ``repair_timing -setup -sequence sizeup`` (with ``sg13g2_buf_1`` barred) on p05's final database and its SPEF found 13 endpoints and stopped with a segmentation fault in its first pass (signal 11 in ``RepairSetup::repairSetup_Legacy``), so whether sizing alone closes the 0.473 ns is not known. The top's ECO runs the same repair inside an incremental global route, where it has not crashed.
+
+Strict antenna deck (``make antenna-strict-hit_partition``, 785 s): no metal ratio above 220 and no other marker, where p03 read 220.2 on the tie net of one SRAM pin.
