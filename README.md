@@ -34,7 +34,7 @@ Runs are recorded in `runs/`. p05 is the partition that the flow now builds: the
 | Static IR drop, top | 1.5% | 0.91% (VDD), 0.82% (VSS), fed at the south edge | yes | t04, sign-off | b660f72 |
 | Static IR drop, both levels | 2.5% per rail | 1.00% (VDD), 0.95% (VSS) | yes | p03 and t04, sign-off | b660f72 |
 | DRC, LVS, antennas, routing | clean | clean at both levels (top DRC 2,839 s) | yes | p03, t04, sign-off | ae77141, b660f72 |
-| Strict antenna deck (ratio at most 220) | clean | 220.2 on one net inside the partition, the top's own nets within 220 | no | p03, t04, `make antenna-strict` | b660f72 |
+| Strict antenna deck (ratio at most 220) | clean | p05: no marker; p03: 220.2 on one net inside the partition, the top's own nets within 220 | no (under the top of record) | p05, p03, t04, `make antenna-strict` | d28413f |
 | Scan shift through every chain | every chain shifts | 8 of 8 chains at each level | yes | t04 with p03, `make scan-shift` | b660f72 |
 | No control output unknown after reset | four-state | 16 of 16 outputs known | yes | `make reset-x` on the frozen RTL | 0712915 |
 
@@ -55,7 +55,7 @@ No level is signed off.
 - Wake setup with p05: the top's sign-off run with p05's views reads -0.156 ns on `u_part3/wake` to gate 3 (flat timing +0.015 ns; +0.866 ns with p03), because p05's register trees start about 0.4 ns later and the wake budget between the levels assumed the earlier tree.
 - Clock pin pairs: `u_part1` 0.062 ns and `u_part3` 0.031 ns apart against 0.03 ns after the balance stage of t05, which kept its first round.
 - Clock skew of the top of record (t05 with p03): core 0.824 ns, bx 0.845 ns and crossings 0.705 ns against 0.7 ns; with p05 they read 0.508 ns, 0.683 ns and 0.376 ns.
-- Strict antenna deck: 220.2 against 220 on one tie net inside p03 (an SRAM input tied low from 234 um away), in every copy. The top's own nets pass. The partition flow now places each such tie beside its pin.
+- Strict antenna deck: 220.2 against 220 on one tie net inside p03 (an SRAM input tied low from 234 um away), in every copy under the top of record. The top's own nets pass. p05, whose ties sit beside their SRAM pins, passes with no marker.
 - Gate output arrivals at the fast corner are not measured, because the clock report reads the slow corner only.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
