@@ -75,7 +75,7 @@ The ECO extracted the routed block and read +0.094 ns of setup slack at the slow
 Sign-off
 --------
 
-``signoff run signoff/hit_partition.toml -j 7``. The clock check passes 13 of 13 items, port-register skew among them: the band's core tree meets the 0.5 ns that p03 missed. Setup fails::
+``signoff run signoff/hit_partition.toml -j 7``: SIGNOFF FAIL, 28 checks passed, among them DRC (1,723 s), LVS, antennas, equivalence, the gate-level benches, crossings, IR, power (19.68 mW) and the die area goal; hold slack is +0.061 ns. The record check failed because ``runs/signoff.csv`` still held p03's setup slack and wire length, and the run was repeated with ``--record`` after the setup row went into ``signoff/pending``. The clock check passes 13 of 13 items, port-register skew among them: the band's core tree meets the 0.5 ns that p03 missed. Setup fails::
 
    FAIL  slack        35 of 36 items passed, 411 s
            fail setup/func/slow_1p08V_125C: -0.47345 ns (at least 0), lane1_skid_valid_reg/Q to u_progress.lanes_tag_q[11]_reg/D; 12 of 6266 endpoints miss, by 4.297 ns in all
@@ -134,3 +134,5 @@ The partition's LEF is written with ``write_abstract_lef -bloat_occupied_layers`
 A probe for the next run: ``repair_timing -setup -sequence sizeup`` (with ``sg13g2_buf_1`` barred) on p05's final database and its SPEF found 13 endpoints and stopped with a segmentation fault in its first pass (signal 11 in ``RepairSetup::repairSetup_Legacy``), so whether sizing alone closes the 0.473 ns is not known. The top's ECO runs the same repair inside an incremental global route, where it has not crashed.
 
 Strict antenna deck (``make antenna-strict-hit_partition``, 785 s): no metal ratio above 220 and no other marker, where p03 read 220.2 on the tie net of one SRAM pin.
+
+Scan shift (``make scan-shift``) on p05's netlist and t05's top netlist: 18 of 18 checks pass, every chain of both levels shifts a one and a random word through (partition chains of 191 to 937 flops, top chains of 1,192 to 3,849).
