@@ -136,7 +136,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - The partition's port-register skew is 0.568 ns against 0.5 ns at five stage-1 word registers in run p03. Among the FIFO entries the core tree is sparse and hangs their two leaves on a branch 750 um away.
      - minor
      - The lane pin buffers, lane input registers, FIFO entries with their gates, read-select registers, read multiplexer and write selection are fenced in a north band 270 um deep for a first placement pass at a density of 0.55. They are then fixed while the other cells are placed again, so the core tree serves the port registers from leaves nearby. Five buffers at the root of the bx register tree and four at the root of the core register tree bring both clocks' ungated registers up to the FIFO entries.
-     - partition sign-off, port-register skew
+     - partition sign-off, port-register skew (p05: met, clock check 13 of 13; setup then missed by 0.473 ns, see R34's run record)
    * - R26
      - Skew through the hierarchy is 0.99 ns (core), 1.03 ns (bx) and 0.72 ns at the crossings against 0.7 ns, and the insertion delay 5.092 ns against 5.1 ns, in run t03. The clock nets were routed without the tree's non-default rules.
      - minor
@@ -146,7 +146,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - Flat timing shows hold at -0.275 ns (slow) and -0.080 ns (fast) on the partitions' paths from bx command registers into their offset SRAM. The partition is signed off with its two clock pins ideal and equal, while at the top the core and bx branches are separate and their pins differ by up to 0.13 ns.
      - serious
      - The partition's ``func`` constraints carry 0.35 ns of hold uncertainty between bx and core in both directions, derived in the plan, section "Hold between the partition's clocks". The top's balance stage holds the two clock pins of each partition within 0.03 ns, which the margin assumes.
-     - flat timing across the hierarchy (hold, slow and fast, and each partition's clock pin pair within 0.03 ns); partition sign-off (hold)
+     - flat timing across the hierarchy (hold, slow and fast, and each partition's clock pin pair within 0.03 ns); partition sign-off (hold). With p05 under t05's top, flat hold passes in both modes at both corners; two pin pairs stay over 0.03 ns
    * - R28
      - The lockup-latch paths from one partition's ``scan_out`` to the next partition's first flop are timed in ``func`` and fail setup by 0.171 ns. They are half-cycle paths by design and carry no data while ``scan_en`` is 0.
      - minor

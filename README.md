@@ -35,7 +35,7 @@ Runs are recorded in `runs/`. p05 is the partition that the flow now builds: the
 | Static IR drop, both levels | 2.5% per rail | 1.00% (VDD), 0.95% (VSS) | yes | p03 and t04, sign-off | b660f72 |
 | DRC, LVS, antennas, routing | clean | clean at both levels (top DRC 2,839 s) | yes | p03, t04, sign-off | ae77141, b660f72 |
 | Strict antenna deck (ratio at most 220) | clean | p05: no marker; p03: 220.2 on one net inside the partition, the top's own nets within 220 | no (under the top of record) | p05, p03, t04, `make antenna-strict` | d28413f |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level | yes | t04 with p03, `make scan-shift` | b660f72 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks) | yes | t05 with p05, `make scan-shift` | c2b678d |
 | No control output unknown after reset | four-state | 16 of 16 outputs known | yes | `make reset-x` on the frozen RTL | 0712915 |
 
 ## Sign-off
