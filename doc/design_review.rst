@@ -136,7 +136,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - The partition's port-register skew is 0.568 ns against 0.5 ns at five stage-1 word registers in run p03. Among the FIFO entries the core tree is sparse and hangs their two leaves on a branch 750 um away.
      - minor
      - The lane pin buffers, lane input registers, FIFO entries with their gates, read-select registers, read multiplexer and write selection are fenced in a north band 270 um deep for a first placement pass at a density of 0.55. They are then fixed while the other cells are placed again, so the core tree serves the port registers from leaves nearby. Five buffers at the root of the bx register tree and four at the root of the core register tree bring both clocks' ungated registers up to the FIFO entries.
-     - partition sign-off, port-register skew (p05: met, clock check 13 of 13; setup then missed by 0.473 ns, see R34's run record)
+     - partition sign-off, port-register skew (p05: met, clock check 13 of 13; setup then missed by 0.473 ns, see the run record of p05)
    * - R26
      - Skew through the hierarchy is 0.99 ns (core), 1.03 ns (bx) and 0.72 ns at the crossings against 0.7 ns, and the insertion delay 5.092 ns against 5.1 ns, in run t03. The clock nets were routed without the tree's non-default rules.
      - minor
