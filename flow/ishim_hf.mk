@@ -182,21 +182,28 @@ views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILE
 	@ls -l $(VIEWS)
 
 # Every level from the committed files to GDS, then the sign-off command and
-# the project's own checks. Each step runs even when an earlier one failed, and
-# the target fails if any did.
+# the project's own checks. The partition's sign-off runs beside the top's
+# build, which needs only the partition's views, and ends before the top's
+# sign-off starts, whose level check reads it. Each step runs even when an
+# earlier one failed, and the target fails if any did. The stages run on
+# SIGNOFF_THREADS threads and each detailed route on its level's pinned count.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_CORES ?= 6
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in hit_partition-gds views; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for level in hit_partition ishim_hf; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee build/signoff_$$level.log; \
-	  grep -q "^SIGNOFF PASS" build/signoff_$$level.log || failed="$$failed signoff_$$level"; \
-	done; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) hit_partition-gds hit_partition-abstract || failed="$$failed hit_partition"; \
+	signoff run signoff/hit_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
+	partition_signoff=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views || failed="$$failed views"; \
+	wait $$partition_signoff; \
+	cat build/signoff_hit_partition.log; \
+	grep -q "^SIGNOFF PASS" build/signoff_hit_partition.log || failed="$$failed signoff_hit_partition"; \
+	signoff run signoff/ishim_hf.toml -j $$(nproc) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
+	grep -q "^SIGNOFF PASS" build/signoff_ishim_hf.log || failed="$$failed signoff_ishim_hf"; \
 	for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest idle-power idle-power-selftest; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]

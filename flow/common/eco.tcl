@@ -11,7 +11,12 @@ if {[info exists partition_views]} {
 }
 source $kit_rc
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+# A level may bar more cells from repair than from synthesis.
+if {[info exists repair_dont_use]} {
+  set_dont_use $repair_dont_use
+} else {
+  set_dont_use $dont_use
+}
 set_max_transition $max_slew [current_design]
 set block [ord::get_db_block]
 

@@ -32,6 +32,40 @@ set ::clock_tree_built 1
 read_constraints $views/hit_partition_$suffix.sdc
 
 write_timing_model -library_name hit_partition_$suffix $views/hit_partition_$suffix.lib
+# write_abstract_lef -bloat_occupied_layers covers each occupied layer with
+# the bounding box of all the block's shapes, and that box follows the routed
+# wires (its west edge stood at 0.335 um in p03 and at 4.8 um in p05), so
+# every partition route changed the top's view. Each obstruction is written
+# as the die outline instead, which the floorplan alone sets; the pins, at
+# the die's edges, lay inside the bounding box before too.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/hit_partition.lef
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set file [open $views/hit_partition.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set in_obs 0
+  set rects 0
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr rects
+    }
+    lappend written $line
+  }
+  if {$rects == 0} {
+    error "no obstruction found in $views/hit_partition.lef"
+  }
+  set file [open $views/hit_partition.lef w]
+  puts -nonewline $file [join $written "\n"]
+  close $file
+  puts "abstract: $rects obstructions set to the die outline"
 }

@@ -9,7 +9,7 @@ read_libraries $sram_masters $corners
 read_constraints constraints/$design.func.sdc
 source $kit_rc
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_max_transition $max_slew [current_design]
 
 proc slack_summary {path mode {label ""}} {

@@ -206,6 +206,7 @@ foreach inst [stitch_scan_chains $scan_chains $scan_band] {
 # Case analysis makes the scan enable a constant, and repair_design leaves a
 # constant net alone with its 2,200 loads. The enable is freed while the
 # design is repaired and the constraints are read again after.
+set_dont_use $repair_dont_use
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 source $kit_rc
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_max_transition $max_slew [current_design]
 
 proc slack_summary {path mode {label ""}} {
@@ -57,8 +57,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
 # In p04 the hold buffers on the scan inputs of the FIFO entries sat in the
 # band, where the incremental router searched for 30 minutes without an end,
 # and a whole global route left 34 gcells over capacity there. The route

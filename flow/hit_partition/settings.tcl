@@ -7,6 +7,11 @@ set walk_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set sram_masters [list $bin_table_master $offset_master $walk_master]
 set corners {slow fast}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Repair in p05 strung sg13g2_buf_1 fanout buffers on the lane tag nets (one
+# drove 0.137 pF at 0.861 ns of slew), and those paths missed setup at
+# sign-off, so repair uses no sg13g2_buf_1, as at the top. Synthesis keeps it
+# as the netlist buffer.
+set repair_dont_use [concat $dont_use sg13g2_buf_1]
 set site CoreSite
 set row_height 3.78
 
@@ -78,18 +83,32 @@ set cap_margin 30
 set hold_margin 0.1
 
 # routing
+# In p05 the routed block read 0.14 ns more setup slack once extracted than at
+# global route (+0.094 against -0.049 ns), sign-off read 0.165 ns less than
+# the flow's own extraction (-0.473 against -0.308 ns), and hold at the fast
+# corner fell from the margin of 0.1 ns to +0.021 ns. Repair at global route
+# therefore keeps 0.15 ns in hand at both, so that the extracted block meets
+# the post-route margins below without a change, and the ECO keeps its wires.
+set route_setup_margin 0.15
+set route_hold_margin 0.15
 set signal_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 set antenna_iterations 5
-set route_threads 8
+# Detailed routing runs alone on the machine, on a pinned thread count.
+set route_threads 12
 
 # post-route eco
 # Repair on extracted parasitics needs only a small hold margin, but keeps
-# one because sign-off extracts each corner on its own.
-set eco_setup_margin 0.0
+# one because sign-off extracts each corner on its own. Setup keeps the
+# 0.165 ns by which sign-off read p05 slower than the flow, rounded up.
+# The ECO of p05 buffered 13 nets for the flow's slew limit and read -0.308 ns
+# once they were routed (+0.094 ns before), so only sizing repairs setup, as
+# at the top.
+set eco_setup_margin 0.2
 set eco_hold_margin 0.05
+set eco_sizing_only 1
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
