@@ -146,6 +146,8 @@ Global placement is wirelength-driven, because its timing-driven and routability
 
 Each tie cell that holds an SRAM pin is then moved to that pin, and detailed placement later puts it on the nearest legal site, outside the halo. In p03 the tie of one SRAM's ``A_BIST_MEN`` stood 234 um away and reached the pin only over Metal5, and the strict antenna deck read 220.2 on the pin's stub. Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). Each chain ends on a lockup latch placed beside its ``scan_out`` buffer, because the next partition's flops hang on another tree. ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
 
+From placement on, repair uses no ``sg13g2_buf_1``: in p05 repair strung it as a fanout buffer on the lane tag nets (one drove 0.137 pF at 0.861 ns of slew), and those paths missed setup at sign-off. Synthesis keeps it as the netlist buffer.
+
 Case analysis in the functional constraints makes ``scan_en`` a constant, and ``repair_design`` does not buffer a constant net. The case analysis is therefore lifted for the first ``repair_design``, which builds the buffer tree of the 2,200 scan enable pins, and the constraints are read again before ``repair_timing``.
 
 The stage fails on an illegal placement (``check_placement``), an open supply (``check_power_grid`` and any cell supply pin without a net) or an unclean ``check_setup`` (an unconstrained endpoint, a missing clock or delay, a loop). Reading a constraint file fails on any warning, so that a constraint that matches nothing stops the stage. Timing before the tree is reported at the slow corner with ideal clocks (``reports/place_setup.txt``) and hold at the fast corner (``reports/place_hold.txt``), and ``reports/place_summary.txt`` holds the worst and total slack and the design area. After the checkpoint is written, a trial global route with the layer adjustments of the settings (0.65 on Metal2, 0.5 on Metal3, 0.15 above) stops the stage if the halos and channels overflow.
@@ -164,7 +166,7 @@ Port budgets count from the mean leaf arrival, so the constraints are read again
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on eight threads. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup and hold each with 0.15 ns to spare. In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, alone on the machine. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------
@@ -173,7 +175,7 @@ The ECO stage repairs the routed block on its own extracted parasitics. The bloc
 
 Clock pins come first. The specification's 150 ps of clock slew at the typical corner is about 0.17 ns at the slow corner, where the ECO measures it. The driver of every clock net with a slower pin is sized up to ``sg13g2_buf_16``. Pins that the net's wire still slows then get a buffer of their own, placed at their centroid. These are leaf nets of FIFO entries whose flops lie far from the rest of their cluster (one flop 380 um from its driver read 341 ps at the typical corner).
 
-``repair_design`` and ``repair_timing`` follow, for setup with no margin and for hold with 0.05 ns to spare. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules.
+Only sizing repairs setup (``repair_timing -sequence sizeup``), with 0.2 ns to spare, and hold is repaired with 0.05 ns to spare. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), hence the setup margin. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules.
 
 The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too.
 
@@ -188,6 +190,8 @@ Abstract views
 --------------
 
 ``make hit_partition-abstract`` writes the views for the top from the finished database and its SPEF: an abstract LEF and a Liberty timing model for each of the slow, typical and fast corners. Each corner is written in an OpenROAD session of its own, because with several corners loaded every model gets the slow corner's clock-to-output. The constraints are read with the tree marked as built, so that port budgets count from the routed tree's leaf arrival. They are read from a copy without ``set_driving_cell``, because ``write_timing_model`` would otherwise add the driving cell's delay to every arc, clock pins included. ``PART_ABSTRACT_SOURCE`` selects another database, which then needs a SPEF of the same name beside it.
+
+The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which covers each layer that holds a shape with the bounding box of all the block's shapes. That box follows the routed wires (its west edge stood at 0.335 um in p03 and at 4.8 um in p05), so each new route changed the top's view and the top's sign-off failed its macro check. The stage therefore writes each obstruction as the die outline, which the floorplan alone sets: Metal1 to Metal5 and TopMetal1, over the pins at the die's edges as before. The stage fails when the LEF holds no obstruction.
 
 Checks
 ------
@@ -223,7 +227,7 @@ Checks
 Top level
 ---------
 
-The top ``ishim_hf`` is built by the same stages with its own scripts in ``flow/ishim_hf/`` (targets ``ishim_hf-synth`` to ``ishim_hf-gds``) and writes under ``build/ishim_hf/``. It reads each partition as its abstract LEF and Liberty views. The trunk, the regional gates, the branches and the padding of the legs are described in the chapter "Clock trunk and regional gates". The points below are where the top differs from the partition. Its settings also leave ``sg13g2_buf_1`` out of every repair, because repair had put it on the lanes' long nets as a fanout buffer at 0.5 to 0.8 ns a stage.
+The top ``ishim_hf`` is built by the same stages with its own scripts in ``flow/ishim_hf/`` (targets ``ishim_hf-synth`` to ``ishim_hf-gds``) and writes under ``build/ishim_hf/``. It reads each partition as its abstract LEF and Liberty views. The trunk, the regional gates, the branches and the padding of the legs are described in the chapter "Clock trunk and regional gates". The points below are where the top differs from the partition. Its settings also leave ``sg13g2_buf_1`` out of every repair, as the partition's do, because repair had put it on the lanes' long nets as a fanout buffer at 0.5 to 0.8 ns a stage.
 
 Power grid
 ~~~~~~~~~~
@@ -373,6 +377,4 @@ Known items
 
 The partition routes its clock nets with the default rule. The rule that the tree builder gives them doubles the spacing on every layer, so the global router counts two tracks for every clock wire. Together with the partition's adjustments on Metal2 and Metal3, a crowded area near the FIFO entries then left the maze router no path during antenna repair, and it stopped with a heap underflow (GRT-0183) on a FIFO entry's clock net. A rule that doubles the spacing on Metal4 and Metal5 alone and keeps the default below routes without the error, and the top uses it (see Top level, Routing). The partition's route stage has not taken it up and still takes every rule off.
 
-The partition's abstract LEF is written with ``write_abstract_lef -bloat_occupied_layers``, whose obstructions follow the extent of the routed shapes on each layer. A new partition route therefore changes the LEF, and the top's sign-off fails its macro check until the top is built again from its floorplan (six differences when t05's top was read with p05's views). Obstructions that depend on the floorplan alone would keep the view stable.
-
-The ECO routes every wire again after any change and repairs nothing after that route. In p05 it read +0.094 ns of setup before routing and the finish stage -0.308 ns after it.
+The ECO routes every wire again after any change and repairs nothing after that route, so a change it makes is judged only by the finish stage's extraction and by sign-off.

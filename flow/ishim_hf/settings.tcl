@@ -84,7 +84,8 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 set antenna_iterations 5
-set route_threads 6
+# Detailed routing takes eight threads, beside the partition's sign-off on six.
+set route_threads 8
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
