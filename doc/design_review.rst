@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, and R33 to R35 in runs t04, p04 and p05. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, and R36 to R38 in run p05 and the first attempt of p06. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,21 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - Each tie cell that holds an SRAM pin is moved to the pin after global placement, and detailed placement puts it on the nearest legal site outside the halo.
      - strict antenna check of the partition (``make antenna-strict``)
+   * - R36
+     - The partition misses setup by 0.473 ns at 12 endpoints in run p05, the lane tags that ``core`` captures from the bx skid registers. The path runs through a chain of ``sg13g2_buf_1`` fanout buffers (one drives 0.137 pF at 0.861 ns of slew). The ECO read +0.094 ns, then buffered 13 nets for the flow's own slew limit with buffers sized for no wire, and routed every wire again; the finish read -0.308 ns and sign-off 0.165 ns less.
+     - serious
+     - Repair in the partition uses no ``sg13g2_buf_1``. Setup and hold are repaired at global route with 0.15 ns to spare, so that the extracted block meets the ECO's margins without a change and keeps its wires. The ECO repairs setup by sizing alone, with 0.2 ns to spare.
+     - partition sign-off, setup (run p06)
+   * - R37
+     - The wake paths of all four partitions miss setup by 0.156 ns at the top of t05 read with p05's views, and the partition's own wake pin misses by 0.106 ns after the tree of p06's first attempt. Hold repair had put a 0.74 ns delay cell between the bx wake copies and the pin, because the hold margin of 0.35 ns between the clocks applied to the pin with an earliest budget of 0.
+     - serious
+     - The earliest budget of ``wake`` is -2.0 ns. The top captures wake on the trunk 3.8 ns ahead of the partition's registers, so its hold on these paths has those 3.8 ns in hand (+2.277 ns at the fast corner in t05). The constraints chapter gives the budget and its reason.
+     - partition sign-off (setup on ``wake``); top sign-off and flat timing (wake paths, setup and hold)
+   * - R38
+     - The top's sign-off on t05's database with p05's views fails the macro check on six differences in the partition's LEF. ``write_abstract_lef -bloat_occupied_layers`` covers each layer with the bounding box of the routed shapes, which moves with each partition route.
+     - minor
+     - The partition's LEF writes each obstruction as the die outline, which the floorplan alone sets.
+     - top sign-off, macros (run t06)
 
 Equivalent mutant
 -----------------
