@@ -61,14 +61,18 @@ set_output_delay {*}$bx_arrival -min 0.0 [get_ports {cfg_rdata[*]}]
 
 # The top captures wake at its gate bank on the trunk, 3.8 ns of clock
 # latency ahead of the partition's registers, which leaves the partition
-# only 1.68 ns to the pin. For the same reason the top's hold check on wake
-# has those 3.8 ns in hand (+2.277 ns at the fast corner in t05), so the
-# earliest budget gives 2.0 ns of them to the partition. With a budget of 0
-# the hold margin between the clocks put a 0.74 ns delay cell between the
-# bx wake copies and the pin, and the path missed setup by 0.106 ns after the
-# tree.
+# only 1.68 ns to the pin.
 set_output_delay {*}$core_arrival -max 6.4 [get_ports wake]
-set_output_delay {*}$core_arrival -min -2.0 [get_ports wake]
+# The earliest budget counts from the mean arrival of bx, the clock of the
+# wake copies, instead of core. Counted against core, the hold margin of
+# 0.35 ns between the partition's two clocks applied to the pin, and hold
+# repair put a 0.74 ns delay cell between the copies and the pin, which then
+# missed setup by 0.106 ns after the tree; at the top of t05 with p05's views
+# the wake paths missed by 0.156 ns. That margin covers the partition's own
+# two clock pins, fed from separate branches, while the top captures wake on
+# the trunk 3.8 ns ahead of the partition's registers (hold +2.277 ns at the
+# fast corner in t05), so either earliest budget lies well inside the top's.
+set_output_delay {*}$bx_arrival -min 0.0 -add_delay [get_ports wake]
 
 # scan chains, 0 to 5 core and 6 and 7 bx
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]

@@ -43,7 +43,7 @@ Setup uncertainty is 3% of each period. Cell and net delays are derated by 5% ea
 Port budgets
 ------------
 
-Every port budget is written against the mean clock arrival at the partition's registers (``at_mean_arrival`` from the sign-off kit), so that the budget stays the same before and after the clock tree. A budget is the part of the cycle that the top needs outside the partition: an input delay is the time from the clock edge to the data at the partition pin, and an output delay is the time that the top needs from the partition pin to its capturing register. Minimum delays are 0 ns but for the earliest budget of ``wake`` (below), which leaves the top's hold margin to the top.
+Every port budget is written against the mean clock arrival at the partition's registers (``at_mean_arrival`` from the sign-off kit), so that the budget stays the same before and after the clock tree. A budget is the part of the cycle that the top needs outside the partition: an input delay is the time from the clock edge to the data at the partition pin, and an output delay is the time that the top needs from the partition pin to its capturing register. Minimum delays are 0 ns throughout (that of ``wake`` against ``bx``, below), which leaves the top's hold margin to the top.
 
 The partition sits in one row with the others on the north side of the strip. Its lane pins face the top's north band, a 20 um strip of port buffers directly above the partition, so the lane wires outside the partition are a few hundred um at most. Its other pins face the south channel, where they cross to the top's logic at the centre, up to 2.9 mm away for ``u_part3``. A buffered wire of that length takes about 1.7 ns at the slow corner.
 
@@ -93,7 +93,7 @@ The partition sits in one row with the others on the north side of the strip. It
    * - ``wake``
      - core
      -
-     - 6.4 ns (earliest -2.0 ns)
+     - 6.4 ns (earliest 0 against bx)
      - see below
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - core
@@ -110,7 +110,7 @@ Each chain leaves the partition through a lockup latch beside its ``scan_out`` b
 
 ``wake`` is captured at the enable of the partition's regional clock gate, which is clocked from the trunk at about 0.7 ns of insertion, while the partition's own registers are clocked at about 4.5 ns. The top therefore loses 3.8 ns of the cycle to the difference in latency before any wire. Its share is that 3.8 ns, 1.7 ns of wire, 0.35 ns of enable setup and 0.1 ns of derate, 5.95 ns in all. An output delay of 6.4 ns leaves the partition 8.333 - 0.25 - 6.4 = 1.68 ns from its mean clock arrival to the pin, for the clock to output of the wake copies and the few gates in front of the pin, which the floorplan places beside it. The top keeps 0.45 ns of margin.
 
-The earliest budget of ``wake`` is -2.0 ns. The same 3.8 ns of latency that the top loses at setup it has in hand at hold, because the gate bank captures long before the partition's registers launch (t05 read +2.277 ns of hold on the wake paths at the fast corner). With an earliest budget of 0 the hold margin of 0.35 ns between the two clocks (above) applied to the pin, whose copies are bx registers and whose capture is ``core``, and hold repair put a delay cell of 0.74 ns between the copies and the pin: after the tree of the run after p05 that path missed setup by 0.106 ns, and at the top of t05 with p05's views the wake paths missed by 0.156 ns. The budget of -2.0 ns keeps 1.8 ns of the top's hold in reserve.
+The earliest budget of ``wake`` counts from the mean arrival of ``bx``, the clock of the wake copies, and not from ``core``. Counted against ``core``, the hold margin of 0.35 ns between the two clocks (above) applied to the pin, whose copies are bx registers, and hold repair put a delay cell of 0.74 ns between the copies and the pin: after the tree of the first attempt of p06 that path missed setup by 0.106 ns, and at the top of t05 with p05's views the wake paths missed by 0.156 ns. That margin covers the partition's own two clock pins, which the top feeds from separate branches. The top captures ``wake`` on the trunk, 3.8 ns ahead of the partition's registers, so its hold on these paths has those 3.8 ns in hand (t05 read +2.277 ns at the fast corner), and either earliest budget lies well inside it. The pin keeps its hold check, with the ordinary uncertainty from the wake copies and with the margin from ``busy`` (+0.180 ns at the fast corner after the tree, without a delay cell).
 
 In ``shift`` the scan ports keep the south channel budgets against ``scan``, and every functional port keeps its ``func`` budget against ``scan``, so that no path is left untimed while shifting.
 

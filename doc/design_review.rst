@@ -195,7 +195,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R37
      - The wake paths of all four partitions miss setup by 0.156 ns at the top of t05 read with p05's views, and the partition's own wake pin misses by 0.106 ns after the tree of p06's first attempt. Hold repair had put a 0.74 ns delay cell between the bx wake copies and the pin, because the hold margin of 0.35 ns between the clocks applied to the pin with an earliest budget of 0.
      - serious
-     - The earliest budget of ``wake`` is -2.0 ns. The top captures wake on the trunk 3.8 ns ahead of the partition's registers, so its hold on these paths has those 3.8 ns in hand (+2.277 ns at the fast corner in t05). The constraints chapter gives the budget and its reason.
+     - The earliest budget of ``wake`` counts from the mean arrival of ``bx``, the clock of the wake copies, so the margin between the clocks no longer applies to the copies' paths. The top captures wake on the trunk 3.8 ns ahead of the partition's registers, so its hold on these paths has those 3.8 ns in hand (+2.277 ns at the fast corner in t05). The constraints chapter gives the budget and its reason.
      - partition sign-off (setup on ``wake``); top sign-off and flat timing (wake paths, setup and hold)
    * - R38
      - The top's sign-off on t05's database with p05's views fails the macro check on six differences in the partition's LEF. ``write_abstract_lef -bloat_occupied_layers`` covers each layer with the bounding box of the routed shapes, which moves with each partition route.
