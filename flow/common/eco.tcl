@@ -110,6 +110,12 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # cells move and the guides of the other nets stay valid.
 set changed {}
 set locked {}
+# A removed cell counts as a change, since its nets are joined.
+dict for {name master} $masters {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend changed $name
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {

@@ -8,4 +8,52 @@ source flow/hit_partition/settings.tcl
 # its wires.
 set eco_hold_margin 0.02
 
+# Hold delay cells that the extracted block no longer needs are taken out
+# where setup is short. In the routed block of p06, three sg13g2_dlygate4sd3_1
+# in series, put in before routing, stood on the path into
+# u_pipeline.s1_word_q[32] (about 3 ns at the slow corner), which missed setup
+# by 0.335 ns while its hold slack through each of them was 0.52 to 1.53 ns.
+# One cell at a time, a cell goes when setup at its output is below the
+# ECO's setup margin and hold at its output exceeds its own fast-corner delay
+# with the ECO's hold margin and 0.05 ns more; timing is updated after each,
+# and hold repair below puts back what is then needed.
+proc eco_data_steps {} {
+  global eco_setup_margin eco_hold_margin reports
+  set log [open $reports/eco_hold_cells.txt w]
+  set removed 0
+  foreach cell [get_cells *] {
+    if {![string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set output [get_pins $name/X]
+    set input [get_pins $name/A]
+    set setup [get_property $output slack_max]
+    if {$setup >= $eco_setup_margin} {
+      continue
+    }
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    set hold [get_property $output slack_min]
+    if {$hold <= $delay + $eco_hold_margin + 0.05} {
+      puts $log [format "%s kept: setup %.3f ns, hold %.3f ns, delay %.3f ns" $name $setup $hold $delay]
+      continue
+    }
+    # remove_buffers strips every buffer when its argument matches nothing,
+    # so the cell count must fall by exactly one.
+    set before [llength [[ord::get_db_block] getInsts]]
+    remove_buffers $name
+    set after [llength [[ord::get_db_block] getInsts]]
+    if {$after != $before - 1 || [llength [get_cells -quiet $name]] != 0} {
+      error "removing hold cell $name changed the cell count from $before to $after"
+    }
+    puts $log [format "%s removed: setup %.3f ns, hold %.3f ns, delay %.3f ns" $name $setup $hold $delay]
+    incr removed
+  }
+  puts $log "hold cells removed: $removed"
+  close $log
+}
+
 source flow/common/eco.tcl
