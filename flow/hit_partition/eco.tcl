@@ -54,6 +54,49 @@ proc eco_data_steps {} {
   }
   puts $log "hold cells removed: $removed"
   close $log
+
+  # Sign-off asks for a buffer at each port that switches. In p06 repair
+  # before routing took out the buffer of scan_in[2], whose net then ran from
+  # the pin straight to a scan input, so every input port whose net reaches
+  # a cell other than a buffer or a hold delay cell (antenna diodes aside)
+  # gets a buffer at its pin.
+  global port_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set log [open $reports/eco_port_buffers.txt w]
+  set added 0
+  foreach port [get_ports -filter "direction==input"] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set loads {}
+    set unbuffered 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match sg13g2_antenna* $master]} {
+        continue
+      }
+      lappend loads $pin
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        set unbuffered 1
+      }
+    }
+    if {!$unbuffered} {
+      continue
+    }
+    set box [[$block findBTerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer -net $net -load_pins $loads \
+      -buffer_name port_buffer_$added -net_name port_net_$added -location [list $x $y]
+    puts $log "$name: [llength $loads] loads, buffer port_buffer_$added at $x $y"
+    incr added
+  }
+  puts $log "port buffers added: $added"
+  close $log
 }
+set port_buffer sg13g2_buf_4
 
 source flow/common/eco.tcl
