@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, and R36 to R38 in run p05 and the first attempt of p06. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, and R39 in p06's first sign-off. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,11 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - The partition's LEF writes each obstruction as the die outline, which the floorplan alone sets.
      - top sign-off, macros (run t06)
+   * - R39
+     - The partition's sign-off fails its port buffer check on ``scan_in[2]`` in the first sign-off of p06: repair before routing had taken out the pin's buffer, and the net ran from the pin straight to a scan input.
+     - minor
+     - The partition's ECO puts a buffer at each input pin whose net reaches a cell other than a buffer or a hold delay cell, antenna diodes aside (one pin in p06).
+     - partition sign-off, electrical (run p06)
 
 Equivalent mutant
 -----------------
