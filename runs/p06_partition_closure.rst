@@ -65,3 +65,15 @@ The routed block, extracted at the start of the ECO, read -0.595 ns (TNS -0.963 
    u_pipeline.s1_word_q[32]_reg/D (sg13g2_sdfrbpq_1)    9.535    9.871   -0.335 (VIOLATED)
 
 Two causes. The enable of FIFO entry gate 12 is clocked early, at 0.77 ns, and its path runs through three ``sg13g2_buf_2`` fanout buffers that drive 0.153 to 0.206 pF at 0.49 to 0.66 ns of slew once routed. The path into ``s1_word_q[32]`` carries three ``sg13g2_dlygate4sd3_1`` in series, about 3 ns at the slow corner, put in before routing; once extracted, hold through them is 0.517, 0.979 and 1.533 ns. The ECO as first run would have sized the first path and routed every wire again with the delay cells still in place, so it was stopped, and a step went in ahead of its repair that takes out, one at a time, each hold delay cell whose output is short of the setup margin while its hold slack exceeds its own fast-corner delay with the hold margin and 0.05 ns more. A probe on the routed block with its own parasitics took out one cell (``hold4584``, 0.366 ns at the fast corner) and then sized five cells up, which read +0.225 ns of setup and +0.042 ns of hold. Run without an incremental global route, the same sizing stopped with a segmentation fault (signal 11 in ``RepairSetup::repairSetup_Legacy``), as in p05's probe; the ECO starts one before it repairs.
+
+ECO and finish
+--------------
+
+The ECO then took out ``hold4584`` (setup -0.335 ns and hold +1.533 ns at its output, 0.366 ns of delay at the fast corner), sized five cells up on the two gate enable paths (``repair_timing -sequence sizeup``, which also took out one buffer), found no hold violation within its margin of 0.02 ns, and put a buffer at ``scan_in[2]`` (below). Seven cells changed, so every signal wire was routed again: twelve rounds from 13,294 violations to 0, one antenna round of 4 diodes, 3,356 s for the stage with the top's ECO routing beside it on eight threads. The finish stage's extraction reads +0.327 ns of setup at the slow corner and +0.071 ns of hold at the fast corner (design area 678,970 um2, 64% of the core).
+
+The first sign-off of this run, on the ECO without the port buffer step, passed setup and failed one item of its own::
+
+   FAIL  electrical   18 of 19 items passed, 367 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+
+In the routed database ``scan_in[2]`` ran from the pin to an antenna diode and the scan input of ``u_pipeline.u_tracker.remainder_q[14]_reg``: repair before routing had taken out the buffer that ``buffer_ports`` put there at placement. The ECO now puts a buffer at every input pin whose net reaches a cell other than a buffer or a hold delay cell (antenna diodes aside). Its first version counted a hold delay cell as unbuffered and would have buffered 102 pins, the clock pins among them; it was stopped before routing and the rule was corrected, since sign-off's check takes a hold delay cell at a pin as its buffer (it passed ``cfg_valid``, ``scan_in[3]`` and 92 lane pins with one). The rerun placed one buffer, at ``scan_in[2]``.
