@@ -76,4 +76,4 @@ The first sign-off of this run, on the ECO without the port buffer step, passed 
    FAIL  electrical   18 of 19 items passed, 367 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
 
-In the routed database ``scan_in[2]`` ran from the pin to an antenna diode and the scan input of ``u_pipeline.u_tracker.remainder_q[14]_reg``: repair before routing had taken out the buffer that ``buffer_ports`` put there at placement. The ECO now puts a buffer at every input pin whose net reaches a cell other than a buffer or a hold delay cell (antenna diodes aside). Its first version counted a hold delay cell as unbuffered and would have buffered 102 pins, the clock pins among them; it was stopped before routing and the rule was corrected, since sign-off's check takes a hold delay cell at a pin as its buffer (it passed ``cfg_valid``, ``scan_in[3]`` and 92 lane pins with one). The rerun placed one buffer, at ``scan_in[2]``.
+In the routed database ``scan_in[2]`` ran from the pin to an antenna diode and the scan input of ``u_pipeline.u_tracker.remainder_q[14]_reg``: repair before routing had taken out the buffer that ``buffer_ports`` put there at placement. The ECO now puts a buffer at every input pin whose net reaches a cell other than a buffer or a hold delay cell (antenna diodes aside). Its first version counted a hold delay cell as unbuffered and would have buffered 102 pins, the clock pins among them; it was stopped before routing and the rule was corrected, since sign-off's check had passed the other 101 pins, among them ``cfg_valid``, ``scan_in[3]`` and lane pins whose only load is a hold delay cell, and ``clk_core`` with its two branch buffers. The rerun placed one buffer, at ``scan_in[2]``.
