@@ -77,3 +77,19 @@ The first sign-off of this run, on the ECO without the port buffer step, passed 
            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
 
 In the routed database ``scan_in[2]`` ran from the pin to an antenna diode and the scan input of ``u_pipeline.u_tracker.remainder_q[14]_reg``: repair before routing had taken out the buffer that ``buffer_ports`` put there at placement. The ECO now puts a buffer at every input pin whose net reaches a cell other than a buffer or a hold delay cell (antenna diodes aside). Its first version counted a hold delay cell as unbuffered and would have buffered 102 pins, the clock pins among them; it was stopped before routing and the rule was corrected, since sign-off's check had passed the other 101 pins, among them ``cfg_valid``, ``scan_in[3]`` and lane pins whose only load is a hold delay cell, and ``clk_core`` with its two branch buffers. The rerun placed one buffer, at ``scan_in[2]``.
+
+Sign-off
+--------
+
+``signoff run signoff/hit_partition.toml -j 8 --record`` on the final database, with the setup row taken out of ``signoff/pending`` (the first sign-off had said "nothing fails under the pending row ... remove the row")::
+
+   PASS  electrical   19 of 19 items passed, 424 s
+   PASS  slack        36 of 36 items passed, 458 s
+   PASS  clocks       13 of 13 items passed, 597 s
+   PASS  drc          3 of 3 items passed, 1742 s
+   figures: ... cell_area_um2=4.273e+05 wire_length_um=1.8093e+06 power_mw=19.864 period_ns=8.333 setup_slack_ns=0.049734 hold_slack_ns=0.070344 ...
+   SIGNOFF PASS hit_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.050 ns at the slow corner and hold slack +0.070 ns, against +0.327 ns and +0.071 ns on the flow's own extraction, so sign-off read setup 0.28 ns slower than the flow here (0.165 ns in p05). Static IR drop is 0.111% (VDD) and 0.110% (VSS), power 19.86 mW, DRC 0 in 1,742 s, LVS clean, and the clock check passes 13 of 13 items, port-register skew among them. The run wrote its figures to ``runs/signoff.csv``.
+
+Strict antenna deck (``make antenna-strict-hit_partition``) on the GDS of the first ECO, before the port buffer: no metal ratio above 220 and no other marker (worst 200.6).
