@@ -65,6 +65,92 @@ In ``shift`` the gates are forced open. ``scan_en`` drives the ``SCE`` pin of ev
 Measured figures
 ----------------
 
+Run t06 is the top built from synthesis on the partition of p06, the partition that is signed off. Its figures are gathered in the first table below; the tables after it give the figures of t04, on p03, with the reasons they were read, and are kept for comparison.
+
+.. list-table:: Run t06 (top on p06)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Met
+     - Script
+   * - gate outputs 0 to 5, slow
+     - 
+     - 0.466, 0.308, 0.307, 0.314, 0.313, 0.316 ns
+     - 
+     - ``clock_report.tcl``
+   * - spread of the six outputs, slow
+     - at most 150 ps
+     - 159 ps
+     - no: gate 0 stands 215 um north of its branch buffer, moved in the route stage although the stage locks the gates
+     - ``clock_report.tcl``
+   * - latest output from the ``clk_core`` pin, slow
+     - at most 1.8 ns
+     - 0.466 ns
+     - yes
+     - ``clock_report.tcl``
+   * - gate outputs, fast
+     - at most 150 ps and 1.8 ns
+     - not measured
+     - not shown
+     - ``clock_report.tcl`` reads the slow corner only
+   * - core and bx pins of each partition apart, slow
+     - at most 0.03 ns
+     - 0.006, 0.006, 0.012, 0.004 ns (``u_part0`` to ``u_part3``)
+     - yes
+     - ``flat_timing.tcl``
+   * - core and bx pins of each partition apart, fast
+     - at most 0.03 ns
+     - 0.000, 0.001, 0.003, 0.007 ns
+     - yes
+     - ``flat_timing.tcl``
+   * - spread of the four ``clk_core`` and of the four ``clk_bx`` pins, slow
+     - at most 0.1 ns
+     - 0.071 ns and 0.081 ns (round 2 kept, no excess over the limits; round 0 0.277 ns for core)
+     - yes
+     - ``balance.tcl``
+   * - insertion at the leaves
+     - at most 5.1 ns
+     - 4.879 ns
+     - yes
+     - ``clock_report.tcl``
+   * - core skew through the hierarchy
+     - at most 0.7 ns
+     - 0.522 ns (top registers 4.047 to 4.568 ns, partition leaves 4.303 to 4.540 ns)
+     - yes
+     - ``clock_report.tcl``
+   * - bx skew through the hierarchy
+     - at most 0.7 ns
+     - 0.608 ns (top registers 4.401 to 4.553 ns, partition leaves 4.271 to 4.879 ns)
+     - yes
+     - ``clock_report.tcl``
+   * - skew at the bx-to-core and core-to-bx crossings
+     - at most 0.7 ns
+     - 0.478 ns
+     - yes
+     - ``clock_report.tcl``
+   * - core registers behind regional gates
+     - at least 90%
+     - 99.92% (top 2,578 of 2,584, partitions 4 x 1,167)
+     - yes
+     - ``clock_report.tcl``
+   * - wake paths, setup, slow
+     - not negative
+     - -0.122 ns (``u_part3`` busy register to gate 5), the others +0.325 ns or more
+     - no
+     - ``flat_timing.tcl``
+   * - wake paths, hold, fast
+     - not negative
+     - +2.294 ns or more
+     - yes
+     - ``flat_timing.tcl``
+   * - idle to full-load standard-cell power
+     - under 15%
+     - IDLEFIG
+     - IDLEMET
+     - ``idle_power.sh``
+
 Each table gives one figure a row, with the run and the script that gave it, so that a later run replaces single cells. Run t04 is the top built on the partition of p03 (its views and GDS). The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the routed top with its extracted SPEF and the routed partition's leaves, at the slow corner. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, and the balance rounds from the balance stage's own log (``flow/ishim_hf/balance.tcl``). Idle power is from ``make idle-power`` (``scripts/idle_power.sh``).
 
 Gate outputs

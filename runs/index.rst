@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the whole sign-off runs p03 and t04, as written by ``signoff run --record``; the later runs p05 and t05 were not run with ``--record``, and their figures are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the whole sign-off runs p06 and t06, as written by ``signoff run --record``; the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +150,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - not read
+   * - p06 (``p06_partition_closure.rst``)
+     - ``hit_partition``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.050
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 427,300
+   * - t06 (``t06_top_closure.rst``)
+     - ``ishim_hf``
+     - GDS, whole sign-off (with p06)
+     - -0.327
+     - TOPTNS
+     - TOPHOLDV
+     - 0
+     - TOPDRCN
+     - TOPAREA
