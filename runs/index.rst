@@ -161,10 +161,10 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 427,300
    * - t06 (``t06_top_closure.rst``)
      - ``ishim_hf``
-     - GDS, whole sign-off (with p06)
+     - GDS, whole sign-off (with p06): SIGNOFF OPEN
      - -0.327
-     - TOPTNS
-     - TOPHOLDV
+     - -0.560
+     - +0.061
      - 0
-     - TOPDRCN
-     - TOPAREA
+     - 0
+     - 496,879

@@ -28,6 +28,7 @@ ishim_hf,exceptions,8
 ishim_hf,hold_slack_ns,0.06108
 ishim_hf,max_delays_ns,2
 ishim_hf,period_ns,8.333
+ishim_hf,power_mw,153.704
 ishim_hf,setup_slack_ns,-0.326874
 ishim_hf,synth_cells,19491
 ishim_hf,timed_endpoints,15516
