@@ -92,4 +92,4 @@ Sign-off
 
 Setup slack is +0.050 ns at the slow corner and hold slack +0.070 ns, against +0.327 ns and +0.071 ns on the flow's own extraction, so sign-off read setup 0.28 ns slower than the flow here (0.165 ns in p05). Static IR drop is 0.111% (VDD) and 0.110% (VSS), power 19.86 mW, DRC 0 in 1,742 s, LVS clean, and the clock check passes 13 of 13 items, port-register skew among them. The run wrote its figures to ``runs/signoff.csv``.
 
-Strict antenna deck (``make antenna-strict-hit_partition``) on the GDS of the first ECO, before the port buffer: no metal ratio above 220 and no other marker (worst 200.6).
+Strict antenna deck (``make antenna-strict-hit_partition``): no metal ratio above 220 and no other marker, on the GDS of the first ECO (worst 200.6) and on the final GDS (worst 204.8).

@@ -4,7 +4,7 @@ Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in
 
 The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. The RTL is frozen at commit 0712915. The changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
-<img src="runs/images/t05_top_final.png" alt="Routed top level, run t05" width="800">
+<img src="runs/images/t06_top_final.png" alt="Routed top level, run t06" width="800">
 
 ## Targets and results
 
@@ -17,33 +17,33 @@ Runs are recorded in `runs/`. p06 is the partition that the flow now builds, and
 | Hits late at a BC0 with the lanes in order | none | 0 (BC0 at 3,564 and at 1,000) | yes | top bench, test=bc0 | 0712915 |
 | Partition setup and hold, every mode and corner | not negative | setup +0.050 ns, hold +0.070 ns | yes | p06, sign-off | cc5b169 |
 | Partition port-register skew | at most 0.5 ns | met (clock check 13 of 13) | yes | p06, sign-off | cc5b169 |
-| Top setup and hold, every mode and corner | not negative | setup -0.327 ns at 4 of 6,225 endpoints (`u_part3/wake` to the enables of gates 5 and 3, one SRAM read path, one merge input); TOPHOLD | no | t06, sign-off | TOPCOMMIT |
-| Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t06, sign-off | TOPCOMMIT |
-| Flat timing across the hierarchy | not negative | setup -0.143 ns at 2 endpoints (slow, `func`); hold +0.056 ns (fast) and +0.093 ns (slow) in both modes | no | t06 with p06, `make flat-timing` | TOPCOMMIT |
-| Partition clock pin pairs at the top | within 0.03 ns | 0.012 ns at most (`u_part2`, slow) | yes | t06 with p06, `make flat-timing` | TOPCOMMIT |
-| Wake paths of all four partitions | not negative | setup -0.122 ns (`u_part3` to gate 5, slow), the others +0.325 ns or more; hold +2.294 ns or more (fast) | no | t06 with p06, `make flat-timing` | TOPCOMMIT |
-| Gate output spread and latest gate output | 150 ps, 1.8 ns | 159 ps (gate 0 at 0.466 ns, the others 0.307 to 0.316 ns), 0.466 ns (slow corner only) | no | t06, `make clock-report` | TOPCOMMIT |
-| Insertion through the hierarchy | at most 5.1 ns | 4.879 ns | yes | t06 with p06, `make clock-report` | TOPCOMMIT |
-| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.522 ns and 0.608 ns | yes | t06 with p06, `make clock-report` | TOPCOMMIT |
-| Skew at the bx-to-core crossings | at most 0.7 ns | 0.478 ns | yes | t06 with p06, `make clock-report` | TOPCOMMIT |
-| Core flops behind regional gates | at least 90% | 99.92% | yes | t06 with p06, `make clock-report` | TOPCOMMIT |
+| Top setup and hold, every mode and corner | not negative | setup -0.327 ns at 4 of 6,225 endpoints (`u_part3/wake` to the enables of gates 5 and 3, one SRAM read path, one merge input); hold +0.061 ns (fast) | no | t06, sign-off | 0019c5d |
+| Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t06, sign-off | 0019c5d |
+| Flat timing across the hierarchy | not negative | setup -0.143 ns at 2 endpoints (slow, `func`); hold +0.056 ns (fast) and +0.093 ns (slow) in both modes | no | t06 with p06, `make flat-timing` | 0019c5d |
+| Partition clock pin pairs at the top | within 0.03 ns | 0.012 ns at most (`u_part2`, slow) | yes | t06 with p06, `make flat-timing` | 0019c5d |
+| Wake paths of all four partitions | not negative | setup -0.122 ns (`u_part3` to gate 5, slow), the others +0.325 ns or more; hold +2.294 ns or more (fast) | no | t06 with p06, `make flat-timing` | 0019c5d |
+| Gate output spread and latest gate output | 150 ps, 1.8 ns | 159 ps (gate 0 at 0.466 ns, the others 0.307 to 0.316 ns), 0.466 ns (slow corner only) | no | t06, `make clock-report` | 0019c5d |
+| Insertion through the hierarchy | at most 5.1 ns | 4.879 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
+| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.522 ns and 0.608 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
+| Skew at the bx-to-core crossings | at most 0.7 ns | 0.478 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
+| Core flops behind regional gates | at least 90% | 99.92% | yes | t06 with p06, `make clock-report` | 0019c5d |
 | Idle standard-cell power | under 15% of full load | IDLEPOWER | IDLEMET | IDLERUN | IDLECOMMIT |
 | Partition utilization | 53% | 53.0% at floorplan | yes | p06 | cc5b169 |
-| Channel between partitions | at most 40 um | 39.84 um | yes | t06 (floorplan unchanged since t04) | TOPCOMMIT |
+| Channel between partitions | at most 40 um | 39.84 um | yes | t06 (floorplan unchanged since t04) | 0019c5d |
 | Static IR drop, partition | 1.0% | 0.111% (VDD), 0.110% (VSS) | yes | p06, sign-off | cc5b169 |
-| Static IR drop, top | 1.5% | TOPIR | TOPIRMET | t06, sign-off | TOPCOMMIT |
-| Static IR drop, both levels | 2.5% per rail | BOTHIR | TOPIRMET | p06 and t06, sign-off | TOPCOMMIT |
-| DRC, LVS, antennas, routing | clean | partition clean (DRC 1,742 s); top TOPDRC | TOPDRCMET | p06, t06, sign-off | cc5b169, TOPCOMMIT |
-| Strict antenna deck (ratio at most 220) | clean | partition: no marker (worst 204.8); top: TOPSTRICT | TOPSTRICTMET | p06, t06, `make antenna-strict` | TOPCOMMIT |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks) | yes | t06 with p06, `make scan-shift` | TOPCOMMIT |
-| No control output unknown after reset | four-state | 16 of 16 outputs known | yes | `make reset-x` on the frozen RTL | TOPCOMMIT |
+| Static IR drop, top | 1.5% | 0.91% (VDD), 0.83% (VSS), fed at the south edge | yes | t06, sign-off | 0019c5d |
+| Static IR drop, both levels | 2.5% per rail | 1.02% (VDD), 0.94% (VSS) | yes | p06 and t06, sign-off | 0019c5d |
+| DRC, LVS, antennas, routing | clean | partition clean (DRC 1,742 s); top clean (DRC 2,959 s, LVS, antennas, routing) | yes | p06, t06, sign-off | cc5b169, 0019c5d |
+| Strict antenna deck (ratio at most 220) | clean | partition: no ratio above 220 (worst 204.8); top: no marker (1,617 s) | yes | p06, t06, `make antenna-strict` | 0019c5d |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks) | yes | t06 with p06, `make scan-shift` | 0019c5d |
+| No control output unknown after reset | four-state | 16 of 16 outputs known | yes | `make reset-x` on the frozen RTL | 0019c5d |
 
 ## Sign-off
 
 `hit_partition` is signed off: p06 ends in SIGNOFF PASS with 29 checks passing (setup +0.050 ns, hold +0.070 ns, DRC, LVS, antennas, equivalence, the gate-level benches, crossings, clocks, power and IR). `ishim_hf` is not signed off.
 
 - `hit_partition` (p06): SIGNOFF PASS. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
-- `ishim_hf` (t06, on p06): TOPVERDICT
+- `ishim_hf` (t06, on p06): SIGNOFF OPEN: 29 checks pass, among them hold (+0.061 ns), capacitance, DRC (2,959 s), LVS, antennas, the macro check with the partition's LEF as the top was made with, equivalence, the gate-level benches, crossings, clocks, power (153.70 mW), IR and the level check on p06's report. Setup, -0.327 ns at 4 endpoints, stands in `signoff/pending`, so the level is not signed off.
 - `make signoff` has not been run as a whole from a clean checkout, and release 1.0 is not made.
 
 ## Open items
