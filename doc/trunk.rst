@@ -147,8 +147,8 @@ Run t06 is the top built from synthesis on the partition of p06, the partition t
      - ``flat_timing.tcl``
    * - idle to full-load standard-cell power
      - under 15%
-     - IDLEFIG
-     - IDLEMET
+     - 6.5% (idle 7.597 mW: clock 4.860, sequential 2.550, combinational 0.190; full load 116.276 mW: top 45.346 mW, partition 17.733 mW four times)
+     - yes
      - ``idle_power.sh``
 
 Each table gives one figure a row, with the run and the script that gave it, so that a later run replaces single cells. Run t04 is the top built on the partition of p03 (its views and GDS). The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the routed top with its extracted SPEF and the routed partition's leaves, at the slow corner. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, and the balance rounds from the balance stage's own log (``flow/ishim_hf/balance.tcl``). Idle power is from ``make idle-power`` (``scripts/idle_power.sh``).

@@ -82,4 +82,6 @@ Checks across the hierarchy
 
 Gate 0 stood at (3,125.28, 7.56) um, FIRM, after the tree, and at (3,127.20, 223.02) um, PLACED, in the route stage's database, 215 um north of its branch buffer, although the route stage sets every gate LOCKED and dont-touch before it repairs. The cause of the move was not found in this run.
 
-``make scan-shift`` on both final netlists: 18 of 18 checks, every chain of both levels shifts a one and a random word through. ``make reset-x``: 16 of 16 outputs known. ``make antenna-strict``: no marker at the top (1,617 s) and no ratio above 220 in the partition (worst 204.8). IDLELINE
+``make scan-shift`` on both final netlists: 18 of 18 checks, every chain of both levels shifts a one and a random word through. ``make reset-x``: 16 of 16 outputs known. ``make antenna-strict``: no marker at the top (1,617 s) and no ratio above 220 in the partition (worst 204.8).
+
+``make idle-power`` on both final netlists, with activity from the simulated idle run on 382,315 of 382,315 pins: idle standard-cell power 7.597 mW (clock 4.860, sequential 2.550, combinational 0.190) against 116.276 mW at full load (top 45.346 mW, partition 17.733 mW four times, from the two sign-off runs' workloads), a ratio of 6.5% against less than 15%. Its self-test was not run in this session.
