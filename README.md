@@ -27,7 +27,7 @@ Runs are recorded in `runs/`. p06 is the partition that the flow now builds, and
 | Skew through the hierarchy, core and bx | at most 0.7 ns | 0.522 ns and 0.608 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
 | Skew at the bx-to-core crossings | at most 0.7 ns | 0.478 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
 | Core flops behind regional gates | at least 90% | 99.92% | yes | t06 with p06, `make clock-report` | 0019c5d |
-| Idle standard-cell power | under 15% of full load | 6.5% (7.597 mW against 116.276 mW), from the simulated idle run | yes | t06 with p06, `make idle-power` | IDLECOMMIT |
+| Idle standard-cell power | under 15% of full load | 6.5% (7.597 mW against 116.276 mW), from the simulated idle run | yes | t06 with p06, `make idle-power` | 5f1f919 |
 | Partition utilization | 53% | 53.0% at floorplan | yes | p06 | cc5b169 |
 | Channel between partitions | at most 40 um | 39.84 um | yes | t06 (floorplan unchanged since t04) | 0019c5d |
 | Static IR drop, partition | 1.0% | 0.111% (VDD), 0.110% (VSS) | yes | p06, sign-off | cc5b169 |
