@@ -54,7 +54,7 @@ Runs are recorded in `runs/`. p06 is the partition that the flow now builds, and
 - Gate output arrivals at the fast corner are not measured, because the clock report reads the slow corner only.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
-- Not run: `make signoff` as a whole from a clean checkout, release 1.0, and any check on the top's LEF and Liberty or on the netlists with supply pins.
+- Not run: `make signoff` as a whole from a clean checkout, release 1.0, the idle power self-test on t06, and any check on the top's LEF and Liberty or on the netlists with supply pins.
 
 Every sign-off miss is listed in `signoff/pending` with its figure and cause.
 
