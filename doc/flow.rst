@@ -140,7 +140,7 @@ There is one supply pair, ``VDD`` and ``VSS``. SRAM ``VDD!`` and ``VDDARRAY!`` a
 Placement
 ---------
 
-Tie cells and port buffers are inserted first. The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
+Tie cells and port buffers are inserted first, ``sg13g2_buf_4`` at each output, since an output drives a wire across the top (with the default, the weakest buffer, u_part3's ``wake`` pin of t06 drove the top's 83 fF at a slew of 0.43 ns, and the wake paths into the gate enables missed setup by up to 0.327 ns). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
 
 Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band, and the other cells are placed again incrementally at 0.62. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 
@@ -166,7 +166,7 @@ Port budgets count from the mean leaf arrival, so the constraints are read again
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup and hold each with 0.15 ns to spare. In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, alone on the machine. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup and hold each with 0.15 ns to spare. In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on nine threads, beside the top's route on six. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------
@@ -189,7 +189,7 @@ Filler cells are placed without decap cells, because the kit's decap cells break
 Abstract views
 --------------
 
-``make hit_partition-abstract`` writes the views for the top from the finished database and its SPEF: an abstract LEF and a Liberty timing model for each of the slow, typical and fast corners. Each corner is written in an OpenROAD session of its own, because with several corners loaded every model gets the slow corner's clock-to-output. The constraints are read with the tree marked as built, so that port budgets count from the routed tree's leaf arrival. They are read from a copy without ``set_driving_cell``, because ``write_timing_model`` would otherwise add the driving cell's delay to every arc, clock pins included. ``PART_ABSTRACT_SOURCE`` selects another database, which then needs a SPEF of the same name beside it.
+``make hit_partition-abstract`` writes the views for the top from the finished database and its SPEF: an abstract LEF and a Liberty timing model for each of the slow, typical and fast corners. Each corner is written in an OpenROAD session of its own, because with several corners loaded every model gets the slow corner's clock-to-output. The constraints are read with the tree marked as built, so that port budgets count from the routed tree's leaf arrival. They are read from a copy without ``set_driving_cell``, because ``write_timing_model`` would otherwise add the driving cell's delay to every arc, clock pins included. The same script writes views at two earlier stages, each to a folder of its own, so that the top is built beside the partition: ``make hit_partition-early-views`` from the tree (``5_cts.odb``, placement parasitics, folder ``early/``), for the top's floorplan to route; ``make hit_partition-routed-views`` from the routed block (``6_route.odb``, extracted in the session and read back through a SPEF, folder ``routed/``), for the top's ECO. The timer reads an extraction only through a SPEF: used directly, it gave the wake arc 0.6 ns less than the same block's SPEF. On p06's databases the slow view's arc from ``clk_core`` to ``wake`` (smallest load) read 2.83 ns early, 2.61 ns routed and 2.59 ns finished. The three LEFs are equal, since the floorplan alone sets the die and the pins, and the top's balance rule compares them with ``cmp`` before it reads the finished views.
 
 The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which covers each layer that holds a shape with the bounding box of all the block's shapes. That box follows the routed wires (its west edge stood at 0.335 um in p03 and at 4.8 um in p05), so each new route changed the top's view and the top's sign-off failed its macro check. The stage therefore writes each obstruction as the die outline, which the floorplan alone sets: Metal1 to Metal5 and TopMetal1, over the pins at the die's edges as before. The stage fails when the LEF holds no obstruction.
 
@@ -246,12 +246,12 @@ Routing
 
 Clock wires at the top take a rule of their own (``clock_spacing``), with the default width and spacing on every layer except Metal4 and Metal5, where the spacing is doubled. The rule goes on the nets that the tree builder ruled, which are the levels above the leaves, and on the trunk and the branches. These carry no rule from the builder, so they are found by following each partition clock pin back to its clock port through the buffers, pads and regional gate of its branch. Leaf nets keep the default rule. With the rule on all 1,178 clock nets, setup read -2.26 ns at global route against -1.34 ns.
 
-The six regional gates are locked and marked dont_touch before repair. Repair at this stage had moved a gate 215 um north of the bank, which made its output 0.12 ns late and its partition's pins the latest.
+The six regional gates are locked and marked dont_touch before repair. Repair at this stage had moved a gate 215 um north of the bank, which made its output 0.12 ns late and its partition's pins the latest. The lock alone did not hold them: in t06 the router's antenna repair after detailed routing put a diode on gate 0's pin, the diode belonged to no group and could not stand in the fence of the ungated registers (``ungated``, 0 to 220 um from the south edge), and the legalizer moved the locked gate 215 um north to the fence's edge (output 0.16 ns later than the other five). Each gate input (``GATE``, ``SCE``) therefore gets a diode beside the gate, in the fence's group, before the first legalization, and every cell that repair puts inside the fence joins its group before each legalization, as in the tree stage. The route summary lists each gate's status and place.
 
 Pin balancing
 ~~~~~~~~~~~~~
 
-The balance stage (``flow/ishim_hf/balance.tcl``) runs after the ECO, in the same make rule, and writes the ECO's database in place. ``make ishim_hf-balance`` runs it alone, from ``BALANCE_INPUT`` to ``BALANCE_OUTPUT``. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
+The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
 
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
 
@@ -293,7 +293,7 @@ Idle power is measured from simulation. The top bench is built in Verilator on b
 
 ``make views`` collects the hand-off views of both levels in ``build/views/``: GDS, netlist, SPEF, the constraints of both modes, and an abstract LEF and a Liberty model for each corner. The top's views are written like the partition's, one corner a session (``flow/ishim_hf/abstract.tcl``).
 
-``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test, except the strict antenna deck. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top and is run on its own, both levels side by side (``make -j2 antenna-strict``, then ``make antenna-strict-selftest``).
+``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test, except the strict antenna deck. The top is built beside the partition: its floorplan to route while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top and is run on its own, both levels side by side (``make -j2 antenna-strict``, then ``make antenna-strict-selftest``).
 
 Results
 -------

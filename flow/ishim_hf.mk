@@ -1,26 +1,50 @@
 # hit_partition views for the top
-# Each corner is written in an OpenROAD session of its own, because with several corners loaded every view gets the slow clock-to-output.
+# Each corner is written in an OpenROAD session of its own, because with
+# several corners loaded every view gets the slow clock-to-output. Views are
+# written at three stages of the partition, each to a folder of its own, so
+# that the top's build runs beside the partition's:
+#   early   from the tree (5_cts, estimated parasitics): the top's floorplan
+#           to route
+#   routed  from the routed block (6_route, extracted): the top's ECO
+#   abstract from the finished block (6_final and its SPEF): the top's
+#           balance, finish, views and sign-off
+# The LEF holds the die outline and the pins, which the floorplan alone sets,
+# so the three LEFs must be equal; the balance rule compares them.
 PART_VIEWS := $(PART)/abstract
-PART_ABSTRACT_SOURCE ?= $(PART)/6_final.odb
-PART_abstract_INPUTS := flow/common/kit.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
+PART_EARLY_VIEWS := $(PART)/early
+PART_ROUTED_VIEWS := $(PART)/routed
+PART_abstract_INPUTS := flow/common/kit.tcl flow/hit_partition/settings.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
 
-$(PART_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition_slow.lib &: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
-	$(call stage,hit_partition,abstract_slow,CORNER=slow ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) $(OPENROAD) flow/hit_partition/abstract.tcl)
+# $(1) folder, $(2) source database, $(3) parasitics, $(4) log prefix
+define partition_views
+$(1)/hit_partition.lef $(1)/hit_partition_slow.lib &: $(PART)/abstract.inputs $(2)
+	$$(call stage,hit_partition,$(4)_slow,CORNER=slow VIEWS=$(1) PARASITICS=$(3) ABSTRACT_SOURCE=$(2) $$(OPENROAD) flow/hit_partition/abstract.tcl)
 
-$(PART_VIEWS)/hit_partition_typ.lib: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
-	$(call stage,hit_partition,abstract_typical,CORNER=typical ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) $(OPENROAD) flow/hit_partition/abstract.tcl)
+$(1)/hit_partition_typ.lib: $(PART)/abstract.inputs $(2)
+	$$(call stage,hit_partition,$(4)_typical,CORNER=typical VIEWS=$(1) PARASITICS=$(3) ABSTRACT_SOURCE=$(2) $$(OPENROAD) flow/hit_partition/abstract.tcl)
 
-$(PART_VIEWS)/hit_partition_fast.lib: $(PART)/abstract.inputs $(PART_ABSTRACT_SOURCE)
-	$(call stage,hit_partition,abstract_fast,CORNER=fast ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) $(OPENROAD) flow/hit_partition/abstract.tcl)
+$(1)/hit_partition_fast.lib: $(PART)/abstract.inputs $(2)
+	$$(call stage,hit_partition,$(4)_fast,CORNER=fast VIEWS=$(1) PARASITICS=$(3) ABSTRACT_SOURCE=$(2) $$(OPENROAD) flow/hit_partition/abstract.tcl)
+endef
+$(eval $(call partition_views,$(PART_VIEWS),$(PART)/6_final.odb,spef,abstract))
+$(eval $(call partition_views,$(PART_EARLY_VIEWS),$(PART)/5_cts.odb,estimate,early))
+$(eval $(call partition_views,$(PART_ROUTED_VIEWS),$(PART)/6_route.odb,extract,routed))
 
-PART_VIEW_FILES := $(PART_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition_slow.lib \
-  $(PART_VIEWS)/hit_partition_typ.lib $(PART_VIEWS)/hit_partition_fast.lib
+view_files = $(1)/hit_partition.lef $(1)/hit_partition_slow.lib $(1)/hit_partition_typ.lib $(1)/hit_partition_fast.lib
+PART_VIEW_FILES := $(call view_files,$(PART_VIEWS))
+PART_EARLY_VIEW_FILES := $(call view_files,$(PART_EARLY_VIEWS))
+PART_ROUTED_VIEW_FILES := $(call view_files,$(PART_ROUTED_VIEWS))
 
-.PHONY: hit_partition-abstract
+.PHONY: hit_partition-abstract hit_partition-early-views hit_partition-routed-views
 hit_partition-abstract: $(PART_VIEW_FILES)
+hit_partition-early-views: $(PART_EARLY_VIEW_FILES)
+hit_partition-routed-views: $(PART_ROUTED_VIEW_FILES)
 
 # ishim_hf
 TOP := build/ishim_hf
+# the partition's views that a stage reads (see above)
+EARLY := PARTITION_VIEWS=$(PART_EARLY_VIEWS)
+ROUTED := PARTITION_VIEWS=$(PART_ROUTED_VIEWS)
 TOP_FILES ?= rtl/top/files.f
 TOP_RTL := $(shell cat $(TOP_FILES) $(PART_FILES) 2>/dev/null)
 TOP_COMMON := flow/common/kit.tcl flow/ishim_hf/settings.tcl
@@ -40,17 +64,17 @@ TOP_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
 $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	$(call stage,ishim_hf,synth,$(YOSYS) -c flow/ishim_hf/synth.tcl)
 
-$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs $(TOP)/1_synth.v $(PART_VIEW_FILES)
-	$(call stage,ishim_hf,floorplan,$(OPENROAD) flow/ishim_hf/floorplan.tcl)
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs $(TOP)/1_synth.v $(PART_EARLY_VIEW_FILES)
+	$(call stage,ishim_hf,floorplan,$(EARLY) $(OPENROAD) flow/ishim_hf/floorplan.tcl)
 
 $(TOP)/3_pdn.odb: $(TOP)/pdn.inputs $(TOP)/2_floorplan.odb
-	$(call stage,ishim_hf,pdn,$(OPENROAD) flow/ishim_hf/pdn.tcl)
+	$(call stage,ishim_hf,pdn,$(EARLY) $(OPENROAD) flow/ishim_hf/pdn.tcl)
 
 $(TOP)/4_place.odb: $(TOP)/place.inputs $(TOP)/3_pdn.odb
-	$(call stage,ishim_hf,place,$(OPENROAD) flow/ishim_hf/place.tcl)
+	$(call stage,ishim_hf,place,$(EARLY) $(OPENROAD) flow/ishim_hf/place.tcl)
 
 $(TOP)/reports/constraints_%.txt: $(TOP)/constraints.inputs $(TOP)/4_place.odb
-	$(call stage,ishim_hf,constraints_$*,MODE=$* $(OPENROAD) flow/ishim_hf/constraints.tcl)
+	$(call stage,ishim_hf,constraints_$*,MODE=$* $(EARLY) $(OPENROAD) flow/ishim_hf/constraints.tcl)
 
 $(TOP)/reports/4_place.png: $(TOP)/image.inputs $(TOP)/4_place.odb
 	$(call stage,ishim_hf,image,DB=$(TOP)/4_place.odb BOXES=$(TOP)/reports/4_place.boxes $(OPENROAD) scripts/layout_boxes.tcl && python3 scripts/layout_image.py $(TOP)/reports/4_place.boxes $@)
@@ -65,22 +89,30 @@ ishim_hf-image: $(TOP)/reports/4_place.png
 
 TOP_cts_INPUTS := $(TOP_COMMON) flow/ishim_hf/cts.tcl constraints/ishim_hf.func.sdc
 TOP_route_INPUTS := $(TOP_COMMON) flow/ishim_hf/route.tcl constraints/ishim_hf.func.sdc
-TOP_eco_INPUTS := $(TOP_COMMON) flow/common/eco.tcl flow/ishim_hf/eco.tcl flow/ishim_hf/balance.tcl constraints/ishim_hf.func.sdc
+TOP_eco_INPUTS := $(TOP_COMMON) flow/common/eco.tcl flow/ishim_hf/eco.tcl constraints/ishim_hf.func.sdc
+TOP_balance_INPUTS := $(TOP_COMMON) flow/ishim_hf/balance.tcl constraints/ishim_hf.func.sdc
 TOP_finish_INPUTS := $(TOP_COMMON) flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc
 TOP_gds_INPUTS := flow/common/stream_gds.py
 
 $(TOP)/5_cts.odb: $(TOP)/cts.inputs $(TOP)/4_place.odb
-	$(call stage,ishim_hf,cts,$(OPENROAD) flow/ishim_hf/cts.tcl)
+	$(call stage,ishim_hf,cts,$(EARLY) $(OPENROAD) flow/ishim_hf/cts.tcl)
 
 $(TOP)/6_route.odb: $(TOP)/route.inputs $(TOP)/5_cts.odb
-	$(call stage,ishim_hf,route,$(OPENROAD) flow/ishim_hf/route.tcl)
+	$(call stage,ishim_hf,route,$(EARLY) $(OPENROAD) flow/ishim_hf/route.tcl)
 
-# The partition clock pins are balanced on the rerouted ECO database, because the ECO routes every wire again.
-$(TOP)/6_eco.odb: $(TOP)/eco.inputs $(TOP)/6_route.odb
-	$(call stage,ishim_hf,eco,$(OPENROAD) flow/ishim_hf/eco.tcl)
-	$(call stage,ishim_hf,balance,BALANCE_INPUT=$@ BALANCE_OUTPUT=$@ $(OPENROAD) flow/ishim_hf/balance.tcl)
+# The ECO repairs on the routed partition's views. The partition clock pins
+# are balanced on the rerouted ECO database, because the ECO routes every wire
+# again, and on the finished partition's views, whose LEF must equal the one
+# that the top was built with.
+$(TOP)/6_eco.odb: $(TOP)/eco.inputs $(TOP)/6_route.odb $(PART_ROUTED_VIEW_FILES)
+	$(call stage,ishim_hf,eco,$(ROUTED) $(OPENROAD) flow/ishim_hf/eco.tcl)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/finish.inputs $(TOP)/6_eco.odb
+$(TOP)/6_balance.odb: $(TOP)/balance.inputs $(TOP)/6_eco.odb $(PART_VIEW_FILES) $(PART_EARLY_VIEW_FILES) $(PART_ROUTED_VIEW_FILES)
+	cmp $(PART_EARLY_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition.lef
+	cmp $(PART_ROUTED_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition.lef
+	$(call stage,ishim_hf,balance,BALANCE_INPUT=$(TOP)/6_eco.odb BALANCE_OUTPUT=$@ $(OPENROAD) flow/ishim_hf/balance.tcl)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/finish.inputs $(TOP)/6_balance.odb $(PART_VIEW_FILES)
 	$(call stage,ishim_hf,finish,$(OPENROAD) flow/ishim_hf/finish.tcl)
 
 # The partitions come from their own GDS, streamed beside the kit's SRAMs.
@@ -92,14 +124,9 @@ $(TOP)/6_final.gds: $(TOP)/gds.inputs $(TOP)/6_final.def $(PART)/6_final.gds
 ishim_hf-cts: $(TOP)/5_cts.odb
 ishim_hf-route: $(TOP)/6_route.odb
 ishim_hf-eco: $(TOP)/6_eco.odb
+ishim_hf-balance: $(TOP)/6_balance.odb
 ishim_hf-finish: $(TOP)/6_final.odb
 ishim_hf-gds: $(TOP)/6_final.gds
-
-# balance alone, for a copy of a routed database
-BALANCE_INPUT ?= $(TOP)/6_eco.odb
-BALANCE_OUTPUT ?= $(TOP)/6_balance.odb
-ishim_hf-balance: $(BALANCE_INPUT)
-	$(call stage,ishim_hf,balance,BALANCE_INPUT=$(BALANCE_INPUT) BALANCE_OUTPUT=$(BALANCE_OUTPUT) $(OPENROAD) flow/ishim_hf/balance.tcl)
 
 # Clock figures through the hierarchy. The partition's leaves are measured in a session of their own.
 $(TOP)/reports/clock_partition.tcl: scripts/clock_report.tcl $(PART)/6_final.odb
@@ -182,28 +209,51 @@ views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILE
 	@ls -l $(VIEWS)
 
 # Every level from the committed files to GDS, then the sign-off command and
-# the project's own checks. The partition's sign-off runs beside the top's
-# build, which needs only the partition's views, and ends before the top's
-# sign-off starts, whose level check reads it. Each step runs even when an
+# the project's own checks. The top is built beside the partition: its
+# floorplan to route on the partition's early views, while the partition
+# routes; its ECO on the routed views, while the partition's ECO runs; its
+# balance and finish on the finished views, while the partition is signed
+# off. The top's sign-off starts once the partition's has ended, since its
+# level check reads that report, and the project's own checks run beside it,
+# except idle power, which reads its full-load figure from that sign-off.
+# Two makes never build the same file: each parallel pair asks for targets
+# whose prerequisites the other has finished. Each step runs even when an
 # earlier one failed, and the target fails if any did. The stages run on
 # SIGNOFF_THREADS threads and each detailed route on its level's pinned count.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 11
+SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS)
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) hit_partition-gds hit_partition-abstract || failed="$$failed hit_partition"; \
+	$(SIGNOFF_MAKE) hit_partition-cts hit_partition-early-views ishim_hf-synth || failed="$$failed early"; \
+	$(SIGNOFF_MAKE) hit_partition-routed-views > build/make_partition_route.log 2>&1 & partition_route=$$!; \
+	$(SIGNOFF_MAKE) ishim_hf-route || failed="$$failed ishim_hf-route"; \
+	wait $$partition_route || failed="$$failed hit_partition-route"; \
+	cat build/make_partition_route.log; \
+	$(SIGNOFF_MAKE) hit_partition-gds hit_partition-abstract > build/make_partition_finish.log 2>&1 & partition_finish=$$!; \
+	$(SIGNOFF_MAKE) ishim_hf-eco || failed="$$failed ishim_hf-eco"; \
+	wait $$partition_finish || failed="$$failed hit_partition-finish"; \
+	cat build/make_partition_finish.log; \
 	signoff run signoff/hit_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
 	partition_signoff=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views || failed="$$failed views"; \
+	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
 	wait $$partition_signoff; \
 	cat build/signoff_hit_partition.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_hit_partition.log || failed="$$failed signoff_hit_partition"; \
-	signoff run signoff/ishim_hf.toml -j $$(nproc) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
+	rm -f build/signoff_checks.failed; \
+	( for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest; do \
+	    $(MAKE) --no-print-directory THREADS=4 $$step || echo "$$step" >> build/signoff_checks.failed; \
+	  done ) > build/signoff_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/ishim_hf.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_ishim_hf.log || failed="$$failed signoff_ishim_hf"; \
-	for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest idle-power idle-power-selftest; do \
-	  $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $$step || failed="$$failed $$step"; \
+	wait $$checks; \
+	cat build/signoff_checks.log; \
+	[ ! -e build/signoff_checks.failed ] || failed="$$failed $$(tr '\n' ' ' < build/signoff_checks.failed)"; \
+	for step in idle-power idle-power-selftest; do \
+	  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]

@@ -4,7 +4,8 @@ set -e
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
-next="$stamp.next"
+# a file of its own per process, since two makes may check one stamp at once
+next="$stamp.next.$$"
 {
   while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     echo "$1"

@@ -1,7 +1,11 @@
 source flow/common/kit.tcl
+source flow/hit_partition/settings.tcl
 set corner $::env(CORNER)
 set suffix [dict get {slow slow typical typ fast fast} $corner]
-set views build/hit_partition/abstract
+# The views of one stage go to a folder of their own (VIEWS): the top's early
+# stages read those of the tree, its ECO those of the routed block, and
+# everything after it the finished block's.
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/hit_partition/abstract"}]
 file mkdir $views
 set_thread_count $::env(THREADS)
 
@@ -25,9 +29,31 @@ puts -nonewline $file $constraints
 close $file
 
 # Port budgets count from the mean leaf arrival of the routed tree, so the
-# extracted parasitics are read ahead of the constraints.
+# parasitics are read ahead of the constraints: the finished block's SPEF,
+# an extraction of the routed block, or estimates from the placed tree
+# (PARASITICS = spef, extract or estimate).
 source $kit_rc
-read_spef [file rootname $::env(ABSTRACT_SOURCE)].spef
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
+switch $parasitics {
+  spef {
+    read_spef [file rootname $::env(ABSTRACT_SOURCE)].spef
+  }
+  extract {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    # The timer reads the extraction only through a SPEF: used directly, it
+    # gave the wake arc 0.6 ns less than the same block's SPEF.
+    write_spef $views/extracted_$suffix.spef
+    read_spef $views/extracted_$suffix.spef
+  }
+  estimate {
+    set_routing_layers -signal [join $signal_layers -]
+    estimate_parasitics -placement
+  }
+  default {
+    error "PARASITICS must be spef, extract or estimate, not $parasitics"
+  }
+}
 set ::clock_tree_built 1
 read_constraints $views/hit_partition_$suffix.sdc
 

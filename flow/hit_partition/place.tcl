@@ -21,7 +21,13 @@ proc driver_of {net} {
 
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
-buffer_ports -inputs -outputs
+# An output drives a wire across the top, so its port buffer is
+# $output_port_buffer. With the default, the weakest buffer, u_part3's wake
+# pin of t06 drove the top's 83 fF at a slew of 0.43 ns, and the arc from the
+# partition's clock pin to wake read 3.08 ns in the top's sign-off, where the
+# wake paths into the gate enables missed setup by up to 0.327 ns.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_port_buffer
 
 # gap between the south SRAMs: south pin buffers, the wake copies and the
 # gates between them and the wake pin

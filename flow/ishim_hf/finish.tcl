@@ -4,7 +4,7 @@ set out build/$design
 set reports $out/reports
 set_thread_count $::env(THREADS)
 
-read_db $out/6_eco.odb
+read_db $out/6_balance.odb
 read_libraries $sram_masters $corners
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${partition}_$corner.lib

@@ -80,6 +80,24 @@ foreach net $clock_nets {
 }
 puts "clock rule on [llength $clock_nets] nets"
 
+# Cells that land in the fence of the ungated registers join its group, or
+# legalization would push them out of it (as in the tree stage).
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion ungated]
+  set group [$block findGroup ungated]
+  set box [lindex [$region getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+    }
+  }
+}
+
 # regional gates
 # Repair at this stage moved gate 2 of t03 215 um north of the bank (its
 # status went from FIRM to PLACED), which made its output 0.12 ns late and its
@@ -95,12 +113,13 @@ foreach inst [$block getInsts] {
 # The partition's abstract has no antenna values, so check_antennas can't see a long top wire into or out of it. A diode goes beside every partition input pin, just outside the partition, and beside every cell input that a partition output drives.
 set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
 set diodes 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_antenna_$::diodes]
+proc add_diode {net x y {prefix partition_antenna}} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master ${prefix}_$::diodes]
   incr ::diodes
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm [lindex $::antenna_diode 1]] connect $net
+  return $diode
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition} {
@@ -127,7 +146,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition antenna diodes: $diodes"
+
+# A regional gate's inputs come over long wires. In t06 the router's
+# antenna repair put a diode on gate 0's pin after detailed routing; the
+# diode belonged to no group and could not stand in the fence of the
+# ungated registers, where the gates stand, and the legalizer moved the gate
+# itself, though locked, 215 um north to the fence's edge, which made its
+# output 0.16 ns later than the other five. Each gate input gets its diode
+# here instead, beside the gate and in the fence's group, before the locked
+# gates are legalized around.
+set gate_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $regional_gate_master || ![string match $regional_gate_pattern [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach pin {GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$block findGroup ungated] addInst [add_diode $net [expr {$x - [$diode_master getWidth]}] $y gate_antenna]
+      incr gate_diodes
+    }
+  }
+}
+puts "regional gate antenna diodes: $gate_diodes"
 global_connect
+join_fence
 detailed_placement
 check_placement -verbose
 
@@ -145,12 +189,14 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
+join_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+join_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
@@ -180,5 +226,12 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 report_design_area >> $reports/route_summary.txt
+set summary [open $reports/route_summary.txt a]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $regional_gate_master && [string match $regional_gate_pattern [$inst getName]]} {
+    puts $summary "regional gate [$inst getName]: [$inst getPlacementStatus] at [$inst getLocation]"
+  }
+}
+close $summary
 
 write_db $out/6_route.odb

@@ -1,6 +1,11 @@
 set design ishim_hf
 set partition hit_partition
+# The partition's views: the finished block's, unless a stage is given those
+# of an earlier partition stage (PARTITION_VIEWS, set by the make rules).
 set partition_views build/hit_partition/abstract
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 set partition_sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set corners {slow fast}
@@ -84,8 +89,9 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 set antenna_iterations 5
-# Detailed routing takes eight threads, beside the partition's sign-off on six.
-set route_threads 8
+# Detailed routing takes six threads, beside the partition's route or ECO on
+# nine, or its sign-off on six (15 cores).
+set route_threads 6
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
