@@ -128,21 +128,25 @@ ishim_hf-balance: $(TOP)/6_balance.odb
 ishim_hf-finish: $(TOP)/6_final.odb
 ishim_hf-gds: $(TOP)/6_final.gds
 
-# Clock figures through the hierarchy. The partition's leaves are measured in a session of their own.
-$(TOP)/reports/clock_partition.tcl: scripts/clock_report.tcl $(PART)/6_final.odb
-	PARTITION_DB=$(PART)/6_final.odb PARTITION_SPEF=$(PART)/6_final.spef LEAVES=$@ \
-	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_partition.log 2>&1
+# Clock figures through the hierarchy, at the slow and the fast corner, one
+# corner a session. The partition's leaves are measured in a session of their own.
+CLOCK_CORNERS := slow fast
+$(TOP)/reports/clock_partition_%.tcl: scripts/clock_report.tcl $(PART)/6_final.odb
+	CORNER=$* PARTITION_DB=$(PART)/6_final.odb PARTITION_SPEF=$(PART)/6_final.spef LEAVES=$@ \
+	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_partition_$*.log 2>&1
 
 # The routed database is read with its extracted parasitics; CLOCK_DB=$(TOP)/5_cts.odb reads the tree before routing.
 CLOCK_DB ?= $(TOP)/6_final.odb
-clock-report: $(CLOCK_DB) $(TOP)/reports/clock_partition.tcl
-	DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition.tcl $(OPENROAD) scripts/clock_report.tcl \
-	  > $(TOP)/logs/clock_report.log 2>&1 || { grep -v '^\[' $(TOP)/logs/clock_report.log; exit 1; }
-	grep -v '^\[' $(TOP)/logs/clock_report.log | tee $(TOP)/reports/clock_report.txt
+clock-report: $(CLOCK_DB) $(foreach corner,$(CLOCK_CORNERS),$(TOP)/reports/clock_partition_$(corner).tcl)
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition_$$corner.tcl \
+	    $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_report_$$corner.log 2>&1 || failed=1; \
+	  grep -v '^\[' $(TOP)/logs/clock_report_$$corner.log | tee $(TOP)/reports/clock_report_$$corner.txt; \
+	done; exit $$failed
 
 # The report must fail on a limits file that holds the skew to 50 ps.
-clock-report-selftest: $(CLOCK_DB) $(TOP)/reports/clock_partition.tcl
-	@if LIMITS=tests/cases/clock_report_tight_skew.tcl DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition.tcl \
+clock-report-selftest: $(CLOCK_DB) $(TOP)/reports/clock_partition_slow.tcl
+	@if LIMITS=tests/cases/clock_report_tight_skew.tcl DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition_slow.tcl \
 	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_report_selftest.log 2>&1; then \
 	  echo "clock_report passed a skew limit of 50 ps"; exit 1; \
 	fi

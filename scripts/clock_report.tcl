@@ -1,8 +1,13 @@
 source flow/common/kit.tcl
 source flow/ishim_hf/settings.tcl
 
-# Targets of the specification, slow corner, in ns. A file named by LIMITS
-# may tighten them.
+# Targets of the specification, in ns, judged at the corner named by CORNER
+# (slow by default; one corner a session, since with several loaded a clock's
+# latency mixes them). A file named by LIMITS may tighten them.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {$corner ni {slow fast}} {
+  error "CORNER must be slow or fast, not $corner"
+}
 set limits [dict create gate_spread 0.150 gate_latency 1.8 insertion 5.1 skew 0.7 crossing_skew 0.7 gated_share 0.90]
 if {[info exists ::env(LIMITS)]} {
   source $::env(LIMITS)
@@ -10,9 +15,9 @@ if {[info exists ::env(LIMITS)]} {
 
 proc load_design {db spef sdc macros views} {
   read_db $db
-  read_libraries $macros slow
+  read_libraries $macros $::corner
   foreach view $views {
-    read_liberty -corner slow $view
+    read_liberty -corner $::corner $view
   }
   set ::clock_tree_built 1
   read_sdc $sdc
@@ -115,7 +120,8 @@ set file [open $::env(LEAVES)]
 set inside [read $file]
 close $file
 load_design $::env(DB) [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}] constraints/$design.func.sdc $sram_masters \
-  [list $partition_views/${partition}_slow.lib]
+  [list $partition_views/${partition}_$corner.lib]
+puts "clock report at the $corner corner"
 set block [ord::get_db_block]
 
 # regional gates
