@@ -95,3 +95,25 @@ antenna-strict-selftest:
 	@grep "^FAIL antenna_case Ant.b_Metal1 ratio 500.5" $(ANTENNA)/selftest.log
 	@if grep -q "ratio 210" $(ANTENNA)/selftest.log; then echo "antenna_strict failed the ratio of 210"; exit 1; fi
 	@echo "antenna_strict failed as expected"
+
+# Hand-off views of both levels, after make views: LEF, Liberty of the three
+# corners, the netlist with supply pins and the SDC against the netlist and
+# the DEF (scripts/check_views.py).
+.PHONY: check-views check-views-selftest
+check-views:
+	@mkdir -p $(CHECKS)
+	@failed=0; for level in ishim_hf hit_partition; do \
+	  python3 scripts/check_views.py $$level $(VIEWS) build/$$level/6_final.def | tee $(CHECKS)/views_$$level.txt || failed=1; \
+	done; exit $$failed
+# The check must fail on a fast Liberty view that carries the slow delays, as
+# a view written with several corners loaded does.
+check-views-selftest:
+	@rm -rf $(CHECKS)/views_case && mkdir -p $(CHECKS)/views_case
+	@cp $(VIEWS)/hit_partition_slow.lib $(VIEWS)/hit_partition_typ.lib $(CHECKS)/views_case/
+	@sed 's/hit_partition_slow/hit_partition_fast/' $(VIEWS)/hit_partition_slow.lib > $(CHECKS)/views_case/hit_partition_fast.lib
+	@if python3 scripts/check_views.py hit_partition $(VIEWS) build/hit_partition/6_final.def --liberty-dir $(CHECKS)/views_case \
+	  > $(CHECKS)/views_selftest.log 2>&1; then \
+	  echo "check_views passed a fast view with the slow delays"; exit 1; \
+	fi
+	@grep "^FAIL Liberty delays slower at slow than typical than fast" $(CHECKS)/views_selftest.log
+	@echo "check_views failed as expected"

@@ -248,7 +248,7 @@ signoff:
 	cat build/signoff_hit_partition.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_hit_partition.log || failed="$$failed signoff_hit_partition"; \
 	rm -f build/signoff_checks.failed; \
-	( for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest; do \
+	( for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest check-views check-views-selftest; do \
 	    $(MAKE) --no-print-directory THREADS=4 $$step || echo "$$step" >> build/signoff_checks.failed; \
 	  done ) > build/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ishim_hf.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
