@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, and R40 and R41 in run t06. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, and R40 and R41 in run t06 (fixed for the release run). Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +210,13 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R40
      - The top's sign-off of t06 misses setup by 0.327 ns at four endpoints. ``u_part3/wake`` reaches the enables of gates 5 and 3 through the partition's ``sg13g2_buf_1`` port buffer (the partition's arc from its clock pin to ``wake`` is about 3.07 ns), about 1.25 ns of wire across the top and 0.95 ns of logic; lane 0's 512x32 read pin ``B_DOUT[0]`` is clocked 0.77 ns after its read register.
      - serious
-     - Not fixed in this run. The next run is to give the partition's ``wake`` a stronger port buffer and have the top's ECO repair the gate enable logic and the read register's clock leaf.
-     - top sign-off, setup; flat timing (wake paths)
+     - Every partition output gets ``sg13g2_buf_4`` as its port buffer instead of the weakest buffer (``wake`` drove the top's 83 fF at a slew of 0.43 ns). The gate enable logic and the read register's clock leaf are not changed.
+     - top sign-off, setup; flat timing (wake paths) (release run t07)
    * - R41
      - Gate 0 of the top stands 215 um north of its branch buffer after the route stage of t06, although the stage locks the six gates and keeps them from repair; its output is 0.466 ns late against 0.31 ns for the others, and the gate output spread is 159 ps against 150 ps.
      - minor
-     - Not fixed; the cause of the move is not found. The clock report shows it.
-     - clock report of the top (gate output spread)
+     - Cause: the router's antenna repair after detailed routing put a diode on gate 0's pin. The diode belonged to no group and could not stand in the fence of the ungated registers (0 to 220 um from the south edge), where the gates stand, and the legalizer moved the locked gate to the fence's edge instead. A diode now goes beside each gate input in the fence's group before the first legalization, and every cell that repair puts inside the fence joins its group before each legalization. The route summary lists each gate's place.
+     - clock report of the top at both corners (gate output spread) (release run t07)
 
 Equivalent mutant
 -----------------

@@ -158,8 +158,13 @@ proc tree_registers {net} {
   return $found
 }
 set gated {}
+set region_of [dict create]
 foreach gate $gates {
-  lappend gated {*}[tree_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
+  set behind [tree_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
+  lappend gated {*}$behind
+  foreach pin $behind {
+    dict set region_of $pin [lindex [split $gate .] 1]
+  }
 }
 
 # leaves through the hierarchy
@@ -170,6 +175,18 @@ foreach clock {core bx} pin {clk_core clk_bx} {
   set times [lmap leaf $top_pins {latency $leaf}]
   lassign [span $times] low high
   puts [format "%s: %d top registers, %.3f to %.3f ns" $clock [llength $top_pins] $low $high]
+  # insertion to each top region: the registers behind each regional gate
+  # and those on the clock's ungated leg
+  set regions [dict create]
+  foreach leaf $top_pins time $times {
+    set key [string map {\\ {}} $leaf]
+    dict lappend regions [expr {[dict exists $region_of $key] ? [dict get $region_of $key] : "ungated leg"}] $time
+  }
+  foreach region [lsort [dict keys $regions]] {
+    lassign [span [dict get $regions $region]] region_low region_high
+    puts [format "%s: top region %s, %d registers, %.3f to %.3f ns" $clock $region [llength [dict get $regions $region]] \
+      $region_low $region_high]
+  }
   lassign [dict get $inside $clock] inner_low inner_high count
   foreach inst $partitions {
     set arrival [latency $inst/$pin]
