@@ -228,6 +228,9 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 11
+# A release runs the sign-off command with its release bars and records its
+# figures: make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS)
 .PHONY: signoff
 signoff:
@@ -241,7 +244,7 @@ signoff:
 	$(SIGNOFF_MAKE) ishim_hf-eco || failed="$$failed ishim_hf-eco"; \
 	wait $$partition_finish || failed="$$failed hit_partition-finish"; \
 	cat build/make_partition_finish.log; \
-	signoff run signoff/hit_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
+	signoff run signoff/hit_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
 	partition_signoff=$$!; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
 	wait $$partition_signoff; \
@@ -251,7 +254,7 @@ signoff:
 	( for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest check-views check-views-selftest; do \
 	    $(MAKE) --no-print-directory THREADS=4 $$step || echo "$$step" >> build/signoff_checks.failed; \
 	  done ) > build/signoff_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/ishim_hf.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
+	signoff run signoff/ishim_hf.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_ishim_hf.log || failed="$$failed signoff_ishim_hf"; \
 	wait $$checks; \
 	cat build/signoff_checks.log; \

@@ -99,13 +99,14 @@ proc join_fence {} {
 }
 
 # regional gates
-# Repair at this stage moved gate 2 of t03 215 um north of the bank (its
-# status went from FIRM to PLACED), which made its output 0.12 ns late and its
-# partition's pins the latest. The gates are locked and kept from repair.
+# A gate moved 215 um north of the bank in t03 and t06 (see the gate diodes
+# below for the cause), which made its output late. The gates are locked.
+# They are not marked dont_touch: repair then stopped on RSZ-3006 when it
+# buffered the scan enable net in front of a gate's SCE pin, and the gates
+# cannot be resized anyway, since every clock gate cell is kept from repair.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $regional_gate_master && [string match $regional_gate_pattern [$inst getName]]} {
     $inst setPlacementStatus LOCKED
-    $inst setDoNotTouch 1
   }
 }
 
