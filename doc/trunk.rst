@@ -35,7 +35,7 @@ The branches are padded so that every partition pin sees the latest pin arrival,
 
 The seventh, ungated leg of each clock drives the logic that must run while every gate is closed: the reset synchronizers and retiming registers, the crossing counter, the downlink receiver, the configuration and status registers, the phase register and the enable registers of the gates. These registers are fenced into a region at the south centre, 220 um high, between the halos of the two lanes' 512x16 SRAMs.
 
-The route stage locks the six gates and keeps them from repair, because repair had moved gate 2 215 um north of the bank in t03 and made its output the latest of the six. In t04 all six gates sit in the bank.
+The route stage locks the six gates. A gate still moved 215 um north of the bank in t03 and t06, which made its output the latest of the six: the router's antenna repair after detailed routing had put a diode on its pin, the diode belonged to no group and could not stand in the ungated fence, and the legalizer moved the locked gate to the fence's edge instead. Each gate input now gets a diode beside the gate, in the fence's group, before the first legalization, and the route summary lists each gate's place.
 
 Gate enables
 ------------

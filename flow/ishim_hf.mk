@@ -215,9 +215,9 @@ views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILE
 # Every level from the committed files to GDS, then the sign-off command and
 # the project's own checks. The top is built beside the partition: its
 # floorplan to route on the partition's early views, while the partition
-# routes; its ECO on the routed views, while the partition's ECO runs; its
-# balance and finish on the finished views, while the partition is signed
-# off. The top's sign-off starts once the partition's has ended, since its
+# routes and, without waiting for the top, runs its ECO and finish; the top's
+# ECO on the routed views, once the partition has written them; its balance
+# and finish on the finished views, while the partition is signed off. The top's sign-off starts once the partition's has ended, since its
 # level check reads that report, and the project's own checks run beside it,
 # except idle power, which reads its full-load figure from that sign-off.
 # Two makes never build the same file: each parallel pair asks for targets
@@ -236,14 +236,16 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS)
 signoff:
 	@failed=""; \
 	$(SIGNOFF_MAKE) hit_partition-cts hit_partition-early-views ishim_hf-synth || failed="$$failed early"; \
-	$(SIGNOFF_MAKE) hit_partition-routed-views > build/make_partition_route.log 2>&1 & partition_route=$$!; \
+	rm -f build/partition_routed.done; \
+	( $(SIGNOFF_MAKE) hit_partition-routed-views && touch build/partition_routed.done && \
+	  $(SIGNOFF_MAKE) hit_partition-gds hit_partition-abstract ) > build/make_partition.log 2>&1 & partition=$$!; \
 	$(SIGNOFF_MAKE) ishim_hf-route || failed="$$failed ishim_hf-route"; \
-	wait $$partition_route || failed="$$failed hit_partition-route"; \
-	cat build/make_partition_route.log; \
-	$(SIGNOFF_MAKE) hit_partition-gds hit_partition-abstract > build/make_partition_finish.log 2>&1 & partition_finish=$$!; \
-	$(SIGNOFF_MAKE) ishim_hf-eco || failed="$$failed ishim_hf-eco"; \
-	wait $$partition_finish || failed="$$failed hit_partition-finish"; \
-	cat build/make_partition_finish.log; \
+	while [ ! -e build/partition_routed.done ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
+	if [ -e build/partition_routed.done ]; then \
+	  $(SIGNOFF_MAKE) ishim_hf-eco || failed="$$failed ishim_hf-eco"; \
+	else failed="$$failed hit_partition-route ishim_hf-eco"; fi; \
+	wait $$partition || failed="$$failed hit_partition"; \
+	cat build/make_partition.log; \
 	signoff run signoff/hit_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
 	partition_signoff=$$!; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \

@@ -100,13 +100,12 @@ proc join_fence {} {
 
 # regional gates
 # A gate moved 215 um north of the bank in t03 and t06 (see the gate diodes
-# below for the cause), which made its output late. The gates are locked.
-# They are not marked dont_touch: repair then stopped on RSZ-3006 when it
-# buffered the scan enable net in front of a gate's SCE pin, and the gates
-# cannot be resized anyway, since every clock gate cell is kept from repair.
+# below for the cause), which made its output late. The gates are locked and
+# kept from repair.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $regional_gate_master && [string match $regional_gate_pattern [$inst getName]]} {
     $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
   }
 }
 
@@ -148,29 +147,6 @@ foreach inst [$block getInsts] {
 }
 puts "partition antenna diodes: $diodes"
 
-# A regional gate's inputs come over long wires. In t06 the router's
-# antenna repair put a diode on gate 0's pin after detailed routing; the
-# diode belonged to no group and could not stand in the fence of the
-# ungated registers, where the gates stand, and the legalizer moved the gate
-# itself, though locked, 215 um north to the fence's edge, which made its
-# output 0.16 ns later than the other five. Each gate input gets its diode
-# here instead, beside the gate and in the fence's group, before the locked
-# gates are legalized around.
-set gate_diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $regional_gate_master || ![string match $regional_gate_pattern [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach pin {GATE SCE} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL"} {
-      [$block findGroup ungated] addInst [add_diode $net [expr {$x - [$diode_master getWidth]}] $y gate_antenna]
-      incr gate_diodes
-    }
-  }
-}
-puts "regional gate antenna diodes: $gate_diodes"
 global_connect
 join_fence
 detailed_placement
@@ -197,6 +173,33 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+# A regional gate's inputs come over long wires. In t06 the router's
+# antenna repair put a diode on gate 0's pin after detailed routing; the
+# diode belonged to no group and could not stand in the fence of the
+# ungated registers, where the gates stand, and the legalizer moved the gate
+# itself, though locked, 215 um north to the fence's edge, which made its
+# output 0.16 ns later than the other five. Each gate input gets its diode
+# here instead, beside the gate and in the fence's group, before the locked
+# gates are legalized around. The diodes go in after repair: on the nets
+# before repair, repair stopped on RSZ-3006 when it buffered the scan enable
+# net in front of a gate's dont_touch SCE pin, and without dont_touch on the
+# gates, hold repair put buffers in front of the gate pins that legalization
+# pushed out of the fence, pass after pass (17 passes in 40 minutes).
+set gate_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $regional_gate_master || ![string match $regional_gate_pattern [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach pin {GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$block findGroup ungated] addInst [add_diode $net [expr {$x - [$diode_master getWidth]}] $y gate_antenna]
+      incr gate_diodes
+    }
+  }
+}
+puts "regional gate antenna diodes: $gate_diodes"
 join_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
