@@ -171,12 +171,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Hold repair legalizes the design after each pass (about two minutes at the
-# top). With the partition's early views it went on for more than 17 passes
-# (40 minutes) in the release run's second attempt, inserting a few buffers
-# each time, so it is held to the one pass that t06 needed (41 buffers);
-# the ECO repairs what is left on extracted parasitics.
-repair_timing -hold -hold_margin $hold_margin -max_passes $route_hold_passes
+# Hold is repaired in the ECO, on extracted parasitics, and not here. On
+# global route parasitics hold repair legalized the whole top (28,807 cells,
+# about 2.5 minutes each time) again and again: 17 times in 40 minutes in
+# the release run's second attempt, and 5 times in 35 minutes with one pass
+# allowed in its fourth, while the ECO's hold repair of t06, on the SPEF,
+# legalized once. route_hold_passes > 0 repairs hold here again.
+if {$route_hold_passes > 0} {
+  repair_timing -hold -hold_margin $hold_margin -max_passes $route_hold_passes
+}
 global_route -start_incremental
 # A regional gate's inputs come over long wires. In t06 the router's
 # antenna repair put a diode on gate 0's pin after detailed routing; the

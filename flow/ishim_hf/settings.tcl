@@ -88,8 +88,8 @@ set hold_margin 0.1
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
-# passes of hold repair in the route stage (route.tcl)
-set route_hold_passes 1
+# passes of hold repair in the route stage, none: the ECO repairs hold (route.tcl)
+set route_hold_passes 0
 set antenna_iterations 5
 # Detailed routing takes six threads, beside the partition's route or ECO on
 # nine, or its sign-off on six (15 cores).
