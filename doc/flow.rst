@@ -246,7 +246,9 @@ Routing
 
 Clock wires at the top take a rule of their own (``clock_spacing``), with the default width and spacing on every layer except Metal4 and Metal5, where the spacing is doubled. The rule goes on the nets that the tree builder ruled, which are the levels above the leaves, and on the trunk and the branches. These carry no rule from the builder, so they are found by following each partition clock pin back to its clock port through the buffers, pads and regional gate of its branch. Leaf nets keep the default rule. With the rule on all 1,178 clock nets, setup read -2.26 ns at global route against -1.34 ns.
 
-The six regional gates are locked before repair. They are not marked dont_touch: with the diodes below, repair stopped on RSZ-3006 when it buffered the scan enable net in front of a gate's ``SCE`` pin, and no gate can be resized, since every clock gate cell is kept from repair. Repair at this stage had moved a gate 215 um north of the bank, which made its output 0.12 ns late and its partition's pins the latest. The lock alone did not hold them: in t06 the router's antenna repair after detailed routing put a diode on gate 0's pin, the diode belonged to no group and could not stand in the fence of the ungated registers (``ungated``, 0 to 220 um from the south edge), and the legalizer moved the locked gate 215 um north to the fence's edge (output 0.16 ns later than the other five). Each gate input (``GATE``, ``SCE``) therefore gets a diode beside the gate, in the fence's group, before the first legalization, and every cell that repair puts inside the fence joins its group before each legalization, as in the tree stage. The route summary lists each gate's status and place.
+The six regional gates are locked and marked dont_touch before repair. The lock alone did not hold them: in t06 the router's antenna repair after detailed routing put a diode on gate 0's pin, the diode belonged to no group and could not stand in the fence of the ungated registers (``ungated``, 0 to 220 um from the south edge), and the legalizer moved the locked gate 215 um north to the fence's edge (output 0.16 ns later than the other five). Each gate input (``GATE``, ``SCE``) therefore gets a diode beside the gate, in the fence's group, once repair is done (put in before it, the diode on the scan enable net made repair stop on RSZ-3006 when it buffered that net in front of a dont_touch ``SCE`` pin), and every cell that repair puts inside the fence joins its group before each legalization, as in the tree stage. The route summary lists each gate's status and place.
+
+The route stage repairs setup on global route parasitics but not hold, which the ECO repairs on the extracted SPEF. On global route parasitics hold repair legalized the whole top (28,807 cells, about 2.5 minutes each time) again and again, 17 times in 40 minutes in one attempt of the release run and five times in 35 minutes with one pass allowed in another, while the ECO's hold repair of t06 legalized once. ``route_hold_passes`` in the settings turns it on again.
 
 Pin balancing
 ~~~~~~~~~~~~~

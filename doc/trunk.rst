@@ -65,405 +65,120 @@ In ``shift`` the gates are forced open. ``scan_en`` drives the ``SCE`` pin of ev
 Measured figures
 ----------------
 
-Run t06 is the top built from synthesis on the partition of p06, the partition that is signed off. Its figures are gathered in the first table below; the tables after it give the figures of t04, on p03, with the reasons they were read, and are kept for comparison.
-
-.. list-table:: Run t06 (top on p06)
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Measured
-     - Met
-     - Script
-   * - gate outputs 0 to 5, slow
-     - 
-     - 0.466, 0.308, 0.307, 0.314, 0.313, 0.316 ns
-     - 
-     - ``clock_report.tcl``
-   * - spread of the six outputs, slow
-     - at most 150 ps
-     - 159 ps
-     - no: gate 0 stands 215 um north of its branch buffer, moved in the route stage although the stage locks the gates
-     - ``clock_report.tcl``
-   * - latest output from the ``clk_core`` pin, slow
-     - at most 1.8 ns
-     - 0.466 ns
-     - yes
-     - ``clock_report.tcl``
-   * - gate outputs, fast
-     - at most 150 ps and 1.8 ns
-     - not measured
-     - not shown
-     - ``clock_report.tcl`` reads the slow corner only
-   * - core and bx pins of each partition apart, slow
-     - at most 0.03 ns
-     - 0.006, 0.006, 0.012, 0.004 ns (``u_part0`` to ``u_part3``)
-     - yes
-     - ``flat_timing.tcl``
-   * - core and bx pins of each partition apart, fast
-     - at most 0.03 ns
-     - 0.000, 0.001, 0.003, 0.007 ns
-     - yes
-     - ``flat_timing.tcl``
-   * - spread of the four ``clk_core`` and of the four ``clk_bx`` pins, slow
-     - at most 0.1 ns
-     - 0.071 ns and 0.081 ns (round 2 kept, no excess over the limits; round 0 0.277 ns for core)
-     - yes
-     - ``balance.tcl``
-   * - insertion at the leaves
-     - at most 5.1 ns
-     - 4.879 ns
-     - yes
-     - ``clock_report.tcl``
-   * - core skew through the hierarchy
-     - at most 0.7 ns
-     - 0.522 ns (top registers 4.047 to 4.568 ns, partition leaves 4.303 to 4.540 ns)
-     - yes
-     - ``clock_report.tcl``
-   * - bx skew through the hierarchy
-     - at most 0.7 ns
-     - 0.608 ns (top registers 4.401 to 4.553 ns, partition leaves 4.271 to 4.879 ns)
-     - yes
-     - ``clock_report.tcl``
-   * - skew at the bx-to-core and core-to-bx crossings
-     - at most 0.7 ns
-     - 0.478 ns
-     - yes
-     - ``clock_report.tcl``
-   * - core registers behind regional gates
-     - at least 90%
-     - 99.92% (top 2,578 of 2,584, partitions 4 x 1,167)
-     - yes
-     - ``clock_report.tcl``
-   * - wake paths, setup, slow
-     - not negative
-     - -0.122 ns (``u_part3`` busy register to gate 5), the others +0.325 ns or more
-     - no
-     - ``flat_timing.tcl``
-   * - wake paths, hold, fast
-     - not negative
-     - +2.294 ns or more
-     - yes
-     - ``flat_timing.tcl``
-   * - idle to full-load standard-cell power
-     - under 15%
-     - 6.5% (idle 7.597 mW: clock 4.860, sequential 2.550, combinational 0.190; full load 116.276 mW: top 45.346 mW, partition 17.733 mW four times)
-     - yes
-     - ``idle_power.sh``
-
-Each table gives one figure a row, with the run and the script that gave it, so that a later run replaces single cells. Run t04 is the top built on the partition of p03 (its views and GDS). The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the routed top with its extracted SPEF and the routed partition's leaves, at the slow corner. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, and the balance rounds from the balance stage's own log (``flow/ishim_hf/balance.tcl``). Idle power is from ``make idle-power`` (``scripts/idle_power.sh``).
+The figures are those of run t06, the top built from synthesis on the partition of p06, which is signed off (see the run records "Top built again on the partition of p06 (t06)" and "Partition setup closed at its causes (p06)"). Each figure names its script. The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the finished top with its extracted SPEF and the finished partition's leaves, one corner a session; the fast corner and the insertion of each top region were read on t06's databases with the script of commit 5b5e5c0, after the run, since the script of the run read the slow corner only and gave the top's registers as one span. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, the balance figures from the balance stage's own log (``flow/ishim_hf/balance.tcl``), and idle power from ``make idle-power`` (``scripts/idle_power.sh``). Arrivals are late rising arrivals counted from the top's clock pins. The figures of earlier tops are in their run records.
 
 Gate outputs
 ~~~~~~~~~~~~
 
-Arrivals are the late rising arrival at the gate output (``GCLK``), counted from the ``clk_core`` pin.
-
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Target
-     - Measured
-     - Met
-     - Run
-     - Script
-   * - gate 0 output, slow
-     -
-     - 0.301 ns
-     -
-     - t04
-     - ``clock_report.tcl``
-   * - gate 1 output, slow
-     -
-     - 0.294 ns
-     -
-     - t04
-     - ``clock_report.tcl``
-   * - gate 2 output, slow
-     -
-     - 0.297 ns
-     -
-     - t04
-     - ``clock_report.tcl``
-   * - gate 3 output, slow
-     -
-     - 0.300 ns
-     -
-     - t04
-     - ``clock_report.tcl``
-   * - gate 4 output, slow
-     -
-     - 0.297 ns
-     -
-     - t04
-     - ``clock_report.tcl``
-   * - gate 5 output, slow
-     -
-     - 0.289 ns
-     -
-     - t04
-     - ``clock_report.tcl``
-   * - spread of the six outputs, slow
-     - at most 150 ps
-     - 13 ps
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - latest output from the ``clk_core`` pin, slow
-     - at most 1.8 ns
-     - 0.301 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - gate 0 to 5 outputs, fast
-     -
-     - not measured
-     -
-     - t04
-     - ``clock_report.tcl`` reads the slow corner only
-   * - spread of the six outputs, fast
-     - at most 150 ps
-     - not measured
-     - not shown
-     - t04
-     - ``clock_report.tcl`` reads the slow corner only
-   * - latest output from the ``clk_core`` pin, fast
-     - at most 1.8 ns
-     - not measured
-     - not shown
-     - t04
-     - ``clock_report.tcl`` reads the slow corner only
+   * - Gate
+     - Output, slow (ns)
+     - Output, fast (ns)
+   * - 0
+     - 0.466
+     - 0.201
+   * - 1
+     - 0.308
+     - 0.135
+   * - 2
+     - 0.307
+     - 0.133
+   * - 3
+     - 0.314
+     - 0.138
+   * - 4
+     - 0.313
+     - 0.137
+   * - 5
+     - 0.316
+     - 0.138
+   * - spread (at most 150 ps)
+     - 159 ps: missed
+     - 68 ps: met
+   * - latest from the ``clk_core`` pin (at most 1.8 ns)
+     - 0.466: met
+     - 0.201: met
 
-The gate clock pins are reached 0.150 ns after the ``clk_core`` pin (t04), all six alike.
-
-Partition clock pins
-~~~~~~~~~~~~~~~~~~~~
-
-Arrivals are the late rising arrival at the partition's clock pins, counted from the top's clock pins, at the slow corner. The balance stage reads each pin as placed and routed, and again after each round. ``flat_timing.tcl`` reads a pin at the first cells that its net feeds, so its figures lie a few picoseconds off the stage's own.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - As routed
-     - After round 1
-     - Core less bx, as routed
-     - Core less bx, after round 1
-   * - ``u_part0``, core and bx
-     - 2.267 and 2.340 ns
-     - 2.438 and 2.441 ns
-     - -0.073 ns
-     - -0.003 ns
-   * - ``u_part1``, core and bx
-     - 2.348 and 2.422 ns
-     - 2.443 and 2.408 ns
-     - -0.074 ns
-     - +0.035 ns
-   * - ``u_part2``, core and bx
-     - 2.306 and 2.463 ns
-     - 2.426 and 2.452 ns
-     - -0.157 ns
-     - -0.025 ns
-   * - ``u_part3``, core and bx
-     - 2.218 and 2.416 ns
-     - 2.397 and 2.395 ns
-     - -0.198 ns
-     - +0.002 ns
-   * - ``clk_core`` pins, spread
-     - 0.129 ns
-     - 0.046 ns
-     -
-     -
-   * - ``clk_bx`` pins, spread
-     - 0.123 ns
-     - 0.057 ns
-     -
-     -
-   * - excess over the limits, summed
-     - 0.434 ns
-     - 0.005 ns
-     -
-     -
-
-Round 1 of t04 placed the six changes below, and round 2 found none that it predicted to lower the excess, so round 1 was kept. Measuring a round took 533 s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Pin
-     - Change
-   * - ``u_part0_clk_core_balance_pad8705``
-     - ``u_part0/clk_core``
-     - ``sg13g2_buf_4`` added
-   * - ``u_part0_clk_bx_balance_pad8706``
-     - ``u_part0/clk_bx``
-     - ``sg13g2_buf_8`` added
-   * - ``u_part1_clk_core_balance_pad8707``
-     - ``u_part1/clk_core``
-     - ``sg13g2_buf_16`` added
-   * - ``u_part2_clk_core_balance_pad8704``
-     - ``u_part2/clk_core``
-     - ``sg13g2_buf_8`` added
-   * - ``u_part3_clk_core_balance_pad8703``
-     - ``u_part3/clk_core``
-     - ``sg13g2_buf_4`` added
-   * - ``bx_branch_25075_stage5076``
-     - a stage of the bx branches
-     - resized to ``sg13g2_buf_16``
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Measured
-     - Met
-     - Run
-     - Script
-   * - ``u_part0`` core and bx pins apart, slow
-     - at most 0.03 ns
-     - 0.004 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part1`` core and bx pins apart, slow
-     - at most 0.03 ns
-     - 0.035 ns
-     - no, missed by 0.005 ns
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part2`` core and bx pins apart, slow
-     - at most 0.03 ns
-     - 0.024 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part3`` core and bx pins apart, slow
-     - at most 0.03 ns
-     - 0.000 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part0`` core and bx pins apart, fast
-     - at most 0.03 ns
-     - 0.005 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part1`` core and bx pins apart, fast
-     - at most 0.03 ns
-     - 0.018 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part2`` core and bx pins apart, fast
-     - at most 0.03 ns
-     - 0.015 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part3`` core and bx pins apart, fast
-     - at most 0.03 ns
-     - 0.001 ns
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - spread of the four ``clk_core`` pins, slow
-     - at most 0.1 ns
-     - 0.046 ns
-     - yes
-     - t04
-     - ``balance.tcl``
-   * - spread of the four ``clk_bx`` pins, slow
-     - at most 0.1 ns
-     - 0.057 ns
-     - yes
-     - t04
-     - ``balance.tcl``
-
-The pins of ``u_part1`` are 35 ps apart at the slow corner, 5 ps over the bound that the partition's hold margin between its clocks assumes. The balance stage closed the other three pairs and both spreads.
+The gate clock pins are reached 0.157 to 0.162 ns (slow) and 0.069 to 0.074 ns (fast) after the ``clk_core`` pin. Gate 0 stands 215 um north of its branch buffer in t06: the route stage's antenna repair put a diode on its pin after detailed routing, and the legalizer moved the gate to the edge of the ungated fence (see "Cells and placement"). The route stage now puts a diode on each gate input before routing; no top has been built with it yet.
 
 Insertion
 ~~~~~~~~~
 
-Insertion is the late arrival at the register clock pins, from the clock pin of the top to the last leaf. A partition's leaves are its pin arrival plus its own tree (1.570 to 2.298 ns for core, 1.622 to 2.349 ns for bx, measured on the routed partition of p03). The script gives the top's registers of all three core regions (gates 4 and 5 and the ungated leg) as one span.
+Insertion is the late arrival at the register clock pins, from the top's clock pin to the last leaf. A partition's leaves are its pin arrival plus its own tree, measured on the finished partition of p06 in a session of its own (core 1.796 to 1.960 ns, bx 1.756 to 2.286 ns after the pins at the slow corner; 0.808 to 0.884 ns and 0.785 to 1.019 ns at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - core, slow (ns)
+     - core, fast (ns)
+     - bx, slow (ns)
+     - bx, fast (ns)
+   * - ``u_part0``: pin, leaves
+     - 2.524; 4.320 to 4.484
+     - 1.090; 1.898 to 1.975
+     - 2.521; 4.276 to 4.806
+     - 1.094; 1.880 to 2.113
+   * - ``u_part1``
+     - 2.507; 4.303 to 4.467
+     - 1.085; 1.893 to 1.969
+     - 2.515; 4.271 to 4.801
+     - 1.088; 1.873 to 2.107
+   * - ``u_part2``
+     - 2.580; 4.375 to 4.540
+     - 1.117; 1.924 to 2.001
+     - 2.593; 4.349 to 4.879
+     - 1.120; 1.906 to 2.139
+   * - ``u_part3``
+     - 2.571; 4.367 to 4.531
+     - 1.122; 1.930 to 2.006
+     - 2.569; 4.325 to 4.855
+     - 1.116; 1.901 to 2.135
+   * - top, gate 4 (1,288 registers)
+     - 4.149 to 4.538
+     - 1.886 to 2.012
+     - 
+     - 
+   * - top, gate 5 (1,290 registers)
+     - 4.047 to 4.303
+     - 1.817 to 1.940
+     - 
+     - 
+   * - top, ungated legs (6 core and 201 bx registers)
+     - 4.566 to 4.568
+     - 1.975 to 1.977
+     - 4.401 to 4.553
+     - 1.913 to 1.982
+   * - deepest leaf (at most 5.1 ns)
+     - 4.879 ns, met
+     - 2.139 ns, met
+     - 
+     - 
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured
-     - Met
-     - Run
+     - t06
      - Script
-   * - core, ``u_part0`` (pin 2.437 ns)
-     - at most 5.1 ns
-     - 4.007 to 4.735 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - core, ``u_part1`` (pin 2.442 ns)
-     - at most 5.1 ns
-     - 4.013 to 4.740 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - core, ``u_part2`` (pin 2.425 ns)
-     - at most 5.1 ns
-     - 3.996 to 4.723 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - core, ``u_part3`` (pin 2.396 ns)
-     - at most 5.1 ns
-     - 3.966 to 4.694 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - core, top registers (2,584)
-     - at most 5.1 ns
-     - 4.094 to 4.609 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - bx, ``u_part0`` (pin 2.440 ns)
-     - at most 5.1 ns
-     - 4.062 to 4.789 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - bx, ``u_part1`` (pin 2.408 ns)
-     - at most 5.1 ns
-     - 4.030 to 4.758 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - bx, ``u_part2`` (pin 2.450 ns)
-     - at most 5.1 ns
-     - 4.072 to 4.799 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - bx, ``u_part3`` (pin 2.395 ns)
-     - at most 5.1 ns
-     - 4.017 to 4.744 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - bx, top registers (201)
-     - at most 5.1 ns
-     - 4.395 to 4.543 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
-   * - latest leaf, both clocks
-     - at most 5.1 ns
-     - 4.799 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
+   * - core and bx pins of each partition apart, slow
+     - at most 0.03 ns
+     - 0.006, 0.006, 0.012, 0.004 ns (``u_part0`` to ``u_part3``)
+     - ``flat_timing.tcl``
+   * - core and bx pins of each partition apart, fast
+     - at most 0.03 ns
+     - 0.000, 0.001, 0.003, 0.007 ns
+     - ``flat_timing.tcl``
+   * - spread of the four ``clk_core`` and of the four ``clk_bx`` pins, slow
+     - at most 0.1 ns
+     - 0.071 ns and 0.081 ns (round 2 kept, no excess over the limits; round 0 0.277 ns for core)
+     - ``balance.tcl``
 
 Skew
 ~~~~
@@ -475,112 +190,50 @@ Skew through the hierarchy is the span of one clock's leaves over the top and al
 
    * - Figure
      - Target
-     - Measured
-     - Met
-     - Run
-     - Script
+     - Slow
+     - Fast
    * - core skew through the hierarchy
      - at most 0.7 ns
-     - 0.774 ns
-     - no, missed by 0.074 ns
-     - t04
-     - ``clock_report.tcl``
+     - 0.522 ns (top 4.047 to 4.568, partitions 4.303 to 4.540)
+     - 0.195 ns
    * - bx skew through the hierarchy
      - at most 0.7 ns
-     - 0.782 ns
-     - no, missed by 0.082 ns
-     - t04
-     - ``clock_report.tcl``
-   * - skew at the bx-to-core and core-to-bx crossings
+     - 0.608 ns (top 4.401 to 4.553, partitions 4.271 to 4.879)
+     - 0.266 ns
+   * - skew at the crossings
      - at most 0.7 ns
-     - 0.672 ns
-     - yes
-     - t04
-     - ``clock_report.tcl``
+     - 0.478 ns
+     - 0.149 ns
 
-Both spans through the hierarchy miss in t04 because the partition of p03 spends the budget on its own. Its core leaves span 0.728 ns, as its core tree hangs two leaves 0.57 ns late (the port-register skew of p03), and its bx leaves span 0.727 ns. The partition pins add 0.046 ns (core) and 0.055 ns (bx), and the top's registers lie inside the partitions' span on both clocks, so the top adds nothing more. The partition of p05, routed with the FIFO in its north band, spans 0.169 ns (core) and 0.566 ns (bx) after its pins. Read with ``clock_report.tcl`` on t05's top database and p05's final database, the skew through the hierarchy is 0.508 ns (core) and 0.683 ns (bx), 0.376 ns at the crossings, and insertion 4.859 ns, all within target. p05 is not signed off (setup), and t05 is not built on it, so these figures are not yet the top of record's (see the run record "Partition routed with the FIFO in the north band (p05)"). The misses are listed with their cause in the integration chapter, section "Listed misses".
+The Design chapter, section "Skew through the hierarchy", splits the 0.7 ns into 0.45 ns for the partition's own tree, 0.10 ns for the partition pins of one clock at the top and 0.15 ns for the top's own leaves outside the partitions' window. In t06 with p06, at the slow corner: the partition's tree spans 0.164 ns (core) and 0.530 ns (bx), so bx is 0.080 ns over its share; the pins of each clock spread 0.071 ns (core) and 0.081 ns (bx); the top's bx leaves lie inside the partitions' window, and its core leaves reach 0.256 ns below it (gate 5's region, 4.047 ns against the partitions' first leaf at 4.303 ns), 0.106 ns over their share. Both totals meet 0.7 ns. The clock report reads the parts but judges only the totals.
 
 Gated share
 ~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Measured
-     - Met
-     - Run
-     - Script
-   * - core registers behind regional gates
-     - at least 90%
-     - 99.9% (top 2,578 of 2,584, partitions 4 x 1,167 of 1,167)
-     - yes
-     - t04
-     - ``clock_report.tcl``
+Of the core registers, 99.92% are behind a regional gate (``clock_report.tcl``, target at least 90%): 2,578 of the top's 2,584 (the six others are on the ungated leg) and all 1,167 core registers of each partition, which sit behind their partition's gate.
 
 Wake paths
 ~~~~~~~~~~
 
-The wake path runs from a partition's wake copies and busy register through its ``wake`` pin and the south channel to the ``GATE`` pin of a regional gate, within one core cycle. Each partition's wake reaches its own gate and the gate of its lane. With all six gates in the bank the two ends lie close together, and in t04 the worst setup path ends at the partition's own gate for ``u_part0``, ``u_part1`` and ``u_part3`` and at gate 5 for ``u_part2``.
+The wake path runs from a partition's wake copies and busy register through its ``wake`` pin and the south channel to the ``GATE`` pin of a regional gate, within one core cycle. Each partition's wake reaches its own gate and the gate of its lane.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured
-     - Met
-     - Run
+     - t06
      - Script
-   * - ``u_part0`` wake setup, slow
+   * - setup, slow
      - not negative
-     - +1.011 ns (``busy_reg`` to gate 0)
-     - yes
-     - t04
+     - -0.122 ns (``u_part3`` busy register to gate 5), missed; the others +0.325 ns or more
      - ``flat_timing.tcl``
-   * - ``u_part1`` wake setup, slow
+   * - hold, fast
      - not negative
-     - +1.196 ns (``busy_reg`` to gate 1)
-     - yes
-     - t04
+     - +2.294 ns or more
      - ``flat_timing.tcl``
-   * - ``u_part2`` wake setup, slow
-     - not negative
-     - +0.992 ns (``wake_copy_q[0]`` to gate 5)
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part3`` wake setup, slow
-     - not negative
-     - +0.779 ns (``busy_reg`` to gate 3)
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part0`` wake hold, fast
-     - not negative
-     - +2.485 ns (``wake_copy_q[1]`` to gate 0)
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part1`` wake hold, fast
-     - not negative
-     - +2.286 ns (``wake_copy_q[1]`` to gate 4)
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part2`` wake hold, fast
-     - not negative
-     - +2.440 ns (``busy_reg`` to gate 5)
-     - yes
-     - t04
-     - ``flat_timing.tcl``
-   * - ``u_part3`` wake hold, fast
-     - not negative
-     - +2.455 ns (``wake_copy_q[1]`` to gate 5)
-     - yes
-     - t04
-     - ``flat_timing.tcl``
+
+The miss is the one in the top's sign-off (-0.327 ns there, on the partition's Liberty view): the partition drove ``wake`` from ``sg13g2_buf_1``, at a slew of 0.43 ns into the top's 83 fF. Each partition output now gets ``sg13g2_buf_4`` as its port buffer; no top has been built on such a partition yet.
 
 Idle power
 ~~~~~~~~~~
@@ -590,27 +243,15 @@ Idle power
 
    * - Figure
      - Target
-     - Measured
-     - Met
-     - Run
-     - Script
+     - t06 with p06
    * - idle standard-cell power
      -
-     - 7.787 mW (clock 5.050, sequential 2.560, combinational 0.184)
-     -
-     - t04
-     - ``idle_power.sh``
+     - 7.597 mW (clock 4.860, sequential 2.550, combinational 0.190)
    * - full-load standard-cell power
      -
-     - 114.539 mW (top 44.055 mW of t04, 17.621 mW of p03 four times)
-     -
-     - t04
-     - ``idle_power.sh``
+     - 116.276 mW (top 45.346 mW, partition 17.733 mW four times)
    * - idle to full-load ratio
      - under 15%
-     - 6.8%
-     - yes
-     - t04
-     - ``idle_power.sh``
+     - 6.5%, met
 
 Idle power is measured from simulation. ``scripts/idle_power.sh`` builds the top bench in Verilator on both levels' final netlists, with cell models that Yosys writes from the kit's typical Liberty, the kit's SRAM models and a model of its own for the clock gate cell. The bench's idle test runs once to find its idle window, which must hold at least 2,000 core cycles, and once more with every net traced over that window. ``scripts/idle_power_vcd.py`` gives each cell pin the activity of its net, and ``scripts/idle_power.tcl`` has OpenSTA read it on the flat design with both levels' SPEF, at the typical corner under the ``func`` constraints. ``scripts/idle_power.py`` fails when fewer than 95% of the pins are annotated, takes idle power as the total less the SRAMs and pads, and compares it with the standard-cell power of the workload runs of both levels' sign-off, the partition's counted four times. The figures of t03 were computed without simulation and are not carried over.

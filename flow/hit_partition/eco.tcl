@@ -8,17 +8,17 @@ source flow/hit_partition/settings.tcl
 # its wires.
 set eco_hold_margin 0.02
 
-# Hold delay cells that the extracted block no longer needs are taken out
-# where setup is short. In the routed block of p06, three sg13g2_dlygate4sd3_1
+# Hold delay cells that the extracted block no longer needs are replaced by
+# a plain buffer where setup is short. In the routed block of p06, three sg13g2_dlygate4sd3_1
 # in series, put in before routing, stood on the path into
 # u_pipeline.s1_word_q[32] (about 3 ns at the slow corner), which missed setup
 # by 0.335 ns while its hold slack through each of them was 0.52 to 1.53 ns.
-# One cell at a time, a cell goes when setup at its output is below the
+# One cell at a time, a cell is replaced when setup at its output is below the
 # ECO's setup margin and hold at its output exceeds its own fast-corner delay
 # with the ECO's hold margin and 0.05 ns more; timing is updated after each,
 # and hold repair below puts back what is then needed.
 proc eco_data_steps {} {
-  global eco_setup_margin eco_hold_margin reports
+  global eco_setup_margin eco_hold_margin reports hold_cell_replacement
   set log [open $reports/eco_hold_cells.txt w]
   set removed 0
   foreach cell [get_cells *] {
@@ -41,18 +41,20 @@ proc eco_data_steps {} {
       puts $log [format "%s kept: setup %.3f ns, hold %.3f ns, delay %.3f ns" $name $setup $hold $delay]
       continue
     }
-    # remove_buffers strips every buffer when its argument matches nothing,
-    # so the cell count must fall by exactly one.
-    set before [llength [[ord::get_db_block] getInsts]]
-    remove_buffers $name
-    set after [llength [[ord::get_db_block] getInsts]]
-    if {$after != $before - 1 || [llength [get_cells -quiet $name]] != 0} {
-      error "removing hold cell $name changed the cell count from $before to $after"
+    # The cell becomes a plain buffer instead of being removed. remove_buffers
+    # joins the nets on both sides, and the incremental global router, open
+    # since the clock step, then stopped on the joined net (GRT-0703, "No
+    # segment was found in the routing that connects to the pin position")
+    # in the release run's fifth attempt, also with both nets' wires
+    # removed first.
+    replace_cell $name $hold_cell_replacement
+    if {[get_property [get_cells $name] ref_name] ne $hold_cell_replacement} {
+      error "hold cell $name was not replaced by $hold_cell_replacement"
     }
-    puts $log [format "%s removed: setup %.3f ns, hold %.3f ns, delay %.3f ns" $name $setup $hold $delay]
+    puts $log [format "%s replaced: setup %.3f ns, hold %.3f ns, delay %.3f ns" $name $setup $hold $delay]
     incr removed
   }
-  puts $log "hold cells removed: $removed"
+  puts $log "hold cells replaced by $hold_cell_replacement: $removed"
   close $log
 
   # Sign-off asks for a buffer at each port that switches. In p06 repair
@@ -98,5 +100,6 @@ proc eco_data_steps {} {
   close $log
 }
 set port_buffer sg13g2_buf_4
+set hold_cell_replacement sg13g2_buf_2
 
 source flow/common/eco.tcl

@@ -69,11 +69,12 @@ Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout
 | `make ci` | the test command: the checks that CI runs (`scripts/ci.sh`) |
 | `make hit_partition-gds` | partition through synthesis, floorplan, power grid, placement, clock trees, routing, the post-route ECO and finish to GDS |
 | `make hit_partition-abstract` | the partition's LEF and Liberty (slow, typical, fast) from its finished database |
-| `make ishim_hf-gds` | top through the same stages to GDS, with the partition's views, and a balance stage for the partition clock pins after the ECO |
+| `make ishim_hf-gds` | top through the same stages to GDS, with a balance stage for the partition clock pins after the ECO; the floorplan to route read the partition's views from its tree, the ECO those from its routed block, and the rest the finished partition's |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty, netlists with and without supply pins, SPEF and the constraints of both modes |
-| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` on both levels, then the checks below with their self-tests |
-| `make flat-timing`, `make clock-report`, `make idle-power` | timing across the hierarchy, the clock figures and the idle-to-full power ratio, on the finished databases |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` on both levels, then the checks below with their self-tests; a release adds `SIGNOFF_FLAGS="--release --record"` |
+| `make flat-timing`, `make clock-report`, `make idle-power` | timing across the hierarchy, the clock figures at the slow and the fast corner, and the idle-to-full power ratio, on the finished databases |
+| `make check-views` | the hand-off views of both levels against their netlists and DEF: LEF pins and size, the three Liberty corners (same pins and arcs, delays ordered slow, typical, fast), the netlist with supply pins, the SDC |
 | `make antenna-strict` | the kit's antenna deck made stricter (a diode protects a gate only from the layer that joins it), on both levels' GDS; not part of `make signoff` |
 | `make scan-shift`, `make reset-x`, `make check-floorplan` | scan shift through every chain, the four-state reset simulation, and the floorplan and scan targets of the placed partition |
 
-Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. In p06 the partition took about 2.3 hours to GDS (routing 63 minutes on twelve threads, the ECO 56 minutes with every wire routed again), and in t06 the top took about 2.5 hours from synthesis to balance on eight threads. `make signoff` runs the partition's sign-off beside the top's build, then the top's sign-off and the checks; each level's sign-off run takes under an hour.
+Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the session's trial of it, the partition routed in 3,297 s on nine threads and the top's tree took 531 s; p06 took about 2.3 hours to GDS alone and t06 about 2.5 hours from synthesis to balance, and each level's sign-off run takes under an hour, so the whole run is expected to take about four and a quarter hours.
