@@ -56,7 +56,32 @@ proc eco_data_steps {} {
     }
   }
   puts $log "buffers: $index"
+
+  # The partition's Liberty model drives every output pin with the same weak
+  # slope (about 4.4 ns/pF at the slow corner, whatever its port buffer), so
+  # the wire from a partition's wake pin to the gate bank counted about
+  # 0.36 ns on the pin in t06, where the wake paths missed setup by up to
+  # 0.327 ns. Each wake pin gets a buffer of the top's own beside it, which
+  # then drives the wire.
+  global partition wake_pin_buffer
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    set name "[$inst getName]/wake"
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [[$inst findITerm wake] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $wake_pin_buffer -net $net -load_pins $loads \
+      -buffer_name wake_pin_buffer_$count -net_name wake_pin_net_$count \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    puts $log [format "%s: %d loads, buffer wake_pin_buffer_%d" $name [llength $loads] $count]
+    incr count
+  }
+  puts $log "wake pin buffers: $count"
   close $log
 }
+set wake_pin_buffer sg13g2_buf_8
 
 source flow/common/eco.tcl
