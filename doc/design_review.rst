@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, and R40 and R41 in run t06 (fixed for the release run). Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, and R42 and R43 in the attempts of the release run. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +210,24 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R40
      - The top's sign-off of t06 misses setup by 0.327 ns at four endpoints. ``u_part3/wake`` reaches the enables of gates 5 and 3 through the partition's ``sg13g2_buf_1`` port buffer (the partition's arc from its clock pin to ``wake`` is about 3.07 ns), about 1.25 ns of wire across the top and 0.95 ns of logic; lane 0's 512x32 read pin ``B_DOUT[0]`` is clocked 0.77 ns after its read register.
      - serious
-     - Every partition output gets ``sg13g2_buf_4`` as its port buffer instead of the weakest buffer (``wake`` drove the top's 83 fF at a slew of 0.43 ns). The gate enable logic and the read register's clock leaf are not changed.
-     - top sign-off, setup; flat timing (wake paths) (release run t07)
+     - Every partition output gets ``sg13g2_buf_4`` as its port buffer instead of the weakest buffer. The partition's Liberty model ignores that driver: it gives every output the same slope (about 4.4 ns/pF at the slow corner), with ``sg13g2_buf_1`` as with ``sg13g2_buf_4``, so the top's ECO also puts a buffer of its own (``sg13g2_buf_8``) beside each partition's ``wake`` pin, which then drives the wire. The gate enable logic and the read register's clock leaf are not changed.
+     - top sign-off, setup; flat timing (wake paths); not yet run through a whole top
    * - R41
      - Gate 0 of the top stands 215 um north of its branch buffer after the route stage of t06, although the stage locks the six gates and keeps them from repair; its output is 0.466 ns late against 0.31 ns for the others, and the gate output spread is 159 ps against 150 ps.
      - minor
      - Cause: the router's antenna repair after detailed routing put a diode on gate 0's pin. The diode belonged to no group and could not stand in the fence of the ungated registers (0 to 220 um from the south edge), where the gates stand, and the legalizer moved the locked gate to the fence's edge instead. A diode now goes beside each gate input in the fence's group before the first legalization, and every cell that repair puts inside the fence joins its group before each legalization. The route summary lists each gate's place.
-     - clock report of the top at both corners (gate output spread) (release run t07)
+     - clock report of the top at both corners (gate output spread); the route stage of the release run's fifth attempt left all six gates locked in the bank
+
+   * - R42
+     - The partition's ECO stops with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position`` in the fifth attempt of the release run, right after it removed one hold delay cell (``remove_buffers``), while the incremental global router was open.
+     - serious
+     - A hold delay cell that setup no longer affords is replaced by ``sg13g2_buf_2`` instead of removed, so its two nets stay apart. On the same routed block the ECO then ran through repair (9 cells replaced, 22 changes).
+     - partition ECO on the fifth attempt's routed block
+   * - R43
+     - Hold repair on global route parasitics at the top legalizes the whole top (28,807 cells, about 2.5 minutes each time) again and again: 17 times in 40 minutes, and five times in 35 minutes with one pass allowed, with the partition's early views.
+     - serious (run time)
+     - The top's route stage repairs setup only; the ECO repairs hold on the extracted SPEF, where its hold repair legalized once in t06.
+     - top route stage of the release run's fifth attempt (3,099 s)
 
 Equivalent mutant
 -----------------

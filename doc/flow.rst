@@ -175,7 +175,7 @@ The ECO stage repairs the routed block on its own extracted parasitics. The bloc
 
 Clock pins come first. The specification's 150 ps of clock slew at the typical corner is about 0.17 ns at the slow corner, where the ECO measures it. The driver of every clock net with a slower pin is sized up to ``sg13g2_buf_16``. Pins that the net's wire still slows then get a buffer of their own, placed at their centroid. These are leaf nets of FIFO entries whose flops lie far from the rest of their cluster (one flop 380 um from its driver read 341 ps at the typical corner).
 
-Only sizing repairs setup (``repair_timing -sequence sizeup``), with 0.2 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), hence the setup margin. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns).
+Only sizing repairs setup (``repair_timing -sequence sizeup``), with 0.2 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), hence the setup margin. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns). Before the repair, each hold delay cell (``sg13g2_dlygate4sd*``) whose output has less setup slack than the ECO's margin and more hold slack than its own delay with 0.07 ns to spare is replaced by ``sg13g2_buf_2`` (``reports/eco_hold_cells.txt``), and every input port whose net reaches a cell other than a buffer gets a port buffer. Removing such a cell instead joined its two nets, and the incremental global router then stopped on the joined net (GRT-0703).
 
 The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too.
 
@@ -257,7 +257,7 @@ The top's floorplan, place, tree and route stages read the partition's early vie
 
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
 
-Before the repair, the top's ECO puts a buffer (``sg13g2_buf_4``) beside every SRAM output whose farthest load lies more than 150 um from the pin, and the buffer then drives the wire (``reports/eco_sram_buffers.txt``). In t04 the pin register of lane 0's ``B_DOUT[1]`` stood 313 um away, round the macro, and sign-off read 68.61 fF on the pin against its 64 fF. Setup is repaired by sizing alone with 0.15 ns in hand, because sign-off's extraction read the last path of t04 0.115 ns slower than the flow's own.
+Before the repair, the top's ECO puts a buffer (``sg13g2_buf_4``) beside every SRAM output whose farthest load lies more than 150 um from the pin, and the buffer then drives the wire (``reports/eco_sram_buffers.txt``). It also puts an ``sg13g2_buf_8`` beside each partition's ``wake`` pin, because the partition's Liberty model gives every output the same weak load slope (about 4.4 ns/pF at the slow corner) whatever its port buffer. In t04 the pin register of lane 0's ``B_DOUT[1]`` stood 313 um away, round the macro, and sign-off read 68.61 fF on the pin against its 64 fF. Setup is repaired by sizing alone with 0.15 ns in hand, because sign-off's extraction read the last path of t04 0.115 ns slower than the flow's own.
 
 The ECO inserts no pads of its own. Pads computed there from a single measurement overshot by up to 0.127 ns.
 

@@ -285,11 +285,11 @@ Hand-off views
    * - LEF
      - ``ishim_hf.lef``, ``hit_partition.lef``
      - ``make views`` and ``make hit_partition-abstract`` (``write_abstract_lef`` from the finished database)
-     - The partition's LEF is read by the top's flow and sign-off. The top's LEF has not been read by any check.
+     - The partition's LEF is read by the top's flow and sign-off. ``make check-views`` (``scripts/check_views.py``) compares each LEF's macro name, size and pins with the level's netlist and DEF; it passed on p06's partition LEF and has not yet run on a top's.
    * - Liberty
      - ``ishim_hf_slow.lib``, ``_typ.lib``, ``_fast.lib`` and the same for ``hit_partition``
      - ``make views`` and ``make hit_partition-abstract`` (``write_timing_model`` from the finished database and its SPEF, one corner a session)
-     - The partition's models time the top in its flow and sign-off. The top's models have not been read by any check.
+     - The partition's models time the top in its flow and sign-off. ``make check-views`` compares the three corners' pins and timing arcs with each other and with the netlist, and checks that every delay is larger at slow than at typical and at typical than at fast (a fast view written with several corners loaded carries the slow delays; its self-test is such a view). It passed on p06's partition views (188 delays in order) and has not yet run on a top's.
    * - netlist
      - ``ishim_hf.v``, ``hit_partition.v``
      - ``make ishim_hf-finish`` and ``make hit_partition-finish``, without fill cells
@@ -297,7 +297,7 @@ Hand-off views
    * - netlist with supply pins
      - ``ishim_hf.pg.v``, ``hit_partition.pg.v``
      - ``make views`` (``write_verilog -include_pwr_gnd`` from the finished database, without fill cells)
-     - Not checked by any run. Written once from the t03 and p03 databases, every partition instance and SRAM has its supply pins connected.
+     - ``make check-views`` checks that its signal ports equal the plain netlist's and that ``VDD`` and ``VSS`` are ports; it passed on a netlist written from p06's database with the same command. Written once from the t03 and p03 databases, every partition instance and SRAM has its supply pins connected.
    * - SPEF
      - ``ishim_hf.spef``, ``hit_partition.spef``
      - ``make ishim_hf-finish`` and ``make hit_partition-finish`` (OpenRCX with the platform's rules)
@@ -306,6 +306,8 @@ Hand-off views
      - ``ishim_hf.func.sdc``, ``ishim_hf.shift.sdc`` and the same for ``hit_partition``
      - ``make views`` (``write_sdc`` after reading the source constraints on the finished database)
      - Read back on the t03 and p03 databases, each gives the worst setup and hold slack of its source file. Sign-off's constraint checks run on the source files.
+
+The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: 81 of the partition's 89 outputs are driven by ``sg13g2_buf_4`` (the scan outputs by the scan stitcher's ``sg13g2_buf_1``), and the model reads them all alike, as a much weaker driver than ``sg13g2_buf_4``. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
 
 The kit's OpenRCX rules hold one RC corner, so one SPEF a level serves the slow, typical and fast timing corners. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
 

@@ -168,3 +168,12 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 496,879
+   * - r07 (``r07_make_signoff_attempts.rst``)
+     - both
+     - five attempts at ``make signoff``; the fifth reached the partition's ECO and the top's routed database
+     - -0.645 (partition, routed and extracted); -0.258 (top, global route after repair)
+     - -1.134 (partition)
+     - -0.027 (partition)
+     - 0
+     - not run
+     - not read

@@ -22,7 +22,7 @@ Runs are recorded in `runs/`. p06 is the partition that the flow now builds, and
 | Flat timing across the hierarchy | not negative | setup -0.143 ns at 2 endpoints (slow, `func`); hold +0.056 ns (fast) and +0.093 ns (slow) in both modes | no | t06 with p06, `make flat-timing` | 0019c5d |
 | Partition clock pin pairs at the top | within 0.03 ns | 0.012 ns at most (`u_part2`, slow) | yes | t06 with p06, `make flat-timing` | 0019c5d |
 | Wake paths of all four partitions | not negative | setup -0.122 ns (`u_part3` to gate 5, slow), the others +0.325 ns or more; hold +2.294 ns or more (fast) | no | t06 with p06, `make flat-timing` | 0019c5d |
-| Gate output spread and latest gate output | 150 ps, 1.8 ns | 159 ps (gate 0 at 0.466 ns, the others 0.307 to 0.316 ns), 0.466 ns (slow corner only) | no | t06, `make clock-report` | 0019c5d |
+| Gate output spread and latest gate output | 150 ps, 1.8 ns | slow: 159 ps (gate 0 at 0.466 ns, the others 0.307 to 0.316 ns), 0.466 ns; fast: 68 ps, 0.201 ns | no | t06, `make clock-report` (fast corner with the script of 5b5e5c0) | 0019c5d |
 | Insertion through the hierarchy | at most 5.1 ns | 4.879 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
 | Skew through the hierarchy, core and bx | at most 0.7 ns | 0.522 ns and 0.608 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
 | Skew at the bx-to-core crossings | at most 0.7 ns | 0.478 ns | yes | t06 with p06, `make clock-report` | 0019c5d |
@@ -44,17 +44,16 @@ Runs are recorded in `runs/`. p06 is the partition that the flow now builds, and
 
 - `hit_partition` (p06): SIGNOFF PASS. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 - `ishim_hf` (t06, on p06): SIGNOFF OPEN: 29 checks pass, among them hold (+0.061 ns), capacitance, DRC (2,959 s), LVS, antennas, the macro check with the partition's LEF as the top was made with, equivalence, the gate-level benches, crossings, clocks, power (153.70 mW), IR and the level check on p06's report. Setup, -0.327 ns at 4 endpoints, stands in `signoff/pending`, so the level is not signed off.
-- `make signoff` has not been run as a whole from a clean checkout, and release 1.0 is not made.
+- `make signoff` has not yet run to its end from a clean checkout, and release 1.0 is not made. Five attempts stopped in the top's route stage or the partition's ECO, each on a flow fault that was then fixed (run record `runs/r07_make_signoff_attempts.rst`, design review R42 and R43).
 
 ## Open items
 
-- Top setup (t06): -0.327 ns at 4 endpoints. `u_part3/wake` reaches the enables of gates 5 and 3 through the partition's `sg13g2_buf_1` port buffer (about 3.07 ns from the partition's clock pin), about 1.25 ns of wire across the top and 0.95 ns of logic. Lane 0's 512x32 read pin `B_DOUT[0]` is clocked 0.77 ns after its read register (-0.094 ns), and one merge input of lane 1 misses by 0.020 ns. The top's sizing-only ECO left -0.147 ns on the flow's own extraction. Next: a stronger wake port buffer in the partition, and the gate 5 enable logic and the read register's clock leaf in the top's ECO.
+- Top setup (t06): -0.327 ns at 4 endpoints. `u_part3/wake` reaches the enables of gates 5 and 3 with about 3.07 ns from the partition's clock pin, about 1.25 ns of wire across the top and 0.95 ns of logic. The partition's Liberty model gives every output the same load slope (about 4.4 ns/pF at the slow corner) whatever its port buffer, so the 83 fF of wire on the pin cost about 0.36 ns; the top's ECO now puts its own buffer beside each partition's `wake` pin (trial on t06's routed database in the run record). Lane 0's 512x32 read pin `B_DOUT[0]` is clocked 0.77 ns after its read register (-0.094 ns), and one merge input of lane 1 misses by 0.020 ns; neither is changed yet.
 - Flat setup: the same two paths at the slow corner (-0.143 ns and -0.122 ns). Flat hold passes in both modes at both corners, and every clock pin pair is within 0.012 ns.
-- Gate output spread: 159 ps against 150 ps. Gate 0 stands 215 um north of its branch buffer, where the route stage moved it although the stage locks the gates; the cause of the move is not found.
-- Gate output arrivals at the fast corner are not measured, because the clock report reads the slow corner only.
+- Gate output spread (t06): 159 ps against 150 ps at the slow corner, 68 ps at the fast corner. Gate 0 had been moved 215 um by the legalizer when the router's antenna repair put a diode on its pin after detailed routing, outside the group of the ungated fence. The route stage now puts the gate diodes in before routing, in that group; in the fifth attempt at `make signoff` all six gates stayed in their bank through routing. No top has yet been finished with the change.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
-- Not run: `make signoff` as a whole from a clean checkout, release 1.0, the idle power self-test on t06, and any check on the top's LEF and Liberty or on the netlists with supply pins.
+- Not run: `make signoff` to its end from a clean checkout, release 1.0, the idle power self-test on t06, and `make check-views` on a top (it passed on p06's partition LEF, Liberty and netlist with supply pins).
 
 Every sign-off miss is listed in `signoff/pending` with its figure and cause.
 
@@ -77,4 +76,4 @@ Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout
 | `make antenna-strict` | the kit's antenna deck made stricter (a diode protects a gate only from the layer that joins it), on both levels' GDS; not part of `make signoff` |
 | `make scan-shift`, `make reset-x`, `make check-floorplan` | scan shift through every chain, the four-state reset simulation, and the floorplan and scan targets of the placed partition |
 
-Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the session's trial of it, the partition routed in 3,297 s on nine threads and the top's tree took 531 s; p06 took about 2.3 hours to GDS alone and t06 about 2.5 hours from synthesis to balance, and each level's sign-off run takes under an hour, so the whole run is expected to take about four and a quarter hours.
+Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In its attempts the partition routed in 3,055 to 3,297 s on nine threads and the top in 3,099 s on six; p06 took about 2.3 hours to GDS alone and t06 about 2.5 hours from synthesis to balance, and each level's sign-off run takes under an hour, so the whole run is expected to take about four and a quarter hours.
