@@ -210,8 +210,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R40
      - The top's sign-off of t06 misses setup by 0.327 ns at four endpoints. ``u_part3/wake`` reaches the enables of gates 5 and 3 through the partition's ``sg13g2_buf_1`` port buffer (the partition's arc from its clock pin to ``wake`` is about 3.07 ns), about 1.25 ns of wire across the top and 0.95 ns of logic; lane 0's 512x32 read pin ``B_DOUT[0]`` is clocked 0.77 ns after its read register.
      - serious
-     - Every partition output gets ``sg13g2_buf_4`` as its port buffer instead of the weakest buffer. The partition's Liberty model ignores that driver: it gives every output the same slope (about 4.4 ns/pF at the slow corner), with ``sg13g2_buf_1`` as with ``sg13g2_buf_4``, so the top's ECO also puts a buffer of its own (``sg13g2_buf_8``) beside each partition's ``wake`` pin, which then drives the wire. The gate enable logic and the read register's clock leaf are not changed.
-     - top sign-off, setup; flat timing (wake paths); not yet run through a whole top
+     - The top's ECO puts a buffer of its own (``sg13g2_buf_8``) beside each partition's ``wake`` pin, which then drives the wire. A stronger port buffer in the partition (``sg13g2_buf_4``, tried) gains nothing, because the partition's Liberty model gives every output the same load slope (about 4.4 ns/pF at the slow corner) whatever drives it. On t06's routed database with p06's views the ECO with the wake pin buffers read the wake paths to gates 3 and 5 at +0.387 ns and +0.270 ns on its own extraction. The read register's clock leaf is not changed.
+     - top sign-off, setup; flat timing (wake paths); the ECO on t06's routed database; not yet run through a whole top
    * - R41
      - Gate 0 of the top stands 215 um north of its branch buffer after the route stage of t06, although the stage locks the six gates and keeps them from repair; its output is 0.466 ns late against 0.31 ns for the others, and the gate output spread is 159 ps against 150 ps.
      - minor

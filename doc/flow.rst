@@ -140,7 +140,7 @@ There is one supply pair, ``VDD`` and ``VSS``. SRAM ``VDD!`` and ``VDDARRAY!`` a
 Placement
 ---------
 
-Tie cells and port buffers are inserted first, ``sg13g2_buf_4`` at each output, since an output drives a wire across the top (with the default, the weakest buffer, u_part3's ``wake`` pin of t06 drove the top's 83 fF at a slew of 0.43 ns, and the wake paths into the gate enables missed setup by up to 0.327 ns). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
+Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
 
 Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band, and the other cells are placed again incrementally at 0.62. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 
@@ -166,7 +166,7 @@ Port budgets count from the mean leaf arrival, so the constraints are read again
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup and hold each with 0.15 ns to spare. In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on nine threads, beside the top's route on six. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup and hold each with 0.15 ns to spare. In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, beside the top's route on six. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------

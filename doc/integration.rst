@@ -307,7 +307,7 @@ Hand-off views
      - ``make views`` (``write_sdc`` after reading the source constraints on the finished database)
      - Read back on the t03 and p03 databases, each gives the worst setup and hold slack of its source file. Sign-off's constraint checks run on the source files.
 
-The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: 81 of the partition's 89 outputs are driven by ``sg13g2_buf_4`` (the scan outputs by the scan stitcher's ``sg13g2_buf_1``), and the model reads them all alike, as a much weaker driver than ``sg13g2_buf_4``. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
+The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: a partition with ``sg13g2_buf_4`` at 81 of its 89 outputs gave the same tables as one with ``sg13g2_buf_1`` at all of them. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
 
 The kit's OpenRCX rules hold one RC corner, so one SPEF a level serves the slow, typical and fast timing corners. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
 

@@ -233,7 +233,7 @@ The wake path runs from a partition's wake copies and busy register through its 
      - +2.294 ns or more
      - ``flat_timing.tcl``
 
-The miss is the one in the top's sign-off (-0.327 ns there, on the partition's Liberty view): the partition drove ``wake`` from ``sg13g2_buf_1``, at a slew of 0.43 ns into the top's 83 fF. Each partition output now gets ``sg13g2_buf_4`` as its port buffer; no top has been built on such a partition yet.
+The miss is the one in the top's sign-off (-0.327 ns there, on the partition's Liberty view, whose outputs all take about 4.4 ns/pF of load at the slow corner): the wake pin drove the top's 83 fF at a slew of 0.43 ns. The top's ECO now puts its own ``sg13g2_buf_8`` beside each wake pin. Run on t06's routed database with p06's views, that ECO read the paths to gates 3 and 5 at +0.387 ns and +0.270 ns on its own extraction; no top has been finished with it yet.
 
 Idle power
 ~~~~~~~~~~

@@ -21,13 +21,14 @@ proc driver_of {net} {
 
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
-# An output drives a wire across the top, so its port buffer is
-# $output_port_buffer. With the default, the weakest buffer, u_part3's wake
-# pin of t06 drove the top's 83 fF at a slew of 0.43 ns, and the arc from the
-# partition's clock pin to wake read 3.08 ns in the top's sign-off, where the
-# wake paths into the gate enables missed setup by up to 0.327 ns.
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell $output_port_buffer
+# Port buffers are the default, the weakest buffer. sg13g2_buf_4 at every
+# output was tried in the attempts at a whole make signoff and gained the
+# top nothing, because the partition's Liberty model gives every output the
+# same load slope whatever drives it; the top puts its own buffer beside each
+# wake pin instead. That partition then missed setup by 0.267 ns after its
+# ECO, on a placement that the change had moved, so the placement of p06,
+# which is signed off, is kept.
+buffer_ports -inputs -outputs
 
 # gap between the south SRAMs: south pin buffers, the wake copies and the
 # gates between them and the wake pin

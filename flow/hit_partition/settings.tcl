@@ -12,8 +12,6 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # sign-off, so repair uses no sg13g2_buf_1, as at the top. Synthesis keeps it
 # as the netlist buffer.
 set repair_dont_use [concat $dont_use sg13g2_buf_1]
-# port buffer of every output (place.tcl)
-set output_port_buffer sg13g2_buf_4
 set site CoreSite
 set row_height 3.78
 
@@ -98,9 +96,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 set antenna_iterations 5
-# Detailed routing runs on a pinned thread count, beside the top's route or
-# ECO on six (15 cores).
-set route_threads 9
+# Detailed routing runs on twelve threads, as in p06, which is signed off,
+# beside the top's route or ECO on six.
+set route_threads 12
 
 # post-route eco
 # Repair on extracted parasitics needs only a small hold margin, but keeps

@@ -92,7 +92,7 @@ set antenna_ratio_margin 20
 set route_hold_passes 0
 set antenna_iterations 5
 # Detailed routing takes six threads, beside the partition's route or ECO on
-# nine, or its sign-off on six (15 cores).
+# twelve, or its sign-off on six.
 set route_threads 6
 
 # finish

@@ -48,7 +48,8 @@ Runs are recorded in `runs/`. p06 is the partition that the flow now builds, and
 
 ## Open items
 
-- Top setup (t06): -0.327 ns at 4 endpoints. `u_part3/wake` reaches the enables of gates 5 and 3 with about 3.07 ns from the partition's clock pin, about 1.25 ns of wire across the top and 0.95 ns of logic. The partition's Liberty model gives every output the same load slope (about 4.4 ns/pF at the slow corner) whatever its port buffer, so the 83 fF of wire on the pin cost about 0.36 ns; the top's ECO now puts its own buffer beside each partition's `wake` pin (trial on t06's routed database in the run record). Lane 0's 512x32 read pin `B_DOUT[0]` is clocked 0.77 ns after its read register (-0.094 ns), and one merge input of lane 1 misses by 0.020 ns; neither is changed yet.
+- Top setup (t06): -0.327 ns at 4 endpoints. `u_part3/wake` reaches the enables of gates 5 and 3 with about 3.07 ns from the partition's clock pin, about 1.25 ns of wire across the top and 0.95 ns of logic. The partition's Liberty model gives every output the same load slope (about 4.4 ns/pF at the slow corner) whatever its port buffer, so the 83 fF of wire on the pin cost about 0.36 ns; the top's ECO now puts its own buffer beside each partition's `wake` pin, and on t06's routed database that ECO read the wake paths to gates 3 and 5 at +0.387 ns and +0.270 ns on its own extraction (run record r07). Lane 0's 512x32 read pin `B_DOUT[0]` is clocked 0.77 ns after its read register (-0.094 ns at sign-off, -0.142 ns on the flow's extraction after that ECO), and one merge input of lane 1 misses by 0.020 ns; neither is changed yet.
+- Partition closure with the changed ECO: in the attempts at `make signoff`, with stronger output port buffers that moved its placement, the partition's finish read -0.267 ns (an `sg13g2_o21ai_1`, which has no larger size, driving 0.103 pF into a FIFO entry). The port buffers and p06's route threads are back to p06's, so that its placement is kept; the partition with the ECO's hold cell replacement has not yet been signed off.
 - Flat setup: the same two paths at the slow corner (-0.143 ns and -0.122 ns). Flat hold passes in both modes at both corners, and every clock pin pair is within 0.012 ns.
 - Gate output spread (t06): 159 ps against 150 ps at the slow corner, 68 ps at the fast corner. Gate 0 had been moved 215 um by the legalizer when the router's antenna repair put a diode on its pin after detailed routing, outside the group of the ungated fence. The route stage now puts the gate diodes in before routing, in that group; in the fifth attempt at `make signoff` all six gates stayed in their bank through routing. No top has yet been finished with the change.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
