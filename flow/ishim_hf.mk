@@ -228,8 +228,10 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 11
-# A release runs the sign-off command with its release bars and records its
-# figures: make signoff SIGNOFF_FLAGS="--release --record".
+# A release records its figures in the whole run, make signoff
+# SIGNOFF_FLAGS=--record, and then runs signoff run signoff/NAME.toml
+# --release at each level by hand: the command refuses --release and
+# --record in one run ("write it in a run of your own").
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS)
 .PHONY: signoff

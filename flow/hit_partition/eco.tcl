@@ -8,6 +8,14 @@ source flow/hit_partition/settings.tcl
 # its wires.
 set eco_hold_margin 0.02
 
+# Sign-off's extraction reads the partition's setup about 0.25 ns worse than
+# the flow's own: its finish read +0.327 ns in p06 and +0.096 ns in p08,
+# where sign-off read +0.050 ns and -0.148 ns (p08's path: the core-to-bx
+# enable of u_fifo.g_entry[12]'s gate, with 8% more wire capacitance in
+# sign-off's extraction). The ECO's setup margin is therefore 0.30 ns here,
+# in place of the settings' 0.2 ns.
+set eco_setup_margin 0.30
+
 # Hold delay cells that the extracted block no longer needs are replaced by
 # a plain buffer where setup is short. In the routed block of p06, three sg13g2_dlygate4sd3_1
 # in series, put in before routing, stood on the path into
@@ -19,6 +27,11 @@ set eco_hold_margin 0.02
 # and hold repair below puts back what is then needed.
 proc eco_data_steps {} {
   global eco_setup_margin eco_hold_margin reports hold_cell_replacement
+  # A sizing pass ahead of the one that every level runs. In p08 the ECO's
+  # one pass stopped at +0.042 ns against its margin ("Unable to repair all
+  # setup violations"), and a pass run again on the finished block reached
+  # +0.322 ns by sizing up one buffer (fanout750, sg13g2_buf_2 to buf_4).
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence "sizeup"
   set log [open $reports/eco_hold_cells.txt w]
   set removed 0
   foreach cell [get_cells *] {
