@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, and R42 and R43 in the attempts of the release run. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, and R44 to R47 in the release run. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +228,26 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious (run time)
      - The top's route stage repairs setup only; the ECO repairs hold on the extracted SPEF, where its hold repair legalized once in t06.
      - top route stage of the release run's fifth attempt (3,099 s)
+   * - R44
+     - The partition built in the release run finishes at setup +0.096 ns on the flow's own extraction and fails sign-off at -0.148 ns (the core-to-bx enable of ``u_fifo.g_entry[12]``'s gate). Sign-off's extraction reads about 8% more capacitance on the path's wires; p06 showed the same gap (+0.327 ns in the flow, +0.050 ns at sign-off). The ECO's one sizing pass had stopped at +0.042 ns against its margin of 0.2 ns.
+     - serious
+     - The partition's ECO keeps 0.30 ns of setup in hand and runs a sizing pass of its own ahead of the common one; on the release run's routed block the two passes reached +0.251 and +0.324 ns.
+     - partition sign-off of the release run (p08)
+   * - R45
+     - ``make signoff SIGNOFF_FLAGS="--release --record"`` stops both sign-off runs at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``.
+     - minor
+     - A release records its figures with ``make signoff SIGNOFF_FLAGS=--record`` and then runs ``signoff run signoff/NAME.toml --release`` at each level.
+     - release run (r08)
+   * - R46
+     - With the ECO's margin of 0.30 ns and its two sizing passes, the release run's partition finishes at +0.292 ns on the flow's own extraction and fails sign-off at -0.077 ns on one endpoint, ``_20686_`` to ``u_fifo.entry[1327]_reg/D`` (core to bx). On that path an ``sg13g2_buf_2`` fanout buffer drives 0.41 pF at 1.29 ns of slew, an ``sg13g2_nand2_1`` 0.12 pF and an ``sg13g2_o21ai_1`` 0.06 pF, and the slow data edge raises the flop's setup time to 0.54 ns. Sign-off's corners take the kit's nominal extraction rules with the capacitance times 1.12 at the slow corner and 0.88 at the fast corner, while the flow times all three corners on the nominal extraction, so a weak driver on a long wire reads much later at sign-off than in the flow.
+     - serious
+     - Open. The flow's extraction is to be scaled for each corner as sign-off's is (OpenRCX ``adjust_rc`` on the capacitance, one SPEF a corner read with ``read_spef -corner``), at both levels' ECO and finish, so that the ECO repairs on the capacitance that sign-off reads. Not yet run.
+     - partition sign-off of the release run (p08); listed in the pending list
+   * - R47
+     - The top's finish stage stops with ``antenna violations remain`` in the release run: after the balance stage, ``sram_pin_net_108807`` reads 238 against 200 on Metal2 at ``u_lane1.u_uplink_buffer.read_data_q[32]_reg/D``, and both rounds of ``repair_antennas`` put in diodes that the router joined over Metal3, above the Metal2 piece on the gate.
+     - serious (run stops)
+     - A violation left after the two rounds gets a diode beside the gate's own cell, and its net is routed again.
+     - top finish stage of the release run (t08)
 
 Equivalent mutant
 -----------------

@@ -175,7 +175,7 @@ The ECO stage repairs the routed block on its own extracted parasitics. The bloc
 
 Clock pins come first. The specification's 150 ps of clock slew at the typical corner is about 0.17 ns at the slow corner, where the ECO measures it. The driver of every clock net with a slower pin is sized up to ``sg13g2_buf_16``. Pins that the net's wire still slows then get a buffer of their own, placed at their centroid. These are leaf nets of FIFO entries whose flops lie far from the rest of their cluster (one flop 380 um from its driver read 341 ps at the typical corner).
 
-Only sizing repairs setup (``repair_timing -sequence sizeup``), with 0.2 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), hence the setup margin. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns). Before the repair, each hold delay cell (``sg13g2_dlygate4sd*``) whose output has less setup slack than the ECO's margin and more hold slack than its own delay with 0.07 ns to spare is replaced by ``sg13g2_buf_2`` (``reports/eco_hold_cells.txt``), and every input port whose net reaches a cell other than a buffer gets a port buffer. Removing such a cell instead joined its two nets, and the incremental global router then stopped on the joined net (GRT-0703).
+Only sizing repairs setup (``repair_timing -sequence sizeup``), in two passes with 0.30 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), p06 0.277 ns slower (+0.050 against +0.327 ns at the finish stage) and the release run's first partition 0.244 ns slower (-0.148 against +0.096 ns), hence the setup margin of 0.30 ns. With 0.2 ns, the one sizing pass of that partition stopped at +0.042 ns (``Unable to repair all setup violations``), and a second pass on its finished block reached +0.322 ns by sizing up one buffer, so the partition's ECO runs a pass of its own ahead of the common one. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns). Before the repair, each hold delay cell (``sg13g2_dlygate4sd*``) whose output has less setup slack than the ECO's margin and more hold slack than its own delay with 0.07 ns to spare is replaced by ``sg13g2_buf_2`` (``reports/eco_hold_cells.txt``), and every input port whose net reaches a cell other than a buffer gets a port buffer. Removing such a cell instead joined its two nets, and the incremental global router then stopped on the joined net (GRT-0703).
 
 The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too.
 
@@ -253,7 +253,7 @@ The route stage repairs setup on global route parasitics but not hold, which the
 Pin balancing
 ~~~~~~~~~~~~~
 
-The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
+The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. The finish stage then repairs antennas that the balance stage's routes broke, in up to two rounds of ``repair_antennas``; a violation left after them gets an ``sg13g2_antennanp`` beside the gate's own cell, and its net is routed again (``reports/finish_pin_diodes.txt``). In the release run a read data net of lane 1 read 238 against 200 on Metal2 after both rounds, whose diodes joined the net over Metal3, above the Metal2 piece on the gate. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
 
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
 
@@ -295,7 +295,7 @@ Idle power is measured from simulation. The top bench is built in Verilator on b
 
 ``make views`` collects the hand-off views of both levels in ``build/views/``: GDS, netlist, SPEF, the constraints of both modes, and an abstract LEF and a Liberty model for each corner. The top's views are written like the partition's, one corner a session (``flow/ishim_hf/abstract.tcl``).
 
-``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test, except the strict antenna deck. The top is built beside the partition: its floorplan to route while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top and is run on its own, both levels side by side (``make -j2 antenna-strict``, then ``make antenna-strict-selftest``).
+``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test, except the strict antenna deck. The top is built beside the partition: its floorplan to route while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top and is run on its own, both levels side by side (``make -j2 antenna-strict``, then ``make antenna-strict-selftest``). A release runs ``make signoff SIGNOFF_FLAGS=--record``, which writes both levels' figures to ``runs/signoff.csv``, and then ``signoff run signoff/NAME.toml --release`` at each level; the command refuses ``--release`` and ``--record`` in one run.
 
 Results
 -------
