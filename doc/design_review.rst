@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, and R44 to R47 in the release run. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, and R44 to R48 in the release run. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +248,11 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious (run stops)
      - A violation left after the two rounds gets a diode beside the gate's own cell, and its net is routed again.
      - top finish stage of the release run (t08)
+   * - R48
+     - ``make signoff`` ran the project's checks with ``THREADS=4`` while the stages had been built with eight threads. Each stage's stamp holds its thread count, so the clock report's prerequisites started to build both levels again from synthesis while the top's sign-off ran; the partition's synthesis with four threads gave a netlist that differs from the one with eight.
+     - serious
+     - The checks run with the stages' thread count (``SIGNOFF_THREADS``). In the release run the rebuild was stopped within a minute, before placement ended, and the partition's synthesis, floorplan and grid files that it had written were put back from a copy of the run's own first step (the top's synthesis netlist it wrote was byte for byte the same).
+     - release run (r08)
 
 Equivalent mutant
 -----------------
