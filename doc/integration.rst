@@ -156,7 +156,7 @@ Each partition chain is stitched by location in a serpentine through 40 um bands
      - 3,844
      - 4
 
-Lengths are from t04 and p03. The top's own flops number 2,784 in t04, and its one lockup latch (``scan_lockup_0_1``) sits in chain 0, where the chain passes from the ungated leg to the tree of gate 4. ``make scan-shift`` shifts a single one and a random word through every chain of both final netlists in Verilator, and all 16 chains pass, with every scan flop of both levels on a chain (t04). The scan ports are budgeted 10 ns in and out against the 40 ns test clock.
+Lengths are from the release run, t08 and p08, and equal those of t04 and p03. The top's own flops number 2,784, and its one lockup latch (``scan_lockup_0_1``) sits in chain 0, where the chain passes from the ungated leg to the tree of gate 4. ``make scan-shift`` shifts a single one and a random word through every chain of both final netlists in Verilator, and all 16 chains pass, with every scan flop of both levels on a chain (t08 with p08, 18 of 18 checks). The scan ports are budgeted 10 ns in and out against the 40 ns test clock.
 
 Supply
 ------
@@ -199,9 +199,9 @@ The chip feeds the block at its south edge, on the 143 ``VDD`` and 148 ``VSS`` T
      - Run
    * - ``hit_partition``
      - 1.0%
-     - 0.09% (``VDD``), 0.13% (``VSS``, 1.5 mV)
+     - 0.111% (``VDD``, 1.34 mV), 0.110% (``VSS``, 1.32 mV)
      - ideal supply on every TopMetal1 pin shape of the partition (15 ``VDD``, 16 ``VSS``)
-     - p03
+     - p08
    * - ``ishim_hf``, ``VDD``
      - 1.5%
      - 0.91% (10.9 mV)
@@ -213,7 +213,7 @@ The chip feeds the block at its south edge, on the 143 ``VDD`` and 148 ``VSS`` T
      - as for ``VDD``, at 148 points
      - t04
 
-Both figures are static, at the typical corner, with the layer resistances of the kit and the power of the sign-off workload run (19.8 mW for a partition in p03). The feed points are written from the routed top by ``scripts/power_sources.tcl`` and listed among the top's power sources for sign-off. The top's own TopMetal1 stripes stop at the partitions' south edge, and in t03, without the continued straps, a partition's current reached its TopMetal1 pins only over the horizontal TopMetal2 straps, so the top missed its share at the partitions' centres (2.71% on ``VDD``, 2.59% on ``VSS``). With the straps continued to the south edge in t04, the top drops 0.91% (``VDD``) and 0.82% (``VSS``), and the two levels together 1.00% and 0.95% against 2.5% per rail.
+Both figures are static, at the typical corner, with the layer resistances of the kit and the power of the sign-off workload run (19.86 mW for a partition in p08). The feed points are written from the routed top by ``scripts/power_sources.tcl`` and listed among the top's power sources for sign-off. The top's own TopMetal1 stripes stop at the partitions' south edge, and in t03, without the continued straps, a partition's current reached its TopMetal1 pins only over the horizontal TopMetal2 straps, so the top missed its share at the partitions' centres (2.71% on ``VDD``, 2.59% on ``VSS``). With the straps continued to the south edge in t04, the top drops 0.91% (``VDD``) and 0.82% (``VSS``), and the two levels together 1.00% and 0.95% against 2.5% per rail.
 
 Port budgets
 ------------
@@ -285,11 +285,11 @@ Hand-off views
    * - LEF
      - ``ishim_hf.lef``, ``hit_partition.lef``
      - ``make views`` and ``make hit_partition-abstract`` (``write_abstract_lef`` from the finished database)
-     - The partition's LEF is read by the top's flow and sign-off. ``make check-views`` (``scripts/check_views.py``) compares each LEF's macro name, size and pins with the level's netlist and DEF; it passed on p06's partition LEF and has not yet run on a top's.
+     - The partition's LEF is read by the top's flow and sign-off. ``make check-views`` (``scripts/check_views.py``) compares each LEF's macro name, size and pins with the level's netlist and DEF; it passed on both levels' LEFs in the release run (t08, p08).
    * - Liberty
      - ``ishim_hf_slow.lib``, ``_typ.lib``, ``_fast.lib`` and the same for ``hit_partition``
      - ``make views`` and ``make hit_partition-abstract`` (``write_timing_model`` from the finished database and its SPEF, one corner a session)
-     - The partition's models time the top in its flow and sign-off. ``make check-views`` compares the three corners' pins and timing arcs with each other and with the netlist, and checks that every delay is larger at slow than at typical and at typical than at fast (a fast view written with several corners loaded carries the slow delays; its self-test is such a view). It passed on p06's partition views (188 delays in order) and has not yet run on a top's.
+     - The partition's models time the top in its flow and sign-off. ``make check-views`` compares the three corners' pins and timing arcs with each other and with the netlist, and checks that every delay is larger at slow than at typical and at typical than at fast (a fast view written with several corners loaded carries the slow delays; its self-test is such a view). It passed on both levels' views in the release run (188 delays in order for the partition, 270 for the top).
    * - netlist
      - ``ishim_hf.v``, ``hit_partition.v``
      - ``make ishim_hf-finish`` and ``make hit_partition-finish``, without fill cells
@@ -297,7 +297,7 @@ Hand-off views
    * - netlist with supply pins
      - ``ishim_hf.pg.v``, ``hit_partition.pg.v``
      - ``make views`` (``write_verilog -include_pwr_gnd`` from the finished database, without fill cells)
-     - ``make check-views`` checks that its signal ports equal the plain netlist's and that ``VDD`` and ``VSS`` are ports; it passed on a netlist written from p06's database with the same command. Written once from the t03 and p03 databases, every partition instance and SRAM has its supply pins connected.
+     - ``make check-views`` checks that its signal ports equal the plain netlist's and that ``VDD`` and ``VSS`` are ports; it passed on both levels' netlists in the release run. Written once from the t03 and p03 databases, every partition instance and SRAM has its supply pins connected.
    * - SPEF
      - ``ishim_hf.spef``, ``hit_partition.spef``
      - ``make ishim_hf-finish`` and ``make hit_partition-finish`` (OpenRCX with the platform's rules)
@@ -305,16 +305,16 @@ Hand-off views
    * - SDC
      - ``ishim_hf.func.sdc``, ``ishim_hf.shift.sdc`` and the same for ``hit_partition``
      - ``make views`` (``write_sdc`` after reading the source constraints on the finished database)
-     - Read back on the t03 and p03 databases, each gives the worst setup and hold slack of its source file. Sign-off's constraint checks run on the source files.
+     - Read back on the t03 and p03 databases, each gives the worst setup and hold slack of its source file. Sign-off's constraint checks run on the source files. ``make check-views`` checks that ``func`` creates ``core`` on ``clk_core`` and ``bx`` on ``clk_bx``, and ``shift`` the one clock ``scan`` on both pins; it passed on both levels in the release run. (Its first form asked ``shift`` for ``core`` and ``bx`` as well and failed both levels there; it was corrected to the modes of the interface chapter, and the corrected rule was seen to fail on a shift file with one clock pin renamed. The self-test case covers the Liberty corners only.)
 
 The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: a partition with ``sg13g2_buf_4`` at 81 of its 89 outputs gave the same tables as one with ``sg13g2_buf_1`` at all of them. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
 
-The kit's OpenRCX rules hold one RC corner, so one SPEF a level serves the slow, typical and fast timing corners. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
+The kit's OpenRCX rules hold one RC corner, so one SPEF a level is written, at the nominal capacitance. Sign-off times the slow corner with that capacitance times 1.12 and the fast corner times 0.88; chip-level timing should scale the SPEF in the same way. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
 
 Listed misses
 -------------
 
-Every item that is open or failing at sign-off stands in the pending list with its figure and cause. The chip team should treat each as open until a run removes it.
+Every item that is open or failing at sign-off stands in the pending list with its figure and cause. The chip team should treat each as open until a run removes it. The figures are those of the release run (t08 on p08).
 
 .. list-table::
    :header-rows: 1
@@ -323,23 +323,20 @@ Every item that is open or failing at sign-off stands in the pending list with i
      - Figure
      - Cause
    * - ``hit_partition``, setup at the slow corner
-     - -0.473 ns at 12 of 6,266 endpoints, ``lane1_skid_valid_reg`` to ``u_progress.lanes_tag_q[11]_reg`` (p05)
-     - The lane tags that ``core`` captures from the bx skid registers sit behind a chain of ``sg13g2_buf_1`` fanout buffers and a 0.736 ns hold delay cell, which the hold margin between the partition's clocks asks for. The ECO read +0.094 ns before it routed every wire again. p03, built without the margin, met setup and missed port-register skew (0.568 ns against 0.5 ns), which p05 meets.
+     - -0.077 ns at 1 of 6,266 endpoints, ``_20686_`` to ``u_fifo.entry[1327]_reg/D`` (core to bx)
+     - An ``sg13g2_buf_2`` fanout buffer of the FIFO's write decode drives 0.41 pF at 1.29 ns of slew. The flow's finish read +0.292 ns: it times every corner on the kit's nominal extraction, while sign-off takes the capacitance times 1.12 at the slow corner.
+   * - ``ishim_hf``, setup at the slow corner
+     - -0.194 ns at 2 of 6,226 endpoints: a window compare path of lane 0 (``head_crossing[9]`` to ``reached_q``) and lane 0's 512x32 read pin ``B_DOUT[0]`` to its read register (-0.100 ns)
+     - The same difference in extraction (the flow read -0.149 ns), and the read register stands behind two wire buffers, with the SRAM clocked about 0.77 ns after it.
+   * - ``ishim_hf``, antennas
+     - 2 nets over the ratio: 203.83 (Metal3) and 222.62 (Metal2) against 200
+     - Left by the finish stage's last detailed route, after its pin diode mended the net that the balance stage had left over the ratio.
    * - ``ishim_hf``, level check
-     - open (t05)
-     - The top of record is built on p03, which is not signed off. Its own items pass: setup +0.048 ns, hold +0.056 ns, largest SRAM read pin load 46.10 fF against 64 fF.
-   * - ``ishim_hf`` on p05, macro check
-     - 6 differences in the partition's LEF obstructions
-     - The partition's LEF obstructions follow its routed layers, so the top has to be built again on each new partition. t05 has not been.
-   * - ``ishim_hf`` on p05, wake setup
-     - -0.156 ns on ``u_part3/wake`` to ``u_clock_control.u_gate_3.u_cell/GATE`` (top sign-off with p05's views); flat timing +0.015 ns
-     - p05's register trees start about 0.4 ns later than p03's, and the wake budget between the levels assumed the earlier tree.
+     - the partition's report is not SIGNOFF PASS
+     - The partition's setup miss above.
    * - flat timing
-     - with p05: setup -0.643 ns on 48 endpoints inside the partitions (the lane tag paths), clock pins of ``u_part1`` 0.062 ns and of ``u_part3`` 0.031 ns apart against 0.03 ns; hold passes in both modes at both corners. With p03: hold -0.091 ns (slow) and -0.018 ns (fast)
-     - The partition's setup miss above, read with the top's clock arrivals; the balance stage kept its first round.
-   * - clock report, skew
-     - with p03 (t05): core 0.824 ns, bx 0.845 ns, crossings 0.705 ns against 0.7 ns; with p05: 0.508 ns, 0.683 ns and 0.376 ns, every target met
-     - The partition of p03 spans 0.728 ns with its own tree; p05's north band removes its far leaves.
+     - setup -0.149 ns at 2 endpoints (slow, ``func``); hold, clock pin pairs (0.025 ns at most against 0.03 ns) and wake paths pass
+     - The top's two setup paths, read on the flow's extraction.
 
 What the chip provides
 ----------------------

@@ -65,7 +65,7 @@ In ``shift`` the gates are forced open. ``scan_en`` drives the ``SCE`` pin of ev
 Measured figures
 ----------------
 
-The figures are those of run t06, the top built from synthesis on the partition of p06, which is signed off (see the run records "Top built again on the partition of p06 (t06)" and "Partition setup closed at its causes (p06)"). Each figure names its script. The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the finished top with its extracted SPEF and the finished partition's leaves, one corner a session; the fast corner and the insertion of each top region were read on t06's databases with the script of commit 5b5e5c0, after the run, since the script of the run read the slow corner only and gave the top's registers as one span. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, the balance figures from the balance stage's own log (``flow/ishim_hf/balance.tcl``), and idle power from ``make idle-power`` (``scripts/idle_power.sh``). Arrivals are late rising arrivals counted from the top's clock pins. The figures of earlier tops are in their run records.
+The figures are those of the release run, the top t08 built on the partition p08 by one ``make signoff`` (run record "Release run: make signoff from a clean checkout (p08, t08)"). Each figure names its script. The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the finished top with its extracted SPEF and the finished partition's leaves, one corner a session. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, the balance figures from the balance stage's own log (``flow/ishim_hf/balance.tcl``), and idle power from ``make idle-power`` (``scripts/idle_power.sh``). Arrivals are late rising arrivals counted from the top's clock pins, on the flow's own extraction. The figures of earlier tops are in their run records.
 
 Gate outputs
 ~~~~~~~~~~~~
@@ -77,36 +77,36 @@ Gate outputs
      - Output, slow (ns)
      - Output, fast (ns)
    * - 0
-     - 0.466
-     - 0.201
-   * - 1
-     - 0.308
-     - 0.135
-   * - 2
-     - 0.307
+     - 0.301
      - 0.133
+   * - 1
+     - 0.295
+     - 0.130
+   * - 2
+     - 0.295
+     - 0.129
    * - 3
-     - 0.314
-     - 0.138
+     - 0.298
+     - 0.131
    * - 4
-     - 0.313
-     - 0.137
+     - 0.299
+     - 0.132
    * - 5
-     - 0.316
-     - 0.138
+     - 0.292
+     - 0.129
    * - spread (at most 150 ps)
-     - 159 ps: missed
-     - 68 ps: met
+     - 10 ps: met
+     - 4 ps: met
    * - latest from the ``clk_core`` pin (at most 1.8 ns)
-     - 0.466: met
-     - 0.201: met
+     - 0.301: met
+     - 0.133: met
 
-The gate clock pins are reached 0.157 to 0.162 ns (slow) and 0.069 to 0.074 ns (fast) after the ``clk_core`` pin. Gate 0 stands 215 um north of its branch buffer in t06: the route stage's antenna repair put a diode on its pin after detailed routing, and the legalizer moved the gate to the edge of the ungated fence (see "Cells and placement"). The route stage now puts a diode on each gate input before routing; no top has been built with it yet.
+The gate clock pins are reached 0.149 to 0.150 ns (slow) and 0.066 to 0.067 ns (fast) after the ``clk_core`` pin. All six gates stayed in their bank through routing (the route summary lists them LOCKED in one row at the south centre), with a diode beside each gate input put in before routing.
 
 Insertion
 ~~~~~~~~~
 
-Insertion is the late arrival at the register clock pins, from the top's clock pin to the last leaf. A partition's leaves are its pin arrival plus its own tree, measured on the finished partition of p06 in a session of its own (core 1.796 to 1.960 ns, bx 1.756 to 2.286 ns after the pins at the slow corner; 0.808 to 0.884 ns and 0.785 to 1.019 ns at the fast corner).
+Insertion is the late arrival at the register clock pins, from the top's clock pin to the last leaf. A partition's leaves are its pin arrival plus its own tree, measured on the finished partition of p08 in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -117,43 +117,43 @@ Insertion is the late arrival at the register clock pins, from the top's clock p
      - bx, slow (ns)
      - bx, fast (ns)
    * - ``u_part0``: pin, leaves
-     - 2.524; 4.320 to 4.484
-     - 1.090; 1.898 to 1.975
-     - 2.521; 4.276 to 4.806
-     - 1.094; 1.880 to 2.113
+     - 2.461; 4.254 to 4.421
+     - 1.071; 1.875 to 1.955
+     - 2.439; 4.197 to 4.729
+     - 1.063; 1.849 to 2.084
    * - ``u_part1``
-     - 2.507; 4.303 to 4.467
-     - 1.085; 1.893 to 1.969
-     - 2.515; 4.271 to 4.801
-     - 1.088; 1.873 to 2.107
+     - 2.396; 4.189 to 4.356
+     - 1.039; 1.843 to 1.923
+     - 2.397; 4.155 to 4.687
+     - 1.038; 1.824 to 2.059
    * - ``u_part2``
-     - 2.580; 4.375 to 4.540
-     - 1.117; 1.924 to 2.001
-     - 2.593; 4.349 to 4.879
-     - 1.120; 1.906 to 2.139
+     - 2.452; 4.246 to 4.412
+     - 1.069; 1.873 to 1.953
+     - 2.428; 4.186 to 4.718
+     - 1.052; 1.839 to 2.073
    * - ``u_part3``
-     - 2.571; 4.367 to 4.531
-     - 1.122; 1.930 to 2.006
-     - 2.569; 4.325 to 4.855
-     - 1.116; 1.901 to 2.135
+     - 2.443; 4.236 to 4.403
+     - 1.068; 1.872 to 1.952
+     - 2.446; 4.204 to 4.736
+     - 1.064; 1.851 to 2.085
    * - top, gate 4 (1,288 registers)
-     - 4.149 to 4.538
-     - 1.886 to 2.012
+     - 4.084 to 4.466
+     - 1.860 to 1.995
      - 
      - 
    * - top, gate 5 (1,290 registers)
-     - 4.047 to 4.303
-     - 1.817 to 1.940
+     - 4.086 to 4.318
+     - 1.848 to 1.967
      - 
      - 
    * - top, ungated legs (6 core and 201 bx registers)
-     - 4.566 to 4.568
-     - 1.975 to 1.977
-     - 4.401 to 4.553
-     - 1.913 to 1.982
+     - 4.544 to 4.545
+     - 1.966 to 1.967
+     - 4.388 to 4.533
+     - 1.907 to 1.971
    * - deepest leaf (at most 5.1 ns)
-     - 4.879 ns, met
-     - 2.139 ns, met
+     - 4.736 ns, met
+     - 2.085 ns, met
      - 
      - 
 
@@ -165,19 +165,19 @@ Partition clock pins
 
    * - Figure
      - Target
-     - t06
+     - t08
      - Script
    * - core and bx pins of each partition apart, slow
      - at most 0.03 ns
-     - 0.006, 0.006, 0.012, 0.004 ns (``u_part0`` to ``u_part3``)
+     - 0.023, 0.001, 0.025, 0.002 ns (``u_part0`` to ``u_part3``)
      - ``flat_timing.tcl``
    * - core and bx pins of each partition apart, fast
      - at most 0.03 ns
-     - 0.000, 0.001, 0.003, 0.007 ns
+     - 0.010, 0.005, 0.019, 0.004 ns
      - ``flat_timing.tcl``
    * - spread of the four ``clk_core`` and of the four ``clk_bx`` pins, slow
      - at most 0.1 ns
-     - 0.071 ns and 0.081 ns (round 2 kept, no excess over the limits; round 0 0.277 ns for core)
+     - 0.063 ns and 0.049 ns (round 2 kept, no excess over the limits; round 0: 0.204 ns for core, pins of one partition up to 0.266 ns apart)
      - ``balance.tcl``
 
 Skew
@@ -194,18 +194,18 @@ Skew through the hierarchy is the span of one clock's leaves over the top and al
      - Fast
    * - core skew through the hierarchy
      - at most 0.7 ns
-     - 0.522 ns (top 4.047 to 4.568, partitions 4.303 to 4.540)
-     - 0.195 ns
+     - 0.461 ns (top 4.084 to 4.545, partitions 4.189 to 4.421)
+     - 0.151 ns
    * - bx skew through the hierarchy
      - at most 0.7 ns
-     - 0.608 ns (top 4.401 to 4.553, partitions 4.271 to 4.879)
-     - 0.266 ns
+     - 0.581 ns (top 4.388 to 4.533, partitions 4.155 to 4.736)
+     - 0.261 ns
    * - skew at the crossings
      - at most 0.7 ns
-     - 0.478 ns
-     - 0.149 ns
+     - 0.436 ns
+     - 0.127 ns
 
-The Design chapter, section "Skew through the hierarchy", splits the 0.7 ns into 0.45 ns for the partition's own tree, 0.10 ns for the partition pins of one clock at the top and 0.15 ns for the top's own leaves outside the partitions' window. In t06 with p06, at the slow corner: the partition's tree spans 0.164 ns (core) and 0.530 ns (bx), so bx is 0.080 ns over its share; the pins of each clock spread 0.071 ns (core) and 0.081 ns (bx); the top's bx leaves lie inside the partitions' window, and its core leaves reach 0.256 ns below it (gate 5's region, 4.047 ns against the partitions' first leaf at 4.303 ns), 0.106 ns over their share. Both totals meet 0.7 ns. The clock report reads the parts but judges only the totals.
+The Design chapter, section "Skew through the hierarchy", splits the 0.7 ns into 0.45 ns for the partition's own tree, 0.10 ns for the partition pins of one clock at the top and 0.15 ns for the top's own leaves outside the partitions' window. In t08 with p08, at the slow corner: the partition's tree spans 0.167 ns (core) and 0.532 ns (bx), so bx is 0.082 ns over its share; the pins of each clock spread 0.065 ns (core) and 0.049 ns (bx); the top's core leaves reach 0.105 ns below the partitions' window (gate 4's region, 4.084 ns against the first partition leaf at 4.189 ns) and 0.124 ns above it (the ungated leg at 4.545 ns against 4.421 ns), each side within the 0.15 ns share but 0.229 ns together, and its bx leaves lie inside the window. Both totals meet 0.7 ns. The clock report reads the parts but judges only the totals.
 
 Gated share
 ~~~~~~~~~~~
@@ -215,25 +215,25 @@ Of the core registers, 99.92% are behind a regional gate (``clock_report.tcl``, 
 Wake paths
 ~~~~~~~~~~
 
-The wake path runs from a partition's wake copies and busy register through its ``wake`` pin and the south channel to the ``GATE`` pin of a regional gate, within one core cycle. Each partition's wake reaches its own gate and the gate of its lane.
+The wake path runs from a partition's wake copies and busy register through its ``wake`` pin and the south channel to the ``GATE`` pin of a regional gate, within one core cycle. Each partition's wake reaches its own gate and the gate of its lane. The top's ECO puts an ``sg13g2_buf_8`` beside each wake pin, because the partition's Liberty model gives every output the same weak load slope (about 4.4 ns/pF at the slow corner).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - t06
+     - t08
      - Script
    * - setup, slow
      - not negative
-     - -0.122 ns (``u_part3`` busy register to gate 5), missed; the others +0.325 ns or more
+     - +0.446 ns (``u_part3`` busy register to gate 5), the others +0.637 ns or more: met
      - ``flat_timing.tcl``
    * - hold, fast
      - not negative
-     - +2.294 ns or more
+     - +2.332 ns or more: met
      - ``flat_timing.tcl``
 
-The miss is the one in the top's sign-off (-0.327 ns there, on the partition's Liberty view, whose outputs all take about 4.4 ns/pF of load at the slow corner): the wake pin drove the top's 83 fF at a slew of 0.43 ns. The top's ECO now puts its own ``sg13g2_buf_8`` beside each wake pin. Run on t06's routed database with p06's views, that ECO read the paths to gates 3 and 5 at +0.387 ns and +0.270 ns on its own extraction; no top has been finished with it yet.
+The top's sign-off reads no wake path among its misses (run record, section "The top").
 
 Idle power
 ~~~~~~~~~~

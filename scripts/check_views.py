@@ -14,7 +14,8 @@ Against the level's netlist (VIEWS_DIR/LEVEL.v) and its finished DEF:
            at typical than at fast (a fast view written with several corners
            loaded carries the slow delays)
   netlist with supply pins  the same signal ports and VDD and VSS
-  SDC      func and shift, each creating the clocks core and bx
+  SDC      func creating the clocks core on clk_core and bx on clk_bx,
+           shift creating the one clock scan on both clock pins
 Prints PASS or FAIL per item and exits 1 on any FAIL or on a file that is
 missing or cannot be parsed.
 """
@@ -161,10 +162,17 @@ def main():
     judge(signal_powered == ports and supplies == {"VDD", "VSS"},
           f"netlist with supply pins: {len(signal_powered)} signal ports, supplies {sorted(supplies)}")
 
-    for mode in ("func", "shift"):
-        sdc = (views / f"{level}.{mode}.sdc").read_text()
-        clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", sdc))
-        judge({"core", "bx"} <= clocks, f"SDC {mode}: clocks {sorted(clocks)}")
+    # func clocks core on clk_core and bx on clk_bx; shift clocks both pins
+    # with the one test clock scan (interface chapter, modes).
+    expected = {"func": {"core": {"clk_core"}, "bx": {"clk_bx"}},
+                "shift": {"scan": {"clk_core", "clk_bx"}}}
+    for mode, wanted in expected.items():
+        sdc = (views / f"{level}.{mode}.sdc").read_text().replace("\\\n", " ")
+        found = {}
+        for name, body in re.findall(r"create_clock\s+-name\s+(\S+)([^\n]*)", sdc):
+            found[name] = {port for group in re.findall(r"get_ports\s+\{([^}]*)\}", body) for port in group.split()}
+        judge(all(found.get(name) == pins for name, pins in wanted.items()),
+              f"SDC {mode}: clocks {sorted((name, sorted(pins)) for name, pins in found.items())}")
 
     print(f"{level} views: {'every item passes' if failures == 0 else f'{failures} items fail'}")
     sys.exit(1 if failures else 0)
