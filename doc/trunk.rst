@@ -243,13 +243,13 @@ Idle power
 
    * - Figure
      - Target
-     - t06 with p06
+     - t08 with p08
    * - idle standard-cell power
      -
-     - 7.597 mW (clock 4.860, sequential 2.550, combinational 0.190)
+     - 7.577 mW (clock 4.840, sequential 2.550, combinational 0.184)
    * - full-load standard-cell power
      -
-     - 116.276 mW (top 45.346 mW, partition 17.733 mW four times)
+     - 116.214 mW (top 45.283 mW, partition 17.733 mW four times)
    * - idle to full-load ratio
      - under 15%
      - 6.5%, met

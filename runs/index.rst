@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the whole sign-off runs p06 and t06, as written by ``signoff run --record``; the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the whole sign-off runs of the release, p08 and t08, as written by ``signoff run --record``; the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - not run
      - not read
+   * - p08 (``r08_release.rst``)
+     - ``hit_partition``
+     - GDS, whole sign-off in the release run: SIGNOFF FAIL (setup)
+     - -0.077
+     - -0.077
+     - +0.068
+     - 0
+     - 0
+     - 427,322
+   * - t08 (``r08_release.rst``)
+     - ``ishim_hf``
+     - GDS, whole sign-off in the release run (with p08): SIGNOFF FAIL (antennas, level check; setup open)
+     - -0.194
+     - -0.293
+     - +0.046
+     - 0
+     - 0
+     - 498,898
