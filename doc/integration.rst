@@ -204,16 +204,16 @@ The chip feeds the block at its south edge, on the 143 ``VDD`` and 148 ``VSS`` T
      - p08
    * - ``ishim_hf``, ``VDD``
      - 1.5%
-     - 0.91% (10.9 mV)
+     - 0.913% (10.96 mV)
      - ideal supply at the 143 points where the TopMetal1 stripes and partition feeds meet the south edge, 1 um inside the die
-     - t04
+     - t08
    * - ``ishim_hf``, ``VSS``
      - 1.5%
-     - 0.82% (9.8 mV)
+     - 0.828% (9.94 mV)
      - as for ``VDD``, at 148 points
-     - t04
+     - t08
 
-Both figures are static, at the typical corner, with the layer resistances of the kit and the power of the sign-off workload run (19.86 mW for a partition in p08). The feed points are written from the routed top by ``scripts/power_sources.tcl`` and listed among the top's power sources for sign-off. The top's own TopMetal1 stripes stop at the partitions' south edge, and in t03, without the continued straps, a partition's current reached its TopMetal1 pins only over the horizontal TopMetal2 straps, so the top missed its share at the partitions' centres (2.71% on ``VDD``, 2.59% on ``VSS``). With the straps continued to the south edge in t04, the top drops 0.91% (``VDD``) and 0.82% (``VSS``), and the two levels together 1.00% and 0.95% against 2.5% per rail.
+Both figures are static, at the typical corner, with the layer resistances of the kit and the power of the sign-off workload run (19.86 mW for a partition in p08). The feed points are written from the routed top by ``scripts/power_sources.tcl`` and listed among the top's power sources for sign-off. The top's own TopMetal1 stripes stop at the partitions' south edge, and in t03, without the continued straps, a partition's current reached its TopMetal1 pins only over the horizontal TopMetal2 straps, so the top missed its share at the partitions' centres (2.71% on ``VDD``, 2.59% on ``VSS``). With the straps continued to the south edge (since t04), the release run's top drops 0.913% (``VDD``) and 0.828% (``VSS``), and the two levels together 1.02% and 0.94% against 2.5% per rail (t08 with p08).
 
 Port budgets
 ------------
