@@ -44,8 +44,8 @@ PART_constraints_INPUTS := $(PART_COMMON) flow/hit_partition/constraints.tcl con
 PART_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
 PART_cts_INPUTS := $(PART_COMMON) flow/hit_partition/cts.tcl constraints/hit_partition.func.sdc
 PART_route_INPUTS := $(PART_COMMON) flow/hit_partition/route.tcl constraints/hit_partition.func.sdc
-PART_eco_INPUTS := $(PART_COMMON) flow/common/eco.tcl flow/hit_partition/eco.tcl constraints/hit_partition.func.sdc
-PART_finish_INPUTS := $(PART_COMMON) flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
+PART_eco_INPUTS := $(PART_COMMON) flow/common/eco.tcl flow/common/timing_corners.tcl flow/hit_partition/eco.tcl constraints/hit_partition.func.sdc
+PART_finish_INPUTS := $(PART_COMMON) flow/common/timing_corners.tcl flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
 PART_gds_INPUTS := flow/common/stream_gds.py
 
 $(PART)/1_synth.v: $(PART)/synth.inputs
@@ -69,7 +69,7 @@ $(PART)/6_route.odb: $(PART)/route.inputs $(PART)/5_cts.odb
 $(PART)/6_eco.odb: $(PART)/eco.inputs $(PART)/6_route.odb
 	$(call stage,hit_partition,eco,$(OPENROAD) flow/hit_partition/eco.tcl)
 
-$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef &: $(PART)/finish.inputs $(PART)/6_eco.odb
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef $(PART)/6_final_slow.spef $(PART)/6_final_fast.spef &: $(PART)/finish.inputs $(PART)/6_eco.odb
 	$(call stage,hit_partition,finish,$(OPENROAD) flow/hit_partition/finish.tcl)
 
 $(PART)/6_final.gds: $(PART)/gds.inputs $(PART)/6_final.def

@@ -117,3 +117,14 @@ check-views-selftest:
 	fi
 	@grep "^FAIL Liberty delays slower at slow than typical than fast" $(CHECKS)/views_selftest.log
 	@echo "check_views failed as expected"
+# It must also fail on a slow SPEF left at the nominal capacitance.
+	@rm -rf $(CHECKS)/spef_case && mkdir -p $(CHECKS)/spef_case
+	@cp $(VIEWS)/hit_partition_typ.spef $(VIEWS)/hit_partition_fast.spef $(CHECKS)/spef_case/
+	@cp $(VIEWS)/hit_partition_typ.spef $(CHECKS)/spef_case/hit_partition_slow.spef
+	@if python3 scripts/check_views.py hit_partition $(VIEWS) build/hit_partition/6_final.def --spef-dir $(CHECKS)/spef_case \
+	  > $(CHECKS)/spef_selftest.log 2>&1; then \
+	  echo "check_views passed a slow SPEF at the nominal capacitance"; exit 1; \
+	fi
+	@grep "^FAIL SPEF slow" $(CHECKS)/spef_selftest.log
+	@rm -rf $(CHECKS)/spef_case
+	@echo "check_views failed as expected on the SPEF"

@@ -13,7 +13,7 @@
 PART_VIEWS := $(PART)/abstract
 PART_EARLY_VIEWS := $(PART)/early
 PART_ROUTED_VIEWS := $(PART)/routed
-PART_abstract_INPUTS := flow/common/kit.tcl flow/hit_partition/settings.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
+PART_abstract_INPUTS := flow/common/kit.tcl flow/common/timing_corners.tcl flow/hit_partition/settings.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
 
 # $(1) folder, $(2) source database, $(3) parasitics, $(4) log prefix
 define partition_views
@@ -89,9 +89,9 @@ ishim_hf-image: $(TOP)/reports/4_place.png
 
 TOP_cts_INPUTS := $(TOP_COMMON) flow/ishim_hf/cts.tcl constraints/ishim_hf.func.sdc
 TOP_route_INPUTS := $(TOP_COMMON) flow/ishim_hf/route.tcl constraints/ishim_hf.func.sdc
-TOP_eco_INPUTS := $(TOP_COMMON) flow/common/eco.tcl flow/ishim_hf/eco.tcl constraints/ishim_hf.func.sdc
-TOP_balance_INPUTS := $(TOP_COMMON) flow/ishim_hf/balance.tcl constraints/ishim_hf.func.sdc
-TOP_finish_INPUTS := $(TOP_COMMON) flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc
+TOP_eco_INPUTS := $(TOP_COMMON) flow/common/eco.tcl flow/common/timing_corners.tcl flow/ishim_hf/eco.tcl constraints/ishim_hf.func.sdc
+TOP_balance_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/ishim_hf/balance.tcl constraints/ishim_hf.func.sdc
+TOP_finish_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc
 TOP_gds_INPUTS := flow/common/stream_gds.py
 
 $(TOP)/5_cts.odb: $(TOP)/cts.inputs $(TOP)/4_place.odb
@@ -112,7 +112,7 @@ $(TOP)/6_balance.odb: $(TOP)/balance.inputs $(TOP)/6_eco.odb $(PART_VIEW_FILES) 
 	cmp $(PART_ROUTED_VIEWS)/hit_partition.lef $(PART_VIEWS)/hit_partition.lef
 	$(call stage,ishim_hf,balance,BALANCE_INPUT=$(TOP)/6_eco.odb BALANCE_OUTPUT=$@ $(OPENROAD) flow/ishim_hf/balance.tcl)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/finish.inputs $(TOP)/6_balance.odb $(PART_VIEW_FILES)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final_slow.spef $(TOP)/6_final_fast.spef &: $(TOP)/finish.inputs $(TOP)/6_balance.odb $(PART_VIEW_FILES)
 	$(call stage,ishim_hf,finish,$(OPENROAD) flow/ishim_hf/finish.tcl)
 
 # The partitions come from their own GDS, streamed beside the kit's SRAMs.
@@ -155,7 +155,7 @@ clock-report-selftest: $(CLOCK_DB) $(TOP)/reports/clock_partition_slow.tcl
 
 # ishim_hf views for chip integration, one corner a session
 TOP_VIEWS := $(TOP)/abstract
-TOP_abstract_INPUTS := flow/common/kit.tcl flow/ishim_hf/settings.tcl flow/ishim_hf/abstract.tcl constraints/ishim_hf.func.sdc
+TOP_abstract_INPUTS := flow/common/kit.tcl flow/common/timing_corners.tcl flow/ishim_hf/settings.tcl flow/ishim_hf/abstract.tcl constraints/ishim_hf.func.sdc
 
 $(TOP_VIEWS)/ishim_hf.lef $(TOP_VIEWS)/ishim_hf_slow.lib &: $(TOP)/abstract.inputs $(TOP)/6_final.odb $(PART_VIEW_FILES)
 	$(call stage,ishim_hf,abstract_slow,CORNER=slow $(OPENROAD) flow/ishim_hf/abstract.tcl)
@@ -181,10 +181,10 @@ SDC_LIBERTY_ishim_hf := $(PART_VIEWS)/hit_partition_slow.lib
 SDC_LIBERTY_hit_partition :=
 
 define resolved_sdc
-build/$(1)/6_final.$(2).sdc: build/$(1)/6_final.odb build/$(1)/6_final.spef constraints/$(1).$(2).sdc $$(SDC_LIBERTY_$(1))
-	@printf '%s\n' 'source flow/common/kit.tcl' 'source flow/$(1)/settings.tcl' 'read_db build/$(1)/6_final.odb' \
+build/$(1)/6_final.$(2).sdc: build/$(1)/6_final.odb build/$(1)/6_final_slow.spef flow/common/timing_corners.tcl constraints/$(1).$(2).sdc $$(SDC_LIBERTY_$(1))
+	@printf '%s\n' 'source flow/common/kit.tcl' 'source flow/common/timing_corners.tcl' 'source flow/$(1)/settings.tcl' 'read_db build/$(1)/6_final.odb' \
 	  'read_liberty [cell_liberty slow]' 'foreach master $$$$sram_masters {read_liberty [sram_liberty $$$$master slow]}' \
-	  'foreach view {$$(SDC_LIBERTY_$(1))} {read_liberty $$$$view}' 'source $$$$kit_rc' 'read_spef build/$(1)/6_final.spef' \
+	  'foreach view {$$(SDC_LIBERTY_$(1))} {read_liberty $$$$view}' 'source $$$$kit_rc' 'read_spef build/$(1)/6_final_slow.spef' \
 	  'set ::clock_tree_built 1' 'read_constraints constraints/$(1).$(2).sdc' 'write_sdc -no_timestamp $$@' \
 	  > build/$(1)/logs/sdc_$(2).tcl
 	$$(call stage,$(1),sdc_$(2),$$(OPENROAD) build/$(1)/logs/sdc_$(2).tcl)
@@ -193,7 +193,8 @@ $(foreach level,ishim_hf hit_partition,$(foreach mode,func shift,$(eval $(call r
 VIEW_SDC := $(foreach level,ishim_hf hit_partition,$(foreach mode,func shift,build/$(level)/6_final.$(mode).sdc))
 
 # hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in one folder
-# The kit's OpenRCX rules hold one RC corner, so one SPEF serves every timing corner.
+# The kit's OpenRCX rules hold the nominal capacitance; the slow and fast SPEF
+# differ from it by their C_UNIT line alone, as sign-off's do (flow/common/timing_corners.tcl).
 VIEWS := build/views
 .PHONY: views
 views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILES) $(TOP)/6_final.pg.v $(PART)/6_final.pg.v \
@@ -205,8 +206,12 @@ views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILE
 	cp $(PART)/6_final.v $(VIEWS)/hit_partition.v
 	cp $(TOP)/6_final.pg.v $(VIEWS)/ishim_hf.pg.v
 	cp $(PART)/6_final.pg.v $(VIEWS)/hit_partition.pg.v
-	cp $(TOP)/6_final.spef $(VIEWS)/ishim_hf.spef
-	cp $(PART)/6_final.spef $(VIEWS)/hit_partition.spef
+	cp $(TOP)/6_final_slow.spef $(VIEWS)/ishim_hf_slow.spef
+	cp $(TOP)/6_final.spef $(VIEWS)/ishim_hf_typ.spef
+	cp $(TOP)/6_final_fast.spef $(VIEWS)/ishim_hf_fast.spef
+	cp $(PART)/6_final_slow.spef $(VIEWS)/hit_partition_slow.spef
+	cp $(PART)/6_final.spef $(VIEWS)/hit_partition_typ.spef
+	cp $(PART)/6_final_fast.spef $(VIEWS)/hit_partition_fast.spef
 	cp $(TOP_VIEW_FILES) $(PART_VIEW_FILES) $(VIEWS)/
 	for level in ishim_hf hit_partition; do for mode in func shift; do \
 	  cp build/$$level/6_final.$$mode.sdc $(VIEWS)/$$level.$$mode.sdc; done; done

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Checks the hand-off views of one level in a views folder.
 
-usage: check_views.py LEVEL VIEWS_DIR DEF [--liberty-dir DIR]
+usage: check_views.py LEVEL VIEWS_DIR DEF [--liberty-dir DIR] [--spef-dir DIR]
 
 Against the level's netlist (VIEWS_DIR/LEVEL.v) and its finished DEF:
   LEF      one macro named LEVEL, its size equal to the DEF's die, every
@@ -16,6 +16,10 @@ Against the level's netlist (VIEWS_DIR/LEVEL.v) and its finished DEF:
   netlist with supply pins  the same signal ports and VDD and VSS
   SDC      func creating the clocks core on clk_core and bx on clk_bx,
            shift creating the one clock scan on both clock pins
+  SPEF     for each of the slow, typical and fast corners: the design LEVEL
+           and the C_UNIT line of that corner (1.12, 1 and 0.88 PF, as
+           sign-off scales the kit's nominal extraction), the files equal
+           apart from that line
 Prints PASS or FAIL per item and exits 1 on any FAIL or on a file that is
 missing or cannot be parsed.
 """
@@ -102,6 +106,7 @@ def main():
         raise SystemExit(__doc__)
     level, views, def_path = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
     liberty_dir = Path(sys.argv[sys.argv.index("--liberty-dir") + 1]) if "--liberty-dir" in sys.argv else views
+    spef_dir = Path(sys.argv[sys.argv.index("--spef-dir") + 1]) if "--spef-dir" in sys.argv else views
     ports = netlist_ports(views / f"{level}.v", level)
     print(f"{level}: {len(ports)} signal ports in the netlist")
 
@@ -173,6 +178,18 @@ def main():
             found[name] = {port for group in re.findall(r"get_ports\s+\{([^}]*)\}", body) for port in group.split()}
         judge(all(found.get(name) == pins for name, pins in wanted.items()),
               f"SDC {mode}: clocks {sorted((name, sorted(pins)) for name, pins in found.items())}")
+
+    # one SPEF a corner, the nominal extraction with the corner's C_UNIT
+    units = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+    bodies = {}
+    for corner, unit in units.items():
+        text = (spef_dir / f"{level}_{corner}.spef").read_text()
+        design = re.search(r'^\*DESIGN "([^"]*)"', text, re.M)
+        found = re.findall(r"^\*C_UNIT (\S+) PF$", text, re.M)
+        judge(design is not None and design.group(1) == level and found == [unit],
+              f"SPEF {corner}: design {design.group(1) if design else None}, C_UNIT {found} (wanted [{unit!r}])")
+        bodies[corner] = re.sub(r"^\*C_UNIT .*$", "", re.sub(r'^\*DATE .*$', "", text, flags=re.M), flags=re.M)
+    judge(bodies["slow"] == bodies["typ"] == bodies["fast"], "SPEF corners equal apart from C_UNIT")
 
     print(f"{level} views: {'every item passes' if failures == 0 else f'{failures} items fail'}")
     sys.exit(1 if failures else 0)

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timing_corners.tcl
 source flow/ishim_hf/settings.tcl
 
 # Targets of the specification, in ns, judged at the corner named by CORNER
@@ -22,8 +23,14 @@ proc load_design {db spef sdc macros views} {
   set ::clock_tree_built 1
   read_sdc $sdc
   source $::kit_rc
+  # The SPEF named is the nominal one; this corner's scaled copy beside it is
+  # read (flow/common/timing_corners.tcl). A tree before routing has neither.
   if {$spef ne "" && [file exists $spef]} {
-    read_spef $spef
+    set path [corner_spef [file rootname $spef] $::corner]
+    if {![file readable $path]} {
+      error "missing $path beside $spef"
+    }
+    read_spef $path
   } else {
     estimate_parasitics -placement
   }

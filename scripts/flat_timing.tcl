@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timing_corners.tcl
 
 # One corner and one mode a session, so that no view mixes corners.
 set corner $::env(CORNER)
@@ -23,7 +24,11 @@ proc worst {paths} {
   return [get_property [lindex $paths 0] slack]
 }
 
-foreach path [list $top/6_final.v $top/6_final.spef $partition/6_final.v $partition/6_final.spef] {
+# Each level's SPEF at this corner's capacitance, as sign-off scales it
+# (flow/common/timing_corners.tcl).
+set top_spef [corner_spef $top/6_final $corner]
+set partition_spef [corner_spef $partition/6_final $corner]
+foreach path [list $top/6_final.v $top_spef $partition/6_final.v $partition_spef] {
   if {![file readable $path]} {
     puts "FAIL $mode $corner missing $path"
     exit 1
@@ -38,9 +43,9 @@ foreach master [concat $top_macros $partition_macros] {
 read_verilog $partition/6_final.v
 read_verilog $top/6_final.v
 link_design ishim_hf
-read_spef $top/6_final.spef
+read_spef $top_spef
 foreach instance $partitions {
-  read_spef -path $instance $partition/6_final.spef
+  read_spef -path $instance $partition_spef
 }
 set ::clock_tree_built 1
 if {[info exists ::env(SDC)]} {

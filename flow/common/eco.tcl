@@ -1,3 +1,5 @@
+# Liberty and SPEF as sign-off reads them (flow/common/timing_corners.tcl)
+source flow/common/timing_corners.tcl
 set out build/$design
 set reports $out/reports
 set_thread_count $::env(THREADS)
@@ -39,11 +41,12 @@ proc slow_clock_pins {limit} {
   return $found
 }
 
-# extracted parasitics of the routed block
+# extracted parasitics of the routed block, one SPEF a corner
+# (flow/common/timing_corners.tcl)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/6_route.spef
-read_spef $out/6_route.spef
+write_corner_spefs $out/6_route
+read_corner_spefs $out/6_route $corners
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 slack_summary $reports/eco_summary.txt w "routed, "

@@ -8,13 +8,18 @@ source flow/hit_partition/settings.tcl
 # its wires.
 set eco_hold_margin 0.02
 
-# Sign-off's extraction reads the partition's setup about 0.25 ns worse than
-# the flow's own: its finish read +0.327 ns in p06 and +0.096 ns in p08,
-# where sign-off read +0.050 ns and -0.148 ns (p08's path: the core-to-bx
-# enable of u_fifo.g_entry[12]'s gate, with 8% more wire capacitance in
-# sign-off's extraction). The ECO's setup margin is therefore 0.30 ns here,
-# in place of the settings' 0.2 ns.
-set eco_setup_margin 0.30
+# Sign-off read the partition's setup 0.25 to 0.37 ns worse than the flow's
+# finish (p06 +0.050 against +0.327 ns, the release run's p08 -0.077 against
+# +0.292 ns), because the flow timed the slow corner on the nominal
+# capacitance, which sign-off takes times 1.12. The flow now reads one SPEF
+# a corner scaled as sign-off's (flow/common/timing_corners.tcl); on p08 its
+# session read that path at -0.207 ns against sign-off's -0.077 ns, since
+# the kit's copy of the cell Liberty that the flow reads gives its input
+# pins a capacitance range, whose upper end the timer takes for setup, where
+# the flow platform's copy that sign-off reads gives one value. The
+# ECO's setup margin is therefore 0.15 ns, as at the top, in place of the
+# 0.30 ns that stood for the unscaled extraction.
+set eco_setup_margin 0.15
 
 # Hold delay cells that the extracted block no longer needs are replaced by
 # a plain buffer where setup is short. In the routed block of p06, three sg13g2_dlygate4sd3_1

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timing_corners.tcl
 source flow/hit_partition/settings.tcl
 set out build/$design
 set reports $out/reports
@@ -31,10 +32,11 @@ write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
 
 # timing on extracted parasitics
+# One SPEF a corner, as sign-off scales the capacitance (flow/common/timing_corners.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+write_corner_spefs $out/6_final
+read_corner_spefs $out/6_final $corners
 read_constraints constraints/$design.func.sdc
 check_constraints
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timing_corners.tcl
 source flow/ishim_hf/settings.tcl
 set corner $::env(CORNER)
 set suffix [dict get {slow slow typical typ fast fast} $corner]
@@ -22,8 +23,9 @@ set file [open $views/${design}_$suffix.sdc w]
 puts -nonewline $file $constraints
 close $file
 
+# the SPEF of this corner (flow/common/timing_corners.tcl)
 source $kit_rc
-read_spef build/$design/6_final.spef
+read_spef [corner_spef build/$design/6_final $corner]
 set ::clock_tree_built 1
 read_constraints $views/${design}_$suffix.sdc
 

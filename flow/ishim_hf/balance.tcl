@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timing_corners.tcl
 source flow/ishim_hf/settings.tcl
 set out build/$design
 set reports $out/reports
@@ -26,10 +27,12 @@ foreach name $partitions {
 # session of its own on a copy of the database, and this session never
 # extracts.
 if {[info exists ::env(BALANCE_MEASURE)]} {
+  # one SPEF a corner (flow/common/timing_corners.tcl)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $::env(BALANCE_MEASURE)
-  read_spef $::env(BALANCE_MEASURE)
+  set root [file rootname $::env(BALANCE_MEASURE)]
+  write_corner_spefs $root
+  read_corner_spefs $root $corners
   foreach pin $clock_pins {
     puts [format "arrival %s %.4f" $pin [get_property [get_pins $pin] arrival_max_rise]]
   }

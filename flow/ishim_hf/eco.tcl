@@ -80,8 +80,177 @@ proc eco_data_steps {} {
     incr count
   }
   puts $log "wake pin buffers: $count"
+
+  # Launch registers of the paths below the setup margin at the slow corner
+  # are sized up. In the release run (t08) the last window compare path began
+  # at an sg13g2_sdfrbpq_1 driving 120 fF in 0.65 ns, and the ECO's sizing
+  # leaves registers alone.
+  global eco_setup_margin
+  set stronger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+  set upsized {}
+  set sized 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $start]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$name in $upsized} {
+      continue
+    }
+    if {![dict exists $stronger $master]} {
+      puts $log [format "%s: %s has no stronger twin (path slack %.3f ns)" $name $master [get_property $path slack]]
+      lappend upsized $name
+      continue
+    }
+    replace_cell $name [dict get $stronger $master]
+    puts $log [format "%s: %s to %s (path slack %.3f ns)" $name $master [dict get $stronger $master] [get_property $path slack]]
+    lappend upsized $name
+    incr sized
+  }
+  puts $log "launch registers sized up: $sized"
+
+  # Read registers of the SRAMs whose setup slack at the slow corner is below
+  # the margin move to their SRAM pin, with the buffers between them. In t08
+  # lane 0's B_DOUT[0] reached read_data_q[0] over two wire buffers and missed
+  # by 0.100 ns at sign-off; moving them to the pin read 0.266 ns better on
+  # placement estimates of t06's ECO database. The macros' pins are on their
+  # bottom edges, so the cells go 5 um below the pin, and the legaliser
+  # places them.
+  set moved 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
+      continue
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    set chain {}
+    set sram_pin ""
+    set net [[$register findITerm D] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match RM_IHPSG13* $master]} {
+        set sram_pin $driver
+        break
+      }
+      if {![string match sg13g2_buf_* $master] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$sram_pin eq ""} {
+      continue
+    }
+    lassign [$sram_pin getAvgXY] found x y
+    foreach inst [concat $chain [list $register]] {
+      $inst setLocation $x [expr {$y - 5 * $dbu}]
+      $inst setPlacementStatus PLACED
+    }
+    puts $log [format "%s (slack %.3f ns): register and %d buffers moved to %s/%s" [$register getName] [get_property $path slack] \
+      [llength $chain] [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName]]
+    incr moved
+  }
+  puts $log "read registers moved: $moved"
+  if {$moved} {
+    detailed_placement
+  }
+
+  # Useful skew. A register that still misses setup after a sizing pass gets
+  # a delay cell on its clock pin, when the paths that it launches keep the
+  # delay and the setup margin, hold into it keeps the delay, and its clock
+  # then arrives no later than the latest register of its clock, so that
+  # skew and insertion do not grow. In t08 the window compare path into
+  # u_lane0.g_input[0].u_progress.reached_q missed by 0.194 ns at sign-off,
+  # with its capture clock 0.40 ns earlier than its launch clock and 8 ns of
+  # logic that sizing did not shorten. The smallest delay cell that gives the
+  # delay is kept.
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence "sizeup"
+  global skew_cells skew_target skew_limit
+  set latest [dict create]
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+        dict set latest $name $arrival
+      }
+    }
+  }
+  puts $log "latest register clock arrival at the slow corner: $latest"
+  set skewed 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    if {$skewed >= $skew_limit} {
+      break
+    }
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
+      continue
+    }
+    set register [get_full_name [get_cells -of_objects $end]]
+    set clock_pin [get_pins $register/CLK]
+    set clock [get_property [get_property $path endpoint_clock] name]
+    set need [expr {$skew_target - [get_property $path slack]}]
+    set launched [get_property [get_pins $register/Q] slack_max]
+    set hold [get_property $end slack_min]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set room [expr {[dict get $latest $clock] - $arrival}]
+    if {$launched < $need + $eco_setup_margin || $hold < $need || $room < $need} {
+      puts $log [format "%s: needs %.3f ns, kept (launched paths %.3f ns, hold %.3f ns, room %.3f ns)" $register $need $launched $hold $room]
+      continue
+    }
+    set net [get_nets -of_objects $clock_pin]
+    set db_pin [sta::sta_to_db_pin $clock_pin]
+    lassign [$db_pin getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [lindex $skew_cells 0] -net $net -load_pins [list $clock_pin] \
+      -buffer_name useful_skew_$skewed -net_name useful_skew_net_$skewed -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # the new cell drives the clock pin; insert_buffer may extend its name
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    set skew_cell [get_full_name [get_cells -of_objects $driver]]
+    if {[get_property [get_cells $skew_cell] ref_name] ne [lindex $skew_cells 0]} {
+      error "useful skew: no [lindex $skew_cells 0] drives $register/CLK"
+    }
+    set delay 0.0
+    foreach master $skew_cells {
+      replace_cell $skew_cell $master
+      set delay [expr {[get_property [get_pins $register/CLK] arrival_max_rise] - $arrival}]
+      if {$delay >= $need || $delay >= $room} {
+        break
+      }
+    }
+    if {$delay > $room || $delay > $hold || [get_property [get_pins $register/Q] slack_max] < $eco_setup_margin} {
+      # the larger cell overshot: back to the one before it
+      set index [lsearch $skew_cells $master]
+      if {$index > 0} {
+        replace_cell $skew_cell [lindex $skew_cells [expr {$index - 1}]]
+        set master [lindex $skew_cells [expr {$index - 1}]]
+        set delay [expr {[get_property [get_pins $register/CLK] arrival_max_rise] - $arrival}]
+      }
+    }
+    puts $log [format "%s: needs %.3f ns, %s %s on its clock pin adds %.3f ns (launched paths %.3f ns, hold %.3f ns before)" \
+      $register $need $skew_cell $master $delay $launched $hold]
+    incr skewed
+  }
+  puts $log "useful skew cells: $skewed"
   close $log
 }
+set skew_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# setup slack aimed at, and the most registers that get a skew cell
+set skew_target 0.10
+set skew_limit 20
 set wake_pin_buffer sg13g2_buf_8
 
 source flow/common/eco.tcl

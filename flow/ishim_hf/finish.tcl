@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timing_corners.tcl
 source flow/ishim_hf/settings.tcl
 set out build/$design
 set reports $out/reports
@@ -35,13 +36,13 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 # stage's route left 238 against 200 on Metal2 at
 # u_lane1.u_uplink_buffer.read_data_q[32]_reg/D, and each round's diodes
 # joined the net over Metal3, above the Metal2 piece on the gate.
-proc pin_diodes {} {
+proc pin_diodes {round} {
   global antenna_diode reports route_threads
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
-  set report $reports/finish_pin_antennas.txt
+  set report $reports/finish_pin_antennas_$round.txt
   check_antennas -report_file $report
-  set log [open $reports/finish_pin_diodes.txt w]
+  set log [open $reports/finish_pin_diodes_$round.txt w]
   set count 0
   set nets {}
   set file [open $report r]
@@ -59,11 +60,11 @@ proc pin_diodes {} {
         error "pin_diodes: no instance $inst_name"
       }
       lassign [$inst getLocation] x y
-      set diode [odb::dbInst_create $block $master pin_diode_$count]
+      set diode [odb::dbInst_create $block $master pin_diode_${round}_$count]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm [lindex $antenna_diode 1]] connect $net
-      puts $log "[$net getName]: diode pin_diode_$count beside $inst_name/$term_name"
+      puts $log "[$net getName]: diode pin_diode_${round}_$count beside $inst_name/$term_name"
       lappend nets $net
       incr count
     }
@@ -86,8 +87,10 @@ proc pin_diodes {} {
   detailed_route -output_drc $reports/finish_drc.rpt -verbose 1
   set_thread_count $::env(THREADS)
 }
-if {[check_antennas]} {
-  pin_diodes
+# The detailed route after the diodes can leave other nets over the ratio
+# (two in the release run), so the step is repeated, three rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  pin_diodes $round
 }
 
 # Plain fill only, because the kit's decap cells break M1.b beside routed wires.
@@ -118,10 +121,11 @@ write_verilog -remove_cells $fill_cells $out/6_final.v
 
 # timing on extracted parasitics
 # The mean leaf arrivals that the port budgets count from change with the parasitics, so the constraints are read again.
+# One SPEF a corner, as sign-off scales the capacitance (flow/common/timing_corners.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+write_corner_spefs $out/6_final
+read_corner_spefs $out/6_final $corners
 read_constraints constraints/$design.func.sdc
 check_constraints
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
