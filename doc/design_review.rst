@@ -241,18 +241,33 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R46
      - With the ECO's margin of 0.30 ns and its two sizing passes, the release run's partition finishes at +0.292 ns on the flow's own extraction and fails sign-off at -0.077 ns on one endpoint, ``_20686_`` to ``u_fifo.entry[1327]_reg/D`` (core to bx). On that path an ``sg13g2_buf_2`` fanout buffer drives 0.41 pF at 1.29 ns of slew, an ``sg13g2_nand2_1`` 0.12 pF and an ``sg13g2_o21ai_1`` 0.06 pF, and the slow data edge raises the flop's setup time to 0.54 ns. Sign-off's corners take the kit's nominal extraction rules with the capacitance times 1.12 at the slow corner and 0.88 at the fast corner, while the flow times all three corners on the nominal extraction, so a weak driver on a long wire reads much later at sign-off than in the flow.
      - serious
-     - Open. The flow's extraction is to be scaled for each corner as sign-off's is (OpenRCX ``adjust_rc`` on the capacitance, one SPEF a corner read with ``read_spef -corner``), at both levels' ECO and finish, so that the ECO repairs on the capacitance that sign-off reads. Not yet run.
-     - partition sign-off of the release run (p08); listed in the pending list
+     - Sign-off scales the capacitance by the ``C_UNIT`` line of each corner's SPEF (``*C_UNIT 1.12 PF`` in its slow file). The flow now writes its SPEF the same way, one file a corner read with ``read_spef -corner``, at both levels' ECO and finish, in the balance stage, the routed and finished partition views, flat timing and the clock report (``flow/common/timing_corners.tcl``); its scaled files of p08 equal sign-off's but for the date line. The partition's ECO margin is 0.15 ns again.
+     - closure run r09 (see its record)
    * - R47
      - The top's finish stage stops with ``antenna violations remain`` in the release run: after the balance stage, ``sram_pin_net_108807`` reads 238 against 200 on Metal2 at ``u_lane1.u_uplink_buffer.read_data_q[32]_reg/D``, and both rounds of ``repair_antennas`` put in diodes that the router joined over Metal3, above the Metal2 piece on the gate.
      - serious (run stops)
-     - A violation left after the two rounds gets a diode beside the gate's own cell, and its net is routed again.
-     - top finish stage of the release run (t08)
+     - A violation left after the two rounds gets a diode beside the gate's own cell, and its net is routed again. In the release run the route after that left two other nets over the ratio (203.8 and 222.6), so the step is repeated, up to three rounds.
+     - top finish stage of the release run (t08); closure run r09
    * - R48
      - ``make signoff`` ran the project's checks with ``THREADS=4`` while the stages had been built with eight threads. Each stage's stamp holds its thread count, so the clock report's prerequisites started to build both levels again from synthesis while the top's sign-off ran; the partition's synthesis with four threads gave a netlist that differs from the one with eight.
      - serious
      - The checks run with the stages' thread count (``SIGNOFF_THREADS``). In the release run the rebuild was stopped within a minute, before placement ended, and the partition's synthesis, floorplan and grid files that it had written were put back from a copy of the run's own first step (the top's synthesis netlist it wrote was byte for byte the same).
      - release run (r08)
+   * - R49
+     - With the scaled SPEF, the flow still read p08's worst path 0.13 ns worse than sign-off (-0.207 against -0.077 ns). Sign-off reads the cell Liberty of the flow platform, an earlier revision of the kit's copy that the flow reads. The delay tables agree to about four digits, but the kit's copy gives each input pin a capacitance range, whose upper end the timer takes for setup; on t08's routed top the kit's copy read -0.282 ns where the platform's read -0.117 ns.
+     - serious
+     - From the ECO on, the stages and the project's timing scripts read the platform's copy (``flow/common/timing_corners.tcl``); the same session then read p08 at -0.077 ns, sign-off's figure. The stages up to routing and the partition's early views keep the kit's copy, which reads setup a little worse.
+     - p08's databases; closure run r09
+   * - R50
+     - The top's last window compare path (t08, -0.194 ns at sign-off into ``u_lane0.g_input[0].u_progress.reached_q``) has about 8 ns of logic and a capture clock 0.40 ns earlier than its launch clock; sizing leaves it at -0.076 ns on sign-off's Liberty and extraction. Repair with buffering on the routed top fails in this OpenROAD: a segmentation fault in the unbuffering move, RSZ-0074 with ``-sequence sizeup,buffer``, and EST-0104 when placement estimates are mixed with the SPEF.
+     - serious
+     - The top's ECO puts a delay cell on the clock pin of a register that still misses after sizing, within the room that its launched paths, its hold slack and the latest register of its clock leave (``flow/ishim_hf/eco.tcl``): on t08's routed database one ``sg13g2_dlygate4sd1_1`` added 0.207 ns and the path read +0.111 ns. The window logic itself is not changed.
+     - trial on t08's routed database; closure run r09
+   * - R51
+     - Lane 0's SRAM read path (t08, -0.100 ns at sign-off) reaches ``read_data_q[0]`` over two wire buffers placed along a long wire, and the SRAM's clock arrives about 0.77 ns after the register's.
+     - serious
+     - The top's ECO moves the read register of each SRAM read path below the setup margin to its pin, with the buffers between them; on placement estimates ``read_data_q[0]`` went from +0.127 to +0.394 ns and ``read_data_q[41]`` from +0.042 to +0.524 ns, while the paths that they launch kept over 5 ns.
+     - trial on t08's routed database; closure run r09
 
 Equivalent mutant
 -----------------

@@ -171,20 +171,20 @@ Clock nets are routed with the default rule, because the tree's non-default rule
 Post-route ECO
 --------------
 
-The ECO stage repairs the routed block on its own extracted parasitics. The block is extracted with OpenRCX and the platform's rules, and the one SPEF is read for all three corners. The constraints are read after it, so that port budgets count from the extracted tree.
+The ECO stage repairs the routed block on its own extracted parasitics. The block is extracted with OpenRCX and the kit's nominal rules, and written as one SPEF a corner (``flow/common/timing_corners.tcl``): the nominal file for the typical corner and copies whose ``C_UNIT`` line scales the capacitance by 1.12 at the slow corner and 0.88 at the fast corner, as sign-off scales its own. Each corner reads its file (``read_spef -corner``). From the ECO on, the stages and the project's timing scripts also read the flow platform's copy of the cell Liberty, which sign-off reads, instead of the kit's copy: their delay tables agree to about four digits, but the kit's copy gives each input pin a capacitance range whose upper end the timer takes for setup. On the release run's partition (p08), whose finish read +0.292 ns against sign-off's -0.077 ns, a session with the kit's Liberty and sign-off's slow SPEF read -0.207 ns, and one with the platform's Liberty read -0.077 ns, sign-off's figure to the picosecond. The stages up to routing keep the kit's copy. The constraints are read after the parasitics, so that port budgets count from the extracted tree.
 
 Clock pins come first. The specification's 150 ps of clock slew at the typical corner is about 0.17 ns at the slow corner, where the ECO measures it. The driver of every clock net with a slower pin is sized up to ``sg13g2_buf_16``. Pins that the net's wire still slows then get a buffer of their own, placed at their centroid. These are leaf nets of FIFO entries whose flops lie far from the rest of their cluster (one flop 380 um from its driver read 341 ps at the typical corner).
 
-Only sizing repairs setup (``repair_timing -sequence sizeup``), in two passes with 0.30 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), p06 0.277 ns slower (+0.050 against +0.327 ns at the finish stage) and the release run's first partition 0.244 ns slower (-0.148 against +0.096 ns), hence the setup margin of 0.30 ns. With 0.2 ns, the one sizing pass of that partition stopped at +0.042 ns (``Unable to repair all setup violations``), and a second pass on its finished block reached +0.322 ns by sizing up one buffer, so the partition's ECO runs a pass of its own ahead of the common one. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns). Before the repair, each hold delay cell (``sg13g2_dlygate4sd*``) whose output has less setup slack than the ECO's margin and more hold slack than its own delay with 0.07 ns to spare is replaced by ``sg13g2_buf_2`` (``reports/eco_hold_cells.txt``), and every input port whose net reaches a cell other than a buffer gets a port buffer. Removing such a cell instead joined its two nets, and the incremental global router then stopped on the joined net (GRT-0703).
+Only sizing repairs setup (``repair_timing -sequence sizeup``), in two passes with 0.15 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), p06 0.277 ns slower (+0.050 against +0.327 ns at the finish stage) and the release run's first partition 0.244 ns slower (-0.148 against +0.096 ns), which made the setup margin 0.30 ns in the release run; the cause was the unscaled extraction and the Liberty copy above, and with both as sign-off's the margin is 0.15 ns again, as at the top. With 0.2 ns, the one sizing pass of that partition stopped at +0.042 ns (``Unable to repair all setup violations``), and a second pass on its finished block reached +0.322 ns by sizing up one buffer, so the partition's ECO runs a pass of its own ahead of the common one. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns). Before the repair, each hold delay cell (``sg13g2_dlygate4sd*``) whose output has less setup slack than the ECO's margin and more hold slack than its own delay with 0.07 ns to spare is replaced by ``sg13g2_buf_2`` (``reports/eco_hold_cells.txt``), and every input port whose net reaches a cell other than a buffer gets a port buffer. Removing such a cell instead joined its two nets, and the incremental global router then stopped on the joined net (GRT-0703).
 
-The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too.
+The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too. Only sizing repairs setup there: a repair with buffering on the routed top put ``sg13g2_buf_1`` fanout buffers on the window logic in t04, sized for no wire, and in a trial on t08's routed database ``repair_timing`` with its default moves stopped with a segmentation fault in its unbuffering move, and with ``-sequence sizeup,buffer`` on RSZ-0074 (no global route tree for a net). Placement estimates for the new nets cannot be mixed with the SPEF either: after ``replace_cell`` the next ``repair_timing`` stopped with EST-0104 (inconsistent parasitics state). The top's own steps ahead of the repair (``flow/ishim_hf/eco.tcl``, logged in ``reports/eco_sram_buffers.txt``) are therefore structural: a buffer beside each SRAM read pin whose farthest load lies over 150 um away and beside each partition's ``wake`` pin; the launch register of every path below the margin sized to its stronger twin; the read register of every SRAM read path below the margin moved to its pin with the buffers between them (on t08's database, on placement estimates, ``read_data_q[0]`` of lane 0 went from +0.127 to +0.394 ns, and its own paths kept over 5 ns); a sizing pass; and then a delay cell (``sg13g2_buf_2`` or ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the smallest that gives the delay) on the clock pin of each register that still misses setup, when the paths that it launches keep that delay and the setup margin, its hold slack keeps the delay, and its clock then arrives no later than the latest register of its clock, so that skew and insertion do not grow. On t08's routed database this gave ``u_lane0.g_input[0].u_progress.reached_q`` 0.207 ns from one ``sg13g2_dlygate4sd1_1`` and took its path from -0.076 to +0.111 ns in the session, where the moved read registers still carried their old wires.
 
 Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. When the repair changed no cell, the routed wires stay. The finish stage reads the ECO's database.
 
 Finish
 ------
 
-Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply, an antenna violation or an unrouted net. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in.
+Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply, an antenna violation or an unrouted net. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in. The final SPEF is written for each corner as in the ECO (``6_final.spef`` nominal, ``6_final_slow.spef``, ``6_final_fast.spef``). At the top, an antenna violation that two rounds of ``repair_antennas`` leave gets a diode beside the gate's own cell and its net is routed again, in up to three rounds, because the route after one round left two other nets over the ratio in the release run.
 
 Abstract views
 --------------
@@ -300,7 +300,7 @@ Idle power is measured from simulation. The top bench is built in Verilator on b
 Results
 -------
 
-The figures below are from one run of the whole partition flow on four threads (six in detailed routing), before the FIFO was held in the north band. The runs since are recorded in ``runs/``: p03 is the partition under the top of record, p04, with the band, stopped in routing, and p05 routed the band and misses setup at sign-off by 0.473 ns. Setup is reported with ideal clocks at placement and with the propagated tree after it. The routed and finished figures rest on the flow's own extraction, which reads one SPEF for every corner.
+The figures below are from one run of the whole partition flow on four threads (six in detailed routing), before the FIFO was held in the north band. The runs since are recorded in ``runs/``: p03 is the partition under the top of record, p04, with the band, stopped in routing, and p05 routed the band and misses setup at sign-off by 0.473 ns. Setup is reported with ideal clocks at placement and with the propagated tree after it. The routed and finished figures rest on the flow's own extraction, which then read one SPEF for every corner.
 
 .. list-table::
    :header-rows: 1

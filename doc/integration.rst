@@ -299,9 +299,9 @@ Hand-off views
      - ``make views`` (``write_verilog -include_pwr_gnd`` from the finished database, without fill cells)
      - ``make check-views`` checks that its signal ports equal the plain netlist's and that ``VDD`` and ``VSS`` are ports; it passed on both levels' netlists in the release run. Written once from the t03 and p03 databases, every partition instance and SRAM has its supply pins connected.
    * - SPEF
-     - ``ishim_hf.spef``, ``hit_partition.spef``
-     - ``make ishim_hf-finish`` and ``make hit_partition-finish`` (OpenRCX with the platform's rules)
-     - ``make flat-timing`` and ``make idle-power`` read them. Sign-off extracts each corner on its own.
+     - ``ishim_hf_slow.spef``, ``ishim_hf_typ.spef``, ``ishim_hf_fast.spef`` and the same for ``hit_partition``
+     - ``make ishim_hf-finish`` and ``make hit_partition-finish`` (OpenRCX with the kit's nominal rules; the slow and fast files scale the capacitance by their ``C_UNIT`` line, ``flow/common/timing_corners.tcl``)
+     - ``make check-views`` checks each file's design name and ``C_UNIT`` and that the three differ in that line alone; it fails a slow SPEF left at the nominal capacitance. ``make flat-timing`` and the clock report read the slow and fast files, ``make idle-power`` the typical one. Sign-off extracts each corner on its own.
    * - SDC
      - ``ishim_hf.func.sdc``, ``ishim_hf.shift.sdc`` and the same for ``hit_partition``
      - ``make views`` (``write_sdc`` after reading the source constraints on the finished database)
@@ -309,7 +309,7 @@ Hand-off views
 
 The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: a partition with ``sg13g2_buf_4`` at 81 of its 89 outputs gave the same tables as one with ``sg13g2_buf_1`` at all of them. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
 
-The kit's OpenRCX rules hold one RC corner, so one SPEF a level is written, at the nominal capacitance. Sign-off times the slow corner with that capacitance times 1.12 and the fast corner times 0.88; chip-level timing should scale the SPEF in the same way. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
+The kit's OpenRCX rules hold one RC corner, at the nominal capacitance. Each level's SPEF is handed off for each corner as sign-off times it: ``_typ`` at the nominal capacitance, ``_slow`` and ``_fast`` the same file with the ``C_UNIT`` line at 1.12 and 0.88 pF. ``make check-views`` fails a slow SPEF left at the nominal capacitance. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
 
 Listed misses
 -------------
