@@ -45,7 +45,7 @@ PART_image_INPUTS := scripts/layout_boxes.tcl scripts/layout_image.py
 PART_cts_INPUTS := $(PART_COMMON) flow/hit_partition/cts.tcl constraints/hit_partition.func.sdc
 PART_route_INPUTS := $(PART_COMMON) flow/hit_partition/route.tcl constraints/hit_partition.func.sdc
 PART_eco_INPUTS := $(PART_COMMON) flow/common/eco.tcl flow/common/timing_corners.tcl flow/hit_partition/eco.tcl constraints/hit_partition.func.sdc
-PART_finish_INPUTS := $(PART_COMMON) flow/common/timing_corners.tcl flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
+PART_finish_INPUTS := $(PART_COMMON) flow/common/timing_corners.tcl flow/common/pin_diodes.tcl flow/hit_partition/finish.tcl constraints/hit_partition.func.sdc
 PART_gds_INPUTS := flow/common/stream_gds.py
 
 $(PART)/1_synth.v: $(PART)/synth.inputs

@@ -91,7 +91,7 @@ TOP_cts_INPUTS := $(TOP_COMMON) flow/ishim_hf/cts.tcl constraints/ishim_hf.func.
 TOP_route_INPUTS := $(TOP_COMMON) flow/ishim_hf/route.tcl constraints/ishim_hf.func.sdc
 TOP_eco_INPUTS := $(TOP_COMMON) flow/common/eco.tcl flow/common/timing_corners.tcl flow/ishim_hf/eco.tcl constraints/ishim_hf.func.sdc
 TOP_balance_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/ishim_hf/balance.tcl constraints/ishim_hf.func.sdc
-TOP_finish_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc
+TOP_finish_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/common/pin_diodes.tcl flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc
 TOP_gds_INPUTS := flow/common/stream_gds.py
 
 $(TOP)/5_cts.odb: $(TOP)/cts.inputs $(TOP)/4_place.odb
