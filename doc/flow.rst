@@ -184,7 +184,7 @@ Every cell that the repair left alone is locked while the new and resized cells 
 Finish
 ------
 
-Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply, an antenna violation or an unrouted net. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in. The final SPEF is written for each corner as in the ECO (``6_final.spef`` nominal, ``6_final_slow.spef``, ``6_final_fast.spef``). At the top, an antenna violation that two rounds of ``repair_antennas`` leave gets a diode beside the gate's own cell and its net is routed again, in up to three rounds, because the route after one round left two other nets over the ratio in the release run.
+Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply or an unrouted net. An antenna violation that the ECO's route leaves gets a diode beside the gate pin and its net is routed again, in up to three rounds (``flow/common/pin_diodes.tcl``, shared with the top); what remains is listed in ``reports/final_antennas.txt`` for sign-off's antenna check. In the closure run r09 one Metal2 net left by the partition's ECO stopped the stage, which then failed on any violation. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in. The final SPEF is written for each corner as in the ECO (``6_final.spef`` nominal, ``6_final_slow.spef``, ``6_final_fast.spef``). At the top, the balance stage's route can break an antenna rule, so two rounds of ``repair_antennas`` run first, and the pin diode rounds then follow as in the partition, because the route after one round left two other nets over the ratio in the release run.
 
 Abstract views
 --------------
