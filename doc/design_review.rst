@@ -268,6 +268,11 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious
      - The top's ECO moves the read register of each SRAM read path below the setup margin to its pin, with the buffers between them; on placement estimates ``read_data_q[0]`` went from +0.127 to +0.394 ns and ``read_data_q[41]`` from +0.042 to +0.524 ns, while the paths that they launch kept over 5 ns.
      - trial on t08's routed database; closure run r09
+   * - R52
+     - Two faults of ``make signoff`` met in the closure run r09. Its recipe runs under ``bash -e``, so when the partition's sign-off that it waits for ended with an error status (here stopped by hand, to be run again without a stale pending row), the ``wait`` ended the recipe before the top's sign-off and the checks. And the partition views' rule had the stamp of its inputs as a prerequisite while ``abstract.tcl`` keeps an unchanged view's date, so the rule ran again at every make; the routed slow view came out different at its second run, and the clock report's prerequisites started the top's ECO again (stopped before it wrote anything).
+     - serious
+     - The recipe's waits take any status (``|| true``); each result is judged from its log as before. Each view session is marked done by a file of its own, and the view files have empty rules, so a view that keeps its content keeps the stages that read it from running again (a toy makefile with GNU make 4.4.1 showed the behaviour). In r09 the rest of the recipe was run by hand with the recipe's command lines, the finished databases held with ``make -o``.
+     - closure run r09
 
 Equivalent mutant
 -----------------

@@ -16,15 +16,29 @@ PART_ROUTED_VIEWS := $(PART)/routed
 PART_abstract_INPUTS := flow/common/kit.tcl flow/common/timing_corners.tcl flow/hit_partition/settings.tcl flow/hit_partition/abstract.tcl constraints/hit_partition.func.sdc
 
 # $(1) folder, $(2) source database, $(3) parasitics, $(4) log prefix
+# Each corner's session is marked done by a file of its own. A view whose
+# content did not change keeps its file and date (abstract.tcl), and the view
+# files themselves have empty rules, so that make runs the stages that read a
+# view again only when the view changed. In the closure run r09 the views'
+# rule had the stamp of its inputs as a prerequisite and so ran again at
+# every make; the routed slow view came out different at the second run, and
+# the top's ECO started again.
 define partition_views
-$(1)/hit_partition.lef $(1)/hit_partition_slow.lib &: $(PART)/abstract.inputs $(2)
+$(1)/slow.done: $(PART)/abstract.inputs $(2)
 	$$(call stage,hit_partition,$(4)_slow,CORNER=slow VIEWS=$(1) PARASITICS=$(3) ABSTRACT_SOURCE=$(2) $$(OPENROAD) flow/hit_partition/abstract.tcl)
+	@touch $$@
 
-$(1)/hit_partition_typ.lib: $(PART)/abstract.inputs $(2)
+$(1)/typical.done: $(PART)/abstract.inputs $(2)
 	$$(call stage,hit_partition,$(4)_typical,CORNER=typical VIEWS=$(1) PARASITICS=$(3) ABSTRACT_SOURCE=$(2) $$(OPENROAD) flow/hit_partition/abstract.tcl)
+	@touch $$@
 
-$(1)/hit_partition_fast.lib: $(PART)/abstract.inputs $(2)
+$(1)/fast.done: $(PART)/abstract.inputs $(2)
 	$$(call stage,hit_partition,$(4)_fast,CORNER=fast VIEWS=$(1) PARASITICS=$(3) ABSTRACT_SOURCE=$(2) $$(OPENROAD) flow/hit_partition/abstract.tcl)
+	@touch $$@
+
+$(1)/hit_partition.lef $(1)/hit_partition_slow.lib: $(1)/slow.done ;
+$(1)/hit_partition_typ.lib: $(1)/typical.done ;
+$(1)/hit_partition_fast.lib: $(1)/fast.done ;
 endef
 $(eval $(call partition_views,$(PART_VIEWS),$(PART)/6_final.odb,spef,abstract))
 $(eval $(call partition_views,$(PART_EARLY_VIEWS),$(PART)/5_cts.odb,estimate,early))
@@ -256,7 +270,7 @@ signoff:
 	signoff run signoff/hit_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
 	partition_signoff=$$!; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
-	wait $$partition_signoff; \
+	wait $$partition_signoff || true; \
 	cat build/signoff_hit_partition.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_hit_partition.log || failed="$$failed signoff_hit_partition"; \
 	rm -f build/signoff_checks.failed; \
@@ -265,7 +279,7 @@ signoff:
 	  done ) > build/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ishim_hf.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_ishim_hf.log || failed="$$failed signoff_ishim_hf"; \
-	wait $$checks; \
+	wait $$checks || true; \
 	cat build/signoff_checks.log; \
 	[ ! -e build/signoff_checks.failed ] || failed="$$failed $$(tr '\n' ' ' < build/signoff_checks.failed)"; \
 	for step in idle-power idle-power-selftest; do \
