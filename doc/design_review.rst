@@ -273,6 +273,11 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious
      - The recipe's waits take any status (``|| true``); each result is judged from its log as before. Each view session is marked done by a file of its own, and the view files have empty rules, so a view that keeps its content keeps the stages that read it from running again (a toy makefile with GNU make 4.4.1 showed the behaviour). In r09 the rest of the recipe was run by hand with the recipe's command lines, the finished databases held with ``make -o``.
      - closure run r09
+   * - R53
+     - Flat timing of t09 with p09 misses setup by 0.044 ns at the slow corner on the core-to-bx enable of ``u_fifo.g_entry[12]``'s clock gate inside ``u_part3`` (and by 0.012 ns inside ``u_part1``), which the partition alone meets. The partition is signed off with its two clock pins ideal and equal, while the top feeds ``clk_core`` and ``clk_bx`` to each partition over branches of their own from two ports, so the 5% derates of about 2.5 ns of branch are not taken back by any common path. The hold side of this was met by a hold margin between the partition's clocks (R27); setup has no such margin.
+     - serious
+     - Open. A setup margin between the partition's two clocks in its constraints, derived from the top's branches like the hold margin, closed at the partition's own stages; it changes the partition's constraints and so runs every partition stage again.
+     - closure run r09, ``make flat-timing``; listed in the pending list
 
 Equivalent mutant
 -----------------

@@ -314,29 +314,24 @@ The kit's OpenRCX rules hold one RC corner, at the nominal capacitance. Each lev
 Listed misses
 -------------
 
-Every item that is open or failing at sign-off stands in the pending list with its figure and cause. The chip team should treat each as open until a run removes it. The figures are those of the release run (t08 on p08).
+Every item that is open or failing stands in the pending list with its figure and cause. The chip team should treat each as open until a run removes it.
+
+Release 1.0 (t08 on p08, run record r08) is not signed off: the partition missed setup by 0.077 ns, and the top its antennas (two nets at 203.83 and 222.62 against 200) and its level check, with setup open at -0.194 ns. The flow timed every corner on the nominal extraction and the kit's Liberty copy, which sign-off does not (design review R46, R49).
+
+In the closure run r09 (t09 on p09), built from release 1.0's routed databases with the post-route stages again, both levels are SIGNOFF PASS (partition setup +0.138 ns, top +0.046 ns; hold +0.082 and +0.026 ns). What stays open there:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and item
+   * - Item
      - Figure
      - Cause
-   * - ``hit_partition``, setup at the slow corner
-     - -0.077 ns at 1 of 6,266 endpoints, ``_20686_`` to ``u_fifo.entry[1327]_reg/D`` (core to bx)
-     - An ``sg13g2_buf_2`` fanout buffer of the FIFO's write decode drives 0.41 pF at 1.29 ns of slew. The flow's finish read +0.292 ns: it times every corner on the kit's nominal extraction, while sign-off takes the capacitance times 1.12 at the slow corner.
-   * - ``ishim_hf``, setup at the slow corner
-     - -0.194 ns at 2 of 6,226 endpoints: a window compare path of lane 0 (``head_crossing[9]`` to ``reached_q``) and lane 0's 512x32 read pin ``B_DOUT[0]`` to its read register (-0.100 ns)
-     - The same difference in extraction (the flow read -0.149 ns), and the read register stands behind two wire buffers, with the SRAM clocked about 0.77 ns after it.
-   * - ``ishim_hf``, antennas
-     - 2 nets over the ratio: 203.83 (Metal3) and 222.62 (Metal2) against 200
-     - Left by the finish stage's last detailed route, after its pin diode mended the net that the balance stage had left over the ratio.
-   * - ``ishim_hf``, level check
-     - the partition's report is not SIGNOFF PASS
-     - The partition's setup miss above.
    * - flat timing
-     - setup -0.149 ns at 2 endpoints (slow, ``func``); hold, clock pin pairs (0.025 ns at most against 0.03 ns) and wake paths pass
-     - The top's two setup paths, read on the flow's extraction.
+     - setup -0.044 ns at 2 endpoints (slow, ``func``): the core-to-bx enable of ``u_fifo.g_entry[12]``'s clock gate inside ``u_part3`` and ``u_part1``; hold, clock pin pairs (0.019 ns at most against 0.03 ns) and wake paths pass
+     - The partition is signed off with its clock pins ideal and equal; the top feeds ``clk_core`` and ``clk_bx`` over separate branches from two ports, so their 5% derates stand (design review R53). A chip-level timer reading the partition by its views does not see it.
+   * - strict antenna deck
+     - two cells of the top at 236.4 and 223.4 against 220
+     - Diodes joined only over a higher metal; sign-off's antenna check reads no net over 200.
 
 What the chip provides
 ----------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the whole sign-off runs of the release, p08 and t08, as written by ``signoff run --record``; the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p09 and t09 of the closure run r09, as written by ``signoff run --record`` (those of the release, p08 and t08, are in its record); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +195,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 498,898
+   * - p09 (``r09_closure.rst``)
+     - ``hit_partition``
+     - GDS from the release run's routed block (ECO and finish again), whole sign-off: SIGNOFF PASS
+     - +0.138
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 427,346
+   * - t09 (``r09_closure.rst``)
+     - ``ishim_hf``
+     - GDS from the release run's routed top (ECO to finish again, with p09), whole sign-off: SIGNOFF PASS; flat timing fails (-0.044 ns inside the partitions)
+     - +0.046
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 498,751
