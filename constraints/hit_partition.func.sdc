@@ -13,6 +13,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core bx}]
 # margin at hold.
 set_clock_uncertainty -hold 0.35 -from [get_clocks bx] -to [get_clocks core]
 set_clock_uncertainty -hold 0.35 -from [get_clocks core] -to [get_clocks bx]
+# The same 0.30 ns stands between the clocks at setup, on top of the
+# capturing clock's own uncertainty: the launching branch is derated late and
+# the capturing one early (flat timing of the top in the closure run r09
+# missed a core-to-bx clock gate enable by 0.044 ns without it).
+set_clock_uncertainty -setup 1.05 -from [get_clocks core] -to [get_clocks bx]
+set_clock_uncertainty -setup 0.55 -from [get_clocks bx] -to [get_clocks core]
 
 # Shift is off in functional mode, so every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]

@@ -36,7 +36,7 @@ Clocks
 
 The bx period is written as 24.999 ns, three core periods exactly, with rising edges aligned at time 0. The specification allows up to 25.0 ns, but 25.0 ns would let the two clocks drift apart by 1 ps a bx cycle in the timer and turn the bx-core paths into a search for the closest edges. With 24.999 ns every path between the two clocks is timed as a single-cycle core path (8.333 ns) in both directions, which is what the design requires. These paths carry no exception.
 
-In ``func`` the paths between ``bx`` and ``core`` carry 0.35 ns of hold uncertainty in both directions instead of 0.05 ns. At the top the two clock pins are fed from separate ports through separate branches, whose 5% derates open about 0.27 ns between them at hold, and the top holds the two pins of each partition within 0.03 ns. The margin is derived in the design chapter, section "Hold between the partition's clocks". Setup between the two clocks keeps the uncertainty of the table. ``shift`` has one clock on both pins, so it cannot carry the margin between them. The paths between the two clock domains are the same cells and wires in both modes, and the flow repairs hold with the ``func`` constraints, so the margin that ``func`` keeps holds for them in ``shift`` too; flat timing of the top in ``shift`` judges them with the real pins.
+In ``func`` the paths between ``bx`` and ``core`` carry 0.35 ns of hold uncertainty in both directions instead of 0.05 ns. At the top the two clock pins are fed from separate ports through separate branches, whose 5% derates open about 0.27 ns between them at hold, and the top holds the two pins of each partition within 0.03 ns. The margin is derived in the design chapter, section "Hold and setup between the partition's clocks". For the same reason the paths between the two clocks carry 0.30 ns of setup uncertainty on top of the capturing clock's own: 1.05 ns from ``core`` to ``bx`` and 0.55 ns from ``bx`` to ``core``. The closure run r09, whose partition had the table's setup uncertainty alone between the clocks, missed a core-to-bx clock gate enable by 0.044 ns in flat timing of the top. ``shift`` has one clock on both pins, so it cannot carry the margin between them. The paths between the two clock domains are the same cells and wires in both modes, and the flow repairs hold with the ``func`` constraints, so the margin that ``func`` keeps holds for them in ``shift`` too; flat timing of the top in ``shift`` judges them with the real pins.
 
 Setup uncertainty is 3% of each period. Cell and net delays are derated by 5% early and late. Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, and R49 to R53 in the closure run r09 and the trials on the release run's databases before it. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, and R54 in the strict antenna deck's report of r09. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R27
      - Flat timing shows hold at -0.275 ns (slow) and -0.080 ns (fast) on the partitions' paths from bx command registers into their offset SRAM. The partition is signed off with its two clock pins ideal and equal, while at the top the core and bx branches are separate and their pins differ by up to 0.13 ns.
      - serious
-     - The partition's ``func`` constraints carry 0.35 ns of hold uncertainty between bx and core in both directions, derived in the plan, section "Hold between the partition's clocks". The top's balance stage holds the two clock pins of each partition within 0.03 ns, which the margin assumes.
+     - The partition's ``func`` constraints carry 0.35 ns of hold uncertainty between bx and core in both directions, derived in the plan, section "Hold and setup between the partition's clocks". The top's balance stage holds the two clock pins of each partition within 0.03 ns, which the margin assumes.
      - flat timing across the hierarchy (hold, slow and fast, and each partition's clock pin pair within 0.03 ns); partition sign-off (hold). With p05 under t05's top, flat hold passes in both modes at both corners; two pin pairs stay over 0.03 ns
    * - R28
      - The lockup-latch paths from one partition's ``scan_out`` to the next partition's first flop are timed in ``func`` and fail setup by 0.171 ns. They are half-cycle paths by design and carry no data while ``scan_en`` is 0.
@@ -276,8 +276,13 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R53
      - Flat timing of t09 with p09 misses setup by 0.044 ns at the slow corner on the core-to-bx enable of ``u_fifo.g_entry[12]``'s clock gate inside ``u_part3`` (and by 0.012 ns inside ``u_part1``), which the partition alone meets. The partition is signed off with its two clock pins ideal and equal, while the top feeds ``clk_core`` and ``clk_bx`` to each partition over branches of their own from two ports, so the 5% derates of about 2.5 ns of branch are not taken back by any common path. The hold side of this was met by a hold margin between the partition's clocks (R27); setup has no such margin.
      - serious
-     - Open. A setup margin between the partition's two clocks in its constraints, derived from the top's branches like the hold margin, closed at the partition's own stages; it changes the partition's constraints and so runs every partition stage again.
-     - closure run r09, ``make flat-timing``; listed in the pending list
+     - The partition's ``func`` constraints carry 0.30 ns of setup uncertainty between the clocks on top of the capturing clock's own (1.05 ns from core to bx, 0.55 ns from bx to core), derived in the plan, section "Hold and setup between the partition's clocks", like the hold margin. It changes the partition's constraints and so runs every partition stage again.
+     - found in the closure run r09; ``make flat-timing`` on the whole run after the change
+   * - R54
+     - The strict antenna deck reads 236.4 and 223.4 on the top of t09, against 220, at the gates of ``A_ADDR[4]`` of ``u_lane0.u_store_low`` and ``A_ADDR[8]`` of ``u_lane0.u_store_high``, inside the SRAMs, where ``check_antennas`` reads 161.8 and 150.3 against 200 on the same nets. The SRAM's LEF gives each input 0.20 um2 of gate and 3.9 um2 of Metal2 inside the macro, and the deck finds about 15 um2 more on those nets in its layout, 73 to 75 of ratio that the flow's check does not see.
+     - minor
+     - Both finish stages put a diode beside each SRAM input whose unprotected ratio in ``check_antennas`` is over 100 (``macro_pin_diodes`` in the flow's pin diode script) and route its net again. On the databases of r09 that gave 6 diodes in the partition (worst 165.2). ``make signoff`` now runs the strict deck with its self-test.
+     - the whole run after the change, ``make antenna-strict``
 
 Equivalent mutant
 -----------------

@@ -295,7 +295,7 @@ Idle power is measured from simulation. The top bench is built in Verilator on b
 
 ``make views`` collects the hand-off views of both levels in ``build/views/``: GDS, netlist, SPEF, the constraints of both modes, and an abstract LEF and a Liberty model for each corner. The top's views are written like the partition's, one corner a session (``flow/ishim_hf/abstract.tcl``).
 
-``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test, except the strict antenna deck. The top is built beside the partition: its floorplan to route while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. They run with the stages' thread count (``SIGNOFF_THREADS``): the clock report and flat timing depend on the finished databases, and with another thread count every stamp changes and both levels would be built again. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top and is run on its own, both levels side by side (``make -j2 antenna-strict``, then ``make antenna-strict-selftest``). A release runs ``make signoff SIGNOFF_FLAGS=--record``, which writes both levels' figures to ``runs/signoff.csv``, and then ``signoff run signoff/NAME.toml --release`` at each level; the command refuses ``--release`` and ``--record`` in one run.
+``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test. The top is built beside the partition: its floorplan to route while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. They run with the stages' thread count (``SIGNOFF_THREADS``): the clock report and flat timing depend on the finished databases, and with another thread count every stamp changes and both levels would be built again. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top, so it starts on both levels side by side with its self-test (``make -j2 antenna-strict antenna-strict-selftest``) as soon as the views are written, and runs beside both sign-offs. A release runs ``make signoff SIGNOFF_FLAGS=--record``, which writes both levels' figures to ``runs/signoff.csv``, and then ``signoff run signoff/NAME.toml --release`` at each level; the command refuses ``--release`` and ``--record`` in one run.
 
 Results
 -------

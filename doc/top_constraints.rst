@@ -6,7 +6,7 @@ The top level ``ishim_hf`` is constrained in the modes ``func`` (``constraints/i
 Clocks
 ------
 
-The clocks, uncertainties and derates are those of the partition (see Partition constraints, Clocks), without the partition's 0.35 ns of hold uncertainty between ``bx`` and ``core``. That margin stands in for the top's separate branches, which the top times as built. ``core`` runs at 8.333 ns and ``bx`` at 24.999 ns, three core periods exactly with rising edges aligned, so every path between them is a single-cycle core path with no exception. In ``shift`` one test clock ``scan`` of 40 ns drives both clock ports. Setup uncertainty is 3% of the period (0.25, 0.75 and 1.2 ns), hold uncertainty 0.05 ns, and cell and net delays are derated by 5% early and late. Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+The clocks, uncertainties and derates are those of the partition (see Partition constraints, Clocks), without the partition's margin of 0.30 ns between ``bx`` and ``core`` (hold uncertainty 0.35 ns, setup uncertainty 1.05 and 0.55 ns). That margin stands in for the top's separate branches, which the top times as built. ``core`` runs at 8.333 ns and ``bx`` at 24.999 ns, three core periods exactly with rising edges aligned, so every path between them is a single-cycle core path with no exception. In ``shift`` one test clock ``scan`` of 40 ns drives both clock ports. Setup uncertainty is 3% of the period (0.25, 0.75 and 1.2 ns), hold uncertainty 0.05 ns, and cell and net delays are derated by 5% early and late. Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
 Port budgets
 ------------

@@ -239,6 +239,8 @@ views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILE
 # and finish on the finished views, while the partition is signed off. The top's sign-off starts once the partition's has ended, since its
 # level check reads that report, and the project's own checks run beside it,
 # except idle power, which reads its full-load figure from that sign-off.
+# The stricter antenna deck runs on both GDS files once the views are
+# written, beside both sign-offs.
 # Two makes never build the same file: each parallel pair asks for targets
 # whose prerequisites the other has finished. Each step runs even when an
 # earlier one failed, and the target fails if any did. The stages run on
@@ -270,6 +272,7 @@ signoff:
 	signoff run signoff/hit_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
 	partition_signoff=$$!; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
+	( $(MAKE) --no-print-directory -j2 antenna-strict antenna-strict-selftest ) > build/signoff_antenna.log 2>&1 & antenna=$$!; \
 	wait $$partition_signoff || true; \
 	cat build/signoff_hit_partition.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_hit_partition.log || failed="$$failed signoff_hit_partition"; \
@@ -281,6 +284,8 @@ signoff:
 	grep -q "^SIGNOFF PASS" build/signoff_ishim_hf.log || failed="$$failed signoff_ishim_hf"; \
 	wait $$checks || true; \
 	cat build/signoff_checks.log; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	cat build/signoff_antenna.log; \
 	[ ! -e build/signoff_checks.failed ] || failed="$$failed $$(tr '\n' ' ' < build/signoff_checks.failed)"; \
 	for step in idle-power idle-power-selftest; do \
 	  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \

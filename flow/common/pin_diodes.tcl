@@ -47,6 +47,12 @@ proc pin_diodes {round} {
   if {$count == 0} {
     return
   }
+  reroute_diode_nets $nets
+}
+
+# Legalises the new diodes and routes their nets again.
+proc reroute_diode_nets {nets} {
+  global reports route_threads
   detailed_placement
   global_route -start_incremental
   foreach net $nets {
@@ -63,5 +69,89 @@ proc pin_diodes {round} {
 proc pin_diode_rounds {rounds} {
   for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
     pin_diodes $round
+  }
+}
+
+# Diodes at the SRAM inputs
+# The SRAM's LEF gives each input 0.20 um2 of gate and 3.9 um2 of Metal2
+# inside the macro, while its layout holds about 15 um2 more Metal2 on the
+# nets to those gates. The stricter antenna deck therefore read 236.4 and
+# 223.4 in the closure run r09 on the two top nets into A_ADDR[4] of
+# u_lane0.u_store_low and A_ADDR[8] of u_lane0.u_store_high, where
+# check_antennas read 161.8 and 150.3 against 200: 73 to 75 more. Every SRAM
+# input whose unprotected ratio in check_antennas, on any layer whose limit
+# is 200 or less, exceeds the threshold gets a diode beside its pin, just
+# outside the macro edge, and its net is routed again. Only masters named
+# RM_* count, so a partition's abstract at the top is left out.
+proc macro_pin_diodes {threshold} {
+  global antenna_diode reports
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
+  set log [open $reports/finish_macro_pin_diodes.txt w]
+  set nets {}
+  set count 0
+  set checked 0
+  set scratch $reports/finish_macro_pin_antenna.txt
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr checked
+      check_antennas -net [$net getName] -verbose -report_file $scratch
+      set file [open $scratch r]
+      set lines [split [read $file] \n]
+      close $file
+      set worst 0.0
+      set worst_layer ""
+      set layer ""
+      for {set i 0} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        if {[regexp {Layer: (\S+)} $line -> layer]} {
+          continue
+        }
+        if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]
+            && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} [lindex $lines [expr {$i + 1}]] -> required]
+            && $required > 0 && $required <= 200.0 && $ratio > $worst} {
+          set worst $ratio
+          set worst_layer $layer
+        }
+      }
+      if {$worst_layer eq ""} {
+        # a net with no unprotected layer reads no ratio here
+        continue
+      }
+      if {$worst <= $threshold} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]} {
+        set y [expr {[$box yMin] - [$master getHeight]}]
+      } else {
+        set y [$box yMax]
+      }
+      set diode [odb::dbInst_create $block $master macro_pin_diode_$count]
+      $diode setLocation [$pin xMin] $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm [lindex $antenna_diode 1]] connect $net
+      puts $log "[$net getName]: [$inst getName]/[[$iterm getMTerm] getName] ratio $worst on $worst_layer, diode macro_pin_diode_$count"
+      lappend nets $net
+      incr count
+    }
+  }
+  file delete $scratch
+  puts $log "SRAM inputs checked: $checked, over $threshold: $count"
+  close $log
+  puts "macro pin diodes: $count of $checked SRAM inputs over $threshold"
+  if {$checked == 0} {
+    error "macro_pin_diodes: no SRAM input found"
+  }
+  if {$count > 0} {
+    reroute_diode_nets $nets
   }
 }

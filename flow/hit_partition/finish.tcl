@@ -21,6 +21,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/common/pin_diodes.tcl
+# An SRAM input whose ratio reads over 100 gets a diode beside its pin, since
+# the macro's layout adds about 75 to what check_antennas reads for it.
+macro_pin_diodes 100
 pin_diode_rounds 3
 
 # Plain fill only, because the kit's decap cells break M1.b beside routed wires.

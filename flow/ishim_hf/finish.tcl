@@ -33,7 +33,13 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 
 # A violation that the two rounds leave gets a diode beside the gate pin
 # itself, in up to three rounds (flow/common/pin_diodes.tcl).
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 source flow/common/pin_diodes.tcl
+# An SRAM input whose ratio reads over 100 gets a diode beside its pin, since
+# the macro's layout adds about 75 to what check_antennas reads for it.
+macro_pin_diodes 100
 pin_diode_rounds 3
 
 # Plain fill only, because the kit's decap cells break M1.b beside routed wires.
