@@ -72,6 +72,77 @@ proc pin_diode_rounds {rounds} {
   }
 }
 
+# Occupied stretches of each row, by the row's lower edge.
+proc occupy_rows {block} {
+  global occupied
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set b [$inst getBBox]
+    dict lappend occupied [$b yMin] [list [$b xMin] [$b xMax]]
+  }
+}
+
+# The free site nearest to x in the twelve nearest rows below (or above) the
+# box that cover x, up to twenty sites to each side. A site's cost is four
+# times its distance across plus its distance out from the box, since the
+# pin's wire leaves it upright on Metal2. Returns x, y and orientation, or an
+# empty list. The site found is marked taken.
+proc free_site {box x below width} {
+  global occupied
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] > $x - $width || [$r xMax] < $x + $width} {
+      continue
+    }
+    if {$below && [$r yMax] <= [$box yMin]} {
+      lappend rows [list [expr {[$box yMin] - [$r yMax]}] $row]
+    } elseif {!$below && [$r yMin] >= [$box yMax]} {
+      lappend rows [list [expr {[$r yMin] - [$box yMax]}] $row]
+    }
+  }
+  set best {}
+  set best_cost {}
+  foreach entry [lrange [lsort -integer -index 0 $rows] 0 11] {
+    lassign $entry out row
+    set r [$row getBBox]
+    set pitch [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set k0 [expr {round(double($x - $width / 2 - $origin) / $pitch)}]
+    set taken [expr {[dict exists $occupied [$r yMin]] ? [dict get $occupied [$r yMin]] : {}}]
+    for {set step -20} {$step <= 20} {incr step} {
+      set left [expr {$origin + ($k0 + $step) * $pitch}]
+      set right [expr {$left + $width}]
+      if {$left < [$r xMin] || $right > [$r xMax]} {
+        continue
+      }
+      set cost [expr {4 * abs($left + $width / 2 - $x) + $out}]
+      if {$best_cost ne "" && $cost >= $best_cost} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $left [$r yMin] [$row getOrient]]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best left y
+    dict lappend occupied $y [list $left [expr {$left + $width}]]
+  }
+  return $best
+}
+
 # Diodes at the SRAM inputs
 # The SRAM's LEF gives each input 0.20 um2 of gate and 3.9 um2 of Metal2
 # inside the macro, while its layout holds about 15 um2 more Metal2 on the
@@ -80,12 +151,21 @@ proc pin_diode_rounds {rounds} {
 # u_lane0.u_store_low and A_ADDR[8] of u_lane0.u_store_high, where
 # check_antennas read 161.8 and 150.3 against 200: 73 to 75 more. Every SRAM
 # input whose unprotected ratio in check_antennas, on any layer whose limit
-# is 200 or less, exceeds the threshold gets a diode beside its pin, just
-# outside the macro edge, and its net is routed again. Only masters named
-# RM_* count, so a partition's abstract at the top is left out.
+# is 200 or less, exceeds the threshold gets a diode, and its net is routed
+# again. Only masters named RM_* count, so a partition's abstract at the top
+# is left out.
+# The rows stop at the SRAM's halo, so the diode goes on a free site of the
+# rows outside it, as nearly in line with the pin as one is (free_site).
+# Left to detailed placement, the diode of A_ADDR[8] of u_lane0.u_store_high
+# landed 26 um to the side on a trial of r09's top: the wire came down from
+# the pin on Metal2 and reached the diode over Metal3, so the Metal2 under the
+# gate stayed unprotected and the strict deck read 223.4 again. A diode in
+# line with the pin sits under that Metal2 wire, as those of
+# u_lane0.u_store_low were, whose worst net read 236.4 before and passed.
 proc macro_pin_diodes {threshold} {
   global antenna_diode reports
   set block [ord::get_db_block]
+  occupy_rows $block
   set master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
   set log [open $reports/finish_macro_pin_diodes.txt w]
   set nets {}
@@ -130,16 +210,23 @@ proc macro_pin_diodes {threshold} {
         continue
       }
       set pin [$iterm getBBox]
-      if {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]} {
-        set y [expr {[$box yMin] - [$master getHeight]}]
-      } else {
-        set y [$box yMax]
-      }
+      set below [expr {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]}]
       set diode [odb::dbInst_create $block $master macro_pin_diode_$count]
-      $diode setLocation [$pin xMin] $y
+      set site [free_site $box [expr {([$pin xMin] + [$pin xMax]) / 2}] $below [$master getWidth]]
+      if {$site ne ""} {
+        lassign $site x y orient
+        $diode setOrient $orient
+        set where [format "at %.2f %.2f um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      } else {
+        # no free site near the pin: detailed placement finds one
+        set x [$pin xMin]
+        set y [expr {$below ? [$box yMin] - [$master getHeight] : [$box yMax]}]
+        set where "left to detailed placement"
+      }
+      $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm [lindex $antenna_diode 1]] connect $net
-      puts $log "[$net getName]: [$inst getName]/[[$iterm getMTerm] getName] ratio $worst on $worst_layer, diode macro_pin_diode_$count"
+      puts $log "[$net getName]: [$inst getName]/[[$iterm getMTerm] getName] ratio $worst on $worst_layer, diode macro_pin_diode_$count $where"
       lappend nets $net
       incr count
     }
