@@ -281,7 +281,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R54
      - The strict antenna deck reads 236.4 and 223.4 on the top of t09, against 220, at the gates of ``A_ADDR[4]`` of ``u_lane0.u_store_low`` and ``A_ADDR[8]`` of ``u_lane0.u_store_high``, inside the SRAMs, where ``check_antennas`` reads 161.8 and 150.3 against 200 on the same nets. The SRAM's LEF gives each input 0.20 um2 of gate and 3.9 um2 of Metal2 inside the macro, and the deck finds about 15 um2 more on those nets in its layout, 73 to 75 of ratio that the flow's check does not see.
      - minor
-     - Both finish stages put a diode beside each SRAM input whose unprotected ratio in ``check_antennas`` is over 100 (``macro_pin_diodes`` in the flow's pin diode script) and route its net again. On the databases of r09 that gave 6 diodes in the partition (worst 165.2). ``make signoff`` now runs the strict deck with its self-test.
+     - Both finish stages put a diode in line with each SRAM input whose unprotected ratio in ``check_antennas`` is over 100 (``macro_pin_diodes`` in the flow's pin diode script), on the nearest free site outside the SRAM's halo, and route its net again. On the databases of r09 that gave 6 diodes in the partition (worst 165.2) and 17 at the top. A first trial left the diodes to detailed placement: on r09's top the strict deck then passed the 236.4 net, whose diode stood in line with its pin, and read 223.4 again on the other, whose diode had landed 26 um aside and was joined over Metal3. ``make signoff`` now runs the strict deck with its self-test.
      - the whole run after the change, ``make antenna-strict``
 
 Equivalent mutant

@@ -184,7 +184,7 @@ Every cell that the repair left alone is locked while the new and resized cells 
 Finish
 ------
 
-Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply or an unrouted net. An antenna violation that the ECO's route leaves gets a diode beside the gate pin and its net is routed again, in up to three rounds (``flow/common/pin_diodes.tcl``, shared with the top); what remains is listed in ``reports/final_antennas.txt`` for sign-off's antenna check. In the closure run r09 one Metal2 net left by the partition's ECO stopped the stage, which then failed on any violation. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in. The final SPEF is written for each corner as in the ECO (``6_final.spef`` nominal, ``6_final_slow.spef``, ``6_final_fast.spef``). At the top, the balance stage's route can break an antenna rule, so two rounds of ``repair_antennas`` run first, and the pin diode rounds then follow as in the partition, because the route after one round left two other nets over the ratio in the release run.
+Filler cells are placed without decap cells, because the kit's decap cells break M1.b beside routed wires. The stage fails on an open supply or an unrouted net. Each SRAM input whose unprotected antenna ratio in ``check_antennas`` reads over 100 first gets an ``sg13g2_antennanp`` in line with its pin, on the nearest free site outside the SRAM's halo, and its net is routed again (``reports/finish_macro_pin_diodes.txt``). The SRAM's LEF gives each input 3.9 um2 of Metal2 inside the macro, while the stricter antenna deck finds about 15 um2 more on those nets in its layout: on the top of r09 it read 236.4 and 223.4 where ``check_antennas`` read 161.8 and 150.3 (design review R54). A diode left to detailed placement landed 26 um to the side of its pin, where the net reached it over Metal3, and did not protect the Metal2 under the gate. An antenna violation that the ECO's route leaves then gets a diode beside the gate pin and its net is routed again, in up to three rounds (``flow/common/pin_diodes.tcl``, shared with the top); what remains is listed in ``reports/final_antennas.txt`` for sign-off's antenna check. In the closure run r09 one Metal2 net left by the partition's ECO stopped the stage, which then failed on any violation. It writes the database, the DEF and the netlist before extraction, because extraction drops the router's patches. The final SPEF is then extracted, and the timing, electrical and clock latency reports (``reports/final_*.txt``) are written on it. The GDS is streamed by KLayout from the DEF, with the kit's cell and SRAM layouts merged in. The final SPEF is written for each corner as in the ECO (``6_final.spef`` nominal, ``6_final_slow.spef``, ``6_final_fast.spef``). At the top, the balance stage's route can break an antenna rule, so two rounds of ``repair_antennas`` run first, and the pin diode rounds then follow as in the partition, because the route after one round left two other nets over the ratio in the release run.
 
 Abstract views
 --------------
@@ -253,7 +253,7 @@ The route stage repairs setup on global route parasitics but not hold, which the
 Pin balancing
 ~~~~~~~~~~~~~
 
-The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. The finish stage then repairs antennas that the balance stage's routes broke, in up to two rounds of ``repair_antennas``; a violation left after them gets an ``sg13g2_antennanp`` beside the gate's own cell, and its net is routed again (``reports/finish_pin_diodes.txt``). In the release run a read data net of lane 1 read 238 against 200 on Metal2 after both rounds, whose diodes joined the net over Metal3, above the Metal2 piece on the gate. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
+The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. The finish stage then repairs antennas that the balance stage's routes broke, in up to two rounds of ``repair_antennas``, and then places the SRAM input diodes as in the partition; a violation left after them gets an ``sg13g2_antennanp`` beside the gate's own cell, and its net is routed again (``reports/finish_pin_diodes.txt``). In the release run a read data net of lane 1 read 238 against 200 on Metal2 after both rounds, whose diodes joined the net over Metal3, above the Metal2 piece on the gate. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
 
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
 
