@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, and R54 in the strict antenna deck's report of r09. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, and R55 to R57 in the whole run r10. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +283,21 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - Both finish stages put a diode in line with each SRAM input whose unprotected ratio in ``check_antennas`` is over 100 (``macro_pin_diodes`` in the flow's pin diode script), on the nearest free site outside the SRAM's halo, and route its net again. On the databases of r09 that gave 6 diodes in the partition (worst 165.2) and 17 at the top. A first trial left the diodes to detailed placement: on r09's top the strict deck then passed the 236.4 net, whose diode stood in line with its pin, and read 223.4 again on the other, whose diode had landed 26 um aside and was joined over Metal3. ``make signoff`` now runs the strict deck with its self-test.
      - the whole run after the change, ``make antenna-strict``
+   * - R55
+     - The top of the whole run r10 misses setup at sign-off by 0.068 ns at one endpoint, ``u_lane0.g_input[0].u_progress.reached_q`` (window compare logic ending in an ``sg13g2_o21ai_1`` at 0.58 ns of slew). The ECO's session read it at +0.050 ns, so its useful skew step, which took only failing registers, left it; the ECO then routes every wire again, and the balance stage's first measurement read -0.070 ns.
+     - serious
+     - The useful skew step takes every register below 0.20 ns of setup slack in the ECO's session, up to 20, with the same guards on launched paths, hold and clock room; 0.20 ns clears the 0.12 ns that the ECO's route took from this path. The candidates are read before any change. A trial of the ECO with the change on r10's routed top gave the register an ``sg13g2_dlygate4sd1_1`` (+0.207 ns) in the session.
+     - trial ECO on r10's routed top (see the run record); the next whole run
+   * - R56
+     - Flat timing of r10 reads the ``clk_core`` and ``clk_bx`` pins of ``u_part0`` and ``u_part2`` 0.032 and 0.034 ns apart against its bound of 0.03 ns, which the partition's margin between its clocks counts on. The balance stage had kept them at 0.028 and 0.030 ns, measured at the partition pin, with no room for the finish stage's routes and the first cells inside the partition, where flat timing reads them.
+     - minor
+     - The balance stage holds each pair within 0.020 ns, leaving 10 ps.
+     - the next whole run, ``make flat-timing``
+   * - R57
+     - ``make signoff`` of r10 ended right after the top's sign-off failed, without waiting for the checks, the strict antenna deck or running idle power: the recipe runs under ``bash -e -o pipefail``, and the top's sign-off is piped through ``tee``, whose pipeline then returned the sign-off's status. The checks and the strict deck, started earlier in the background, ran to their end; idle power was run by hand.
+     - minor
+     - The pipeline takes any status (``|| true``); the result is judged from its log as before.
+     - found in r10
 
 Equivalent mutant
 -----------------

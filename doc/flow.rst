@@ -177,7 +177,7 @@ Clock pins come first. The specification's 150 ps of clock slew at the typical c
 
 Only sizing repairs setup (``repair_timing -sequence sizeup``), in two passes with 0.15 ns to spare, and hold is repaired with 0.02 ns to spare. In p05 the ECO repaired hold to 0.05 ns and sign-off read +0.061 ns, so sign-off reads the partition's hold no worse than the flow's own extraction, and every change here routes all wires again. In p05 the ECO also ran ``repair_design`` and buffering: it buffered 13 nets for the flow's own slew limit, and the new buffers, sized for no wire, read -0.308 ns once routed against +0.094 ns before. Sign-off read p05 0.165 ns slower than the flow's own extraction (-0.473 against -0.308 ns), p06 0.277 ns slower (+0.050 against +0.327 ns at the finish stage) and the release run's first partition 0.244 ns slower (-0.148 against +0.096 ns), which made the setup margin 0.30 ns in the release run; the cause was the unscaled extraction and the Liberty copy above, and with both as sign-off's the margin is 0.15 ns again, as at the top. With 0.2 ns, the one sizing pass of that partition stopped at +0.042 ns (``Unable to repair all setup violations``), and a second pass on its finished block reached +0.322 ns by sizing up one buffer, so the partition's ECO runs a pass of its own ahead of the common one. A smaller hold margin than before routing is enough because the parasitics are extracted, and some margin is kept because sign-off extracts each corner with its own rules (the top keeps 0.05 ns). Before the repair, each hold delay cell (``sg13g2_dlygate4sd*``) whose output has less setup slack than the ECO's margin and more hold slack than its own delay with 0.07 ns to spare is replaced by ``sg13g2_buf_2`` (``reports/eco_hold_cells.txt``), and every input port whose net reaches a cell other than a buffer gets a port buffer. Removing such a cell instead joined its two nets, and the incremental global router then stopped on the joined net (GRT-0703).
 
-The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too. Only sizing repairs setup there: a repair with buffering on the routed top put ``sg13g2_buf_1`` fanout buffers on the window logic in t04, sized for no wire, and in a trial on t08's routed database ``repair_timing`` with its default moves stopped with a segmentation fault in its unbuffering move, and with ``-sequence sizeup,buffer`` on RSZ-0074 (no global route tree for a net). Placement estimates for the new nets cannot be mixed with the SPEF either: after ``replace_cell`` the next ``repair_timing`` stopped with EST-0104 (inconsistent parasitics state). The top's own steps ahead of the repair (``flow/ishim_hf/eco.tcl``, logged in ``reports/eco_sram_buffers.txt``) are therefore structural: a buffer beside each SRAM read pin whose farthest load lies over 150 um away and beside each partition's ``wake`` pin; the launch register of every path below the margin sized to its stronger twin; the read register of every SRAM read path below the margin moved to its pin with the buffers between them (on t08's database, on placement estimates, ``read_data_q[0]`` of lane 0 went from +0.127 to +0.394 ns, and its own paths kept over 5 ns); a sizing pass; and then a delay cell (``sg13g2_buf_2`` or ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the smallest that gives the delay) on the clock pin of each register that still misses setup, when the paths that it launches keep that delay and the setup margin, its hold slack keeps the delay, and its clock then arrives no later than the latest register of its clock, so that skew and insertion do not grow. On t08's routed database this gave ``u_lane0.g_input[0].u_progress.reached_q`` 0.207 ns from one ``sg13g2_dlygate4sd1_1`` and took its path from -0.076 to +0.111 ns in the session, where the moved read registers still carried their old wires.
+The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too. Only sizing repairs setup there: a repair with buffering on the routed top put ``sg13g2_buf_1`` fanout buffers on the window logic in t04, sized for no wire, and in a trial on t08's routed database ``repair_timing`` with its default moves stopped with a segmentation fault in its unbuffering move, and with ``-sequence sizeup,buffer`` on RSZ-0074 (no global route tree for a net). Placement estimates for the new nets cannot be mixed with the SPEF either: after ``replace_cell`` the next ``repair_timing`` stopped with EST-0104 (inconsistent parasitics state). The top's own steps ahead of the repair (``flow/ishim_hf/eco.tcl``, logged in ``reports/eco_sram_buffers.txt``) are therefore structural: a buffer beside each SRAM read pin whose farthest load lies over 150 um away and beside each partition's ``wake`` pin; the launch register of every path below the margin sized to its stronger twin; the read register of every SRAM read path below the margin moved to its pin with the buffers between them (on t08's database, on placement estimates, ``read_data_q[0]`` of lane 0 went from +0.127 to +0.394 ns, and its own paths kept over 5 ns); a sizing pass; and then a delay cell (``sg13g2_buf_2`` or ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the smallest that gives the delay) on the clock pin of each register whose setup slack is still below 0.20 ns, up to 20 registers, when the paths that it launches keep that delay and the setup margin, its hold slack keeps the delay, and its clock then arrives no later than the latest register of its clock, so that skew and insertion do not grow. On t08's routed database this gave ``u_lane0.g_input[0].u_progress.reached_q`` 0.207 ns from one ``sg13g2_dlygate4sd1_1`` and took its path from -0.076 to +0.111 ns in the session, where the moved read registers still carried their old wires. The ECO routes every wire again after its session, which moves the slack of the registers it judged: in r10 the same register stood at +0.050 ns in the session, so it took no delay cell, and read -0.070 ns at the balance stage's first measurement and -0.068 ns at sign-off. Registers below 0.20 ns are therefore taken, not only failing ones (a trial of the ECO on r10's routed top gave it a delay cell on that rule; see the run record).
 
 Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. When the repair changed no cell, the routed wires stay. The finish stage reads the ECO's database.
 
@@ -253,7 +253,7 @@ The route stage repairs setup on global route parasitics but not hold, which the
 Pin balancing
 ~~~~~~~~~~~~~
 
-The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 30 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. The finish stage then repairs antennas that the balance stage's routes broke, in up to two rounds of ``repair_antennas``, and then places the SRAM input diodes as in the partition; a violation left after them gets an ``sg13g2_antennanp`` beside the gate's own cell, and its net is routed again (``reports/finish_pin_diodes.txt``). In the release run a read data net of lane 1 read 238 against 200 on Metal2 after both rounds, whose diodes joined the net over Metal3, above the Metal2 piece on the gate. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
+The top's floorplan, place, tree and route stages read the partition's early views, its ECO the routed views, and the balance stage, the finish and everything after them the finished views. The balance stage (``flow/ishim_hf/balance.tcl``, ``make ishim_hf-balance``) runs after the ECO and writes ``6_balance.odb``, which the finish stage reads. It holds the ``clk_core`` and ``clk_bx`` pins of each partition within 20 ps of each other, and the four pins of each clock within 100 ps, on extracted parasitics. Flat timing bounds a pair at 30 ps, read at the first cells inside the partition after the finish stage; in r10 the stage kept two pairs at 28 and 30 ps, which flat timing then read at 32 and 34 ps, so the stage now leaves 10 ps for the finish stage and the point of reading. The finish stage then repairs antennas that the balance stage's routes broke, in up to two rounds of ``repair_antennas``, and then places the SRAM input diodes as in the partition; a violation left after them gets an ``sg13g2_antennanp`` beside the gate's own cell, and its net is routed again (``reports/finish_pin_diodes.txt``). In the release run a read data net of lane 1 read 238 against 200 on Metal2 after both rounds, whose diodes joined the net over Metal3, above the Metal2 piece on the gate. Every measurement extracts a copy of the database in an OpenROAD session of its own, because extraction drops the router's patches.
 
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
 

@@ -280,7 +280,7 @@ signoff:
 	( for step in checks clock-report clock-report-selftest flat-timing flat-timing-selftest check-views check-views-selftest; do \
 	    $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $$step || echo "$$step" >> build/signoff_checks.failed; \
 	  done ) > build/signoff_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/ishim_hf.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log; \
+	signoff run signoff/ishim_hf.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/ishim_hf 2>&1 | tee build/signoff_ishim_hf.log || true; \
 	grep -q "^SIGNOFF PASS" build/signoff_ishim_hf.log || failed="$$failed signoff_ishim_hf"; \
 	wait $$checks || true; \
 	cat build/signoff_checks.log; \

@@ -63,9 +63,13 @@ proc measure {step} {
   return $found
 }
 
-# Excess over the limits, in ns: each partition's pair beyond 30 ps, and
-# the spread of all core pins, and of all bx pins, beyond 100 ps.
-set pair_limit 0.030
+# Excess over the limits, in ns: each partition's pair beyond 20 ps, and
+# the spread of all core pins, and of all bx pins, beyond 100 ps. Flat timing
+# bounds a pair at 30 ps, read at the first cells inside the partition after
+# the finish stage's routes; in r10 this stage kept u_part0 at 28 ps and
+# u_part2 at 30 ps, and flat timing read 32 and 34 ps, so the stage leaves
+# 10 ps for what follows it.
+set pair_limit 0.020
 set spread_limit 0.100
 proc excess {arrivals} {
   set total 0.0

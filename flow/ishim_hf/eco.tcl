@@ -191,24 +191,39 @@ proc eco_data_steps {} {
   }
   puts $log "latest register clock arrival at the slow corner: $latest"
   set skewed 0
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
-    if {$skewed >= $skew_limit} {
-      break
-    }
+  # Registers short of the skew target are taken, not only failing ones: the
+  # ECO judges them on the routed wires, and its own route then moves them.
+  # In r10 the window compare capture register was not failing in the ECO's
+  # session and missed by 0.070 ns after its route, at the balance stage's
+  # first measurement and at sign-off (-0.068 ns).
+  # The candidates are read before any change, since a change to the netlist
+  # may free the timer's path objects.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $skew_target -group_path_count 1000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
       continue
     }
-    set register [get_full_name [get_cells -of_objects $end]]
+    lappend candidates [list [get_full_name [get_cells -of_objects $end]] \
+      [get_property [get_property $path endpoint_clock] name] [get_property $path slack]]
+  }
+  foreach candidate $candidates {
+    if {$skewed >= $skew_limit} {
+      break
+    }
+    lassign $candidate register clock slack
     set clock_pin [get_pins $register/CLK]
-    set clock [get_property [get_property $path endpoint_clock] name]
-    set need [expr {$skew_target - [get_property $path slack]}]
+    set end [get_pins $register/D]
+    set need [expr {$skew_target - $slack}]
+    if {$need <= 0.0} {
+      continue
+    }
     set launched [get_property [get_pins $register/Q] slack_max]
     set hold [get_property $end slack_min]
     set arrival [get_property $clock_pin arrival_max_rise]
     set room [expr {[dict get $latest $clock] - $arrival}]
     if {$launched < $need + $eco_setup_margin || $hold < $need || $room < $need} {
-      puts $log [format "%s: needs %.3f ns, kept (launched paths %.3f ns, hold %.3f ns, room %.3f ns)" $register $need $launched $hold $room]
+      puts $log [format "%s (slack %.3f ns): needs %.3f ns, kept (launched paths %.3f ns, hold %.3f ns, room %.3f ns)" $register $slack $need $launched $hold $room]
       continue
     }
     set net [get_nets -of_objects $clock_pin]
@@ -240,8 +255,8 @@ proc eco_data_steps {} {
         set delay [expr {[get_property [get_pins $register/CLK] arrival_max_rise] - $arrival}]
       }
     }
-    puts $log [format "%s: needs %.3f ns, %s %s on its clock pin adds %.3f ns (launched paths %.3f ns, hold %.3f ns before)" \
-      $register $need $skew_cell $master $delay $launched $hold]
+    puts $log [format "%s (slack %.3f ns): needs %.3f ns, %s %s on its clock pin adds %.3f ns (launched paths %.3f ns, hold %.3f ns before)" \
+      $register $slack $need $skew_cell $master $delay $launched $hold]
     incr skewed
   }
   puts $log "useful skew cells: $skewed"
@@ -249,7 +264,10 @@ proc eco_data_steps {} {
 }
 set skew_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # setup slack aimed at, and the most registers that get a skew cell
-set skew_target 0.10
+# The ECO routes every wire again after its session: in r10 that took 0.12 ns
+# from the window compare capture register (+0.050 ns in the session, -0.070
+# ns at the balance stage's first measurement), so the target clears it.
+set skew_target 0.20
 set skew_limit 20
 set wake_pin_buffer sg13g2_buf_8
 
