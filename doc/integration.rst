@@ -318,7 +318,9 @@ Every item that is open or failing stands in the pending list with its figure an
 
 Release 1.0 (t08 on p08, run record r08) is not signed off: the partition missed setup by 0.077 ns, and the top its antennas (two nets at 203.83 and 222.62 against 200) and its level check, with setup open at -0.194 ns. The flow timed every corner on the nominal extraction and the kit's Liberty copy, which sign-off does not (design review R46, R49).
 
-In the closure run r09 (t09 on p09), built from release 1.0's routed databases with the post-route stages again, both levels are SIGNOFF PASS (partition setup +0.138 ns, top +0.046 ns; hold +0.082 and +0.026 ns). What stays open there:
+In the closure run r09 (t09 on p09), built from release 1.0's routed databases with the post-route stages again, both levels were SIGNOFF PASS (partition setup +0.138 ns, top +0.046 ns), with flat timing failing inside the partitions and the strict antenna deck on two top cells; both are mended in the flow.
+
+In the whole run r10 from a clean checkout (t10 on p10), the partition is SIGNOFF PASS (setup +0.067 ns, hold +0.075 ns) and the top SIGNOFF FAIL on setup alone. What stays open there:
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +328,12 @@ In the closure run r09 (t09 on p09), built from release 1.0's routed databases w
    * - Item
      - Figure
      - Cause
+   * - top setup
+     - -0.068 ns at 1 of 6,226 endpoints (slow, ``func``): the window compare path into ``u_lane0.g_input[0].u_progress.reached_q``
+     - The ECO's useful skew step took failing registers only; this one read +0.050 ns in its session and lost 0.12 ns when the ECO routed every wire again (design review R55). The step now takes registers below 0.20 ns.
    * - flat timing
-     - setup -0.044 ns at 2 endpoints (slow, ``func``): the core-to-bx enable of ``u_fifo.g_entry[12]``'s clock gate inside ``u_part3`` and ``u_part1``; hold, clock pin pairs (0.019 ns at most against 0.03 ns) and wake paths pass
-     - The partition is signed off with its clock pins ideal and equal; the top feeds ``clk_core`` and ``clk_bx`` over separate branches from two ports, so their 5% derates stand (design review R53). A chip-level timer reading the partition by its views does not see it.
-   * - strict antenna deck
-     - two cells of the top at 236.4 and 223.4 against 220
-     - Diodes joined only over a higher metal; sign-off's antenna check reads no net over 200.
+     - the path above; the clock pins of ``u_part0`` and ``u_part2`` 0.032 and 0.034 ns apart against 0.03 ns; hold and wake paths pass
+     - The balance stage held the pairs at the partition pins to 30 ps with no room for the finish stage's routes (design review R56). It now holds them to 20 ps.
 
 What the chip provides
 ----------------------

@@ -67,7 +67,9 @@ Measured figures
 
 The figures are those of the release run, the top t08 built on the partition p08 by one ``make signoff`` (run record "Release run: make signoff from a clean checkout (p08, t08)"). Each figure names its script. The clock figures are from ``make clock-report`` (``scripts/clock_report.tcl``) on the finished top with its extracted SPEF and the finished partition's leaves, one corner a session. The partition pin pairs and the wake paths are from ``make flat-timing`` (``scripts/flat_timing.tcl``) on both levels' final netlists and SPEF, the balance figures from the balance stage's own log (``flow/ishim_hf/balance.tcl``), and idle power from ``make idle-power`` (``scripts/idle_power.sh``). Arrivals are late rising arrivals counted from the top's clock pins, on the flow's own extraction. The figures of earlier tops are in their run records.
 
-The closure run r09 (run record "Closure run: post-route timing as sign-off reads it (p09, t09)") built the top t09 on the partition p09 from the release run's routed databases, with the flow's post-route timing on sign-off's Liberty copy and on one SPEF a corner, the slow one at 1.12 times the nominal capacitance. The same scripts gave these figures there, each meeting its target. Slow corner: gate output spread 10 ps, latest gate output 0.300 ns after the ``clk_core`` pin, insertion 4.836 ns, skew through the hierarchy 0.440 ns (core) and 0.631 ns (bx), 0.418 ns at the crossings. Fast corner: 4 ps, 0.129 ns, 2.014 ns, 0.167 ns and 0.240 ns, 0.152 ns. Core flops behind regional gates 99.92%. Clock pin pairs within 0.019 ns, wake paths at setup +0.203 ns and hold +2.297 ns at least (``make flat-timing``). The balance stage's round 0 measured 0.664 ns over the pin limits, and its second round, kept, none. The slow figures read later than t08's because of the scaled capacitance. The tables below keep the release run's figures.
+The closure run r09 (run record "Closure run: post-route timing as sign-off reads it (p09, t09)") built the top t09 on the partition p09 from the release run's routed databases, with the flow's post-route timing on sign-off's Liberty copy and on one SPEF a corner, the slow one at 1.12 times the nominal capacitance. The same scripts gave these figures there, each meeting its target. Slow corner: gate output spread 10 ps, latest gate output 0.300 ns after the ``clk_core`` pin, insertion 4.836 ns, skew through the hierarchy 0.440 ns (core) and 0.631 ns (bx), 0.418 ns at the crossings. Fast corner: 4 ps, 0.129 ns, 2.014 ns, 0.167 ns and 0.240 ns, 0.152 ns. Core flops behind regional gates 99.92%. Clock pin pairs within 0.019 ns, wake paths at setup +0.203 ns and hold +2.297 ns at least (``make flat-timing``). The balance stage's round 0 measured 0.664 ns over the pin limits, and its second round, kept, none. The slow figures read later than t08's because of the scaled capacitance.
+
+The whole run r10 (run record "Whole run from a clean checkout (p10, t10)") built both levels from a clean checkout. The same scripts gave, each meeting its target, at the slow corner: gate output spread 12 ps, latest gate output 0.300 ns, insertion 4.856 ns, skew through the hierarchy 0.458 ns (core) and 0.648 ns (bx), 0.386 ns at the crossings; at the fast corner 6 ps, 0.129 ns, 2.039 ns, 0.204 ns and 0.269 ns, 0.131 ns; core flops behind regional gates 99.92%. Wake paths at setup +0.180 ns and hold +2.335 ns at least. Two partition clock pin pairs read 0.032 and 0.034 ns against 0.03 ns in flat timing, where the balance stage's kept round had measured 0.028 and 0.030 ns at the partition pins (its round 0 read 0.420 ns over the limits); the stage now holds each pair within 0.020 ns (design review R56). The tables below keep the release run's figures.
 
 Gate outputs
 ~~~~~~~~~~~~

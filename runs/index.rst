@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p09 and t09 of the closure run r09, as written by ``signoff run --record`` (those of the release, p08 and t08, are in its record); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p10 and t10 of the whole run r10, as written by ``signoff run --record`` (those of r09 and of the release r08 are in their records); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 498,751
+   * - p10 (``r10_closure.rst``)
+     - ``hit_partition``
+     - GDS, whole run from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +0.067
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 427,407
+   * - t10 (``r10_closure.rst``)
+     - ``ishim_hf``
+     - GDS, whole run from a clean checkout (with p10), whole sign-off: SIGNOFF FAIL (setup at one endpoint); flat timing fails on that endpoint and two clock pin pairs
+     - -0.068
+     - -0.068
+     - +0.046
+     - 0
+     - 0
+     - 499,024

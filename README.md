@@ -4,52 +4,52 @@ Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in
 
 The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. The RTL is frozen at commit 0712915. The changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
-<img src="runs/images/t09_top_final.png" alt="Routed top level of the closure run r09, t09" width="800">
+<img src="runs/images/t10_top_final.png" alt="Routed top level of the whole run r10, t10" width="800">
 
 ## Targets and results
 
-Both levels reach SIGNOFF PASS in the closure run r09 (`runs/r09_closure.rst`): the partition p09 and the top t09 built on it. That run started from a copy of the release run's build folder, so the stages up to routing are the release run's, and the ECO, balance and finish stages ran again after the flow's post-route timing was made to read what sign-off reads (the flow platform's cell Liberty and one SPEF a corner, 6064824; design review R46 and R49), with the top's SRAM read registers moved to their pins and one useful-skew delay cell (R50, R51). It needed two faults mended on its way (9fbe7f8, ac97594). It is not yet the whole `make signoff` from a clean checkout, and flat timing across the hierarchy fails on one partition path. Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. Every figure below is from r09 unless the row names another run; the commit is the one whose flow or check made it.
+The last whole `make signoff` from a clean checkout is the run r10 (`runs/r10_closure.rst`, commit 8628fea): the partition p10 is SIGNOFF PASS, and the top t10 built on it is SIGNOFF FAIL on one check, setup at the slow corner, by 0.068 ns at one endpoint; its other 29 checks pass. The project's own checks pass except flat timing, which fails on that endpoint and on two partition clock pin pairs by 2 and 4 ps. The fixes for both are committed (design review R55, R56) and wait for the next whole run. The closure run r09 (`runs/r09_closure.rst`), which redid only the post-route stages on the release run's routed databases, reached SIGNOFF PASS at both levels. Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. Every figure below is from r10 unless the row names another run; the commit is the one whose flow or check made it.
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
-| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | yes | p09, partition bench in sign-off | e3f0ae1 |
-| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,981 | yes | t09, top bench in sign-off | 6093dc4 |
+| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | yes | p10, partition bench in sign-off | 8628fea |
+| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,981 | yes | t10, top bench in sign-off | 8628fea |
 | Hits late at a BC0 with the lanes in order | none | 0 (BC0 at 3,564 and at 1,000) | yes | top bench, test=bc0 (RTL unchanged since) | 0712915 |
-| Partition setup and hold, every mode and corner | not negative | setup +0.138 ns (slow); hold +0.082 ns (fast) | yes | p09, sign-off | 9fbe7f8 |
-| Partition port-register skew | at most 0.5 ns | 0.420 ns; clock check 13 of 13 | yes | p09, sign-off | 9fbe7f8 |
-| Top setup and hold, every mode and corner | not negative | setup +0.046 ns (slow); hold +0.026 ns (fast) | yes | t09, sign-off | 9fbe7f8 |
-| Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t09, sign-off | 9fbe7f8 |
-| Flat timing across the hierarchy | not negative | setup -0.044 ns at 2 endpoints (slow, `func`), the core-to-bx enable of one FIFO entry's clock gate inside `u_part3` and `u_part1`; hold +0.086 ns (slow) and +0.026 ns (fast), both modes | no | t09 with p09, `make flat-timing` | 6064824 |
-| Partition clock pin pairs at the top | within 0.03 ns | 0.019 ns at most (`u_part0`, slow) | yes | t09 with p09, `make flat-timing` | 6064824 |
-| Wake paths of all four partitions | not negative | setup +0.203 ns or more (slow); hold +2.297 ns or more (fast) | yes | t09 with p09, `make flat-timing` | 6064824 |
-| Gate output spread and latest gate output | 150 ps, 1.8 ns | slow: 10 ps, 0.300 ns; fast: 4 ps, 0.129 ns | yes | t09, `make clock-report` | 6064824 |
-| Insertion through the hierarchy | at most 5.1 ns | 4.836 ns (slow), 2.014 ns (fast) | yes | t09 with p09, `make clock-report` | 6064824 |
-| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.440 ns and 0.631 ns (slow) | yes | t09 with p09, `make clock-report` | 6064824 |
-| Skew at the bx-to-core crossings | at most 0.7 ns | 0.418 ns (slow) | yes | t09 with p09, `make clock-report` | 6064824 |
-| Core flops behind regional gates | at least 90% | 99.92% | yes | t09 with p09, `make clock-report` | 6064824 |
-| Idle standard-cell power | under 15% of full load | 6.5% (7.517 mW against 116.306 mW), from the simulated idle run | yes | t09 with p09, `make idle-power` | 9fbe7f8 |
-| Partition utilization | 53% | 53.0% at floorplan; 63.8% at sign-off, after the tree and repair | yes | p09 | 9fbe7f8 |
-| Channel between partitions | at most 40 um | 39.84 um | yes | t09 (floorplan unchanged since t04) | 9fbe7f8 |
-| Static IR drop, partition | 1.0% | 0.112% (VDD), 0.110% (VSS) | yes | p09, sign-off | 9fbe7f8 |
-| Static IR drop, top | 1.5% | 0.920% (VDD), 0.828% (VSS), fed at the south edge | yes | t09, sign-off | 9fbe7f8 |
-| Static IR drop, both levels | 2.5% per rail | 1.03% (VDD), 0.94% (VSS) | yes | p09 and t09, sign-off | 9fbe7f8 |
-| DRC, LVS, routing | clean | partition clean (DRC 1,785 s, LVS, routing); top clean (DRC 3,097 s, LVS, routing) | yes | p09, t09, sign-off | 9fbe7f8 |
-| Antennas (sign-off) | clean | both levels clean | yes | p09, t09, sign-off | 9fbe7f8 |
-| Strict antenna deck (ratio at most 220) | clean | partition: no ratio above 220 (worst 203.2); top: two cells over 220 (236.4 and 223.4 from Metal2 up, on two gate shapes each) | no | p09, t09, `make antenna-strict` | 9fbe7f8 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks), self-test failed as it should | yes | t09 with p09, `make scan-shift` | 9fbe7f8 |
-| No control output unknown after reset | four-state | 16 of 16 outputs known, self-test failed as it should | yes | `make reset-x` in r09 | 9fbe7f8 |
+| Partition setup and hold, every mode and corner | not negative | setup +0.067 ns (slow); hold +0.075 ns (fast) | yes | p10, sign-off | 8628fea |
+| Partition port-register skew | at most 0.5 ns | 0.129 ns (core), 0.409 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p10, sign-off | 8628fea |
+| Top setup and hold, every mode and corner | not negative | setup -0.068 ns at 1 of 6,226 endpoints (slow, `func`); hold +0.046 ns (fast) | no | t10, sign-off | 8628fea |
+| Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t10, sign-off | 8628fea |
+| Flat timing across the hierarchy | not negative | setup -0.068 ns at 1 endpoint (slow, `func`), the top's own; hold +0.047 ns (slow) and +0.046 ns (fast), both modes | no | t10 with p10, `make flat-timing` | 8628fea |
+| Partition clock pin pairs at the top | within 0.03 ns | 0.034 ns (`u_part2`) and 0.032 ns (`u_part0`), slow | no | t10 with p10, `make flat-timing` | 8628fea |
+| Wake paths of all four partitions | not negative | setup +0.180 ns or more (slow); hold +2.335 ns or more | yes | t10 with p10, `make flat-timing` | 8628fea |
+| Gate output spread and latest gate output | 150 ps, 1.8 ns | slow: 12 ps, 0.300 ns; fast: 6 ps, 0.129 ns | yes | t10, `make clock-report` | 8628fea |
+| Insertion through the hierarchy | at most 5.1 ns | 4.856 ns (slow), 2.039 ns (fast) | yes | t10 with p10, `make clock-report` | 8628fea |
+| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.458 ns and 0.648 ns (slow) | yes | t10 with p10, `make clock-report` | 8628fea |
+| Skew at the bx-to-core crossings | at most 0.7 ns | 0.386 ns (slow) | yes | t10 with p10, `make clock-report` | 8628fea |
+| Core flops behind regional gates | at least 90% | 99.92% | yes | t10 with p10, `make clock-report` | 8628fea |
+| Idle standard-cell power | under 15% of full load | 6.5% (7.517 mW against 116.317 mW), from the simulated idle run | yes | t10 with p10, `make idle-power` | 8628fea |
+| Partition utilization | 53% | 53.0% at floorplan; 63.8% at sign-off, after the tree and repair | yes | p10 | 8628fea |
+| Channel between partitions | at most 40 um | 39.84 um | yes | t10 (floorplan unchanged since t04) | 8628fea |
+| Static IR drop, partition | 1.0% | 0.111% (VDD), 0.110% (VSS) | yes | p10, sign-off | 8628fea |
+| Static IR drop, top | 1.5% | 0.920% (VDD), 0.829% (VSS), fed at the south edge | yes | t10, sign-off | 8628fea |
+| Static IR drop, both levels | 2.5% per rail | 1.03% (VDD), 0.94% (VSS) | yes | p10 and t10, sign-off | 8628fea |
+| DRC, LVS, routing | clean | partition clean (DRC 1,701 s, LVS, routing); top clean (DRC 2,638 s, LVS, routing) | yes | p10, t10, sign-off | 8628fea |
+| Antennas (sign-off) | clean | both levels clean | yes | p10, t10, sign-off | 8628fea |
+| Strict antenna deck (ratio at most 220) | clean | both levels pass (worst 203.1 in the partition, 201.8 at the top) | yes | p10, t10, `make antenna-strict` in `make signoff` | 8628fea |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks), self-test failed as it should | yes | t10 with p10, `make scan-shift` | 8628fea |
+| No control output unknown after reset | four-state | 16 of 16 outputs known, self-test failed as it should | yes | `make reset-x` in r10 | 8628fea |
 
 ## Sign-off
 
-- `hit_partition` (p09): SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable). Setup +0.138 ns and hold +0.082 ns; the flow's finish read the same figures to the picosecond.
-- `ishim_hf` (t09, on p09): SIGNOFF PASS, 30 checks passed, the level check on p09's report among them. Setup +0.046 ns and hold +0.026 ns, as the flow's finish read; power 153.73 mW.
-- These come from the closure run r09, which reused the release run's stages up to routing and is not yet the whole `make signoff` from a clean checkout that closes the closure work. Release 1.0 (r08, tag `v1.0`) is not signed off: p08 failed setup by 0.077 ns and t08 failed its antennas and level check with setup open at -0.194 ns (`runs/r08_release.rst`).
+- `hit_partition` (p10, run r10): SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable). Setup +0.067 ns and hold +0.075 ns; the flow's finish read the same figures to the picosecond.
+- `ishim_hf` (t10, on p10, run r10): SIGNOFF FAIL, 29 checks passed and `slack` failed: setup -0.068 ns at one endpoint, `u_lane0.g_input[0].u_progress.reached_q`, which the flow's finish read the same. Hold +0.046 ns; power 153.74 mW. It is listed in `signoff/pending` with its cause.
+- The closure run r09 reached SIGNOFF PASS at both levels (p09 +0.138 ns, t09 +0.046 ns) from the release run's routed databases, with the post-route stages run again; it was not a whole run. Release 1.0 (r08, tag `v1.0`) is not signed off.
 
 ## Open items
 
-- Flat timing (t09 with p09): setup -0.044 ns at two endpoints, the core-to-bx enable of `u_fifo.g_entry[12]`'s clock gate inside `u_part3` (-0.044 ns) and `u_part1` (-0.012 ns). The partition alone meets it (+0.138 ns worst) with its clock pins ideal and equal; at the top `clk_core` and `clk_bx` reach each partition over branches of their own with no common path, so their 5% derates stand. Next: a setup margin between the partition's two clocks in its constraints, derived from the top's branches as the hold margin was, which reruns every partition stage.
-- A whole `make signoff` from a clean checkout of the present flow has not been run; r09 reused the release run's stages up to routing. Its faults met on the way are mended (design review R52).
-- Strict antenna deck (t09): two cells of the top over the ratio of 220 that the kit's stricter deck allows (236.4 and 223.4 from Metal2 up), where sign-off's antenna check reads none over 200; t08 had three gates at 236.4, 224.4 and 223.3. The partition passes (worst 203.2). Next: a diode beside each such gate, found by the strict deck, as the finish stage does for sign-off's nets.
+- Top setup (t10): -0.068 ns at one endpoint, the window compare path into `u_lane0.g_input[0].u_progress.reached_q`. The ECO's session read it at +0.050 ns and its useful skew step took failing registers only; the ECO's route of every wire then took 0.12 ns. The step now takes every register below 0.20 ns (R55); a trial ECO on t10's routed database gave that register a delay cell of +0.207 ns. Not yet run as a whole.
+- Flat timing (t10 with p10): the top's endpoint above, and the clock pins of `u_part0` and `u_part2` 0.032 and 0.034 ns apart against 0.03 ns. The balance stage now holds each pair within 0.020 ns (R56). Not yet run.
+- A whole `make signoff` with both levels SIGNOFF PASS and every own check passing has not been reached. Before a run that is expected to pass, the rows of `signoff/pending` that nothing fails under must be removed, since the sign-off command fails a row with nothing under it.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
 
@@ -74,4 +74,4 @@ Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout
 | `make antenna-strict` | the kit's antenna deck made stricter (a diode protects a gate only from the layer that joins it), on both levels' GDS; part of `make signoff` |
 | `make scan-shift`, `make reset-x`, `make check-floorplan` | scan shift through every chain, the four-state reset simulation, and the floorplan and scan targets of the placed partition |
 
-Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the release run on 15 cores the partition routed in 2,744 s on twelve threads and the top in 3,676 s on six, the ECOs took 2,924 s (partition) and 2,981 s (top), the top's balance 1,256 s and finish 1,627 s, and the partition's sign-off about 23 minutes; from these stage times, a whole run from a clean checkout to both sign-offs and the checks takes about four and a half hours (see the run record for each stage).
+Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the whole run r10 on 15 cores the partition routed in 3,537 s on twelve threads (beside trial sessions) and the top in 3,596 s on six, the ECOs took 2,683 s (partition) and 3,109 s (top), the top's balance 1,579 s and finish 550 s, and the sign-offs 1,701 s (partition) and 2,638 s (top); the run took 3 h 38 min to the end of the top's sign-off, and idle power adds about ten minutes (see the run record for each stage).
