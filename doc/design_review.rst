@@ -287,7 +287,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - The top of the whole run r10 misses setup at sign-off by 0.068 ns at one endpoint, ``u_lane0.g_input[0].u_progress.reached_q`` (window compare logic ending in an ``sg13g2_o21ai_1`` at 0.58 ns of slew). The ECO's session read it at +0.050 ns, so its useful skew step, which took only failing registers, left it; the ECO then routes every wire again, and the balance stage's first measurement read -0.070 ns.
      - serious
      - The useful skew step takes every register below 0.20 ns of setup slack in the ECO's session, up to 20, with the same guards on launched paths, hold and clock room; 0.20 ns clears the 0.12 ns that the ECO's route took from this path. The candidates are read before any change. A trial of the ECO with the change on r10's routed top gave the register an ``sg13g2_dlygate4sd1_1`` (+0.207 ns) in the session.
-     - trial ECO on r10's routed top (see the run record); the next whole run
+     - trial of the ECO, balance and finish on r10's routed top, sign-off's slack check alone on it (+0.073 ns; see the run record); the next whole run
    * - R56
      - Flat timing of r10 reads the ``clk_core`` and ``clk_bx`` pins of ``u_part0`` and ``u_part2`` 0.032 and 0.034 ns apart against its bound of 0.03 ns, which the partition's margin between its clocks counts on. The balance stage had kept them at 0.028 and 0.030 ns, measured at the partition pin, with no room for the finish stage's routes and the first cells inside the partition, where flat timing reads them.
      - minor

@@ -131,9 +131,9 @@ Run by the recipe beside the top's sign-off, each with its self-test:
 Trials after the run
 --------------------
 
-The ECO's useful skew step now takes every register below 0.20 ns of setup slack in its session, not only failing ones (R55). A trial of the top's ECO with that change on t10's routed database (``build/hit_partition/routed`` views of p10, four threads) put ten skew cells in: ``reached_q`` (+0.050 ns in the session) got an ``sg13g2_dlygate4sd1_1`` of +0.207 ns, ``read_data_q[0]`` (-0.028 ns) one of +0.204 ns, and eight registers between +0.119 and +0.199 ns an ``sg13g2_buf_2`` of about 0.10 ns each, every one within its launched paths, hold and clock room. The trial then routes every wire again, as the ECO does; its setup after that route is read by the balance stage's measurement session (below, when it has run).
+The ECO's useful skew step now takes every register below 0.20 ns of setup slack in its session, not only failing ones (R55). A trial of the top's ECO with that change on t10's routed database (``build/hit_partition/routed`` views of p10, four threads) put ten skew cells in: ``reached_q`` (+0.050 ns in the session) got an ``sg13g2_dlygate4sd1_1`` of +0.207 ns, ``read_data_q[0]`` (-0.028 ns) one of +0.204 ns, and eight registers between +0.119 and +0.199 ns an ``sg13g2_buf_2`` of about 0.10 ns each, every one within its launched paths, hold and clock room. The trial's ECO then routed every wire again, as the ECO does, in 56 minutes on four threads beside the whole run's last steps. The balance stage, run on it with the change of R56 (its pair limit at 0.020 ns) and p10's finished views, measured the routed and extracted top at setup +0.071 ns, hold +0.048 ns (fast) and +0.088 ns (slow) in its round 0, where r10's balance had measured -0.070 ns, +0.045 ns and +0.054 ns; its round 1 read +0.073 ns with 0.070 ns over the pin limits left (from 0.396 ns). It kept its round 2: pairs at 0.024, 0.003, 0.004 and 0.001 ns, but the spread of the four bx pins at 0.128 ns and of the core pins at 0.108 ns, over its own 0.100 ns goal (0.041 ns over the limits in all). The finish stage then put in 16 SRAM input diodes, left no net over the antenna ratio, and read setup +0.073 ns and hold +0.049 ns. Sign-off's slack check alone on that trial top (``signoff run signoff/ishim_hf.toml --only slack`` into a folder of its own, with p10's views) passed 36 of 36 items: setup +0.073 ns, hold +0.049 ns. This is not a sign-off: the trial ran outside ``make``, from copies of r10's routed top and p10's views, and no other check, flat timing or the clock report ran on it. The higher pin spread adds to the skew through the hierarchy, which read 0.648 ns for bx against 0.7 ns in r10, and has to be read in the next whole run.
 
-The balance stage now holds each partition's clock pin pair within 0.020 ns (R56), and the recipe's pipeline through ``tee`` takes any status (R57). Neither has been run.
+The balance stage's pair limit of 0.020 ns (R56) ran only in that trial, and the recipe's pipeline through ``tee`` that takes any status (R57) has not been run.
 
 What is open
 ------------

@@ -47,8 +47,8 @@ The last whole `make signoff` from a clean checkout is the run r10 (`runs/r10_cl
 
 ## Open items
 
-- Top setup (t10): -0.068 ns at one endpoint, the window compare path into `u_lane0.g_input[0].u_progress.reached_q`. The ECO's session read it at +0.050 ns and its useful skew step took failing registers only; the ECO's route of every wire then took 0.12 ns. The step now takes every register below 0.20 ns (R55); a trial ECO on t10's routed database gave that register a delay cell of +0.207 ns. Not yet run as a whole.
-- Flat timing (t10 with p10): the top's endpoint above, and the clock pins of `u_part0` and `u_part2` 0.032 and 0.034 ns apart against 0.03 ns. The balance stage now holds each pair within 0.020 ns (R56). Not yet run.
+- Top setup (t10): -0.068 ns at one endpoint, the window compare path into `u_lane0.g_input[0].u_progress.reached_q`. The ECO's session read it at +0.050 ns and its useful skew step took failing registers only; the ECO's route of every wire then took 0.12 ns. The step now takes every register below 0.20 ns (R55). A trial of the ECO, balance and finish stages on t10's routed database gave that register a delay cell of +0.207 ns, and sign-off's slack check alone then read setup +0.073 ns and hold +0.049 ns on the trial top. Not yet run as a whole.
+- Flat timing (t10 with p10): the top's endpoint above, and the clock pins of `u_part0` and `u_part2` 0.032 and 0.034 ns apart against 0.03 ns. The balance stage now holds each pair within 0.020 ns (R56); in the trial it kept them at 0.024 ns or less, with the four bx pins spread over 0.128 ns, which adds to the bx skew through the hierarchy (0.648 ns against 0.7 ns in r10).
 - A whole `make signoff` with both levels SIGNOFF PASS and every own check passing has not been reached. Before a run that is expected to pass, the rows of `signoff/pending` that nothing fails under must be removed, since the sign-off command fails a row with nothing under it.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
