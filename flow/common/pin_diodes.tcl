@@ -50,10 +50,38 @@ proc pin_diodes {round} {
   reroute_diode_nets $nets
 }
 
-# Legalises the new diodes and routes their nets again.
+# Legalises the new diodes and routes their nets again. Detailed placement
+# may also move a cell that was already routed: in the whole run r11 it moved
+# the ECO route's antenna diode ANTENNA_122 by 75.4 um, whose net net540 was
+# left open at the old site (sign-off's routing, LVS and parasitics checks
+# failed on it, and setup read -0.708 ns). Every cell that moved has its nets
+# routed again with the diodes' nets, and each is listed in the log.
 proc reroute_diode_nets {nets} {
   global reports route_threads
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+  }
   detailed_placement
+  set moved 0
+  dict for {name location} $before {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] eq $location} {
+      continue
+    }
+    incr moved
+    puts "reroute_diode_nets: $name moved from $location to [$inst getLocation]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "reroute_diode_nets: $moved placed cells moved, [llength $nets] nets routed again"
   global_route -start_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
