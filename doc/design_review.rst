@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, and R55 to R57 in the whole run r10. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, and R58 and R59 in the whole run r11. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +298,16 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - The pipeline takes any status (``|| true``); the result is judged from its log as before.
      - found in r10
+   * - R58
+     - The partition's finish in the whole run r11 left ``net540`` open: the detailed placement that legalises the SRAM input diodes moved ``ANTENNA_122``, a diode of the ECO route's antenna repair, by 75.4 um, and only the new diodes' nets were routed again. Sign-off failed the partition's routing, LVS and parasitics checks on that net.
+     - major
+     - Every placed cell that this placement moves has its nets routed again with the diodes' nets, and is listed in the finish log.
+     - r11's second pass: the finish log lists ``ANTENNA_122`` moved and seven nets routed again (see the run record)
+   * - R59
+     - The partition of r11 misses setup by 0.708 ns at ``u_pipeline.s1_word_q[32]``, from ``u_fifo.read_select_q[19]``. The ECO's sizing pass read +0.155 ns; its detailed placement then moved the resized cells, which every other cell is locked against, by up to 131.8 um (``hold4586``, ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd1_1``, a narrower cell that fitted where it stood, from (389.76, 861.84) to (269.28, 873.18) um), and ``hold4585``, ``fanout750``, ``fanout687`` and eight more by 26 to 125 um. The path crosses the partition three times through those cells. The ECO judges its changes before they are placed and does not look again. In r10 the same stage moved no cell on a critical path. Why the placement moved a narrower cell that fitted in place was not found in this run.
+     - major
+     - Open. Next: after the ECO's placement, every resized cell that moved goes back to its own site when the site is free, or to the nearest free site within a few rows, and the ECO reads timing on the placed cells again before it routes.
+     - found in r11; the next whole run
 
 Equivalent mutant
 -----------------

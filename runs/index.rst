@@ -231,3 +231,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 499,024
+   * - p11 (``r11_closure.rst``)
+     - ``hit_partition``
+     - GDS, whole run from a clean checkout, whole sign-off: SIGNOFF FAIL on one open net and setup (first pass); after the finish fix, SIGNOFF FAIL on setup alone (second pass)
+     - -0.708
+     - -0.708
+     - +0.070
+     - 0
+     - 0
+     - 427,400
+   * - t11 (``r11_closure.rst``)
+     - ``ishim_hf``
+     - GDS, whole run from a clean checkout (with the first pass's p11), whole sign-off: SIGNOFF FAIL on levels, LVS and DRC behind the partition, every own check passing; flat timing fails on the partition's path
+     - +0.073
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 499,216
