@@ -81,4 +81,11 @@ Cause of the setup miss. The path from ``u_fifo.read_select_q[19]`` to ``u_pipel
 .. image:: images/p11_partition_final.png
    :width: 60%
 
-The top's second pass sign-off ran on the second pass's p11; its result is below when it was read before this record was written.
+The top's sign-off on the second pass's p11 (its balance and finish ran again) is SIGNOFF FAIL on ``levels`` alone, 29 checks passed: DRC 3 of 3 in 1,163 s and LVS 12 of 12, each with the partition as a black box (sign-off's note: "passed in build/signoff/hit_partition/report.json"), setup +0.07265 ns, hold +0.049 ns, power 153.83 mW, IR drop 0.921% (VDD) and 0.829% (VSS), clocks 13 of 13. ``levels``: "hit_partition: build/signoff/hit_partition/report.json says FAIL".
+
+.. image:: images/t11_top_final.png
+   :width: 100%
+
+The project's checks of the second pass read as in the first: clock report met at both corners with the same figures, flat timing failed on p11's path alone (-0.708 ns at four endpoints; clock pin pairs within 0.026 ns, hold +0.086 ns slow and +0.049 ns fast), scan shift 18 of 18, reset 16 of 16, views check passed, strict antenna deck passed at both levels, idle power 6.5%, each self-test failing as it should. The recipe ended at 17:37 UTC with "make signoff failed steps: signoff_hit_partition signoff_ishim_hf flat-timing". ``runs/signoff.csv`` holds the figures that the second pass's sign-offs recorded.
+
+Not run: a third whole run from a clean checkout at 3df144f; the second pass kept the stages whose inputs did not change, which this record names above.

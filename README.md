@@ -8,7 +8,7 @@ The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of
 
 ## Targets and results
 
-The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_closure.rst`), on a new machine. Its first pass (commit f6674fd) gave the top t11 SIGNOFF FAIL only behind its partition: its own checks passed, setup +0.073 ns included, and `levels`, `lvs` and `drc` failed because the partition p11 was not signed off. The partition failed on an open net that its finish stage left (design review R58, fixed in 3df144f) and on setup, -0.708 ns at one endpoint, after the ECO's placement moved resized cells by up to 132 um (R59, open). The second pass, in the same build folder at 3df144f, ran again the stages that the fix touches: the partition is then SIGNOFF FAIL on setup alone (-0.708 ns; 28 checks passed). The partition p10 of r10 was SIGNOFF PASS at +0.067 ns; the detailed routes of r11 did not repeat r10's. The closure run r09 (`runs/r09_closure.rst`), which redid only the post-route stages on the release run's routed databases, reached SIGNOFF PASS at both levels. Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. A row names its run; the commit is the one whose flow or check made it.
+The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_closure.rst`), on a new machine. Its first pass (commit f6674fd) gave the top t11 SIGNOFF FAIL only behind its partition: its own checks passed, setup +0.073 ns included, and `levels`, `lvs` and `drc` failed because the partition p11 was not signed off. The partition failed on an open net that its finish stage left (design review R58, fixed in 3df144f) and on setup, -0.708 ns at one endpoint, after the ECO's placement moved resized cells by up to 132 um (R59, open). The second pass, in the same build folder at 3df144f, ran again the stages that the fix touches: the partition is then SIGNOFF FAIL on setup alone (-0.708 ns; 28 checks passed), and the top t11 on it SIGNOFF FAIL on `levels` alone (29 checks passed, DRC and LVS clean, setup +0.073 ns). The partition p10 of r10 was SIGNOFF PASS at +0.067 ns; the detailed routes of r11 did not repeat r10's. The closure run r09 (`runs/r09_closure.rst`), which redid only the post-route stages on the release run's routed databases, reached SIGNOFF PASS at both levels. Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. A row names its run; the commit is the one whose flow or check made it.
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
@@ -19,7 +19,7 @@ The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_cl
 | Partition port-register skew | at most 0.5 ns | 0.129 ns (core), 0.409 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p10, sign-off | 8628fea |
 | Top setup and hold, every mode and corner | not negative | setup +0.073 ns (slow); hold +0.049 ns (fast) | yes | t11 first pass, sign-off | f6674fd |
 | Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t10, sign-off | 8628fea |
-| Flat timing across the hierarchy | not negative | setup -0.708 ns at 4 endpoints (slow, `func`), the partition's path of p11; hold +0.086 ns (slow) and +0.049 ns (fast), both modes | no | t11 with p11, first pass, `make flat-timing` | f6674fd |
+| Flat timing across the hierarchy | not negative | setup -0.708 ns at 4 endpoints (slow, `func`), the partition's path of p11; hold +0.086 ns (slow) and +0.049 ns (fast), both modes | no | t11 with p11, both passes, `make flat-timing` | 3df144f |
 | Partition clock pin pairs at the top | within 0.03 ns | 0.026 ns at most (`u_part0`, slow) | yes | t11 with p11, first pass, `make flat-timing` | f6674fd |
 | Wake paths of all four partitions | not negative | setup +0.182 ns or more (slow); hold +2.331 ns or more | yes | t11 with p11, first pass, `make flat-timing` | f6674fd |
 | Gate output spread and latest gate output | 150 ps, 1.8 ns | slow: 12 ps, 0.300 ns; fast: 6 ps, 0.129 ns | yes | t10, `make clock-report` | 8628fea |
@@ -33,7 +33,7 @@ The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_cl
 | Static IR drop, partition | 1.0% | 0.111% (VDD), 0.110% (VSS) | yes | p10, sign-off | 8628fea |
 | Static IR drop, top | 1.5% | 0.921% (VDD), 0.829% (VSS), fed at the south edge | yes | t11 first pass, sign-off | f6674fd |
 | Static IR drop, both levels | 2.5% per rail | 1.03% (VDD), 0.94% (VSS) | yes | p10 and t10, sign-off | 8628fea |
-| DRC, LVS, routing | clean | partition clean (DRC 1,701 s, LVS, routing); top clean (DRC 2,638 s, LVS, routing) | yes | p10, t10, sign-off | 8628fea |
+| DRC, LVS, routing | clean | partition clean (DRC 660 s, LVS, routing); top clean (DRC 1,163 s, LVS, routing) | yes | p11, t11 second pass, sign-off | 3df144f |
 | Antennas (sign-off) | clean | both levels clean | yes | p10, t10, sign-off | 8628fea |
 | Strict antenna deck (ratio at most 220) | clean | both levels pass (worst 205.1 in the partition, 201.8 at the top) | yes | p11, t11 first pass, `make antenna-strict` in `make signoff` | f6674fd |
 | Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks), self-test failed as it should | yes | t11 with p11, first pass, `make scan-shift` | f6674fd |
@@ -42,13 +42,13 @@ The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_cl
 ## Sign-off
 
 - `hit_partition` (p11, run r11): first pass (f6674fd) SIGNOFF FAIL on `routing`, `lvs`, `parasitics` (one open net, R58) and `slack`; second pass (3df144f, the finish stage and what follows run again) SIGNOFF FAIL on `slack` alone, 28 checks passed: setup -0.708 ns at `u_pipeline.s1_word_q[32]`, from `u_fifo.read_select_q[19]`, hold +0.070 ns, DRC 3 of 3 (660 s), LVS and routing clean. The flow's finish read the same setup.
-- `ishim_hf` (t11, run r11, first pass on the first pass's p11): SIGNOFF FAIL on `levels` (p11 not signed off), `lvs` (nothing showed the partition clean) and `drc`, which checked inside the partition's SRAMs because the partition was not signed off and found 7,168 off-grid `metal1_pin` markers in the kit's SRAM cell `RM_IHPSG13_1P_BLDRV`. Its own checks passed: setup +0.073 ns, hold +0.049 ns, power 153.83 mW, IR drop 0.921% (VDD) and 0.829% (VSS), routing, parasitics, clocks and electrical. The second pass's top sign-off is in the run record.
+- `ishim_hf` (t11, run r11, first pass on the first pass's p11): SIGNOFF FAIL on `levels` (p11 not signed off), `lvs` (nothing showed the partition clean) and `drc`, which checked inside the partition's SRAMs because the partition was not signed off and found 7,168 off-grid `metal1_pin` markers in the kit's SRAM cell `RM_IHPSG13_1P_BLDRV`. Its own checks passed: setup +0.073 ns, hold +0.049 ns, power 153.83 mW, IR drop 0.921% (VDD) and 0.829% (VSS), routing, parasitics, clocks and electrical. Second pass (3df144f, on the second pass's p11): SIGNOFF FAIL on `levels` alone, 29 checks passed, DRC (1,163 s) and LVS clean with the partition as a black box that its own report passes on DRC and LVS, and the same setup, hold, power and IR drop.
 - `hit_partition` p10 of the whole run r10 was SIGNOFF PASS (setup +0.067 ns, hold +0.075 ns), and the closure run r09 reached SIGNOFF PASS at both levels from the release run's routed databases (not a whole run). Release 1.0 (r08, tag `v1.0`) is not signed off.
 
 ## Open items
 
 - Partition setup (p11): -0.708 ns at one endpoint. The ECO's sizing pass read +0.155 ns; its detailed placement then moved the resized cells, with every other cell locked, by up to 131.8 um (`hold4586`, resized to a narrower delay cell that fitted where it stood), and the path now crosses the partition three times through them. The ECO judges its changes before they are placed (design review R59). Next: resized cells that moved are put back on their own or the nearest free site, and the ECO reads timing again before it routes. The cause of the placement's long moves was not found.
-- Top `levels`, `lvs` and `drc` (t11) fail behind the partition and are expected to follow it; the off-grid pin markers are inside the kit's SRAM layout, which sign-off keeps as a black box in a signed-off partition.
+- Top `levels` (t11) fails behind the partition. In the first pass `lvs` and `drc` failed too, while p11 failed LVS; the off-grid pin markers were inside the kit's SRAM layout. Both passed in the second pass.
 - Flat timing (t11 with p11): the partition's path above, four endpoints of one cone; every other figure passes.
 - A whole `make signoff` with both levels SIGNOFF PASS and every own check passing has not been reached. The top's own setup, which missed by 0.068 ns in r10, passed in r11 (+0.073 ns) with the ECO's wider useful skew step (R55), and the clock pin pairs passed flat timing with the balance stage's tighter bound (R56).
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
