@@ -88,4 +88,11 @@ The top's sign-off on the second pass's p11 (its balance and finish ran again) i
 
 The project's checks of the second pass read as in the first: clock report met at both corners with the same figures, flat timing failed on p11's path alone (-0.708 ns at four endpoints; clock pin pairs within 0.026 ns, hold +0.086 ns slow and +0.049 ns fast), scan shift 18 of 18, reset 16 of 16, views check passed, strict antenna deck passed at both levels, idle power 6.5%, each self-test failing as it should. The recipe ended at 17:37 UTC with "make signoff failed steps: signoff_hit_partition signoff_ishim_hf flat-timing". ``runs/signoff.csv`` holds the figures that the second pass's sign-offs recorded.
 
+Trial of the ECO change
+-----------------------
+
+A database comparison around ``hold4586`` shows why the placement moved a cell that fitted: only unchanged cells were locked, and ``wire3726``, sized up from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` (12 um wide), was placed on the sites of ``hold4585`` and ``hold4586`` in a row of delay cells, which then went 26 and 132 um away. ``flow/common/eco.tcl`` now also locks every resized cell that still fits where it stands, on the site grid and over no other cell, and after the placement puts each resized cell that moved back on the free site nearest its own within four rows and 40 um when that is nearer; ``eco_moves.txt`` lists every move.
+
+Trial: the partition's ECO and finish on a copy of r11's second pass build folder (routed database of p11), on eight threads, routes on twelve. The ECO's log reads "3 of 17 resized cells fit where they stand and are kept there" (the two delay cells among them) and "0 of 17 resized cells returned near their sites": no free site lay in the window for the 14 that moved, and ``wire3726`` went 149.8 um. The finish read setup +0.047 ns and hold +0.077 ns (fast) against -0.708 ns and +0.071 ns. The top's ECO shares the change and was not run with it.
+
 Not run: a third whole run from a clean checkout at 3df144f; the second pass kept the stages whose inputs did not change, which this record names above.

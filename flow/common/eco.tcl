@@ -97,6 +97,116 @@ if {[llength [info procs eco_data_steps]]} {
   eco_data_steps
 }
 
+# Resized cells back near their own sites
+# In the whole run r11 the placement below moved the partition's resized
+# cells, every other cell locked, by up to 131.8 um (hold4586, made narrower,
+# from the north band to 120 um west), after the repair had judged them
+# where they stood; setup then read -0.708 ns through them at the finish
+# (design review R59). Each resized cell that the placement moved by more
+# than one site goes to the free site nearest its own within four rows and
+# 40 um, if that is nearer than where the placement put it, keeping out of
+# any region it does not belong to. Each move is listed in the report.
+proc eco_return_moved {block prior report} {
+  set log [open $report w]
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set b [$inst getBBox]
+    dict lappend occupied [$b yMin] [list [$b xMin] [$b xMax]]
+  }
+  set regions {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend regions [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows $row
+  }
+  set returned 0
+  set worst_before 0
+  set worst_after 0
+  dict for {name location} $prior {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set width [[$inst getMaster] getWidth]
+    # the cell's own span is left out while its site is sought
+    set b [$inst getBBox]
+    set own [list [$b xMin] [$b xMax]]
+    set spans [dict get $occupied [$b yMin]]
+    set index [lsearch -exact $spans $own]
+    dict set occupied [$b yMin] [lreplace $spans $index $index]
+    set moved [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set site [[lindex $rows 0] getSpacing]
+    set best {}
+    set best_cost $moved
+    if {$moved > $site} {
+      foreach row $rows {
+        set r [$row getBBox]
+        set out [expr {abs([$r yMin] - $y0)}]
+        if {$out > 4 * [$r dy] || [$r xMin] > $x0 + 40000 || [$r xMax] < $x0 - 40000} {
+          continue
+        }
+        set pitch [$row getSpacing]
+        set origin [lindex [$row getOrigin] 0]
+        set k0 [expr {round(double($x0 - $origin) / $pitch)}]
+        set taken [expr {[dict exists $occupied [$r yMin]] ? [dict get $occupied [$r yMin]] : {}}]
+        set steps [expr {40000 / $pitch}]
+        for {set step -$steps} {$step <= $steps} {incr step} {
+          set left [expr {$origin + ($k0 + $step) * $pitch}]
+          set right [expr {$left + $width}]
+          set cost [expr {abs($left - $x0) + $out}]
+          if {$cost >= $best_cost || $left < [$r xMin] || $right > [$r xMax]} {
+            continue
+          }
+          set free 1
+          foreach span $taken {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+              set free 0
+              break
+            }
+          }
+          foreach entry $regions {
+            lassign $entry region rx0 ry0 rx1 ry1
+            set inside [expr {$left < $rx1 && $right > $rx0 && [$r yMin] < $ry1 && [$r yMax] > $ry0}]
+            set within [expr {$left >= $rx0 && $right <= $rx1 && [$r yMin] >= $ry0 && [$r yMax] <= $ry1}]
+            set member [expr {[$inst getRegion] ne "NULL" && [[$inst getRegion] getId] == [$region getId]}]
+            if {($inside && !$member) || ($member && !$within)} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set best [list $left [$r yMin] [$row getOrient]]
+            set best_cost $cost
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+      puts $log [format "%s: placed %.2f um from its site, returned to %.2f um (%.2f %.2f um)" $name \
+        [expr {$moved / 1000.0}] [expr {$best_cost / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    } elseif {$moved > 0} {
+      puts $log [format "%s: placed %.2f um from its site, kept" $name [expr {$moved / 1000.0}]]
+    }
+    set b [$inst getBBox]
+    dict lappend occupied [$b yMin] [list [$b xMin] [$b xMax]]
+    set worst_before [expr {max($worst_before, $moved)}]
+    set worst_after [expr {max($worst_after, $best eq "" ? $moved : $best_cost)}]
+  }
+  puts $log [format "resized cells: %d, returned: %d, farthest from its site %.2f um before and %.2f um after" \
+    [dict size $prior] $returned [expr {$worst_before / 1000.0}] [expr {$worst_after / 1000.0}]]
+  close $log
+  puts "eco: $returned of [dict size $prior] resized cells returned near their sites"
+}
+
 # repair
 # A level that sets eco_sizing_only gets no new buffers on data nets, because
 # a new net has no parasitics until it is routed, and such buffers were sized
@@ -128,10 +238,52 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A resized cell that still fits where it stands, on the site grid and over
+# no other cell, is locked as well: in r11 the placement moved such cells,
+# two narrowed delay cells among them, to make room for a wider one
+# (wire3726, sized up to sg13g2_buf_16, took the sites of hold4585 and
+# hold4586, which went 26 and 132 um away).
+set spans [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set b [$inst getBBox]
+    dict lappend spans [$b yMin] [list [$b xMin] [$b xMax] [$inst getName]]
+  }
+}
+set row [lindex [$block getRows] 0]
+set site_origin [lindex [$row getOrigin] 0]
+set site_pitch [$row getSpacing]
+set prior [dict create]
+set kept 0
+foreach name $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $masters $name]} {
+    continue
+  }
+  dict set prior $name [$inst getLocation]
+  set b [$inst getBBox]
+  set fits [expr {([$b xMin] - $site_origin) % $site_pitch == 0 && [dict exists $spans [$b yMin]]}]
+  if {$fits} {
+    foreach span [dict get $spans [$b yMin]] {
+      lassign $span left right other
+      if {$other ne $name && $left < [$b xMax] && $right > [$b xMin]} {
+        set fits 0
+        break
+      }
+    }
+  }
+  if {$fits && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr kept
+  }
+}
+puts "eco: $kept of [dict size $prior] resized cells fit where they stand and are kept there"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+eco_return_moved $block $prior $reports/eco_moves.txt
 check_placement -verbose
 
 puts "eco: [llength $changed] new or resized cells"

@@ -47,7 +47,7 @@ The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_cl
 
 ## Open items
 
-- Partition setup (p11): -0.708 ns at one endpoint. The ECO's sizing pass read +0.155 ns; its detailed placement then moved the resized cells, with every other cell locked, by up to 131.8 um (`hold4586`, resized to a narrower delay cell that fitted where it stood), and the path now crosses the partition three times through them. The ECO judges its changes before they are placed (design review R59). Next: resized cells that moved are put back on their own or the nearest free site, and the ECO reads timing again before it routes. The cause of the placement's long moves was not found.
+- Partition setup (p11): -0.708 ns at one endpoint. The ECO's sizing pass read +0.155 ns; its detailed placement then moved the resized cells, with every other cell locked, by up to 131.8 um (`hold4586`, resized to a narrower delay cell that fitted where it stood), and the path now crosses the partition three times through them. The ECO judges its changes before they are placed (design review R59). The placement moved legal cells because only unchanged cells were locked: a buffer sized up to `sg13g2_buf_16` took the sites of the two delay cells. The ECO now also locks every resized cell that still fits where it stands; a trial of the ECO and finish on r11's routed partition read setup +0.047 ns and hold +0.077 ns at the finish. The top's ECO shares the change and was not run with it. Not yet in a whole run.
 - Top `levels` (t11) fails behind the partition. In the first pass `lvs` and `drc` failed too, while p11 failed LVS; the off-grid pin markers were inside the kit's SRAM layout. Both passed in the second pass.
 - Flat timing (t11 with p11): the partition's path above, four endpoints of one cone; every other figure passes.
 - A whole `make signoff` with both levels SIGNOFF PASS and every own check passing has not been reached. The top's own setup, which missed by 0.068 ns in r10, passed in r11 (+0.073 ns) with the ECO's wider useful skew step (R55), and the clock pin pairs passed flat timing with the balance stage's tighter bound (R56).
