@@ -307,7 +307,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - The partition of r11 misses setup by 0.708 ns at ``u_pipeline.s1_word_q[32]``, from ``u_fifo.read_select_q[19]``. The ECO's sizing pass read +0.155 ns; its detailed placement then moved the resized cells, which every other cell is locked against, by up to 131.8 um (``hold4586``, ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd1_1``, a narrower cell that fitted where it stood, from (389.76, 861.84) to (269.28, 873.18) um), and ``hold4585``, ``fanout750``, ``fanout687`` and eight more by 26 to 125 um. The path crosses the partition three times through those cells. The ECO judges its changes before they are placed and does not look again. In r10 the same stage moved no cell on a critical path. Why the placement moved a narrower cell that fitted in place was not found in this run.
      - major
      - The placement moved legal cells because only unchanged cells were locked: ``wire3726``, sized up to ``sg13g2_buf_16``, was placed on the sites of ``hold4585`` and ``hold4586``, which then went 26 and 132 um away. The ECO now locks every resized cell that still fits where it stands (on the site grid, over no other cell), and after the placement puts each resized cell that moved back on the free site nearest its own within four rows and 40 um when that is nearer, listing every move in ``eco_moves.txt``. Open until a whole run passes.
-     - trial of the ECO and finish on r11's routed partition: 3 of 17 resized cells kept in place (the two delay cells among them), none returned (no free site in the window; ``wire3726`` then went 149.8 um), finish setup +0.047 ns and hold +0.077 ns against -0.708 ns (see the run record); the top's ECO, which shares the step, was not run with it; the next whole run
+     - trial of the ECO and finish on r11's routed partition: 3 of 17 resized cells kept in place (the two delay cells among them), none returned (no free site in the window; ``wire3726`` then went 149.8 um), finish setup +0.047 ns and hold +0.077 ns against -0.708 ns, and sign-off on the trial failing only the pending row and the recorded figure (see the run record); the top's ECO, which shares the step, was not run with it; the next whole run
 
 Equivalent mutant
 -----------------

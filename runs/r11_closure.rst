@@ -93,6 +93,6 @@ Trial of the ECO change
 
 A database comparison around ``hold4586`` shows why the placement moved a cell that fitted: only unchanged cells were locked, and ``wire3726``, sized up from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` (12 um wide), was placed on the sites of ``hold4585`` and ``hold4586`` in a row of delay cells, which then went 26 and 132 um away. ``flow/common/eco.tcl`` now also locks every resized cell that still fits where it stands, on the site grid and over no other cell, and after the placement puts each resized cell that moved back on the free site nearest its own within four rows and 40 um when that is nearer; ``eco_moves.txt`` lists every move.
 
-Trial: the partition's ECO and finish on a copy of r11's second pass build folder (routed database of p11), on eight threads, routes on twelve. The ECO's log reads "3 of 17 resized cells fit where they stand and are kept there" (the two delay cells among them) and "0 of 17 resized cells returned near their sites": no free site lay in the window for the 14 that moved, and ``wire3726`` went 149.8 um. The finish read setup +0.047 ns and hold +0.077 ns (fast) against -0.708 ns and +0.071 ns. The top's ECO shares the change and was not run with it.
+Trial: the partition's ECO and finish on a copy of r11's second pass build folder (routed database of p11), on eight threads, routes on twelve. The ECO's log reads "3 of 17 resized cells fit where they stand and are kept there" (the two delay cells among them) and "0 of 17 resized cells returned near their sites": no free site lay in the window for the 14 that moved, and ``wire3726`` went 149.8 um. The finish read setup +0.047 ns and hold +0.077 ns (fast) against -0.708 ns and +0.071 ns. ``signoff run signoff/hit_partition.toml -j 12`` on the trial's GDS, with its own output folder and without ``--record``, passed 27 checks, DRC and LVS among them, and read setup +0.046667 ns and hold +0.077064 ns; it failed ``slack`` only on the pending row of the partition's setup ("nothing fails under the pending row ...: remove the row") and ``record`` on the setup figure that r11 recorded (-0.70815 ns), so it is SIGNOFF FAIL and not a sign-off. The top's ECO shares the change and was not run with it.
 
 Not run: a third whole run from a clean checkout at 3df144f; the second pass kept the stages whose inputs did not change, which this record names above.
