@@ -54,7 +54,7 @@ The last whole `make signoff` from a clean checkout is the run r11 (`runs/r11_cl
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
 
-Every miss is listed here and in `signoff/pending` with its figure and cause.
+Every miss is listed here with its figure and cause. The rows of `signoff/pending` for the partition's setup, the top's levels and flat timing were removed before the whole run r12, which the trial of the ECO change expects to pass (a row with nothing failing under it fails sign-off); the r11 figures above stand until r12 is recorded.
 
 ## Tools
 
