@@ -97,6 +97,19 @@ if {[llength [info procs eco_data_steps]]} {
   eco_data_steps
 }
 
+# The id of the region that an instance belongs to, directly or through its
+# group (the top's ungated region holds its cells by a group), or -1
+proc eco_region_id {inst} {
+  if {[$inst getRegion] ne "NULL"} {
+    return [[$inst getRegion] getId]
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    return [[$group getRegion] getId]
+  }
+  return -1
+}
+
 # Resized cells back near their own sites
 # In the whole run r11 the placement below moved the partition's resized
 # cells, every other cell locked, by up to 131.8 um (hold4586, made narrower,
@@ -174,7 +187,7 @@ proc eco_return_moved {block prior report} {
             lassign $entry region rx0 ry0 rx1 ry1
             set inside [expr {$left < $rx1 && $right > $rx0 && [$r yMin] < $ry1 && [$r yMax] > $ry0}]
             set within [expr {$left >= $rx0 && $right <= $rx1 && [$r yMin] >= $ry0 && [$r yMax] <= $ry1}]
-            set member [expr {[$inst getRegion] ne "NULL" && [[$inst getRegion] getId] == [$region getId]}]
+            set member [expr {[eco_region_id $inst] == [$region getId]}]
             if {($inside && !$member) || ($member && !$within)} {
               set free 0
             }
@@ -238,17 +251,58 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A resized cell that still fits where it stands, on the site grid and over
-# no other cell, is locked as well: in r11 the placement moved such cells,
-# two narrowed delay cells among them, to make room for a wider one
-# (wire3726, sized up to sg13g2_buf_16, took the sites of hold4585 and
-# hold4586, which went 26 and 132 um away).
+# A resized cell that still fits where it stands, on the site grid, inside
+# one row, over no other cell and inside its region or out of every region,
+# is locked as well: in r11 the placement moved such cells, two narrowed
+# delay cells among them, to make room for a wider one (wire3726, sized up
+# to sg13g2_buf_16, took the sites of hold4585 and hold4586, which went 26
+# and 132 um away). The row test came after r12, where the top's wire3213,
+# sized up to sg13g2_buf_16 at the east end of a row beside an SRAM halo,
+# reached 5.76 um past the row's end and was locked there; the placement
+# checks then failed (DPL-0004).
 set spans [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
     set b [$inst getBBox]
     dict lappend spans [$b yMin] [list [$b xMin] [$b xMax] [$inst getName]]
   }
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set r [$row getBBox]
+  dict lappend row_spans [$r yMin] [list [$r xMin] [$r xMax]]
+}
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$region getId] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# 1 if the box lies inside one row at its height, inside the instance's own
+# region if it has one, and outside every region that it does not belong to
+proc eco_fits_rows {inst b row_spans region_boxes} {
+  set in_row 0
+  if {[dict exists $row_spans [$b yMin]]} {
+    foreach span [dict get $row_spans [$b yMin]] {
+      if {[lindex $span 0] <= [$b xMin] && [lindex $span 1] >= [$b xMax]} {
+        set in_row 1
+        break
+      }
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  set own [eco_region_id $inst]
+  foreach entry $region_boxes {
+    lassign $entry id rx0 ry0 rx1 ry1
+    set inside [expr {[$b xMin] < $rx1 && [$b xMax] > $rx0 && [$b yMin] < $ry1 && [$b yMax] > $ry0}]
+    set within [expr {[$b xMin] >= $rx0 && [$b xMax] <= $rx1 && [$b yMin] >= $ry0 && [$b yMax] <= $ry1}]
+    if {($inside && $id != $own) || ($id == $own && $inside && !$within)} {
+      return 0
+    }
+  }
+  return 1
 }
 set row [lindex [$block getRows] 0]
 set site_origin [lindex [$row getOrigin] 0]
@@ -262,7 +316,8 @@ foreach name $changed {
   }
   dict set prior $name [$inst getLocation]
   set b [$inst getBBox]
-  set fits [expr {([$b xMin] - $site_origin) % $site_pitch == 0 && [dict exists $spans [$b yMin]]}]
+  set fits [expr {([$b xMin] - $site_origin) % $site_pitch == 0 && [dict exists $spans [$b yMin]]
+    && [eco_fits_rows $inst $b $row_spans $region_boxes]}]
   if {$fits} {
     foreach span [dict get $spans [$b yMin]] {
       lassign $span left right other
