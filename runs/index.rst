@@ -249,3 +249,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 499,216
+   * - p12 (``r12_attempt.rst``)
+     - ``hit_partition``
+     - GDS, whole run from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 427,390
+   * - t12 (``r12_attempt.rst``)
+     - ``ishim_hf``
+     - routed; the ECO stopped in its placement checks (DPL-0004, R60); not signed off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
