@@ -24,6 +24,15 @@ Cause (design review R60). The ECO's test of whether a resized cell fits where i
 
 Fix (commit 4ab8221). A resized cell is locked in place only if its box lies inside one row at its height, inside its own region if it has one, and outside every other region; membership is read through the instance's group as well. On the database of the probe, the new test leaves ``wire3213`` free and passes every other placed cell of the top except the six cells of the clock gate bank, which stand fixed inside the ungated region without belonging to it and are never resized.
 
+Trial of the fix on r12's top
+-----------------------------
+
+The top's ECO with the fix (4ab8221), then its balance and finish stages, were run on r12's routed top and p12's views, outside make and on four threads (the make rules pin eight), with the GDS streamed as the GDS stage streams it. The ECO kept 2 of 13 resized cells in place and moved none past a row's end; its placement checks passed. The balance stage read setup +0.071 ns and hold +0.048 ns at its first measurement, and the finish read setup +0.073 ns, hold +0.048 ns (fast) and +0.086 ns (slow). ``signoff run signoff/ishim_hf.toml`` on that trial, with its own output folder and no record, gave::
+
+    SIGNOFF PASS ishim_hf: 31 passed; not applicable: frozen, rebuilt, faults
+
+with setup +0.072665 ns, hold +0.048038 ns, power 153.79 mW, DRC 3 of 3 (1,363 s), LVS 12 of 12, IR drop 2 of 2, and ``levels`` passing on p12's report. This is a trial on a partly hand-run flow, not a whole run; the whole run r13 repeats it from a clean checkout.
+
 The partition's resized cells
 -----------------------------
 
