@@ -307,7 +307,7 @@ Hand-off views
      - ``make views`` (``write_sdc`` after reading the source constraints on the finished database)
      - Read back on the t03 and p03 databases, each gives the worst setup and hold slack of its source file. Sign-off's constraint checks run on the source files. ``make check-views`` checks that ``func`` creates ``core`` on ``clk_core`` and ``bx`` on ``clk_bx``, and ``shift`` the one clock ``scan`` on both pins; it passed on both levels in the release run. (Its first form asked ``shift`` for ``core`` and ``bx`` as well and failed both levels there; it was corrected to the modes of the interface chapter, and the corrected rule was seen to fail on a shift file with one clock pin renamed. The self-test case covers the Liberty corners only.)
 
-The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: a partition with ``sg13g2_buf_4`` at 81 of its 89 outputs gave the same tables as one with ``sg13g2_buf_1`` at all of them. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
+The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a session. In the top's models, each clock pin's min and max clock tree paths are then set to the insertion delay from the pin to the earliest and latest register, the partitions' own trees included, as ``report_clock_latency -include_internal_latency`` reads them at that corner: the values of ``write_timing_model`` stopped at the partitions' pins on some arcs and not on others, and in run r13 its fast model's latest falling ``clk_bx`` path (1.894 ns) was later than the typical model's (1.480 ns). On r13's finished top the slow model then reads ``clk_core`` at 3.121 to 4.519 ns and ``clk_bx`` at 3.713 to 4.527 ns, rising. They list ``VDD`` and ``VSS`` as plain input pins of zero capacitance, with no ``pg_pin`` group. They also give every output the same dependence on its load, about 4.4 ns/pF at the slow corner (0.42 ns of slew at 65 fF), whatever cell drives the pin: a partition with ``sg13g2_buf_4`` at 81 of its 89 outputs gave the same tables as one with ``sg13g2_buf_1`` at all of them. Chip-level timing on the models is therefore pessimistic for an output with a long wire, and a buffer beside such a pin, which the top's ECO puts on each partition's ``wake`` pin, takes the wire off the model.
 
 The kit's OpenRCX rules hold one RC corner, at the nominal capacitance. Each level's SPEF is handed off for each corner as sign-off times it: ``_typ`` at the nominal capacitance, ``_slow`` and ``_fast`` the same file with the ``C_UNIT`` line at 1.12 and 0.88 pF. ``make check-views`` fails a slow SPEF left at the nominal capacitance. The source constraint files measure the mean register clock arrival with a procedure of the sign-off kit, so the hand-off files are written out by the timer instead, with every port budget referred to a register clock pin. They belong to the layout that they were written from.
 
