@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p10 and t10 of the whole run r10, as written by ``signoff run --record`` (those of r09 and of the release r08 are in their records); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p13 and t13 of the whole run r13, as written by ``signoff run --record`` (those of earlier runs are in their records); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - not run
      - not read
+   * - p13 (``r13_closure.rst``)
+     - ``hit_partition``
+     - GDS, whole run from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +0.013
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 427,409
+   * - t13 (``r13_closure.rst``)
+     - ``ishim_hf``
+     - GDS, whole run from a clean checkout (with p13), whole sign-off: SIGNOFF PASS; the project's views check failed on the top's Liberty models (fixed in f15cee3)
+     - +0.073
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 498,987
