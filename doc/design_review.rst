@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, and R60 in the whole run r12. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -307,12 +307,17 @@ The plan was reviewed against the requirements before design work, and again aft
      - The partition of r11 misses setup by 0.708 ns at ``u_pipeline.s1_word_q[32]``, from ``u_fifo.read_select_q[19]``. The ECO's sizing pass read +0.155 ns; its detailed placement then moved the resized cells, which every other cell is locked against, by up to 131.8 um (``hold4586``, ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd1_1``, a narrower cell that fitted where it stood, from (389.76, 861.84) to (269.28, 873.18) um), and ``hold4585``, ``fanout750``, ``fanout687`` and eight more by 26 to 125 um. The path crosses the partition three times through those cells. The ECO judges its changes before they are placed and does not look again. In r10 the same stage moved no cell on a critical path. Why the placement moved a narrower cell that fitted in place was not found in this run.
      - major
      - The placement moved legal cells because only unchanged cells were locked: ``wire3726``, sized up to ``sg13g2_buf_16``, was placed on the sites of ``hold4585`` and ``hold4586``, which then went 26 and 132 um away. The ECO now locks every resized cell that still fits where it stands (on the site grid, over no other cell), and after the placement puts each resized cell that moved back on the free site nearest its own within four rows and 40 um when that is nearer, listing every move in ``eco_moves.txt``. Open until a whole run passes.
-     - trial of the ECO and finish on r11's routed partition: 3 of 17 resized cells kept in place (the two delay cells among them), none returned (no free site in the window; ``wire3726`` then went 149.8 um), finish setup +0.047 ns and hold +0.077 ns against -0.708 ns, and sign-off on the trial failing only the pending row and the recorded figure (see the run record); the top's ECO, which shares the step, was not run with it; the next whole run
+     - trial of the ECO and finish on r11's routed partition: 3 of 17 resized cells kept in place (the two delay cells among them), none returned (no free site in the window; ``wire3726`` then went 149.8 um), finish setup +0.047 ns and hold +0.077 ns against -0.708 ns, and sign-off on the trial failing only the pending row and the recorded figure (see the run record); the top's ECO, which shares the step, was not run with it; the whole runs r12 and r13: p12 and p13 SIGNOFF PASS (setup +0.029 and +0.013 ns)
    * - R60
      - The top's ECO in the whole run r12 stopped in its placement checks (DPL-0004, "Placed in rows check failed" on ``wire3213``). The ECO's new test of whether a resized cell fits where it stands (R59) read the site grid and the row's other cells but not the row's extent: ``wire3213``, sized up to ``sg13g2_buf_16`` at the east end of a row beside an SRAM halo, reached 5.76 um past the row's end and was locked there. The test also read region membership from the instance alone, while both levels hold their region cells through a group.
      - major
      - A resized cell is locked in place only inside one row, inside its own region if it has one and outside every other; membership is read through the group too (commit 4ab8221).
-     - a probe on r12's top ECO database: the new test leaves ``wire3213`` free and fits every other placed cell but the fixed clock gate bank (see the run record of r12); the next whole run
+     - a probe on r12's top ECO database: the new test leaves ``wire3213`` free and fits every other placed cell but the fixed clock gate bank (see the run record of r12); the whole run r13: the top's ECO passed its placement checks and t13 is SIGNOFF PASS
+   * - R61
+     - The project's views check failed in the whole run r13 on the top's Liberty models: the ``max_clock_tree_path`` arc of ``clk_bx`` read 4.494, 1.480 and 1.894 ns falling (slow, typical, fast), so the fast model was later than the typical one. ``write_timing_model`` stopped some of the clock pins' tree path values at the partitions' pins and ran others through the partitions' own trees; at the typical corner the latest bx register sat at 2.831 ns rising, which neither the 1.418 ns of the model's rising value nor its other values gave. An integrator balancing the chip's clocks on these models would have been given the insertion delay to the partitions' pins instead of their registers.
+     - moderate
+     - The top's abstract stage sets each clock pin's min and max clock tree paths, rising and falling, from ``report_clock_latency -include_internal_latency`` at the model's corner, and stops if the report or the model does not read as expected (commit f15cee3).
+     - ``scripts/check_views.py`` on r13's views with the three changed models: every item passes, 270 of 270 arcs in corner order (run by hand, see the run record of r13); the next whole run
 
 Equivalent mutant
 -----------------
