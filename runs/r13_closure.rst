@@ -43,7 +43,7 @@ Both levels are SIGNOFF PASS. Sign-off's own last lines::
 
 Both levels' IR drops add to 1.03% (VDD) and 0.94% (VSS) against 2.5% per rail.
 
-The partition's ECO again kept 3 of 17 resized cells in place and returned none; ``wire3726`` went 149.82 um, as in r12, and the finish read setup +0.013 ns (r12: +0.029 ns), equal to sign-off's figure. The top's ECO kept 2 of 13 in place and passed its placement checks.
+The partition's ECO again kept 3 of 17 resized cells in place and returned none; ``wire3726`` went 149.82 um, as in r12, and the finish read setup +0.013 ns (r12: +0.029 ns), equal to sign-off's figure. The top's ECO kept 2 of 13 in place and passed its placement checks. A probe on p13's databases counted the ten rows within 40 um of ``fanout687``'s site (x = 882.56 to 962.56 um, y = 763.56 to 801.36 um): 66.5% of their sites taken after placement (94 cells), 96.9% after the clock tree stage and its repair (169 cells), 97.7% after routing and 97.5% after the ECO. The tree stage's repair fills the rows where the ECO later sizes cells up, which is why its placement has to move them far.
 
 Project checks
 --------------

@@ -49,7 +49,7 @@ The last whole `make signoff` from a clean checkout is the run r13 (`runs/r13_cl
 ## Open items
 
 - The top's Liberty models (r13): `write_timing_model` wrote the clock pins' clock tree paths inconsistently (some values stop at the partitions' pins, others run through their trees), and the fast model's latest falling `clk_bx` path (1.894 ns) came out later than the typical one (1.480 ns), which the views check fails. The abstract stage now writes the four clock tree path values of each clock pin from `report_clock_latency -include_internal_latency` (f15cee3); on r13's finished top the three models then pass the check (270 of 270 arcs in order), run by hand. Not yet in a whole run.
-- The partition's setup margin is thin: +0.013 ns in p13 and +0.029 ns in p12. The ECO's resized cells still move up to 149.8 um, because the rows around them are full within 40 um (R59, R60 and the record of r12); the return step found no free site. Why the tree and route stages leave no room there has not been studied.
+- The partition's setup margin is thin: +0.013 ns in p13 and +0.029 ns in p12. The ECO's resized cells still move up to 149.8 um, because the rows around them are full within 40 um (R59, R60 and the record of r12); the return step found no free site. In r13's partition, the ten rows within 40 um of `fanout687`'s site (x = 882.56 to 962.56 um, y = 763.56 to 801.36 um) were 66.5% taken after placement (94 cells), 96.9% after the clock tree stage and its repair (169 cells), and 97.5% after the ECO: the tree stage's repair fills them. Keeping room there (placement padding or a lower density in that area) is not done yet.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed 14 of 14 in 7 min 48 s. The failure is inside the command's own runner; it is listed here because it can recur.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
