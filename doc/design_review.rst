@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - The project's views check failed in the whole run r13 on the top's Liberty models: the ``max_clock_tree_path`` arc of ``clk_bx`` read 4.494, 1.480 and 1.894 ns falling (slow, typical, fast), so the fast model was later than the typical one. ``write_timing_model`` stopped some of the clock pins' tree path values at the partitions' pins and ran others through the partitions' own trees; at the typical corner the latest bx register sat at 2.831 ns rising, which neither the 1.418 ns of the model's rising value nor its other values gave. An integrator balancing the chip's clocks on these models would have been given the insertion delay to the partitions' pins instead of their registers.
      - moderate
      - The top's abstract stage sets each clock pin's min and max clock tree paths, rising and falling, from ``report_clock_latency -include_internal_latency`` at the model's corner, and stops if the report or the model does not read as expected (commit f15cee3).
-     - ``scripts/check_views.py`` on r13's views with the three changed models: every item passes, 270 of 270 arcs in corner order (run by hand, see the run record of r13); the next whole run
+     - ``scripts/check_views.py`` on r13's views with the three changed models: every item passes, 270 of 270 arcs in corner order (run by hand, see the run record of r13); the whole run r14: the views check passes every item at both levels
 
 Equivalent mutant
 -----------------

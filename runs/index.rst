@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p13 and t13 of the whole run r13, as written by ``signoff run --record`` (those of earlier runs are in their records); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
+Each row is one run of the flow that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, p14 and t14 of the whole run r14, as written by ``signoff run --record`` (those of earlier runs are in their records); the figures of earlier runs are in their records. Timing is at the slow corner (setup) and fast corner (hold), with 5% derates; before the clock tree it is taken with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 498,987
+   * - p14 (``r14_closure.rst``)
+     - ``hit_partition``
+     - GDS, whole run from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +0.134
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 427,416
+   * - t14 (``r14_closure.rst``)
+     - ``ishim_hf``
+     - GDS, whole run from a clean checkout (with p14), whole sign-off: SIGNOFF PASS; every project check passed
+     - +0.073
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 499,183

@@ -4,57 +4,56 @@ Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in
 
 The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. The RTL is frozen at commit 0712915. The changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
-<img src="runs/images/t13_top_final.png" alt="Routed top level of the whole run r13, t13" width="800">
+<img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
 ## Targets and results
 
-The last whole `make signoff` from a clean checkout is the run r13 (`runs/r13_closure.rst`, commit 4ab8221). Both levels are SIGNOFF PASS: the partition p13 with setup +0.013 ns and hold +0.074 ns, 29 checks passed, and the top t13 on it with setup +0.073 ns and hold +0.049 ns, 30 checks passed, DRC and LVS clean at both levels. Every project check passed except the views check, which failed on one arc of the top's Liberty models: `write_timing_model` gave the fast model a later falling `clk_bx` clock tree path than the typical one (fixed in f15cee3 by writing the clock tree paths from `report_clock_latency`; the fixed stage passed the check on r13's finished top, run by hand). So r13 does not yet meet the closing rule of one whole run with every check passing; the whole run r14 at f15cee3 repeats it. Before it, r12 (`runs/r12_attempt.rst`, commit e35b40d) gave p12 SIGNOFF PASS and stopped at the top's ECO on a resized cell locked past a row's end (design review R60, fixed in 4ab8221), and r11 failed on the partition's setup (-0.708 ns, R59, fixed in 5031440). Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. A row names its run; the commit is the one whose flow or check made it.
+The last whole `make signoff` from a clean checkout is the run r14 (`runs/r14_closure.rst`, commit f15cee3). Both levels are SIGNOFF PASS: the partition p14 with setup +0.134 ns and hold +0.081 ns, 29 checks passed, and the top t14 on it with setup +0.073 ns and hold +0.049 ns, 30 checks passed, DRC and LVS clean at both levels. Every project check passed, each self-test failing as it should, and `make signoff` ended with no failed step. The run before it, r13 (`runs/r13_closure.rst`, 4ab8221), was SIGNOFF PASS at both levels too but failed the views check on the top's Liberty clock tree paths (design review R61, fixed in f15cee3); r12 (`runs/r12_attempt.rst`) stopped at the top's ECO (R60, fixed in 4ab8221), and r11 failed on the partition's setup (R59, fixed in 5031440). Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. A row names its run; the commit is the one whose flow or check made it.
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
-| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | yes | p13, partition bench in sign-off | 4ab8221 |
-| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,981 | yes | t13, top bench in sign-off | 4ab8221 |
+| Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | yes | p14, partition bench in sign-off | f15cee3 |
+| Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,981 | yes | t14, top bench in sign-off | f15cee3 |
 | Hits late at a BC0 with the lanes in order | none | 0 (BC0 at 3,564 and at 1,000) | yes | top bench, test=bc0 (RTL unchanged since) | 0712915 |
-| Partition setup and hold, every mode and corner | not negative | setup +0.013 ns (slow); hold +0.074 ns (fast) | yes | p13, sign-off | 4ab8221 |
-| Partition port-register skew | at most 0.5 ns | 0.129 ns (core), 0.417 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p13, sign-off | 4ab8221 |
-| Top setup and hold, every mode and corner | not negative | setup +0.073 ns (slow); hold +0.049 ns (fast) | yes | t13, sign-off | 4ab8221 |
-| Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t13, sign-off | 4ab8221 |
-| Flat timing across the hierarchy | not negative | setup +0.073 ns (slow, `func`); hold +0.088 ns (slow) and +0.049 ns (fast), both modes | yes | t13 with p13, `make flat-timing` | 4ab8221 |
-| Partition clock pin pairs at the top | within 0.03 ns | 0.020 ns at most (`u_part3`, slow) | yes | t13 with p13, `make flat-timing` | 4ab8221 |
-| Wake paths of all four partitions | not negative | setup +0.289 ns or more (slow); hold +2.288 ns or more | yes | t13 with p13, `make flat-timing` | 4ab8221 |
-| Gate output spread and latest gate output | 150 ps, 1.8 ns | slow: 12 ps, 0.300 ns; fast: 6 ps, 0.129 ns | yes | t13, `make clock-report` | 4ab8221 |
-| Insertion through the hierarchy | at most 5.1 ns | 4.783 ns (slow), 1.993 ns (fast) | yes | t13 with p13, `make clock-report` | 4ab8221 |
-| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.442 ns and 0.617 ns (slow) | yes | t13 with p13, `make clock-report` | 4ab8221 |
-| Skew at the bx-to-core crossings | at most 0.7 ns | 0.390 ns (slow) | yes | t13 with p13, `make clock-report` | 4ab8221 |
-| Core flops behind regional gates | at least 90% | 99.92% | yes | t13 with p13, `make clock-report` | 4ab8221 |
-| Idle standard-cell power | under 15% of full load | 6.5% (7.507 mW against 116.302 mW), from the simulated idle run | yes | t13 with p13, `make idle-power` | 4ab8221 |
+| Partition setup and hold, every mode and corner | not negative | setup +0.134 ns (slow); hold +0.081 ns (fast) | yes | p14, sign-off (p13: +0.013 ns, +0.074 ns) | f15cee3 |
+| Partition port-register skew | at most 0.5 ns | 0.130 ns (core), 0.410 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p14, sign-off | f15cee3 |
+| Top setup and hold, every mode and corner | not negative | setup +0.073 ns (slow); hold +0.049 ns (fast) | yes | t14, sign-off | f15cee3 |
+| Top capacitance and slew | Liberty limits | met (electrical 19 of 19) | yes | t14, sign-off | f15cee3 |
+| Flat timing across the hierarchy | not negative | setup +0.073 ns (slow, `func`); hold +0.086 ns (slow) and +0.049 ns (fast), both modes | yes | t14 with p14, `make flat-timing` | f15cee3 |
+| Partition clock pin pairs at the top | within 0.03 ns | 0.027 ns at most (`u_part0`, slow) | yes | t14 with p14, `make flat-timing` | f15cee3 |
+| Wake paths of all four partitions | not negative | setup +0.137 ns or more (slow); hold +2.331 ns or more | yes | t14 with p14, `make flat-timing` | f15cee3 |
+| Gate output spread and latest gate output | 150 ps, 1.8 ns | slow: 12 ps, 0.300 ns; fast: 6 ps, 0.129 ns | yes | t14, `make clock-report` | f15cee3 |
+| Insertion through the hierarchy | at most 5.1 ns | 4.886 ns (slow), 2.048 ns (fast) | yes | t14 with p14, `make clock-report` | f15cee3 |
+| Skew through the hierarchy, core and bx | at most 0.7 ns | 0.442 ns and 0.676 ns (slow) | yes | t14 with p14, `make clock-report` | f15cee3 |
+| Skew at the bx-to-core crossings | at most 0.7 ns | 0.390 ns (slow) | yes | t14 with p14, `make clock-report` | f15cee3 |
+| Core flops behind regional gates | at least 90% | 99.92% | yes | t14 with p14, `make clock-report` | f15cee3 |
+| Idle standard-cell power | under 15% of full load | 6.5% (7.527 mW against 116.391 mW), from the simulated idle run | yes | t14 with p14, `make idle-power` | f15cee3 |
 | Partition utilization | 53% | 53.0% at floorplan; 63.8% at sign-off, after the tree and repair | yes | p10 | 8628fea |
 | Channel between partitions | at most 40 um | 39.84 um | yes | t10 (floorplan unchanged since t04) | 8628fea |
-| Static IR drop, partition | 1.0% | 0.112% (VDD), 0.110% (VSS) | yes | p13, sign-off | 4ab8221 |
-| Static IR drop, top | 1.5% | 0.921% (VDD), 0.829% (VSS), fed at the south edge | yes | t13, sign-off | 4ab8221 |
-| Static IR drop, both levels | 2.5% per rail | 1.03% (VDD), 0.94% (VSS) | yes | p13 and t13, sign-off | 4ab8221 |
-| DRC, LVS, routing | clean | partition clean (DRC 723 s, LVS, routing); top clean (DRC 1,210 s, LVS, routing) | yes | p13, t13, sign-off | 4ab8221 |
-| Antennas (sign-off) | clean | both levels clean | yes | p13, t13, sign-off | 4ab8221 |
-| Strict antenna deck (ratio at most 220) | clean | both levels pass (worst 204.8 at each level) | yes | p13, t13, `make antenna-strict` in `make signoff` | 4ab8221 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks), self-test failed as it should | yes | t13 with p13, `make scan-shift` | 4ab8221 |
-| No control output unknown after reset | four-state | 16 of 16 outputs known, self-test failed as it should | yes | `make reset-x` in r13 | 4ab8221 |
-| Hand-off views against their netlists | every item | partition: every item; top: 269 of 270 Liberty arcs in corner order (the `clk_bx` clock tree path); with the fix, 270 of 270 on r13's top, run by hand | no | t13 and p13, `make check-views` in `make signoff` | 4ab8221, fix f15cee3 |
+| Static IR drop, partition | 1.0% | 0.112% (VDD), 0.110% (VSS) | yes | p14, sign-off | f15cee3 |
+| Static IR drop, top | 1.5% | 0.921% (VDD), 0.829% (VSS), fed at the south edge | yes | t14, sign-off | f15cee3 |
+| Static IR drop, both levels | 2.5% per rail | 1.03% (VDD), 0.94% (VSS) | yes | p14 and t14, sign-off | f15cee3 |
+| DRC, LVS, routing | clean | partition clean (DRC 641 s, LVS, routing); top clean (DRC 1,215 s, LVS, routing) | yes | p14, t14, sign-off | f15cee3 |
+| Antennas (sign-off) | clean | both levels clean | yes | p14, t14, sign-off | f15cee3 |
+| Strict antenna deck (ratio at most 220) | clean | both levels pass (worst 203.1 in the partition, 201.8 at the top) | yes | p14, t14, `make antenna-strict` in `make signoff` | f15cee3 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains at each level (18 of 18 checks), self-test failed as it should | yes | t14 with p14, `make scan-shift` | f15cee3 |
+| No control output unknown after reset | four-state | 16 of 16 outputs known, self-test failed as it should | yes | `make reset-x` in r14 | f15cee3 |
+| Hand-off views against their netlists | every item | every item at both levels (the top's models 270 of 270 arcs in corner order); r13 failed one arc (R61) | yes | t14 and p14, `make check-views` in `make signoff` | f15cee3 |
 
 ## Sign-off
 
-- `hit_partition` (p13, whole run r13 at 4ab8221): SIGNOFF PASS, 29 checks passed: setup +0.013149 ns, hold +0.073562 ns, power 19.869 mW, DRC 3 of 3 (723 s), LVS 12 of 12, IR drop 0.112% (VDD) and 0.110% (VSS).
-- `ishim_hf` (t13, on p13): SIGNOFF PASS, 30 checks passed, `levels` among them: setup +0.072665 ns, hold +0.049066 ns, power 153.73 mW, DRC 3 of 3 (1,210 s), LVS 12 of 12, IR drop 0.921% (VDD) and 0.829% (VSS).
-- r13's `make signoff` failed one project check, the views check on the top's Liberty models (see Open items), so it is not yet the whole run that the closing rule asks for. p12 of the run r12 was SIGNOFF PASS too (setup +0.029 ns), and a trial of the top's ECO fix on r12's routed top was SIGNOFF PASS (not a whole run). Release 1.0 (r08, tag `v1.0`) is not signed off.
+- `hit_partition` (p14, whole run r14 at f15cee3): SIGNOFF PASS, 29 checks passed: setup +0.133574 ns, hold +0.080546 ns, power 19.875 mW, DRC 3 of 3 (641 s), LVS 12 of 12, IR drop 0.112% (VDD) and 0.110% (VSS).
+- `ishim_hf` (t14, on p14): SIGNOFF PASS, 30 checks passed, `levels` among them: setup +0.07265 ns, hold +0.049072 ns, power 153.82 mW, DRC 3 of 3 (1,215 s), LVS 12 of 12, IR drop 0.921% (VDD) and 0.829% (VSS).
+- r14's `make signoff` ended with no failed step: every project check passed. r13 was SIGNOFF PASS at both levels and failed the views check; p12 of r12 was SIGNOFF PASS. Release 1.0 (r08, tag `v1.0`) is not signed off; no release has been made from r14.
 
 ## Open items
 
-- The top's Liberty models (r13): `write_timing_model` wrote the clock pins' clock tree paths inconsistently (some values stop at the partitions' pins, others run through their trees), and the fast model's latest falling `clk_bx` path (1.894 ns) came out later than the typical one (1.480 ns), which the views check fails. The abstract stage now writes the four clock tree path values of each clock pin from `report_clock_latency -include_internal_latency` (f15cee3); on r13's finished top the three models then pass the check (270 of 270 arcs in order), run by hand. Not yet in a whole run.
-- The partition's setup margin is thin: +0.013 ns in p13 and +0.029 ns in p12. The ECO's resized cells still move up to 149.8 um, because the rows around them are full within 40 um (R59, R60 and the record of r12); the return step found no free site. In r13's partition, the ten rows within 40 um of `fanout687`'s site (x = 882.56 to 962.56 um, y = 763.56 to 801.36 um) were 66.5% taken after placement (94 cells), 96.9% after the clock tree stage and its repair (169 cells), and 97.5% after the ECO: the tree stage's repair fills them. Keeping room there (placement padding or a lower density in that area) is not done yet.
+- The partition's setup margin varies from run to run with the detailed route: +0.134 ns in p14, +0.013 ns in p13 and +0.029 ns in p12. The ECO's resized cells still move up to 149.8 um, because the rows around them are full within 40 um (R59, R60 and the record of r12); the return step found no free site. In r13's partition, the ten rows within 40 um of `fanout687`'s site (x = 882.56 to 962.56 um, y = 763.56 to 801.36 um) were 66.5% taken after placement (94 cells), 96.9% after the clock tree stage and its repair (169 cells), and 97.5% after the ECO: the tree stage's repair fills them. Keeping room there (placement padding or a lower density in that area) is not done yet.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed 14 of 14 in 7 min 48 s. The failure is inside the command's own runner; it is listed here because it can recur.
 - A BC0 at a count below about 2,100 can still make hits late, because the partitions order tags by modular compare (Interface, Crossing counter).
 
-Every miss is listed here with its figure and cause. `signoff/pending` is empty: both levels pass sign-off in r13.
+Every miss is listed here with its figure and cause. `signoff/pending` is empty: both levels pass sign-off in r14.
 
 ## Tools
 
@@ -75,4 +74,4 @@ Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout
 | `make antenna-strict` | the kit's antenna deck made stricter (a diode protects a gate only from the layer that joins it), on both levels' GDS; part of `make signoff` |
 | `make scan-shift`, `make reset-x`, `make check-floorplan` | scan shift through every chain, the four-state reset simulation, and the floorplan and scan targets of the placed partition |
 
-Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the whole run r13, on a machine of 15 cores, the partition routed in 2,286 s on twelve threads and the top in 1,786 s on six, the ECOs took 1,820 s (partition) and 1,918 s (top), the top's balance 593 s and finish 239 s, and the sign-offs 723 s (partition) and 1,210 s (top) to their DRC; the run took 1 h 55 min with idle power, while a four-thread trial ran beside it for its first hour (see the run record for each stage).
+Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the whole run r14, on a machine of 15 cores, the partition routed in 1,957 s on twelve threads and the top in 1,380 s on six, the ECOs took 1,446 s (partition) and 1,393 s (top), the top's balance 513 s and finish 251 s, and the sign-offs 641 s (partition) and 1,215 s (top) to their DRC; the run took 1 h 40 min with idle power (see the run record for each stage).
