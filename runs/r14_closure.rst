@@ -62,6 +62,16 @@ Each self-test failed as it should (scan shift, reset, clock report, flat timing
 
 This is the first whole run from a clean checkout in which both levels are SIGNOFF PASS and every project check passes.
 
+Release runs
+------------
+
+After the recorded run, ``signoff run signoff/hit_partition.toml --release`` and then ``signoff run signoff/ishim_hf.toml --release`` ran in the same clone and build folder. Their last lines::
+
+    SIGNOFF PASS hit_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ishim_hf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``record`` check compared the figures of ``signoff.csv`` (17 of 17 for the partition, 21 of 21 for the top). DRC passed 3 of 3 at each level (319 s and 506 s), with the command's notes that the kit's extra rules were not run (a release of over 10,000 cells) and that density was not checked. This release is tagged ``v1.1``.
+
 Stage times
 -----------
 

@@ -8,7 +8,7 @@ The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of
 
 ## Targets and results
 
-The last whole `make signoff` from a clean checkout is the run r14 (`runs/r14_closure.rst`, commit f15cee3). Both levels are SIGNOFF PASS: the partition p14 with setup +0.134 ns and hold +0.081 ns, 29 checks passed, and the top t14 on it with setup +0.073 ns and hold +0.049 ns, 30 checks passed, DRC and LVS clean at both levels. Every project check passed, each self-test failing as it should, and `make signoff` ended with no failed step. The run before it, r13 (`runs/r13_closure.rst`, 4ab8221), was SIGNOFF PASS at both levels too but failed the views check on the top's Liberty clock tree paths (design review R61, fixed in f15cee3); r12 (`runs/r12_attempt.rst`) stopped at the top's ECO (R60, fixed in 4ab8221), and r11 failed on the partition's setup (R59, fixed in 5031440). Release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. A row names its run; the commit is the one whose flow or check made it.
+The last whole `make signoff` from a clean checkout is the run r14 (`runs/r14_closure.rst`, commit f15cee3). Both levels are SIGNOFF PASS: the partition p14 with setup +0.134 ns and hold +0.081 ns, 29 checks passed, and the top t14 on it with setup +0.073 ns and hold +0.049 ns, 30 checks passed, DRC and LVS clean at both levels. Every project check passed, each self-test failing as it should, and `make signoff` ended with no failed step. The run before it, r13 (`runs/r13_closure.rst`, 4ab8221), was SIGNOFF PASS at both levels too but failed the views check on the top's Liberty clock tree paths (design review R61, fixed in f15cee3); r12 (`runs/r12_attempt.rst`) stopped at the top's ECO (R60, fixed in 4ab8221), and r11 failed on the partition's setup (R59, fixed in 5031440). Release 1.1 (tag `v1.1`) is r14, with `signoff run --release` passing at both levels; release 1.0 (tag `v1.0`, run r08) stays as released and is not signed off. A row names its run; the commit is the one whose flow or check made it.
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
@@ -44,7 +44,7 @@ The last whole `make signoff` from a clean checkout is the run r14 (`runs/r14_cl
 
 - `hit_partition` (p14, whole run r14 at f15cee3): SIGNOFF PASS, 29 checks passed: setup +0.133574 ns, hold +0.080546 ns, power 19.875 mW, DRC 3 of 3 (641 s), LVS 12 of 12, IR drop 0.112% (VDD) and 0.110% (VSS).
 - `ishim_hf` (t14, on p14): SIGNOFF PASS, 30 checks passed, `levels` among them: setup +0.07265 ns, hold +0.049072 ns, power 153.82 mW, DRC 3 of 3 (1,215 s), LVS 12 of 12, IR drop 0.921% (VDD) and 0.829% (VSS).
-- r14's `make signoff` ended with no failed step: every project check passed. r13 was SIGNOFF PASS at both levels and failed the views check; p12 of r12 was SIGNOFF PASS. Release 1.0 (r08, tag `v1.0`) is not signed off; no release has been made from r14.
+- r14's `make signoff` ended with no failed step: every project check passed. r13 was SIGNOFF PASS at both levels and failed the views check; p12 of r12 was SIGNOFF PASS. `signoff run --release` on r14's build then gave SIGNOFF PASS at both levels (30 and 31 checks, the recorded figures compared); that is release 1.1, tag `v1.1`. Release 1.0 (r08, tag `v1.0`) is not signed off.
 
 ## Open items
 
