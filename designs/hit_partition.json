@@ -18,6 +18,8 @@
     "rtl/partition/hit_pipeline.sv",
     "rtl/partition/output_buffer.sv",
     "rtl/partition/progress_monitor.sv",
+    "rtl/common/crossing_sequence.sv",
+    "rtl/partition/lane_tag_map.sv",
     "rtl/partition/hit_partition.sv"
   ],
   "inc": [],

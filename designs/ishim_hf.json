@@ -18,6 +18,8 @@
     "rtl/partition/hit_pipeline.sv",
     "rtl/partition/output_buffer.sv",
     "rtl/partition/progress_monitor.sv",
+    "rtl/common/crossing_sequence.sv",
+    "rtl/partition/lane_tag_map.sv",
     "rtl/partition/hit_partition.sv",
     "rtl/common/regional_clock_gate.sv",
     "rtl/common/reset_sync.sv",
@@ -27,7 +29,6 @@
     "rtl/top/clock_control.sv",
     "rtl/top/downlink_receiver.sv",
     "rtl/top/crossing_counter.sv",
-    "rtl/top/lane_tag_map.sv",
     "rtl/top/status_reply.sv",
     "rtl/top/merge_input.sv",
     "rtl/top/progress_tracker.sv",

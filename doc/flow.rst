@@ -106,7 +106,7 @@ The floorplan follows the data flow. Lane words enter at the north edge and the 
    * - south pin buffers, wake copies and their gates
      - gap between the south SRAMs, an exclusive region that no other cell may use
 
-The core is sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um. Its width may not fall below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 119 south pins at 0.96 um.
+The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block, and the floorplan check holds the utilization within its band. The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 121 south pins at 0.96 um.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ There is one supply pair, ``VDD`` and ``VSS``. SRAM ``VDD!`` and ``VDDARRAY!`` a
 Placement
 ---------
 
-Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
+Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The lane tag mapping and the lane ordering join the band too: every cell that a lane tag pin reaches before a register, and the registers that feed those cells, among them the partition's copy of the crossing counter. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
 
 Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band, and the other cells are placed again incrementally at 0.62. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 
@@ -234,11 +234,7 @@ The top ``ishim_hf`` is built by the same stages with its own scripts in ``flow/
 Placement
 ~~~~~~~~~
 
-The lane tag mapping sits between the lane pins on the north edge and the partitions' tag pins right below them, and reads the crossing counter's registers at the south centre. Global placement alone pulls its cells towards those registers, so the tag bits crossed the die twice and a trial missed setup by 3.5 ns at placement (design review R73). The floorplan stage therefore finds the mapping's cells, those that are both reached from a partition's lane tag pins and reach its tag pins (``flow/ishim_hf/lane_tags.tcl``), and puts them in a fence over the north band above that partition (``lane_tags0`` to ``lane_tags3``). The placement stage removes the fences right after global placement, so legalization and the repairs see the band as before and can put port and repair buffers there. Fences per lane of about 300 um, kept through legalization, left buffers that the fences excluded without a row.
-
-Synthesis maps each copy of the mapping on its own and then flattens it into the top (``read_slang --keep-hierarchy``). Mapped together with the rest of the top, the same logic came out about 7 ns deep on the critical tag bit, against 3.9 ns alone.
-
-The nets between the counter's registers and the mapping run from the south centre to the north band, and the tree stage's repairs add buffers on them, most in the band. With a held sequence number per lane (25 such nets per lane) the tree stage added about 1,200 more buffers than in r14 and legalization found no site for 198 cells (r15, design review R75). The mapping now holds only which register holds a waiting word's base. Legalization in the tree and routing stages first holds the mapping's cells where they are and lets other cells move up to 1,000 um along the band and 200 um across (``dpl_max_displacement``), then places the mapping's cells that the repairs grew over a neighbour. Without the hold, the same displacement moved mapping cells up to 770 um and setup fell to -13.8 ns.
+From release 1.2 the top has no logic in the north band but port buffers, as in release 1.1: the lane tag mapping is inside the partitions. Runs r15 to r17 built a top with the mapping in the band, fed by the counter's registers at the south centre. Their tree stage found no site for 198 cells in the band (r15), and their global route did not converge (r17): 26,346 of 27,641 overflowing gcells lay over the partitions, because the 75 counter bits had to reach eight places along a band of about 73 horizontal tracks (design review R77). Those scripts are gone; the run records keep what they did.
 
 Power grid
 ~~~~~~~~~~

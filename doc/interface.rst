@@ -164,6 +164,16 @@ Partition ports
      - 1
      - core, bx
      - synchronized resets from the top, active low
+   * - ``rst_bx_next_n``
+     - in
+     - 1
+     - bx
+     - the synchronized bx reset one bx edge ahead of ``rst_bx_n`` (the top's synchronizer output before its retiming register), active low; read as data by the partition's copy of the crossing counter
+   * - ``bc0``
+     - in
+     - 1
+     - bx
+     - 1 for the bx cycle before the edge at which the crossing counter restarts (see `Crossing counter`_); the same signal that restarts the top's counter
    * - ``mx0_data``, ``mx1_data``
      - in
      - 48
@@ -360,7 +370,7 @@ Partition behaviour
 Lane input and hit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags (including a lane 0 hit of that tag waiting in its skid entry or at its port behind its input register), and both at one edge when their tags are equal, the FIFO has room for two and lane 0 has no further hit of that tag. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only disorder of its tags can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit. Inside ``ishim_hf`` the ``bx_tag`` that a partition receives is the sequence number of the hit's crossing (see `Lane tag mapping`_), so these rules order the crossing sequence, across a BC0 too.
+A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags (including a lane 0 hit of that tag waiting in its skid entry or at its port behind its input register), and both at one edge when their tags are equal, the FIFO has room for two and lane 0 has no further hit of that tag. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only disorder of its tags can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit. The tags that these rules compare are the sequence numbers that the partition gives the lane words at its ports (see `Lane tag mapping`_), so they order the crossing sequence, across a BC0 too.
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
@@ -390,6 +400,8 @@ Crossing counter
 The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When ``rst_bx_n`` is sampled high at bx edge k, ``C`` is 0 after edges k to k+2 and 1 after edge k+3. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. Tags and the uplink ``crossing`` are values of ``C``.
 
 Beside ``C`` the top keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another.
+
+Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, the same logic as the top's, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` and driven by its ``bc0`` and ``rst_bx_next_n`` pins, which the top drives from the signals that drive its own counter. The copies therefore hold the top's values after every bx edge. The partition does not keep ``Z``.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +457,9 @@ A bx reset acts on these registers as a BC0 that ends a full count of 4,096 cros
 Lane tag mapping
 ~~~~~~~~~~~~~~~~
 
-The top does not pass a matrix lane's ``bx_tag`` to its partition as it is. It replaces the field with the sequence number s of the hit's crossing and passes the other 36 bits unchanged, so the partitions order their lanes, fill their FIFOs and report ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). The partition is unchanged. Sequence numbers of hits inside the block lie within 2,047 of one another, so its 12-bit modular compare orders them correctly across any BC0.
+The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers of hits inside the block lie within 2,047 of one another, so a 12-bit modular compare orders them correctly across any BC0. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
+
+The mapping sits in the partition and not at the top for two reasons. First, its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the eight lanes' tag pins, spread over the 20 um north band across the whole die, because no top wire may cross a partition; the band has about 73 horizontal tracks (design review R77). Second, the path from a lane pin through the mapping to the partition's tag compare has one bx period less the 9.0 ns input budget, and at the top it missed setup by 0.309 ns after the tree stage with the mapping beside the pins (run t17). In the partition, the mapping lies beside the lane input registers, its copy of the counter needs only ``bc0`` and ``rst_bx_next_n`` from the south channel, and the lane pins keep their budget of 10.0 ns.
 
 A lane word with tag x is given the sequence number of the latest crossing numbered x that has begun, taken from the registers as they stand before the first bx edge at which the word is offered (``mx*_valid`` at 1):
 
@@ -468,7 +482,7 @@ A lane word with tag x is given the sequence number of the latest crossing numbe
      - ``B`` + x
      - in the current count's previous pass through 4096 when ``F`` is clear; with ``F`` set, in no known count
 
-All sums are modulo 4096. A word that is not accepted at that edge keeps the count that it was given until it is accepted. The top holds, per lane, which of ``B``, ``P`` and ``P2`` holds the base of that count, and moves it on by one register at each BC0 while the word waits, so the word keeps its s and the partition sees it at its port. A word whose count would move past ``P2``, or that fits no known count, is mapped by the last row with the registers as they stand.
+All sums are modulo 4096. A word that is not accepted at that edge keeps the count that it was given until it is accepted. The partition holds, per lane, which of ``B``, ``P`` and ``P2`` holds the base of that count, and moves it on by one register at each BC0 while the word waits, so the word keeps its s while it waits at the port. A word whose count would move past ``P2``, or that fits no known count, is mapped by the last row with the registers as they stand.
 
 The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. When a BC0 ends the hit's count, the hit's age at that edge must be below ``N``. A hit offered in its own crossing (age 0 at the edge that ends it) meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. Its s then lies ahead of ``Q``, and the merge takes it as late, except for a tag within 10 below 4096 shortly after a BC0, which is written into a recent crossing.
 
@@ -490,7 +504,7 @@ A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are 
 
 The differences are modulo 4096. For a hit younger than 2,048 crossings this returns the tag that the mapping at the lane port turned into s, also when up to two BC0s come between the two, since each BC0 moves ``B`` to ``P`` and ``P`` to ``P2``. A third BC0 within the life of a hit, or a count that passes 4095 while the hit is inside after a BC0 ended the count before, gives it a wrong ``crossing`` on the uplink. Its place in the crossing order is not affected.
 
-The mapping is combinational from the lane pins to the partition's ``mx*_data`` pins, beside the held register. It lengthens the path to the partition's lane input registers, whose bx period leaves room for it (see the constraints chapter).
+The mapping is combinational from the partition's ``mx*_data`` pins to its lane input registers and lane ordering, beside the held register. It lies inside the partition's lane input budget (see the constraints chapter).
 
 The age of a hit or a sequence number s is (``Q`` - s) mod 4096. It equals (``C`` - x) mod 4096 when no BC0 lies between the hit's crossing and the current one.
 

@@ -69,7 +69,7 @@ Budgets count from the mean clock arrival at the top's registers (``at_mean_arri
 
 The lane pins lie straight above the partition pins that they serve, across the 20 um north band. The partition takes its lane inputs at 10.0 ns and gives its ready at 11.0 ns before its own pins, so the top's port buffer and the wire across the band have 1.0 ns in each direction.
 
-The 12 tag bits of each lane pass through the lane tag mapping on their way, which reads the crossing counter's registers at the south centre. These bits therefore reach the partition later than its own 10.0 ns budget assumes. The partition's timing model shows what they need: its lane ordering compares the tag at the port, so a tag pin must settle about 7.8 ns before the partition's bx clock pin at the slow corner, while the other lane pins need less than 1 ns. With the lane pins at 9.0 ns, 0.75 ns of uncertainty and about 1.6 ns of tree inside the partition, the mapping, its port buffer and the wires have about 5.9 ns. The path is checked only against the partition's model, in the top's sign-off and in the flat timing, and not against the partition's budget. The mapping's cells are held in the north band above their partition during global placement, because placed near the counter at the south centre the tag bits cross the die twice (design review R73).
+The tag bits too go straight to the partition, which maps them to sequence numbers inside its own lane budget (interface chapter, Lane tag mapping). The partition's ``bc0`` and ``rst_bx_next_n`` pins take 3.5 ns, as its other south inputs from the top's registers at the south centre.
 
 The specification gives the register reply no budget. ``st_data`` and ``st_valid`` leave a register of the status reply at the south centre, beside their pins, and take the lanes' ready budget of 10.0 ns, which leaves 24.999 - 0.75 - 10.0 = 14.2 ns for the register and the port buffer.
 

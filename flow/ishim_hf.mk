@@ -69,7 +69,7 @@ $(TOP)/%.inputs: FORCE
 	@$(call stamp,$@,$(TOP_$*_INPUTS))
 
 TOP_synth_INPUTS := $(TOP_COMMON) flow/common/abc.script flow/ishim_hf/synth.tcl $(TOP_FILES) $(PART_FILES) $(TOP_RTL)
-TOP_floorplan_INPUTS := $(TOP_COMMON) flow/ishim_hf/lane_tags.tcl flow/ishim_hf/floorplan.tcl constraints/ishim_hf.func.sdc
+TOP_floorplan_INPUTS := $(TOP_COMMON) flow/ishim_hf/floorplan.tcl constraints/ishim_hf.func.sdc
 TOP_pdn_INPUTS := $(TOP_COMMON) flow/ishim_hf/pdn.tcl
 TOP_place_INPUTS := $(TOP_COMMON) flow/common/scan_stitch.tcl flow/ishim_hf/place.tcl constraints/ishim_hf.func.sdc
 TOP_constraints_INPUTS := $(TOP_COMMON) flow/ishim_hf/constraints.tcl constraints/ishim_hf.func.sdc constraints/ishim_hf.shift.sdc
@@ -101,8 +101,8 @@ ishim_hf-place: $(TOP)/4_place.odb
 ishim_hf-constraints: $(TOP)/reports/constraints_func.txt $(TOP)/reports/constraints_shift.txt
 ishim_hf-image: $(TOP)/reports/4_place.png
 
-TOP_cts_INPUTS := $(TOP_COMMON) flow/ishim_hf/lane_tags.tcl flow/ishim_hf/cts.tcl constraints/ishim_hf.func.sdc
-TOP_route_INPUTS := $(TOP_COMMON) flow/ishim_hf/lane_tags.tcl flow/ishim_hf/route.tcl constraints/ishim_hf.func.sdc
+TOP_cts_INPUTS := $(TOP_COMMON) flow/ishim_hf/cts.tcl constraints/ishim_hf.func.sdc
+TOP_route_INPUTS := $(TOP_COMMON) flow/ishim_hf/route.tcl constraints/ishim_hf.func.sdc
 TOP_eco_INPUTS := $(TOP_COMMON) flow/common/eco.tcl flow/common/timing_corners.tcl flow/ishim_hf/eco.tcl constraints/ishim_hf.func.sdc
 TOP_balance_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/ishim_hf/balance.tcl constraints/ishim_hf.func.sdc
 TOP_finish_INPUTS := $(TOP_COMMON) flow/common/timing_corners.tcl flow/common/pin_diodes.tcl flow/ishim_hf/finish.tcl constraints/ishim_hf.func.sdc

@@ -41,6 +41,11 @@ module hit_partition_tb;
   logic clk_bx;
   logic rst_core_n;
   logic rst_bx_n;
+  // The bench sends no BC0, so the partition's copy of the crossing counter
+  // keeps every base at 0 and maps each lane tag to itself. The mapping across
+  // a BC0 is exercised by the top's bench.
+  logic rst_bx_next_n;
+  logic bc0;
   logic [47:0] mx0_data;
   logic [47:0] mx1_data;
   logic mx0_valid;
@@ -66,6 +71,8 @@ module hit_partition_tb;
     .clk_bx(clk_bx),
     .rst_core_n(rst_core_n),
     .rst_bx_n(rst_bx_n),
+    .rst_bx_next_n(rst_bx_next_n),
+    .bc0(bc0),
     .mx0_data(mx0_data),
     .mx0_valid(mx0_valid),
     .mx0_ready(mx0_ready),
@@ -86,6 +93,9 @@ module hit_partition_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  assign rst_bx_next_n = rst_bx_n;
+  assign bc0 = 1'b0;
 
   // clocks
   // edge_index counts core rising edges, and every third one (index mod 3 = 0) is a bx edge

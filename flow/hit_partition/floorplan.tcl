@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # south pins, grouped by interface from the clocks and wake outwards
-set south_pins {wake clk_core clk_bx rst_core_n rst_bx_n scan_en scan_mode cfg_valid}
+set south_pins {wake clk_core clk_bx rst_core_n rst_bx_n rst_bx_next_n bc0 scan_en scan_mode cfg_valid}
 foreach bus {cfg_data cfg_rdata} {
   for {set bit 0} {$bit < 16} {incr bit} {
     lappend south_pins "$bus\[$bit\]"
@@ -56,8 +56,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+# The core keeps release 1.1's size, so that the outline stays. It must still
+# hold the south row below.
+lassign $core_size core_width core_height
 
 # The south row needs both SRAMs and a gap that holds the south pins and
 # clears the halos.
@@ -65,11 +66,13 @@ set south_row [expr {max(2 * $macro_halo + $south_gap_min, [llength $south_pins]
 foreach master [list $offset_master $walk_master] {
   set south_row [expr {$south_row + [[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
 }
-set core_width [expr {$track_pitch_x * ceil(max($core_width, $south_row) / $track_pitch_x)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+if {$core_width < $south_row} {
+  error "the south row needs $south_row um, the core is $core_width um wide"
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" $cell_area $macro_area $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

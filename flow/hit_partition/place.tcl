@@ -98,6 +98,70 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The lane tag mapping and the lane ordering lie between the lane tag pins and
+# the lane registers, all in the band: the cells that the tag pins reach before
+# a register, and the registers that feed them (the partition's copy of the
+# crossing counter among them). Placed outside the band, the mapping would
+# take the tags out of it and back.
+proc tag_cone {block} {
+  set nets {}
+  foreach lane {0 1} {
+    for {set bit 0} {$bit < 12} {incr bit} {
+      set term [$block findBTerm "mx${lane}_data\[$bit\]"]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "no net on mx${lane}_data\[$bit\]"
+      }
+      lappend nets [$term getNet]
+    }
+  }
+  set cone [dict create]
+  set visited [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || ![$pin isInputSignal]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  set drivers [dict create]
+  foreach inst [dict values $cone] {
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$pin getNet] getITerms] {
+        set cell [$other getInst]
+        if {[$other isOutputSignal] && [[$cell getMaster] isSequential]} {
+          dict set drivers [$cell getName] $cell
+        }
+      }
+    }
+  }
+  return [concat [dict values $cone] [dict values $drivers]]
+}
+set tag_cells 0
+foreach inst [tag_cone $block] {
+  if {[$inst getGroup] eq "NULL"} {
+    $band addInst $inst
+    incr tag_cells
+  }
+}
+puts "lane tag mapping and ordering added to the north band: $tag_cells cells"
+
 # The read multiplexer and the write selection sit with the entries, so that
 # only the 49 bits of read data leave the band. They are found from the entry
 # registers' pins, a few levels of logic each way.

@@ -27,6 +27,10 @@ set netlist_buffer {sg13g2_buf_1 A X}
 set utilization 0.53
 set utilization_band {0.50 0.57}
 set aspect_ratio [expr {930.0 / 1200.0}]
+# Release 1.1's core (um), which the chip has placed. From release 1.2 the
+# core keeps this size, and the utilization above only checks the cells
+# against it (1.1's came from its cell area at 0.53).
+set core_size {1173.12 907.20}
 set core_margin_x 4.8
 # The core starts on the row grid, two rows up.
 set core_margin_y 7.56

@@ -1,6 +1,5 @@
 source flow/common/kit.tcl
 source flow/ishim_hf/settings.tcl
-source flow/ishim_hf/lane_tags.tcl
 set out build/$design
 set reports $out/reports
 set_thread_count $::env(THREADS)
@@ -239,7 +238,7 @@ foreach lane {0 1} gate [lrange $gates 4 5] tap [lrange $taps 2 3] {
 }
 repair_clock_nets -max_wire_length $clock_wire_limit
 join_fence
-legalize_around_lane_tags $dpl_max_displacement
+detailed_placement
 
 # leg latencies
 # Every partition pin is padded to the latest of them. The top's registers are padded into a window after that arrival that lies within the partition's own leaves. Legalization moves the pads, so both are done twice.
@@ -258,7 +257,7 @@ foreach round {1 2} {
     pad_leaves $root [expr {$pin_target + $low}]
   }
   join_fence
-  legalize_around_lane_tags $dpl_max_displacement
+  detailed_placement
 }
 
 proc slack_summary {path mode {label ""}} {
@@ -287,7 +286,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 join_fence
-legalize_around_lane_tags $dpl_max_displacement
+detailed_placement
 check_placement -verbose
 global_connect
 

@@ -183,20 +183,4 @@ foreach port {clk_core clk_bx} {
 }
 puts "ungated registers at the south centre: [llength [$group getInsts]]"
 
-# lane tag mapping
-# The mapping lies on the path from a lane pin to the partition's tag pin, whose setup inside the partition is long. Its cells are fenced into the north band above the partition for global placement, which would otherwise pull them towards the counter's registers at the south centre.
-source flow/ishim_hf/lane_tags.tcl
-
-set north_bottom [expr {$partition_y + $partition_height}]
-foreach index {0 1 2 3} x $partition_x {
-  set region [odb::dbRegion_create $block lane_tags$index]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $x] [dbu $north_bottom] [dbu [expr {$x + $partition_width}]] [dbu $core_top]
-  set group [odb::dbGroup_create $region lane_tags$index]
-  foreach inst [lane_tag_cells $block $index] {
-    $group addInst $inst
-  }
-  puts "lane tag mapping above u_part$index: [llength [$group getInsts]] cells"
-}
-
 write_db $out/2_floorplan.odb

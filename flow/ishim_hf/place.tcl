@@ -19,19 +19,6 @@ buffer_ports -inputs -outputs
 
 global_placement -density $place_density -skip_io
 
-# The lane tag fences hold the mapping above its partition through global
-# placement only. Legalization and the repairs after it then treat those cells
-# like any other, so the port and repair buffers near the north pins keep the
-# band's rows.
-foreach index {0 1 2 3} {
-  set group [$block findGroup lane_tags$index]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy [$block findRegion lane_tags$index]
-}
-
 # scan chains
 # Chain k already runs through the four partitions in the netlist, each ending on a lockup latch. The top's own flops of the chain's clock are stitched by location between the scan_out pin of u_part3 and the scan_out[k] port buffer, which then moves from u_part3 back to its pin. They are taken one clock region at a time, with a lockup latch where the chain passes from one region's tree to the next.
 source flow/common/scan_stitch.tcl

@@ -1,6 +1,5 @@
 source flow/common/kit.tcl
 source flow/ishim_hf/settings.tcl
-source flow/ishim_hf/lane_tags.tcl
 set out build/$design
 set reports $out/reports
 set_thread_count $::env(THREADS)
@@ -150,7 +149,7 @@ puts "partition antenna diodes: $diodes"
 
 global_connect
 join_fence
-legalize_around_lane_tags $dpl_max_displacement
+detailed_placement
 check_placement -verbose
 
 # global route, which stops the stage on overflow
@@ -168,7 +167,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 join_fence
-legalize_around_lane_tags $dpl_max_displacement
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -210,7 +209,7 @@ foreach inst [$block getInsts] {
 }
 puts "regional gate antenna diodes: $gate_diodes"
 join_fence
-legalize_around_lane_tags $dpl_max_displacement
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
 # antennas

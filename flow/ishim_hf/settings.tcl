@@ -48,11 +48,6 @@ set sram_strap_offset 6.0
 
 # placement
 set place_density 0.55
-# From the tree stage on, repair buffers on the nets between the counter's
-# registers at the south centre and the lane tag mapping crowd the north band,
-# where legalization found no site for 198 of them in r15. Legalization there
-# holds the mapping in place and may move other cells this far (x and y, um).
-set dpl_max_displacement {1000 200}
 set scan_chains {clk_core {0 1 2 3 4 5} clk_bx {6 7}}
 set scan_band 40.0
 set synchronizer_first_stage {*_sync.stage_q\[0\]_reg}

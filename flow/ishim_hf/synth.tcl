@@ -11,10 +11,9 @@ foreach master [concat $sram_masters $partition_sram_masters] {
 }
 read_slang -f rtl/partition/files.f --top $partition -D SYNTHESIS
 blackbox $partition
-read_slang -f rtl/top/files.f --top $design -D SYNTHESIS --keep-hierarchy
+read_slang -f rtl/top/files.f --top $design -D SYNTHESIS
 hierarchy -check -top $design
 
-setattr -mod -set keep_hierarchy 1 lane_tag_map*
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 
 # cells
@@ -29,16 +28,8 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
-# The lane tag mapping lies between a lane pin and a partition tag pin whose setup
-# inside the partition takes most of the bx period. Mapped together with the rest
-# of the top it came out about twice as deep, so each copy is mapped on its own
-# and then flattened into the top.
 abc -script flow/common/abc.script -liberty [cell_liberty slow] {*}$dont_use_args \
-  -constr $out/abc.constr lane_tag_map*
-abc -script flow/common/abc.script -liberty [cell_liberty slow] {*}$dont_use_args \
-  -constr $out/abc.constr -D $abc_period_ps $design
-setattr -mod -unset keep_hierarchy lane_tag_map*
-flatten
+  -constr $out/abc.constr -D $abc_period_ps
 opt_clean -purge
 
 setundef -zero

@@ -5,6 +5,8 @@ module hit_partition #(
   input  logic        clk_bx,
   input  logic        rst_core_n,
   input  logic        rst_bx_n,
+  input  logic        rst_bx_next_n,
+  input  logic        bc0,
   input  logic [47:0] mx0_data,
   input  logic [47:0] mx1_data,
   input  logic        mx0_valid,
@@ -37,6 +39,76 @@ module hit_partition #(
 
   assign rst_either_n = rst_core_n & rst_bx_n;
 
+  // lane tags to sequence numbers, with the partition's own copy of the top's
+  // crossing counter, so that the two lanes are ordered and progress is reported
+  // across a BC0 at any count
+  logic [11:0] crossing;
+  logic        restarted;
+  logic [11:0] base;
+  logic [11:0] previous;
+  logic [12:0] restart_count;
+  logic [11:0] previous2;
+  logic [12:0] restart_count2;
+  logic [47:0] lane0_data;
+  logic [47:0] lane1_data;
+
+  crossing_sequence u_crossing (
+    .clk_bx               (clk_bx),
+    .rst_bx_n             (rst_bx_n),
+    .rst_bx_next_n        (rst_bx_next_n),
+    .bc0                  (bc0),
+    .crossing             (crossing),
+    .crossing_next        (),
+    .restarted            (restarted),
+    .restarted_next       (),
+    .sequence_number      (),
+    .sequence_number_next (),
+    .base                 (base),
+    .base_next            (),
+    .previous             (previous),
+    .previous_next        (),
+    .restart_count        (restart_count),
+    .restart_count_next   (),
+    .previous2            (previous2),
+    .previous2_next       (),
+    .restart_count2       (restart_count2),
+    .restart_count2_next  ()
+  );
+
+  lane_tag_map u_tags0 (
+    .clk_bx         (clk_bx),
+    .rst_bx_n       (rst_bx_n),
+    .lane_data      (mx0_data),
+    .lane_valid     (mx0_valid),
+    .lane_ready     (mx0_ready),
+    .bc0            (bc0),
+    .crossing       (crossing),
+    .restarted      (restarted),
+    .base           (base),
+    .previous       (previous),
+    .restart_count  (restart_count),
+    .previous2      (previous2),
+    .restart_count2 (restart_count2),
+    .partition_data (lane0_data)
+  );
+
+  lane_tag_map u_tags1 (
+    .clk_bx         (clk_bx),
+    .rst_bx_n       (rst_bx_n),
+    .lane_data      (mx1_data),
+    .lane_valid     (mx1_valid),
+    .lane_ready     (mx1_ready),
+    .bc0            (bc0),
+    .crossing       (crossing),
+    .restarted      (restarted),
+    .base           (base),
+    .previous       (previous),
+    .restart_count  (restart_count),
+    .previous2      (previous2),
+    .restart_count2 (restart_count2),
+    .partition_data (lane1_data)
+  );
+
   // lane input registers
   logic        lane0_accept;
   logic        lane0_write;
@@ -55,7 +127,7 @@ module hit_partition #(
     .clk_bx       (clk_bx),
     .rst_bx_n     (rst_bx_n),
     .rst_either_n (rst_either_n),
-    .lane_data    (mx0_data),
+    .lane_data    (lane0_data),
     .lane_valid   (mx0_valid),
     .lane_ready   (mx0_ready),
     .accept       (lane0_accept),
@@ -70,7 +142,7 @@ module hit_partition #(
     .clk_bx       (clk_bx),
     .rst_bx_n     (rst_bx_n),
     .rst_either_n (rst_either_n),
-    .lane_data    (mx1_data),
+    .lane_data    (lane1_data),
     .lane_valid   (mx1_valid),
     .lane_ready   (mx1_ready),
     .accept       (lane1_accept),
@@ -119,9 +191,9 @@ module hit_partition #(
     .skid1_valid  (lane1_skid_valid),
     .skid1_tag    (lane1_skid_tag),
     .port0_valid  (mx0_valid),
-    .port0_tag    (mx0_data[11:0]),
+    .port0_tag    (lane0_data[11:0]),
     .port1_valid  (mx1_valid),
-    .port1_tag    (mx1_data[11:0]),
+    .port1_tag    (lane1_data[11:0]),
     .head0_write  (lane0_write),
     .head1_write  (lane1_write),
     .read         (fifo_read),

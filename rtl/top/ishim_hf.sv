@@ -182,35 +182,6 @@ module ishim_hf (
     .lane_clk       (lane_clk)
   );
 
-  // lane tags to sequence numbers
-  logic [7:0][47:0] lane_data;
-  logic [7:0]       lane_valid;
-  logic [7:0]       lane_ready;
-  logic [7:0][47:0] partition_lane_data;
-
-  assign lane_data = {mx7_data, mx6_data, mx5_data, mx4_data, mx3_data, mx2_data, mx1_data, mx0_data};
-  assign lane_valid = {mx7_valid, mx6_valid, mx5_valid, mx4_valid, mx3_valid, mx2_valid, mx1_valid, mx0_valid};
-  assign lane_ready = {mx7_ready, mx6_ready, mx5_ready, mx4_ready, mx3_ready, mx2_ready, mx1_ready, mx0_ready};
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_tag_map
-    lane_tag_map u_tag_map (
-      .clk_bx         (clk_bx),
-      .rst_bx_n       (bx_reset_n),
-      .lane_data      (lane_data[lane]),
-      .lane_valid     (lane_valid[lane]),
-      .lane_ready     (lane_ready[lane]),
-      .bc0            (bc0),
-      .crossing       (crossing),
-      .restarted      (restarted),
-      .base           (base),
-      .previous       (previous),
-      .restart_count  (restart_count),
-      .previous2      (previous2),
-      .restart_count2 (restart_count2),
-      .partition_data (partition_lane_data[lane])
-    );
-  end
-
   // partitions, west to east, with scan chains passed from one to the next
   logic [3:0][47:0] stream_data;
   logic [3:0]       stream_valid;
@@ -224,8 +195,10 @@ module ishim_hf (
     .clk_bx           (clk_bx),
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
-    .mx0_data         (partition_lane_data[0]),
-    .mx1_data         (partition_lane_data[1]),
+    .rst_bx_next_n    (bx_reset_next_n),
+    .bc0              (bc0),
+    .mx0_data         (mx0_data),
+    .mx1_data         (mx1_data),
     .mx0_valid        (mx0_valid),
     .mx1_valid        (mx1_valid),
     .mx0_ready        (mx0_ready),
@@ -250,8 +223,10 @@ module ishim_hf (
     .clk_bx           (clk_bx),
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
-    .mx0_data         (partition_lane_data[2]),
-    .mx1_data         (partition_lane_data[3]),
+    .rst_bx_next_n    (bx_reset_next_n),
+    .bc0              (bc0),
+    .mx0_data         (mx2_data),
+    .mx1_data         (mx3_data),
     .mx0_valid        (mx2_valid),
     .mx1_valid        (mx3_valid),
     .mx0_ready        (mx2_ready),
@@ -276,8 +251,10 @@ module ishim_hf (
     .clk_bx           (clk_bx),
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
-    .mx0_data         (partition_lane_data[4]),
-    .mx1_data         (partition_lane_data[5]),
+    .rst_bx_next_n    (bx_reset_next_n),
+    .bc0              (bc0),
+    .mx0_data         (mx4_data),
+    .mx1_data         (mx5_data),
     .mx0_valid        (mx4_valid),
     .mx1_valid        (mx5_valid),
     .mx0_ready        (mx4_ready),
@@ -302,8 +279,10 @@ module ishim_hf (
     .clk_bx           (clk_bx),
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
-    .mx0_data         (partition_lane_data[6]),
-    .mx1_data         (partition_lane_data[7]),
+    .rst_bx_next_n    (bx_reset_next_n),
+    .bc0              (bc0),
+    .mx0_data         (mx6_data),
+    .mx1_data         (mx7_data),
     .mx0_valid        (mx6_valid),
     .mx1_valid        (mx7_valid),
     .mx0_ready        (mx6_ready),
