@@ -52,10 +52,9 @@ set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$bx_arrival -max 3.5 [get_ports rst_bx_n]
 set_input_delay {*}$bx_arrival -min 0.0 [get_ports rst_bx_n]
 
-# BC0 from the top's downlink and the bx reset one edge ahead, from its
-# synchronizer, which drive the partition's copy of the crossing counter
-set_input_delay {*}$bx_arrival -max 3.5 [get_ports {bc0 rst_bx_next_n}]
-set_input_delay {*}$bx_arrival -min 0.0 [get_ports {bc0 rst_bx_next_n}]
+# crossing counter copy, from the top's downlink and counter registers
+set_input_delay {*}$bx_arrival -max 3.5 [get_ports {bc0 base[*]}]
+set_input_delay {*}$bx_arrival -min 0.0 [get_ports {bc0 base[*]}]
 
 # output stream and progress
 set stream_outputs [get_ports {out_data[*] out_valid out_oldest[*] out_oldest_valid}]

@@ -18,7 +18,7 @@
     "rtl/partition/hit_pipeline.sv",
     "rtl/partition/output_buffer.sv",
     "rtl/partition/progress_monitor.sv",
-    "rtl/common/crossing_sequence.sv",
+    "rtl/partition/crossing_copy.sv",
     "rtl/partition/lane_tag_map.sv",
     "rtl/partition/hit_partition.sv"
   ],
@@ -67,7 +67,8 @@
       "+test=skew",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bc0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,7 +18,7 @@
     "rtl/partition/hit_pipeline.sv",
     "rtl/partition/output_buffer.sv",
     "rtl/partition/progress_monitor.sv",
-    "rtl/common/crossing_sequence.sv",
+    "rtl/partition/crossing_copy.sv",
     "rtl/partition/lane_tag_map.sv",
     "rtl/partition/hit_partition.sv",
     "rtl/common/regional_clock_gate.sv",

@@ -70,11 +70,11 @@ The partition sits in one row with the others on the north side of the strip. It
      - 3.5 ns
      -
      - clock to output of the top's synchronizer (0.5 ns), 2.9 mm of wire (1.7 ns), derate and the top's fan-out (0.4 ns), 0.9 ns margin
-   * - ``rst_bx_next_n``, ``bc0``
+   * - ``bc0``, ``base``
      - bx
      - 3.5 ns
      -
-     - as for the resets, from the top's bx synchronizer and its downlink register
+     - as for the resets, from the top's downlink and crossing counter registers
    * - ``out_ready``
      - core
      - 3.5 ns

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +398,45 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious
      - None yet. The top alone cannot hold the mapping in the band with the counter's registers at the south centre. Fewer counter bits to the band (``C``, ``B``, ``P`` and ``F`` for words offered in their own crossing) would lower the demand; the mapping inside the partition, beside its lane inputs and on its own bx tree, would remove the nets, at the cost of a partition change.
      - the whole run r17 and the congestion report of its tree database (``runs/r17_lane_tags.rst``)
+   * - R78
+     - Each partition kept a full copy of the crossing counter, ``Q`` and ``B`` included. After a power-up with a core reset alone, or an upset in one copy's ``Q``, the copy disagrees with the top's for good, because ``Q`` never restarts and a BC0 loads ``B`` from ``Q``. With the top at ``Q`` = 100 and partition 2 at 1,100, a hit tagged 5 after a BC0 gets s = 1,106 in the partition, reaches the merge at an age of 3,099 and is late, as is every hit of that partition until a bx reset.
+     - serious
+     - The partition keeps no ``Q`` or ``B``. It takes the top's ``B`` on a 12-bit ``base`` pin, and its ``P`` loads from it at a BC0, so a copy that went astray agrees again after three BC0s. The integration chapter asks for a bx reset after power-up and scan test.
+     - partition test=bc0 (``base`` from the bench's model of the top's counter) and every top bench run; recovery after three BC0s is argued and not tested
+   * - R79
+     - The partition's ``rst_bx_next_n`` pin had no behaviour of its own in the chapter, falls asynchronously with the port up to one bx period before ``rst_bx_n``, and was read as data by bx registers, with nothing said about it in ``scan_mode``.
+     - serious
+     - The pin is removed. A partition's copy is cleared by ``rst_bx_n`` alone. The top's counter takes its reset values at the edge at which the bx reset asserts, and the copy takes them from the reset right after that edge, so the two agree after every edge.
+     - partition and top test=reset_bx, ``make reset-x``
+   * - R80
+     - A BC0 during a core reset alone at ``C`` = 3,000, with no BC0 since the bx reset: the BC0 is ignored (R67), and after the core reset a hit tagged 0 offered at ``C`` = 3,010 gets s = 0 and is late at an age of 3,010. Every hit is late until the next BC0, not only sorted against the wrong count as the chapter said.
+     - serious
+     - None in the design, as for R67. The interface and integration chapters now say that the hits are late until the next BC0.
+     - not covered by a test
+   * - R81
+     - After a wrap with no BC0, a BC0 at ``C`` = 0 (``F`` clear, so ``N`` = 4,096): a hit of the old crossing 0 first offered one edge later gets the new crossing 0, although the chapter promised its own crossing for any age below ``N``.
+     - minor
+     - The limit is stated as first offered no later than edge E + x for a hit of crossing x whose count a BC0 ends at edge E, in the interface and integration chapters. A 12-bit tag cannot tell the two crossings apart.
+     - not covered by a test
+   * - R82
+     - After the first BC0 at count 2,047, a hit tagged 0 leaves its partition with ``crossing`` = 2,048 and ``out_oldest`` = 2,048, while the output word table and the port table still called them the ``bx_tag``.
+     - minor
+     - The output word's ``crossing``, ``out_oldest``, progress and the age at the uplink are defined on the sequence number s.
+     - partition test=bc0 (the ``crossing`` field against the bench's s)
+   * - R83
+     - A word first offered at the edge at which a BC0 acts, with ready low: the chapter did not say whether the held choice of register moves at that edge, nor what a reset does to it. Without the move, a word tagged 2,047 at a BC0 at count 2,047 maps to 4,095 one edge later and is late.
+     - minor
+     - The held choice moves at every BC0 while the word waits, one at the first edge included, and only the bx reset clears it.
+     - partition test=bc0 and top test=bc0 (a held lane at counts 2 and 50)
+   * - R84
+     - The chapter gave no contract for the partition's ``bc0`` pin (its cycle, its spacing, its value in a reset) nor the bx cycle that the matrix tags 0 after a BC0. A matrix that restarts one edge early offers its crossing 0 at edge n+2, where it maps to the old count and is late.
+     - minor
+     - The chapter gives the ``bc0`` cycle (edge n+1 to n+2), its spacing and its value in a reset, and states that crossing 0 of the new count starts at edge n+2. The Resets table lists the copies.
+     - top test=bc0 (the matrix model restarts at edge n+2)
 
 Equivalent mutant
 -----------------
 
 The surviving mutant that sticks ``head_valid`` at 0 in ``busy_q`` of the partition's progress monitor changes no port. ``head_valid`` is the OR of the FIFO's non-empty flag, the five pipeline stages, the output buffer and the output register. A hit passes from each of these to the next at one edge, so one of them holds it while it is inside. ``head_valid`` can therefore rise only at a bx edge w that writes a lane input register into the FIFO, and ``lanes_valid`` was 1 before w. That register was loaded at an earlier bx edge a, which also sets a wake copy, so the gate passes the core edge after a, and ``busy_q`` takes ``lanes_valid`` there. From then on ``busy_q`` keeps the gate open while ``lanes_valid`` is 1. Edge w is therefore clocked and loads ``lanes_valid_q`` with 1, and the next edge loads ``head_valid_q`` with 1, which then holds as long as ``head_valid`` does. At every clocked edge with ``head_valid`` at 1, one of ``lanes_valid``, ``lanes_valid_q`` or ``head_valid_q`` is 1, so ``busy_q`` takes the same value with or without the term. A core reset clears the progress registers together with the FIFO, the pipeline and the lane registers. A bx reset alone empties only the FIFO and the lane registers while the progress registers keep running, which only removes hits. ``scan_en`` only adds clocked edges. The argument is written by hand and has not been checked by a tool.
+
+A mutant that takes the reset away from one of the sequence registers of the top's crossing counter, for example ``previous_q``, also changes no port. The bx reset reaches those registers from the retiming register after the top's synchronizer, which falls right after a bx edge k. Each register's D input is its reset value whenever ``resetting`` is 1, and ``resetting`` is 1 whenever ``rst_bx_next_n`` is 0, which fell before edge k because the synchronizer's output feeds the retiming register. At edge k the register without its reset therefore takes its reset value and keeps it through every edge of the reset, and ``resetting`` stays 1 through the edge at which the bx reset ends, so it is released with the others. Before the first bx reset the registers hold any value in both cases, and with ``scan_mode`` at 1 the reset is inactive in both. The argument is written by hand and has not been checked by a tool. It does not hold for a partition's copy, which has no ``resetting`` term.

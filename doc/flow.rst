@@ -106,7 +106,7 @@ The floorplan follows the data flow. Lane words enter at the north edge and the 
    * - south pin buffers, wake copies and their gates
      - gap between the south SRAMs, an exclusive region that no other cell may use
 
-The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block, and the floorplan check holds the utilization within its band. The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 121 south pins at 0.96 um.
+The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block, and the floorplan check holds the utilization within its band. The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 132 south pins at 0.96 um.
 
 .. list-table::
    :header-rows: 1

@@ -164,16 +164,16 @@ Partition ports
      - 1
      - core, bx
      - synchronized resets from the top, active low
-   * - ``rst_bx_next_n``
-     - in
-     - 1
-     - bx
-     - the synchronized bx reset one bx edge ahead of ``rst_bx_n`` (the top's synchronizer output before its retiming register), active low; read as data by the partition's copy of the crossing counter
    * - ``bc0``
      - in
      - 1
      - bx
-     - 1 for the bx cycle before the edge at which the crossing counter restarts (see `Crossing counter`_); the same signal that restarts the top's counter
+     - 1 from bx edge n+1 to edge n+2 for a BC0 header sampled on ``dl_data`` at edge n, the signal that restarts the top's counter at edge n+2 (see `Crossing counter`_)
+   * - ``base``
+     - in
+     - 12
+     - bx
+     - the top's ``B``
    * - ``mx0_data``, ``mx1_data``
      - in
      - 48
@@ -208,7 +208,7 @@ Partition ports
      - out
      - 12
      - core
-     - progress: the oldest crossing tag held, see `Progress`_
+     - progress: the sequence number of the oldest crossing held, see `Progress`_
    * - ``out_oldest_valid``
      - out
      - 1
@@ -307,7 +307,7 @@ Partition output word
      - column within the partition: lane 0 gives ``column``, lane 1 gives 16 + ``column``
    * - 47:36
      - ``crossing``
-     - the hit's ``bx_tag``
+     - the sequence number s that the partition gave the hit's ``bx_tag`` (see `Lane tag mapping`_)
 
 Uplink word
 ~~~~~~~~~~~
@@ -384,7 +384,7 @@ Register writes, bank swaps and SRAM writes for the partition take an issue slot
 Progress
 ~~~~~~~~
 
-``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest ``bx_tag`` among the next hit to leave in stream order and the hits in the two input registers (12-bit modular compare). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
+``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest sequence number s among the next hit to leave in stream order and the hits in the two input registers (12-bit modular compare). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
 
 Wake
 ~~~~
@@ -401,7 +401,9 @@ The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal b
 
 Beside ``C`` the top keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another.
 
-Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, the same logic as the top's, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` and driven by its ``bc0`` and ``rst_bx_next_n`` pins, which the top drives from the signals that drive its own counter. The copies therefore hold the top's values after every bx edge. The partition does not keep ``Z``.
+Each partition keeps its own copy of ``C``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. It takes ``B`` from its ``base`` pin, so its ``P`` takes the top's ``B`` at a BC0. The top drives ``bc0`` from the register that restarts its own counter and ``base`` from its ``B``, so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again after three BC0s: ``C``, ``F`` and ``P`` after the first, ``N`` and ``P2`` after the second and ``N2`` after the third. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge. The partition keeps neither ``Q`` nor ``Z``.
+
+The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx cycle, two such cycles lie at least two edges apart, and it is 0 while the partition's ``rst_bx_n`` is low. Crossing 0 of the new count is the bx cycle that starts at the edge at which ``bc0`` falls (n+2), so the matrix's words of the new count are offered at edge n+3 or later.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +461,7 @@ Lane tag mapping
 
 The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers of hits inside the block lie within 2,047 of one another, so a 12-bit modular compare orders them correctly across any BC0. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
 
-The mapping sits in the partition and not at the top for two reasons. First, its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the eight lanes' tag pins, spread over the 20 um north band across the whole die, because no top wire may cross a partition; the band has about 73 horizontal tracks (design review R77). Second, the path from a lane pin through the mapping to the partition's tag compare has one bx period less the 9.0 ns input budget, and at the top it missed setup by 0.309 ns after the tree stage with the mapping beside the pins (run t17). In the partition, the mapping lies beside the lane input registers, its copy of the counter needs only ``bc0`` and ``rst_bx_next_n`` from the south channel, and the lane pins keep their budget of 10.0 ns.
+The mapping sits in the partition because the top alone cannot hold it. At the top its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the tag pins of all eight lanes. No top wire may cross a partition, so they would run along the 20 um north band, which has about 73 horizontal tracks, and the top could not be routed. The path from a lane pin through the mapping to the partition's tag compare would also lose the mapping's delay from the partition's lane budget. In the partition the mapping lies beside the lane input registers, and its copy of the counter needs only ``bc0`` and ``base`` from the south channel, where there is room.
 
 A lane word with tag x is given the sequence number of the latest crossing numbered x that has begun, taken from the registers as they stand before the first bx edge at which the word is offered (``mx*_valid`` at 1):
 
@@ -482,9 +484,9 @@ A lane word with tag x is given the sequence number of the latest crossing numbe
      - ``B`` + x
      - in the current count's previous pass through 4096 when ``F`` is clear; with ``F`` set, in no known count
 
-All sums are modulo 4096. A word that is not accepted at that edge keeps the count that it was given until it is accepted. The partition holds, per lane, which of ``B``, ``P`` and ``P2`` holds the base of that count, and moves it on by one register at each BC0 while the word waits, so the word keeps its s while it waits at the port. A word whose count would move past ``P2``, or that fits no known count, is mapped by the last row with the registers as they stand.
+All sums are modulo 4096. A word that is not accepted at that edge keeps the count that it was given until it is accepted. The partition holds, per lane, which of ``B``, ``P`` and ``P2`` holds the base of that count, and moves it on by one register at each BC0 while the word waits, a BC0 at the edge at which the word is first offered included, so the word keeps its s while it waits at the port. This choice is a bx register that only the bx reset clears. A word whose count would move past ``P2``, or that fits no known count, is mapped by the last row with the registers as they stand.
 
-The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. When a BC0 ends the hit's count, the hit's age at that edge must be below ``N``. A hit offered in its own crossing (age 0 at the edge that ends it) meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. Its s then lies ahead of ``Q``, and the merge takes it as late, except for a tag within 10 below 4096 shortly after a BC0, which is written into a recent crossing.
+The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. Its s then lies ahead of ``Q``, and the merge takes it as late, except for a tag within 10 below 4096 shortly after a BC0, which is written into a recent crossing.
 
 A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are therefore sequence numbers. The top turns a sequence number s back into a crossing number x for the uplink word by the same registers, as they stand when the hit enters the merge register, trying the counts from the newest:
 
@@ -544,7 +546,7 @@ A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing coun
 Latency
 ~~~~~~~
 
-The age of a hit at the uplink is the age of its ``bx_tag``, (``Q`` - s) mod 4096, read at the core edge of its transfer. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to this limit:
+The age of a hit at the uplink is the age of its sequence number, (``Q`` - s) mod 4096, read at the core edge of its transfer. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to this limit:
 
 - at most five hits of one crossing, at most two of them on one matrix lane and at most two on the two lanes of one partition together, and
 - at most 3m + 3 hits in any m consecutive crossings.
@@ -599,7 +601,7 @@ Downlink packets
      - none
      - resets the crossing counter; target ignored
 
-A header with another opcode, or a target that the opcode does not allow, ends the packet: the receiver then waits for the next sync word. Packets for partitions are forwarded on ``cfg_data`` with ``cfg_valid`` at 1 for the header and payload words, one word per bx cycle in the order received, and ``cfg_valid`` at 0 for at least one bx cycle between packets. Packets are ignored while either reset is asserted, and a packet cut by a reset is discarded. A BC0 sent while the core reset alone is asserted is ignored too, so ``C`` then keeps counting and the hits that follow are sorted against the wrong count until the next BC0 or bx reset. The chip must not send a BC0 while it holds the core reset alone.
+A header with another opcode, or a target that the opcode does not allow, ends the packet: the receiver then waits for the next sync word. Packets for partitions are forwarded on ``cfg_data`` with ``cfg_valid`` at 1 for the header and payload words, one word per bx cycle in the order received, and ``cfg_valid`` at 0 for at least one bx cycle between packets. Packets are ignored while either reset is asserted, and a packet cut by a reset is discarded. A BC0 sent while the core reset alone is asserted is ignored too, so ``C`` then keeps counting against the matrix's new count. The hits that follow then lie far from the current crossing and are taken as late until the next BC0 or bx reset. The chip must not send a BC0 while it holds the core reset alone.
 
 ``MEM_WRITE`` memories, with the address word's unused upper bits ignored:
 
@@ -749,9 +751,12 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - reorder windows
      - every open crossing closes and is read out in order while the merge holds both inputs; ``C`` and ``Q`` restart
      - cleared
-   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, flags, ``CLOSE``, downlink receiver
+   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``Z``, ``CLOSE``, downlink receiver
      - reset values (see `Crossing counter`_)
      - kept; packets ignored while the reset is asserted
+   * - partitions' copies of ``C``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping
+     - reset values
+     - kept
    * - SRAM contents
      - kept
      - kept

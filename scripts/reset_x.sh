@@ -27,8 +27,6 @@ run_level() {
             return
         fi
         for file in $(cat "$rtl_root/$list"); do
-            # a file that both lists name (the crossing counter's sequence) is read once
-            [[ " ${files[*]} " == *" $rtl_root/$file "* ]] && continue
             files+=("$rtl_root/$file")
         done
     done

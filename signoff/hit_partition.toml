@@ -35,6 +35,12 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "base*"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "out_*"
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 4.5]

@@ -16,6 +16,7 @@ module hit_partition_tb;
     longint offer_edge;
     longint accept_edge;
     int generation;
+    bit past_counts;
   } hit_record;
 
   typedef struct {
@@ -41,11 +42,8 @@ module hit_partition_tb;
   logic clk_bx;
   logic rst_core_n;
   logic rst_bx_n;
-  // The bench sends no BC0, so the partition's copy of the crossing counter
-  // keeps every base at 0 and maps each lane tag to itself. The mapping across
-  // a BC0 is exercised by the top's bench.
-  logic rst_bx_next_n;
   logic bc0;
+  logic [11:0] base;
   logic [47:0] mx0_data;
   logic [47:0] mx1_data;
   logic mx0_valid;
@@ -71,8 +69,8 @@ module hit_partition_tb;
     .clk_bx(clk_bx),
     .rst_core_n(rst_core_n),
     .rst_bx_n(rst_bx_n),
-    .rst_bx_next_n(rst_bx_next_n),
     .bc0(bc0),
+    .base(base),
     .mx0_data(mx0_data),
     .mx0_valid(mx0_valid),
     .mx0_ready(mx0_ready),
@@ -94,8 +92,13 @@ module hit_partition_tb;
     .scan_out(scan_out)
   );
 
-  assign rst_bx_next_n = rst_bx_n;
-  assign bc0 = 1'b0;
+  // Only the bc0 run sends BC0s. In the other runs base stays 0 and every lane
+  // tag maps to itself.
+  logic bc0_value = 0;
+  logic [11:0] base_value = '0;
+
+  assign bc0 = bc0_value;
+  assign base = base_value;
 
   // clocks
   // edge_index counts core rising edges, and every third one (index mod 3 = 0) is a bx edge
@@ -193,6 +196,187 @@ module hit_partition_tb;
   int out_ready_percent;
   longint last_accept_edge [2];
 
+  // crossing counter copy
+  typedef struct {
+    logic [11:0] crossing;
+    logic [11:0] sequence_number;
+    logic [11:0] base;
+    logic [11:0] previous_base;
+    logic [12:0] previous_length;
+    logic [11:0] older_base;
+    logic [12:0] older_length;
+    bit restart;
+  } counter_state;
+
+  localparam int COUNT_CURRENT = 0;
+  localparam int COUNT_PREVIOUS = 1;
+  localparam int COUNT_OLDER = 2;
+  localparam int COUNT_NONE = 3;
+
+  counter_state counter;
+  bit counter_cleared = 0;
+  int count_serial = 0;
+  int bc0_sent = 0;
+  int bc0_busy = 0;
+
+  // crossing number and count of every recent sequence number
+  logic [11:0] history_crossing [4096];
+  int history_count [4096];
+
+  // the word at each lane port, with the count it was given when first offered
+  logic [11:0] port_tag [2];
+  int port_count [2];
+  logic [11:0] port_number [2];
+  int offers_by_count [4];
+  int offers_after_wrap;
+  int held_moves [4];
+
+  // live hits, tagged from the counter as they are offered
+  bit live_traffic = 0;
+  bit live_offer [2];
+  logic [11:0] live_truth [2];
+  int live_age_limit [2];
+  bit ordered_lanes = 0;
+  bit lane_out_known [2];
+  logic [11:0] lane_out [2];
+
+  // A bx reset ends a full count that began at sequence number 0, so the
+  // crossings before the reset read as crossing s of that count.
+  function automatic void clear_counter();
+    if (!counter_cleared) begin
+      count_serial++;
+      for (int number = 0; number < 4096; number++) begin
+        history_crossing[number] = 12'(number);
+        history_count[number] = count_serial - 1;
+      end
+    end
+    counter_cleared = 1;
+    counter.crossing = 0;
+    counter.sequence_number = 0;
+    counter.base = 0;
+    counter.previous_base = 0;
+    counter.previous_length = 13'd4096;
+    counter.older_base = 0;
+    counter.older_length = 0;
+    counter.restart = 1;
+    history_crossing[0] = 0;
+    history_count[0] = count_serial;
+  endfunction
+
+  function automatic void step_counter(bit restart_now);
+    counter_state last = counter;
+    counter_cleared = 0;
+    counter.sequence_number = last.sequence_number + 12'd1;
+    if (restart_now) begin
+      count_serial++;
+      counter.crossing = 0;
+      counter.base = counter.sequence_number;
+      counter.previous_base = last.base;
+      counter.previous_length = last.restart ? 13'(last.crossing) + 13'd1 : 13'd4096;
+      counter.older_base = last.previous_base;
+      counter.older_length = last.previous_length;
+      counter.restart = 1;
+    end else begin
+      counter.crossing = last.crossing + 12'd1;
+      if (last.crossing == 12'd4095)
+        counter.restart = 0;
+    end
+    history_crossing[counter.sequence_number] = counter.crossing;
+    history_count[counter.sequence_number] = count_serial;
+  endfunction
+
+  // the latest count in which crossing tag has begun, by the registers as they stand
+  function automatic int tag_count(logic [11:0] tag);
+    if (tag <= counter.crossing)
+      return COUNT_CURRENT;
+    if (counter.restart && 13'(tag) < counter.previous_length)
+      return COUNT_PREVIOUS;
+    if (counter.restart && 13'(tag) < counter.older_length)
+      return COUNT_OLDER;
+    return counter.restart ? COUNT_NONE : COUNT_CURRENT;
+  endfunction
+
+  function automatic logic [11:0] count_number(logic [11:0] tag, int count);
+    case (count)
+      COUNT_PREVIOUS: return counter.previous_base + tag;
+      COUNT_OLDER: return counter.older_base + tag;
+      default: return counter.base + tag;
+    endcase
+  endfunction
+
+  function automatic void note_offer(int lane, logic [47:0] word);
+    port_tag[lane] = lane_tag(word);
+    port_count[lane] = tag_count(port_tag[lane]);
+    port_number[lane] = count_number(port_tag[lane], port_count[lane]);
+    offers_by_count[port_count[lane]]++;
+    if (port_count[lane] == COUNT_CURRENT && port_tag[lane] > counter.crossing)
+      offers_after_wrap++;
+    if (live_offer[lane] && port_number[lane] != live_truth[lane])
+      fail("bench model", $sformatf("lane %0d tag %0d of sequence number %0d maps to %0d", lane, port_tag[lane],
+                     live_truth[lane], port_number[lane]));
+    live_offer[lane] = 0;
+  endfunction
+
+  // the port word keeps its count while it waits, unless it moves past the oldest one
+  function automatic logic [11:0] held_number(int lane);
+    logic [11:0] number = count_number(port_tag[lane], port_count[lane]);
+    if (port_count[lane] != COUNT_NONE && number != port_number[lane])
+      fail("bench model", $sformatf("lane %0d tag %0d moved from %0d to %0d while it waited", lane, port_tag[lane],
+                     port_number[lane], number));
+    return number;
+  endfunction
+
+  function automatic logic [11:0] port_sequence(int lane, logic [47:0] word);
+    if (offer_edge[lane] >= 0)
+      return count_number(port_tag[lane], port_count[lane]);
+    return count_number(lane_tag(word), tag_count(lane_tag(word)));
+  endfunction
+
+  // base is the top's B, from a register that the bx reset clears
+  always @(posedge clk_bx or negedge rst_bx_n)
+    if (!rst_bx_n) begin
+      clear_counter();
+      base_value = '0;
+    end else begin
+      if (bc0 === 1'b1) begin
+        bc0_sent++;
+        if ((pending[0].size() > 0 || offer_edge[0] >= 0) && (pending[1].size() > 0 || offer_edge[1] >= 0))
+          bc0_busy++;
+        for (int lane = 0; lane < 2; lane++)
+          if (offer_edge[lane] >= 0 && port_count[lane] != COUNT_NONE) begin
+            port_count[lane]++;
+            held_moves[port_count[lane]]++;
+          end
+      end
+      step_counter(bc0 === 1'b1);
+      base_value <= #(DRIVE_DELAY_NS) counter.base;
+    end
+
+  // a crossing that a hit offered now may carry: its number has not begun again, and at most two BC0s since
+  function automatic bit live_crossing(logic [11:0] number, int unsigned age);
+    for (int unsigned later = 1; later <= age; later++)
+      if (history_crossing[12'(number + later)] == history_crossing[number])
+        return 0;
+    return history_count[counter.sequence_number] - history_count[number] <= 2;
+  endfunction
+
+  // each lane offers its hits in crossing order, from the current crossing back to its age limit
+  function automatic logic [47:0] make_live_hit(int lane);
+    logic [47:0] word = make_hit(lane);
+    logic [11:0] now = counter.sequence_number;
+    int unsigned room = tag_age(now, live_truth[lane]);
+    int unsigned age;
+    if (room > live_age_limit[lane])
+      room = live_age_limit[lane];
+    age = room - $urandom_range(room < 2 ? room : 2);
+    while (age > 0 && !live_crossing(12'(now - age), age))
+      age--;
+    live_truth[lane] = now - 12'(age);
+    live_offer[lane] = 1;
+    word[11:0] = history_crossing[live_truth[lane]];
+    return word;
+  endfunction
+
   function automatic void start_scoreboard();
     shadow = new();
     hypotheses.delete();
@@ -216,6 +400,18 @@ module hit_partition_tb;
     replies[0].until_edge = 0;
     replies[1].until_edge = 0;
     last_accept_edge = '{-100, -100};
+    bc0_sent = 0;
+    bc0_busy = 0;
+    port_tag = '{12'd0, 12'd0};
+    port_count = '{COUNT_CURRENT, COUNT_CURRENT};
+    port_number = '{12'd0, 12'd0};
+    offers_by_count = '{0, 0, 0, 0};
+    offers_after_wrap = 0;
+    held_moves = '{0, 0, 0, 0};
+    live_offer = '{0, 0};
+    live_truth = '{12'd0, 12'd0};
+    live_age_limit = '{0, 0};
+    lane_out_known = '{0, 0};
   endfunction
 
   // model under every open ordering of commands and hits
@@ -347,6 +543,7 @@ module hit_partition_tb;
     hit.offer_edge = offer_edge[lane];
     hit.accept_edge = edge_number;
     hit.generation = generation;
+    hit.past_counts = port_count[lane] == COUNT_NONE;
     pending[lane].push_back(hit);
     accepted_hits++;
     last_activity_edge = edge_number;
@@ -412,6 +609,16 @@ module hit_partition_tb;
       return;
     end
 
+    // Lanes that offer in crossing order leave in sequence order, across a BC0 too. A word whose count moved
+    // past the oldest known one while it waited is mapped ahead of its crossing and is left out.
+    if (ordered_lanes && !hit.past_counts) begin
+      if (lane_out_known[lane] && tag_older(out_crossing(seen), lane_out[lane]))
+        fail("sequence order", $sformatf("lane %0d sent sequence number %0d after %0d", lane, out_crossing(seen),
+                       lane_out[lane]));
+      lane_out[lane] = out_crossing(seen);
+      lane_out_known[lane] = 1;
+    end
+
     // dropped hits ahead of it in its own lane were issued first
     for (int i = 0; i < position; i++) begin
       model_hit(pending[lane][0], 0, 'x, edge_number);
@@ -424,7 +631,7 @@ module hit_partition_tb;
     if (pending[lane].size() > 1)
       overdue = tag_older(lane_tag(pending[lane][1].word), lane_tag(hit.word));
     else if ((lane == 0 ? mx0_valid : mx1_valid) === 1'b1)
-      overdue = tag_older(lane_tag(lane == 0 ? mx0_data : mx1_data), lane_tag(hit.word));
+      overdue = tag_older(port_sequence(lane, lane == 0 ? mx0_data : mx1_data), lane_tag(hit.word));
 
     // a hit of the other lane accepted first, or offered by the first bx edge at which this one could be
     // written with nothing ahead of it in its lane, must not be overtaken unless this one is older
@@ -626,10 +833,12 @@ module hit_partition_tb;
     if (bx_edge)
       for (int lane = 0; lane < 2; lane++) begin
         lane_ready_seen[lane] = ready[lane] === 1'b1;
-        if (valid[lane] === 1'b1 && offer_edge[lane] < 0)
+        if (valid[lane] === 1'b1 && offer_edge[lane] < 0) begin
+          note_offer(lane, data[lane]);
           offer_edge[lane] = next_edge;
+        end
         if (valid[lane] === 1'b1 && ready[lane] === 1'b1) begin
-          accept_hit(lane, data[lane], next_edge);
+          accept_hit(lane, {data[lane][47:12], held_number(lane)}, next_edge);
           offer_edge[lane] = -1;
           lane_accepted[lane] = 1;
           last_accept_edge[lane] = next_edge;
@@ -688,7 +897,10 @@ module hit_partition_tb;
       valid = 0;
     end
     if (!valid) begin
-      if (lane_queue[lane].size() > 0 && $urandom_range(99) >= lane_gap_percent[lane]) begin
+      if (live_traffic && $urandom_range(99) >= lane_gap_percent[lane]) begin
+        data = make_live_hit(lane);
+        valid = 1;
+      end else if (lane_queue[lane].size() > 0 && $urandom_range(99) >= lane_gap_percent[lane]) begin
         data = lane_queue[lane].pop_front();
         valid = 1;
       end else
@@ -990,6 +1202,7 @@ module hit_partition_tb;
     scan_in = '0;
     rst_core_n = 0;
     rst_bx_n = 0;
+    bc0_value = 0;
     cfg_valid = 0;
     cfg_data = '0;
     out_ready_percent = 100;
@@ -1371,6 +1584,104 @@ module hit_partition_tb;
     check_register(REG_LENGTH);
   endtask
 
+  localparam int BC0_WINDOW = 48;
+  localparam int HOLD_LEAD = 40;
+  localparam int HOLD_TAIL = 4;
+  localparam int OPEN_READY_PERCENT = 90;
+
+  task automatic next_bx();
+    @(posedge clk_bx);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  // Hits flow from BC0_WINDOW crossings before a BC0 to BC0_WINDOW after it. With hold set, out_ready stays
+  // low from HOLD_LEAD crossings before it until HOLD_TAIL after, so the full FIFO keeps both lane words
+  // waiting at their ports while the BC0 passes.
+  function automatic void pace_traffic(int count, bit hold);
+    logic [11:0] distance = 12'(count) - counter.crossing;
+    bit flowing = distance <= BC0_WINDOW || counter.crossing < BC0_WINDOW;
+
+    // the last window's hits left thousands of crossings ago, beyond a modular compare
+    if (flowing && !live_traffic)
+      lane_out_known = '{0, 0};
+    live_traffic = flowing;
+    if (counter.crossing == HOLD_TAIL && distance > HOLD_LEAD)
+      out_ready_percent = OPEN_READY_PERCENT;
+    if (hold && distance <= HOLD_LEAD)
+      out_ready_percent = 0;
+  endfunction
+
+  // bc0 is high in the bx cycle in which the counter stands at count, and the counter is 0 after that edge
+  task automatic bc0_at(int count, bit hold = 0);
+    while (counter.crossing != 12'(count)) begin
+      pace_traffic(count, hold);
+      next_bx();
+    end
+    pace_traffic(count, hold);
+    bc0_value = 1;
+    next_bx();
+    bc0_value = 0;
+  endtask
+
+  task automatic bc0_tail();
+    while (counter.crossing < BC0_WINDOW) begin
+      pace_traffic(0, 0);
+      next_bx();
+    end
+    live_traffic = 0;
+  endtask
+
+  task automatic run_bc0();
+    start_run(1);
+    ordered_lanes = 1;
+    out_ready_percent = OPEN_READY_PERCENT;
+    lane_gap_percent = '{20, 20};
+    advance_percent = 0;
+    live_age_limit = '{1, 8};
+    live_truth = '{counter.sequence_number, counter.sequence_number};
+
+    // across a wrap, then a BC0 with the restart flag clear
+    while (counter.crossing != 12'd4000)
+      next_bx();
+    bc0_at(3);
+
+    // short and long counts, the output held over 2048 and over the close pair 2100 and 5
+    bc0_at(1);
+    bc0_at(2);
+    bc0_at(1000);
+    live_age_limit = '{8, 1};
+    bc0_at(2047);
+    bc0_at(2048, 1);
+    bc0_at(2100, 1);
+    bc0_at(5, 1);
+    live_age_limit = '{1, 8};
+    bc0_at(4095);
+    bc0_at(1000);
+    bc0_tail();
+    drain();
+
+    // the bx reset ends a full count from sequence number 0, and the partition is empty
+    apply_bx_reset(3, 2.0);
+    status_uncertain = 0;
+    lane_out_known = '{0, 0};
+    bc0_at(3);
+    bc0_at(2);
+    bc0_tail();
+    drain();
+
+    // what the run went through
+    $display("BC0s %0d, with both lanes busy %0d; offers by count %0d %0d %0d %0d, past a wrap %0d; held over a BC0 into count %0d %0d %0d",
+             bc0_sent, bc0_busy, offers_by_count[COUNT_CURRENT], offers_by_count[COUNT_PREVIOUS],
+             offers_by_count[COUNT_OLDER], offers_by_count[COUNT_NONE], offers_after_wrap,
+             held_moves[COUNT_PREVIOUS], held_moves[COUNT_OLDER], held_moves[COUNT_NONE]);
+    if (bc0_sent != 12 || bc0_busy != bc0_sent)
+      fail("bc0 cover", "a BC0 was not sent, or passed with a lane empty");
+    if (offers_by_count[COUNT_PREVIOUS] == 0 || offers_by_count[COUNT_OLDER] == 0 || offers_after_wrap == 0)
+      fail("bc0 cover", "no lane word was mapped into the previous count, the one before it, or past a wrap");
+    if (held_moves[COUNT_PREVIOUS] == 0 || held_moves[COUNT_OLDER] == 0)
+      fail("bc0 cover", "no lane word waited at its port over one and over two BC0s");
+  endtask
+
   initial begin
     string test;
     int seed = 1;
@@ -1402,6 +1713,7 @@ module hit_partition_tb;
       "skew": run_skew();
       "backpressure": run_backpressure();
       "random": run_random();
+      "bc0": run_bc0();
       default: fail("setup", {"unknown test ", test});
     endcase
     finish_run();

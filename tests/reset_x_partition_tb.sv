@@ -10,7 +10,7 @@ module reset_x_partition_tb;
   logic clk_bx = 1'bx;
   logic rst_core_n = 1'bx;
   logic rst_bx_n = 1'bx;
-  logic rst_bx_next_n = 1'bx;
+  logic [11:0] base = 'x;
   logic bc0 = 1'bx;
   logic [47:0] mx0_data = 'x;
   logic [47:0] mx1_data = 'x;
@@ -78,7 +78,6 @@ module reset_x_partition_tb;
     scan_mode = 1'b0;
     rst_core_n = 1'b0;
     rst_bx_n = 1'b0;
-    rst_bx_next_n = 1'b0;
     repeat (RESET_BX_CYCLES) @(posedge clk_bx);
 
     // release between edges, with the controls idle from then on
@@ -88,7 +87,7 @@ module reset_x_partition_tb;
     out_ready = 1'b1;
     cfg_valid = 1'b0;
     bc0 = 1'b0;
-    rst_bx_next_n = 1'b1;
+    base = '0;
     rst_core_n = 1'b1;
     rst_bx_n = 1'b1;
     checking = 1'b1;

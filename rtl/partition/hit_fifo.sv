@@ -15,9 +15,10 @@ module hit_fifo #(
   input  logic        skid1_valid,
   input  logic [11:0] skid1_tag,
   input  logic        port0_valid,
-  input  logic [11:0] port0_tag,
+  input  logic [1:0]  port0_older,
+  input  logic        port0_equal,
   input  logic        port1_valid,
-  input  logic [11:0] port1_tag,
+  input  logic [1:0]  port1_older,
   output logic        head0_write,
   output logic        head1_write,
   input  logic        read,
@@ -52,23 +53,17 @@ module hit_fifo #(
 
   // next hit of each lane behind its head: the skid entry, else the word at the
   // port. with the head empty it is the port word, which is accepted at this edge
-  // or, with ready low after a hold, at the next, because an empty head raises ready
-  logic        next0_valid;
-  logic        next1_valid;
-  logic [11:0] next0_tag;
-  logic [11:0] next1_tag;
-
-  assign next0_valid = skid0_valid | port0_valid;
-  assign next1_valid = skid1_valid | port1_valid;
-  assign next0_tag = skid0_valid ? skid0_tag : port0_tag;
-  assign next1_tag = skid1_valid ? skid1_tag : port1_tag;
+  // or, with ready low after a hold, at the next, because an empty head raises ready.
+  // the port word's order against the heads comes from its lane's tag mapping
+  // (port*_older against head 0 and head 1, port0_equal against head 1)
 
   // next hit against the other head, lane 0 first on equal tags
   logic next0_first;
   logic next1_first;
 
-  assign next0_first = next0_valid & (older(next0_tag, head1_data[11:0]) | (next0_tag == head1_data[11:0]));
-  assign next1_first = next1_valid & older(next1_tag, head0_data[11:0]);
+  assign next0_first = skid0_valid ? older(skid0_tag, head1_data[11:0]) | (skid0_tag == head1_data[11:0])
+                                   : port0_valid & (port0_older[1] | port0_equal);
+  assign next1_first = skid1_valid ? older(skid1_tag, head0_data[11:0]) : port1_valid & port1_older[0];
 
   // a head whose own lane offers an older hit behind it is from before a BC0, because
   // a lane sends in crossing order. it goes first, so that it cannot hold back the
@@ -76,8 +71,8 @@ module hit_fifo #(
   logic overdue0;
   logic overdue1;
 
-  assign overdue0 = next0_valid & older(next0_tag, head0_data[11:0]);
-  assign overdue1 = next1_valid & older(next1_tag, head1_data[11:0]);
+  assign overdue0 = skid0_valid ? older(skid0_tag, head0_data[11:0]) : port0_valid & port0_older[0];
+  assign overdue1 = skid1_valid ? older(skid1_tag, head1_data[11:0]) : port1_valid & port1_older[1];
 
   // two heads of one tag go together only when lane 0 has no hit of that tag
   // behind its head, or lane 1 would pass a skid entry that came before it
@@ -94,18 +89,16 @@ module hit_fifo #(
     end
   end
 
-  // write slots: the first goes to the write index, the second after it
+  // write slots: the first goes to the write index, the second after it. lane 0's
+  // head can only take the first, so each entry picks its word from its own select,
+  // and the late write decision reaches the entries through one gate each
   logic                   write_first;
   logic                   write_second;
-  logic [48:0]            first_word;
-  logic [48:0]            second_word;
   logic [INDEX_WIDTH-1:0] second_index;
   logic [INDEX_WIDTH:0]   write_step;
 
   assign write_first = head0_write | head1_write;
   assign write_second = head0_write & head1_write;
-  assign first_word = head0_write ? {1'b0, head0_data} : {1'b1, head1_data};
-  assign second_word = {1'b1, head1_data};
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
@@ -126,11 +119,13 @@ module hit_fifo #(
   // entries, each behind its own bx clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        select_first;
+    logic        take_lane0;
     logic        entry_write;
     logic        entry_clock;
     logic [48:0] word_q;
 
     assign select_first = write_index_q == INDEX_WIDTH'(i);
+    assign take_lane0 = select_first & head0_write;
     assign entry_write = (write_first & select_first) | (write_second & (second_index == INDEX_WIDTH'(i)));
 
     clock_gate u_gate (
@@ -144,7 +139,7 @@ module hit_fifo #(
       if (!rst_bx_n) begin
         word_q <= '0;
       end else begin
-        word_q <= select_first ? first_word : second_word;
+        word_q <= take_lane0 ? {1'b0, head0_data} : {1'b1, head1_data};
       end
     end
 

@@ -5,8 +5,8 @@ module hit_partition #(
   input  logic        clk_bx,
   input  logic        rst_core_n,
   input  logic        rst_bx_n,
-  input  logic        rst_bx_next_n,
   input  logic        bc0,
+  input  logic [11:0] base,
   input  logic [47:0] mx0_data,
   input  logic [47:0] mx1_data,
   input  logic        mx0_valid,
@@ -39,74 +39,72 @@ module hit_partition #(
 
   assign rst_either_n = rst_core_n & rst_bx_n;
 
-  // lane tags to sequence numbers, with the partition's own copy of the top's
-  // crossing counter, so that the two lanes are ordered and progress is reported
-  // across a BC0 at any count
+  // lane tags to sequence numbers
   logic [11:0] crossing;
   logic        restarted;
-  logic [11:0] base;
   logic [11:0] previous;
   logic [12:0] restart_count;
   logic [11:0] previous2;
   logic [12:0] restart_count2;
   logic [47:0] lane0_data;
   logic [47:0] lane1_data;
+  logic [11:0] head_tags [2];
+  logic [1:0]  lane0_older;
+  logic [1:0]  lane0_equal;
+  logic [1:0]  lane1_older;
+  logic [1:0]  lane1_equal;
 
-  crossing_sequence u_crossing (
-    .clk_bx               (clk_bx),
-    .rst_bx_n             (rst_bx_n),
-    .rst_bx_next_n        (rst_bx_next_n),
-    .bc0                  (bc0),
-    .crossing             (crossing),
-    .crossing_next        (),
-    .restarted            (restarted),
-    .restarted_next       (),
-    .sequence_number      (),
-    .sequence_number_next (),
-    .base                 (base),
-    .base_next            (),
-    .previous             (previous),
-    .previous_next        (),
-    .restart_count        (restart_count),
-    .restart_count_next   (),
-    .previous2            (previous2),
-    .previous2_next       (),
-    .restart_count2       (restart_count2),
-    .restart_count2_next  ()
+  crossing_copy u_crossing (
+    .clk_bx         (clk_bx),
+    .rst_bx_n       (rst_bx_n),
+    .bc0            (bc0),
+    .base           (base),
+    .crossing       (crossing),
+    .restarted      (restarted),
+    .previous       (previous),
+    .restart_count  (restart_count),
+    .previous2      (previous2),
+    .restart_count2 (restart_count2)
   );
 
   lane_tag_map u_tags0 (
-    .clk_bx         (clk_bx),
-    .rst_bx_n       (rst_bx_n),
-    .lane_data      (mx0_data),
-    .lane_valid     (mx0_valid),
-    .lane_ready     (mx0_ready),
-    .bc0            (bc0),
-    .crossing       (crossing),
-    .restarted      (restarted),
-    .base           (base),
-    .previous       (previous),
-    .restart_count  (restart_count),
-    .previous2      (previous2),
-    .restart_count2 (restart_count2),
-    .partition_data (lane0_data)
+    .clk_bx          (clk_bx),
+    .rst_bx_n        (rst_bx_n),
+    .lane_data       (mx0_data),
+    .lane_valid      (mx0_valid),
+    .lane_ready      (mx0_ready),
+    .bc0             (bc0),
+    .crossing        (crossing),
+    .restarted       (restarted),
+    .base            (base),
+    .previous        (previous),
+    .restart_count   (restart_count),
+    .previous2       (previous2),
+    .restart_count2  (restart_count2),
+    .head_tags       (head_tags),
+    .partition_data  (lane0_data),
+    .older_than_head (lane0_older),
+    .equal_to_head   (lane0_equal)
   );
 
   lane_tag_map u_tags1 (
-    .clk_bx         (clk_bx),
-    .rst_bx_n       (rst_bx_n),
-    .lane_data      (mx1_data),
-    .lane_valid     (mx1_valid),
-    .lane_ready     (mx1_ready),
-    .bc0            (bc0),
-    .crossing       (crossing),
-    .restarted      (restarted),
-    .base           (base),
-    .previous       (previous),
-    .restart_count  (restart_count),
-    .previous2      (previous2),
-    .restart_count2 (restart_count2),
-    .partition_data (lane1_data)
+    .clk_bx          (clk_bx),
+    .rst_bx_n        (rst_bx_n),
+    .lane_data       (mx1_data),
+    .lane_valid      (mx1_valid),
+    .lane_ready      (mx1_ready),
+    .bc0             (bc0),
+    .crossing        (crossing),
+    .restarted       (restarted),
+    .base            (base),
+    .previous        (previous),
+    .restart_count   (restart_count),
+    .previous2       (previous2),
+    .restart_count2  (restart_count2),
+    .head_tags       (head_tags),
+    .partition_data  (lane1_data),
+    .older_than_head (lane1_older),
+    .equal_to_head   (lane1_equal)
   );
 
   // lane input registers
@@ -153,6 +151,9 @@ module hit_partition #(
     .skid_tag     (lane1_skid_tag)
   );
 
+  assign head_tags[0] = lane0_head_data[11:0];
+  assign head_tags[1] = lane1_head_data[11:0];
+
   // wake copies, placed beside the wake pin. They capture the accept of
   // each lane, which the lane registers do not hold on their own, so that
   // synthesis cannot merge them away.
@@ -191,9 +192,10 @@ module hit_partition #(
     .skid1_valid  (lane1_skid_valid),
     .skid1_tag    (lane1_skid_tag),
     .port0_valid  (mx0_valid),
-    .port0_tag    (lane0_data[11:0]),
+    .port0_older  (lane0_older),
+    .port0_equal  (lane0_equal[1]),
     .port1_valid  (mx1_valid),
-    .port1_tag    (lane1_data[11:0]),
+    .port1_older  (lane1_older),
     .head0_write  (lane0_write),
     .head1_write  (lane1_write),
     .read         (fifo_read),

@@ -12,7 +12,10 @@ module lane_tag_map (
   input  logic [12:0] restart_count,
   input  logic [11:0] previous2,
   input  logic [12:0] restart_count2,
-  output logic [47:0] partition_data
+  input  logic [11:0] head_tags [2],
+  output logic [47:0] partition_data,
+  output logic [1:0]  older_than_head,
+  output logic [1:0]  equal_to_head
 );
 
   // latest crossing with the tag's number that has begun: the count whose base
@@ -79,5 +82,30 @@ module lane_tag_map (
   end
 
   assign partition_data = {lane_data[47:12], sequence_number};
+
+  // order of s against the two lane heads. each base's distance to a head comes
+  // from registers, so the tag meets it in one sum and the sum that forms s stays
+  // out of the lane ordering's path
+  for (genvar head = 0; head < 2; head++) begin : g_head
+    logic [11:0] from_base;
+    logic [11:0] from_previous;
+    logic [11:0] from_previous2;
+    logic [11:0] difference;
+
+    assign from_base = tag + 12'(base - head_tags[head]);
+    assign from_previous = tag + 12'(previous - head_tags[head]);
+    assign from_previous2 = tag + 12'(previous2 - head_tags[head]);
+
+    always_comb begin
+      case (count_kept)
+        2'd1: difference = from_previous;
+        2'd2: difference = from_previous2;
+        default: difference = from_base;
+      endcase
+    end
+
+    assign older_than_head[head] = difference[11];
+    assign equal_to_head[head] = difference == 12'd0;
+  end
 
 endmodule

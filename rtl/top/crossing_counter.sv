@@ -29,43 +29,46 @@ module crossing_counter (
   output logic        restart_pulse
 );
 
+  logic [11:0] crossing_q;
+  logic        restarted_q;
   logic        reset_stale_q;
   logic [3:0]  stale_timer_q;
+  logic [11:0] sequence_number_q;
+  logic [11:0] base_q;
+  logic [11:0] previous_q;
+  logic [12:0] restart_count_q;
+  logic [11:0] previous2_q;
+  logic [12:0] restart_count2_q;
   logic [1:0]  restart_request_q;
   logic        restart_pulse_q;
 
-  crossing_sequence u_sequence (
-    .clk_bx               (clk_bx),
-    .rst_bx_n             (rst_bx_n),
-    .rst_bx_next_n        (rst_bx_next_n),
-    .bc0                  (bc0),
-    .crossing             (crossing),
-    .crossing_next        (crossing_next),
-    .restarted            (restarted),
-    .restarted_next       (restarted_next),
-    .sequence_number      (sequence_number),
-    .sequence_number_next (sequence_number_next),
-    .base                 (base),
-    .base_next            (base_next),
-    .previous             (previous),
-    .previous_next        (previous_next),
-    .restart_count        (restart_count),
-    .restart_count_next   (restart_count_next),
-    .previous2            (previous2),
-    .previous2_next       (previous2_next),
-    .restart_count2       (restart_count2),
-    .restart_count2_next  (restart_count2_next)
-  );
-
-  // only a bx reset asks the lanes to flush, and the restart pulse stays at 1 while it
-  // acts
+  // the sequence runs through a BC0. a BC0 restarts the counter and moves the base to
+  // the sequence number of the new crossing 0, keeping the bases and lengths of the two
+  // counts before. a bx reset stands for a BC0 after a full count that began at 0. only
+  // a bx reset asks the lanes to flush, and the restart pulse stays at 1 while it acts
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin
+      crossing_q <= '0;
+      restarted_q <= 1'b1;
       reset_stale_q <= 1'b1;
       stale_timer_q <= '0;
+      sequence_number_q <= '0;
+      base_q <= '0;
+      previous_q <= '0;
+      restart_count_q <= 13'd4096;
+      previous2_q <= '0;
+      restart_count2_q <= '0;
       restart_request_q <= 2'b11;
       restart_pulse_q <= 1'b1;
     end else begin
+      crossing_q <= crossing_next;
+      sequence_number_q <= sequence_number_next;
+      base_q <= base_next;
+      previous_q <= previous_next;
+      restart_count_q <= restart_count_next;
+      previous2_q <= previous2_next;
+      restart_count2_q <= restart_count2_next;
+      restarted_q <= restarted_next;
       reset_stale_q <= reset_stale_next;
       restart_pulse_q <= 1'b0;
 
@@ -81,18 +84,43 @@ module crossing_counter (
     end
   end
 
+  assign crossing = crossing_q;
+  assign restarted = restarted_q;
   assign reset_stale = reset_stale_q;
+  assign sequence_number = sequence_number_q;
+  assign base = base_q;
+  assign previous = previous_q;
+  assign restart_count = restart_count_q;
+  assign previous2 = previous2_q;
+  assign restart_count2 = restart_count2_q;
   assign restart_request = restart_request_q;
   assign restart_pulse = restart_pulse_q;
 
-  logic resetting;
+  // values after the next bx edge. the counter stays at 0 through the edge at which
+  // the bx reset ends, so a reset now or at that edge gives 0. a count that passed 4095
+  // counts as 4096 long
+  logic        resetting;
+  logic [12:0] count_length;
 
   assign resetting = ~rst_bx_n | ~rst_bx_next_n;
+  assign count_length = restarted_q ? {1'b0, crossing_q} + 13'd1 : 13'd4096;
+
+  assign crossing_next = (bc0 | resetting) ? 12'd0 : crossing_q + 12'd1;
+  assign sequence_number_next = resetting ? 12'd0 : sequence_number_q + 12'd1;
+  assign base_next = resetting ? 12'd0 : bc0 ? sequence_number_q + 12'd1 : base_q;
+  assign previous_next = resetting ? 12'd0 : bc0 ? base_q : previous_q;
+  assign restart_count_next = resetting ? 13'd4096 : bc0 ? count_length : restart_count_q;
+  assign previous2_next = resetting ? 12'd0 : bc0 ? previous_q : previous2_q;
+  assign restart_count2_next = resetting ? 13'd0 : bc0 ? restart_count_q : restart_count2_q;
+
+  // set by every restart and cleared by the wrap from 4095, so that tags above the
+  // counter are known to be from before a restart even when it came late in the count
+  assign restarted_next = bc0 | resetting | (restarted_q & ~&crossing_q);
 
   // hits from before a bx reset can reach the merge until the lanes have flushed and
   // the partitions have sent what their pipelines held, which takes far less than 16 bx
   // cycles. their sequence numbers mean nothing once the sequence wraps
-  assign reset_stale_next = resetting | (reset_stale_q & ~&stale_timer_q & ~&sequence_number);
+  assign reset_stale_next = resetting | (reset_stale_q & ~&stale_timer_q & ~&sequence_number_q);
 
   // core phase, one-hot, with bit 0 set in the core cycle that starts at a bx edge. the
   // core reset ends at a bx edge, so the phase starts in step with clk_bx

@@ -5,7 +5,6 @@ rtl/common/sram_2p_512x16.sv
 rtl/top/reset_control.sv
 rtl/top/clock_control.sv
 rtl/top/downlink_receiver.sv
-rtl/common/crossing_sequence.sv
 rtl/top/crossing_counter.sv
 rtl/top/status_reply.sv
 rtl/top/merge_input.sv
