@@ -118,3 +118,9 @@ to_ns = "steady_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow adds where a scan chain passes from one clock tree to another; transparent while the launching clock is low, reset tied inactive"
+
+# The chip has placed release 1.1's partition, so its die and core stay. Its
+# pins do not: release 1.2 adds bc0 and base on the south edge.
+[frozen]
+start = "signoff/hit_partition_footprint_1.1.def"
+keep = ["outline"]
