@@ -53,8 +53,8 @@ set_input_delay {*}$bx_arrival -max 3.5 [get_ports rst_bx_n]
 set_input_delay {*}$bx_arrival -min 0.0 [get_ports rst_bx_n]
 
 # crossing counter copy, from the top's downlink and counter registers
-set_input_delay {*}$bx_arrival -max 3.5 [get_ports {bc0 base[*]}]
-set_input_delay {*}$bx_arrival -min 0.0 [get_ports {bc0 base[*]}]
+set_input_delay {*}$bx_arrival -max 3.5 [get_ports {bc0 sequence_wrap}]
+set_input_delay {*}$bx_arrival -min 0.0 [get_ports {bc0 sequence_wrap}]
 
 # output stream and progress
 set stream_outputs [get_ports {out_data[*] out_valid out_oldest[*] out_oldest_valid}]

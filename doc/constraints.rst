@@ -70,7 +70,7 @@ The partition sits in one row with the others on the north side of the strip. It
      - 3.5 ns
      -
      - clock to output of the top's synchronizer (0.5 ns), 2.9 mm of wire (1.7 ns), derate and the top's fan-out (0.4 ns), 0.9 ns margin
-   * - ``bc0``, ``base``
+   * - ``bc0``, ``sequence_wrap``
      - bx
      - 3.5 ns
      -

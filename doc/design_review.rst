@@ -401,8 +401,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R78
      - Each partition kept a full copy of the crossing counter, ``Q`` and ``B`` included. After a power-up with a core reset alone, or an upset in one copy's ``Q``, the copy disagrees with the top's for good, because ``Q`` never restarts and a BC0 loads ``B`` from ``Q``. With the top at ``Q`` = 100 and partition 2 at 1,100, a hit tagged 5 after a BC0 gets s = 1,106 in the partition, reaches the merge at an age of 3,099 and is late, as is every hit of that partition until a bx reset.
      - serious
-     - The partition keeps no ``Q`` or ``B``. It takes the top's ``B`` on a 12-bit ``base`` pin, and its ``P`` loads from it at a BC0, so a copy that went astray agrees again after three BC0s. The integration chapter asks for a bx reset after power-up and scan test.
-     - partition test=bc0 (``base`` from the bench's model of the top's counter) and every top bench run; recovery after three BC0s is argued and not tested
+     - The top drives a ``sequence_wrap`` pin, 1 while its ``Q`` is 4095, and the copy's ``Q`` is set to 0 at that edge, so a copy that went astray agrees again once ``Q`` has wrapped and three BC0s have followed. A 12-bit ``base`` bus from the top's ``B`` was tried first and left the top's global route with overflow (r22). The integration chapter asks for a bx reset after power-up and scan test.
+     - partition test=bc0 (``sequence_wrap`` from the bench's model of the top's counter) and every top bench run; the recovery is argued and not tested
    * - R79
      - The partition's ``rst_bx_next_n`` pin had no behaviour of its own in the chapter, falls asynchronously with the port up to one bx period before ``rst_bx_n``, and was read as data by bx registers, with nothing said about it in ``scan_mode``.
      - serious

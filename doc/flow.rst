@@ -106,7 +106,7 @@ The floorplan follows the data flow. Lane words enter at the north edge and the 
    * - south pin buffers, wake copies and their gates
      - gap between the south SRAMs, an exclusive region that no other cell may use
 
-The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block, and the floorplan check holds the utilization within its band. The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 132 south pins at 0.96 um.
+The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block, and the floorplan check holds the utilization within its band. The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 121 south pins at 0.96 um.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ There is one supply pair, ``VDD`` and ``VSS``. SRAM ``VDD!`` and ``VDDARRAY!`` a
 Placement
 ---------
 
-Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The lane tag mapping and the lane ordering join the band too: every cell that a lane tag pin reaches before a register, and the registers that feed those cells, among them the partition's copy of the crossing counter. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
+Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The lane tag mapping and the lane ordering stay out of the band, as the ordering did in release 1.1. With every cell that a lane tag pin reaches before a register held in the band (run r22), the band's rows were 75% full after the tree stage against 64% without, and after the route stage's repair and second global route the write paths into the FIFO entries missed setup by 1.58 ns. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
 
 Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band, and the other cells are placed again incrementally at 0.62. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 

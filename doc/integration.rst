@@ -341,7 +341,7 @@ What the chip provides
 Matrix lanes
 ~~~~~~~~~~~~
 
-Each of the eight matrix lanes is a valid/ready port on ``clk_bx`` with the word format and handshake of the interface chapter. The matrix must keep valid and data stable until a transfer, and must send each lane's hits in crossing order. The two lanes of a partition are merged in tag order, so skew between them costs no hit. The matrix's crossing numbering must agree with the block's crossing counter, which the chip aligns with BC0, because hits are sorted by their ``bx_tag``. The block gives a tag the latest crossing with that number when the word is first offered, so a hit must be offered before the next crossing with its number begins: a hit of crossing x whose count a BC0 ends at edge E no later than edge E + x. A hit offered in its own crossing meets this at every count. The chip must not send a BC0 while it holds the core reset alone, because the block ignores it then and takes the hits that follow as late until the next BC0. The partitions' copies of the crossing counter agree with the top's from the first bx reset on, so the chip must apply a bx reset after power-up and after scan test; without one they agree only after three BC0s.
+Each of the eight matrix lanes is a valid/ready port on ``clk_bx`` with the word format and handshake of the interface chapter. The matrix must keep valid and data stable until a transfer, and must send each lane's hits in crossing order. The two lanes of a partition are merged in tag order, so skew between them costs no hit. The matrix's crossing numbering must agree with the block's crossing counter, which the chip aligns with BC0, because hits are sorted by their ``bx_tag``. The block gives a tag the latest crossing with that number when the word is first offered, so a hit must be offered before the next crossing with its number begins: a hit of crossing x whose count a BC0 ends at edge E no later than edge E + x. A hit offered in its own crossing meets this at every count. The chip must not send a BC0 while it holds the core reset alone, because the block ignores it then and takes the hits that follow as late until the next BC0. The partitions' copies of the crossing counter agree with the top's from the first bx reset on, so the chip must apply a bx reset after power-up and after scan test; without one they agree only after the crossing sequence has wrapped (4,096 crossings) and three BC0s have followed.
 
 Uplink
 ~~~~~~

@@ -169,11 +169,11 @@ Partition ports
      - 1
      - bx
      - 1 from bx edge n+1 to edge n+2 for a BC0 header sampled on ``dl_data`` at edge n, the signal that restarts the top's counter at edge n+2 (see `Crossing counter`_)
-   * - ``base``
+   * - ``sequence_wrap``
      - in
-     - 12
+     - 1
      - bx
-     - the top's ``B``
+     - 1 in the bx cycle before each edge at which the top's ``Q`` passes from 4095 to 0
    * - ``mx0_data``, ``mx1_data``
      - in
      - 48
@@ -401,7 +401,7 @@ The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal b
 
 Beside ``C`` the top keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another.
 
-Each partition keeps its own copy of ``C``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. It takes ``B`` from its ``base`` pin, so its ``P`` takes the top's ``B`` at a BC0. The top drives ``bc0`` from the register that restarts its own counter and ``base`` from its ``B``, so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again after three BC0s: ``C``, ``F`` and ``P`` after the first, ``N`` and ``P2`` after the second and ``N2`` after the third. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge. The partition keeps neither ``Q`` nor ``Z``.
+Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge. The partition does not keep ``Z``.
 
 The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx cycle, two such cycles lie at least two edges apart, and it is 0 while the partition's ``rst_bx_n`` is low. Crossing 0 of the new count is the bx cycle that starts at the edge at which ``bc0`` falls (n+2), so the matrix's words of the new count are offered at edge n+3 or later.
 
@@ -461,7 +461,7 @@ Lane tag mapping
 
 The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers of hits inside the block lie within 2,047 of one another, so a 12-bit modular compare orders them correctly across any BC0. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
 
-The mapping sits in the partition because the top alone cannot hold it. At the top its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the tag pins of all eight lanes. No top wire may cross a partition, so they would run along the 20 um north band, which has about 73 horizontal tracks, and the top could not be routed. The path from a lane pin through the mapping to the partition's tag compare would also lose the mapping's delay from the partition's lane budget. In the partition the mapping lies beside the lane input registers, and its copy of the counter needs only ``bc0`` and ``base`` from the south channel, where there is room.
+The mapping sits in the partition because the top alone cannot hold it. At the top its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the tag pins of all eight lanes. No top wire may cross a partition, so they would run along the 20 um north band, which has about 73 horizontal tracks, and the top could not be routed. The path from a lane pin through the mapping to the partition's tag compare would also lose the mapping's delay from the partition's lane budget. In the partition the mapping lies beside the lane input registers, and its copy of the counter needs only ``bc0`` and ``sequence_wrap`` from the south channel. A copy that took ``B`` from the top on 12 more pins per partition was tried: its 12 bus wires from the south centre left the top's first global route with 5 overflowing gcells beside lane 0's 512x16 after 50 extra iterations (run r22).
 
 A lane word with tag x is given the sequence number of the latest crossing numbered x that has begun, taken from the registers as they stand before the first bx edge at which the word is offered (``mx*_valid`` at 1):
 
@@ -754,7 +754,7 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``Z``, ``CLOSE``, downlink receiver
      - reset values (see `Crossing counter`_)
      - kept; packets ignored while the reset is asserted
-   * - partitions' copies of ``C``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping
+   * - partitions' copies of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping
      - reset values
      - kept
    * - SRAM contents

@@ -32,7 +32,7 @@ Partition k serves columns 32k to 32k+31 through matrix lanes 2k and 2k+1. The p
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-The partition issues one hit or one configuration command per core cycle. At each lane port the tag of a lane word is turned into the sequence number of its crossing, from the partition's own copy of the crossing counter, which the top's BC0 restarts and whose base ``B`` the top supplies. Lane words are then captured in the lane input registers (bx) and written to the hit FIFO in tag order at a later bx edge. The FIFO is a flip-flop array of ``HIT_FIFO_DEPTH`` words of 48 bits, written on bx and read on core, with binary pointers compared directly across the two clocks. Each entry is clocked through its own bx clock gate.
+The partition issues one hit or one configuration command per core cycle. At each lane port the tag of a lane word is turned into the sequence number of its crossing, from the partition's own copy of the crossing counter, which the top's BC0 restarts and whose crossing sequence follows the top's through each wrap. Lane words are then captured in the lane input registers (bx) and written to the hit FIFO in tag order at a later bx edge. The FIFO is a flip-flop array of ``HIT_FIFO_DEPTH`` words of 48 bits, written on bx and read on core, with binary pointers compared directly across the two clocks. Each entry is clocked through its own bx clock gate.
 
 From the issue register the pipeline runs without stalls. Edges are counted from the edge that loads the issue register.
 

@@ -69,7 +69,7 @@ Budgets count from the mean clock arrival at the top's registers (``at_mean_arri
 
 The lane pins lie straight above the partition pins that they serve, across the 20 um north band. The partition takes its lane inputs at 10.0 ns and gives its ready at 11.0 ns before its own pins, so the top's port buffer and the wire across the band have 1.0 ns in each direction.
 
-The tag bits too go straight to the partition, which maps them to sequence numbers inside its own lane budget (interface chapter, Lane tag mapping). The partition's ``bc0`` and ``base`` pins take 3.5 ns, as its other south inputs from the top's registers at the south centre.
+The tag bits too go straight to the partition, which maps them to sequence numbers inside its own lane budget (interface chapter, Lane tag mapping). The partition's ``bc0`` and ``sequence_wrap`` pins take 3.5 ns, as its other south inputs from the top's registers at the south centre.
 
 The specification gives the register reply no budget. ``st_data`` and ``st_valid`` leave a register of the status reply at the south centre, beside their pins, and take the lanes' ready budget of 10.0 ns, which leaves 24.999 - 0.75 - 10.0 = 14.2 ns for the register and the port buffer.
 

@@ -35,7 +35,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "base*"
+name = "sequence_wrap"
 input_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -120,7 +120,7 @@ names = ["scan_lockup_*"]
 reason = "lockup latches that the flow adds where a scan chain passes from one clock tree to another; transparent while the launching clock is low, reset tied inactive"
 
 # The chip has placed release 1.1's partition, so its die and core stay. Its
-# pins do not: release 1.2 adds bc0 and base on the south edge.
+# pins do not: release 1.2 adds bc0 and sequence_wrap on the south edge.
 [frozen]
 start = "signoff/hit_partition_footprint_1.1.def"
 keep = ["outline"]

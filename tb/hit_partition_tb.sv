@@ -43,7 +43,7 @@ module hit_partition_tb;
   logic rst_core_n;
   logic rst_bx_n;
   logic bc0;
-  logic [11:0] base;
+  logic sequence_wrap;
   logic [47:0] mx0_data;
   logic [47:0] mx1_data;
   logic mx0_valid;
@@ -70,7 +70,7 @@ module hit_partition_tb;
     .rst_core_n(rst_core_n),
     .rst_bx_n(rst_bx_n),
     .bc0(bc0),
-    .base(base),
+    .sequence_wrap(sequence_wrap),
     .mx0_data(mx0_data),
     .mx0_valid(mx0_valid),
     .mx0_ready(mx0_ready),
@@ -92,13 +92,13 @@ module hit_partition_tb;
     .scan_out(scan_out)
   );
 
-  // Only the bc0 run sends BC0s. In the other runs base stays 0 and every lane
-  // tag maps to itself.
+  // Only the bc0 run sends BC0s. In the other runs every base stays 0 and every
+  // lane tag maps to itself.
   logic bc0_value = 0;
-  logic [11:0] base_value = '0;
+  logic wrap_value = 0;
 
   assign bc0 = bc0_value;
-  assign base = base_value;
+  assign sequence_wrap = wrap_value;
 
   // clocks
   // edge_index counts core rising edges, and every third one (index mod 3 = 0) is a bx edge
@@ -332,11 +332,11 @@ module hit_partition_tb;
     return count_number(lane_tag(word), tag_count(lane_tag(word)));
   endfunction
 
-  // base is the top's B, from a register that the bx reset clears
+  // the sequence wrap comes from the top's Q, a register that the bx reset clears
   always @(posedge clk_bx or negedge rst_bx_n)
     if (!rst_bx_n) begin
       clear_counter();
-      base_value = '0;
+      wrap_value = 1'b0;
     end else begin
       if (bc0 === 1'b1) begin
         bc0_sent++;
@@ -349,7 +349,7 @@ module hit_partition_tb;
           end
       end
       step_counter(bc0 === 1'b1);
-      base_value <= #(DRIVE_DELAY_NS) counter.base;
+      wrap_value <= #(DRIVE_DELAY_NS) counter.sequence_number == 12'd4095;
     end
 
   // a crossing that a hit offered now may carry: its number has not begun again, and at most two BC0s since
@@ -415,21 +415,20 @@ module hit_partition_tb;
   endfunction
 
   // model under every open ordering of commands and hits
+  // searched from the newest command, as every checked hit asks
   function automatic int delivered_before(longint edge_number);
-    int count = 0;
-    foreach (commands[i])
+    for (int i = commands.size() - 1; i >= 0; i--)
       if (commands[i].last_edge < edge_number)
-        count = i + 1;
-    return count;
+        return i + 1;
+    return 0;
   endfunction
 
   // a hit accepted at the bx edge after a command's last word reaches the FIFO after the command's issue slot
   function automatic int forced_before(longint accept_edge);
-    int count = 0;
-    foreach (commands[i])
+    for (int i = commands.size() - 1; i >= 0; i--)
       if (commands[i].last_edge + 3 <= accept_edge)
-        count = i + 1;
-    return count;
+        return i + 1;
+    return 0;
   endfunction
 
   function automatic void apply_command(partition_model model, int index);
@@ -1091,6 +1090,19 @@ module hit_partition_tb;
     end
   endtask
 
+  function automatic logic [47:0] make_dropped_hit(int lane);
+    logic [47:0] word = make_hit(lane);
+    word[47:46] = 2'b00;
+    return word;
+  endfunction
+
+  task automatic queue_dropped_hits(int count_per_lane);
+    for (int i = 0; i < count_per_lane; i++) begin
+      lane_queue[0].push_back(make_dropped_hit(0));
+      lane_queue[1].push_back(make_dropped_hit(1));
+    end
+  endtask
+
   task automatic wait_lanes_empty();
     int guard = 0;
     while (lane_queue[0].size() > 0 || lane_queue[1].size() > 0 || mx0_valid || mx1_valid) begin
@@ -1132,6 +1144,13 @@ module hit_partition_tb;
   task automatic check_register(logic [7:0] address);
     read_register(address);
     wait_reply();
+  endtask
+
+  // a fixed expected value, besides the model's
+  task automatic expect_register(logic [7:0] address, logic [15:0] value);
+    check_register(address);
+    if (cfg_rdata !== value)
+      fail("register value", $sformatf("register %h reads %h, expected %h", address, cfg_rdata, value));
   endtask
 
   // resets as the top delivers them
@@ -1482,6 +1501,9 @@ module hit_partition_tb;
     check_register(REG_LENGTH);
   endtask
 
+  localparam int NOSTROBE_BELOW_LIMIT_PER_LANE = 32767;
+  localparam int NOSTROBE_BATCH = 4096;
+
   task automatic run_nostrobe();
     start_run(1);
     write_register(REG_PHASE, 16'd8191);
@@ -1518,6 +1540,39 @@ module hit_partition_tb;
     wait_lanes_empty();
     drain();
     check_register(REG_NOSTROBE);
+
+    // saturation, both lanes at full rate
+    // both lanes step one crossing a hit, from a few crossings behind the counter, so that their heads
+    // carry one tag and go into the FIFO at the same bx edge
+    out_ready_percent = 100;
+    lane_gap_percent = '{0, 0};
+    advance_percent = 100;
+    lane_crossing = '{counter.crossing - 12'd8, counter.crossing - 12'd8};
+    write_register(REG_NOSTROBE, 16'd0);
+    expect_register(REG_NOSTROBE, 16'h0000);
+
+    // one below the limit, in batches that wait_lanes_empty allows
+    for (int left = NOSTROBE_BELOW_LIMIT_PER_LANE; left > 0; left -= NOSTROBE_BATCH) begin
+      queue_dropped_hits(left < NOSTROBE_BATCH ? left : NOSTROBE_BATCH);
+      wait_lanes_empty();
+    end
+    drain();
+    expect_register(REG_NOSTROBE, 16'hfffe);
+
+    // at the limit and past it
+    lane_queue[0].push_back(make_dropped_hit(0));
+    wait_lanes_empty();
+    drain();
+    expect_register(REG_NOSTROBE, 16'hffff);
+
+    queue_dropped_hits(4);
+    wait_lanes_empty();
+    drain();
+    expect_register(REG_NOSTROBE, 16'hffff);
+
+    // a write clears it
+    write_register(REG_NOSTROBE, 16'd0);
+    expect_register(REG_NOSTROBE, 16'h0000);
   endtask
 
   task automatic run_skew();

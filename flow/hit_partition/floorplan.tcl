@@ -24,10 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # south pins, grouped by interface from the clocks and wake outwards
-set south_pins {wake clk_core clk_bx rst_core_n rst_bx_n bc0 scan_en scan_mode cfg_valid}
-for {set bit 0} {$bit < 12} {incr bit} {
-  lappend south_pins "base\[$bit\]"
-}
+set south_pins {wake clk_core clk_bx rst_core_n rst_bx_n bc0 sequence_wrap scan_en scan_mode cfg_valid}
 foreach bus {cfg_data cfg_rdata} {
   for {set bit 0} {$bit < 16} {incr bit} {
     lappend south_pins "$bus\[$bit\]"

@@ -89,16 +89,18 @@ module hit_fifo #(
     end
   end
 
-  // write slots: the first goes to the write index, the second after it. lane 0's
-  // head can only take the first, so each entry picks its word from its own select,
-  // and the late write decision reaches the entries through one gate each
+  // write slots: the first goes to the write index, the second after it
   logic                   write_first;
   logic                   write_second;
+  logic [48:0]            first_word;
+  logic [48:0]            second_word;
   logic [INDEX_WIDTH-1:0] second_index;
   logic [INDEX_WIDTH:0]   write_step;
 
   assign write_first = head0_write | head1_write;
   assign write_second = head0_write & head1_write;
+  assign first_word = head0_write ? {1'b0, head0_data} : {1'b1, head1_data};
+  assign second_word = {1'b1, head1_data};
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
@@ -119,13 +121,11 @@ module hit_fifo #(
   // entries, each behind its own bx clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        select_first;
-    logic        take_lane0;
     logic        entry_write;
     logic        entry_clock;
     logic [48:0] word_q;
 
     assign select_first = write_index_q == INDEX_WIDTH'(i);
-    assign take_lane0 = select_first & head0_write;
     assign entry_write = (write_first & select_first) | (write_second & (second_index == INDEX_WIDTH'(i)));
 
     clock_gate u_gate (
@@ -139,7 +139,7 @@ module hit_fifo #(
       if (!rst_bx_n) begin
         word_q <= '0;
       end else begin
-        word_q <= take_lane0 ? {1'b0, head0_data} : {1'b1, head1_data};
+        word_q <= select_first ? first_word : second_word;
       end
     end
 

@@ -6,7 +6,7 @@ module hit_partition #(
   input  logic        rst_core_n,
   input  logic        rst_bx_n,
   input  logic        bc0,
-  input  logic [11:0] base,
+  input  logic        sequence_wrap,
   input  logic [47:0] mx0_data,
   input  logic [47:0] mx1_data,
   input  logic        mx0_valid,
@@ -42,6 +42,7 @@ module hit_partition #(
   // lane tags to sequence numbers
   logic [11:0] crossing;
   logic        restarted;
+  logic [11:0] base;
   logic [11:0] previous;
   logic [12:0] restart_count;
   logic [11:0] previous2;
@@ -58,9 +59,10 @@ module hit_partition #(
     .clk_bx         (clk_bx),
     .rst_bx_n       (rst_bx_n),
     .bc0            (bc0),
-    .base           (base),
+    .sequence_wrap  (sequence_wrap),
     .crossing       (crossing),
     .restarted      (restarted),
+    .base           (base),
     .previous       (previous),
     .restart_count  (restart_count),
     .previous2      (previous2),

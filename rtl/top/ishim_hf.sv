@@ -182,6 +182,11 @@ module ishim_hf (
     .lane_clk       (lane_clk)
   );
 
+  // the partitions' copies of the counter follow its sequence through each wrap
+  logic sequence_wrap;
+
+  assign sequence_wrap = &sequence_number;
+
   // partitions, west to east, with scan chains passed from one to the next
   logic [3:0][47:0] stream_data;
   logic [3:0]       stream_valid;
@@ -196,7 +201,7 @@ module ishim_hf (
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
     .bc0              (bc0),
-    .base             (base),
+    .sequence_wrap    (sequence_wrap),
     .mx0_data         (mx0_data),
     .mx1_data         (mx1_data),
     .mx0_valid        (mx0_valid),
@@ -224,7 +229,7 @@ module ishim_hf (
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
     .bc0              (bc0),
-    .base             (base),
+    .sequence_wrap    (sequence_wrap),
     .mx0_data         (mx2_data),
     .mx1_data         (mx3_data),
     .mx0_valid        (mx2_valid),
@@ -252,7 +257,7 @@ module ishim_hf (
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
     .bc0              (bc0),
-    .base             (base),
+    .sequence_wrap    (sequence_wrap),
     .mx0_data         (mx4_data),
     .mx1_data         (mx5_data),
     .mx0_valid        (mx4_valid),
@@ -280,7 +285,7 @@ module ishim_hf (
     .rst_core_n       (core_reset_n),
     .rst_bx_n         (bx_reset_n),
     .bc0              (bc0),
-    .base             (base),
+    .sequence_wrap    (sequence_wrap),
     .mx0_data         (mx6_data),
     .mx1_data         (mx7_data),
     .mx0_valid        (mx6_valid),
