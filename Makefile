@@ -96,18 +96,27 @@ hit_partition-eco: $(PART)/6_eco.odb
 hit_partition-finish: $(PART)/6_final.odb
 hit_partition-gds: $(PART)/6_final.gds
 
-# floorplan and scan targets on the placed partition
+# floorplan and scan targets on the placed partition; the items that the
+# partition is known to miss are listed, with their reasons, in
+# scripts/check_floorplan_misses.tcl
+FLOORPLAN_SETTINGS := flow/hit_partition/settings.tcl scripts/check_floorplan_misses.tcl
 check-floorplan: $(PART)/4_place.odb
-	DB=$(PART)/4_place.odb SETTINGS=flow/hit_partition/settings.tcl \
+	DB=$(PART)/4_place.odb SETTINGS="$(FLOORPLAN_SETTINGS)" \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a settings file that routes signals above Metal5.
+# The check must fail on a settings file that routes signals above Metal5, with
+# the listed misses read as well, and on a listed miss that passes.
 check-floorplan-selftest: $(PART)/4_place.odb
-	@if DB=$(PART)/4_place.odb SETTINGS="flow/hit_partition/settings.tcl tests/cases/check_floorplan_signal_layer.tcl" \
+	@if DB=$(PART)/4_place.odb SETTINGS="$(FLOORPLAN_SETTINGS) tests/cases/check_floorplan_signal_layer.tcl" \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(PART)/logs/check_floorplan_selftest.log 2>&1; then \
 	  echo "check_floorplan passed a settings file with signals on TopMetal1"; exit 1; \
 	fi
 	@grep "^FAIL routing layers" $(PART)/logs/check_floorplan_selftest.log
+	@if DB=$(PART)/4_place.odb SETTINGS="$(FLOORPLAN_SETTINGS) tests/cases/check_floorplan_listed_pass.tcl" \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(PART)/logs/check_floorplan_selftest_listed.log 2>&1; then \
+	  echo "check_floorplan passed with a passing item listed as a miss"; exit 1; \
+	fi
+	@grep "^FAIL lane pins: .*listed as a miss" $(PART)/logs/check_floorplan_selftest_listed.log
 	@echo "check_floorplan failed as expected"
 
 ci-flow: hit_partition-place hit_partition-constraints hit_partition-image check-floorplan check-floorplan-selftest

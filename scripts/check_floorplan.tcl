@@ -1,3 +1,8 @@
+# Items that the design is known to miss, with the reason (item name, reason),
+# may be set by a settings file (scripts/check_floorplan_misses.tcl). Such an
+# item still reports FAIL, with its reason, and is counted apart; a listed item
+# that passes, or that does not run, fails the check.
+set listed_misses {}
 foreach file $::env(SETTINGS) {
   source $file
 }
@@ -5,8 +10,19 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set listed_failed {}
 
 proc report {item ok text} {
+  if {[dict exists $::listed_misses $item]} {
+    if {$ok} {
+      puts "FAIL $item: $text; passes but is listed as a miss, so the list is out of date"
+      incr ::failures
+    } else {
+      puts "FAIL $item: $text (listed miss: [dict get $::listed_misses $item])"
+      lappend ::listed_failed $item
+    }
+    return
+  }
   puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $text"
   if {!$ok} {
     incr ::failures
@@ -15,8 +31,10 @@ proc report {item ok text} {
 
 # Each item runs on its own, so that one that cannot be read fails alone.
 proc item {name body} {
+  # An item that cannot be read fails, listed as a miss or not.
   if {[catch {uplevel 1 $body} message]} {
-    report $name 0 "cannot check: $message"
+    puts "FAIL $name: cannot check: $message"
+    incr ::failures
   }
 }
 
@@ -303,9 +321,19 @@ item routing {
   report "grid top" [expr {[llength $high] == 0}] "no supply wire above $supply ([llength $high] found)"
 }
 
+foreach item [dict keys $listed_misses] {
+  if {$item ni $listed_failed} {
+    puts "FAIL $item: listed as a miss, but no such item reported a failure"
+    incr failures
+  }
+}
 if {$failures} {
   puts "$failures items failed"
   exit 1
+}
+if {[llength $listed_failed]} {
+  puts "every other item passed; listed misses: [join $listed_failed {, }]"
+  exit 0
 }
 puts "all items passed"
 exit 0
