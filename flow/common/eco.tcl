@@ -334,6 +334,245 @@ foreach name $changed {
   }
 }
 puts "eco: $kept of [dict size $prior] resized cells fit where they stand and are kept there"
+
+# Room beside resized cells
+# The rows around the cells that the ECO resizes are about 97% full after
+# the tree stage's repair, so a resized cell that no longer fits where it
+# stands found its nearest free site up to 150 um away (wire3726 in r12 to
+# r14, wire4032 in r24), and the wires that the repair had judged grew with
+# it: in r24 the partition's finish read -0.151 ns through _16513_ and
+# fanout894, moved 58 and 24 um. Each such cell now goes to the nearest
+# place within four rows and 20 um of its own site where the unchanged cells
+# of that row, within 60 um on each side, can move just far enough apart to
+# make room, into the gaps of that stretch, in the cell's own region or
+# outside every region as it stands. Fixed cells, macros, new and resized
+# cells and cells that reach past the stretch stay where they are; where no
+# such place is found, the cell is left to the placement below as before.
+# Clock buffers and gates move aside too: in r24 they took 15 to 33 um of
+# each 80 um around the cells that found no room, and each moves a few um at
+# most, a wire change of about 1 fF. Every wire is routed again below, so a
+# moved neighbour costs only its own short wires. Each cell is listed in the
+# report eco_room.txt.
+set room_window 60000
+set room_reach 20000
+set room_rows 4
+# Spans of the row from y0 to y1, between x0 and x1, that a cell of region id
+# own may not take: the boxes of other regions, and outside its own region's
+# boxes when it has one
+proc eco_region_bars {own y0 y1 x0 x1 region_boxes} {
+  set bars {}
+  set inside {}
+  foreach entry $region_boxes {
+    lassign $entry id rx0 ry0 rx1 ry1
+    if {$ry0 >= $y1 || $ry1 <= $y0} {
+      continue
+    }
+    if {$id == $own} {
+      lappend inside [list $rx0 $rx1]
+    } else {
+      lappend bars [list $rx0 $rx1]
+    }
+  }
+  if {$own >= 0} {
+    set cursor $x0
+    foreach span [lsort -integer -index 0 $inside] {
+      lassign $span a b
+      if {$a > $cursor} {
+        lappend bars [list $cursor $a]
+      }
+      set cursor [expr {max($cursor, $b)}]
+    }
+    if {$cursor < $x1} {
+      lappend bars [list $cursor $x1]
+    }
+  }
+  return $bars
+}
+# The moves of the unchanged cells that make room for a cell of region own
+# from t0 to t1 in the row at y ({name new_left distance} each), or "none"
+proc eco_room_moves {name own y y_top t0 t1} {
+  global spans row_spans region_boxes room_window room_movable block
+  if {![dict exists $row_spans $y] || ![dict exists $spans $y]} {
+    return none
+  }
+  set w0 [expr {$t0 - $room_window}]
+  set w1 [expr {$t1 + $room_window}]
+  set in_row 0
+  foreach span [dict get $row_spans $y] {
+    if {[lindex $span 0] <= $t0 && [lindex $span 1] >= $t1} {
+      set w0 [expr {max($w0, [lindex $span 0])}]
+      set w1 [expr {min($w1, [lindex $span 1])}]
+      set in_row 1
+    }
+  }
+  if {!$in_row} {
+    return none
+  }
+  set bars [eco_region_bars $own $y $y_top $w0 $w1 $region_boxes]
+  set movable {}
+  foreach span [dict get $spans $y] {
+    lassign $span left right other
+    if {$other eq $name || $right <= $w0 || $left >= $w1} {
+      continue
+    }
+    if {$left >= $w0 && $right <= $w1 && [dict exists $room_movable $other]
+        && [dict get $room_movable $other] == $own} {
+      lappend movable [list $left $right $other]
+    } else {
+      lappend bars [list $left $right]
+    }
+  }
+  set lo $w0
+  set hi $w1
+  foreach bar $bars {
+    lassign $bar a c
+    if {$a < $t1 && $c > $t0} {
+      return none
+    } elseif {$c <= $t0} {
+      set lo [expr {max($lo, $c)}]
+    } elseif {$a >= $t1} {
+      set hi [expr {min($hi, $a)}]
+    }
+  }
+  # neighbours on the right go right and those on the left go left, each as
+  # little as the one before it needs
+  set moves {}
+  set cursor $t1
+  foreach cell [lsort -integer -index 0 $movable] {
+    lassign $cell left right other
+    if {$right <= $lo || $left >= $hi || ($left + $right) < ($t0 + $t1)} {
+      continue
+    }
+    if {$left < $cursor} {
+      lappend moves [list $other $cursor [expr {$cursor - $left}]]
+      set cursor [expr {$cursor + $right - $left}]
+    } else {
+      set cursor $right
+    }
+  }
+  if {$cursor > $hi} {
+    return none
+  }
+  set cursor $t0
+  foreach cell [lsort -integer -decreasing -index 1 $movable] {
+    lassign $cell left right other
+    if {$right <= $lo || $left >= $hi || ($left + $right) >= ($t0 + $t1)} {
+      continue
+    }
+    if {$right > $cursor} {
+      set new_left [expr {$cursor - ($right - $left)}]
+      lappend moves [list $other $new_left [expr {$left - $new_left}]]
+      set cursor $new_left
+    } else {
+      set cursor $left
+    }
+  }
+  if {$cursor < $lo} {
+    return none
+  }
+  return $moves
+}
+# unchanged cells that may move aside, with their region ids
+set room_movable [dict create]
+foreach inst $locked {
+  dict set room_movable [$inst getName] [eco_region_id $inst]
+}
+set row_heights [lsort -integer [dict keys $row_spans]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set room_log [open $reports/eco_room.txt w]
+set room_made 0
+set room_failed 0
+set room_shifted 0
+set room_farthest 0
+set room_cell_farthest 0
+foreach name $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $prior $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set b [$inst getBBox]
+  set width [expr {[$b xMax] - [$b xMin]}]
+  set own [eco_region_id $inst]
+  lassign [dict get $prior $name] x0 y0
+  set b0 [$b xMin]
+  set k0 [expr {round(double($b0 - $site_origin) / $site_pitch)}]
+  set home [expr {$site_origin + $k0 * $site_pitch}]
+  set ybox [$b yMin]
+  # candidate places by their distance from the cell's own site
+  set candidates {}
+  set steps [expr {$room_reach / $site_pitch}]
+  foreach y $row_heights {
+    if {abs($y - $ybox) > $room_rows * $row_height} {
+      continue
+    }
+    for {set step -$steps} {$step <= $steps} {incr step} {
+      set left [expr {$home + $step * $site_pitch}]
+      lappend candidates [list [expr {abs($left - $b0) + abs($y - $ybox)}] $left $y]
+    }
+  }
+  set found {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost left y
+    set moves [eco_room_moves $name $own $y [expr {$y + $row_height}] $left [expr {$left + $width}]]
+    if {$moves ne "none"} {
+      set found [list $cost $left $y $moves]
+      break
+    }
+  }
+  if {$found eq ""} {
+    puts $room_log [format "%s: no room within %d rows and %.1f um of its site, left to the placement" $name $room_rows [expr {$room_reach / 1000.0}]]
+    incr room_failed
+    continue
+  }
+  lassign $found cost left y moves
+  set farthest 0
+  foreach move $moves {
+    lassign $move other new_left distance
+    set o [$block findInst $other]
+    set ob [$o getBBox]
+    set dx [expr {$new_left - [$ob xMin]}]
+    lassign [$o getLocation] ox oy
+    # ODB moves no LOCKED instance: the neighbour is unlocked for the move
+    $o setPlacementStatus PLACED
+    $o setLocation [expr {$ox + $dx}] $oy
+    $o setPlacementStatus LOCKED
+    set farthest [expr {max($farthest, $distance)}]
+    set row_list [dict get $spans $y]
+    set index [lsearch -exact -index 2 $row_list $other]
+    dict set spans $y [lreplace $row_list $index $index [list [expr {[$ob xMin] + $dx}] [expr {[$ob xMax] + $dx}] $other]]
+  }
+  # the cell itself, in the orientation of its new row
+  set orient ""
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  set row_list [dict get $spans $ybox]
+  set index [lsearch -exact -index 2 $row_list $name]
+  if {$index >= 0} {
+    dict set spans $ybox [lreplace $row_list $index $index]
+  }
+  $inst setOrient $orient
+  set ob [$inst getBBox]
+  lassign [$inst getLocation] ix iy
+  $inst setLocation [expr {$ix + $left - [$ob xMin]}] [expr {$iy + $y - [$ob yMin]}]
+  set nb [$inst getBBox]
+  dict lappend spans $y [list [$nb xMin] [$nb xMax] $name]
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+  incr room_made
+  incr room_shifted [llength $moves]
+  set room_farthest [expr {max($room_farthest, $farthest)}]
+  set room_cell_farthest [expr {max($room_cell_farthest, $cost)}]
+  puts $room_log [format "%s: placed %.2f um from its site, %d neighbours moved by at most %.2f um" $name \
+    [expr {$cost / 1000.0}] [llength $moves] [expr {$farthest / 1000.0}]]
+}
+puts $room_log [format "resized cells placed by room made beside them: %d (at most %.2f um from their sites), left to the placement: %d; neighbours moved: %d, at most %.2f um" \
+  $room_made [expr {$room_cell_farthest / 1000.0}] $room_failed $room_shifted [expr {$room_farthest / 1000.0}]]
+close $room_log
+puts "eco: room made beside $room_made resized cells, $room_failed left to the placement"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
