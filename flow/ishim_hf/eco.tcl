@@ -9,6 +9,9 @@ source flow/ishim_hf/settings.tcl
 set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 set eco_sizing_only 1
+# signal nets above this capacitance (nominal, pF) get a strong driver
+set long_net_cap 0.55
+set long_net_buffer sg13g2_buf_16
 
 # The partition clock pins are balanced after the ECO, on its rerouted
 # database (balance.tcl), because padding them here from one measurement
@@ -80,6 +83,80 @@ proc eco_data_steps {} {
     incr count
   }
   puts $log "wake pin buffers: $count"
+
+  # Long nets. In r24 the detailed route took seven nets of lane 0 round the
+  # channel between u_part0 and u_part1 and back, 2.5 to 4.5 mm of wire for
+  # loads within 400 um of their driver, where the channel beside lane 0
+  # (between u_part1 and its SRAMs) was full; they carried 0.68 to 0.88 pF
+  # (nominal), and sign-off read 13 pins over the slew limit (up to 3.57 ns
+  # against 2.51) and two flop outputs over their capacitance limit (908 fF
+  # against 600). The next largest signal net carried 0.47 pF. Every signal
+  # net above long_net_cap in the routed block's extraction is now driven by
+  # an sg13g2_buf_16: a buffer that drives it is resized to one, and any
+  # other driver gets one beside it.
+  global out long_net_cap long_net_buffer
+  set names [dict create]
+  set caps [dict create]
+  set spef [open [corner_spef $out/6_route typical]]
+  while {[gets $spef line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)} $line -> id cap]} {
+      if {$cap > $long_net_cap} {
+        dict set caps $id $cap
+      }
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+      dict set names $id $name
+    }
+  }
+  close $spef
+  set count 0
+  set resized 0
+  dict for {id cap} $caps {
+    if {![dict exists $names $id]} {
+      error "long net $id has no name in the SPEF's name map"
+    }
+    # The SPEF escapes the hierarchy's dots, which the database keeps plain.
+    set spef_name [dict get $names $id]
+    set net NULL
+    foreach name [list [string map {\\. .} $spef_name] [string map {\\ {}} $spef_name] $spef_name] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      error "long net [dict get $names $id] not found"
+    }
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts $log [format "%s: %.3f pF, driven by a port, left" [$net getName] $cap]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $long_net_buffer} {
+      puts $log [format "%s: %.3f pF, driven by %s already" [$net getName] $cap $long_net_buffer]
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      replace_cell [$inst getName] $long_net_buffer
+      puts $log [format "%s: %.3f pF, driver %s resized from %s" [$net getName] $cap [$inst getName] $master]
+      incr resized
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+    set sta_net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $sta_net -filter "direction==input"]
+    lassign [$driver getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $long_net_buffer -net $sta_net -load_pins $loads \
+      -buffer_name long_net_buffer_$count -net_name long_net_$count \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    puts $log [format "%s: %.3f pF, driver %s (%s): buffer long_net_buffer_%d" [$net getName] $cap [$inst getName] $master $count]
+    incr count
+  }
+  puts $log "long net buffers: $count, long net drivers resized: $resized"
 
   # Launch registers of the paths below the setup margin at the slow corner
   # are sized up. In the release run (t08) the last window compare path began
