@@ -20,8 +20,18 @@ module ishim_hf_tb;
   // ports
   logic clk_core = 0;
   logic clk_bx = 0;
-  logic rst_core_n = 0;
-  logic rst_bx_n = 0;
+  // The resets fall at time 0 and the clocks start 1 ps later, so that the
+  // asynchronous resets act before the first clock edge, as an asserted
+  // reset acts by its level from power-up. A reset held at 0 from the
+  // start has no falling edge in simulation, and registers that power up
+  // at 1 (sign-off's gate-level runs from ones and from random values)
+  // would keep their value until a clock edge.
+  logic rst_core_n = 1;
+  logic rst_bx_n = 1;
+  initial begin
+    rst_core_n = 0;
+    rst_bx_n = 0;
+  end
   logic [47:0] mx_data [LANES];
   logic [LANES-1:0] mx_valid = '0;
   wire [LANES-1:0] mx_ready;
@@ -178,6 +188,7 @@ module ishim_hf_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
+    #0.001;
     forever begin
       clk_core = 1;
       if (phase == 0)
