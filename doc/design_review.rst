@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases, and R85 in the sign-off of the whole run r24. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +433,11 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - The chapter gives the ``bc0`` cycle (edge n+1 to n+2), its spacing and its value in a reset, and states that crossing 0 of the new count starts at edge n+2. The Resets table lists the copies.
      - top test=bc0 (the matrix model restarts at edge n+2)
+   * - R85
+     - Sign-off's gate-level run of the top bench's test=reset_bx from random register and memory values (seeds 2 and 3) failed in the whole run r24; the RTL bench from the same values fails alike. After a bx reset, hits of the old count that the partition's output buffer held still led its stream while a hit of crossing 0 of the new count, whose time was negative, stood in a pipeline stage behind them. ``out_oldest`` took the first valid stage of the stream, an old hit, and the input registers' newer hits, so it read 1 and then 2 while that hit was inside; crossing 4095 closed, and the hit, rebinned into crossing 4095, was late. The bench's model, which counted the lost hits as unread, then judged nine later hits as outside the window at the next bx reset (seed 2).
+     - serious
+     - ``out_oldest`` takes the oldest of the stream's stages (output register, output buffer head, pipeline stages, FIFO head) by modular compare rather than the first valid one (``progress_monitor``). In crossing order the two are the same. A hit of the new count behind an old one inside the output buffer is still not seen; with the output buffer full at the reset and the stream moving, such a hit of crossing 0 with a negative time can still be late (listed in the README).
+     - top test=reset_bx from random values (seeds 1 to 3) and from ones, and the partition bench's twelve runs from zero, ones and random values, run by hand on the RTL; sign-off's gate-level runs of the top bench
 
 Equivalent mutant
 -----------------

@@ -384,7 +384,7 @@ Register writes, bank swaps and SRAM writes for the partition take an issue slot
 Progress
 ~~~~~~~~
 
-``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest sequence number s among the next hit to leave in stream order and the hits in the two input registers (12-bit modular compare). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
+``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits in the output register, at the head of the output buffer, in the pipeline stages, at the head of the FIFO and in the two input registers. In crossing order the oldest of the stream is the next hit to leave. After a bx reset, hits of the old count that the output buffer and output register held lead the stream; the modular compare over every stage still sees a hit of the new count behind them in the pipeline, but not one behind an old hit inside the output buffer (see `Merge and reorder buffer`_). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
 
 Wake
 ~~~~
@@ -541,7 +541,7 @@ Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``
 
 A BC0 restarts ``C`` and loads ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
 
-A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. It closes every open crossing at once. They are read out in order while the merge holds both inputs (the lane's flush), and ``W`` then follows the progress as for an empty lane. Hits that the partitions' pipelines and output buffers held at the reset reach the merge after the flush. Such a hit is late when its sequence number is numerically above ``Q``, which ``Z`` keeps checking for 16 bx edges after both lanes' flush has ended, far longer than the partitions need to send them. A pre-reset hit whose sequence number is not above ``Q`` is taken as a hit of the new count. With the matrix lanes in crossing order, each hit offered within the close delay of its crossing, a bx reset is the only cause of late hits.
+A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. It closes every open crossing at once. They are read out in order while the merge holds both inputs (the lane's flush), and ``W`` then follows the progress as for an empty lane. Hits that the partitions' pipelines and output buffers held at the reset reach the merge after the flush. Such a hit is late when its sequence number is numerically above ``Q``, which ``Z`` keeps checking for 16 bx edges after both lanes' flush has ended, far longer than the partitions need to send them. A pre-reset hit whose sequence number is not above ``Q`` is taken as a hit of the new count. A hit of crossing 0 of the new count whose time is negative, which stands in a partition's output buffer behind a hit of the old count, does not hold the partition's progress (see `Progress`_), so crossing 4095 can close before it arrives and it is late; this is a loss at a bx reset. With the matrix lanes in crossing order, each hit offered within the close delay of its crossing, a bx reset is the only cause of late hits.
 
 Latency
 ~~~~~~~

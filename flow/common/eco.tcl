@@ -341,21 +341,26 @@ puts "eco: $kept of [dict size $prior] resized cells fit where they stand and ar
 # stands found its nearest free site up to 150 um away (wire3726 in r12 to
 # r14, wire4032 in r24), and the wires that the repair had judged grew with
 # it: in r24 the partition's finish read -0.151 ns through _16513_ and
-# fanout894, moved 58 and 24 um. Each such cell now goes to the nearest
-# place within four rows and 20 um of its own site where the unchanged cells
+# fanout894, moved 58 and 24 um. Within four rows and 20 um, wire4032
+# (sized up to sg13g2_buf_8 in rows full over 80 um) still found no room,
+# moved 147 um, and the finish read -0.115 ns through it. Each such cell now
+# goes to the nearest
+# place within eight rows and 40 um of its own site where the unchanged cells
 # of that row, within 60 um on each side, can move just far enough apart to
 # make room, into the gaps of that stretch, in the cell's own region or
 # outside every region as it stands. Fixed cells, macros, new and resized
 # cells and cells that reach past the stretch stay where they are; where no
-# such place is found, the cell is left to the placement below as before.
+# such place is found, the cell takes back its master from before the repair
+# and keeps its site, or, where even that does not fit, is left to the
+# placement below as before.
 # Clock buffers and gates move aside too: in r24 they took 15 to 33 um of
 # each 80 um around the cells that found no room, and each moves a few um at
 # most, a wire change of about 1 fF. Every wire is routed again below, so a
 # moved neighbour costs only its own short wires. Each cell is listed in the
 # report eco_room.txt.
 set room_window 60000
-set room_reach 20000
-set room_rows 4
+set room_reach 40000
+set room_rows 8
 # Spans of the row from y0 to y1, between x0 and x1, that a cell of region id
 # own may not take: the boxes of other regions, and outside its own region's
 # boxes when it has one
@@ -482,6 +487,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set room_log [open $reports/eco_room.txt w]
 set room_made 0
 set room_failed 0
+set room_reverted 0
 set room_shifted 0
 set room_farthest 0
 set room_cell_farthest 0
@@ -520,8 +526,39 @@ foreach name $changed {
     }
   }
   if {$found eq ""} {
-    puts $room_log [format "%s: no room within %d rows and %.1f um of its site, left to the placement" $name $room_rows [expr {$room_reach / 1000.0}]]
-    incr room_failed
+    # The cell takes back its master from before the repair, which stood
+    # legally at this site, rather than move far from the wires that the
+    # repair judged.
+    set old_master [dict get $masters $name]
+    set new_master [[$inst getMaster] getName]
+    replace_cell $name $old_master
+    set b [$inst getBBox]
+    set fits [expr {[dict exists $spans [$b yMin]] && [eco_fits_rows $inst $b $row_spans $region_boxes]}]
+    if {$fits} {
+      foreach span [dict get $spans [$b yMin]] {
+        lassign $span left right other
+        if {$other ne $name && $left < [$b xMax] && $right > [$b xMin]} {
+          set fits 0
+          break
+        }
+      }
+    }
+    if {!$fits} {
+      replace_cell $name $new_master
+      puts $room_log [format "%s: no room within %d rows and %.1f um of its site, left to the placement" $name $room_rows [expr {$room_reach / 1000.0}]]
+      incr room_failed
+      continue
+    }
+    set row_list [dict get $spans [$b yMin]]
+    set index [lsearch -exact -index 2 $row_list $name]
+    if {$index >= 0} {
+      dict set spans [$b yMin] [lreplace $row_list $index $index [list [$b xMin] [$b xMax] $name]]
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr room_reverted
+    puts $room_log [format "%s: no room within %d rows and %.1f um of its site, %s taken back (was sized to %s), kept at its site" \
+      $name $room_rows [expr {$room_reach / 1000.0}] $old_master $new_master]
     continue
   }
   lassign $found cost left y moves
@@ -569,10 +606,10 @@ foreach name $changed {
   puts $room_log [format "%s: placed %.2f um from its site, %d neighbours moved by at most %.2f um" $name \
     [expr {$cost / 1000.0}] [llength $moves] [expr {$farthest / 1000.0}]]
 }
-puts $room_log [format "resized cells placed by room made beside them: %d (at most %.2f um from their sites), left to the placement: %d; neighbours moved: %d, at most %.2f um" \
-  $room_made [expr {$room_cell_farthest / 1000.0}] $room_failed $room_shifted [expr {$room_farthest / 1000.0}]]
+puts $room_log [format "resized cells placed by room made beside them: %d (at most %.2f um from their sites), given back their masters: %d, left to the placement: %d; neighbours moved: %d, at most %.2f um" \
+  $room_made [expr {$room_cell_farthest / 1000.0}] $room_reverted $room_failed $room_shifted [expr {$room_farthest / 1000.0}]]
 close $room_log
-puts "eco: room made beside $room_made resized cells, $room_failed left to the placement"
+puts "eco: room made beside $room_made resized cells, $room_reverted given back their masters, $room_failed left to the placement"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -16,8 +16,11 @@ module progress_monitor (
     return 12'(a - b) >= 12'd2048;
   endfunction
 
-  // head of the stream, stage 0 being the output register, found by a
-  // tree of first-valid selections
+  // oldest of the stream, stage 0 being the output register, found by a
+  // tree of modular compares. In crossing order the first valid stage holds
+  // the oldest sequence number, but after a bx reset hits of the old count
+  // stand ahead of hits of the new one in the stream, and a hit of crossing 0
+  // behind them must still hold the progress (design review R85)
   logic [3:0]  quad_valid;
   logic [11:0] quad_tag [4];
   logic [1:0]  pair_valid;
@@ -27,16 +30,18 @@ module progress_monitor (
 
   for (genvar i = 0; i < 4; i++) begin : g_quad
     assign quad_valid[i] = stream_valid[2*i] | stream_valid[2*i+1];
-    assign quad_tag[i] = stream_valid[2*i] ? stream_tag[2*i] : stream_tag[2*i+1];
+    assign quad_tag[i] = (stream_valid[2*i] & (~stream_valid[2*i+1] | ~older(stream_tag[2*i+1], stream_tag[2*i])))
+                         ? stream_tag[2*i] : stream_tag[2*i+1];
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_pair
     assign pair_valid[i] = quad_valid[2*i] | quad_valid[2*i+1];
-    assign pair_tag[i] = quad_valid[2*i] ? quad_tag[2*i] : quad_tag[2*i+1];
+    assign pair_tag[i] = (quad_valid[2*i] & (~quad_valid[2*i+1] | ~older(quad_tag[2*i+1], quad_tag[2*i])))
+                         ? quad_tag[2*i] : quad_tag[2*i+1];
   end
 
   assign head_valid = pair_valid[0] | pair_valid[1];
-  assign head_tag = pair_valid[0] ? pair_tag[0] : pair_tag[1];
+  assign head_tag = (pair_valid[0] & (~pair_valid[1] | ~older(pair_tag[1], pair_tag[0]))) ? pair_tag[0] : pair_tag[1];
 
   // oldest of the lane input registers: the pairs (0, 1) and (2, 3) and then
   // the two winners, with all six compares made side by side so that only
