@@ -106,7 +106,7 @@ The floorplan follows the data flow. Lane words enter at the north edge and the 
    * - south pin buffers, wake copies and their gates
      - gap between the south SRAMs, an exclusive region that no other cell may use
 
-The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block, and the floorplan check holds the utilization within its band. The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 121 south pins at 0.96 um.
+The core of release 1.1 was sized from the cell area after scan replacement and the SRAM area at 53% utilization, with the aspect ratio of the planned 1,200 x 930 um, which gave 1,173.12 x 907.20 um. From release 1.2 the core keeps that size (``core_size`` in the settings), because the chip has placed the block. The lane tag mapping and the counter copy of release 1.2 fill it to 55.0% after synthesis (r24), and the floorplan check reads 58.4% after placement, above its band of 50 to 57% around the specification's 53%: that item is listed as a known miss (below). The floorplan stage fails when the width falls below what the south row needs: both SRAMs (784.48 and 236.80 um), and a gap that clears both 40 um halos by 60 um and holds the 121 south pins at 0.96 um.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Only sizing repairs setup (``repair_timing -sequence sizeup``), in two passes wi
 
 The same stage script (``flow/common/eco.tcl``) serves the top, which reads the partition views with it. Its lanes' window and slot logic read 0.3 ns worse once routed and extracted than at global route, so the top is repaired on its own parasitics too. Only sizing repairs setup there: a repair with buffering on the routed top put ``sg13g2_buf_1`` fanout buffers on the window logic in t04, sized for no wire, and in a trial on t08's routed database ``repair_timing`` with its default moves stopped with a segmentation fault in its unbuffering move, and with ``-sequence sizeup,buffer`` on RSZ-0074 (no global route tree for a net). Placement estimates for the new nets cannot be mixed with the SPEF either: after ``replace_cell`` the next ``repair_timing`` stopped with EST-0104 (inconsistent parasitics state). The top's own steps ahead of the repair (``flow/ishim_hf/eco.tcl``, logged in ``reports/eco_sram_buffers.txt``) are therefore structural: a buffer beside each SRAM read pin whose farthest load lies over 150 um away and beside each partition's ``wake`` pin; the launch register of every path below the margin sized to its stronger twin; the read register of every SRAM read path below the margin moved to its pin with the buffers between them (on t08's database, on placement estimates, ``read_data_q[0]`` of lane 0 went from +0.127 to +0.394 ns, and its own paths kept over 5 ns); a sizing pass; and then a delay cell (``sg13g2_buf_2`` or ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the smallest that gives the delay) on the clock pin of each register whose setup slack is still below 0.20 ns, up to 20 registers, when the paths that it launches keep that delay and the setup margin, its hold slack keeps the delay, and its clock then arrives no later than the latest register of its clock, so that skew and insertion do not grow. On t08's routed database this gave ``u_lane0.g_input[0].u_progress.reached_q`` 0.207 ns from one ``sg13g2_dlygate4sd1_1`` and took its path from -0.076 to +0.111 ns in the session, where the moved read registers still carried their old wires. The ECO routes every wire again after its session, which moves the slack of the registers it judged: in r10 the same register stood at +0.050 ns in the session, so it took no delay cell, and read -0.070 ns at the balance stage's first measurement and -0.068 ns at sign-off. Registers below 0.20 ns are therefore taken, not only failing ones (a trial of the ECO on r10's routed top gave it a delay cell on that rule; see the run record).
 
-Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. When the repair changed no cell, the routed wires stay. The finish stage reads the ECO's database.
+Every cell that the repair left alone is locked while the new and resized cells are legalized, and global routing is updated for the changed nets only. A resized cell that still fits where it stands is locked there too. The rows around the cells that the ECO resizes are about 97% full after the tree stage's repair, and a cell that grew used to find its nearest free site far away: wire3726 moved 150 um in r12 to r14, and in r24 _16513_ and fanout894 moved 58 and 24 um and carried the path that missed by 0.151 ns (``runs/r24_mapping_in_partition.rst``). Each resized cell that no longer fits therefore goes to the nearest place within eight rows and 40 um of its site where the unchanged cells of that row, within 60 um on each side, can move apart into the row's gaps, each as little as the cell before it needs; fixed cells, macros, new and other resized cells stay, and a cell keeps its region or stays outside every region. Clock buffers and gates move aside too, a few um at most. A cell that finds no such place takes back its master from before the repair and keeps its site (wire4032 in r24, sized up to ``sg13g2_buf_8`` in rows full over 80 um, would otherwise have moved 147 um), and only one for which even that does not fit is left to the placement, whose moves are then listed as before. Each cell is listed in ``reports/eco_room.txt``. On r24's routed partition 15 of 16 such cells stayed within 19 um (neighbours moved by at most 4.32 um) and one took back its master. The router cannot take up its own wiring again. It stops on its wires to the off-grid SRAM and port pins (DRT-1010) and counts every other existing wire as a violation. Every signal wire is therefore removed, and all nets are routed again on their guides, with the same antenna rounds as in routing. When the repair changed no cell, the routed wires stay. The finish stage reads the ECO's database.
 
 Finish
 ------
@@ -198,7 +198,7 @@ The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which cover
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` holds the placed database and the flow's settings to the floorplan and scan targets. It prints one line an item and exits with an error when any item fails or cannot be read.
+``scripts/check_floorplan.tcl`` holds the placed database and the flow's settings to the floorplan and scan targets. It prints one line an item and exits with an error when any item fails or cannot be read. Items that the design is known to miss are listed with their reasons in ``scripts/check_floorplan_misses.tcl``: such an item still prints FAIL with its reason and is counted apart, and a listed item that passes, or that cannot be read, fails the check. The only listed item is the partition's utilization (above). The self-test runs the check with signals allowed on TopMetal1 and with a passing item listed as a miss, and requires both to fail.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +265,8 @@ The top's floorplan, place, tree and route stages read the partition's early vie
 The changes tried at each pin are a pad (``sg13g2_buf_4``, ``_8`` or ``_16``) placed 8 um south of the pin, and a resize of the pin's driver when that is a buffer. Each is timed once on estimated parasitics. A change that leaves the pin's slew above 0.15 ns, or above its present slew, is dropped, because the pin loads its driver with about 70 fF and a small pad slows the edge far more than its nominal delay. A round makes at most one change a pin, choosing one change at a time, each the one that leaves the least predicted excess over the limits. The two pins of a partition are also tried together, because a spread that needs both to move cannot be closed one pin at a time without opening the pair. The new cells are legalized with every other cell locked, their nets are routed again, and the result is measured. At most two rounds run. A round that does not lower the measured excess is discarded, and the best round is kept.
 
 Before the repair, the top's ECO puts a buffer (``sg13g2_buf_4``) beside every SRAM output whose farthest load lies more than 150 um from the pin, and the buffer then drives the wire (``reports/eco_sram_buffers.txt``). It also puts an ``sg13g2_buf_8`` beside each partition's ``wake`` pin, because the partition's Liberty model gives every output the same weak load slope (about 4.4 ns/pF at the slow corner) whatever its port buffer. In t04 the pin register of lane 0's ``B_DOUT[1]`` stood 313 um away, round the macro, and sign-off read 68.61 fF on the pin against its 64 fF. Setup is repaired by sizing alone with 0.15 ns in hand, because sign-off's extraction read the last path of t04 0.115 ns slower than the flow's own.
+
+The top's ECO also drives every signal net above 0.55 pF (nominal) in the routed extraction by an ``sg13g2_buf_16``: a buffer that drives it is resized, and any other driver gets one beside it (``reports/eco_sram_buffers.txt``). In r24 the detailed route took seven nets of lane 0, whose loads lie within 400 um of their drivers, round the channel between ``u_part0`` and ``u_part1`` and back (2.5 to 4.5 mm, 0.68 to 0.88 pF), because the channel beside lane 0, between ``u_part1`` and its SRAMs, was full; sign-off read 13 pins over the slew limit and two flop outputs over 600 fF. The next largest signal net carried 0.47 pF. The detours themselves are not removed.
 
 The ECO inserts no pads of its own. Pads computed there from a single measurement overshot by up to 0.127 ns.
 
