@@ -16,41 +16,19 @@ module progress_monitor (
     return 12'(a - b) >= 12'd2048;
   endfunction
 
-  // oldest of the stream, stage 0 being the output register. In crossing
-  // order the first valid stage holds the oldest sequence number, but after
-  // a bx reset hits of the old count stand ahead of hits of the new one, and
-  // a hit of crossing 0 behind them must still hold the progress (design
-  // review R85). Stages 0 to 6 (output register, output buffer head and the
-  // pipeline) are therefore taken by a tree of modular compares. The FIFO
-  // head, stage 7, comes late from the FIFO's read multiplexer and is
-  // registered on its own; it joins the others at the second register
-  // stage. The FIFO holds no hit of the old count, because the bx reset
-  // clears it.
-  logic [3:0]  quad_valid;
-  logic [11:0] quad_tag [4];
-  logic [1:0]  pair_valid;
-  logic [11:0] pair_tag [2];
-  logic        stages_valid;
-  logic [11:0] stages_tag;
-  logic        head_valid;
+  // oldest of the stream, stage 0 being the output register, the FIFO head
+  // stage 7. In crossing order the first valid stage holds the oldest
+  // sequence number, but after a bx reset hits of the old count stand ahead
+  // of hits of the new one, and a hit of crossing 0 behind them must still
+  // hold the progress (design review R85). The stages' tags are therefore
+  // registered as they stand, and the second register stage takes the
+  // oldest of them by a tree of modular compares, so that no compare
+  // follows the FIFO's read multiplexer or the output buffer's head select
+  // in one cycle (r25 read -0.982 ns there, r26 -0.235 ns after the route
+  // stage's repair).
+  logic head_valid;
 
-  for (genvar i = 0; i < 3; i++) begin : g_quad
-    assign quad_valid[i] = stream_valid[2*i] | stream_valid[2*i+1];
-    assign quad_tag[i] = (stream_valid[2*i] & (~stream_valid[2*i+1] | ~older(stream_tag[2*i+1], stream_tag[2*i])))
-                         ? stream_tag[2*i] : stream_tag[2*i+1];
-  end
-  assign quad_valid[3] = stream_valid[6];
-  assign quad_tag[3] = stream_tag[6];
-
-  for (genvar i = 0; i < 2; i++) begin : g_pair
-    assign pair_valid[i] = quad_valid[2*i] | quad_valid[2*i+1];
-    assign pair_tag[i] = (quad_valid[2*i] & (~quad_valid[2*i+1] | ~older(quad_tag[2*i+1], quad_tag[2*i])))
-                         ? quad_tag[2*i] : quad_tag[2*i+1];
-  end
-
-  assign stages_valid = pair_valid[0] | pair_valid[1];
-  assign stages_tag = (pair_valid[0] & (~pair_valid[1] | ~older(pair_tag[1], pair_tag[0]))) ? pair_tag[0] : pair_tag[1];
-  assign head_valid = stages_valid | stream_valid[7];
+  assign head_valid = |stream_valid;
 
   // oldest of the lane input registers: the pairs (0, 1) and (2, 3) and then
   // the two winners, with all six compares made side by side so that only
@@ -102,43 +80,59 @@ module progress_monitor (
   end
 
   // two register stages, all snapshots taken at one edge
-  logic        stages_valid_q;
-  logic [11:0] stages_tag_q;
-  logic        fifo_valid_q;
-  logic [11:0] fifo_tag_q;
+  logic [7:0]  stream_valid_q;
+  logic [11:0] stream_tag_q [8];
   logic        lanes_valid_q;
   logic [11:0] lanes_tag_q;
-  logic        stream_valid_q;
-  logic [11:0] stream_tag_q;
   logic        oldest_valid_q;
   logic [11:0] oldest_q;
   logic        busy_q;
 
-  // oldest of the stream stages and the FIFO head, then of that and the lanes
-  assign stream_valid_q = stages_valid_q | fifo_valid_q;
-  assign stream_tag_q = (stages_valid_q & (~fifo_valid_q | ~older(fifo_tag_q, stages_tag_q))) ? stages_tag_q : fifo_tag_q;
+  // oldest of the registered stages and the lanes by a tree of modular
+  // compares: four pairs, two quads, the stream, then the lanes
+  logic [3:0]  pair_valid;
+  logic [11:0] pair_tag [4];
+  logic [1:0]  quad_valid;
+  logic [11:0] quad_tag [2];
+  logic        all_valid;
+  logic [11:0] all_tag;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    assign pair_valid[i] = stream_valid_q[2*i] | stream_valid_q[2*i+1];
+    assign pair_tag[i] = (stream_valid_q[2*i] & (~stream_valid_q[2*i+1] | ~older(stream_tag_q[2*i+1], stream_tag_q[2*i])))
+                         ? stream_tag_q[2*i] : stream_tag_q[2*i+1];
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_quad
+    assign quad_valid[i] = pair_valid[2*i] | pair_valid[2*i+1];
+    assign quad_tag[i] = (pair_valid[2*i] & (~pair_valid[2*i+1] | ~older(pair_tag[2*i+1], pair_tag[2*i])))
+                         ? pair_tag[2*i] : pair_tag[2*i+1];
+  end
+
+  assign all_valid = quad_valid[0] | quad_valid[1];
+  assign all_tag = (quad_valid[0] & (~quad_valid[1] | ~older(quad_tag[1], quad_tag[0]))) ? quad_tag[0] : quad_tag[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stages_valid_q <= 1'b0;
-      stages_tag_q <= '0;
-      fifo_valid_q <= 1'b0;
-      fifo_tag_q <= '0;
+      stream_valid_q <= '0;
+      for (int i = 0; i < 8; i++) begin
+        stream_tag_q[i] <= '0;
+      end
       lanes_valid_q <= 1'b0;
       lanes_tag_q <= '0;
       oldest_valid_q <= 1'b0;
       oldest_q <= '0;
       busy_q <= 1'b0;
     end else begin
-      stages_valid_q <= stages_valid;
-      stages_tag_q <= stages_tag;
-      fifo_valid_q <= stream_valid[7];
-      fifo_tag_q <= stream_tag[7];
+      stream_valid_q <= stream_valid;
+      for (int i = 0; i < 8; i++) begin
+        stream_tag_q[i] <= stream_tag[i];
+      end
       lanes_valid_q <= lanes_valid;
       lanes_tag_q <= lanes_tag;
-      oldest_valid_q <= stream_valid_q | lanes_valid_q;
-      oldest_q <= (stream_valid_q & (~lanes_valid_q | older(stream_tag_q, lanes_tag_q))) ? stream_tag_q : lanes_tag_q;
-      busy_q <= head_valid | lanes_valid | stream_valid_q | lanes_valid_q | reciprocal_pending;
+      oldest_valid_q <= all_valid | lanes_valid_q;
+      oldest_q <= (all_valid & (~lanes_valid_q | older(all_tag, lanes_tag_q))) ? all_tag : lanes_tag_q;
+      busy_q <= head_valid | lanes_valid | (|stream_valid_q) | lanes_valid_q | reciprocal_pending;
     end
   end
 
