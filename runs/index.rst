@@ -339,3 +339,57 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - 0
      - 427,386
+   * - r21 to r23 (``r24_mapping_in_partition.rst``)
+     - both
+     - r21 and r22 stopped by hand after the partition's route (-0.622 and -1.576 ns after repair); r22's top global route failed with 5 overflowing gcells; r23 lost with the machine
+     - -1.576
+     - not read
+     - not read
+     - 5 (t22)
+     - not run
+     - not read
+   * - p24 (``r24_mapping_in_partition.rst``)
+     - ``hit_partition``
+     - GDS, whole run r24 from a clean checkout: SIGNOFF FAIL (slack)
+     - -0.151
+     - -0.151
+     - +0.030
+     - 0
+     - 0
+     - 453,780
+   * - t24 (``r24_mapping_in_partition.rst``)
+     - ``ishim_hf``
+     - GDS, whole run r24: SIGNOFF FAIL (electrical, gatesim); stopped during DRC
+     - +0.094 (finish)
+     - 0
+     - +0.047 (finish)
+     - 0
+     - not run
+     - not read
+   * - p24b (``r24_mapping_in_partition.rst``)
+     - ``hit_partition``
+     - GDS, ECO and later stages again on r24's build: SIGNOFF FAIL (slack)
+     - -0.115
+     - -0.192
+     - +0.031
+     - 0
+     - 0
+     - 453,770
+   * - t24b (``r24_mapping_in_partition.rst``)
+     - ``ishim_hf``
+     - GDS, ECO and later stages again on r24's build: SIGNOFF FAIL (gatesim, levels)
+     - +0.114
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 492,900
+   * - p25, p26, p27 (``r24_mapping_in_partition.rst``)
+     - ``hit_partition``
+     - tree stage (r25, r27) and route stage (r26, r27), stopped on the progress monitor's timing
+     - -0.982 (p25 tree), -0.805 (p26 route), -1.933 (p27 route)
+     - -12.793 (p25 tree), -14.397 (p26 route), -37.145 (p27 route)
+     - +0.078 or more
+     - 0
+     - not run
+     - not read

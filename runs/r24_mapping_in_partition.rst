@@ -1,7 +1,7 @@
 Whole runs r21 to r24: the lane tag mapping inside the partition (p24, t24)
 ===========================================================================
 
-These runs build both levels after the lane tag mapping moved from the top into the partition (interface chapter, Lane tag mapping; design review R77 to R84). Each is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of main with an empty build folder, on a machine of 15 cores, with the make rules' thread counts, unless the table says otherwise. None of them reached SIGNOFF PASS at either level, so release 1.2 was not made from them.
+These runs build both levels after the lane tag mapping moved from the top into the partition (interface chapter, Lane tag mapping; design review R77 to R85). Each is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of main with an empty build folder, on a machine of 15 cores, with the make rules' thread counts, unless the table says otherwise. None of them reached SIGNOFF PASS at either level, so release 1.2 was not made.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,16 @@ These runs build both levels after the lane tag mapping moved from the top into 
      - p24 SIGNOFF FAIL (setup -0.151 ns); t24 SIGNOFF FAIL (electrical, gatesim); stopped by hand during the top's DRC (below)
    * - r24b
      - f353d01
-     - ``make signoff`` run again in r24's clone and build after the ECO and bench changes below, so that only the ECO and later stages of both levels ran again (see below)
+     - ``make signoff`` run again in r24's clone and build after the ECO and bench changes below, so that only the ECO and later stages of both levels ran again: p24b SIGNOFF FAIL (setup -0.115 ns), t24b SIGNOFF FAIL (gatesim from random values, levels), electrical passed
+   * - r25
+     - 1dc215d
+     - stopped after the partition's tree stage, which read -0.982 ns on the new progress monitor's compare tree behind the FIFO's read multiplexer
+   * - r26
+     - 7ec69d8
+     - stopped after the partition's route stage: -0.235 ns on the compare tree after setup repair, then -0.805 ns on a core-to-bx FIFO path after hold repair
+   * - r27
+     - ac92170
+     - stopped: the partition's tree stage read -0.582 ns and its route stage -1.933 ns after repair on the progress monitor's compare tree; the top's tree stage stopped in legalization (DPL-0036, ``clkbuf_regs_1_`` without a site)
 
 The partition of r22 and the trials between r22 and r23 are summarised in the flow chapter (Partition placement): with the tag cone held in the north band, the band was 75% full after the tree stage and the route stage's repair ended at -1.576 ns; without it, a trial from the tree database read +0.082 ns after the same repair.
 
@@ -83,6 +92,32 @@ Electrical. The seven largest signal nets of the routed top (0.68 to 0.88 pF nom
 Gate-level runs from ones. The top's reset outputs to the partitions are retimed by bx registers without a reset, so they assert one bx edge after the synchronizers. In simulation a reset held at 0 from time 0 has no falling edge, so registers that power up at 1 are cleared only at the first clock edge, one edge later than in hardware, and lane 0's ``mx_ready`` was still 1 on the second reset edge. Fix in the bench: the resets fall at time 0 and the clocks start 1 ps later.
 
 Gate-level runs from random values. After a bx reset, the partitions' ``out_oldest`` followed the stream's first valid stage, a hit of the old count in the output buffer, and missed a hit of crossing 0 of the new count behind it whose time was negative; crossing 4095 closed and that hit was late (design review R85). Fix in the partition's progress monitor: the oldest of all stream stages by modular compare. The RTL bench reproduced both failures and passes after both fixes, from zero, from ones and from three random seeds, in all twelve top runs and all twelve partition runs.
+
+r24b: the second pass
+---------------------
+
+With the ECO's room-making (then within four rows and 20 um) on r24's routed partition, the finish and sign-off read -0.115 ns, 2 of 6,452 endpoints, through wire4032, which had found no room and moved 147 um::
+
+    fail setup/func/slow_1p08V_125C: -0.11536 ns (at least 0), mx1_data[9] to u_fifo.g_entry[16].u_gate.u_cell/GATE; 2 of 6452 endpoints miss, by 0.192 ns in all
+
+This led to the search over eight rows and 40 um and the return to the old master. At the top, the long-net drivers met the electrical limits (19 of 19), and the gate-level runs from ones passed; the runs from random values still failed test=reset_bx (seeds 2 and 3, both netlists), since this netlist has the old progress monitor. Setup +0.1144 ns, hold +0.023735 ns, DRC 3 of 3 (1,207 s), LVS, ``frozen`` 3 of 3::
+
+    SIGNOFF FAIL ishim_hf (not signed off): 29 passed; failed: gatesim, levels; not applicable: rebuilt, faults, record
+
+The project's checks on r24b: scan shift 8 of 8 chains at each level, reset 16 of 16 outputs known, strict antenna deck passed at both levels (worst 200.0 at the top), idle power 8.1% (9.417 mW against 116.374 mW). The clock report passed at both corners (slow: core skew 0.615 ns, bx skew 0.652 ns, insertion 4.918 ns, crossings 0.520 ns; each limit 0.7, 0.7, 5.1 and 0.7 ns). Flat timing failed one item: ``u_part1``'s clock pins stood 0.036 ns apart at the slow corner against 0.030 ns. The balance stage had padded ``u_part1/clk_bx`` with an sg13g2_buf_16 for a predicted +0.110 ns, measured 0.041 ns too far, and its second round found no change predicted to improve; its smallest moves are a pad or a resized driver, each about 0.1 ns.
+
+r25 and r26: the progress monitor's timing
+------------------------------------------
+
+The first version of the R85 fix compared the eight stream stages by a tree in the cycle in which they are read. r25's tree stage read -0.982 ns on ``u_fifo.read_select_q[21]`` to ``u_progress.head_tag_q[4]`` (the FIFO's read multiplexer, then three compares). With the FIFO head registered apart (r26), the route stage's setup repair still ended at -0.235 ns on ``u_progress.stages_tag_q[3]`` behind the output buffer's head select, and its hold repair (1,095 endpoints, +2.5% area) then left -0.805 ns on a core-to-bx path into ``u_fifo.entry[400]`` through a hold delay cell and sg13g2_buf_2 fanout buffers driving 0.30 and 0.32 pF. In r27 the stages' tags were registered as they stand and compared in the second register stage, together with the lanes: four compares in one cycle. Yosys merged the registered copies of the pipeline stages with the next stage's registers, and the tree stage read -0.582 ns from ``result_data[42]_reg`` to ``out_oldest[9]_reg``; after the route stage's repair the partition read -1.933 ns. A third register stage was tried on the RTL only: the top bench passed, and the partition bench failed every run, because its check of ``out_oldest`` allows the interface chapter's lag of two core cycles and the third stage makes it three. That version was not committed; it needs the lag limit of the interface chapter, the argument for it and the partition bench's check changed together.
+
+r27's top stopped in its tree stage::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  clkbuf_regs_1_
+    [ERROR DPL-0036] Detailed placement failed.
+
+r24's top, from the same top RTL and the same flow, passed this stage (r24 and r24b differ from r27 by the partition's RTL and views). The cause was not looked into.
 
 Layout pictures of r24's finished databases: ``images/p24_partition_final.png`` and ``images/t24_top_final.png`` (SRAMs red, partitions grey, standard cells blue), from ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``.
 

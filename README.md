@@ -2,13 +2,13 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. After release 1.1 the top's RTL changed again and is frozen at 7a327b6, with the partition's RTL unchanged: a BC0 at a count below about 2,100 made hits late, because the partitions ordered their lanes by a modular compare of raw tags, so the top now gives each lane tag the sequence number of its crossing at the lane port and turns it back at the merge (design review R62, revised after its review in R63 to R76), and a hit whose sequence number lies ahead of the current crossing is now late, as the interface chapter states. The change is made in the RTL and the flow themselves and is to be checked by the top's own sign-off configuration, whose `[frozen]` table holds release 1.1's outline, pins and pin order; it is not kept as a patch on the frozen design with a configuration of its own. No whole run has yet built this top to sign-off (see Releases and Open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains two pins on its south edge; the top keeps release 1.1's outline, pins and pin order, checked by its own. The whole run r24 of this design (78e2316) failed sign-off at both levels (`runs/r24_mapping_in_partition.rst`). Its causes were fixed in the ECO (room beside resized cells; strong drivers on long top nets) and the bench (resets that fall at time 0), and one functional fault that sign-off's gate-level runs from random values found after a bx reset (R85) was fixed in the partition's progress monitor (ac92170). That fix does not yet meet the partition's core clock: the runs r25 to r27 stopped at -0.58 to -1.93 ns on its compare tree (see Open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
 ## Targets and results
 
-The table gives release 1.1's figures, from the whole run r14 (`runs/r14_closure.rst`, commit f15cee3), unless a row says otherwise, because no whole run of the top's new RTL has reached its sign-off. In r14 both levels are SIGNOFF PASS: the partition p14 with setup +0.134 ns and hold +0.081 ns, 29 checks passed, and the top t14 on it with setup +0.073 ns and hold +0.049 ns, 30 checks passed, DRC and LVS clean at both levels. Every project check passed, each self-test failing as it should, and `make signoff` ended with no failed step. The runs r15 to r17 of the new RTL (`runs/r17_lane_tags.rst`) rebuilt the partition as p17, SIGNOFF PASS with setup +0.120 ns and hold +0.072 ns, but the top stopped in its tree stage (r15) and in its global route (r17). A row names its run; the commit is the one whose flow or check made it.
+The table gives release 1.1's figures, from the whole run r14 (`runs/r14_closure.rst`, commit f15cee3), unless a row says otherwise, because no whole run of release 1.2's design has reached SIGNOFF PASS. The whole run r24 and its second pass r24b (`runs/r24_mapping_in_partition.rst`) give the new design's figures where they were read: partition setup -0.151 ns (p24) and -0.115 ns (p24b), top setup +0.114 ns and hold +0.024 ns (t24b), partition utilization 55.0% at the floorplan. In r14 both levels are SIGNOFF PASS: the partition p14 with setup +0.134 ns and hold +0.081 ns, 29 checks passed, and the top t14 on it with setup +0.073 ns and hold +0.049 ns, 30 checks passed, DRC and LVS clean at both levels. Every project check passed, each self-test failing as it should, and `make signoff` ended with no failed step. A row names its run; the commit is the one whose flow or check made it.
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
@@ -48,7 +48,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 30aae01 (record of r08) | r08 | SIGNOFF FAIL, setup -0.077 ns, 28 of 29 checks | SIGNOFF FAIL, antennas and levels, 27 checks passed |
 | 1.1 | c9c5c57 (built from f15cee3) | r14 | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
-| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6) | p17 SIGNOFF PASS, 30 checks (by hand, without `--record`) | not built: the tree stage (r15) and the global route (r17) stopped |
+| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r27 (1dc215d, 7ec69d8, ac92170) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r27 stopped before sign-off | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage |
 
 ## Sign-off
 
@@ -56,18 +56,23 @@ Tags do not travel with the repository, so each release is named by its commit.
 - `ishim_hf` (t14, on p14): SIGNOFF PASS, 30 checks passed, `levels` among them: setup +0.07265 ns, hold +0.049072 ns, power 153.82 mW, DRC 3 of 3 (1,215 s), LVS 12 of 12, IR drop 0.921% (VDD) and 0.829% (VSS).
 - r14's `make signoff` ended with no failed step: every project check passed. `signoff run --release` on r14's build then gave SIGNOFF PASS at both levels (30 and 31 checks, the recorded figures compared); that is release 1.1.
 - `hit_partition` (p17, whole run r17 at 7a327b6, the same partition RTL): SIGNOFF PASS, 30 checks passed: setup +0.119577 ns, hold +0.072045 ns, power 19.868 mW, DRC 3 of 3 (731 s), IR drop 0.109% (VDD) and 0.111% (VSS). The top of 7a327b6 has no sign-off: `make signoff` does not get past its global route.
+- `hit_partition` (p24, whole run r24 at 78e2316): SIGNOFF FAIL, 29 passed, failed `slack`: setup -0.15101 ns (one endpoint, `mx1_data[9]` to `u_fifo.entry[1141]`), hold +0.029559 ns, power 20.44 mW, DRC 3 of 3 (714 s), `frozen` 1 of 1. In r24b (the ECO and later stages again, at f353d01): setup -0.11536 ns, 2 endpoints.
+- `ishim_hf` (t24b, on p24b): SIGNOFF FAIL, 29 passed, failed `gatesim` (test=reset_bx from random values, seeds 2 and 3, the netlist before R85's fix) and `levels` (the partition): setup +0.1144 ns, hold +0.023735 ns, power 153.82 mW, electrical 19 of 19, DRC 3 of 3 (1,207 s), LVS 12 of 12, `frozen` 3 of 3. In r24 the top had failed `electrical` (13 slew pins, two flop outputs over 600 fF) and `gatesim` from ones as well.
+- In r24b the project's checks passed except flat timing, where `u_part1`'s clock pins stood 0.036 ns apart against 0.030 ns; scan shift 8 of 8 chains at each level, reset 16 of 16, clock report (slow: core skew 0.615 ns, bx skew 0.652 ns, insertion 4.918 ns), strict antenna deck at both levels, idle power 8.1%.
 
 ## Open items
 
-- The top of the new RTL is not built. Its lane tag mapping must sit in the five-row north band above its partition, because the path from the lane pins to the partition's tag pins meets about 7.8 ns of setup inside the partition, while the 74 counter bits that it reads come from registers at the south centre. In r15 the tree stage's repair buffers on those nets left 198 cells without a site in the band; in r17, with less waiting logic and the mapping held in place, the tree stage reached setup -0.309 ns, but the global route did not remove its overflow in 164 extra iterations. Its congestion report puts 26,346 of 27,641 gcell overflows over the partitions, which block every signal layer of the top: the nets to the band can only pass the two 40 um channels and the centre. Fewer counter bits to the band, or the mapping inside the partition, were not tried (`runs/r17_lane_tags.rst`, design review R73, R75 and R77). Release 1.2 is therefore not made, and the `[frozen]` check of the top's footprint has run only on release 1.1's own build (3 of 3 items passed; a start with two pins swapped failed).
+- Partition utilization: the partition keeps release 1.1's core, which the chip has placed, and the lane tag mapping and the counter copy of release 1.2 fill it to 55.0% after synthesis against the specification's 53% (r24); the project's floorplan check reads 58.4% after placement, above its band of 50 to 57%. The item is listed as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
+- After a bx reset, a hit of crossing 0 of the new count whose time is negative and that stands in a partition's output buffer behind a hit of the old count does not hold the partition's progress, so crossing 4095 can close before it arrives and it is late (design review R85). The progress monitor now compares every stream stage, which removed the case seen in r24 (a hit in the pipeline behind old hits); the case inside the output buffer is stated in the interface chapter and has no test of its own.
 - A partition that holds only a hit whose sequence number lies ahead of the current crossing (a tag in no known count) reports it as progress, and an empty lane's window follows it, so normal hits then go late (design review R76). The bench offers such tags on the two partitions of an uplink lane in turn; the fault itself is not fixed.
-- The latency bound's load limit now also allows at most two hits of one crossing on a partition's two lanes together, because three made `u_part0` hold a lane for two bx edges and hits left at age 10 (R74). The term is argued from the plan's derivation, not proved over every load.
-- A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and hits are sorted against the wrong count until the next BC0 (R67). The integration chapter asks the chip not to send one then.
-- The partition's flow does not repeat from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, the freed object ids reach 42 nets at placement, and the detailed router's order by net id changes every route after track assignment. From one stored database every stage repeats exactly. Setup after routing therefore spreads: +0.013 ns (p13), +0.029 ns (p12), +0.120 ns (p17), +0.134 ns (p14) (flow chapter). The ECO's resized cells still move up to about 150 um, because the tree stage's repair fills the rows around them to about 97% (records of r12 and r13); keeping room there is not done.
+- A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
+- The latency bound's load limit allows at most two hits of one crossing on a partition's two lanes together, because three made `u_part0` hold a lane for two bx edges and hits left at age 10 (R74). The term is argued from the plan's derivation, not proved over every load.
+- The top's detailed route takes some lane 0 nets round the channel between `u_part0` and `u_part1` (2.5 to 4.5 mm in r24), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver, which met the electrical limits in r24's second pass; the detours themselves remain.
+- The partition's flow does not repeat from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). Setup after routing is therefore one sample of a spread: +0.013 ns (p13), +0.029 ns (p12), +0.120 ns (p17), +0.134 ns (p14), -0.151 ns (p24, before the ECO's room-making).
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
-- In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed 14 of 14 in 7 min 48 s. The failure is inside the command's own runner; it is listed here because it can recur.
+- In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-Every miss is listed here with its figure and cause. `signoff/pending` is empty: release 1.1 passes sign-off at both levels, and the new top has not reached sign-off.
+Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at both levels. What remains for it: the partition's progress monitor must meet the core clock with its modular compare of the stream stages (a third register stage passed the top bench, but raises the lag of `out_oldest` to three core cycles, which the interface chapter and the partition bench's check must take up together); the partition's setup after its ECO (-0.115 ns in p24b, before the ECO's return of old masters); the top's tree stage legalization that stopped r27 (DPL-0036 on one clock buffer); and the clock pin pair of `u_part1` that flat timing read at 0.036 ns against 0.030 ns in r24b, which the balance stage, whose smallest move is about 0.1 ns, could not close.
 
 ## Tools
 
