@@ -436,7 +436,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R85
      - Sign-off's gate-level run of the top bench's test=reset_bx from random register and memory values (seeds 2 and 3) failed in the whole run r24; the RTL bench from the same values fails alike. After a bx reset, hits of the old count that the partition's output buffer held still led its stream while a hit of crossing 0 of the new count, whose time was negative, stood in a pipeline stage behind them. ``out_oldest`` took the first valid stage of the stream, an old hit, and the input registers' newer hits, so it read 1 and then 2 while that hit was inside; crossing 4095 closed, and the hit, rebinned into crossing 4095, was late. The bench's model, which counted the lost hits as unread, then judged nine later hits as outside the window at the next bx reset (seed 2).
      - serious
-     - ``out_oldest`` takes the oldest of the stream's stages (output register, output buffer head, pipeline stages, FIFO head) by modular compare rather than the first valid one (``progress_monitor``). In crossing order the two are the same. A first version compared the stages in the cycle in which they are read, and the tree stage of the whole run r25 read -0.982 ns behind the FIFO's read multiplexer; with the FIFO head registered apart (r26), the route stage read -0.235 ns behind the output buffer's head select. The stages' tags are now registered as they stand and compared in the second register stage, so the lag stays at two core cycles; that version's tree stage read -0.582 ns in r27 and its route stage -1.933 ns, so the fix does not yet meet the core clock. A third register stage passed the top bench, but makes the lag three cycles, which the partition bench's check and this chapter's lag limit do not allow; it is not taken. A hit of the new count behind an old one inside the output buffer is still not seen; with the output buffer full at the reset and the stream moving, such a hit of crossing 0 with a negative time can still be late (listed in the README).
+     - ``out_oldest`` takes the oldest of the stream's stages (output register, output buffer head, pipeline stages, FIFO head) by modular compare rather than the first valid one (``progress_monitor``). In crossing order the two are the same. A first version compared the stages in the cycle in which they are read, and the tree stage of the whole run r25 read -0.982 ns behind the FIFO's read multiplexer; with the FIFO head registered apart (r26), the route stage read -0.235 ns behind the output buffer's head select. With the stages' tags registered as they stand and four compares in the second register stage, r27's tree stage read -0.582 ns and its route stage -1.933 ns. A third register stage passed the top bench, but makes the lag three cycles, which the partition bench's check and this chapter's lag limit do not allow; it is not taken. The compares are now split over the two stages: the first reduces the pipeline stages, which come straight from registers, and the output register with the first pipeline stage, by at most two compares, and registers the output buffer's head and the FIFO head as they stand; the second reduces the four results by two compares and then takes the lanes, so the lag stays at two core cycles. A hit of the new count behind an old one inside the output buffer is still not seen; with the output buffer full at the reset and the stream moving, such a hit of crossing 0 with a negative time can still be late (listed in the README).
      - top test=reset_bx from random values (seeds 1 to 3) and from ones, and the partition bench's twelve runs from zero, ones and random values, run by hand on the RTL; sign-off's gate-level runs of the top bench
 
 Equivalent mutant
