@@ -393,3 +393,12 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - not run
      - not read
+   * - p28, t28 (``r24_mapping_in_partition.rst``)
+     - both
+     - ECO stage, stopped by its placement check (one overlap at each level after the room-making); partition figures after the route stage's repair
+     - -0.941
+     - -12.097
+     - +0.042
+     - 0
+     - not run
+     - not read

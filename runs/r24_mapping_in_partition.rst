@@ -30,6 +30,9 @@ These runs build both levels after the lane tag mapping moved from the top into 
    * - r26
      - 7ec69d8
      - stopped after the partition's route stage: -0.235 ns on the compare tree after setup repair, then -0.805 ns on a core-to-bx FIFO path after hold repair
+   * - r28
+     - c99c07c
+     - stopped in the ECO stage at both levels: after the room-making, the placement check found one overlap at each level (DPL-0033, below); the partition's route stage had read -0.941 ns after repair
    * - r27
      - ac92170
      - stopped: the partition's tree stage read -0.582 ns and its route stage -1.933 ns after repair on the progress monitor's compare tree; the top's tree stage stopped in legalization (DPL-0036, ``clkbuf_regs_1_`` without a site)
@@ -126,3 +129,15 @@ Layout pictures of r24's finished databases: ``images/p24_partition_final.png`` 
 
 .. image:: images/t24_top_final.png
    :width: 800
+
+r28: the ECO's placement check
+------------------------------
+
+With the compares split over the two register stages (c99c07c), the partition's tree stage read -0.009 ns (worst path ``head_tags[12]_reg`` to ``u_progress.lanes_tag_q[6]_reg``, the lane compare that release 1.1 also had), and the top's tree stage passed. The partition's route stage read -0.709 ns at global route and -0.941 ns after its repair (TNS -12.097 ns), with no overflow; those paths were not read. Both ECOs then stopped in their placement check::
+
+    eco: room made beside 48 resized cells, 0 given back their masters, 0 left to the placement
+    [WARNING DPL-0005] Overlap check failed (1).
+     fanout981 (sg13g2_buf_2) overlaps _15527_ (sg13g2_nand2_1)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+and at the top, after room beside 113 resized cells (neighbours moved by at most 13.92 um), ``wire8477 (sg13g2_buf_16) overlaps partition_antenna_300 (sg13g2_antennanp)``. In r24b (four rows and 20 um) and in the trial on r24's partition (eight rows and 40 um) the check passed. The cause is not found: the room-making leaves one pair of locked cells overlapping at each level, which the placement cannot move. Until it is found, every ECO that makes room can stop here.

@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains two pins on its south edge; the top keeps release 1.1's outline, pins and pin order, checked by its own. The whole run r24 of this design (78e2316) failed sign-off at both levels (`runs/r24_mapping_in_partition.rst`). Its causes were fixed in the ECO (room beside resized cells; strong drivers on long top nets) and the bench (resets that fall at time 0), and one functional fault that sign-off's gate-level runs from random values found after a bx reset (R85) was fixed in the partition's progress monitor (ac92170). That fix does not yet meet the partition's core clock: the runs r25 to r27 stopped at -0.58 to -1.93 ns on its compare tree (see Open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains two pins on its south edge; the top keeps release 1.1's outline, pins and pin order, checked by its own. The whole run r24 of this design (78e2316) failed sign-off at both levels (`runs/r24_mapping_in_partition.rst`). Its causes were fixed in the ECO (room beside resized cells; strong drivers on long top nets) and the bench (resets that fall at time 0), and one functional fault that sign-off's gate-level runs from random values found after a bx reset (R85) was fixed in the partition's progress monitor (ac92170). The runs r25 to r27 stopped at -0.58 to -1.93 ns on that fix's compare tree; with the compares split over the monitor's two register stages (c99c07c), r28's partition met its tree stage (-0.009 ns, on the lane compare of release 1.1) but read -0.941 ns after its route stage's repair, and both levels' ECOs then stopped in their placement check with one overlap each after the room-making (see Open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
@@ -48,7 +48,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 30aae01 (record of r08) | r08 | SIGNOFF FAIL, setup -0.077 ns, 28 of 29 checks | SIGNOFF FAIL, antennas and levels, 27 checks passed |
 | 1.1 | c9c5c57 (built from f15cee3) | r14 | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
-| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r27 (1dc215d, 7ec69d8, ac92170) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r27 stopped before sign-off | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage |
+| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO |
 
 ## Sign-off
 
@@ -72,7 +72,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at both levels. What remains for it: the partition's progress monitor must meet the core clock with its modular compare of the stream stages (a third register stage passed the top bench, but raises the lag of `out_oldest` to three core cycles, which the interface chapter and the partition bench's check must take up together); the partition's setup after its ECO (-0.115 ns in p24b, before the ECO's return of old masters); the top's tree stage legalization that stopped r27 (DPL-0036 on one clock buffer); and the clock pin pair of `u_part1` that flat timing read at 0.036 ns against 0.030 ns in r24b, which the balance stage, whose smallest move is about 0.1 ns, could not close.
+Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at both levels. What remains for it: the ECO's room-making left one overlapping pair of locked cells at each level in r28 (`fanout981` and `_15527_` in the partition, `wire8477` and `partition_antenna_300` at the top), so its placement check stops the stage, and the cause is not found; the partition's setup after its route stage (-0.941 ns in r28, whose paths were not read, against +0.082 ns in r24 with release 1.1's progress monitor); the partition's setup after its ECO (-0.115 ns in p24b, before the ECO's return of old masters); the top's tree stage legalization that stopped r27 (DPL-0036 on one clock buffer); and the clock pin pair of `u_part1` that flat timing read at 0.036 ns against 0.030 ns in r24b, which the balance stage, whose smallest move is about 0.1 ns, could not close.
 
 ## Tools
 
