@@ -81,7 +81,7 @@ In scan shift the tester's clock must drive both ``clk_core`` and ``clk_bx`` fro
 Resets
 ------
 
-``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time, either one alone. Each is synchronized once inside the block, beside its pin. The clocks must run during a reset for the synchronizers to release it, and for the core reset to assert, because it is retimed to bx edges. At power-up every output may hold any value until the first bx edge with a reset pin low. What each reset alone does is given in the interface chapter, section "Resets".
+``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time, either one alone. ``rst_core_n`` must stay low for at least one core period (8.333 ns), because a shorter pulse inside the core cycle that starts at a bx edge is released before the next bx edge samples it and is ignored. ``rst_bx_n`` needs no minimum width. Each is synchronized once inside the block, beside its pin. The clocks must run during a reset for the synchronizers to release it, and for the core reset to assert, because it is retimed to bx edges. At power-up every output may hold any value until the first bx edge with a reset pin low. What each reset alone does is given in the interface chapter, section "Resets".
 
 The reset pins are constrained as asynchronous inputs. Their route inside the block is bounded to 2.0 ns without clock latency, and removal is not timed at the pins.
 
@@ -341,7 +341,7 @@ What the chip provides
 Matrix lanes
 ~~~~~~~~~~~~
 
-Each of the eight matrix lanes is a valid/ready port on ``clk_bx`` with the word format and handshake of the interface chapter. The matrix must keep valid and data stable until a transfer, and must send each lane's hits in crossing order. The two lanes of a partition are merged in tag order, so skew between them costs no hit. The matrix's crossing numbering must agree with the block's crossing counter, which the chip aligns with BC0, because hits are sorted by their ``bx_tag``. The block gives a tag the latest crossing with that number when the word is first offered, so a hit must be offered before the next crossing with its number begins: a hit of crossing x whose count a BC0 ends at edge E no later than edge E + x. A hit offered in its own crossing meets this at every count. The chip must not send a BC0 while it holds the core reset alone, because the block ignores it then and takes the hits that follow as late until the next BC0. The partitions' copies of the crossing counter agree with the top's from the first bx reset on, so the chip must apply a bx reset after power-up and after scan test; without one they agree only after the crossing sequence has wrapped (4,096 crossings) and three BC0s have followed.
+Each of the eight matrix lanes is a valid/ready port on ``clk_bx`` with the word format and handshake of the interface chapter. The matrix must keep valid and data stable until a transfer, and must send each lane's hits in crossing order. The matrix lanes are reset with ``rst_bx_n``: a word waiting at a lane port when it falls is withdrawn, and no word is offered until ``mx*_ready`` rises again, because a waiting word keeps a tag of the old count. The two lanes of a partition are merged in tag order, so skew between them costs no hit. The matrix's crossing numbering must agree with the block's crossing counter, which the chip aligns with BC0, because hits are sorted by their ``bx_tag``. The block gives a tag the latest crossing with that number when the word is first offered, so a hit must be offered before the next crossing with its number begins: a hit of crossing x whose count a BC0 ends at edge E no later than edge E + x. A hit offered in its own crossing meets this at every count. The chip must not send a BC0 while it holds the core reset alone, because the block ignores it then and takes the hits that follow as late until the next BC0. The partitions' copies of the crossing counter agree with the top's from the first bx reset on, so the chip must apply a bx reset after power-up and after scan test; without one they agree only after the crossing sequence has wrapped (4,096 crossings) and three BC0s have followed.
 
 Uplink
 ~~~~~~

@@ -32,7 +32,7 @@ Clocks and resets
 
 Every rising edge of ``clk_bx`` coincides with a rising edge of ``clk_core``. The core edges between two bx edges are called phases 1 and 2, the coinciding edge phase 0. Paths between the two clocks are single-cycle core paths.
 
-``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. Every register that a reset clears takes it asynchronously, so ``mx*_ready`` falls at once after that bx edge and is 0 at the next one (see `Resets`_). An internal reset asserts at the first bx edge after its port falls (the core reset after its two core stages, so up to three bx edges later). When ``rst_bx_n`` is sampled high at bx edge k, the internal bx reset ends at edge k+2; the core reset ends at the first bx edge that follows two core edges at which ``rst_core_n`` was sampled high. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive). At power-up the registers start in any state, and an internal reset takes effect only at the first bx edge with its port low. Until that edge every output may hold any value.
+``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time, except that ``rst_core_n`` must stay low for at least one core period (8.333 ns). A shorter core reset pulse inside the core cycle that starts at a bx edge is ignored, because its synchronizer is released before the next bx edge samples it. ``rst_bx_n`` needs no minimum width. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. Every register that a reset clears takes it asynchronously, so ``mx*_ready`` falls at once after that bx edge and is 0 at the next one (see `Resets`_). An internal reset asserts at the first bx edge after its port falls. When ``rst_bx_n`` is sampled high at bx edge k, the internal bx reset ends at edge k+2; the core reset ends at the first bx edge that follows two core edges at which ``rst_core_n`` was sampled high. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive). At power-up the registers start in any state, and an internal reset takes effect only at the first bx edge with its port low. Until that edge every output may hold any value.
 
 Top ports
 ---------
@@ -360,7 +360,7 @@ Each hit with both codes valid updates the running length ``L``, kept as a 24-bi
 
 ``Lq`` = ``Lq`` + floor((256 x (``t1`` - ``t0``) - ``Lq``) / 2^n)
 
-with ``n`` from ``TRACK``, the division rounding towards minus infinity and the result clamped to 2048 x 256 .. 65535 x 256 + 255. ``L`` = floor(``Lq`` / 256). Nothing is updated while ``TRACK.freeze`` is 1. A divider recomputes ``R`` = floor(2^26 / ``L``) continuously, one quotient bit per core cycle, and a hit is scaled with the newest finished quotient. ``R`` therefore follows a change of ``L`` within 40 core cycles of clock. After a core reset ``L`` = 6400 and ``R`` = 10485, and a write to ``LENGTH`` sets ``R`` on the next finished division.
+with ``n`` from ``TRACK``, the division rounding towards minus infinity and the result clamped to 2048 x 256 .. 65535 x 256 + 255. ``L`` = floor(``Lq`` / 256). No hit updates ``Lq`` while ``TRACK.freeze`` is 1, and a ``LENGTH`` write sets ``L`` then too. A divider recomputes ``R`` = floor(2^26 / ``L``) continuously, one quotient bit per core cycle, and a hit is scaled with the newest finished quotient. ``R`` therefore follows a change of ``L`` within 40 core cycles of clock. After a core reset ``L`` = 6400 and ``R`` = 10485, and a write to ``LENGTH`` sets ``R`` on the next finished division.
 
 With ``L`` unchanged the conversion is exact. While ``L`` moves, a hit may be scaled with the ``R`` of an ``L`` up to 40 core cycles older.
 
@@ -374,7 +374,7 @@ A lane word accepted at a bx edge is held in the lane's input register and writt
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
-``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It may rise at the first bx edge at which neither reset is asserted. A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
+``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It rises at the first bx edge at which neither reset is asserted (edge k+3 when ``rst_bx_n`` is sampled high at edge k). A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
 
 Configuration issue slot
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ Progress
 Wake
 ~~~~
 
-``wake`` is 1 while an input register holds a hit, while any hit is in the FIFO, pipeline or output buffer, and while ``R`` does not yet belong to the current ``L`` (at most 40 core cycles after ``L`` changes). It rises in the core cycle after the bx edge at which a first hit is accepted, so that the partition's regional gate opens on the next core edge.
+``wake`` is 1 while an input register holds a hit, while any hit is in the FIFO, pipeline or output buffer, and while ``R`` does not yet belong to the current ``L`` (at most 40 core cycles after ``L`` changes). It rises in the core cycle after the bx edge at which a first hit is accepted, so that the partition's regional gate opens on the next core edge. Configuration commands do not raise ``wake``; the top's gate runs the partition's clock for them.
 
 Top behaviour
 -------------
@@ -595,13 +595,13 @@ Downlink packets
    * - 3
      - ``MEM_WRITE``
      - address, D0, D1, D2, D3
-     - writes one SRAM word of a partition
+     - writes one SRAM word of a partition (targets 0 to 3 and 15)
    * - 4
      - ``BC0``
      - none
      - resets the crossing counter; target ignored
 
-A header with another opcode, or a target that the opcode does not allow, ends the packet: the receiver then waits for the next sync word. Packets for partitions are forwarded on ``cfg_data`` with ``cfg_valid`` at 1 for the header and payload words, one word per bx cycle in the order received, and ``cfg_valid`` at 0 for at least one bx cycle between packets. Packets are ignored while either reset is asserted, and a packet cut by a reset is discarded. A BC0 sent while the core reset alone is asserted is ignored too, so ``C`` then keeps counting against the matrix's new count. The hits that follow then lie far from the current crossing and are taken as late until the next BC0 or bx reset. The chip must not send a BC0 while it holds the core reset alone.
+A header with another opcode, or a target that the opcode does not allow, ends the packet: the receiver then waits for the next sync word. Packets for partitions are forwarded on ``cfg_data`` with ``cfg_valid`` at 1 for the header and payload words, one word per bx cycle in the order received, and ``cfg_valid`` at 0 for at least one bx cycle between packets. A word sampled on ``dl_data`` at bx edge n is on ``cfg_data`` from edge n+1 to edge n+2. Packets are ignored while either reset is asserted, and a packet cut by a reset is discarded. A BC0 sent while the core reset alone is asserted is ignored too, so ``C`` then keeps counting against the matrix's new count. The hits that follow then lie far from the current crossing and are taken as late until the next BC0 or bx reset. The chip must not send a BC0 while it holds the core reset alone.
 
 ``MEM_WRITE`` memories, with the address word's unused upper bits ignored:
 
@@ -634,7 +634,7 @@ D1 to D3 are ignored for memories 1 to 3. A memory write never meets a hit read,
 Register reads
 ~~~~~~~~~~~~~~
 
-When the address word of a ``REG_READ`` is sampled on ``dl_data`` at bx edge n, ``st_valid`` is 1 and ``st_data`` holds the register's value from edge n+6 to edge n+7, and ``st_valid`` is 0 at all other times. While ``st_valid`` is 0, ``st_data`` is 0, also while a reset acts and when a reset cuts a reply short. A read of an unused address returns 0. In a partition, when the address word of a read packet is on ``cfg_data`` at bx edge m, ``cfg_rdata`` holds the value from edge m+2 until the next read.
+When the address word of a ``REG_READ`` is sampled on ``dl_data`` at bx edge n, ``st_valid`` is 1 and ``st_data`` holds the register's value from edge n+6 to edge n+7, and ``st_valid`` is 0 at all other times. While ``st_valid`` is 0, ``st_data`` is 0, also while a reset acts and when a reset cuts a reply short. A read of an unused address returns 0. The reply holds the register as it stands after every packet sent before the read and before any packet sent after it. In a partition, when the address word of a read packet is on ``cfg_data`` at bx edge m, ``cfg_rdata`` holds the value from edge m+2 until the next read.
 
 Registers
 ---------
@@ -756,6 +756,9 @@ A reset of either domain discards every hit inside the partitions and the top, a
      - kept; packets ignored while the reset is asserted
    * - partitions' copies of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping
      - reset values
+     - kept
+   * - ``cfg_rdata``
+     - 0
      - kept
    * - SRAM contents
      - kept

@@ -215,7 +215,7 @@ Gate enables
      - Enabled by
    * - 0 to 3
      - ``u_part0`` to ``u_part3``
-     - the partition's ``wake``, a pending configuration command for the partition, a reset in progress
+     - the partition's ``wake``, ``cfg_valid`` for the partition and the three bx cycles after its last word, a reset in progress
    * - 4
      - top, lane 0
      - ``wake`` of ``u_part0`` and ``u_part1``, the lane's occupancy, the flush after a bx reset, a pending write to ``LATE0`` or ``FULL0``, a reset in progress
@@ -431,7 +431,7 @@ Sizes and margins
 Partition throughput
 ~~~~~~~~~~~~~~~~~~~~
 
-Two lanes deliver at most two hits per bx, which is two hits per three core cycles, while the partition issues one hit per core cycle. The issue rate therefore bounds the partition only while its FIFO holds a backlog. The partition figure counts only those cycles, with ``out_ready`` at 1, over repeated rounds of filling (``out_ready`` at 0) and draining. With the output buffer sized below, the partition issues in every such cycle except configuration slots, so the figure is expected to reach 1,000 without configuration traffic, against a goal of at least 990. The bench prints it as ``FIGURE partition_hits_per_kcycle N``.
+Two lanes deliver at most two hits per bx, which is two hits per three core cycles, while the partition issues one hit per core cycle. The issue rate therefore bounds the partition only while its FIFO holds a backlog. The partition figure counts only the cycles with ``out_ready`` at 1 in which the partition holds more than the 12 hits that fit outside its FIFO (eight credits of pipeline and output buffer, two input registers and two skid entries), over repeated rounds of filling (``out_ready`` at 0) and draining. With the output buffer sized below, the partition issues in every such cycle except configuration slots, so the figure is expected to reach 1,000 without configuration traffic, against a goal of at least 990. The bench prints it as ``FIGURE partition_hits_per_kcycle N``.
 
 Output buffer depth
 ~~~~~~~~~~~~~~~~~~~
@@ -492,7 +492,7 @@ The load limit for the latency bound is therefore, for each uplink lane with the
 - at most 3m + 3 hits in any m consecutive crossings.
 
 The table takes each lane's hits as accepted one per bx edge. A partition holds one lane while the other offers an older hit or more hits of the same crossing, and the second hit of k = 2 allows for one such edge. With three or more hits of one crossing on a partition's two lanes, the hold can last two edges: a test with three hits of crossing 99 on the lanes of ``u_part0`` gave an age of 10. The limit on a partition's two lanes keeps the hold within the table. This is argued from the table and the lane rules, and has not been proved over every load.
-A single isolated hit is transferred at edge 18. Under overload or uplink backpressure the latency grows without any loss, and a larger close delay adds three cycles per step.
+A single isolated hit is transferred at edge 16 + D, edge 18 at the close delay of 2. Under overload or uplink backpressure the latency grows without any loss.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
