@@ -52,7 +52,10 @@ slack_summary $reports/cts_summary.txt w "before repair, "
 
 # timing repair at both corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffering is left out of this repair: in r28 it isolated the same loads nine
+# times over and left nine sg13g2_buf_2 in series on the tracker's length
+# compare, about 1 ns, which became the worst path after global route.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -76,6 +76,21 @@ set summary [open $reports/route_summary.txt a]
 puts $summary "global route after repair, gcells over capacity: $overflow"
 close $summary
 
+# setup again where the hold buffers moved their neighbours
+estimate_parasitics -global_routing
+slack_summary $reports/route_summary.txt a "after hold repair, "
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+detailed_placement
+file delete -force $reports/route_congestion_repair.rpt
+global_route -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+set overflow 0
+if {[file exists $reports/route_congestion_repair.rpt]} {
+  set overflow [llength [regexp -all -inline {violation type} [read [open $reports/route_congestion_repair.rpt]]]]
+}
+set summary [open $reports/route_summary.txt a]
+puts $summary "global route after the second setup repair, gcells over capacity: $overflow"
+close $summary
+
 # antennas
 repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose

@@ -91,10 +91,15 @@ set hold_margin 0.1
 # global route (+0.094 against -0.049 ns), sign-off read 0.165 ns less than
 # the flow's own extraction (-0.473 against -0.308 ns), and hold at the fast
 # corner fell from the margin of 0.1 ns to +0.021 ns. Repair at global route
-# therefore keeps 0.15 ns in hand at both, so that the extracted block meets
+# therefore keeps 0.15 ns in hand for setup, so that the extracted block meets
 # the post-route margins below without a change, and the ECO keeps its wires.
+# Hold keeps 0.1 ns: with 0.15 ns the repair of r28 put about 800 delay
+# cells into rows about 97% full, the placement after it moved cells by 5.9 um
+# on average and up to 172 um (wire length +8%), and setup fell from -0.546
+# to -0.941 ns; with 0.1 ns cells moved 0.3 um on average and setup read
+# -0.568 ns. The ECO repairs hold again on extracted parasitics.
 set route_setup_margin 0.15
-set route_hold_margin 0.15
+set route_hold_margin 0.1
 set signal_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
