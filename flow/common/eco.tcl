@@ -566,8 +566,13 @@ foreach name $changed {
   foreach move $moves {
     lassign $move other new_left distance
     set o [$block findInst $other]
+    # getBBox returns the instance's own box, which moves with it, so its
+    # edges are read before the move; reading them after it shifted the
+    # recorded span twice and let a later move overlap the cell (r28)
     set ob [$o getBBox]
-    set dx [expr {$new_left - [$ob xMin]}]
+    set old_left [$ob xMin]
+    set old_right [$ob xMax]
+    set dx [expr {$new_left - $old_left}]
     lassign [$o getLocation] ox oy
     # ODB moves no LOCKED instance: the neighbour is unlocked for the move
     $o setPlacementStatus PLACED
@@ -576,7 +581,7 @@ foreach name $changed {
     set farthest [expr {max($farthest, $distance)}]
     set row_list [dict get $spans $y]
     set index [lsearch -exact -index 2 $row_list $other]
-    dict set spans $y [lreplace $row_list $index $index [list [expr {[$ob xMin] + $dx}] [expr {[$ob xMax] + $dx}] $other]]
+    dict set spans $y [lreplace $row_list $index $index [list [expr {$old_left + $dx}] [expr {$old_right + $dx}] $other]]
   }
   # the cell itself, in the orientation of its new row
   set orient ""
