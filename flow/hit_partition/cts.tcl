@@ -41,6 +41,71 @@ foreach {net count} $clock_root_delays {
     insert_buffer -buffer_cell $cts_root_buffer -net $net -buffer_name ${net}_delay
   }
 }
+
+# The builder balances the SRAMs' tree against the register tree before the
+# buffers above, so the four SRAM clock pins arrived 1.23 to 1.52 ns after
+# the partition's pin against 1.84 to 2.00 ns for the registers, and the core
+# skew over both levels counted with them read 1.078 ns. The net that feeds
+# every SRAM clock pin and nothing else gets delay buffers of its own.
+set block [ord::get_db_block]
+set macro_chains {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "CLOCK" && ![string match *CLK [[$term getMTerm] getName]]} {
+      continue
+    }
+    set chain {}
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+      lappend chain [$net getName]
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net "NULL"
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+          set net [$pin getNet]
+        }
+      }
+    }
+    lappend macro_chains $chain
+  }
+}
+set macro_root ""
+foreach name [lindex $macro_chains 0] {
+  set shared 1
+  foreach chain $macro_chains {
+    if {[lsearch -exact $chain $name] < 0} {
+      set shared 0
+    }
+  }
+  set sinks 0
+  foreach pin [[$block findNet $name] getITerms] {
+    if {[$pin isInputSignal] && ![string match sg13g2_buf* [[[$pin getInst] getMaster] getName]] && ![[[$pin getInst] getMaster] isBlock]} {
+      incr sinks
+    }
+  }
+  if {$shared && $sinks == 0} {
+    set macro_root $name
+    break
+  }
+}
+if {$macro_root eq "" || [llength $macro_chains] != 4} {
+  error "no clock net feeds the four SRAM clock pins alone ([llength $macro_chains] pins found)"
+}
+puts "SRAM tree root: $macro_root"
+for {set index 0} {$index < $sram_clock_delays} {incr index} {
+  insert_buffer -buffer_cell $cts_root_buffer -net $macro_root -buffer_name sram_clock_delay
+}
 detailed_placement
 
 # Port budgets count from the mean leaf arrival, so the constraints are read

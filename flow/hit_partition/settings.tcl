@@ -68,6 +68,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# delay buffers ahead of the SRAM clock pins, about 0.1 ns each at the slow corner
+set sram_clock_delays 5
 # Sign-off holds clock pins to 150 ps at the typical corner. A leaf net of
 # six FIFO flops with a 400 um branch read 155 ps once extracted, so clock
 # wires are split beyond 300 um.
