@@ -1996,6 +1996,47 @@ module ishim_hf_tb;
     wait_bx(100);
   endtask
 
+  // Uplink 0 is held far longer than 2,048 crossings and every hit of it
+  // must still leave. +stall_edges gives another length, +stall_bc0 sends a
+  // BC0 halfway through the hold and +stall_idle keeps partition 1 idle.
+  task automatic run_long_stall();
+    int stall_edges;
+    bit with_bc0;
+    bit idle_partition;
+    logic [15:0] value;
+
+    stall_edges = 2100;
+    void'($value$plusargs("stall_edges=%d", stall_edges));
+    with_bc0 = $test$plusargs("stall_bc0");
+    idle_partition = $test$plusargs("stall_idle");
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 3, 50, 1);
+    set_lanes(4, 7, 20, 1);
+    if (idle_partition)
+      set_lanes(2, 3, 0, 1);
+    wait_bx(100);
+
+    hold_uplink(0, 0);
+    if (with_bc0) begin
+      wait_bx(stall_edges / 2);
+      send_bc0();
+      wait_bx(stall_edges - stall_edges / 2);
+    end else begin
+      wait_bx(stall_edges);
+    end
+    set_ready(0, 0, 100);
+    wait_bx(300);
+
+    drain();
+    if (scoreboard.outstanding() != 0)
+      fail($sformatf("%0d hits did not leave after a hold of %0d bx edges", scoreboard.outstanding(), stall_edges));
+    read_register(TARGET_TOP, REG_LATE0, value);
+    if (value != 16'd0)
+      fail($sformatf("LATE0 reads %0d after a hold of %0d bx edges", value, stall_edges));
+  endtask
+
   initial begin
     foreach (mx_data[l])
       mx_data[l] = '0;
@@ -2034,6 +2075,7 @@ module ishim_hf_tb;
       "sparse": run_sparse();
       "close": run_close();
       "gap": run_gap();
+      "long_stall": run_long_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run(test_name != "idle");
