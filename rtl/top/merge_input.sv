@@ -102,7 +102,6 @@ module merge_input (
   logic [47:0] head;
   logic [11:0] head_sequence;
   logic        head_before_reset;
-  logic        head_ahead;
   logic        head_stale;
   logic        rebin;
   logic [12:0] binned_time;
@@ -114,11 +113,9 @@ module merge_input (
   assign head = slot_data_q[head_slot_q];
   assign head_sequence = held_sequence_q[0];
 
-  // after a bx reset a sequence number above the restarted one is from before it. one
-  // that lies ahead of the current crossing names no crossing that has begun
+  // after a bx reset a sequence number above the restarted one is from before it
   assign head_before_reset = reset_stale & (head_sequence > sequence_number);
-  assign head_ahead = (sequence_number - head_sequence) >= 12'd2048;
-  assign head_stale = head_before_reset | head_ahead;
+  assign head_stale = head_before_reset;
 
   // crossing number by the newest count that holds the sequence number
   function automatic logic [11:0] crossing_of(input logic [11:0] sequence_in);
@@ -168,7 +165,7 @@ module merge_input (
         merge_stale_q <= 1'b1;
       end else if (advance) begin
         merge_sequence_q <= binned_sequence;
-        merge_progress_q <= head_before_reset ? 12'd0 : head_ahead ? sequence_number : head_sequence;
+        merge_progress_q <= head_before_reset ? 12'd0 : head_sequence;
         merge_stale_q <= head_stale;
       end
     end

@@ -19,6 +19,7 @@ module progress_tracker (
   input  logic             pending_blocked,
   input  logic             pending_taken,
   output logic [11:0]      progress,
+  output logic             idle,
   output logic             reached
 );
 
@@ -27,6 +28,9 @@ module progress_tracker (
   logic [4:0][11:0] source_q;
   logic [2:0][11:0] group_q;
   logic [11:0]      progress_q;
+  logic             sources_idle_q;
+  logic             group_idle_q;
+  logic             idle_q;
 
   function automatic logic [11:0] older(input logic [11:0] first, input logic [11:0] second);
     older = ((second - first) >= 12'd2048) ? second : first;
@@ -84,19 +88,31 @@ module progress_tracker (
 
   // closing of the window base, registered one cycle ahead against the base that the
   // next cycle will have. each source is compared with the base on its own, because
-  // the oldest of them reaches base + D only when all of them do. against base + 1 a
-  // source needs D + 1, or exactly 2048 that becomes 2047. a hit leaving the pending
+  // the oldest of them reaches base + D only when all of them do. a source reaches from
+  // base + D up to 2047 crossings ahead of the current crossing, the limit of the merge,
+  // so that a stall of any length keeps it ahead of the base. a hit leaving the pending
   // register in this cycle no longer counts, so that the base can close right after
   // the last write of the crossing above it. a base that jumps to the progress holds
   // the close for one cycle
-  logic [4:0] source_reaches;
-  logic [4:0] source_reaches_after;
-  logic       reached_q;
+  logic [12:0] limit_sum;
+  logic [12:0] limit_after_sum;
+  logic [11:0] limit;
+  logic [11:0] limit_after;
+  logic [4:0]  source_reaches;
+  logic [4:0]  source_reaches_after;
+  logic        reached_q;
+
+  assign limit_sum = {1'b0, counter_distance} + 13'd2047;
+  assign limit_after_sum = {1'b0, counter_distance} + 13'd2046;
+  assign limit = limit_sum[12] ? 12'd4095 : limit_sum[11:0];
+  assign limit_after = limit_after_sum[12] ? 12'd4095 : limit_after_sum[11:0];
 
   for (genvar s = 0; s < 5; s++) begin : g_reach
-    assign source_reaches[s] = ~source_distance[s][11] & (source_distance[s][10:0] >= {7'd0, close_delay});
-    assign source_reaches_after[s] = (~source_distance[s][11] & (source_distance[s][10:0] > {7'd0, close_delay}))
-                                     | (source_distance[s] == 12'd2048);
+    logic [11:0] distance_after;
+
+    assign distance_after = source_distance[s] - 12'd1;
+    assign source_reaches[s] = (source_distance[s] >= {8'd0, close_delay}) & (source_distance[s] <= limit);
+    assign source_reaches_after[s] = (distance_after >= {8'd0, close_delay}) & (distance_after <= limit_after);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,6 +144,9 @@ module progress_tracker (
       source_q <= '0;
       group_q <= '0;
       progress_q <= '0;
+      sources_idle_q <= 1'b0;
+      group_idle_q <= 1'b0;
+      idle_q <= 1'b0;
     end else begin
       oldest_q <= oldest;
       oldest_valid_q <= oldest_valid;
@@ -144,9 +163,15 @@ module progress_tracker (
       group_q[1] <= older(source_q[2], source_q[3]);
       group_q[2] <= source_q[4];
       progress_q <= older(older(group_q[0], group_q[1]), group_q[2]);
+
+      // no hit of the partition anywhere, in step with the progress
+      sources_idle_q <= ~|sequence_valid & ~merge_valid & ~pending_valid;
+      group_idle_q <= sources_idle_q;
+      idle_q <= group_idle_q;
     end
   end
 
   assign progress = progress_q;
+  assign idle = idle_q;
 
 endmodule

@@ -2,6 +2,7 @@ module reorder_control (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       close_delay,
+  input  logic [11:0]      sequence_number,
   input  logic             restart_request,
   input  logic             restart_pulse,
   output logic             restart_done,
@@ -18,6 +19,7 @@ module reorder_control (
   output logic [1:0]       pending_blocked,
   output logic [1:0]       pending_taken,
   input  logic [1:0][11:0] progress,
+  input  logic [1:0]       progress_idle,
   input  logic [1:0]       reached,
   output logic             window_advance,
   output logic             window_jump,
@@ -51,11 +53,61 @@ module reorder_control (
   logic       flushing;
   logic       restart_finish;
   logic       following;
+  logic       behind_q;
+  logic       follow_idle_q;
 
   assign slots_empty = slot_count_q == '0;
   assign flushing = restart_request & ~restart_done_q;
   assign restart_finish = flushing & slots_empty;
-  assign following = ~flushing & slots_empty & inputs_empty & ~|merge_valid & ~|pending_valid_q;
+  logic       lane_empty;
+  logic       jump_back;
+
+  assign lane_empty = inputs_empty & ~|merge_valid & ~|pending_valid_q;
+  assign following = ~flushing & slots_empty & ((lane_empty & (~behind_q | follow_idle_q)) | jump_back);
+
+  // lag of the base behind the current crossing. every sequence number in the lane lies
+  // from the base up to the current crossing, so a sequence number is placed by its
+  // offset from the base against the lag, and a stall of any length keeps the order. a
+  // sequence number up to 2047 ahead of the current crossing waits, because after a
+  // stall of about a multiple of 4096 crossings the held hits stand there
+  localparam logic [11:0] BEHIND_LAG = 12'd1024;
+  localparam logic [12:0] AHEAD_LIMIT = 13'd2047;
+
+  logic [11:0] lag;
+  logic [11:0] lag_q;
+  logic [12:0] limit_sum;
+  logic [12:0] limit_after_sum;
+  logic [11:0] limit_q;
+  logic [11:0] limit_after_q;
+
+  assign lag = sequence_number - window_base_q;
+  assign limit_sum = {1'b0, lag} + AHEAD_LIMIT;
+  assign limit_after_sum = {1'b0, lag} + AHEAD_LIMIT - 13'd1;
+
+  // a lag that grows through 1024 marks a base held by a stall, until it falls back
+  // through 1024 or the base jumps. the progress of a partition may then lie on either
+  // side of the base by the modular compare, so the base jumps only to an idle lane and
+  // otherwise walks up one crossing per cycle. a hit beyond the limit then waits, since
+  // after a stall of about a multiple of 4096 crossings the new hits can stand just
+  // below the held ones, and once the slots are empty the base jumps back to them. a
+  // lag found above 1024 after the gate opens is a stale base, which the jump mends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_q <= '0;
+      behind_q <= 1'b0;
+      limit_q <= AHEAD_LIMIT[11:0];
+      limit_after_q <= AHEAD_LIMIT[11:0] - 12'd1;
+    end else begin
+      lag_q <= lag;
+      limit_q <= limit_sum[12] ? 12'd4095 : limit_sum[11:0];
+      limit_after_q <= limit_after_sum[12] ? 12'd4095 : limit_after_sum[11:0];
+      if (restart_pulse | window_jump | ((lag == BEHIND_LAG - 12'd1) & (lag_q == BEHIND_LAG))) begin
+        behind_q <= 1'b0;
+      end else if ((lag == BEHIND_LAG) & (lag_q == BEHIND_LAG - 12'd1)) begin
+        behind_q <= 1'b1;
+      end
+    end
+  end
 
   // pending register per input, classified one cycle ahead against the base that the
   // next cycle will have
@@ -67,6 +119,7 @@ module reorder_control (
   logic [1:0]       pending_late_q;
   logic [1:0]       pending_window_q;
   logic [1:0]       pending_wait_q;
+  logic [1:0]       pending_beyond_q;
   logic [1:0][6:0]  pending_count_q;
 
   // write decision on the pending registers
@@ -87,6 +140,8 @@ module reorder_control (
     assign drop_full[i] = classified[i] & pending_window_q[i] & full[i];
     assign pending_blocked[i] = pending_valid_q[i] & pending_known_q[i] & pending_wait_q[i];
   end
+
+  assign jump_back = behind_q & ~write_enable & |(pending_valid_q & pending_known_q & pending_beyond_q);
 
   // alternate when both inputs can write
   logic [1:0]  grant;
@@ -156,8 +211,10 @@ module reorder_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       follow_base_q <= '0;
+      follow_idle_q <= 1'b0;
     end else begin
       follow_base_q <= older(progress[0], progress[1]) - {9'd0, delay_less_one};
+      follow_idle_q <= &progress_idle;
     end
   end
 
@@ -179,15 +236,12 @@ module reorder_control (
   // taken for both registers against the base and against base + 1, and the load and
   // the advance only select among the four. a base that jumps to the progress leaves
   // the class unknown for one cycle, and it is taken again then. the bits are {wait,
-  // in window, late}, from the offset to the base
-  function automatic logic [2:0] window_class(input logic [11:0] offset);
-    window_class = {~offset[11] & (offset[10:3] != 8'd0), offset[11:3] == 9'd0, offset[11]};
-  endfunction
+  // in window, beyond the limit}, from the offset to the base and the limit
+  function automatic logic [2:0] window_class(input logic [11:0] offset, input logic [11:0] limit);
+    logic in_window;
 
-  function automatic logic [2:0] window_class_after(input logic [11:0] offset);
-    window_class_after = {(~offset[11] & (offset[10:3] != 8'd0) & (offset != 12'd8)) | (offset == 12'd2048),
-                          ((offset[11:3] == 9'd0) & (offset[2:0] != 3'd0)) | (offset == 12'd8),
-                          (offset[11] & (offset[10:0] != 11'd0)) | (offset == 12'd0)};
+    in_window = offset[11:3] == 9'd0;
+    window_class = {~in_window & (offset <= limit), in_window, ~in_window & (offset > limit)};
   endfunction
 
   logic [1:0]       pending_load;
@@ -202,15 +256,16 @@ module reorder_control (
   logic [1:0]       next_late;
   logic [1:0]       next_window;
   logic [1:0]       next_wait;
+  logic [1:0]       next_beyond;
 
   for (genvar i = 0; i < 2; i++) begin : g_class
     assign pending_load[i] = merge_valid[i] & (~pending_valid_q[i] | pending_take[i]);
     assign merge_offset[i] = merge_sequence[i] - window_base_q;
     assign held_offset[i] = pending_sequence_q[i] - window_base_q;
-    assign merge_class[i] = window_class(merge_offset[i]);
-    assign merge_class_after[i] = window_class_after(merge_offset[i]);
-    assign held_class[i] = window_class(held_offset[i]);
-    assign held_class_after[i] = window_class_after(held_offset[i]);
+    assign merge_class[i] = window_class(merge_offset[i], limit_q);
+    assign merge_class_after[i] = window_class(merge_offset[i] - 12'd1, limit_after_q);
+    assign held_class[i] = window_class(held_offset[i], limit_q);
+    assign held_class_after[i] = window_class(held_offset[i] - 12'd1, limit_after_q);
 
     always_comb begin
       case ({pending_load[i], advance})
@@ -222,9 +277,10 @@ module reorder_control (
     end
 
     assign class_stale[i] = restart_pulse | (pending_load[i] ? merge_stale[i] : pending_stale_q[i]);
-    assign next_late[i] = class_stale[i] | next_class[i][0];
+    assign next_late[i] = class_stale[i] | (next_class[i][0] & ~behind_q);
     assign next_window[i] = ~class_stale[i] & next_class[i][1];
-    assign next_wait[i] = ~class_stale[i] & next_class[i][2];
+    assign next_wait[i] = ~class_stale[i] & (next_class[i][2] | (next_class[i][0] & behind_q));
+    assign next_beyond[i] = ~class_stale[i] & next_class[i][0];
   end
 
   assign merge_take = pending_load;
@@ -240,6 +296,7 @@ module reorder_control (
       pending_late_q <= '0;
       pending_window_q <= '0;
       pending_wait_q <= '0;
+      pending_beyond_q <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
         pending_valid_q[i] <= pending_load[i] | (pending_valid_q[i] & ~pending_take[i]);
@@ -261,6 +318,7 @@ module reorder_control (
         pending_late_q[i] <= next_late[i];
         pending_window_q[i] <= next_window[i];
         pending_wait_q[i] <= next_wait[i];
+        pending_beyond_q[i] <= next_beyond[i];
       end
     end
   end

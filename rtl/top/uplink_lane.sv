@@ -159,6 +159,7 @@ module uplink_lane #(
   logic [1:0]       pending_blocked;
   logic [1:0]       pending_taken;
   logic [1:0][11:0] progress;
+  logic [1:0]       progress_idle;
   logic [1:0]       reached;
   logic             window_advance;
   logic             window_jump;
@@ -214,6 +215,7 @@ module uplink_lane #(
       .pending_blocked  (pending_blocked[i]),
       .pending_taken    (pending_taken[i]),
       .progress         (progress[i]),
+      .idle             (progress_idle[i]),
       .reached          (reached[i])
     );
   end
@@ -234,6 +236,7 @@ module uplink_lane #(
     .clk              (clk),
     .rst_n            (lane_rst_n),
     .close_delay      (close_delay_q[2]),
+    .sequence_number  (sequence_q[0]),
     .restart_request  (restart_request),
     .restart_pulse    (restart_pulse),
     .restart_done     (restart_done),
@@ -250,6 +253,7 @@ module uplink_lane #(
     .pending_blocked  (pending_blocked),
     .pending_taken    (pending_taken),
     .progress         (progress),
+    .progress_idle    (progress_idle),
     .reached          (reached),
     .window_advance   (window_advance),
     .window_jump      (window_jump),
