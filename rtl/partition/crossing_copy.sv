@@ -4,6 +4,7 @@ module crossing_copy (
   input  logic        bc0,
   input  logic        sequence_wrap,
   output logic [11:0] crossing,
+  output logic [11:0] sequence_number,
   output logic        restarted,
   output logic [11:0] base,
   output logic [11:0] previous,
@@ -56,6 +57,7 @@ module crossing_copy (
   end
 
   assign crossing = crossing_q;
+  assign sequence_number = sequence_q;
   assign restarted = restarted_q;
   assign base = base_q;
   assign previous = previous_q;

@@ -41,6 +41,7 @@ module hit_partition #(
 
   // lane tags to sequence numbers
   logic [11:0] crossing;
+  logic [11:0] sequence_number;
   logic        restarted;
   logic [11:0] base;
   logic [11:0] previous;
@@ -56,17 +57,18 @@ module hit_partition #(
   logic [1:0]  lane1_equal;
 
   crossing_copy u_crossing (
-    .clk_bx         (clk_bx),
-    .rst_bx_n       (rst_bx_n),
-    .bc0            (bc0),
-    .sequence_wrap  (sequence_wrap),
-    .crossing       (crossing),
-    .restarted      (restarted),
-    .base           (base),
-    .previous       (previous),
-    .restart_count  (restart_count),
-    .previous2      (previous2),
-    .restart_count2 (restart_count2)
+    .clk_bx          (clk_bx),
+    .rst_bx_n        (rst_bx_n),
+    .bc0             (bc0),
+    .sequence_wrap   (sequence_wrap),
+    .crossing        (crossing),
+    .sequence_number (sequence_number),
+    .restarted       (restarted),
+    .base            (base),
+    .previous        (previous),
+    .restart_count   (restart_count),
+    .previous2       (previous2),
+    .restart_count2  (restart_count2)
   );
 
   lane_tag_map u_tags0 (
@@ -109,7 +111,21 @@ module hit_partition #(
     .equal_to_head   (lane1_equal)
   );
 
-  // lane input registers
+  // settling after a long hold. once the oldest hit has waited 1,024 crossings, the
+  // lanes take only the words that wait at their ports at that edge, and nothing more
+  // until the partition is empty. the hits inside then lie within about 1,100 crossings
+  // of one another, and the modular compares of the lane order and of out_oldest stay
+  // exact however long the hold lasts. a word first offered during the settling takes
+  // no part in the lane order, or a held head would wait for it
+  logic [11:0] oldest_age;
+  logic        settle_start;
+  logic        settle_end;
+  logic        settle_q;
+  logic [1:0]  kept_q;
+  logic        settle_next;
+  logic [1:0]  kept_next;
+  logic [1:0]  lane_allow;
+  logic [1:0]  port_open;
   logic        lane0_accept;
   logic        lane0_write;
   logic        lane0_head_valid;
@@ -129,6 +145,7 @@ module hit_partition #(
     .rst_either_n (rst_either_n),
     .lane_data    (lane0_data),
     .lane_valid   (mx0_valid),
+    .lane_allow   (lane_allow[0]),
     .lane_ready   (mx0_ready),
     .accept       (lane0_accept),
     .head_write   (lane0_write),
@@ -144,6 +161,7 @@ module hit_partition #(
     .rst_either_n (rst_either_n),
     .lane_data    (lane1_data),
     .lane_valid   (mx1_valid),
+    .lane_allow   (lane_allow[1]),
     .lane_ready   (mx1_ready),
     .accept       (lane1_accept),
     .head_write   (lane1_write),
@@ -152,6 +170,25 @@ module hit_partition #(
     .skid_valid   (lane1_skid_valid),
     .skid_tag     (lane1_skid_tag)
   );
+
+  assign oldest_age = sequence_number - out_oldest;
+  assign settle_start = ~settle_q & out_oldest_valid & (oldest_age[11:10] == 2'b01);
+  assign settle_end = settle_q & ~out_oldest_valid & (kept_q == 2'b00);
+  assign settle_next = settle_start | (settle_q & ~settle_end);
+  assign kept_next = settle_start ? ({mx1_valid, mx0_valid} & ~{lane1_accept, lane0_accept})
+                                  : (kept_q & ~{lane1_accept, lane0_accept});
+  assign lane_allow = {2{~settle_next}} | kept_next;
+  assign port_open = {2{~settle_q}} | kept_q;
+
+  always_ff @(posedge clk_bx or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      settle_q <= 1'b0;
+      kept_q <= 2'b00;
+    end else begin
+      settle_q <= settle_next;
+      kept_q <= kept_next;
+    end
+  end
 
   assign head_tags[0] = lane0_head_data[11:0];
   assign head_tags[1] = lane1_head_data[11:0];
@@ -193,10 +230,10 @@ module hit_partition #(
     .skid0_tag    (lane0_skid_tag),
     .skid1_valid  (lane1_skid_valid),
     .skid1_tag    (lane1_skid_tag),
-    .port0_valid  (mx0_valid),
+    .port0_valid  (mx0_valid & port_open[0]),
     .port0_older  (lane0_older),
     .port0_equal  (lane0_equal[1]),
-    .port1_valid  (mx1_valid),
+    .port1_valid  (mx1_valid & port_open[1]),
     .port1_older  (lane1_older),
     .head0_write  (lane0_write),
     .head1_write  (lane1_write),

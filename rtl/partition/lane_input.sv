@@ -4,6 +4,7 @@ module lane_input (
   input  logic        rst_either_n,
   input  logic [47:0] lane_data,
   input  logic        lane_valid,
+  input  logic        lane_allow,
   output logic        lane_ready,
   output logic        accept,
   input  logic        head_write,
@@ -31,7 +32,7 @@ module lane_input (
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= head_free;
+      ready_q <= head_free & lane_allow;
       head_valid_q <= head_free ? (skid_valid_q | accept) : 1'b1;
       skid_valid_q <= ~head_free & (skid_valid_q | accept);
     end
