@@ -34,7 +34,7 @@ lappend south_pins out_oldest_valid
 for {set bit 0} {$bit < 12} {incr bit} {
   lappend south_pins "out_oldest\[$bit\]"
 }
-lappend south_pins out_ready out_valid
+lappend south_pins out_ready out_valid out_late
 for {set bit 0} {$bit < 48} {incr bit} {
   lappend south_pins "out_data\[$bit\]"
 }

@@ -8,12 +8,16 @@ module hit_fifo #(
   input  logic        scan_en,
   input  logic        head0_valid,
   input  logic [47:0] head0_data,
+  input  logic        head0_late,
   input  logic        head1_valid,
   input  logic [47:0] head1_data,
+  input  logic        head1_late,
   input  logic        skid0_valid,
   input  logic [11:0] skid0_tag,
+  input  logic        skid0_late,
   input  logic        skid1_valid,
   input  logic [11:0] skid1_tag,
+  input  logic        skid1_late,
   input  logic        port0_valid,
   input  logic [1:0]  port0_older,
   input  logic        port0_equal,
@@ -23,7 +27,7 @@ module hit_fifo #(
   output logic        head1_write,
   input  logic        read,
   output logic        nonempty,
-  output logic [48:0] read_data
+  output logic [49:0] read_data
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -32,7 +36,7 @@ module hit_fifo #(
   logic                   write_lap_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic                   read_lap_q;
-  logic [48:0]            entry [DEPTH];
+  logic [49:0]            entry [DEPTH];
   logic                   room_one_q;
   logic                   room_two_q;
 
@@ -55,52 +59,66 @@ module hit_fifo #(
   // port. with the head empty it is the port word, which is accepted at this edge
   // or, with ready low after a hold, at the next, because an empty head raises ready.
   // the port word's order against the heads comes from its lane's tag mapping
-  // (port*_older against head 0 and head 1, port0_equal against head 1)
+  // (port*_older against head 0 and head 1, port0_equal against head 1), which
+  // already reads a late word as newer than both heads
 
   // next hit against the other head, lane 0 first on equal tags
   logic next0_first;
   logic next1_first;
 
-  assign next0_first = skid0_valid ? older(skid0_tag, head1_data[11:0]) | (skid0_tag == head1_data[11:0])
+  assign next0_first = skid0_valid ? ~skid0_late & (older(skid0_tag, head1_data[11:0]) | (skid0_tag == head1_data[11:0]))
                                    : port0_valid & (port0_older[1] | port0_equal);
-  assign next1_first = skid1_valid ? older(skid1_tag, head0_data[11:0]) : port1_valid & port1_older[0];
+  assign next1_first = skid1_valid ? ~skid1_late & older(skid1_tag, head0_data[11:0]) : port1_valid & port1_older[0];
 
   // a head whose own lane offers an older hit behind it is from before a BC0, because
-  // a lane sends in crossing order. it goes first, so that it cannot hold back the
-  // newer hits of its lane while the other lane's hits pass it
-  logic overdue0;
-  logic overdue1;
+  // a lane sends in crossing order. it leads, so that it cannot hold back the newer
+  // hits of its lane while the other lane's hits pass it. a late head leads too,
+  // because it takes no part in the lane order
+  logic leading0;
+  logic leading1;
 
-  assign overdue0 = skid0_valid ? older(skid0_tag, head0_data[11:0]) : port0_valid & port0_older[0];
-  assign overdue1 = skid1_valid ? older(skid1_tag, head1_data[11:0]) : port1_valid & port1_older[1];
+  assign leading0 = head0_late | (skid0_valid ? ~skid0_late & older(skid0_tag, head0_data[11:0]) : port0_valid & port0_older[0]);
+  assign leading1 = head1_late | (skid1_valid ? ~skid1_late & older(skid1_tag, head1_data[11:0]) : port1_valid & port1_older[1]);
 
-  // two heads of one tag go together only when lane 0 has no hit of that tag
-  // behind its head, or lane 1 would pass a skid entry that came before it
+  // a head may be written before the other lane's next hit
+  logic head0_ahead;
+  logic head1_ahead;
+
+  assign head0_ahead = leading0 | ~next1_first;
+  assign head1_ahead = leading1 | ~next0_first;
+
+  // with both heads valid, the leading one or else the older (lane 0 on equal tags)
+  // is written first, and the other follows at the same edge when it may be written
+  // before the first one's next hit
+  logic lane0_first;
+
+  assign lane0_first = (leading0 != leading1) ? leading0 : ~lane1_older;
+
   always_comb begin
-    if (head0_valid & head1_valid & (overdue0 != overdue1)) begin
-      head0_write = overdue0 & room_one_q;
-      head1_write = overdue1 & room_one_q;
-    end else if (head0_valid & head1_valid) begin
-      head0_write = (lane0_older | tags_equal) & room_one_q;
-      head1_write = lane1_older ? room_one_q : (tags_equal & ~next0_first & room_two_q);
+    if (head0_valid & head1_valid) begin
+      head0_write = lane0_first ? room_one_q : (head0_ahead & room_two_q);
+      head1_write = lane0_first ? (head1_ahead & room_two_q) : room_one_q;
     end else begin
-      head0_write = head0_valid & (overdue0 | ~next1_first) & room_one_q;
-      head1_write = head1_valid & (overdue1 | ~next0_first) & room_one_q;
+      head0_write = head0_valid & head0_ahead & room_one_q;
+      head1_write = head1_valid & head1_ahead & room_one_q;
     end
   end
 
-  // write slots: the first goes to the write index, the second after it
+  // write slots: the first goes to the write index, the second after it. the
+  // words follow the order alone, so that the room flags select no word
   logic                   write_first;
   logic                   write_second;
-  logic [48:0]            first_word;
-  logic [48:0]            second_word;
+  logic                   first_lane0;
+  logic [49:0]            first_word;
+  logic [49:0]            second_word;
   logic [INDEX_WIDTH-1:0] second_index;
   logic [INDEX_WIDTH:0]   write_step;
 
   assign write_first = head0_write | head1_write;
   assign write_second = head0_write & head1_write;
-  assign first_word = head0_write ? {1'b0, head0_data} : {1'b1, head1_data};
-  assign second_word = {1'b1, head1_data};
+  assign first_lane0 = head0_valid & (~head1_valid | lane0_first);
+  assign first_word = first_lane0 ? {head0_late, 1'b0, head0_data} : {head1_late, 1'b1, head1_data};
+  assign second_word = lane0_first ? {head1_late, 1'b1, head1_data} : {head0_late, 1'b0, head0_data};
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
@@ -123,7 +141,7 @@ module hit_fifo #(
     logic        select_first;
     logic        entry_write;
     logic        entry_clock;
-    logic [48:0] word_q;
+    logic [49:0] word_q;
 
     assign select_first = write_index_q == INDEX_WIDTH'(i);
     assign entry_write = (write_first & select_first) | (write_second & (second_index == INDEX_WIDTH'(i)));
@@ -161,7 +179,7 @@ module hit_fifo #(
   always_comb begin
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_data = read_data | (entry[i] & {49{read_select_q[i]}});
+      read_data = read_data | (entry[i] & {50{read_select_q[i]}});
     end
   end
 

@@ -15,6 +15,7 @@ module hit_partition #(
   output logic        mx1_ready,
   output logic [47:0] out_data,
   output logic        out_valid,
+  output logic        out_late,
   input  logic        out_ready,
   output logic [11:0] out_oldest,
   output logic        out_oldest_valid,
@@ -33,8 +34,8 @@ module hit_partition #(
   // buffer together hold every hit that has a credit
   localparam int OUTPUT_CREDITS = 7;
 
-  // fifo pointers, lane registers and the command handshake are cleared
-  // by either reset
+  // every register that holds a hit or its valid bit, the fifo pointers and
+  // the command handshake are cleared by either reset
   logic rst_either_n;
 
   assign rst_either_n = rst_core_n & rst_bx_n;
@@ -48,7 +49,9 @@ module hit_partition #(
   logic [11:0] previous2;
   logic [12:0] restart_count2;
   logic [47:0] lane0_data;
+  logic        lane0_late;
   logic [47:0] lane1_data;
+  logic        lane1_late;
   logic [11:0] head_tags [2];
   logic [1:0]  lane0_older;
   logic [1:0]  lane0_equal;
@@ -85,6 +88,7 @@ module hit_partition #(
     .restart_count2  (restart_count2),
     .head_tags       (head_tags),
     .partition_data  (lane0_data),
+    .late            (lane0_late),
     .older_than_head (lane0_older),
     .equal_to_head   (lane0_equal)
   );
@@ -105,6 +109,7 @@ module hit_partition #(
     .restart_count2  (restart_count2),
     .head_tags       (head_tags),
     .partition_data  (lane1_data),
+    .late            (lane1_late),
     .older_than_head (lane1_older),
     .equal_to_head   (lane1_equal)
   );
@@ -114,28 +119,35 @@ module hit_partition #(
   logic        lane0_write;
   logic        lane0_head_valid;
   logic [47:0] lane0_head_data;
+  logic        lane0_head_late;
   logic        lane0_skid_valid;
   logic [11:0] lane0_skid_tag;
+  logic        lane0_skid_late;
   logic        lane1_accept;
   logic        lane1_write;
   logic        lane1_head_valid;
   logic [47:0] lane1_head_data;
+  logic        lane1_head_late;
   logic        lane1_skid_valid;
   logic [11:0] lane1_skid_tag;
+  logic        lane1_skid_late;
 
   lane_input u_lane0 (
     .clk_bx       (clk_bx),
     .rst_bx_n     (rst_bx_n),
     .rst_either_n (rst_either_n),
     .lane_data    (lane0_data),
+    .lane_late    (lane0_late),
     .lane_valid   (mx0_valid),
     .lane_ready   (mx0_ready),
     .accept       (lane0_accept),
     .head_write   (lane0_write),
     .head_valid   (lane0_head_valid),
     .head_data    (lane0_head_data),
+    .head_late    (lane0_head_late),
     .skid_valid   (lane0_skid_valid),
-    .skid_tag     (lane0_skid_tag)
+    .skid_tag     (lane0_skid_tag),
+    .skid_late    (lane0_skid_late)
   );
 
   lane_input u_lane1 (
@@ -143,14 +155,17 @@ module hit_partition #(
     .rst_bx_n     (rst_bx_n),
     .rst_either_n (rst_either_n),
     .lane_data    (lane1_data),
+    .lane_late    (lane1_late),
     .lane_valid   (mx1_valid),
     .lane_ready   (mx1_ready),
     .accept       (lane1_accept),
     .head_write   (lane1_write),
     .head_valid   (lane1_head_valid),
     .head_data    (lane1_head_data),
+    .head_late    (lane1_head_late),
     .skid_valid   (lane1_skid_valid),
-    .skid_tag     (lane1_skid_tag)
+    .skid_tag     (lane1_skid_tag),
+    .skid_late    (lane1_skid_late)
   );
 
   assign head_tags[0] = lane0_head_data[11:0];
@@ -175,7 +190,7 @@ module hit_partition #(
   // hit fifo
   logic        fifo_read;
   logic        fifo_nonempty;
-  logic [48:0] fifo_data;
+  logic [49:0] fifo_data;
 
   hit_fifo #(
     .DEPTH (HIT_FIFO_DEPTH)
@@ -187,12 +202,16 @@ module hit_partition #(
     .scan_en      (scan_en),
     .head0_valid  (lane0_head_valid),
     .head0_data   (lane0_head_data),
+    .head0_late   (lane0_head_late),
     .head1_valid  (lane1_head_valid),
     .head1_data   (lane1_head_data),
+    .head1_late   (lane1_head_late),
     .skid0_valid  (lane0_skid_valid),
     .skid0_tag    (lane0_skid_tag),
+    .skid0_late   (lane0_skid_late),
     .skid1_valid  (lane1_skid_valid),
     .skid1_tag    (lane1_skid_tag),
+    .skid1_late   (lane1_skid_late),
     .port0_valid  (mx0_valid),
     .port0_older  (lane0_older),
     .port0_equal  (lane0_equal[1]),
@@ -242,9 +261,11 @@ module hit_partition #(
   logic        transfer;
   logic        result_valid;
   logic [47:0] result_data;
+  logic        result_late;
   logic        reciprocal_pending;
   logic [4:0]  stage_valid;
   logic [11:0] stage_tag [5];
+  logic [4:0]  stage_late;
 
   hit_pipeline #(
     .CREDITS (OUTPUT_CREDITS)
@@ -264,9 +285,11 @@ module hit_partition #(
     .transfer           (transfer),
     .result_valid       (result_valid),
     .result_data        (result_data),
+    .result_late        (result_late),
     .reciprocal_pending (reciprocal_pending),
     .stage_valid        (stage_valid),
     .stage_tag          (stage_tag),
+    .stage_late         (stage_late),
     .phase              (phase),
     .track              (track),
     .length             (length),
@@ -277,27 +300,34 @@ module hit_partition #(
   // output buffer
   logic        buffer_nonempty;
   logic [11:0] buffer_head_tag;
+  logic        buffer_head_late;
 
   output_buffer #(
     .DEPTH (OUTPUT_CREDITS - 1)
   ) u_output (
-    .clk             (clk_core),
-    .rst_n           (rst_core_n),
-    .in_valid        (result_valid),
-    .in_data         (result_data),
-    .out_valid       (out_valid),
-    .out_data        (out_data),
-    .out_ready       (out_ready),
-    .transfer        (transfer),
-    .buffer_nonempty (buffer_nonempty),
-    .buffer_head_tag (buffer_head_tag)
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .rst_either_n     (rst_either_n),
+    .in_valid         (result_valid),
+    .in_data          (result_data),
+    .in_late          (result_late),
+    .out_valid        (out_valid),
+    .out_data         (out_data),
+    .out_late         (out_late),
+    .out_ready        (out_ready),
+    .transfer         (transfer),
+    .buffer_nonempty  (buffer_nonempty),
+    .buffer_head_tag  (buffer_head_tag),
+    .buffer_head_late (buffer_head_late)
   );
 
   // progress, in stream order from the output end
   logic [7:0]  stream_valid;
   logic [11:0] stream_tag [8];
+  logic [7:0]  stream_late;
   logic [3:0]  lane_valid;
   logic [11:0] lane_tag [4];
+  logic [3:0]  lane_late;
 
   assign stream_valid = {fifo_nonempty, stage_valid[0], stage_valid[1], stage_valid[2], stage_valid[3], stage_valid[4], buffer_nonempty, out_valid};
   assign stream_tag[0] = out_data[47:36];
@@ -308,20 +338,25 @@ module hit_partition #(
   assign stream_tag[5] = stage_tag[1];
   assign stream_tag[6] = stage_tag[0];
   assign stream_tag[7] = fifo_data[11:0];
+  assign stream_late = {fifo_data[49], stage_late[0], stage_late[1], stage_late[2], stage_late[3], stage_late[4], buffer_head_late, out_late};
 
   assign lane_valid = {lane1_skid_valid, lane1_head_valid, lane0_skid_valid, lane0_head_valid};
   assign lane_tag[0] = lane0_head_data[11:0];
   assign lane_tag[1] = lane0_skid_tag;
   assign lane_tag[2] = lane1_head_data[11:0];
   assign lane_tag[3] = lane1_skid_tag;
+  assign lane_late = {lane1_skid_late, lane1_head_late, lane0_skid_late, lane0_head_late};
 
   progress_monitor u_progress (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
+    .rst_either_n       (rst_either_n),
     .stream_valid       (stream_valid),
     .stream_tag         (stream_tag),
+    .stream_late        (stream_late),
     .lane_valid         (lane_valid),
     .lane_tag           (lane_tag),
+    .lane_late          (lane_late),
     .reciprocal_pending (reciprocal_pending),
     .oldest             (out_oldest),
     .oldest_valid       (out_oldest_valid),

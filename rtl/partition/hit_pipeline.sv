@@ -5,7 +5,7 @@ module hit_pipeline #(
   input  logic        rst_n,
   input  logic        rst_either_n,
   input  logic        fifo_nonempty,
-  input  logic [48:0] fifo_data,
+  input  logic [49:0] fifo_data,
   output logic        fifo_read,
   input  logic        command_toggle,
   input  logic        command_register,
@@ -16,9 +16,11 @@ module hit_pipeline #(
   input  logic        transfer,
   output logic        result_valid,
   output logic [47:0] result_data,
+  output logic        result_late,
   output logic        reciprocal_pending,
   output logic [4:0]  stage_valid,
   output logic [11:0] stage_tag [5],
+  output logic [4:0]  stage_late,
   output logic [12:0] phase,
   output logic [4:0]  track,
   output logic [15:0] length,
@@ -48,8 +50,8 @@ module hit_pipeline #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_either_n) begin
+    if (!rst_either_n) begin
       credit_q <= '0;
     end else begin
       credit_q <= credit_q + CREDIT_WIDTH'(issue_hit) - CREDIT_WIDTH'(transfer) - CREDIT_WIDTH'(drop);
@@ -62,7 +64,7 @@ module hit_pipeline #(
   // and a gap and a header come before the next packet can overwrite them
   // three bx edges later, after the length write at stage 4.
   logic        s1_hit_q;
-  logic [48:0] s1_word_q;
+  logic [49:0] s1_word_q;
   logic        s1_write_phase_q;
   logic        s1_write_track_q;
   logic        s1_write_length_q;
@@ -81,7 +83,6 @@ module hit_pipeline #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_hit_q <= 1'b0;
       s1_word_q <= '0;
       s1_write_phase_q <= 1'b0;
       s1_write_track_q <= 1'b0;
@@ -93,7 +94,6 @@ module hit_pipeline #(
       s1_write_bin0_q <= 1'b0;
       s1_write_bin1_q <= 1'b0;
     end else begin
-      s1_hit_q <= issue_hit;
       if (issue_hit) begin
         s1_word_q <= fifo_data;
       end
@@ -111,10 +111,12 @@ module hit_pipeline #(
 
   // hit fields: crossing, partition column, row, tot
   logic [32:0] s1_fields;
+  logic        s1_late;
   logic        s1_valid0;
   logic        s1_valid1;
 
   assign s1_fields = {s1_word_q[11:0], s1_word_q[48], s1_word_q[22:19], s1_word_q[18:12], s1_word_q[31:23]};
+  assign s1_late = s1_word_q[49];
   assign s1_valid0 = s1_word_q[46];
   assign s1_valid1 = s1_word_q[47];
   assign drop = s1_hit_q & ~s1_valid0 & ~s1_valid1;
@@ -173,6 +175,7 @@ module hit_pipeline #(
   // stages 2 and 3: memory access, register values of the issue slot
   logic        s2_hit_q;
   logic [32:0] s2_fields_q;
+  logic        s2_late_q;
   logic        s2_valid0_q;
   logic        s2_valid1_q;
   logic [12:0] s2_phase_q;
@@ -181,6 +184,7 @@ module hit_pipeline #(
   logic        s2_write_length_q;
   logic        s3_hit_q;
   logic [32:0] s3_fields_q;
+  logic        s3_late_q;
   logic        s3_valid0_q;
   logic        s3_valid1_q;
   logic [13:0] s3_phase_q;
@@ -201,16 +205,16 @@ module hit_pipeline #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_hit_q <= 1'b0;
       s2_fields_q <= '0;
+      s2_late_q <= 1'b0;
       s2_valid0_q <= 1'b0;
       s2_valid1_q <= 1'b0;
       s2_phase_q <= '0;
       s2_shift_q <= '0;
       s2_freeze_q <= 1'b0;
       s2_write_length_q <= 1'b0;
-      s3_hit_q <= 1'b0;
       s3_fields_q <= '0;
+      s3_late_q <= 1'b0;
       s3_valid0_q <= 1'b0;
       s3_valid1_q <= 1'b0;
       s3_phase_q <= '0;
@@ -218,16 +222,16 @@ module hit_pipeline #(
       s3_freeze_q <= 1'b0;
       s3_write_length_q <= 1'b0;
     end else begin
-      s2_hit_q <= s1_hit_q & (s1_valid0 | s1_valid1);
       s2_fields_q <= s1_fields;
+      s2_late_q <= s1_late;
       s2_valid0_q <= s1_valid0;
       s2_valid1_q <= s1_valid1;
       s2_phase_q <= phase;
       s2_shift_q <= track_shift;
       s2_freeze_q <= track_freeze;
       s2_write_length_q <= s1_write_length_q;
-      s3_hit_q <= s2_hit_q;
       s3_fields_q <= s2_fields_q;
+      s3_late_q <= s2_late_q;
       s3_valid0_q <= s2_valid0_q;
       s3_valid1_q <= s2_valid1_q;
       s3_phase_q <= {1'b0, s2_phase_q} + strobe_term;
@@ -300,29 +304,48 @@ module hit_pipeline #(
   // stages 4 and 5
   logic        s4_hit_q;
   logic [32:0] s4_fields_q;
+  logic        s4_late_q;
   logic [17:0] s4_base_q;
   logic [7:0]  s4_offset_q;
   logic        s5_hit_q;
   logic [32:0] s5_fields_q;
+  logic        s5_late_q;
   logic [17:0] s5_base_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s4_hit_q <= 1'b0;
       s4_fields_q <= '0;
+      s4_late_q <= 1'b0;
       s4_base_q <= '0;
       s4_offset_q <= '0;
-      s5_hit_q <= 1'b0;
       s5_fields_q <= '0;
+      s5_late_q <= 1'b0;
       s5_base_q <= '0;
     end else begin
-      s4_hit_q <= s3_hit_q;
       s4_fields_q <= s3_fields_q;
+      s4_late_q <= s3_late_q;
       s4_base_q <= phase_less_walk;
       s4_offset_q <= offset_byte;
-      s5_hit_q <= s4_hit_q;
       s5_fields_q <= s4_fields_q;
+      s5_late_q <= s4_late_q;
       s5_base_q <= s4_base_q - {7'd0, s4_offset_q, 3'd0};
+    end
+  end
+
+  // stage valid bits, cleared by either reset so that no hit outlives it
+  always_ff @(posedge clk or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      s1_hit_q <= 1'b0;
+      s2_hit_q <= 1'b0;
+      s3_hit_q <= 1'b0;
+      s4_hit_q <= 1'b0;
+      s5_hit_q <= 1'b0;
+    end else begin
+      s1_hit_q <= issue_hit;
+      s2_hit_q <= s1_hit_q & (s1_valid0 | s1_valid1);
+      s3_hit_q <= s2_hit_q;
+      s4_hit_q <= s3_hit_q;
+      s5_hit_q <= s4_hit_q;
     end
   end
 
@@ -338,6 +361,7 @@ module hit_pipeline #(
 
   assign result_valid = s5_hit_q;
   assign result_data = {s5_fields_q, time_value};
+  assign result_late = s5_late_q;
 
   assign stage_valid = {s5_hit_q, s4_hit_q, s3_hit_q, s2_hit_q, s1_hit_q};
   assign stage_tag[0] = s1_word_q[11:0];
@@ -345,5 +369,6 @@ module hit_pipeline #(
   assign stage_tag[2] = s3_fields_q[32:21];
   assign stage_tag[3] = s4_fields_q[32:21];
   assign stage_tag[4] = s5_fields_q[32:21];
+  assign stage_late = {s5_late_q, s4_late_q, s3_late_q, s2_late_q, s1_late};
 
 endmodule

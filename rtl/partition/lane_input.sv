@@ -3,21 +3,26 @@ module lane_input (
   input  logic        rst_bx_n,
   input  logic        rst_either_n,
   input  logic [47:0] lane_data,
+  input  logic        lane_late,
   input  logic        lane_valid,
   output logic        lane_ready,
   output logic        accept,
   input  logic        head_write,
   output logic        head_valid,
   output logic [47:0] head_data,
+  output logic        head_late,
   output logic        skid_valid,
-  output logic [11:0] skid_tag
+  output logic [11:0] skid_tag,
+  output logic        skid_late
 );
 
   logic        ready_q;
   logic        head_valid_q;
   logic [47:0] head_data_q;
+  logic        head_late_q;
   logic        skid_valid_q;
   logic [47:0] skid_data_q;
+  logic        skid_late_q;
   logic        head_free;
 
   assign accept = lane_valid & ready_q;
@@ -40,15 +45,20 @@ module lane_input (
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin
       head_data_q <= '0;
+      head_late_q <= 1'b0;
       skid_data_q <= '0;
+      skid_late_q <= 1'b0;
     end else begin
       if (head_free & skid_valid_q) begin
         head_data_q <= skid_data_q;
+        head_late_q <= skid_late_q;
       end else if (head_free & accept) begin
         head_data_q <= lane_data;
+        head_late_q <= lane_late;
       end
       if (~head_free & accept) begin
         skid_data_q <= lane_data;
+        skid_late_q <= lane_late;
       end
     end
   end
@@ -56,7 +66,9 @@ module lane_input (
   assign lane_ready = ready_q;
   assign head_valid = head_valid_q;
   assign head_data = head_data_q;
+  assign head_late = head_late_q;
   assign skid_valid = skid_valid_q;
   assign skid_tag = skid_data_q[11:0];
+  assign skid_late = skid_late_q;
 
 endmodule

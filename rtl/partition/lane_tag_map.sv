@@ -14,6 +14,7 @@ module lane_tag_map (
   input  logic [12:0] restart_count2,
   input  logic [11:0] head_tags [2],
   output logic [47:0] partition_data,
+  output logic        late,
   output logic [1:0]  older_than_head,
   output logic [1:0]  equal_to_head
 );
@@ -82,10 +83,12 @@ module lane_tag_map (
   end
 
   assign partition_data = {lane_data[47:12], sequence_number};
+  assign late = count_kept == NO_COUNT;
 
   // order of s against the two lane heads. each base's distance to a head comes
   // from registers, so the tag meets it in one sum and the sum that forms s stays
-  // out of the lane ordering's path
+  // out of the lane ordering's path. a word in no known count reads as newer than
+  // both heads and unequal to them, so that it neither holds nor reorders a lane
   for (genvar head = 0; head < 2; head++) begin : g_head
     logic [11:0] from_base;
     logic [11:0] from_previous;
@@ -100,6 +103,7 @@ module lane_tag_map (
       case (count_kept)
         2'd1: difference = from_previous;
         2'd2: difference = from_previous2;
+        NO_COUNT: difference = 12'd1;
         default: difference = from_base;
       endcase
     end

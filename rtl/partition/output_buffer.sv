@@ -3,14 +3,18 @@ module output_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_either_n,
   input  logic        in_valid,
   input  logic [47:0] in_data,
+  input  logic        in_late,
   output logic        out_valid,
   output logic [47:0] out_data,
+  output logic        out_late,
   input  logic        out_ready,
   output logic        transfer,
   output logic        buffer_nonempty,
-  output logic [11:0] buffer_head_tag
+  output logic [11:0] buffer_head_tag,
+  output logic        buffer_head_late
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -18,26 +22,30 @@ module output_buffer #(
   logic [INDEX_WIDTH-1:0] write_index_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic [INDEX_WIDTH:0]   count_q;
-  logic [47:0]            entry_q [DEPTH];
+  logic [48:0]            entry_q [DEPTH];
   logic                   out_valid_q;
-  logic [47:0]            out_data_q;
+  logic [48:0]            out_word_q;
 
   logic        out_load;
   logic        nonempty;
   logic        take;
   logic        bypass;
   logic        store;
-  logic [47:0] head_data;
+  logic [48:0] in_word;
+  logic [48:0] head_word;
 
   assign nonempty = count_q != '0;
   assign out_load = ~out_valid_q | out_ready;
   assign take = out_load & nonempty;
   assign bypass = out_load & ~nonempty & in_valid;
   assign store = in_valid & ~bypass;
-  assign head_data = entry_q[read_index_q];
+  assign in_word = {in_late, in_data};
+  assign head_word = entry_q[read_index_q];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // pointers and valid bits are cleared by either reset, the words only
+  // by the core reset
+  always_ff @(posedge clk or negedge rst_either_n) begin
+    if (!rst_either_n) begin
       write_index_q <= '0;
       read_index_q <= '0;
       count_q <= '0;
@@ -64,30 +72,38 @@ module output_buffer #(
       if (!rst_n) begin
         entry_q[i] <= '0;
       end else if (in_valid & (write_index_q == INDEX_WIDTH'(i))) begin
-        entry_q[i] <= in_data;
+        entry_q[i] <= in_word;
       end
     end
   end
 
   // registered output stage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_either_n) begin
+    if (!rst_either_n) begin
       out_valid_q <= 1'b0;
-      out_data_q <= '0;
     end else if (out_load) begin
       out_valid_q <= nonempty | in_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_word_q <= '0;
+    end else if (out_load) begin
       if (nonempty) begin
-        out_data_q <= head_data;
+        out_word_q <= head_word;
       end else if (in_valid) begin
-        out_data_q <= in_data;
+        out_word_q <= in_word;
       end
     end
   end
 
   assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
+  assign out_data = out_word_q[47:0];
+  assign out_late = out_word_q[48];
   assign transfer = out_valid_q & out_ready;
   assign buffer_nonempty = nonempty;
-  assign buffer_head_tag = head_data[47:36];
+  assign buffer_head_tag = head_word[47:36];
+  assign buffer_head_late = head_word[48];
 
 endmodule

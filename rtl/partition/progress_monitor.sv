@@ -1,10 +1,13 @@
 module progress_monitor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_either_n,
   input  logic [7:0]  stream_valid,
   input  logic [11:0] stream_tag [8],
+  input  logic [7:0]  stream_late,
   input  logic [3:0]  lane_valid,
   input  logic [11:0] lane_tag [4],
+  input  logic [3:0]  lane_late,
   input  logic        reciprocal_pending,
   output logic [11:0] oldest,
   output logic        oldest_valid,
@@ -16,20 +19,26 @@ module progress_monitor (
     return 12'(a - b) >= 12'd2048;
   endfunction
 
+  // late hits hold no progress, but keep the partition busy
+  logic [7:0] stream_held;
+  logic [3:0] lane_held;
+
+  assign stream_held = stream_valid & ~stream_late;
+  assign lane_held = lane_valid & ~lane_late;
+
   // oldest of the stream, stage 0 being the output register, the FIFO head
-  // stage 7. In crossing order the first valid stage holds the oldest
-  // sequence number, but after a bx reset hits of the old count stand ahead
-  // of hits of the new one, and a hit of crossing 0 behind them must still
-  // hold the progress (design review R85). The stream is therefore taken by
-  // modular compares over two register stages. In the first, the pipeline
-  // stages 2 to 5, which come straight from their registers, are reduced to
-  // one tag by two compares, and stages 0 and 6 by one; the output buffer's
-  // head and the FIFO head, which come late from their read multiplexers,
-  // are registered as they stand. In the second, the four results are
-  // reduced by two compares and then compared with the lanes. With all
-  // eight compared in one cycle behind the multiplexers, r25 read -0.982 ns;
-  // with four compares in the second stage, r27 read -0.582 ns.
-  logic head_valid;
+  // stage 7. A lane out of tag order writes its newer head first, so the first
+  // valid stage need not hold the oldest, and the stream is taken by modular
+  // compares over two register stages. In the first, the pipeline stages 2 to
+  // 5, which come straight from their registers, are reduced to one tag by two
+  // compares, and stages 0 and 6 by one; the output buffer's head and the FIFO
+  // head, which come late from their read multiplexers, are registered as they
+  // stand. In the second, the four results are reduced by two compares and
+  // then compared with the lanes. With all eight compared in one cycle behind
+  // the multiplexers, r25 read -0.982 ns; with four compares in the second
+  // stage, r27 read -0.582 ns.
+  logic        head_valid;
+  logic        lanes_busy;
   logic [1:0]  early_pair_valid;
   logic [11:0] early_pair_tag [2];
   logic        middle_valid;
@@ -38,18 +47,19 @@ module progress_monitor (
   logic [11:0] ends_tag;
 
   assign head_valid = |stream_valid;
+  assign lanes_busy = |lane_valid;
 
   for (genvar i = 0; i < 2; i++) begin : g_early_pair
-    assign early_pair_valid[i] = stream_valid[2+2*i] | stream_valid[3+2*i];
-    assign early_pair_tag[i] = (stream_valid[2+2*i] & (~stream_valid[3+2*i] | ~older(stream_tag[3+2*i], stream_tag[2+2*i])))
+    assign early_pair_valid[i] = stream_held[2+2*i] | stream_held[3+2*i];
+    assign early_pair_tag[i] = (stream_held[2+2*i] & (~stream_held[3+2*i] | ~older(stream_tag[3+2*i], stream_tag[2+2*i])))
                                ? stream_tag[2+2*i] : stream_tag[3+2*i];
   end
 
   assign middle_valid = early_pair_valid[0] | early_pair_valid[1];
   assign middle_tag = (early_pair_valid[0] & (~early_pair_valid[1] | ~older(early_pair_tag[1], early_pair_tag[0])))
                       ? early_pair_tag[0] : early_pair_tag[1];
-  assign ends_valid = stream_valid[0] | stream_valid[6];
-  assign ends_tag = (stream_valid[0] & (~stream_valid[6] | ~older(stream_tag[6], stream_tag[0]))) ? stream_tag[0] : stream_tag[6];
+  assign ends_valid = stream_held[0] | stream_held[6];
+  assign ends_tag = (stream_held[0] & (~stream_held[6] | ~older(stream_tag[6], stream_tag[0]))) ? stream_tag[0] : stream_tag[6];
 
   // oldest of the lane input registers: the pairs (0, 1) and (2, 3) and then
   // the two winners, with all six compares made side by side so that only
@@ -76,10 +86,10 @@ module progress_monitor (
   logic        lanes_valid;
   logic [11:0] lanes_tag;
 
-  assign pair0_valid = lane_valid[0] | lane_valid[1];
-  assign pair0_first = lane_valid[0] & (~lane_valid[1] | older01);
-  assign pair1_valid = lane_valid[2] | lane_valid[3];
-  assign pair1_first = lane_valid[2] & (~lane_valid[3] | older23);
+  assign pair0_valid = lane_held[0] | lane_held[1];
+  assign pair0_first = lane_held[0] & (~lane_held[1] | older01);
+  assign pair1_valid = lane_held[2] | lane_held[3];
+  assign pair1_first = lane_held[2] & (~lane_held[3] | older23);
 
   always_comb begin
     case ({pair0_first, pair1_first})
@@ -124,28 +134,34 @@ module progress_monitor (
   assign all_valid = pair_valid[0] | pair_valid[1];
   assign all_tag = (pair_valid[0] & (~pair_valid[1] | ~older(pair_tag[1], pair_tag[0]))) ? pair_tag[0] : pair_tag[1];
 
+  always_ff @(posedge clk or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      part_valid_q <= '0;
+      lanes_valid_q <= 1'b0;
+      oldest_valid_q <= 1'b0;
+    end else begin
+      part_valid_q <= {stream_held[7], stream_held[1], middle_valid, ends_valid};
+      lanes_valid_q <= lanes_valid;
+      oldest_valid_q <= all_valid | lanes_valid_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_valid_q <= '0;
       for (int i = 0; i < 4; i++) begin
         part_tag_q[i] <= '0;
       end
-      lanes_valid_q <= 1'b0;
       lanes_tag_q <= '0;
-      oldest_valid_q <= 1'b0;
       oldest_q <= '0;
       busy_q <= 1'b0;
     end else begin
-      part_valid_q <= {stream_valid[7], stream_valid[1], middle_valid, ends_valid};
       part_tag_q[0] <= ends_tag;
       part_tag_q[1] <= middle_tag;
       part_tag_q[2] <= stream_tag[1];
       part_tag_q[3] <= stream_tag[7];
-      lanes_valid_q <= lanes_valid;
       lanes_tag_q <= lanes_tag;
-      oldest_valid_q <= all_valid | lanes_valid_q;
       oldest_q <= (all_valid & (~lanes_valid_q | older(all_tag, lanes_tag_q))) ? all_tag : lanes_tag_q;
-      busy_q <= head_valid | lanes_valid | (|part_valid_q) | lanes_valid_q | reciprocal_pending;
+      busy_q <= head_valid | lanes_busy | (|part_valid_q) | lanes_valid_q | reciprocal_pending;
     end
   end
 
