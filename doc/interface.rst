@@ -199,6 +199,11 @@ Partition ports
      - 1
      - core
      - output word valid, from a register
+   * - ``out_late``
+     - out
+     - 1
+     - core
+     - the output word is a late hit, valid with ``out_valid``, from a register (see `Lane tag mapping`_)
    * - ``out_ready``
      - in
      - 1
@@ -370,7 +375,27 @@ Partition behaviour
 Lane input and hit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags (including a lane 0 hit of that tag waiting in its skid entry or at its port behind its input register), and both at one edge when their tags are equal, the FIFO has room for two and lane 0 has no further hit of that tag. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only disorder of its tags can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit. The tags that these rules compare are the sequence numbers that the partition gives the lane words at its ports (see `Lane tag mapping`_), so they order the crossing sequence, across a BC0 too.
+A lane word accepted at a bx edge is held in the lane's input register, its head, and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. Heads are written in tag order by 12-bit modular compare, lane 0 first on equal tags. The tags are the sequence numbers that the partition gives the lane words at its ports (see `Lane tag mapping`_), so they order the crossing sequence, across a BC0 too. Late hits take no part in this order.
+
+A lane's next hit is the hit in its skid entry or, with the skid entry empty, the word offered at its port. A head leads when it is late, or when its own lane's next hit is older than it and not late, which only disorder of the lane's tags can cause. A head may go before the other lane's next hit when it leads, when that lane has no next hit or a late one, or when that hit is newer than the head (for lane 0's head, also when their tags are equal). At each bx edge the heads are written as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Heads
+     - Written first, with room for one
+     - Written second at the same edge, with room for two
+   * - one
+     - the head, if it may go before the other lane's next hit
+     - none
+   * - two, exactly one of them leading
+     - the leading head
+     - the other head, if it may go before the next hit of the first head's lane
+   * - two, both or neither leading
+     - the older head, lane 0's on equal tags
+     - the other head, if it may go before the next hit of the first head's lane
+
+A head that is not written is held. A lane whose head is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into its skid entry) and keeps it low until the held hits are written. A hit in one input register is therefore held while the other lane offers an older one, and a leading head never holds its own lane behind it. The partition sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
@@ -384,7 +409,7 @@ Register writes, bank swaps and SRAM writes for the partition take an issue slot
 Progress
 ~~~~~~~~
 
-``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits in the output register, at the head of the output buffer, in the pipeline stages, at the head of the FIFO and in the two input registers. In crossing order the oldest of the stream is the next hit to leave. After a bx reset, hits of the old count that the output buffer and output register held lead the stream; the modular compare over every stage still sees a hit of the new count behind them in the pipeline, but not one behind an old hit inside the output buffer (see `Merge and reorder buffer`_). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
+``out_oldest_valid`` is 1 while the partition holds a hit that is not late anywhere (input registers, skid entries, FIFO, pipeline or output buffer), including a hit that will be dropped. A partition that holds only late hits reports 0. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits that are not late in the output register, at the head of the output buffer, in the pipeline stages, at the head of the FIFO and in the input registers and skid entries. In crossing order the oldest of the stream is the next hit to leave. Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early. ``out_oldest_valid`` falls at the bx edge at which either reset asserts.
 
 Wake
 ~~~~
@@ -486,7 +511,7 @@ A lane word with tag x is given the sequence number of the latest crossing numbe
 
 All sums are modulo 4096. A word that is not accepted at that edge keeps the count that it was given until it is accepted. The partition holds, per lane, which of ``B``, ``P`` and ``P2`` holds the base of that count, and moves it on by one register at each BC0 while the word waits, a BC0 at the edge at which the word is first offered included, so the word keeps its s while it waits at the port. This choice is a bx register that only the bx reset clears. A word whose count would move past ``P2``, or that fits no known count, is mapped by the last row with the registers as they stand.
 
-The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. Its s then lies ahead of ``Q``, and the merge takes it as late, except for a tag within 10 below 4096 shortly after a BC0, which is written into a recent crossing.
+The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. A word that the last row maps with ``F`` set, in no known count, and a word whose count would move past ``P2`` while it waits are late. The partition marks such a word at its port, and the mark stays with the hit through the partition and leaves with it on ``out_late``. A late hit keeps the s of the last row, but that s names no crossing, so the partition leaves it out of its lane order and progress, and the top drops it at the merge (see `Merge and reorder buffer`_).
 
 A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are therefore sequence numbers. The top turns a sequence number s back into a crossing number x for the uplink word by the same registers, as they stand when the hit enters the merge register, trying the counts from the newest:
 
@@ -739,11 +764,14 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - ``mx*_ready``
      - 0 until both resets have ended
      - 0 until both resets have ended
-   * - lane input registers, hit FIFO
+   * - lane input registers, skid entries, hit FIFO
      - emptied (both pointers cleared)
      - emptied (both pointers cleared)
-   * - partition pipeline, output buffer, registers, ``L``
-     - kept running; no new hit enters
+   * - partition pipeline, output buffer, output register, ``out_oldest_valid``
+     - emptied
+     - emptied
+   * - partition registers, ``L``
+     - kept
      - cleared to reset values
    * - top skid buffers, merge, reorder window, uplink, ``LATE``/``FULL``
      - kept running

@@ -32,7 +32,7 @@ Partition k serves columns 32k to 32k+31 through matrix lanes 2k and 2k+1. The p
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-The partition issues one hit or one configuration command per core cycle. At each lane port the tag of a lane word is turned into the sequence number of its crossing, from the partition's own copy of the crossing counter, which the top's BC0 restarts and whose crossing sequence follows the top's through each wrap. Lane words are then captured in the lane input registers (bx) and written to the hit FIFO in tag order at a later bx edge. The FIFO is a flip-flop array of ``HIT_FIFO_DEPTH`` words of 48 bits, written on bx and read on core, with binary pointers compared directly across the two clocks. Each entry is clocked through its own bx clock gate.
+The partition issues one hit or one configuration command per core cycle. At each lane port the tag of a lane word is turned into the sequence number of its crossing, from the partition's own copy of the crossing counter, which the top's BC0 restarts and whose crossing sequence follows the top's through each wrap. Lane words are then captured in the lane input registers (bx) and written to the hit FIFO in tag order at a later bx edge. The FIFO is a flip-flop array of ``HIT_FIFO_DEPTH`` words of 50 bits (the lane word, its lane and its late mark), written on bx and read on core, with binary pointers compared directly across the two clocks. Each entry is clocked through its own bx clock gate.
 
 From the issue register the pipeline runs without stalls. Edges are counted from the edge that loads the issue register.
 
@@ -67,6 +67,8 @@ From the issue register the pipeline runs without stalls. Edges are counted from
 The offset and walk macros are read at edge 3 so that their data, registered at their pins at edge 4, meets the scaled time. A configuration command accesses its SRAM at the same edge as a hit would, so the issue slot alone keeps SRAM writes and hit reads apart. The delay-line tracker updates ``Lq`` from ``t1`` - ``t0``, and a sequential divider recomputes ``R`` in the background, one quotient bit per cycle. The multipliers and the tracker are the hardest units of the partition and are written and timed first.
 
 ``out_ready`` reaches only the output buffer. The FIFO is read only when the buffer has room for every hit in flight, counted by credits, so nothing stalls inside the pipeline. The partition reports its progress (``out_oldest``) and its clock request (``wake``) to the top, as the interface chapter specifies.
+
+The combined reset, the AND of the two synchronized resets, clears the valid bit of every register that holds a hit, the FIFO pointers, the credits and the progress valid bits, so a reset of either domain empties the partition. The words themselves keep the reset of their own domain. Both resets change only at bx edges, so the combined reset reaches the core registers at a bx edge, as the core reset does.
 
 Top units
 ~~~~~~~~~
@@ -561,8 +563,8 @@ The most loaded cut of the south channel is between ``u_part1`` and the centre (
 
    * - Wires per partition
      - Count
-   * - ``out_data``, ``out_valid``, ``out_ready``
-     - 50
+   * - ``out_data``, ``out_valid``, ``out_late``, ``out_ready``
+     - 51
    * - ``out_oldest``, ``out_oldest_valid``
      - 13
    * - ``cfg_valid``, ``cfg_rdata``
@@ -572,6 +574,6 @@ The most loaded cut of the south channel is between ``u_part1`` and the centre (
    * - ``clk_core`` and ``clk_bx`` branches
      - 2
    * - total for two partitions
-     - 166
+     - 168
 
 The common wires are ``cfg_data`` (16), the two resets, ``scan_en`` and ``scan_mode``, and the scan chains into ``u_part0`` and out of ``u_part1`` (16), which adds 36. The cut carries about 200 wires. The 110 um channel has about 260 tracks on each of Metal3 and Metal5 at 0.42 um pitch, of which about 350 are usable after power straps and buffer access.
