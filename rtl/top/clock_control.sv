@@ -7,7 +7,6 @@ module clock_control (
   input  logic [3:0] partition_wake,
   input  logic [3:0] cfg_valid,
   input  logic [1:0] lane_busy,
-  input  logic [1:0] lane_restart,
   input  logic [1:0] lane_clear,
   output logic [3:0] partition_clk,
   output logic [1:0] lane_clk
@@ -56,7 +55,7 @@ module clock_control (
   // lane terms
   logic [1:0] lane_pending;
 
-  assign lane_pending = lane_busy | lane_restart | lane_clear;
+  assign lane_pending = lane_busy | lane_clear;
 
   // regional gates, 0 to 3 for the partitions, 4 and 5 for the west and east halves
   regional_clock_gate u_gate_0 (

@@ -5,13 +5,10 @@ module crossing_counter (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        bc0,
-  input  logic [1:0]  restart_done,
   output logic [11:0] crossing,
   output logic [11:0] crossing_next,
   output logic        restarted,
   output logic        restarted_next,
-  output logic        reset_stale,
-  output logic        reset_stale_next,
   output logic [11:0] sequence_number,
   output logic [11:0] sequence_number_next,
   output logic [11:0] base,
@@ -24,42 +21,31 @@ module crossing_counter (
   output logic [11:0] previous2_next,
   output logic [12:0] restart_count2,
   output logic [12:0] restart_count2_next,
-  output logic        bx_edge_next,
-  output logic [1:0]  restart_request,
-  output logic        restart_pulse
+  output logic        bx_edge_next
 );
 
   logic [11:0] crossing_q;
   logic        restarted_q;
-  logic        reset_stale_q;
-  logic [3:0]  stale_timer_q;
   logic [11:0] sequence_number_q;
   logic [11:0] base_q;
   logic [11:0] previous_q;
   logic [12:0] restart_count_q;
   logic [11:0] previous2_q;
   logic [12:0] restart_count2_q;
-  logic [1:0]  restart_request_q;
-  logic        restart_pulse_q;
 
   // the sequence runs through a BC0. a BC0 restarts the counter and moves the base to
   // the sequence number of the new crossing 0, keeping the bases and lengths of the two
-  // counts before. a bx reset stands for a BC0 after a full count that began at 0. only
-  // a bx reset asks the lanes to flush, and the restart pulse stays at 1 while it acts
+  // counts before. a bx reset stands for a BC0 after a full count that began at 0
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin
       crossing_q <= '0;
       restarted_q <= 1'b1;
-      reset_stale_q <= 1'b1;
-      stale_timer_q <= '0;
       sequence_number_q <= '0;
       base_q <= '0;
       previous_q <= '0;
       restart_count_q <= 13'd4096;
       previous2_q <= '0;
       restart_count2_q <= '0;
-      restart_request_q <= 2'b11;
-      restart_pulse_q <= 1'b1;
     end else begin
       crossing_q <= crossing_next;
       sequence_number_q <= sequence_number_next;
@@ -69,32 +55,17 @@ module crossing_counter (
       previous2_q <= previous2_next;
       restart_count2_q <= restart_count2_next;
       restarted_q <= restarted_next;
-      reset_stale_q <= reset_stale_next;
-      restart_pulse_q <= 1'b0;
-
-      if (reset_stale_q & (restart_request_q == '0)) begin
-        stale_timer_q <= stale_timer_q + 4'd1;
-      end
-
-      for (int lane = 0; lane < 2; lane++) begin
-        if (restart_done[lane]) begin
-          restart_request_q[lane] <= 1'b0;
-        end
-      end
     end
   end
 
   assign crossing = crossing_q;
   assign restarted = restarted_q;
-  assign reset_stale = reset_stale_q;
   assign sequence_number = sequence_number_q;
   assign base = base_q;
   assign previous = previous_q;
   assign restart_count = restart_count_q;
   assign previous2 = previous2_q;
   assign restart_count2 = restart_count2_q;
-  assign restart_request = restart_request_q;
-  assign restart_pulse = restart_pulse_q;
 
   // values after the next bx edge. the counter stays at 0 through the edge at which
   // the bx reset ends, so a reset now or at that edge gives 0. a count that passed 4095
@@ -116,11 +87,6 @@ module crossing_counter (
   // set by every restart and cleared by the wrap from 4095, so that tags above the
   // counter are known to be from before a restart even when it came late in the count
   assign restarted_next = bc0 | resetting | (restarted_q & ~&crossing_q);
-
-  // hits from before a bx reset can reach the merge until the lanes have flushed and
-  // the partitions have sent what their pipelines held, which takes far less than 16 bx
-  // cycles. their sequence numbers mean nothing once the sequence wraps
-  assign reset_stale_next = resetting | (reset_stale_q & ~&stale_timer_q & ~&sequence_number_q);
 
   // core phase, one-hot, with bit 0 set in the core cycle that starts at a bx edge. the
   // core reset ends at a bx edge, so the phase starts in step with clk_bx

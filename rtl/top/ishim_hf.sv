@@ -46,6 +46,7 @@ module ishim_hf (
   logic core_reset_n;
   logic bx_reset_n;
   logic bx_reset_next_n;
+  logic hit_reset_n;
 
   reset_control u_reset_control (
     .clk_core      (clk_core),
@@ -57,6 +58,9 @@ module ishim_hf (
     .rst_bx_n      (bx_reset_n),
     .rst_bx_next_n (bx_reset_next_n)
   );
+
+  // either reset discards the hits in the uplink lanes. both change only at bx edges
+  assign hit_reset_n = core_reset_n & bx_reset_n;
 
   // downlink, crossing counter and register replies
   logic [15:0]      cfg_data;
@@ -74,8 +78,6 @@ module ishim_hf (
   logic [11:0]      crossing_next;
   logic             restarted;
   logic             restarted_next;
-  logic             reset_stale;
-  logic             reset_stale_next;
   logic [11:0]      sequence_number;
   logic [11:0]      sequence_number_next;
   logic [11:0]      base;
@@ -89,9 +91,6 @@ module ishim_hf (
   logic [12:0]      restart_count2;
   logic [12:0]      restart_count2_next;
   logic             bx_edge_next;
-  logic [1:0]       restart_request;
-  logic             restart_pulse;
-  logic [1:0]       restart_done;
   logic [1:0][15:0] late_count;
   logic [1:0][15:0] full_count;
   logic [3:0][15:0] partition_rdata;
@@ -122,13 +121,10 @@ module ishim_hf (
     .clk_core             (clk_core),
     .rst_core_n           (core_reset_n),
     .bc0                  (bc0),
-    .restart_done         (restart_done),
     .crossing             (crossing),
     .crossing_next        (crossing_next),
     .restarted            (restarted),
     .restarted_next       (restarted_next),
-    .reset_stale        (reset_stale),
-    .reset_stale_next   (reset_stale_next),
     .sequence_number      (sequence_number),
     .sequence_number_next (sequence_number_next),
     .base                 (base),
@@ -141,9 +137,7 @@ module ishim_hf (
     .previous2_next       (previous2_next),
     .restart_count2       (restart_count2),
     .restart_count2_next  (restart_count2_next),
-    .bx_edge_next         (bx_edge_next),
-    .restart_request      (restart_request),
-    .restart_pulse        (restart_pulse)
+    .bx_edge_next         (bx_edge_next)
   );
 
   status_reply u_status_reply (
@@ -176,7 +170,6 @@ module ishim_hf (
     .partition_wake (partition_wake),
     .cfg_valid      (cfg_valid),
     .lane_busy      (lane_busy),
-    .lane_restart   (restart_request),
     .lane_clear     (clear_late | clear_full),
     .partition_clk  (partition_clk),
     .lane_clk       (lane_clk)
@@ -190,6 +183,7 @@ module ishim_hf (
   // partitions, west to east, with scan chains passed from one to the next
   logic [3:0][47:0] stream_data;
   logic [3:0]       stream_valid;
+  logic [3:0]       stream_late;
   logic [3:0]       stream_ready;
   logic [3:0][11:0] stream_oldest;
   logic [3:0]       stream_oldest_valid;
@@ -210,6 +204,7 @@ module ishim_hf (
     .mx1_ready        (mx1_ready),
     .out_data         (stream_data[0]),
     .out_valid        (stream_valid[0]),
+    .out_late         (stream_late[0]),
     .out_ready        (stream_ready[0]),
     .out_oldest       (stream_oldest[0]),
     .out_oldest_valid (stream_oldest_valid[0]),
@@ -238,6 +233,7 @@ module ishim_hf (
     .mx1_ready        (mx3_ready),
     .out_data         (stream_data[1]),
     .out_valid        (stream_valid[1]),
+    .out_late         (stream_late[1]),
     .out_ready        (stream_ready[1]),
     .out_oldest       (stream_oldest[1]),
     .out_oldest_valid (stream_oldest_valid[1]),
@@ -266,6 +262,7 @@ module ishim_hf (
     .mx1_ready        (mx5_ready),
     .out_data         (stream_data[2]),
     .out_valid        (stream_valid[2]),
+    .out_late         (stream_late[2]),
     .out_ready        (stream_ready[2]),
     .out_oldest       (stream_oldest[2]),
     .out_oldest_valid (stream_oldest_valid[2]),
@@ -294,6 +291,7 @@ module ishim_hf (
     .mx1_ready        (mx7_ready),
     .out_data         (stream_data[3]),
     .out_valid        (stream_valid[3]),
+    .out_late         (stream_late[3]),
     .out_ready        (stream_ready[3]),
     .out_oldest       (stream_oldest[3]),
     .out_oldest_valid (stream_oldest_valid[3]),
@@ -313,13 +311,12 @@ module ishim_hf (
   ) u_lane0 (
     .clk                  (lane_clk[0]),
     .rst_n                (core_reset_n),
+    .rst_hits_n           (hit_reset_n),
     .scan_mode            (scan_mode),
     .crossing_counter     (crossing),
     .crossing_next        (crossing_next),
     .restarted            (restarted),
     .restarted_next       (restarted_next),
-    .reset_stale        (reset_stale),
-    .reset_stale_next   (reset_stale_next),
     .sequence_number      (sequence_number),
     .sequence_number_next (sequence_number_next),
     .base                 (base),
@@ -335,13 +332,11 @@ module ishim_hf (
     .bx_edge_next         (bx_edge_next),
     .close_setting        (close_setting),
     .close_setting_next   (close_setting_next),
-    .restart_request      (restart_request[0]),
-    .restart_pulse        (restart_pulse),
-    .restart_done         (restart_done[0]),
     .clear_late           (clear_late[0]),
     .clear_full           (clear_full[0]),
     .stream_data          (stream_data[1:0]),
     .stream_valid         (stream_valid[1:0]),
+    .stream_late          (stream_late[1:0]),
     .stream_ready         (stream_ready[1:0]),
     .stream_oldest        (stream_oldest[1:0]),
     .stream_oldest_valid  (stream_oldest_valid[1:0]),
@@ -358,13 +353,12 @@ module ishim_hf (
   ) u_lane1 (
     .clk                  (lane_clk[1]),
     .rst_n                (core_reset_n),
+    .rst_hits_n           (hit_reset_n),
     .scan_mode            (scan_mode),
     .crossing_counter     (crossing),
     .crossing_next        (crossing_next),
     .restarted            (restarted),
     .restarted_next       (restarted_next),
-    .reset_stale        (reset_stale),
-    .reset_stale_next   (reset_stale_next),
     .sequence_number      (sequence_number),
     .sequence_number_next (sequence_number_next),
     .base                 (base),
@@ -380,13 +374,11 @@ module ishim_hf (
     .bx_edge_next         (bx_edge_next),
     .close_setting        (close_setting),
     .close_setting_next   (close_setting_next),
-    .restart_request      (restart_request[1]),
-    .restart_pulse        (restart_pulse),
-    .restart_done         (restart_done[1]),
     .clear_late           (clear_late[1]),
     .clear_full           (clear_full[1]),
     .stream_data          (stream_data[3:2]),
     .stream_valid         (stream_valid[3:2]),
+    .stream_late          (stream_late[3:2]),
     .stream_ready         (stream_ready[3:2]),
     .stream_oldest        (stream_oldest[3:2]),
     .stream_oldest_valid  (stream_oldest_valid[3:2]),

@@ -4,30 +4,33 @@ module merge_input (
   input  logic [1:0]       partition_number,
   input  logic [11:0]      crossing_counter,
   input  logic             restarted,
-  input  logic             reset_stale,
   input  logic [11:0]      sequence_number,
   input  logic [11:0]      base,
   input  logic [11:0]      previous,
   input  logic [12:0]      restart_count,
   input  logic [11:0]      previous2,
   input  logic [12:0]      restart_count2,
-  input  logic             restart_pulse,
   input  logic [47:0]      stream_data,
   input  logic             stream_valid,
+  input  logic             stream_late,
   output logic             stream_ready,
   output logic [1:0]       held_valid,
+  output logic [1:0]       held_late,
+  output logic [1:0]       held_rebin,
   output logic [1:0][11:0] held_sequence,
   output logic             merge_valid,
   output logic [47:0]      merge_word,
   output logic [11:0]      merge_sequence,
   output logic [11:0]      merge_progress,
-  output logic             merge_stale,
+  output logic             merge_late,
   input  logic             merge_take
 );
 
   logic [1:0]       entry_valid_q;
   logic [1:0][47:0] slot_data_q;
   logic [1:0][11:0] held_sequence_q;
+  logic [1:0]       held_late_q;
+  logic [1:0]       held_rebin_q;
   logic             write_slot_q;
   logic             head_slot_q;
   logic             ready_q;
@@ -35,7 +38,7 @@ module merge_input (
   logic [47:0]      merge_word_q;
   logic [11:0]      merge_sequence_q;
   logic [11:0]      merge_progress_q;
-  logic             merge_stale_q;
+  logic             merge_late_q;
 
   logic       accept;
   logic       advance;
@@ -63,7 +66,8 @@ module merge_input (
   // partition pins. only the pointers, the merge register and a copy of the sequence
   // numbers in entry order wait for the take decision, which comes late from the reorder
   // control.
-  // the copy feeds the progress trackers, which cannot wait for the head select
+  // the copy feeds the progress trackers, which cannot wait for the head select. it
+  // keeps the late mark and the sign of the time, which is the rebin bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
@@ -71,6 +75,8 @@ module merge_input (
       write_slot_q <= 1'b0;
       head_slot_q <= 1'b0;
       held_sequence_q <= '0;
+      held_late_q <= '0;
+      held_rebin_q <= '0;
       ready_q <= 1'b0;
     end else begin
       entry_valid_q <= entry_valid_next;
@@ -87,23 +93,27 @@ module merge_input (
 
       if (advance & entry_valid_q[1]) begin
         held_sequence_q[0] <= held_sequence_q[1];
+        held_late_q[0] <= held_late_q[1];
+        held_rebin_q[0] <= held_rebin_q[1];
       end else if (accept & (advance | ~entry_valid_q[0])) begin
         held_sequence_q[0] <= stream_data[47:36];
+        held_late_q[0] <= stream_late;
+        held_rebin_q[0] <= stream_data[14];
       end
 
       if (accept & (advance ? entry_valid_q[1] : entry_valid_q[0])) begin
         held_sequence_q[1] <= stream_data[47:36];
+        held_late_q[1] <= stream_late;
+        held_rebin_q[1] <= stream_data[14];
       end
     end
   end
 
-  // rebin and crossing number of the head. the head's sequence number is read from the
-  // entry-order copy, so only the rebin bit waits for the head select
+  // rebin and crossing number of the head, from the entry-order copy
   logic [47:0] head;
   logic [11:0] head_sequence;
-  logic        head_before_reset;
   logic        head_ahead;
-  logic        head_stale;
+  logic        head_late;
   logic        rebin;
   logic [12:0] binned_time;
   logic [11:0] binned_crossing;
@@ -114,11 +124,10 @@ module merge_input (
   assign head = slot_data_q[head_slot_q];
   assign head_sequence = held_sequence_q[0];
 
-  // after a bx reset a sequence number above the restarted one is from before it. one
-  // that lies ahead of the current crossing names no crossing that has begun
-  assign head_before_reset = reset_stale & (head_sequence > sequence_number);
+  // a hit marked at its lane port, or one ahead of the current crossing, names no
+  // crossing that has begun
   assign head_ahead = (sequence_number - head_sequence) >= 12'd2048;
-  assign head_stale = head_before_reset | head_ahead;
+  assign head_late = held_late_q[0] | head_ahead;
 
   // crossing number by the newest count that holds the sequence number
   function automatic logic [11:0] crossing_of(input logic [11:0] sequence_in);
@@ -143,10 +152,10 @@ module merge_input (
   assign crossing_same = crossing_of(head_sequence);
   assign crossing_before = crossing_of(head_sequence - 12'd1);
 
-  assign rebin = head[14];
+  assign rebin = held_rebin_q[0];
   assign binned_time = (head[14:13] == 2'b10) ? 13'd0 : head[12:0];
   assign binned_crossing = rebin ? crossing_before : crossing_same;
-  assign binned_sequence = head_stale ? 12'd0 : head_sequence - {11'd0, rebin};
+  assign binned_sequence = head_sequence - {11'd0, rebin};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,33 +163,27 @@ module merge_input (
       merge_word_q <= '0;
       merge_sequence_q <= '0;
       merge_progress_q <= '0;
-      merge_stale_q <= 1'b0;
+      merge_late_q <= 1'b0;
     end else begin
       merge_valid_q <= advance | (merge_valid_q & ~merge_take);
       if (advance) begin
         merge_word_q <= {binned_crossing, partition_number, head[35:31], head[30:24], head[23:15], binned_time};
-      end
-
-      // a bx reset leaves the sequence numbers taken before it without meaning
-      if (restart_pulse) begin
-        merge_sequence_q <= base;
-        merge_progress_q <= base;
-        merge_stale_q <= 1'b1;
-      end else if (advance) begin
         merge_sequence_q <= binned_sequence;
-        merge_progress_q <= head_before_reset ? 12'd0 : head_ahead ? sequence_number : head_sequence;
-        merge_stale_q <= head_stale;
+        merge_progress_q <= head_sequence + {11'd0, ~rebin};
+        merge_late_q <= head_late;
       end
     end
   end
 
   assign stream_ready = ready_q;
   assign held_valid = entry_valid_q;
+  assign held_late = held_late_q;
+  assign held_rebin = held_rebin_q;
   assign held_sequence = held_sequence_q;
   assign merge_valid = merge_valid_q;
   assign merge_word = merge_word_q;
   assign merge_sequence = merge_sequence_q;
   assign merge_progress = merge_progress_q;
-  assign merge_stale = merge_stale_q;
+  assign merge_late = merge_late_q;
 
 endmodule

@@ -1,7 +1,6 @@
 module progress_tracker (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             reset_stale,
   input  logic [11:0]      sequence_number,
   input  logic             window_advance,
   input  logic             window_jump,
@@ -9,11 +8,12 @@ module progress_tracker (
   input  logic [3:0]       close_delay,
   input  logic [11:0]      oldest,
   input  logic             oldest_valid,
-  input  logic [1:0]       held_valid,
+  input  logic [1:0]       held_counted,
+  input  logic [1:0]       held_rebin,
   input  logic [1:0][11:0] held_sequence,
-  input  logic             merge_valid,
+  input  logic             merge_counted,
   input  logic [11:0]      merge_progress,
-  input  logic             pending_valid,
+  input  logic             pending_counted,
   input  logic [11:0]      pending_sequence,
   input  logic [11:0]      pending_progress,
   input  logic             pending_blocked,
@@ -47,40 +47,30 @@ module progress_tracker (
     end
   end
 
-  // distance of each source from the base. every source carries a sequence number. the
-  // merge and pending registers count a hit by its own crossing even when rebinned,
-  // because it cannot fall into the base. a missing source stands for the sequence
-  // number of the current crossing
+  // distance of each source from the base. a hit whose time is known at the top counts
+  // as the crossing after the one it is written into, s + 1 or s when rebinned, because
+  // it can move no further. a hit in the partition counts by its own s. a missing source
+  // stands for the sequence number of the current crossing
   logic [2:0]       sequence_valid;
   logic [2:0][11:0] sequences;
-  logic [2:0]       stale;
+  logic [2:0]       sequence_step;
   logic [2:0][11:0] sequence_distance;
   logic [11:0]      counter_distance;
   logic [4:0][11:0] source_distance;
 
-  assign sequence_valid = {held_valid[1], held_valid[0], oldest_valid_q};
+  assign sequence_valid = {held_counted[1], held_counted[0], oldest_valid_q};
   assign sequences = {held_sequence[1], held_sequence[0], oldest_q};
+  assign sequence_step = {~held_rebin[1], ~held_rebin[0], 1'b0};
   assign counter_distance = sequence_number - window_q;
 
-  // after a bx reset a sequence number above the restarted one is from before it, and
-  // stands for 0
   for (genvar t = 0; t < 3; t++) begin : g_sequence
-    assign stale[t] = reset_stale & (sequences[t] > sequence_number);
-
-    always_comb begin
-      if (!sequence_valid[t]) begin
-        sequence_distance[t] = counter_distance;
-      end else if (stale[t]) begin
-        sequence_distance[t] = 12'd0 - window_q;
-      end else begin
-        sequence_distance[t] = sequences[t] - window_q;
-      end
-    end
+    assign sequence_distance[t] = sequence_valid[t] ? sequences[t] - window_q + {11'd0, sequence_step[t]}
+                                                    : counter_distance;
   end
 
   assign source_distance[2:0] = sequence_distance;
-  assign source_distance[3] = merge_valid ? merge_progress - window_q : counter_distance;
-  assign source_distance[4] = pending_valid ? pending_progress - window_q : counter_distance;
+  assign source_distance[3] = merge_counted ? merge_progress - window_q : counter_distance;
+  assign source_distance[4] = pending_counted ? pending_progress - window_q : counter_distance;
 
   // closing of the window base, registered one cycle ahead against the base that the
   // next cycle will have. each source is compared with the base on its own, because
@@ -118,7 +108,7 @@ module progress_tracker (
   logic [2:0][11:0] mapped;
 
   for (genvar t = 0; t < 3; t++) begin : g_map
-    assign mapped[t] = !sequence_valid[t] ? sequence_number : stale[t] ? 12'd0 : sequences[t];
+    assign mapped[t] = sequence_valid[t] ? sequences[t] + {11'd0, sequence_step[t]} : sequence_number;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,8 +126,8 @@ module progress_tracker (
         source_q <= {5{pending_sequence}};
       end else begin
         source_q[2:0] <= mapped;
-        source_q[3] <= merge_valid ? merge_progress : sequence_number;
-        source_q[4] <= pending_valid ? pending_progress : sequence_number;
+        source_q[3] <= merge_counted ? merge_progress : sequence_number;
+        source_q[4] <= pending_counted ? pending_progress : sequence_number;
       end
 
       group_q[0] <= older(source_q[0], source_q[1]);

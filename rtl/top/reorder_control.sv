@@ -2,17 +2,14 @@ module reorder_control (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       close_delay,
-  input  logic             restart_request,
-  input  logic             restart_pulse,
-  output logic             restart_done,
   input  logic             inputs_empty,
   input  logic [1:0]       merge_valid,
   input  logic [1:0][47:0] merge_word,
   input  logic [1:0][11:0] merge_sequence,
   input  logic [1:0][11:0] merge_progress,
-  input  logic [1:0]       merge_stale,
+  input  logic [1:0]       merge_late,
   output logic [1:0]       merge_take,
-  output logic [1:0]       pending_valid,
+  output logic [1:0]       pending_counted,
   output logic [1:0][11:0] pending_sequence,
   output logic [1:0][11:0] pending_progress,
   output logic [1:0]       pending_blocked,
@@ -37,7 +34,6 @@ module reorder_control (
   logic [7:0][6:0] slot_count_q;
   logic [6:0]      read_index_q;
   logic            prefer_second_q;
-  logic            restart_done_q;
   logic [1:0]      late_drops_q;
   logic [1:0]      full_drops_q;
 
@@ -48,21 +44,17 @@ module reorder_control (
   // lane state
   logic [1:0] pending_valid_q;
   logic       slots_empty;
-  logic       flushing;
-  logic       restart_finish;
   logic       following;
 
   assign slots_empty = slot_count_q == '0;
-  assign flushing = restart_request & ~restart_done_q;
-  assign restart_finish = flushing & slots_empty;
-  assign following = ~flushing & slots_empty & inputs_empty & ~|merge_valid & ~|pending_valid_q;
+  assign following = slots_empty & inputs_empty & ~|merge_valid & ~|pending_valid_q;
 
   // pending register per input, classified one cycle ahead against the base that the
   // next cycle will have
   logic [1:0][47:0] pending_word_q;
   logic [1:0][11:0] pending_sequence_q;
   logic [1:0][11:0] pending_progress_q;
-  logic [1:0]       pending_stale_q;
+  logic [1:0]       pending_marked_q;
   logic [1:0]       pending_known_q;
   logic [1:0]       pending_late_q;
   logic [1:0]       pending_window_q;
@@ -81,7 +73,7 @@ module reorder_control (
   for (genvar i = 0; i < 2; i++) begin : g_decide
     assign target_count[i] = pending_count_q[i];
     assign full[i] = target_count[i][6];
-    assign classified[i] = pending_valid_q[i] & pending_known_q[i] & ~flushing;
+    assign classified[i] = pending_valid_q[i] & pending_known_q[i];
     assign wants_write[i] = classified[i] & pending_window_q[i] & ~full[i];
     assign drop_late[i] = classified[i] & pending_late_q[i];
     assign drop_full[i] = classified[i] & pending_window_q[i] & full[i];
@@ -136,8 +128,8 @@ module reorder_control (
 
   // a hit written into the base slot in this cycle still holds the base for its read.
   // no term is needed for it, because its pending register kept its partition below
-  // base + D when the reach was registered, and nothing is written while flushing
-  assign closing = (&reached | flushing) & ~following & ~restart_finish;
+  // base + D when the reach was registered
+  assign closing = &reached & ~following;
   assign advance_after = closing & all_read;
   assign advance_with = closing & last_read & read_ready;
   assign advance = advance_after | advance_with;
@@ -164,7 +156,7 @@ module reorder_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_base_q <= '0;
-    end else if (restart_finish | following) begin
+    end else if (following) begin
       window_base_q <= follow_base_q;
     end else if (advance) begin
       window_base_q <= window_base_q + 12'd1;
@@ -172,7 +164,7 @@ module reorder_control (
   end
 
   assign window_advance = advance;
-  assign window_jump = restart_finish | following;
+  assign window_jump = following;
   assign window_follow = follow_base_q;
 
   // pending registers load from the merge registers when empty or taken. the class is
@@ -198,7 +190,7 @@ module reorder_control (
   logic [1:0][2:0]  held_class;
   logic [1:0][2:0]  held_class_after;
   logic [1:0][2:0]  next_class;
-  logic [1:0]       class_stale;
+  logic [1:0]       class_marked;
   logic [1:0]       next_late;
   logic [1:0]       next_window;
   logic [1:0]       next_wait;
@@ -221,10 +213,10 @@ module reorder_control (
       endcase
     end
 
-    assign class_stale[i] = restart_pulse | (pending_load[i] ? merge_stale[i] : pending_stale_q[i]);
-    assign next_late[i] = class_stale[i] | next_class[i][0];
-    assign next_window[i] = ~class_stale[i] & next_class[i][1];
-    assign next_wait[i] = ~class_stale[i] & next_class[i][2];
+    assign class_marked[i] = pending_load[i] ? merge_late[i] : pending_marked_q[i];
+    assign next_late[i] = class_marked[i] | next_class[i][0];
+    assign next_window[i] = ~class_marked[i] & next_class[i][1];
+    assign next_wait[i] = ~class_marked[i] & next_class[i][2];
   end
 
   assign merge_take = pending_load;
@@ -235,7 +227,7 @@ module reorder_control (
       pending_word_q <= '0;
       pending_sequence_q <= '0;
       pending_progress_q <= '0;
-      pending_stale_q <= '0;
+      pending_marked_q <= '0;
       pending_known_q <= '0;
       pending_late_q <= '0;
       pending_window_q <= '0;
@@ -245,19 +237,11 @@ module reorder_control (
         pending_valid_q[i] <= pending_load[i] | (pending_valid_q[i] & ~pending_take[i]);
         if (pending_load[i]) begin
           pending_word_q[i] <= merge_word[i];
-        end
-
-        // a bx reset makes the held hits stale, standing for crossing 0 of the new count
-        if (restart_pulse) begin
-          pending_sequence_q[i] <= '0;
-          pending_progress_q[i] <= '0;
-          pending_stale_q[i] <= 1'b1;
-        end else if (pending_load[i]) begin
           pending_sequence_q[i] <= merge_sequence[i];
           pending_progress_q[i] <= merge_progress[i];
-          pending_stale_q[i] <= merge_stale[i];
+          pending_marked_q[i] <= merge_late[i];
         end
-        pending_known_q[i] <= ~(restart_finish | following);
+        pending_known_q[i] <= ~following;
         pending_late_q[i] <= next_late[i];
         pending_window_q[i] <= next_window[i];
         pending_wait_q[i] <= next_wait[i];
@@ -265,7 +249,7 @@ module reorder_control (
     end
   end
 
-  assign pending_valid = pending_valid_q;
+  assign pending_counted = pending_valid_q & ~pending_marked_q;
   assign pending_sequence = pending_sequence_q;
   assign pending_progress = pending_progress_q;
 
@@ -339,11 +323,10 @@ module reorder_control (
     end
   end
 
-  // arbitration, restart handshake and drop counts
+  // arbitration and drop counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefer_second_q <= 1'b0;
-      restart_done_q <= 1'b0;
       late_drops_q <= '0;
       full_drops_q <= '0;
     end else begin
@@ -353,20 +336,13 @@ module reorder_control (
         prefer_second_q <= 1'b0;
       end
 
-      if (restart_pulse | ~restart_request) begin
-        restart_done_q <= 1'b0;
-      end else if (restart_finish) begin
-        restart_done_q <= 1'b1;
-      end
-
       late_drops_q <= {1'b0, drop_late[0]} + {1'b0, drop_late[1]};
       full_drops_q <= {1'b0, drop_full[0]} + {1'b0, drop_full[1]};
     end
   end
 
-  assign restart_done = restart_done_q;
   assign late_drops = late_drops_q;
   assign full_drops = full_drops_q;
-  assign busy = ~slots_empty | (|pending_valid_q) | restart_done_q | (|late_drops_q) | (|full_drops_q);
+  assign busy = ~slots_empty | (|pending_valid_q) | (|late_drops_q) | (|full_drops_q);
 
 endmodule

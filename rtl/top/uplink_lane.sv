@@ -3,13 +3,12 @@ module uplink_lane #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_hits_n,
   input  logic             scan_mode,
   input  logic [11:0]      crossing_counter,
   input  logic [11:0]      crossing_next,
   input  logic             restarted,
   input  logic             restarted_next,
-  input  logic             reset_stale,
-  input  logic             reset_stale_next,
   input  logic [11:0]      sequence_number,
   input  logic [11:0]      sequence_number_next,
   input  logic [11:0]      base,
@@ -25,13 +24,11 @@ module uplink_lane #(
   input  logic             bx_edge_next,
   input  logic [3:0]       close_setting,
   input  logic [3:0]       close_setting_next,
-  input  logic             restart_request,
-  input  logic             restart_pulse,
-  output logic             restart_done,
   input  logic             clear_late,
   input  logic             clear_full,
   input  logic [1:0][47:0] stream_data,
   input  logic [1:0]       stream_valid,
+  input  logic [1:0]       stream_late,
   output logic [1:0]       stream_ready,
   input  logic [1:0][11:0] stream_oldest,
   input  logic [1:0]       stream_oldest_valid,
@@ -43,22 +40,34 @@ module uplink_lane #(
   output logic             busy
 );
 
-  // lane reset
-  // the reset is registered once inside the lane, so that its release reaches the
+  // lane resets
+  // each reset is registered once inside the lane, so that its release reaches the
   // lane's registers from a local flop and not across the centre region. it asserts
-  // at once and ends one lane clock later, while the gate is still held open
+  // at once and ends one lane clock later, while the gate is still held open. the hit
+  // path takes either reset and the drop counts the core reset alone
   logic lane_reset_q;
+  logic count_reset_q;
   logic lane_rst_n;
+  logic count_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_hits_n) begin
+    if (!rst_hits_n) begin
       lane_reset_q <= 1'b0;
     end else begin
       lane_reset_q <= 1'b1;
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_reset_q <= 1'b0;
+    end else begin
+      count_reset_q <= 1'b1;
+    end
+  end
+
   assign lane_rst_n = lane_reset_q | scan_mode;
+  assign count_rst_n = count_reset_q | scan_mode;
 
   // counter, sequence and close delay copies. they load the next value in the core
   // cycle before a bx edge, so they are exact in every lane clock cycle but the first
@@ -66,7 +75,6 @@ module uplink_lane #(
   // stops synthesis from merging them
   logic [11:0]      crossing_load;
   logic             restarted_load;
-  logic             reset_stale_load;
   logic [11:0]      sequence_load;
   logic [11:0]      base_load;
   logic [11:0]      previous_load;
@@ -77,7 +85,6 @@ module uplink_lane #(
   logic [3:0]       delay_load;
   logic [1:0][11:0] crossing_q;
   logic [1:0]       restarted_q;
-  logic [1:0]       reset_stale_q;
   logic [1:0][11:0] sequence_q;
   logic [1:0][11:0] base_q;
   logic [1:0][11:0] previous_q;
@@ -88,7 +95,6 @@ module uplink_lane #(
 
   assign crossing_load = bx_edge_next ? crossing_next : crossing_counter;
   assign restarted_load = bx_edge_next ? restarted_next : restarted;
-  assign reset_stale_load = bx_edge_next ? reset_stale_next : reset_stale;
   assign sequence_load = bx_edge_next ? sequence_number_next : sequence_number;
   assign base_load = bx_edge_next ? base_next : base;
   assign previous_load = bx_edge_next ? previous_next : previous;
@@ -113,7 +119,6 @@ module uplink_lane #(
       if (!lane_rst_n) begin
         crossing_q[i] <= '0;
         restarted_q[i] <= 1'b0;
-        reset_stale_q[i] <= 1'b0;
         sequence_q[i] <= '0;
         base_q[i] <= '0;
         previous_q[i] <= '0;
@@ -123,7 +128,6 @@ module uplink_lane #(
       end else begin
         crossing_q[i] <= crossing_load;
         restarted_q[i] <= restarted_load;
-        reset_stale_q[i] <= reset_stale_load;
         sequence_q[i] <= sequence_load;
         base_q[i] <= base_load;
         previous_q[i] <= previous_load;
@@ -146,14 +150,16 @@ module uplink_lane #(
   end
 
   logic [1:0][1:0]  held_valid;
+  logic [1:0][1:0]  held_late;
+  logic [1:0][1:0]  held_rebin;
   logic [1:0][1:0][11:0] held_sequence;
   logic [1:0]       merge_valid;
   logic [1:0][47:0] merge_word;
   logic [1:0][11:0] merge_sequence;
   logic [1:0][11:0] merge_progress;
-  logic [1:0]       merge_stale;
+  logic [1:0]       merge_late;
   logic [1:0]       merge_take;
-  logic [1:0]       pending_valid;
+  logic [1:0]       pending_counted;
   logic [1:0][11:0] pending_sequence;
   logic [1:0][11:0] pending_progress;
   logic [1:0]       pending_blocked;
@@ -172,31 +178,31 @@ module uplink_lane #(
       .partition_number ({LANE, 1'(i)}),
       .crossing_counter (crossing_q[i]),
       .restarted        (restarted_q[i]),
-      .reset_stale    (reset_stale_q[i]),
       .sequence_number  (sequence_q[i]),
       .base             (base_q[i]),
       .previous         (previous_q[i]),
       .restart_count    (restart_count_q[i]),
       .previous2        (previous2_q[i]),
       .restart_count2   (restart_count2_q[i]),
-      .restart_pulse    (restart_pulse),
       .stream_data      (stream_data[i]),
       .stream_valid     (stream_valid[i]),
+      .stream_late      (stream_late[i]),
       .stream_ready     (stream_ready[i]),
       .held_valid       (held_valid[i]),
+      .held_late        (held_late[i]),
+      .held_rebin       (held_rebin[i]),
       .held_sequence    (held_sequence[i]),
       .merge_valid      (merge_valid[i]),
       .merge_word       (merge_word[i]),
       .merge_sequence   (merge_sequence[i]),
       .merge_progress   (merge_progress[i]),
-      .merge_stale      (merge_stale[i]),
+      .merge_late       (merge_late[i]),
       .merge_take       (merge_take[i])
     );
 
     progress_tracker u_progress (
       .clk              (clk),
       .rst_n            (lane_rst_n),
-      .reset_stale    (reset_stale_q[i]),
       .sequence_number  (sequence_q[i]),
       .window_advance   (window_advance),
       .window_jump      (window_jump),
@@ -204,11 +210,12 @@ module uplink_lane #(
       .close_delay      (close_delay_q[i]),
       .oldest           (stream_oldest[i]),
       .oldest_valid     (stream_oldest_valid[i]),
-      .held_valid       (held_valid[i]),
+      .held_counted     (held_valid[i] & ~held_late[i]),
+      .held_rebin       (held_rebin[i]),
       .held_sequence    (held_sequence[i]),
-      .merge_valid      (merge_valid[i]),
+      .merge_counted    (merge_valid[i] & ~merge_late[i]),
       .merge_progress   (merge_progress[i]),
-      .pending_valid    (pending_valid[i]),
+      .pending_counted  (pending_counted[i]),
       .pending_sequence (pending_sequence[i]),
       .pending_progress (pending_progress[i]),
       .pending_blocked  (pending_blocked[i]),
@@ -234,17 +241,14 @@ module uplink_lane #(
     .clk              (clk),
     .rst_n            (lane_rst_n),
     .close_delay      (close_delay_q[2]),
-    .restart_request  (restart_request),
-    .restart_pulse    (restart_pulse),
-    .restart_done     (restart_done),
     .inputs_empty     (held_valid == '0),
     .merge_valid      (merge_valid),
     .merge_word       (merge_word),
     .merge_sequence   (merge_sequence),
     .merge_progress   (merge_progress),
-    .merge_stale      (merge_stale),
+    .merge_late       (merge_late),
     .merge_take       (merge_take),
-    .pending_valid    (pending_valid),
+    .pending_counted  (pending_counted),
     .pending_sequence (pending_sequence),
     .pending_progress (pending_progress),
     .pending_blocked  (pending_blocked),
@@ -303,7 +307,7 @@ module uplink_lane #(
   // late and full counts
   drop_counter u_late_counter (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (count_rst_n),
     .clear     (clear_late),
     .increment (late_drops),
     .count     (late_count)
@@ -311,7 +315,7 @@ module uplink_lane #(
 
   drop_counter u_full_counter (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (count_rst_n),
     .clear     (clear_full),
     .increment (full_drops),
     .count     (full_count)
