@@ -80,14 +80,17 @@ module reorder_control (
     assign pending_blocked[i] = pending_valid_q[i] & pending_known_q[i] & pending_wait_q[i];
   end
 
-  // alternate when both inputs can write
+  // the older pending hit writes first, and the inputs alternate on equal sequence
+  // numbers
   logic [1:0]  grant;
   logic        write_second;
   logic [2:0]  write_slot;
   logic [6:0]  write_count;
 
-  assign grant[0] = wants_write[0] & (~wants_write[1] | ~prefer_second_q);
-  assign grant[1] = wants_write[1] & (~wants_write[0] | prefer_second_q);
+  logic [1:0] pending_order_q;
+
+  assign grant[0] = wants_write[0] & (~wants_write[1] | pending_order_q[0] | (~pending_order_q[1] & ~prefer_second_q));
+  assign grant[1] = wants_write[1] & (~wants_write[0] | pending_order_q[1] | (~pending_order_q[0] & prefer_second_q));
   assign write_second = grant[1];
   assign write_enable = |grant;
 
@@ -220,6 +223,34 @@ module reorder_control (
   end
 
   assign merge_take = pending_load;
+
+  // order of the two pending hits in the next cycle, {second older, first older}, found
+  // for every pair of sources so that the load only selects
+  function automatic logic [1:0] sequence_order(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] difference;
+
+    difference = first - second;
+    sequence_order = {~difference[11] & (difference != 12'd0), difference[11]};
+  endfunction
+
+  logic [1:0] order_next;
+
+  always_comb begin
+    case (pending_load)
+      2'b00: order_next = sequence_order(pending_sequence_q[0], pending_sequence_q[1]);
+      2'b01: order_next = sequence_order(merge_sequence[0], pending_sequence_q[1]);
+      2'b10: order_next = sequence_order(pending_sequence_q[0], merge_sequence[1]);
+      default: order_next = sequence_order(merge_sequence[0], merge_sequence[1]);
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_order_q <= '0;
+    end else begin
+      pending_order_q <= order_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
