@@ -3,17 +3,14 @@ module reorder_control (
   input  logic             rst_n,
   input  logic [3:0]       close_delay,
   input  logic [11:0]      sequence_number,
-  input  logic             restart_request,
-  input  logic             restart_pulse,
-  output logic             restart_done,
   input  logic             inputs_empty,
   input  logic [1:0]       merge_valid,
   input  logic [1:0][47:0] merge_word,
   input  logic [1:0][11:0] merge_sequence,
   input  logic [1:0][11:0] merge_progress,
-  input  logic [1:0]       merge_stale,
+  input  logic [1:0]       merge_late,
   output logic [1:0]       merge_take,
-  output logic [1:0]       pending_valid,
+  output logic [1:0]       pending_counted,
   output logic [1:0][11:0] pending_sequence,
   output logic [1:0][11:0] pending_progress,
   output logic [1:0]       pending_blocked,
@@ -39,7 +36,6 @@ module reorder_control (
   logic [7:0][6:0] slot_count_q;
   logic [6:0]      read_index_q;
   logic            prefer_second_q;
-  logic            restart_done_q;
   logic [1:0]      late_drops_q;
   logic [1:0]      full_drops_q;
 
@@ -50,20 +46,15 @@ module reorder_control (
   // lane state
   logic [1:0] pending_valid_q;
   logic       slots_empty;
-  logic       flushing;
-  logic       restart_finish;
   logic       following;
+  logic       lane_empty;
+  logic       jump_back;
   logic       behind_q;
   logic       follow_idle_q;
 
   assign slots_empty = slot_count_q == '0;
-  assign flushing = restart_request & ~restart_done_q;
-  assign restart_finish = flushing & slots_empty;
-  logic       lane_empty;
-  logic       jump_back;
-
   assign lane_empty = inputs_empty & ~|merge_valid & ~|pending_valid_q;
-  assign following = ~flushing & slots_empty & ((lane_empty & (~behind_q | follow_idle_q)) | jump_back);
+  assign following = slots_empty & ((lane_empty & (~behind_q | follow_idle_q)) | jump_back);
 
   // lag of the base behind the current crossing. every sequence number in the lane lies
   // from the base up to the current crossing, so a sequence number is placed by its
@@ -101,7 +92,7 @@ module reorder_control (
       lag_q <= lag;
       limit_q <= limit_sum[12] ? 12'd4095 : limit_sum[11:0];
       limit_after_q <= limit_after_sum[12] ? 12'd4095 : limit_after_sum[11:0];
-      if (restart_pulse | window_jump | ((lag == BEHIND_LAG - 12'd1) & (lag_q == BEHIND_LAG))) begin
+      if (window_jump | ((lag == BEHIND_LAG - 12'd1) & (lag_q == BEHIND_LAG))) begin
         behind_q <= 1'b0;
       end else if ((lag == BEHIND_LAG) & (lag_q == BEHIND_LAG - 12'd1)) begin
         behind_q <= 1'b1;
@@ -114,7 +105,7 @@ module reorder_control (
   logic [1:0][47:0] pending_word_q;
   logic [1:0][11:0] pending_sequence_q;
   logic [1:0][11:0] pending_progress_q;
-  logic [1:0]       pending_stale_q;
+  logic [1:0]       pending_marked_q;
   logic [1:0]       pending_known_q;
   logic [1:0]       pending_late_q;
   logic [1:0]       pending_window_q;
@@ -134,7 +125,7 @@ module reorder_control (
   for (genvar i = 0; i < 2; i++) begin : g_decide
     assign target_count[i] = pending_count_q[i];
     assign full[i] = target_count[i][6];
-    assign classified[i] = pending_valid_q[i] & pending_known_q[i] & ~flushing;
+    assign classified[i] = pending_valid_q[i] & pending_known_q[i];
     assign wants_write[i] = classified[i] & pending_window_q[i] & ~full[i];
     assign drop_late[i] = classified[i] & pending_late_q[i];
     assign drop_full[i] = classified[i] & pending_window_q[i] & full[i];
@@ -143,14 +134,17 @@ module reorder_control (
 
   assign jump_back = behind_q & ~write_enable & |(pending_valid_q & pending_known_q & pending_beyond_q);
 
-  // alternate when both inputs can write
+  // the older pending hit writes first, and the inputs alternate on equal sequence
+  // numbers
   logic [1:0]  grant;
   logic        write_second;
   logic [2:0]  write_slot;
   logic [6:0]  write_count;
 
-  assign grant[0] = wants_write[0] & (~wants_write[1] | ~prefer_second_q);
-  assign grant[1] = wants_write[1] & (~wants_write[0] | prefer_second_q);
+  logic [1:0] pending_order_q;
+
+  assign grant[0] = wants_write[0] & (~wants_write[1] | pending_order_q[0] | (~pending_order_q[1] & ~prefer_second_q));
+  assign grant[1] = wants_write[1] & (~wants_write[0] | pending_order_q[1] | (~pending_order_q[0] & prefer_second_q));
   assign write_second = grant[1];
   assign write_enable = |grant;
 
@@ -191,8 +185,8 @@ module reorder_control (
 
   // a hit written into the base slot in this cycle still holds the base for its read.
   // no term is needed for it, because its pending register kept its partition below
-  // base + D when the reach was registered, and nothing is written while flushing
-  assign closing = (&reached | flushing) & ~following & ~restart_finish;
+  // base + D when the reach was registered
+  assign closing = &reached & ~following;
   assign advance_after = closing & all_read;
   assign advance_with = closing & last_read & read_ready;
   assign advance = advance_after | advance_with;
@@ -221,7 +215,7 @@ module reorder_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_base_q <= '0;
-    end else if (restart_finish | following) begin
+    end else if (following) begin
       window_base_q <= follow_base_q;
     end else if (advance) begin
       window_base_q <= window_base_q + 12'd1;
@@ -229,7 +223,7 @@ module reorder_control (
   end
 
   assign window_advance = advance;
-  assign window_jump = restart_finish | following;
+  assign window_jump = following;
   assign window_follow = follow_base_q;
 
   // pending registers load from the merge registers when empty or taken. the class is
@@ -252,7 +246,7 @@ module reorder_control (
   logic [1:0][2:0]  held_class;
   logic [1:0][2:0]  held_class_after;
   logic [1:0][2:0]  next_class;
-  logic [1:0]       class_stale;
+  logic [1:0]       class_marked;
   logic [1:0]       next_late;
   logic [1:0]       next_window;
   logic [1:0]       next_wait;
@@ -276,14 +270,42 @@ module reorder_control (
       endcase
     end
 
-    assign class_stale[i] = restart_pulse | (pending_load[i] ? merge_stale[i] : pending_stale_q[i]);
-    assign next_late[i] = class_stale[i] | (next_class[i][0] & ~behind_q);
-    assign next_window[i] = ~class_stale[i] & next_class[i][1];
-    assign next_wait[i] = ~class_stale[i] & (next_class[i][2] | (next_class[i][0] & behind_q));
-    assign next_beyond[i] = ~class_stale[i] & next_class[i][0];
+    assign class_marked[i] = pending_load[i] ? merge_late[i] : pending_marked_q[i];
+    assign next_late[i] = class_marked[i] | (next_class[i][0] & ~behind_q);
+    assign next_window[i] = ~class_marked[i] & next_class[i][1];
+    assign next_wait[i] = ~class_marked[i] & (next_class[i][2] | (next_class[i][0] & behind_q));
+    assign next_beyond[i] = ~class_marked[i] & next_class[i][0];
   end
 
   assign merge_take = pending_load;
+
+  // order of the two pending hits in the next cycle, {second older, first older}, found
+  // for every pair of sources so that the load only selects
+  function automatic logic [1:0] sequence_order(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] difference;
+
+    difference = first - second;
+    sequence_order = {~difference[11] & (difference != 12'd0), difference[11]};
+  endfunction
+
+  logic [1:0] order_next;
+
+  always_comb begin
+    case (pending_load)
+      2'b00: order_next = sequence_order(pending_sequence_q[0], pending_sequence_q[1]);
+      2'b01: order_next = sequence_order(merge_sequence[0], pending_sequence_q[1]);
+      2'b10: order_next = sequence_order(pending_sequence_q[0], merge_sequence[1]);
+      default: order_next = sequence_order(merge_sequence[0], merge_sequence[1]);
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_order_q <= '0;
+    end else begin
+      pending_order_q <= order_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,7 +313,7 @@ module reorder_control (
       pending_word_q <= '0;
       pending_sequence_q <= '0;
       pending_progress_q <= '0;
-      pending_stale_q <= '0;
+      pending_marked_q <= '0;
       pending_known_q <= '0;
       pending_late_q <= '0;
       pending_window_q <= '0;
@@ -302,19 +324,11 @@ module reorder_control (
         pending_valid_q[i] <= pending_load[i] | (pending_valid_q[i] & ~pending_take[i]);
         if (pending_load[i]) begin
           pending_word_q[i] <= merge_word[i];
-        end
-
-        // a bx reset makes the held hits stale, standing for crossing 0 of the new count
-        if (restart_pulse) begin
-          pending_sequence_q[i] <= '0;
-          pending_progress_q[i] <= '0;
-          pending_stale_q[i] <= 1'b1;
-        end else if (pending_load[i]) begin
           pending_sequence_q[i] <= merge_sequence[i];
           pending_progress_q[i] <= merge_progress[i];
-          pending_stale_q[i] <= merge_stale[i];
+          pending_marked_q[i] <= merge_late[i];
         end
-        pending_known_q[i] <= ~(restart_finish | following);
+        pending_known_q[i] <= ~following;
         pending_late_q[i] <= next_late[i];
         pending_window_q[i] <= next_window[i];
         pending_wait_q[i] <= next_wait[i];
@@ -323,7 +337,7 @@ module reorder_control (
     end
   end
 
-  assign pending_valid = pending_valid_q;
+  assign pending_counted = pending_valid_q & ~pending_marked_q;
   assign pending_sequence = pending_sequence_q;
   assign pending_progress = pending_progress_q;
 
@@ -397,11 +411,10 @@ module reorder_control (
     end
   end
 
-  // arbitration, restart handshake and drop counts
+  // arbitration and drop counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefer_second_q <= 1'b0;
-      restart_done_q <= 1'b0;
       late_drops_q <= '0;
       full_drops_q <= '0;
     end else begin
@@ -411,20 +424,13 @@ module reorder_control (
         prefer_second_q <= 1'b0;
       end
 
-      if (restart_pulse | ~restart_request) begin
-        restart_done_q <= 1'b0;
-      end else if (restart_finish) begin
-        restart_done_q <= 1'b1;
-      end
-
       late_drops_q <= {1'b0, drop_late[0]} + {1'b0, drop_late[1]};
       full_drops_q <= {1'b0, drop_full[0]} + {1'b0, drop_full[1]};
     end
   end
 
-  assign restart_done = restart_done_q;
   assign late_drops = late_drops_q;
   assign full_drops = full_drops_q;
-  assign busy = ~slots_empty | (|pending_valid_q) | restart_done_q | (|late_drops_q) | (|full_drops_q);
+  assign busy = ~slots_empty | (|pending_valid_q) | (|late_drops_q) | (|full_drops_q);
 
 endmodule
