@@ -399,6 +399,8 @@ A head that is not written is held. A lane whose head is held lowers its ``ready
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
+A partition settles at the bx edge at which its ``out_oldest`` has an age of 1,024 to 2,047, which only a long uplink stall can cause. While it settles, a lane accepts only the word that was offered at its port at that edge, and then no word until ``out_oldest_valid`` is 0 and settling ends. A word first offered while the partition settles takes no part in the lane order until then. Every hit inside a partition is therefore accepted within about 1,100 crossings of the oldest one, so the modular compares of the lane order and of ``out_oldest`` hold under backpressure of any length.
+
 ``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It may rise at the first bx edge at which neither reset is asserted. A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
 
 Configuration issue slot
@@ -484,7 +486,7 @@ A bx reset acts on these registers as a BC0 that ends a full count of 4,096 cros
 Lane tag mapping
 ~~~~~~~~~~~~~~~~
 
-The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers of hits inside the block lie within 2,047 of one another, so a 12-bit modular compare orders them correctly across any BC0. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
+The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers are compared modulo 4096, so the order holds across any BC0. The hits inside a partition lie within about 1,100 crossings of one another (see `Lane input and hit FIFO`_), and the merge measures every sequence number from its window base (see `Merge and reorder buffer`_), so an uplink stall of any length keeps the order. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
 
 The mapping sits in the partition because the top alone cannot hold it. At the top its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the tag pins of all eight lanes. No top wire may cross a partition, so they would run along the 20 um north band, which has about 73 horizontal tracks, and the top could not be routed. The path from a lane pin through the mapping to the partition's tag compare would also lose the mapping's delay from the partition's lane budget. In the partition the mapping lies beside the lane input registers, and its copy of the counter needs only ``bc0`` and ``sequence_wrap`` from the south channel. A copy that took ``B`` from the top on 12 more pins per partition was tried: its 12 bus wires from the south centre left the top's first global route with 5 overflowing gcells beside lane 0's 512x16 after 50 extra iterations (run r22).
 
@@ -529,7 +531,7 @@ A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are 
    * - otherwise
      - s - ``B``
 
-The differences are modulo 4096. For a hit younger than 2,048 crossings this returns the tag that the mapping at the lane port turned into s, also when up to two BC0s come between the two, since each BC0 moves ``B`` to ``P`` and ``P`` to ``P2``. A third BC0 within the life of a hit, or a count that passes 4095 while the hit is inside after a BC0 ended the count before, gives it a wrong ``crossing`` on the uplink. Its place in the crossing order is not affected.
+The differences are modulo 4096. For a hit younger than 2,048 crossings this returns the tag that the mapping at the lane port turned into s, also when up to two BC0s come between the two, since each BC0 moves ``B`` to ``P`` and ``P`` to ``P2``. A third BC0 within the life of a hit, a BC0 within the life of a hit that an uplink stall holds for 4,096 crossings or more, or a count that passes 4095 while the hit is inside after a BC0 ended the count before, gives it a wrong ``crossing`` on the uplink. Its place in the crossing order is not affected.
 
 The mapping is combinational from the partition's ``mx*_data`` pins to its lane input registers and lane ordering, beside the held register. It lies inside the partition's lane input budget (see the constraints chapter).
 
@@ -538,7 +540,7 @@ The age of a hit or a sequence number s is (``Q`` - s) mod 4096. It equals (``C`
 Merge and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each uplink lane has a reorder window of eight crossings with the sequence numbers ``W`` to ``W`` + 7, one slot per crossing (slot = s mod 8) of 64 entries. ``D`` is the close delay, ``CLOSE`` clamped to 2 .. 8. Sequence numbers are compared modulo 4096.
+Each uplink lane has a reorder window of eight crossings with the sequence numbers ``W`` to ``W`` + 7, one slot per crossing (slot = s mod 8) of 64 entries. ``D`` is the close delay, ``CLOSE`` clamped to 2 .. 8. Sequence numbers are measured from ``W`` modulo 4096, against the limit ``M``, which is (``Q`` - ``W``) mod 4096 + 2047 or 4095, whichever is less.
 
 A hit from either partition of the lane carries its sequence number s in its ``crossing`` field (see `Lane tag mapping`_). It is first rebinned, then handled by its sequence number:
 
@@ -547,13 +549,13 @@ A hit from either partition of the lane carries its sequence number s in its ``c
 
    * - Case
      - Outcome
-   * - s older than ``W`` ((s - ``W``) mod 4096 >= 2048), s newer than ``Q`` (age 2048 or more), or, while ``Z`` is set, a hit whose s as sent by the partition (before rebinning) is numerically above ``Q`` (a hit from before the bx reset)
+   * - s beyond the limit ((s - ``W``) mod 4096 above ``M``) while the lane is not held back, or, while ``Z`` is set, a hit whose s as sent by the partition (before rebinning) is numerically above ``Q`` (a hit from before the bx reset)
      - late: dropped and counted in ``LATEn``
    * - s in the window, slot holds 64 hits
      - full: dropped and counted in ``FULLn``
    * - s in the window ((s - ``W``) mod 4096 < 8)
      - written to its slot
-   * - s newer than ``W`` + 7 ((s - ``W``) mod 4096 from 8 to 2047)
+   * - s newer than ``W`` + 7 ((s - ``W``) mod 4096 from 8 to ``M``), or beyond the limit while the lane is held back
      - waits at its merge input; the other input goes on
 
 A hit whose ``time`` is negative moves to the crossing before it in the sequence, s - 1, and its uplink ``crossing`` is the crossing number of s - 1 by the table of `Lane tag mapping`_: x - 1, or ``N`` - 1 of the previous count for a hit of crossing 0 after a BC0. After a bx reset a hit of crossing 0 moves to crossing 4095 with s = 4095, and the window handles it like any other hit. The uplink ``crossing`` of every other hit is the crossing number of its s.
@@ -562,7 +564,9 @@ The merge writes at most one hit per core cycle and lane, alternating between th
 
 The progress of partition p, ``E(p)``, is the sequence number of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of the sequence numbers of ``out_oldest`` (when valid) and of the hits held in the top's skid buffer and merge register for p, and ``Q`` when there is none. While ``Z`` is set, a sequence number numerically above ``Q``, which only a hit from before the bx reset gives, counts as 0, where ``Q`` restarted.
 
-Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
+Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to ``M``). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
+
+Under uplink backpressure ``W`` stands still while ``Q`` runs on, so (``Q`` - ``W``) mod 4096 no longer gives the true lag once a stall lasts 4,096 crossings, and a held hit can then seem to lie ahead of ``Q``. The limit ``M`` lets such a hit wait. The lane is held back from the core cycle in which (``Q`` - ``W``) mod 4096 grows from 1023 to 1024 until it falls from 1024 to 1023 or ``W`` jumps. While it is held back, ``W`` follows the progress only when neither partition holds a hit, and it jumps to the progress when the slots are empty and a waiting hit lies beyond the limit, which after a stall of about a multiple of 4,096 crossings is a new hit below the held ones. Otherwise ``W`` advances by one crossing per core cycle, so after a stall of n crossings it is back within ``D`` of ``Q`` about (n mod 4096) / 2 bx cycles after the held hits have been read, and the hits offered meanwhile wait at the lane ports. Every held hit leaves, in crossing order, followed by the hits offered after the stall.
 
 A BC0 restarts ``C`` and loads ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
 
