@@ -146,8 +146,24 @@ module delay_tracker (
   end
 
   assign length = lq_q[23:8];
-  // the divider restarts only when the integer length moves, so an unchanged L
-  // does not keep the partition's gate open
-  assign length_change = length_write_q | (update_q & (clamped[23:8] != lq_q[23:8]));
+
+  // The divider restarts only when the integer length moves, so an unchanged L
+  // does not keep the partition's gate open. The move is seen one cycle after
+  // the new length is registered, from a copy of the old one, because the
+  // compare behind the adder and clamp missed setup by 0.4 ns after routing.
+  logic [15:0] length_seen_q;
+  logic        length_written_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_seen_q <= LENGTH_RESET[23:8];
+      length_written_q <= 1'b0;
+    end else begin
+      length_seen_q <= lq_q[23:8];
+      length_written_q <= length_write_q;
+    end
+  end
+
+  assign length_change = length_written_q | (length_seen_q != lq_q[23:8]);
 
 endmodule
