@@ -401,7 +401,7 @@ The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal b
 
 Beside ``C`` the top keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another.
 
-Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge. The partition does not keep ``Z``.
+Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge.
 
 The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx cycle, two such cycles lie at least two edges apart, and it is 0 while the partition's ``rst_bx_n`` is low. Crossing 0 of the new count is the bx cycle that starts at the edge at which ``bc0`` falls (n+2), so the matrix's words of the new count are offered at edge n+3 or later.
 
@@ -448,11 +448,6 @@ The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx c
      - set
      - set
      - cleared when ``C`` passes from 4095 to 0
-   * - reset flag ``Z``
-     - 1
-     - set
-     - kept
-     - hits from before the bx reset may still reach the merge; cleared 16 bx edges after both uplink lanes have ended their flush (see below), or when ``Q`` passes from 4095 to 0
 
 A bx reset acts on these registers as a BC0 that ends a full count of 4,096 crossings beginning at sequence number 0, so a hit of crossing 0 rebinned after it goes to crossing 4095. A count that passes 4095 before its BC0 has the length 4,096, so a BC0 exactly 4,096 crossings after the last one, or one crossing after a wrap, leaves every tag of the previous count known. The shortest count between two BC0s is 2 crossings, because a BC0 packet is a sync word and a header.
 
@@ -522,8 +517,8 @@ A hit from either partition of the lane carries its sequence number s in its ``c
 
    * - Case
      - Outcome
-   * - s older than ``W`` ((s - ``W``) mod 4096 >= 2048), s newer than ``Q`` (age 2048 or more), or, while ``Z`` is set, a hit whose s as sent by the partition (before rebinning) is numerically above ``Q`` (a hit from before the bx reset)
-     - late: dropped and counted in ``LATEn``
+   * - a late hit (``out_late`` at 1), s older than ``W`` ((s - ``W``) mod 4096 >= 2048), or s newer than ``Q`` (age 2048 or more)
+     - late: dropped and counted in ``LATEn``, without waiting
    * - s in the window, slot holds 64 hits
      - full: dropped and counted in ``FULLn``
    * - s in the window ((s - ``W``) mod 4096 < 8)
@@ -533,30 +528,30 @@ A hit from either partition of the lane carries its sequence number s in its ``c
 
 A hit whose ``time`` is negative moves to the crossing before it in the sequence, s - 1, and its uplink ``crossing`` is the crossing number of s - 1 by the table of `Lane tag mapping`_: x - 1, or ``N`` - 1 of the previous count for a hit of crossing 0 after a BC0. After a bx reset a hit of crossing 0 moves to crossing 4095 with s = 4095, and the window handles it like any other hit. The uplink ``crossing`` of every other hit is the crossing number of its s.
 
-The merge writes at most one hit per core cycle and lane, alternating between the two inputs when both have a hit to write. A dropped hit takes no write cycle. The order of hits within one crossing is free.
+The merge writes at most one hit per core cycle and lane. When both inputs have a hit to write, the hit with the older sequence number (after rebinning) is written first, and the inputs alternate on equal sequence numbers. A dropped hit takes no write cycle. The order of hits within one crossing is free.
 
-The progress of partition p, ``E(p)``, is the sequence number of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of the sequence numbers of ``out_oldest`` (when valid) and of the hits held in the top's skid buffer and merge register for p, and ``Q`` when there is none. While ``Z`` is set, a sequence number numerically above ``Q``, which only a hit from before the bx reset gives, counts as 0, where ``Q`` restarted.
+The progress of partition p, ``E(p)``, is the sequence number of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of the following terms, and ``Q`` when there is none. ``out_oldest`` is a term while ``out_oldest_valid`` is 1. Each hit that the top's skid buffer and merge registers hold for p is a term with the sequence number after the one it is written into, s + 1, or s for a hit that moves to s - 1. A late hit is in no term.
 
 Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
 
 A BC0 restarts ``C`` and loads ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
 
-A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. It closes every open crossing at once. They are read out in order while the merge holds both inputs (the lane's flush), and ``W`` then follows the progress as for an empty lane. Hits that the partitions' pipelines and output buffers held at the reset reach the merge after the flush. Such a hit is late when its sequence number is numerically above ``Q``, which ``Z`` keeps checking for 16 bx edges after both lanes' flush has ended, far longer than the partitions need to send them. A pre-reset hit whose sequence number is not above ``Q`` is taken as a hit of the new count. A hit of crossing 0 of the new count whose time is negative, which stands in a partition's output buffer behind a hit of the old count, does not hold the partition's progress (see `Progress`_), so crossing 4095 can close before it arrives and it is late; this is a loss at a bx reset. With the matrix lanes in crossing order, each hit offered within the close delay of its crossing, a bx reset is the only cause of late hits.
+A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. Either reset empties the skid buffers, merge registers, reorder slots and uplink queues, and the partitions discard every hit that they hold (see `Resets`_). No open crossing is read out, and ``W`` follows the progress as for an empty lane. No hit accepted before a reset leaves the block, and every hit accepted after it is handled as a hit of the new count. With the matrix lanes in crossing order and each hit offered within the close delay of its crossing, only a late hit of the lane tag mapping is dropped as late.
 
 Latency
 ~~~~~~~
 
-The age of a hit at the uplink is the age of its sequence number, (``Q`` - s) mod 4096, read at the core edge of its transfer. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to this limit:
+The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands after the core edge of its transfer and s the sequence number of the crossing in which it leaves, so s - 1 for a hit moved to the previous crossing. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to one of these limits:
 
-- at most five hits of one crossing, at most two of them on one matrix lane and at most two on the two lanes of one partition together, and
-- at most 3m + 3 hits in any m consecutive crossings.
+- at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
+- at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-The limit is derived in the plan, section "Latency bound and load limit". A partition that receives more than two hits of one crossing on its two lanes can hold one lane for two bx edges (see `Lane input and hit FIFO`_), and its hits can then leave with an age of 10. It is far below the readout rate, because the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has passed the merge. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
+The limits take every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. They are derived in the plan, section "Latency bound and load limit". They lie below the readout rate of three hits per crossing, because the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
 
 Uplink
 ~~~~~~
 
-Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
+Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while either reset acts.
 
 Downlink packets
 ----------------
@@ -745,13 +740,16 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - partition pipeline, output buffer, registers, ``L``
      - kept running; no new hit enters
      - cleared to reset values
-   * - top skid buffers, merge, reorder window, uplink, ``LATE``/``FULL``
-     - kept running
-     - cleared; ``ul*_valid`` 0
+   * - top skid buffers, merge registers, reorder slots, uplink queues
+     - emptied; ``ul*_valid`` 0
+     - emptied; ``ul*_valid`` 0
    * - reorder windows
-     - every open crossing closes and is read out in order while the merge holds both inputs; ``C`` and ``Q`` restart
-     - cleared
-   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``Z``, ``CLOSE``, downlink receiver
+     - restart as for an empty lane
+     - restart as for an empty lane
+   * - ``LATE``, ``FULL``
+     - kept
+     - cleared to reset values
+   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``CLOSE``, downlink receiver
      - reset values (see `Crossing counter`_)
      - kept; packets ignored while the reset is asserted
    * - partitions' copies of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping

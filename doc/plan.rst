@@ -218,7 +218,7 @@ Gate enables
      - the partition's ``wake``, a pending configuration command for the partition, a reset in progress
    * - 4
      - top, lane 0
-     - ``wake`` of ``u_part0`` and ``u_part1``, the lane's occupancy, the flush after a bx reset, a pending write to ``LATE0`` or ``FULL0``, a reset in progress
+     - ``wake`` of ``u_part0`` and ``u_part1``, the lane's occupancy, a pending write to ``LATE0`` or ``FULL0``, a reset in progress
    * - 5
      - top, lane 1
      - as gate 4 for ``u_part2``, ``u_part3`` and lane 1
@@ -458,7 +458,9 @@ Latency bound and load limit
 
 The latency bound is stated in the interface chapter, section "Latency", as a maximum age at the uplink. A hit of crossing x can be transferred no earlier than the bx edge at which ``C`` becomes x + 1, which is edge 0 below. The age stays within the bound for transfers up to edge 26. The hits of crossing x in one uplink lane are n in number, at most k of them on one matrix lane.
 
-The hits of x cannot be read before every hit tagged x has passed the merge, because any of them may still rebin into x - 1, which must stay open until then. The read of x therefore starts when the last hit of x has been written, and its n hits are read one per cycle.
+A hit at the top has its time, so it is known whether it stays in x or moves to x - 1, and it can move no further. Its progress term is therefore the sequence number after the crossing it is written into. A crossing W closes when every term of both partitions is at least W + D, so a hit written into crossing f holds W while f + 1 < W + D, that is, while W >= f - D + 1. With D at least 2 this holds for W = f, and no crossing up to f closes before the hit is written. A hit inside a partition has no time yet and counts by its own s, which holds W open while W >= s - D and so keeps s - 1 open for a hit that may move there. A hit passing from the skid buffer to the merge register and on to the pending register keeps its term at every edge, and a hit of crossing W written at the edge at which W would close had a term of W + 1 < W + D in the cycle before, when the close was registered. So a crossing never closes before every hit that is written into it. A late hit is written nowhere and is in no term.
+
+The hits of x are read once x - 1 has closed, which waits until every hit tagged x has left its partition and every hit moving into x - 1 has been written.
 
 .. list-table::
    :header-rows: 1
@@ -471,28 +473,26 @@ The hits of x cannot be read before every hit tagged x has passed the merge, bec
      - 3k
    * - issued
      - 3k + 1
-   * - partition pipeline to the output buffer
+   * - partition pipeline to the output register
+     - 3k + 6
+   * - top skid buffer
      - 3k + 7
-   * - top skid buffer, merge register, window and slot stage, reorder write
-     - 3k + 11
-   * - merge limit, one write per cycle from edge 14
-     - at least 13 + n
-   * - x - 1 closes, first hit of x read
-     - last write + 1
+   * - merge register, pending register, reorder write
+     - 3k + 10
+   * - x - 1 closes after the partition's progress, its register at the top and the registered reach, first read of x
+     - 3k + 12
    * - n reads, pin register, uplink register, transfer
-     - last write + n + 3
+     - first read + n + 2
 
-With k = 1 the last write is at edge 13 + n, so the last hit of x is transferred at edge 16 + 2n. The bound therefore holds for n up to 5. It also holds for k up to 2, because a second hit on one matrix lane is written at edge 17 at the latest, which brings the last transfer to edge 26 at most.
+An isolated hit is therefore transferred at edge 18. With k = 1 and n = 4 the hits of x are written at edges 13 to 16, the second hit of a partition leaves it one cycle after the first, so the reads start at edge 16 and the last hit is transferred at edge 22. A second hit on one matrix lane starts the reads at edge 18 and brings the last transfer to edge 24.
 
-Queueing adds to this when an earlier crossing's reads are still running. The read of a run of crossings ending at x can start no earlier than the first crossing's own start and takes the sum of their hits. The bound then holds when no run of m consecutive crossings brings more than 3m + 3 hits to an uplink lane.
+The merge writes one hit per core cycle, three per bx, and the uplink reads one. Hits that arrive faster wait in the skid buffers and then in the partitions' output buffers, where they still count by their own s, so a crossing above a queue closes only as the queue drains. The merge writes the older of its two pending hits first, so a crossing's last write never waits behind the other partition's hit of a newer crossing. Queueing adds to the read of a run of crossings ending at x the sum of their hits, from the first crossing's own start at edge 19 - 3m, so without a lost read cycle a run of m crossings could bring 3m + 5 hits within edge 26. The read stands idle, however, when the reads of one crossing have ended before the last hit of the next has left its partition, and at three hits per crossing the idle cycles of a long run add up. The load limit therefore leaves the read this slack:
 
-The load limit for the latency bound is therefore, for each uplink lane with the close delay at 2 and the uplink ready:
+- at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
+- at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-- at most five hits of one crossing, no more than two of them on one matrix lane and no more than two on the two lanes of one partition together, and
-- at most 3m + 3 hits in any m consecutive crossings.
-
-The table takes each lane's hits as accepted one per bx edge. A partition holds one lane while the other offers an older hit or more hits of the same crossing, and the second hit of k = 2 allows for one such edge. With three or more hits of one crossing on a partition's two lanes, the hold can last two edges: a test with three hits of crossing 99 on the lanes of ``u_part0`` gave an age of 10. The limit on a partition's two lanes keeps the hold within the table. This is argued from the table and the lane rules, and has not been proved over every load.
-A single isolated hit is transferred at edge 18. Under overload or uplink backpressure the latency grows without any loss, and a larger close delay adds three cycles per step.
+Each limit was run in simulation over 6,000 crossings with eight seeds, every hit offered in its own crossing and most crossings at the limit, and no hit left above age 9. The former limit of 3m + 3 hits with two hits on one matrix lane is not met: there about one hit in 30 leaves at age 10, and about one in 1,000 with one hit per matrix lane. This is a miss against that figure. The limits are argued from the table and from simulation, and have not been proved over every load.
+Under overload or uplink backpressure the latency grows without any loss, and a larger close delay adds three cycles per step.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~

@@ -53,12 +53,12 @@ A gate passes the clock while the OR of its enable terms, captured by the gate's
      - the partition's ``wake``, configuration pending for the partition (from its first ``cfg_valid`` word until three bx cycles after the last), reset in progress
    * - 4
      - top, lane 0 (west half)
-     - ``wake`` of ``u_part0`` or ``u_part1``, lane 0 busy (a hit anywhere in the lane), a flush in progress (from a bx reset until the lane's reorder slots are empty), a pending clear of ``LATE0`` or ``FULL0``, reset in progress
+     - ``wake`` of ``u_part0`` or ``u_part1``, lane 0 busy (a hit anywhere in the lane), a pending clear of ``LATE0`` or ``FULL0``, reset in progress
    * - 5
      - top, lane 1 (east half)
      - as gate 4, for ``u_part2``, ``u_part3`` and lane 1
 
-Reset in progress is held for three bx cycles after both internal resets have ended, so every region is clocked while it leaves reset. Only a bx reset starts a flush of the lanes. A BC0 restarts the crossing counter while the crossing sequence runs on, flushes nothing and is not an enable term of any gate. The configuration, flush and reset terms are registered on the ungated bx leg. The ``wake`` term is registered inside the partition, beside its wake pin, and reaches the gate through the south channel in one core cycle (see the wake paths below).
+Reset in progress is held for three bx cycles after both internal resets have ended, so every region is clocked while it leaves reset. A BC0 restarts the crossing counter while the crossing sequence runs on and is not an enable term of any gate. The configuration and reset terms are registered on the ungated bx leg. The ``wake`` term is registered inside the partition, beside its wake pin, and reaches the gate through the south channel in one core cycle (see the wake paths below).
 
 In ``shift`` the gates are forced open. ``scan_en`` drives the ``SCE`` pin of every gate, and the shift constraints hold ``scan_en`` at 1, so the test clock reaches every flop whatever the enables hold.
 
