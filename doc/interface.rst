@@ -199,6 +199,11 @@ Partition ports
      - 1
      - core
      - output word valid, from a register
+   * - ``out_late``
+     - out
+     - 1
+     - core
+     - the output word is a late hit, valid with ``out_valid``, from a register (see `Lane tag mapping`_)
    * - ``out_ready``
      - in
      - 1
@@ -370,9 +375,31 @@ Partition behaviour
 Lane input and hit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane word accepted at a bx edge is held in the lane's input register and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. When both lanes have a hit, in the input register or offered at the port and not yet accepted, they are written in tag order: the older hit (by 12-bit modular compare) first, lane 0 first on equal tags (including a lane 0 hit of that tag waiting in its skid entry or at its port behind its input register), and both at one edge when their tags are equal, the FIFO has room for two and lane 0 has no further hit of that tag. A hit in one input register is therefore held while the other lane offers an older one at its port. A lane whose own next hit (in its skid entry, or at its port) is older than the hit in its input register, which only disorder of its tags can cause, writes its input register first, so that it never holds its own lane behind it. A lane whose hit is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into a skid entry) and keeps it low until the held hits are written. The partition therefore sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit. The tags that these rules compare are the sequence numbers that the partition gives the lane words at its ports (see `Lane tag mapping`_), so they order the crossing sequence, across a BC0 too.
+A lane word accepted at a bx edge is held in the lane's input register, its head, and written to the hit FIFO at a later bx edge. Up to two words are written per bx edge. Heads are written in tag order by 12-bit modular compare, lane 0 first on equal tags. The tags are the sequence numbers that the partition gives the lane words at its ports (see `Lane tag mapping`_), so they order the crossing sequence, across a BC0 too. Late hits take no part in this order.
+
+A lane's next hit is the hit in its skid entry or, with the skid entry empty, the word offered at its port. A head leads when it is late, or when its own lane's next hit is older than it and not late, which only disorder of the lane's tags can cause. A head may go before the other lane's next hit when it leads, when that lane has no next hit or a late one, or when that hit is newer than the head (for lane 0's head, also when their tags are equal). At each bx edge the heads are written as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Heads
+     - Written first, with room for one
+     - Written second at the same edge, with room for two
+   * - one
+     - the head, if it may go before the other lane's next hit
+     - none
+   * - two, exactly one of them leading
+     - the leading head
+     - the other head, if it may go before the next hit of the first head's lane
+   * - two, both or neither leading
+     - the older head, lane 0's on equal tags
+     - the other head, if it may go before the next hit of the first head's lane
+
+A head that is not written is held. A lane whose head is held lowers its ``ready`` from the bx edge after the hold begins (one more word may be accepted at that edge into its skid entry) and keeps it low until the held hits are written. A hit in one input register is therefore held while the other lane offers an older one, and a leading head never holds its own lane behind it. The partition sends the hits of two busy lanes in crossing order, and a lane that sends its own hits in crossing order is never overtaken by more than the other lane's one held hit.
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
+
+A partition settles at the bx edge at which its ``out_oldest`` has an age of 1,024 to 2,047, which only a long uplink stall can cause. While it settles, a lane accepts only the word that was offered at its port at that edge, and then no word until ``out_oldest_valid`` is 0 and settling ends. A word first offered while the partition settles takes no part in the lane order until then. Every hit inside a partition is therefore accepted within about 1,100 crossings of the oldest one, so the modular compares of the lane order and of ``out_oldest`` hold under backpressure of any length.
 
 ``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It rises at the first bx edge at which neither reset is asserted (edge k+3 when ``rst_bx_n`` is sampled high at edge k). A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
 
@@ -384,7 +411,7 @@ Register writes, bank swaps and SRAM writes for the partition take an issue slot
 Progress
 ~~~~~~~~
 
-``out_oldest_valid`` is 1 while the partition holds a hit anywhere (input registers, FIFO, pipeline or output buffer), including a hit that will be dropped. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits in the output register, at the head of the output buffer, in the pipeline stages, at the head of the FIFO and in the two input registers. In crossing order the oldest of the stream is the next hit to leave. After a bx reset, hits of the old count that the output buffer and output register held lead the stream; the modular compare over every stage still sees a hit of the new count behind them in the pipeline, but not one behind an old hit inside the output buffer (see `Merge and reorder buffer`_). Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early.
+``out_oldest_valid`` is 1 while the partition holds a hit that is not late anywhere (input registers, skid entries, FIFO, pipeline or output buffer), including a hit that will be dropped. A partition that holds only late hits reports 0. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits that are not late in the output register, at the head of the output buffer, in the pipeline stages, at the head of the FIFO and in the input registers and skid entries. In crossing order the oldest of the stream is the next hit to leave. Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early. ``out_oldest_valid`` falls at the bx edge at which either reset asserts.
 
 Wake
 ~~~~
@@ -401,7 +428,7 @@ The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal b
 
 Beside ``C`` the top keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another.
 
-Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge. The partition does not keep ``Z``.
+Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge.
 
 The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx cycle, two such cycles lie at least two edges apart, and it is 0 while the partition's ``rst_bx_n`` is low. Crossing 0 of the new count is the bx cycle that starts at the edge at which ``bc0`` falls (n+2), so the matrix's words of the new count are offered at edge n+3 or later.
 
@@ -448,18 +475,13 @@ The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx c
      - set
      - set
      - cleared when ``C`` passes from 4095 to 0
-   * - reset flag ``Z``
-     - 1
-     - set
-     - kept
-     - hits from before the bx reset may still reach the merge; cleared 16 bx edges after both uplink lanes have ended their flush (see below), or when ``Q`` passes from 4095 to 0
 
 A bx reset acts on these registers as a BC0 that ends a full count of 4,096 crossings beginning at sequence number 0, so a hit of crossing 0 rebinned after it goes to crossing 4095. A count that passes 4095 before its BC0 has the length 4,096, so a BC0 exactly 4,096 crossings after the last one, or one crossing after a wrap, leaves every tag of the previous count known. The shortest count between two BC0s is 2 crossings, because a BC0 packet is a sync word and a header.
 
 Lane tag mapping
 ~~~~~~~~~~~~~~~~
 
-The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers of hits inside the block lie within 2,047 of one another, so a 12-bit modular compare orders them correctly across any BC0. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
+The top passes each matrix lane word to its partition as it is. At each lane port the partition replaces the ``bx_tag`` field with the sequence number s of the hit's crossing, from its copy of the counter, and keeps the other 36 bits, so that it orders its lanes, fills its FIFO and reports ``out_oldest`` in sequence numbers (see `Lane input and hit FIFO`_ and `Progress`_). Every rule of the partition chapter that speaks of a hit's tag means this s. Sequence numbers are compared modulo 4096, so the order holds across any BC0. The hits inside a partition lie within about 1,100 crossings of one another (see `Lane input and hit FIFO`_), and the merge measures every sequence number from its window base (see `Merge and reorder buffer`_), so an uplink stall of any length keeps the order. A partition that never sees a BC0 keeps ``B``, ``P`` and ``P2`` at 0 and gives every tag itself.
 
 The mapping sits in the partition because the top alone cannot hold it. At the top its inputs are the 75 bits of ``C``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, which would have to run from the counter at the south centre to the tag pins of all eight lanes. No top wire may cross a partition, so they would run along the 20 um north band, which has about 73 horizontal tracks, and the top could not be routed. The path from a lane pin through the mapping to the partition's tag compare would also lose the mapping's delay from the partition's lane budget. In the partition the mapping lies beside the lane input registers, and its copy of the counter needs only ``bc0`` and ``sequence_wrap`` from the south channel. A copy that took ``B`` from the top on 12 more pins per partition was tried: its 12 bus wires from the south centre left the top's first global route with 5 overflowing gcells beside lane 0's 512x16 after 50 extra iterations (run r22).
 
@@ -486,7 +508,7 @@ A lane word with tag x is given the sequence number of the latest crossing numbe
 
 All sums are modulo 4096. A word that is not accepted at that edge keeps the count that it was given until it is accepted. The partition holds, per lane, which of ``B``, ``P`` and ``P2`` holds the base of that count, and moves it on by one register at each BC0 while the word waits, a BC0 at the edge at which the word is first offered included, so the word keeps its s while it waits at the port. This choice is a bx register that only the bx reset clears. A word whose count would move past ``P2``, or that fits no known count, is mapped by the last row with the registers as they stand.
 
-The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. Its s then lies ahead of ``Q``, and the merge takes it as late, except for a tag within 10 below 4096 shortly after a BC0, which is written into a recent crossing.
+The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. A word that the last row maps with ``F`` set, in no known count, and a word whose count would move past ``P2`` while it waits are late. The partition marks such a word at its port, and the mark stays with the hit through the partition and leaves with it on ``out_late``. A late hit keeps the s of the last row, but that s names no crossing, so the partition leaves it out of its lane order and progress, and the top drops it at the merge (see `Merge and reorder buffer`_).
 
 A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are therefore sequence numbers. The top turns a sequence number s back into a crossing number x for the uplink word by the same registers, as they stand when the hit enters the merge register, trying the counts from the newest:
 
@@ -504,7 +526,7 @@ A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are 
    * - otherwise
      - s - ``B``
 
-The differences are modulo 4096. For a hit younger than 2,048 crossings this returns the tag that the mapping at the lane port turned into s, also when up to two BC0s come between the two, since each BC0 moves ``B`` to ``P`` and ``P`` to ``P2``. A third BC0 within the life of a hit, or a count that passes 4095 while the hit is inside after a BC0 ended the count before, gives it a wrong ``crossing`` on the uplink. Its place in the crossing order is not affected.
+The differences are modulo 4096. For a hit younger than 2,048 crossings this returns the tag that the mapping at the lane port turned into s, also when up to two BC0s come between the two, since each BC0 moves ``B`` to ``P`` and ``P`` to ``P2``. A third BC0 within the life of a hit, a BC0 within the life of a hit that an uplink stall holds for 4,096 crossings or more, or a count that passes 4095 while the hit is inside after a BC0 ended the count before, gives it a wrong ``crossing`` on the uplink. Its place in the crossing order is not affected.
 
 The mapping is combinational from the partition's ``mx*_data`` pins to its lane input registers and lane ordering, beside the held register. It lies inside the partition's lane input budget (see the constraints chapter).
 
@@ -513,7 +535,7 @@ The age of a hit or a sequence number s is (``Q`` - s) mod 4096. It equals (``C`
 Merge and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each uplink lane has a reorder window of eight crossings with the sequence numbers ``W`` to ``W`` + 7, one slot per crossing (slot = s mod 8) of 64 entries. ``D`` is the close delay, ``CLOSE`` clamped to 2 .. 8. Sequence numbers are compared modulo 4096.
+Each uplink lane has a reorder window of eight crossings with the sequence numbers ``W`` to ``W`` + 7, one slot per crossing (slot = s mod 8) of 64 entries. ``D`` is the close delay, ``CLOSE`` clamped to 2 .. 8. Sequence numbers are measured from ``W`` modulo 4096, against the limit ``M``, which is (``Q`` - ``W``) mod 4096 + 2047 or 4095, whichever is less.
 
 A hit from either partition of the lane carries its sequence number s in its ``crossing`` field (see `Lane tag mapping`_). It is first rebinned, then handled by its sequence number:
 
@@ -522,41 +544,43 @@ A hit from either partition of the lane carries its sequence number s in its ``c
 
    * - Case
      - Outcome
-   * - s older than ``W`` ((s - ``W``) mod 4096 >= 2048), s newer than ``Q`` (age 2048 or more), or, while ``Z`` is set, a hit whose s as sent by the partition (before rebinning) is numerically above ``Q`` (a hit from before the bx reset)
-     - late: dropped and counted in ``LATEn``
+   * - a late hit (``out_late`` at 1), or s beyond the limit ((s - ``W``) mod 4096 above ``M``) while the lane is not held back
+     - late: dropped and counted in ``LATEn``, without waiting
    * - s in the window, slot holds 64 hits
      - full: dropped and counted in ``FULLn``
    * - s in the window ((s - ``W``) mod 4096 < 8)
      - written to its slot
-   * - s newer than ``W`` + 7 ((s - ``W``) mod 4096 from 8 to 2047)
+   * - s newer than ``W`` + 7 ((s - ``W``) mod 4096 from 8 to ``M``), or beyond the limit while the lane is held back
      - waits at its merge input; the other input goes on
 
 A hit whose ``time`` is negative moves to the crossing before it in the sequence, s - 1, and its uplink ``crossing`` is the crossing number of s - 1 by the table of `Lane tag mapping`_: x - 1, or ``N`` - 1 of the previous count for a hit of crossing 0 after a BC0. After a bx reset a hit of crossing 0 moves to crossing 4095 with s = 4095, and the window handles it like any other hit. The uplink ``crossing`` of every other hit is the crossing number of its s.
 
-The merge writes at most one hit per core cycle and lane, alternating between the two inputs when both have a hit to write. A dropped hit takes no write cycle. The order of hits within one crossing is free.
+The merge writes at most one hit per core cycle and lane. When both inputs have a hit to write, the hit with the older sequence number (after rebinning) is written first, and the inputs alternate on equal sequence numbers. A dropped hit takes no write cycle. The order of hits within one crossing is free.
 
-The progress of partition p, ``E(p)``, is the sequence number of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of the sequence numbers of ``out_oldest`` (when valid) and of the hits held in the top's skid buffer and merge register for p, and ``Q`` when there is none. While ``Z`` is set, a sequence number numerically above ``Q``, which only a hit from before the bx reset gives, counts as 0, where ``Q`` restarted.
+The progress of partition p, ``E(p)``, is the sequence number of its hit waiting at the merge, if one waits because its slot is taken. Otherwise it is the oldest of the following terms, and ``Q`` when there is none. ``out_oldest`` is a term while ``out_oldest_valid`` is 1. Each hit that the top's skid buffer and merge registers hold for p is a term with the sequence number after the one it is written into, s + 1, or s for a hit that moves to s - 1. A late hit is in no term.
 
-Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to 2047). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
+Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``W`` + ``D`` ((``E(p)`` - ``W``) mod 4096 from ``D`` to ``M``). The hits of crossing ``W`` are read as soon as they are written, in write order, one per core cycle, an entry no earlier than the cycle after its write. Once ``W`` is closed and all its hits are read, the slot is emptied and ``W`` advances by one, at most once per core cycle. While the lane holds no hit (slots, skid buffers and merge), ``W`` follows the progress directly: ``W`` = min(``E(p)``) - ``D`` + 1, the minimum taken by modular compare.
+
+Under uplink backpressure ``W`` stands still while ``Q`` runs on, so (``Q`` - ``W``) mod 4096 no longer gives the true lag once a stall lasts 4,096 crossings, and a held hit can then seem to lie ahead of ``Q``. The limit ``M`` lets such a hit wait. The lane is held back from the core cycle in which (``Q`` - ``W``) mod 4096 grows from 1023 to 1024 until it falls from 1024 to 1023 or ``W`` jumps. While it is held back, ``W`` follows the progress only when neither partition holds a hit, and it jumps to the progress when the slots are empty and a waiting hit lies beyond the limit, which after a stall of about a multiple of 4,096 crossings is a new hit below the held ones. Otherwise ``W`` advances by one crossing per core cycle, so after a stall of n crossings it is back within ``D`` of ``Q`` about (n mod 4096) / 2 bx cycles after the held hits have been read, and the hits offered meanwhile wait at the lane ports. Every held hit leaves, in crossing order, followed by the hits offered after the stall.
 
 A BC0 restarts ``C`` and loads ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
 
-A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. It closes every open crossing at once. They are read out in order while the merge holds both inputs (the lane's flush), and ``W`` then follows the progress as for an empty lane. Hits that the partitions' pipelines and output buffers held at the reset reach the merge after the flush. Such a hit is late when its sequence number is numerically above ``Q``, which ``Z`` keeps checking for 16 bx edges after both lanes' flush has ended, far longer than the partitions need to send them. A pre-reset hit whose sequence number is not above ``Q`` is taken as a hit of the new count. A hit of crossing 0 of the new count whose time is negative, which stands in a partition's output buffer behind a hit of the old count, does not hold the partition's progress (see `Progress`_), so crossing 4095 can close before it arrives and it is late; this is a loss at a bx reset. With the matrix lanes in crossing order, each hit offered within the close delay of its crossing, a bx reset is the only cause of late hits.
+A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. Either reset empties the skid buffers, merge registers, reorder slots and uplink queues, and the partitions discard every hit that they hold (see `Resets`_). No open crossing is read out, and ``W`` follows the progress as for an empty lane. No hit accepted before a reset leaves the block, and every hit accepted after it is handled as a hit of the new count. With the matrix lanes in crossing order and each hit offered within the close delay of its crossing, only a late hit of the lane tag mapping is dropped as late.
 
 Latency
 ~~~~~~~
 
-The age of a hit at the uplink is the age of its sequence number, (``Q`` - s) mod 4096, read at the core edge of its transfer. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to this limit:
+The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands after the core edge of its transfer and s the sequence number of the crossing in which it leaves, so s - 1 for a hit moved to the previous crossing. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to one of these limits:
 
-- at most five hits of one crossing, at most two of them on one matrix lane and at most two on the two lanes of one partition together, and
-- at most 3m + 3 hits in any m consecutive crossings.
+- at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
+- at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-The limit is derived in the plan, section "Latency bound and load limit". A partition that receives more than two hits of one crossing on its two lanes can hold one lane for two bx edges (see `Lane input and hit FIFO`_), and its hits can then leave with an age of 10. It is far below the readout rate, because the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has passed the merge. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
+The limits take every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. They are derived in the plan, section "Latency bound and load limit". They lie below the readout rate of three hits per crossing, because the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
 
 Uplink
 ~~~~~~
 
-Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
+Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while either reset acts.
 
 Downlink packets
 ----------------
@@ -739,19 +763,25 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - ``mx*_ready``
      - 0 until both resets have ended
      - 0 until both resets have ended
-   * - lane input registers, hit FIFO
+   * - lane input registers, skid entries, hit FIFO
      - emptied (both pointers cleared)
      - emptied (both pointers cleared)
-   * - partition pipeline, output buffer, registers, ``L``
-     - kept running; no new hit enters
+   * - partition pipeline, output buffer, output register, ``out_oldest_valid``
+     - emptied
+     - emptied
+   * - partition registers, ``L``
+     - kept
      - cleared to reset values
-   * - top skid buffers, merge, reorder window, uplink, ``LATE``/``FULL``
-     - kept running
-     - cleared; ``ul*_valid`` 0
+   * - top skid buffers, merge registers, reorder slots, uplink queues
+     - emptied; ``ul*_valid`` 0
+     - emptied; ``ul*_valid`` 0
    * - reorder windows
-     - every open crossing closes and is read out in order while the merge holds both inputs; ``C`` and ``Q`` restart
-     - cleared
-   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``Z``, ``CLOSE``, downlink receiver
+     - restart as for an empty lane
+     - restart as for an empty lane
+   * - ``LATE``, ``FULL``
+     - kept
+     - cleared to reset values
+   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``CLOSE``, downlink receiver
      - reset values (see `Crossing counter`_)
      - kept; packets ignored while the reset is asserted
    * - partitions' copies of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping

@@ -32,7 +32,7 @@ Partition k serves columns 32k to 32k+31 through matrix lanes 2k and 2k+1. The p
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-The partition issues one hit or one configuration command per core cycle. At each lane port the tag of a lane word is turned into the sequence number of its crossing, from the partition's own copy of the crossing counter, which the top's BC0 restarts and whose crossing sequence follows the top's through each wrap. Lane words are then captured in the lane input registers (bx) and written to the hit FIFO in tag order at a later bx edge. The FIFO is a flip-flop array of ``HIT_FIFO_DEPTH`` words of 48 bits, written on bx and read on core, with binary pointers compared directly across the two clocks. Each entry is clocked through its own bx clock gate.
+The partition issues one hit or one configuration command per core cycle. At each lane port the tag of a lane word is turned into the sequence number of its crossing, from the partition's own copy of the crossing counter, which the top's BC0 restarts and whose crossing sequence follows the top's through each wrap. Lane words are then captured in the lane input registers (bx) and written to the hit FIFO in tag order at a later bx edge. The FIFO is a flip-flop array of ``HIT_FIFO_DEPTH`` words of 50 bits (the lane word, its lane and its late mark), written on bx and read on core, with binary pointers compared directly across the two clocks. Each entry is clocked through its own bx clock gate.
 
 From the issue register the pipeline runs without stalls. Edges are counted from the edge that loads the issue register.
 
@@ -67,6 +67,8 @@ From the issue register the pipeline runs without stalls. Edges are counted from
 The offset and walk macros are read at edge 3 so that their data, registered at their pins at edge 4, meets the scaled time. A configuration command accesses its SRAM at the same edge as a hit would, so the issue slot alone keeps SRAM writes and hit reads apart. The delay-line tracker updates ``Lq`` from ``t1`` - ``t0``, and a sequential divider recomputes ``R`` in the background, one quotient bit per cycle. The multipliers and the tracker are the hardest units of the partition and are written and timed first.
 
 ``out_ready`` reaches only the output buffer. The FIFO is read only when the buffer has room for every hit in flight, counted by credits, so nothing stalls inside the pipeline. The partition reports its progress (``out_oldest``) and its clock request (``wake``) to the top, as the interface chapter specifies.
+
+The combined reset, the AND of the two synchronized resets, clears the valid bit of every register that holds a hit, the FIFO pointers, the credits and the progress valid bits, so a reset of either domain empties the partition. The words themselves keep the reset of their own domain. Both resets change only at bx edges, so the combined reset reaches the core registers at a bx edge, as the core reset does.
 
 Top units
 ~~~~~~~~~
@@ -218,7 +220,7 @@ Gate enables
      - the partition's ``wake``, ``cfg_valid`` for the partition and the three bx cycles after its last word, a reset in progress
    * - 4
      - top, lane 0
-     - ``wake`` of ``u_part0`` and ``u_part1``, the lane's occupancy, the flush after a bx reset, a pending write to ``LATE0`` or ``FULL0``, a reset in progress
+     - ``wake`` of ``u_part0`` and ``u_part1``, the lane's occupancy, a pending write to ``LATE0`` or ``FULL0``, a reset in progress
    * - 5
      - top, lane 1
      - as gate 4 for ``u_part2``, ``u_part3`` and lane 1
@@ -458,7 +460,9 @@ Latency bound and load limit
 
 The latency bound is stated in the interface chapter, section "Latency", as a maximum age at the uplink. A hit of crossing x can be transferred no earlier than the bx edge at which ``C`` becomes x + 1, which is edge 0 below. The age stays within the bound for transfers up to edge 26. The hits of crossing x in one uplink lane are n in number, at most k of them on one matrix lane.
 
-The hits of x cannot be read before every hit tagged x has passed the merge, because any of them may still rebin into x - 1, which must stay open until then. The read of x therefore starts when the last hit of x has been written, and its n hits are read one per cycle.
+A hit at the top has its time, so it is known whether it stays in x or moves to x - 1, and it can move no further. Its progress term is therefore the sequence number after the crossing it is written into. A crossing W closes when every term of both partitions is at least W + D, so a hit written into crossing f holds W while f + 1 < W + D, that is, while W >= f - D + 1. With D at least 2 this holds for W = f, and no crossing up to f closes before the hit is written. A hit inside a partition has no time yet and counts by its own s, which holds W open while W >= s - D and so keeps s - 1 open for a hit that may move there. A hit passing from the skid buffer to the merge register and on to the pending register keeps its term at every edge, and a hit of crossing W written at the edge at which W would close had a term of W + 1 < W + D in the cycle before, when the close was registered. So a crossing never closes before every hit that is written into it. A late hit is written nowhere and is in no term.
+
+The hits of x are read once x - 1 has closed, which waits until every hit tagged x has left its partition and every hit moving into x - 1 has been written.
 
 .. list-table::
    :header-rows: 1
@@ -471,28 +475,26 @@ The hits of x cannot be read before every hit tagged x has passed the merge, bec
      - 3k
    * - issued
      - 3k + 1
-   * - partition pipeline to the output buffer
+   * - partition pipeline to the output register
+     - 3k + 6
+   * - top skid buffer
      - 3k + 7
-   * - top skid buffer, merge register, window and slot stage, reorder write
-     - 3k + 11
-   * - merge limit, one write per cycle from edge 14
-     - at least 13 + n
-   * - x - 1 closes, first hit of x read
-     - last write + 1
+   * - merge register, pending register, reorder write
+     - 3k + 10
+   * - x - 1 closes after the partition's progress, its register at the top and the registered reach, first read of x
+     - 3k + 12
    * - n reads, pin register, uplink register, transfer
-     - last write + n + 3
+     - first read + n + 2
 
-With k = 1 the last write is at edge 13 + n, so the last hit of x is transferred at edge 16 + 2n. The bound therefore holds for n up to 5. It also holds for k up to 2, because a second hit on one matrix lane is written at edge 17 at the latest, which brings the last transfer to edge 26 at most.
+An isolated hit is therefore transferred at edge 18. With k = 1 and n = 4 the hits of x are written at edges 13 to 16, the second hit of a partition leaves it one cycle after the first, so the reads start at edge 16 and the last hit is transferred at edge 22. A second hit on one matrix lane starts the reads at edge 18 and brings the last transfer to edge 24.
 
-Queueing adds to this when an earlier crossing's reads are still running. The read of a run of crossings ending at x can start no earlier than the first crossing's own start and takes the sum of their hits. The bound then holds when no run of m consecutive crossings brings more than 3m + 3 hits to an uplink lane.
+The merge writes one hit per core cycle, three per bx, and the uplink reads one. Hits that arrive faster wait in the skid buffers and then in the partitions' output buffers, where they still count by their own s, so a crossing above a queue closes only as the queue drains. The merge writes the older of its two pending hits first, so a crossing's last write never waits behind the other partition's hit of a newer crossing. Queueing adds to the read of a run of crossings ending at x the sum of their hits, from the first crossing's own start at edge 19 - 3m, so without a lost read cycle a run of m crossings could bring 3m + 5 hits within edge 26. The read stands idle, however, when the reads of one crossing have ended before the last hit of the next has left its partition, and at three hits per crossing the idle cycles of a long run add up. The load limit therefore leaves the read this slack:
 
-The load limit for the latency bound is therefore, for each uplink lane with the close delay at 2 and the uplink ready:
+- at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
+- at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-- at most five hits of one crossing, no more than two of them on one matrix lane and no more than two on the two lanes of one partition together, and
-- at most 3m + 3 hits in any m consecutive crossings.
-
-The table takes each lane's hits as accepted one per bx edge. A partition holds one lane while the other offers an older hit or more hits of the same crossing, and the second hit of k = 2 allows for one such edge. With three or more hits of one crossing on a partition's two lanes, the hold can last two edges: a test with three hits of crossing 99 on the lanes of ``u_part0`` gave an age of 10. The limit on a partition's two lanes keeps the hold within the table. This is argued from the table and the lane rules, and has not been proved over every load.
-A single isolated hit is transferred at edge 16 + D, edge 18 at the close delay of 2. Under overload or uplink backpressure the latency grows without any loss.
+Each limit was run in simulation over 6,000 crossings with eight seeds, every hit offered in its own crossing and most crossings at the limit, and no hit left above age 9. The former limit of 3m + 3 hits with two hits on one matrix lane is not met: there about one hit in 30 leaves at age 10, and about one in 1,000 with one hit per matrix lane. This is a miss against that figure. The limits are argued from the table and from simulation, and have not been proved over every load.
+At a close delay D a single isolated hit is transferred at edge 16 + D. Under overload or uplink backpressure the latency grows without any loss.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
@@ -561,8 +563,8 @@ The most loaded cut of the south channel is between ``u_part1`` and the centre (
 
    * - Wires per partition
      - Count
-   * - ``out_data``, ``out_valid``, ``out_ready``
-     - 50
+   * - ``out_data``, ``out_valid``, ``out_late``, ``out_ready``
+     - 51
    * - ``out_oldest``, ``out_oldest_valid``
      - 13
    * - ``cfg_valid``, ``cfg_rdata``
@@ -572,6 +574,6 @@ The most loaded cut of the south channel is between ``u_part1`` and the centre (
    * - ``clk_core`` and ``clk_bx`` branches
      - 2
    * - total for two partitions
-     - 166
+     - 168
 
 The common wires are ``cfg_data`` (16), the two resets, ``scan_en`` and ``scan_mode``, and the scan chains into ``u_part0`` and out of ``u_part1`` (16), which adds 36. The cut carries about 200 wires. The 110 um channel has about 260 tracks on each of Metal3 and Metal5 at 0.42 um pitch, of which about 350 are usable after power straps and buffer access.
