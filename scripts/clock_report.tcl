@@ -34,32 +34,55 @@ proc load_design {db spef sdc macros views} {
   } else {
     estimate_parasitics -placement
   }
+
+  # a self-test may change the design as read
+  if {[info exists ::env(EDIT)]} {
+    source $::env(EDIT)
+  }
 }
 
 proc latency {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# register clock pins of a clock, without clock gates and macros
-proc register_pins {clock} {
+# Leaves of a clock: the clock pins of its registers and SRAM macros, without
+# clock gates and without the partitions, whose leaves are read in a session
+# of their own. A macro is a leaf at its clock pin.
+proc leaf_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_* $cell] && ![string match *gcp* $cell]} {
-      lappend pins [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] eq $::partition} {
+      continue
     }
+    lappend pins [get_full_name $pin]
   }
   return $pins
+}
+
+proc macro_pins {pins} {
+  set macros {}
+  foreach pin $pins {
+    if {[get_property [get_cells -of_objects [get_pins $pin]] is_memory]} {
+      lappend macros $pin
+    }
+  }
+  return $macros
 }
 
 proc span {values} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# The launch and capture clock pins of the worst path to each endpoint of a
-# crossing between registers. A partition pin stands for the partition's
-# clock pin of that clock.
+# The launch and capture leaves of the worst path to each endpoint of a
+# crossing. A partition pin stands for the partition's clock pin of that clock.
 proc crossing_pairs {from to} {
+  set leaves [dict create]
+  foreach clock [list $from $to] {
+    foreach pin [leaf_pins $clock] {
+      dict set leaves $clock $pin 1
+    }
+  }
   set pairs {}
   foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1] {
@@ -67,18 +90,25 @@ proc crossing_pairs {from to} {
     foreach side {startpoint endpoint} clock [list $from $to] {
       set pin [get_property $end $side]
       if {[get_property $pin is_port]} {
-        set pair {}
         break
       }
       set inst [get_full_name [get_cells -of_objects $pin]]
-      set cell [get_property [get_cells $inst] ref_name]
-      if {$cell eq $::partition} {
+      if {[get_property [get_cells $inst] ref_name] eq $::partition} {
         lappend pair $inst/[dict get {core clk_core bx clk_bx} $clock]
-      } elseif {[string match sg13g2_* $cell] && ![string match *gcp* $cell] && [llength [get_pins -quiet $inst/CLK]]} {
-        lappend pair $inst/CLK
+        continue
+      }
+
+      # the launch leaf is the clock pin with an arc to the start, the capture leaf the end's clock pin
+      if {$side eq "startpoint"} {
+        set candidates [lmap edge [get_timing_edges -to $pin] {get_full_name [get_property $edge from_pin]}]
       } else {
-        set pair {}
-        break
+        set candidates [list [get_full_name [get_property $end endpoint_clock_pin]]]
+      }
+      foreach candidate $candidates {
+        if {[dict exists $leaves $clock $candidate]} {
+          lappend pair $candidate
+          break
+        }
       }
     }
     if {[llength $pair] == 2} {
@@ -105,11 +135,13 @@ if {[info exists ::env(PARTITION_DB)]} {
     constraints/$partition.func.sdc $partition_sram_masters {}
   set leaves [dict create]
   foreach clock {core bx} {
-    set times [lmap pin [register_pins $clock] {latency $pin}]
+    set pins [leaf_pins $clock]
+    set macros [llength [macro_pins $pins]]
+    set times [lmap pin $pins {latency $pin}]
     if {![llength $times]} {
       error "no $clock registers in the partition"
     }
-    dict set leaves $clock [list {*}[span $times] [llength $times]]
+    dict set leaves $clock [list {*}[span $times] [expr {[llength $times] - $macros}] $macros]
   }
   foreach {from to} {bx core core bx} {
     set offsets [lmap pair [crossing_pairs $from $to] {expr {[latency [lindex $pair 1]] - [latency [lindex $pair 0]]}}]
@@ -178,10 +210,15 @@ foreach gate $gates {
 set partitions [lsort [lmap inst [get_cells -filter "ref_name==$partition"] {get_full_name $inst}]]
 set deepest 0.0
 foreach clock {core bx} pin {clk_core clk_bx} {
-  set top_pins [register_pins $clock]
+  set top_pins [leaf_pins $clock]
+  set top_macros [macro_pins $top_pins]
   set times [lmap leaf $top_pins {latency $leaf}]
   lassign [span $times] low high
-  puts [format "%s: %d top registers, %.3f to %.3f ns" $clock [llength $top_pins] $low $high]
+  puts [format "%s: %d top registers and %d macro clock pins, %.3f to %.3f ns" $clock \
+    [expr {[llength $top_pins] - [llength $top_macros]}] [llength $top_macros] $low $high]
+  foreach pin $top_macros {
+    puts [format "%s: macro %s %.3f ns" $clock $pin [latency $pin]]
+  }
   # insertion to each top region: the registers behind each regional gate
   # and those on the clock's ungated leg
   set regions [dict create]
@@ -194,7 +231,9 @@ foreach clock {core bx} pin {clk_core clk_bx} {
     puts [format "%s: top region %s, %d registers, %.3f to %.3f ns" $clock $region [llength [dict get $regions $region]] \
       $region_low $region_high]
   }
-  lassign [dict get $inside $clock] inner_low inner_high count
+  lassign [dict get $inside $clock] inner_low inner_high count inner_macros
+  puts [format "%s: each partition %d registers and %d macro clock pins, %.3f to %.3f ns after its pin" $clock $count \
+    $inner_macros $inner_low $inner_high]
   foreach inst $partitions {
     set arrival [latency $inst/$pin]
     set arrivals($inst,$clock) $arrival
@@ -205,7 +244,7 @@ foreach clock {core bx} pin {clk_core clk_bx} {
   }
   set deepest [expr {max($deepest, $high)}]
   judge "$clock skew through the hierarchy" [format %.3f [expr {$high - $low}]] [dict get $limits skew] <= " ns"
-  set registers($clock) $top_pins
+  set registers($clock) [lmap pin $top_pins {if {$pin in $top_macros} continue; set pin}]
 }
 judge "insertion at the leaves" [format %.3f $deepest] [dict get $limits insertion] <= " ns"
 
