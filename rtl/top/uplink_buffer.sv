@@ -19,12 +19,8 @@ module uplink_buffer (
 
   // read data register at the macro pins, loaded every cycle with nothing in front. a
   // word that cannot move on is held by not reading, so the macro output keeps it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data_q <= '0;
-    end else begin
-      read_data_q <= read_data;
-    end
+  always_ff @(posedge clk) begin
+    read_data_q <= read_data;
   end
 
   logic       push;
@@ -47,25 +43,29 @@ module uplink_buffer (
   assign read_ready = ~read_valid_next | (count_without_pop != 2'd3);
 
   // output queue at the south pins, entry 0 at the head
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the queue is cleared synchronously, so that ul*_valid falls at the first core edge
+  // after the reset asserts, on a timed path, and no clear arc reaches the pins
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_issued_q <= 1'b0;
       read_valid_q <= 1'b0;
       count_q <= 2'd0;
       head_valid_q <= 1'b0;
-      entry_q <= '0;
     end else begin
       read_issued_q <= read_enable;
       read_valid_q <= read_valid_next;
       count_q <= count_next;
       head_valid_q <= count_next != 2'd0;
+    end
+  end
 
-      for (int i = 0; i < 3; i++) begin
-        if (push & (count_after_pop == 2'(i))) begin
-          entry_q[i] <= read_data_q;
-        end else if (pop & (i < 2)) begin
-          entry_q[i] <= entry_q[(i < 2) ? i + 1 : i];
-        end
+  // the words need no reset, since ul*_data is read only beside ul*_valid
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (push & (count_after_pop == 2'(i))) begin
+        entry_q[i] <= read_data_q;
+      end else if (pop & (i < 2)) begin
+        entry_q[i] <= entry_q[(i < 2) ? i + 1 : i];
       end
     end
   end
