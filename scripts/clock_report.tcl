@@ -216,8 +216,8 @@ foreach clock {core bx} pin {clk_core clk_bx} {
   lassign [span $times] low high
   puts [format "%s: %d top registers and %d macro clock pins, %.3f to %.3f ns" $clock \
     [expr {[llength $top_pins] - [llength $top_macros]}] [llength $top_macros] $low $high]
-  foreach pin $top_macros {
-    puts [format "%s: macro %s %.3f ns" $clock $pin [latency $pin]]
+  foreach macro $top_macros {
+    puts [format "%s: macro %s %.3f ns" $clock $macro [latency $macro]]
   }
   # insertion to each top region: the registers behind each regional gate
   # and those on the clock's ungated leg
@@ -244,7 +244,7 @@ foreach clock {core bx} pin {clk_core clk_bx} {
   }
   set deepest [expr {max($deepest, $high)}]
   judge "$clock skew through the hierarchy" [format %.3f [expr {$high - $low}]] [dict get $limits skew] <= " ns"
-  set registers($clock) [lmap pin $top_pins {if {$pin in $top_macros} continue; set pin}]
+  set registers($clock) [lmap leaf $top_pins {if {$leaf in $top_macros} continue; set leaf}]
 }
 judge "insertion at the leaves" [format %.3f $deepest] [dict get $limits insertion] <= " ns"
 
