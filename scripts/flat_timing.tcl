@@ -4,8 +4,10 @@ source flow/common/timing_corners.tcl
 # One corner and one mode a session, so that no view mixes corners.
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set top build/ishim_hf
-set partition build/hit_partition
+# Each level is read as ROOT.v and its corner's SPEF beside it, the finished
+# databases' unless TOP_ROOT or PARTITION_ROOT names another stage.
+set top_root [expr {[info exists ::env(TOP_ROOT)] ? $::env(TOP_ROOT) : "build/ishim_hf/6_final"}]
+set partition_root [expr {[info exists ::env(PARTITION_ROOT)] ? $::env(PARTITION_ROOT) : "build/hit_partition/6_final"}]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set top_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 set partition_macros {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
@@ -17,18 +19,28 @@ proc result {ok text} {
   lappend ::results $line
 }
 
-proc worst {paths} {
-  if {[llength $paths] == 0} {
-    return ""
+# The timer returns the worst path of each path group, and the reset bounds
+# form groups of their own, so the worst is sought among them all.
+proc worst_path {paths} {
+  set found ""
+  foreach path $paths {
+    if {$found eq "" || [get_property $path slack] < [get_property $found slack]} {
+      set found $path
+    }
   }
-  return [get_property [lindex $paths 0] slack]
+  return $found
+}
+
+proc worst {paths} {
+  set path [worst_path $paths]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
 }
 
 # Each level's SPEF at this corner's capacitance, as sign-off scales it
 # (flow/common/timing_corners.tcl).
-set top_spef [corner_spef $top/6_final $corner]
-set partition_spef [corner_spef $partition/6_final $corner]
-foreach path [list $top/6_final.v $top_spef $partition/6_final.v $partition_spef] {
+set top_spef [corner_spef $top_root $corner]
+set partition_spef [corner_spef $partition_root $corner]
+foreach path [list $top_root.v $top_spef $partition_root.v $partition_spef] {
   if {![file readable $path]} {
     puts "FAIL $mode $corner missing $path"
     exit 1
@@ -40,8 +52,8 @@ read_liberty [cell_liberty $corner]
 foreach master [concat $top_macros $partition_macros] {
   read_liberty [sram_liberty $master $corner]
 }
-read_verilog $partition/6_final.v
-read_verilog $top/6_final.v
+read_verilog $partition_root.v
+read_verilog $top_root.v
 link_design ishim_hf
 read_spef $top_spef
 foreach instance $partitions {
@@ -76,6 +88,42 @@ dict for {kind pins} $crossings {
       result 0 "$check through $kind: no path"
     } else {
       result [expr {$slack >= 0}] [format "$check through $kind %.3f ns" $slack]
+    }
+  }
+}
+
+# reset assertion to the outputs
+# The internal resets clear mx*_ready and st_valid through the clear pins of
+# their registers, which the timer leaves out unless the constraints turn its
+# clear and preset arcs on. The uplink queues clear synchronously, so
+# ul*_valid has no such path and its clear is read at the data pins of the
+# registers that drive it.
+if {$mode eq "func"} {
+  set reset_registers [get_fanin -to [get_pins {u_part*/rst_core_n u_part*/rst_bx_n}] -startpoints_only -only_cells \
+    -trace_arcs timing]
+  if {![sta::preset_clr_arcs_enabled]} {
+    result 0 "reset assertion: the constraints leave the clear and preset arcs off"
+  } elseif {![llength $reset_registers]} {
+    result 0 "reset assertion: no reset register found"
+  } else {
+    foreach outputs {mx*_ready st_valid ul*_valid} {
+      set ports [get_ports $outputs]
+      set ends $ports
+      set paths [find_timing_paths -from $reset_registers -to $ends -path_delay max]
+      if {![llength $paths]} {
+        set ends [get_fanin -to $ports -startpoints_only -only_cells -trace_arcs timing]
+        set paths [find_timing_paths -from $reset_registers -to $ends -path_delay max]
+      }
+      if {![llength $paths]} {
+        result 0 "reset to $outputs: no path"
+        continue
+      }
+      set path [worst_path $paths]
+      set slack [get_property $path slack]
+      result [expr {$slack >= 0}] [format "reset to $outputs %.3f ns, %s to %s" $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      report_checks -from $reset_registers -to $ends -path_delay max -format full_clock_expanded -digits 3 \
+        > $::env(OUT)/${mode}_${corner}_reset_[string range $outputs 0 1].txt
     }
   }
 }
@@ -117,8 +165,8 @@ if {$mode eq "func"} {
         result 0 "$check wake $instance: no path"
         continue
       }
-      set start [get_full_name [get_property [lindex $paths 0] startpoint]]
-      set end [get_full_name [get_property [lindex $paths 0] endpoint]]
+      set start [get_full_name [get_property [worst_path $paths] startpoint]]
+      set end [get_full_name [get_property [worst_path $paths] endpoint]]
       result [expr {$slack >= 0}] [format "$check wake $instance %.3f ns, %s to %s" $slack $start $end]
       report_checks -through [get_pins $instance/wake] -path_delay $side -format full_clock_expanded -digits 3 >> $wake_report
     }
