@@ -47,10 +47,32 @@ set_output_delay {*}$bx_arrival -max 11.0 $lane_outputs
 set_output_delay {*}$bx_arrival -min 0.0 $lane_outputs
 
 # resets from the top's synchronizers
-set_input_delay {*}$core_arrival -max 3.5 [get_ports rst_core_n]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$bx_arrival -max 3.5 [get_ports rst_bx_n]
-set_input_delay {*}$bx_arrival -min 0.0 [get_ports rst_bx_n]
+# Both count from bx, because the top retimes the core reset to bx edges too.
+set_input_delay {*}$bx_arrival -max 3.5 [get_ports {rst_core_n rst_bx_n}]
+set_input_delay {*}$bx_arrival -min 0.0 [get_ports {rst_core_n rst_bx_n}]
+
+# reset assertion
+# The resets clear mx0_ready and mx1_ready through the clear pins of their
+# registers, and the matrix is not reset with them. The timer's clear and
+# preset arcs are turned on, so that this assertion is timed to the lane
+# outputs against their output delay.
+set sta_preset_clear_arcs_enabled 1
+# With the arcs on, an assertion also reaches register data pins through the
+# clear pins of other registers. Those registers are cleared by the same reset,
+# or hold data that a cleared valid marks empty. Such a path needs only to
+# settle before the reset can end, one bx cycle after it asserts, so it is
+# bounded by the bx period.
+set clear_pins [get_pins -hierarchical */RESET_B]
+set reset_ends [get_pins [all_registers -data_pins] -filter "full_name !~ */RESET_B"]
+set_max_delay 24.999 -ignore_clock_latency -through $clear_pins -to $reset_ends
+set_false_path -hold -through $clear_pins -to $reset_ends
+# The top captures the stream and progress outputs in registers that the same
+# reset clears, and it holds the partition's gate open from the bx edge at
+# which either reset asserts, so the fall of these outputs and of wake at a
+# reset takes the same bound.
+set reset_outputs [get_ports {out_data[*] out_valid out_oldest[*] out_oldest_valid wake}]
+set_max_delay 24.999 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}] -to $reset_outputs
+set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}] -to $reset_outputs
 
 # crossing counter copy, from the top's downlink and counter registers
 set_input_delay {*}$bx_arrival -max 3.5 [get_ports {bc0 sequence_wrap}]

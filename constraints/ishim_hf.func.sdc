@@ -54,6 +54,37 @@ set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
 # A reset may end at any time, and the second synchronizer stage resolves a late removal.
 set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]
 
+# reset assertion
+# The internal resets clear mx*_ready and st_valid through the clear pins of
+# their registers, and the timer leaves clear and preset arcs out unless they
+# are turned on. They are turned on, so that a reset's assertion is timed to
+# those ports against their output delays.
+set sta_preset_clear_arcs_enabled 1
+# With the arcs on, an assertion also reaches register data pins through the
+# clear pins of other registers and through the partitions' reset pins. Those
+# registers are cleared by the same reset, or hold data that a cleared valid
+# marks empty, and scan_out carries nothing in this mode. Such a path needs only
+# to settle before the reset can end, one bx cycle after it asserts, so it is
+# bounded by the bx period. The lane reset registers are left out, because the
+# uplink queues clear synchronously from them and that path keeps its cycle.
+set clear_pins [get_pins -hierarchical */RESET_B -filter "full_name !~ u_lane*.lane_reset_q_reg/*"]
+set reset_pins [concat $clear_pins [get_pins {u_part*/rst_core_n u_part*/rst_bx_n}]]
+set reset_ends [concat [get_pins [all_registers -data_pins] -filter "full_name !~ */RESET_B"] [get_ports {scan_out[*]}]]
+set_max_delay 24.999 -ignore_clock_latency -through $reset_pins -to $reset_ends
+set_false_path -hold -through $reset_pins -to $reset_ends
+# The raw reset's assertion passes the synchronizers' clear pins at any time,
+# and the registers beyond them sample it as an asynchronous input, so these
+# paths take the same bound in place of the 2.0 ns one on the route.
+set_max_delay 24.999 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}] -through $clear_pins -to $reset_ends
+# The reset-in-progress term holds every regional gate open from the bx edge at
+# which either reset asserts, so the fall of the other enable terms at that
+# reset needs only the same bound. The reset term itself keeps its check.
+set enable_terms [get_pins {cfg_valid*_reg/RESET_B u_clock_control.cfg_hold_q*_reg/RESET_B u_lane*.busy_reg/RESET_B
+  u_lane*.clear_*_reg/RESET_B u_part*/rst_core_n u_part*/rst_bx_n}]
+set gate_enables [get_pins u_clock_control.u_gate_*.u_cell/GATE]
+set_max_delay 24.999 -ignore_clock_latency -through $enable_terms -to $gate_enables
+set_false_path -hold -through $enable_terms -to $gate_enables
+
 # scan chains, 0 to 5 core and 6 and 7 bx
 # The chains carry no data in functional operation. Their ports get a quarter of the core period, as they get a quarter of the test clock's in shift.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]

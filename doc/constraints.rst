@@ -66,7 +66,7 @@ The partition sits in one row with the others on the north side of the strip. It
      - 11.0 ns
      - 10.0 ns at the top's port, plus the same 1.0 ns
    * - ``rst_core_n``, ``rst_bx_n``
-     - core, bx
+     - bx
      - 3.5 ns
      -
      - clock to output of the top's synchronizer (0.5 ns), 2.9 mm of wire (1.7 ns), derate and the top's fan-out (0.4 ns), 0.9 ns margin
@@ -117,12 +117,14 @@ Each chain leaves the partition through a lockup latch beside its ``scan_out`` b
 
 The earliest budget of ``wake`` counts from the mean arrival of ``bx``, the clock of the wake copies, and not from ``core``. Counted against ``core``, the hold margin of 0.35 ns between the two clocks (above) applied to the pin, whose copies are bx registers, and hold repair put a delay cell of 0.74 ns between the copies and the pin: after the tree of the first attempt of p06 that path missed setup by 0.106 ns, and at the top of t05 with p05's views the wake paths missed by 0.156 ns. That margin covers the partition's own two clock pins, which the top feeds from separate branches. The top captures ``wake`` on the trunk, 3.8 ns ahead of the partition's registers, so its hold on these paths has those 3.8 ns in hand (t05 read +2.277 ns at the fast corner), and either earliest budget lies well inside it. The pin keeps its hold check, with the ordinary uncertainty from the wake copies and with the margin from ``busy`` (+0.180 ns at the fast corner after the tree, without a delay cell).
 
+Both reset inputs count from ``bx``, because the top retimes the synchronized core reset to bx edges as well (interface chapter, Clocks and resets). Counted from ``core``, the assertion of ``rst_core_n`` would have one core cycle to reach ``mx*_ready`` for the next bx edge, which no path through the reset tree meets, while the pin in fact changes only at bx edges.
+
 In ``shift`` the scan ports keep the south channel budgets against ``scan``, and every functional port keeps its ``func`` budget against ``scan``, so that no path is left untimed while shifting.
 
 Exceptions
 ----------
 
-The partition has no false path, multicycle path or clock group. Its only exceptions are case analysis on the test ports.
+The partition has no multicycle path or clock group. Besides case analysis on the test ports, its ``func`` constraints turn on the timer's clear and preset arcs and bound the paths that a reset's assertion takes through clear pins.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +138,15 @@ The partition has no false path, multicycle path or clock group. Its only except
    * - func
      - ``scan_mode`` at 0
      - the test mode that bypasses the top's reset synchronizers is off
+   * - func
+     - ``sta_preset_clear_arcs_enabled`` at 1
+     - the resets clear ``mx0_ready`` and ``mx1_ready`` through clear pins while the matrix is not reset with them, so the assertion is timed to the lane outputs against their output delay
+   * - func
+     - ``set_max_delay 24.999 -ignore_clock_latency`` and ``set_false_path -hold`` through every ``RESET_B`` pin to the register inputs other than ``RESET_B``
+     - the registers that such a path reaches are cleared by the same reset or hold data that a cleared valid marks empty, so the path needs only to settle before the reset can end, one bx cycle after it asserts
+   * - func
+     - the same bound from ``rst_core_n`` and ``rst_bx_n`` to ``out_*`` and ``wake``
+     - the top captures the stream and progress outputs in registers that the same reset clears, and it holds the partition's gate open from the bx edge at which either reset asserts
    * - shift
      - ``scan_en`` at 1
      - every scan flop takes its scan input and every clock gate is open
@@ -146,4 +157,4 @@ The partition has no false path, multicycle path or clock group. Its only except
      - ``rst_core_n``, ``rst_bx_n`` at 1
      - with ``scan_mode`` at 1 the top holds both partition resets inactive, as the interface chapter states under Clocks and resets
 
-The resets are timed signals in ``func`` (recovery and removal against their own clock), because the top synchronizes each reset once and distributes it as a timed signal.
+The resets are timed signals in ``func`` (recovery and removal at each register that they clear), because the top synchronizes each reset once, retimes it to bx edges and distributes it as a timed signal. With the arcs on, the write of the partition's views keeps arcs from both reset pins to ``mx0_ready`` and ``mx1_ready`` in each Liberty model, so the top times the assertion through the partition too.

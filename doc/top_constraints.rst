@@ -101,6 +101,18 @@ Exceptions
      - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_bx_n``
      - a reset may end at any time, and the second synchronizer stage resolves a late removal
    * - func
+     - ``sta_preset_clear_arcs_enabled`` at 1
+     - the internal resets clear ``mx*_ready`` and ``st_valid`` through clear pins while the matrix and the readout are not reset with them, so the assertion is timed to those ports against their output delays
+   * - func
+     - ``set_max_delay 24.999 -ignore_clock_latency`` and ``set_false_path -hold`` through every ``RESET_B`` pin but those of the lane reset registers, and through the partitions' reset pins, to the register inputs other than ``RESET_B`` and to ``scan_out``
+     - the registers that such a path reaches are cleared by the same reset or hold data that a cleared valid marks empty, and ``scan_out`` carries nothing in ``func``, so the path needs only to settle before the reset can end, one bx cycle after it asserts
+   * - func
+     - the same bound from ``rst_core_n`` and ``rst_bx_n`` through those clear pins, in place of the bound of 2.0 ns
+     - the raw reset's assertion passes the synchronizers' clear pins at any time, and the registers beyond them sample it as an asynchronous input
+   * - func
+     - the same bound through the clear pins of the gate enable terms and the partitions' reset pins to the ``GATE`` pins of the regional gates
+     - the reset-in-progress term holds every gate open from the bx edge at which either reset asserts, so the fall of the other terms at that reset cannot close a gate. The reset term keeps its gating check
+   * - func
      - ``set_false_path -setup`` through ``u_part*/scan_in[*]``
      - the hop from one partition's lockup latch to the next partition's first flop is a half-cycle path, and no data crosses it while ``scan_en`` is 0
    * - shift
@@ -117,9 +129,11 @@ Each partition chain leaves through a lockup latch that launches on the falling 
 
 The reset pins' input delay counts from the clock edge at the pin, not from the mean register arrival like the other ports, because the bound of 2.0 ns on their route is taken without clock latency. The synchronized resets leave the south centre as timed signals to the partitions and the top's own registers. Their recovery and removal are checked against their own clock, with the partitions' reset budget of 3.5 ns at the partition pins. Each uplink lane registers the core reset once in its own region, so the release that reaches about 1,500 lane registers leaves a flop beside them and not the ungated leg at the south centre. The lane's reset asserts at once through that register's own reset and ends one lane clock later, while the lane's gate is still held open for the reset.
 
+The assertion of an internal reset is timed with the timer's clear and preset arcs on. It reaches ``mx*_ready`` through the clear pins of the partitions' ready registers and ``st_valid`` through those of the status reply, each against its port's output delay. The uplink output queues take the lane reset synchronously, so no clear arc reaches ``ul*_valid`` or ``ul*_data``, and their clear is a bx-to-core path of one core cycle from the retiming register through the clear pin of the lane reset register. On the clock-tree database of commit aceb941, in which the queue still took its reset through its clear pins, the assertion reached ``ul1_valid`` 1.656 ns later than the output delay allows at the slow corner, after the top's reset net and the lane's reset tree.
+
 Partition views
 ---------------
 
 The top reads each partition as an abstract LEF and one Liberty model per corner, written into ``build/hit_partition/abstract/`` from the partition's placed database (later from its routed one) by ``make hit_partition-abstract``. The LEF obstructs every layer up to TopMetal1 over the whole partition, so no top-level wire below TopMetal2 crosses a partition, and it carries the partition's TopMetal1 supply pins.
 
-Each corner is written in an OpenROAD session of its own. With several corners loaded, the fast view takes the slow corner's clock to output and hides hold misses at the top. The models are written from a copy of the partition's ``func`` constraints without ``set_driving_cell``, because ``write_timing_model`` adds the input driver's delay to every arc, the clock pins included. The arcs therefore leave out the partition's clock tree until the views are written from a database that has one.
+Each corner is written in an OpenROAD session of its own. With several corners loaded, the fast view takes the slow corner's clock to output and hides hold misses at the top. The models are written from a copy of the partition's ``func`` constraints without ``set_driving_cell``, because ``write_timing_model`` adds the input driver's delay to every arc, the clock pins included. The arcs therefore leave out the partition's clock tree until the views are written from a database that has one. With the clear and preset arcs on in that copy, each model carries arcs from ``rst_core_n`` and ``rst_bx_n`` to ``mx0_ready`` and ``mx1_ready``.
