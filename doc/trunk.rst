@@ -110,7 +110,7 @@ The gate clock pins are reached 0.149 to 0.150 ns (slow) and 0.066 to 0.067 ns (
 Insertion
 ~~~~~~~~~
 
-Insertion is the late arrival at the register clock pins, from the top's clock pin to the last leaf. A partition's leaves are its pin arrival plus its own tree, measured on the finished partition of p08 in a session of its own.
+Insertion is the late arrival at the leaves, from the top's clock pin to the last leaf. The leaves of a clock are the clock pins of its registers and of its SRAM macros, without the clock gates. A macro is a leaf at its clock pin: its arrival is read there, as a register's is at its ``CLK`` pin, and nothing of the macro's own clock path is added. Each port's clock pin of a two-port macro is a leaf of its own. A partition's leaves are its pin arrival plus its own tree, measured on the finished partition of p08 in a session of its own. The release run's figures below count the registers alone, see `SRAM clock pins`_.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ Partition clock pins
 Skew
 ~~~~
 
-Skew through the hierarchy is the span of one clock's leaves over the top and all four partitions. Skew at the crossings is the worst difference between the launch and capture leaves of the bx-to-core and core-to-bx paths between registers, with a partition pin standing for every leaf of its clock inside.
+Skew through the hierarchy is the span of one clock's leaves over the top and all four partitions. Skew at the crossings is the worst difference between the launch and capture leaves of the bx-to-core and core-to-bx paths between registers and macros, with a partition pin standing for every leaf of its clock inside.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +210,45 @@ Skew through the hierarchy is the span of one clock's leaves over the top and al
      - 0.127 ns
 
 The Design chapter, section "Skew through the hierarchy", splits the 0.7 ns into 0.45 ns for the partition's own tree, 0.10 ns for the partition pins of one clock at the top and 0.15 ns for the top's own leaves outside the partitions' window. In t08 with p08, at the slow corner: the partition's tree spans 0.167 ns (core) and 0.532 ns (bx), so bx is 0.082 ns over its share; the pins of each clock spread 0.065 ns (core) and 0.049 ns (bx); the top's core leaves reach 0.105 ns below the partitions' window (gate 4's region, 4.084 ns against the first partition leaf at 4.189 ns) and 0.124 ns above it (the ungated leg at 4.545 ns against 4.421 ns), each side within the 0.15 ns share but 0.229 ns together, and its bx leaves lie inside the window. Both totals meet 0.7 ns. The clock report reads the parts but judges only the totals.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The clock report counts the SRAM clock pins as leaves: four core pins in each partition, and the pins of ports A and B of both macros in each uplink lane, eight at the top. The release run's tables above leave them out. On the clock-tree databases of both levels at commit aceb941, with parasitics estimated from the placement, the report gives the figures below. The partition's SRAM pins arrive 1.230 to 1.516 ns after its pin at the slow corner, while its registers arrive 1.837 to 2.002 ns after it, because the tree stage delays the roots of the register trees and not the macros' tree. The top's SRAM pins lie inside the span of its core registers, 4.234 to 4.697 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Slow, registers alone
+     - Slow, with SRAM pins
+     - Fast, with SRAM pins
+   * - core skew through the hierarchy
+     - at most 0.7 ns
+     - 0.471 ns
+     - 1.078 ns, missed
+     - 0.553 ns
+   * - bx skew through the hierarchy
+     - at most 0.7 ns
+     - 0.565 ns
+     - 0.565 ns
+     - 0.355 ns
+   * - skew at the crossings
+     - at most 0.7 ns
+     - 0.385 ns
+     - 0.978 ns, missed
+     - 0.473 ns
+   * - insertion at the leaves
+     - at most 5.1 ns
+     - 4.884 ns
+     - 4.884 ns
+     - 2.256 ns
+   * - SRAM pins after the top's clock pin, core
+     -
+     -
+     - partitions 3.619 to 3.999 ns, top 4.343 to 4.459 ns
+     - partitions 1.634 to 1.818 ns, top 1.925 to 1.983 ns
 
 Gated share
 ~~~~~~~~~~~
