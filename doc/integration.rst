@@ -360,4 +360,4 @@ The latency bound of the interface chapter, section "Latency", holds only within
 
 Two counters per uplink lane show what was dropped. ``LATE0`` and ``LATE1`` count hits that reached the merge after their crossing had closed, which only disorder from the matrix beyond the close delay or a tag from before a bx reset causes. ``FULL0`` and ``FULL1`` count hits dropped because their crossing already held 64 hits in that lane. Both saturate, and a write clears them. ``NOSTROBE`` in each partition counts hits with no valid code. The chip's readout should poll these counters, because a nonzero count is the only sign of a dropped hit.
 
-A reset of either domain discards every hit inside the block. The bx reset alone still asserts asynchronously and can lower ``mx*_ready`` later than its output delay allows, as the design review lists. Until that is fixed, the chip should reset the matrix together with ``rst_bx_n``.
+A reset of either domain discards every hit inside the block. Its assertion is timed to ``mx*_ready`` against the ready output delay, so the matrix sees ``mx*_ready`` at 0 at the bx edge after the one at which the reset asserts, whichever reset it is. The uplink output queues are emptied at the first core edge after the bx edge at which the reset asserts, and an uplink that is ready at that core edge can still take the word at its head, a hit from before the reset.

@@ -32,7 +32,7 @@ Clocks and resets
 
 Every rising edge of ``clk_bx`` coincides with a rising edge of ``clk_core``. The core edges between two bx edges are called phases 1 and 2, the coinciding edge phase 0. Paths between the two clocks are single-cycle core paths.
 
-``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. Every register that a reset clears takes it asynchronously, so ``mx*_ready`` falls at once after that bx edge and is 0 at the next one (see `Resets`_). An internal reset asserts at the first bx edge after its port falls (the core reset after its two core stages, so up to three bx edges later). When ``rst_bx_n`` is sampled high at bx edge k, the internal bx reset ends at edge k+2; the core reset ends at the first bx edge that follows two core edges at which ``rst_core_n`` was sampled high. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive). At power-up the registers start in any state, and an internal reset takes effect only at the first bx edge with its port low. Until that edge every output may hold any value.
+``rst_core_n`` and ``rst_bx_n`` are active low and may be asserted and released at any time. Each is synchronized once at the top in its own domain (two stages, released synchronously) and then retimed by a bx register, so that both internal resets assert and end only at bx edges. The registers that a reset clears take it asynchronously, except those of the uplink output queues. ``mx*_ready`` therefore falls in the bx cycle that begins at the edge at which a reset asserts, in time for its output delay, and is 0 at the next bx edge (see `Resets`_). The uplink output queues are emptied at the first core edge after that bx edge, so ``ul*_valid`` is 0 from that core edge until the reset has ended. A word that an uplink offers in the core cycle before that edge may still be taken at it. An internal reset asserts at the first bx edge after its port falls (the core reset after its two core stages, so up to three bx edges later). When ``rst_bx_n`` is sampled high at bx edge k, the internal bx reset ends at edge k+2; the core reset ends at the first bx edge that follows two core edges at which ``rst_core_n`` was sampled high. The synchronized resets reach the partitions as ``rst_core_n`` and ``rst_bx_n``. With ``scan_mode`` at 1 the synchronizers are bypassed and both internal resets follow ``scan_mode`` alone (inactive). At power-up the registers start in any state, and an internal reset takes effect only at the first bx edge with its port low. Until that edge every output may hold any value.
 
 Top ports
 ---------
@@ -556,7 +556,7 @@ The limit is derived in the plan, section "Latency bound and load limit". A part
 Uplink
 ~~~~~~
 
-Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
+Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. A reset of either domain empties the queue at a core edge, as `Clocks and resets`_ states.
 
 Downlink packets
 ----------------
