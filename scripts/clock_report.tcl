@@ -209,6 +209,7 @@ foreach gate $gates {
 # leaves through the hierarchy
 set partitions [lsort [lmap inst [get_cells -filter "ref_name==$partition"] {get_full_name $inst}]]
 set deepest 0.0
+set macro_count 0
 foreach clock {core bx} pin {clk_core clk_bx} {
   set top_pins [leaf_pins $clock]
   set top_macros [macro_pins $top_pins]
@@ -232,6 +233,10 @@ foreach clock {core bx} pin {clk_core clk_bx} {
       $region_low $region_high]
   }
   lassign [dict get $inside $clock] inner_low inner_high count inner_macros
+  if {$inner_macros eq ""} {
+    error "$::env(LEAVES) holds no macro count; measure the partition again"
+  }
+  incr macro_count [expr {[llength $top_macros] + [llength $partitions] * $inner_macros}]
   puts [format "%s: each partition %d registers and %d macro clock pins, %.3f to %.3f ns after its pin" $clock $count \
     $inner_macros $inner_low $inner_high]
   foreach inst $partitions {
@@ -245,6 +250,10 @@ foreach clock {core bx} pin {clk_core clk_bx} {
   set deepest [expr {max($deepest, $high)}]
   judge "$clock skew through the hierarchy" [format %.3f [expr {$high - $low}]] [dict get $limits skew] <= " ns"
   set registers($clock) [lmap leaf $top_pins {if {$leaf in $top_macros} continue; set leaf}]
+}
+# the SRAMs are leaves too, so a query that finds none has failed
+if {!$macro_count} {
+  error "no SRAM clock pin among the leaves"
 }
 judge "insertion at the leaves" [format %.3f $deepest] [dict get $limits insertion] <= " ns"
 
