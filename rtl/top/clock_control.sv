@@ -50,7 +50,10 @@ module clock_control (
     end
   end
 
-  assign resetting = reset_hold_q != 2'd0;
+  // the core reset also opens the gates directly, from the cycle in which it asserts,
+  // because the uplink queues clear at a core edge and the hold register sees the reset
+  // only at the next bx edge
+  assign resetting = (reset_hold_q != 2'd0) | ~rst_core_n;
 
   // lane terms
   logic [1:0] lane_pending;
