@@ -546,7 +546,7 @@ The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands 
 - at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-The limits take every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. They are derived in the plan, section "Latency bound and load limit". They lie below the readout rate of three hits per crossing, because the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
+The limits take every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. They are derived in the plan, section "Latency bound and load limit". The uplink reads three hits per crossing, and the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The limits keep the read cycles that this costs within the bound. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
 
 Uplink
 ~~~~~~
