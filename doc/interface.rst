@@ -551,7 +551,7 @@ The limits take every hit as offered in its own crossing, so that it is accepted
 Uplink
 ~~~~~~
 
-Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while either reset acts.
+Each uplink lane ends in a three-entry output queue with registered ``ul*_valid`` and ``ul*_data``. ``ul*_ready`` reaches only the queue's registers. The reorder buffer is read while the queue is sure to have room for the word, counting no word as leaving in that cycle, and the third entry keeps one word per cycle while ``ul*_ready`` stays at 1. The lane sends at most one word per core cycle. ``ul*_valid`` is 0 while the core reset acts.
 
 Downlink packets
 ----------------
