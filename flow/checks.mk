@@ -55,6 +55,11 @@ flat-timing-selftest:
 	  echo "flat_timing passed a 5 ns core clock"; exit 1; \
 	fi
 	@grep "^FAIL func slow setup worst" $(FLAT)/selftest.log
+	@if MODE=func CORNER=slow OUT=$(FLAT)/case SDC=tests/cases/flat_timing_arcs_off.sdc \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/selftest_arcs.log 2>&1; then \
+	  echo "flat_timing passed constraints with the clear and preset arcs off"; exit 1; \
+	fi
+	@grep "^FAIL func slow reset assertion: the constraints leave the clear and preset arcs off" $(FLAT)/selftest_arcs.log
 	@echo "flat_timing failed as expected"
 
 # Idle against full-load standard-cell power. Idle is the bench's idle run on

@@ -165,6 +165,11 @@ clock-report-selftest: $(CLOCK_DB) $(TOP)/reports/clock_partition_slow.tcl
 	  echo "clock_report passed a skew limit of 50 ps"; exit 1; \
 	fi
 	@grep "^FAIL core skew through the hierarchy" $(TOP)/logs/clock_report_selftest.log
+	@if EDIT=tests/cases/clock_report_macro_latency.tcl DB=$(CLOCK_DB) SPEF=$(basename $(CLOCK_DB)).spef LEAVES=$(TOP)/reports/clock_partition_slow.tcl \
+	  $(OPENROAD) scripts/clock_report.tcl > $(TOP)/logs/clock_report_selftest_macro.log 2>&1; then \
+	  echo "clock_report passed an SRAM clock pin 3 ns late"; exit 1; \
+	fi
+	@grep "^FAIL insertion at the leaves" $(TOP)/logs/clock_report_selftest_macro.log
 	@echo "clock_report failed as expected"
 
 # ishim_hf views for chip integration, one corner a session
@@ -202,6 +207,8 @@ build/$(1)/6_final.$(2).sdc: build/$(1)/6_final.odb build/$(1)/6_final_slow.spef
 	  'set ::clock_tree_built 1' 'read_constraints constraints/$(1).$(2).sdc' 'write_sdc -no_timestamp $$@' \
 	  > build/$(1)/logs/sdc_$(2).tcl
 	$$(call stage,$(1),sdc_$(2),$$(OPENROAD) build/$(1)/logs/sdc_$(2).tcl)
+	@# write_sdc leaves out the timer variable that times the clear and preset arcs
+	@if grep -q "sta_preset_clear_arcs_enabled 1" constraints/$(1).$(2).sdc; then echo "set sta_preset_clear_arcs_enabled 1" >> $$@; fi
 endef
 $(foreach level,ishim_hf hit_partition,$(foreach mode,func shift,$(eval $(call resolved_sdc,$(level),$(mode)))))
 VIEW_SDC := $(foreach level,ishim_hf hit_partition,$(foreach mode,func shift,build/$(level)/6_final.$(mode).sdc))
