@@ -165,7 +165,12 @@ global_placement -density $band_density -skip_io
 # group and failed to legalise beside it.
 set band_cells [$band getInsts]
 set band_box [lindex [[$block findRegion north_band] getBoundaries] 0]
-set band_blockage [odb::dbBlockage_create $block [$band_box xMin] [$band_box yMin] [$band_box xMax] [$band_box yMax]]
+# The blockage leaves the band's south rows open, because with the band
+# blocked whole the rest of the partition of release 1.2 exceeded its free
+# area (GPL-0301, 101.1%).
+set band_open_rows 8
+set band_open [expr {[$band_box yMin] + $band_open_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set band_blockage [odb::dbBlockage_create $block [$band_box xMin] $band_open [$band_box xMax] [$band_box yMax]]
 foreach inst $band_cells {
   $band removeInst $inst
   $inst setPlacementStatus FIRM
