@@ -356,8 +356,8 @@ Configuration arrives as in-band packets on ``dl_data``, sampled at every bx edg
 Known limits
 ------------
 
-The latency bound of the interface chapter, section "Latency", holds only within the load limit derived in the design chapter, section "Latency bound and load limit". In each uplink lane, with the close delay at 2 and the uplink ready, a crossing may bring at most five hits, no more than two of them on one matrix lane, and any m consecutive crossings at most 3m + 3 hits. Above that load, and under uplink backpressure, hits are delayed and none is lost.
+The latency bound of the interface chapter, section "Latency", holds only within the load limits given there and derived in the design chapter, section "Latency bound and load limit". Above them, and under uplink backpressure of any length, hits are delayed and none is lost.
 
-Two counters per uplink lane show what was dropped. ``LATE0`` and ``LATE1`` count hits that reached the merge after their crossing had closed, which only disorder from the matrix beyond the close delay or a tag from before a bx reset causes. ``FULL0`` and ``FULL1`` count hits dropped because their crossing already held 64 hits in that lane. Both saturate, and a write clears them. ``NOSTROBE`` in each partition counts hits with no valid code. The chip's readout should poll these counters, because a nonzero count is the only sign of a dropped hit.
+Two counters per uplink lane show what was dropped. ``LATE0`` and ``LATE1`` count the words that the lane tag mapping puts in no known count and the hits that reached the merge after their crossing had closed, which only disorder from the matrix causes. Disorder of any size can cause it, and the matrix must not send it. ``FULL0`` and ``FULL1`` count hits dropped because their crossing already held 64 hits in that lane. Both saturate, and a write clears them. ``NOSTROBE`` in each partition counts hits with no valid code. The chip's readout should poll these counters, because a nonzero count is the only sign of a dropped hit.
 
 A reset of either domain discards every hit inside the block. Its assertion is timed to ``mx*_ready`` against the ready output delay, so the matrix sees ``mx*_ready`` at 0 at the bx edge after the one at which the reset asserts, whichever reset it is. The uplink output queues are emptied at the first core edge after the bx edge at which the reset asserts, and an uplink that is ready at that core edge can still take the word at its head, a hit from before the reset.

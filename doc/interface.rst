@@ -565,7 +565,7 @@ Under uplink backpressure ``W`` stands still while ``Q`` runs on, so (``Q`` - ``
 
 A BC0 restarts ``C`` and loads ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
 
-A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. Either reset empties the skid buffers, merge registers, reorder slots and uplink queues, and the partitions discard every hit that they hold (see `Resets`_). No open crossing is read out, and ``W`` follows the progress as for an empty lane. No hit accepted before a reset leaves the block, and every hit accepted after it is handled as a hit of the new count. With the matrix lanes in crossing order and each hit offered within the close delay of its crossing, only a late hit of the lane tag mapping is dropped as late.
+A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. Either reset empties the skid buffers, merge registers, reorder slots and uplink queues, and the partitions discard every hit that they hold (see `Resets`_). No open crossing is read out, and ``W`` follows the progress as for an empty lane. Apart from a word that an uplink takes at the first core edge after the reset asserts (see `Clocks and resets`_), no hit accepted before a reset leaves the block, and every hit accepted after it is handled as a hit of the new count. With the matrix lanes in crossing order and each hit first offered at an age below ``D``, only a late hit of the lane tag mapping is dropped as late. Disorder of any size, which the integration chapter forbids, can make hits late, because an older word waiting at its port behind newer hits of its lane is in no progress term.
 
 Latency
 ~~~~~~~
@@ -575,7 +575,7 @@ The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands 
 - at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-The limits take every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. They are derived in the plan, section "Latency bound and load limit". The uplink reads three hits per crossing, and the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The limits keep the read cycles that this costs within the bound. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix beyond the close delay can cause, is late.
+The limits take every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. They are derived in the plan, section "Latency bound and load limit". The uplink reads three hits per crossing, and the hits of crossing x are read only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The limits keep the read cycles that this costs within the bound. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix of any size can cause, is late.
 
 Uplink
 ~~~~~~
