@@ -49,36 +49,32 @@ foreach {net count} $clock_root_delays {
 # every SRAM clock pin and nothing else gets delay buffers of its own.
 set block [ord::get_db_block]
 set macro_chains {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || ![[[$term getInst] getMaster] isBlock]} {
     continue
   }
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] ne "CLOCK" && ![string match *CLK [[$term getMTerm] getName]]} {
-      continue
-    }
-    set chain {}
-    set net [$term getNet]
-    while {$net ne "NULL"} {
-      lappend chain [$net getName]
-      set driver ""
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
-        }
-      }
-      if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-        break
-      }
-      set net "NULL"
-      foreach pin [$driver getITerms] {
-        if {[$pin isInputSignal]} {
-          set net [$pin getNet]
-        }
+  set chain {}
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    lappend chain [$net getName]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-    lappend macro_chains $chain
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net "NULL"
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        set net [$other getNet]
+      }
+    }
   }
+  lappend macro_chains $chain
 }
 set macro_root ""
 foreach name [lindex $macro_chains 0] {
