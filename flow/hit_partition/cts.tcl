@@ -102,6 +102,22 @@ puts "SRAM tree root: $macro_root"
 for {set index 0} {$index < $sram_clock_delays} {incr index} {
   insert_buffer -buffer_cell $cts_root_buffer -net $macro_root -buffer_name sram_clock_delay
 }
+# The bin tables hang nearer that root than the offset and walk SRAMs and
+# then still arrived 0.12 and 0.25 ns ahead of them, so each also gets
+# buffers on the net of its own clock pin.
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || ![[[$term getInst] getMaster] isBlock]} {
+    continue
+  }
+  set master [[[$term getInst] getMaster] getName]
+  if {![dict exists $sram_leaf_delays $master]} {
+    continue
+  }
+  for {set index 0} {$index < [dict get $sram_leaf_delays $master]} {incr index} {
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins [list $pin] -buffer_name sram_leaf_delay
+  }
+}
 detailed_placement
 
 # Port budgets count from the mean leaf arrival, so the constraints are read

@@ -70,6 +70,7 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 # delay buffers ahead of the SRAM clock pins, about 0.1 ns each at the slow corner
 set sram_clock_delays 5
+set sram_leaf_delays {RM_IHPSG13_1P_256x16_c2_bm_bist 2}
 # Sign-off holds clock pins to 150 ps at the typical corner. A leaf net of
 # six FIFO flops with a 400 um branch read 155 ps once extracted, so clock
 # wires are split beyond 300 um.
