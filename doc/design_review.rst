@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases, and R85 in the sign-off of the whole run r24. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases, and R85 in the sign-off of the whole run r24. R86 to R92 were seen at the ports of the RTL of release 1.2 before its layout, against the requirements and the specification, and R93 to R101 in a review of the changes that mend them, by a reviewer who read only the requirements and the changed chapters and worked lane intake, late words, resets, the latency limits, long stalls and BC0 cases through them. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +438,86 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious
      - ``out_oldest`` takes the oldest of the stream's stages (output register, output buffer head, pipeline stages, FIFO head) by modular compare rather than the first valid one (``progress_monitor``). In crossing order the two are the same. A first version compared the stages in the cycle in which they are read, and the tree stage of the whole run r25 read -0.982 ns behind the FIFO's read multiplexer; with the FIFO head registered apart (r26), the route stage read -0.235 ns behind the output buffer's head select. With the stages' tags registered as they stand and four compares in the second register stage, r27's tree stage read -0.582 ns and its route stage -1.933 ns. A third register stage passed the top bench, but makes the lag three cycles, which the partition bench's check and this chapter's lag limit do not allow; it is not taken. The compares are now split over the two stages: the first reduces the pipeline stages, which come straight from registers, and the output register with the first pipeline stage, by at most two compares, and registers the output buffer's head and the FIFO head as they stand; the second reduces the four results by two compares and then takes the lanes, so the lag stays at two core cycles. A hit of the new count behind an old one inside the output buffer is still not seen; with the output buffer full at the reset and the stream moving, such a hit of crossing 0 with a negative time can still be late (listed in the README).
      - top test=reset_bx from random values (seeds 1 to 3) and from ones, and the partition bench's twelve runs from zero, ones and random values, run by hand on the RTL; sign-off's gate-level runs of the top bench
+   * - R86
+     - Both lanes of a partition offer a word at every bx edge in crossing order, and ``out_ready`` is held at 0 for 1 to 40 bx cycles. From then on the partition takes one word per bx edge, alternating lanes, because both heads were written at one edge only on equal tags and a held lane lowered its ``ready`` for an edge, so the heads never carried equal tags again. The top carried 1,418 to 1,483 hits per 1,000 cycles after one uplink stall of 30 to 100 cycles.
+     - serious
+     - Both heads are written at one bx edge, the leading or older first, whenever the FIFO has room for two and neither lane's next hit must go between them (interface chapter, Lane input and hit FIFO).
+     - partition test=output_stall, top test=uplink_stall
+   * - R87
+     - ``CLOSE`` at 2, uplinks ready, each uplink lane at the load limit of 3m + 3. Hits left at ages up to 14, because the lane intake of R86 queued hits at the ports and the read of crossing x + 3 waited for the last write of x + 4, whose hit in the merge register held the progress at x + 4.
+     - serious
+     - A hit whose time is known at the top counts as progress by the crossing after the one it is written into, and the merge writes the older of its two pending hits first. The bound of age 9 then holds at two stated limits, 3m + 2 with one hit of a crossing per matrix lane and 3m with two; the former 3m + 3 is not met (about one hit in 30 at age 10 with two hits per lane) and is listed as a miss.
+     - top test=load_limit (both limits, 1,500 random crossings each)
+   * - R88
+     - Uplink 1 stalled, BC0s at E, E + 6 and E + 8: lane 4's word tagged 48, accepted 22 bx edges after E, falls to the last row of the lane tag mapping with s 37 ahead of ``Q``. It was written ahead of older hits, counted as progress once ``Q`` had passed it, and the window closed every crossing up to its s - 2 while 24 older hits of ``u_part2`` queued behind it (R76).
+     - serious
+     - Such a word is marked at the lane port, leaves on ``out_late``, takes no part in the lane order or ``out_oldest``, and is dropped at the merge and counted in ``LATEn`` without waiting.
+     - top test=last_row, top test=bc0 (tag in no known count), partition bench (``out_late`` against the bench's mapping)
+   * - R89
+     - Bx reset A, traffic, bx reset B 60 bx edges later with ``ul0_ready`` low from 30 edges before B to 40 after it. Hits from before B with crossings 18 to 27 of A's count left as hits of the new count, and 75 of 113 new hits were dropped as late (R85 has the same cause).
+     - serious
+     - Either reset discards every hit in the partitions and the top; the reset flag ``Z``, the lane flush and every test of a sequence number numerically above ``Q`` are removed.
+     - top test=reset_traffic, top and partition test=reset_bx and test=reset_core
+   * - R90
+     - ``ul0_ready`` low for 2,100 bx edges with traffic on lanes 0 to 7: 660 of 669 hits of uplink 0 were dropped, because every compare assumed all sequence numbers inside within 2,047 of ``Q``.
+     - serious
+     - A partition settles once its oldest hit is 1,024 crossings old, and the merge measures sequence numbers from ``W`` against the limit ``M``, with the held-back rules of the interface chapter. R93 to R96 show faults in this mend.
+     - top test=long_stall (2,100 bx edges)
+   * - R91
+     - The clock report took only standard cells as leaves, so the 24 SRAM clock pins entered neither the insertion, nor the skew through the hierarchy, nor the crossings. Counted, they gave a core skew of 1.078 ns and a crossing skew of 0.978 ns on the tree databases of aceb941, because the partition's SRAM pins arrived 0.3 to 0.6 ns ahead of its registers.
+     - serious
+     - The report counts every register and SRAM clock pin. The partition's tree stage delays the SRAMs' own tree and the bin tables' leaves.
+     - ``make clock-report`` and its self-test with one SRAM pin made 3 ns late
+   * - R92
+     - No run timed the assertion of an internal reset to ``mx*_ready`` and ``ul*_valid``, because the timer's clear and preset arcs were off. On the top's tree database the path to ``ul*_valid`` read -1.656 ns against the uplink output delay.
+     - serious
+     - The func constraints turn the arcs on at both levels. The uplink queue clears synchronously, so ``ul*_valid`` falls at the first core edge after a reset asserts on a timed path.
+     - sign-off timing, ``make flat-timing`` (reset assertion lines) and its self-test with the arcs off
+   * - R93
+     - ``ul0_ready`` low from crossing 0. In ``u_part0`` lane 0's head holds 45, its skid entry 46, and 47 waits at the port; lane 1's first hit, 60, enters its head. The partition settles near crossing 1,024 with lane 0 taking no word at that edge. After the stall 45 and 46 leave, port word 47 holds 60 by the lane order, ``out_oldest_valid`` stays 1, settling never ends and ``W`` never passes 60 (a deadlock as the chapter reads).
+     - serious
+     - not fixed; proposed: while settling, a lane accepts every word first offered before the settle edge
+     - not covered by a test
+   * - R94
+     - A word waiting at a lane port keeps its s however long it waits. ``ul0_ready`` low for 2,100 bx edges, lane 0's word of crossing 30 waits at its port, lane 1 first offers crossing 2,090 while the partition settles. The 12-bit compare takes 2,090 as older, it is written first, and ``E`` of ``u_part0`` becomes 2,091, so ``W`` closes crossings 30 to 2,089 while hit 30 is inside. A core reset alone of 2,100 bx edges does the same.
+     - serious
+     - not fixed; proposed: order lane heads, ``out_oldest`` and the minimum of ``E(p)`` by age from ``Q``, and state the longest port wait that keeps order
+     - not covered by a test
+   * - R95
+     - ``u_part0`` settles holding w0 to about w0 + 1,024, ``u_part1`` is idle, and ``ul0_ready`` is low for 4,110 bx edges. After the stall ``W`` reaches ``Q`` - 1 within a few edges through the idle partition, and new hits with s near ``W`` are written into slots that hold the held hits of the same sequence number one pass earlier, ahead of held crossings w0 + 101 to w0 + 1,024. A stall of 4,097 edges lets ``W`` jump past a held hit.
+     - serious
+     - not fixed; proposed: while a lane is held back, stop both of its partitions taking words, leave an empty partition out of the close rule, and allow the jump only when no older hit remains
+     - not covered by a test (top test=long_stall runs 2,100 bx edges with both partitions busy)
+   * - R96
+     - BC0 every 3,564 crossings, ``ul0_ready`` low from crossing 3,000 for 10,000 bx edges, a word of crossing 3,050 waiting at its port: the third BC0 marks it late and it is dropped, against "backpressure loses none".
+     - serious
+     - not fixed; the word's count is lost after three BC0s by the lane tag mapping's design
+     - not covered by a test
+   * - R97
+     - The plan's latency table gives the top skid buffer at 3k + 7, one core edge early: the output buffer is loaded at edge 6 after issue and the hit leaves at edge 7, so it reaches the skid buffer at 3k + 8. An isolated hit is then transferred at edge 17 + D, and a run fits 3m + 4 hits within edge 26, not 3m + 5.
+     - serious
+     - not fixed; the derivation is to be redone and the limits checked again against it
+     - not covered by a test (top test=load_limit measures the ages)
+   * - R98
+     - With ``Q`` read after the transfer edge, age 9 covers transfers at core edges 24, 25 and 26 after the crossing's end, and edges 25 and 26 lie beyond "within eight crossings of its end" of the requirements.
+     - serious
+     - not fixed; the bound would be a transfer by edge 24 (age 8 read after the edge), derived and simulated against that
+     - not covered by a test
+   * - R99
+     - ``ul0_valid`` at 1 and ``ul0_ready`` at 0 when a bx reset asserts: the queue empties at the next core edge and ``ul0_valid`` falls without a transfer, against the handshake rule; with ``ul0_ready`` at 1 at that edge a hit from before the reset leaves while the reset acts.
+     - minor
+     - not fixed; the handshake rule needs a reset exception, or the queue clears at the reset's bx edge
+     - not covered by a test
+   * - R100
+     - The plan's table of top units gives the uplink queue two entries, the interface chapter three. With two a lane reads at most two words in three cycles.
+     - minor
+     - not fixed in the plan; the RTL and the interface chapter have three entries
+     - top test=workload (2,000 hits per 1,000 cycles)
+   * - R101
+     - Two close inequalities in the plan are off by one ("holds ``W`` open while ``W`` >= s - D" should read ``W`` >= s - D + 1, and "while ``W`` >= f - D + 1" should read ``W`` >= f - D + 2). The conclusions hold for D >= 2.
+     - minor
+     - not fixed
+     - not covered by a test
 
 Equivalent mutant
 -----------------
