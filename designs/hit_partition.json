@@ -65,7 +65,7 @@
       "+test=tracker",
       "+test=nostrobe",
       "+test=skew",
-      "+test=backpressure",
+      "+test=backpressure,output_stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=bc0"

@@ -78,14 +78,14 @@
       "+test=idle",
       "+test=uneven",
       "+test=burst",
-      "+test=backpressure",
-      "+test=reset_core",
+      "+test=backpressure,uplink_stall",
+      "+test=reset_core,reset_traffic",
       "+test=reset_bx",
       "+test=config",
       "+test=bc0",
-      "+test=sparse",
-      "+test=close",
-      "+test=gap"
+      "+test=sparse,last_row",
+      "+test=close,load_limit",
+      "+test=gap,long_stall"
     ]
   },
   "spec": "doc/interface.rst",

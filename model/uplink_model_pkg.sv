@@ -59,7 +59,6 @@ package uplink_model_pkg;
     logic [11:0] earlier_base;
     logic [12:0] earlier_length;
     bit restart_flag;
-    bit reset_flag;
     longint serial;
     int epoch;
     bit in_reset;
@@ -87,7 +86,6 @@ package uplink_model_pkg;
       earlier_base = 0;
       earlier_length = 0;
       restart_flag = 1;
-      reset_flag = 1;
       serial = 0;
       bc0_pipe = 0;
     endfunction
@@ -117,8 +115,6 @@ package uplink_model_pkg;
         in_reset = 0;
         serial++;
         sequence_number = 12'(serial);
-        if (sequence_number == 0)
-          reset_flag = 0;
         if (bc0_pipe[1]) begin
           count_before_restart = value;
           earlier_base = previous_base;
@@ -143,16 +139,27 @@ package uplink_model_pkg;
       return restart;
     endfunction
 
-    // The sequence number of the latest crossing with this number that has
-    // begun. Call it before the first edge that offers the word.
-    function logic [11:0] lane_sequence(logic [11:0] tag);
+    // The count of a tag by the rows of the lane tag mapping: 0 current, 1
+    // previous, 2 the one before it, 3 none. Call it before the first edge
+    // that offers the word.
+    function int lane_count(logic [11:0] tag);
       if (tag <= value)
-        return base + tag;
+        return 0;
       if (restart_flag && 13'(tag) < previous_length)
-        return previous_base + tag;
+        return 1;
       if (restart_flag && 13'(tag) < earlier_length)
-        return earlier_base + tag;
-      return base + tag;
+        return 2;
+      return restart_flag ? 3 : 0;
+    endfunction
+
+    // The sequence number of the latest crossing with this number that has
+    // begun.
+    function logic [11:0] lane_sequence(logic [11:0] tag);
+      case (lane_count(tag))
+        1: return previous_base + tag;
+        2: return earlier_base + tag;
+        default: return base + tag;
+      endcase
     endfunction
 
     // crossing number of a sequence number, trying the counts from the newest
@@ -184,21 +191,6 @@ package uplink_model_pkg;
       return serial + longint'(12'(number - sequence_number));
     endfunction
 
-    // A hit from before the bx reset, which the merge takes as late. The
-    // flag is kept here until the sequence wraps, longer than the top keeps
-    // it, so this only allows a hit to be late.
-    function bit stale(logic [11:0] number);
-      return reset_flag && number > sequence_number;
-    endfunction
-
-    // A sequence number at least margin crossings ahead of the current one,
-    // which the merge takes as newer than Q and so as late.
-    function bit ahead(logic [11:0] number, int margin);
-      logic [11:0] lead;
-
-      lead = number - sequence_number;
-      return lead >= 12'(margin) && lead < 12'd2048;
-    endfunction
   endclass
 
   // Configuration of one partition as a list of versions. A hit uses some
@@ -290,10 +282,8 @@ package uplink_model_pkg;
     bit dropped;
     bit delivered;
     bit discarded;
+    realtime discard_time;
     bit late_allowed;
-    bit reset_allowed;
-    bit vanish;
-    bit outside_window;
     bit late_required;
     bit age_checked;
   endclass
@@ -306,6 +296,7 @@ package uplink_model_pkg;
     configuration_history history [PARTITIONS];
     hit_record hits [$];
     hit_record pool [longint][$];
+    hit_record reset_discards [$];
     int bucket_size [longint];
     int bucket_delivered [longint];
     bit bucket_ambiguous [longint];
@@ -323,8 +314,8 @@ package uplink_model_pkg;
     int renamed [2];
     int rebinned_to [logic [11:0]];
     int pruned_at;
-    int vanishing;
-    int outside_window;
+    int reset_discarded;
+    int sent_after_reset;
 
     function new(crossing_counter counter);
       this.counter = counter;
@@ -335,8 +326,8 @@ package uplink_model_pkg;
       foreach (clear_edge[i])
         clear_edge[i] = 0;
       pruned_at = 0;
-      vanishing = 0;
-      outside_window = 0;
+      reset_discarded = 0;
+      sent_after_reset = 0;
       for (int u = 0; u < 2; u++) begin
         last_order[u] = 0;
         order_started[u] = 0;
@@ -472,7 +463,7 @@ package uplink_model_pkg;
 
       count = 0;
       foreach (hits[i])
-        if (pending(hits[i]) && !hits[i].late_allowed && !hits[i].reset_allowed)
+        if (pending(hits[i]) && !hits[i].late_allowed)
           count++;
       return count;
     endfunction
@@ -487,45 +478,37 @@ package uplink_model_pkg;
       return count;
     endfunction
 
-    // Hits inside at a bx reset may be discarded or late. Those taken in the
-    // three bx edges before it cannot have reached the merge, so they are
-    // discarded in the lane inputs and FIFOs or reach the merge after the
-    // flush, late by the reset flag when their sequence numbers stand above
-    // the restarted sequence. Below 64 they may be taken into the new count.
-    //
-    // The flush sends only the window, at most eight crossings from a base
-    // that is no newer than the oldest hit of its uplink lane not yet read.
-    // Up to four read words wait, three in the output queue and one on its
-    // way there, so the fifth oldest hit bounds the base. A hit more than
-    // eight crossings newer was outside the window and can leave only through
-    // the merge after the flush, as a hit of the new count with a sequence
-    // number not above Q.
-    function void new_epoch(longint edge_value, int ended_epoch);
-      longint unread [2][$];
-      longint limit [2];
-
-      foreach (hits[i])
-        if (pending(hits[i]) && hits[i].epoch == ended_epoch && !hits[i].late_allowed && !hits[i].reset_allowed)
-          unread[hits[i].uplink].push_back(hits[i].tag_serial);
-      for (int u = 0; u < 2; u++) begin
-        unread[u].sort();
-        limit[u] = unread[u].size() > 4 ? unread[u][4] + 8 : -1;
-      end
-
+    // A bx reset discards every hit inside, from the edge at which it
+    // asserts. A word of such a hit that is taken at that very edge left
+    // before the reset and is matched in deliver().
+    function void new_epoch();
       foreach (hits[i])
         if (pending(hits[i])) begin
-          if (!hits[i].reset_allowed && hits[i].epoch == ended_epoch && limit[hits[i].uplink] >= 0
-              && hits[i].tag_serial > limit[hits[i].uplink]) begin
-            hits[i].outside_window = 1;
-            outside_window++;
-          end
-          hits[i].reset_allowed = 1;
-          bucket_ambiguous[hits[i].bucket] = 1;
-          if (hits[i].accept_edge >= edge_value - 3 && hits[i].number >= 12'd64) begin
-            hits[i].vanish = 1;
-            vanishing++;
-          end
+          hits[i].discarded = 1;
+          hits[i].discard_time = $realtime;
+          if (bucket_size.exists(hits[i].bucket))
+            bucket_ambiguous[hits[i].bucket] = 1;
+          reset_discards.push_back(hits[i]);
+          reset_discarded++;
         end
+      foreach (pool[key]) begin
+        hit_record kept [$];
+
+        foreach (pool[key][i])
+          if (!pool[key][i].discarded)
+            kept.push_back(pool[key][i]);
+        pool[key] = kept;
+      end
+      while (reset_discards.size() > 4096)
+        void'(reset_discards.pop_front());
+    endfunction
+
+    function hit_record discarded_match(int uplink, logic [47:0] word);
+      foreach (reset_discards[i])
+        if (reset_discards[i].uplink == uplink && reset_discards[i].candidates.size() > 0
+            && reset_discards[i].candidates[0][35:0] == word[35:0])
+          return reset_discards[i];
+      return null;
     endfunction
 
     function void name_crossings(hit_record hit);
@@ -621,7 +604,15 @@ package uplink_model_pkg;
       end
 
       if (found < 0) begin
-        if (pool.exists(key) && pool[key].size() > 0)
+        hit = discarded_match(uplink, word);
+        if (hit != null && hit.discard_time == $realtime)
+          return;
+        if (hit != null)
+          sent_after_reset++;
+        if (hit != null)
+          fail($sformatf("uplink %0d word %012h (crossing %0d) of lane %0d, inside at a bx reset, was sent after it",
+                         uplink, word, up_crossing(word), hit.lane));
+        else if (pool.exists(key) && pool[key].size() > 0)
           fail($sformatf("uplink %0d word %012h (crossing %0d, time %0d) matches no pending hit, expected %012h",
                          uplink, word, up_crossing(word), up_time(word), pool[key][0].candidates[0]));
         else
@@ -636,15 +627,9 @@ package uplink_model_pkg;
         pool.delete(key);
       hit.delivered = 1;
       delivered[uplink]++;
-      if (hit.vanish)
-        fail($sformatf("uplink %0d word %012h of lane %0d, taken just before a bx reset, was sent", uplink, word,
-                       hit.lane));
-      if (hit.outside_window && hit.number > counter.sequence_number)
-        fail($sformatf("uplink %0d word %012h of lane %0d, outside the window at a bx reset, left with %0d above Q %0d",
-                       uplink, word, hit.lane, hit.number, counter.sequence_number));
       if (hit.late_required)
-        fail($sformatf("uplink %0d word %012h of lane %0d, offered with %0d ahead of Q, was sent", uplink, word,
-                       hit.lane, hit.number));
+        fail($sformatf("uplink %0d word %012h of lane %0d, mapped to no known count, was sent", uplink, word,
+                       hit.lane));
       if (delivered[0] + delivered[1] >= pruned_at + 1024) begin
         prune();
         pruned_at = delivered[0] + delivered[1];
@@ -661,45 +646,41 @@ package uplink_model_pkg;
       if (up_crossing(word) != (rebinned_word ? hit.previous_crossings[0] : hit.crossings[0]))
         renamed[uplink]++;
 
-      // a rebinned hit is aged from its tag, because it cannot reach the
-      // merge before the crossing in which it was recorded has ended
-      age = serial - hit.tag_serial;
-      if (!hit.reset_allowed && hit.epoch == epoch && age > max_age[uplink])
+      // serial is Q after the edge of the transfer, and a rebinned hit is
+      // aged from the crossing it moved to
+      final_serial = hit.tag_serial - (rebinned_word ? 1 : 0);
+      age = serial - final_serial;
+      if (hit.epoch == epoch && age > max_age[uplink])
         max_age[uplink] = age;
-      if (hit.age_checked && !hit.reset_allowed && hit.epoch == epoch) begin
+      if (hit.age_checked && hit.epoch == epoch) begin
         checked[uplink]++;
         if (age > max_checked_age[uplink])
           max_checked_age[uplink] = age;
         if (age > AGE_LIMIT) begin
           over_age[uplink]++;
-          fail($sformatf("uplink %0d word %012h of lane %0d left with age %0d (tag %0d), limit %0d",
-                         uplink, word, hit.lane, age, lane_tag(hit.lane_word), AGE_LIMIT));
+          fail($sformatf("uplink %0d word %012h of lane %0d left with age %0d (tag %0d%s), limit %0d",
+                         uplink, word, hit.lane, age, lane_tag(hit.lane_word), rebinned_word ? ", rebinned" : "",
+                         AGE_LIMIT));
         end
       end
 
       // crossings leave each lane in order, epoch by epoch
-      if (!hit.reset_allowed) begin
-        final_serial = hit.tag_serial - (rebinned_word ? 1 : 0);
-        order = (longint'(hit.epoch) << 32) + final_serial + 4096;
-        if (order_started[uplink] && order < last_order[uplink])
-          fail($sformatf("uplink %0d crossing %0d (word %012h) sent after a later crossing",
-                         uplink, up_crossing(word), word));
-        if (!order_started[uplink] || order > last_order[uplink])
-          last_order[uplink] = order;
-        order_started[uplink] = 1;
-      end
+      order = (longint'(hit.epoch) << 32) + final_serial + 4096;
+      if (order_started[uplink] && order < last_order[uplink])
+        fail($sformatf("uplink %0d crossing %0d (word %012h) sent after a later crossing",
+                       uplink, up_crossing(word), word));
+      if (!order_started[uplink] || order > last_order[uplink])
+        last_order[uplink] = order;
+      order_started[uplink] = 1;
     endfunction
 
     // After the drain every hit that was not delivered needs a reason, and
     // the reasons since each counter was last cleared give LATE and FULL.
-    function void account(output int late_lost [2], output int reset_lost [2], output int full_lost [2],
-                          output bit full_exact [2]);
-      int lost_shown;
-
-      lost_shown = 0;
+    function void account(output int late_lost [2], output int full_lost [2], output bit full_exact [2],
+                          output int lost [2]);
       for (int u = 0; u < 2; u++) begin
         late_lost[u] = 0;
-        reset_lost[u] = 0;
+        lost[u] = 0;
         full_lost[u] = 0;
         full_exact[u] = 1;
       end
@@ -723,22 +704,19 @@ package uplink_model_pkg;
         hit = hits[i];
         if (!pending(hit))
           continue;
-        if (hit.reset_allowed) begin
-          if (hit.accept_edge >= clear_edge[hit.uplink])
-            reset_lost[hit.uplink]++;
-        end else if (hit.late_allowed) begin
+        if (hit.late_allowed) begin
           if (hit.accept_edge >= clear_edge[hit.uplink])
             late_lost[hit.uplink]++;
         end else if (bucket_size[hit.bucket] > SLOT_ENTRIES) begin
           if (hit.accept_edge >= clear_edge[2 + hit.uplink])
             full_lost[hit.uplink]++;
         end else begin
-          if (lost_shown < 10)
+          if (lost[0] + lost[1] < 10)
             fail($sformatf("hit lost: lane %0d word %012h accepted at bx edge %0d, expected uplink %0d word %012h",
                            hit.lane, hit.lane_word, hit.accept_edge, hit.uplink, hit.candidates[0]));
           else
             errors++;
-          lost_shown++;
+          lost[hit.uplink]++;
         end
       end
     endfunction

@@ -152,7 +152,7 @@ module hit_partition_tb;
   int generation;
   int inside_count;
   int dropped_inside;
-  int old_inside;
+  hit_record reset_discards [$];
   longint last_activity_edge;
   bit checking;
   bit status_uncertain;
@@ -387,7 +387,7 @@ module hit_partition_tb;
     generation = 0;
     inside_count = 0;
     dropped_inside = 0;
-    old_inside = 0;
+    reset_discards.delete();
     last_activity_edge = 0;
     status_uncertain = 0;
     departures.delete();
@@ -560,6 +560,7 @@ module hit_partition_tb;
           kept.push_back(pending[lane][i]);
         else begin
           discarded_hits++;
+          reset_discards.push_back(pending[lane][i]);
           if (lane_dropped(pending[lane][i].word))
             dropped_inside--;
           else
@@ -567,7 +568,8 @@ module hit_partition_tb;
         end
       pending[lane] = kept;
     end
-    old_inside = 0;
+    while (reset_discards.size() > 1024)
+      void'(reset_discards.pop_front());
   endfunction
 
   function automatic bit same_hit(hit_record hit, logic [47:0] seen);
@@ -593,11 +595,13 @@ module hit_partition_tb;
     lane = out_column(seen) >= 16 ? 1 : 0;
 
     position = first_live(lane);
-    if (old_inside > 0 && (position < 0 || pending[lane][position].generation == generation
-                           || !same_hit(pending[lane][position], seen))) begin
-      discard_old();
-      position = first_live(lane);
-    end
+    if (position < 0 || !same_hit(pending[lane][position], seen))
+      foreach (reset_discards[i])
+        if (reset_discards[i].lane == lane && same_hit(reset_discards[i], seen)) begin
+          fail("bx reset", $sformatf("lane %0d word %012h, inside at a bx reset, came out after it as %s", lane,
+                         reset_discards[i].word, describe_out(seen)));
+          return;
+        end
     if (position < 0) begin
       fail("output", $sformatf("output %s with no hit pending on lane %0d", describe_out(seen), lane));
       return;
@@ -651,8 +655,6 @@ module hit_partition_tb;
     model_hit(hit, 1, seen, edge_number);
     void'(pending[lane].pop_front());
     inside_count--;
-    if (hit.generation != generation)
-      old_inside--;
 
     departures.push_back('{lane_tag(hit.word), lane, hit.accept_edge, edge_number});
     resolve_progress(edge_number);
@@ -771,8 +773,8 @@ module hit_partition_tb;
     // resets
     if (in_reset && (ready[0] !== 1'b0 || ready[1] !== 1'b0))
       fail("reset", "mx*_ready is not 0 during a reset");
-    if (!rst_core_n && out_valid !== 1'b0)
-      fail("reset", "out_valid is not 0 during a core reset");
+    if (in_reset && out_valid !== 1'b0)
+      fail("reset", "out_valid is not 0 during a reset");
 
     // wake and progress
     if (in_reset || status_uncertain) begin
@@ -1121,7 +1123,7 @@ module hit_partition_tb;
     int guard = 0;
     wait_lanes_empty();
     out_ready_percent = 100;
-    while (inside_count - old_inside > 0 || edge_index - last_activity_edge < DRAIN_QUIET_CYCLES) begin
+    while (inside_count > 0 || edge_index - last_activity_edge < DRAIN_QUIET_CYCLES) begin
       @(posedge clk_core);
       guard++;
       if (guard > DRAIN_LIMIT_CYCLES) begin
@@ -1164,7 +1166,6 @@ module hit_partition_tb;
     end
     inside_count = 0;
     dropped_inside = 0;
-    old_inside = 0;
     oldest_samples.delete();
     departures.delete();
     resolve_commands();
@@ -1182,7 +1183,7 @@ module hit_partition_tb;
     #(offset_ns);
     rst_bx_n = 0;
     generation++;
-    old_inside = inside_count;
+    discard_old();
     status_uncertain = 1;
     oldest_samples.delete();
     repeat (bx_cycles) @(posedge clk_bx);
@@ -1225,6 +1226,8 @@ module hit_partition_tb;
     cfg_valid = 0;
     cfg_data = '0;
     out_ready_percent = 100;
+    live_traffic = 0;
+    ordered_lanes = 0;
     lane_gap_percent = '{0, 0};
     lane_crossing = '{12'd4000, 12'd4000};
     code_spread = 0;
@@ -1737,8 +1740,58 @@ module hit_partition_tb;
       fail("bc0 cover", "no lane word waited at its port over one and over two BC0s");
   endtask
 
+  // Both lanes offer a word at every bx edge, tagged with the crossing that
+  // ends there, and out_ready is held at 0 for 1 to 40 bx cycles, each
+  // length from an empty partition. Once the backlog is written the lanes
+  // must take two words at every bx edge again.
+  localparam int INTAKE_SETTLE = 10;
+  localparam int INTAKE_WINDOW = 100;
+
+  task automatic run_output_stall();
+    int missed = 0;
+
+    start_run(1);
+    ordered_lanes = 1;
+    lane_gap_percent = '{0, 0};
+    for (int stall = 1; stall <= 40; stall++) begin
+      longint taken;
+
+      live_age_limit = '{0, 0};
+      live_truth = '{counter.sequence_number, counter.sequence_number};
+      lane_out_known = '{0, 0};
+      live_traffic = 1;
+      repeat (20) next_bx();
+      out_ready_percent = 0;
+      repeat (stall) next_bx();
+      out_ready_percent = 100;
+      repeat (INTAKE_SETTLE) next_bx();
+      taken = accepted_hits;
+      repeat (INTAKE_WINDOW) next_bx();
+      taken = accepted_hits - taken;
+      if (taken != 2 * INTAKE_WINDOW) begin
+        missed++;
+        fail("intake", $sformatf("after an output stall of %0d bx cycles the lanes took %0d words in %0d bx edges, expected %0d",
+                       stall, taken, INTAKE_WINDOW, 2 * INTAKE_WINDOW));
+      end
+      live_traffic = 0;
+      drain();
+    end
+    $display("output stalls of 1 to 40 bx cycles: %0d followed by less than two words per bx edge", missed);
+  endtask
+
+  // a run names one test or several, separated by commas, which run in turn
+  function automatic void split_names(string text, ref string names [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     string test;
+    string names [$];
     int seed = 1;
     checking = 0;
     measuring = 0;
@@ -1757,20 +1810,26 @@ module hit_partition_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($urandom(seed));
 
-    case (test)
-      "workload": run_workload();
-      "idle": run_idle();
-      "reset_core": run_reset_core();
-      "reset_bx": run_reset_bx();
-      "config": run_config();
-      "tracker": run_tracker();
-      "nostrobe": run_nostrobe();
-      "skew": run_skew();
-      "backpressure": run_backpressure();
-      "random": run_random();
-      "bc0": run_bc0();
-      default: fail("setup", {"unknown test ", test});
-    endcase
+    split_names(test, names);
+    foreach (names[i]) begin
+      if (i > 0 && pending[0].size() + pending[1].size() > 0)
+        fail("output", $sformatf("%0d hits never came out", pending[0].size() + pending[1].size()));
+      case (names[i])
+        "workload": run_workload();
+        "idle": run_idle();
+        "reset_core": run_reset_core();
+        "reset_bx": run_reset_bx();
+        "config": run_config();
+        "tracker": run_tracker();
+        "nostrobe": run_nostrobe();
+        "skew": run_skew();
+        "backpressure": run_backpressure();
+        "random": run_random();
+        "bc0": run_bc0();
+        "output_stall": run_output_stall();
+        default: fail("setup", {"unknown test ", names[i]});
+      endcase
+    end
     finish_run();
   end
 

@@ -16,6 +16,7 @@ module ishim_hf_tb;
   localparam logic [15:0] PHASES [4] = '{16'd4096, 16'd4000, 16'd4200, 16'd3900};
   localparam int ORBIT = 3564;
   localparam int LOW_COUNT = 1000;
+  localparam int UPLINK_RATE_GOAL = 1950;
 
   // ports
   logic clk_core = 0;
@@ -96,8 +97,8 @@ module ishim_hf_tb;
     logic [11:0] number;
     longint number_serial;
     logic [11:0] previous_crossing;
-    bit stale;
-    bit ahead;
+    int count_index;
+    bit marked;
   endclass
 
   class packet;
@@ -106,6 +107,8 @@ module ishim_hf_tb;
     bit replied;
     logic [15:0] reply;
   endclass
+
+  typedef enum int {TIME_ANY, TIME_NO_REBIN, TIME_REBIN} time_choice_t;
 
   crossing_counter counter = new();
   uplink_scoreboard scoreboard = new(counter);
@@ -126,6 +129,7 @@ module ishim_hf_tb;
   int single_percent = 10;
   bit age_check = 0;
   bit measuring = 0;
+  time_choice_t extra_choice = TIME_NO_REBIN;
   logic [LANES-1:0] rotation = '0;
   bit rebin_first_crossing = 0;
 
@@ -174,11 +178,15 @@ module ishim_hf_tb;
   longint bc0_header_edge = 0;
   longint bx_reset_edge = 0;
 
-  // set by a run that knows the reset flag Z has ended, cleared by a bx reset
-  bit reset_flag_ended = 0;
-
   // words whose held sequence number differs from the one the registers give at the accepting edge
   int held_renamed = 0;
+
+  // words of no known count: marked while they waited, and taken
+  int marked_waiting = 0;
+  int marked_taken = 0;
+
+  // hits with a strobe taken on each uplink lane outside a reset
+  int taken [2] = '{0, 0};
 
   // clocks
   initial begin
@@ -209,8 +217,6 @@ module ishim_hf_tb;
     $display("BENCH FAIL");
     $finish;
   end
-
-  typedef enum int {TIME_ANY, TIME_NO_REBIN, TIME_REBIN} time_choice_t;
 
   function automatic lane_entry make_hit(int lane, time_choice_t choice);
     lane_entry entry;
@@ -328,8 +334,8 @@ module ishim_hf_tb;
           entry.number = counter.lane_sequence(lane_tag(entry.word));
           entry.number_serial = counter.serial_of(entry.number);
           entry.previous_crossing = counter.crossing_of(entry.number - 12'd1);
-          entry.stale = counter.stale(entry.number) && !reset_flag_ended;
-          entry.ahead = counter.ahead(entry.number, 1);
+          entry.count_index = counter.lane_count(lane_tag(entry.word));
+          entry.marked = entry.count_index > 2;
         end
         if (mx_ready[l] && entry.number != counter.lane_sequence(lane_tag(entry.word)))
           held_renamed++;
@@ -343,9 +349,8 @@ module ishim_hf_tb;
     serial_now <= counter.serial;
     epoch_now <= counter.epoch;
     if (restart == RESTART_BX_RESET) begin
-      scoreboard.new_epoch(bx_edge, counter.epoch - 1);
+      scoreboard.new_epoch();
       bx_reset_edge = bx_edge;
-      reset_flag_ended = 0;
     end
     if (restart != RESTART_NONE)
       scoreboard.follow_restart();
@@ -371,6 +376,17 @@ module ishim_hf_tb;
             high_tags_at_bc0++;
         end
       held_at_bc0 = mx_valid & ~mx_ready;
+
+      // a word that waits at its port keeps its count, and is marked once it would move past P2
+      for (int l = 0; l < LANES; l++)
+        if (held_at_bc0[l] && lane_queue[l].size() > 0 && lane_queue[l][0].offered) begin
+          lane_queue[l][0].count_index++;
+          if (lane_queue[l][0].count_index > 2) begin
+            if (!lane_queue[l][0].marked)
+              marked_waiting++;
+            lane_queue[l][0].marked = 1;
+          end
+        end
       bc0_edges.push_back(bx_edge);
       if (bc0_edges.size() > 2)
         void'(bc0_edges.pop_front());
@@ -385,9 +401,13 @@ module ishim_hf_tb;
         if (entry.epoch == counter.epoch && entry.number_serial != entry.tag_serial)
           later_crossing++;
         hit = scoreboard.accept(l, entry.word, bx_edge, entry.epoch, entry.number_serial, entry.number,
-                                entry.previous_crossing, reset_low,
-                                entry.stale || entry.ahead || entry.epoch != counter.epoch, entry.age_checked);
-        hit.late_required = !reset_low && entry.ahead && counter.ahead(entry.number, 64);
+                                entry.previous_crossing, reset_low, entry.marked || entry.epoch != counter.epoch,
+                                entry.age_checked);
+        hit.late_required = !reset_low && entry.marked;
+        if (!reset_low && !hit.dropped)
+          taken[uplink_of_lane(l)]++;
+        if (entry.marked)
+          marked_taken++;
         last_accept_edge[l] = bx_edge;
         if (first_accept_edge[l] == 0)
           first_accept_edge[l] = bx_edge;
@@ -418,7 +438,7 @@ module ishim_hf_tb;
     // new hits; in rotation every lane sends in three of four crossings
     for (int l = 0; l < LANES; l++) begin
       repeat (lane_extra[l])
-        lane_queue[l].push_back(make_hit(l, TIME_NO_REBIN));
+        lane_queue[l].push_back(make_hit(l, extra_choice));
       lane_extra[l] = 0;
     end
     for (int l = 0; l < LANES; l++)
@@ -460,9 +480,10 @@ module ishim_hf_tb;
   always @(posedge clk_core) begin
     core_edge++;
 
+    // ages are read with Q as it stands after this edge
     for (int u = 0; u < 2; u++)
       if (ul_valid[u] && ul_ready[u]) begin
-        scoreboard.deliver(u, ul_data[u], serial_now, epoch_now);
+        scoreboard.deliver(u, ul_data[u], serial_now + (phase == 0 ? 1 : 0), epoch_now);
         last_delivery_core_edge = core_edge;
         if (measuring)
           measured_words++;
@@ -756,22 +777,22 @@ module ishim_hf_tb;
 
   task automatic finish_run(bit read_counters);
     int late_lost [2];
-    int reset_lost [2];
     int full_lost [2];
     bit full_exact [2];
+    int lost [2];
     logic [15:0] value;
 
     drain();
-    scoreboard.account(late_lost, reset_lost, full_lost, full_exact);
+    scoreboard.account(late_lost, full_lost, full_exact, lost);
+    for (int u = 0; u < 2; u++)
+      if (lost[u] > 0)
+        $display("uplink %0d: %0d hits lost", u, lost[u]);
     if (read_counters) begin
       for (int u = 0; u < 2; u++) begin
         read_register(TARGET_TOP, 8'(REG_LATE0 + u), value);
-        if (reset_lost[u] == 0 && value != late_lost[u])
+        if (value != late_lost[u])
           fail($sformatf("LATE%0d reads %0d, expected %0d", u, value, late_lost[u]));
-        if (reset_lost[u] > 0 && value > late_lost[u] + reset_lost[u])
-          fail($sformatf("LATE%0d reads %0d, at most %0d hits can be late", u, value, late_lost[u] + reset_lost[u]));
-        $display("LATE%0d %0d (late allowed and lost %0d, lost at a reset %0d)", u, value, late_lost[u],
-                 reset_lost[u]);
+        $display("LATE%0d %0d (late and lost %0d)", u, value, late_lost[u]);
 
         read_register(TARGET_TOP, 8'(REG_FULL0 + u), value);
         if (full_exact[u] && value != full_lost[u])
@@ -977,7 +998,7 @@ module ishim_hf_tb;
     check_queued(3);
     @(negedge clk_core);
 
-    // the top keeps running through a bx reset, so the uplink is let go with it
+    // a bx reset empties the top as well, so the uplink is let go with it
     if (!core)
       set_ready(0, 1, 100);
     assert_reset(core, 6);
@@ -1001,17 +1022,16 @@ module ishim_hf_tb;
       run_reset_first_crossing(1);
       run_reset_open_crossing();
       run_reset_early_bc0();
-      run_reset_held_flush();
+      run_reset_held_uplink();
       run_reset_wrap_traffic();
     end
   endtask
 
   // A bx reset two bx edges after the sequence wraps, while every lane
-  // sends. The hits of crossing 4095 are in the pipelines then and reach
-  // the merge after the flush with a sequence number just below the
-  // restarted one, and the reset flag must make them late.
+  // sends. The hits of crossing 4095 are in the pipelines then, with a
+  // sequence number just below the restarted one, and must be discarded.
   task automatic run_reset_after_wrap();
-    int vanishing_before;
+    int discarded_before;
 
     set_lanes(0, 7, 20, 1);
     while (counter.sequence_number != 12'd4094)
@@ -1019,17 +1039,16 @@ module ishim_hf_tb;
     for (int l = 0; l < LANES; l++)
       lane_extra[l] = 1;
     wait_bx(3);
-    vanishing_before = scoreboard.vanishing;
+    discarded_before = scoreboard.reset_discarded;
     assert_reset(0, 6);
     set_lanes(0, 7, 60, 1);
     wait_bx(30);
     age_check = 1;
     wait_bx(60);
     age_check = 0;
-    $display("bx reset after the wrap: %0d hits taken in the three bx edges before it",
-             scoreboard.vanishing - vanishing_before);
-    if (scoreboard.vanishing == vanishing_before)
-      fail("no hit was taken in the three bx edges before the bx reset after the wrap");
+    $display("bx reset after the wrap: %0d hits discarded", scoreboard.reset_discarded - discarded_before);
+    if (scoreboard.reset_discarded == discarded_before)
+      fail("no hit was inside at the bx reset after the wrap");
   endtask
 
   // Called at the falling edge at which rst_bx_n rises, this sends a BC0
@@ -1136,9 +1155,9 @@ module ishim_hf_tb;
   // Uplink 0 is held while mx0 to mx3 each offer three hits of crossing 0
   // with negative times during a bx reset of an idle block. They move to
   // crossing 4095, more of them than the uplink queue takes, so the window
-  // base stays there. Long after Z has ended, mx0 offers a hit tagged 4095,
-  // which maps to P + 4095, numerically above Q. Its crossing is still open,
-  // so it must be written and sent, not taken as a hit from before the reset.
+  // base stays there. At count 64 mx0 offers a hit tagged 4095, which maps
+  // to P + 4095, numerically above Q. Its crossing is still open, so it
+  // must be written and sent.
   task automatic run_reset_open_crossing();
     string name;
     int expected;
@@ -1161,10 +1180,7 @@ module ishim_hf_tb;
     if (expected < 6)
       fail($sformatf("%s: only %0d hits of crossing 0 had a negative time", name, expected));
 
-    // the block was empty at the reset, so both lanes' flush ended with it
-    // and Z ended 16 bx edges later
     wait_count(64);
-    reset_flag_ended = 1;
     push_tagged_hit(0, 12'd4095);
     wait_bx(20);
     set_ready(0, 0, 100);
@@ -1176,13 +1192,12 @@ module ishim_hf_tb;
   endtask
 
   // A bx reset with tens of hits inside, after a held uplink, and the
-  // earliest BC0 after it. No hit from before the reset may leave outside
-  // the flush unless its sequence number is not above Q, and the hits after
-  // it keep their order and the age bound from the first crossing on.
+  // earliest BC0 after it. No hit from before the reset may leave after it,
+  // and the hits after it keep their order and the age bound from the first
+  // crossing on.
   task automatic run_reset_early_bc0();
     string name;
-    int vanishing_before;
-    int outside_before;
+    int discarded_before;
 
     name = "BC0 right after a bx reset in traffic";
     set_ready(0, 1, 100);
@@ -1192,8 +1207,7 @@ module ishim_hf_tb;
     hold_uplink(0, 1);
     wait_bx(15);
     check_queued(3);
-    vanishing_before = scoreboard.vanishing;
-    outside_before = scoreboard.outside_window;
+    discarded_before = scoreboard.reset_discarded;
 
     set_ready(0, 1, 100);
     set_lanes(0, 7, 0, 1);
@@ -1209,24 +1223,24 @@ module ishim_hf_tb;
     rotation = '0;
     rebin_first_crossing = 0;
     set_lanes(0, 7, 20, 1);
-    $display("%s: %0d hits outside the window at the reset, %0d taken in the three edges before it", name,
-             scoreboard.outside_window - outside_before, scoreboard.vanishing - vanishing_before);
-    if (scoreboard.outside_window == outside_before)
-      fail($sformatf("%s: no hit was outside the window at the reset", name));
+    $display("%s: %0d hits discarded at the reset", name, scoreboard.reset_discarded - discarded_before);
+    if (scoreboard.reset_discarded - discarded_before < 24)
+      fail($sformatf("%s: only %0d hits were inside at the reset", name,
+                     scoreboard.reset_discarded - discarded_before));
   endtask
 
   // Uplink 0 is held while partitions 0 and 1 take a hit on every lane in
-  // every crossing, so that their output buffers and the merge hold hits
-  // beyond the window. A bx reset at a sequence number near 2500 comes while
-  // the uplink is still held, which holds lane 0's flush for ten bx edges
-  // after the reset. The hits then reach the merge after the flush with
-  // sequence numbers far above the restarted Q and must be late: read as
-  // older than Q, they would pull the window back to themselves.
-  task automatic run_reset_held_flush();
+  // every crossing, so that their output buffers, the merge and the uplink
+  // queue hold hits beyond the window. A bx reset at a sequence number near
+  // 2500 comes while the uplink is held, and it stays held for ten bx edges
+  // after the reset. Every hit from before the reset must be discarded: read
+  // as older than the restarted Q, they would pull the window back to
+  // themselves.
+  task automatic run_reset_held_uplink();
     string name;
-    int outside_before;
+    int discarded_before;
 
-    name = "bx reset with lane 0's flush held";
+    name = "bx reset with uplink 0 held";
     set_ready(0, 1, 100);
     set_lanes(0, 7, 10, 1);
     while (counter.sequence_number != 12'd2470)
@@ -1238,7 +1252,7 @@ module ishim_hf_tb;
       if (scoreboard.outstanding_in_partition(p) < 3)
         fail($sformatf("%s: partition %0d holds %0d hits before the reset", name, p,
                        scoreboard.outstanding_in_partition(p)));
-    outside_before = scoreboard.outside_window;
+    discarded_before = scoreboard.reset_discarded;
 
     rst_bx_n = 0;
     wait_bx(4);
@@ -1247,10 +1261,10 @@ module ishim_hf_tb;
     wait_bx(10);
     set_ready(0, 0, 100);
     wait_bx(60);
-    $display("%s: %0d hits outside the window at the reset", name, scoreboard.outside_window - outside_before);
-    if (scoreboard.outside_window - outside_before < 8)
-      fail($sformatf("%s: only %0d hits were outside the window at the reset", name,
-                     scoreboard.outside_window - outside_before));
+    $display("%s: %0d hits discarded at the reset", name, scoreboard.reset_discarded - discarded_before);
+    if (scoreboard.reset_discarded - discarded_before < 16)
+      fail($sformatf("%s: only %0d hits were inside at the reset", name,
+                     scoreboard.reset_discarded - discarded_before));
   endtask
 
   // With no BC0 since the last bx reset, every lane sends in three of four
@@ -1760,8 +1774,8 @@ module ishim_hf_tb;
 
   // Three BC0s, after a count of 1000 and then two counts of 2. mx0 and mx4
   // each keep a hit of crossing 995 back until the third BC0, which leaves
-  // the tag in no known count: its sequence number lies ahead of Q and the
-  // merge takes it as late. The other lanes send in their own crossings, and
+  // the tag in no known count: the partition marks it and the merge drops
+  // it as late. The other lanes send in their own crossings, and
   // hits inside across all three BC0s may leave with another crossing.
   task automatic run_bc0_triple();
     string name;
@@ -1816,15 +1830,12 @@ module ishim_hf_tb;
   endtask
 
   // Back to back BC0s, the first 100 crossings on, leave N2 at the count
-  // that the first one ends and N = 2. Every lane then offers, among hits
-  // of its own crossings, one tagged C + N + N2, above C, N and N2. It fits
-  // no known count, and the last row gives B + x, N + N2 - 1 crossings
-  // ahead of Q, which the merge must take as late. Mapped by P2 + x, it
-  // would fall into crossing x - N - N2 of the current count and be sent.
-  //
-  // A partition that holds only such a hit reports it as its progress, and
-  // with both partitions of an uplink lane doing so the window would follow
-  // it ahead of Q, so the two partitions of each uplink lane take turns.
+  // that the first one ends and N = 2. Every lane then offers twice, among
+  // hits of its own crossings, a word tagged C + N + N2, above C, N and N2.
+  // It fits no known count, so the partition marks it and the merge drops
+  // it as late. Mapped by P2 + x, it would fall into crossing x - N - N2 of
+  // the current count and be sent. Both partitions of each uplink lane hold
+  // such words at once, and neither may move the window.
   task automatic run_bc0_no_known_count();
     string name;
     logic [11:0] tags [2];
@@ -1838,8 +1849,7 @@ module ishim_hf_tb;
       wait_count(4 + 8 * turn);
       tags[turn] = counter.value + 12'(counter.previous_length + counter.earlier_length);
       for (int l = 0; l < LANES; l++)
-        if (l / 2 % 2 == turn)
-          push_tagged_hit(l, tags[turn]);
+        push_tagged_hit(l, tags[turn]);
     end
 
     wait_bx(20);
@@ -1848,8 +1858,8 @@ module ishim_hf_tb;
     wait_bx(40);
     if (recent_before_bc0() > 0)
       fail($sformatf("%s: %0d hits tagged before the second BC0 did not leave", name, recent_before_bc0()));
-    check_register(TARGET_TOP, REG_LATE0, 16'd4);
-    check_register(TARGET_TOP, REG_LATE1, 16'd4);
+    check_register(TARGET_TOP, REG_LATE0, 16'd8);
+    check_register(TARGET_TOP, REG_LATE1, 16'd8);
     $display("%s: tags %0d and %0d offered at counts 5 and 13 after counts of %0d and 2", name, tags[0], tags[1],
              counter.earlier_length);
   endtask
@@ -1996,7 +2006,366 @@ module ishim_hf_tb;
     wait_bx(100);
   endtask
 
+  // Every lane offers a hit in every crossing, and uplink 0 is held once
+  // for each of the stall lengths. Once its backlog has left, the two
+  // uplinks together must carry the goal's rate again.
+  task automatic run_uplink_stall();
+    int stalls [8] = '{30, 37, 44, 52, 61, 73, 86, 100};
+    longint rate;
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 100, 1);
+    wait_core(1500);
+
+    foreach (stalls[i]) begin
+      hold_uplink(0, 0);
+      wait_core(stalls[i]);
+      set_ready(0, 0, 100);
+      wait_core(600);
+      measured_words = 0;
+      measured_cycles = 0;
+      measuring = 1;
+      wait_core(3000);
+      measuring = 0;
+      rate = measured_words * 1000 / measured_cycles;
+      $display("uplink stall of %0d cycles: %0d hits per 1000 cycles after it", stalls[i], rate);
+      if (rate < UPLINK_RATE_GOAL)
+        fail($sformatf("after an uplink 0 stall of %0d cycles the uplinks carried %0d hits per 1000 cycles, goal %0d",
+                       stalls[i], rate, UPLINK_RATE_GOAL));
+    end
+  endtask
+
+  // Uplink 0 is held for 2,100 bx edges under light traffic, longer than
+  // half the crossing sequence. Every hit must leave once it runs again.
+  task automatic run_long_stall();
+    int lost;
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 3, 50, 1);
+    set_lanes(4, 7, 20, 1);
+    wait_bx(50);
+    hold_uplink(0, 0);
+    wait_bx(2100);
+    set_ready(0, 0, 100);
+    wait_bx(300);
+    drain();
+    lost = pending_on(0);
+    $display("long stall: %0d hits taken on uplink 0, %0d not sent", taken[0], lost);
+    if (lost > 0)
+      fail($sformatf("after a stall of 2100 bx edges %0d of %0d hits of uplink 0 did not leave", lost, taken[0]));
+    check_register(TARGET_TOP, REG_LATE0, 16'd0);
+  endtask
+
+  // hits taken on an uplink lane since the edge given that must still arrive
+  function automatic int pending_on(int uplink, longint from_edge = 0);
+    int count;
+
+    count = 0;
+    foreach (scoreboard.hits[i])
+      if (scoreboard.pending(scoreboard.hits[i]) && !scoreboard.hits[i].late_allowed
+          && scoreboard.hits[i].uplink == uplink && scoreboard.hits[i].accept_edge > from_edge)
+        count++;
+    return count;
+  endfunction
+
+  // rst_bx_n low for two core cycles across one bx edge
+  task automatic pulse_bx_reset();
+    wait_bx(1);
+    rst_bx_n = 0;
+    wait_core(2);
+    rst_bx_n = 1;
+  endtask
+
+  // A bx reset A, traffic, and a second bx reset B while uplink 0 is held,
+  // from 30 bx edges before B to stall bx edges after it. The hits that the
+  // partitions and the top still hold from before B carry small sequence
+  // numbers, and every hit taken after B must leave with its own crossing.
+  task automatic reset_in_stall(int gap, int stall);
+    longint reset_edge;
+    int taken_before;
+    int sent_before;
+    int lost;
+
+    sent_before = scoreboard.sent_after_reset;
+    pulse_bx_reset();
+    set_lanes(0, 3, 80, 1);
+    set_lanes(4, 7, 30, 1);
+    wait_bx(gap - 30);
+    hold_uplink(0, 0);
+    wait_bx(30);
+    pulse_bx_reset();
+    wait_bx(3);
+    reset_edge = bx_reset_edge;
+    taken_before = taken[0];
+    wait_bx(stall);
+    set_ready(0, 0, 100);
+    wait_bx(60);
+    drain();
+    lost = pending_on(0, reset_edge);
+    $display("bx resets %0d bx edges apart, uplink 0 held %0d after the second: %0d hits taken on uplink 0, %0d not sent, %0d sent from before it",
+             gap, stall, taken[0] - taken_before, lost, scoreboard.sent_after_reset - sent_before);
+    if (lost > 0)
+      fail($sformatf("bx resets %0d apart, uplink 0 held %0d after the second: %0d of %0d hits taken after it did not leave",
+                     gap, stall, lost, taken[0] - taken_before));
+  endtask
+
+  // two bx resets six bx edges apart in traffic, the uplinks ready
+  task automatic close_resets(int round);
+    longint reset_edge;
+    int taken_before;
+    int sent_before;
+    int lost;
+
+    sent_before = scoreboard.sent_after_reset;
+    set_lanes(0, 7, 80, 1);
+    wait_bx(40 + round);
+    pulse_bx_reset();
+    wait_bx(5);
+    pulse_bx_reset();
+    wait_bx(3);
+    reset_edge = bx_reset_edge;
+    taken_before = taken[0] + taken[1];
+    wait_bx(120);
+    drain();
+    lost = pending_on(0, reset_edge) + pending_on(1, reset_edge);
+    $display("bx resets 6 bx edges apart, round %0d: %0d hits taken after the second, %0d not sent, %0d sent from before it",
+             round, taken[0] + taken[1] - taken_before, lost, scoreboard.sent_after_reset - sent_before);
+    if (lost > 0)
+      fail($sformatf("bx resets 6 bx edges apart, round %0d: %0d of %0d hits taken after the second did not leave",
+                     round, lost, taken[0] + taken[1] - taken_before));
+  endtask
+
+  task automatic run_reset_traffic();
+    int gaps [12] = '{60, 60, 60, 75, 75, 90, 90, 90, 105, 105, 120, 120};
+    int stalls [12] = '{40, 70, 100, 40, 85, 40, 60, 100, 55, 90, 40, 100};
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    foreach (gaps[i])
+      reset_in_stall(gaps[i], stalls[i]);
+    for (int round = 0; round < 8; round++)
+      close_resets(round);
+    check_register(TARGET_TOP, REG_LATE0, 16'd0);
+    check_register(TARGET_TOP, REG_LATE1, 16'd0);
+  endtask
+
+  // Hits planned for the next crossing: lane_extra takes them at the bx edge
+  // that begins it, so each is offered in its own crossing. A lane with two
+  // hits of one crossing takes none in the next.
+  int planned [LANES];
+  bit doubled [LANES];
+
+  task automatic offer_planned();
+    wait_bx(1);
+    for (int l = 0; l < LANES; l++) begin
+      lane_extra[l] = planned[l];
+      doubled[l] = planned[l] == 2;
+      planned[l] = 0;
+    end
+  endtask
+
+  // Per uplink lane up to four hits of one crossing, at most two on one
+  // matrix lane and two on one partition, and at most 3m + 3 in any m
+  // consecutive crossings. excess is the running count less three per
+  // crossing, and lowest its least value so far, so that the limit holds
+  // for every m while excess stays within three of lowest.
+  int excess [2];
+  int lowest [2];
+
+  function automatic void plan_limit_load(int uplink);
+    int room;
+    int count;
+    int partition_hits [2];
+    int choices [$];
+
+    room = lowest[uplink] + 6 - excess[uplink];
+    if (room > 4)
+      room = 4;
+    count = $urandom_range(99) < 70 ? room : $urandom_range(room);
+    partition_hits = '{0, 0};
+    for (int h = 0; h < count; h++) begin
+      choices.delete();
+      for (int l = 4 * uplink; l < 4 * uplink + 4; l++)
+        if (!doubled[l] && planned[l] < 2 && partition_hits[l / 2 % 2] < 2)
+          choices.push_back(l);
+      if (choices.size() == 0)
+        break;
+      choices.shuffle();
+      planned[choices[0]]++;
+      partition_hits[choices[0] / 2 % 2]++;
+    end
+
+    count = 0;
+    for (int l = 4 * uplink; l < 4 * uplink + 4; l++)
+      count += planned[l];
+    excess[uplink] += count - 3;
+    if (excess[uplink] < lowest[uplink])
+      lowest[uplink] = excess[uplink];
+  endfunction
+
+  // The case of a partition's last hit held in its merge register: on each
+  // uplink lane six crossings bring 4, 4, 4, 2, 4 and 3 hits, one per matrix
+  // lane, then the block runs empty. The lanes of the two short crossings
+  // and the hit times change from round to round.
+  task automatic limit_case(int round);
+    int counts [6] = '{4, 4, 4, 2, 4, 3};
+
+    foreach (counts[c]) begin
+      for (int u = 0; u < 2; u++) begin
+        int lanes [4];
+
+        lanes = '{4 * u, 4 * u + 1, 4 * u + 2, 4 * u + 3};
+        if (counts[c] < 4)
+          lanes.shuffle();
+        for (int i = 0; i < counts[c]; i++)
+          planned[lanes[i]] = 1;
+      end
+      offer_planned();
+    end
+    wait_bx(20);
+  endtask
+
+  task automatic run_load_limit();
+    configure_standard();
+    set_ready(0, 1, 100);
+    extra_choice = TIME_ANY;
+    age_check = 1;
+    for (int l = 0; l < LANES; l++) begin
+      planned[l] = 0;
+      doubled[l] = 0;
+    end
+
+    for (int round = 0; round < 16; round++)
+      limit_case(round);
+    for (int u = 0; u < 2; u++)
+      $display("load limit, six crossings: uplink %0d sent %0d hits, largest age %0d, %0d over %0d", u,
+               scoreboard.delivered[u], scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
+
+    for (int u = 0; u < 2; u++) begin
+      excess[u] = 0;
+      lowest[u] = 0;
+    end
+    repeat (3000) begin
+      plan_limit_load(0);
+      plan_limit_load(1);
+      offer_planned();
+    end
+    wait_bx(20);
+    age_check = 0;
+    extra_choice = TIME_NO_REBIN;
+    for (int u = 0; u < 2; u++)
+      $display("load limit: uplink %0d sent %0d hits, largest age %0d, %0d over %0d", u, scoreboard.delivered[u],
+               scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
+  endtask
+
+  // Uplink 1 is held until mx4 to mx7 wait at their ports, and three BC0s
+  // pass, with headers at E, E + 6 and E + 8. The waiting words would move
+  // past P2, so the partitions mark them. The uplink runs for a few cycles,
+  // so that the partitions take the marked words, and is held again until
+  // Q has passed the sequence numbers that the last row gives them. Only the
+  // marked words may be late.
+  task automatic last_row_case();
+    int bc0_seen;
+    int marked_before;
+    int held_edges;
+    int lost;
+    logic [15:0] late;
+
+    set_ready(0, 1, 100);
+    set_lanes(0, 3, 30, 1);
+    set_lanes(4, 7, 100, 1);
+    wait_downlink_idle();
+    wait_count(10);
+    hold_uplink(1, 1);
+    held_edges = 0;
+    for (int i = 0; i < 200 && held_edges < 8; i++) begin
+      wait_bx(1);
+      held_edges = mx_ready[4] ? 0 : held_edges + 1;
+    end
+    marked_before = marked_waiting;
+    bc0_seen = bc0_count;
+    send_bc0();
+    send_idle(4);
+    send_bc0();
+    send_bc0();
+    for (int i = 0; i < 30 && bc0_count < bc0_seen + 3; i++)
+      wait_bx(1);
+    if (marked_waiting == marked_before)
+      fail("last row: no word waited at its port across three BC0s");
+    wait_bx(4);
+    set_ready(1, 1, 100);
+    wait_core(12);
+    hold_uplink(1, 1);
+    wait_bx(70);
+    set_ready(1, 1, 100);
+    wait_bx(100);
+    drain();
+    lost = pending_on(1);
+    read_register(TARGET_TOP, REG_LATE1, late);
+    $display("last row, three BC0s with uplink 1 held: %0d words marked while they waited, LATE1 %0d, %0d other hits not sent",
+             marked_waiting - marked_before, late, lost);
+    if (lost > 0)
+      fail($sformatf("last row, three BC0s with uplink 1 held: %0d hits besides the marked ones did not leave", lost));
+  endtask
+
+  // Lanes offer 0.3 to 1 hit per bx in their own crossings, the uplinks
+  // stall for up to 200 cycles at random, and BC0s come at random counts,
+  // some back to back. Only words that the lane tag mapping gives no known
+  // count may be late.
+  task automatic last_row_random(int round);
+    int stall_left [2];
+
+    for (int l = 0; l < LANES; l++)
+      set_lanes(l, l, $urandom_range(30, 100), 1);
+    stall_left = '{0, 0};
+    set_ready(0, 1, 100);
+    repeat (500) begin
+      for (int u = 0; u < 2; u++) begin
+        if (stall_left[u] == 0 && $urandom_range(99) < 3) begin
+          stall_left[u] = $urandom_range(7, 67);
+          hold_uplink(u, u);
+        end else if (stall_left[u] > 0) begin
+          stall_left[u]--;
+          if (stall_left[u] == 0)
+            set_ready(u, u, 100);
+        end
+      end
+      if (downlink_words.size() == 0 && $urandom_range(99) < 4)
+        repeat ($urandom_range(1, 3)) begin
+          send_bc0();
+          send_idle($urandom_range(1) ? 0 : $urandom_range(6));
+        end
+      wait_bx(1);
+    end
+    set_ready(0, 1, 100);
+    drain();
+  endtask
+
+  task automatic run_last_row();
+    configure_standard();
+    last_row_case();
+    for (int round = 0; round < 6; round++)
+      last_row_random(round);
+    $display("last row: %0d words marked while they waited, %0d marked words taken", marked_waiting, marked_taken);
+  endtask
+
+  // a run names one test or several, separated by commas, which run in turn
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
+    string names [$];
+
     foreach (mx_data[l])
       mx_data[l] = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -2021,21 +2390,31 @@ module ishim_hf_tb;
       if (!mx_ready[l])
         fail($sformatf("mx%0d_ready is still 0 eight bx edges after the resets ended", l));
 
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "uneven": run_uneven();
-      "burst": run_burst();
-      "backpressure": run_backpressure();
-      "reset_core": run_reset(1);
-      "reset_bx": run_reset(0);
-      "config": run_config();
-      "bc0": run_bc0();
-      "sparse": run_sparse();
-      "close": run_close();
-      "gap": run_gap();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        drain();
+      case (names[i])
+        "workload": run_workload();
+        "idle": run_idle();
+        "uneven": run_uneven();
+        "burst": run_burst();
+        "backpressure": run_backpressure();
+        "reset_core": run_reset(1);
+        "reset_bx": run_reset(0);
+        "config": run_config();
+        "bc0": run_bc0();
+        "sparse": run_sparse();
+        "close": run_close();
+        "gap": run_gap();
+        "uplink_stall": run_uplink_stall();
+        "load_limit": run_load_limit();
+        "last_row": run_last_row();
+        "reset_traffic": run_reset_traffic();
+        "long_stall": run_long_stall();
+        default: fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
     finish_run(test_name != "idle");
   end
 
