@@ -52,6 +52,7 @@ module hit_partition_tb;
   wire mx1_ready;
   wire [47:0] out_data;
   wire out_valid;
+  wire out_late;
   logic out_ready;
   wire [11:0] out_oldest;
   wire out_oldest_valid;
@@ -79,6 +80,7 @@ module hit_partition_tb;
     .mx1_ready(mx1_ready),
     .out_data(out_data),
     .out_valid(out_valid),
+    .out_late(out_late),
     .out_ready(out_ready),
     .out_oldest(out_oldest),
     .out_oldest_valid(out_oldest_valid),
@@ -584,7 +586,7 @@ module hit_partition_tb;
     return -1;
   endfunction
 
-  function automatic void check_output(logic [47:0] seen, longint edge_number);
+  function automatic void check_output(logic [47:0] seen, bit late, longint edge_number);
     int lane;
     int position;
     hit_record hit;
@@ -612,8 +614,12 @@ module hit_partition_tb;
       return;
     end
 
-    // Lanes that offer in crossing order leave in sequence order, across a BC0 too. A word whose count moved
-    // past the oldest known one while it waited is mapped ahead of its crossing and is left out.
+    // a word of no known count, or whose count moved past the oldest known one while it waited, leaves late
+    if (late != hit.past_counts)
+      fail("late mark", $sformatf("lane %0d tag %0d left with out_late %0d, expected %0d", lane, out_crossing(seen),
+                     late, hit.past_counts));
+
+    // Lanes that offer in crossing order leave in sequence order, across a BC0 too. Late words are left out.
     if (ordered_lanes && !hit.past_counts) begin
       if (lane_out_known[lane] && tag_older(out_crossing(seen), lane_out[lane]))
         fail("sequence order", $sformatf("lane %0d sent sequence number %0d after %0d", lane, out_crossing(seen),
@@ -643,7 +649,8 @@ module hit_partition_tb;
       bit waiting;
       other = pending[1 - lane][i];
       waiting = other.accept_edge <= hit.accept_edge || (i == 0 && other.offer_edge <= hit.accept_edge + 3);
-      if (!overdue && waiting && !lane_dropped(other.word) && other.generation == hit.generation) begin
+      if (!overdue && !hit.past_counts && waiting && !lane_dropped(other.word) && !other.past_counts
+          && other.generation == hit.generation) begin
         logic [11:0] tag = lane_tag(hit.word);
         logic [11:0] other_tag = lane_tag(other.word);
         if (!(tag_older(tag, other_tag) || (tag == other_tag && lane == 0)))
@@ -849,7 +856,7 @@ module hit_partition_tb;
         end
       end
     if (out_valid === 1'b1 && out_ready === 1'b1)
-      check_output(out_data, next_edge);
+      check_output(out_data, out_late === 1'b1, next_edge);
     else if (out_valid !== 1'b0 && out_valid !== 1'b1)
       fail("output", "out_valid is unknown");
   endfunction

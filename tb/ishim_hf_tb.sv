@@ -489,9 +489,10 @@ module ishim_hf_tb;
           measured_words++;
       end
 
-    // a word is held unchanged until it is taken
+    // a word is held unchanged until it is taken, and either reset empties the uplink queue
     for (int u = 0; u < 2; u++) begin
-      if (held[u] && !core_reset_quiet && rst_core_n && (ul_valid[u] !== 1'b1 || ul_data[u] !== held_data[u]))
+      if (held[u] && !core_reset_quiet && rst_core_n && !counter.in_reset
+          && (ul_valid[u] !== 1'b1 || ul_data[u] !== held_data[u]))
         fail($sformatf("ul%0d dropped or changed a word before it was taken", u));
       held[u] = ul_valid[u] && !ul_ready[u];
       held_data[u] = ul_data[u];
@@ -2166,21 +2167,21 @@ module ishim_hf_tb;
     end
   endtask
 
-  // Per uplink lane up to four hits of one crossing, at most two on one
-  // matrix lane and two on one partition, and at most 3m + 3 in any m
-  // consecutive crossings. excess is the running count less three per
+  // Per uplink lane up to four hits of one crossing, at most lane_most on
+  // one matrix lane and two on one partition, and at most 3m + slack in any
+  // m consecutive crossings. excess is the running count less three per
   // crossing, and lowest its least value so far, so that the limit holds
-  // for every m while excess stays within three of lowest.
+  // for every m while excess stays within slack of lowest.
   int excess [2];
   int lowest [2];
 
-  function automatic void plan_limit_load(int uplink);
+  function automatic void plan_limit_load(int uplink, int lane_most, int slack);
     int room;
     int count;
     int partition_hits [2];
     int choices [$];
 
-    room = lowest[uplink] + 6 - excess[uplink];
+    room = lowest[uplink] + slack + 3 - excess[uplink];
     if (room > 4)
       room = 4;
     count = $urandom_range(99) < 70 ? room : $urandom_range(room);
@@ -2188,7 +2189,7 @@ module ishim_hf_tb;
     for (int h = 0; h < count; h++) begin
       choices.delete();
       for (int l = 4 * uplink; l < 4 * uplink + 4; l++)
-        if (!doubled[l] && planned[l] < 2 && partition_hits[l / 2 % 2] < 2)
+        if (!doubled[l] && planned[l] < lane_most && partition_hits[l / 2 % 2] < 2)
           choices.push_back(l);
       if (choices.size() == 0)
         break;
@@ -2227,6 +2228,24 @@ module ishim_hf_tb;
     wait_bx(20);
   endtask
 
+  // Both limits of the latency bound, at random over 1,500 crossings each
+  task automatic limit_load(int lane_most, int slack);
+    for (int u = 0; u < 2; u++) begin
+      excess[u] = 0;
+      lowest[u] = 0;
+    end
+    repeat (1500) begin
+      plan_limit_load(0, lane_most, slack);
+      plan_limit_load(1, lane_most, slack);
+      offer_planned();
+    end
+    wait_bx(20);
+    for (int u = 0; u < 2; u++)
+      $display("load limit of %0d per matrix lane and 3m + %0d: uplink %0d sent %0d hits, largest age %0d, %0d over %0d",
+               lane_most, slack, u, scoreboard.delivered[u], scoreboard.max_checked_age[u], scoreboard.over_age[u],
+               AGE_LIMIT);
+  endtask
+
   task automatic run_load_limit();
     configure_standard();
     set_ready(0, 1, 100);
@@ -2243,21 +2262,10 @@ module ishim_hf_tb;
       $display("load limit, six crossings: uplink %0d sent %0d hits, largest age %0d, %0d over %0d", u,
                scoreboard.delivered[u], scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
 
-    for (int u = 0; u < 2; u++) begin
-      excess[u] = 0;
-      lowest[u] = 0;
-    end
-    repeat (3000) begin
-      plan_limit_load(0);
-      plan_limit_load(1);
-      offer_planned();
-    end
-    wait_bx(20);
+    limit_load(1, 2);
+    limit_load(2, 0);
     age_check = 0;
     extra_choice = TIME_NO_REBIN;
-    for (int u = 0; u < 2; u++)
-      $display("load limit: uplink %0d sent %0d hits, largest age %0d, %0d over %0d", u, scoreboard.delivered[u],
-               scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
   endtask
 
   // Uplink 1 is held until mx4 to mx7 wait at their ports, and three BC0s
