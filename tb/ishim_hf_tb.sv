@@ -2209,7 +2209,8 @@ module ishim_hf_tb;
   // The case of a partition's last hit held in its merge register: on each
   // uplink lane six crossings bring 4, 4, 4, 2, 4 and 3 hits, one per matrix
   // lane, then the block runs empty. The lanes of the two short crossings
-  // and the hit times change from round to round.
+  // and the hit times change from round to round. The case lies above both
+  // limits of the latency bound, so its ages are shown and not checked.
   task automatic limit_case(int round);
     int counts [6] = '{4, 4, 4, 2, 4, 3};
 
@@ -2250,7 +2251,6 @@ module ishim_hf_tb;
     configure_standard();
     set_ready(0, 1, 100);
     extra_choice = TIME_ANY;
-    age_check = 1;
     for (int l = 0; l < LANES; l++) begin
       planned[l] = 0;
       doubled[l] = 0;
@@ -2259,8 +2259,10 @@ module ishim_hf_tb;
     for (int round = 0; round < 16; round++)
       limit_case(round);
     for (int u = 0; u < 2; u++)
-      $display("load limit, six crossings: uplink %0d sent %0d hits, largest age %0d, %0d over %0d", u,
-               scoreboard.delivered[u], scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
+      $display("load limit, six crossings: uplink %0d sent %0d hits, largest age %0d", u, scoreboard.delivered[u],
+               scoreboard.max_age[u]);
+
+    age_check = 1;
 
     limit_load(1, 2);
     limit_load(2, 0);
