@@ -139,9 +139,9 @@ package uplink_model_pkg;
       return restart;
     endfunction
 
-    // The count of a tag by the rows of the lane tag mapping: 0 current, 1
-    // previous, 2 the one before it, 3 none. Call it before the first edge
-    // that offers the word.
+    // The count of a tag by the rows of the lane tag mapping, 0 for the
+    // current one, 1 and 2 for the two before it and 3 for none. Call it
+    // before the first edge that offers the word.
     function int lane_count(logic [11:0] tag);
       if (tag <= value)
         return 0;

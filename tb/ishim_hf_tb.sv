@@ -181,7 +181,7 @@ module ishim_hf_tb;
   // words whose held sequence number differs from the one the registers give at the accepting edge
   int held_renamed = 0;
 
-  // words of no known count: marked while they waited, and taken
+  // words marked while they waited at their ports, and marked words taken
   int marked_waiting = 0;
   int marked_taken = 0;
 
@@ -2229,7 +2229,7 @@ module ishim_hf_tb;
     wait_bx(20);
   endtask
 
-  // Both limits of the latency bound, at random over 1,500 crossings each
+  // the two limits of the latency bound, 1,500 random crossings each
   task automatic limit_load(int lane_most, int slack);
     for (int u = 0; u < 2; u++) begin
       excess[u] = 0;
