@@ -2255,6 +2255,7 @@ module ishim_hf_tb;
       planned[l] = 0;
       doubled[l] = 0;
     end
+    scoreboard.max_age = '{0, 0};
 
     for (int round = 0; round < 16; round++)
       limit_case(round);
