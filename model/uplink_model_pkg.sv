@@ -297,6 +297,7 @@ package uplink_model_pkg;
     hit_record hits [$];
     hit_record pool [longint][$];
     hit_record reset_discards [$];
+    real core_period_ns = 8.333;
     int bucket_size [longint];
     int bucket_delivered [longint];
     bit bucket_ambiguous [longint];
@@ -605,7 +606,9 @@ package uplink_model_pkg;
 
       if (found < 0) begin
         hit = discarded_match(uplink, word);
-        if (hit != null && hit.discard_time == $realtime)
+        // an uplink may still take the word at the head of its queue at
+        // the first core edge after the reset's bx edge
+        if (hit != null && $realtime - hit.discard_time < 1.5 * core_period_ns)
           return;
         if (hit != null)
           sent_after_reset++;

@@ -158,6 +158,7 @@ module ishim_hf_tb;
   bit [1:0] held = '0;
   logic [47:0] held_data [2];
   bit core_reset_quiet = 0;
+  int core_reset_edges = 0;
   longint last_delivery_core_edge = 0;
   longint measured_words = 0;
   longint measured_cycles = 0;
@@ -194,6 +195,7 @@ module ishim_hf_tb;
     real low_ns;
 
     void'($value$plusargs("period_ns=%f", period_ns));
+    scoreboard.core_period_ns = period_ns;
     high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
     #0.001;
@@ -498,7 +500,11 @@ module ishim_hf_tb;
       held_data[u] = ul_data[u];
     end
 
-    if (core_reset_quiet && !rst_core_n)
+    // the queue clears at the first core edge after the bx edge that takes
+    // the reset, so ul*_valid is 0 from the edge after that one
+    if (core_reset_quiet)
+      core_reset_edges++;
+    if (core_reset_quiet && core_reset_edges >= 2 && !rst_core_n)
       for (int u = 0; u < 2; u++)
         if (ul_valid[u] !== 1'b0)
           fail($sformatf("ul%0d_valid is %b during the core reset", u, ul_valid[u]));
@@ -507,6 +513,7 @@ module ishim_hf_tb;
     if (!rst_core_n && phase == 0 && $realtime > 0 && !core_reset_quiet) begin
       scoreboard.core_reset();
       core_reset_quiet = 1;
+      core_reset_edges = 0;
     end
     if (rst_core_n)
       core_reset_quiet = 0;
