@@ -62,17 +62,18 @@ Tags do not travel with the repository, so each release is named by its commit.
 
 ## Open items
 
-- Partition utilization: the partition keeps release 1.1's core, which the chip has placed, and the lane tag mapping and the counter copy of release 1.2 fill it to 55.0% after synthesis against the specification's 53% (r24); the project's floorplan check reads 58.4% after placement, above its band of 50 to 57%. The item is listed as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
-- After a bx reset, a hit of crossing 0 of the new count whose time is negative and that stands in a partition's output buffer behind a hit of the old count does not hold the partition's progress, so crossing 4095 can close before it arrives and it is late (design review R85). The progress monitor now compares every stream stage, which removed the case seen in r24 (a hit in the pipeline behind old hits); the case inside the output buffer is stated in the interface chapter and has no test of its own.
-- A partition that holds only a hit whose sequence number lies ahead of the current crossing (a tag in no known count) reports it as progress, and an empty lane's window follows it, so normal hits then go late (design review R76). The bench offers such tags on the two partitions of an uplink lane in turn; the fault itself is not fixed.
+- Uplink stalls of any length: the mend of R90 (a partition settles once its oldest hit is 1,024 crossings old, and the merge measures from `W` against the limit `M`) passes the top bench's 2,100-edge stall (test=long_stall), but the review of the changed chapters found four serious faults in it that are not fixed and have no test: a settling partition can deadlock (R93), a word waiting at its port beyond the compare span is ordered wrongly and its crossing closes early (R94), a stalled lane whose other partition is idle mixes hits of two passes of 4,096 crossings (R95), and a word waiting through three BC0s is marked late and lost (R96).
+- Latency: the bound of age 9 holds at the two limits that the interface chapter now states (3m + 2 with one hit of a crossing per matrix lane, 3m with two), from simulation over 6,000 crossings and eight seeds, not from a proof. The former limit of 3m + 3 is not met: about one hit in 30 leaves at age 10 with two hits per lane and one in 1,000 with one (listed miss). The review found the plan's latency table one core edge short (R97) and the bound of age 9, read after the transfer edge, two core edges looser than the requirements' eight crossings (R98); neither is fixed.
+- A word that an uplink offers at the core edge after a reset's bx edge can still be taken, and a stalled uplink's `ul*_valid` falls at a reset without a transfer (R99).
+- Partition utilization: the partition keeps release 1.1's core, which the chip has placed, and the logic of release 1.2 fills it to about 60% at placement against the specification's 53%; the placement's second pass now leaves the band's eight south rows open to fit (98.3% of the free area). The floorplan check lists the utilization as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
-- The latency bound's load limit allows at most two hits of one crossing on a partition's two lanes together, because three made `u_part0` hold a lane for two bx edges and hits left at age 10 (R74). The term is argued from the plan's derivation, not proved over every load.
-- The top's detailed route takes some lane 0 nets round the channel between `u_part0` and `u_part1` (2.5 to 4.5 mm in r24), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver, which met the electrical limits in r24's second pass; the detours themselves remain.
-- The partition's flow does not repeat from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). Setup after routing is therefore one sample of a spread: +0.013 ns (p13), +0.029 ns (p12), +0.120 ns (p17), +0.134 ns (p14), -0.151 ns (p24, before the ECO's room-making).
-- Surviving mutants at the top: the stuck wake term is equivalent (the argument is in the design review chapter), and three change only the cycles in which the gates open. The sign-off keeps the bench outside the design, so the gate enables cannot be asserted on from the bench.
+- Plan slips found in review and not yet corrected: the plan's table of top units gives the uplink queue two entries where the RTL and the interface chapter have three (R100), and two close inequalities are off by one (R101).
+- The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
+- The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
+- Surviving mutants (CI test at the commit of the top bench's reset fix, 14 of 14 steps passed in 25 min): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike; the others have no better test yet: the limit `M` (`progress_tracker.sv:96`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the sequence wrap pin (`ishim_hf.sv:181`), and the skid and order terms of the lane intake (`hit_fifo.sv:71`, 80 and 81), which survive at both levels. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at both levels. What remains for it: the ECO's room-making left one overlapping pair of locked cells at each level in r28 (`fanout981` and `_15527_` in the partition, `wire8477` and `partition_antenna_300` at the top), so its placement check stops the stage, and the cause is not found; the partition's setup after its route stage (-0.941 ns in r28, whose paths were not read, against +0.082 ns in r24 with release 1.1's progress monitor); the partition's setup after its ECO (-0.115 ns in p24b, before the ECO's return of old masters); the top's tree stage legalization that stopped r27 (DPL-0036 on one clock buffer); and the clock pin pair of `u_part1` that flat timing read at 0.036 ns against 0.030 ns in r24b, which the balance stage, whose smallest move is about 0.1 ns, could not close.
+Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived.
 
 ## Tools
 
