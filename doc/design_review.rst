@@ -511,12 +511,12 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R100
      - The plan's table of top units gives the uplink queue two entries, the interface chapter three. With two a lane reads at most two words in three cycles.
      - minor
-     - not fixed in the plan; the RTL and the interface chapter have three entries
+     - The plan's table gives three entries, as the RTL and the interface chapter do.
      - top test=workload (2,000 hits per 1,000 cycles)
    * - R101
      - Two close inequalities in the plan are off by one ("holds ``W`` open while ``W`` >= s - D" should read ``W`` >= s - D + 1, and "while ``W`` >= f - D + 1" should read ``W`` >= f - D + 2). The conclusions hold for D >= 2.
      - minor
-     - not fixed
+     - Both inequalities are corrected in the plan.
      - not covered by a test
 
 Equivalent mutant

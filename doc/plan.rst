@@ -88,9 +88,9 @@ Top units
    * - reorder buffer control
      - core, gate 4 or 5
      - window, slot counts, closing, readout, ``LATE`` and ``FULL`` counters
-   * - uplink skid buffers
+   * - uplink output queues
      - core, gate 4 or 5
-     - two entries per lane at the south pins
+     - three entries per lane at the south pins
    * - downlink receiver and configuration
      - bx, ungated leg
      - packet decoding, ``CLOSE``, forwarding on ``cfg_*``, register read replies
@@ -460,7 +460,7 @@ Latency bound and load limit
 
 The latency bound is stated in the interface chapter, section "Latency", as a maximum age at the uplink. A hit of crossing x can be transferred no earlier than the bx edge at which ``C`` becomes x + 1, which is edge 0 below. The age stays within the bound for transfers up to edge 26. The hits of crossing x in one uplink lane are n in number, at most k of them on one matrix lane.
 
-A hit at the top has its time, so it is known whether it stays in x or moves to x - 1, and it can move no further. Its progress term is therefore the sequence number after the crossing it is written into. A crossing W closes when every term of both partitions is at least W + D, so a hit written into crossing f holds W while f + 1 < W + D, that is, while W >= f - D + 1. With D at least 2 this holds for W = f, and no crossing up to f closes before the hit is written. A hit inside a partition has no time yet and counts by its own s, which holds W open while W >= s - D and so keeps s - 1 open for a hit that may move there. A hit passing from the skid buffer to the merge register and on to the pending register keeps its term at every edge, and a hit of crossing W written at the edge at which W would close had a term of W + 1 < W + D in the cycle before, when the close was registered. So a crossing never closes before every hit that is written into it. A late hit is written nowhere and is in no term.
+A hit at the top has its time, so it is known whether it stays in x or moves to x - 1, and it can move no further. Its progress term is therefore the sequence number after the crossing it is written into. A crossing W closes when every term of both partitions is at least W + D, so a hit written into crossing f holds W while f + 1 < W + D, that is, while W >= f - D + 2. With D at least 2 this holds for W = f, and no crossing up to f closes before the hit is written. A hit inside a partition has no time yet and counts by its own s, which holds W open while W >= s - D + 1 and so keeps s - 1 open for a hit that may move there. A hit passing from the skid buffer to the merge register and on to the pending register keeps its term at every edge, and a hit of crossing W written at the edge at which W would close had a term of W + 1 < W + D in the cycle before, when the close was registered. So a crossing never closes before every hit that is written into it. A late hit is written nowhere and is in no term.
 
 The hits of x are read once x - 1 has closed, which waits until every hit tagged x has left its partition and every hit moving into x - 1 has been written.
 

@@ -67,7 +67,6 @@ Tags do not travel with the repository, so each release is named by its commit.
 - A word that an uplink offers at the core edge after a reset's bx edge can still be taken, and a stalled uplink's `ul*_valid` falls at a reset without a transfer (R99).
 - Partition utilization: the partition keeps release 1.1's core, which the chip has placed, and the logic of release 1.2 fills it to about 60% at placement against the specification's 53%; the placement's second pass now leaves the band's eight south rows open to fit (98.3% of the free area). The floorplan check lists the utilization as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
-- Plan slips found in review and not yet corrected: the plan's table of top units gives the uplink queue two entries where the RTL and the interface chapter have three (R100), and two close inequalities are off by one (R101).
 - The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
 - The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
 - Surviving mutants (CI test at the commit of the top bench's reset fix, 14 of 14 steps passed in 25 min): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike; the others have no better test yet: the limit `M` (`progress_tracker.sv:96`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the sequence wrap pin (`ishim_hf.sv:181`), and the skid and order terms of the lane intake (`hit_fifo.sv:71`, 80 and 81), which survive at both levels. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
