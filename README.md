@@ -15,6 +15,12 @@ The table gives release 1.1's figures, from the whole run r14 (`runs/r14_closure
 | Partition throughput, `partition_hits_per_kcycle` | at least 990 | 1,000 | yes | p14, partition bench in sign-off | f15cee3 |
 | Uplink throughput, `uplink_hits_per_kcycle` | at least 1,950 | 1,981 | yes | t14, top bench in sign-off | f15cee3 |
 | Hits late at a BC0 at any count, lanes in order, uplinks ready | none | 0 at counts 1,000 with a tag held in an input register (late on the 1.1 RTL: `LATE0` read 1), 2,047, 2,048, 2,049, 2,100, 3,564, 4,095, 4,096 and 1 after a wrap; BC0 pairs 2, 3 and 8 crossings apart; a held lane at counts 2 and 50; three BC0s close together | yes, RTL only (top not yet built) | top bench, test=bc0, in CI | 7885946 |
+| Lane intake after an output stall, both lanes offering every bx | two words per bx edge | 200 words per 100 bx edges after each stall of 1 to 40 bx (150 on the RTL before the mend, stall of 17) | yes, RTL only | partition bench, test=output_stall, in CI | 8353d1c |
+| Uplink throughput after one uplink stall of 30 to 100 cycles | at least 1,950 | 2,000 after each of 8 stall lengths (1,702 on the RTL before the mend, stall of 86) | yes, RTL only | top bench, test=uplink_stall, in CI | 8353d1c |
+| Latency: age at most 9 at the stated load limits, close delay 2 | at most 9 | 9 at both limits of the interface chapter (3m + 2 with one hit of a crossing per matrix lane, 3m with two), 1,500 random crossings each; the former limit 3m + 3 is missed (about one hit in 30 at age 10 with two hits per lane) | no at 3m + 3; yes at the new limits, RTL only | top bench, test=load_limit, in CI | 8353d1c |
+| Late hits: only words of no known count | none other | the three-BC0 case and random rounds: every late hit marked (LATE1 4 in the case; 121 and 277 hits lost on the RTL before the mend) | yes, RTL only | top bench, test=last_row, in CI | 8353d1c |
+| Hits across a bx reset | those before it discarded, every later one sent | passes both cases of the fault (new hits lost in 9 of 12 cases and old hits sent after the reset on the RTL before the mend) | yes, RTL only | top bench, test=reset_traffic, in CI | 8353d1c |
+| No hit lost under an uplink stall | none lost | none lost after a stall of 2,100 bx edges (365 of 484 lost on the RTL before the mend); review faults R93 to R96 open for other stalls | partly, RTL only | top bench, test=long_stall, in CI | 8353d1c |
 | Partition setup and hold, every mode and corner | not negative | setup +0.134 ns (slow); hold +0.081 ns (fast) | yes | p14, sign-off (p13: +0.013 ns, +0.074 ns) | f15cee3 |
 | Partition port-register skew | at most 0.5 ns | 0.130 ns (core), 0.410 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p14, sign-off | f15cee3 |
 | Top setup and hold, every mode and corner | not negative | setup +0.073 ns (slow); hold +0.049 ns (fast) | yes | t14, sign-off | f15cee3 |
