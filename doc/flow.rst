@@ -144,7 +144,7 @@ Placement
 
 Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The lane tag mapping and the lane ordering stay out of the band, as the ordering did in release 1.1. With every cell that a lane tag pin reaches before a register held in the band (run r22), the band's rows were 75% full after the tree stage against 64% without, and after the route stage's repair and second global route the write paths into the FIFO entries missed setup by 1.58 ns. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
 
-Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band, and the other cells are placed again incrementally at 0.62. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
+Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band except its eight south rows, and the other cells are placed again incrementally at 0.62. With the whole band blocked, the other cells of release 1.2 exceeded their free area (``GPL-0301``, 101.1%); with the south rows open the pass reads 98.3%. The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 
 Each tie cell that holds an SRAM pin is then moved to that pin, and detailed placement later puts it on the nearest legal site, outside the halo. In p03 the tie of one SRAM's ``A_BIST_MEN`` stood 234 um away and reached the pin only over Metal5, and the strict antenna deck read 220.2 on the pin's stub. Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). Each chain ends on a lockup latch placed beside its ``scan_out`` buffer, because the next partition's flops hang on another tree. ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
 
@@ -157,18 +157,18 @@ The stage fails on an illegal placement (``check_placement``), an open supply (`
 Clock tree
 ----------
 
-The tree is built by ``clock_tree_synthesis`` with sink clusters of at most 8 flops within 60 um, because the kit's fanout limit of 8 holds on clock nets too. The upper levels use ``sg13g2_buf_4``, ``_8`` and ``_16`` every 100 um, with ``sg13g2_buf_16`` at the root. The builder's dummy loads stop it in this kit (CTS-0118), so none are used. Each FIFO entry clock gate becomes a branch point of the bx tree with a subtree of its own. The builder leaves the ungated registers of each clock ahead of the FIFO entries, whose subtrees start behind their gates. With the entries in the north band the ungated registers of both clocks read 1.56 to 1.73 ns and the entries 1.9 to 2.38 ns, so ``sg13g2_buf_16`` buffers are added at the roots of the register trees, five on ``clk_bx_regs`` and four on ``clk_core_regs``. Both clocks' ungated registers then arrive with the FIFO entries. The counts are set in the stage script.
+The tree is built by ``clock_tree_synthesis`` with sink clusters of at most 8 flops within 60 um, because the kit's fanout limit of 8 holds on clock nets too. The upper levels use ``sg13g2_buf_4``, ``_8`` and ``_16`` every 100 um, with ``sg13g2_buf_16`` at the root. The builder's dummy loads stop it in this kit (CTS-0118), so none are used. Each FIFO entry clock gate becomes a branch point of the bx tree with a subtree of its own. The builder leaves the ungated registers of each clock ahead of the FIFO entries, whose subtrees start behind their gates. With the entries in the north band the ungated registers of both clocks read 1.56 to 1.73 ns and the entries 1.9 to 2.38 ns, so ``sg13g2_buf_16`` buffers are added at the roots of the register trees, five on ``clk_bx_regs`` and four on ``clk_core_regs``. Both clocks' ungated registers then arrive with the FIFO entries. The builder balances the SRAMs' tree before those buffers, so five more go on the net that feeds the four SRAM clock pins alone, found from the timer's register clock pins that belong to a macro, and two on each bin table's own pin, which hangs nearer that root. The SRAM pins then arrive among the registers (1.64 to 2.13 ns for all core leaves in p29). The counts are set in the stage script.
 
 Clock wires longer than 300 um are split by ``repair_clock_nets``. Sign-off holds every clock pin to 150 ps of slew at the typical corner, and with a 400 um limit a leaf net of six FIFO flops read 155 ps once extracted.
 
-Port budgets count from the mean leaf arrival, so the constraints are read again once the tree exists. Timing is then repaired at both corners with placement parasitics: ``repair_design``, ``repair_timing -setup`` with 0.05 ns to spare and ``repair_timing -hold`` with 0.1 ns to spare, followed by detailed placement.
+Port budgets count from the mean leaf arrival, so the constraints are read again once the tree exists. Timing is then repaired at both corners with placement parasitics: ``repair_design``, ``repair_timing -setup`` with 0.05 ns to spare and ``repair_timing -hold`` with 0.1 ns to spare, followed by detailed placement. The setup repair here leaves out buffering, because in r28 it isolated the same loads nine times over and left nine ``sg13g2_buf_2`` in series, about 1 ns, on a path that became the worst after global route.
 
 ``repair_design`` keeps margins of 20% on slew and 30% on capacitance, here and at global route. Without them, extraction read 10% more slew at an address pin of the walk SRAM (0.656 ns against the pin's limit of 0.595 ns) and 22% more load at a data output of a bin table (78 fF against 64 fF) than the estimates on which they had been repaired.
 
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup and hold each with 0.15 ns to spare. In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, beside the top's route on six. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup with 0.15 ns to spare and hold with 0.1 ns, and setup is repaired once more after the hold buffers are placed. With 0.15 ns for hold, r28's repair put about 800 delay cells into rows about 97% full, the placement moved cells 5.9 um on average and up to 172 um, and setup fell from -0.546 to -0.941 ns (``runs/r29_release_1_2.rst``). In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, beside the top's route on six. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------

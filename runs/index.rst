@@ -402,3 +402,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - not run
      - not read
+   * - p29 (``r29_release_1_2.rst``)
+     - ``hit_partition``
+     - GDS, whole run r29 from a clean checkout: SIGNOFF PASS, 30 checks
+     - +0.168
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 463,438
+   * - t29 (``r29_release_1_2.rst``)
+     - ``ishim_hf``
+     - route stage, stopped by hand in its first global route (at least three rounds of 50 extra iterations); tree stage figures
+     - -0.093
+     - -0.217
+     - +0.058
+     - not converged
+     - not run
+     - 834,907 (synthesis)

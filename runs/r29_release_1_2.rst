@@ -53,4 +53,61 @@ RTL and checks: the mends of R86 to R92 (see the design review chapter) and the 
 Results
 -------
 
-Pending.
+The run was made at commit 2d669fa. The partition p29 reached SIGNOFF PASS. The top t29 did not get past its route stage: its first global route did not converge, and it was stopped by hand after 98 minutes, in at least its third round of 50 extra iterations, each round taking the non-default rule off more clock nets (``GRT-0273``, six nets). Its placement held 28,972 cells against 23,458 in r28's build, and synthesis gave 834,907 um2 against 781,563 um2 (+7%). The top RTL that changed most is the reorder control's write order, registered for every pair of sources, and the limit ``M`` of the progress terms; which of them adds the cells was not measured. Its tree stage read -0.093 ns (TNS -0.217 ns) after repair. Because the top was not built, ``make signoff``'s views, the top's sign-off and the project's checks that need the top (clock report, flat timing, scan shift of the top, idle power, the top's strict antenna deck) did not run or failed on the missing top, and no release was made.
+
+The partition's sign-off line::
+
+    SIGNOFF PASS hit_partition: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... synth_cells=17567 ... cell_area_um2=4.6344e+05 wire_length_um=1.8575e+06 power_mw=19.788
+      period_ns=8.333 setup_slack_ns=0.16831 hold_slack_ns=0.044994 timed_endpoints=16746 exceptions=9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p24b (f353d01)
+     - p29 (2d669fa)
+   * - verdict
+     - SIGNOFF FAIL (slack)
+     - SIGNOFF PASS, 30 checks
+   * - setup, slow corner
+     - -0.115 ns
+     - +0.168 ns
+   * - hold, fast corner
+     - +0.031 ns
+     - +0.045 ns
+   * - route stage after repair (flow's own estimate)
+     - +0.082 ns (r24)
+     - +0.134 ns (-0.941 ns in r28)
+   * - routed, before the ECO (flow's extraction, sign-off scaled)
+     - not read
+     - -0.132 ns, 3 cells resized by the ECO
+   * - ECO room-making
+     - 4 rows and 20 um
+     - 3 cells placed, no overlap, placement check passed
+   * - power
+     - 20.44 mW
+     - 19.788 mW
+   * - static IR drop
+     - not read
+     - 0.117% (VDD), 0.110% (VSS)
+   * - DRC, LVS, frozen outline
+     - 3 of 3, 12 of 12, 1 of 1
+     - 3 of 3 (1,592 s), 12 of 12, 1 of 1
+   * - gate-level runs
+     - passed
+     - 24 of 24
+   * - route stage, ECO stage
+     - not read
+     - 3,791 s, 3,433 s (with the top's tree and route stages beside them)
+
+The partition's detailed route needed nine iterations (6,613 violations after the second, none after the eighth) and took 3,791 s, against 5,071 s in r28's repeat. The core leaves of the partition's tree stage spread from 1.643 to 2.127 ns, the SRAM pins now among them (1.23 to 1.52 ns against 1.84 to 2.00 ns before). The clock report over both levels, which counts them, did not run, because the top was not built.
+
+``runs/signoff.csv`` is left as release 1.1's run wrote it, because this run recorded the partition alone.
+
+What failed or was not checked
+------------------------------
+
+- The top: stopped in its route stage (above), so no top sign-off, no flat timing, no clock report and no idle power.
+- The design review of the mends (R93 to R101) found faults that this run's RTL still has.
+- The layout image of the partition is ``runs/images/p29_partition_final.png``, drawn from its finished database.

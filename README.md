@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains two pins on its south edge; the top keeps release 1.1's outline, pins and pin order, checked by its own. The whole run r24 of this design (78e2316) failed sign-off at both levels (`runs/r24_mapping_in_partition.rst`). Its causes were fixed in the ECO (room beside resized cells; strong drivers on long top nets) and the bench (resets that fall at time 0), and one functional fault that sign-off's gate-level runs from random values found after a bx reset (R85) was fixed in the partition's progress monitor (ac92170). The runs r25 to r27 stopped at -0.58 to -1.93 ns on that fix's compare tree; with the compares split over the monitor's two register stages (c99c07c), r28's partition met its tree stage (-0.009 ns, on the lane compare of release 1.1) but read -0.941 ns after its route stage's repair, and both levels' ECOs then stopped in their placement check with one overlap each after the room-making (see Open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains two pins on its south edge; the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, backpressure of any length is handled by partition settling and the merge's limit `M`, the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge, so the top was not built and release 1.2 is not made. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
@@ -54,7 +54,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 30aae01 (record of r08) | r08 | SIGNOFF FAIL, setup -0.077 ns, 28 of 29 checks | SIGNOFF FAIL, antennas and levels, 27 checks passed |
 | 1.1 | c9c5c57 (built from f15cee3) | r14 | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
-| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO |
+| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built |
 
 ## Sign-off
 
@@ -65,6 +65,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - `hit_partition` (p24, whole run r24 at 78e2316): SIGNOFF FAIL, 29 passed, failed `slack`: setup -0.15101 ns (one endpoint, `mx1_data[9]` to `u_fifo.entry[1141]`), hold +0.029559 ns, power 20.44 mW, DRC 3 of 3 (714 s), `frozen` 1 of 1. In r24b (the ECO and later stages again, at f353d01): setup -0.11536 ns, 2 endpoints.
 - `ishim_hf` (t24b, on p24b): SIGNOFF FAIL, 29 passed, failed `gatesim` (test=reset_bx from random values, seeds 2 and 3, the netlist before R85's fix) and `levels` (the partition): setup +0.1144 ns, hold +0.023735 ns, power 153.82 mW, electrical 19 of 19, DRC 3 of 3 (1,207 s), LVS 12 of 12, `frozen` 3 of 3. In r24 the top had failed `electrical` (13 slew pins, two flop outputs over 600 fF) and `gatesim` from ones as well.
 - In r24b the project's checks passed except flat timing, where `u_part1`'s clock pins stood 0.036 ns apart against 0.030 ns; scan shift 8 of 8 chains at each level, reset 16 of 16, clock report (slow: core skew 0.615 ns, bx skew 0.652 ns, insertion 4.918 ns), strict antenna deck at both levels, idle power 8.1%.
+- `hit_partition` (p29, whole run r29 at 2d669fa, with release 1.2's repairs): SIGNOFF PASS, 30 checks passed: setup +0.16831 ns, hold +0.044994 ns, power 19.788 mW, DRC 3 of 3 (1,592 s), LVS 12 of 12, gate-level runs 24 of 24, `frozen` 1 of 1, IR drop 0.117% (VDD) and 0.110% (VSS). The top of the same run stopped in its first global route, so no project check that needs the top ran.
 
 ## Open items
 
@@ -78,7 +79,9 @@ Tags do not travel with the repository, so each release is named by its commit.
 - Surviving mutants (CI test at the commit of the top bench's reset fix, 14 of 14 steps passed in 25 min): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike; the others have no better test yet: the limit `M` (`progress_tracker.sv:96`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the sequence wrap pin (`ishim_hf.sv:181`), and the skid and order terms of the lane intake (`hit_fifo.sv:71`, 80 and 81), which survive at both levels. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived.
+- The top of release 1.2 did not route in r29: its synthesis grew by 7% (834,907 um2, and 28,972 cells at placement against 23,458 before the mends) and its first global route had not converged after at least three rounds of 50 extra iterations when it was stopped. Which of the top's new logic adds the cells, and where the route overflows, was not read. The clock report with the SRAM pins, flat timing with the reset assertion lines, scan shift and idle power have therefore not run on release 1.2's layout.
+
+Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at the top, which was not built in r29; its partition p29 is SIGNOFF PASS.
 
 ## Tools
 
