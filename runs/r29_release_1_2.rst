@@ -105,6 +105,8 @@ The partition's detailed route needed nine iterations (6,613 violations after th
 
 ``runs/signoff.csv`` is left as release 1.1's run wrote it, because this run recorded the partition alone.
 
+The RTL, flow, constraints and scripts at 2d669fa equal those of the commit at which this record was written. The benches do not: the sign-off's bench, coverage, mutant and gate-level checks of p29 ran the partition bench as it stood at 2d669fa, before the tests of R86 to R90 (test=output_stall and the ``out_late`` checks among them) and the top bench's reset timing were merged. Those tests pass in the CI test of the later commit f65e7fc, on the RTL only.
+
 What failed or was not checked
 ------------------------------
 
