@@ -34,7 +34,7 @@ The table gives release 1.1's figures, from the whole run r14 (`runs/r14_closure
 | Skew at the bx-to-core crossings | at most 0.7 ns | 0.390 ns (slow) | yes | t14 with p14, `make clock-report` | f15cee3 |
 | Core flops behind regional gates | at least 90% | 99.92% | yes | t14 with p14, `make clock-report` | f15cee3 |
 | Idle standard-cell power | under 15% of full load | 6.5% (7.527 mW against 116.391 mW), from the simulated idle run | yes | t14 with p14, `make idle-power` | f15cee3 |
-| Partition utilization | 53% | 53.0% at floorplan; 63.8% at sign-off, after the tree and repair | yes | p10 | 8628fea |
+| Partition utilization | 53% | release 1.1: 53.0% at floorplan, 63.8% at sign-off (p10); release 1.2: 67.2% at sign-off (p29), about 60% at placement | yes for release 1.1; no for release 1.2 (listed miss) | p10, p29 sign-off | 8628fea, 2d669fa |
 | Channel between partitions | at most 40 um | 39.84 um | yes | t10 (floorplan unchanged since t04) | 8628fea |
 | Static IR drop, partition | 1.0% | 0.112% (VDD), 0.110% (VSS) | yes | p14, sign-off | f15cee3 |
 | Static IR drop, top | 1.5% | 0.921% (VDD), 0.829% (VSS), fed at the south edge | yes | t14, sign-off | f15cee3 |
