@@ -53,7 +53,7 @@ RTL and checks: the mends of R86 to R92 (see the design review chapter) and the 
 Results
 -------
 
-The run was made at commit 2d669fa. The partition p29 reached SIGNOFF PASS. The top t29 did not get past its route stage: its first global route did not converge, and it was stopped by hand after 98 minutes, in at least its third round of 50 extra iterations, each round taking the non-default rule off more clock nets (``GRT-0273``, six nets). Its placement held 28,972 cells against 23,458 in r28's build, and synthesis gave 834,907 um2 against 781,563 um2 (+7%). The top RTL that changed most is the reorder control's write order, registered for every pair of sources, and the limit ``M`` of the progress terms; which of them adds the cells was not measured. Its tree stage read -0.093 ns (TNS -0.217 ns) after repair. Because the top was not built, ``make signoff``'s views, the top's sign-off and the project's checks that need the top (clock report, flat timing, scan shift of the top, idle power, the top's strict antenna deck) did not run or failed on the missing top, and no release was made.
+The run was made at commit 2d669fa. The partition p29 reached SIGNOFF PASS. The top t29 did not get past its route stage: its first global route did not converge, and it was stopped by hand after 98 minutes, in at least its third round of 50 extra iterations, each round taking the non-default rule off more clock nets (``GRT-0273``, six nets). Its placement held 28,972 cells against 23,458 in r28's build, and synthesis gave 834,907 um2 against 781,563 um2 (+7%). A count of generic gates per module (Yosys with the hierarchy kept, after ``techmap`` and before technology mapping, at aceb941 and 2d669fa) puts the growth in the progress trackers, 1,910 to 2,891 gates each of four (the limit ``M`` and the terms of hits known at the top), and in the reorder controls, 2,052 to 3,379 each of two (the write order registered for every pair of sources and the held-back lane), while each merge input fell from 1,455 to 1,319. Where the global route overflows was not read. Its tree stage read -0.093 ns (TNS -0.217 ns) after repair. Because the top was not built, ``make signoff``'s views, the top's sign-off and the project's checks that need the top (clock report, flat timing, scan shift of the top, idle power, the top's strict antenna deck) did not run or failed on the missing top, and no release was made.
 
 The partition's sign-off line::
 

@@ -79,7 +79,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - Surviving mutants (CI test at the commit of the top bench's reset fix, 14 of 14 steps passed in 25 min): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike; the others have no better test yet: the limit `M` (`progress_tracker.sv:96`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the sequence wrap pin (`ishim_hf.sv:181`), and the skid and order terms of the lane intake (`hit_fifo.sv:71`, 80 and 81), which survive at both levels. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-- The top of release 1.2 did not route in r29: its synthesis grew by 7% (834,907 um2, and 28,972 cells at placement against 23,458 before the mends) and its first global route had not converged after at least three rounds of 50 extra iterations when it was stopped. Which of the top's new logic adds the cells, and where the route overflows, was not read. The clock report with the SRAM pins, flat timing with the reset assertion lines, scan shift and idle power have therefore not run on release 1.2's layout.
+- The top of release 1.2 did not route in r29: its synthesis grew by 7% (834,907 um2, and 28,972 cells at placement against 23,458 before the mends) and its first global route had not converged after at least three rounds of 50 extra iterations when it was stopped. A count of generic gates per module puts the growth in the four progress trackers (1,910 to 2,891 gates each) and the two reorder controls (2,052 to 3,379 each); where the route overflows was not read. The clock report with the SRAM pins, flat timing with the reset assertion lines, scan shift and idle power have therefore not run on release 1.2's layout.
 
 Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at the top, which was not built in r29; its partition p29 is SIGNOFF PASS.
 
