@@ -506,8 +506,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R99
      - ``ul0_valid`` at 1 and ``ul0_ready`` at 0 when a bx reset asserts: the queue empties at the next core edge and ``ul0_valid`` falls without a transfer, against the handshake rule; with ``ul0_ready`` at 1 at that edge a hit from before the reset leaves while the reset acts.
      - minor
-     - not fixed; the handshake rule needs a reset exception, or the queue clears at the reset's bx edge
-     - not covered by a test
+     - The handshake rule of the interface chapter states the reset as its one exception, and the chapter's reset paragraph says that a word offered in the core cycle before the first core edge after the reset's bx edge may still be taken at that edge. The RTL is unchanged.
+     - top test=reset_core and test=reset_bx (the bench judges ``ul*_valid`` from the second core edge after the reset's bx edge and accepts the head word taken at the first)
    * - R100
      - The plan's table of top units gives the uplink queue two entries, the interface chapter three. With two a lane reads at most two words in three cycles.
      - minor

@@ -136,7 +136,7 @@ Lane ``mxK`` carries columns 16K to 16K+15 of the matrix. Lanes 2k and 2k+1 feed
 Valid/ready handshake
 ~~~~~~~~~~~~~~~~~~~~~
 
-On every valid/ready port a word is transferred at a rising edge of the port's clock at which valid and ready are both 1. A sender keeps valid and data unchanged until the transfer. A receiver may lower ready at any time. ``mx*_ready`` and ``ul*_valid`` come from registers.
+On every valid/ready port a word is transferred at a rising edge of the port's clock at which valid and ready are both 1. A sender keeps valid and data unchanged until the transfer, with one exception: a reset of either domain empties the uplink output queues, so ``ul*_valid`` can fall without a transfer while a reset acts (see `Clocks and resets`_). A receiver may lower ready at any time. ``mx*_ready`` and ``ul*_valid`` come from registers.
 
 Partition ports
 ---------------

@@ -47,7 +47,10 @@ set sram_strap_pitch 20.0
 set sram_strap_offset 6.0
 
 # placement
-set place_density 0.55
+# The top's logic fits the centre only when packed above the usual density.
+# At 0.55 the lanes' merge logic spilled into the south channel at the
+# centre's mouths, where it overflowed the global route (r29).
+set place_density 0.72
 set scan_chains {clk_core {0 1 2 3 4 5} clk_bx {6 7}}
 set scan_band 40.0
 set synchronizer_first_stage {*_sync.stage_q\[0\]_reg}

@@ -67,9 +67,11 @@ module progress_tracker (
   assign sequence_step = {~held_rebin[1], ~held_rebin[0], 1'b0};
   assign counter_distance = sequence_number - window_q;
 
+  logic [2:0][11:0] stepped;
+
   for (genvar t = 0; t < 3; t++) begin : g_sequence
-    assign sequence_distance[t] = sequence_valid[t] ? sequences[t] - window_q + {11'd0, sequence_step[t]}
-                                                    : counter_distance;
+    assign stepped[t] = sequences[t] + {11'd0, sequence_step[t]};
+    assign sequence_distance[t] = sequence_valid[t] ? stepped[t] - window_q : counter_distance;
   end
 
   assign source_distance[2:0] = sequence_distance;
@@ -85,24 +87,26 @@ module progress_tracker (
   // the last write of the crossing above it. a base that jumps to the progress holds
   // the close for one cycle
   logic [12:0] limit_sum;
-  logic [12:0] limit_after_sum;
   logic [11:0] limit;
-  logic [11:0] limit_after;
+  logic        lag_beyond;
   logic [4:0]  source_reaches;
   logic [4:0]  source_reaches_after;
   logic        reached_q;
 
+  // against base + 1 a source has one crossing less, so it needs D + 1 against the same
+  // limit. a source at the base wraps to 4095 there, which is within the limit only for
+  // a lag beyond 2048 crossings
   assign limit_sum = {1'b0, counter_distance} + 13'd2047;
-  assign limit_after_sum = {1'b0, counter_distance} + 13'd2046;
-  assign limit = limit_sum[12] ? 12'd4095 : limit_sum[11:0];
-  assign limit_after = limit_after_sum[12] ? 12'd4095 : limit_after_sum[11:0];
+  assign lag_beyond = limit_sum[12];
+  assign limit = lag_beyond ? 12'd4095 : limit_sum[11:0];
 
   for (genvar s = 0; s < 5; s++) begin : g_reach
-    logic [11:0] distance_after;
+    logic in_limit;
 
-    assign distance_after = source_distance[s] - 12'd1;
-    assign source_reaches[s] = (source_distance[s] >= {8'd0, close_delay}) & (source_distance[s] <= limit);
-    assign source_reaches_after[s] = (distance_after >= {8'd0, close_delay}) & (distance_after <= limit_after);
+    assign in_limit = source_distance[s] <= limit;
+    assign source_reaches[s] = (source_distance[s] >= {8'd0, close_delay}) & in_limit;
+    assign source_reaches_after[s] = ((source_distance[s] > {8'd0, close_delay}) & in_limit)
+                                     | ((source_distance[s] == 12'd0) & lag_beyond);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,7 +128,7 @@ module progress_tracker (
   logic [2:0][11:0] mapped;
 
   for (genvar t = 0; t < 3; t++) begin : g_map
-    assign mapped[t] = sequence_valid[t] ? sequences[t] + {11'd0, sequence_step[t]} : sequence_number;
+    assign mapped[t] = sequence_valid[t] ? stepped[t] : sequence_number;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
