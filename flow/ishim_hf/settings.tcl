@@ -87,8 +87,9 @@ set hold_margin 0.1
 # routing
 # The partition's 0.65 and 0.5 on Metal2 and Metal3 overflowed the 40 um gaps
 # between the lanes' 512x16 and the partitions, where the partition streams
-# turn north into the centre.
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# turn north into the centre. With 0.3 on both, release 1.2's tree database
+# needed 33 extra rounds and detoured the lanes' nets (-7.93 ns).
+set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_ratio_margin 20
 # passes of hold repair in the route stage, none: the ECO repairs hold (route.tcl)
