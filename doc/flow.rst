@@ -229,10 +229,12 @@ Checks
 Top level
 ---------
 
-The top ``ishim_hf`` is built by the same stages with its own scripts in ``flow/ishim_hf/`` (targets ``ishim_hf-synth`` to ``ishim_hf-gds``) and writes under ``build/ishim_hf/``. It reads each partition as its abstract LEF and Liberty views. The trunk, the regional gates, the branches and the padding of the legs are described in the chapter "Clock trunk and regional gates". The points below are where the top differs from the partition. Its settings also leave ``sg13g2_buf_1`` out of every repair, as the partition's do, because repair had put it on the lanes' long nets as a fanout buffer at 0.5 to 0.8 ns a stage.
+The top ``ishim_hf`` is built by the same stages with its own scripts in ``flow/ishim_hf/`` (targets ``ishim_hf-synth`` to ``ishim_hf-gds``) and writes under ``build/ishim_hf/``. It reads each partition as its abstract LEF and Liberty views. The trunk, the regional gates, the branches and the padding of the legs are described in the chapter "Clock trunk and regional gates". The points below are where the top differs from the partition. Its settings leave ``sg13g2_buf_1`` out of every repair from the tree stage on, as the partition's do, because repair had put it on the lanes' long nets as a fanout buffer at 0.5 to 0.8 ns a stage. The placement's electrical repair still uses it, because its list of cells is not set there: on release 1.2's placement it inserted 3,430 buffers in 1,014 nets. Taking it out there too gave setup of -1.18 ns (TNS -16.2 ns) at the global route against -0.85 ns (TNS -22.6 ns), which was not judged better, so the placement keeps it.
 
 Placement
 ~~~~~~~~~
+
+The top's logic is placed at a target density of 0.72, because the centre between the partitions must hold nearly all of it. At 0.55 the lanes' merge inputs and progress trackers of release 1.2 spilled into the south channel at the centre's mouths (850 to 1,050 cells in 200 x 110 um at x 1,800 to 2,400 um and 3,800 to 4,400 um), where the channel's horizontal tracks also carry the partitions' output streams, and the global route of r29's tree database did not converge. In trials on r29's placement, read by a global route of five rounds with the clock rule off, a density of 0.45 or 0.50 moved the overflow west (1,951 and 1,386 gcell overflows against 1,490 at 0.55), 0.65 and 0.72 cut it to 598 and 569, and blocking the mouths during placement moved it under lane 0's 512x16 (706). At 0.72 with the smaller progress tracker (21,276 cells from synthesis against 23,796) the same measure read 16, against 135 for r28's placement, whose top routed.
 
 From release 1.2 the top has no logic in the north band but port buffers, as in release 1.1: the lane tag mapping is inside the partitions. Runs r15 to r17 built a top with the mapping in the band, fed by the counter's registers at the south centre. Their tree stage found no site for 198 cells in the band (r15), and their global route did not converge (r17): 26,346 of 27,641 overflowing gcells lay over the partitions, because the 75 counter bits had to reach eight places along a band of about 73 horizontal tracks (design review R77). Those scripts are gone; the run records keep what they did.
 
@@ -254,6 +256,8 @@ Routing
 Clock wires at the top take a rule of their own (``clock_spacing``), with the default width and spacing on every layer except Metal4 and Metal5, where the spacing is doubled. The rule goes on the nets that the tree builder ruled, which are the levels above the leaves, and on the trunk and the branches. These carry no rule from the builder, so they are found by following each partition clock pin back to its clock port through the buffers, pads and regional gate of its branch. Leaf nets keep the default rule. With the rule on all 1,178 clock nets, setup read -2.26 ns at global route against -1.34 ns.
 
 The six regional gates are locked and marked dont_touch before repair. The lock alone did not hold them: in t06 the router's antenna repair after detailed routing put a diode on gate 0's pin, the diode belonged to no group and could not stand in the fence of the ungated registers (``ungated``, 0 to 220 um from the south edge), and the legalizer moved the locked gate 215 um north to the fence's edge (output 0.16 ns later than the other five). Each gate input (``GATE``, ``SCE``) therefore gets a diode beside the gate, in the fence's group, once repair is done (put in before it, the diode on the scan enable net made repair stop on RSZ-3006 when it buffered that net in front of a dont_touch ``SCE`` pin), and every cell that repair puts inside the fence joins its group before each legalization, as in the tree stage. The route summary lists each gate's status and place.
+
+Global routing takes adjustments of 0.2 on Metal2, 0.15 on Metal3 and 0.15 above. With 0.3 on Metal2 and Metal3 the tree database of release 1.2's top needed 33 extra rounds to converge, and the nets that the rounds moved detoured round the south channel's crowded stretch: setup read -7.93 ns at the global route on a 0.65 pF net of lane 0's progress reach, and -3.58 ns after the route stage's repair. With the present adjustments the same database routes in five rounds without overflow, and setup reads -0.85 ns before repair.
 
 The route stage repairs setup on global route parasitics but not hold, which the ECO repairs on the extracted SPEF. On global route parasitics hold repair legalized the whole top (28,807 cells, about 2.5 minutes each time) again and again, 17 times in 40 minutes in one attempt of the release run and five times in 35 minutes with one pass allowed in another, while the ECO's hold repair of t06 legalized once. ``route_hold_passes`` in the settings turns it on again.
 
