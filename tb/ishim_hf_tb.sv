@@ -2278,6 +2278,77 @@ module ishim_hf_tb;
     extra_choice = TIME_NO_REBIN;
   endtask
 
+  // Latency of one crossing's hits on uplink 0 in an idle block, counted in
+  // core edges from the bx edge that takes its first hit, which ends the
+  // crossing.
+  bit latency_armed = 0;
+  bit latency_started = 0;
+  real latency_start_ns = 0.0;
+  int latency_hits = 0;
+  int latency_last = -1;
+
+  always @(posedge clk_bx)
+    if (latency_armed && !latency_started && (mx_valid & mx_ready) != '0) begin
+      latency_start_ns = $realtime;
+      latency_started = 1;
+    end
+
+  always @(posedge clk_core)
+    if (latency_armed && latency_started && ul_valid[0] && ul_ready[0]) begin
+      latency_last = $rtoi(($realtime - latency_start_ns) / period_ns + 0.5);
+      latency_hits++;
+    end
+
+  task automatic latency_case(string name, int lanes [4], int last_edge);
+    int hits;
+
+    hits = 0;
+    for (int l = 0; l < 4; l++) begin
+      planned[l] = lanes[l];
+      hits += lanes[l];
+    end
+    latency_started = 0;
+    latency_hits = 0;
+    latency_last = -1;
+    latency_armed = 1;
+    offer_planned();
+    wait_bx(16);
+    latency_armed = 0;
+    $display("latency, %s: %0d hits, the last transferred at core edge %0d", name, latency_hits, latency_last);
+    if (latency_hits != hits || latency_last != last_edge)
+      fail($sformatf("latency, %s: %0d hits, the last at core edge %0d, expected %0d at core edge %0d", name,
+                     latency_hits, latency_last, hits, last_edge));
+    wait_bx(30);
+  endtask
+
+  task automatic run_latency();
+    configure_standard();
+    set_ready(0, 1, 100);
+    extra_choice = TIME_NO_REBIN;
+    for (int l = 0; l < LANES; l++) begin
+      planned[l] = 0;
+      doubled[l] = 0;
+    end
+    wait_bx(30);
+
+    age_check = 1;
+    latency_case("one hit on mx0", '{1, 0, 0, 0}, 18);
+    latency_case("one hit on mx3", '{0, 0, 0, 1}, 18);
+    latency_case("one hit on each lane", '{1, 1, 1, 1}, 22);
+    latency_case("two hits on mx0", '{2, 0, 1, 1}, 24);
+    latency_case("two hits on mx0 and on mx2", '{2, 0, 2, 0}, 24);
+    age_check = 0;
+
+    for (int delay = 3; delay <= 8; delay++) begin
+      reg_write(TARGET_TOP, REG_CLOSE, 16'(delay));
+      wait_downlink_idle();
+      wait_bx(30);
+      latency_case($sformatf("one hit on mx0, close delay %0d", delay), '{1, 0, 0, 0}, 16 + delay);
+    end
+    reg_write(TARGET_TOP, REG_CLOSE, 16'd2);
+    wait_downlink_idle();
+  endtask
+
   // Uplink 1 is held until mx4 to mx7 wait at their ports, and three BC0s
   // pass, with headers at E, E + 6 and E + 8. The waiting words would move
   // past P2, so the partitions mark them. The uplink runs for a few cycles,
@@ -2427,6 +2498,7 @@ module ishim_hf_tb;
         "gap": run_gap();
         "uplink_stall": run_uplink_stall();
         "load_limit": run_load_limit();
+        "latency": run_latency();
         "last_row": run_last_row();
         "reset_traffic": run_reset_traffic();
         "long_stall": run_long_stall();
