@@ -496,13 +496,13 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R97
      - The plan's latency table gives the top skid buffer at 3k + 7, one core edge early: the output buffer is loaded at edge 6 after issue and the hit leaves at edge 7, so it reaches the skid buffer at 3k + 8. An isolated hit is then transferred at edge 17 + D, and a run fits 3m + 4 hits within edge 26, not 3m + 5.
      - serious
-     - not fixed; the derivation is to be redone and the limits checked again against it
-     - not covered by a test (top test=load_limit measures the ages)
+     - None needed. Simulation of the RTL at D = 2 gives the table's edges at every step: the output register is loaded five core edges after issue, at 3k + 6, and the skid buffer at 3k + 7. An isolated hit is transferred at edge 18, which is 16 + D at every D from 2 to 8, the hits of k = 1 and n = 4 at edges 19 to 22, and those of k = 2 and n = 4 at 21 to 24, so the run figure of 3m + 5 stands.
+     - top test=latency (the last transfer of an isolated hit on mx0 and on mx3, of one hit on each lane and of two hits on mx0, alone or with two on mx2, at D = 2, and of an isolated hit at D = 3 to 8); the other steps were read from the RTL's registers in the same cases
    * - R98
      - With ``Q`` read after the transfer edge, age 9 covers transfers at core edges 24, 25 and 26 after the crossing's end, and edges 25 and 26 lie beyond "within eight crossings of its end" of the requirements.
      - serious
-     - not fixed; the bound would be a transfer by edge 24 (age 8 read after the edge), derived and simulated against that
-     - not covered by a test
+     - not fixed; in the run as sign-off makes it (seed 1), 134 of 8,405 hits at the first limit and 155 of 7,558 at the second are transferred after edge 24 (119 and 140 at edge 25, 15 and 15 at edge 26), the latest at edge 26, and eight seeds of test=load_limit alone give 2,357 of 127,106. Proposed: a bound of a transfer by edge 24 (age 8 read after the edge), derived and simulated against that
+     - top test=load_limit (both limits, 1,500 random crossings each, the transfer edge taken from each hit's age and its edge within the bx cycle); the bench checks age 9, not the edge
    * - R99
      - ``ul0_valid`` at 1 and ``ul0_ready`` at 0 when a bx reset asserts: the queue empties at the next core edge and ``ul0_valid`` falls without a transfer, against the handshake rule; with ``ul0_ready`` at 1 at that edge a hit from before the reset leaves while the reset acts.
      - minor

@@ -486,14 +486,14 @@ The hits of x are read once x - 1 has closed, which waits until every hit tagged
    * - n reads, pin register, uplink register, transfer
      - first read + n + 2
 
-An isolated hit is therefore transferred at edge 18. With k = 1 and n = 4 the hits of x are written at edges 13 to 16, the second hit of a partition leaves it one cycle after the first, so the reads start at edge 16 and the last hit is transferred at edge 22. A second hit on one matrix lane starts the reads at edge 18 and brings the last transfer to edge 24.
+An isolated hit is therefore transferred at edge 18. With k = 1 and n = 4 the hits of x are written at edges 13 to 16, the second hit of a partition leaves it one cycle after the first, so the reads start at edge 16 and the last hit is transferred at edge 22. A second hit on one matrix lane starts the reads at edge 18 and brings the last transfer to edge 24. Simulation of the RTL gives these edges at every step, for an isolated hit and for both cases.
 
 The merge writes one hit per core cycle, three per bx, and the uplink reads one. Hits that arrive faster wait in the skid buffers and then in the partitions' output buffers, where they still count by their own s, so a crossing above a queue closes only as the queue drains. The merge writes the older of its two pending hits first, so a crossing's last write never waits behind the other partition's hit of a newer crossing. Queueing adds to the read of a run of crossings ending at x the sum of their hits, from the first crossing's own start at edge 19 - 3m, so without a lost read cycle a run of m crossings could bring 3m + 5 hits within edge 26. The read stands idle, however, when the reads of one crossing have ended before the last hit of the next has left its partition, and at three hits per crossing the idle cycles of a long run add up. The load limit therefore leaves the read this slack:
 
 - at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
 
-Each limit was run in simulation over 6,000 crossings with eight seeds, every hit offered in its own crossing and most crossings at the limit, and no hit left above age 9. The former limit of 3m + 3 hits with two hits on one matrix lane is not met: there about one hit in 30 leaves at age 10, and about one in 1,000 with one hit per matrix lane. This is a miss against that figure. The limits are argued from the table and from simulation, and have not been proved over every load.
+Each limit was run in simulation over 6,000 crossings with eight seeds, every hit offered in its own crossing and most crossings at the limit, and no hit left above age 9. In the top bench's run of 1,500 crossings at each limit, 134 of 8,405 hits at the first limit and 155 of 7,558 at the second are transferred after edge 24, the latest at edge 26, so the requirement's eight crossings are not met by the bound of age 9. The former limit of 3m + 3 hits with two hits on one matrix lane is not met: there about one hit in 30 leaves at age 10, and about one in 1,000 with one hit per matrix lane. This is a miss against that figure. The limits are argued from the table and from simulation, and have not been proved over every load.
 At a close delay D a single isolated hit is transferred at edge 16 + D. Under overload or uplink backpressure the latency grows without any loss.
 
 SRAM read budget
