@@ -83,7 +83,7 @@
       "+test=reset_bx",
       "+test=config",
       "+test=bc0",
-      "+test=sparse,last_row",
+      "+test=sparse,last_row,latency",
       "+test=close,load_limit",
       "+test=gap,long_stall"
     ]

@@ -570,7 +570,7 @@ A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing coun
 Latency
 ~~~~~~~
 
-The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands after the core edge of its transfer and s the sequence number of the crossing in which it leaves, so s - 1 for a hit moved to the previous crossing. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9 (within eight crossings of the end of its crossing) while the load on each uplink lane keeps to one of these limits:
+The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands after the core edge of its transfer and s the sequence number of the crossing in which it leaves, so s - 1 for a hit moved to the previous crossing. With the close delay at 2 and ``ul*_ready`` at 1, every hit leaves with an age of at most 9, which allows a transfer up to two core cycles after the end of the eighth crossing after its own, while the load on each uplink lane keeps to one of these limits:
 
 - at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
