@@ -50,7 +50,10 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports ul*_ready]
 set_input_delay -clock core 0.0 [get_ports rst_core_n]
 set_input_delay -clock bx 0.0 [get_ports rst_bx_n]
 # The reset pins are asynchronous and reach only the first two stages of their synchronizers, so recovery there is replaced by a bound on the route from the pin.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
+# The bound names those clear pins, because with the clear arcs on it would
+# otherwise also bind every path through them, up to antenna diode pins.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}] \
+  -to [get_pins {u_reset_control.u_core_sync.stage_q*_reg/RESET_B u_reset_control.u_bx_sync.stage_q*_reg/RESET_B}]
 # A reset may end at any time, and the second synchronizer stage resolves a late removal.
 set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]
 

@@ -127,7 +127,7 @@ Exceptions
 
 Each partition chain leaves through a lockup latch that launches on the falling clock edge, so the path to the next partition's first flop across the south channel has half a cycle and was 0.17 ns short in flat timing. In ``func`` case analysis holds ``scan_en`` at 0 and every scan flop takes its functional input, so nothing on a ``scan_in`` pin reaches a register. The sign-off equivalence check shows this, because it holds ``scan_en`` at 0 and finds the netlist equal to the RTL, in which ``scan_in`` drives no register. The exception also covers the paths from the top's ``scan_in`` ports into ``u_part0``. Hold through these pins stays timed, and ``shift`` times the paths in full.
 
-The reset pins' input delay counts from the clock edge at the pin, not from the mean register arrival like the other ports, because the bound of 2.0 ns on their route is taken without clock latency. The synchronized resets leave the south centre as timed signals to the partitions and the top's own registers. Their recovery and removal are checked against their own clock, with the partitions' reset budget of 3.5 ns at the partition pins. Each uplink lane registers the core reset once in its own region, so the release that reaches about 1,500 lane registers leaves a flop beside them and not the ungated leg at the south centre. The lane's reset asserts at once through that register's own reset and ends one lane clock later, while the lane's gate is still held open for the reset.
+The reset pins' input delay counts from the clock edge at the pin, not from the mean register arrival like the other ports, because the bound of 2.0 ns on their route to the synchronizers' clear pins is taken without clock latency. The bound names those pins: with the clear arcs on, a bound from the pins alone also held every path through the synchronizers' clear pins, and in r30's route stage it failed four antenna diodes on the reset logic by 1.855 ns. The synchronized resets leave the south centre as timed signals to the partitions and the top's own registers. Their recovery and removal are checked against their own clock, with the partitions' reset budget of 3.5 ns at the partition pins. Each uplink lane registers the core reset once in its own region, so the release that reaches about 1,500 lane registers leaves a flop beside them and not the ungated leg at the south centre. The lane's reset asserts at once through that register's own reset and ends one lane clock later, while the lane's gate is still held open for the reset.
 
 The assertion of an internal reset is timed with the timer's clear and preset arcs on. It reaches ``mx*_ready`` through the clear pins of the partitions' ready registers and ``st_valid`` through those of the status reply, each against its port's output delay. The uplink output queues take the lane reset synchronously, so no clear arc reaches ``ul*_valid`` or ``ul*_data``, and their clear is a bx-to-core path of one core cycle from the retiming register through the clear pin of the lane reset register. On the clock-tree database of commit aceb941, in which the queue still took its reset through its clear pins, the assertion reached ``ul1_valid`` 1.656 ns later than the output delay allows at the slow corner, after the top's reset net and the lane's reset tree.
 
