@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=idle",
       "+test=uneven",
-      "+test=burst",
+      "+test=burst,wrap",
       "+test=backpressure,uplink_stall",
       "+test=reset_core,reset_traffic",
       "+test=reset_bx",

@@ -2044,6 +2044,32 @@ module ishim_hf_tb;
     end
   endtask
 
+  // A BC0 restarts the count at a sequence number just below the wrap,
+  // with traffic on every lane. Each partition's copy of the counter
+  // follows the top's wrap pin and takes the new count's base from its own
+  // sequence, so hits after the BC0 keep their crossing only when the pin
+  // has been right through the last crossings before the wrap.
+  task automatic run_wrap();
+    int bc0_seen;
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 25, 1);
+    wait_bx(20);
+    age_check = 1;
+    wait_downlink_idle();
+    for (int i = 0; i < 4096 && counter.sequence_number != 12'd4086; i++)
+      wait_bx(1);
+    bc0_seen = bc0_count;
+    send_bc0();
+    for (int i = 0; i < 20 && bc0_count == bc0_seen; i++)
+      wait_bx(1);
+    if (counter.base != 12'd4090)
+      fail($sformatf("the BC0 gave the count base %0d, wanted 4090", counter.base));
+    wait_bx(60);
+    age_check = 0;
+  endtask
+
   // Uplink 0 is held for 2,100 bx edges under light traffic, longer than
   // half the crossing sequence. Every hit must leave once it runs again.
   task automatic run_long_stall();
@@ -2502,6 +2528,7 @@ module ishim_hf_tb;
         "last_row": run_last_row();
         "reset_traffic": run_reset_traffic();
         "long_stall": run_long_stall();
+        "wrap": run_wrap();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
