@@ -420,3 +420,30 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - not converged
      - not run
      - 834,907 (synthesis)
+   * - t30 (``r31_release_1_2.rst``)
+     - ``ishim_hf``
+     - route stage, stopped by hand after its repair (-1.855 ns on four antenna diode pins under the reset pins' bound)
+     - -1.855
+     - -7.681
+     - -0.014
+     - 0
+     - not run
+     - 419,241 (placement)
+   * - p31 (``r31_release_1_2.rst``)
+     - ``hit_partition``
+     - GDS, whole run r31 from a clean checkout; sign-off started by hand without ``--record``: 30 checks passed, SIGNOFF FAIL on ``record`` alone (figures against release 1.1's)
+     - +0.208
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - not read
+   * - t31 (``r31_release_1_2.rst``)
+     - ``ishim_hf``
+     - route stage (detailed route clean); ECO running when the session ended
+     - -0.085
+     - -0.262
+     - -0.014
+     - 0
+     - 0 (router)
+     - 419,241 (placement)

@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge, so the top was not built and release 1.2 is not made. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
@@ -54,7 +54,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 30aae01 (record of r08) | r08 | SIGNOFF FAIL, setup -0.077 ns, 28 of 29 checks | SIGNOFF FAIL, antennas and levels, 27 checks passed |
 | 1.1 | c9c5c57 (built from f15cee3) | r14 | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
-| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built |
+| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa); r30 and r31 (5ea802d, 22b1e82) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built; r30 stopped in its route stage (constraint fault); t31 routed, stopped in its ECO at the end of the session |
 
 ## Sign-off
 
@@ -65,21 +65,22 @@ Tags do not travel with the repository, so each release is named by its commit.
 - `hit_partition` (p24, whole run r24 at 78e2316): SIGNOFF FAIL, 29 passed, failed `slack`: setup -0.15101 ns (one endpoint, `mx1_data[9]` to `u_fifo.entry[1141]`), hold +0.029559 ns, power 20.44 mW, DRC 3 of 3 (714 s), `frozen` 1 of 1. In r24b (the ECO and later stages again, at f353d01): setup -0.11536 ns, 2 endpoints.
 - `ishim_hf` (t24b, on p24b): SIGNOFF FAIL, 29 passed, failed `gatesim` (test=reset_bx from random values, seeds 2 and 3, the netlist before R85's fix) and `levels` (the partition): setup +0.1144 ns, hold +0.023735 ns, power 153.82 mW, electrical 19 of 19, DRC 3 of 3 (1,207 s), LVS 12 of 12, `frozen` 3 of 3. In r24 the top had failed `electrical` (13 slew pins, two flop outputs over 600 fF) and `gatesim` from ones as well.
 - In r24b the project's checks passed except flat timing, where `u_part1`'s clock pins stood 0.036 ns apart against 0.030 ns; scan shift 8 of 8 chains at each level, reset 16 of 16, clock report (slow: core skew 0.615 ns, bx skew 0.652 ns, insertion 4.918 ns), strict antenna deck at both levels, idle power 8.1%.
+- `hit_partition` (p31, whole run r31 at 22b1e82, sign-off started by hand without `--record`): 30 checks passed, failed `record` alone, which compared the figures with release 1.1's: setup +0.20837 ns, hold +0.031029 ns, power 19.786 mW, DRC 3 of 3, LVS 12 of 12, gate-level runs 24 of 24, `frozen` 1 of 1. The top of r31 routed and was in its ECO when the session ended.
 - `hit_partition` (p29, whole run r29 at 2d669fa, with release 1.2's repairs): SIGNOFF PASS, 30 checks passed: setup +0.16831 ns, hold +0.044994 ns, power 19.788 mW, DRC 3 of 3 (1,592 s), LVS 12 of 12, gate-level runs 24 of 24, `frozen` 1 of 1, IR drop 0.117% (VDD) and 0.110% (VSS). The top of the same run stopped in its first global route, so no project check that needs the top ran.
 
 ## Open items
 
 - Uplink stalls of any length: the mend of R90 (a partition settles once its oldest hit is 1,024 crossings old, and the merge measures from `W` against the limit `M`) passes the top bench's 2,100-edge stall (test=long_stall), but the review of the changed chapters found four serious faults in it that are not fixed and have no test: a settling partition can deadlock (R93), a word waiting at its port beyond the compare span is ordered wrongly and its crossing closes early (R94), a stalled lane whose other partition is idle mixes hits of two passes of 4,096 crossings (R95), and a word waiting through three BC0s is marked late and lost (R96).
-- Latency: the bound of age 9 holds at the two limits that the interface chapter now states (3m + 2 with one hit of a crossing per matrix lane, 3m with two), from simulation over 6,000 crossings and eight seeds, not from a proof. The former limit of 3m + 3 is not met: about one hit in 30 leaves at age 10 with two hits per lane and one in 1,000 with one (listed miss). The review found the plan's latency table one core edge short (R97) and the bound of age 9, read after the transfer edge, two core edges looser than the requirements' eight crossings (R98); neither is fixed.
-- A word that an uplink offers at the core edge after a reset's bx edge can still be taken, and a stalled uplink's `ul*_valid` falls at a reset without a transfer (R99).
+- Latency: the bound of age 9 holds at the two limits that the interface chapter now states (3m + 2 with one hit of a crossing per matrix lane, 3m with two), from simulation over 6,000 crossings and eight seeds, not from a proof. The former limit of 3m + 3 is not met: about one hit in 30 leaves at age 10 with two hits per lane and one in 1,000 with one (listed miss). The review's claim that the plan's latency table is one core edge short (R97) was measured against the RTL and does not hold (top test=latency checks the table's edges). The bound of age 9, read after the transfer edge, allows transfers at core edges 25 and 26 after a crossing's end, beyond the requirements' eight crossings (R98, listed miss): 134 of 8,405 hits at the first limit and 155 of 7,558 at the second in the top bench's load-limit run.
+- A reset ends the uplink handshake: a stalled uplink's `ul*_valid` falls at a reset without a transfer, and a word offered at the core edge after a reset's bx edge can still be taken (R99). The interface chapter states both as the handshake rule's exception; the RTL is unchanged.
 - Partition utilization: the partition keeps release 1.1's core, which the chip has placed, and the logic of release 1.2 fills it to about 60% at placement against the specification's 53%; the placement's second pass now leaves the band's eight south rows open to fit (98.3% of the free area). The floorplan check lists the utilization as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
 - The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
 - The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
-- Surviving mutants (CI test at the commit of the top bench's reset fix, 14 of 14 steps passed in 25 min): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike; the others have no better test yet: the limit `M` (`progress_tracker.sv:96`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the sequence wrap pin (`ishim_hf.sv:181`), and the skid and order terms of the lane intake (`hit_fifo.sv:71`, 80 and 81), which survive at both levels. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
+- Surviving mutants (the top's function check at 59c9f47: 26 of 30 caught in the draw over all modules, mutants 2 of 2 items passed): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike for the top's copy but not for a partition's (`crossing_copy.sv:35` survives); the divider's quotient register with its step-15 clear stuck off (`reciprocal_divider.sv:37`) shifts its old bits out within the same 15 steps and is not caught; the others have no better test yet: the progress trackers' idle term (`progress_tracker.sv:162`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), and the skid and order terms of the lane intake (`hit_fifo.sv:71` and 81). The sequence wrap pin (`ishim_hf.sv:181`) is caught by the top bench's test=wrap, a BC0 in the last crossings before the wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-- The top of release 1.2 did not route in r29: its synthesis grew by 7% (834,907 um2, and 28,972 cells at placement against 23,458 before the mends) and its first global route had not converged after at least three rounds of 50 extra iterations when it was stopped. A count of generic gates per module puts the growth in the four progress trackers (1,910 to 2,891 gates each) and the two reorder controls (2,052 to 3,379 each); where the route overflows was not read. The clock report with the SRAM pins, flat timing with the reset assertion lines, scan shift and idle power have therefore not run on release 1.2's layout.
+- The top of release 1.2 routed in r31 (global route in five extra rounds, detailed route clean, setup -0.085 ns and hold -0.014 ns after the route stage's repair, before the ECO), but its ECO, balance, finish and sign-off have not run, and neither has any project check that needs the top. The cause of r29's failure is in `runs/r31_release_1_2.rst`. In r29 the top did not route: its synthesis grew by 7% (834,907 um2, and 28,972 cells at placement against 23,458 before the mends) and its first global route had not converged after at least three rounds of 50 extra iterations when it was stopped. A count of generic gates per module puts the growth in the four progress trackers (1,910 to 2,891 gates each) and the two reorder controls (2,052 to 3,379 each); where the route overflows was not read. The clock report with the SRAM pins, flat timing with the reset assertion lines, scan shift and idle power have therefore not run on release 1.2's layout.
 
 Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at the top, which was not built in r29; its partition p29 is SIGNOFF PASS.
 
