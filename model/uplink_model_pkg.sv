@@ -399,6 +399,13 @@ package uplink_model_pkg;
       return listed(hit.crossings, up_crossing(word));
     endfunction
 
+    // Only a hit younger than 2,048 crossings is sure to keep its own
+    // crossing number, so an older one is matched without it and judged by
+    // its order alone.
+    function bit long_lived(hit_record hit, int index, logic [47:0] word, longint serial, int epoch);
+      return hit.epoch == epoch && serial - hit.tag_serial >= 2048 && hit.candidates[index][35:0] == word[35:0];
+    endfunction
+
     // tag_serial is the serial of the crossing that the lane tag mapping
     // gave the hit and number its sequence number. By the registers before
     // the first edge that offered the hit, number is the crossing of its tag
@@ -601,12 +608,13 @@ package uplink_model_pkg;
       found = -1;
       if (pool.exists(key)) begin
         candidates = pool[key];
-        for (int pass = 0; pass < 2 && found < 0; pass++)
+        for (int pass = 0; pass < 3 && found < 0; pass++)
           foreach (candidates[i]) begin
             if (pass == 1)
               expand(candidates[i]);
             foreach (candidates[i].candidates[j])
-              if (found < 0 && word_matches(candidates[i], j, word)) begin
+              if (found < 0 && (pass < 2 ? word_matches(candidates[i], j, word)
+                                         : long_lived(candidates[i], j, word, serial, epoch))) begin
                 found = i;
                 rebinned_word = candidates[i].candidate_rebinned[j];
               end

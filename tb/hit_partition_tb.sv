@@ -1971,7 +1971,7 @@ module hit_partition_tb;
   endtask
 
   // Both lanes offer each word in its own crossing, and about one word in
-  // five carries instead a tag of no known count. BC0s end counts of 7 to
+  // four carries instead a tag of no known count. BC0s end counts of 7 to
   // 41 crossings, so that such tags exist, and out_ready is 1 in 40 to 100%
   // of cycles. The progress outputs are checked after every core edge.
   task automatic late_progress_random();
@@ -1984,12 +1984,13 @@ module hit_partition_tb;
     lane_out_known = '{0, 0};
     live_age_limit = '{0, 0};
     live_truth = '{counter.sequence_number, counter.sequence_number};
-    late_percent = 20;
+    late_percent = 25;
     late_offers = 0;
     strict_samples = 0;
     strict_misses = 0;
     strict_progress = 1;
-    for (int round = 0; round < 30; round++) begin
+    bc0_at(int'(counter.crossing) + 10);
+    for (int round = 0; round < 60; round++) begin
       out_ready_percent = $urandom_range(40, 100);
       lane_gap_percent = '{$urandom_range(60), $urandom_range(60)};
       bc0_at($urandom_range(6, 40));

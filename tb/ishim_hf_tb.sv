@@ -2384,13 +2384,21 @@ module ishim_hf_tb;
     latency_hits = 0;
     latency_last = -1;
     latency_armed = 1;
+    edge_latest = 0;
+    edge_count_on = age_check;
     offer_planned();
     wait_bx(16);
     latency_armed = 0;
+    edge_count_on = 0;
     $display("latency, %s: %0d hits, the last transferred at core edge %0d", name, latency_hits, latency_last);
     if (latency_hits != hits || latency_last != last_edge)
       fail($sformatf("latency, %s: %0d hits, the last at core edge %0d, expected %0d at core edge %0d", name,
                      latency_hits, latency_last, hits, last_edge));
+
+    // the edge that load_limit reads from the age agrees with the clock
+    if (age_check && edge_latest != latency_last)
+      fail($sformatf("latency, %s: the age gives core edge %0d for the last transfer, the clock %0d", name,
+                     edge_latest, latency_last));
     wait_bx(30);
   endtask
 
@@ -2566,8 +2574,10 @@ module ishim_hf_tb;
     if (lane_queue[0].size() != 1 || lane_queue[1].size() != 1)
       fail($sformatf("%s: mx0 and mx1 hold %0d and %0d hits at the end of the reset, expected 1 each", name,
                      lane_queue[0].size(), lane_queue[1].size()));
-    else
-      tags = '{lane_tag(lane_queue[0][0].word), lane_tag(lane_queue[1][0].word)};
+    else begin
+      tags[0] = lane_tag(lane_queue[0][0].word);
+      tags[1] = lane_tag(lane_queue[1][0].word);
+    end
     rst_core_n = 1;
 
     for (opened = 0; opened < 20 && !mx_ready[0]; opened++)
@@ -2582,13 +2592,16 @@ module ishim_hf_tb;
 
   // Uplink 0 is held for 4,110 bx edges. mx0 and mx1 send 0.02 hit per bx,
   // mx2 and mx3 nothing and mx4 to mx7 0.2, each hit in its own crossing.
-  // mx0 and mx1 are quiet from 600 crossings into the stall until mx0
-  // offers a hit 1,263 crossings in, after partition 0 has settled, and mx1
-  // one 48 crossings after the stall, 2,895 crossings newer. Both wait at
-  // their ports, and the older must leave first.
+  // mx0 and mx1 also send in each of the first five crossings of the stall,
+  // so that partition 0 holds a hit from its start and settles about 1,024
+  // crossings in. They are quiet from 600 crossings into the stall until
+  // mx0 offers a hit 1,263 crossings in and mx1 one 48 crossings after the
+  // stall, 2,895 crossings newer. Both wait at their ports, and the older
+  // must leave first.
   task automatic long_wait_stall();
     string name;
     longint from_edge;
+    longint stall_edge;
     int errors_before;
     int taken_before;
     int order_before;
@@ -2607,25 +2620,34 @@ module ishim_hf_tb;
     set_lanes(4, 7, 20, 1);
     wait_bx(50);
     hold_uplink(0, 0);
-    wait_bx(600);
+    stall_edge = bx_edge;
+    set_lanes(0, 1, 100, 1);
+    wait_bx(5);
+    set_lanes(0, 1, 2, 1);
+    wait_bx(595);
     set_lanes(0, 1, 0, 1);
     wait_bx(662);
     if (lane_queue[0].size() != 0)
       fail($sformatf("%s: mx0 still offers an earlier hit 1262 crossings into the stall", name));
+    first_accept_edge[0] = 0;
+    first_accept_edge[1] = 0;
     lane_extra[0] = 1;
-    wait_bx(2848);
+    wait_bx(1);
+    tags[0] = lane_tag(lane_queue[0][$].word);
+    wait_bx(2847);
     set_ready(0, 0, 100);
     wait_bx(47);
     if (lane_queue[1].size() != 0)
       fail($sformatf("%s: mx1 still offers an earlier hit 47 crossings after the stall", name));
     lane_extra[1] = 1;
     wait_bx(1);
-    tags = '{lane_tag(lane_queue[0][0].word), lane_tag(lane_queue[1][0].word)};
+    tags[1] = lane_tag(lane_queue[1][$].word);
     set_lanes(0, 1, 2, 1);
     wait_bx(252);
     set_lanes(0, 7, 0, 1);
-    $display("%s: mx0 offered crossing %0d, mx1 crossing %0d, %0d crossings newer", name, tags[0], tags[1],
-             12'(tags[1] - tags[0]));
+    $display("%s: mx0 offered crossing %0d and mx1 crossing %0d, %0d crossings newer; they were taken %0d and %0d bx edges after the stall began",
+             name, tags[0], tags[1], 12'(tags[1] - tags[0]), first_accept_edge[0] - stall_edge,
+             first_accept_edge[1] - stall_edge);
     check_long_wait(name, from_edge, errors_before, taken_before, order_before);
   endtask
 
