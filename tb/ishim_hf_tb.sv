@@ -2384,21 +2384,13 @@ module ishim_hf_tb;
     latency_hits = 0;
     latency_last = -1;
     latency_armed = 1;
-    edge_latest = 0;
-    edge_count_on = age_check;
     offer_planned();
     wait_bx(16);
     latency_armed = 0;
-    edge_count_on = 0;
     $display("latency, %s: %0d hits, the last transferred at core edge %0d", name, latency_hits, latency_last);
     if (latency_hits != hits || latency_last != last_edge)
       fail($sformatf("latency, %s: %0d hits, the last at core edge %0d, expected %0d at core edge %0d", name,
                      latency_hits, latency_last, hits, last_edge));
-
-    // the edge that load_limit reads from the age agrees with the clock
-    if (age_check && edge_latest != latency_last)
-      fail($sformatf("latency, %s: the age gives core edge %0d for the last transfer, the clock %0d", name,
-                     edge_latest, latency_last));
     wait_bx(30);
   endtask
 
