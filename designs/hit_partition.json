@@ -68,8 +68,7 @@
       "+test=backpressure,output_stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bc0",
-      "+test=late_progress"
+      "+test=bc0,late_progress"
     ]
   },
   "spec": "doc/interface.rst",

@@ -286,6 +286,7 @@ package uplink_model_pkg;
     bit late_allowed;
     bit late_required;
     bit age_checked;
+    bit edge_checked;
   endclass
 
   // Expected hits per uplink lane, matched as a multiset: order inside a
@@ -323,6 +324,10 @@ package uplink_model_pkg;
     longint last_age;
     bit last_age_checked;
 
+    // hit of the last word matched, and the serial of the crossing it leaves in
+    hit_record last_hit;
+    longint last_serial;
+
     function new(crossing_counter counter);
       this.counter = counter;
       foreach (history[p])
@@ -349,6 +354,8 @@ package uplink_model_pkg;
       end
       last_age = 0;
       last_age_checked = 0;
+      last_hit = null;
+      last_serial = 0;
     endfunction
 
     function longint pool_key(int uplink, logic [1:0] partition, logic [4:0] column, logic [6:0] row,
@@ -599,6 +606,7 @@ package uplink_model_pkg;
       bit rebinned_word;
 
       last_age_checked = 0;
+      last_hit = null;
       if (up_partition(word) / 2 != uplink) begin
         fail($sformatf("uplink %0d sent word %012h of partition %0d", uplink, word, up_partition(word)));
         return;
@@ -671,6 +679,8 @@ package uplink_model_pkg;
       final_serial = hit.tag_serial - (rebinned_word ? 1 : 0);
       age = serial - final_serial;
       last_age = age;
+      last_hit = hit;
+      last_serial = final_serial;
       last_age_checked = hit.age_checked && hit.epoch == epoch;
       if (hit.epoch == epoch && age > max_age[uplink])
         max_age[uplink] = age;
