@@ -2735,10 +2735,11 @@ module ishim_hf_tb;
 
   // Uplink 0 is held for 4,110 bx edges. mx0 and mx1 send 0.02 hit per bx,
   // mx2 and mx3 nothing and mx4 to mx7 0.2, each hit in its own crossing.
-  // mx0 and mx1 also send in each of the first five crossings of the stall,
-  // so that partition 0 holds a hit from its start and settles about 1,024
-  // crossings in. They are quiet from 600 crossings into the stall until
-  // mx0 offers a hit 1,263 crossings in and mx1 one 48 crossings after the
+  // mx0 and mx1 also send in each of the first 20 crossings of the stall.
+  // The reorder slots take the first eight crossings of these hits, and the
+  // rest stay inside partition 0, so that it settles about 1,024 crossings
+  // in. mx0 and mx1 are quiet from 600 crossings into the stall until mx0
+  // offers a hit 1,263 crossings in and mx1 one 48 crossings after the
   // stall, 2,895 crossings newer. Both wait at their ports, and the older
   // must leave first.
   task automatic long_wait_stall();
@@ -2765,9 +2766,9 @@ module ishim_hf_tb;
     hold_uplink(0, 0);
     stall_edge = bx_edge;
     set_lanes(0, 1, 100, 1);
-    wait_bx(5);
+    wait_bx(20);
     set_lanes(0, 1, 2, 1);
-    wait_bx(595);
+    wait_bx(580);
     set_lanes(0, 1, 0, 1);
     wait_bx(662);
     if (lane_queue[0].size() != 0)
