@@ -267,7 +267,7 @@ module ishim_hf_tb;
     entry = new();
     partition = lane / 2;
     model = scoreboard.history[partition].live;
-    for (int attempt = 0; attempt < 40; attempt++) begin
+    for (int attempt = 0; attempt < 400; attempt++) begin
       row = 7'($urandom_range(7));
       column = 4'($urandom_range(15));
       tot = TOTS[$urandom_range(15)];
