@@ -411,7 +411,7 @@ Register writes, bank swaps and SRAM writes for the partition take an issue slot
 Progress
 ~~~~~~~~
 
-``out_oldest_valid`` is 1 while the partition holds a hit that is not late anywhere (input registers, skid entries, FIFO, pipeline or output buffer), including a hit that will be dropped. A partition that holds only late hits reports 0. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits that are not late in the output register, at the head of the output buffer, in the pipeline stages, at the head of the FIFO and in the input registers and skid entries. In crossing order the oldest of the stream is the next hit to leave. Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early. ``out_oldest_valid`` falls at the bx edge at which either reset asserts.
+``out_oldest_valid`` is 1 while the partition holds a hit that is not late anywhere (input registers, skid entries, FIFO, pipeline or output buffer), including a hit that will be dropped. A partition that holds only late hits reports 0. ``out_oldest`` is then the oldest sequence number s (12-bit modular compare) among the hits that are not late in the output register, in the pipeline stages, in the input registers and skid entries, and in the first entry that is not late of the output buffer and of the FIFO. In crossing order the oldest of the stream is the next hit to leave. Both are registered and may lag the partition's content by up to two core cycles after its regional gate opens. Because a hit needs more than ten core cycles from its lane to the top's merge, the lag never lets a crossing close early. ``out_oldest_valid`` falls at the bx edge at which either reset asserts.
 
 Wake
 ~~~~

@@ -27,7 +27,9 @@ module hit_fifo #(
   output logic        head1_write,
   input  logic        read,
   output logic        nonempty,
-  output logic [49:0] read_data
+  output logic [49:0] read_data,
+  output logic        held_valid,
+  output logic [11:0] held_tag
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -180,6 +182,49 @@ module hit_fifo #(
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
       read_data = read_data | (entry[i] & {50{read_select_q[i]}});
+    end
+  end
+
+  // held entry for the progress monitor: the first that is not late at or
+  // after the read index, so that a late head hides no hit behind it. the
+  // search has its own select and stays off the read multiplexer
+  logic [DEPTH-1:0]   at_or_after_read;
+  logic [DEPTH-1:0]   stored;
+  logic [DEPTH-1:0]   candidate;
+  logic [2*DEPTH-1:0] search;
+  logic [2*DEPTH-1:0] search_first;
+  logic [DEPTH-1:0]   held_select;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      at_or_after_read[i] = INDEX_WIDTH'(i) >= read_index_q;
+      if (write_lap_q == read_lap_q) begin
+        stored[i] = at_or_after_read[i] & (INDEX_WIDTH'(i) < write_index_q);
+      end else begin
+        stored[i] = at_or_after_read[i] | (INDEX_WIDTH'(i) < write_index_q);
+      end
+      candidate[i] = stored[i] & ~entry[i][49];
+    end
+  end
+
+  assign search = {candidate & ~at_or_after_read, candidate & at_or_after_read};
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 2 * DEPTH; i++) begin
+      search_first[i] = search[i] & ~seen;
+      seen = seen | search[i];
+    end
+  end
+
+  assign held_select = search_first[DEPTH-1:0] | search_first[2*DEPTH-1:DEPTH];
+  assign held_valid = |candidate;
+
+  always_comb begin
+    held_tag = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      held_tag = held_tag | (entry[i][11:0] & {12{held_select[i]}});
     end
   end
 

@@ -228,6 +228,8 @@ module hit_partition #(
   logic        fifo_read;
   logic        fifo_nonempty;
   logic [49:0] fifo_data;
+  logic        fifo_held_valid;
+  logic [11:0] fifo_held_tag;
 
   hit_fifo #(
     .DEPTH (HIT_FIFO_DEPTH)
@@ -258,7 +260,9 @@ module hit_partition #(
     .head1_write  (lane1_write),
     .read         (fifo_read),
     .nonempty     (fifo_nonempty),
-    .read_data    (fifo_data)
+    .read_data    (fifo_data),
+    .held_valid   (fifo_held_valid),
+    .held_tag     (fifo_held_tag)
   );
 
   // configuration packets
@@ -336,8 +340,8 @@ module hit_partition #(
 
   // output buffer
   logic        buffer_nonempty;
-  logic [11:0] buffer_head_tag;
-  logic        buffer_head_late;
+  logic        buffer_held_valid;
+  logic [11:0] buffer_held_tag;
 
   output_buffer #(
     .DEPTH (OUTPUT_CREDITS - 1)
@@ -354,28 +358,30 @@ module hit_partition #(
     .out_ready        (out_ready),
     .transfer         (transfer),
     .buffer_nonempty  (buffer_nonempty),
-    .buffer_head_tag  (buffer_head_tag),
-    .buffer_head_late (buffer_head_late)
+    .held_valid       (buffer_held_valid),
+    .held_tag         (buffer_held_tag)
   );
 
   // progress, in stream order from the output end
   logic [7:0]  stream_valid;
   logic [11:0] stream_tag [8];
-  logic [7:0]  stream_late;
+  logic [7:0]  stream_held;
+  logic [4:0]  stage_held;
   logic [3:0]  lane_valid;
   logic [11:0] lane_tag [4];
   logic [3:0]  lane_late;
 
   assign stream_valid = {fifo_nonempty, stage_valid[0], stage_valid[1], stage_valid[2], stage_valid[3], stage_valid[4], buffer_nonempty, out_valid};
   assign stream_tag[0] = out_data[47:36];
-  assign stream_tag[1] = buffer_head_tag;
+  assign stream_tag[1] = buffer_held_tag;
   assign stream_tag[2] = stage_tag[4];
   assign stream_tag[3] = stage_tag[3];
   assign stream_tag[4] = stage_tag[2];
   assign stream_tag[5] = stage_tag[1];
   assign stream_tag[6] = stage_tag[0];
-  assign stream_tag[7] = fifo_data[11:0];
-  assign stream_late = {fifo_data[49], stage_late[0], stage_late[1], stage_late[2], stage_late[3], stage_late[4], buffer_head_late, out_late};
+  assign stream_tag[7] = fifo_held_tag;
+  assign stage_held = stage_valid & ~stage_late;
+  assign stream_held = {fifo_held_valid, stage_held[0], stage_held[1], stage_held[2], stage_held[3], stage_held[4], buffer_held_valid, out_valid & ~out_late};
 
   assign lane_valid = {lane1_skid_valid, lane1_head_valid, lane0_skid_valid, lane0_head_valid};
   assign lane_tag[0] = lane0_head_data[11:0];
@@ -390,7 +396,7 @@ module hit_partition #(
     .rst_either_n       (rst_either_n),
     .stream_valid       (stream_valid),
     .stream_tag         (stream_tag),
-    .stream_late        (stream_late),
+    .stream_held        (stream_held),
     .lane_valid         (lane_valid),
     .lane_tag           (lane_tag),
     .lane_late          (lane_late),

@@ -13,8 +13,8 @@ module output_buffer #(
   input  logic        out_ready,
   output logic        transfer,
   output logic        buffer_nonempty,
-  output logic [11:0] buffer_head_tag,
-  output logic        buffer_head_late
+  output logic        held_valid,
+  output logic [11:0] held_tag
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -77,6 +77,50 @@ module output_buffer #(
     end
   end
 
+  // held entry for the progress monitor: the first that is not late at or
+  // after the read index, so that a late head hides no hit behind it
+  logic [DEPTH-1:0]   at_or_after_read;
+  logic [DEPTH-1:0]   stored;
+  logic [DEPTH-1:0]   candidate;
+  logic [2*DEPTH-1:0] search;
+  logic [2*DEPTH-1:0] search_first;
+  logic [DEPTH-1:0]   held_select;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      at_or_after_read[i] = INDEX_WIDTH'(i) >= read_index_q;
+      if (count_q == (INDEX_WIDTH + 1)'(DEPTH)) begin
+        stored[i] = 1'b1;
+      end else if (write_index_q >= read_index_q) begin
+        stored[i] = at_or_after_read[i] & (INDEX_WIDTH'(i) < write_index_q);
+      end else begin
+        stored[i] = at_or_after_read[i] | (INDEX_WIDTH'(i) < write_index_q);
+      end
+      candidate[i] = stored[i] & ~entry_q[i][48];
+    end
+  end
+
+  assign search = {candidate & ~at_or_after_read, candidate & at_or_after_read};
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 2 * DEPTH; i++) begin
+      search_first[i] = search[i] & ~seen;
+      seen = seen | search[i];
+    end
+  end
+
+  assign held_select = search_first[DEPTH-1:0] | search_first[2*DEPTH-1:DEPTH];
+  assign held_valid = |candidate;
+
+  always_comb begin
+    held_tag = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      held_tag = held_tag | (entry_q[i][47:36] & {12{held_select[i]}});
+    end
+  end
+
   // registered output stage
   always_ff @(posedge clk or negedge rst_either_n) begin
     if (!rst_either_n) begin
@@ -103,7 +147,5 @@ module output_buffer #(
   assign out_late = out_word_q[48];
   assign transfer = out_valid_q & out_ready;
   assign buffer_nonempty = nonempty;
-  assign buffer_head_tag = head_word[47:36];
-  assign buffer_head_late = head_word[48];
 
 endmodule

@@ -4,7 +4,7 @@ module progress_monitor (
   input  logic        rst_either_n,
   input  logic [7:0]  stream_valid,
   input  logic [11:0] stream_tag [8],
-  input  logic [7:0]  stream_late,
+  input  logic [7:0]  stream_held,
   input  logic [3:0]  lane_valid,
   input  logic [11:0] lane_tag [4],
   input  logic [3:0]  lane_late,
@@ -19,20 +19,20 @@ module progress_monitor (
     return 12'(a - b) >= 12'd2048;
   endfunction
 
-  // late hits hold no progress, but keep the partition busy
-  logic [7:0] stream_held;
+  // late hits hold no progress, but keep the partition busy. for the fifo
+  // and the output buffer, stream_held and stream_tag give the first entry
+  // that is not late rather than the head
   logic [3:0] lane_held;
 
-  assign stream_held = stream_valid & ~stream_late;
   assign lane_held = lane_valid & ~lane_late;
 
-  // oldest of the stream, stage 0 being the output register, the FIFO head
+  // oldest of the stream, stage 0 being the output register, the FIFO
   // stage 7. A lane out of tag order writes its newer head first, so the first
   // valid stage need not hold the oldest, and the stream is taken by modular
   // compares over two register stages. In the first, the pipeline stages 2 to
   // 5, which come straight from their registers, are reduced to one tag by two
-  // compares, and stages 0 and 6 by one; the output buffer's head and the FIFO
-  // head, which come late from their read multiplexers, are registered as they
+  // compares, and stages 0 and 6 by one; the held entries of the output buffer and
+  // the FIFO, which come late from their searches, are registered as they
   // stand. In the second, the four results are reduced by two compares and
   // then compared with the lanes. With all eight compared in one cycle behind
   // the multiplexers, r25 read -0.982 ns; with four compares in the second
