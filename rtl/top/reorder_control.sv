@@ -27,6 +27,9 @@ module reorder_control (
   input  logic             read_ready,
   output logic             read_enable,
   output logic [8:0]       read_address,
+  output logic             read_ahead,
+  output logic             read_confirm,
+  output logic             read_cancel,
   output logic [1:0]       late_drops,
   output logic [1:0]       full_drops,
   output logic             busy
@@ -163,12 +166,16 @@ module reorder_control (
   assign pending_take = grant | drop_late | drop_full;
   assign pending_taken = pending_take;
 
-  // read out the base crossing. the base advances after its last read, reading ahead
-  // into the next slot, or together with it, so that an empty crossing costs no read
+  // read out the base crossing. the base advances after its last read, or together
+  // with it, so that an empty crossing costs no read. once the base is read out, the
+  // next slot is read ahead while the base waits to close. those words wait in the
+  // uplink buffer and leave once the base advances, and a hit still written into the
+  // base discards them, so that they are read again behind it
   logic [2:0]  base_slot;
   logic [2:0]  next_slot;
   logic [6:0]  base_count;
-  logic        next_filled;
+  logic [6:0]  ahead_q;
+  logic        ahead_left;
   logic        closing;
   logic        all_read;
   logic        last_read;
@@ -179,7 +186,7 @@ module reorder_control (
   assign base_slot = window_base_q[2:0];
   assign next_slot = base_slot + 3'd1;
   assign base_count = slot_count_q[base_slot];
-  assign next_filled = slot_count_q[next_slot] != 7'd0;
+  assign ahead_left = slot_count_q[next_slot] > ahead_q;
   assign all_read = read_index_q == base_count;
   assign last_read = (read_index_q + 7'd1) == base_count;
 
@@ -191,8 +198,11 @@ module reorder_control (
   assign advance_with = closing & last_read & read_ready;
   assign advance = advance_after | advance_with;
 
-  assign read_enable = read_ready & (~all_read | (closing & next_filled));
-  assign read_address = advance_after ? {next_slot, 6'd0} : {base_slot, read_index_q[5:0]};
+  assign read_enable = read_ready & (~all_read | ahead_left);
+  assign read_address = all_read ? {next_slot, ahead_q[5:0]} : {base_slot, read_index_q[5:0]};
+  assign read_ahead = all_read & ~closing;
+  assign read_confirm = advance_after;
+  assign read_cancel = ~all_read | following;
 
   // window base. it goes stale while the gate is closed and follows the progress again
   // five cycles after the gate opens, long before the hit that woke a partition arrives.
@@ -390,6 +400,7 @@ module reorder_control (
     if (!rst_n) begin
       slot_count_q <= '0;
       read_index_q <= '0;
+      ahead_q <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (advance && base_slot == 3'(s)) begin
@@ -402,11 +413,17 @@ module reorder_control (
       end
 
       if (advance_after) begin
-        read_index_q <= {6'd0, read_enable};
+        read_index_q <= ahead_q + {6'd0, read_enable};
       end else if (advance_with) begin
         read_index_q <= '0;
-      end else begin
+      end else if (~all_read) begin
         read_index_q <= read_index_q + {6'd0, read_enable};
+      end
+
+      if (read_ahead & ~following) begin
+        ahead_q <= ahead_q + {6'd0, read_enable};
+      end else begin
+        ahead_q <= '0;
       end
     end
   end

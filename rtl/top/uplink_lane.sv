@@ -233,6 +233,9 @@ module uplink_lane #(
   logic        read_ready;
   logic        read_enable;
   logic [8:0]  read_address;
+  logic        read_ahead;
+  logic        read_confirm;
+  logic        read_cancel;
   logic [47:0] read_data;
   logic [1:0]  late_drops;
   logic [1:0]  full_drops;
@@ -267,6 +270,9 @@ module uplink_lane #(
     .read_ready       (read_ready),
     .read_enable      (read_enable),
     .read_address     (read_address),
+    .read_ahead       (read_ahead),
+    .read_confirm     (read_confirm),
+    .read_cancel      (read_cancel),
     .late_drops       (late_drops),
     .full_drops       (full_drops),
     .busy             (reorder_busy)
@@ -299,6 +305,9 @@ module uplink_lane #(
     .clk          (clk),
     .rst_n        (lane_rst_n),
     .read_enable  (read_enable),
+    .read_ahead   (read_ahead),
+    .read_confirm (read_confirm),
+    .read_cancel  (read_cancel),
     .read_data    (read_data),
     .read_ready   (read_ready),
     .uplink_data  (uplink_data),
