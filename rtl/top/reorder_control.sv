@@ -202,7 +202,7 @@ module reorder_control (
   assign read_address = all_read ? {next_slot, ahead_q[5:0]} : {base_slot, read_index_q[5:0]};
   assign read_ahead = all_read & ~closing;
   assign read_confirm = advance_after;
-  assign read_cancel = ~all_read | following;
+  assign read_cancel = ~all_read;
 
   // window base. it goes stale while the gate is closed and follows the progress again
   // five cycles after the gate opens, long before the hit that woke a partition arrives.
@@ -420,7 +420,7 @@ module reorder_control (
         read_index_q <= read_index_q + {6'd0, read_enable};
       end
 
-      if (read_ahead & ~following) begin
+      if (read_ahead) begin
         ahead_q <= ahead_q + {6'd0, read_enable};
       end else begin
         ahead_q <= '0;
