@@ -68,7 +68,8 @@
       "+test=backpressure,output_stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bc0"
+      "+test=bc0",
+      "+test=late_progress"
     ]
   },
   "spec": "doc/interface.rst",

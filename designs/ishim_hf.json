@@ -85,7 +85,8 @@
       "+test=bc0",
       "+test=sparse,last_row,latency",
       "+test=close,load_limit",
-      "+test=gap,long_stall"
+      "+test=gap,long_stall",
+      "+test=long_wait"
     ]
   },
   "spec": "doc/interface.rst",

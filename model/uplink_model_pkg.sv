@@ -313,10 +313,15 @@ package uplink_model_pkg;
     int over_age [2];
     int across_bc0 [2];
     int renamed [2];
+    int out_of_order [2];
     int rebinned_to [logic [11:0]];
     int pruned_at;
     int reset_discarded;
     int sent_after_reset;
+
+    // age of the last word matched, and whether its hit is held to the limit
+    longint last_age;
+    bit last_age_checked;
 
     function new(crossing_counter counter);
       this.counter = counter;
@@ -340,7 +345,10 @@ package uplink_model_pkg;
         over_age[u] = 0;
         across_bc0[u] = 0;
         renamed[u] = 0;
+        out_of_order[u] = 0;
       end
+      last_age = 0;
+      last_age_checked = 0;
     endfunction
 
     function longint pool_key(int uplink, logic [1:0] partition, logic [4:0] column, logic [6:0] row,
@@ -583,6 +591,7 @@ package uplink_model_pkg;
       longint age;
       bit rebinned_word;
 
+      last_age_checked = 0;
       if (up_partition(word) / 2 != uplink) begin
         fail($sformatf("uplink %0d sent word %012h of partition %0d", uplink, word, up_partition(word)));
         return;
@@ -653,6 +662,8 @@ package uplink_model_pkg;
       // aged from the crossing it moved to
       final_serial = hit.tag_serial - (rebinned_word ? 1 : 0);
       age = serial - final_serial;
+      last_age = age;
+      last_age_checked = hit.age_checked && hit.epoch == epoch;
       if (hit.epoch == epoch && age > max_age[uplink])
         max_age[uplink] = age;
       if (hit.age_checked && hit.epoch == epoch) begin
@@ -669,9 +680,11 @@ package uplink_model_pkg;
 
       // crossings leave each lane in order, epoch by epoch
       order = (longint'(hit.epoch) << 32) + final_serial + 4096;
-      if (order_started[uplink] && order < last_order[uplink])
+      if (order_started[uplink] && order < last_order[uplink]) begin
+        out_of_order[uplink]++;
         fail($sformatf("uplink %0d crossing %0d (word %012h) sent after a later crossing",
                        uplink, up_crossing(word), word));
+      end
       if (!order_started[uplink] || order > last_order[uplink])
         last_order[uplink] = order;
       order_started[uplink] = 1;

@@ -30,6 +30,7 @@ module hit_partition_tb;
     int lane;
     longint accept_edge;
     longint leave_edge;
+    bit late;
   } departure_record;
 
   typedef struct {
@@ -153,6 +154,7 @@ module hit_partition_tb;
   partition_model shadow;
   int generation;
   int inside_count;
+  int late_inside;
   int dropped_inside;
   hit_record reset_discards [$];
   longint last_activity_edge;
@@ -166,6 +168,8 @@ module hit_partition_tb;
   departure_record departures [$];
   progress_sample oldest_samples [$];
   bit [3:0] surely_held_recent;
+  bit [3:0] live_held_recent;
+  longint last_live_accept_edge [2];
   bit [2:0] maybe_held_recent;
   bit [2:0] dropped_recent;
   bit [3:0] wake_recent;
@@ -362,12 +366,37 @@ module hit_partition_tb;
     return history_count[counter.sequence_number] - history_count[number] <= 2;
   endfunction
 
-  // each lane offers its hits in crossing order, from the current crossing back to its age limit
+  // the lowest tag of no known count, above 4095 when there is none
+  function automatic int lowest_unknown_tag();
+    int lowest = int'(counter.crossing) + 1;
+
+    if (!counter.restart)
+      return 4096;
+    if (int'(counter.previous_length) > lowest)
+      lowest = int'(counter.previous_length);
+    if (int'(counter.older_length) > lowest)
+      lowest = int'(counter.older_length);
+    return lowest;
+  endfunction
+
+  // each lane offers its hits in crossing order, from the current crossing back to its age limit, and
+  // late_percent of them are instead words of no known count
+  int late_percent = 0;
+  int late_offers = 0;
+
   function automatic logic [47:0] make_live_hit(int lane);
     logic [47:0] word = make_hit(lane);
     logic [11:0] now = counter.sequence_number;
     int unsigned room = tag_age(now, live_truth[lane]);
     int unsigned age;
+    int lowest = lowest_unknown_tag();
+
+    if (late_percent > 0 && lowest < 4096 && $urandom_range(99) < late_percent) begin
+      word[11:0] = 12'($urandom_range(4095, lowest));
+      live_offer[lane] = 0;
+      late_offers++;
+      return word;
+    end
     if (room > live_age_limit[lane])
       room = live_age_limit[lane];
     age = room - $urandom_range(room < 2 ? room : 2);
@@ -388,6 +417,7 @@ module hit_partition_tb;
     commands.delete();
     generation = 0;
     inside_count = 0;
+    late_inside = 0;
     dropped_inside = 0;
     reset_discards.delete();
     last_activity_edge = 0;
@@ -402,6 +432,7 @@ module hit_partition_tb;
     replies[0].until_edge = 0;
     replies[1].until_edge = 0;
     last_accept_edge = '{-100, -100};
+    last_live_accept_edge = '{-100, -100};
     bc0_sent = 0;
     bc0_busy = 0;
     port_tag = '{12'd0, 12'd0};
@@ -552,6 +583,10 @@ module hit_partition_tb;
       dropped_inside++;
     else
       inside_count++;
+    if (hit.past_counts && !lane_dropped(word))
+      late_inside++;
+    if (!hit.past_counts)
+      last_live_accept_edge[lane] = edge_number;
   endfunction
 
   function automatic void discard_old();
@@ -567,6 +602,8 @@ module hit_partition_tb;
             dropped_inside--;
           else
             inside_count--;
+          if (pending[lane][i].past_counts && !lane_dropped(pending[lane][i].word))
+            late_inside--;
         end
       pending[lane] = kept;
     end
@@ -662,8 +699,10 @@ module hit_partition_tb;
     model_hit(hit, 1, seen, edge_number);
     void'(pending[lane].pop_front());
     inside_count--;
+    if (hit.past_counts)
+      late_inside--;
 
-    departures.push_back('{lane_tag(hit.word), lane, hit.accept_edge, edge_number});
+    departures.push_back('{lane_tag(hit.word), lane, hit.accept_edge, edge_number, hit.past_counts});
     resolve_progress(edge_number);
   endfunction
 
@@ -680,7 +719,7 @@ module hit_partition_tb;
     bound = 'x;
 
     foreach (departures[i])
-      if (departures[i].leave_edge > moment) begin
+      if (departures[i].leave_edge > moment && !departures[i].late) begin
         departure_record hit = departures[i];
         bit arrived = hit.accept_edge <= moment;
         if (!next_found) begin
@@ -701,7 +740,8 @@ module hit_partition_tb;
     for (int lane = 0; lane < 2; lane++)
       foreach (pending[lane][i]) begin
         hit_record hit = pending[lane][i];
-        if (!lane_dropped(hit.word) && hit.generation == generation && hit.accept_edge <= moment) begin
+        if (!lane_dropped(hit.word) && !hit.past_counts && hit.generation == generation
+            && hit.accept_edge <= moment) begin
           held |= lane_tag(hit.word) == oldest;
           if (!lane_found[lane]) begin
             lane_found[lane] = 1;
@@ -768,6 +808,7 @@ module hit_partition_tb;
     bit idle;
     bit surely_held;
     bit maybe_held;
+    bit live_held;
 
     trace_ports();
     ready[0] = mx0_ready;
@@ -790,7 +831,9 @@ module hit_partition_tb;
     end else begin
       surely_held = inside_count > 0 || lane_accepted_recently(edge_index);
       maybe_held = surely_held || dropped_inside > 0;
+      live_held = inside_count > late_inside || live_accepted_recently(edge_index);
       surely_held_recent = {surely_held_recent[2:0], surely_held};
+      live_held_recent = {live_held_recent[2:0], live_held};
       maybe_held_recent = {maybe_held_recent[1:0], maybe_held};
       dropped_recent = {dropped_recent[1:0], dropped_inside > 0};
       wake_recent = {wake_recent[2:0], wake === 1'b1};
@@ -804,8 +847,10 @@ module hit_partition_tb;
         fail("wake idle", "wake is not 0 in an empty partition with its reciprocal settled");
 
       // out_oldest_valid lags by up to two cycles once the gate is open, and the gate opens a cycle after wake
-      if (history_length >= 4 && surely_held_recent[2:0] == 3'b111 && wake_recent[3] && out_oldest_valid !== 1'b1)
-        fail("progress", "out_oldest_valid is not 1 while the partition holds a hit");
+      if (history_length >= 4 && live_held_recent[2:0] == 3'b111 && wake_recent[3] && out_oldest_valid !== 1'b1)
+        fail("progress", "out_oldest_valid is not 1 while the partition holds a hit that is not late");
+      if (strict_progress && history_length >= 4 && dropped_inside == 0)
+        check_strict_progress();
       if (history_length >= 3 && maybe_held_recent == 3'b000 && out_oldest_valid !== 1'b0)
         fail("progress", "out_oldest_valid is not 0 in an empty partition");
 
@@ -865,6 +910,69 @@ module hit_partition_tb;
   function automatic bit lane_accepted_recently(longint edge_number);
     return (edge_number - last_accept_edge[0] < 3 && edge_number >= last_accept_edge[0])
            || (edge_number - last_accept_edge[1] < 3 && edge_number >= last_accept_edge[1]);
+  endfunction
+
+  function automatic bit live_accepted_recently(longint edge_number);
+    return (edge_number - last_live_accept_edge[0] < 3 && edge_number >= last_live_accept_edge[0])
+           || (edge_number - last_live_accept_edge[1] < 3 && edge_number >= last_live_accept_edge[1]);
+  endfunction
+
+  // Progress from what the partition holds, for lanes whose hits that are
+  // not late come in crossing order, so that the oldest of them is the
+  // oldest held anywhere. A hit is held from the edge that accepts it up
+  // to the edge that takes it from out_data.
+  bit strict_progress = 0;
+  longint strict_samples = 0;
+  longint strict_misses = 0;
+
+  function automatic bit live_oldest(longint moment, output logic [11:0] oldest);
+    bit found = 0;
+
+    oldest = 'x;
+    foreach (departures[i])
+      if (!departures[i].late && departures[i].accept_edge <= moment && departures[i].leave_edge > moment)
+        if (!found || tag_older(departures[i].tag, oldest)) begin
+          oldest = departures[i].tag;
+          found = 1;
+        end
+    for (int lane = 0; lane < 2; lane++)
+      foreach (pending[lane][i])
+        if (!pending[lane][i].past_counts && pending[lane][i].generation == generation
+            && pending[lane][i].accept_edge <= moment)
+          if (!found || tag_older(lane_tag(pending[lane][i].word), oldest)) begin
+            oldest = lane_tag(pending[lane][i].word);
+            found = 1;
+          end
+    return found;
+  endfunction
+
+  // the outputs after this edge show the content after one of the last two
+  // edges, or three while the regional gate may have been closed
+  function automatic void check_strict_progress();
+    int lag = wake_recent[3:1] == 3'b111 ? 2 : 3;
+    bit matched = 0;
+    bit held;
+    logic [11:0] oldest;
+    bit now_held;
+    logic [11:0] now_oldest;
+
+    for (longint moment = edge_index - lag; moment <= edge_index; moment++) begin
+      held = live_oldest(moment, oldest);
+      if (moment == edge_index) begin
+        now_held = held;
+        now_oldest = oldest;
+      end
+      if (out_oldest_valid === held && (!held || out_oldest === oldest))
+        matched = 1;
+    end
+    strict_samples++;
+    if (!matched) begin
+      strict_misses++;
+      fail("late progress", $sformatf("out_oldest_valid %b, out_oldest %0d after edge %0d; the partition holds %s",
+                     out_oldest_valid, out_oldest, edge_index,
+                     now_held ? $sformatf("hits that are not late, the oldest %0d", now_oldest)
+                              : "no hit that is not late"));
+    end
   endfunction
 
   function automatic void keep_hypotheses_reading(logic [7:0] address, logic [15:0] value);
@@ -1786,6 +1894,122 @@ module hit_partition_tb;
     $display("output stalls of 1 to 40 bx cycles: %0d followed by less than two words per bx edge", missed);
   endtask
 
+  function automatic logic [47:0] tagged_hit(int lane, logic [11:0] tag);
+    logic [47:0] word = make_hit(lane);
+    word[11:0] = tag;
+    return word;
+  endfunction
+
+  // The counter copy holds B = 2714, P = 2710, N = 4, P2 = 2704, N2 = 6 and
+  // F set, and out_ready is 1. At bx edge E, with C at 3, mx1's word tagged
+  // 29 is taken, of no known count and so late. At E + 1 mx0's word tagged
+  // 30, also late, and mx1's word tagged 1, sequence number 2715, are taken.
+  // From the registered lag after the word tagged 1 is taken until it
+  // leaves, out_oldest_valid must be 1 and out_oldest 2715.
+  task automatic late_progress_case();
+    string name = "late progress, one word behind two late ones";
+    int errors_before;
+    longint accepted = -1;
+    longint left = -1;
+    bit sample_valid [longint];
+    logic [11:0] sample_oldest [longint];
+    int samples = 0;
+    int invalid = 0;
+    int other = 0;
+
+    start_run(1);
+    errors_before = error_count;
+    lane_gap_percent = '{100, 100};
+    bc0_at(2703);
+    bc0_at(5);
+    bc0_at(3);
+    live_traffic = 0;
+    out_ready_percent = 100;
+    lane_gap_percent = '{0, 0};
+    if (counter.base != 12'd2714 || counter.previous_base != 12'd2710 || counter.previous_length != 13'd4
+        || counter.older_base != 12'd2704 || counter.older_length != 13'd6 || !counter.restart)
+      fail("setup", $sformatf("%s: the counter copy holds B %0d, P %0d, N %0d, P2 %0d, N2 %0d, F %b", name,
+                     counter.base, counter.previous_base, counter.previous_length, counter.older_base,
+                     counter.older_length, counter.restart));
+
+    // mx1's words are driven after the edge at which C becomes 3, mx0's after the next one
+    while (counter.crossing != 12'd2)
+      next_bx();
+    #(2.0);
+    lane_queue[1].push_back(tagged_hit(1, 12'd29));
+    lane_queue[1].push_back(tagged_hit(1, 12'd1));
+    next_bx();
+    #(4.0);
+    lane_queue[0].push_back(tagged_hit(0, 12'd30));
+
+    repeat (300) begin
+      @(negedge clk_core);
+      if (edge_index % 3 == 2 && mx1_valid === 1'b1 && mx1_ready === 1'b1 && lane_tag(mx1_data) == 12'd1)
+        accepted = edge_index + 1;
+      if (out_valid === 1'b1 && out_ready === 1'b1 && out_late === 1'b0 && out_crossing(out_data) == 12'd2715)
+        left = edge_index + 1;
+      sample_valid[edge_index] = out_oldest_valid === 1'b1;
+      sample_oldest[edge_index] = out_oldest;
+    end
+    drain();
+
+    if (accepted < 0 || left < 0)
+      fail("late progress", $sformatf("%s: the word tagged 1 was %0s", name, accepted < 0 ? "never taken" : "never sent"));
+    else
+      for (longint k = accepted + 2; k < left; k++) begin
+        samples++;
+        if (!sample_valid[k])
+          invalid++;
+        else if (sample_oldest[k] != 12'd2715)
+          other++;
+      end
+    if (invalid > 0 || other > 0)
+      fail("late progress", $sformatf("%s: out_oldest_valid 0 after %0d and out_oldest not 2715 after %0d of %0d edges",
+                     name, invalid, other, samples));
+    $display("%s: the word of sequence number 2715 taken at core edge %0d and sent at %0d; after edges %0d to %0d out_oldest_valid was 0 %0d times and out_oldest not 2715 %0d times: %s",
+             name, accepted, left, accepted + 2, left - 1, invalid, other, error_count == errors_before ? "PASS" : "FAIL");
+  endtask
+
+  // Both lanes offer each word in its own crossing, and about one word in
+  // five carries instead a tag of no known count. BC0s end counts of 7 to
+  // 41 crossings, so that such tags exist, and out_ready is 1 in 40 to 100%
+  // of cycles. The progress outputs are checked after every core edge.
+  task automatic late_progress_random();
+    string name = "late progress, random";
+    int errors_before = error_count;
+    longint taken = accepted_hits;
+
+    drain();
+    ordered_lanes = 1;
+    lane_out_known = '{0, 0};
+    live_age_limit = '{0, 0};
+    live_truth = '{counter.sequence_number, counter.sequence_number};
+    late_percent = 20;
+    late_offers = 0;
+    strict_samples = 0;
+    strict_misses = 0;
+    strict_progress = 1;
+    for (int round = 0; round < 30; round++) begin
+      out_ready_percent = $urandom_range(40, 100);
+      lane_gap_percent = '{$urandom_range(60), $urandom_range(60)};
+      bc0_at($urandom_range(6, 40));
+    end
+    live_traffic = 0;
+    late_percent = 0;
+    drain();
+    strict_progress = 0;
+    if (late_offers == 0)
+      fail("late progress", $sformatf("%s: no word of no known count was offered", name));
+    $display("%s: %0d words taken, %0d of no known count offered, %0d of %0d samples of out_oldest_valid and out_oldest not as held: %s",
+             name, accepted_hits - taken, late_offers, strict_misses, strict_samples,
+             error_count == errors_before ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_late_progress();
+    late_progress_case();
+    late_progress_random();
+  endtask
+
   // a run names one test or several, separated by commas, which run in turn
   function automatic void split_names(string text, ref string names [$]);
     int start = 0;
@@ -1834,6 +2058,7 @@ module hit_partition_tb;
         "random": run_random();
         "bc0": run_bc0();
         "output_stall": run_output_stall();
+        "late_progress": run_late_progress();
         default: fail("setup", {"unknown test ", names[i]});
       endcase
     end

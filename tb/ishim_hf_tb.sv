@@ -17,6 +17,8 @@ module ishim_hf_tb;
   localparam int ORBIT = 3564;
   localparam int LOW_COUNT = 1000;
   localparam int UPLINK_RATE_GOAL = 1950;
+  localparam int LATENCY_EDGES = 24;
+  localparam int LIMIT_CROSSINGS = 3000;
 
   // ports
   logic clk_core = 0;
@@ -185,6 +187,18 @@ module ishim_hf_tb;
   // words marked while they waited at their ports, and marked words taken
   int marked_waiting = 0;
   int marked_taken = 0;
+
+  // With mark_waiting at 0 a word keeps its crossing however long it waits,
+  // and waited_past_counts counts the words that waited through three BC0s.
+  bit mark_waiting = 1;
+  int waited_past_counts = 0;
+
+  // core edges of the transfers of hits held to the age limit, counted from
+  // the bx edge that ends the crossing that each hit leaves in
+  bit edge_count_on = 0;
+  longint edge_hits = 0;
+  longint edge_late_hits = 0;
+  int edge_latest = 0;
 
   // hits with a strobe taken on each uplink lane outside a reset
   int taken [2] = '{0, 0};
@@ -383,7 +397,9 @@ module ishim_hf_tb;
       for (int l = 0; l < LANES; l++)
         if (held_at_bc0[l] && lane_queue[l].size() > 0 && lane_queue[l][0].offered) begin
           lane_queue[l][0].count_index++;
-          if (lane_queue[l][0].count_index > 2) begin
+          if (lane_queue[l][0].count_index == 3)
+            waited_past_counts++;
+          if (lane_queue[l][0].count_index > 2 && mark_waiting) begin
             if (!lane_queue[l][0].marked)
               marked_waiting++;
             lane_queue[l][0].marked = 1;
@@ -486,6 +502,17 @@ module ishim_hf_tb;
     for (int u = 0; u < 2; u++)
       if (ul_valid[u] && ul_ready[u]) begin
         scoreboard.deliver(u, ul_data[u], serial_now + (phase == 0 ? 1 : 0), epoch_now);
+        if (edge_count_on && scoreboard.last_age_checked) begin
+          int transfer_edge;
+
+          // age 1 is read at the ending bx edge and at the two core edges after it
+          transfer_edge = 3 * int'(scoreboard.last_age - 1) + phase;
+          edge_hits++;
+          if (transfer_edge > LATENCY_EDGES)
+            edge_late_hits++;
+          if (transfer_edge > edge_latest)
+            edge_latest = transfer_edge;
+        end
         last_delivery_core_edge = core_edge;
         if (measuring)
           measured_words++;
@@ -2262,22 +2289,40 @@ module ishim_hf_tb;
     wait_bx(20);
   endtask
 
-  // the two limits of the latency bound, 1,500 random crossings each
-  task automatic limit_load(int lane_most, int slack);
+  // One load of the latency requirement over random crossings, most of
+  // them at the limit. Every hit must be transferred by core edge 24 after
+  // the bx edge that ends its crossing, or the crossing that it moves to.
+  task automatic limit_load(string name, int lane_most, int slack);
+    int errors_before;
+
+    errors_before = errors;
     for (int u = 0; u < 2; u++) begin
       excess[u] = 0;
       lowest[u] = 0;
     end
-    repeat (1500) begin
+    edge_hits = 0;
+    edge_late_hits = 0;
+    edge_latest = 0;
+    edge_count_on = 1;
+    repeat (LIMIT_CROSSINGS) begin
       plan_limit_load(0, lane_most, slack);
       plan_limit_load(1, lane_most, slack);
       offer_planned();
     end
     wait_bx(20);
+    edge_count_on = 0;
     for (int u = 0; u < 2; u++)
       $display("load limit of %0d per matrix lane and 3m + %0d: uplink %0d sent %0d hits, largest age %0d, %0d over %0d",
                lane_most, slack, u, scoreboard.delivered[u], scoreboard.max_checked_age[u], scoreboard.over_age[u],
                AGE_LIMIT);
+    if (scoreboard.outstanding() > 0)
+      fail($sformatf("%s: %0d hits still inside 20 crossings after the load", name, scoreboard.outstanding()));
+    if (edge_late_hits > 0)
+      fail($sformatf("%s: %0d of %0d hits transferred after core edge %0d, the latest at edge %0d", name,
+                     edge_late_hits, edge_hits, LATENCY_EDGES, edge_latest));
+    $display("%s, %0d crossings: %0d hits, %0d transferred after core edge %0d, the latest at edge %0d: %s", name,
+             LIMIT_CROSSINGS, edge_hits, edge_late_hits, LATENCY_EDGES, edge_latest,
+             errors == errors_before ? "PASS" : "FAIL");
   endtask
 
   task automatic run_load_limit();
@@ -2298,8 +2343,10 @@ module ishim_hf_tb;
 
     age_check = 1;
 
-    limit_load(1, 2);
-    limit_load(2, 0);
+    // at most five hits of one crossing, which two per partition already keep
+    limit_load("load (a), one hit of a crossing per matrix lane and 3m + 2", 1, 2);
+    limit_load("load (b), two per matrix lane and per partition and 3m", 2, 0);
+    limit_load("load (c), two per matrix lane and per partition and 3m + 3", 2, 3);
     age_check = 0;
     extra_choice = TIME_NO_REBIN;
   endtask
@@ -2466,6 +2513,176 @@ module ishim_hf_tb;
     $display("last row: %0d words marked while they waited, %0d marked words taken", marked_waiting, marked_taken);
   endtask
 
+  // Every hit taken on the uplinks after the edge given has left, in
+  // crossing order, and both LATE counters read 0.
+  task automatic check_long_wait(string name, longint from_edge, int errors_before, int taken_before,
+                                 int order_before);
+    logic [15:0] late [2];
+    int lost;
+    int disorder;
+
+    drain();
+    lost = pending_on(0, from_edge) + pending_on(1, from_edge);
+    disorder = scoreboard.out_of_order[0] + scoreboard.out_of_order[1] - order_before;
+    read_register(TARGET_TOP, REG_LATE0, late[0]);
+    read_register(TARGET_TOP, REG_LATE1, late[1]);
+    if (lost > 0)
+      fail($sformatf("%s: %0d hits did not leave", name, lost));
+    if (late[0] != 0 || late[1] != 0)
+      fail($sformatf("%s: LATE0 reads %0d and LATE1 %0d, expected 0", name, late[0], late[1]));
+    $display("%s: %0d hits taken, %0d not sent, LATE0 %0d, LATE1 %0d, %0d sent after a later crossing: %s", name,
+             taken[0] + taken[1] - taken_before, lost, late[0], late[1], disorder,
+             errors == errors_before && disorder == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // A core reset of 2,110 bx edges while the crossing counter runs on. mx0
+  // offers a hit of the crossing then current 30 bx edges after the reset
+  // falls, and mx1 one 2,060 crossings newer 2,090 edges after it. Both wait
+  // at their ports until the reset ends, and the older must leave first.
+  // Lanes 0 to 3 then send for 300 crossings.
+  task automatic long_wait_reset();
+    string name;
+    longint from_edge;
+    int errors_before;
+    int taken_before;
+    int order_before;
+    logic [11:0] tags [2];
+    int opened;
+
+    name = "long wait, core reset of 2110 bx edges";
+    drain();
+    clear_late();
+    errors_before = errors;
+    taken_before = taken[0] + taken[1];
+    order_before = scoreboard.out_of_order[0] + scoreboard.out_of_order[1];
+    from_edge = bx_edge;
+
+    rst_core_n = 0;
+    wait_bx(29);
+    lane_extra[0] = 1;
+    wait_bx(2060);
+    lane_extra[1] = 1;
+    wait_bx(21);
+    if (lane_queue[0].size() != 1 || lane_queue[1].size() != 1)
+      fail($sformatf("%s: mx0 and mx1 hold %0d and %0d hits at the end of the reset, expected 1 each", name,
+                     lane_queue[0].size(), lane_queue[1].size()));
+    else
+      tags = '{lane_tag(lane_queue[0][0].word), lane_tag(lane_queue[1][0].word)};
+    rst_core_n = 1;
+
+    for (opened = 0; opened < 20 && !mx_ready[0]; opened++)
+      wait_bx(1);
+    set_lanes(0, 3, 30, 1);
+    wait_bx(300);
+    set_lanes(0, 3, 0, 1);
+    $display("%s: mx0 waited with crossing %0d and mx1 with crossing %0d, ready again %0d bx edges after the release",
+             name, tags[0], tags[1], opened);
+    check_long_wait(name, from_edge, errors_before, taken_before, order_before);
+  endtask
+
+  // Uplink 0 is held for 4,110 bx edges. mx0 and mx1 send 0.02 hit per bx,
+  // mx2 and mx3 nothing and mx4 to mx7 0.2, each hit in its own crossing.
+  // mx0 and mx1 are quiet from 600 crossings into the stall until mx0
+  // offers a hit 1,263 crossings in, after partition 0 has settled, and mx1
+  // one 48 crossings after the stall, 2,895 crossings newer. Both wait at
+  // their ports, and the older must leave first.
+  task automatic long_wait_stall();
+    string name;
+    longint from_edge;
+    int errors_before;
+    int taken_before;
+    int order_before;
+    logic [11:0] tags [2];
+
+    name = "long wait, uplink 0 held for 4110 bx edges";
+    drain();
+    clear_late();
+    errors_before = errors;
+    taken_before = taken[0] + taken[1];
+    order_before = scoreboard.out_of_order[0] + scoreboard.out_of_order[1];
+    from_edge = bx_edge;
+
+    set_lanes(0, 1, 2, 1);
+    set_lanes(2, 3, 0, 1);
+    set_lanes(4, 7, 20, 1);
+    wait_bx(50);
+    hold_uplink(0, 0);
+    wait_bx(600);
+    set_lanes(0, 1, 0, 1);
+    wait_bx(662);
+    if (lane_queue[0].size() != 0)
+      fail($sformatf("%s: mx0 still offers an earlier hit 1262 crossings into the stall", name));
+    lane_extra[0] = 1;
+    wait_bx(2848);
+    set_ready(0, 0, 100);
+    wait_bx(47);
+    if (lane_queue[1].size() != 0)
+      fail($sformatf("%s: mx1 still offers an earlier hit 47 crossings after the stall", name));
+    lane_extra[1] = 1;
+    wait_bx(1);
+    tags = '{lane_tag(lane_queue[0][0].word), lane_tag(lane_queue[1][0].word)};
+    set_lanes(0, 1, 2, 1);
+    wait_bx(252);
+    set_lanes(0, 7, 0, 1);
+    $display("%s: mx0 offered crossing %0d, mx1 crossing %0d, %0d crossings newer", name, tags[0], tags[1],
+             12'(tags[1] - tags[0]));
+    check_long_wait(name, from_edge, errors_before, taken_before, order_before);
+  endtask
+
+  // A BC0 every 3,564 crossings, lanes 0 to 3 at 0.5 hit per bx and lanes 4
+  // to 7 at 0.2, each hit in its own crossing, and uplink 0 held for 10,000
+  // bx edges from 3,000 crossings after the first BC0. The words that wait
+  // at the ports of mx0 to mx3 through the stall see three BC0s, and every
+  // hit must still leave, in crossing order.
+  task automatic long_wait_bc0();
+    string name;
+    longint from_edge;
+    int errors_before;
+    int taken_before;
+    int order_before;
+    int bc0_seen;
+    int waited_before;
+
+    name = "long wait, uplink 0 held for 10000 bx edges through BC0s";
+    drain();
+    clear_late();
+    mark_waiting = 0;
+    errors_before = errors;
+    taken_before = taken[0] + taken[1];
+    order_before = scoreboard.out_of_order[0] + scoreboard.out_of_order[1];
+    waited_before = waited_past_counts;
+    from_edge = bx_edge;
+    bc0_seen = bc0_count;
+
+    send_bc0();
+    set_lanes(0, 3, 50, 1);
+    set_lanes(4, 7, 20, 1);
+    for (int i = 0; i < 14500; i++) begin
+      if (i == 3000)
+        hold_uplink(0, 0);
+      if (i == 13000)
+        set_ready(0, 0, 100);
+      if (counter.value == 12'(ORBIT - 4) && downlink_words.size() == 0)
+        send_bc0();
+      wait_bx(1);
+    end
+    set_lanes(0, 7, 0, 1);
+    $display("%s: %0d BC0s, %0d words waited at their ports through three of them", name, bc0_count - bc0_seen,
+             waited_past_counts - waited_before);
+    if (waited_past_counts == waited_before)
+      fail($sformatf("%s: no word waited at its port through three BC0s", name));
+    check_long_wait(name, from_edge, errors_before, taken_before, order_before);
+    mark_waiting = 1;
+  endtask
+
+  task automatic run_long_wait();
+    configure_standard();
+    set_ready(0, 1, 100);
+    long_wait_reset();
+    long_wait_stall();
+    long_wait_bc0();
+  endtask
+
   // a run names one test or several, separated by commas, which run in turn
   function automatic void split_names(string text, ref string names [$]);
     int start;
@@ -2529,6 +2746,7 @@ module ishim_hf_tb;
         "reset_traffic": run_reset_traffic();
         "long_stall": run_long_stall();
         "wrap": run_wrap();
+        "long_wait": run_long_wait();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
