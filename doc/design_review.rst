@@ -501,8 +501,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R98
      - With ``Q`` read after the transfer edge, age 9 covers transfers at core edges 24, 25 and 26 after the crossing's end, and edges 25 and 26 lie beyond "within eight crossings of its end" of the requirements.
      - serious
-     - not fixed; in the run as sign-off makes it (seed 1), 134 of 8,405 hits at the first limit and 155 of 7,558 at the second are transferred after edge 24 (119 and 140 at edge 25, 15 and 15 at edge 26), the latest at edge 26, and eight seeds of test=load_limit alone give 2,357 of 127,106. Proposed: a bound of a transfer by edge 24 (age 8 read after the edge), derived and simulated against that
-     - top test=load_limit (both limits, 1,500 random crossings each, the transfer edge taken from each hit's age and its edge within the bx cycle); the bench checks age 9, not the edge
+     - The interface chapter states the bound as the requirements give it, a transfer by core edge 24 after the crossing's end. The reorder buffer reads the next crossing ahead into the uplink buffer while the base waits to close, and those words leave when it advances, so the read and the pin register no longer follow the close. An isolated hit is transferred at edge 17 instead of 18, one hit on each lane of uplink 0 at 20 instead of 22, and two on one matrix lane at 22 instead of 24. The bound holds at 3m hits in any m consecutive crossings with two per matrix lane and per partition, every hit counted in the crossing it leaves in. At 3m + 3 it is missed, with 2,601 of 17,667 hits transferred after edge 24 and the latest at edge 27, and this is listed as a miss
+     - top test=load_limit (loads (a), (b) and (c), 3,000 random crossings each, every transfer against core edge 24) and test=latency (the last transfer of one crossing's hits in an idle block)
    * - R99
      - ``ul0_valid`` at 1 and ``ul0_ready`` at 0 when a bx reset asserts: the queue empties at the next core edge and ``ul0_valid`` falls without a transfer, against the handshake rule; with ``ul0_ready`` at 1 at that edge a hit from before the reset leaves while the reset acts.
      - minor

@@ -458,11 +458,11 @@ The reorder buffer of a lane has eight slots of 64 entries, because the 512-word
 Latency bound and load limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The latency bound is stated in the interface chapter, section "Latency", as a maximum age at the uplink. A hit of crossing x can be transferred no earlier than the bx edge at which ``C`` becomes x + 1, which is edge 0 below. The age stays within the bound for transfers up to edge 26. The hits of crossing x in one uplink lane are n in number, at most k of them on one matrix lane.
+The latency bound is stated in the interface chapter, section "Latency", as a transfer by core edge 24 after the bx edge that ends a hit's crossing, or the previous crossing for a hit moved there. A hit of crossing x can be transferred no earlier than the bx edge at which ``C`` becomes x + 1, which is edge 0 below. The hits of crossing x in one uplink lane are n in number, at most k of them on one matrix lane.
 
 A hit at the top has its time, so it is known whether it stays in x or moves to x - 1, and it can move no further. Its progress term is therefore the sequence number after the crossing it is written into. A crossing W closes when every term of both partitions is at least W + D, so a hit written into crossing f holds W while f + 1 < W + D, that is, while W >= f - D + 2. With D at least 2 this holds for W = f, and no crossing up to f closes before the hit is written. A hit inside a partition has no time yet and counts by its own s, which holds W open while W >= s - D + 1 and so keeps s - 1 open for a hit that may move there. A hit passing from the skid buffer to the merge register and on to the pending register keeps its term at every edge, and a hit of crossing W written at the edge at which W would close had a term of W + 1 < W + D in the cycle before, when the close was registered. So a crossing never closes before every hit that is written into it. A late hit is written nowhere and is in no term.
 
-The hits of x are read once x - 1 has closed, which waits until every hit tagged x has left its partition and every hit moving into x - 1 has been written.
+The hits of x are released to the uplink once x - 1 has closed, which waits until every hit tagged x has left its partition and every hit moving into x - 1 has been written. They are read before that. Once the reads of x - 1 are done, the reorder buffer reads the slot of x ahead, one hit per cycle as it is written, into the uplink buffer, where the words wait behind the last word of x - 1. When x - 1 closes they become ordinary words and leave. A hit still written into x - 1 drops them, and they are read again behind it.
 
 .. list-table::
    :header-rows: 1
@@ -481,20 +481,20 @@ The hits of x are read once x - 1 has closed, which waits until every hit tagged
      - 3k + 7
    * - merge register, pending register, reorder write
      - 3k + 10
-   * - x - 1 closes after the partition's progress, its register at the top and the registered reach, first read of x
-     - 3k + 12
-   * - n reads, pin register, uplink register, transfer
-     - first read + n + 2
+   * - read ahead into the uplink buffer
+     - 3k + 11
+   * - x - 1 closes after the partition's progress, its register at the top and the registered reach
+     - 3k + 11
+   * - pin register, uplink register, transfer
+     - read + 3, and one per cycle from close + 2
 
-An isolated hit is therefore transferred at edge 18. With k = 1 and n = 4 the hits of x are written at edges 13 to 16, the second hit of a partition leaves it one cycle after the first, so the reads start at edge 16 and the last hit is transferred at edge 22. A second hit on one matrix lane starts the reads at edge 18 and brings the last transfer to edge 24. Simulation of the RTL gives these edges at every step, for an isolated hit and for both cases.
+An isolated hit is therefore transferred at edge 17. With k = 1 and n = 4 the hits of x are written at edges 13 to 16, the second hit of a partition leaving it one cycle after the first, they are read ahead at edges 14 to 17, and the last is transferred at edge 20. Two hits on one matrix lane bring the last transfer to edge 22. Simulation of the RTL gives these edges for an isolated hit and for both cases. At a close delay D from 3 to 8 an isolated hit is transferred at edge 16 + D, since the close then waits for the crossing counter and not for the hit.
 
-The merge writes one hit per core cycle, three per bx, and the uplink reads one. Hits that arrive faster wait in the skid buffers and then in the partitions' output buffers, where they still count by their own s, so a crossing above a queue closes only as the queue drains. The merge writes the older of its two pending hits first, so a crossing's last write never waits behind the other partition's hit of a newer crossing. Queueing adds to the read of a run of crossings ending at x the sum of their hits, from the first crossing's own start at edge 19 - 3m, so without a lost read cycle a run of m crossings could bring 3m + 5 hits within edge 26. The read stands idle, however, when the reads of one crossing have ended before the last hit of the next has left its partition, and at three hits per crossing the idle cycles of a long run add up. The load limit therefore leaves the read this slack:
+The merge writes one hit per core cycle, three per bx, and the uplink reads one. Hits that arrive faster wait in the skid buffers and then in the partitions' output buffers, where they still count by their own s, so a crossing above a queue closes only as the queue drains. The merge writes the older of its two pending hits first, so a crossing's last write never waits behind the other partition's hit of a newer crossing. The read ahead keeps the read busy while a crossing waits to close, but only one crossing ahead and only as far as the uplink buffer has room, and a load that stays at three hits per crossing never drains the queue, so every cycle that the read or the uplink loses in it adds to the latency of the crossings after it. The bound therefore holds at this load limit on each uplink lane, with every hit counted in the crossing it leaves in:
 
-- at most one hit of one crossing on each matrix lane, and at most 3m + 2 hits in any m consecutive crossings, or
-- at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition together, and at most 3m hits in any m consecutive crossings.
+- at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition, and at most 3m hits in any m consecutive crossings.
 
-Each limit was run in simulation over 6,000 crossings with eight seeds, every hit offered in its own crossing and most crossings at the limit, and no hit left above age 9. In the top bench's run of 1,500 crossings at each limit, 134 of 8,405 hits at the first limit and 155 of 7,558 at the second are transferred after edge 24, the latest at edge 26, so the requirement's eight crossings are not met by the bound of age 9. The former limit of 3m + 3 hits with two hits on one matrix lane is not met: there about one hit in 30 leaves at age 10, and about one in 1,000 with one hit per matrix lane. This is a miss against that figure. The limits are argued from the table and from simulation, and have not been proved over every load.
-At a close delay D a single isolated hit is transferred at edge 16 + D. Under overload or uplink backpressure the latency grows without any loss.
+This limit was run in simulation over 3,000 crossings with three seeds, every hit offered in its own crossing, a quarter or a half of them moved to the previous crossing, and most crossings at the limit, and no hit was transferred after edge 24. The requirement's limit of 3m + 3 hits, at most five of one crossing, is not met. In the same run at 3m + 3 with a quarter of the hits moved, 2,601 of 17,667 hits are transferred after edge 24, the latest at edge 27, and at 3m + 1 a few runs reach edge 25 or 26. This is a miss against that figure. The limit is argued from the table and from simulation, and has not been proved over every load. Under overload or uplink backpressure the latency grows without any loss.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
