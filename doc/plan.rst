@@ -494,7 +494,7 @@ The merge writes one hit per core cycle, three per bx, and the uplink reads one.
 
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition, and at most 3m hits in any m consecutive crossings.
 
-This limit was run in simulation over 3,000 crossings with three seeds, every hit offered in its own crossing, a quarter or a half of them moved to the previous crossing, and most crossings at the limit, and no hit was transferred after edge 24. The requirement's limit of 3m + 3 hits, at most five of one crossing, is not met. In the same run at 3m + 3 with a quarter of the hits moved, 2,601 of 17,667 hits are transferred after edge 24, the latest at edge 27, and at 3m + 1 a few runs reach edge 25 or 26. The top bench's test=load_limit counts a moved hit in the crossing in which it was offered, so that more than five hits can leave in one crossing. There 719 of 16,734 hits of its load (a), one per matrix lane and 3m + 2, 77 of 14,916 of its load (b), two per matrix lane and 3m, and 3,657 of 17,166 of its load (c), 3m + 3, are transferred after edge 24, the latest at edges 26, 26 and 29. These are misses against those figures. The limit is argued from the table and from simulation, and has not been proved over every load. Under overload or uplink backpressure the latency grows without any loss.
+This limit was run in simulation over 3,000 crossings with three seeds, every hit offered in its own crossing, a quarter or a half of them moved to the previous crossing, and most crossings at the limit, and no hit was transferred after edge 24. The requirement's limit of 3m + 3 hits, at most five of one crossing, is not met. In the same run at 3m + 3 with a quarter of the hits moved, 2,601 of 17,667 hits are transferred after edge 24, the latest at edge 27, and at 3m + 1 a few runs reach edge 25 or 26. The top bench's test=load_limit counts a moved hit in the crossing in which it was offered, so that more than five hits can leave in one crossing. In the sign-off run, behind test=close, 707 of 16,741 hits of its load (a), one per matrix lane and 3m + 2, 85 of 14,938 of its load (b), two per matrix lane and 3m, and 3,686 of 17,140 of its load (c), 3m + 3, are transferred after edge 24, the latest at edges 26, 26 and 29. These are misses against those figures. The limit is argued from the table and from simulation, and has not been proved over every load. Under overload or uplink backpressure the latency grows without any loss.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
