@@ -501,8 +501,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R98
      - With ``Q`` read after the transfer edge, age 9 covers transfers at core edges 24, 25 and 26 after the crossing's end, and edges 25 and 26 lie beyond "within eight crossings of its end" of the requirements.
      - serious
-     - The interface chapter states the bound as the requirements give it, a transfer by core edge 24 after the crossing's end. The reorder buffer reads the next crossing ahead into the uplink buffer while the base waits to close, and those words leave when it advances, so the read and the pin register no longer follow the close. An isolated hit is transferred at edge 17 instead of 18, one hit on each lane of uplink 0 at 20 instead of 22, and two on one matrix lane at 22 instead of 24. The bound holds at 3m hits in any m consecutive crossings with two per matrix lane and per partition, every hit counted in the crossing it leaves in, in a simulation outside the top bench. It is missed in the three loads of test=load_limit, which count a moved hit in the crossing in which it was offered, with 707 of 16,741, 85 of 14,938 and 3,686 of 17,140 hits transferred after edge 24 in the sign-off run, the latest at edges 26, 26 and 29, and this is listed as a miss
-     - top test=load_limit (loads (a), (b) and (c), 3,000 random crossings each, every transfer against core edge 24, all three failing) and test=latency (the last transfer of one crossing's hits in an idle block); the limit that is met has no load in the bench
+     - The interface chapter states the bound as the requirements give it, a transfer by core edge 24 after the crossing's end. The reorder buffer reads the next crossing ahead into the uplink buffer while the base waits to close, and those words leave when it advances, so the read and the pin register no longer follow the close. An isolated hit is transferred at edge 17 instead of 18, one hit on each lane of uplink 0 at 20 instead of 22, and two on one matrix lane at 22 instead of 24. The bound is missed in all four loads of test=load_limit: 202 of 16,742, 7 of 14,938, 2,356 of 17,140 and 4,460 of 17,075 hits are transferred after edge 24, the latest at edges 26, 25, 28 and 29, the last at 3m hits counted in the crossing left in, and this is listed as a miss
+     - top test=load_limit (loads (a) to (d), 3,000 random crossings each, every transfer against core edge 24, all four missing it) and test=latency (the last transfer of one crossing's hits in an idle block)
    * - R99
      - ``ul0_valid`` at 1 and ``ul0_ready`` at 0 when a bx reset asserts: the queue empties at the next core edge and ``ul0_valid`` falls without a transfer, against the handshake rule; with ``ul0_ready`` at 1 at that edge a hit from before the reset leaves while the reset acts.
      - minor

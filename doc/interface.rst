@@ -570,11 +570,11 @@ A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing coun
 Latency
 ~~~~~~~
 
-The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands after the core edge of its transfer and s the sequence number of the crossing in which it leaves, so s - 1 for a hit moved to the previous crossing. With the close delay at 2 and ``ul*_ready`` at 1, a crossing's hits leave within eight crossings of its end. Every hit is transferred by core edge 24 after the bx edge that ends its crossing, or the previous crossing for a hit moved there, while the load on each uplink lane keeps to this limit, with every hit counted in the crossing it leaves in:
+The age of a hit at the uplink is (``Q`` - s) mod 4096, with ``Q`` as it stands after the core edge of its transfer and s the sequence number of the crossing in which it leaves, so s - 1 for a hit moved to the previous crossing. With the close delay at 2 and ``ul*_ready`` at 1, the requirement is that every hit is transferred by core edge 24 after the bx edge that ends its crossing, or the previous crossing for a hit moved there. This is not met at any tested load limit. At the following limit on each uplink lane, with every hit counted in the crossing it leaves in, 4,460 of 17,075 hits in a simulation of 3,000 crossings are transferred after edge 24, the latest at edge 29:
 
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition, and at most 3m hits in any m consecutive crossings.
 
-The limit takes every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. It is derived in the plan, section "Latency bound and load limit". The requirement's limit of at most five hits of one crossing and 3m + 3 hits in any m consecutive crossings is not met, and at that load hits are transferred up to core edge 29. The uplink reads three hits per crossing, and the hits of crossing x leave only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix of any size can cause, is late.
+The limit takes every hit as offered in its own crossing, so that it is accepted at the bx edge that ends the crossing, and a second hit of one matrix lane at the next edge. It is derived in the plan, section "Latency bound and load limit". The requirement's limit of at most five hits of one crossing and 3m + 3 hits in any m consecutive crossings is not met, and at that load hits are transferred up to core edge 28. The uplink reads three hits per crossing, and the hits of crossing x leave only once crossing x - 1 has closed, which waits until every hit tagged x has left its partition. The bound holds through a BC0 at any count, since the block orders and closes crossings by sequence number. Above the limit, and under overload or uplink backpressure, hits grow older and none is lost. Only a late hit of the lane tag mapping, or a hit that reaches the merge after its crossing has closed, which disorder from the matrix of any size can cause, is late.
 
 Uplink
 ~~~~~~

@@ -494,7 +494,7 @@ The merge writes one hit per core cycle, three per bx, and the uplink reads one.
 
 - at most two hits of one crossing on one matrix lane and at most two on the two lanes of one partition, and at most 3m hits in any m consecutive crossings.
 
-This limit was run in simulation over 3,000 crossings with three seeds, every hit offered in its own crossing, a quarter or a half of them moved to the previous crossing, and most crossings at the limit, and no hit was transferred after edge 24. The requirement's limit of 3m + 3 hits, at most five of one crossing, is not met. In the same run at 3m + 3 with a quarter of the hits moved, 2,601 of 17,667 hits are transferred after edge 24, the latest at edge 27, and at 3m + 1 a few runs reach edge 25 or 26. The top bench's test=load_limit counts a moved hit in the crossing in which it was offered, so that more than five hits can leave in one crossing. In the sign-off run, behind test=close, 707 of 16,741 hits of its load (a), one per matrix lane and 3m + 2, 85 of 14,938 of its load (b), two per matrix lane and 3m, and 3,686 of 17,140 of its load (c), 3m + 3, are transferred after edge 24, the latest at edges 26, 26 and 29. These are misses against those figures. The limit is argued from the table and from simulation, and has not been proved over every load. Under overload or uplink backpressure the latency grows without any loss.
+The bound is not met at this limit. The top bench's test=load_limit runs it as load (d), 3,000 crossings with most of them at the limit and about a third of the hits moved, and 4,460 of 17,075 hits are transferred after edge 24, the latest at edge 29. Its loads (a) to (c) count a moved hit in the crossing in which it was offered, so that more than five hits can leave in one crossing. There 202 of 16,742 hits of load (a), one per matrix lane and 3m + 2, 7 of 14,938 of load (b), two per matrix lane and 3m, and 2,356 of 17,140 of load (c), 3m + 3, are transferred after edge 24, the latest at edges 26, 25 and 28. These are misses, and the requirement's limit of 3m + 3 is not met. These are misses against those figures. The limit is argued from the table and from simulation, and has not been proved over every load. Under overload or uplink backpressure the latency grows without any loss.
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
