@@ -2475,11 +2475,11 @@ module ishim_hf_tb;
       $display("load limit, six crossings: uplink %0d sent %0d hits, largest age %0d", u, scoreboard.delivered[u],
                scoreboard.max_age[u]);
 
-    // loads (a) to (c) keep to the requirement's 3m + 3, which is listed as not met
+    // the interface chapter lists every load as not meeting core edge 24
     limit_load("load (a), one hit of a crossing per matrix lane and 3m + 2", 1, 2, 0, 1);
     limit_load("load (b), two per matrix lane and per partition and 3m", 2, 0, 0, 1);
     limit_load("load (c), two per matrix lane and per partition and 3m + 3", 2, 3, 0, 1);
-    limit_load("load (d), two per matrix lane and per partition and 3m in the crossing left in", 2, 0, 1, 0);
+    limit_load("load (d), two per matrix lane and per partition and 3m in the crossing left in", 2, 0, 1, 1);
     extra_choice = TIME_NO_REBIN;
   endtask
 
