@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases, and R85 in the sign-off of the whole run r24. R86 to R92 were seen at the ports of the RTL of release 1.2 before its layout, against the requirements and the specification, and R93 to R101 in a review of the changes that mend them, by a reviewer who read only the requirements and the changed chapters and worked lane intake, late words, resets, the latency limits, long stalls and BC0 cases through them. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
+The plan was reviewed against the requirements before design work, and again after the changes to its closing rule and resets (R1 to R11, then R12 to R17). Rows R18 to R21 were found while this specification was written, R22 while its tests were written, R23 to R32 in the review of run t03, the first whole sign-off of the top, R33 to R35 in runs t04, p04 and p05, R36 to R38 in run p05 and the first attempt of p06, R39 in p06's first sign-off, R40 and R41 in run t06, R42 and R43 in the attempts of the release run, R44 to R48 in the release run, R49 to R53 in the closure run r09 and the trials on the release run's databases before it, R54 in the strict antenna deck's report of r09, R55 to R57 in the whole run r10, R58 and R59 in the whole run r11, R60 in the whole run r12, and R61 in the whole run r13; the whole run r14 is the first with both levels SIGNOFF PASS and every project check passing. R62 is the limit that release 1.1 stated for a BC0 at a low count, R63 to R72 were found in a review of the lane tag mapping that removes it, by a reviewer who read only the requirements and the changed interface chapter and worked BC0 cases through it (counts 0 to 4,096, a BC0 during and after a bx reset, while a lane is held, and two or three close together), R73 in the top's placement trials for it, R74 and R76 in the tests written for the review's findings, and R75 and R77 in the whole runs r15 and r17. R78 to R84 were found in a second review by a reviewer who read only the requirements and the interface chapter after the mapping moved into the partition, with the same cases, and R85 in the sign-off of the whole run r24. R86 to R92 were seen at the ports of the RTL of release 1.2 before its layout, against the requirements and the specification, and R93 to R101 in a review of the changes that mend them, by a reviewer who read only the requirements and the changed chapters and worked lane intake, late words, resets, the latency limits, long stalls and BC0 cases through them. R102 was seen at the ports of the RTL after those mends. Each row gives a failing case as it was shown, its severity, the fix taken into the specification or the reason for none, and the test or run that covers it. Bench runs are named by their run name, top bench and partition bench separately.
 
 .. list-table::
    :header-rows: 1
@@ -496,12 +496,12 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R97
      - The plan's latency table gives the top skid buffer at 3k + 7, one core edge early: the output buffer is loaded at edge 6 after issue and the hit leaves at edge 7, so it reaches the skid buffer at 3k + 8. An isolated hit is then transferred at edge 17 + D, and a run fits 3m + 4 hits within edge 26, not 3m + 5.
      - serious
-     - None needed. Simulation of the RTL at D = 2 gives the table's edges at every step: the output register is loaded five core edges after issue, at 3k + 6, and the skid buffer at 3k + 7. An isolated hit is transferred at edge 18, which is 16 + D at every D from 2 to 8, the hits of k = 1 and n = 4 at edges 19 to 22, and those of k = 2 and n = 4 at 21 to 24, so the run figure of 3m + 5 stands.
+     - None needed. Simulation of the RTL at D = 2 gives the table's edges at every step: the output register is loaded five core edges after issue, at 3k + 6, and the skid buffer at 3k + 7. An isolated hit was transferred at edge 18, which is 16 + D at every D from 2 to 8, the hits of k = 1 and n = 4 at edges 19 to 22, and those of k = 2 and n = 4 at 21 to 24. Since the reorder buffer reads ahead (R98), an isolated hit is transferred at edge 17 at D = 2 and still at 16 + D at D = 3 to 8.
      - top test=latency (the last transfer of an isolated hit on mx0 and on mx3, of one hit on each lane and of two hits on mx0, alone or with two on mx2, at D = 2, and of an isolated hit at D = 3 to 8); the other steps were read from the RTL's registers in the same cases
    * - R98
      - With ``Q`` read after the transfer edge, age 9 covers transfers at core edges 24, 25 and 26 after the crossing's end, and edges 25 and 26 lie beyond "within eight crossings of its end" of the requirements.
      - serious
-     - The interface chapter states the bound as the requirements give it, a transfer by core edge 24 after the crossing's end. The reorder buffer reads the next crossing ahead into the uplink buffer while the base waits to close, and those words leave when it advances, so the read and the pin register no longer follow the close. An isolated hit is transferred at edge 17 instead of 18, one hit on each lane of uplink 0 at 20 instead of 22, and two on one matrix lane at 22 instead of 24. The bound is missed in all four loads of test=load_limit: 202 of 16,742, 7 of 14,938, 2,356 of 17,140 and 4,460 of 17,075 hits are transferred after edge 24, the latest at edges 26, 25, 28 and 29, the last at 3m hits counted in the crossing left in, and this is listed as a miss
+     - The interface chapter states the bound as the requirements give it, a transfer by core edge 24 after the crossing's end. The reorder buffer reads the next crossing ahead into the uplink buffer while the base waits to close, and those words leave when it advances, so the read and the pin register no longer follow the close. An isolated hit is transferred at edge 17 instead of 18, one hit on each lane of uplink 0 at 20 instead of 22, and two on one matrix lane at 22 instead of 24. The bound is missed in all four loads of test=load_limit: 202 of 16,742, 7 of 14,938, 2,356 of 17,140 and 4,460 of 17,075 hits are transferred after edge 24, the latest at edges 26, 25, 28 and 29, the last at 3m hits counted in the crossing left in, and this is listed as a miss.
      - top test=load_limit (loads (a) to (d), 3,000 random crossings each, every transfer against core edge 24, all four missing it) and test=latency (the last transfer of one crossing's hits in an idle block)
    * - R99
      - ``ul0_valid`` at 1 and ``ul0_ready`` at 0 when a bx reset asserts: the queue empties at the next core edge and ``ul0_valid`` falls without a transfer, against the handshake rule; with ``ul0_ready`` at 1 at that edge a hit from before the reset leaves while the reset acts.
@@ -518,6 +518,11 @@ The plan was reviewed against the requirements before design work, and again aft
      - minor
      - Both inequalities are corrected in the plan.
      - not covered by a test
+   * - R102
+     - Partition with ``B`` = 2714, ``P`` = 2710 and ``P2`` = 2704, ``C`` at 3 and then 4: ``mx1``'s word tagged 29 and ``mx0``'s word tagged 30 are late, and ``mx1``'s word tagged 1 (s 2715) is written to the FIFO behind them. ``out_oldest_valid`` falls for a cycle while that hit is in the FIFO, because the progress monitor took the FIFO and the output buffer only at their heads and left a late head out of every term.
+     - serious
+     - The FIFO and the output buffer each give the progress monitor their first entry that is not late, searched from the read index by the entries' late bits, with a select of its own beside the read multiplexer. The lag of ``out_oldest`` stays at two core cycles.
+     - partition bench test=late_progress, the case and random traffic with a late word in four (fails on the RTL before the mend)
 
 Equivalent mutant
 -----------------

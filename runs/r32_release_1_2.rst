@@ -1,0 +1,77 @@
+Whole run r32: the top of release 1.2's repairs through its ECO (p32, t32)
+==========================================================================
+
+r32 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 4d8bca5 with an empty build folder, on a machine of 15 cores, with the make rules' thread counts. Bench simulations of the RTL repairs below ran on the same machine during the run, so the stage times are longer than an unloaded machine gives. The RTL is that of r31 (22b1e82); only documents and the top bench changed between them.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``hit_partition`` (s)
+     - ``ishim_hf`` (s)
+   * - placement
+     - 150
+     - 346
+   * - clock trees
+     - 118
+     - 918
+   * - route
+     - 3,692
+     - 7,776
+   * - ECO
+     - 4,350
+     - @TECO@
+   * - finish
+     - 460
+     - @TFIN@
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p31 or t31 (22b1e82)
+     - p32 or t32 (4d8bca5)
+   * - partition, setup after the route stage's hold repair (flow, slow)
+     - +0.029
+     - +0.034
+   * - partition, setup on the routed block with its extraction, before the ECO
+     - not read
+     - -0.108 (TNS -0.209)
+   * - partition, setup and hold after finish (flow)
+     - +0.210, +0.029
+     - +0.007, +0.046
+   * - top, setup after the route stage's repair (estimated parasitics)
+     - -0.085
+     - -0.085
+   * - top, setup on the routed top with its extraction, before the ECO
+     - not run
+     - -1.087 (23 endpoints, TNS -19.6)
+   * - top, setup after the ECO's resizing
+     - not run
+     - -0.415 (2 endpoints)
+
+@SIGNOFF@
+
+The partition's flow figures differ from p31's at the same RTL, as the flow chapter states for runs from different checkouts. The top's route stage repeated r31's figures exactly.
+
+The top's setup miss
+--------------------
+
+The routed top read 1.0 ns worse with its extraction than the route stage's repair had estimated, and the ECO's resizing (82 cells up) left two endpoints at -0.415 ns, both ``u_lane0.g_input[1].u_progress.reached_q_reg/D``: lane 0's progress tracker for ``u_part1``, whose report crosses from the partition's pins to the tracker beside lane 0's merge. The ECO's own report::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.087 |      -19.6 |       -1.9 |     23 | u_lane0.g_input\[1\].u_progress.reached_q_reg/D
+     106* |       0 |      82 |        0 |      0 |     0 |    +0.0% |   -0.415 |       -5.3 |       -0.5 |     23 | u_lane0.g_input\[1\].u_progress.reached_q_reg/D
+    final |       0 |      82 |        0 |      0 |     0 |    +0.0% |   -0.415 |       -5.3 |       -0.5 |      2 | u_lane0.g_input\[1\].u_progress.reached_q_reg/D
+
+The same endpoint led r31's list at the route stage (-0.068 ns). The path was not read further in this run. A fix needs either a register on the report between the partition's pins and the tracker, which adds a core cycle to the close and so to the latency that the requirement already misses, or the tracker placed beside ``u_part1``'s pins.
+
+What was not done
+-----------------
+
+@NOTDONE@
