@@ -23,10 +23,10 @@ Stage times
      - 7,776
    * - ECO
      - 4,350
-     - @TECO@
+     - about 8,200
    * - finish
      - 460
-     - @TFIN@
+     - not ended
 
 Results
 -------
@@ -56,12 +56,16 @@ Results
      - not run
      - -0.415 (2 endpoints)
 
-@SIGNOFF@
+The make rule starts the partition's sign-off only once the top's ECO has ended. When this record was written the top was in its balance stage, so neither level had a sign-off result, and no project check that needs the finished layout had run.
 
 The partition's flow figures differ from p31's at the same RTL, as the flow chapter states for runs from different checkouts. The top's route stage repeated r31's figures exactly.
 
 The top's setup miss
 --------------------
+
+.. image:: images/t32_top_eco.png
+   :alt: Top level of r32 after its ECO, t32
+   :width: 800
 
 The routed top read 1.0 ns worse with its extraction than the route stage's repair had estimated, and the ECO's resizing (82 cells up) left two endpoints at -0.415 ns, both ``u_lane0.g_input[1].u_progress.reached_q_reg/D``: lane 0's progress tracker for ``u_part1``, whose report crosses from the partition's pins to the tracker beside lane 0's merge. The ECO's own report::
 
@@ -74,4 +78,7 @@ The same endpoint led r31's list at the route stage (-0.068 ns). The path was no
 What was not done
 -----------------
 
-@NOTDONE@
+- No ``signoff run`` result of p32 or t32 is recorded here, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
+- The top's setup miss was not repaired, and no ECO stage beyond the flow's own ran on it.
+- The two repairs that entered the RTL after 4d8bca5 (the progress monitor's first entry that is not late, and the reorder buffer's read ahead) are not in this layout.
+- No release was made.

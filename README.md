@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: @R32@. After 4d8bca5 two more repairs entered the RTL, neither laid out yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden, and the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings (open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition finished with setup +0.007 ns and hold +0.046 ns by the flow's own timing, and its top's ECO left two endpoints at -0.415 ns; its sign-off had not ended when this README was written. After 4d8bca5 two more repairs entered the RTL, neither laid out yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden, and the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings (open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
@@ -17,11 +17,11 @@ The table gives release 1.1's figures, from the whole run r14 (`runs/r14_closure
 | Hits late at a BC0 at any count, lanes in order, uplinks ready | none | 0 at counts 1,000 with a tag held in an input register (late on the 1.1 RTL: `LATE0` read 1), 2,047, 2,048, 2,049, 2,100, 3,564, 4,095, 4,096 and 1 after a wrap; BC0 pairs 2, 3 and 8 crossings apart; a held lane at counts 2 and 50; three BC0s close together | yes, RTL only (top not yet built) | top bench, test=bc0, in CI | 7885946 |
 | Lane intake after an output stall, both lanes offering every bx | two words per bx edge | 200 words per 100 bx edges after each stall of 1 to 40 bx (150 on the RTL before the mend, stall of 17) | yes, RTL only | partition bench, test=output_stall, in CI | 8353d1c |
 | Uplink throughput after one uplink stall of 30 to 100 cycles | at least 1,950 | 2,000 after each of 8 stall lengths (1,702 on the RTL before the mend, stall of 86) | yes, RTL only | top bench, test=uplink_stall, in CI | 8353d1c |
-| Latency: every hit transferred by core edge 24 after the end of its crossing, close delay 2, uplinks ready | at the load limit 3m + 3 | not met at any tested load, 3,000 crossings each, hits after edge 24 and the latest edge: (a) one hit of a crossing per matrix lane and 3m + 2: @A@; (b) two per matrix lane and per partition and 3m: @B@; (c) the same and 3m + 3: @C@; (d) 3m counted in the crossing that a hit leaves in: @D@. On the RTL before the read-ahead (4d8bca5): (a) 288, (b) 311, (c) 5,340 with the latest at edge 29, (d) 8,042 | no (listed miss), RTL only | top bench, test=load_limit, in CI (each load prints MISS; +strict_limits fails it) | e223d0e |
+| Latency: every hit transferred by core edge 24 after the end of its crossing, close delay 2, uplinks ready | at the load limit 3m + 3 | not met at any tested load, 3,000 crossings each, hits after edge 24 and the latest edge: (a) one hit of a crossing per matrix lane and 3m + 2: 202 of 16,742, latest 26; (b) two per matrix lane and per partition and 3m: 7 of 14,938, latest 25; (c) the same and 3m + 3: 2,356 of 17,140, latest 28; (d) 3m counted in the crossing that a hit leaves in: 4,460 of 17,075, latest 29. On the RTL before the read-ahead (4d8bca5): (a) 288, (b) 311, (c) 5,340 with the latest at edge 29, (d) 8,042 | no (listed miss), RTL only | top bench, test=load_limit, in CI (each load prints MISS; +strict_limits fails it) | e223d0e |
 | Late hits: only words of no known count | none other | the three-BC0 case and random rounds: every late hit marked (LATE1 4 in the case; 121 and 277 hits lost on the RTL before the mend) | yes, RTL only | top bench, test=last_row, in CI | 8353d1c |
 | Progress behind late hits | `out_oldest_valid` at 1 and `out_oldest` the oldest held hit while a hit that is not late is held | the fault's case (one word behind two late ones) and 4,195 random samples: no miss (on the RTL before the mend, `out_oldest_valid` at 0 for one cycle in the case and 41 of 4,195 samples wrong) | yes, RTL only | partition bench, test=late_progress, in CI | e223d0e |
 | Hits across a bx reset | those before it discarded, every later one sent | passes both cases of the fault (new hits lost in 9 of 12 cases and old hits sent after the reset on the RTL before the mend) | yes, RTL only | top bench, test=reset_traffic, in CI | 8353d1c |
-| No hit lost under an uplink stall or a long wait at a lane port | none lost, crossing order kept | none lost after a stall of 2,100 bx edges (test=long_stall). test=long_wait fails: a core reset of 2,110 bx edges with words waiting at the ports loses @W1@, an uplink stall of 4,110 bx edges sends a crossing after a later one, and a stall of 10,000 bx edges through BC0s loses @W3@ (review faults R93 to R96) | no (listed miss), RTL only | top bench, test=long_wait, run by name, not in sign-off's list | e223d0e |
+| No hit lost under an uplink stall or a long wait at a lane port | none lost, crossing order kept | none lost after a stall of 2,100 bx edges (test=long_stall). test=long_wait fails: a core reset of 2,110 bx edges with words waiting at the ports loses 47 of 218 hits (`LATE0` 47) and sends one crossing after a later one, an uplink stall of 4,110 bx edges sends a crossing after a later one, and a stall of 10,000 bx edges through BC0s loses 3 of 18,624 (`LATE0` 3) (review faults R93 to R96) | no (listed miss), RTL only | top bench, test=long_wait, run by name, not in sign-off's list | e223d0e |
 | Partition setup and hold, every mode and corner | not negative | setup +0.134 ns (slow); hold +0.081 ns (fast) | yes | p14, sign-off (p13: +0.013 ns, +0.074 ns) | f15cee3 |
 | Partition port-register skew | at most 0.5 ns | 0.130 ns (core), 0.410 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p14, sign-off | f15cee3 |
 | Top setup and hold, every mode and corner | not negative | setup +0.073 ns (slow); hold +0.049 ns (fast) | yes | t14, sign-off | f15cee3 |
@@ -55,7 +55,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 30aae01 (record of r08) | r08 | SIGNOFF FAIL, setup -0.077 ns, 28 of 29 checks | SIGNOFF FAIL, antennas and levels, 27 checks passed |
 | 1.1 | c9c5c57 (built from f15cee3) | r14 | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
-| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa); r30 and r31 (5ea802d, 22b1e82) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built; r30 stopped in its route stage (constraint fault); t31 routed, stopped in its ECO at the end of the session |
+| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa); r30 and r31 (5ea802d, 22b1e82); r32 (4d8bca5) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built; r30 stopped in its route stage (constraint fault); t31 routed, stopped in its ECO at the end of the session; t32 through its ECO at setup -0.415 ns, no sign-off recorded |
 
 ## Sign-off
 
@@ -71,17 +71,17 @@ Tags do not travel with the repository, so each release is named by its commit.
 
 ## Open items
 
-- Uplink stalls and long waits at a lane port: the partition settles once its oldest hit is 1,024 crossings old, and the merge measures from `W` against the limit `M`, which passes the top bench's 2,100-edge stall (test=long_stall). A word that waits at its port keeps the sequence number and count of its first offer, and settling bounds only the hits inside, so the lane order and `out_oldest` compare words more than 2,047 crossings apart, and a word waiting through a third BC0 is marked late. The top bench's test=long_wait shows it (listed miss, left out of sign-off's run list): @WL@. The review faults R93 (a settling partition can deadlock), R94 (a port word beyond the compare span), R95 (a stalled lane whose other partition is idle mixes two passes of 4,096 crossings) and R96 (a word waiting through three BC0s is lost) are open; R93 and R95 have no test.
-- Latency: the requirement that a crossing's hits leave within eight crossings of its end (core edge 24) is not met at any tested load limit, including 3m (listed miss, figures in the table and in the interface chapter, section "Latency"). The reorder buffer now reads the next crossing ahead while the base waits to close, which took two core cycles out of an isolated hit's path to the pins (edge 17 at a close delay of 2) and cut the hits after edge 24 at 3m + 3 from 5,340 to @C1@ of 17,140. What remains is the close waiting about four core cycles for a partition's progress report while the uplink reads three hits per crossing, so that every lost read cycle stays in the queue. Two further cuts were tried in simulation and not taken: the partition no longer reporting a word in the cycle it is taken (load (c) 2,279, and it breaks the progress rule that the partition bench checks) and the top's report register taken out (no further gain).
+- Uplink stalls and long waits at a lane port: the partition settles once its oldest hit is 1,024 crossings old, and the merge measures from `W` against the limit `M`, which passes the top bench's 2,100-edge stall (test=long_stall). A word that waits at its port keeps the sequence number and count of its first offer, and settling bounds only the hits inside, so the lane order and `out_oldest` compare words more than 2,047 crossings apart, and a word waiting through a third BC0 is marked late. The top bench's test=long_wait shows it (listed miss, left out of sign-off's run list): after a core reset of 2,110 bx edges with a word waiting at each of `mx0` and `mx1`, 47 of 218 hits of uplink 0 are lost and one crossing is sent after a later one; after an uplink stall of 4,110 bx edges a word first offered 1,264 edges into the stall is sent after a later crossing; in a stall of 10,000 bx edges through BC0s, 3 of 18,624 hits are lost as late. The review faults R93 (a settling partition can deadlock), R94 (a port word beyond the compare span), R95 (a stalled lane whose other partition is idle mixes two passes of 4,096 crossings) and R96 (a word waiting through three BC0s is lost) are open; R93 and R95 have no test.
+- Latency: the requirement that a crossing's hits leave within eight crossings of its end (core edge 24) is not met at any tested load limit, including 3m (listed miss, figures in the table and in the interface chapter, section "Latency"). The reorder buffer now reads the next crossing ahead while the base waits to close, which took two core cycles out of an isolated hit's path to the pins (edge 17 at a close delay of 2) and cut the hits after edge 24 at 3m + 3 from 5,340 to 2,356 of 17,140. What remains is the close waiting about four core cycles for a partition's progress report while the uplink reads three hits per crossing, so that every lost read cycle stays in the queue. Two further cuts were tried in simulation and not taken: the partition no longer reporting a word in the cycle it is taken (load (c) 2,279, and it breaks the progress rule that the partition bench checks) and the top's report register taken out (no further gain).
 - A reset ends the uplink handshake: a stalled uplink's `ul*_valid` falls at a reset without a transfer, and a word offered at the core edge after a reset's bx edge can still be taken (R99). The interface chapter states both as the handshake rule's exception; the RTL is unchanged.
 - Partition utilization: the partition keeps release 1.1's core, which the chip has placed, and the logic of release 1.2 fills it to about 60% at placement against the specification's 53%; the placement's second pass now leaves the band's eight south rows open to fit (98.3% of the free area). The floorplan check lists the utilization as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
 - The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
 - The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
-- Surviving mutants (the top's function check at 59c9f47: 26 of 30 caught in the draw over all modules, mutants 2 of 2 items passed): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike for the top's copy but not for a partition's (`crossing_copy.sv:35` survives); the divider's quotient register with its step-15 clear stuck off (`reciprocal_divider.sv:37`) shifts its old bits out within the same 15 steps and is not caught; the others have no better test yet: the progress trackers' idle term (`progress_tracker.sv:162`), a held-back lane's walk (`reorder_control.sv:97`), the late mark of a pending hit (`reorder_control.sv:325`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), and the skid and order terms of the lane intake (`hit_fifo.sv:71` and 81). The sequence wrap pin (`ishim_hf.sv:181`) is caught by the top bench's test=wrap, a BC0 in the last crossings before the wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
+- Surviving mutants (the function checks of e223d0e in CI, mutants 2 of 2 items passed at each level; the top's draw over all modules had 26 of 30 caught at 59c9f47): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike for the top's copy but not for a partition's (`crossing_copy.sv:35` survives); the divider's quotient register with its step-15 clear stuck off (`reciprocal_divider.sv:37`) shifts its old bits out within the same 15 steps and is not caught; the others have no better test yet: the progress trackers' idle term (`progress_tracker.sv:162`), a held-back lane's walk (`reorder_control.sv:100`), the late mark of a pending hit (`reorder_control.sv:335`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), and the skid and order terms of the lane intake (`hit_fifo.sv:73`, 82 and 83). In the partition's function check of e223d0e the FIFO's search for its first entry that is not late survives with its running term inverted (`hit_fifo.sv:216`); no better test is written yet. The sequence wrap pin (`ishim_hf.sv:181`) is caught by the top bench's test=wrap, a BC0 in the last crossings before the wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-- The top of r32 (4d8bca5, before the two latest repairs) went through its ECO for the first time and misses setup: the routed top read -1.087 ns with its extraction against -0.085 ns estimated by the route stage's repair, and the ECO's resizing left two endpoints at -0.415 ns on lane 0's progress tracker for `u_part1` (`runs/r32_release_1_2.rst`). @T32ITEM@
+- The top of r32 (4d8bca5, before the two latest repairs) went through its ECO for the first time and misses setup: the routed top read -1.087 ns with its extraction against -0.085 ns estimated by the route stage's repair, and the ECO's resizing left two endpoints at -0.415 ns on lane 0's progress tracker for `u_part1` (`runs/r32_release_1_2.rst`). A register on that report, which adds a core cycle to the close, or the tracker placed beside the partition's pins, is the next step; the path was not read further. No sign-off of r32 and no project check on its layout is recorded.
 
 Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at the top, which was not built in r29; its partition p29 is SIGNOFF PASS.
 
