@@ -449,13 +449,13 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 419,241 (placement)
    * - p32 (``r32_release_1_2.rst``)
      - ``hit_partition``
-     - GDS and views, whole run r32 from a clean checkout (flow's own timing after finish; sign-off not recorded)
-     - +0.007
+     - GDS, whole run r32 from a clean checkout; SIGNOFF PASS with ``--record``, 30 checks passed
+     - +0.008
      - 0
-     - +0.046
+     - +0.044
      - 0
-     - not read
-     - not read
+     - 0
+     - 463,410
    * - t32 (``r32_release_1_2.rst``)
      - ``ishim_hf``
      - ECO (routed with its extraction: -1.087 ns, 23 endpoints; after the ECO's resizing -0.415 ns, 2 endpoints); sign-off not recorded

@@ -56,7 +56,7 @@ Results
      - not run
      - -0.415 (2 endpoints)
 
-The make rule starts the partition's sign-off only once the top's ECO has ended. When this record was written the top was in its balance stage, so neither level had a sign-off result, and no project check that needs the finished layout had run.
+The make rule starts the partition's sign-off only once the top's ECO has ended. ``signoff run signoff/hit_partition.toml --record`` on p32 gave SIGNOFF PASS, 30 checks passed, with setup +0.008498 ns, hold +0.044034 ns and power 19.78 mW; DRC 3 of 3 (2,303 s into the run), LVS 12 of 12, gate-level runs 24 of 24, ``frozen`` 1 of 1, ``mutants`` 2 of 2. The figures that it wrote to the clone's ``runs/signoff.csv`` are not committed, because the top of the same run has no sign-off and the file keeps release 1.1's reference figures. When this record was written the top was in its finish stage, so it had no sign-off result, and no project check that needs the finished top had run.
 
 The partition's flow figures differ from p31's at the same RTL, as the flow chapter states for runs from different checkouts. The top's route stage repeated r31's figures exactly.
 
@@ -78,7 +78,7 @@ The same endpoint led r31's list at the route stage (-0.068 ns). The path was no
 What was not done
 -----------------
 
-- No ``signoff run`` result of p32 or t32 is recorded here, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
+- No ``signoff run`` result of t32 is recorded here, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
 - The top's setup miss was not repaired, and no ECO stage beyond the flow's own ran on it.
 - The two repairs that entered the RTL after 4d8bca5 (the progress monitor's first entry that is not late, and the reorder buffer's read ahead) are not in this layout.
 - No release was made.
