@@ -458,10 +458,10 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 463,410
    * - t32 (``r32_release_1_2.rst``)
      - ``ishim_hf``
-     - ECO (routed with its extraction: -1.087 ns, 23 endpoints; after the ECO's resizing -0.415 ns, 2 endpoints); sign-off not recorded
-     - -0.415
-     - -5.3
-     - not read
+     - GDS (routed with its extraction: -1.087 ns, 23 endpoints; after the ECO's resizing -0.415 ns; after finish by the flow's timing); sign-off not recorded
+     - -0.580
+     - -0.686
+     - +0.043
      - 0
      - not read
      - not read

@@ -26,7 +26,7 @@ Stage times
      - about 8,200
    * - finish
      - 460
-     - not ended
+     - 4,492
 
 Results
 -------
@@ -55,8 +55,11 @@ Results
    * - top, setup after the ECO's resizing
      - not run
      - -0.415 (2 endpoints)
+   * - top, setup and hold after balance and finish (flow)
+     - not run
+     - -0.580 (TNS -0.686), +0.043
 
-The make rule starts the partition's sign-off only once the top's ECO has ended. ``signoff run signoff/hit_partition.toml --record`` on p32 gave SIGNOFF PASS, 30 checks passed, with setup +0.008498 ns, hold +0.044034 ns and power 19.78 mW; DRC 3 of 3 (2,303 s into the run), LVS 12 of 12, gate-level runs 24 of 24, ``frozen`` 1 of 1, ``mutants`` 2 of 2. The figures that it wrote to the clone's ``runs/signoff.csv`` are not committed, because the top of the same run has no sign-off and the file keeps release 1.1's reference figures. When this record was written the top was in its finish stage, so it had no sign-off result, and no project check that needs the finished top had run.
+The make rule starts the partition's sign-off only once the top's ECO has ended. ``signoff run signoff/hit_partition.toml --record`` on p32 gave SIGNOFF PASS, 30 checks passed, with setup +0.008498 ns, hold +0.044034 ns and power 19.78 mW; DRC 3 of 3 (2,303 s into the run), LVS 12 of 12, gate-level runs 24 of 24, ``frozen`` 1 of 1, ``mutants`` 2 of 2. The figures that it wrote to the clone's ``runs/signoff.csv`` are not committed, because the top of the same run has no sign-off and the file keeps release 1.1's reference figures. The top's finish took 4,492 s, most of it in detailed routing rounds of its antenna repair, and ended at setup -0.580 ns (TNS -0.686 ns) and hold +0.043 ns by the flow's own timing, with one net (``_14407_``, Metal2 ratio 243.2) left over the antenna ratio by the flow's check. When this record was written the top's sign-off was running, so it has no sign-off result here, and no project check that needs the finished top had run.
 
 The partition's flow figures differ from p31's at the same RTL, as the flow chapter states for runs from different checkouts. The top's route stage repeated r31's figures exactly.
 

@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition p32 is SIGNOFF PASS (30 checks, setup +0.008498 ns, hold +0.044034 ns), and its top's ECO left two endpoints at -0.415 ns; the top's sign-off had not ended when this README was written. After 4d8bca5 two more repairs entered the RTL, neither laid out yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden, and the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings (open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition p32 is SIGNOFF PASS (30 checks, setup +0.008498 ns, hold +0.044034 ns), and its top's ECO left two endpoints at -0.415 ns and its finish -0.580 ns; the top's sign-off had not ended when this README was written. After 4d8bca5 two more repairs entered the RTL, neither laid out yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden, and the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings (open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
@@ -55,7 +55,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 30aae01 (record of r08) | r08 | SIGNOFF FAIL, setup -0.077 ns, 28 of 29 checks | SIGNOFF FAIL, antennas and levels, 27 checks passed |
 | 1.1 | c9c5c57 (built from f15cee3) | r14 | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
-| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa); r30 and r31 (5ea802d, 22b1e82); r32 (4d8bca5) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run); p31 30 checks, failed `record` alone; p32 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built; r30 stopped in its route stage (constraint fault); t31 routed, stopped in its ECO at the end of the session; t32 through its ECO at setup -0.415 ns, no sign-off recorded |
+| 1.2 | not made | r15 to r17 (3502c57, 905122e, 7a327b6); r24 and r24b (78e2316, f353d01); r25 to r28 (1dc215d, 7ec69d8, ac92170, c99c07c); r29 (2d669fa); r30 and r31 (5ea802d, 22b1e82); r32 (4d8bca5) | p24 SIGNOFF FAIL, setup -0.151 ns; p24b SIGNOFF FAIL, setup -0.115 ns; r25 to r28 stopped before sign-off; p29 SIGNOFF PASS, 30 checks (with `--record`, no release run); p31 30 checks, failed `record` alone; p32 SIGNOFF PASS, 30 checks (with `--record`, no release run) | t24 SIGNOFF FAIL, electrical and gatesim; t24b SIGNOFF FAIL, gatesim (random values) and levels; r27 stopped in the tree stage, r28 in the ECO; t29 stopped in its first global route, not built; r30 stopped in its route stage (constraint fault); t31 routed, stopped in its ECO at the end of the session; t32 to GDS at setup -0.580 ns by the flow's timing (-0.415 ns after its ECO), no sign-off recorded |
 
 ## Sign-off
 
