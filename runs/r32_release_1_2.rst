@@ -59,7 +59,16 @@ Results
      - not run
      - -0.580 (TNS -0.686), +0.043
 
-The make rule starts the partition's sign-off only once the top's ECO has ended. ``signoff run signoff/hit_partition.toml --record`` on p32 gave SIGNOFF PASS, 30 checks passed, with setup +0.008498 ns, hold +0.044034 ns and power 19.78 mW; DRC 3 of 3 (2,303 s into the run), LVS 12 of 12, gate-level runs 24 of 24, ``frozen`` 1 of 1, ``mutants`` 2 of 2. The figures that it wrote to the clone's ``runs/signoff.csv`` are not committed, because the top of the same run has no sign-off and the file keeps release 1.1's reference figures. The top's finish took 4,492 s, most of it in detailed routing rounds of its antenna repair, and ended at setup -0.580 ns (TNS -0.686 ns) and hold +0.043 ns by the flow's own timing, with one net (``_14407_``, Metal2 ratio 243.2) left over the antenna ratio by the flow's check. When this record was written the top's sign-off was running, so it has no sign-off result here, and no project check that needs the finished top had run.
+The make rule starts the partition's sign-off only once the top's ECO has ended. ``signoff run signoff/hit_partition.toml --record`` on p32 gave SIGNOFF PASS, 30 checks passed, with setup +0.008498 ns, hold +0.044034 ns and power 19.78 mW; DRC 3 of 3 (2,303 s into the run), LVS 12 of 12, gate-level runs 24 of 24, ``frozen`` 1 of 1, ``mutants`` 2 of 2. The figures that it wrote to the clone's ``runs/signoff.csv`` are not committed, because the top of the same run has no sign-off and the file keeps release 1.1's reference figures. The top's finish took 4,492 s, most of it in detailed routing rounds of its antenna repair, and ended at setup -0.580 ns (TNS -0.686 ns) and hold +0.043 ns by the flow's own timing, with one net (``_14407_``, Metal2 ratio 243.2) left over the antenna ratio by the flow's check. When this record was written the top's sign-off was running. Three of its checks had already failed, which makes t32 SIGNOFF FAIL whatever the rest give::
+
+    FAIL  antenna      0 of 1 items passed, 148 s
+            fail nets: 1 nets break an antenna rule: _14407_ on Metal2 at _23150_/A1 (ratio 243.20, at most 200.00)
+    FAIL  electrical   17 of 19 items passed, 325 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane0.u_store_high.u_macro/A_DIN[1] 0.6876 ns (at most 0.5952)
+    FAIL  slack        35 of 36 items passed, 327 s
+            fail setup/func/slow_1p08V_125C: -0.58003 ns (at least 0), u_lane0.g_input[1].u_merge_input.held_sequence[12]_reg/Q to u_lane0.g_input[1].u_progress.reached_q_reg/D; 2 of 6509 endpoints miss, by 0.6856 ns in all
+
+Hold and the other checks that had ended passed (lock, design, size, structure, grid, placement, equiv, ``frozen`` 3 of 3, parasitics, corners). No project check that needs the finished top had run.
 
 The partition's flow figures differ from p31's at the same RTL, as the flow chapter states for runs from different checkouts. The top's route stage repeated r31's figures exactly.
 
@@ -81,7 +90,7 @@ The same endpoint led r31's list at the route stage (-0.068 ns). The path was no
 What was not done
 -----------------
 
-- No ``signoff run`` result of t32 is recorded here, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
+- The rest of t32's sign-off (DRC, LVS, power, gate-level runs and the others) had not ended, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
 - The top's setup miss was not repaired, and no ECO stage beyond the flow's own ran on it.
 - The two repairs that entered the RTL after 4d8bca5 (the progress monitor's first entry that is not late, and the reorder buffer's read ahead) are not in this layout.
 - No release was made.
