@@ -82,7 +82,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - Surviving mutants (the function checks of e223d0e in CI, mutants 2 of 2 items passed at each level; the top's draw over all modules had 26 of 30 caught at 59c9f47): at the top, the stuck wake term is equivalent (the argument is in the design review chapter) and the counter copy's unreset `previous_q` is argued alike for the top's copy but not for a partition's (`crossing_copy.sv:35` survives); the divider's quotient register with its step-15 clear stuck off (`reciprocal_divider.sv:37`) shifts its old bits out within the same 15 steps and is not caught; the others have no better test yet: the progress trackers' idle term (`progress_tracker.sv:162`), a held-back lane's walk (`reorder_control.sv:100`), the late mark of a pending hit (`reorder_control.sv:335`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), and the skid and order terms of the lane intake (`hit_fifo.sv:73`, 82 and 83). In the partition's function check of e223d0e the FIFO's search for its first entry that is not late survives with its running term inverted (`hit_fifo.sv:216`); no better test is written yet. The sequence wrap pin (`ishim_hf.sv:181`) is caught by the top bench's test=wrap, a BC0 in the last crossings before the wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
-- The top of r32 (4d8bca5, before the two latest repairs) went through its ECO for the first time and misses setup: the routed top read -1.087 ns with its extraction against -0.085 ns estimated by the route stage's repair, and the ECO's resizing left two endpoints at -0.415 ns on lane 0's progress tracker for `u_part1` (`runs/r32_release_1_2.rst`). A register on that report, which adds a core cycle to the close, or the tracker placed beside the partition's pins, is the next step; the path was not read further. No sign-off of r32 and no project check on its layout is recorded.
+- The top of r32 (4d8bca5, before the two latest repairs) went through its ECO and finish for the first time and misses setup: the routed top read -1.087 ns with its extraction against -0.085 ns estimated by the route stage's repair, the ECO's resizing left two endpoints at -0.415 ns on lane 0's progress tracker for `u_part1`, and after balance and finish sign-off reads -0.580 ns there. Sign-off also fails one antenna net and one SRAM data input's slew (`runs/r32_release_1_2.rst`). A register on that report, which adds a core cycle to the close, or the tracker placed beside the partition's pins, is the next step; the path was not read further. No sign-off of r32 and no project check on its layout is recorded.
 
 Release 1.1 remains the signed-off release, and `signoff/pending` is empty: no check is waived. Release 1.2 misses its sign-off at the top, which was not built in r29; its partition p29 is SIGNOFF PASS.
 
