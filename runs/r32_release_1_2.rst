@@ -68,7 +68,13 @@ The make rule starts the partition's sign-off only once the top's ECO has ended.
     FAIL  slack        35 of 36 items passed, 327 s
             fail setup/func/slow_1p08V_125C: -0.58003 ns (at least 0), u_lane0.g_input[1].u_merge_input.held_sequence[12]_reg/Q to u_lane0.g_input[1].u_progress.reached_q_reg/D; 2 of 6509 endpoints miss, by 0.6856 ns in all
 
-Hold and the other checks that had ended passed (lock, design, size, structure, grid, placement, equiv, ``frozen`` 3 of 3, parasitics, corners). No project check that needs the finished top had run.
+Later in the same run the gate-level check failed as well, from random initial values, in the synthesized and in the final netlist alike::
+
+    FAIL  gatesim      20 of 24 items passed, 1393 s
+            fail synth/test=reset_core,reset_traffic: fails from seed2, seed3: BENCH FAIL, after: ERROR at 160001.9 ns: uplink 0 word 0db50187e8b9 (crossing 219) of lane 2, inside at a bx reset, was sent after it
+            fail synth/test=sparse,last_row,latency: fails from seed3: BENCH FAIL, after: ERROR at 211233.2 ns: uplink 1 word fbca213494fe of lane 5, mapped to no known count, was sent
+
+The RTL bench passes both runs, so a register whose value before its first load the RTL run does not randomize in the same way decides them; the cause was not read. Hold and the other checks that had ended passed (lock, design, size, structure, grid, placement, equiv, ``frozen`` 3 of 3, parasitics, corners, crossings, bench, clocks, exceptions, constrained, sdc, routing, macros, coverage, power, ir, LVS 12 of 12, rtl). No project check that needs the finished top had run.
 
 The partition's flow figures differ from p31's at the same RTL, as the flow chapter states for runs from different checkouts. The top's route stage repeated r31's figures exactly.
 
@@ -90,7 +96,7 @@ The same endpoint led r31's list at the route stage (-0.068 ns). The path was no
 What was not done
 -----------------
 
-- The rest of t32's sign-off (DRC, LVS, power, gate-level runs and the others) had not ended, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
+- t32's DRC and mutant checks had not ended, and the clock report, flat timing, scan shift, four-state reset and idle power did not run on r32's layout.
 - The top's setup miss was not repaired, and no ECO stage beyond the flow's own ran on it.
 - The two repairs that entered the RTL after 4d8bca5 (the progress monitor's first entry that is not late, and the reorder buffer's read ahead) are not in this layout.
 - No release was made.
