@@ -242,8 +242,10 @@ views: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP_VIEW_FILES) $(PART_VIEW_FILE
 # the project's own checks. The top is built beside the partition: its
 # floorplan to route on the partition's early views, while the partition
 # routes and, without waiting for the top, runs its ECO and finish; the top's
-# ECO on the routed views, once the partition has written them; its balance
-# and finish on the finished views, while the partition is signed off. The top's sign-off starts once the partition's has ended, since its
+# ECO on the routed views, once the partition has written them, while the
+# partition's finished views are written and then signed off; its balance and
+# finish on the finished views. The top's sign-off starts once the
+# partition's has ended, since its
 # level check reads that report, and the project's own checks run beside it,
 # except idle power, which reads its full-load figure from that sign-off.
 # The stricter antenna deck runs on both GDS files once the views are
@@ -266,21 +268,22 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS)
 signoff:
 	@failed=""; \
 	$(SIGNOFF_MAKE) hit_partition-cts hit_partition-early-views ishim_hf-synth || failed="$$failed early"; \
-	rm -f build/partition_routed.done; \
-	( $(SIGNOFF_MAKE) hit_partition-routed-views && touch build/partition_routed.done && \
-	  $(SIGNOFF_MAKE) hit_partition-gds hit_partition-abstract ) > build/make_partition.log 2>&1 & partition=$$!; \
+	rm -f build/partition_routed.done build/partition_made.done; \
+	( ( $(SIGNOFF_MAKE) hit_partition-routed-views && touch build/partition_routed.done && \
+	    $(SIGNOFF_MAKE) hit_partition-gds hit_partition-abstract && touch build/partition_made.done ) > build/make_partition.log 2>&1; \
+	  signoff run signoff/hit_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 ) & \
+	partition=$$!; \
 	$(SIGNOFF_MAKE) ishim_hf-route || failed="$$failed ishim_hf-route"; \
 	while [ ! -e build/partition_routed.done ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
 	if [ -e build/partition_routed.done ]; then \
 	  $(SIGNOFF_MAKE) ishim_hf-eco || failed="$$failed ishim_hf-eco"; \
 	else failed="$$failed hit_partition-route ishim_hf-eco"; fi; \
-	wait $$partition || failed="$$failed hit_partition"; \
-	cat build/make_partition.log; \
-	signoff run signoff/hit_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hit_partition > build/signoff_hit_partition.log 2>&1 & \
-	partition_signoff=$$!; \
+	while [ ! -e build/partition_made.done ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
+	[ -e build/partition_made.done ] || failed="$$failed hit_partition"; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
 	( $(MAKE) --no-print-directory -j2 antenna-strict antenna-strict-selftest ) > build/signoff_antenna.log 2>&1 & antenna=$$!; \
-	wait $$partition_signoff || true; \
+	wait $$partition || true; \
+	cat build/make_partition.log; \
 	cat build/signoff_hit_partition.log; \
 	grep -q "^SIGNOFF PASS" build/signoff_hit_partition.log || failed="$$failed signoff_hit_partition"; \
 	rm -f build/signoff_checks.failed; \

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/ishim_hf/settings.tcl
+set route_threads $post_route_threads
 
 # The first top ECO with repair_design and buffering put sg13g2_buf_1 fanout
 # buffers on the lanes' window logic and read -2.1 ns once rerouted, against

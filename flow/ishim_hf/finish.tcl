@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/timing_corners.tcl
 source flow/ishim_hf/settings.tcl
+set route_threads $post_route_threads
 set out build/$design
 set reports $out/reports
 set_thread_count $::env(THREADS)
