@@ -81,7 +81,7 @@
       "+test=backpressure,uplink_stall",
       "+test=reset_core,reset_traffic",
       "+test=reset_bx",
-      "+test=config",
+      "+test=late_train,config",
       "+test=bc0",
       "+test=sparse,last_row,latency",
       "+test=close,load_limit",

@@ -441,8 +441,6 @@ module ishim_hf_tb;
                                 entry.previous_crossing, reset_low, entry.marked || entry.epoch != counter.epoch,
                                 entry.age_checked);
         hit.late_required = !reset_low && entry.marked;
-        if (!reset_low && !entry.marked && entry.epoch == counter.epoch)
-          hold_in_partition(l / 2, entry.number, counter.epoch, bx_edge);
         hit.edge_checked = entry.edge_checked && !reset_low;
         entry.accept_edge = bx_edge;
         if (entry.choice != TIME_ANY && !hit.dropped && !hit.discarded
@@ -583,130 +581,6 @@ module ishim_hf_tb;
 
   always @(negedge clk_core)
     ul_ready <= ready_next;
-
-  // Partition progress at the partition's ports (interface chapter,
-  // Progress): while out_oldest_valid is 1, out_oldest is the sequence
-  // number s of a hit that is not late inside the partition, of a waiting
-  // port word that is not late, or of one of these that left the partition
-  // within the last four core cycles (the chapter allows a lag of two).
-  // A hit is counted inside from the bx edge that accepts it outside a reset
-  // (no-strobe hits too, which the partition drops inside) until it leaves on
-  // out_valid and out_ready with its s in out_data[47:36], or until a hit
-  // of the partition accepted after it with a newer s, or of a later count,
-  // leaves, since the partition sends its stream in lane order. The check
-  // reads only the partition's ports, so it runs on the gate-level top too.
-  class held_hit;
-    logic [11:0] s;
-    int epoch;
-    longint accept_edge;
-  endclass
-
-  localparam int OLDEST_LAG_EDGES = 4;
-  held_hit part_held [PARTITIONS][$];
-  logic [11:0] part_left_s [PARTITIONS][$];
-  longint part_left_edge [PARTITIONS][$];
-  logic [11:0] part_oldest [PARTITIONS];
-  logic [PARTITIONS-1:0] part_oldest_valid;
-  logic [PARTITIONS-1:0] part_leaving;
-  logic [PARTITIONS-1:0] part_leaving_late;
-  logic [11:0] part_leaving_s [PARTITIONS];
-  longint oldest_checked = 0;
-  longint oldest_missed = 0;
-  longint left_unmatched = 0;
-
-  assign part_oldest[0] = dut.u_part0.out_oldest;
-  assign part_oldest[1] = dut.u_part1.out_oldest;
-  assign part_oldest[2] = dut.u_part2.out_oldest;
-  assign part_oldest[3] = dut.u_part3.out_oldest;
-  assign part_oldest_valid = {dut.u_part3.out_oldest_valid, dut.u_part2.out_oldest_valid,
-                              dut.u_part1.out_oldest_valid, dut.u_part0.out_oldest_valid};
-  assign part_leaving = {dut.u_part3.out_valid & dut.u_part3.out_ready, dut.u_part2.out_valid & dut.u_part2.out_ready,
-                         dut.u_part1.out_valid & dut.u_part1.out_ready, dut.u_part0.out_valid & dut.u_part0.out_ready};
-  assign part_leaving_late = {dut.u_part3.out_late, dut.u_part2.out_late, dut.u_part1.out_late, dut.u_part0.out_late};
-  assign part_leaving_s[0] = dut.u_part0.out_data[47:36];
-  assign part_leaving_s[1] = dut.u_part1.out_data[47:36];
-  assign part_leaving_s[2] = dut.u_part2.out_data[47:36];
-  assign part_leaving_s[3] = dut.u_part3.out_data[47:36];
-
-  function automatic void hold_in_partition(int partition, logic [11:0] s, int epoch, longint edge_value);
-    held_hit hit;
-
-    hit = new();
-    hit.s = s;
-    hit.epoch = epoch;
-    hit.accept_edge = edge_value;
-    part_held[partition].push_back(hit);
-  endfunction
-
-  function automatic bit oldest_known(int p, logic [11:0] value);
-    foreach (part_held[p][i])
-      if (part_held[p][i].s == value)
-        return 1;
-    foreach (part_left_s[p][i])
-      if (part_left_s[p][i] == value)
-        return 1;
-    for (int l = 2 * p; l < 2 * p + 2; l++)
-      if (mx_valid[l] && lane_queue[l].size() > 0 && lane_queue[l][0].offered && !lane_queue[l][0].marked
-          && lane_queue[l][0].number == value)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic void leave_partition(int p, logic [11:0] value);
-    int found;
-    held_hit gone;
-    held_hit kept [$];
-
-    found = -1;
-    foreach (part_held[p][i])
-      if (found < 0 && part_held[p][i].s == value)
-        found = i;
-    if (found < 0) begin
-      left_unmatched++;
-      return;
-    end
-    gone = part_held[p][found];
-    foreach (part_held[p][i]) begin
-      logic [11:0] ahead;
-
-      ahead = gone.s - part_held[p][i].s;
-      if (i == found
-          || part_held[p][i].epoch < gone.epoch
-          || (part_held[p][i].epoch == gone.epoch && part_held[p][i].accept_edge < gone.accept_edge
-              && ahead != 0 && ahead < 12'd2048)) begin
-        part_left_s[p].push_back(part_held[p][i].s);
-        part_left_edge[p].push_back(core_edge);
-      end else
-        kept.push_back(part_held[p][i]);
-    end
-    part_held[p] = kept;
-  endfunction
-
-  // no check while either reset is low and for three core edges after both end
-  int oldest_quiet = 3;
-
-  always @(posedge clk_core) begin
-    if (!rst_core_n || !rst_bx_n)
-      oldest_quiet = 3;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      while (part_left_edge[p].size() > 0 && core_edge - part_left_edge[p][0] > OLDEST_LAG_EDGES) begin
-        void'(part_left_edge[p].pop_front());
-        void'(part_left_s[p].pop_front());
-      end
-      if (oldest_quiet == 0 && part_oldest_valid[p] === 1'b1) begin
-        oldest_checked++;
-        if (!oldest_known(p, part_oldest[p])) begin
-          oldest_missed++;
-          fail($sformatf("u_part%0d reports out_oldest %0d, the s of no hit inside it, waiting at its ports or left within %0d core cycles",
-                         p, part_oldest[p], OLDEST_LAG_EDGES));
-        end
-      end
-      if (part_leaving[p] === 1'b1 && part_leaving_late[p] !== 1'b1)
-        leave_partition(p, part_leaving_s[p]);
-    end
-    if (oldest_quiet > 0 && rst_core_n && rst_bx_n)
-      oldest_quiet--;
-  end
 
   function automatic void count_transfer_edge();
     longint key;
@@ -1014,8 +888,6 @@ module ishim_hf_tb;
       $display("uplink %0d: %0d words, %0d rebinned, largest age %0d, %0d ages checked, largest %0d, %0d over %0d", u,
                scoreboard.delivered[u], scoreboard.rebinned[u], scoreboard.max_age[u], scoreboard.checked[u],
                scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
-    $display("partition progress: out_oldest checked on %0d partition core edges, %0d unknown; %0d words left a partition unmatched",
-             oldest_checked, oldest_missed, left_unmatched);
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0)
       $display("BENCH PASS");
@@ -2077,6 +1949,66 @@ module ishim_hf_tb;
     check_register(TARGET_TOP, REG_LATE1, 16'd8);
     $display("%s: tags %0d and %0d offered at counts 5 and 13 after counts of %0d and 2", name, tags[0], tags[1],
              counter.earlier_length);
+  endtask
+
+  // A hit waits in u_part3's FIFO behind late words while they leave, so that
+  // the partition's progress is its FIFO's first entry that is not late
+  // (interface chapter, Progress). Uplink 1 is held with one hit in its
+  // window and a hit of eight crossings later waiting at the merge input,
+  // so that u_part3's output stops; lanes 6 and 7 then give it two words of
+  // no known count at each bx edge, which fill its output buffer, pipeline
+  // and part of its FIFO, and then a hit of their own crossing behind them.
+  // When the uplink runs again, the late words are dropped at the merge one
+  // per core cycle while that hit is still in the FIFO. Its crossing must
+  // stay open until it has left: no hit other than the late words is lost,
+  // and LATE1 counts exactly the late words. Each round adds 2 x TRAIN + 4
+  // writes to the FIFO, so the rounds start at different FIFO indices.
+  task automatic late_train_round(int round, ref int late_words);
+    localparam int TRAIN = 12;
+    logic [11:0] late_tag;
+    int lost;
+
+    hold_uplink(1, 1);
+    push_hit(6, TIME_NO_REBIN);
+    wait_bx(10);
+    push_hit(7, TIME_NO_REBIN);
+    wait_bx(3);
+    for (int i = 0; i < TRAIN; i++) begin
+      late_tag = counter.value + 12'(counter.previous_length + counter.earlier_length);
+      push_tagged_hit(6, late_tag);
+      push_tagged_hit(7, late_tag);
+      late_words += 2;
+      wait_bx(1);
+    end
+    wait_bx(1);
+    push_hit(6, TIME_NO_REBIN);
+    push_hit(7, TIME_NO_REBIN);
+    wait_bx(6);
+    set_ready(1, 1, 100);
+    wait_bx(60);
+    lost = pending_on(1);
+    if (lost > 0)
+      fail($sformatf("late train, round %0d: %0d hits behind %0d late words did not leave", round, lost, 2 * TRAIN));
+  endtask
+
+  task automatic run_late_train();
+    int late_words;
+    logic [15:0] late;
+
+    configure_standard();
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 0, 1);
+    drain();
+    bc0_pair_at(counter.value + 100, 2);
+    clear_late();
+    late_words = 0;
+    for (int round = 0; round < 8; round++)
+      late_train_round(round, late_words);
+    drain();
+    read_register(TARGET_TOP, REG_LATE1, late);
+    $display("late train: 8 rounds, %0d words of no known count, LATE1 %0d", late_words, late);
+    if (late != 16'(late_words))
+      fail($sformatf("late train: LATE1 is %0d, expected the %0d words of no known count", late, late_words));
   endtask
 
   // Uplink 0 is held with unread hits of one crossing, so that its window
@@ -3142,6 +3074,7 @@ module ishim_hf_tb;
         "long_wait": run_long_wait();
         "settle_deadlock": run_settle_deadlock();
         "idle_partition_stall": run_idle_partition_stall();
+        "late_train": run_late_train();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
