@@ -108,6 +108,22 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# In r34 repair_design stopped with RSZ-3006 where it buffered gate 4's
+# enable net in front of its dont_touch GATE pin. Each gate's enable net
+# (the GATE pin's, a single load) is kept from this stage's repairs too, and
+# freed again after them; its driver may still be sized, and the ECO times
+# the enables on the extracted parasitics.
+set gate_enable_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $regional_gate_master && [string match $regional_gate_pattern [$inst getName]]} {
+    set net [[$inst findITerm GATE] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend gate_enable_nets $net
+    }
+  }
+}
+puts "regional gate enable nets kept from repair: [llength $gate_enable_nets]"
 
 # partition antennas
 # The partition's abstract has no antenna values, so check_antennas can't see a long top wire into or out of it. A diode goes beside every partition input pin, just outside the partition, and beside every cell input that a partition output drives.
@@ -179,6 +195,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # legalized once. route_hold_passes > 0 repairs hold here again.
 if {$route_hold_passes > 0} {
   repair_timing -hold -hold_margin $hold_margin -max_passes $route_hold_passes
+}
+foreach net $gate_enable_nets {
+  $net setDoNotTouch 0
 }
 global_route -start_incremental
 # A regional gate's inputs come over long wires. In t06 the router's

@@ -95,12 +95,13 @@ set antenna_ratio_margin 20
 # passes of hold repair in the route stage, none: the ECO repairs hold (route.tcl)
 set route_hold_passes 0
 set antenna_iterations 5
-# The route stage's detailed routing takes six threads, beside the
-# partition's route or ECO on twelve. The ECO and finish stages come after
-# the partition's layout, beside its sign-off on six cores at most, and take
-# ten (eco.tcl and finish.tcl set route_threads to it).
-set route_threads 6
-set post_route_threads 10
+# Detailed routing takes twelve threads in the route, ECO and finish stages
+# (eco.tcl and finish.tcl set route_threads to post_route_threads). The
+# route stage's detailed route starts about when the partition's layout
+# ends; the ECO and finish may run beside the partition's sign-off on six
+# cores.
+set route_threads 12
+set post_route_threads 12
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
