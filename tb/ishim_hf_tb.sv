@@ -1951,30 +1951,26 @@ module ishim_hf_tb;
              counter.earlier_length);
   endtask
 
-  // A hit waits in u_part3's FIFO behind late words while they leave, so that
-  // the partition's progress is its FIFO's first entry that is not late
-  // (interface chapter, Progress). Uplink 1 is held with one hit in its
-  // window and a hit of eight crossings later waiting at the merge input,
-  // so that u_part3's output stops; lanes 6 and 7 then give it two words of
-  // no known count at each bx edge, which fill its output buffer, pipeline
-  // and part of its FIFO, and then a hit of their own crossing behind them.
-  // When the uplink runs again, the late words are dropped at the merge one
-  // per core cycle while that hit is still in the FIFO. Its crossing must
-  // stay open until it has left: no hit other than the late words is lost,
-  // and LATE1 counts exactly the late words. Each round adds 2 x TRAIN + 4
-  // writes to the FIFO, so the rounds start at different FIFO indices.
-  task automatic late_train_round(int round, ref int late_words);
-    localparam int TRAIN = 12;
+  // Trains of words of no known count on lanes 6 and 7, two at each bx
+  // edge, with a hit of their own crossing behind each, while uplink 1 is
+  // held with one hit in its window and a hit of eight to ten crossings
+  // later. u_part3's progress then comes from its FIFO's first entry that is
+  // not late while the late words ahead leave (interface chapter, Progress).
+  // No hit other than the late words may be lost, and LATE1 counts exactly
+  // the late words.
+  task automatic late_train_round(int round, int train, int gap, ref int late_words);
     logic [11:0] late_tag;
     int lost;
 
     hold_uplink(1, 1);
     push_hit(6, TIME_NO_REBIN);
-    wait_bx(10);
+    wait_bx(gap);
     push_hit(7, TIME_NO_REBIN);
     wait_bx(3);
-    for (int i = 0; i < TRAIN; i++) begin
+    for (int i = 0; i < train; i++) begin
       late_tag = counter.value + 12'(counter.previous_length + counter.earlier_length);
+      if (counter.lane_count(late_tag) != 3)
+        fail($sformatf("late train, round %0d: tag %0d has a known count", round, late_tag));
       push_tagged_hit(6, late_tag);
       push_tagged_hit(7, late_tag);
       late_words += 2;
@@ -1988,7 +1984,7 @@ module ishim_hf_tb;
     wait_bx(60);
     lost = pending_on(1);
     if (lost > 0)
-      fail($sformatf("late train, round %0d: %0d hits behind %0d late words did not leave", round, lost, 2 * TRAIN));
+      fail($sformatf("late train, round %0d: %0d hits behind %0d late words did not leave", round, lost, 2 * train));
   endtask
 
   task automatic run_late_train();
@@ -1999,14 +1995,30 @@ module ishim_hf_tb;
     set_ready(0, 1, 100);
     set_lanes(0, 7, 0, 1);
     drain();
+    // The words fit no known count only while the count that the pair's
+    // first BC0 ends is shorter than 4096, which it is not after a wrap of
+    // the counter without a BC0; each round checks its tags by the bench's
+    // mapping, and the test runs first after the resets in its run list.
     bc0_pair_at(counter.value + 100, 2);
     clear_late();
     late_words = 0;
-    for (int round = 0; round < 8; round++)
-      late_train_round(round, late_words);
+    // Rounds 0 to 7 send 12 late words a lane, with the waiting hit ten
+    // crossings after the first. Rounds 8 to 23 start with 0 to 3 hits that
+    // leave first, 3 x round + 10 bx edges later, and vary the train (6 to 14
+    // a lane) and that gap (8 to 10), so that the sequence numbers, the FIFO
+    // index of the hit behind the train and the FIFO's stale entries differ
+    // from round to round, on both sides of the FIFO's wrap.
+    for (int round = 0; round < 24; round++) begin
+      if (round >= 8) begin
+        repeat (round % 4)
+          push_hit(6, TIME_NO_REBIN);
+        wait_bx(3 * round + 10);
+      end
+      late_train_round(round, round < 8 ? 12 : 6 + 2 * (round % 5), round < 8 ? 10 : 8 + round % 3, late_words);
+    end
     drain();
     read_register(TARGET_TOP, REG_LATE1, late);
-    $display("late train: 8 rounds, %0d words of no known count, LATE1 %0d", late_words, late);
+    $display("late train: 24 rounds, %0d words of no known count, LATE1 %0d", late_words, late);
     if (late != 16'(late_words))
       fail($sformatf("late train: LATE1 is %0d, expected the %0d words of no known count", late, late_words));
   endtask

@@ -41,8 +41,6 @@ module hit_fifo #(
   logic [49:0]            entry [DEPTH];
   logic                   room_one_q;
   logic                   room_two_q;
-  logic [DEPTH-1:0]       below_write_q;
-  logic [DEPTH-1:0]       from_read_q;
 
   // tag order between the two lane heads
   logic [11:0] tag_difference;
@@ -126,25 +124,16 @@ module hit_fifo #(
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
-  logic [INDEX_WIDTH-1:0] write_index_next;
-
-  assign write_index_next = (write_step >= (INDEX_WIDTH + 1)'(DEPTH)) ? INDEX_WIDTH'(write_step - (INDEX_WIDTH + 1)'(DEPTH))
-                                                                      : INDEX_WIDTH'(write_step);
-
-  // the entries below the write index are kept as a mask beside it, for the
-  // held search on the core side
   always_ff @(posedge clk_bx or negedge rst_either_n) begin
     if (!rst_either_n) begin
       write_index_q <= '0;
       write_lap_q <= 1'b0;
-      below_write_q <= '0;
     end else if (write_first) begin
-      write_index_q <= write_index_next;
       if (write_step >= (INDEX_WIDTH + 1)'(DEPTH)) begin
+        write_index_q <= INDEX_WIDTH'(write_step - (INDEX_WIDTH + 1)'(DEPTH));
         write_lap_q <= ~write_lap_q;
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        below_write_q[i] <= INDEX_WIDTH'(i) < write_index_next;
+      end else begin
+        write_index_q <= INDEX_WIDTH'(write_step);
       end
     end
   end
@@ -198,89 +187,44 @@ module hit_fifo #(
 
   // held entry for the progress monitor: the first that is not late at or
   // after the read index, so that a late head hides no hit behind it. the
-  // search starts from the pointer masks, which are registered beside the
-  // pointers, and the three possible first entries are found side by side,
-  // each in groups of eight, so that the compare of the laps only selects
-  // among them. In the first placement of the long-wait mend a compare of the
-  // pointers and a rippled search reached the monitor's register 1.6 ns late
-  logic             laps_equal;
-  logic [DEPTH-1:0] not_late;
-  logic [DEPTH-1:0] inside_lap;
-  logic [DEPTH-1:0] to_end;
-  logic [DEPTH-1:0] from_start;
-  logic [DEPTH-1:0] inside_first;
-  logic [DEPTH-1:0] to_end_first;
-  logic [DEPTH-1:0] from_start_first;
-  (* keep *) logic [DEPTH-1:0] held_select;
+  // search has its own select and stays off the read multiplexer
+  logic [DEPTH-1:0]   at_or_after_read;
+  logic [DEPTH-1:0]   stored;
+  logic [DEPTH-1:0]   candidate;
+  logic [2*DEPTH-1:0] search;
+  logic [2*DEPTH-1:0] search_first;
+  logic [DEPTH-1:0]   held_select;
 
-  assign laps_equal = write_lap_q == read_lap_q;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_not_late
-    assign not_late[i] = ~entry[i][49];
-  end
-
-  // entries held with equal laps, and with the write index a lap ahead: from
-  // the read index to the end, then from the start to the write index
-  assign inside_lap = from_read_q & below_write_q & not_late;
-  assign to_end = from_read_q & not_late;
-  assign from_start = below_write_q & ~from_read_q & not_late;
-
-  // first set entry of each, by groups of eight: the first group that holds
-  // one, and the first entry inside each group. keep holds the two levels
-  // apart, because the mapper otherwise chains them
-  localparam int GROUPS = (DEPTH + 7) / 8;
-
-  logic [DEPTH-1:0] search [3];
-  logic [DEPTH-1:0] search_first [3];
-
-  assign search[0] = inside_lap;
-  assign search[1] = to_end;
-  assign search[2] = from_start;
-
-  for (genvar v = 0; v < 3; v++) begin : g_search
-    (* keep *) logic [GROUPS-1:0] group_any;
-    (* keep *) logic [GROUPS-1:0] group_first;
-    (* keep *) logic [DEPTH-1:0]  in_group_first;
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign group_any[g] = |search[v][8*g +: 8];
-      assign group_first[g] = group_any[g] & ~|(group_any & ((GROUPS)'(1) << g) - (GROUPS)'(1));
-
-      for (genvar k = 0; k < 8; k++) begin : g_entry
-        if (k == 0) begin : g_lead
-          assign in_group_first[8*g] = search[v][8*g];
-        end else begin : g_rest
-          assign in_group_first[8*g+k] = search[v][8*g+k] & ~|search[v][8*g +: k];
-        end
-        assign search_first[v][8*g+k] = in_group_first[8*g+k] & group_first[g];
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      at_or_after_read[i] = INDEX_WIDTH'(i) >= read_index_q;
+      if (write_lap_q == read_lap_q) begin
+        stored[i] = at_or_after_read[i] & (INDEX_WIDTH'(i) < write_index_q);
+      end else begin
+        stored[i] = at_or_after_read[i] | (INDEX_WIDTH'(i) < write_index_q);
       end
+      candidate[i] = stored[i] & ~entry[i][49];
     end
   end
 
-  assign inside_first = search_first[0];
-  assign to_end_first = search_first[1];
-  assign from_start_first = search_first[2];
+  assign search = {candidate & ~at_or_after_read, candidate & at_or_after_read};
 
-  assign held_select = laps_equal ? inside_first : (|to_end ? to_end_first : from_start_first);
-  assign held_valid = laps_equal ? |inside_lap : (|to_end | |from_start);
-
-  // the select feeds groups of eight, each an and-or of its own, so that the
-  // and-or of all entries is not mapped as one chain
-  (* keep *) logic [11:0] group_tag [GROUPS];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    always_comb begin
-      group_tag[g] = '0;
-      for (int i = 8 * g; i < 8 * g + 8 && i < DEPTH; i++) begin
-        group_tag[g] = group_tag[g] | (entry[i][11:0] & {12{held_select[i]}});
-      end
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 2 * DEPTH; i++) begin
+      search_first[i] = search[i] & ~seen;
+      seen = seen | search[i];
     end
   end
+
+  assign held_select = search_first[DEPTH-1:0] | search_first[2*DEPTH-1:DEPTH];
+  assign held_valid = |candidate;
 
   always_comb begin
     held_tag = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      held_tag = held_tag | group_tag[g];
+    for (int i = 0; i < DEPTH; i++) begin
+      held_tag = held_tag | (entry[i][11:0] & {12{held_select[i]}});
     end
   end
 
@@ -333,15 +277,11 @@ module hit_fifo #(
     if (!rst_either_n) begin
       read_index_q <= '0;
       read_lap_q <= 1'b0;
-      from_read_q <= '1;
       room_one_q <= 1'b1;
       room_two_q <= 1'b1;
     end else begin
       read_index_q <= read_index_next;
       read_lap_q <= read_lap_next;
-      for (int i = 0; i < DEPTH; i++) begin
-        from_read_q[i] <= INDEX_WIDTH'(i) >= read_index_next;
-      end
       room_one_q <= ~full | read;
       room_two_q <= ~full & (~nearly_full | read);
     end
