@@ -168,7 +168,7 @@ Port budgets count from the mean leaf arrival, so the constraints are read again
 Routing
 -------
 
-Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup with 0.15 ns to spare and hold with 0.1 ns, and setup is repaired once more after the hold buffers are placed. With 0.15 ns for hold, r28's repair put about 800 delay cells into rows about 97% full, the placement moved cells 5.9 um on average and up to 172 um, and setup fell from -0.546 to -0.941 ns (``runs/r29_release_1_2.rst``). In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, beside the top's route on six. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
+Clock nets are routed with the default rule, because the tree's non-default rules stopped the global router during antenna repair (see Known items). Global routing leaves more of Metal2 and Metal3 to the router than the placement trial, with adjustments of 0.4 on Metal2, 0.3 on Metal3 and 0.15 above. The clock tree adds its wires to the north band, where the FIFO entries, their read multiplexer and the bx tree meet. With 0.6 and 0.45 the first route of p04 needed 28 extra iterations, and after hold repair 34 gcells of the band stayed over capacity while the incremental router searched there without an end (see ``runs/p04_partition_band.rst`` and ``runs/p05_partition_route.rst``). Global routing stops the stage on overflow. Timing is repaired on global route parasitics, setup with 0.15 ns to spare and hold with 0.1 ns, and setup is repaired once more after the hold buffers are placed. With 0.15 ns for hold, r28's repair put about 800 delay cells into rows about 97% full, the placement moved cells 5.9 um on average and up to 172 um, and setup fell from -0.546 to -0.941 ns (``runs/r29_release_1_2.rst``). In p05 the extracted block read 0.14 ns more setup slack than global route (+0.094 against -0.049 ns), and hold at the fast corner fell from the margin of 0.1 ns to +0.021 ns, so that the ECO added hold buffers and routed every wire again. With 0.15 ns at both, the extracted block is meant to meet the ECO's margins without a change, and the ECO then keeps the routed wires. Electrical repair is followed by an incremental global route; setup and hold repair by a whole one, which is taken with any overflow and whose count of gcells over capacity goes into ``reports/route_summary.txt``. Antenna diodes (``sg13g2_antennanp``) are then added in up to five iterations with a ratio margin of 20%. Detailed routing runs on twelve threads, and the top's detailed routes on twelve too, since the top's route stage reaches its detailed route about when the partition's layout ends. When the router's wires still break an antenna rule, diodes are added and the design is routed again, at most twice. The stage fails on any unrouted net.
 
 Post-route ECO
 --------------
@@ -255,7 +255,7 @@ Routing
 
 Clock wires at the top take a rule of their own (``clock_spacing``), with the default width and spacing on every layer except Metal4 and Metal5, where the spacing is doubled. The rule goes on the nets that the tree builder ruled, which are the levels above the leaves, and on the trunk and the branches. These carry no rule from the builder, so they are found by following each partition clock pin back to its clock port through the buffers, pads and regional gate of its branch. Leaf nets keep the default rule. With the rule on all 1,178 clock nets, setup read -2.26 ns at global route against -1.34 ns.
 
-The six regional gates are locked and marked dont_touch before repair. The lock alone did not hold them: in t06 the router's antenna repair after detailed routing put a diode on gate 0's pin, the diode belonged to no group and could not stand in the fence of the ungated registers (``ungated``, 0 to 220 um from the south edge), and the legalizer moved the locked gate 215 um north to the fence's edge (output 0.16 ns later than the other five). Each gate input (``GATE``, ``SCE``) therefore gets a diode beside the gate, in the fence's group, once repair is done (put in before it, the diode on the scan enable net made repair stop on RSZ-3006 when it buffered that net in front of a dont_touch ``SCE`` pin), and every cell that repair puts inside the fence joins its group before each legalization, as in the tree stage. The route summary lists each gate's status and place.
+The six regional gates are locked and marked dont_touch before repair. The lock alone did not hold them: in t06 the router's antenna repair after detailed routing put a diode on gate 0's pin, the diode belonged to no group and could not stand in the fence of the ungated registers (``ungated``, 0 to 220 um from the south edge), and the legalizer moved the locked gate 215 um north to the fence's edge (output 0.16 ns later than the other five). Each gate input (``GATE``, ``SCE``) therefore gets a diode beside the gate, in the fence's group, once repair is done (put in before it, the diode on the scan enable net made repair stop on RSZ-3006 when it buffered that net in front of a dont_touch ``SCE`` pin), and every cell that repair puts inside the fence joins its group before each legalization, as in the tree stage. Each gate's enable net (its ``GATE`` pin's, one load) is kept from the route stage's repairs as well and freed after them, because in r34 repair_design stopped on RSZ-3006 when it buffered gate 4's enable net in front of the dont_touch ``GATE`` pin; the driver may still be sized, and the ECO times the enables on the extracted parasitics. The route summary lists each gate's status and place.
 
 Global routing takes adjustments of 0.2 on Metal2, 0.15 on Metal3 and 0.15 above. With 0.3 on Metal2 and Metal3 the tree database of release 1.2's top needed 33 extra rounds to converge, and the nets that the rounds moved detoured round the south channel's crowded stretch: setup read -7.93 ns at the global route on a 0.65 pF net of lane 0's progress reach, and -3.58 ns after the route stage's repair. With the present adjustments the same database routes in five rounds without overflow, and setup reads -0.85 ns before repair.
 
@@ -308,7 +308,7 @@ Idle power is measured from simulation. The top bench is built in Verilator on b
 
 ``make views`` collects the hand-off views of both levels in ``build/views/``: GDS, netlist, SPEF, the constraints of both modes, and an abstract LEF and a Liberty model for each corner. The top's views are written like the partition's, one corner a session (``flow/ishim_hf/abstract.tcl``).
 
-``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test. The top is built beside the partition: its floorplan to route while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. They run with the stages' thread count (``SIGNOFF_THREADS``): the clock report and flat timing depend on the finished databases, and with another thread count every stamp changes and both levels would be built again. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top, so it starts on both levels side by side with its self-test (``make -j2 antenna-strict antenna-strict-selftest``) as soon as the views are written, and runs beside both sign-offs. A release runs ``make signoff SIGNOFF_FLAGS=--record``, which writes both levels' figures to ``runs/signoff.csv``, and then ``signoff run signoff/NAME.toml --release`` at each level; the command refuses ``--release`` and ``--record`` in one run.
+``make signoff`` builds every level from the committed files to GDS, writes the views, runs the ``signoff`` command on both levels and then every check above with its self-test. The top is built beside the partition: its floorplan to route while the partition routes and runs its ECO and finish, its ECO on the partition's routed views while the partition's finished views are written and signed off, and its balance and finish on the finished views. The project's checks run beside the top's sign-off, except idle power, which reads its full-load figure from that sign-off. They run with the stages' thread count (``SIGNOFF_THREADS``): the clock report and flat timing depend on the finished databases, and with another thread count every stamp changes and both levels would be built again. Two makes never build the same file at once, and ``scripts/stamp.sh`` writes each stamp through a file of its own process. It runs each step even when an earlier one fails, prints the failed steps at the end and fails if there are any. The strict antenna deck takes over half an hour on the top, so it starts on both levels side by side with its self-test (``make -j2 antenna-strict antenna-strict-selftest``) as soon as the views are written, and runs beside both sign-offs. A release runs ``make signoff SIGNOFF_FLAGS=--record``, which writes both levels' figures to ``runs/signoff.csv``, and then ``signoff run signoff/NAME.toml --release`` at each level; the command refuses ``--release`` and ``--record`` in one run.
 
 Results
 -------
