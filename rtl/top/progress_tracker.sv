@@ -33,9 +33,20 @@ module progress_tracker (
 
   // the older of two sources by their age from the current crossing, which holds for
   // ages up to 4095, so that a word that waited through a long core reset is not taken
-  // for a newer one
+  // for a newer one. a source above the current crossing was written before the
+  // sequence number last wrapped and is older than one at or below it, so plain
+  // compares give the order without subtracting the sequence number
+  function automatic logic second_older(input logic [11:0] first, input logic [11:0] second);
+    logic first_above;
+    logic second_above;
+
+    first_above = first > sequence_number;
+    second_above = second > sequence_number;
+    second_older = (first_above == second_above) ? (second < first) : second_above;
+  endfunction
+
   function automatic logic [11:0] older(input logic [11:0] first, input logic [11:0] second);
-    older = (12'(sequence_number - second) > 12'(sequence_number - first)) ? second : first;
+    older = second_older(first, second) ? second : first;
   endfunction
 
   // window base copy. it follows the base in the reorder control exactly, and keep
@@ -53,28 +64,20 @@ module progress_tracker (
     end
   end
 
-  // distance of each source from the base. a hit whose time is known at the top counts
-  // as the crossing after the one it is written into, s + 1 or s when rebinned, because
-  // it can move no further, and the merge input keeps that term beside s. a hit in the
+  // sources against the base. a hit whose time is known at the top counts as the
+  // crossing after the one it is written into, s + 1 or s when rebinned, because it
+  // can move no further, and the merge input keeps that term beside s. a hit in the
   // partition counts by its own s. a missing source stands for the sequence number of
   // the current crossing
   logic [2:0]       sequence_valid;
   logic [2:0][11:0] stepped;
-  logic [2:0][11:0] sequence_distance;
-  logic [11:0]      counter_distance;
-  logic [4:0][11:0] source_distance;
+  logic [4:0]       source_counted;
+  logic [5:0][11:0] point;
 
   assign sequence_valid = {held_counted[1], held_counted[0], oldest_valid_q};
   assign stepped = {held_progress[1], held_progress[0], oldest_q};
-  assign counter_distance = sequence_number - window_q;
-
-  for (genvar t = 0; t < 3; t++) begin : g_sequence
-    assign sequence_distance[t] = sequence_valid[t] ? stepped[t] - window_q : counter_distance;
-  end
-
-  assign source_distance[2:0] = sequence_distance;
-  assign source_distance[3] = merge_counted ? merge_progress - window_q : counter_distance;
-  assign source_distance[4] = pending_counted ? pending_progress - window_q : counter_distance;
+  assign source_counted = {pending_counted, merge_counted, sequence_valid};
+  assign point = {sequence_number, pending_progress, merge_progress, stepped};
 
   // closing of the window base, registered one cycle ahead against the base that the
   // next cycle will have. each source is compared with the base on its own, because
@@ -84,27 +87,59 @@ module progress_tracker (
   // register in this cycle no longer counts, so that the base can close right after
   // the last write of the crossing above it. a base that jumps to the progress holds
   // the close for one cycle
-  logic [12:0] limit_sum;
-  logic [11:0] limit;
+  logic [11:0] counter_distance;
   logic        lag_beyond;
+  logic [7:0]  window_high_above;
+  logic [5:0]  at_delay;
+  logic [5:0]  beyond_delay;
   logic [4:0]  source_reaches;
   logic [4:0]  source_reaches_after;
   logic        reached_q;
 
-  // against base + 1 a source has one crossing less, so it needs D + 1 against the same
-  // limit. a source at the base wraps to 4095 there, which is within the limit only for
-  // a lag beyond 2048 crossings
-  assign limit_sum = {1'b0, counter_distance} + 13'd2047;
-  assign lag_beyond = limit_sum[12];
-  assign limit = lag_beyond ? 12'd4095 : limit_sum[11:0];
+  assign counter_distance = sequence_number - window_q;
+  assign lag_beyond = counter_distance > 12'd2048;
+  assign window_high_above = window_q[11:4] + 8'd1;
 
+  // distance of the sources and the current crossing from the base against D. a
+  // distance below 16 has the high bits of the base, or of the base + 16 after a
+  // borrow from the low bits, so only the low four bits are subtracted
+  for (genvar s = 0; s < 6; s++) begin : g_delay
+    logic       low_borrow;
+    logic [3:0] low_distance;
+    logic       near;
+
+    assign low_borrow = point[s][3:0] < window_q[3:0];
+    assign low_distance = point[s][3:0] - window_q[3:0];
+    assign near = low_borrow ? (point[s][11:4] == window_high_above)
+                             : (point[s][11:4] == window_q[11:4]);
+    assign at_delay[s] = ~near | (low_distance >= close_delay);
+    assign beyond_delay[s] = ~near | (low_distance > close_delay);
+  end
+
+  // a source is within the limit when it lies between the base and the current
+  // crossing, or less than 2048 crossings ahead of it. against base + 1 a source has
+  // one crossing less, so it needs D + 1 against the same limit. a source at the base
+  // wraps to 4095 there, which is within the limit only for a lag beyond 2048
+  // crossings. the current crossing itself is always within the limit
   for (genvar s = 0; s < 5; s++) begin : g_reach
-    logic in_limit;
+    logic        far_ahead;
+    logic        source_past;
+    logic        counter_past;
+    logic        below_counter;
+    logic        in_limit;
+    logic        at_base;
 
-    assign in_limit = source_distance[s] <= limit;
-    assign source_reaches[s] = (source_distance[s] >= {8'd0, close_delay}) & in_limit;
-    assign source_reaches_after[s] = ((source_distance[s] > {8'd0, close_delay}) & in_limit)
-                                     | ((source_distance[s] == 12'd0) & lag_beyond);
+    assign far_ahead = 12'(point[s] - sequence_number) >= 12'd2048;
+    assign source_past = point[s] >= window_q;
+    assign counter_past = sequence_number >= window_q;
+    assign below_counter = (source_past == counter_past) ? (point[s] < sequence_number)
+                                                         : source_past;
+    assign in_limit = below_counter | ~far_ahead;
+    assign at_base = point[s] == window_q;
+    assign source_reaches[s] = source_counted[s] ? at_delay[s] & in_limit : at_delay[5];
+    assign source_reaches_after[s] = source_counted[s] ? (beyond_delay[s] & in_limit)
+                                                         | (at_base & lag_beyond)
+                                                       : beyond_delay[5];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,6 +163,20 @@ module progress_tracker (
   for (genvar t = 0; t < 3; t++) begin : g_map
     assign mapped[t] = sequence_valid[t] ? stepped[t] : sequence_number;
   end
+
+  // the last stage compares all three pairs of groups at once and picks from them,
+  // so that one compare lies between the sequence number and the progress
+  logic        group_take_one;
+  logic        group_two_over_zero;
+  logic        group_two_over_one;
+  logic        group_take_two;
+  logic [11:0] group_older;
+
+  assign group_take_one = second_older(group_q[0], group_q[1]);
+  assign group_two_over_zero = second_older(group_q[0], group_q[2]);
+  assign group_two_over_one = second_older(group_q[1], group_q[2]);
+  assign group_take_two = group_take_one ? group_two_over_one : group_two_over_zero;
+  assign group_older = group_take_one ? group_q[1] : group_q[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +203,7 @@ module progress_tracker (
       group_q[0] <= older(source_q[0], source_q[1]);
       group_q[1] <= older(source_q[2], source_q[3]);
       group_q[2] <= source_q[4];
-      progress_q <= older(older(group_q[0], group_q[1]), group_q[2]);
+      progress_q <= group_take_two ? group_q[2] : group_older;
 
       // no hit of the partition anywhere, in step with the progress
       sources_idle_q <= ~|sequence_valid & ~merge_counted & ~pending_counted;
