@@ -483,3 +483,21 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - not read
      - not read
+   * - p34 (``r34_release_1_2.rst``)
+     - ``hit_partition``
+     - GDS, whole run r34 from a clean checkout (FIFO search of f07f672, not on main); SIGNOFF PASS with ``--record``, 30 checks passed
+     - +0.236
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 483,483
+   * - t34 (``r34_release_1_2.rst``)
+     - ``ishim_hf``
+     - global route after repair (the route stage of bb4dc73)
+     - -0.474
+     - -7.701
+     - +0.023
+     - 0
+     - not run
+     - not read

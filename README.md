@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition p32 is SIGNOFF PASS (30 checks, setup +0.008498 ns, hold +0.044034 ns), and its top t32 is SIGNOFF FAIL on `slack` (-0.580 ns, from lane 0's merge input for `u_part1` to its progress tracker), `antenna` (one net), `electrical` (one SRAM data input's slew) and `gatesim` (two runs with seeds 2 and 3, which the RTL bench fails as well). After 4d8bca5 these repairs entered the RTL, none laid out in a whole run yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden; the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings; a word that waits at a lane port keeps its first offer and, once old, enters an empty partition alone, so that no wait loses or reorders hits (design review R93 to R96, R95 still open); and the merge input registers each held hit's progress term for t32's setup miss (open items and `runs/r33_trials.rst`). A faster form of the FIFO's search for that first entry, from registered pointer masks in groups of eight (f07f672), took the partition's tree stage from -1.629 to -0.064 ns, and the whole run r34 (`runs/r34_release_1_2.rst`) laid it out: its partition p34 is SIGNOFF PASS (30 checks, setup +0.235564 ns, hold +0.018599 ns). It is not on main, because the top's mutant check then catches 25 of 30 mutants against its limit of 85%: its from-start select stuck at 1, which ORs a stale entry's tag into the FIFO's progress term after the FIFO's wrap, survives every top test. The top bench's test=late_train catches the same fault in the inside-lap select (on a scratch copy of the RTL), but no test yet reaches the from-start one. Main keeps the search of e01ad3a, with which the partition is expected to miss setup by about 1.6 ns. The top of r34 (bb4dc73 for its stages from synthesis on, after its route stage stopped on RSZ-3006 at a regional gate's enable net) read -0.474 ns at global route after repair, on two paths of the progress tracker (the window base and the sequence number into its close and progress registers); see the run record for how far it got. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition p32 is SIGNOFF PASS (30 checks, setup +0.008498 ns, hold +0.044034 ns), and its top t32 is SIGNOFF FAIL on `slack` (-0.580 ns, from lane 0's merge input for `u_part1` to its progress tracker), `antenna` (one net), `electrical` (one SRAM data input's slew) and `gatesim` (two runs with seeds 2 and 3, which the RTL bench fails as well). After 4d8bca5 these repairs entered the RTL, none laid out in a whole run yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden; the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings; a word that waits at a lane port keeps its first offer and, once old, enters an empty partition alone, so that no wait loses or reorders hits (design review R93 to R96, R95 still open); and the merge input registers each held hit's progress term for t32's setup miss (open items and `runs/r33_trials.rst`). A faster form of the FIFO's search for that first entry, from registered pointer masks in groups of eight (f07f672), took the partition's tree stage from -1.629 to -0.064 ns, and the whole run r34 (`runs/r34_release_1_2.rst`) laid it out: its partition p34 is SIGNOFF PASS (30 checks, setup +0.235564 ns, hold +0.018599 ns). It is not on main, because the top's mutant check then catches 25 of 30 mutants against its limit of 85%: its from-start select stuck at 1, which ORs a stale entry's tag into the FIFO's progress term after the FIFO's wrap, survives every top test. The top bench's test=late_train catches the same fault in the inside-lap select (on a scratch copy of the RTL), but no test yet reaches the from-start one. Main keeps the search of e01ad3a, with which the partition is expected to miss setup by about 1.6 ns. The top of r34 (bb4dc73 for its stages from synthesis on, after its route stage stopped on RSZ-3006 at a regional gate's enable net) read -0.474 ns at global route after repair, on two paths of the progress tracker (the window base and the sequence number into its close and progress registers), -0.353 ns routed with its extraction and -0.239 ns after the ECO's resizing, so t34 misses setup; see the run record for how far it got. The tracker now has one compare on each of those paths (5c98656), proved cycle-exact at its ports against the form that r34 laid out by `scripts/equiv/progress_tracker.sh` (k-induction in SymbiYosys); in a synthesis of the module alone the two paths fell from 6.28 and 7.99 ns to 3.59 and 3.91 ns. It is not laid out yet. The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
@@ -80,7 +80,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
 - The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
 - The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
-- Surviving mutants (the function checks of e01ad3a in a CI run on a clean clone, mutants 2 of 2 items passed at each level; the top's draw over all modules caught 25 and hung 2 of 31, one proved equivalent, and the partition's caught 28 of 34, four proved equivalent): at the top, the counter copy's unreset `previous_q`, argued for the top's copy but not for a partition's (`crossing_copy.sv:35`); the others have no better test yet: the progress trackers' idle term (`progress_tracker.sv:160`), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the late mark of a pending hit (`reorder_control.sv:337`) and the skid and order terms of the lane intake (`hit_fifo.sv:73`, 82 and 83). In the partition's check the FIFO's search for its first entry that is not late survives with its running term inverted (`hit_fifo.sv:216`), and a bit of the new wait count stuck at 1 (`lane_tag_map.sv:84`, `wait_count_q[3]`), which makes a waiting word old after fewer edges, is not caught either. With the FIFO search of f07f672 (r34's RTL, not main's), the top's check caught 25 of 30 in the CI run of bb4dc73: the survivors were that search's from-start select stuck at 1 (`hit_fifo.sv:255`, see the introduction), the counter copy's unreset `previous_q` (`crossing_copy.sv:35`), the divider's last step stuck at 0 in `u_part2` (`reciprocal_divider.sv:37`), the trackers' idle term (`progress_tracker.sv:160`) and a gate hold term (`clock_control.sv:35`). The sequence wrap pin (`ishim_hf.sv:181`) is caught by the top bench's test=wrap, a BC0 in the last crossings before the wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
+- Surviving mutants (the function checks of 7eaf47f, main's RTL with the compare-only progress tracker, in a CI run on a clean clone; mutants 2 of 2 items passed at each level): the top's draw over all modules caught 27 of 30, one proved equivalent, and its control draw 15 of 20; the partition's caught 28 of 30 (four proved equivalent) and 18 of 20. At the top they are the counter copy's unreset `previous_q`, argued for the top's copy but not for a partition's (`crossing_copy.sv:35`), and, with no better test yet, the new tracker's far-ahead term stuck at 1 in its limit check (`progress_tracker.sv:137`, which matters only for a source 2,048 or more crossings ahead of `Q` after a long stall), the gate hold terms of `clock_control.sv` (lines 26, 35 and 49), the late mark of a pending hit (`reorder_control.sv:337`) and the skid and order terms of the lane intake (`hit_fifo.sv:73` and 83). In the partition's check the FIFO's search for its first entry that is not late survives with its running term inverted (`hit_fifo.sv:216`), with the skid term of line 82, and a bit of the wait count stuck at 1 (`lane_tag_map.sv:84`, `wait_count_q[3]`), which makes a waiting word old after fewer edges, is not caught either. With the FIFO search of f07f672 (r34's RTL, not main's), the top's check caught 25 of 30 in the CI run of bb4dc73: the survivors were that search's from-start select stuck at 1 (`hit_fifo.sv:255`, see the introduction), the counter copy's unreset `previous_q` (`crossing_copy.sv:35`), the divider's last step stuck at 0 in `u_part2` (`reciprocal_divider.sv:37`), the trackers' idle term (`progress_tracker.sv:160`) and a gate hold term (`clock_control.sv:35`). The sequence wrap pin (`ishim_hf.sv:181`) is caught by the top bench's test=wrap, a BC0 in the last crossings before the wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
 - The top of r32 (4d8bca5) misses setup: the routed top read -1.087 ns with its extraction against -0.085 ns estimated by the route stage's repair, the ECO's resizing left two endpoints at -0.415 ns on lane 0's progress tracker for `u_part1`, and after balance and finish sign-off reads -0.580 ns there, from a merge input's held sequence number through the tracker's +1, subtraction and compares. The merge input now registers the term s + 1 (s for a rebinned hit) beside s, which takes the sum out of that path (d500493), and the ECO puts a buffer beside every SRAM input whose driver is over 200 um away, for the slew miss on lane 0's `A_DIN[1]` (22 pins on t32's layout). Neither is laid out in a whole run. The antenna net left by t32's finish (`_14407_`, 243.2 on Metal2, whose three pin diodes the router joined over Metal3) is not mended: `repair_antennas -jumper_only` on t32's finished database changed nothing, and a buffer in front of the gate pin mended that net while the route after it broke a neighbour (`_14457_`, 273.6), and a second round broke another (`_14406_`, 208.7 and 223.4), so that step was not taken into the flow (`runs/r33_trials.rst`). t32's gate-level misses were faults of the bench, which the RTL bench shared with the same seeds: the scoreboard matched a word sent at the first core edge after a bx reset against the oldest discarded hit of its 36 bits, and test=bc0's stimulus could miss its own precondition with a hit that had no strobe. Every run list of both benches now passes with random initial values and seeds 1 to 3 (top also 1 to 8 before the last merges). The scoreboard's match now takes the newest discarded hit, so an old hit sent much later with the same 36 bits as a hit discarded in the last 12.5 ns would pass it; that weakness is listed here.
