@@ -494,9 +494,9 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 483,483
    * - t34 (``r34_release_1_2.rst``)
      - ``ishim_hf``
-     - global route after repair (the route stage of bb4dc73)
-     - -0.474
-     - -7.701
+     - routed and through its ECO (global route after repair: -0.474 ns, TNS -7.701 ns; routed with its extraction below; after the ECO's resizing -0.239 ns); not signed off
+     - -0.353
+     - -4.320
      - +0.023
      - 0
      - not run

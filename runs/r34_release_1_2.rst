@@ -25,7 +25,7 @@ Stage times
      - 9,594 (from bb4dc73, beside two CI runs)
    * - ECO
      - 4,921
-     - not ended when written
+     - 6,957 (beside bench builds)
    * - finish
      - 315
      - not ended when written
@@ -108,7 +108,7 @@ The routed top read -0.353 ns with its extraction at the ECO's start (TNS -4.3 n
     final |       0 |      52 |        0 |      0 |     0 |    +0.0% |   -0.257 |       -3.6 |       -1.1 |     24 | u_lane0.g_input\[1\].u_progress.reached_q_reg/D
     final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   -0.239 |       -3.1 |       -0.2 |      6 | u_lane0.g_input\[1\].u_progress.progress\[0\]_reg/D
 
-So t34 misses setup whatever its balance and finish give, and its sign-off fails ``slack``; with the FIFO search of f07f672 in its RTL its ``mutants`` check fails too (25 of 30 in the CI run of bb4dc73). When this record was written the ECO was rerouting the top on twelve threads; its later stages and the top's sign-off are recorded below if they ended within the session.
+So t34 misses setup whatever its balance and finish give, and its sign-off fails ``slack``; with the FIFO search of f07f672 in its RTL its ``mutants`` check fails too (25 of 30 in the CI run of bb4dc73). The ECO rerouted the top on twelve threads in 6,957 s and left no antenna violation by the flow's check. Its balance stage was running at the end of the session; balance, finish, the views and the top's sign-off did not run to their end.
 
 What was not done
 -----------------
