@@ -106,4 +106,4 @@ Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout
 | `make antenna-strict` | the kit's antenna deck made stricter (a diode protects a gate only from the layer that joins it), on both levels' GDS; part of `make signoff` |
 | `make scan-shift`, `make reset-x`, `make check-floorplan` | scan shift through every chain, the four-state reset simulation, and the floorplan and scan targets of the placed partition |
 
-Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes, its ECO while the partition's ECO runs, its balance and finish while the partition is signed off; the top's sign-off follows the partition's, with the project's checks beside it. In the whole run r14, on a machine of 15 cores, the partition routed in 1,957 s on twelve threads and the top in 1,380 s on six, the ECOs took 1,446 s (partition) and 1,393 s (top), the top's balance 513 s and finish 251 s, and the sign-offs 641 s (partition) and 1,215 s (top) to their DRC; the run took 1 h 40 min with idle power (see the run record for each stage).
+Results go to `build/`, which is not part of the repository. Each stage reruns only when the content of its inputs changes. `make signoff` builds the top beside the partition: the top's floorplan to route run while the partition routes and runs its ECO and finish, the top's ECO while the partition's finished views are written and signed off, then its balance and finish; the top's sign-off follows the partition's, with the project's checks beside it. The top's detailed routes take twelve threads from bb4dc73. In the whole run r14, on a machine of 15 cores, the partition routed in 1,957 s on twelve threads and the top in 1,380 s on six, the ECOs took 1,446 s (partition) and 1,393 s (top), the top's balance 513 s and finish 251 s, and the sign-offs 641 s (partition) and 1,215 s (top) to their DRC; the run took 1 h 40 min with idle power (see the run record for each stage).
