@@ -70,7 +70,7 @@ set_false_path -hold -through $clear_pins -to $reset_ends
 # reset clears, and it holds the partition's gate open from the bx edge at
 # which either reset asserts, so the fall of these outputs and of wake at a
 # reset takes the same bound.
-set reset_outputs [get_ports {out_data[*] out_valid out_late out_oldest[*] out_oldest_valid wake}]
+set reset_outputs [get_ports {out_data[*] out_crossing[*] out_valid out_late out_oldest[*] out_oldest_valid wake}]
 set_max_delay 24.999 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}] -to $reset_outputs
 set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}] -to $reset_outputs
 
@@ -79,7 +79,7 @@ set_input_delay {*}$bx_arrival -max 3.5 [get_ports {bc0 sequence_wrap}]
 set_input_delay {*}$bx_arrival -min 0.0 [get_ports {bc0 sequence_wrap}]
 
 # output stream and progress
-set stream_outputs [get_ports {out_data[*] out_valid out_late out_oldest[*] out_oldest_valid}]
+set stream_outputs [get_ports {out_data[*] out_crossing[*] out_valid out_late out_oldest[*] out_oldest_valid}]
 set_output_delay {*}$core_arrival -max 4.5 $stream_outputs
 set_output_delay {*}$core_arrival -min 0.0 $stream_outputs
 set_input_delay {*}$core_arrival -max 3.5 [get_ports out_ready]

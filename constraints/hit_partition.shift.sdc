@@ -40,7 +40,7 @@ set_output_delay {*}$scan_arrival -min 0.0 [get_ports {mx0_ready mx1_ready}]
 set south_inputs [get_ports {out_ready cfg_valid cfg_data[*] bc0 sequence_wrap}]
 set_input_delay {*}$scan_arrival -max 3.5 $south_inputs
 set_input_delay {*}$scan_arrival -min 0.0 $south_inputs
-set south_outputs [get_ports {out_data[*] out_valid out_late out_oldest[*] out_oldest_valid cfg_rdata[*]}]
+set south_outputs [get_ports {out_data[*] out_crossing[*] out_valid out_late out_oldest[*] out_oldest_valid cfg_rdata[*]}]
 set_output_delay {*}$scan_arrival -max 4.5 $south_outputs
 set_output_delay {*}$scan_arrival -min 0.0 $south_outputs
 set_output_delay {*}$scan_arrival -max 6.4 [get_ports wake]

@@ -194,6 +194,11 @@ Partition ports
      - 48
      - core
      - partition output word, see `Partition output word`_
+   * - ``out_crossing``
+     - out
+     - 13
+     - core
+     - uplink crossing of the output word, valid with ``out_valid``, from a register (see `Lane tag mapping`_)
    * - ``out_valid``
      - out
      - 1
@@ -399,7 +404,7 @@ A head that is not written is held. A lane whose head is held lowers its ``ready
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
-A word that is offered at a lane port and not accepted at that bx edge waits there. A waiting word that is not late becomes old at the 1,024th bx edge after its first offer if it is not accepted at that edge either, so a word accepted within 1,024 bx edges of its first offer is never old, whatever its tag. Only a long uplink stall or a long core reset can make a word old. A partition settles at the bx edge at which the oldest hit inside has an age of 1,024 to 2,047, or at the bx edge after the one at which a port word becomes old. While it settles, a lane accepts only a kept word, and the partition ends settling once it holds no hit that is not late, keeps no word and no port word is old. If no port word is old at the settle edge, the kept words are the words offered at that edge. Whenever the settling partition is empty and keeps no word, the older of its old port words is kept, alone, and the other lane accepts nothing until that word has left. Two port words are ordered by modular compare while neither is old, an old word is older than one that is not, and two old words keep the order that held when the second became old. A word that is not kept takes no part in the lane order. The hits inside a partition therefore never lie more than about 1,030 crossings apart, whatever the length of a stall or a reset, so the modular compares of the lane order and of ``out_oldest`` hold.
+A word that is offered at a lane port and not accepted at that bx edge waits there. A waiting word that is not late becomes old at the 1,024th bx edge after its first offer if it is not accepted at that edge either, so a word accepted within 1,024 bx edges of its first offer is never old, whatever its tag. Only a long uplink stall or a long core reset can make a word old. A partition settles at the bx edge at which the oldest hit inside has an age of 1,024 to 2,047, or at the bx edge after the one at which a port word becomes old. While it settles, a lane accepts only a kept word, and the partition ends settling once it holds no hit that is not late, keeps no word and no port word is old. If no port word is old at the settle edge, the kept words are the words offered at that edge. Whenever the settling partition is empty and keeps no word, the older of its old port words is kept, alone, and the other lane accepts nothing until that word has left. Two port words are ordered by modular compare while neither is old, an old word is older than one that is not, and two old words keep the order that held when the second became old. A word that is not kept takes no part in the lane order. The age of a waiting word stops at 1,984 crossings: from the bx edge at which it reaches that age, its s follows ``Q`` - 1,984, so that a wait of any length, through a core reset or an uplink stall, leaves every sequence number at the top within 2,048 crossings of ``Q`` when the word is taken. Its crossing number is not changed (see `Lane tag mapping`_). Two words that have both waited 1,984 crossings or more at the ports of different partitions of one uplink lane carry the same s, so they leave in either order between them, each with its own crossing. The hits inside a partition therefore never lie more than about 1,030 crossings apart, whatever the length of a stall or a reset, so the modular compares of the lane order and of ``out_oldest`` hold.
 
 ``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It rises at the first bx edge at which neither reset is asserted (edge k+3 when ``rst_bx_n`` is sampled high at edge k). A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
 
@@ -426,7 +431,7 @@ Crossing counter
 
 The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal bx reset acts and counts up by one at each later bx edge, wrapping from 4095 to 0. When ``rst_bx_n`` is sampled high at bx edge k, ``C`` is 0 after edges k to k+2 and 1 after edge k+3. When a BC0 packet's header is sampled on ``dl_data`` at bx edge n, ``C`` is 0 after edge n+2 and counts on from edge n+3. Tags and the uplink ``crossing`` are values of ``C``.
 
-Beside ``C`` the top keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another.
+Beside ``C`` the block keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another. The top holds ``Q`` and the register that restarts the count. ``C`` and the other registers of the table are held in the partitions, where the lane tag mapping uses them.
 
 Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge.
 
@@ -506,27 +511,26 @@ A lane word with tag x is given the sequence number of the latest crossing numbe
      - ``B`` + x
      - in the current count's previous pass through 4096 when ``F`` is clear; with ``F`` set, in no known count
 
-All sums are modulo 4096. A word that is not accepted at that edge keeps the s and the late mark of its first offer until it is accepted, however many BC0s pass. The partition holds both per lane in bx registers that only the bx reset clears.
+All sums are modulo 4096. A word that is not accepted at that edge keeps the s and the late mark of its first offer until it is accepted, however many BC0s pass, except that its s follows ``Q`` once its age reaches 1,984 crossings (see `Lane input and hit FIFO`_). The partition holds both per lane in bx registers that only the bx reset clears.
 
 The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. A word that the last row maps with ``F`` set at its first offer, in no known count, is late, and no other word is. The partition marks such a word at its port, and the mark stays with the hit through the partition and leaves with it on ``out_late``. A late hit keeps the s of the last row, but that s names no crossing, so the partition leaves it out of its lane order and progress, and the top drops it at the merge (see `Merge and reorder buffer`_).
 
-A partition's ``out_oldest`` and the ``crossing`` of each hit that it sends are therefore sequence numbers. The top turns a sequence number s back into a crossing number x for the uplink word by the same registers, as they stand when the hit enters the merge register, trying the counts from the newest:
+A partition's ``out_oldest`` and the ``crossing`` field of each hit that it sends are therefore sequence numbers. The crossing number for the uplink word is taken at the same first offer and travels with the hit through the partition, which sends it on ``out_crossing``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Condition, in this order
-     - x
-   * - (s - ``B``) <= ``C``
-     - s - ``B``
-   * - ``F`` set and (s - ``P``) < ``N``
-     - s - ``P``
-   * - ``F`` set and (s - ``P2``) < ``N2``
-     - s - ``P2``
+   * - Condition at the first offer
+     - ``out_crossing[12]``
+     - ``out_crossing[11:0]``
+   * - x = 0 and ``F`` set (crossing 0 of a count that a BC0 or a bx reset began)
+     - 1
+     - ``N`` - 1, the number of the crossing before
    * - otherwise
-     - s - ``B``
+     - 0
+     - x
 
-The differences are modulo 4096. For a hit younger than 2,048 crossings this returns the tag that the mapping at the lane port turned into s, also when up to two BC0s come between the two, since each BC0 moves ``B`` to ``P`` and ``P`` to ``P2``. A third BC0 within the life of a hit, a BC0 within the life of a hit that an uplink stall holds for 4,096 crossings or more, or a count that passes 4095 while the hit is inside after a BC0 ended the count before, gives it a wrong ``crossing`` on the uplink. Its place in the crossing order is not affected.
+A waiting word keeps these 13 bits with its s. The top writes into the uplink word's ``crossing`` field the value of ``out_crossing[11:0]``, or 0 when bit 12 is set. For a hit moved to the previous crossing it writes ``out_crossing[11:0]`` - 1 (modulo 4096), or ``out_crossing[11:0]`` itself when bit 12 is set. Every hit therefore leaves with the number that its crossing, or the crossing before it, had when the hit was first offered, however many BC0s and crossings lie in its life, and a late hit's number is never used.
 
 The mapping is combinational from the partition's ``mx*_data`` pins to its lane input registers and lane ordering, beside the held register. It lies inside the partition's lane input budget (see the constraints chapter).
 

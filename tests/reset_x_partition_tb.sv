@@ -25,6 +25,7 @@ module reset_x_partition_tb;
   wire mx0_ready;
   wire mx1_ready;
   wire [47:0] out_data;
+  wire [12:0] out_crossing;
   wire out_valid;
   wire [11:0] out_oldest;
   wire out_oldest_valid;
@@ -34,7 +35,7 @@ module reset_x_partition_tb;
 
   hit_partition dut (.*);
 
-  // out_data, out_oldest and cfg_rdata are read only beside a valid or
+  // out_data, out_crossing, out_oldest and cfg_rdata are read only beside a valid or
   // after a read packet, and scan_out is tied low in the RTL
   localparam int CONTROLS = 5;
   wire [CONTROLS-1:0] control = {wake, out_oldest_valid, out_valid, mx1_ready, mx0_ready};

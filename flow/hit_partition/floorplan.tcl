@@ -38,6 +38,9 @@ lappend south_pins out_ready out_valid out_late
 for {set bit 0} {$bit < 48} {incr bit} {
   lappend south_pins "out_data\[$bit\]"
 }
+for {set bit 0} {$bit < 13} {incr bit} {
+  lappend south_pins "out_crossing\[$bit\]"
+}
 foreach bus {scan_in scan_out} {
   for {set bit 0} {$bit < 8} {incr bit} {
     lappend south_pins "$bus\[$bit\]"

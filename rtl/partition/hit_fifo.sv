@@ -8,9 +8,11 @@ module hit_fifo #(
   input  logic        scan_en,
   input  logic        head0_valid,
   input  logic [47:0] head0_data,
+  input  logic [12:0] head0_crossing,
   input  logic        head0_late,
   input  logic        head1_valid,
   input  logic [47:0] head1_data,
+  input  logic [12:0] head1_crossing,
   input  logic        head1_late,
   input  logic        skid0_valid,
   input  logic [11:0] skid0_tag,
@@ -27,7 +29,7 @@ module hit_fifo #(
   output logic        head1_write,
   input  logic        read,
   output logic        nonempty,
-  output logic [49:0] read_data,
+  output logic [62:0] read_data,
   output logic        held_valid,
   output logic [11:0] held_tag
 );
@@ -38,7 +40,7 @@ module hit_fifo #(
   logic                   write_lap_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic                   read_lap_q;
-  logic [49:0]            entry [DEPTH];
+  logic [62:0]            entry [DEPTH];
   logic                   room_one_q;
   logic                   room_two_q;
 
@@ -111,16 +113,16 @@ module hit_fifo #(
   logic                   write_first;
   logic                   write_second;
   logic                   first_lane0;
-  logic [49:0]            first_word;
-  logic [49:0]            second_word;
+  logic [62:0]            first_word;
+  logic [62:0]            second_word;
   logic [INDEX_WIDTH-1:0] second_index;
   logic [INDEX_WIDTH:0]   write_step;
 
   assign write_first = head0_write | head1_write;
   assign write_second = head0_write & head1_write;
   assign first_lane0 = head0_valid & (~head1_valid | lane0_first);
-  assign first_word = first_lane0 ? {head0_late, 1'b0, head0_data} : {head1_late, 1'b1, head1_data};
-  assign second_word = lane0_first ? {head1_late, 1'b1, head1_data} : {head0_late, 1'b0, head0_data};
+  assign first_word = first_lane0 ? {head0_crossing, head0_late, 1'b0, head0_data} : {head1_crossing, head1_late, 1'b1, head1_data};
+  assign second_word = lane0_first ? {head1_crossing, head1_late, 1'b1, head1_data} : {head0_crossing, head0_late, 1'b0, head0_data};
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
@@ -143,7 +145,7 @@ module hit_fifo #(
     logic        select_first;
     logic        entry_write;
     logic        entry_clock;
-    logic [49:0] word_q;
+    logic [62:0] word_q;
 
     assign select_first = write_index_q == INDEX_WIDTH'(i);
     assign entry_write = (write_first & select_first) | (write_second & (second_index == INDEX_WIDTH'(i)));
@@ -181,7 +183,7 @@ module hit_fifo #(
   always_comb begin
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_data = read_data | (entry[i] & {50{read_select_q[i]}});
+      read_data = read_data | (entry[i] & {63{read_select_q[i]}});
     end
   end
 

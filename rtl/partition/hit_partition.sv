@@ -14,6 +14,7 @@ module hit_partition #(
   output logic        mx0_ready,
   output logic        mx1_ready,
   output logic [47:0] out_data,
+  output logic [12:0] out_crossing,
   output logic        out_valid,
   output logic        out_late,
   input  logic        out_ready,
@@ -50,8 +51,10 @@ module hit_partition #(
   logic [11:0] previous2;
   logic [12:0] restart_count2;
   logic [47:0] lane0_data;
+  logic [12:0] lane0_crossing;
   logic        lane0_late;
   logic [47:0] lane1_data;
+  logic [12:0] lane1_crossing;
   logic        lane1_late;
   logic [11:0] head_tags [2];
   logic [1:0]  lane0_older;
@@ -84,6 +87,7 @@ module hit_partition #(
     .lane_valid       (mx0_valid),
     .lane_ready       (mx0_ready),
     .crossing         (crossing),
+    .sequence_number  (sequence_number),
     .restarted        (restarted),
     .base             (base),
     .previous         (previous),
@@ -91,7 +95,8 @@ module hit_partition #(
     .previous2        (previous2),
     .restart_count2   (restart_count2),
     .head_tags        (head_tags),
-    .partition_data   (lane0_data),
+    .partition_data     (lane0_data),
+    .partition_crossing (lane0_crossing),
     .late             (lane0_late),
     .older_than_head  (lane0_older),
     .equal_to_head    (lane0_equal),
@@ -107,6 +112,7 @@ module hit_partition #(
     .lane_valid       (mx1_valid),
     .lane_ready       (mx1_ready),
     .crossing         (crossing),
+    .sequence_number  (sequence_number),
     .restarted        (restarted),
     .base             (base),
     .previous         (previous),
@@ -114,7 +120,8 @@ module hit_partition #(
     .previous2        (previous2),
     .restart_count2   (restart_count2),
     .head_tags        (head_tags),
-    .partition_data   (lane1_data),
+    .partition_data     (lane1_data),
+    .partition_crossing (lane1_crossing),
     .late             (lane1_late),
     .older_than_head  (lane1_older),
     .equal_to_head    (lane1_equal),
@@ -145,6 +152,7 @@ module hit_partition #(
   logic        lane0_write;
   logic        lane0_head_valid;
   logic [47:0] lane0_head_data;
+  logic [12:0] lane0_head_crossing;
   logic        lane0_head_late;
   logic        lane0_skid_valid;
   logic [11:0] lane0_skid_tag;
@@ -153,6 +161,7 @@ module hit_partition #(
   logic        lane1_write;
   logic        lane1_head_valid;
   logic [47:0] lane1_head_data;
+  logic [12:0] lane1_head_crossing;
   logic        lane1_head_late;
   logic        lane1_skid_valid;
   logic [11:0] lane1_skid_tag;
@@ -163,6 +172,7 @@ module hit_partition #(
     .rst_bx_n     (rst_bx_n),
     .rst_either_n (rst_either_n),
     .lane_data    (lane0_data),
+    .lane_crossing (lane0_crossing),
     .lane_late    (lane0_late),
     .lane_valid   (mx0_valid),
     .lane_allow   (lane_allow[0]),
@@ -171,6 +181,7 @@ module hit_partition #(
     .head_write   (lane0_write),
     .head_valid   (lane0_head_valid),
     .head_data    (lane0_head_data),
+    .head_crossing (lane0_head_crossing),
     .head_late    (lane0_head_late),
     .skid_valid   (lane0_skid_valid),
     .skid_tag     (lane0_skid_tag),
@@ -182,6 +193,7 @@ module hit_partition #(
     .rst_bx_n     (rst_bx_n),
     .rst_either_n (rst_either_n),
     .lane_data    (lane1_data),
+    .lane_crossing (lane1_crossing),
     .lane_late    (lane1_late),
     .lane_valid   (mx1_valid),
     .lane_allow   (lane_allow[1]),
@@ -190,6 +202,7 @@ module hit_partition #(
     .head_write   (lane1_write),
     .head_valid   (lane1_head_valid),
     .head_data    (lane1_head_data),
+    .head_crossing (lane1_head_crossing),
     .head_late    (lane1_head_late),
     .skid_valid   (lane1_skid_valid),
     .skid_tag     (lane1_skid_tag),
@@ -277,7 +290,7 @@ module hit_partition #(
   // hit fifo
   logic        fifo_read;
   logic        fifo_nonempty;
-  logic [49:0] fifo_data;
+  logic [62:0] fifo_data;
   logic        fifo_held_valid;
   logic [11:0] fifo_held_tag;
 
@@ -291,9 +304,11 @@ module hit_partition #(
     .scan_en      (scan_en),
     .head0_valid  (lane0_head_valid),
     .head0_data   (lane0_head_data),
+    .head0_crossing (lane0_head_crossing),
     .head0_late   (lane0_head_late),
     .head1_valid  (lane1_head_valid),
     .head1_data   (lane1_head_data),
+    .head1_crossing (lane1_head_crossing),
     .head1_late   (lane1_head_late),
     .skid0_valid  (lane0_skid_valid),
     .skid0_tag    (lane0_skid_tag),
@@ -352,6 +367,7 @@ module hit_partition #(
   logic        transfer;
   logic        result_valid;
   logic [47:0] result_data;
+  logic [12:0] result_crossing;
   logic        result_late;
   logic        reciprocal_pending;
   logic [4:0]  stage_valid;
@@ -376,6 +392,7 @@ module hit_partition #(
     .transfer           (transfer),
     .result_valid       (result_valid),
     .result_data        (result_data),
+    .result_crossing    (result_crossing),
     .result_late        (result_late),
     .reciprocal_pending (reciprocal_pending),
     .stage_valid        (stage_valid),
@@ -401,9 +418,11 @@ module hit_partition #(
     .rst_either_n     (rst_either_n),
     .in_valid         (result_valid),
     .in_data          (result_data),
+    .in_crossing      (result_crossing),
     .in_late          (result_late),
     .out_valid        (out_valid),
     .out_data         (out_data),
+    .out_crossing     (out_crossing),
     .out_late         (out_late),
     .out_ready        (out_ready),
     .transfer         (transfer),

@@ -5,7 +5,7 @@ module hit_pipeline #(
   input  logic        rst_n,
   input  logic        rst_either_n,
   input  logic        fifo_nonempty,
-  input  logic [49:0] fifo_data,
+  input  logic [62:0] fifo_data,
   output logic        fifo_read,
   input  logic        command_toggle,
   input  logic        command_register,
@@ -16,6 +16,7 @@ module hit_pipeline #(
   input  logic        transfer,
   output logic        result_valid,
   output logic [47:0] result_data,
+  output logic [12:0] result_crossing,
   output logic        result_late,
   output logic        reciprocal_pending,
   output logic [4:0]  stage_valid,
@@ -64,7 +65,7 @@ module hit_pipeline #(
   // and a gap and a header come before the next packet can overwrite them
   // three bx edges later, after the length write at stage 4.
   logic        s1_hit_q;
-  logic [49:0] s1_word_q;
+  logic [62:0] s1_word_q;
   logic        s1_write_phase_q;
   logic        s1_write_track_q;
   logic        s1_write_length_q;
@@ -109,13 +110,13 @@ module hit_pipeline #(
     end
   end
 
-  // hit fields: crossing, partition column, row, tot
-  logic [32:0] s1_fields;
+  // hit fields: uplink crossing, sequence number, partition column, row, tot
+  logic [45:0] s1_fields;
   logic        s1_late;
   logic        s1_valid0;
   logic        s1_valid1;
 
-  assign s1_fields = {s1_word_q[11:0], s1_word_q[48], s1_word_q[22:19], s1_word_q[18:12], s1_word_q[31:23]};
+  assign s1_fields = {s1_word_q[62:50], s1_word_q[11:0], s1_word_q[48], s1_word_q[22:19], s1_word_q[18:12], s1_word_q[31:23]};
   assign s1_late = s1_word_q[49];
   assign s1_valid0 = s1_word_q[46];
   assign s1_valid1 = s1_word_q[47];
@@ -174,7 +175,7 @@ module hit_pipeline #(
 
   // stages 2 and 3: memory access, register values of the issue slot
   logic        s2_hit_q;
-  logic [32:0] s2_fields_q;
+  logic [45:0] s2_fields_q;
   logic        s2_late_q;
   logic        s2_valid0_q;
   logic        s2_valid1_q;
@@ -183,7 +184,7 @@ module hit_pipeline #(
   logic        s2_freeze_q;
   logic        s2_write_length_q;
   logic        s3_hit_q;
-  logic [32:0] s3_fields_q;
+  logic [45:0] s3_fields_q;
   logic        s3_late_q;
   logic        s3_valid0_q;
   logic        s3_valid1_q;
@@ -303,12 +304,12 @@ module hit_pipeline #(
 
   // stages 4 and 5
   logic        s4_hit_q;
-  logic [32:0] s4_fields_q;
+  logic [45:0] s4_fields_q;
   logic        s4_late_q;
   logic [17:0] s4_base_q;
   logic [7:0]  s4_offset_q;
   logic        s5_hit_q;
-  logic [32:0] s5_fields_q;
+  logic [45:0] s5_fields_q;
   logic        s5_late_q;
   logic [17:0] s5_base_q;
 
@@ -360,7 +361,8 @@ module hit_pipeline #(
   );
 
   assign result_valid = s5_hit_q;
-  assign result_data = {s5_fields_q, time_value};
+  assign result_data = {s5_fields_q[32:0], time_value};
+  assign result_crossing = s5_fields_q[45:33];
   assign result_late = s5_late_q;
 
   assign stage_valid = {s5_hit_q, s4_hit_q, s3_hit_q, s2_hit_q, s1_hit_q};

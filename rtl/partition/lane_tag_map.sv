@@ -5,6 +5,7 @@ module lane_tag_map (
   input  logic        lane_valid,
   input  logic        lane_ready,
   input  logic [11:0] crossing,
+  input  logic [11:0] sequence_number,
   input  logic        restarted,
   input  logic [11:0] base,
   input  logic [11:0] previous,
@@ -13,6 +14,7 @@ module lane_tag_map (
   input  logic [12:0] restart_count2,
   input  logic [11:0] head_tags [2],
   output logic [47:0] partition_data,
+  output logic [12:0] partition_crossing,
   output logic        late,
   output logic [1:0]  older_than_head,
   output logic [1:0]  equal_to_head,
@@ -63,12 +65,29 @@ module lane_tag_map (
     endcase
   end
 
-  // a waiting word keeps the s and the late mark of its first offer through any BC0.
-  // it is old after 1,024 bx edges at the port, counted from that offer rather than
-  // from its tag, which may already be up to N crossings old then
+  // crossing number for the uplink, which the word carries beside s. the first
+  // crossing of a count that a BC0 began carries the number of the crossing before
+  // it instead, with the top bit set, so that a hit moved there still finds it
+  logic        count_start;
+  logic [12:0] offered_crossing;
+
+  assign count_start = restarted & (tag == 12'd0);
+  assign offered_crossing = count_start ? {1'b1, 12'(restart_count - 13'd1)} : {1'b0, tag};
+
+  // a waiting word keeps the s, the crossing and the late mark of its first offer
+  // through any BC0. it is old after 1,024 bx edges at the port, counted from that
+  // offer rather than from its tag, which may already be up to N crossings old then.
+  // its age stops at AGE_LIMIT, so that a wait of any length through a core reset
+  // leaves it within the modular compares. only its order against other such words
+  // is then lost, and the partition keeps that for its own two ports
+  localparam logic [11:0] AGE_LIMIT = 12'd1984;
+
   logic        waiting_q;
   logic [11:0] held_sequence_q;
+  logic [12:0] held_crossing_q;
   logic        held_late_q;
+  logic [11:0] held_age;
+  logic [11:0] sequence_kept;
   logic [9:0]  wait_count_q;
   logic        old_q;
   logic [11:0] sequence_now;
@@ -76,6 +95,8 @@ module lane_tag_map (
   logic        held_next;
   logic        still_waiting;
 
+  assign held_age = sequence_number - held_sequence_q;
+  assign sequence_kept = (held_age >= AGE_LIMIT) ? sequence_number - (AGE_LIMIT - 12'd1) : held_sequence_q;
   assign sequence_now = waiting_q ? held_sequence_q : offered_sequence;
   assign late_now = waiting_q ? held_late_q : (count_now == NO_COUNT);
   assign held_next = lane_valid & ~lane_ready;
@@ -85,12 +106,14 @@ module lane_tag_map (
     if (!rst_bx_n) begin
       waiting_q <= 1'b0;
       held_sequence_q <= '0;
+      held_crossing_q <= '0;
       held_late_q <= 1'b0;
       wait_count_q <= '0;
       old_q <= 1'b0;
     end else begin
       waiting_q <= held_next;
-      held_sequence_q <= sequence_now;
+      held_sequence_q <= waiting_q ? sequence_kept : offered_sequence;
+      held_crossing_q <= waiting_q ? held_crossing_q : offered_crossing;
       held_late_q <= late_now;
       wait_count_q <= still_waiting ? wait_count_q + 10'd1 : 10'd0;
       old_q <= still_waiting & ~held_late_q & (old_q | (&wait_count_q));
@@ -98,6 +121,7 @@ module lane_tag_map (
   end
 
   assign partition_data = {lane_data[47:12], sequence_now};
+  assign partition_crossing = waiting_q ? held_crossing_q : offered_crossing;
   assign late = late_now;
   assign waiting = waiting_q & ~held_late_q;
   assign waiting_sequence = held_sequence_q;

@@ -6,9 +6,11 @@ module output_buffer #(
   input  logic        rst_either_n,
   input  logic        in_valid,
   input  logic [47:0] in_data,
+  input  logic [12:0] in_crossing,
   input  logic        in_late,
   output logic        out_valid,
   output logic [47:0] out_data,
+  output logic [12:0] out_crossing,
   output logic        out_late,
   input  logic        out_ready,
   output logic        transfer,
@@ -22,24 +24,24 @@ module output_buffer #(
   logic [INDEX_WIDTH-1:0] write_index_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic [INDEX_WIDTH:0]   count_q;
-  logic [48:0]            entry_q [DEPTH];
+  logic [61:0]            entry_q [DEPTH];
   logic                   out_valid_q;
-  logic [48:0]            out_word_q;
+  logic [61:0]            out_word_q;
 
   logic        out_load;
   logic        nonempty;
   logic        take;
   logic        bypass;
   logic        store;
-  logic [48:0] in_word;
-  logic [48:0] head_word;
+  logic [61:0] in_word;
+  logic [61:0] head_word;
 
   assign nonempty = count_q != '0;
   assign out_load = ~out_valid_q | out_ready;
   assign take = out_load & nonempty;
   assign bypass = out_load & ~nonempty & in_valid;
   assign store = in_valid & ~bypass;
-  assign in_word = {in_late, in_data};
+  assign in_word = {in_crossing, in_late, in_data};
   assign head_word = entry_q[read_index_q];
 
   // pointers and valid bits are cleared by either reset, the words only
@@ -145,6 +147,7 @@ module output_buffer #(
   assign out_valid = out_valid_q;
   assign out_data = out_word_q[47:0];
   assign out_late = out_word_q[48];
+  assign out_crossing = out_word_q[61:49];
   assign transfer = out_valid_q & out_ready;
   assign buffer_nonempty = nonempty;
 

@@ -74,22 +74,8 @@ module ishim_hf (
   logic             read_top;
   logic [1:0]       read_partition;
   logic [7:0]       read_address;
-  logic [11:0]      crossing;
-  logic [11:0]      crossing_next;
-  logic             restarted;
-  logic             restarted_next;
   logic [11:0]      sequence_number;
   logic [11:0]      sequence_number_next;
-  logic [11:0]      base;
-  logic [11:0]      base_next;
-  logic [11:0]      previous;
-  logic [11:0]      previous_next;
-  logic [12:0]      restart_count;
-  logic [12:0]      restart_count_next;
-  logic [11:0]      previous2;
-  logic [11:0]      previous2_next;
-  logic [12:0]      restart_count2;
-  logic [12:0]      restart_count2_next;
   logic             bx_edge_next;
   logic [1:0][15:0] late_count;
   logic [1:0][15:0] full_count;
@@ -120,23 +106,8 @@ module ishim_hf (
     .rst_bx_next_n        (bx_reset_next_n),
     .clk_core             (clk_core),
     .rst_core_n           (core_reset_n),
-    .bc0                  (bc0),
-    .crossing             (crossing),
-    .crossing_next        (crossing_next),
-    .restarted            (restarted),
-    .restarted_next       (restarted_next),
     .sequence_number      (sequence_number),
     .sequence_number_next (sequence_number_next),
-    .base                 (base),
-    .base_next            (base_next),
-    .previous             (previous),
-    .previous_next        (previous_next),
-    .restart_count        (restart_count),
-    .restart_count_next   (restart_count_next),
-    .previous2            (previous2),
-    .previous2_next       (previous2_next),
-    .restart_count2       (restart_count2),
-    .restart_count2_next  (restart_count2_next),
     .bx_edge_next         (bx_edge_next)
   );
 
@@ -182,6 +153,7 @@ module ishim_hf (
 
   // partitions, west to east, with scan chains passed from one to the next
   logic [3:0][47:0] stream_data;
+  logic [3:0][12:0] stream_crossing;
   logic [3:0]       stream_valid;
   logic [3:0]       stream_late;
   logic [3:0]       stream_ready;
@@ -203,6 +175,7 @@ module ishim_hf (
     .mx0_ready        (mx0_ready),
     .mx1_ready        (mx1_ready),
     .out_data         (stream_data[0]),
+    .out_crossing     (stream_crossing[0]),
     .out_valid        (stream_valid[0]),
     .out_late         (stream_late[0]),
     .out_ready        (stream_ready[0]),
@@ -232,6 +205,7 @@ module ishim_hf (
     .mx0_ready        (mx2_ready),
     .mx1_ready        (mx3_ready),
     .out_data         (stream_data[1]),
+    .out_crossing     (stream_crossing[1]),
     .out_valid        (stream_valid[1]),
     .out_late         (stream_late[1]),
     .out_ready        (stream_ready[1]),
@@ -261,6 +235,7 @@ module ishim_hf (
     .mx0_ready        (mx4_ready),
     .mx1_ready        (mx5_ready),
     .out_data         (stream_data[2]),
+    .out_crossing     (stream_crossing[2]),
     .out_valid        (stream_valid[2]),
     .out_late         (stream_late[2]),
     .out_ready        (stream_ready[2]),
@@ -290,6 +265,7 @@ module ishim_hf (
     .mx0_ready        (mx6_ready),
     .mx1_ready        (mx7_ready),
     .out_data         (stream_data[3]),
+    .out_crossing     (stream_crossing[3]),
     .out_valid        (stream_valid[3]),
     .out_late         (stream_late[3]),
     .out_ready        (stream_ready[3]),
@@ -313,28 +289,15 @@ module ishim_hf (
     .rst_n                (core_reset_n),
     .rst_hits_n           (hit_reset_n),
     .scan_mode            (scan_mode),
-    .crossing_counter     (crossing),
-    .crossing_next        (crossing_next),
-    .restarted            (restarted),
-    .restarted_next       (restarted_next),
     .sequence_number      (sequence_number),
     .sequence_number_next (sequence_number_next),
-    .base                 (base),
-    .base_next            (base_next),
-    .previous             (previous),
-    .previous_next        (previous_next),
-    .restart_count        (restart_count),
-    .restart_count_next   (restart_count_next),
-    .previous2            (previous2),
-    .previous2_next       (previous2_next),
-    .restart_count2       (restart_count2),
-    .restart_count2_next  (restart_count2_next),
     .bx_edge_next         (bx_edge_next),
     .close_setting        (close_setting),
     .close_setting_next   (close_setting_next),
     .clear_late           (clear_late[0]),
     .clear_full           (clear_full[0]),
     .stream_data          (stream_data[1:0]),
+    .stream_crossing      (stream_crossing[1:0]),
     .stream_valid         (stream_valid[1:0]),
     .stream_late          (stream_late[1:0]),
     .stream_ready         (stream_ready[1:0]),
@@ -355,28 +318,15 @@ module ishim_hf (
     .rst_n                (core_reset_n),
     .rst_hits_n           (hit_reset_n),
     .scan_mode            (scan_mode),
-    .crossing_counter     (crossing),
-    .crossing_next        (crossing_next),
-    .restarted            (restarted),
-    .restarted_next       (restarted_next),
     .sequence_number      (sequence_number),
     .sequence_number_next (sequence_number_next),
-    .base                 (base),
-    .base_next            (base_next),
-    .previous             (previous),
-    .previous_next        (previous_next),
-    .restart_count        (restart_count),
-    .restart_count_next   (restart_count_next),
-    .previous2            (previous2),
-    .previous2_next       (previous2_next),
-    .restart_count2       (restart_count2),
-    .restart_count2_next  (restart_count2_next),
     .bx_edge_next         (bx_edge_next),
     .close_setting        (close_setting),
     .close_setting_next   (close_setting_next),
     .clear_late           (clear_late[1]),
     .clear_full           (clear_full[1]),
     .stream_data          (stream_data[3:2]),
+    .stream_crossing      (stream_crossing[3:2]),
     .stream_valid         (stream_valid[3:2]),
     .stream_late          (stream_late[3:2]),
     .stream_ready         (stream_ready[3:2]),

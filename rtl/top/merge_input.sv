@@ -2,14 +2,8 @@ module merge_input (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [1:0]       partition_number,
-  input  logic [11:0]      crossing_counter,
-  input  logic             restarted,
-  input  logic [11:0]      base,
-  input  logic [11:0]      previous,
-  input  logic [12:0]      restart_count,
-  input  logic [11:0]      previous2,
-  input  logic [12:0]      restart_count2,
   input  logic [47:0]      stream_data,
+  input  logic [12:0]      stream_crossing,
   input  logic             stream_valid,
   input  logic             stream_late,
   output logic             stream_ready,
@@ -25,7 +19,7 @@ module merge_input (
 );
 
   logic [1:0]       entry_valid_q;
-  logic [1:0][47:0] slot_data_q;
+  logic [1:0][60:0] slot_data_q;
   logic [1:0][11:0] held_sequence_q;
   logic [1:0]       held_late_q;
   logic [1:0]       held_rebin_q;
@@ -89,7 +83,7 @@ module merge_input (
       ready_q <= ~entry_valid_next[1];
 
       if (accept) begin
-        slot_data_q[write_slot_q] <= stream_data;
+        slot_data_q[write_slot_q] <= {stream_crossing, stream_data};
         write_slot_q <= ~write_slot_q;
       end
 
@@ -118,14 +112,16 @@ module merge_input (
     end
   end
 
-  // rebin and crossing number of the head, from the entry-order copy
-  logic [47:0] head;
+  // rebin and crossing number of the head, from the entry-order copy and the
+  // crossing that the partition carried from the lane port
+  logic [60:0] head;
   logic [11:0] head_sequence;
   logic        head_late;
   logic        rebin;
   logic [12:0] binned_time;
   logic [11:0] binned_crossing;
   logic [11:0] binned_sequence;
+  logic        count_start;
   logic [11:0] crossing_same;
   logic [11:0] crossing_before;
 
@@ -136,28 +132,11 @@ module merge_input (
   // ahead of the current crossing, and one held through a long stall may seem to
   assign head_late = held_late_q[0];
 
-  // crossing number by the newest count that holds the sequence number
-  function automatic logic [11:0] crossing_of(input logic [11:0] sequence_in);
-    logic [11:0] from_base;
-    logic [11:0] from_previous;
-    logic [11:0] from_previous2;
-
-    from_base = sequence_in - base;
-    from_previous = sequence_in - previous;
-    from_previous2 = sequence_in - previous2;
-    if (from_base <= crossing_counter) begin
-      crossing_of = from_base;
-    end else if (restarted & ({1'b0, from_previous} < restart_count)) begin
-      crossing_of = from_previous;
-    end else if (restarted & ({1'b0, from_previous2} < restart_count2)) begin
-      crossing_of = from_previous2;
-    end else begin
-      crossing_of = from_base;
-    end
-  endfunction
-
-  assign crossing_same = crossing_of(head_sequence);
-  assign crossing_before = crossing_of(head_sequence - 12'd1);
+  // the first crossing of a count that a BC0 began carries the number of the
+  // crossing before it
+  assign count_start = head[60];
+  assign crossing_same = count_start ? 12'd0 : head[59:48];
+  assign crossing_before = count_start ? head[59:48] : head[59:48] - 12'd1;
 
   assign rebin = held_rebin_q[0];
   assign binned_time = (head[14:13] == 2'b10) ? 13'd0 : head[12:0];

@@ -5,28 +5,15 @@ module uplink_lane #(
   input  logic             rst_n,
   input  logic             rst_hits_n,
   input  logic             scan_mode,
-  input  logic [11:0]      crossing_counter,
-  input  logic [11:0]      crossing_next,
-  input  logic             restarted,
-  input  logic             restarted_next,
   input  logic [11:0]      sequence_number,
   input  logic [11:0]      sequence_number_next,
-  input  logic [11:0]      base,
-  input  logic [11:0]      base_next,
-  input  logic [11:0]      previous,
-  input  logic [11:0]      previous_next,
-  input  logic [12:0]      restart_count,
-  input  logic [12:0]      restart_count_next,
-  input  logic [11:0]      previous2,
-  input  logic [11:0]      previous2_next,
-  input  logic [12:0]      restart_count2,
-  input  logic [12:0]      restart_count2_next,
   input  logic             bx_edge_next,
   input  logic [3:0]       close_setting,
   input  logic [3:0]       close_setting_next,
   input  logic             clear_late,
   input  logic             clear_full,
   input  logic [1:0][47:0] stream_data,
+  input  logic [1:0][12:0] stream_crossing,
   input  logic [1:0]       stream_valid,
   input  logic [1:0]       stream_late,
   output logic [1:0]       stream_ready,
@@ -69,38 +56,17 @@ module uplink_lane #(
   assign lane_rst_n = lane_reset_q | scan_mode;
   assign count_rst_n = count_reset_q | scan_mode;
 
-  // counter, sequence and close delay copies. they load the next value in the core
+  // sequence and close delay copies. they load the next value in the core
   // cycle before a bx edge, so they are exact in every lane clock cycle but the first
   // after the gate opens, when the lane is empty. each input has its own set, and keep
   // stops synthesis from merging them
-  logic [11:0]      crossing_load;
-  logic             restarted_load;
   logic [11:0]      sequence_load;
-  logic [11:0]      base_load;
-  logic [11:0]      previous_load;
-  logic [12:0]      restart_count_load;
-  logic [11:0]      previous2_load;
-  logic [12:0]      restart_count2_load;
   logic [3:0]       setting_load;
   logic [3:0]       delay_load;
-  logic [1:0][11:0] crossing_q;
-  logic [1:0]       restarted_q;
   logic [1:0][11:0] sequence_q;
-  logic [1:0][11:0] base_q;
-  logic [1:0][11:0] previous_q;
-  logic [1:0][12:0] restart_count_q;
-  logic [1:0][11:0] previous2_q;
-  logic [1:0][12:0] restart_count2_q;
   logic [2:0][3:0]  close_delay_q;
 
-  assign crossing_load = bx_edge_next ? crossing_next : crossing_counter;
-  assign restarted_load = bx_edge_next ? restarted_next : restarted;
   assign sequence_load = bx_edge_next ? sequence_number_next : sequence_number;
-  assign base_load = bx_edge_next ? base_next : base;
-  assign previous_load = bx_edge_next ? previous_next : previous;
-  assign restart_count_load = bx_edge_next ? restart_count_next : restart_count;
-  assign previous2_load = bx_edge_next ? previous2_next : previous2;
-  assign restart_count2_load = bx_edge_next ? restart_count2_next : restart_count2;
   assign setting_load = bx_edge_next ? close_setting_next : close_setting;
 
   always_comb begin
@@ -117,23 +83,9 @@ module uplink_lane #(
     (* keep *)
     always_ff @(posedge clk or negedge lane_rst_n) begin
       if (!lane_rst_n) begin
-        crossing_q[i] <= '0;
-        restarted_q[i] <= 1'b0;
         sequence_q[i] <= '0;
-        base_q[i] <= '0;
-        previous_q[i] <= '0;
-        restart_count_q[i] <= '0;
-        previous2_q[i] <= '0;
-        restart_count2_q[i] <= '0;
       end else begin
-        crossing_q[i] <= crossing_load;
-        restarted_q[i] <= restarted_load;
         sequence_q[i] <= sequence_load;
-        base_q[i] <= base_load;
-        previous_q[i] <= previous_load;
-        restart_count_q[i] <= restart_count_load;
-        previous2_q[i] <= previous2_load;
-        restart_count2_q[i] <= restart_count2_load;
       end
     end
   end
@@ -176,14 +128,8 @@ module uplink_lane #(
       .clk              (clk),
       .rst_n            (lane_rst_n),
       .partition_number ({LANE, 1'(i)}),
-      .crossing_counter (crossing_q[i]),
-      .restarted        (restarted_q[i]),
-      .base             (base_q[i]),
-      .previous         (previous_q[i]),
-      .restart_count    (restart_count_q[i]),
-      .previous2        (previous2_q[i]),
-      .restart_count2   (restart_count2_q[i]),
       .stream_data      (stream_data[i]),
+      .stream_crossing  (stream_crossing[i]),
       .stream_valid     (stream_valid[i]),
       .stream_late      (stream_late[i]),
       .stream_ready     (stream_ready[i]),
