@@ -433,7 +433,7 @@ The crossing counter ``C`` is a 12-bit bx register. It is 0 while the internal b
 
 Beside ``C`` the block keeps the crossing sequence ``Q``, which a BC0 does not restart, and the sequence numbers and lengths of the current count and the two counts before it. The partitions and the reorder buffer work on sequence numbers, so a BC0 changes neither the order of the crossings nor their distance from one another. The top holds ``Q`` and the register that restarts the count. ``C`` and the other registers of the table are held in the partitions, where the lane tag mapping uses them.
 
-Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge.
+Each partition keeps its own copy of ``C``, ``Q``, ``B``, ``L``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, clocked by ``clk_bx``, cleared by its ``rst_bx_n`` to the reset values of the table and loaded as the table says at each edge at which its ``bc0`` pin is 1. Its ``Q`` counts up at every edge and is set to 0 at each edge at which its ``sequence_wrap`` pin is 1. The top drives ``bc0`` from the register that restarts its own counter and ``sequence_wrap`` from its ``Q`` (1 while ``Q`` is 4095), so the copies hold the top's values after every bx edge. A copy that differs, after an upset or after a power-up without a bx reset, agrees again once the top's ``Q`` has wrapped and three BC0s have followed: ``Q`` at the wrap, ``C``, ``L`` and ``F`` at the first BC0, ``B`` at the first BC0 after the wrap, ``P`` and ``N`` one BC0 later and ``P2`` and ``N2`` one more later. The top's counter also takes its reset values at the edge at which the bx reset asserts, and a copy takes them from the reset itself right after that edge.
 
 The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx cycle, two such cycles lie at least two edges apart, and it is 0 while the partition's ``rst_bx_n`` is low. Crossing 0 of the new count is the bx cycle that starts at the edge at which ``bc0`` falls (n+2), so the matrix's words of the new count are offered at edge n+3 or later.
 
@@ -475,6 +475,11 @@ The BC0 contract at a partition's pins is that ``bc0`` is 1 for exactly one bx c
      - 0
      - the previous ``N``
      - length of the count before the previous one; 0 when none is known
+   * - ``L``
+     - 12
+     - 4095
+     - ``C`` before that edge
+     - number of the crossing before crossing 0 of the current count
    * - restart flag ``F``
      - 1
      - set
@@ -525,7 +530,7 @@ A partition's ``out_oldest`` and the ``crossing`` field of each hit that it send
      - ``out_crossing[11:0]``
    * - x = 0 and ``F`` set (crossing 0 of a count that a BC0 or a bx reset began)
      - 1
-     - ``N`` - 1, the number of the crossing before
+     - ``L``, the number of the crossing before
    * - otherwise
      - 0
      - x
@@ -567,7 +572,7 @@ Crossing ``W`` closes when both partitions of the lane have ``E(p)`` at least ``
 
 Under uplink backpressure ``W`` stands still while ``Q`` runs on, so (``Q`` - ``W``) mod 4096 no longer gives the true lag once a stall lasts 4,096 crossings, and a held hit can then seem to lie ahead of ``Q``. The limit ``M`` lets such a hit wait. The lane is held back from the core cycle in which (``Q`` - ``W``) mod 4096 grows from 1023 to 1024 until it falls from 1024 to 1023 or ``W`` jumps. While it is held back, ``W`` follows the progress only when neither partition holds a hit, and it jumps to the progress when the slots are empty and a waiting hit lies beyond the limit, which after a stall of about a multiple of 4,096 crossings is a new hit below the held ones. Otherwise ``W`` advances by one crossing per core cycle, so after a stall of n crossings it is back within ``D`` of ``Q`` about (n mod 4096) / 2 bx cycles after the held hits have been read, and the hits offered meanwhile wait at the lane ports. Every held hit leaves, in crossing order, followed by the hits offered after the stall.
 
-A BC0 restarts ``C`` and loads ``B``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
+A BC0 restarts ``C`` and loads ``B``, ``L``, ``P``, ``N``, ``P2``, ``N2`` and ``F``, and does nothing else to the partitions or the reorder buffer. No crossing closes early, no input is held and nothing is flushed. A hit tagged before the BC0 kept the sequence number of its own crossing from its lane port on, so the partition orders it ahead of the hits tagged after the BC0, its progress holds the crossing open, it is written into the slot of its own crossing, and its uplink word carries its own tag. This holds at a BC0 at any count and through a second BC0 while the hits of the first are inside the block, for every hit first offered within the limits of `Lane tag mapping`_.
 
 A bx reset restarts ``C`` and ``Q`` and loads the registers of the crossing counter as the table gives. Either reset empties the skid buffers, merge registers, reorder slots and uplink queues, and the partitions discard every hit that they hold (see `Resets`_). No open crossing is read out, and ``W`` follows the progress as for an empty lane. Apart from a word that an uplink takes at the first core edge after the reset asserts (see `Clocks and resets`_), no hit accepted before a reset leaves the block, and every hit accepted after it is handled as a hit of the new count. With the matrix lanes in crossing order and each hit first offered at an age below ``D``, only a late hit of the lane tag mapping is dropped as late. Disorder of any size, which the integration chapter forbids, can make hits late, because an older word waiting at its port behind newer hits of its lane is in no progress term.
 
@@ -784,10 +789,10 @@ A reset of either domain discards every hit inside the partitions and the top, a
    * - ``LATE``, ``FULL``
      - kept
      - cleared to reset values
-   * - ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F``, ``CLOSE``, downlink receiver
+   * - ``Q``, ``CLOSE``, downlink receiver
      - reset values (see `Crossing counter`_)
      - kept; packets ignored while the reset is asserted
-   * - partitions' copies of ``C``, ``Q``, ``B``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping
+   * - partitions' copies of ``C``, ``Q``, ``B``, ``L``, ``P``, ``N``, ``P2``, ``N2``, ``F`` and the held counts of the lane tag mapping
      - reset values
      - kept
    * - ``cfg_rdata``

@@ -7,6 +7,7 @@ module crossing_copy (
   output logic [11:0] sequence_number,
   output logic        restarted,
   output logic [11:0] base,
+  output logic [11:0] restart_crossing,
   output logic [11:0] previous,
   output logic [12:0] restart_count,
   output logic [11:0] previous2,
@@ -17,6 +18,7 @@ module crossing_copy (
   logic        restarted_q;
   logic [11:0] sequence_q;
   logic [11:0] base_q;
+  logic [11:0] restart_crossing_q;
   logic [11:0] previous_q;
   logic [12:0] restart_count_q;
   logic [11:0] previous2_q;
@@ -38,6 +40,7 @@ module crossing_copy (
       restarted_q <= 1'b1;
       sequence_q <= '0;
       base_q <= '0;
+      restart_crossing_q <= 12'd4095;
       previous_q <= '0;
       restart_count_q <= 13'd4096;
       previous2_q <= '0;
@@ -48,6 +51,7 @@ module crossing_copy (
       sequence_q <= sequence_next;
       if (bc0) begin
         base_q <= sequence_next;
+        restart_crossing_q <= crossing_q;
         previous_q <= base_q;
         restart_count_q <= count_length;
         previous2_q <= previous_q;
@@ -60,6 +64,7 @@ module crossing_copy (
   assign sequence_number = sequence_q;
   assign restarted = restarted_q;
   assign base = base_q;
+  assign restart_crossing = restart_crossing_q;
   assign previous = previous_q;
   assign restart_count = restart_count_q;
   assign previous2 = previous2_q;

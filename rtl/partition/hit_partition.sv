@@ -46,6 +46,7 @@ module hit_partition #(
   logic [11:0] sequence_number;
   logic        restarted;
   logic [11:0] base;
+  logic [11:0] restart_crossing;
   logic [11:0] previous;
   logic [12:0] restart_count;
   logic [11:0] previous2;
@@ -74,6 +75,7 @@ module hit_partition #(
     .sequence_number (sequence_number),
     .restarted       (restarted),
     .base            (base),
+    .restart_crossing (restart_crossing),
     .previous        (previous),
     .restart_count   (restart_count),
     .previous2       (previous2),
@@ -90,6 +92,7 @@ module hit_partition #(
     .sequence_number  (sequence_number),
     .restarted        (restarted),
     .base             (base),
+    .restart_crossing (restart_crossing),
     .previous         (previous),
     .restart_count    (restart_count),
     .previous2        (previous2),
@@ -115,6 +118,7 @@ module hit_partition #(
     .sequence_number  (sequence_number),
     .restarted        (restarted),
     .base             (base),
+    .restart_crossing (restart_crossing),
     .previous         (previous),
     .restart_count    (restart_count),
     .previous2        (previous2),

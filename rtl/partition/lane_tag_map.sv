@@ -8,6 +8,7 @@ module lane_tag_map (
   input  logic [11:0] sequence_number,
   input  logic        restarted,
   input  logic [11:0] base,
+  input  logic [11:0] restart_crossing,
   input  logic [11:0] previous,
   input  logic [12:0] restart_count,
   input  logic [11:0] previous2,
@@ -72,7 +73,7 @@ module lane_tag_map (
   logic [12:0] offered_crossing;
 
   assign count_start = restarted & (tag == 12'd0);
-  assign offered_crossing = count_start ? {1'b1, 12'(restart_count - 13'd1)} : {1'b0, tag};
+  assign offered_crossing = count_start ? {1'b1, restart_crossing} : {1'b0, tag};
 
   // a waiting word keeps the s, the crossing and the late mark of its first offer
   // through any BC0. it is old after 1,024 bx edges at the port, counted from that
