@@ -78,9 +78,10 @@ module lane_tag_map (
   // a waiting word keeps the s, the crossing and the late mark of its first offer
   // through any BC0. it is old after 1,024 bx edges at the port, counted from that
   // offer rather than from its tag, which may already be up to N crossings old then.
-  // its age stops at AGE_LIMIT, so that a wait of any length through a core reset
-  // leaves it within the modular compares. only its order against other such words
-  // is then lost, and the partition keeps that for its own two ports
+  // once old, its age stops at AGE_LIMIT, so that a wait of any length through a
+  // core reset leaves it within the modular compares. an old word enters only an
+  // empty partition, and the partition keeps the order of its own two old words, so
+  // only the order against such a word of another partition is lost
   localparam logic [11:0] AGE_LIMIT = 12'd1984;
 
   logic        waiting_q;
@@ -97,7 +98,7 @@ module lane_tag_map (
   logic        still_waiting;
 
   assign held_age = sequence_number - held_sequence_q;
-  assign sequence_kept = (held_age >= AGE_LIMIT) ? sequence_number - (AGE_LIMIT - 12'd1) : held_sequence_q;
+  assign sequence_kept = (old_q & (held_age >= AGE_LIMIT)) ? sequence_number - (AGE_LIMIT - 12'd1) : held_sequence_q;
   assign sequence_now = waiting_q ? held_sequence_q : offered_sequence;
   assign late_now = waiting_q ? held_late_q : (count_now == NO_COUNT);
   assign held_next = lane_valid & ~lane_ready;
