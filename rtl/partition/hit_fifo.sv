@@ -33,6 +33,7 @@ module hit_fifo #(
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int ENTRY_GROUPS = DEPTH / 8;
 
   logic [INDEX_WIDTH-1:0] write_index_q;
   logic                   write_lap_q;
@@ -41,6 +42,14 @@ module hit_fifo #(
   logic [49:0]            entry [DEPTH];
   logic                   room_one_q;
   logic                   room_two_q;
+  logic [DEPTH-1:0]       below_write_q;
+  logic [DEPTH-1:0]       from_read_q;
+
+  // lap copies, one for each group of eight entries in the held search. keep
+  // holds them apart, and each loads only when its lap changes, because
+  // copies loaded in every cycle were merged into one register
+  (* keep *) logic [ENTRY_GROUPS-1:0] write_lap_copy_q;
+  (* keep *) logic [ENTRY_GROUPS-1:0] read_lap_copy_q;
 
   // tag order between the two lane heads
   logic [11:0] tag_difference;
@@ -124,16 +133,26 @@ module hit_fifo #(
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
+  logic [INDEX_WIDTH-1:0] write_index_next;
+
+  assign write_index_next = (write_step >= (INDEX_WIDTH + 1)'(DEPTH)) ? INDEX_WIDTH'(write_step - (INDEX_WIDTH + 1)'(DEPTH))
+                                                                      : INDEX_WIDTH'(write_step);
+
+  // write pointer, with its lap copies and the mask of the entries below it
   always_ff @(posedge clk_bx or negedge rst_either_n) begin
     if (!rst_either_n) begin
       write_index_q <= '0;
       write_lap_q <= 1'b0;
+      write_lap_copy_q <= '0;
+      below_write_q <= '0;
     end else if (write_first) begin
+      write_index_q <= write_index_next;
       if (write_step >= (INDEX_WIDTH + 1)'(DEPTH)) begin
-        write_index_q <= INDEX_WIDTH'(write_step - (INDEX_WIDTH + 1)'(DEPTH));
         write_lap_q <= ~write_lap_q;
-      end else begin
-        write_index_q <= INDEX_WIDTH'(write_step);
+        write_lap_copy_q <= {ENTRY_GROUPS{~write_lap_q}};
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        below_write_q[i] <= INDEX_WIDTH'(i) < write_index_next;
       end
     end
   end
@@ -188,43 +207,77 @@ module hit_fifo #(
   // held entry for the progress monitor: the first that is not late at or
   // after the read index, so that a late head hides no hit behind it. the
   // search has its own select and stays off the read multiplexer
-  logic [DEPTH-1:0]   at_or_after_read;
-  logic [DEPTH-1:0]   stored;
-  logic [DEPTH-1:0]   candidate;
-  logic [2*DEPTH-1:0] search;
-  logic [2*DEPTH-1:0] search_first;
-  logic [DEPTH-1:0]   held_select;
+  localparam int SEARCH_GROUPS = 2 * ENTRY_GROUPS;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      at_or_after_read[i] = INDEX_WIDTH'(i) >= read_index_q;
-      if (write_lap_q == read_lap_q) begin
-        stored[i] = at_or_after_read[i] & (INDEX_WIDTH'(i) < write_index_q);
-      end else begin
-        stored[i] = at_or_after_read[i] | (INDEX_WIDTH'(i) < write_index_q);
+  if (DEPTH % 8 != 0) begin : g_depth_check
+    $error("hit_fifo: DEPTH must be a multiple of 8");
+  end
+
+  logic [ENTRY_GROUPS-1:0] laps_differ;
+  logic [DEPTH-1:0]        not_late;
+  logic [2*DEPTH-1:0]      search;
+  logic [2*DEPTH-1:0]      search_first;
+
+  assign laps_differ = write_lap_copy_q ^ read_lap_copy_q;
+
+  // the lower half holds the entries from the read index to the end while the
+  // write index is a lap ahead, the upper half every stored entry. the upper
+  // half repeats the lower one on purpose, so that a wrapped FIFO whose entries
+  // to the end are all late takes the same gates as one without the wrap
+  for (genvar i = 0; i < DEPTH; i++) begin : g_search_entry
+    assign not_late[i] = ~entry[i][$high(entry[i])];
+    assign search[i] = not_late[i] & laps_differ[i/8] & from_read_q[i];
+    assign search[DEPTH+i] = not_late[i] & ((from_read_q[i] & below_write_q[i]) | (laps_differ[i/8] & (from_read_q[i] | below_write_q[i])));
+  end
+
+  // first set bit by groups of eight: the first group that holds one, and the
+  // first bit inside each group. keep holds the two levels apart, because the
+  // mapper otherwise chains them
+  (* keep *) logic [SEARCH_GROUPS-1:0] group_any;
+  (* keep *) logic [SEARCH_GROUPS-1:0] group_first;
+  (* keep *) logic [2*DEPTH-1:0]       in_group_first;
+
+  for (genvar g = 0; g < SEARCH_GROUPS; g++) begin : g_search_group
+    assign group_any[g] = |search[8*g +: 8];
+
+    if (g == 0) begin : g_lead
+      assign group_first[g] = group_any[g];
+    end else begin : g_rest
+      assign group_first[g] = group_any[g] & ~|group_any[g-1:0];
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_bit
+      if (k == 0) begin : g_lead
+        assign in_group_first[8*g] = search[8*g];
+      end else begin : g_rest
+        assign in_group_first[8*g+k] = search[8*g+k] & ~|search[8*g +: k];
       end
-      candidate[i] = stored[i] & ~entry[i][49];
+      assign search_first[8*g+k] = in_group_first[8*g+k] & group_first[g];
     end
   end
 
-  assign search = {candidate & ~at_or_after_read, candidate & at_or_after_read};
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < 2 * DEPTH; i++) begin
-      search_first[i] = search[i] & ~seen;
-      seen = seen | search[i];
-    end
-  end
+  // fold the halves
+  (* keep *) logic [DEPTH-1:0] held_select;
 
   assign held_select = search_first[DEPTH-1:0] | search_first[2*DEPTH-1:DEPTH];
-  assign held_valid = |candidate;
+  assign held_valid = |group_any[SEARCH_GROUPS-1:ENTRY_GROUPS];
+
+  // tag and-or by groups of eight
+  (* keep *) logic [11:0] group_tag [ENTRY_GROUPS];
+
+  for (genvar g = 0; g < ENTRY_GROUPS; g++) begin : g_tag_group
+    always_comb begin
+      group_tag[g] = '0;
+      for (int i = 8 * g; i < 8 * g + 8; i++) begin
+        group_tag[g] = group_tag[g] | (entry[i][11:0] & {12{held_select[i]}});
+      end
+    end
+  end
 
   always_comb begin
     held_tag = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      held_tag = held_tag | (entry[i][11:0] & {12{held_select[i]}});
+    for (int g = 0; g < ENTRY_GROUPS; g++) begin
+      held_tag = held_tag | group_tag[g];
     end
   end
 
@@ -277,11 +330,19 @@ module hit_fifo #(
     if (!rst_either_n) begin
       read_index_q <= '0;
       read_lap_q <= 1'b0;
+      read_lap_copy_q <= '0;
+      from_read_q <= '1;
       room_one_q <= 1'b1;
       room_two_q <= 1'b1;
     end else begin
       read_index_q <= read_index_next;
       read_lap_q <= read_lap_next;
+      if (read_lap_next != read_lap_q) begin
+        read_lap_copy_q <= {ENTRY_GROUPS{read_lap_next}};
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        from_read_q[i] <= INDEX_WIDTH'(i) >= read_index_next;
+      end
       room_one_q <= ~full | read;
       room_two_q <= ~full & (~nearly_full | read);
     end
