@@ -523,10 +523,20 @@ The plan was reviewed against the requirements before design work, and again aft
      - serious
      - The FIFO and the output buffer each give the progress monitor their first entry that is not late, searched from the read index by the entries' late bits, with a select of its own beside the read multiplexer. The lag of ``out_oldest`` stays at two core cycles.
      - partition bench test=late_progress, the case and random traffic with a late word in four (fails on the RTL before the mend)
+   * - R103
+     - Core reset from bx edge 0 to 4,310, ``CLOSE`` at 2: ``mx0`` offers a word of crossing c at edge 30 and ``mx1`` one of c + 4,080 at edge 4,110, both waiting; 300 crossings of traffic on ``mx0`` to ``mx3`` follow. ``mx0``'s word is old and enters first, and ``W`` follows it. ``mx1``'s word then has an age of 209 crossings from ``Q`` against 193 for ``mx0``'s (4,289 mod 4096), lies behind ``W`` and is dropped as late. The same with ``mx1``'s word offered 1,500 crossings before the reset ends.
+     - serious
+     - An old word's age stops at 1,984 crossings while it waits: its s then follows ``Q`` - 1,984, so every sequence number at the top stays within 2,048 crossings of ``Q`` however long the wait. Its crossing number travels beside s and is not changed. Two such words of different partitions of one uplink lane carry the same s and leave in either order between them.
+     - top test=long_reset_wait (both cases, fails on the RTL before the mend)
+   * - R104
+     - A hit with three BC0s, or one BC0 and 4,096 crossings, in its life: 150 BC0 packets in a row with every lane at 30% to 90% load give 5 to 82 hits per run with a crossing other than their tag; a hold of ``ul0`` through three BC0s two crossings apart sends 44 hits with crossings 4042 to 4085 instead of 2629 to 2672; BC0s at the orbit with ``ul0`` held for 10,000 bx edges give 91 to 94 wrong crossings. The merge turned s back into a crossing number by the last three count bases only.
+     - serious
+     - The partition takes the crossing number for the uplink at the lane port, where the tag is the crossing number, keeps it with a waiting word and carries it through its FIFO, pipeline and output buffer to a new pin group ``out_crossing``. Crossing 0 of a count that a BC0 began carries the number of the crossing before it, ``L``, which each partition's copy of the counter keeps. The merge takes the uplink crossing from it, and the top's counter keeps only ``Q``.
+     - top test=bc0_burst, test=bc0_hold and test=orbit_stall (fail on the RTL before the mend); partition bench checks ``out_crossing`` of every hit
 
 Equivalent mutant
 -----------------
 
 The surviving mutant that sticks ``head_valid`` at 0 in ``busy_q`` of the partition's progress monitor changes no port. ``head_valid`` is the OR of the FIFO's non-empty flag, the five pipeline stages, the output buffer and the output register. A hit passes from each of these to the next at one edge, so one of them holds it while it is inside. ``head_valid`` can therefore rise only at a bx edge w that writes a lane input register into the FIFO, and ``lanes_valid`` was 1 before w. That register was loaded at an earlier bx edge a, which also sets a wake copy, so the gate passes the core edge after a, and ``busy_q`` takes ``lanes_valid`` there. From then on ``busy_q`` keeps the gate open while ``lanes_valid`` is 1. Edge w is therefore clocked and loads ``lanes_valid_q`` with 1, and the next edge loads ``head_valid_q`` with 1, which then holds as long as ``head_valid`` does. At every clocked edge with ``head_valid`` at 1, one of ``lanes_valid``, ``lanes_valid_q`` or ``head_valid_q`` is 1, so ``busy_q`` takes the same value with or without the term. A core reset clears the progress registers together with the FIFO, the pipeline and the lane registers. A bx reset alone empties only the FIFO and the lane registers while the progress registers keep running, which only removes hits. ``scan_en`` only adds clocked edges. The argument is written by hand and has not been checked by a tool.
 
-A mutant that takes the reset away from one of the sequence registers of the top's crossing counter, for example ``previous_q``, also changes no port. The bx reset reaches those registers from the retiming register after the top's synchronizer, which falls right after a bx edge k. Each register's D input is its reset value whenever ``resetting`` is 1, and ``resetting`` is 1 whenever ``rst_bx_next_n`` is 0, which fell before edge k because the synchronizer's output feeds the retiming register. At edge k the register without its reset therefore takes its reset value and keeps it through every edge of the reset, and ``resetting`` stays 1 through the edge at which the bx reset ends, so it is released with the others. Before the first bx reset the registers hold any value in both cases, and with ``scan_mode`` at 1 the reset is inactive in both. The argument is written by hand and has not been checked by a tool. It does not hold for a partition's copy, which has no ``resetting`` term.
+A mutant that takes the reset away from the sequence register of the top's crossing counter, ``sequence_number_q``, also changes no port. The bx reset reaches that register from the retiming register after the top's synchronizer, which falls right after a bx edge k. Its D input is its reset value whenever ``resetting`` is 1, and ``resetting`` is 1 whenever ``rst_bx_next_n`` is 0, which fell before edge k because the synchronizer's output feeds the retiming register. At edge k the register without its reset therefore takes its reset value and keeps it through every edge of the reset, and ``resetting`` stays 1 through the edge at which the bx reset ends, so it is released as if it had one. Before the first bx reset the register holds any value in both cases, and with ``scan_mode`` at 1 the reset is inactive in both. The argument is written by hand and has not been checked by a tool. It does not hold for a partition's copy, which has no ``resetting`` term.
