@@ -526,7 +526,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - R103
      - Core reset from bx edge 0 to 4,310, ``CLOSE`` at 2: ``mx0`` offers a word of crossing c at edge 30 and ``mx1`` one of c + 4,080 at edge 4,110, both waiting; 300 crossings of traffic on ``mx0`` to ``mx3`` follow. ``mx0``'s word is old and enters first, and ``W`` follows it. ``mx1``'s word then has an age of 209 crossings from ``Q`` against 193 for ``mx0``'s (4,289 mod 4096), lies behind ``W`` and is dropped as late. The same with ``mx1``'s word offered 1,500 crossings before the reset ends.
      - serious
-     - An old word's age stops at 1,984 crossings while it waits: its s then follows ``Q`` - 1,984, so every sequence number at the top stays within 2,048 crossings of ``Q`` however long the wait. Its crossing number travels beside s and is not changed. Two such words of different partitions of one uplink lane carry the same s and leave in either order between them.
+     - While the core reset is asserted, an old word's age stops at 1,984 crossings: its s then follows ``Q`` - 1,984, so every sequence number stays within 2,048 crossings of ``Q`` when the block starts again, however long the reset. Under an uplink stall the ages run on, as the held hits' do. Its crossing number travels beside s and is not changed. Two such words of different partitions of one uplink lane carry the same s and leave in either order between them.
      - top test=long_reset_wait (both cases, fails on the RTL before the mend)
    * - R104
      - A hit with three BC0s, or one BC0 and 4,096 crossings, in its life: 150 BC0 packets in a row with every lane at 30% to 90% load give 5 to 82 hits per run with a crossing other than their tag; a hold of ``ul0`` through three BC0s two crossings apart sends 44 hits with crossings 4042 to 4085 instead of 2629 to 2672; BC0s at the orbit with ``ul0`` held for 10,000 bx edges give 91 to 94 wrong crossings. The merge turned s back into a crossing number by the last three count bases only.

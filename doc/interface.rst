@@ -404,7 +404,7 @@ A head that is not written is held. A lane whose head is held lowers its ``ready
 
 The FIFO holds ``HIT_FIFO_DEPTH`` words (32) and is read by the core side at most once per core cycle, only when the output buffer has room for every hit in flight. Nothing stalls inside the pipeline. The partition sends hits in the order in which they were written to the FIFO, less the dropped ones.
 
-A word that is offered at a lane port and not accepted at that bx edge waits there. A waiting word that is not late becomes old at the 1,024th bx edge after its first offer if it is not accepted at that edge either, so a word accepted within 1,024 bx edges of its first offer is never old, whatever its tag. Only a long uplink stall or a long core reset can make a word old. A partition settles at the bx edge at which the oldest hit inside has an age of 1,024 to 2,047, or at the bx edge after the one at which a port word becomes old. While it settles, a lane accepts only a kept word, and the partition ends settling once it holds no hit that is not late, keeps no word and no port word is old. If no port word is old at the settle edge, the kept words are the words offered at that edge. Whenever the settling partition is empty and keeps no word, the older of its old port words is kept, alone, and the other lane accepts nothing until that word has left. Two port words are ordered by modular compare while neither is old, an old word is older than one that is not, and two old words keep the order that held when the second became old. A word that is not kept takes no part in the lane order. The age of an old word stops at 1,984 crossings: from the bx edge at which an old word reaches that age, its s follows ``Q`` - 1,984, so that a wait of any length, through a core reset or an uplink stall, leaves every sequence number at the top within 2,048 crossings of ``Q`` when the word is taken. Its crossing number is not changed (see `Lane tag mapping`_). Two words that have both waited 1,984 crossings or more at the ports of different partitions of one uplink lane carry the same s, so they leave in either order between them, each with its own crossing. The hits inside a partition therefore never lie more than about 1,030 crossings apart, whatever the length of a stall or a reset, so the modular compares of the lane order and of ``out_oldest`` hold.
+A word that is offered at a lane port and not accepted at that bx edge waits there. A waiting word that is not late becomes old at the 1,024th bx edge after its first offer if it is not accepted at that edge either, so a word accepted within 1,024 bx edges of its first offer is never old, whatever its tag. Only a long uplink stall or a long core reset can make a word old. A partition settles at the bx edge at which the oldest hit inside has an age of 1,024 to 2,047, or at the bx edge after the one at which a port word becomes old. While it settles, a lane accepts only a kept word, and the partition ends settling once it holds no hit that is not late, keeps no word and no port word is old. If no port word is old at the settle edge, the kept words are the words offered at that edge. Whenever the settling partition is empty and keeps no word, the older of its old port words is kept, alone, and the other lane accepts nothing until that word has left. Two port words are ordered by modular compare while neither is old, an old word is older than one that is not, and two old words keep the order that held when the second became old. A word that is not kept takes no part in the lane order. While ``rst_core_n`` is low, the age of an old word stops at 1,984 crossings: from the bx edge at which an old word reaches that age, its s follows ``Q`` - 1,984, so that a core reset of any length leaves every sequence number within 2,048 crossings of ``Q`` when the block starts again, which it does empty. Under an uplink stall the ages run on, because the hits held at the top keep theirs. Its crossing number is not changed (see `Lane tag mapping`_). Two words that have both waited 1,984 crossings or more at the ports of different partitions of one uplink lane carry the same s, so they leave in either order between them, each with its own crossing. The hits inside a partition therefore never lie more than about 1,030 crossings apart, whatever the length of a stall or a reset, so the modular compares of the lane order and of ``out_oldest`` hold.
 
 ``mx*_ready`` is 0 while either reset is asserted and from the bx edge at which either synchronized reset asserts. It rises at the first bx edge at which neither reset is asserted (edge k+3 when ``rst_bx_n`` is sampled high at edge k). A word offered at that edge is accepted if ``ready`` is 1 and is then processed normally.
 
@@ -516,7 +516,7 @@ A lane word with tag x is given the sequence number of the latest crossing numbe
      - ``B`` + x
      - in the current count's previous pass through 4096 when ``F`` is clear; with ``F`` set, in no known count
 
-All sums are modulo 4096. A word that is not accepted at that edge keeps the s and the late mark of its first offer until it is accepted, however many BC0s pass, except that the s of an old word follows ``Q`` once its age reaches 1,984 crossings (see `Lane input and hit FIFO`_). The partition holds both per lane in bx registers that only the bx reset clears.
+All sums are modulo 4096. A word that is not accepted at that edge keeps the s and the late mark of its first offer until it is accepted, however many BC0s pass, except that the s of an old word follows ``Q`` once its age reaches 1,984 crossings while the core reset is asserted (see `Lane input and hit FIFO`_). The partition holds both per lane in bx registers that only the bx reset clears.
 
 The mapping gives every hit its own crossing when the hit is first offered before the next crossing with the same number has begun. For a hit of crossing x whose count a BC0 ends at edge E, that is no later than edge E + x. A hit offered in its own crossing meets this at every count. A hit first offered at an age of ``N`` or more, which only a BC0 at a count not above that age can cause, takes the later crossing with its number: it is not late and leaves with its own tag, among the hits of that crossing. A hit first offered after a third BC0 since its crossing falls to the last row. A word that the last row maps with ``F`` set at its first offer, in no known count, is late, and no other word is. The partition marks such a word at its port, and the mark stays with the hit through the partition and leaves with it on ``out_late``. A late hit keeps the s of the last row, but that s names no crossing, so the partition leaves it out of its lane order and progress, and the top drops it at the merge (see `Merge and reorder buffer`_).
 

@@ -4,6 +4,7 @@ module lane_tag_map (
   input  logic [47:0] lane_data,
   input  logic        lane_valid,
   input  logic        lane_ready,
+  input  logic        core_reset,
   input  logic [11:0] crossing,
   input  logic [11:0] sequence_number,
   input  logic        restarted,
@@ -78,10 +79,11 @@ module lane_tag_map (
   // a waiting word keeps the s, the crossing and the late mark of its first offer
   // through any BC0. it is old after 1,024 bx edges at the port, counted from that
   // offer rather than from its tag, which may already be up to N crossings old then.
-  // once old, its age stops at AGE_LIMIT, so that a wait of any length through a
-  // core reset leaves it within the modular compares. an old word enters only an
-  // empty partition, and the partition keeps the order of its own two old words, so
-  // only the order against such a word of another partition is lost
+  // while the core reset empties the block, an old word's age stops at AGE_LIMIT,
+  // so that a reset of any length leaves it within the modular compares. the
+  // partition keeps the order of its own two old words, so only the order against
+  // such a word of another partition is lost. under an uplink stall the ages run
+  // on, because the held hits at the top keep theirs
   localparam logic [11:0] AGE_LIMIT = 12'd1984;
 
   logic        waiting_q;
@@ -98,7 +100,7 @@ module lane_tag_map (
   logic        still_waiting;
 
   assign held_age = sequence_number - held_sequence_q;
-  assign sequence_kept = (old_q & (held_age >= AGE_LIMIT)) ? sequence_number - (AGE_LIMIT - 12'd1) : held_sequence_q;
+  assign sequence_kept = (core_reset & old_q & (held_age >= AGE_LIMIT)) ? sequence_number - (AGE_LIMIT - 12'd1) : held_sequence_q;
   assign sequence_now = waiting_q ? held_sequence_q : offered_sequence;
   assign late_now = waiting_q ? held_late_q : (count_now == NO_COUNT);
   assign held_next = lane_valid & ~lane_ready;
