@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 
 # The read multiplexer and the write selection sit with the entries, so that
-# only the 49 bits of read data leave the band. They are found from the entry
+# only the words' read data leave the band. They are found from the entry
 # registers' pins, a few levels of logic each way.
 proc band_cone {start direction depth} {
   set found {}
@@ -160,18 +160,13 @@ global_placement -density $band_density -skip_io
 
 # The placer keeps the band's cells inside it, but spreads the rest over the
 # whole core, band included, and legalising then pushed them out by up to
-# 500 um. The rest is placed again with the band's cells fixed and the band
-# blocked. The fence goes then, because repair and clock buffers join no
-# group and failed to legalise beside it.
+# 500 um. The rest is placed again with the band's cells fixed. The fence
+# goes then, because repair and clock buffers join no group and failed to
+# legalise beside it. No blockage keeps the rest out of the band any more:
+# with the carried crossing numbers the rest needs the band's free sites,
+# and a blockage over the band's upper rows left it at 103% of the free
+# area (GPL-0301) even with 62 of the band's 71 rows open (trials of r35).
 set band_cells [$band getInsts]
-set band_box [lindex [[$block findRegion north_band] getBoundaries] 0]
-# The blockage leaves the band's south rows open, because with the band
-# blocked whole the rest of the partition of release 1.2 exceeded its free
-# area (GPL-0301, 101.1%). With eight rows open the long-wait mend's 623
-# more band cells took it to 102.4%; twenty rows place it.
-set band_open_rows 20
-set band_open [expr {[$band_box yMin] + $band_open_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set band_blockage [odb::dbBlockage_create $block [$band_box xMin] $band_open [$band_box xMax] [$band_box yMax]]
 foreach inst $band_cells {
   $band removeInst $inst
   $inst setPlacementStatus FIRM
@@ -179,7 +174,6 @@ foreach inst $band_cells {
 odb::dbGroup_destroy $band
 odb::dbRegion_destroy [$block findRegion north_band]
 global_placement -density $place_density -skip_io -incremental
-odb::dbBlockage_destroy $band_blockage
 foreach inst $band_cells {
   $inst setPlacementStatus PLACED
 }

@@ -41,7 +41,8 @@ module hit_fifo #(
   logic                   write_lap_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic                   read_lap_q;
-  logic [62:0]            entry [DEPTH];
+  logic [49:0]            entry [DEPTH];
+  logic [12:0]            crossing_entry [DEPTH];
   logic                   room_one_q;
   logic                   room_two_q;
   logic [DEPTH-1:0]       below_write_q;
@@ -122,16 +123,20 @@ module hit_fifo #(
   logic                   write_first;
   logic                   write_second;
   logic                   first_lane0;
-  logic [62:0]            first_word;
-  logic [62:0]            second_word;
+  logic [49:0]            first_word;
+  logic [49:0]            second_word;
+  logic [12:0]            first_crossing;
+  logic [12:0]            second_crossing;
   logic [INDEX_WIDTH-1:0] second_index;
   logic [INDEX_WIDTH:0]   write_step;
 
   assign write_first = head0_write | head1_write;
   assign write_second = head0_write & head1_write;
   assign first_lane0 = head0_valid & (~head1_valid | lane0_first);
-  assign first_word = first_lane0 ? {head0_crossing, head0_late, 1'b0, head0_data} : {head1_crossing, head1_late, 1'b1, head1_data};
-  assign second_word = lane0_first ? {head1_crossing, head1_late, 1'b1, head1_data} : {head0_crossing, head0_late, 1'b0, head0_data};
+  assign first_word = first_lane0 ? {head0_late, 1'b0, head0_data} : {head1_late, 1'b1, head1_data};
+  assign second_word = lane0_first ? {head1_late, 1'b1, head1_data} : {head0_late, 1'b0, head0_data};
+  assign first_crossing = first_lane0 ? head0_crossing : head1_crossing;
+  assign second_crossing = lane0_first ? head1_crossing : head0_crossing;
   assign second_index = (write_index_q == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
   assign write_step = {1'b0, write_index_q} + {{(INDEX_WIDTH - 1){1'b0}}, write_second, write_first & ~write_second};
 
@@ -159,12 +164,15 @@ module hit_fifo #(
     end
   end
 
-  // entries, each behind its own bx clock gate
+  // entries, each behind its own bx clock gate. the crossing numbers are kept
+  // apart from the words, because only the words and the read multiplexer fit
+  // in the partition's north band
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        select_first;
     logic        entry_write;
     logic        entry_clock;
-    logic [62:0] word_q;
+    logic [49:0] word_q;
+    logic [12:0] crossing_q;
 
     assign select_first = write_index_q == INDEX_WIDTH'(i);
     assign entry_write = (write_first & select_first) | (write_second & (second_index == INDEX_WIDTH'(i)));
@@ -179,12 +187,15 @@ module hit_fifo #(
     always_ff @(posedge entry_clock or negedge rst_bx_n) begin
       if (!rst_bx_n) begin
         word_q <= '0;
+        crossing_q <= '0;
       end else begin
         word_q <= select_first ? first_word : second_word;
+        crossing_q <= select_first ? first_crossing : second_crossing;
       end
     end
 
     assign entry[i] = word_q;
+    assign crossing_entry[i] = crossing_q;
   end
 
   // read side
@@ -202,7 +213,7 @@ module hit_fifo #(
   always_comb begin
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_data = read_data | (entry[i] & {63{read_select_q[i]}});
+      read_data = read_data | ({crossing_entry[i], entry[i]} & {63{read_select_q[i]}});
     end
   end
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/equiv/hit_fifo.sh [COMMIT]
 # Proves rtl/partition/hit_fifo.sv cycle-exact at its ports against the FIFO
-# of COMMIT (default 80110e4, the last with the rippled held search), by
+# of COMMIT (default 80110e4, the last with the rippled held search and the
+# crossing numbers inside the entries), by
 # k-induction on a miter of both at the partition's depth of 32.
 set -euo pipefail
 cd "$(dirname "$0")/../.."

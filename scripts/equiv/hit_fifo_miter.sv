@@ -107,7 +107,7 @@ module miter #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_comb begin
       if (started) begin
-        assert (u_old.entry[i] == u_new.entry[i]);
+        assert (u_old.entry[i] == {u_new.crossing_entry[i], u_new.entry[i]});
         assert (u_old.g_entry[i].entry_clock == u_new.g_entry[i].entry_clock);
       end
     end
