@@ -66,6 +66,10 @@ package uplink_model_pkg;
     bit synchronizer [2];
     bit retimed;
     bit [1:0] bc0_pipe;
+    // the number that each crossing had, by epoch and serial, so that a
+    // hit's expected crossing does not depend on the registers that the
+    // block keeps (the last three count bases)
+    logic [11:0] numbers [longint];
 
     function new();
       clear();
@@ -88,6 +92,22 @@ package uplink_model_pkg;
       restart_flag = 1;
       serial = 0;
       bc0_pipe = 0;
+    endfunction
+
+    function longint number_key(int epoch_value, longint serial_value);
+      return (longint'(epoch_value) << 32) + serial_value + 4096;
+    endfunction
+
+    // The number that the crossing of a serial had. A bx reset stands for a
+    // BC0 after a full count that began at serial 0, so the crossings before
+    // serial 0 of an epoch are numbered back from 4095.
+    function logic [11:0] number_of(int epoch_value, longint serial_value);
+      longint key;
+
+      key = number_key(epoch_value, serial_value);
+      if (numbers.exists(key))
+        return numbers[key];
+      return 12'(serial_value);
     endfunction
 
     // one bx edge, with the port level sampled there
@@ -133,6 +153,7 @@ package uplink_model_pkg;
         bc0_pipe = {bc0_pipe[0], bc0_header};
       end
 
+      numbers[number_key(epoch, serial)] = value;
       retimed = retimed_next;
       synchronizer[1] = synchronizer[0];
       synchronizer[0] = reset_n;
@@ -314,6 +335,12 @@ package uplink_model_pkg;
     int over_age [2];
     int across_bc0 [2];
     int renamed [2];
+    int wrong_crossing [2];
+    // tag, expected and sent crossing of each word with a wrong crossing
+    logic [11:0] wrong_tag [$];
+    logic [11:0] wrong_expected [$];
+    logic [11:0] wrong_sent [$];
+    int wrong_uplink [$];
     int out_of_order [2];
     int rebinned_to [logic [11:0]];
     int pruned_at;
@@ -350,6 +377,7 @@ package uplink_model_pkg;
         over_age[u] = 0;
         across_bc0[u] = 0;
         renamed[u] = 0;
+        wrong_crossing[u] = 0;
         out_of_order[u] = 0;
       end
       last_age = 0;
@@ -396,8 +424,9 @@ package uplink_model_pkg;
       return 0;
     endfunction
 
-    // the crossing field is judged against every crossing number that the
-    // registers gave the hit's sequence number while it was inside
+    // The crossing field must be the hit's own crossing number, or for a hit
+    // moved to the crossing before, the number that crossing had (see
+    // name_crossings), whatever BC0s and crossings lie in the hit's life.
     function bit word_matches(hit_record hit, int index, logic [47:0] word);
       if (hit.candidates[index][35:0] != word[35:0])
         return 0;
@@ -406,11 +435,9 @@ package uplink_model_pkg;
       return listed(hit.crossings, up_crossing(word));
     endfunction
 
-    // Only a hit younger than 2,048 crossings is sure to keep its own
-    // crossing number, so an older one is matched without it and judged by
-    // its order alone.
-    function bit long_lived(hit_record hit, int index, logic [47:0] word, longint serial, int epoch);
-      return hit.epoch == epoch && serial - hit.tag_serial >= 2048 && hit.candidates[index][35:0] == word[35:0];
+    // a word of a pending hit of this epoch that carries a wrong crossing
+    function bit misnamed(hit_record hit, int index, logic [47:0] word, int epoch);
+      return hit.epoch == epoch && hit.candidates[index][35:0] == word[35:0];
     endfunction
 
     // tag_serial is the serial of the crossing that the lane tag mapping
@@ -433,8 +460,6 @@ package uplink_model_pkg;
       hit.epoch = epoch;
       hit.tag_serial = tag_serial;
       hit.number = number;
-      hit.crossings.push_back(lane_tag(lane_word));
-      hit.previous_crossings.push_back(previous_crossing);
       name_crossings(hit);
       hit.accept_edge = edge_value;
       hit.dropped = lane_dropped(lane_word);
@@ -537,24 +562,22 @@ package uplink_model_pkg;
       return null;
     endfunction
 
+    // A hit leaves with its own tag, the number of the crossing of its
+    // tag_serial, and a hit moved to the crossing before with the number that
+    // the crossing of tag_serial - 1 had, from the counter's record of every
+    // crossing: the last crossing of the count before after a BC0 that
+    // restarted the count at the hit's crossing, and 4095 before the first
+    // crossing after a bx reset. No later register state renames them.
     function void name_crossings(hit_record hit);
-      logic [11:0] crossing;
-      logic [11:0] previous_crossing;
-
-      crossing = counter.crossing_of(hit.number);
-      previous_crossing = counter.crossing_of(hit.number - 12'd1);
-      if (!listed(hit.crossings, crossing))
-        hit.crossings.push_back(crossing);
-      if (!listed(hit.previous_crossings, previous_crossing))
-        hit.previous_crossings.push_back(previous_crossing);
+      hit.crossings.delete();
+      hit.previous_crossings.delete();
+      hit.crossings.push_back(lane_tag(hit.lane_word));
+      hit.previous_crossings.push_back(counter.number_of(hit.epoch, hit.tag_serial - 1));
     endfunction
 
-    // A restart moves the registers by which the merge names a sequence
-    // number, and a hit may enter the merge before or after it.
+    // The expected names are fixed when a hit is taken; a restart changes
+    // none of them.
     function void follow_restart();
-      foreach (hits[i])
-        if (pending(hits[i]))
-          name_crossings(hits[i]);
     endfunction
 
     // only hits still pending are kept in the list
@@ -619,25 +642,58 @@ package uplink_model_pkg;
       found = -1;
       if (pool.exists(key)) begin
         candidates = pool[key];
-        for (int pass = 0; pass < 3 && found < 0; pass++)
+        for (int pass = 0; pass < 2 && found < 0; pass++)
           foreach (candidates[i]) begin
             if (pass == 1)
               expand(candidates[i]);
             foreach (candidates[i].candidates[j])
-              if (found < 0 && (pass < 2 ? word_matches(candidates[i], j, word)
-                                         : long_lived(candidates[i], j, word, serial, epoch))) begin
+              if (found < 0 && word_matches(candidates[i], j, word)) begin
                 found = i;
                 rebinned_word = candidates[i].candidate_rebinned[j];
               end
           end
       end
 
+      hit = null;
       if (found < 0) begin
         hit = discarded_match(uplink, word);
         // an uplink may still take the word at the head of its queue at
         // the first core edge after the reset's bx edge
         if (hit != null && $realtime - hit.discard_time < 1.5 * core_period_ns)
           return;
+      end
+
+      // a word that matches a pending hit in all but its crossing is that
+      // hit, sent with a wrong crossing number
+      if (found < 0 && pool.exists(key)) begin
+        candidates = pool[key];
+        foreach (candidates[i])
+          foreach (candidates[i].candidates[j])
+            if (found < 0 && misnamed(candidates[i], j, word, epoch)) begin
+              found = i;
+              rebinned_word = candidates[i].candidate_rebinned[j];
+            end
+        if (found >= 0) begin
+          hit_record named;
+          logic [11:0] expected;
+          string moved;
+
+          named = candidates[found];
+          expected = rebinned_word ? named.previous_crossings[0] : named.crossings[0];
+          moved = "";
+          if (rebinned_word)
+            moved = ", moved to the crossing before";
+          wrong_crossing[uplink]++;
+          wrong_tag.push_back(lane_tag(named.lane_word));
+          wrong_expected.push_back(expected);
+          wrong_sent.push_back(up_crossing(word));
+          wrong_uplink.push_back(uplink);
+          fail($sformatf("uplink %0d word %012h of lane %0d left with crossing %0d, expected %0d (tag %0d%s)",
+                         uplink, word, named.lane, up_crossing(word), expected, lane_tag(named.lane_word), moved));
+        end
+      end
+
+      if (found < 0) begin
         if (hit != null)
           sent_after_reset++;
         if (hit != null)

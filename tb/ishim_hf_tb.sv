@@ -888,6 +888,9 @@ module ishim_hf_tb;
       $display("uplink %0d: %0d words, %0d rebinned, largest age %0d, %0d ages checked, largest %0d, %0d over %0d", u,
                scoreboard.delivered[u], scoreboard.rebinned[u], scoreboard.max_age[u], scoreboard.checked[u],
                scoreboard.max_checked_age[u], scoreboard.over_age[u], AGE_LIMIT);
+    for (int u = 0; u < 2; u++)
+      $display("uplink %0d: %0d words with a crossing other than their own, %0d sent after a later crossing", u,
+               scoreboard.wrong_crossing[u], scoreboard.out_of_order[u]);
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0)
       $display("BENCH PASS");
