@@ -85,7 +85,9 @@
       "+test=bc0",
       "+test=sparse,last_row,latency",
       "+test=close,load_limit",
-      "+test=gap,long_stall,long_wait"
+      "+test=gap,long_stall,long_wait",
+      "+test=long_reset_wait,orbit_stall",
+      "+test=bc0_burst,bc0_hold"
     ]
   },
   "spec": "doc/interface.rst",

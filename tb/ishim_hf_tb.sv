@@ -3023,6 +3023,268 @@ module ishim_hf_tb;
     idle_partition_case(4097);
   endtask
 
+  // Exact crossing numbers and long waits (tests long_reset_wait,
+  // bc0_burst, bc0_hold and orbit_stall). Each hit must leave with its own
+  // tag as its crossing, or a hit moved to the crossing before with the
+  // number that crossing had, whatever BC0s and crossings lie in its life;
+  // none may be lost or late, and each uplink keeps crossing order. The
+  // scoreboard judges the crossing of every word (wrong_crossing counts the
+  // words of a pending hit that carry another one), and check_exact sums up.
+  int exact_errors_before;
+  int exact_taken_before;
+  int exact_order_before;
+  int exact_wrong_before [2];
+  int exact_wrong_listed;
+  longint exact_from_edge;
+
+  task automatic start_exact();
+    drain();
+    clear_late();
+    exact_errors_before = errors;
+    exact_taken_before = taken[0] + taken[1];
+    exact_order_before = scoreboard.out_of_order[0] + scoreboard.out_of_order[1];
+    for (int u = 0; u < 2; u++)
+      exact_wrong_before[u] = scoreboard.wrong_crossing[u];
+    exact_wrong_listed = scoreboard.wrong_tag.size();
+    exact_from_edge = bx_edge;
+  endtask
+
+  task automatic check_exact(string name);
+    int wrong [2];
+
+    check_long_wait(name, exact_from_edge, exact_errors_before, exact_taken_before, exact_order_before);
+    for (int u = 0; u < 2; u++)
+      wrong[u] = scoreboard.wrong_crossing[u] - exact_wrong_before[u];
+    $display("%s: %0d and %0d hits left uplinks 0 and 1 with a wrong crossing", name, wrong[0], wrong[1]);
+    for (int u = 0; u < 2; u++)
+      if (wrong[u] > 0) begin
+        int first;
+        int last;
+
+        first = -1;
+        last = -1;
+        for (int i = exact_wrong_listed; i < scoreboard.wrong_tag.size(); i++)
+          if (scoreboard.wrong_uplink[i] == u) begin
+            if (first < 0)
+              first = i;
+            last = i;
+          end
+        $display("%s: uplink %0d, first wrong word of tag %0d sent with crossing %0d for %0d, last of tag %0d with %0d for %0d",
+                 name, u, scoreboard.wrong_tag[first], scoreboard.wrong_sent[first], scoreboard.wrong_expected[first],
+                 scoreboard.wrong_tag[last], scoreboard.wrong_sent[last], scoreboard.wrong_expected[last]);
+      end
+    if (wrong[0] + wrong[1] > 0)
+      fail($sformatf("%s: %0d hits left uplink 0 and %0d uplink 1 with a crossing other than their own", name,
+                     wrong[0], wrong[1]));
+  endtask
+
+  // a hit taken from the entry given that has not left
+  function automatic bit entry_pending(int lane, lane_entry entry);
+    foreach (scoreboard.hits[i])
+      if (scoreboard.hits[i].lane == lane && scoreboard.hits[i].lane_word == entry.word
+          && scoreboard.hits[i].accept_edge == entry.accept_edge)
+        return scoreboard.pending(scoreboard.hits[i]);
+    return 0;
+  endfunction
+
+  // A core reset of 4,310 bx edges, counted from edge 0, the first at which
+  // rst_core_n is low, while the crossing counter runs on. mx0 first offers
+  // a word of the crossing that ends at edge 30, and mx1 one of the crossing
+  // that ends at the edge given, 4,080 or 2,780 crossings newer. Both wait at
+  // their ports, mx0's word old, until rst_core_n rises before edge 4,310.
+  // From 12 bx edges later mx0 to mx3 send 0.3 hit per bx for 300
+  // crossings, each hit in its own crossing. Both waiting words must leave,
+  // mx0's first, none late and none lost.
+  task automatic long_reset_case(int second_offer);
+    string name;
+    lane_entry waiting [2];
+
+    name = $sformatf("long reset wait, core reset of 4310 bx edges, mx1 offered at edge %0d", second_offer);
+    start_exact();
+    set_ready(0, 1, 100);
+    rst_core_n = 0;
+    wait_bx(29);
+    lane_extra[0] = 1;
+    wait_bx(1);
+    waiting[0] = lane_queue[0][$];
+    wait_bx(second_offer - 31);
+    lane_extra[1] = 1;
+    wait_bx(1);
+    waiting[1] = lane_queue[1][$];
+    wait_bx(4310 - second_offer);
+    for (int l = 0; l < 2; l++)
+      if (lane_queue[l].size() != 1 || !waiting[l].offered)
+        fail($sformatf("%s: mx%0d holds %0d words at the end of the reset, expected its one waiting word", name, l,
+                       lane_queue[l].size()));
+    rst_core_n = 1;
+    wait_bx(11);
+    set_lanes(0, 3, 30, 1);
+    wait_bx(300);
+    set_lanes(0, 3, 0, 1);
+    drain();
+    $display("%s: mx0 offered crossing %0d at bx edge %0d, mx1 crossing %0d at edge %0d, taken at edges %0d and %0d",
+             name, lane_tag(waiting[0].word), waiting[0].offer_edge - exact_from_edge - 1,
+             lane_tag(waiting[1].word), waiting[1].offer_edge - exact_from_edge - 1,
+             waiting[0].accept_edge - exact_from_edge - 1, waiting[1].accept_edge - exact_from_edge - 1);
+    for (int l = 0; l < 2; l++)
+      if (waiting[l].accept_edge == 0)
+        fail($sformatf("%s: the waiting word of mx%0d was not taken", name, l));
+      else if (entry_pending(l, waiting[l]))
+        fail($sformatf("%s: the waiting word of mx%0d (crossing %0d) was taken and did not leave", name, l,
+                       lane_tag(waiting[l].word)));
+    check_exact(name);
+  endtask
+
+  task automatic run_long_reset_wait();
+    configure_standard();
+    set_ready(0, 1, 100);
+    long_reset_case(4110);
+    long_reset_case(2810);
+  endtask
+
+  // a downlink word outside a packet, other than the sync word
+  function automatic void send_noise();
+    logic [15:0] word;
+
+    word = 16'($urandom);
+    if (word == SYNC_WORD)
+      word = 16'h0000;
+    downlink_words.push_back(word);
+    downlink_owners.push_back(null);
+    downlink_positions.push_back(0);
+  endfunction
+
+  // 150 BC0 packets in a row, with a noise word between about half of them,
+  // so that the count restarts every second or third crossing, while every
+  // lane sends in 30% to 90% of crossings, each hit in its own crossing.
+  task automatic run_bc0_burst();
+    string name;
+    int bc0_seen;
+    int noise;
+
+    name = "BC0 burst, 150 BC0 packets in a row";
+    configure_standard();
+    set_ready(0, 1, 100);
+    start_exact();
+    for (int l = 0; l < LANES; l++)
+      set_lanes(l, l, 30 + $urandom_range(60), 1);
+    $display("%s: mx0 to mx7 send in %0d %0d %0d %0d %0d %0d %0d %0d percent of crossings", name, lane_rate[0],
+             lane_rate[1], lane_rate[2], lane_rate[3], lane_rate[4], lane_rate[5], lane_rate[6], lane_rate[7]);
+    wait_bx(20);
+    bc0_seen = bc0_count;
+    noise = 0;
+    for (int i = 0; i < 150; i++) begin
+      send_bc0();
+      if (i < 149 && $urandom_range(1) == 1) begin
+        send_noise();
+        noise++;
+      end
+    end
+    // the lanes go on for ten crossings after the last restart
+    while (downlink_words.size() > 0)
+      wait_bx(1);
+    wait_bx(14);
+    set_lanes(0, 7, 0, 1);
+    if (bc0_count - bc0_seen != 150)
+      fail($sformatf("%s: the counter restarted %0d times, expected 150", name, bc0_count - bc0_seen));
+    $display("%s: %0d restarts, %0d noise words between packets, %0d hits taken", name, bc0_count - bc0_seen, noise,
+             taken[0] + taken[1] - exact_taken_before);
+    check_exact(name);
+  endtask
+
+  // Tags near 2,600 with no BC0 since the last bx reset. Edges are counted
+  // from edge 0, the first at which ul0_ready is 0. mx0 offers a word at
+  // every edge from 2 to 58, of the crossing that ends there (2615 to 2671),
+  // and one of 2672 from edge 59, which waits. The downlink carries three
+  // BC0 packets back to back at edges 62 to 67, so the count restarts three
+  // times two crossings apart, and ul0_ready rises at edge 76. ul1_ready
+  // stays 1 and the other lanes are idle.
+  task automatic run_bc0_hold();
+    string name;
+    int bc0_seen;
+    longint zero_edge;
+    lane_entry last;
+
+    name = "BC0s with uplink 0 held";
+    configure_standard();
+    // every one of the 58 words has a strobe, so all of them leave
+    nostrobe_percent = 0;
+    set_ready(0, 1, 100);
+    set_lanes(0, 7, 0, 1);
+    drain();
+    if (!(counter.restart_flag && counter.previous_length == 13'd4096 && counter.earlier_length == 0
+          && counter.value < 12'd2500)) begin
+      rst_bx_n = 0;
+      wait_bx(4);
+      rst_bx_n = 1;
+      wait_bx(10);
+    end
+    start_exact();
+    wait_count(2613);
+    hold_uplink(0, 0);
+    zero_edge = bx_edge + 1;
+    wait_bx(1);
+    lane_every[0] = 1;
+    lane_depth[0] = 1;
+    wait_bx(58);
+    lane_every[0] = 0;
+    last = lane_queue[0].size() > 0 ? lane_queue[0][$] : null;
+    while (bx_edge < zero_edge + 60)
+      wait_bx(1);
+    @(posedge clk_bx);
+    #1;
+    if (downlink_words.size() != 0)
+      fail($sformatf("%s: the downlink was busy before the BC0s", name));
+    bc0_seen = bc0_count;
+    repeat (3)
+      send_bc0();
+    while (bx_edge < zero_edge + 75)
+      wait_bx(1);
+    set_ready(0, 0, 100);
+    if (bc0_count - bc0_seen != 3 || bc0_header_edge != zero_edge + 67)
+      fail($sformatf("%s: %0d restarts, the last header at edge %0d, expected 3 and 67", name, bc0_count - bc0_seen,
+                     bc0_header_edge - zero_edge));
+    wait_bx(100);
+    $display("%s: mx0 offered tags %0d to %0d, the last from edge %0d, taken at edge %0d; %0d hits taken",
+             name, 12'd2615, last == null ? 0 : lane_tag(last.word), last == null ? 0 : last.offer_edge - zero_edge,
+             last == null ? 0 : last.accept_edge - zero_edge, taken[0] + taken[1] - exact_taken_before);
+    check_exact(name);
+  endtask
+
+  // A BC0 every 3,564 crossings; mx0 to mx3 send 0.5 hit per bx and mx4 to
+  // mx7 0.2, each hit in its own crossing, and ul0_ready is 0 for 10,000 bx
+  // edges from 3,000 crossings after the first BC0, so that held hits see
+  // three BC0s and more than 4,096 crossings. Traffic stops 100 bx edges
+  // after the stall.
+  task automatic run_orbit_stall();
+    string name;
+    int bc0_seen;
+    int waited_before;
+
+    name = "orbit stall, uplink 0 held for 10000 bx edges through BC0s";
+    configure_standard();
+    set_ready(0, 1, 100);
+    start_exact();
+    bc0_seen = bc0_count;
+    waited_before = waited_past_counts;
+    send_bc0();
+    set_lanes(0, 3, 50, 1);
+    set_lanes(4, 7, 20, 1);
+    for (int i = 0; i < 13100; i++) begin
+      if (i == 3000)
+        hold_uplink(0, 0);
+      if (i == 13000)
+        set_ready(0, 0, 100);
+      if (counter.value == 12'(ORBIT - 4) && downlink_words.size() == 0)
+        send_bc0();
+      wait_bx(1);
+    end
+    set_lanes(0, 7, 0, 1);
+    $display("%s: %0d BC0s, %0d words waited at their ports through three of them", name, bc0_count - bc0_seen,
+             waited_past_counts - waited_before);
+    check_exact(name);
+  endtask
+
   // a run names one test or several, separated by commas, which run in turn
   function automatic void split_names(string text, ref string names [$]);
     int start;
@@ -3090,6 +3352,10 @@ module ishim_hf_tb;
         "settle_deadlock": run_settle_deadlock();
         "idle_partition_stall": run_idle_partition_stall();
         "late_train": run_late_train();
+        "long_reset_wait": run_long_reset_wait();
+        "bc0_burst": run_bc0_burst();
+        "bc0_hold": run_bc0_hold();
+        "orbit_stall": run_orbit_stall();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
