@@ -144,7 +144,7 @@ Placement
 
 Tie cells and port buffers are inserted first, with the default, the weakest buffer. ``sg13g2_buf_4`` at every output was tried and gained the top nothing, because the partition's Liberty model gives every output the same load slope whatever drives it (see the integration chapter, section "Hand-off views"). The south pin buffers, the wake copy registers and the gates between them and the wake pin are put in the south gap region. The north band takes the buffers of the lane pins, the lane input registers (``u_lane0``, ``u_lane1``), the FIFO entries, their entry gates and the read-select registers. The lane tag mapping and the lane ordering stay out of the band, as the ordering did in release 1.1. With every cell that a lane tag pin reaches before a register held in the band (run r22), the band's rows were 75% full after the tree stage against 64% without, and after the route stage's repair and second global route the write paths into the FIFO entries missed setup by 1.58 ns. The read multiplexer and the write selection are found by tracing from these cells (six levels of logic forward and two back from the entry registers, three back from the entry gates) and join the band, so that only the 49 bits of read data leave it.
 
-Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, a placement blockage covers the band except its twenty south rows, and the other cells are placed again incrementally at 0.62. With the whole band blocked, the other cells of release 1.2 exceeded their free area (``GPL-0301``, 101.1%), and with eight rows open the long-wait mend's larger band exceeded it too (102.4%, ``runs/r33_trials.rst``). The blockage is then removed and the band's cells are released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
+Global placement is wirelength-driven, because its timing-driven and routability-driven options leave the result unchanged in the installed OpenROAD. It runs twice. The first pass places the whole design at a target density of 0.55 with the north band as a fence, which gives the read multiplexer room to route. The placer keeps the band's cells inside the fence but spreads the other cells over the whole core, band included, and legalization then pushed them out by up to 500 um. The band's cells are therefore fixed, the fence is removed, and the other cells are placed again incrementally at 0.62, free to use the sites that the band leaves open. The FIFO's crossing numbers are registers of their own beside the entry words and stay out of the band. Until the crossing numbers were carried, a placement blockage kept the other cells out of all but the band's south rows. With the crossing numbers in the band it stopped the pass at 140% of the free area (``GPL-0301``) with twenty rows open and at 103% with 62 of the 71 open, and without a blockage the clock tree stage could not legalize the band (``DPL-0036``, ``runs/r35_trials.rst``). With the crossing numbers outside, the band holds 52% of its area and the second pass 86% of the free area. The band's cells are then released. The fence is not kept for the later stages, because buffers from repair and from the clock tree join no group and failed to legalize beside it.
 
 Each tie cell that holds an SRAM pin is then moved to that pin, and detailed placement later puts it on the nearest legal site, outside the halo. In p03 the tie of one SRAM's ``A_BIST_MEN`` stood 234 um away and reached the pin only over Metal5, and the strict antenna deck read 220.2 on the pin's stub. Scan chains are then stitched by location (six core chains and two bx chains, each clock domain ordered in a serpentine through 40 um bands and cut into chains of equal length). Each chain ends on a lockup latch placed beside its ``scan_out`` buffer, because the next partition's flops hang on another tree. ``repair_design``, ``repair_timing -setup`` and ``repair_design`` again follow with placement parasitics, then detailed placement.
 
