@@ -82,12 +82,10 @@
       "+test=reset_core,reset_traffic",
       "+test=reset_bx",
       "+test=late_train,config",
-      "+test=bc0",
+      "+test=bc0_burst,bc0_hold,bc0",
       "+test=sparse,last_row,latency",
       "+test=close,load_limit",
-      "+test=gap,long_stall,long_wait",
-      "+test=long_reset_wait,orbit_stall",
-      "+test=bc0_burst,bc0_hold"
+      "+test=gap,long_stall,long_wait,long_reset_wait,orbit_stall"
     ]
   },
   "spec": "doc/interface.rst",
