@@ -42,8 +42,11 @@ puts "non-default rules taken off $ruled nets"
 # incremental router searched there without an end; with the chains ordered
 # by entry (p05, not kept) 369 edges overflowed on every layer. Routing
 # therefore leaves 60% of Metal2 and 70% of Metal3 to the router, against
-# 40% and 55% before.
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# 40% and 55% before. With the carried crossing numbers the partition is
+# fuller, and in r35 these settings, with 0.15 on Metal4 and Metal5, left 233
+# gcells over capacity in the band's east half after 50 extra iterations;
+# with 0.3, 0.2, 0.05 and 0.05 the first route converged in 19.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

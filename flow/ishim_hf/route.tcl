@@ -165,7 +165,10 @@ puts "partition antenna diodes: $diodes"
 
 global_connect
 join_fence
-detailed_placement
+# With the 13 crossing pins of each partition the diodes beside the merge
+# inputs left six of lane 0's registers without a site within the default
+# window in r35 (DPL-0036); the largest move in a wider window was 272 um.
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
 # global route, which stops the stage on overflow
