@@ -68,7 +68,8 @@
       "+test=backpressure,output_stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bc0,late_progress"
+      "+test=bc0,late_progress",
+      "+test=crossing_field"
     ]
   },
   "spec": "doc/interface.rst",

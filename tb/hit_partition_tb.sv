@@ -17,6 +17,8 @@ module hit_partition_tb;
     longint accept_edge;
     int generation;
     bit past_counts;
+    logic [11:0] tag;
+    logic [12:0] crossing;
   } hit_record;
 
   typedef struct {
@@ -52,6 +54,7 @@ module hit_partition_tb;
   wire mx0_ready;
   wire mx1_ready;
   wire [47:0] out_data;
+  wire [12:0] out_crossing_pins;
   wire out_valid;
   wire out_late;
   logic out_ready;
@@ -80,6 +83,7 @@ module hit_partition_tb;
     .mx1_valid(mx1_valid),
     .mx1_ready(mx1_ready),
     .out_data(out_data),
+    .out_crossing(out_crossing_pins),
     .out_valid(out_valid),
     .out_late(out_late),
     .out_ready(out_ready),
@@ -141,6 +145,10 @@ module hit_partition_tb;
       $display("BENCH FAIL at %0.1f ns, core edge %0d: %s", $realtime, edge_index, message);
   endfunction
 
+  function automatic string describe_crossing(logic [12:0] crossing);
+    return $sformatf("%b:%0d", crossing[12], crossing[11:0]);
+  endfunction
+
   function automatic string describe_out(logic [47:0] word);
     return $sformatf("%012h (crossing %0d column %0d row %0d tot %0d time %0d)", word, out_crossing(word),
                      out_column(word), out_row(word), out_tot(word), out_time(word));
@@ -163,6 +171,16 @@ module hit_partition_tb;
   longint accepted_hits;
   longint output_hits;
   longint discarded_hits;
+
+  // what each lane sent, while a test records it
+  typedef struct {
+    logic [11:0] number;
+    logic [12:0] crossing;
+    bit late;
+  } crossing_record;
+
+  bit logging_crossings = 0;
+  crossing_record crossing_log [2][$];
 
   // progress and wake history
   departure_record departures [$];
@@ -266,6 +284,12 @@ module hit_partition_tb;
   int offers_after_wrap;
   int held_moves [4];
 
+  // uplink crossing of each port word, from its first offer, and its age in crossings
+  localparam int AGE_STOP = 1984;
+  logic [12:0] port_crossing [2];
+  bit crossing_taken [2];
+  int unsigned port_age [2];
+
   // live hits, tagged from the counter as they are offered
   bit live_traffic = 0;
   bit live_offer [2];
@@ -343,6 +367,7 @@ module hit_partition_tb;
     port_tag[lane] = lane_tag(word);
     port_count[lane] = tag_count(port_tag[lane]);
     port_number[lane] = count_number(port_tag[lane], port_count[lane]);
+    port_age[lane] = tag_age(counter.sequence_number, port_number[lane]);
     offers_by_count[port_count[lane]]++;
     if (port_count[lane] == COUNT_CURRENT && port_tag[lane] > counter.crossing)
       offers_after_wrap++;
@@ -358,13 +383,27 @@ module hit_partition_tb;
     if (port_count[lane] != COUNT_NONE && number != port_number[lane])
       fail("bench model", $sformatf("lane %0d tag %0d moved from %0d to %0d while it waited", lane, port_tag[lane],
                      port_number[lane], number));
+    return aged_number(lane, number);
+  endfunction
+
+  // a word that has waited at its port since an earlier bx edge ages no further than AGE_STOP crossings
+  function automatic logic [11:0] aged_number(int lane, logic [11:0] number);
+    if (offer_edge[lane] >= 0 && offer_edge[lane] <= edge_index && port_age[lane] >= AGE_STOP)
+      return counter.sequence_number - 12'(AGE_STOP);
     return number;
   endfunction
 
   function automatic logic [11:0] port_sequence(int lane, logic [47:0] word);
     if (offer_edge[lane] >= 0)
-      return count_number(port_tag[lane], port_count[lane]);
+      return aged_number(lane, count_number(port_tag[lane], port_count[lane]));
     return count_number(lane_tag(word), tag_count(lane_tag(word)));
+  endfunction
+
+  // crossing 0 of a count that a BC0 or the bx reset began carries the number of the crossing before it
+  function automatic logic [12:0] first_crossing(logic [11:0] tag);
+    if (tag == 12'd0 && counter.restart)
+      return {1'b1, 12'(counter.previous_length - 13'd1)};
+    return {1'b0, tag};
   endfunction
 
   // the sequence wrap comes from the top's Q, a register that the bx reset clears
@@ -383,6 +422,9 @@ module hit_partition_tb;
             held_moves[port_count[lane]]++;
           end
       end
+      for (int lane = 0; lane < 2; lane++)
+        if (offer_edge[lane] >= 0)
+          port_age[lane]++;
       step_counter(bc0 === 1'b1);
       wrap_value <= #(DRIVE_DELAY_NS) counter.sequence_number == 12'd4095;
     end
@@ -606,6 +648,8 @@ module hit_partition_tb;
     hit.accept_edge = edge_number;
     hit.generation = generation;
     hit.past_counts = port_count[lane] == COUNT_NONE;
+    hit.tag = port_tag[lane];
+    hit.crossing = port_crossing[lane];
     pending[lane].push_back(hit);
     accepted_hits++;
     last_activity_edge = edge_number;
@@ -653,7 +697,7 @@ module hit_partition_tb;
     return -1;
   endfunction
 
-  function automatic void check_output(logic [47:0] seen, bit late, longint edge_number);
+  function automatic void check_output(logic [47:0] seen, logic [12:0] seen_crossing, bit late, longint edge_number);
     int lane;
     int position;
     hit_record hit;
@@ -685,6 +729,13 @@ module hit_partition_tb;
     if (late != hit.past_counts)
       fail("late mark", $sformatf("lane %0d tag %0d left with out_late %0d, expected %0d", lane, out_crossing(seen),
                      late, hit.past_counts));
+
+    // the uplink crossing of the first offer; a late word's is never used
+    if (!late && !hit.past_counts && seen_crossing !== hit.crossing)
+      fail("out_crossing", $sformatf("lane %0d word of tag %0d and s %0d left with out_crossing %s, expected %s", lane,
+                     hit.tag, out_crossing(seen), describe_crossing(seen_crossing), describe_crossing(hit.crossing)));
+    if (logging_crossings)
+      crossing_log[lane].push_back('{out_crossing(seen), seen_crossing, late});
 
     // Lanes that offer in crossing order leave in sequence order, across a BC0 too. Late words are left out.
     // Ages from Q keep the order of words that waited more than 2,047 crossings.
@@ -952,6 +1003,9 @@ module hit_partition_tb;
     end
 
     // transfers at the next edge
+    // The bx reset clears the port's held crossing, so a word still offered when it ends is taken afresh.
+    if (rst_bx_n !== 1'b1)
+      crossing_taken = '{0, 0};
     if (bx_edge)
       for (int lane = 0; lane < 2; lane++) begin
         lane_ready_seen[lane] = ready[lane] === 1'b1;
@@ -959,9 +1013,14 @@ module hit_partition_tb;
           note_offer(lane, data[lane]);
           offer_edge[lane] = next_edge;
         end
+        if (valid[lane] === 1'b1 && !crossing_taken[lane]) begin
+          port_crossing[lane] = first_crossing(lane_tag(data[lane]));
+          crossing_taken[lane] = rst_bx_n === 1'b1;
+        end
         if (valid[lane] === 1'b1 && ready[lane] === 1'b1) begin
           accept_hit(lane, {data[lane][47:12], held_number(lane)}, next_edge);
           offer_edge[lane] = -1;
+          crossing_taken[lane] = 0;
           lane_accepted[lane] = 1;
           last_accept_edge[lane] = next_edge;
           foreach (replies[r])
@@ -970,7 +1029,7 @@ module hit_partition_tb;
         end
       end
     if (out_valid === 1'b1 && out_ready === 1'b1)
-      check_output(out_data, out_late === 1'b1, next_edge);
+      check_output(out_data, out_crossing_pins, out_late === 1'b1, next_edge);
     else if (out_valid !== 1'b0 && out_valid !== 1'b1)
       fail("output", "out_valid is unknown");
   endfunction
@@ -1030,7 +1089,7 @@ module hit_partition_tb;
       sample.present[lane] = (lane == 0 ? mx0_valid : mx1_valid) === 1'b1;
       sample.offered[lane] = sample.present[lane] && offer_edge[lane] >= 0;
       if (sample.offered[lane]) begin
-        sample.number[lane] = port_number[lane];
+        sample.number[lane] = aged_number(lane, port_number[lane]);
         sample.late[lane] = port_count[lane] == COUNT_NONE;
       end else begin
         sample.number[lane] = port_sequence(lane, data);
@@ -2301,7 +2360,8 @@ module hit_partition_tb;
   // crossing a + 2000. out_ready rises once lane 0's word has waited 2,100
   // crossings. Both words must leave with their own sequence numbers, lane
   // 0's first, and from two core edges after its first offer until it
-  // leaves out_oldest must be valid and no newer than a.
+  // leaves out_oldest must be valid and no newer than lane 0's word. That
+  // word's s is a until it has waited 1,984 crossings and Q - 1,984 after.
   localparam int LONG_WAIT_FILL = 10;
   localparam int LONG_WAIT_OFFER = 1100;
   localparam int LONG_WAIT_NEWER = 2000;
@@ -2311,6 +2371,7 @@ module hit_partition_tb;
     string name = "long wait, lane 0's word waiting 2100 crossings";
     int errors_before;
     logic [11:0] numbers [2];
+    logic [11:0] current [2];
     longint offered [2] = '{-1, -1};
     longint left [2] = '{-1, -1};
     int order [$];
@@ -2338,6 +2399,7 @@ module hit_partition_tb;
     numbers[0] = counter.crossing;
     lane_queue[0].push_back(tagged_hit(0, numbers[0]));
     numbers[1] = numbers[0] + 12'(LONG_WAIT_NEWER);
+    current = numbers;
 
     fork
       begin
@@ -2351,19 +2413,22 @@ module hit_partition_tb;
         while (left[0] < 0 || left[1] < 0) begin
           @(negedge clk_core);
           for (int lane = 0; lane < 2; lane++)
-            if (offered[lane] < 0 && offer_edge[lane] >= 0 && (lane == 0 ? mx0_valid : mx1_valid) === 1'b1
-                && lane_tag(lane == 0 ? mx0_data : mx1_data) == numbers[lane])
-              offered[lane] = offer_edge[lane];
+            if (offer_edge[lane] >= 0 && (lane == 0 ? mx0_valid : mx1_valid) === 1'b1
+                && lane_tag(lane == 0 ? mx0_data : mx1_data) == numbers[lane]) begin
+              if (offered[lane] < 0)
+                offered[lane] = offer_edge[lane];
+              current[lane] = aged_number(lane, port_number[lane]);
+            end
           if (out_valid === 1'b1 && out_ready === 1'b1 && out_late === 1'b0)
             for (int lane = 0; lane < 2; lane++)
-              if (left[lane] < 0 && out_crossing(out_data) == numbers[lane] && (out_column(out_data) >= 16) == lane) begin
+              if (left[lane] < 0 && out_crossing(out_data) == current[lane] && (out_column(out_data) >= 16) == lane) begin
                 left[lane] = edge_index + 1;
                 order.push_back(lane);
               end
           if (offered[0] >= 0 && left[0] < 0 && edge_index >= offered[0] + 2) begin
             checked++;
             if (out_oldest_valid !== 1'b1
-                || tag_age(counter.sequence_number, out_oldest) < tag_age(counter.sequence_number, numbers[0])) begin
+                || tag_age(counter.sequence_number, out_oldest) < tag_age(counter.sequence_number, current[0])) begin
               passed++;
               if (first_pass < 0)
                 first_pass = edge_index;
@@ -2381,12 +2446,181 @@ module hit_partition_tb;
                      left[0] < 0 ? "never left" : "left", left[1] < 0 ? "never left" : "left"));
     else if (order[0] != 0)
       fail("long wait", $sformatf("%s: the word of lane 1 (s %0d) left at core edge %0d before the word of lane 0 (s %0d) at %0d",
-                     name, numbers[1], left[1], numbers[0], left[0]));
+                     name, current[1], left[1], current[0], left[0]));
     if (passed > 0)
-      fail("long wait", $sformatf("%s: out_oldest was invalid or newer than %0d after %0d of %0d core edges, first after edge %0d",
-                     name, numbers[0], passed, checked, first_pass));
-    $display("%s: lane 0's word of s %0d first offered at core edge %0d and sent at %0d, lane 1's of s %0d first offered at %0d and sent at %0d; out_oldest passed it after %0d of %0d edges: %s",
-             name, numbers[0], offered[0], left[0], numbers[1], offered[1], left[1], passed, checked,
+      fail("long wait", $sformatf("%s: out_oldest was invalid or newer than lane 0's word after %0d of %0d core edges, first after edge %0d",
+                     name, passed, checked, first_pass));
+    $display("%s: lane 0's word of s %0d, taken with s %0d, first offered at core edge %0d and sent at %0d, lane 1's of s %0d first offered at %0d and sent at %0d; out_oldest passed it after %0d of %0d edges: %s",
+             name, numbers[0], current[0], offered[0], left[0], numbers[1], offered[1], left[1], passed, checked,
+             error_count == errors_before ? "PASS" : "FAIL");
+  endtask
+
+  // Words of tag 0 first offered in crossing 0 of counts of 2 to 4,096
+  // crossings, after a count that passed 4095 and after the bx reset, and
+  // words that wait at their ports through BC0s and past an age of 1,984
+  // crossings while a core reset holds ready low. Each lane's words must
+  // leave with the out_crossing values listed here in turn, and the long
+  // waiter with s = Q - 1,984 at the bx edge that takes it.
+  logic [12:0] crossing_expected [2][$];
+
+  function automatic void queue_tag(int lane, logic [11:0] tag, logic [12:0] expected);
+    lane_queue[lane].push_back(tagged_hit(lane, tag));
+    crossing_expected[lane].push_back(expected);
+  endfunction
+
+  // queued half a drive delay after the edge at which C becomes crossing, so first offered at the next edge
+  task automatic offer_at(int crossing, int lane, logic [11:0] tag, logic [12:0] expected);
+    do begin
+      @(posedge clk_bx);
+      #(DRIVE_DELAY_NS / 2);
+    end while (counter.crossing != 12'(crossing));
+    queue_tag(lane, tag, expected);
+    #(DRIVE_DELAY_NS / 2);
+  endtask
+
+  // bc0 is high in the bx cycle in which C stands at count, and the lanes named are offered tag 0 in crossing 0
+  task automatic restart_count(int count, bit offer0 = 0, bit offer1 = 0, logic [12:0] expected = 'x);
+    while (counter.crossing != 12'(count))
+      next_bx();
+    bc0_value = 1;
+    @(posedge clk_bx);
+    #(DRIVE_DELAY_NS / 2);
+    if (offer0)
+      queue_tag(0, 12'd0, expected);
+    if (offer1)
+      queue_tag(1, 12'd0, expected);
+    #(DRIVE_DELAY_NS / 2);
+    bc0_value = 0;
+  endtask
+
+  task automatic run_crossing_field();
+    string name = "crossing field";
+    int errors_before;
+    int count;
+    int long_entry;
+    int other_entry;
+    logic [11:0] long_first;
+    logic [11:0] other_number;
+    logic [11:0] long_taken;
+    bit long_seen = 0;
+    int mismatches = 0;
+
+    start_run(1);
+    errors_before = error_count;
+    out_ready_percent = 100;
+    lane_gap_percent = '{0, 0};
+    for (int lane = 0; lane < 2; lane++) begin
+      crossing_log[lane].delete();
+      crossing_expected[lane].delete();
+    end
+    logging_crossings = 1;
+
+    // counts of 3, 2, 100, 3,564, 4,095 and 4,096 crossings, and a tag 0 offered late in its count
+    restart_count(int'(counter.crossing) + 3);
+    restart_count(2, 1, 1, {1'b1, 12'd2});
+    restart_count(1, 1, 1, {1'b1, 12'd1});
+    restart_count(99, 1, 0, {1'b1, 12'd99});
+    offer_at(5, 1, 12'd0, {1'b1, 12'd99});
+    restart_count(3563, 1, 1, {1'b1, 12'd3563});
+    restart_count(4094, 1, 1, {1'b1, 12'd4094});
+    restart_count(4095, 1, 1, {1'b1, 12'd4095});
+    drain();
+
+    // F clear after the wrap; lane 1 then waits through the BC0 that ends that count of 4,096
+    offer_at(0, 0, 12'd0, {1'b0, 12'd0});
+    wait (crossing_log[0].size() == crossing_expected[0].size());
+    fork
+      apply_core_reset(40);
+    join_none
+    count = int'(counter.crossing) + 3;
+    offer_at(count, 1, 12'd0, {1'b0, 12'd0});
+    restart_count(count + 6, 1, 0, {1'b1, 12'd4095});
+    wait (rst_core_n === 1'b1);
+    drain();
+
+    // lane 0 waits through two BC0s and lane 1 through one
+    fork
+      apply_core_reset(120);
+    join_none
+    count = int'(counter.crossing) + 4;
+    restart_count(count, 1, 0, {1'b1, 12'(count)});
+    restart_count(10, 0, 1, {1'b1, 12'd10});
+    restart_count(4);
+    wait (rst_core_n === 1'b1);
+    drain();
+
+    // lane 0 waits about 2,100 crossings, lane 1 about 1,600
+    fork
+      apply_core_reset(2100);
+    join_none
+    count = int'(counter.crossing) + 4;
+    long_entry = crossing_expected[0].size();
+    restart_count(count, 1, 0, {1'b1, 12'(count)});
+    long_first = counter.sequence_number;
+    other_entry = crossing_expected[1].size();
+    offer_at(500, 1, 12'd500, {1'b0, 12'd500});
+    other_number = counter.sequence_number;
+    fork
+      begin
+        do
+          @(negedge clk_core);
+        while (!(edge_index % 3 == 2 && mx0_valid === 1'b1 && mx0_ready === 1'b1));
+        long_taken = counter.sequence_number;
+        long_seen = 1;
+      end
+    join_none
+    wait (rst_core_n === 1'b1);
+    drain();
+
+    // tag 0 waiting through the bx reset
+    fork
+      apply_bx_reset(3, 1.0);
+    join_none
+    @(posedge clk_bx);
+    #(DRIVE_DELAY_NS / 2);
+    queue_tag(0, 12'd0, {1'b1, 12'd4095});
+    queue_tag(1, 12'd0, {1'b1, 12'd4095});
+    wait (rst_bx_n === 1'b0);
+    wait (rst_bx_n === 1'b1);
+    status_uncertain = 0;
+    drain();
+    logging_crossings = 0;
+
+    // each lane's words as they left
+    for (int lane = 0; lane < 2; lane++) begin
+      if (crossing_log[lane].size() != crossing_expected[lane].size())
+        fail("crossing field", $sformatf("%s: lane %0d sent %0d words, expected %0d", name, lane,
+                       crossing_log[lane].size(), crossing_expected[lane].size()));
+      foreach (crossing_expected[lane][i])
+        if (i < crossing_log[lane].size() && (crossing_log[lane][i].crossing !== crossing_expected[lane][i]
+                                              || crossing_log[lane][i].late)) begin
+          mismatches++;
+          fail("crossing field", $sformatf("%s: lane %0d word %0d left with out_crossing %s out_late %0d, expected %s",
+                         name, lane, i, describe_crossing(crossing_log[lane][i].crossing), crossing_log[lane][i].late,
+                         describe_crossing(crossing_expected[lane][i])));
+        end
+    end
+
+    // s of the long waiters
+    if (!long_seen || long_entry >= crossing_log[0].size() || other_entry >= crossing_log[1].size())
+      fail("crossing field", $sformatf("%s: the long waiters were not both seen to leave", name));
+    else begin
+      logic [11:0] long_expected = tag_age(long_taken, long_first) >= AGE_STOP ? long_taken - 12'(AGE_STOP) : long_first;
+      if (tag_age(long_taken, long_first) < AGE_STOP)
+        fail("crossing field", $sformatf("%s: lane 0's word was taken at an age of %0d crossings only", name,
+                       tag_age(long_taken, long_first)));
+      if (crossing_log[0][long_entry].number != long_expected)
+        fail("crossing field", $sformatf("%s: lane 0's word first offered with s %0d and taken with Q %0d left with s %0d, expected %0d",
+                       name, long_first, long_taken, crossing_log[0][long_entry].number, long_expected));
+      if (crossing_log[1][other_entry].number != other_number)
+        fail("crossing field", $sformatf("%s: lane 1's word first offered with s %0d left with s %0d", name,
+                       other_number, crossing_log[1][other_entry].number));
+      $display("%s: lane 0's word of s %0d taken at an age of %0d crossings left with s %0d and out_crossing %s",
+               name, long_first, tag_age(long_taken, long_first), crossing_log[0][long_entry].number,
+               describe_crossing(crossing_log[0][long_entry].crossing));
+    end
+    $display("%s: %0d and %0d words checked on lanes 0 and 1, %0d out_crossing values not as listed: %s", name,
+             crossing_expected[0].size(), crossing_expected[1].size(), mismatches,
              error_count == errors_before ? "PASS" : "FAIL");
   endtask
 
@@ -2412,6 +2646,8 @@ module hit_partition_tb;
     lane_accepted = '{0, 0};
     lane_ready_seen = '{0, 0};
     offer_edge = '{-1, -1};
+    crossing_taken = '{0, 0};
+    port_age = '{0, 0};
     rst_core_n = 0;
     rst_bx_n = 0;
     if (!$value$plusargs("test=%s", test))
@@ -2440,6 +2676,7 @@ module hit_partition_tb;
         "output_stall": run_output_stall();
         "late_progress": run_late_progress();
         "long_wait": run_long_wait();
+        "crossing_field": run_crossing_field();
         default: fail("setup", {"unknown test ", names[i]});
       endcase
     end
