@@ -1003,13 +1003,16 @@ module hit_partition_tb;
     end
 
     // transfers at the next edge
-    // The bx reset clears the port's held crossing, so a word still offered when it ends is taken afresh.
-    if (rst_bx_n !== 1'b1)
+    // The bx reset clears the held s, crossing and wait of a port word, which is first offered again once
+    // the reset has ended.
+    if (rst_bx_n !== 1'b1) begin
       crossing_taken = '{0, 0};
+      offer_edge = '{-1, -1};
+    end
     if (bx_edge)
       for (int lane = 0; lane < 2; lane++) begin
         lane_ready_seen[lane] = ready[lane] === 1'b1;
-        if (valid[lane] === 1'b1 && offer_edge[lane] < 0) begin
+        if (valid[lane] === 1'b1 && offer_edge[lane] < 0 && rst_bx_n === 1'b1) begin
           note_offer(lane, data[lane]);
           offer_edge[lane] = next_edge;
         end
