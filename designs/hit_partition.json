@@ -68,8 +68,7 @@
       "+test=backpressure,output_stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bc0,late_progress",
-      "+test=crossing_field"
+      "+test=bc0,late_progress,crossing_field"
     ]
   },
   "spec": "doc/interface.rst",

@@ -258,6 +258,7 @@ module hit_partition_tb;
     logic [12:0] previous_length;
     logic [11:0] older_base;
     logic [12:0] older_length;
+    logic [11:0] restart_crossing;
     bit restart;
   } counter_state;
 
@@ -284,11 +285,15 @@ module hit_partition_tb;
   int offers_after_wrap;
   int held_moves [4];
 
-  // uplink crossing of each port word, from its first offer, and its age in crossings
+  // uplink crossing of each port word, from its first offer, its age in
+  // crossings, the bx edges it has waited and the s that the age stop gave it
   localparam int AGE_STOP = 1984;
   logic [12:0] port_crossing [2];
   bit crossing_taken [2];
   int unsigned port_age [2];
+  int unsigned port_waited [2];
+  bit port_stopped [2];
+  logic [11:0] port_stopped_number [2];
 
   // live hits, tagged from the counter as they are offered
   bit live_traffic = 0;
@@ -317,6 +322,7 @@ module hit_partition_tb;
     counter.previous_length = 13'd4096;
     counter.older_base = 0;
     counter.older_length = 0;
+    counter.restart_crossing = 12'd4095;
     counter.restart = 1;
     history_crossing[0] = 0;
     history_count[0] = count_serial;
@@ -334,6 +340,7 @@ module hit_partition_tb;
       counter.previous_length = last.restart ? 13'(last.crossing) + 13'd1 : 13'd4096;
       counter.older_base = last.previous_base;
       counter.older_length = last.previous_length;
+      counter.restart_crossing = last.crossing;
       counter.restart = 1;
     end else begin
       counter.crossing = last.crossing + 12'd1;
@@ -368,6 +375,8 @@ module hit_partition_tb;
     port_count[lane] = tag_count(port_tag[lane]);
     port_number[lane] = count_number(port_tag[lane], port_count[lane]);
     port_age[lane] = tag_age(counter.sequence_number, port_number[lane]);
+    port_waited[lane] = 0;
+    port_stopped[lane] = 0;
     offers_by_count[port_count[lane]]++;
     if (port_count[lane] == COUNT_CURRENT && port_tag[lane] > counter.crossing)
       offers_after_wrap++;
@@ -386,10 +395,10 @@ module hit_partition_tb;
     return aged_number(lane, number);
   endfunction
 
-  // a word that has waited at its port since an earlier bx edge ages no further than AGE_STOP crossings
+  // an old word ages no further than AGE_STOP crossings while the core reset is asserted
   function automatic logic [11:0] aged_number(int lane, logic [11:0] number);
-    if (offer_edge[lane] >= 0 && offer_edge[lane] <= edge_index && port_age[lane] >= AGE_STOP)
-      return counter.sequence_number - 12'(AGE_STOP);
+    if (offer_edge[lane] >= 0 && port_stopped[lane])
+      return port_stopped_number[lane];
     return number;
   endfunction
 
@@ -402,7 +411,7 @@ module hit_partition_tb;
   // crossing 0 of a count that a BC0 or the bx reset began carries the number of the crossing before it
   function automatic logic [12:0] first_crossing(logic [11:0] tag);
     if (tag == 12'd0 && counter.restart)
-      return {1'b1, 12'(counter.previous_length - 13'd1)};
+      return {1'b1, counter.restart_crossing};
     return {1'b0, tag};
   endfunction
 
@@ -423,8 +432,15 @@ module hit_partition_tb;
           end
       end
       for (int lane = 0; lane < 2; lane++)
-        if (offer_edge[lane] >= 0)
+        if (offer_edge[lane] >= 0) begin
+          port_waited[lane]++;
+          if (port_waited[lane] > OLD_EDGES && rst_core_n === 1'b0 && port_age[lane] >= AGE_STOP) begin
+            port_stopped[lane] = 1;
+            port_stopped_number[lane] = counter.sequence_number - 12'(AGE_STOP - 1);
+            port_age[lane] = AGE_STOP - 1;
+          end
           port_age[lane]++;
+        end
       step_counter(bc0 === 1'b1);
       wrap_value <= #(DRIVE_DELAY_NS) counter.sequence_number == 12'd4095;
     end
@@ -2505,6 +2521,7 @@ module hit_partition_tb;
     logic [11:0] long_first;
     logic [11:0] other_number;
     logic [11:0] long_taken;
+    logic [11:0] long_expected;
     bit long_seen = 0;
     int mismatches = 0;
 
@@ -2529,7 +2546,7 @@ module hit_partition_tb;
     restart_count(4095, 1, 1, {1'b1, 12'd4095});
     drain();
 
-    // F clear after the wrap; lane 1 then waits through the BC0 that ends that count of 4,096
+    // F clear after the wrap; lane 1 then waits through the BC0 that ends that count after crossing count + 6
     offer_at(0, 0, 12'd0, {1'b0, 12'd0});
     wait (crossing_log[0].size() == crossing_expected[0].size());
     fork
@@ -2537,7 +2554,7 @@ module hit_partition_tb;
     join_none
     count = int'(counter.crossing) + 3;
     offer_at(count, 1, 12'd0, {1'b0, 12'd0});
-    restart_count(count + 6, 1, 0, {1'b1, 12'd4095});
+    restart_count(count + 6, 1, 0, {1'b1, 12'(count + 6)});
     wait (rst_core_n === 1'b1);
     drain();
 
@@ -2569,6 +2586,7 @@ module hit_partition_tb;
           @(negedge clk_core);
         while (!(edge_index % 3 == 2 && mx0_valid === 1'b1 && mx0_ready === 1'b1));
         long_taken = counter.sequence_number;
+        long_expected = port_sequence(0, mx0_data);
         long_seen = 1;
       end
     join_none
@@ -2608,7 +2626,6 @@ module hit_partition_tb;
     if (!long_seen || long_entry >= crossing_log[0].size() || other_entry >= crossing_log[1].size())
       fail("crossing field", $sformatf("%s: the long waiters were not both seen to leave", name));
     else begin
-      logic [11:0] long_expected = tag_age(long_taken, long_first) >= AGE_STOP ? long_taken - 12'(AGE_STOP) : long_first;
       if (tag_age(long_taken, long_first) < AGE_STOP)
         fail("crossing field", $sformatf("%s: lane 0's word was taken at an age of %0d crossings only", name,
                        tag_age(long_taken, long_first)));

@@ -1236,12 +1236,13 @@ module ishim_hf_tb;
     $display("%s: %0d hits rebinned into crossing 4095", name, expected);
   endtask
 
-  // Uplink 0 is held while mx0 to mx3 each offer three hits of crossing 0
-  // with negative times during a bx reset of an idle block. They move to
-  // crossing 4095, more of them than the uplink queue takes, so the window
-  // base stays there. At count 64 mx0 offers a hit tagged 4095, which maps
-  // to P + 4095, numerically above Q. Its crossing is still open, so it
-  // must be written and sent.
+  // Two BC0s leave P away from 0 before a bx reset of an idle block. Both
+  // uplinks are held while every lane offers three hits of crossing 0 with
+  // negative times during the reset. They move to crossing 4095, more of
+  // them than the uplink queues take, so both window bases stay there. At
+  // count 64 one lane of each partition offers a hit tagged 4095, which maps
+  // to P + 4095 with P at 0 after the reset, numerically above Q. Its
+  // crossing is still open, so it must be written and sent.
   task automatic run_reset_open_crossing();
     string name;
     int expected;
@@ -1249,11 +1250,17 @@ module ishim_hf_tb;
     name = "crossing 4095 open after a bx reset";
     drain();
     clear_late();
-    hold_uplink(0, 0);
+    wait_downlink_idle();
+    send_bc0();
+    send_idle(6);
+    send_bc0();
+    wait_downlink_idle();
+    wait_bx(4);
+    hold_uplink(0, 1);
     rst_bx_n = 0;
     wait_bx(3);
     expected = 0;
-    for (int l = 0; l < 4; l++)
+    for (int l = 0; l < LANES; l++)
       repeat (3) begin
         push_hit(l, TIME_REBIN);
         if (negative_time(l, lane_queue[l][$]))
@@ -1261,18 +1268,21 @@ module ishim_hf_tb;
       end
     wait_bx(2);
     rst_bx_n = 1;
-    if (expected < 6)
+    if (expected < 12)
       fail($sformatf("%s: only %0d hits of crossing 0 had a negative time", name, expected));
 
     wait_count(64);
-    push_tagged_hit(0, 12'd4095);
+    for (int l = 0; l < LANES; l += 2)
+      push_tagged_hit(l, 12'd4095);
     wait_bx(20);
-    set_ready(0, 0, 100);
+    set_ready(0, 1, 100);
     wait_bx(30);
     if (scoreboard.outstanding() != 0)
       fail($sformatf("%s: %0d hits did not leave", name, scoreboard.outstanding()));
     check_register(TARGET_TOP, REG_LATE0, 16'd0);
-    $display("%s: %0d hits rebinned into crossing 4095 before a hit tagged 4095 at count 64", name, expected);
+    check_register(TARGET_TOP, REG_LATE1, 16'd0);
+    $display("%s: %0d hits rebinned into crossing 4095 before a hit tagged 4095 on each partition at count 64", name,
+             expected);
   endtask
 
   // A bx reset with tens of hits inside, after a held uplink, and the
@@ -2920,12 +2930,48 @@ module ishim_hf_tb;
     check_long_wait(name, from_edge, errors_before, taken_before, order_before);
   endtask
 
+  // Uplink 0 held for 2,600 bx edges. mx0 sends a hit in every crossing
+  // until u_part0 is full, so that its next hit waits at the port from early
+  // in the stall and becomes old, and mx2 sends one hit into u_part1 560
+  // crossings into the stall. The port word is the older of the two and must
+  // leave first, although its age passes 1,984 crossings: only a core reset
+  // stops the age of a waiting word.
+  task automatic long_wait_age();
+    string name;
+    longint from_edge;
+    int errors_before;
+    int taken_before;
+    int order_before;
+
+    name = "long wait, an old port word through an uplink stall of 2,600 bx edges";
+    drain();
+    clear_late();
+    errors_before = errors;
+    taken_before = taken[0] + taken[1];
+    order_before = scoreboard.out_of_order[0] + scoreboard.out_of_order[1];
+    from_edge = bx_edge;
+
+    set_lanes(0, 7, 0, 1);
+    hold_uplink(0, 0);
+    set_lanes(0, 0, 100, 1);
+    wait_bx(60);
+    set_lanes(0, 0, 0, 1);
+    if (lane_queue[0].size() == 0)
+      fail($sformatf("%s: no hit of mx0 waits at its port", name));
+    wait_bx(500);
+    push_hit(2, TIME_ANY);
+    wait_bx(2040);
+    set_ready(0, 0, 100);
+    check_long_wait(name, from_edge, errors_before, taken_before, order_before);
+  endtask
+
   task automatic run_long_wait();
     configure_standard();
     set_ready(0, 1, 100);
     long_wait_reset();
     long_wait_stall();
     long_wait_bc0();
+    long_wait_age();
   endtask
 
   // Uplink 0 is held while mx0 sends a hit in every crossing until its

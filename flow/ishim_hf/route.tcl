@@ -167,7 +167,8 @@ global_connect
 join_fence
 # With the 13 crossing pins of each partition the diodes beside the merge
 # inputs left six of lane 0's registers without a site within the default
-# window in r35 (DPL-0036); the largest move in a wider window was 272 um.
+# window in r35 (DPL-0036). A window of 1,500 by 300 um legalised them, with
+# a largest move of 306 um.
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
