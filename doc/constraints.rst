@@ -85,7 +85,7 @@ The partition sits in one row with the others on the north side of the strip. It
      - 3.5 ns
      -
      - as for the resets, from the top's configuration registers
-   * - ``out_data``, ``out_valid``, ``out_late``, ``out_oldest``, ``out_oldest_valid``
+   * - ``out_data``, ``out_crossing``, ``out_valid``, ``out_late``, ``out_oldest``, ``out_oldest_valid``
      - core
      -
      - 4.5 ns

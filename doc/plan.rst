@@ -565,6 +565,8 @@ The most loaded cut of the south channel is between ``u_part1`` and the centre (
      - Count
    * - ``out_data``, ``out_valid``, ``out_late``, ``out_ready``
      - 51
+   * - ``out_crossing``
+     - 13
    * - ``out_oldest``, ``out_oldest_valid``
      - 13
    * - ``cfg_valid``, ``cfg_rdata``
@@ -574,6 +576,6 @@ The most loaded cut of the south channel is between ``u_part1`` and the centre (
    * - ``clk_core`` and ``clk_bx`` branches
      - 2
    * - total for two partitions
-     - 168
+     - 194
 
-The common wires are ``cfg_data`` (16), the two resets, ``scan_en`` and ``scan_mode``, and the scan chains into ``u_part0`` and out of ``u_part1`` (16), which adds 36. The cut carries about 200 wires. The 110 um channel has about 260 tracks on each of Metal3 and Metal5 at 0.42 um pitch, of which about 350 are usable after power straps and buffer access.
+The common wires are ``cfg_data`` (16), the two resets, ``scan_en`` and ``scan_mode``, and the scan chains into ``u_part0`` and out of ``u_part1`` (16), which adds 36. The cut carries about 230 wires. The 110 um channel has about 260 tracks on each of Metal3 and Metal5 at 0.42 um pitch, of which about 350 are usable after power straps and buffer access.
