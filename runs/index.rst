@@ -501,3 +501,30 @@ Each row is one run of the flow that decided something. ``signoff.csv`` holds th
      - 0
      - not run
      - not read
+   * - p35a to p35g (``r35_trials.rst``)
+     - ``hit_partition``
+     - placement and clock trees (trials of the second placement pass with the carried crossing numbers); p35g shown at placement
+     - -0.366
+     - not read
+     - -0.543
+     - not run
+     - not run
+     - 368,600 (synthesis)
+   * - p35 (``r35_release_1_2.rst``)
+     - ``hit_partition``
+     - route stage, stopped at its incremental global route after repair (``GRT-0232``); clock tree stage shown
+     - -1.392
+     - -24.812
+     - +0.006
+     - 0 (first global route, lighter adjustments)
+     - not run
+     - not read
+   * - t35 (``r35_release_1_2.rst``)
+     - ``ishim_hf``
+     - route stage, first global route stopped after 85 minutes without converging
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not run
+     - not read

@@ -6,6 +6,12 @@ r35 is ``make signoff SIGNOFF_FLAGS=--record`` from a clone of 9f576f2 with an e
 Partition p35
 -------------
 
+.. image:: images/p35_partition_place.png
+   :alt: Placed partition of r35, p35 (make hit_partition-image)
+   :width: 800
+
+The placement fills the band (north) and the rows round the bin tables evenly; only the halos and the south gap are free.
+
 .. list-table::
    :header-rows: 1
 
@@ -40,3 +46,10 @@ Top t35
 -------
 
 The top's first route stage stopped on ``DPL-0036``: after the partition diodes were added (1,161, 104 more than before, beside the loads of the 13 new output pins of each partition), six of lane 0's registers (merge input slot words, reorder pending words, a tracker register) had no free site within the default window. With a window of 1,500 by 300 um (b8baa81) the stage legalised them, with a largest move of 306 um, and went on to its global route.
+
+Its first global route then ran for 85 minutes on eight threads without converging: the router printed 387 extra iteration lines, its 50 extra iterations about eight times over, and the run was stopped there, with the partition already stopped. r34's top, on the release 1.2 RTL before the carried crossing numbers, converged in its first global route. The top of this RTL differs in 104 more partition diodes and 104 more merge input registers (13 bits in each of the two slots of the four merge inputs), beside the lanes' regions that r24 already found full, and in 348 fewer count copy registers; which of these moved the congestion was not found.
+
+Not run
+-------
+
+No ECO, finish, sign-off, clock report, flat timing, scan shift, four-state reset or idle power ran on r35, so no figure of release 1.2 with the carried crossing numbers exists beyond those above.

@@ -4,11 +4,11 @@
 #
 # utilization: from release 1.2 the partition keeps release 1.1's core
 # (1173.12 x 907.20 um), which the chip has placed, and holds the lane tag
-# mapping and its copy of the crossing counter besides 1.1's logic. Its cells
-# and SRAMs fill 55.0% of that core after synthesis (1.1: 53.0%) and about
-# 58% after placement's repair, above the band of 50 to 57% around the
-# specification's 53%. A larger core would move the partition's pins and
-# outline in the chip.
+# mapping, its copy of the crossing counter and the crossing number carried
+# with every hit besides 1.1's logic. Its cells and SRAMs fill 63.7% of that
+# core at the floorplan of 9f576f2 (1.1: 53.0%), above the band of 50 to 57%
+# around the specification's 53%. A larger core would move the partition's
+# pins and outline in the chip.
 set listed_misses {
-  utilization "the core keeps release 1.1's size for the chip's floorplan; the lane tag mapping and the counter copy of release 1.2 add about 2 points"
+  utilization "the core keeps release 1.1's size for the chip's floorplan; the lane tag mapping, the counter copy and the carried crossing numbers of release 1.2 add about 11 points"
 }

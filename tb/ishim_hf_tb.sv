@@ -3140,25 +3140,34 @@ module ishim_hf_tb;
   // their ports, mx0's word old, until rst_core_n rises before edge 4,310.
   // From 12 bx edges later mx0 to mx3 send 0.3 hit per bx for 300
   // crossings, each hit in its own crossing. Both waiting words must leave,
-  // mx0's first, none late and none lost.
-  task automatic long_reset_case(int second_offer);
+  // mx0's first, none late and none lost. With partitions at 4 the lanes of
+  // every partition wait in the same way, so that each partition's age stop
+  // is judged; the old words all carry the same crossing.
+  task automatic long_reset_case(int second_offer, int partitions = 1);
     string name;
-    lane_entry waiting [2];
+    lane_entry waiting [LANES];
+    int lanes;
 
-    name = $sformatf("long reset wait, core reset of 4310 bx edges, mx1 offered at edge %0d", second_offer);
+    lanes = 2 * partitions;
+    name = $sformatf("long reset wait, core reset of 4310 bx edges, mx1 offered at edge %0d%s", second_offer,
+                     partitions > 1 ? ", every partition" : "");
     start_exact();
     set_ready(0, 1, 100);
     rst_core_n = 0;
     wait_bx(29);
-    lane_extra[0] = 1;
+    for (int l = 0; l < lanes; l += 2)
+      lane_extra[l] = 1;
     wait_bx(1);
-    waiting[0] = lane_queue[0][$];
+    for (int l = 0; l < lanes; l += 2)
+      waiting[l] = lane_queue[l][$];
     wait_bx(second_offer - 31);
-    lane_extra[1] = 1;
+    for (int l = 1; l < lanes; l += 2)
+      lane_extra[l] = 1;
     wait_bx(1);
-    waiting[1] = lane_queue[1][$];
+    for (int l = 1; l < lanes; l += 2)
+      waiting[l] = lane_queue[l][$];
     wait_bx(4310 - second_offer);
-    for (int l = 0; l < 2; l++)
+    for (int l = 0; l < lanes; l++)
       if (lane_queue[l].size() != 1 || !waiting[l].offered)
         fail($sformatf("%s: mx%0d holds %0d words at the end of the reset, expected its one waiting word", name, l,
                        lane_queue[l].size()));
@@ -3172,7 +3181,7 @@ module ishim_hf_tb;
              name, lane_tag(waiting[0].word), waiting[0].offer_edge - exact_from_edge - 1,
              lane_tag(waiting[1].word), waiting[1].offer_edge - exact_from_edge - 1,
              waiting[0].accept_edge - exact_from_edge - 1, waiting[1].accept_edge - exact_from_edge - 1);
-    for (int l = 0; l < 2; l++)
+    for (int l = 0; l < lanes; l++)
       if (waiting[l].accept_edge == 0)
         fail($sformatf("%s: the waiting word of mx%0d was not taken", name, l));
       else if (entry_pending(l, waiting[l]))
@@ -3186,6 +3195,7 @@ module ishim_hf_tb;
     set_ready(0, 1, 100);
     long_reset_case(4110);
     long_reset_case(2810);
+    long_reset_case(4110, PARTITIONS);
   endtask
 
   // a downlink word outside a packet, other than the sync word
