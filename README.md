@@ -21,9 +21,10 @@ The table gives release 1.1's figures, from the whole run r14 (`runs/r14_closure
 | Late hits: only words of no known count | none other | the three-BC0 case and random rounds: every late hit marked (LATE1 4 in the case; 121 and 277 hits lost on the RTL before the mend) | yes, RTL only | top bench, test=last_row, in CI | 8353d1c |
 | Progress behind late hits | `out_oldest_valid` at 1 and `out_oldest` the oldest held hit while a hit that is not late is held | the fault's case (one word behind two late ones) and 4,195 random samples: no miss (on the RTL before the mend, `out_oldest_valid` at 0 for one cycle in the case and 41 of 4,195 samples wrong) | yes, RTL only | partition bench, test=late_progress, in CI | e223d0e |
 | Hits across a bx reset | those before it discarded, every later one sent | passes both cases of the fault (new hits lost in 9 of 12 cases and old hits sent after the reset on the RTL before the mend) | yes, RTL only | top bench, test=reset_traffic, in CI | 8353d1c |
-| No hit lost under an uplink stall or a long wait at a lane port | none lost, crossing order kept | none lost and none out of order: test=long_stall (2,100 bx edges); test=long_wait, a core reset of 2,110 bx edges with words waiting at the ports (96 hits; 47 of 218 lost on the RTL before the mend), an uplink stall of 4,110 bx edges (3,549 hits; a crossing sent after a later one before), a stall of 10,000 bx edges through BC0s (18,601 hits; 3 lost before); partition test=long_wait (`out_oldest` passed the waiting word on 7 of 6,331 core edges before). R93's and R95's cases (test=settle_deadlock, test=idle_partition_stall) pass before and after the mend; R95 is not mended | yes, RTL only (R95 open) | top bench, lines gap,long_stall,long_wait and uneven,settle_deadlock; partition bench, line skew,long_wait; in sign-off | 95ec3fc |
+| No hit lost under an uplink stall or a long wait at a lane port | none lost, crossing order kept | none lost and none out of order: test=long_stall (2,100 bx edges); test=long_wait, a core reset of 2,110 bx edges with words waiting at the ports (96 hits; 47 of 218 lost on the RTL before the mend), an uplink stall of 4,110 bx edges (3,549 hits; a crossing sent after a later one before), a stall of 10,000 bx edges through BC0s (18,601 hits; 3 lost before); partition test=long_wait (`out_oldest` passed the waiting word on 7 of 6,331 core edges before). R93's and R95's cases (test=settle_deadlock, test=idle_partition_stall) pass before and after the mend; R95 is not mended | yes, RTL only (R95 open) | top bench, lines gap,long_stall,long_wait,long_reset_wait,orbit_stall and uneven,settle_deadlock; partition bench, line skew,long_wait; in sign-off | 95ec3fc |
 | Uplink crossing of every hit, whatever BC0s and stalls lie in its life | its own tag, or the number of the crossing before for a moved hit | every hit right in test=bc0_burst (150 restarts two or three crossings apart), test=bc0_hold (three restarts while `ul0` is held) and test=orbit_stall (`ul0` held for 10,000 bx edges with BC0s at the orbit), seeds 1 to 3; on 9d08aae 40 to 149, 43 to 44 and 89 to 92 hits per run left with another crossing (seeds 1 to 8) | yes, RTL only | top bench, lines bc0_burst,bc0_hold,bc0 and gap,long_stall,long_wait,long_reset_wait,orbit_stall, in CI | a4acc58 |
 | A word waiting at a lane port through a core reset of 4,096 crossings or more | not late, and it leaves before the later hits | both cases of the fault pass (`mx1`'s word offered 4,080 or 1,500 crossings after `mx0`'s was late and lost on 9d08aae) | yes, RTL only | top bench, test=long_reset_wait, in CI | a4acc58 |
+| Partition output crossing | the tag of each hit, or for crossing 0 of a count that a BC0 or the bx reset began the number of the crossing before, with bit 12 set | every hit of every partition bench run checked, seeds 1 to 3, and test=crossing_field's 21 listed words (counts of 2 to 4,096, a wrap, waits through BC0s and a bx reset, an old word through a core reset of 2,100 bx edges); a copy that drops the waiting word's value fails three of them | yes, RTL only | partition bench, line bc0,late_progress,crossing_field, in CI | d0e0aa4 |
 | Partition setup and hold, every mode and corner | not negative | setup +0.134 ns (slow); hold +0.081 ns (fast) | yes | p14, sign-off (p13: +0.013 ns, +0.074 ns) | f15cee3 |
 | Partition port-register skew | at most 0.5 ns | 0.130 ns (core), 0.410 ns (bx, limit 0.75 ns); clock check 13 of 13 | yes | p14, sign-off | f15cee3 |
 | Top setup and hold, every mode and corner | not negative | setup +0.073 ns (slow); hold +0.049 ns (fast) | yes | t14, sign-off | f15cee3 |
