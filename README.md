@@ -2,7 +2,7 @@
 
 Ishim-HF is the hit former below the matrix of a 128 x 128 timing pixel chip, in IHP SG13G2 at a 120 MHz core clock. It takes hits from eight 48-bit matrix lanes, converts the two TDC codes of each hit into a calibrated time with per-strobe bin tables and a tracked delay-line length (the double-strobe scheme), corrects each pixel's offset and the time walk, assigns the bunch crossing, sorts the hits by crossing and sends up to two hits per core cycle on two uplink lanes. Configuration arrives as packets on a 16-bit downlink.
 
-The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition p32 is SIGNOFF PASS (30 checks, setup +0.008498 ns, hold +0.044034 ns), and its top t32 is SIGNOFF FAIL on `slack` (-0.580 ns, from lane 0's merge input for `u_part1` to its progress tracker), `antenna` (one net), `electrical` (one SRAM data input's slew) and `gatesim` (two runs with seeds 2 and 3, which the RTL bench fails as well). After 4d8bca5 these repairs entered the RTL, none laid out in a whole run yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden; the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings; a word that waits at a lane port keeps its first offer and, once old, enters an empty partition alone, so that no wait loses or reorders hits (design review R93 to R96, R95 still open); and the merge input registers each held hit's progress term for t32's setup miss (open items and `runs/r33_trials.rst`). The FIFO's search for its first entry that is not late is now one first-one search over a 64-position vector built from registered pointer masks, in groups of eight (fd1cf34). It replaces both the rippled search of e01ad3a, which missed the partition's tree stage by 1.629 ns in r33, and the faster form of f07f672, which r34 laid out (its partition p34 is SIGNOFF PASS, setup +0.235564 ns) but whose from-start select stuck at 1 survived every top test. The new form has no select among the lap cases, is proved cycle-exact at its ports against the rippled form by `scripts/equiv/hit_fifo.sh` (k-induction in SymbiYosys at the depth of 32, seen to fail on a copy that reads the wrong late bit), and in a synthesis of the module alone its worst path to the progress term is 3.49 ns against 9.26 ns. The top of r34 read -0.239 ns after its ECO's resizing, on the progress tracker's close and progress registers (see its run record); the tracker now has one compare on each of those paths (5c98656), proved cycle-exact against r34's form by `scripts/equiv/progress_tracker.sh`. Two faults of the earlier RTL are mended (design review R103 and R104). Each partition now takes the crossing number for the uplink at the lane port, where the tag is that number, carries it beside s through its lane registers, FIFO, pipeline and output buffer, and sends it on a new pin group `out_crossing` (13 pins on the south edge), so that every hit leaves with its own crossing however many BC0s and crossings lie in its life; the top no longer turns s back into a crossing number and keeps only the sequence of its counter. While the core reset is asserted, the age of an old word waiting at a lane port stops at 1,984 crossings, so that a reset of any length no longer makes a word behind it late. None of this is laid out: the carried crossing numbers add about 52,000 um2 to the partition, whose placement needed a new second pass (`runs/r35_trials.rst`), and in the whole run r35 (9f576f2) the partition's global route ended with 233 overflowing gcells in the north band and the top's route stage stopped on `DPL-0036` in lane 0 (see the open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
+The block is a top level `ishim_hf` (6,301.92 x 1,054.62 um) with four copies of one hardened partition `hit_partition` (1,182.72 x 922.32 um) and 20 SRAMs. Release 1.1's RTL was frozen at commit 0712915, and the changes after the first freeze (5452afa) have these reasons: a BC0 at the orbit length dropped the hits in flight as late, so the reorder window now works on a crossing sequence that a BC0 does not restart (design review R23); the lanes' window and slot logic missed setup by 0.300 ns in t03, so each merge input gained a pending stage (R24); and the four-state reset simulation could not elaborate one lane statement in Icarus, which was rewritten with the same function. Release 1.2 is to be a change after release for a chip that has already placed the block; it is not made yet, and its RTL is not frozen. A BC0 at a count below about 2,100 made hits late in release 1.1, because each partition ordered its two lanes and reported its progress by a 12-bit modular compare of raw tags across the restart. Each partition now keeps its own copy of the top's crossing counter, which follows the top through two new pins (`bc0` and `sequence_wrap`), gives each lane tag the sequence number of its crossing at the lane port, and orders its lanes, fills its FIFO and reports `out_oldest` in sequence numbers; the top turns them back into crossing numbers at the merge (interface chapter, sections Crossing counter and Lane tag mapping; design review R62 to R84). The top alone cannot do it: a first version that mapped the tags at the top (7a327b6, runs r15 to r17) could not be routed, because the counter's 75 bits had to reach all eight lane ports along the 20 um north band. The partition keeps release 1.1's die and core, checked by its `[frozen]` table, and gains three pins on its south edge (`bc0`, `sequence_wrap` and `out_late`); the top keeps release 1.1's outline, pins and pin order, checked by its own. The RTL of release 1.2 also carries the mends of design review R86 to R92: the lane intake writes both heads whenever the order allows, words of no known count leave on the partition's new `out_late` pin and are dropped as late, either reset discards every hit inside, the merge writes the older hit first and counts a hit known at the top by the crossing after its own, a long uplink stall is met by partition settling and the merge's limit `M` (with the open review faults R93 to R96), the clock report counts the SRAM clock pins, and the reset assertion is timed to the outputs. The whole run r29 of this design (2d669fa, `runs/r29_release_1_2.rst`) gave SIGNOFF PASS for the partition (setup +0.168 ns, hold +0.045 ns), but the top's first global route did not converge. With a smaller progress tracker (proved equivalent), a placement density of 0.72 and lighter global route adjustments, the top of the whole run r31 (22b1e82, `runs/r31_release_1_2.rst`) routed with no overflow and no routing violation, at -0.085 ns after its route stage's repair; its ECO, finish and sign-off did not run before the session ended, so release 1.2 is not made. The whole run r32 of 4d8bca5 (`runs/r32_release_1_2.rst`) is the first to take the top of these repairs through its ECO: its partition p32 is SIGNOFF PASS (30 checks, setup +0.008498 ns, hold +0.044034 ns), and its top t32 is SIGNOFF FAIL on `slack` (-0.580 ns, from lane 0's merge input for `u_part1` to its progress tracker), `antenna` (one net), `electrical` (one SRAM data input's slew) and `gatesim` (two runs with seeds 2 and 3, which the RTL bench fails as well). After 4d8bca5 these repairs entered the RTL, none laid out in a whole run yet: a partition's progress takes the first entry that is not late of its FIFO and of its output buffer, not their heads, so that a hit behind late hits is never hidden; the top's reorder buffer reads the next crossing ahead while the base waits to close, which shortens the latency but does not meet the requirement's eight crossings; a word that waits at a lane port keeps its first offer and, once old, enters an empty partition alone, so that no wait loses or reorders hits (design review R93 to R96, R95 still open); and the merge input registers each held hit's progress term for t32's setup miss (open items and `runs/r33_trials.rst`). The FIFO's search for its first entry that is not late is now one first-one search over a 64-position vector built from registered pointer masks, in groups of eight (fd1cf34). It replaces both the rippled search of e01ad3a, which missed the partition's tree stage by 1.629 ns in r33, and the faster form of f07f672, which r34 laid out (its partition p34 is SIGNOFF PASS, setup +0.235564 ns) but whose from-start select stuck at 1 survived every top test. The new form has no select among the lap cases, is proved cycle-exact at its ports against the rippled form by `scripts/equiv/hit_fifo.sh` (k-induction in SymbiYosys at the depth of 32, seen to fail on a copy that reads the wrong late bit), and in a synthesis of the module alone its worst path to the progress term is 3.49 ns against 9.26 ns. The top of r34 read -0.239 ns after its ECO's resizing, on the progress tracker's close and progress registers (see its run record); the tracker now has one compare on each of those paths (5c98656), proved cycle-exact against r34's form by `scripts/equiv/progress_tracker.sh`. Two faults of the earlier RTL are mended (design review R103 and R104). Each partition now takes the crossing number for the uplink at the lane port, where the tag is that number, carries it beside s through its lane registers, FIFO, pipeline and output buffer, and sends it on a new pin group `out_crossing` (13 pins on the south edge), so that every hit leaves with its own crossing however many BC0s and crossings lie in its life; the top no longer turns s back into a crossing number and keeps only the sequence of its counter. While the core reset is asserted, the age of an old word waiting at a lane port stops at 1,984 crossings, so that a reset of any length no longer makes a word behind it late. None of this is laid out: the carried crossing numbers add about 52,000 um2 to the partition, whose placement needed a new second pass (`runs/r35_trials.rst`), and in the whole run r35 (9f576f2, with b8baa81's route settings) the partition's route stage stopped on congestion in its north band and the top's first global route did not converge (`runs/r35_release_1_2.rst` and the open items). The specification is in `doc/`. Ports, formats and registers are given in its Interface chapter, and what the chip needs to place and connect the block in its Integration chapter.
 
 <img src="runs/images/t14_top_final.png" alt="Routed top level of the whole run r14, t14" width="800">
 
