@@ -40,5 +40,9 @@ The carried crossing numbers add about 52,000 um2 to the partition's synthesized
      - halos of 40 um, no blockage, the FIFO's crossing numbers left out of the band
      - 86.3% (band 52.2%)
      - placed (WNS -0.366 ns), tree stage legalised
+   * - p35h
+     - as p35g, with the band's upper 31 rows blocked again (40 rows open), to keep the other cells out of the band's north part where r35's global route overflowed
+     - 133.2%
+     - stopped, ``GPL-0301``
 
 On 9d08aae the same pass read 94.8% with twenty rows open. The FIFO now keeps the crossing numbers in registers of their own beside the entry words, outside the band's patterns, and the second pass runs without a blockage (9f576f2). The halos stay at 40 um, because the flow chapter's 20 um trial failed global routing past the SRAM channels and 30 um gained only 31,000 um2 of free area.
