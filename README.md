@@ -83,7 +83,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
 - The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
 - The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
-- Surviving mutants (the function checks on this machine, `signoff run --only lock,design,bench,mutants,coverage` at each level, of 3d70ce8 and then of the commit with the every-partition case of test=long_reset_wait): the partition's draw caught 29 of 30 (three more proved equivalent) and 18 of 20 in control logic (mutants 2 of 2 items passed); its survivors are the lane intake's skid terms (`hit_fifo.sv:94`, in both draws) and a bit of the wait count stuck at 1 (`lane_tag_map.sv:109`, `wait_count_q[3]`), which makes a waiting word old after fewer edges. At the top the draw over all modules left six survivors of 30 on a4acc58. Two have tests now: a partition copy's `previous_q` without its reset (`crossing_copy.sv:37`, caught by test=reset_bx's case of a hit tagged 4095 on every partition after a bx reset with P away from 0) and the age stop's core reset term (`hit_partition.sv:91`, caught by test=long_reset_wait on every partition and, stuck at 1, by test=long_wait's old port word through a 2,600-edge stall). The others remain: the tracker's far-ahead term stuck at 1 (`progress_tracker.sv:137`, which matters only for a source 2,048 or more crossings ahead of `Q` after a long stall), the divider's quotient clear (`reciprocal_divider.sv:37`, which changes no output, since a lost clear is shifted out within the same 16 steps), a gate hold term (`clock_control.sv:35`) and a merge entry's term in a lane's busy flag (`uplink_lane.sv:286`, a one-cycle gap that the gate's hold covers). The control draw's survivors are the gate hold terms (`clock_control.sv` lines 26 and 49), the late mark of a pending hit (`reorder_control.sv:337`) and the lane intake's skid and order terms (`hit_fifo.sv:85` and 95). The sequence wrap pin (`ishim_hf.sv`) is caught by the top bench's test=wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
+- Surviving mutants (the function checks of `make ci` on a clean clone of d0e0aa4; mutants 2 of 2 items passed at each level): the top's draw over all modules caught 26 of 30 and its control draw 15 of 20; the partition's draw caught 29 of 30 (three more proved equivalent) and 18 of 20 in control logic (mutants 2 of 2 items passed); its survivors are the lane intake's skid terms (`hit_fifo.sv:94`, in both draws) and a bit of the wait count stuck at 1 (`lane_tag_map.sv:109`, `wait_count_q[3]`), which makes a waiting word old after fewer edges. At the top the same draw had left six survivors on a4acc58, and two of them have tests now: a partition copy's `previous_q` without its reset (`crossing_copy.sv:37`, caught by test=reset_bx's case of a hit tagged 4095 on every partition after a bx reset with P away from 0) and the age stop's core reset term (`hit_partition.sv:91`, caught by test=long_reset_wait on every partition and, stuck at 1, by test=long_wait's old port word through a 2,600-edge stall). The four that remain are the tracker's far-ahead term stuck at 1 (`progress_tracker.sv:137`, which matters only for a source 2,048 or more crossings ahead of `Q` after a long stall), the divider's quotient clear (`reciprocal_divider.sv:37`, which changes no output, since a lost clear is shifted out within the same 16 steps), a gate hold term (`clock_control.sv:35`) and a merge entry's term in a lane's busy flag (`uplink_lane.sv:286`, a one-cycle gap that the gate's hold covers). The control draw's survivors are the gate hold terms (`clock_control.sv` lines 26 and 49), the late mark of a pending hit (`reorder_control.sv:337`) and the lane intake's skid and order terms (`hit_fifo.sv:85` and 95). The sequence wrap pin (`ishim_hf.sv`) is caught by the top bench's test=wrap. The partition bench produces no marked word, so `out_late` is checked only at the top (test=last_row, test=bc0).
 - In one run of the CI test on a clean clone (at e33079e, with the whole run r14 loading the machine), the sign-off command's mutant check at the top could not start its bench (`prlimit: failed to execute .../mutants/bench0/test=sparse.sh: Text file busy`), so `function_ishim_hf` failed; the same test on a fresh clone right after passed. The failure is inside the command's own runner; it is listed here because it can recur.
 
 - The top of r32 (4d8bca5) misses setup: the routed top read -1.087 ns with its extraction against -0.085 ns estimated by the route stage's repair, the ECO's resizing left two endpoints at -0.415 ns on lane 0's progress tracker for `u_part1`, and after balance and finish sign-off reads -0.580 ns there, from a merge input's held sequence number through the tracker's +1, subtraction and compares. The merge input now registers the term s + 1 (s for a rebinned hit) beside s, which takes the sum out of that path (d500493), and the ECO puts a buffer beside every SRAM input whose driver is over 200 um away, for the slew miss on lane 0's `A_DIN[1]` (22 pins on t32's layout). Neither is laid out in a whole run. The antenna net left by t32's finish (`_14407_`, 243.2 on Metal2, whose three pin diodes the router joined over Metal3) is not mended: `repair_antennas -jumper_only` on t32's finished database changed nothing, and a buffer in front of the gate pin mended that net while the route after it broke a neighbour (`_14457_`, 273.6), and a second round broke another (`_14406_`, 208.7 and 223.4), so that step was not taken into the flow (`runs/r33_trials.rst`). t32's gate-level misses were faults of the bench, which the RTL bench shared with the same seeds: the scoreboard matched a word sent at the first core edge after a bx reset against the oldest discarded hit of its 36 bits, and test=bc0's stimulus could miss its own precondition with a hit that had no strobe. Every run list of both benches now passes with random initial values and seeds 1 to 3 (top also 1 to 8 before the last merges). The scoreboard's match now takes the newest discarded hit, so an old hit sent much later with the same 36 bits as a hit discarded in the last 12.5 ns would pass it; that weakness is listed here.
