@@ -130,7 +130,7 @@ The core of release 1.1 was sized from the cell area after scan replacement and 
 
 The south row therefore sets the width, and the area sets the height. The core is smaller than the planned 1,200 x 930 um because the synthesized partition is smaller than the plan's estimate.
 
-Every SRAM has a 40 um halo in which no cell is placed. Rows are cut round the halos, since IHP needs no tap cells. A 40 um halo lets global routing pass the SRAM channels, where 20 um has failed on this kit. The channel between the two bin tables is exactly two halos wide, so it holds no cells.
+Every SRAM of the partition has a 30 um halo in which no cell is placed. Rows are cut round the halos, since IHP needs no tap cells. Release 1.1 used 40 um, because 20 um had failed global routing past the SRAM channels on this kit. With the carried crossing numbers the partition needed the 31,000 um2 of rows that 30 um gives, and in trial p35i its first global route and the incremental route after repair passed with no overflow (``runs/r35_trials.rst``); no detailed route has run with it yet. The channel between the two bin tables is exactly two halos wide, so it holds no cells.
 
 Routing tracks on Metal1 to Metal5 are made at 0.48 um in x and 0.42 um in y, which matches the cell grid better than the kit's own tracks.
 

@@ -8,7 +8,7 @@ Placement
 
 The strip is placed in R0 with its north edge along the matrix's south edge, so that lane ``mxK`` lies below columns 16K to 16K+15. The lane pins sit straight above the partition pins that they serve, so the matrix columns and the lanes keep the same order from west to east.
 
-The abstract obstructs every layer from Metal1 to TopMetal2 over the whole die. No chip wire may cross the block, and the chip reaches it only at its pins. Inside the block the SRAMs carry 40 um halos and the partitions have their own obstructions, which the chip does not need to know. Metal density was not checked by the block's sign-off, so the chip's density check and fill must cover the block.
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole die. No chip wire may cross the block, and the chip reaches it only at its pins. Inside the block the top's SRAMs carry 40 um halos, the partition's 30 um, and the partitions have their own obstructions, which the chip does not need to know. Metal density was not checked by the block's sign-off, so the chip's density check and fill must cover the block.
 
 Pins
 ----

@@ -44,5 +44,9 @@ The carried crossing numbers add about 52,000 um2 to the partition's synthesized
      - as p35g, with the band's upper 31 rows blocked again (40 rows open), to keep the other cells out of the band's north part where r35's global route overflowed
      - 133.2%
      - stopped, ``GPL-0301``
+   * - p35i
+     - as p35g, with halos of 30 um (main after 2376908), and the route stage's first part with the layer adjustments of b8baa81
+     - 78.8% (band 6,883 cells)
+     - placed (WNS -0.265 ns), tree stage -0.338 ns (TNS -7.307 ns) after repair, first global route converged after 2 extra iterations with no overflow, incremental route after the slew and capacitance repair passed; detailed routing not run
 
-On 9d08aae the same pass read 94.8% with twenty rows open. The FIFO now keeps the crossing numbers in registers of their own beside the entry words, outside the band's patterns, and the second pass runs without a blockage (9f576f2). The halos stay at 40 um, because the flow chapter's 20 um trial failed global routing past the SRAM channels and 30 um gained only 31,000 um2 of free area.
+On 9d08aae the same pass read 94.8% with twenty rows open. The FIFO now keeps the crossing numbers in registers of their own beside the entry words, outside the band's patterns, and the second pass runs without a blockage (9f576f2). p35i then took the halos to 30 um as well, which gave the 31,000 um2 of rows that the other trials lacked; the partition's settings use it from the commit after 2376908.

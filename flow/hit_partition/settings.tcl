@@ -34,11 +34,14 @@ set core_size {1173.12 907.20}
 set core_margin_x 4.8
 # The core starts on the row grid, two rows up.
 set core_margin_y 7.56
-set macro_halo 40.0
+# 30 um instead of release 1.1's 40 um gives the partition of the carried
+# crossing numbers 31,000 um2 more rows, and its global route still passed the
+# SRAM channels in trial p35i; 20 um had failed there.
+set macro_halo 30.0
 set north_band 270.0
 set south_gap_min 60.0
 # The channel between the bin tables is exactly two halos wide.
-set bin_table_gap 80.0
+set bin_table_gap 60.0
 set lane_pin_layer Metal4
 set south_pin_layer Metal4
 set south_pin_pitch 0.96
