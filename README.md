@@ -79,7 +79,7 @@ Tags do not travel with the repository, so each release is named by its commit.
 - Uplink stalls and long waits at a lane port: a word waiting at a lane port keeps the sequence number and late mark of its first offer, becomes old after 1,024 bx edges of waiting, and is then taken only alone into an empty partition, so the hits inside a partition stay within about 1,030 crossings; the top takes the older of two progress terms by age from `Q` (interface chapter, Lane input and hit FIFO, Progress, Wake). The three long-wait inputs pass (table). R95 (a lane stalled for 4,096 bx edges or more while its other partition is idle, so that `Q` laps the window) is not mended: the partitions see no state of the uplink lane. Its case, run as test=idle_partition_stall (in no sign-off run list), shows no loss on this RTL or the one before, so no test shows the fault. R93 (a settling partition that deadlocks) has the same kind of test, test=settle_deadlock, which passes before and after the mend.
 - Latency: the requirement that a crossing's hits leave within eight crossings of its end (core edge 24) is not met at any tested load limit, including 3m (listed miss, figures in the table and in the interface chapter, section "Latency"). The reorder buffer now reads the next crossing ahead while the base waits to close, which took two core cycles out of an isolated hit's path to the pins (edge 17 at a close delay of 2) and cut the hits after edge 24 at 3m + 3 from 5,340 to 2,356 of 17,140. Most of what remains is not lost cycles: the transfers of load (c) were replayed as an uplink that sends one word in every core cycle, each hit ready 17 core edges after its acceptance and crossings kept in order (a scratch copy of the bench, not in the repository), and that uplink still sends 1,422 of the 17,140 hits after edge 24, the latest at edge 28, because moved hits are accepted three edges after the end of the crossing they leave in. It meets edge 24 only with 13 edges from acceptance to transfer, four fewer than the partition's and the merge's pipeline give (10 in the partition, 7 at the top), which is a redesign of both and not part of this release. The rest are cycles that the uplink loses after a close or a cancelled read-ahead (about 950 of the late hits of load (c)). Three further cuts were tried in simulation and not taken: the partition no longer reporting a word in the cycle it is taken (load (c) 2,279, and it breaks the progress rule that the partition bench checks) the top's report register taken out (no further gain), and the tracker comparing each partition's report with the window base as it arrives (load (c) 2,279, latest still 28, with a longer path on the tracker that missed setup in r32).
 - A reset ends the uplink handshake: a stalled uplink's `ul*_valid` falls at a reset without a transfer, and a word offered at the core edge after a reset's bx edge can still be taken (R99). The interface chapter states both as the handshake rule's exception; the RTL is unchanged.
-- Partition utilization and routing: the partition keeps release 1.1's core, which the chip has placed. With the carried crossing numbers its cells fill about 64% of the core at the floorplan (57.8% before) against the specification's 53%, and about 70% of its rows at placement. The FIFO's crossing numbers are kept outside the north band and the second placement pass no longer blocks the band (`runs/r35_trials.rst`), but in the whole run r35 the partition's first global route left 233 gcells over capacity in the band's east half with the layer adjustments of release 1.1, and with lighter adjustments (b8baa81) it converged but the incremental route after the route stage's repair stopped on `GRT-0232` (`runs/r35_release_1_2.rst`). No layout of this RTL exists, so release 1.2 is not laid out or signed off. The floorplan check lists the utilization as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
+- Partition utilization and routing: the partition keeps release 1.1's core, which the chip has placed. With the carried crossing numbers its cells fill about 64% of the core at the floorplan (57.8% before) against the specification's 53%, and about 70% of its rows at placement. The FIFO's crossing numbers are kept outside the north band and the second placement pass no longer blocks the band (`runs/r35_trials.rst`), but in the whole run r35 the partition's first global route left 233 gcells over capacity in the band's east half with the layer adjustments of release 1.1, and with lighter adjustments (b8baa81) it converged but the incremental route after the route stage's repair stopped on `GRT-0232` (`runs/r35_release_1_2.rst`). The partition's SRAM halos are now 30 um instead of 40 um (ba957b2): in trial p35i the placement's second pass took 78.8% of the free area, the tree stage read -0.338 ns after repair, and the route stage's first global route and its incremental route after repair passed with no overflow; detailed routing has not run with it. No layout of this RTL exists, so release 1.2 is not laid out or signed off. The floorplan check lists the utilization as a known miss in `scripts/check_floorplan_misses.tcl` and still prints FAIL in CI.
 - A BC0 sent while the core reset alone is asserted is ignored, so the counter runs on and every hit is late until the next BC0 (R67, R80). The integration chapter asks the chip not to send one then. R80 and R81 (a BC0 at count 0 after a wrap with no BC0) have no test. A partition's counter copy that went astray agrees again after one wrap and three BC0s (R78); this is argued in the interface chapter and not tested.
 - The top's detailed route took some lane 0 nets round the channel between `u_part0` and `u_part1` in r24 (2.5 to 4.5 mm), because the channel beside lane 0 is full. The ECO gives every net above 0.55 pF a strong driver; the detours themselves remain.
 - The partition's flow does not repeat exactly from one checkout: Yosys writes the netlist's `insbuf` buffers in a varying order, and the detailed route differs from track assignment on (flow chapter). The route stage of r28 repeated exactly on its tree database (-0.941 ns after repair, twice).
