@@ -48,5 +48,9 @@ The carried crossing numbers add about 52,000 um2 to the partition's synthesized
      - as p35g, with halos of 30 um (main after 2376908), and the route stage's first part with the layer adjustments of b8baa81
      - 78.8% (band 6,883 cells)
      - placed (WNS -0.265 ns), tree stage -0.338 ns (TNS -7.307 ns) after repair, first global route converged after 2 extra iterations with no overflow, incremental route after the slew and capacitance repair passed; detailed routing not run
+   * - p35j
+     - ``make hit_partition-route THREADS=8`` of 6035175 (halos of 30 um in the settings)
+     - 78.8%
+     - global route -0.825 ns before repair (TNS -83.630 ns), no gcell over capacity after repair, -0.099 ns (TNS -0.473 ns) and hold -0.152 ns (fast) after the stage's repairs; detailed routing at 5,742 violations after its fourth optimization iteration (31,987 after the first) when this was written, about 13 minutes an iteration, not ended
 
 On 9d08aae the same pass read 94.8% with twenty rows open. The FIFO now keeps the crossing numbers in registers of their own beside the entry words, outside the band's patterns, and the second pass runs without a blockage (9f576f2). p35i then took the halos to 30 um as well, which gave the 31,000 um2 of rows that the other trials lacked; the partition's settings use it from the commit after 2376908.
